@@ -1,0 +1,280 @@
+fumarole-vix plan
+=================
+
+fumarole-vix is the sparse index intersection unit of a long-vector
+processor. It intersects two strictly increasing lists of 32-bit column
+indices. The top level, ``vix_unit``, splits the merged order of the two lists
+into eight equal segments by co-rank binary search, and eight identical lane
+tiles, ``vix_tile`` instances ``u_tile_0`` to ``u_tile_7``, each advance
+through one segment ``MERGE_WIDTH`` merged positions per cycle and write a
+64-bit record for every equal pair. The unit is built in ASAP7 at 800 MHz with
+no macros, and is signed off for static IR drop under a power-virus load.
+
+This page is the specification of the implementation: its structure,
+pipelines, floorplan, clocking, power and test. What you see at the ports and
+registers is in the interface specification (``doc/interface.rst``), and the
+review of this plan is in ``doc/design_review.rst``.
+
+Levels and parameters
+---------------------
+
+===============  ==================================================================
+Item             Value
+===============  ==================================================================
+Top level        ``vix_unit``, hardened as one block with the eight tiles as
+                 placed copies of one abstract
+Partition        ``vix_tile``, hardened once, placed as ``u_tile_0`` to
+                 ``u_tile_7``
+``MERGE_WIDTH``  8, in ``rtl/common/vix_pkg.sv``. The unit retires
+                 ``8 * MERGE_WIDTH`` = 64 positions per cycle.
+Kit              ASAP7, 7.5-track cells, LVT and RVT unrestricted, SLVT at most
+                 25% of the cells at each level
+Corners          SS (0.63 V, 100 C) with maximum RC for setup, FF with minimum RC
+                 for hold, TT for power and IR drop
+===============  ==================================================================
+
+``MERGE_WIDTH`` was set after the first synthesis of the tile, which gave
+about 11,400 cells at width 8, 10,300 at width 7 and 9,600 at width 6 (see
+``runs/``). Every width is far below the estimate of 26,000 cells, so width 8
+is the nearest and is kept. The estimate assumed separate load, window and
+staging registers, which this tile merges (see below). The tile is not padded
+to reach the estimate.
+
+Clocks, modes and resets
+------------------------
+
+=============  ===============  ============  ====================================
+Clock          ``func``         ``shift``     Domain
+=============  ===============  ============  ====================================
+``clk``        1.25 ns          10 ns         Tiles, partitioner, job controller
+``reg_clk``    5 ns, async      10 ns         Register block
+=============  ===============  ============  ====================================
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes, and OCV is
+5% early and late on cells and nets. In ``shift`` the SDC holds ``scan_en``
+and ``test_mode`` at 1 by case analysis.
+
+Each reset is synchronized on its own clock by ``vix_reset_sync``, two plain
+flops that synchronize assertion as well as release. The ASAP7 scan flops have
+no asynchronous reset, and an asynchronously asserted reset would change port
+ready and valid signals between clock edges, where a running neighbor samples
+them. Every register has a synchronous reset or none. While ``test_mode`` is 1
+the reset pin bypasses the synchronizer, so the tester controls reset during
+capture. The raw ``rst_n`` goes to every tile, and each tile synchronizes it
+itself, so every tile's ports stop at the same edge without a spine register
+stage.
+
+Tile
+----
+
+Pipeline
+~~~~~~~~
+
+The tile has no separate load register and no separate window register. A
+load beat is written straight into the list's staging buffer, and the window is
+the first ``MERGE_WIDTH`` valid entries of that buffer, rotated to its read
+pointer. A shift of the window is a pointer advance, so an empty buffer is
+bypassed without extra logic.
+
+===================  ===============================================================
+Stage                Contents
+===================  ===============================================================
+Staging              One 16-entry buffer per list. A beat writes four aligned
+                     entries behind one clock gate. ``load_*_ready`` is a register,
+                     set from a space count that admits no beat unless its four
+                     entries are free when it lands.
+Frontier step        The one-cycle loop. The window of each list is rotated out of
+                     staging, the cross-diagonal comparisons give the split, and
+                     the read pointers advance by their share.
+Match                In the same cycle, equality on every window pair that can be
+                     adjacent in the merge (``k + m < MERGE_WIDTH``), kept where the
+                     A element retires in this step. The record leaves with its A
+                     element, so a pair split across two steps never waits.
+Compaction           Up to four matches become records, packed from the low end,
+                     with their ``store_mask``.
+Store port           A two-entry store buffer, passed straight through when empty,
+                     and the port register. Its registered almost-full stalls the
+                     frontier step, so ``store_ready`` never reaches the window
+                     logic in the same cycle.
+===================  ===============================================================
+
+A step retires every position that the entries present already settle. Slots
+past the segment's end count as +infinity. Slots that have not arrived yet
+repeat the newest element received, or count as -infinity when the list has
+none, so an A element retires once a present B element is at least as large,
+and a B element once a present A element is larger. The same cross-diagonal
+comparisons then give the split, and a list with a gap never blocks the other.
+
+Latency count
+~~~~~~~~~~~~~
+
+The bound is 8 cycles from the later of the two beats holding a pair to the
+cycle in which the record is on the store port with ``store_ready`` high.
+
+======  ================================================================
+Edge    Event
+======  ================================================================
+t       The later beat is written into staging
+t + 1   The frontier step and its match result are registered
+t + 2   The compaction result is registered
+t + 3   The record is in the store port register and on the port
+======  ================================================================
+
+The minimum is 3 cycles, which the power virus shows, and each step of backlog
+ahead of the pair adds one. Only one list can hold entries that are not yet
+settled, and a list holds at most 16, so at most 20 positions are ahead of a
+pair when its later beat lands. That is three steps at width 8, so the latency
+is at most 5. The edge record needs one more cycle to see both lists drained,
+so it is at most 6. Both bounds are asserted by the testbench in every run that
+keeps ``store_ready`` high.
+
+The credit limit of 16 entries is what full throughput needs. A limit of 12
+dropped a lane to 6.7 positions per cycle in the tile's own trial.
+
+Top
+---
+
+===================  ===============================================================
+Unit                 Function
+===================  ===============================================================
+Register block       The registers of the interface on ``reg_clk``, the start
+                     request and the synchronized status view.
+Job controller       Idle, partition, configure, run and done states on ``clk``.
+Co-rank searchers    Seven binary searches, one per edge, each followed by its
+                     edge check. Each step reads ``A[mid - 1]`` and ``B[d - mid]``
+                     back to back.
+Probe arbiter        Shares the probe port, keeps the owners of up to 8
+                     outstanding requests in order and routes each response.
+Segment writer       Writes each lane's bounds and edge flag over the segment bus,
+                     with one registered ``seg_valid`` per tile.
+Count collector      Registers ``lane_done`` and ``lane_count`` of each tile and
+                     sums the counts.
+===================  ===============================================================
+
+The start request crosses from ``reg_clk`` to ``clk`` by a four-phase
+handshake through ``vix_sync``. Each half is cleared by its own reset and by
+the other domain's reset brought over through a ``vix_sync``. The core always
+acknowledges a request and starts a job only when idle. The register side
+forces BUSY and clears PARTITIONED and DONE from the acknowledge of the start
+write until the core's acknowledge has come back and the status synchronizers
+can only show the new job. The bounds and counts are held stable in the core
+while the register side's flag for them is up, so the read multiplexer is a
+qualified crossing.
+
+Timing budgets
+--------------
+
+At the SS corner a 1.25 ns stage loses about 60 ps to the launching flop, 30 ps
+to uncertainty, about 25 ps to setup and 5% of the rest to derate, which leaves
+about 1.05 ns for logic and wire.
+
+The tile's port budgets are the unit's, plus the top's buffer and wire between
+the unit pin and the tile pin. A port buffer and up to 150 um of M7 wire cost
+about 100 to 150 ps at SS, so the tile is given the unit's budget plus 150 ps
+on load ports and 150 ps on store ports, and 600 ps on the spine's own
+segment and lane signals, whose registers sit next to the tile.
+
+==========================  ================  ================  ==================
+Port group                  Unit budget       Tile budget       Left in the tile
+==========================  ================  ================  ==================
+``load_*`` in, ready out    500 ps            650 ps            570 ps
+``store_ready`` in          500 ps            650 ps            570 ps
+``store_*`` out             450 ps            600 ps            620 ps
+``seg_*`` in                --                600 ps            620 ps
+``lane_*`` out              --                600 ps            620 ps
+``scan_in``, ``scan_out``   3.0 ns (shift)    3.0 ns (shift)    7 ns
+==========================  ================  ================  ==================
+
+Every budget counts from the mean clock arrival at the registers, so the tree's
+insertion delay is not lost, only its spread and the derate on it.
+
+Floorplan
+---------
+
+The unit is two rows of four tiles along a horizontal spine. Tiles 0 to 3 sit
+above the spine in orientation R0 and tiles 4 to 7 below it in MX, so every
+tile's pin edge faces the spine, and tile ``k`` and tile ``k + 4`` share a
+column. Plain channels between tiles are at most 10 um. The spine holds the
+job controller, register block and searchers at its left end and each tile's
+segment registers next to that tile. A strip of about 3 um along the top and
+bottom edges holds the port buffers.
+
+The tile's outline is a rectangle at 62% utilization, with every pin on the
+edge that faces the spine. Load A pins are on the left part of that edge, load
+B on the right and the store port in the middle, with ``clk``, ``seg_``,
+``lane_`` and scan pins between them, on M3 and M5. Staging A is placed on the
+left, staging B on the right, the frontier and match logic between them, and
+compaction and the store buffer over the store pins.
+
+The tile has 627 signal pins. M3 tracks are 36 nm apart and M5 tracks 48 nm,
+so an edge of length ``w`` offers ``w / 0.036 + w / 0.048`` pin tracks. The
+pins need one track each with a free track beside it, so the edge must be at
+least ``2 * 627 / (1 / 0.036 + 1 / 0.048)`` = 26 um, which every outline here
+exceeds by far. The load and store nets of a tile, 534 of them, cross over the
+tile on M7 at a 64 nm pitch. On a tile 104 um wide that is 33% of the M7
+tracks, and the share grows as the tile narrows. The measured outline is in
+the README and ``runs/``.
+
+Clocks
+------
+
+The ``clk`` pin is on the top edge above the channel between tiles 1 and 2.
+It drops down that channel to the spine's midpoint, which splits as a balanced
+tree to four taps, one per tile column. Each tap drives the pair of tile clock
+pins at the same x and the top's registers near it. Each tile's tree is built
+once from its ``clk`` pin, so all eight copies have the same insertion delay,
+and the top's tree is balanced to the tiles' registers, not to their pins. The
+targets are 80 ps of skew within a tile and 100 ps across the unit, measured
+flat at each corner. ``reg_clk`` has its own small tree at the left end.
+
+Clock gates are ICG cells behind ``vix_clock_gate``, with their test enable on
+``scan_en``. During reset every gate's enable is forced on, so the registers
+behind it see their synchronous reset.
+
+Power
+-----
+
+VDD and VSS bumps form a 50 um checkerboard over the whole unit, each a 16 um
+landing on M9. M9 (vertical) and M8 (horizontal) form the top's mesh. M7
+straps, VDD and VSS pairs at a fixed 10.8 um pitch aligned to each tile's
+origin, join the mesh to each tile's M6 straps and to the top's own M6. A
+tile's grid is M1 and M2 rails with M5 and M6 straps, and M4 straps where the
+drop needs them. The pitch is aligned to the tile's origin, so the M7 straps
+fall at the same place in every tile, mirrored or not.
+
+The IR limit is 3% of the supply at 1.25 times power-virus power. Static drop
+is linear in load current, so that is 2.4% at virus power, the figure that
+sign-off measures. The drops of the two levels add, so the tile is given 0.8%
+and the top 1.6%. At the typical corner's 0.7 V these are 5.6 mV in the tile
+and 11.2 mV in the top. Sign-off feeds the top at the bumps and each tile only
+at the points where the top's M7 straps cross its M6 straps, so the drop along
+the tile's M6 straps is counted in the tile's budget.
+
+Test
+----
+
+Full scan uses the ASAP7 scan flops (``SDFH``), which have only an inverted
+output, so each chain inverts once per flop. Chains never cross a clock
+domain, no chain is longer than 2,500 flops, and no chain ends on a
+synchronizer's first stage.
+
+=========================  ==========  ==================================================
+Chains                     Count       Length
+=========================  ==========  ==================================================
+Tile                       8           About 290 flops each (2,304 flops in the tile)
+Unit, through tiles        32          Tile chain ``c`` of tile ``k`` then tile ``k + 4``,
+                                       about 580 flops
+Unit, top ``clk``          2           Stitched by the top's flow
+Unit, top ``reg_clk``      1           Stitched by the top's flow
+=========================  ==========  ==================================================
+
+Verification
+------------
+
+A reference model (``model/vix_model.py``) computes a job's co-ranks, bounds,
+edge pairs, records and counts, and writes the directed cases under
+``tests/cases/``. The self-checking testbench drives the unit from the
+interface specification only. Its runs are listed in
+``doc/design_review.rst`` against the findings they cover. The run
+``+test=sustained`` measures throughput and ``+test=virus`` gives the activity
+for power and IR drop.
