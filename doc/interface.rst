@@ -261,7 +261,8 @@ Probe requests
 Store backpressure
    Holding ``store_ready`` low on any lane for any time changes only when the
    records appear, never which records or their order. The latency bound only
-   applies while ``store_ready`` is high.
+   applies while ``store_ready`` is high, and from 32 cycles after a stall
+   ends, once the lane has drained what the stall held back.
 
 Resets
 ------
@@ -295,17 +296,22 @@ Core reset alone
 Register reset alone
    ``csr_ack`` stays low, and ``LEN_A``, ``LEN_B`` and a start not yet taken
    by the core are cleared. A request presented during the reset is
-   acknowledged after it ends if it is still presented. A job that the core has
-   already taken runs on, and once the reset ends STATUS shows it as in the
-   core (BUSY until it ends, then DONE), with its bounds and counts.
+   acknowledged after it ends if it is still presented. A start acknowledged
+   up to 4 ``clk`` cycles before the reset takes effect can still be cleared
+   before the core takes it, and is then lost. A job that the core has already
+   taken runs on. From the second access after the reset ends, STATUS shows it
+   as in the core (BUSY until it ends, then DONE), with its bounds and counts.
+   The first access may still read STATUS as 0.
 
 First access after a reset
    The register side sees a core reset up to 4 ``reg_clk`` cycles after it
    takes effect. A start write acknowledged in that time is cancelled, and
    STATUS then reads 0. A start write that arrives once the register side has
    seen the core reset, and before it has seen the core leave reset, is not
-   acknowledged until then, and is then accepted. Every other register access is acknowledged as usual
-   in the first cycle after ``reg_rst_n`` ends, and shows the reset values.
+   acknowledged until then, and is then accepted. A start write is
+   acknowledged within 8 ``reg_clk`` cycles after either reset ends. Every
+   other register access is acknowledged as usual in the first cycle after
+   ``reg_rst_n`` ends, and ``LEN_A`` and ``LEN_B`` show their reset values.
    The load, store and probe ports can transfer from the first cycle after the
    core reset ends, which in practice means after the next start.
 

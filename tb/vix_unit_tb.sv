@@ -1,0 +1,2193 @@
+// Intersection unit testbench
+
+`timescale 1ns/1ps
+
+module vix_unit_tb;
+
+  import vix_pkg::MERGE_WIDTH;
+  import vix_tb_pkg::*;
+
+  localparam int ELEMENTS_PER_BEAT = 4;
+  localparam int SCAN_CHAINS = 35;
+  localparam int CORE_RESET_CYCLES = 128;
+  localparam int REG_RESET_CYCLES = 8;
+  localparam int MAX_OUTSTANDING = 8;
+  localparam int MAX_PROBE_LATENCY = 64;
+  localparam int LATENCY_BOUND = 8;
+  localparam int STATUS_CLEAR_REG_CYCLES = 4;
+  localparam int START_WAIT_REG_CYCLES = 8;
+  localparam int FAULT_LIMIT = 25;
+  localparam int CASE_WORDS = 1 << 16;
+  localparam int CSR_SLOTS = 256;
+
+  // Register map
+  localparam logic [7:0] ADDR_CTRL = 8'h00;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_LEN_A = 8'h08;
+  localparam logic [7:0] ADDR_LEN_B = 8'h0C;
+  localparam logic [7:0] ADDR_TOTAL = 8'h10;
+  localparam logic [7:0] ADDR_EDGES = 8'h14;
+  localparam logic [7:0] ADDR_LANE_COUNT = 8'h20;
+  localparam logic [7:0] ADDR_BOUNDS = 8'h40;
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_PARTITIONED = 1;
+  localparam int STATUS_DONE = 2;
+
+  // Load schedules
+  localparam int SCHEDULE_CONTINUOUS = 0;
+  localparam int SCHEDULE_FIRST_BEATS_THEN_GAP = 1;
+  localparam int SCHEDULE_B_AFTER_A_FILLS = 2;
+  localparam int FIRST_BEAT_GAP_CYCLES = 20;
+
+  // Store ready patterns
+  localparam int STORE_HIGH = 0;
+  localparam int STORE_RANDOM = 1;
+  localparam int STORE_BURSTS = 2;
+  localparam int STORE_ONE_STALL = 3;
+  localparam int STALL_CYCLES = 40;
+  localparam int STALL_SETTLE_CYCLES = 32;
+
+  // Probe latency patterns
+  localparam int PROBE_FAST = 0;
+  localparam int PROBE_SLOWEST = 1;
+  localparam int PROBE_UNIFORM = 2;
+  localparam int PROBE_MIXED = 3;
+
+  // Job runner steps
+  localparam int STEP_START = 1;
+  localparam int STEP_STREAM = 2;
+  localparam int STEP_FINISH = 4;
+  localparam int STEP_RUN = STEP_START | STEP_STREAM | STEP_FINISH;
+
+  // Random streams of the core ports
+  localparam int RNG_PROBE = 0;
+  localparam int RNG_CSR = 1;
+  localparam int RNG_LOAD = 2;
+  localparam int RNG_STORE = RNG_LOAD + PORTS;
+  localparam int RNG_FILL = RNG_STORE + LANES;
+  localparam int RNG_RESET = RNG_FILL + 1;
+  localparam int RNG_STREAMS = RNG_RESET + 1;
+
+  // Unit ports
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic [LANES-1:0] load_a_valid = '0;
+  wire [LANES-1:0] load_a_ready;
+  logic [LANES*128-1:0] load_a_data = '0;
+  logic [LANES-1:0] load_b_valid = '0;
+  wire [LANES-1:0] load_b_ready;
+  logic [LANES*128-1:0] load_b_data = '0;
+  wire [LANES-1:0] store_valid;
+  logic [LANES-1:0] store_ready = '0;
+  wire [LANES*256-1:0] store_data;
+  wire [LANES*16-1:0] store_mask;
+  wire probe_req_valid;
+  logic probe_req_ready = 1'b0;
+  wire probe_req_list;
+  wire [31:0] probe_req_index;
+  logic probe_rsp_valid = 1'b0;
+  logic [31:0] probe_rsp_data = '0;
+  logic csr_req = 1'b0;
+  logic csr_write = 1'b0;
+  logic [7:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  wire csr_ack;
+  wire [31:0] csr_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  vix_unit dut (
+    .clk             (clk),
+    .reg_clk         (reg_clk),
+    .rst_n           (rst_n),
+    .reg_rst_n       (reg_rst_n),
+    .load_a_valid    (load_a_valid),
+    .load_a_ready    (load_a_ready),
+    .load_a_data     (load_a_data),
+    .load_b_valid    (load_b_valid),
+    .load_b_ready    (load_b_ready),
+    .load_b_data     (load_b_data),
+    .store_valid     (store_valid),
+    .store_ready     (store_ready),
+    .store_data      (store_data),
+    .store_mask      (store_mask),
+    .probe_req_valid (probe_req_valid),
+    .probe_req_ready (probe_req_ready),
+    .probe_req_list  (probe_req_list),
+    .probe_req_index (probe_req_index),
+    .probe_rsp_valid (probe_rsp_valid),
+    .probe_rsp_data  (probe_rsp_data),
+    .csr_req         (csr_req),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // Run settings
+  string test_name = "";
+  int unsigned seed = 1;
+  real clk_period_ns = 1.25;
+  // Run reg_clk 0.6% slower than 5 ns so that its phase against clk drifts through every value
+  real reg_period_ns = 5.03;
+  real reg_phase_ns = 1.0;
+  longint watchdog_cycles = 400000;
+
+  // Faults
+  int fault_count = 0;
+  bit bench_finished = 1'b0;
+  bit stop_requested = 1'b0;
+
+  // Random streams
+  logic [63:0] rng_state [RNG_STREAMS];
+  vix_random test_rng;
+  vix_random list_rng;
+
+  // Clock edges
+  longint clk_edge = 0;
+  longint reg_edge = 0;
+  realtime clk_rise_ns = 0.0;
+  realtime reg_rise_ns = 0.0;
+
+  // Reset pulses
+  int core_reset_requests = 0;
+  int core_reset_pulses = 0;
+  int core_reset_length = CORE_RESET_CYCLES;
+  int reg_reset_requests = 0;
+  int reg_reset_pulses = 0;
+  int reg_reset_length = REG_RESET_CYCLES;
+
+  // Core reset state
+  int core_low_run = 0;
+  int core_high_run = 0;
+  bit core_in_reset = 1'b0;
+  bit core_reset_acted = 1'b0;
+  realtime core_reset_effect_ns = -1.0e9;
+  realtime core_reset_end_ns = -1.0e9;
+  int core_resets = 0;
+
+  // Register reset state
+  int reg_low_run = 0;
+  int reg_high_run = 0;
+  bit reg_in_reset = 1'b0;
+  bit reg_reset_acted = 1'b0;
+  realtime reg_reset_end_ns = -1.0e9;
+  longint reg_reset_end_edge = 0;
+
+  // Job under test
+  vix_job job = new();
+  vix_job next_job = new();
+  bit job_active = 1'b0;
+  bit job_may_run = 1'b0;
+  int job_number = 0;
+  string job_label = "";
+  int job_step_bits = 0;
+  int job_step_request = 0;
+  int job_step_served = 0;
+
+  // Job traffic settings
+  int job_schedule = SCHEDULE_CONTINUOUS;
+  int job_gap_percent = 0;
+  int job_store_pattern = STORE_HIGH;
+  int job_store_percent = 100;
+  int job_probe_pattern = PROBE_FAST;
+  int job_probe_ready_percent = 100;
+  bit job_extra_beats = 1'b0;
+  bit job_filler_from_list = 1'b1;
+
+  // Load sources
+  bit source_enable [LANES];
+  int unsigned source_begin [PORTS];
+  int unsigned source_end [PORTS];
+  int source_beats [PORTS];
+  int source_taken [PORTS];
+  longint source_first_edge [PORTS];
+  longint source_last_edge [PORTS];
+  longint beat_edge [PORTS][$];
+  int a_blocked_run [LANES];
+  bit b_released [LANES];
+  longint source_enable_edge [LANES];
+  logic [127:0] previous_beat [PORTS];
+  bit previous_beat_valid [PORTS];
+  longint toggle_edge [PORTS][$];
+  int toggle_bits [PORTS][$];
+
+  // Store sinks
+  bit sink_pending [LANES];
+  logic [255:0] sink_pending_data [LANES];
+  logic [15:0] sink_pending_mask [LANES];
+  longint sink_first_edge [LANES];
+  int sink_taken [LANES];
+  longint sink_first_record_edge [LANES];
+  longint store_beat_edge [LANES][$];
+  logic [15:0] region [LANES][$];
+  int region_checked [LANES];
+  int store_burst_left [LANES];
+  bit store_burst_low [LANES];
+
+  // Latency monitor
+  bit latency_enforced = 1'b0;
+  longint latency_from_edge = 0;
+  longint stall_from_edge = -1;
+  longint stall_to_edge = -1;
+  bit store_held_high = 1'b1;
+  int worst_latency = 0;
+  int latency_samples = 0;
+
+  // Probe memory
+  longint probe_due_edge [$];
+  logic [31:0] probe_due_data [$];
+  bit probe_held = 1'b0;
+  logic probe_held_list = 1'b0;
+  logic [31:0] probe_held_index = '0;
+  int probe_requests = 0;
+  int job_first_probe = 0;
+  int probe_worst_outstanding = 0;
+  int probe_low_left = 0;
+
+  // Throughput window
+  longint window_first_edge = -1;
+  longint window_last_edge = -1;
+  longint window_elements = 0;
+  bit window_armed = 1'b0;
+
+  // Register port requester
+  typedef struct packed {
+    logic write;
+    logic [7:0] addr;
+    logic [31:0] wdata;
+    logic hold_through_reset;
+  } csr_request_t;
+  csr_request_t csr_queue [$];
+  csr_request_t csr_current;
+  bit csr_presenting = 1'b0;
+  longint csr_present_edge = 0;
+  realtime csr_present_ns = 0.0;
+  bit csr_may_wait = 1'b0;
+  bit csr_late_reported = 1'b0;
+  int csr_posted = 0;
+  int csr_completed = 0;
+  logic [31:0] csr_result_data [CSR_SLOTS];
+  bit csr_result_acked [CSR_SLOTS];
+  realtime last_start_ack_ns = -1.0e9;
+  realtime last_start_present_ns = -1.0e9;
+
+  // Status tracking
+  bit seen_partitioned = 1'b0;
+
+  // Directed cases
+  logic [31:0] case_words [CASE_WORDS];
+  string case_file = "tests/cases/directed.hex";
+
+  // ------------------------------------------------------------------
+  // Faults and the end of a run
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void fault(input string message);
+    fault_count++;
+    $display("[%s] ERROR %s: %s", now_text(), job_label, message);
+    if (fault_count >= FAULT_LIMIT) begin
+      stop_requested = 1'b1;
+    end
+  endfunction
+
+  function automatic void finish_bench();
+    if (bench_finished) begin
+      return;
+    end
+    bench_finished = 1'b1;
+    $display("FIGURE cycles %0d", clk_edge);
+    $display("run %s: %0d faults, %0d clk cycles, %0d jobs, %0d core resets", test_name, fault_count, clk_edge,
+             job_number, core_resets);
+    if (fault_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d faults in run %s", fault_count, test_name);
+    end
+    $finish;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Random numbers
+
+  function automatic logic [63:0] random_word(input int stream);
+    logic [63:0] x;
+    x = rng_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    rng_state[stream] = x;
+    return x * 64'h2545F4914F6CDD1D;
+  endfunction
+
+  function automatic int unsigned random_below(input int stream, input int unsigned limit);
+    logic [63:0] word;
+    if (limit == 0) begin
+      return 0;
+    end
+    word = random_word(stream);
+    return int'(word[63:32] % limit);
+  endfunction
+
+  function automatic int random_range(input int stream, input int low, input int high);
+    return low + int'(random_below(stream, high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(input int stream, input int percent);
+    return random_below(stream, 100) < percent;
+  endfunction
+
+  function automatic void seed_streams(input int unsigned value);
+    for (int s = 0; s < RNG_STREAMS; s++) begin
+      rng_state[s] = {value, 32'h9E3779B9} ^ (64'h0123456789ABCDEF * (s + 1));
+      if (rng_state[s] == 0) begin
+        rng_state[s] = 64'h1;
+      end
+      void'(random_word(s));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin : core_clock
+    #(clk_period_ns / 2.0);
+    forever begin
+      clk_rise_ns = $realtime;
+      clk = 1'b1;
+      #(clk_period_ns / 2.0);
+      clk = 1'b0;
+      #(clk_period_ns / 2.0);
+    end
+  end
+
+  initial begin : register_clock
+    #(reg_phase_ns);
+    forever begin
+      reg_rise_ns = $realtime;
+      reg_clk = 1'b1;
+      #(reg_period_ns / 2.0);
+      reg_clk = 1'b0;
+      #(reg_period_ns / 2.0);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Outputs change only at their clock edges
+
+  always @(load_a_ready or load_b_ready or store_valid or store_mask or store_data
+           or probe_req_valid or probe_req_list or probe_req_index) begin
+    if (core_reset_acted && $realtime != clk_rise_ns) begin
+      fault($sformatf("a clk output changed %0.3f ns after the last rising edge of clk (rst_n %b)",
+                      $realtime - clk_rise_ns, rst_n));
+    end
+  end
+
+  always @(csr_ack or csr_rdata) begin
+    if (reg_reset_acted && $realtime != reg_rise_ns) begin
+      fault($sformatf("a reg_clk output changed %0.3f ns after the last rising edge of reg_clk",
+                      $realtime - reg_rise_ns));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Core side: probe memory, load sources, store sinks
+
+  function automatic int port_lane(input int port);
+    return port % LANES;
+  endfunction
+
+  function automatic logic [127:0] beat_data(input int port, input int beat);
+    logic [127:0] data;
+    int list;
+    int unsigned index;
+    list = port / LANES;
+    for (int s = 0; s < ELEMENTS_PER_BEAT; s++) begin
+      index = source_begin[port] + ELEMENTS_PER_BEAT * beat + s;
+      if (index < source_end[port]) begin
+        data[32*s +: 32] = job.element(list, index);
+      end else if (job_filler_from_list && index < job.length(list)) begin
+        data[32*s +: 32] = job.element(list, index);
+      end else if (index < job.length(1 - list)) begin
+        data[32*s +: 32] = job.element(1 - list, index);
+      end else begin
+        data[32*s +: 32] = 32'(random_word(RNG_FILL));
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic int beat_elements(input int port, input int beat);
+    int remaining;
+    remaining = int'(source_end[port] - source_begin[port]) - ELEMENTS_PER_BEAT * beat;
+    return remaining > ELEMENTS_PER_BEAT ? ELEMENTS_PER_BEAT : remaining;
+  endfunction
+
+  function automatic bit source_wants(input int port);
+    int lane;
+    int other;
+    longint release_edge;
+    lane = port_lane(port);
+    if (!source_enable[lane]) begin
+      return 1'b0;
+    end
+    if (source_taken[port] >= source_beats[port]) begin
+      return job_extra_beats;
+    end
+
+    // Apply the schedule
+    if (job_schedule == SCHEDULE_FIRST_BEATS_THEN_GAP && source_taken[port] >= 1) begin
+      release_edge = 0;
+      for (int list = 0; list < 2; list++) begin
+        other = list * LANES + lane;
+        if (source_beats[other] > 0) begin
+          if (source_taken[other] == 0) begin
+            return 1'b0;
+          end
+          if (source_first_edge[other] > release_edge) begin
+            release_edge = source_first_edge[other];
+          end
+        end
+      end
+      if (clk_edge + 1 < release_edge + FIRST_BEAT_GAP_CYCLES) begin
+        return 1'b0;
+      end
+    end
+    if (job_schedule == SCHEDULE_B_AFTER_A_FILLS && port >= LANES && !b_released[lane]) begin
+      return 1'b0;
+    end
+    if (job_gap_percent > 0 && random_percent(RNG_LOAD + port, job_gap_percent)) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void clear_sources();
+    for (int p = 0; p < PORTS; p++) begin
+      source_begin[p] = 0;
+      source_end[p] = 0;
+      source_beats[p] = 0;
+      source_taken[p] = 0;
+      source_first_edge[p] = -1;
+      source_last_edge[p] = -1;
+      beat_edge[p].delete();
+      previous_beat_valid[p] = 1'b0;
+      toggle_edge[p].delete();
+      toggle_bits[p].delete();
+    end
+    for (int k = 0; k < LANES; k++) begin
+      source_enable[k] = 1'b0;
+      a_blocked_run[k] = 0;
+      b_released[k] = 1'b0;
+      sink_pending[k] = 1'b0;
+      sink_taken[k] = 0;
+      region[k].delete();
+      region_checked[k] = 0;
+      sink_first_record_edge[k] = -1;
+      store_beat_edge[k].delete();
+    end
+  endfunction
+
+  // Tell whether a start write is queued or presented
+  function automatic bit start_pending();
+    if (csr_presenting && is_start(csr_current)) begin
+      return 1'b1;
+    end
+    foreach (csr_queue[q]) begin
+      if (is_start(csr_queue[q])) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Drop the running job when the core reset takes effect. A job not yet started keeps its records.
+  function automatic void cancel_core_job();
+    for (int k = 0; k < LANES; k++) begin
+      source_enable[k] = 1'b0;
+      sink_pending[k] = 1'b0;
+      if (job_active) begin
+        job.records[k].delete();
+      end
+    end
+    job_active = 1'b0;
+    job_may_run = start_pending();
+    seen_partitioned = 1'b0;
+    probe_held = 1'b0;
+  endfunction
+
+  function automatic void record_latency(input int lane, input longint unsigned record, input longint first_edge);
+    int unsigned a_index;
+    int unsigned b_index;
+    int beat_a;
+    int beat_b;
+    longint later;
+    bit edge_record;
+    a_index = record[31:0];
+    b_index = record[63:32];
+    edge_record = b_index >= job.b_end[lane];
+    beat_a = int'((a_index - job.a_begin[lane]) / 4);
+    if (edge_record) begin
+      beat_b = job.beats[LANES + lane] - 1;
+    end else begin
+      beat_b = int'((b_index - job.b_begin[lane]) / 4);
+    end
+    if (beat_a >= beat_edge[lane].size() || (beat_b >= 0 && beat_b >= beat_edge[LANES + lane].size())) begin
+      if (!edge_record) begin
+        fault($sformatf("lane %0d record (%0d, %0d) is on the store port before its load beats", lane, a_index, b_index));
+      end
+      return;
+    end
+    later = beat_edge[lane][beat_a];
+    if (beat_b >= 0 && beat_edge[LANES + lane][beat_b] > later) begin
+      later = beat_edge[LANES + lane][beat_b];
+    end
+    if (!latency_enforced || later < latency_from_edge) begin
+      return;
+    end
+    latency_samples++;
+    if (first_edge - later > worst_latency) begin
+      worst_latency = int'(first_edge - later);
+    end
+    if (first_edge - later > LATENCY_BOUND) begin
+      fault($sformatf("lane %0d record (%0d, %0d%s) took %0d cycles from its later load beat, above %0d",
+                      lane, a_index, b_index, edge_record ? ", edge" : "", first_edge - later, LATENCY_BOUND));
+    end
+  endfunction
+
+  // Append the marked halfwords to the lane's region and check each record it completes
+  function automatic void take_store_beat(input int lane, input logic [255:0] data, input logic [15:0] mask,
+                                          input longint first_edge);
+    longint unsigned record;
+    longint unsigned expected;
+    int base;
+    if (mask != 16'h000F && mask != 16'h00FF && mask != 16'h0FFF && mask != 16'hFFFF) begin
+      fault($sformatf("lane %0d store mask %04h is not a packed record mask", lane, mask));
+    end
+    store_beat_edge[lane].push_back(clk_edge);
+    for (int h = 0; h < 16; h++) begin
+      if (mask[h]) begin
+        region[lane].push_back(data[16*h +: 16]);
+      end
+    end
+    while (region[lane].size() >= region_checked[lane] + 4) begin
+      base = region_checked[lane];
+      record = {region[lane][base + 3], region[lane][base + 2], region[lane][base + 1], region[lane][base]};
+      region_checked[lane] += 4;
+      if (!job_active) begin
+        fault($sformatf("lane %0d wrote record (%0d, %0d) with no job running", lane, record[31:0], record[63:32]));
+        continue;
+      end
+      if (job.records[lane].size() == 0) begin
+        fault($sformatf("lane %0d wrote extra record (%0d, %0d) after its %0d records", lane,
+                        record[31:0], record[63:32], job.count[lane]));
+        continue;
+      end
+      expected = job.records[lane].pop_front();
+      if (record != expected) begin
+        fault($sformatf("lane %0d record %0d is (%0d, %0d), expected (%0d, %0d)", lane, sink_taken[lane],
+                        record[31:0], record[63:32], expected[31:0], expected[63:32]));
+      end else begin
+        record_latency(lane, record, first_edge);
+      end
+      if (sink_first_record_edge[lane] < 0) begin
+        sink_first_record_edge[lane] = first_edge;
+      end
+      sink_taken[lane]++;
+    end
+  endfunction
+
+  always @(posedge clk) begin : core_ports
+    bit cycle_in_reset;
+    int outstanding;
+    int lane;
+    int list;
+    logic [127:0] data;
+    logic [255:0] beat;
+    logic [15:0] mask;
+    int latency;
+    longint due;
+
+    clk_edge++;
+    cycle_in_reset = core_in_reset;
+    if (clk_edge > watchdog_cycles && !bench_finished) begin
+      fault($sformatf("watchdog: run %s still going after %0d clk cycles", test_name, watchdog_cycles));
+      stop_requested = 1'b1;
+    end
+    if (stop_requested && !bench_finished) begin
+      $display("[%s] stopping after %0d faults", now_text(), fault_count);
+      finish_bench();
+    end
+
+    // Check the ports against reset
+    if (core_reset_acted && $isunknown({load_a_ready, load_b_ready, store_valid, probe_req_valid})) begin
+      fault("a clk control output is unknown after the core reset");
+    end
+    if (core_reset_acted && cycle_in_reset) begin
+      if (load_a_ready !== '0 || load_b_ready !== '0) begin
+        fault($sformatf("load ready %h/%h high while the core is in reset", load_a_ready, load_b_ready));
+      end
+      if (store_valid !== '0) begin
+        fault($sformatf("store_valid %h high while the core is in reset", store_valid));
+      end
+      if (probe_req_valid !== 1'b0) begin
+        fault("probe_req_valid high while the core is in reset");
+      end
+    end
+
+    // Probe requests
+    if (core_reset_acted && !cycle_in_reset) begin
+      if (probe_held && probe_req_valid !== 1'b1) begin
+        fault("probe request withdrawn before probe_req_ready");
+      end else if (probe_held && (probe_req_list !== probe_held_list || probe_req_index !== probe_held_index)) begin
+        fault("probe request changed before probe_req_ready");
+      end
+      probe_held = 1'b0;
+      if (probe_req_valid === 1'b1) begin
+        list = probe_req_list;
+        if (!job_active && !job_may_run) begin
+          fault($sformatf("probe request (list %0d, index %0d) with no job running", list, probe_req_index));
+        end else if (probe_req_index >= job.length(list)) begin
+          fault($sformatf("probe request reads list %s index %0d outside its %0d elements",
+                          list == 0 ? "A" : "B", probe_req_index, job.length(list)));
+        end
+        if (probe_req_ready) begin
+          latency = 1;
+          case (job_probe_pattern)
+            PROBE_FAST: latency = random_range(RNG_PROBE, 1, 3);
+            PROBE_SLOWEST: latency = MAX_PROBE_LATENCY;
+            PROBE_UNIFORM: latency = random_range(RNG_PROBE, 1, MAX_PROBE_LATENCY);
+            default: latency = random_percent(RNG_PROBE, 70) ? random_range(RNG_PROBE, 1, 4)
+                                                            : random_range(RNG_PROBE, 40, MAX_PROBE_LATENCY);
+          endcase
+          due = clk_edge + latency;
+          if (probe_due_edge.size() > 0 && due <= probe_due_edge[$]) begin
+            due = probe_due_edge[$] + 1;
+          end
+          probe_due_edge.push_back(due);
+          probe_due_data.push_back(job.element(list, probe_req_index));
+          probe_requests++;
+        end else begin
+          probe_held = 1'b1;
+          probe_held_list = probe_req_list;
+          probe_held_index = probe_req_index;
+        end
+      end
+    end
+
+    // Retire the response taken at this edge
+    if (probe_rsp_valid) begin
+      void'(probe_due_edge.pop_front());
+      void'(probe_due_data.pop_front());
+    end
+    outstanding = probe_due_edge.size();
+    if (outstanding > probe_worst_outstanding) begin
+      probe_worst_outstanding = outstanding;
+    end
+    if (core_reset_acted && !cycle_in_reset && outstanding > MAX_OUTSTANDING) begin
+      fault($sformatf("%0d probe requests outstanding, above %0d", outstanding, MAX_OUTSTANDING));
+    end
+
+    // Load beats
+    for (int p = 0; p < PORTS; p++) begin
+      bit ready;
+      bit valid;
+      lane = port_lane(p);
+      ready = p < LANES ? load_a_ready[lane] : load_b_ready[lane];
+      valid = p < LANES ? load_a_valid[lane] : load_b_valid[lane];
+      if (!core_reset_acted || cycle_in_reset) begin
+        continue;
+      end
+      if (ready === 1'b1 && (!job_active && !job_may_run)) begin
+        fault($sformatf("lane %0d load %s ready with no job running", lane, p < LANES ? "A" : "B"));
+      end else if (ready === 1'b1 && job_active && source_taken[p] >= job.beats[p]) begin
+        fault($sformatf("lane %0d load %s ready after all %0d beats of its segment", lane,
+                        p < LANES ? "A" : "B", job.beats[p]));
+      end
+      if (valid && ready === 1'b1) begin
+        if (source_taken[p] >= source_beats[p]) begin
+          fault($sformatf("lane %0d load %s took a beat beyond its %0d beats", lane, p < LANES ? "A" : "B",
+                          source_beats[p]));
+          continue;
+        end
+        data = p < LANES ? load_a_data[128*lane +: 128] : load_b_data[128*lane +: 128];
+        if (previous_beat_valid[p]) begin
+          toggle_edge[p].push_back(clk_edge);
+          toggle_bits[p].push_back($countones(data ^ previous_beat[p]));
+        end
+        previous_beat[p] = data;
+        previous_beat_valid[p] = 1'b1;
+        beat_edge[p].push_back(clk_edge);
+        if (source_taken[p] == 0) begin
+          source_first_edge[p] = clk_edge;
+        end
+        source_last_edge[p] = clk_edge;
+        if (window_armed && clk_edge > window_first_edge && clk_edge <= window_last_edge) begin
+          window_elements += beat_elements(p, source_taken[p]);
+        end
+        source_taken[p]++;
+      end
+      if (p < LANES) begin
+        if (valid && ready !== 1'b1 && source_taken[p] < source_beats[p]) begin
+          a_blocked_run[lane]++;
+        end else begin
+          a_blocked_run[lane] = 0;
+        end
+        if (source_enable[lane] && (a_blocked_run[lane] >= 4 || source_taken[p] >= source_beats[p]
+                                    || clk_edge > source_enable_edge[lane] + 64)) begin
+          b_released[lane] = 1'b1;
+        end
+      end
+    end
+
+    // Store beats
+    for (int k = 0; k < LANES; k++) begin
+      if (!core_reset_acted || cycle_in_reset) begin
+        continue;
+      end
+      beat = store_data[256*k +: 256];
+      mask = store_mask[16*k +: 16];
+      if (sink_pending[k]) begin
+        if (store_valid[k] !== 1'b1) begin
+          fault($sformatf("lane %0d store_valid fell before store_ready", k));
+        end else if (beat !== sink_pending_data[k] || mask !== sink_pending_mask[k]) begin
+          fault($sformatf("lane %0d store beat changed before store_ready", k));
+        end
+      end
+      if (store_valid[k] === 1'b1) begin
+        if (!sink_pending[k]) begin
+          sink_first_edge[k] = clk_edge;
+        end
+        if (store_ready[k]) begin
+          take_store_beat(k, beat, mask, sink_first_edge[k]);
+          sink_pending[k] = 1'b0;
+        end else begin
+          sink_pending[k] = 1'b1;
+          sink_pending_data[k] = beat;
+          sink_pending_mask[k] = mask;
+        end
+      end else begin
+        sink_pending[k] = 1'b0;
+      end
+    end
+
+    // Follow the core reset pin
+    if (!rst_n) begin
+      core_high_run = 0;
+      core_low_run++;
+      if (core_low_run == 2) begin
+        core_in_reset = 1'b1;
+        core_reset_acted = 1'b1;
+        core_reset_effect_ns = $realtime;
+        core_resets++;
+        $display("[%s] core reset takes effect, %0d probe responses outstanding", now_text(), probe_due_edge.size());
+        cancel_core_job();
+      end
+    end else begin
+      core_low_run = 0;
+      core_high_run++;
+      if (core_high_run == 2 && core_in_reset) begin
+        core_in_reset = 1'b0;
+        core_reset_end_ns = $realtime;
+      end
+    end
+
+    // Drive the probe response and ready
+    if (probe_due_edge.size() > 0 && probe_due_edge[0] == clk_edge + 1) begin
+      probe_rsp_valid <= 1'b1;
+      probe_rsp_data <= probe_due_data[0];
+    end else begin
+      probe_rsp_valid <= 1'b0;
+      probe_rsp_data <= 32'(random_word(RNG_PROBE));
+    end
+    if (probe_low_left > 0) begin
+      probe_low_left--;
+      probe_req_ready <= 1'b0;
+    end else if (job_probe_ready_percent < 100 && random_percent(RNG_PROBE, 100 - job_probe_ready_percent)) begin
+      probe_low_left = random_percent(RNG_PROBE, 20) ? random_range(RNG_PROBE, 5, 40) : 0;
+      probe_req_ready <= 1'b0;
+    end else begin
+      probe_req_ready <= 1'b1;
+    end
+
+    // Drive the load sources
+    for (int p = 0; p < PORTS; p++) begin
+      bit offer;
+      lane = port_lane(p);
+      offer = source_wants(p);
+      if (offer) begin
+        data = beat_data(p, source_taken[p]);
+      end else begin
+        data = p < LANES ? load_a_data[128*lane +: 128] : load_b_data[128*lane +: 128];
+      end
+      if (p < LANES) begin
+        load_a_valid[lane] <= offer;
+        load_a_data[128*lane +: 128] <= data;
+      end else begin
+        load_b_valid[lane] <= offer;
+        load_b_data[128*lane +: 128] <= data;
+      end
+    end
+
+    // Drive the store sinks
+    for (int k = 0; k < LANES; k++) begin
+      bit ready;
+      case (job_store_pattern)
+        STORE_HIGH: ready = 1'b1;
+        STORE_RANDOM: ready = random_percent(RNG_STORE + k, job_store_percent);
+        STORE_ONE_STALL: begin
+          if (stall_from_edge < 0 && store_valid[k] === 1'b1 && job_active) begin
+            stall_from_edge = clk_edge + 4;
+            stall_to_edge = stall_from_edge + STALL_CYCLES;
+            latency_from_edge = stall_to_edge + STALL_SETTLE_CYCLES;
+          end
+          ready = !(stall_from_edge >= 0 && clk_edge + 1 >= stall_from_edge && clk_edge + 1 < stall_to_edge);
+        end
+        default: begin
+          if (store_burst_left[k] == 0) begin
+            store_burst_low[k] = !store_burst_low[k];
+            store_burst_left[k] = store_burst_low[k] ? random_range(RNG_STORE + k, 1, 40)
+                                                     : random_range(RNG_STORE + k, 1, 60);
+          end
+          store_burst_left[k]--;
+          ready = !store_burst_low[k];
+        end
+      endcase
+      if (!ready) begin
+        store_held_high = 1'b0;
+      end
+      store_ready[k] <= ready;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Register port requester
+
+  function automatic bit is_start(input csr_request_t request);
+    return request.write && request.addr[7:2] == ADDR_CTRL[7:2] && request.wdata[0];
+  endfunction
+
+  function automatic bit start_may_wait();
+    realtime window;
+    window = START_WAIT_REG_CYCLES * reg_period_ns;
+    return !rst_n || core_in_reset || $realtime < core_reset_end_ns + window
+           || $realtime < reg_reset_end_ns + window;
+  endfunction
+
+  always @(posedge reg_clk) begin : register_port
+    bit cycle_in_reset;
+    longint effective_edge;
+    int slot;
+
+    reg_edge++;
+    cycle_in_reset = reg_in_reset;
+
+    // Take the acknowledge
+    if (reg_reset_acted && $isunknown(csr_ack)) begin
+      fault("csr_ack is unknown after the register reset");
+    end
+    if (reg_reset_acted && csr_ack === 1'b1) begin
+      if (cycle_in_reset) begin
+        fault("csr_ack high while the register port is in reset");
+      end else if (!csr_presenting) begin
+        fault("csr_ack with no request presented");
+      end else if (reg_edge < csr_present_edge + 2) begin
+        fault("csr_ack in the cycle a request was first presented");
+      end else begin
+        effective_edge = csr_present_edge > reg_reset_end_edge ? csr_present_edge : reg_reset_end_edge;
+        if (!csr_may_wait && reg_edge != effective_edge + 2) begin
+          fault($sformatf("csr_ack for address %02h came %0d cycles after the request, not 1",
+                          csr_current.addr, reg_edge - effective_edge - 1));
+        end
+        if (is_start(csr_current) && core_in_reset
+            && $realtime > core_reset_effect_ns + STATUS_CLEAR_REG_CYCLES * reg_period_ns) begin
+          fault("start acknowledged while the core is in reset");
+        end
+        if (csr_current.write && csr_rdata !== '0) begin
+          fault($sformatf("csr_rdata %h on a write acknowledge, not 0", csr_rdata));
+        end
+        slot = csr_completed % CSR_SLOTS;
+        csr_result_data[slot] = csr_rdata;
+        csr_result_acked[slot] = 1'b1;
+        if (is_start(csr_current)) begin
+          last_start_ack_ns = $realtime;
+        end
+        csr_completed++;
+        csr_presenting = 1'b0;
+      end
+    end
+
+    // Watch for a missing acknowledge
+    if (csr_presenting && is_start(csr_current) && start_may_wait()) begin
+      csr_may_wait = 1'b1;
+    end
+    if (reg_reset_acted && csr_presenting && !cycle_in_reset && !csr_late_reported) begin
+      effective_edge = csr_present_edge > reg_reset_end_edge ? csr_present_edge : reg_reset_end_edge;
+      if (!csr_may_wait && reg_edge >= effective_edge + 2) begin
+        fault($sformatf("no csr_ack in the cycle after the request to address %02h", csr_current.addr));
+        csr_late_reported = 1'b1;
+      end
+      if (csr_may_wait && rst_n && !core_in_reset
+          && $realtime > core_reset_end_ns + START_WAIT_REG_CYCLES * reg_period_ns
+          && $realtime > reg_reset_end_ns + START_WAIT_REG_CYCLES * reg_period_ns
+          && $realtime > csr_present_ns + START_WAIT_REG_CYCLES * reg_period_ns) begin
+        fault("start write not acknowledged after the core left reset");
+        csr_late_reported = 1'b1;
+      end
+    end
+
+    // Follow the register reset pin
+    if (!reg_rst_n) begin
+      reg_high_run = 0;
+      reg_low_run++;
+      if (reg_low_run == 2) begin
+        reg_in_reset = 1'b1;
+        reg_reset_acted = 1'b1;
+        if (csr_presenting && !csr_current.hold_through_reset) begin
+          slot = csr_completed % CSR_SLOTS;
+          csr_result_data[slot] = 'x;
+          csr_result_acked[slot] = 1'b0;
+            csr_completed++;
+          csr_presenting = 1'b0;
+        end
+      end
+    end else begin
+      reg_low_run = 0;
+      reg_high_run++;
+      if (reg_high_run == 2 && reg_in_reset) begin
+        reg_in_reset = 1'b0;
+        reg_reset_end_ns = $realtime;
+        reg_reset_end_edge = reg_edge;
+      end
+    end
+
+    // Present the next request
+    if (!csr_presenting && csr_queue.size() > 0 && (!reg_in_reset || csr_queue[0].hold_through_reset)) begin
+      csr_current = csr_queue.pop_front();
+      csr_presenting = 1'b1;
+      csr_present_edge = reg_edge;
+      csr_present_ns = $realtime;
+      csr_late_reported = 1'b0;
+      csr_may_wait = is_start(csr_current) && start_may_wait();
+      if (is_start(csr_current)) begin
+        last_start_present_ns = $realtime;
+      end
+    end
+    if (csr_presenting) begin
+      csr_req <= 1'b1;
+      csr_write <= csr_current.write;
+      csr_addr <= csr_current.addr;
+      csr_wdata <= csr_current.wdata;
+    end else begin
+      csr_req <= 1'b0;
+      csr_write <= 1'(random_word(RNG_CSR));
+      csr_addr <= 8'(random_word(RNG_CSR));
+      csr_wdata <= 32'(random_word(RNG_CSR));
+    end
+  end
+
+  function automatic int csr_post(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                                   input bit hold_through_reset = 1'b0);
+    csr_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.hold_through_reset = hold_through_reset;
+    csr_queue.push_back(request);
+    csr_posted++;
+    return csr_posted - 1;
+  endfunction
+
+  task automatic csr_wait(input int id, output logic [31:0] data, output bit acked);
+    int waited;
+    waited = 0;
+    while (csr_completed <= id) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > 4000) begin
+        fault("register access never completed");
+        stop_requested = 1'b1;
+        waited = 0;
+      end
+    end
+    data = csr_result_data[id % CSR_SLOTS];
+    acked = csr_result_acked[id % CSR_SLOTS];
+  endtask
+
+  task automatic csr_write_register(input logic [7:0] addr, input logic [31:0] wdata);
+    logic [31:0] data;
+    bit acked;
+    csr_wait(csr_post(1'b1, addr, wdata), data, acked);
+  endtask
+
+  task automatic csr_read_register(input logic [7:0] addr, output logic [31:0] data);
+    bit acked;
+    csr_wait(csr_post(1'b0, addr, '0), data, acked);
+  endtask
+
+  task automatic expect_register(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    csr_read_register(addr, data);
+    if (data !== expected) begin
+      fault($sformatf("%s: address %02h reads %h, expected %h", what, addr, data, expected));
+    end
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_reg(input int cycles);
+    repeat (cycles) @(posedge reg_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  // Pulse each reset pin from its own process, so that a test goes on while the pin is low.
+  // Each pulse falls inside a cycle and lasts exactly the given number of cycles.
+  initial begin : core_reset_driver
+    realtime offset;
+    forever begin
+      @(posedge clk);
+      if (core_reset_requests != core_reset_pulses) begin
+        offset = clk_period_ns * (0.2 + 0.6 * real'(random_below(RNG_RESET, 1000)) / 1000.0);
+        #(offset);
+        rst_n = 1'b0;
+        #(clk_period_ns * core_reset_length);
+        rst_n = 1'b1;
+        core_reset_pulses = core_reset_requests;
+      end
+    end
+  end
+
+  initial begin : register_reset_driver
+    realtime offset;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_reset_requests != reg_reset_pulses) begin
+        offset = reg_period_ns * (0.2 + 0.6 * real'(random_below(RNG_RESET, 1000)) / 1000.0);
+        #(offset);
+        reg_rst_n = 1'b0;
+        #(reg_period_ns * reg_reset_length);
+        reg_rst_n = 1'b1;
+        reg_reset_pulses = reg_reset_requests;
+      end
+    end
+  end
+
+  task automatic start_core_reset(input int cycles);
+    core_reset_length = cycles;
+    core_reset_requests++;
+  endtask
+
+  task automatic start_reg_reset(input int cycles);
+    reg_reset_length = cycles;
+    reg_reset_requests++;
+  endtask
+
+  task automatic wait_reset_pulses();
+    while (core_reset_pulses != core_reset_requests || reg_reset_pulses != reg_reset_requests) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    start_core_reset(cycles);
+    wait_reset_pulses();
+  endtask
+
+  task automatic reg_reset_pulse(input int cycles);
+    start_reg_reset(cycles);
+    wait_reset_pulses();
+  endtask
+
+  // Hold both pins from time zero for their minimum lengths, releasing the shorter register reset first
+  task automatic initial_resets();
+    #(reg_period_ns * REG_RESET_CYCLES);
+    reg_rst_n = 1'b1;
+    #(clk_period_ns * CORE_RESET_CYCLES - reg_period_ns * REG_RESET_CYCLES);
+    rst_n = 1'b1;
+    wait_reg(3);
+    while (core_in_reset || reg_in_reset) begin
+      @(posedge reg_clk);
+    end
+  endtask
+
+  task automatic wait_core_reset_over();
+    while (!rst_n || core_in_reset) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // List generation
+
+  task automatic make_lists(input int na, input int nb, input int shape, input int pair_percent);
+    next_job = new();
+    next_job.make_lists(list_rng, na, nb, shape, pair_percent);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Job steps
+
+  task automatic set_traffic(input int schedule, input int gap_percent, input int store_pattern,
+                             input int store_percent, input int probe_pattern, input int probe_ready_percent);
+    job_schedule = schedule;
+    job_gap_percent = gap_percent;
+    job_store_pattern = store_pattern;
+    job_store_percent = store_percent;
+    job_probe_pattern = probe_pattern;
+    job_probe_ready_percent = probe_ready_percent;
+  endtask
+
+  // Make the next job's lists the job under test
+  task automatic prepare_job(input string label);
+    job_number++;
+    job_label = $sformatf("job %0d %s", job_number, label);
+    job = next_job;
+    job.compute();
+    job_first_probe = probe_requests;
+    if (job.problem != "") begin
+      fault(job.problem);
+    end
+    clear_sources();
+    latency_enforced = job_store_pattern == STORE_HIGH || job_store_pattern == STORE_ONE_STALL;
+    latency_from_edge = job_store_pattern == STORE_ONE_STALL ? longint'(1) << 40 : 0;
+    stall_from_edge = -1;
+    stall_to_edge = -1;
+    seen_partitioned = 1'b0;
+    $display("[%s] %s: na %0d, nb %0d, expected total %0d, edges %b", now_text(), job_label, job.na, job.nb,
+             job.total, job.edges);
+  endtask
+
+  function automatic bit job_is_slow();
+    return longint'(job.na) + longint'(job.nb) >= 256;
+  endfunction
+
+  task automatic check_status_word(input logic [31:0] status, input string when_text);
+    if (status[31:3] !== '0) begin
+      fault($sformatf("STATUS %h has bits above DONE %s", status, when_text));
+    end
+    if (job_active) begin
+      if (status[STATUS_DONE] === 1'b1 && status[STATUS_BUSY] !== 1'b0) begin
+        fault($sformatf("STATUS %h shows DONE with BUSY %s", status, when_text));
+      end
+      if (status[STATUS_DONE] !== 1'b1 && status[STATUS_BUSY] !== 1'b1) begin
+        fault($sformatf("STATUS %h shows neither BUSY nor DONE during a job %s", status, when_text));
+      end
+      if (status[STATUS_DONE] === 1'b1 && status[STATUS_PARTITIONED] !== 1'b1) begin
+        fault($sformatf("STATUS %h shows DONE without PARTITIONED %s", status, when_text));
+      end
+      if (seen_partitioned && status[STATUS_PARTITIONED] !== 1'b1) begin
+        fault($sformatf("STATUS %h lost PARTITIONED %s", status, when_text));
+      end
+      if (status[STATUS_PARTITIONED] === 1'b1) begin
+        seen_partitioned = 1'b1;
+      end
+    end
+  endtask
+
+  // Write the lengths and the start, then read STATUS in the next cycle
+  task automatic start_job();
+    int start_id;
+    int status_id;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit acked;
+    csr_write_register(ADDR_LEN_A, job.na);
+    csr_write_register(ADDR_LEN_B, job.nb);
+    start_id = csr_post(1'b1, ADDR_CTRL, 32'h1);
+    status_id = csr_post(1'b0, ADDR_STATUS, '0);
+    job_active = 1'b1;
+    csr_wait(start_id, data, acked);
+    if (!acked) begin
+      fault("start write was dropped");
+    end
+    csr_wait(status_id, status, acked);
+    if (status[STATUS_BUSY] !== 1'b1 && !(status[STATUS_DONE] === 1'b1 && !job_is_slow())) begin
+      fault($sformatf("STATUS %h in the first read after the start, BUSY not set", status));
+    end
+    if (job_is_slow() && status[2:0] !== 3'b001) begin
+      fault($sformatf("STATUS %h in the first read after the start, expected BUSY alone", status));
+    end
+    check_status_word(status, "after the start");
+  endtask
+
+  task automatic wait_status_bit(input int bit_index, input int limit_reg_cycles, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    status = '0;
+    while (status[bit_index] !== 1'b1) begin
+      csr_read_register(ADDR_STATUS, status);
+      check_status_word(status, "while polling");
+      polls++;
+      if (polls * 2 > limit_reg_cycles) begin
+        fault($sformatf("STATUS bit %0d not set after %0d reg_clk cycles (STATUS %h)", bit_index,
+                        limit_reg_cycles, status));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [7:0] bound_address(input int lane, input int field);
+    return ADDR_BOUNDS + 8'(16 * lane + 4 * field);
+  endfunction
+
+  // Read the edges and bounds, check them and hand them to the sources
+  task automatic read_bounds();
+    logic [31:0] data;
+    logic [31:0] expected;
+    int unsigned value [4];
+    csr_read_register(ADDR_EDGES, data);
+    if (data !== {25'b0, job.edges}) begin
+      fault($sformatf("EDGES reads %h, expected %h", data, job.edges));
+    end
+    for (int k = 0; k < LANES; k++) begin
+      for (int field = 0; field < 4; field++) begin
+        csr_read_register(bound_address(k, field), data);
+        case (field)
+          0: expected = job.a_begin[k];
+          1: expected = job.a_end[k];
+          2: expected = job.b_begin[k];
+          default: expected = job.b_end[k];
+        endcase
+        if (data !== expected) begin
+          fault($sformatf("lane %0d %s reads %0d, expected %0d", k,
+                          field == 0 ? "A_BEGIN" : field == 1 ? "A_END" : field == 2 ? "B_BEGIN" : "B_END",
+                          data, expected));
+        end
+        value[field] = data;
+      end
+
+      // Keep streamed beats inside the lists
+      if (value[0] > job.na) value[0] = job.na;
+      if (value[1] > job.na || value[1] < value[0]) value[1] = value[0];
+      if (value[2] > job.nb) value[2] = job.nb;
+      if (value[3] > job.nb || value[3] < value[2]) value[3] = value[2];
+      source_begin[k] = value[0];
+      source_end[k] = value[1];
+      source_begin[LANES + k] = value[2];
+      source_end[LANES + k] = value[3];
+      source_beats[k] = int'((value[1] - value[0] + 3) / 4);
+      source_beats[LANES + k] = int'((value[3] - value[2] + 3) / 4);
+    end
+  endtask
+
+  task automatic enable_sources();
+    @(posedge clk);
+    for (int k = 0; k < LANES; k++) begin
+      source_enable[k] = 1'b1;
+      source_enable_edge[k] = clk_edge;
+    end
+  endtask
+
+  // Wait for DONE and check everything the job left
+  task automatic finish_job_checks(input int limit_reg_cycles);
+    logic [31:0] status;
+    logic [31:0] data;
+    wait_status_bit(STATUS_DONE, limit_reg_cycles, status);
+    if (status[STATUS_DONE] !== 1'b1) begin
+      return;
+    end
+    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_PARTITIONED] !== 1'b1) begin
+      fault($sformatf("STATUS %h at the end of a job, expected PARTITIONED and DONE", status));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (source_taken[p] != source_beats[p]) begin
+        fault($sformatf("DONE with lane %0d load %s at %0d of %0d beats", port_lane(p), p < LANES ? "A" : "B",
+                        source_taken[p], source_beats[p]));
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (region[k].size() != 4 * job.count[k]) begin
+        fault($sformatf("DONE with lane %0d region holding %0d halfwords for %0d records", k, region[k].size(),
+                        job.count[k]));
+      end
+      if (job.records[k].size() != 0) begin
+        fault($sformatf("DONE with lane %0d still owing %0d of %0d records", k, job.records[k].size(),
+                        job.count[k]));
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      csr_read_register(ADDR_LANE_COUNT + 8'(4 * k), data);
+      if (data !== job.count[k]) begin
+        fault($sformatf("LANE_COUNT %0d reads %0d, expected %0d", k, data, job.count[k]));
+      end
+    end
+    csr_read_register(ADDR_TOTAL, data);
+    if (data !== job.total) begin
+      fault($sformatf("TOTAL reads %0d, expected %0d", data, job.total));
+    end
+  endtask
+
+  function automatic int job_reg_cycle_limit();
+    longint total;
+    total = longint'(job.na) + longint'(job.nb);
+    return 2000 + int'(total / 8);
+  endfunction
+
+  // Run the job steps from this one process. Verilator inlines a task at every call site, and calling
+  // the steps from here alone keeps the compiled bench small.
+  initial begin : job_runner
+    logic [31:0] status;
+    forever begin
+      @(posedge reg_clk);
+      if (job_step_request != job_step_served) begin
+        if ((job_step_bits & STEP_START) != 0) begin
+          start_job();
+        end
+        if ((job_step_bits & STEP_STREAM) != 0) begin
+          wait_status_bit(STATUS_PARTITIONED, 3000, status);
+          read_bounds();
+          enable_sources();
+        end
+        if ((job_step_bits & STEP_FINISH) != 0) begin
+          finish_job_checks(job_reg_cycle_limit());
+          end_job();
+        end
+        job_step_served = job_step_request;
+      end
+    end
+  end
+
+  task automatic job_steps(input int steps);
+    job_step_bits = steps;
+    job_step_request++;
+    while (job_step_served != job_step_request) begin
+      @(posedge reg_clk);
+    end
+  endtask
+
+  task automatic end_job();
+    // Let any late traffic show before the job is closed
+    wait_clk(16);
+    $display("[%s] %s: done, %0d probe reads, %0d records", now_text(), job_label,
+             probe_requests - job_first_probe, job.total);
+    job_active = 1'b0;
+    job_extra_beats = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      source_enable[k] = 1'b0;
+    end
+    wait_clk(2);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Directed cases from the model
+
+  function automatic string case_name(input int base);
+    string name;
+    name = "";
+    for (int w = 0; w < 8; w++) begin
+      for (int c = 3; c >= 0; c--) begin
+        byte character;
+        character = case_words[base + w][8*c +: 8];
+        if (character != " ") begin
+          name = {name, $sformatf("%c", character)};
+        end
+      end
+    end
+    return name;
+  endfunction
+
+  task automatic test_directed();
+    int cursor;
+    int cases;
+    string name;
+    int schedule;
+    int unsigned file_bounds [4*LANES];
+    int unsigned file_edges;
+    int unsigned file_counts [LANES];
+    int unsigned file_total;
+
+    for (int w = 0; w < CASE_WORDS; w++) begin
+      case_words[w] = 32'hDEAD_BEEF;
+    end
+    $readmemh(case_file, case_words);
+    cases = case_words[0];
+    if (cases == 32'hDEAD_BEEF || cases == 0) begin
+      fault($sformatf("no cases read from %s", case_file));
+      return;
+    end
+    $display("[%s] %0d directed cases from %s", now_text(), cases, case_file);
+    cursor = 1;
+    for (int c = 0; c < cases; c++) begin
+      name = case_name(cursor);
+      cursor += 8;
+      schedule = case_words[cursor];
+      next_job = new();
+      next_job.list_a = new[case_words[cursor + 1]];
+      next_job.list_b = new[case_words[cursor + 2]];
+      cursor += 3;
+      foreach (next_job.list_a[i]) next_job.list_a[i] = case_words[cursor + i];
+      cursor += next_job.list_a.size();
+      foreach (next_job.list_b[j]) next_job.list_b[j] = case_words[cursor + j];
+      cursor += next_job.list_b.size();
+      for (int w = 0; w < 4 * LANES; w++) file_bounds[w] = case_words[cursor + w];
+      cursor += 4 * LANES;
+      file_edges = case_words[cursor];
+      cursor++;
+      for (int k = 0; k < LANES; k++) file_counts[k] = case_words[cursor + k];
+      cursor += LANES;
+      file_total = case_words[cursor];
+      cursor++;
+
+      set_traffic(schedule, 0, STORE_HIGH, 100, c % 2 == 0 ? PROBE_MIXED : PROBE_UNIFORM, c % 3 == 0 ? 70 : 100);
+      prepare_job(name);
+
+      // Hold the file to the bench reference
+      for (int k = 0; k < LANES; k++) begin
+        if (file_bounds[4*k] != job.a_begin[k] || file_bounds[4*k+1] != job.a_end[k]
+            || file_bounds[4*k+2] != job.b_begin[k] || file_bounds[4*k+3] != job.b_end[k]) begin
+          fault($sformatf("case file and bench reference differ on lane %0d bounds", k));
+        end
+        if (file_counts[k] != job.count[k]) begin
+          fault($sformatf("case file and bench reference differ on lane %0d count", k));
+        end
+        for (int r = 0; r < file_counts[k]; r++) begin
+          longint unsigned record;
+          record = {case_words[cursor + 1], case_words[cursor]};
+          cursor += 2;
+          if (r < job.records[k].size() && record != job.records[k][r]) begin
+            fault($sformatf("case file and bench reference differ on lane %0d record %0d", k, r));
+          end
+        end
+      end
+      if (file_edges != job.edges || file_total != job.total) begin
+        fault("case file and bench reference differ on edges or total");
+      end
+      job_steps(STEP_RUN);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random jobs
+
+  // Cycle through the list shapes so that every run sees each of them
+  task automatic random_job_lists(input int number);
+    next_job = new();
+    next_job.make_random(list_rng, number % SHAPES);
+  endtask
+
+  task automatic test_random();
+    int schedule;
+    for (int n = 0; n < 3 * SHAPES; n++) begin
+      random_job_lists(n);
+      schedule = n % 5 == 4 ? SCHEDULE_FIRST_BEATS_THEN_GAP : n % 5 == 2 ? SCHEDULE_B_AFTER_A_FILLS
+                                                                         : SCHEDULE_CONTINUOUS;
+      set_traffic(schedule, test_rng.range(0, 3) * 15, STORE_HIGH, 100,
+                  test_rng.below(4), test_rng.percent(50) ? 100 : test_rng.range(30, 90));
+      prepare_job($sformatf("random %0d", n));
+      job_steps(STEP_RUN);
+    end
+  endtask
+
+  task automatic test_backpressure();
+    for (int n = 0; n < 12; n++) begin
+      if (n % 3 == 2) begin
+        // Stall once early, then hold store_ready high over a long tail
+        make_lists(6000, 5600, SHAPE_MIXED, 50);
+        set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_ONE_STALL, 100, PROBE_FAST, 100);
+      end else begin
+        random_job_lists(n);
+        set_traffic(SCHEDULE_CONTINUOUS, test_rng.range(0, 2) * 20, n % 3 == 0 ? STORE_RANDOM : STORE_BURSTS,
+                    test_rng.range(10, 80), PROBE_FAST, 100);
+      end
+      job_extra_beats = 1'b1;
+      job_filler_from_list = test_rng.percent(50);
+      prepare_job($sformatf("backpressure %0d", n));
+      job_steps(STEP_RUN);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Probe port
+
+  task automatic test_probe();
+    vix_job saved;
+    make_lists(3000, 2100, SHAPE_MIXED, 40);
+    saved = next_job;
+    for (int n = 0; n < 5; n++) begin
+      next_job = new();
+      next_job.list_a = saved.list_a;
+      next_job.list_b = saved.list_b;
+      case (n)
+        0: set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_FAST, 100);
+        1: set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_SLOWEST, 100);
+        2: set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_UNIFORM, 25);
+        3: set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_MIXED, 60);
+        default: set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_UNIFORM, 100);
+      endcase
+      prepare_job($sformatf("probe pattern %0d", n));
+      job_steps(STEP_RUN);
+    end
+    $display("[%s] worst probe requests outstanding %0d", now_text(), probe_worst_outstanding);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register collisions
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] before_status;
+    int requests_before;
+    int unsigned old_na;
+    int unsigned old_nb;
+
+    // Read the reset values
+    job_label = "reset values";
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after reset");
+    expect_register(ADDR_LEN_A, 32'h0, "LEN_A after reset");
+    expect_register(ADDR_LEN_B, 32'h0, "LEN_B after reset");
+    expect_register(ADDR_TOTAL, 32'h0, "TOTAL after reset");
+    expect_register(ADDR_EDGES, 32'h0, "EDGES after reset");
+    for (int k = 0; k < LANES; k++) begin
+      expect_register(ADDR_LANE_COUNT + 8'(4 * k), 32'h0, "LANE_COUNT after reset");
+      for (int field = 0; field < 4; field++) begin
+        expect_register(bound_address(k, field), 32'h0, "bounds after reset");
+      end
+    end
+
+    // Write and read the lengths through every byte offset
+    csr_write_register(ADDR_LEN_A | 8'h1, 32'h0000_1234);
+    expect_register(ADDR_LEN_A | 8'h3, 32'h0000_1234, "LEN_A through ignored address bits");
+    csr_write_register(ADDR_LEN_B | 8'h2, 32'hFFFF_FFF0);
+    expect_register(ADDR_LEN_B, 32'hFFFF_FFF0, "LEN_B");
+
+    // Write read-only and unused addresses
+    csr_write_register(ADDR_STATUS, 32'h7);
+    csr_write_register(ADDR_TOTAL, 32'h55);
+    csr_write_register(ADDR_EDGES, 32'h7F);
+    csr_write_register(8'h18, 32'hFFFF_FFFF);
+    csr_write_register(8'h1C, 32'hFFFF_FFFF);
+    csr_write_register(8'hC0, 32'hFFFF_FFFF);
+    csr_write_register(8'hFC, 32'hFFFF_FFFF);
+    csr_write_register(ADDR_LANE_COUNT, 32'h9);
+    csr_write_register(bound_address(3, 2), 32'h9);
+    csr_write_register(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after writes to read-only registers and CTRL without START");
+    expect_register(ADDR_TOTAL, 32'h0, "TOTAL after a write");
+    expect_register(ADDR_EDGES, 32'h0, "EDGES after a write");
+    expect_register(ADDR_LANE_COUNT, 32'h0, "LANE_COUNT after a write");
+    expect_register(bound_address(3, 2), 32'h0, "B_BEGIN after a write");
+    expect_register(8'h18, 32'h0, "unused address");
+    expect_register(8'h1C, 32'h0, "unused address");
+    expect_register(8'hC0, 32'h0, "unused address");
+    expect_register(8'hFC, 32'h0, "unused address");
+    expect_register(ADDR_CTRL, 32'h0, "CTRL");
+    expect_register(ADDR_LEN_A, 32'h0000_1234, "LEN_A after other writes");
+    if (probe_requests != 0) begin
+      fault("probe requests without a start");
+    end
+
+    // Offer beats with no job, which no lane may take
+    job_label = "beats between jobs";
+    job_extra_beats = 1'b1;
+    clear_sources();
+    for (int k = 0; k < LANES; k++) begin
+      source_enable[k] = 1'b1;
+    end
+    wait_clk(40);
+    job_extra_beats = 1'b0;
+    clear_sources();
+    wait_clk(2);
+
+    // A first job, finished
+    make_lists(1200, 1500, SHAPE_MIXED, 50);
+    set_traffic(SCHEDULE_CONTINUOUS, 10, STORE_HIGH, 100, PROBE_SLOWEST, 100);
+    prepare_job("first job");
+    job_steps(STEP_RUN);
+
+    // Read STATUS right after a second start, and the bounds before PARTITIONED
+    make_lists(2000, 1800, SHAPE_CLUSTERED, 30);
+    set_traffic(SCHEDULE_CONTINUOUS, 10, STORE_HIGH, 100, PROBE_SLOWEST, 50);
+    prepare_job("status after start");
+    job_steps(STEP_START);
+    csr_read_register(ADDR_STATUS, before_status);
+    check_status_word(before_status, "before reading bounds early");
+    csr_read_register(ADDR_EDGES, data);
+    if (data !== '0) fault($sformatf("EDGES reads %h before PARTITIONED", data));
+    for (int k = LANES - 1; k >= 0; k--) begin
+      for (int field = 0; field < 4; field++) begin
+        csr_read_register(bound_address(k, field), data);
+        if (data !== '0 && before_status[STATUS_PARTITIONED] === 1'b0) begin
+          csr_read_register(ADDR_STATUS, status);
+          if (status[STATUS_PARTITIONED] !== 1'b1) begin
+            fault($sformatf("lane %0d bound %0d reads %0d before PARTITIONED", k, field, data));
+          end
+        end
+      end
+      csr_read_register(ADDR_LANE_COUNT + 8'(4 * k), data);
+      if (data !== '0) fault($sformatf("LANE_COUNT %0d reads %0d before DONE", k, data));
+    end
+    csr_read_register(ADDR_TOTAL, data);
+    if (data !== '0) fault($sformatf("TOTAL reads %0d before DONE", data));
+
+    // Lengths are read-only and a second start is ignored while busy
+    old_na = job.na;
+    old_nb = job.nb;
+    csr_write_register(ADDR_LEN_A, 32'd7);
+    csr_write_register(ADDR_LEN_B, 32'd9);
+    expect_register(ADDR_LEN_A, old_na, "LEN_A written while BUSY");
+    expect_register(ADDR_LEN_B, old_nb, "LEN_B written while BUSY");
+    csr_write_register(ADDR_CTRL, 32'h1);
+    wait_status_bit(STATUS_PARTITIONED, 3000, status);
+    csr_write_register(ADDR_CTRL, 32'h1);
+    read_bounds();
+    job_extra_beats = 1'b1;
+    enable_sources();
+    csr_write_register(ADDR_LEN_A, 32'd3);
+    csr_write_register(ADDR_CTRL, 32'h1);
+    finish_job_checks(job_reg_cycle_limit());
+
+    // Counts and bounds hold after DONE, and no job follows the ignored starts
+    requests_before = probe_requests;
+    wait_reg(60);
+    expect_register(ADDR_STATUS, 32'h6, "STATUS after DONE and ignored starts");
+    expect_register(ADDR_TOTAL, job.total, "TOTAL held after DONE");
+    expect_register(bound_address(5, 3), job.b_end[5], "B_END held after DONE");
+    expect_register(ADDR_LEN_A, old_na, "LEN_A after the job");
+    if (probe_requests != requests_before) begin
+      fault("an ignored start began a job");
+    end
+    end_job();
+
+    // A third job starts cleanly after an extra beat was refused
+    make_lists(900, 700, SHAPE_MIXED, 60);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_UNIFORM, 100);
+    prepare_job("after the refused beats");
+    job_steps(STEP_START);
+    csr_read_register(ADDR_STATUS, status);
+    if (status[STATUS_DONE] === 1'b1 || (job_is_slow() && status[STATUS_PARTITIONED] === 1'b1)) begin
+      fault($sformatf("STATUS %h right after a start shows the previous job", status));
+    end
+    job_steps(STEP_STREAM | STEP_FINISH);
+
+    // A short job right after a long one
+    make_lists(3, 2, SHAPE_MIXED, 80);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_FAST, 100);
+    prepare_job("short after long");
+    job_steps(STEP_RUN);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset alone
+
+  task automatic expect_idle_after_core_reset(input string when_text, input bit all_registers = 1'b1);
+    logic [31:0] data;
+    // Give the status crossing its stated four reg_clk cycles
+    while ($realtime < core_reset_effect_ns + STATUS_CLEAR_REG_CYCLES * reg_period_ns) begin
+      @(posedge reg_clk);
+    end
+    csr_read_register(ADDR_STATUS, data);
+    if (data !== '0) begin
+      fault($sformatf("STATUS reads %h %s", data, when_text));
+    end
+    if (!all_registers) begin
+      return;
+    end
+    csr_read_register(ADDR_EDGES, data);
+    if (data !== '0) begin
+      fault($sformatf("EDGES reads %h %s", data, when_text));
+    end
+    csr_read_register(bound_address(6, 1), data);
+    if (data !== '0) begin
+      fault($sformatf("A_END 6 reads %h %s", data, when_text));
+    end
+    csr_read_register(ADDR_TOTAL, data);
+    if (data !== '0) begin
+      fault($sformatf("TOTAL reads %h %s", data, when_text));
+    end
+  endtask
+
+  task automatic wait_probe_outstanding();
+    int waited;
+    waited = 0;
+    while (probe_due_edge.size() == 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (probe_due_edge.size() == 0) begin
+      fault("no probe request outstanding to reset over");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int start_id;
+    logic [31:0] data;
+    bit acked;
+    int records_before;
+
+    // Reset while a probe response is outstanding, then start during the reset
+    make_lists(3000, 2500, SHAPE_MIXED, 40);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_SLOWEST, 100);
+    prepare_job("reset over a probe");
+    job_steps(STEP_START);
+    wait_clk(30);
+    wait_probe_outstanding();
+    start_core_reset(CORE_RESET_CYCLES);
+    wait (core_in_reset);
+    job_label = "during the core reset";
+    expect_idle_after_core_reset("within four reg_clk cycles of the core reset", 1'b0);
+    expect_register(ADDR_LEN_A, 32'd3000, "LEN_A kept over the core reset");
+
+    // The next job's lists differ, so a stale response shows in its bounds
+    make_lists(2600, 2900, SHAPE_CLUSTERED, 35);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_MIXED, 100);
+    prepare_job("started during the core reset");
+    csr_write_register(ADDR_LEN_A, job.na);
+    csr_write_register(ADDR_LEN_B, job.nb);
+    job_may_run = 1'b1;
+    start_id = csr_post(1'b1, ADDR_CTRL, 32'h1);
+    wait_reset_pulses();
+    csr_wait(start_id, data, acked);
+    if (last_start_present_ns > core_reset_end_ns) fault("bench: the start was not presented during the core reset");
+    if (!acked) fault("start written during the core reset was dropped");
+    if (last_start_ack_ns < core_reset_end_ns) fault("start written during the core reset was acknowledged before its end");
+    job_active = 1'b1;
+    job_may_run = 1'b0;
+    job_steps(STEP_STREAM | STEP_FINISH);
+
+    // Reset in mid-stream with records waiting at a stalled sink
+    make_lists(2400, 2400, SHAPE_INTERLEAVED, 90);
+    set_traffic(SCHEDULE_CONTINUOUS, 10, STORE_BURSTS, 50, PROBE_FAST, 100);
+    prepare_job("reset in mid-stream");
+    job_steps(STEP_START | STEP_STREAM);
+    wait_clk(120);
+    records_before = 0;
+    for (int k = 0; k < LANES; k++) records_before += sink_taken[k];
+    if (records_before == 0) fault("no records before the mid-stream reset");
+    start_core_reset(CORE_RESET_CYCLES);
+    wait (core_in_reset);
+    job_label = "after the mid-stream core reset";
+    expect_idle_after_core_reset("after a core reset in mid-stream");
+    wait_reset_pulses();
+
+    // Offer beats from the first cycle after the reset, which no lane may take
+    job_extra_beats = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      source_enable[k] = 1'b1;
+      source_taken[k] = source_beats[k];
+      source_taken[LANES + k] = source_beats[LANES + k];
+    end
+    wait_core_reset_over();
+    wait_clk(20);
+    job_extra_beats = 1'b0;
+    for (int k = 0; k < LANES; k++) source_enable[k] = 1'b0;
+    wait_clk(2);
+
+    // Start in each reg_clk cycle around the core reset's end
+    for (int offset = -1; offset <= 5; offset++) begin
+      make_lists(offset == 5 ? 1500 : 60 + 10 * offset, offset == 5 ? 1700 : 50, SHAPE_MIXED, 50);
+      set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_UNIFORM, 100);
+      prepare_job($sformatf("started %0d reg_clk cycles after the core reset pin rose", offset));
+      csr_write_register(ADDR_LEN_A, job.na);
+      csr_write_register(ADDR_LEN_B, job.nb);
+      start_core_reset(CORE_RESET_CYCLES);
+      wait (!rst_n);
+      #(reg_period_ns * (CORE_RESET_CYCLES * clk_period_ns / reg_period_ns + offset));
+      job_may_run = 1'b1;
+      start_id = csr_post(1'b1, ADDR_CTRL, 32'h1);
+      wait_reset_pulses();
+      csr_wait(start_id, data, acked);
+      if (!acked) fault("start written around the core reset end was dropped");
+      job_active = 1'b1;
+      job_may_run = 1'b0;
+      job_steps(STEP_STREAM | STEP_FINISH);
+    end
+
+    // Reset after DONE clears the status but keeps the lengths
+    make_lists(40, 30, SHAPE_MIXED, 60);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_FAST, 100);
+    prepare_job("reset after done");
+    job_steps(STEP_RUN);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    job_label = "after a core reset when done";
+    expect_idle_after_core_reset("after a core reset following DONE");
+    expect_register(ADDR_LEN_A, 32'd40, "LEN_A kept over the core reset");
+    wait_core_reset_over();
+    make_lists(500, 450, SHAPE_MIXED, 50);
+    prepare_job("after the last core reset");
+    job_steps(STEP_RUN);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register reset alone
+
+  task automatic test_reg_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    bit acked;
+    int id;
+
+    // Reset the register port during partitioning while the job runs on
+    make_lists(2500, 2300, SHAPE_MIXED, 45);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_SLOWEST, 100);
+    prepare_job("register reset in partitioning");
+    job_steps(STEP_START);
+    wait_clk(40);
+    reg_reset_pulse(REG_RESET_CYCLES);
+    job_label = "after a register reset in partitioning";
+
+    // An access in the first cycle after the reset ends
+    id = csr_post(1'b0, ADDR_LEN_A, '0);
+    csr_wait(id, data, acked);
+    if (data !== '0) fault($sformatf("LEN_A reads %h after the register reset", data));
+    expect_register(ADDR_LEN_B, 32'h0, "LEN_B after the register reset");
+    csr_read_register(ADDR_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1 && status[STATUS_DONE] !== 1'b1) begin
+      fault($sformatf("STATUS %h after a register reset does not show the running job", status));
+    end
+    job_steps(STEP_STREAM);
+
+    // Reset in mid-stream, with a read held through it
+    wait_clk(60);
+    start_reg_reset(REG_RESET_CYCLES);
+    wait (!reg_rst_n);
+    @(posedge reg_clk);
+    id = csr_post(1'b0, ADDR_LEN_B, '0, 1'b1);
+    wait_reset_pulses();
+    csr_wait(id, data, acked);
+    if (!acked) fault("a read held through the register reset was not acknowledged");
+    if (data !== '0) fault($sformatf("LEN_B held through the register reset reads %h", data));
+    job_label = "after a register reset in mid-stream";
+    job_steps(STEP_FINISH);
+
+    // Reset after DONE and read the bounds and counts again
+    make_lists(700, 900, SHAPE_CLUSTERED, 50);
+    set_traffic(SCHEDULE_CONTINUOUS, 10, STORE_HIGH, 100, PROBE_UNIFORM, 100);
+    prepare_job("register reset after done");
+    job_steps(STEP_RUN);
+    reg_reset_pulse(REG_RESET_CYCLES);
+    expect_register(ADDR_LEN_A, 32'h0, "LEN_A in the first access after a register reset");
+    expect_register(ADDR_STATUS, 32'h6, "STATUS after a register reset following DONE");
+    expect_register(ADDR_TOTAL, job.total, "TOTAL after a register reset");
+    expect_register(ADDR_LANE_COUNT + 8'd28, job.count[7], "LANE_COUNT 7 after a register reset");
+    expect_register(bound_address(2, 0), job.a_begin[2], "A_BEGIN 2 after a register reset");
+
+    // Reset while a start is presented, held through the reset
+    make_lists(600, 500, SHAPE_MIXED, 50);
+    prepare_job("start held through a register reset");
+    csr_write_register(ADDR_LEN_A, job.na);
+    csr_write_register(ADDR_LEN_B, job.nb);
+    start_reg_reset(REG_RESET_CYCLES);
+    wait (!reg_rst_n);
+    job_may_run = 1'b1;
+    id = csr_post(1'b1, ADDR_CTRL, 32'h1, 1'b1);
+    wait_reset_pulses();
+    csr_wait(id, data, acked);
+    if (!acked) fault("a start held through the register reset was not acknowledged");
+
+    // The lengths were cleared, so the held start runs an empty job
+    next_job = new();
+    prepare_job("empty job from the held start");
+    job_active = 1'b1;
+    job_may_run = 1'b0;
+    job_steps(STEP_FINISH);
+
+    // Both resets together at their minimum lengths
+    make_lists(1800, 1600, SHAPE_MIXED, 40);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_MIXED, 100);
+    prepare_job("both resets in mid-job");
+    job_steps(STEP_START | STEP_STREAM);
+    wait_clk(50);
+    start_core_reset(CORE_RESET_CYCLES);
+    start_reg_reset(REG_RESET_CYCLES);
+    wait_reset_pulses();
+    wait_core_reset_over();
+    while (reg_in_reset) @(posedge reg_clk);
+    job_label = "after both resets";
+    expect_register(ADDR_STATUS, 32'h0, "STATUS once both resets ended");
+    expect_register(ADDR_LEN_A, 32'h0, "LEN_A once both resets ended");
+    make_lists(800, 820, SHAPE_INTERLEAVED, 50);
+    prepare_job("after both resets");
+    job_steps(STEP_RUN);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets swept over the start handshake
+
+  // Start a job and reset one or both domains a given number of clk cycles after the start is presented
+  task automatic handshake_trial(input int which_reset, input int offset_cycles);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit acked;
+    int id;
+    int requests_at_start;
+
+    make_lists(1400 + test_rng.below(400), 1300, SHAPE_MIXED, 40);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_MIXED, 100);
+    prepare_job($sformatf("%s reset %0d clk cycles into the start",
+                          which_reset == 0 ? "core" : which_reset == 1 ? "register" : "both", offset_cycles));
+    csr_write_register(ADDR_LEN_A, job.na);
+    csr_write_register(ADDR_LEN_B, job.nb);
+    requests_at_start = probe_requests;
+    job_may_run = 1'b1;
+
+    // Place the reset pin's fall the given number of clk cycles from the start's presentation
+    if (offset_cycles < 0) begin
+      if (which_reset != 1) start_core_reset(CORE_RESET_CYCLES);
+      if (which_reset != 0) start_reg_reset(REG_RESET_CYCLES);
+      wait_clk(-offset_cycles);
+      id = csr_post(1'b1, ADDR_CTRL, 32'h1);
+    end else begin
+      id = csr_post(1'b1, ADDR_CTRL, 32'h1);
+      while (!csr_presenting) @(posedge reg_clk);
+      wait_clk(offset_cycles);
+      if (which_reset != 1) start_core_reset(CORE_RESET_CYCLES);
+      if (which_reset != 0) start_reg_reset(REG_RESET_CYCLES);
+    end
+    wait_reset_pulses();
+    csr_wait(id, data, acked);
+    wait_core_reset_over();
+    while (reg_in_reset) @(posedge reg_clk);
+
+    if (which_reset == 1) begin
+      // The core either took the start and runs the job, or never saw it
+      wait_reg(12);
+      csr_read_register(ADDR_STATUS, status);
+      if (status === 32'h0) begin
+        if (probe_requests != requests_at_start) begin
+          fault("STATUS reads 0 after a register reset but the core ran the job");
+        end
+        job_may_run = 1'b0;
+        wait_reg(20);
+        if (probe_requests != requests_at_start) begin
+          fault("a start cancelled by the register reset began a job later");
+        end
+        $display("[%s] %s: cancelled, start %s", now_text(), job_label, acked ? "acknowledged" : "dropped");
+        return;
+      end
+      job_active = 1'b1;
+      job_may_run = 1'b0;
+      $display("[%s] %s: taken by the core, STATUS %h", now_text(), job_label, status);
+      check_status_word(status, "after a register reset over the start");
+      job_steps(STEP_STREAM | STEP_FINISH);
+      return;
+    end
+
+    // A core reset cancels the job, unless the start waited for the reset to end
+    if (acked && last_start_ack_ns > core_reset_end_ns) begin
+      $display("[%s] %s: start waited for the core reset to end", now_text(), job_label);
+      job_active = 1'b1;
+      job_may_run = 1'b0;
+      job_steps(STEP_STREAM | STEP_FINISH);
+      return;
+    end
+    $display("[%s] %s: cancelled, start %s", now_text(), job_label, acked ? "acknowledged" : "dropped");
+    job_may_run = 1'b0;
+    job_active = 1'b0;
+    csr_read_register(ADDR_STATUS, status);
+    if (status !== '0) begin
+      fault($sformatf("STATUS %h after a core reset over the start", status));
+    end
+    requests_at_start = probe_requests;
+    wait_reg(24);
+    csr_read_register(ADDR_STATUS, status);
+    if (status !== '0 || probe_requests != requests_at_start) begin
+      fault($sformatf("the cancelled job restarted after the core reset (STATUS %h)", status));
+    end
+  endtask
+
+  task automatic test_handshake();
+    for (int offset = -16; offset <= 30; offset++) begin
+      handshake_trial(0, offset);
+    end
+    for (int offset = -8; offset <= 22; offset += 2) begin
+      handshake_trial(1, offset);
+    end
+    for (int offset = 0; offset <= 16; offset += 4) begin
+      handshake_trial(2, offset);
+    end
+    make_lists(640, 700, SHAPE_MIXED, 50);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_MIXED, 100);
+    prepare_job("after the handshake sweep");
+    job_steps(STEP_RUN);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_sustained();
+    real positions_per_cycle;
+    real required;
+
+    next_job = new();
+    next_job.make_sustained(list_rng, 49152);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_FAST, 100);
+    prepare_job("sustained");
+    job_steps(STEP_START | STEP_STREAM);
+
+    // Open the window 256 cycles after the first beat
+    while (source_first_edge[0] < 0 && source_first_edge[LANES] < 0) @(posedge clk);
+    window_first_edge = clk_edge + 256;
+    window_last_edge = window_first_edge + 1024;
+    window_elements = 0;
+    window_armed = 1'b1;
+    finish_job_checks(job_reg_cycle_limit());
+    window_armed = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (source_last_edge[p] <= window_last_edge) begin
+        fault($sformatf("lane %0d load %s ended inside the throughput window", port_lane(p), p < LANES ? "A" : "B"));
+      end
+    end
+    positions_per_cycle = real'(window_elements) / 1024.0;
+    required = 8.0 * MERGE_WIDTH;
+    $display("FIGURE positions_per_cycle %0.2f", positions_per_cycle);
+    $display("FIGURE merge_width %0d", MERGE_WIDTH);
+    $display("FIGURE match_latency_cycles %0d", worst_latency);
+    if (positions_per_cycle < required) begin
+      fault($sformatf("%0.2f positions per cycle over cycles %0d to %0d, below %0.0f", positions_per_cycle,
+                      window_first_edge, window_last_edge, required));
+    end
+    end_job();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Power virus
+
+  task automatic test_virus();
+    longint start_edge;
+    longint end_edge;
+    realtime start_ns;
+    realtime end_ns;
+    longint toggles;
+    longint toggle_beats;
+    longint load_beats;
+    longint store_beats;
+    longint window;
+    longint need;
+
+    next_job = new();
+    next_job.make_virus(40960);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_FAST, 100);
+    prepare_job("virus");
+    job_steps(STEP_START | STEP_STREAM);
+    finish_job_checks(job_reg_cycle_limit());
+
+    // Every lane steps from its last first record to the first lane whose loads run dry
+    start_edge = 0;
+    end_edge = longint'(1) << 40;
+    for (int k = 0; k < LANES; k++) begin
+      if (sink_first_record_edge[k] > start_edge) start_edge = sink_first_record_edge[k];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (source_last_edge[p] < end_edge) end_edge = source_last_edge[p];
+    end
+    window = end_edge - start_edge;
+    start_ns = (real'(start_edge) - 0.5) * clk_period_ns;
+    end_ns = (real'(end_edge) - 0.5) * clk_period_ns;
+    if (window < 1000) begin
+      fault($sformatf("virus window of %0d cycles is below 1000", window));
+    end
+
+    // Count busy ports and toggles inside the window
+    toggles = 0;
+    toggle_beats = 0;
+    load_beats = 0;
+    store_beats = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < toggle_edge[p].size(); b++) begin
+        if (toggle_edge[p][b] > start_edge && toggle_edge[p][b] <= end_edge) begin
+          toggles += toggle_bits[p][b];
+          toggle_beats++;
+        end
+      end
+      for (int b = 0; b < beat_edge[p].size(); b++) begin
+        if (beat_edge[p][b] > start_edge && beat_edge[p][b] <= end_edge) load_beats++;
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      for (int b = 0; b < store_beat_edge[k].size(); b++) begin
+        if (store_beat_edge[k][b] > start_edge && store_beat_edge[k][b] <= end_edge) store_beats++;
+      end
+    end
+    need = (window * PORTS * MERGE_WIDTH) / 8;
+    $display("FIGURE virus_start_ns %0.3f", start_ns);
+    $display("FIGURE virus_end_ns %0.3f", end_ns);
+    $display("FIGURE virus_window_cycles %0d", window);
+    $display("FIGURE match_latency_cycles %0d", worst_latency);
+    $display("FIGURE load_toggle_bits_per_beat %0.1f", toggle_beats > 0 ? real'(toggles) / real'(toggle_beats) : 0.0);
+    $display("FIGURE virus_load_busy_percent %0.1f", 100.0 * real'(load_beats) / real'(window * PORTS));
+    $display("FIGURE virus_store_busy_percent %0.1f", 100.0 * real'(store_beats) / real'(window * LANES));
+    if (load_beats < need) begin
+      fault($sformatf("%0d load beats in the virus window, %0d expected at merge width %0d", load_beats, need,
+                      MERGE_WIDTH));
+    end
+    if (store_beats < (window * LANES * MERGE_WIDTH) / 8) begin
+      fault($sformatf("%0d store beats in the virus window, below %0d", store_beats, (window * LANES * MERGE_WIDTH) / 8));
+    end
+    end_job();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main sequence
+
+  initial begin : main
+    real period;
+    string file;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      clk_period_ns = period;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("cases=%s", file)) begin
+      case_file = file;
+    end
+    seed_streams(seed);
+    test_rng = new(seed, 1000);
+    list_rng = new(seed, 2000);
+    reg_phase_ns = reg_period_ns * (0.1 + 0.8 * real'(test_rng.below(1000)) / 1000.0);
+    for (int k = 0; k < LANES; k++) begin
+      store_burst_left[k] = 0;
+      store_burst_low[k] = 1'b1;
+      source_enable[k] = 1'b0;
+    end
+    clear_sources();
+    $display("run %s: seed %0d, clk %0.3f ns, reg_clk %0.3f ns from %0.3f ns, merge width %0d", test_name, seed,
+             clk_period_ns, reg_period_ns, reg_phase_ns, MERGE_WIDTH);
+
+    case (test_name)
+      "sustained", "virus": watchdog_cycles = 20000;
+      "handshake": watchdog_cycles = 120000;
+      default: watchdog_cycles = 150000;
+    endcase
+
+    initial_resets();
+    job_label = "idle";
+    case (test_name)
+      "sustained": test_sustained();
+      "virus": test_virus();
+      "directed": test_directed();
+      "random": test_random();
+      "backpressure": test_backpressure();
+      "probe": test_probe();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "handshake": test_handshake();
+      default: fault($sformatf("unknown test %s", test_name));
+    endcase
+    if (latency_samples > 0) begin
+      $display("run %s: worst match latency %0d cycles over %0d records", test_name, worst_latency, latency_samples);
+    end
+    finish_bench();
+  end
+
+endmodule
