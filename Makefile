@@ -1,0 +1,380 @@
+# fumarole-vix build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+# Run one step at a time
+# Each step already uses THREADS threads, which is the machine's share.
+.NOTPARALLEL:
+
+BUILD := build
+THREADS := 8
+PYTHON ?= python3
+
+# Kit
+# The first threshold named gives the units, and all three are mixed.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS := RVT LVT SLVT
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+kit_libs = $(foreach vt,$(KIT_VTS), \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(foreach group,SIMPLE AO OA,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz))
+SLOW_LIBS := $(strip $(call kit_libs,SS))
+TYPICAL_LIBS := $(strip $(call kit_libs,TT))
+FAST_LIBS := $(strip $(call kit_libs,FF))
+FLOW_DIR := flow
+export FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS THREADS
+
+include tools/tools.mk
+include flow/tile/settings.mk
+
+# Stage stamps
+# A stamp holds the sums of a stage's files and its settings, and is
+# rewritten only when they change, so a stage reruns on new content and
+# not on new dates.
+# $(call stage_stamp,FILES,SETTING_NAMES)
+define stage_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Stage run times
+# A stage notes its start, and its wall time in seconds is kept in
+# NAME.seconds once it ends.
+# $(call stage_start,NAME) and $(call stage_time,NAME)
+stage_start = mkdir -p $(TILE_BUILD) && date +%s.%N > $(TILE_BUILD)/$(1).start
+stage_time = awk -v start=$$(cat $(TILE_BUILD)/$(1).start) -v stop=$$(date +%s.%N) \
+  'BEGIN { printf "%s\t%.1f\n", "$(1)", stop - start }' > $(TILE_BUILD)/$(1).seconds
+
+.PHONY: FORCE all clean tile
+all: tile
+FORCE:
+
+# Tile targets
+.PHONY: synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile
+.PHONY: gds-tile views-tile image-tile eqcheck-tile eqcheck-final-tile check-tile check-final-tile
+.PHONY: check-clock-tile check-clock-selftest check-floorplan-selftest early-tile ci-tile times-tile
+.PHONY: clean-tile
+tile: final-tile gds-tile views-tile image-tile eqcheck-tile eqcheck-final-tile check-tile \
+  check-final-tile check-clock-tile times-tile
+synth-tile: $(SYNTH_BUILD)/$(TILE_TOP).v
+floorplan-tile: $(TILE_BUILD)/2_pdn.odb
+place-tile: $(TILE_BUILD)/6_place.odb
+cts-tile: $(TILE_BUILD)/7_cts.odb
+global-route-tile: $(TILE_BUILD)/8_global_route.odb
+route-tile: $(TILE_BUILD)/9_detail_route.odb
+final-tile: $(TILE_BUILD)/final.odb
+gds-tile: $(TILE_BUILD)/final.gds
+views-tile: $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/views/$(TILE_TOP)_$(corner).lib)
+image-tile: $(TILE_BUILD)/$(TILE_TOP)_place.png $(TILE_BUILD)/$(TILE_TOP)_route.png
+eqcheck-tile: $(TILE_BUILD)/eqcheck/passed
+eqcheck-final-tile: $(TILE_BUILD)/eqcheck_final/passed
+check-tile: $(TILE_BUILD)/check_floorplan.passed
+check-final-tile: $(TILE_BUILD)/check_final.passed
+check-clock-tile: $(foreach mode,$(CLOCK_CHECK_MODES),$(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/clock/$(mode)_$(corner).tsv))
+ci-tile: place-tile eqcheck-tile check-tile check-floorplan-selftest early-tile
+
+# Tile synthesis
+$(SYNTH_BUILD)/synth.stamp: FORCE
+	$(call stage_stamp,$(TILE_RTL) tools/synth_tile.tcl $(TILE_SDC),$(SYNTH_SETTINGS))
+
+$(SYNTH_BUILD)/$(TILE_TOP).v: $(SYNTH_BUILD)/synth.stamp
+	@echo "synthesis of $(TILE_TOP)"
+	rm -rf $(SYNTH_BUILD)/$(TILE_TOP).stages
+	@$(call stage_start,synth)
+	SYNTH_TOP=$(TILE_TOP) SYNTH_OUT=$(SYNTH_BUILD) SYNTH_LIBS="$(SLOW_LIBS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INCLUDE=rtl/common SYNTH_RTL="$(TILE_RTL)" \
+	  SYNTH_SDC=$(TILE_SDC) SDC_SCAN_FREE=0 $(call run_synthesis,tools/synth_tile.tcl,$(SYNTH_BUILD)/synth.log)
+	@$(call stage_time,synth)
+	@cat $(SYNTH_BUILD)/$(TILE_TOP).counts
+
+# Tile floorplan and power grid
+$(TILE_BUILD)/floorplan.stamp: $(SYNTH_BUILD)/$(TILE_TOP).v FORCE
+	$(call stage_stamp,$< flow/tile/floorplan.tcl flow/common/scan.tcl flow/common/reset_bypass.tcl,$(FLOORPLAN_SETTINGS))
+
+$(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/floorplan.stamp
+	@echo "floorplan of $(TILE_TOP)"
+	@$(call stage_start,floorplan)
+	TILE_NETLIST=$(SYNTH_BUILD)/$(TILE_TOP).v $(call run_layout,flow/tile/floorplan.tcl,$(TILE_BUILD)/floorplan.log)
+	@$(call stage_time,floorplan)
+
+$(TILE_BUILD)/pdn.stamp: $(TILE_BUILD)/1_floorplan.odb FORCE
+	$(call stage_stamp,$< flow/tile/pdn.tcl,$(PDN_SETTINGS))
+
+$(TILE_BUILD)/2_pdn.odb: $(TILE_BUILD)/pdn.stamp
+	@echo "power grid of $(TILE_TOP)"
+	@$(call stage_start,pdn)
+	$(call run_layout,flow/tile/pdn.tcl,$(TILE_BUILD)/pdn.log)
+	@$(call stage_time,pdn)
+
+# Tile scan swap and placement
+$(TILE_BUILD)/scan_swap.stamp: $(TILE_BUILD)/2_pdn.odb FORCE
+	$(call stage_stamp,$< flow/tile/scan_swap.tcl flow/common/scan.tcl,$(SCAN_SETTINGS))
+
+$(TILE_BUILD)/3_scan_swap.odb: $(TILE_BUILD)/scan_swap.stamp
+	@echo "scan swap of $(TILE_TOP)"
+	@$(call stage_start,scan_swap)
+	$(call run_layout,flow/tile/scan_swap.tcl,$(TILE_BUILD)/scan_swap.log)
+	@$(call stage_time,scan_swap)
+
+$(TILE_BUILD)/global_place.stamp: $(TILE_BUILD)/3_scan_swap.odb FORCE
+	$(call stage_stamp,$< flow/tile/global_place.tcl $(TILE_SDC),$(PLACE_SETTINGS))
+
+$(TILE_BUILD)/4_global_place.odb: $(TILE_BUILD)/global_place.stamp
+	@echo "global placement of $(TILE_TOP)"
+	@$(call stage_start,global_place)
+	$(call run_layout,flow/tile/global_place.tcl,$(TILE_BUILD)/global_place.log)
+	@$(call stage_time,global_place)
+
+$(TILE_BUILD)/scan_stitch.stamp: $(TILE_BUILD)/4_global_place.odb FORCE
+	$(call stage_stamp,$< flow/tile/scan_stitch.tcl flow/common/scan.tcl,$(SCAN_SETTINGS))
+
+$(TILE_BUILD)/5_scan_stitch.odb: $(TILE_BUILD)/scan_stitch.stamp
+	@echo "scan stitch of $(TILE_TOP)"
+	@$(call stage_start,scan_stitch)
+	$(call run_layout,flow/tile/scan_stitch.tcl,$(TILE_BUILD)/scan_stitch.log)
+	@$(call stage_time,scan_stitch)
+
+$(TILE_BUILD)/detail_place.stamp: $(TILE_BUILD)/5_scan_stitch.odb FORCE
+	$(call stage_stamp,$< flow/tile/detail_place.tcl $(TILE_SDC),$(PLACE_SETTINGS))
+
+$(TILE_BUILD)/6_place.odb: $(TILE_BUILD)/detail_place.stamp
+	@echo "detailed placement of $(TILE_TOP)"
+	@$(call stage_start,detail_place)
+	$(call run_layout,flow/tile/detail_place.tcl,$(TILE_BUILD)/detail_place.log)
+	@$(call stage_time,detail_place)
+	@grep -E "^(Design area|worst slack|tns)" $(TILE_BUILD)/detail_place.log
+
+# Tile clock tree and repair
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/6_place.odb FORCE
+	$(call stage_stamp,$< flow/tile/cts.tcl $(TILE_SDC),$(CTS_SETTINGS))
+
+$(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.stamp
+	@echo "clock tree of $(TILE_TOP)"
+	@$(call stage_start,cts)
+	$(call run_layout,flow/tile/cts.tcl,$(TILE_BUILD)/cts.log)
+	@$(call stage_time,cts)
+	@grep -E "^(Design area|worst slack|tns)" $(TILE_BUILD)/cts.log
+
+# Tile routing
+$(TILE_BUILD)/global_route.stamp: $(TILE_BUILD)/7_cts.odb FORCE
+	$(call stage_stamp,$< flow/tile/global_route.tcl $(TILE_SDC),$(ROUTE_SETTINGS))
+
+$(TILE_BUILD)/8_global_route.odb: $(TILE_BUILD)/global_route.stamp
+	@echo "global route of $(TILE_TOP)"
+	@$(call stage_start,global_route)
+	$(call run_layout,flow/tile/global_route.tcl,$(TILE_BUILD)/global_route.log)
+	@$(call stage_time,global_route)
+	@grep -E "^(Design area|worst slack|tns)|GRT-9011" $(TILE_BUILD)/global_route.log
+
+$(TILE_BUILD)/detail_route.stamp: $(TILE_BUILD)/8_global_route.odb FORCE
+	$(call stage_stamp,$< flow/tile/detail_route.tcl,$(ROUTE_SETTINGS))
+
+$(TILE_BUILD)/9_detail_route.odb: $(TILE_BUILD)/detail_route.stamp
+	@echo "detailed route of $(TILE_TOP)"
+	@$(call stage_start,detail_route)
+	$(call run_layout,flow/tile/detail_route.tcl,$(TILE_BUILD)/detail_route.log)
+	@$(call stage_time,detail_route)
+	@grep -E "^detailed route:" $(TILE_BUILD)/detail_route.log
+
+# Tile final layout, netlist and parasitics
+$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/$(FINAL_SOURCE).odb FORCE
+	$(call stage_stamp,$< flow/tile/final.tcl $(TILE_SDC),FINAL_SOURCE FILL_CELLS SLOW_LIBS FAST_LIBS)
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp
+	@echo "final layout of $(TILE_TOP)"
+	@$(call stage_start,final)
+	$(call run_layout,flow/tile/final.tcl,$(TILE_BUILD)/final.log)
+	@$(call stage_time,final)
+	@grep -E "^(Design area|worst slack|tns)" $(TILE_BUILD)/final.log
+
+$(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb ;
+
+# Tile stream
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb flow/common/stream_gds.py
+	@echo "stream of $(TILE_TOP)"
+	@$(call stage_start,gds)
+	$(PYTHON) flow/common/stream_gds.py --def $(TILE_BUILD)/final.def --lyt $(GDS_LAYER_TECH) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) \
+	  --top $(TILE_TOP) --out $@ > $(TILE_BUILD)/gds.log 2>&1 || $(call show_failure,$(TILE_BUILD)/gds.log)
+	@$(call stage_time,gds)
+	@tail -n 2 $(TILE_BUILD)/gds.log
+
+# Tile views for the parent
+# Each corner is written in a session of its own, from the routed tile.
+$(TILE_BUILD)/views.stamp: $(TILE_BUILD)/final.odb FORCE
+	$(call stage_stamp,$< $(TILE_BUILD)/final.spef flow/tile/views.tcl flow/common/reset_bypass.tcl $(TILE_SDC),VIEW_CORNERS VIEW_ABSTRACT_CORNER)
+
+$(TILE_BUILD)/views/$(TILE_TOP)_%.lib: $(TILE_BUILD)/views.stamp
+	@mkdir -p $(@D)
+	@echo "timing view of $(TILE_TOP) at $*"
+	VIEW_CORNER=$* VIEW_LIBS="$(strip $(call kit_libs,$*))" SDC_PORT_DRIVERS=0 SDC_SCAN_FREE=0 \
+	  $(call run_layout,flow/tile/views.tcl,$(TILE_BUILD)/views/$*.log)
+
+# Tile pictures
+$(TILE_BUILD)/$(TILE_TOP)_place.png: $(TILE_BUILD)/6_place.odb flow/tile/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_BUILD)/6_place.def IMAGE_PNG=$@ IMAGE_HIDE="M1 M2" \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/tile/image.tcl > $(TILE_BUILD)/image.log 2>&1 \
+	  || $(call show_failure,$(TILE_BUILD)/image.log)
+
+$(TILE_BUILD)/$(TILE_TOP)_route.png: $(TILE_BUILD)/final.odb flow/tile/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_BUILD)/final.def IMAGE_PNG=$@ IMAGE_HIDE="M1" \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/tile/image.tcl > $(TILE_BUILD)/image_route.log 2>&1 \
+	  || $(call show_failure,$(TILE_BUILD)/image_route.log)
+
+# Tile clock check
+# Skew, insertion and clock slew of the routed tile, one corner and mode a
+# session.
+$(TILE_BUILD)/clock/%.tsv: $(TILE_BUILD)/final.odb scripts/clock_tree_check.tcl constraints/vix_tile.func.sdc \
+  constraints/vix_tile.shift.sdc
+	@mkdir -p $(@D)
+	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CHECK_LIBS="$(strip $(call kit_libs,$(word 2,$(subst _, ,$*))))" \
+	  CHECK_SDC=constraints/$(TILE_TOP).$(word 1,$(subst _, ,$*)).sdc SDC_SCAN_FREE=0 \
+	  CHECK_ODB=$(TILE_BUILD)/final.odb CHECK_SPEF=$(TILE_BUILD)/final.spef CHECK_CLOCK_PORT=clk \
+	  CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CHECK_OUT=$@.new \
+	  $(call run_layout,scripts/clock_tree_check.tcl,$(TILE_BUILD)/clock/$*.log)
+	@grep -E "^(PASS|FAIL)" $(TILE_BUILD)/clock/$*.log
+	mv $@.new $@
+
+# Show that the clock check fails on a bad tree
+CLOCK_BAD_LOG := $(TILE_BUILD)/clock/selftest.log
+check-clock-selftest: $(TILE_BUILD)/final.odb
+	@mkdir -p $(TILE_BUILD)/clock
+	@if CHECK_MODE=func CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC=constraints/$(TILE_TOP).func.sdc \
+	    SDC_SCAN_FREE=0 CHECK_ODB=$(TILE_BUILD)/final.odb CHECK_SPEF=$(TILE_BUILD)/final.spef \
+	    CHECK_CLOCK_PORT=clk CHECK_SKEW_LIMIT=1 CHECK_OUT=$(TILE_BUILD)/clock/selftest.tsv \
+	    $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/clock_tree_check.tcl > $(CLOCK_BAD_LOG) 2>&1; then \
+	  cat $(CLOCK_BAD_LOG); echo "the clock check passed a skew over 1 ps"; exit 1; fi
+	@grep -q "^FAIL skew:" $(CLOCK_BAD_LOG) || { cat $(CLOCK_BAD_LOG); echo "the clock check failed for another cause"; exit 1; }
+	@echo "the clock check fails on a skew limit of 1 ps as expected"
+
+# Tile run times
+times-tile:
+	@cat $(TILE_BUILD)/*.seconds
+
+# Tile equivalence with the RTL
+TILE_EQCHECK := $(TILE_BUILD)/eqcheck
+$(TILE_EQCHECK)/in:
+	mkdir -p $@
+
+$(TILE_EQCHECK)/in/ref.v: $(SYNTH_BUILD)/synth.stamp | $(TILE_EQCHECK)/in
+	$(call write_reference,$(TILE_TOP),$@,$(TILE_EQCHECK)/in/ref.findings,$(SCAN_OUT_PORT),rtl/common,$(SLOW_LIBS),$(TILE_RTL),$(TILE_EQCHECK)/reference.log)
+
+$(TILE_EQCHECK)/in/$(TILE_TOP).v: $(TILE_BUILD)/6_place.odb flow/tile/eqcheck_netlist.tcl | $(TILE_EQCHECK)/in
+	EQCHECK_SOURCE=6_place EQCHECK_NETLIST=$@ $(call run_layout,flow/tile/eqcheck_netlist.tcl,$(TILE_EQCHECK)/netlist.log)
+
+$(TILE_EQCHECK)/in/stages: $(SYNTH_BUILD)/$(TILE_TOP).v | $(TILE_EQCHECK)/in
+	rm -rf $@
+	cp -r $(SYNTH_BUILD)/$(TILE_TOP).stages $@
+
+$(TILE_EQCHECK)/job.yaml: tools/tools.mk flow/tile/settings.mk | $(TILE_EQCHECK)/in
+	$(file >$@,$(call equivalence_job,$(TILE_TOP),in/ref.v,in/$(TILE_TOP).v,$(SLOW_LIBS),clk,$(SCAN_ENABLE_PORT),in/stages))
+
+$(TILE_EQCHECK)/passed: $(TILE_EQCHECK)/job.yaml $(TILE_EQCHECK)/in/ref.v $(TILE_EQCHECK)/in/$(TILE_TOP).v $(TILE_EQCHECK)/in/stages
+	@echo "equivalence of the placed $(TILE_TOP) with its RTL"
+	rm -f $@
+	$(call run_equivalence,$(TILE_EQCHECK))
+	@tail -n 1 $(TILE_EQCHECK)/run.log
+	touch $@
+
+# Routed tile equivalence with the RTL
+TILE_EQCHECK_FINAL := $(TILE_BUILD)/eqcheck_final
+$(TILE_EQCHECK_FINAL)/in:
+	mkdir -p $@
+
+$(TILE_EQCHECK_FINAL)/in/ref.v: $(TILE_EQCHECK)/in/ref.v | $(TILE_EQCHECK_FINAL)/in
+	cp $< $@
+	cp $<.boxes $@.boxes
+
+$(TILE_EQCHECK_FINAL)/in/$(TILE_TOP).v: $(TILE_BUILD)/final.odb flow/tile/eqcheck_netlist.tcl | $(TILE_EQCHECK_FINAL)/in
+	EQCHECK_SOURCE=final EQCHECK_NETLIST=$@ $(call run_layout,flow/tile/eqcheck_netlist.tcl,$(TILE_EQCHECK_FINAL)/netlist.log)
+
+$(TILE_EQCHECK_FINAL)/in/stages: $(TILE_EQCHECK)/in/stages | $(TILE_EQCHECK_FINAL)/in
+	rm -rf $@
+	cp -r $< $@
+
+$(TILE_EQCHECK_FINAL)/job.yaml: tools/tools.mk flow/tile/settings.mk | $(TILE_EQCHECK_FINAL)/in
+	$(file >$@,$(call equivalence_job,$(TILE_TOP),in/ref.v,in/$(TILE_TOP).v,$(SLOW_LIBS),clk,$(SCAN_ENABLE_PORT),in/stages))
+
+$(TILE_EQCHECK_FINAL)/passed: $(TILE_EQCHECK_FINAL)/job.yaml $(TILE_EQCHECK_FINAL)/in/ref.v \
+  $(TILE_EQCHECK_FINAL)/in/$(TILE_TOP).v $(TILE_EQCHECK_FINAL)/in/stages
+	@echo "equivalence of the routed $(TILE_TOP) with its RTL"
+	rm -f $@
+	@$(call stage_start,eqcheck_final)
+	$(call run_equivalence,$(TILE_EQCHECK_FINAL))
+	@$(call stage_time,eqcheck_final)
+	@tail -n 1 $(TILE_EQCHECK_FINAL)/run.log
+	touch $@
+
+# Tile floorplan and scan check
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py \
+  --lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+  --utilization $(TILE_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE) --allowance $(TILE_ALLOWANCE) \
+  --pin-order "$(TILE_PIN_ORDER)" --pin-layers "$(TILE_PIN_LAYERS)" --pin-edge bottom \
+  --signal-layers $(SIGNAL_LAYERS) --top-layer M6 --tap-cell $(TAP_CELL) --tap-reach $(CHECK_TAP_REACH) \
+  --chains $(SCAN_CHAINS) --max-length $(SCAN_MAX_LENGTH) --end-avoid '$(SCAN_END_AVOID)' \
+  --scan-in $(SCAN_IN_PORT) --scan-out $(SCAN_OUT_PORT) --slvt-limit $(SLVT_LIMIT_PCT)
+
+$(TILE_BUILD)/check_floorplan.passed: $(TILE_BUILD)/6_place.odb scripts/check_floorplan.py flow/tile/settings.mk
+	rm -f $@
+	$(CHECK_FLOORPLAN) --def $(TILE_BUILD)/6_place.def --figures $(TILE_BUILD)/floorplan.figures \
+	  --chain-file $(TILE_BUILD)/scan_chains.tsv
+	touch $@
+
+# The same check on the routed tile, fill left out
+$(TILE_BUILD)/check_final.passed: $(TILE_BUILD)/final.odb scripts/check_floorplan.py flow/tile/settings.mk
+	rm -f $@
+	$(CHECK_FLOORPLAN) --def $(TILE_BUILD)/final.def --figures $(TILE_BUILD)/floorplan.figures \
+	  --chain-file $(TILE_BUILD)/scan_chains.tsv --filled
+	touch $@
+
+# Show that the check fails on a bad layout
+CHECK_BAD_LOG := $(TILE_BUILD)/check_floorplan_bad.log
+check-floorplan-selftest:
+	@mkdir -p $(TILE_BUILD)
+	@case=tests/cases/check_floorplan_bad; \
+	if $(CHECK_FLOORPLAN) --def $$case/tile.def --figures $$case/floorplan.figures \
+	    --chain-file $$case/scan_chains.tsv > $(CHECK_BAD_LOG) 2>&1; then \
+	  cat $(CHECK_BAD_LOG); echo "check_floorplan passed a bad layout"; exit 1; fi; \
+	while read -r expected; do \
+	  grep -qF "FAIL $$expected:" $(CHECK_BAD_LOG) \
+	    || { cat $(CHECK_BAD_LOG); echo "check_floorplan missed: $$expected"; exit 1; }; \
+	done < $$case/expected_failures.txt; \
+	echo "check_floorplan fails on $$case as expected"
+
+# Early sign-off of the placed tile
+early-tile: $(TILE_BUILD)/6_place.odb
+	signoff run signoff/$(TILE_TOP).toml --early $(TILE_BUILD)/6_place.def
+
+clean-tile:
+	rm -rf $(SYNTH_BUILD) $(TILE_BUILD)
+clean: clean-tile
+
+# Top level
+-include flow/unit/unit.mk
+
+# Testbench and model
+export BENCH_SIMULATOR := $(CURDIR)/tools/simulator.sh
+include tb/bench.mk
+
+.PHONY: model-check ci-unit ci
+model-check: bench-check-cases
+
+ci-unit: place-unit early-unit
+
+# Landing checks
+ci:
+	scripts/ci_checks.sh
+
+# Four-state runs from X after each reset
+.PHONY: xcheck
+xcheck:
+	BENCH_STATES=four BENCH_BUILD=$(BUILD)/bench/xcheck tb/run_bench.sh sim test=core_reset test=reg_reset test=registers

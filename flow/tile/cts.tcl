@@ -1,0 +1,65 @@
+# Tile clock tree
+
+set out $::env(TILE_BUILD)
+read_db $out/6_place.odb
+set block [ord::get_db_block]
+
+# Read the slow and fast corners
+# Setup is repaired at the slow corner and hold at the fast one.
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_sdc $::env(TILE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(LAYOUT_DONT_USE)
+
+# Price clock wires as M5
+# The platform's clock wire value is over twice the resistance of M5, the
+# middle of the clock layers, and would make the tree deeper than it needs.
+set_wire_rc -clock -layer M5
+
+# Build the tree from clk
+# Every register and clock gate hangs on one tree. The skew bound is well
+# inside the tile's limit, because the routed tree spreads further and the
+# limit holds at every corner.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+report_clock_skew
+report_clock_latency
+
+# Read the constraints against the tree
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair slew, setup and hold
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing and area
+report_design_area
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > $out/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 > $out/cts_hold.rpt
+
+# Write the checkpoint
+write_db $out/7_cts.odb
+write_def $out/7_cts.def

@@ -1,0 +1,54 @@
+# Tile global route
+
+set out $::env(TILE_BUILD)
+read_db $out/7_cts.odb
+set block [ord::get_db_block]
+
+# Read the corners and the constraints against the tree
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(LAYOUT_DONT_USE)
+
+# Route on the grid
+# An overflow stops the flow here, before detailed routing.
+global_route -congestion_report_file $out/congestion.rpt -verbose
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+
+# Legalize the repairs and route them
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# Check antennas on the routes
+check_antennas -report_file $out/antenna_global.rpt
+
+# Report timing and area
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > $out/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 10 > $out/global_route_hold.rpt
+
+# Write the checkpoint
+write_db $out/8_global_route.odb
+write_def $out/8_global_route.def

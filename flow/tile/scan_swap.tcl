@@ -1,0 +1,22 @@
+# Tile scan swap
+
+source $::env(FLOW_DIR)/common/scan.tcl
+set out $::env(TILE_BUILD)
+read_db $out/2_pdn.odb
+set block [ord::get_db_block]
+
+# Swap every flop for its scan twin
+set swapped [scan::swap $block $::env(SCAN_ENABLE_PORT)]
+puts "scan swap: $swapped flops take their scan twins"
+global_connect
+
+# Refuse a flop left without scan
+foreach inst [scan::flops $block] {
+  if {![string match "SDF*" [[$inst getMaster] getName]]} {
+    error "scan swap: [$inst getName] is still a plain flop"
+  }
+}
+
+# Write the checkpoint
+write_db $out/3_scan_swap.odb
+write_def $out/3_scan_swap.def

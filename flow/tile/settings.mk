@@ -1,0 +1,142 @@
+# Tile flow settings
+
+TILE_TOP := vix_tile
+TILE_BUILD := $(BUILD)/vix_tile
+SYNTH_BUILD := $(BUILD)/synth
+
+# Synthesis
+TILE_RTL := rtl/common/vix_pkg.sv \
+  $(filter-out rtl/common/vix_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/tile/*.sv))
+TILE_SDC := constraints/vix_tile.func.sdc
+TILE_SHIFT_SDC := constraints/vix_tile.shift.sdc
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* SDF*
+SLVT_LIMIT_PCT := 25
+SYNTH_SETTINGS := TILE_TOP SYNTH_DONT_USE SLVT_LIMIT_PCT SLOW_LIBS
+
+# Floorplan
+# The allowance is the growth from the scan netlist to the routed tile:
+# taps, clock tree, scan_en buffers and repair.
+TILE_UTILIZATION := 62
+TILE_ALLOWANCE := 1.12
+TILE_ASPECT := 0.56
+TILE_GRID_X := 1.08
+TILE_GRID_Y := 0.54
+TILE_MARGIN := 1.08
+TILE_SITE := asap7sc7p5t
+TILE_PIN_ORDER := load_a_* seg_* rst_n clk store_* lane_* scan_en test_mode scan_in* scan_out* load_b_*
+TILE_PIN_LAYERS := M3 M5
+TILE_PIN_CORNER := 2.16
+TILE_PIN_LENGTH := 0.3
+TAP_CELL := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE := 25
+TIE_HIGH := TIEHIx1_ASAP7_75t_R H
+TIE_LOW := TIELOx1_ASAP7_75t_R L
+FLOORPLAN_SETTINGS := TILE_TOP TILE_UTILIZATION TILE_ALLOWANCE TILE_ASPECT TILE_GRID_X TILE_GRID_Y \
+  TILE_MARGIN TILE_SITE TILE_PIN_ORDER TILE_PIN_LAYERS TILE_PIN_CORNER TILE_PIN_LENGTH TAP_CELL \
+  TAP_DISTANCE TIE_HIGH TIE_LOW TECH_LEF CELL_LEFS SLOW_LIBS
+
+# Power grid
+# The parent's M7 pairs repeat every 10.8 um from the tile's origin, VDD at
+# 2.7 um and VSS half that pitch later. M5 pairs start at the same place and
+# repeat every 3.6 um, a third of that pitch, so each M7 strap still stacks
+# on an M5 strap of its own net. M6 pairs repeat every 5.4 um. With both at
+# 10.8 um the VSS drop in the rows along the pin edge, where the port
+# buffers switch, was 1.8%, over the tile's 0.8%.
+PDN_PITCH := 10.8
+PDN_FIRST := 2.7
+PDN_RAIL_WIDTH := 0.018
+PDN_M5_WIDTH := 0.12
+PDN_M5_PITCH := 3.6
+PDN_M6_WIDTH := 0.288
+PDN_M6_PITCH := 5.4
+PDN_SETTINGS := PDN_PITCH PDN_FIRST PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH
+
+# Scan
+# SCAN_END_AVOID matches the first stage of vix_reset_sync and vix_sync.
+SCAN_ENABLE_PORT := scan_en
+SCAN_IN_PORT := scan_in
+SCAN_OUT_PORT := scan_out
+SCAN_CHAINS := 8
+SCAN_MAX_LENGTH := 2500
+SCAN_END_AVOID := \.stage_q\[0\]
+SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_R
+SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS SCAN_MAX_LENGTH \
+  SCAN_END_AVOID SCAN_OUT_BUFFER
+
+# Placement
+# The flow leaves scan_en free in the functional SDC.
+SDC_SCAN_FREE := 1
+SDC_PORT_DRIVERS := 1
+SIGNAL_LAYERS := M2-M6
+CLOCK_LAYERS := M4-M6
+PLACE_DENSITY := 0.66
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* ICG*
+
+# Port buffers
+# Inputs take the driver that the port budgets assume. Outputs drive the
+# parent's M7 nets across the tile, about 43 fF, in under 100 ps at SS.
+PORT_INPUT_BUFFER := BUFx2_ASAP7_75t_L
+PORT_OUTPUT_BUFFER := BUFx6f_ASAP7_75t_L
+PORT_DELAY_BUFFER := HB1xp67_ASAP7_75t_R
+PORT_DELAY_INPUTS := load_a_data* load_b_data* seg_data* seg_field*
+PLACE_SETTINGS := SDC_SCAN_FREE SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY LAYOUT_DONT_USE SLOW_LIBS \
+  PORT_INPUT_BUFFER PORT_OUTPUT_BUFFER PORT_DELAY_BUFFER PORT_DELAY_INPUTS
+
+# Clock tree
+# Leaves drive up to 20 clock pins. The tree is built to 30 ps of the 80 ps
+# that the tile may spend, since routing and the corners add to it. The hold
+# margin leaves room for what routing takes back.
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW := 30
+CTS_CLUSTER_SIZE := 20
+CTS_SETUP_MARGIN := 10
+CTS_HOLD_MARGIN := 8
+CTS_SETTINGS := SLOW_LIBS FAST_LIBS SIGNAL_LAYERS CLOCK_LAYERS LAYOUT_DONT_USE CTS_BUFFERS \
+  CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+
+# Routing
+# The parent reads hold from the tile's views, and flat timing reads hold
+# inside the tile 4 to 6 ps worse than the tile alone, so hold is closed with
+# that much in hand.
+GRT_SETUP_MARGIN := 5
+GRT_HOLD_MARGIN := 6
+ROUTE_ITERATIONS := 64
+FILL_CELLS := FILLER*_ASAP7_75t_*
+ROUTE_SETTINGS := SLOW_LIBS FAST_LIBS SIGNAL_LAYERS CLOCK_LAYERS LAYOUT_DONT_USE GRT_SETUP_MARGIN \
+  GRT_HOLD_MARGIN ROUTE_ITERATIONS FILL_CELLS
+
+# Final layout
+# FINAL_SOURCE names the last checkpoint of the layout.
+FINAL_SOURCE := 9_detail_route
+GDS_LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# Views for the parent
+VIEW_CORNERS := SS TT FF
+VIEW_ABSTRACT_CORNER := SS
+
+# Clock check
+# Skew is judged at every corner in both modes.
+CLOCK_SKEW_LIMIT := 80
+CLOCK_CHECK_MODES := func shift
+
+# Floorplan and scan check
+# Cells may lie no farther from a tap than the kit allows.
+CHECK_TAP_REACH := 30
+CHECK_UTILIZATION_TOLERANCE := 1.0
+
+# Picture
+IMAGE_RESOLUTION := 0.1
+
+export TILE_TOP TILE_BUILD TILE_SDC SLVT_LIMIT_PCT
+export TILE_UTILIZATION TILE_ALLOWANCE TILE_ASPECT TILE_GRID_X TILE_GRID_Y TILE_MARGIN TILE_SITE
+export TILE_PIN_ORDER TILE_PIN_LAYERS TILE_PIN_CORNER TILE_PIN_LENGTH TAP_CELL TAP_DISTANCE TIE_HIGH TIE_LOW
+export PDN_PITCH PDN_FIRST PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH
+export SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS SCAN_MAX_LENGTH SCAN_END_AVOID SCAN_OUT_BUFFER
+export SDC_SCAN_FREE SDC_PORT_DRIVERS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY LAYOUT_DONT_USE
+export PORT_INPUT_BUFFER PORT_OUTPUT_BUFFER PORT_DELAY_BUFFER PORT_DELAY_INPUTS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+export GRT_SETUP_MARGIN GRT_HOLD_MARGIN ROUTE_ITERATIONS FILL_CELLS FINAL_SOURCE
+export VIEW_ABSTRACT_CORNER IMAGE_RESOLUTION

@@ -1,0 +1,219 @@
+# Floorplan procedures
+
+namespace eval plan {}
+
+# List the tile instances in lane order
+proc plan::tiles {block master_name count} {
+  set found {}
+  for {set lane 0} {$lane < $count} {incr lane} {
+    set inst [$block findInst "u_tile_$lane"]
+    if {$inst eq "NULL"} {
+      error "plan: no instance u_tile_$lane"
+    }
+    if {[[$inst getMaster] getName] ne $master_name} {
+      error "plan: u_tile_$lane is a [[$inst getMaster] getName], not a $master_name"
+    }
+    lappend found $inst
+  }
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      incr total
+    }
+  }
+  if {$total != $count} {
+    error "plan: $total instances of $master_name, $count planned"
+  }
+  return $found
+}
+
+# Check rows, orientations and channels
+# Lanes 0 to 3 sit above the spine in R0 and lanes 4 to 7 below it in MX,
+# lane k over lane k + 4. Channels between neighbours may not exceed the
+# limit. Returns the channel widths in microns, left to right.
+proc plan::check_tiles {block tiles channel_limit} {
+  set columns [expr {[llength $tiles] / 2}]
+  set faults {}
+  set channels {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set upper [lindex $tiles $column]
+    set lower [lindex $tiles [expr {$column + $columns}]]
+    if {[$upper getOrient] ne "R0"} {
+      lappend faults "[$upper getName] is in [$upper getOrient], not R0"
+    }
+    if {[$lower getOrient] ne "MX"} {
+      lappend faults "[$lower getName] is in [$lower getOrient], not MX"
+    }
+    foreach inst [list $upper $lower] {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "[$inst getName] is not fixed ([$inst getPlacementStatus])"
+      }
+    }
+    set upper_box [$upper getBBox]
+    set lower_box [$lower getBBox]
+    if {[$upper_box xMin] != [$lower_box xMin]} {
+      lappend faults "[$upper getName] and [$lower getName] are not in one column"
+    }
+    if {[$lower_box yMax] >= [$upper_box yMin]} {
+      lappend faults "[$lower getName] is not below [$upper getName]"
+    }
+    if {$column > 0} {
+      foreach inst [list $upper $lower] neighbour [list [lindex $tiles [expr {$column - 1}]] [lindex $tiles [expr {$column + $columns - 1}]]] {
+        set gap [ord::dbu_to_microns [expr {[[$inst getBBox] xMin] - [[$neighbour getBBox] xMax]}]]
+        lappend channels $gap
+        if {$gap > $channel_limit || $gap <= 0} {
+          lappend faults [format "channel of %.3f um between %s and %s" $gap [$neighbour getName] [$inst getName]]
+        }
+      }
+    }
+  }
+  foreach tile $tiles {
+    set off_track [plan::pins_off_track $block $tile]
+    if {$off_track > 0} {
+      lappend faults "$off_track pins of [$tile getName] are off the routing tracks"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "plan: [join $faults {; }]"
+  }
+  return $channels
+}
+
+# Count a tile's signal pins whose centre misses a track of its layer
+# Only the track direction across the pin counts: x for vertical layers.
+proc plan::pins_off_track {block tile} {
+  set off_track 0
+  foreach iterm [$tile getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          continue
+        }
+        set placed [odb::Rect]
+        $placed init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        [$tile getTransform] apply $placed
+        if {[$layer getDirection] eq "VERTICAL"} {
+          lassign [$grid getGridPatternX 0] origin count pitch
+          set centre [expr {([$placed xMin] + [$placed xMax]) / 2}]
+        } else {
+          lassign [$grid getGridPatternY 0] origin count pitch
+          set centre [expr {([$placed yMin] + [$placed yMax]) / 2}]
+        }
+        if {($centre - $origin) % $pitch != 0} {
+          incr off_track
+        }
+      }
+    }
+  }
+  return $off_track
+}
+
+# Centres of the M7 strap pairs over a tile
+# VDD straps sit at first + n * pitch from the tile's left edge and VSS
+# straps half a pitch further, the places of the tile's own M5 straps, so
+# they cross the tile's M6 straps alike in R0 and MX. Straps stay a full
+# width inside the tile's sides. Returns {net x} pairs in microns.
+proc plan::strap_centres {tile pitch first width} {
+  set box [$tile getBBox]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set right [ord::dbu_to_microns [$box xMax]]
+  set centres {}
+  foreach net {VDD VSS} shift [list 0 [expr {$pitch / 2.0}]] {
+    for {set n 0} {1} {incr n} {
+      set x [expr {round(1000 * ($left + $first + $shift + $n * $pitch)) / 1000.0}]
+      if {$x + $width >= $right} {
+        break
+      }
+      if {$x - $width > $left} {
+        lappend centres [list $net $x]
+      }
+    }
+  }
+  return [lsort -real -index 1 $centres]
+}
+
+# Read the figures of the floorplan into a dict
+proc plan::figures {path} {
+  set figures [dict create]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] key value
+    dict set figures $key $value
+  }
+  close $file
+  foreach key {die_width_um die_height_um spine_bottom_um spine_um strip_um} {
+    if {![dict exists $figures $key]} {
+      error "plan: $path has no $key"
+    }
+  }
+  return $figures
+}
+
+# Give the logic between registers the group of its registers
+# Seeds map instance names to groups. Each pass gives every unlabelled
+# logic cell the group that most of its labelled neighbours have, over nets
+# of at most max_pins pins, so that clock, reset and scan enable nets do
+# not pull cells together. Returns the grown map.
+proc plan::label_logic {block labels max_pins} {
+  for {set pass 0} {$pass < 64} {incr pass} {
+    set found [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {[dict exists $labels $name] || [$master getType] ne "CORE" || [$master isSequential]} {
+        continue
+      }
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set neighbours [$net getITerms]
+        if {[llength $neighbours] > $max_pins} {
+          continue
+        }
+        foreach neighbour $neighbours {
+          set neighbour_name [[$neighbour getInst] getName]
+          if {[dict exists $labels $neighbour_name]} {
+            dict incr votes [dict get $labels $neighbour_name]
+          }
+        }
+      }
+      set best ""
+      set best_votes 0
+      dict for {label count} $votes {
+        if {$count > $best_votes} {
+          set best $label
+          set best_votes $count
+        }
+      }
+      if {$best ne ""} {
+        dict set found $name $best
+      }
+    }
+    if {[dict size $found] == 0} {
+      break
+    }
+    set labels [dict merge $labels $found]
+  }
+  return $labels
+}
+
+# Fence instances into a box
+# The box is {x0 y0 x1 y1} in microns. Returns the number of instances.
+proc plan::fence {block name type box insts} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  return [llength $insts]
+}

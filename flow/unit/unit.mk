@@ -1,0 +1,294 @@
+# Top-level flow settings and targets
+
+include tools/unit.mk
+
+UNIT_TOP := vix_unit
+UNIT_BUILD := $(BUILD)/vix_unit
+UNIT_SYNTH_BUILD := $(UNIT_BUILD)/synth
+UNIT_TILE_MASTER := $(TILE_TOP)
+
+# Tile views
+# The top is built against the tile's abstract and its timing views, and
+# never rebuilds them. Each stage keeps their sums in its stamp, so a new
+# set of views reruns the stages that read them.
+UNIT_TILE_LEF ?= $(TILE_BUILD)/views/$(TILE_TOP).lef
+UNIT_TILE_LIB ?= $(TILE_BUILD)/views/$(TILE_TOP)_SS.lib
+UNIT_TILE_TYPICAL_LIB ?= $(TILE_BUILD)/views/$(TILE_TOP)_TT.lib
+UNIT_TILE_FAST_LIB ?= $(TILE_BUILD)/views/$(TILE_TOP)_FF.lib
+UNIT_TILE_VIEWS := $(UNIT_TILE_LEF) $(UNIT_TILE_LIB) $(UNIT_TILE_TYPICAL_LIB) $(UNIT_TILE_FAST_LIB)
+
+# Synthesis
+UNIT_RTL := $(TILE_RTL) $(sort $(wildcard rtl/unit/*.sv))
+UNIT_SDC := constraints/vix_unit.func.sdc
+UNIT_SYNTH_SETTINGS := UNIT_TOP UNIT_TILE_MASTER SYNTH_DONT_USE SLVT_LIMIT_PCT SLOW_LIBS
+
+# Floorplan
+# Channels and side margins are 5 um, half the largest channel allowed. The
+# spine and the edge strips include the row given up beside each tile.
+# Lane pins stand two M7 tracks apart and clear the M7 straps by 0.1 um.
+UNIT_SITE := $(TILE_SITE)
+UNIT_CHANNEL := 5
+UNIT_CHANNEL_LIMIT := 10
+UNIT_EDGE_MARGIN := 5
+UNIT_SPINE_HEIGHT := 25.4
+UNIT_STRIP_HEIGHT := 3.2
+UNIT_LANE_PORTS := ^(load_[ab]_(valid|ready|data)|store_(valid|ready|data|mask))\[
+UNIT_LANE_PIN_LAYER := M7
+UNIT_LANE_PIN_STEP := 0.128
+UNIT_PIN_LENGTH := 0.5
+UNIT_PIN_CLEARANCE := 0.1
+UNIT_SIDE_PIN_ORDER := probe_* rst_n scan_en test_mode scan_in* scan_out* reg_rst_n reg_clk csr_*
+UNIT_SIDE_PIN_LAYER := M4
+UNIT_SIDE_PIN_MIN_STEP := 0.096
+UNIT_STRAP_PITCH := $(PDN_PITCH)
+UNIT_STRAP_FIRST := $(PDN_FIRST)
+UNIT_M7_WIDTH := 0.544
+UNIT_FLOORPLAN_SETTINGS := UNIT_TOP UNIT_SITE UNIT_CHANNEL UNIT_CHANNEL_LIMIT UNIT_EDGE_MARGIN \
+  UNIT_SPINE_HEIGHT UNIT_STRIP_HEIGHT UNIT_LANE_PORTS UNIT_LANE_PIN_LAYER UNIT_LANE_PIN_STEP \
+  UNIT_PIN_LENGTH UNIT_PIN_CLEARANCE UNIT_SIDE_PIN_ORDER UNIT_SIDE_PIN_LAYER UNIT_SIDE_PIN_MIN_STEP \
+  UNIT_STRAP_PITCH UNIT_STRAP_FIRST UNIT_M7_WIDTH TAP_CELL TAP_DISTANCE TECH_LEF CELL_LEFS SLOW_LIBS
+
+# Power grid
+# Bumps are 16 um pads at a 50 um pitch. The M8 and M9 mesh repeats five
+# times between bumps, with straps of the width that passed the kit's rules
+# at this pitch. Cut pitches above M6 keep the vias apart as the deck needs.
+UNIT_BUMP_PITCH := 50
+UNIT_BUMP_SIZE := 16
+UNIT_RAIL_WIDTH := 0.018
+UNIT_M5_WIDTH := 0.12
+UNIT_M5_PITCH := 5.4
+UNIT_M6_WIDTH := 0.288
+UNIT_M6_PITCH := 5.4
+UNIT_MESH_PITCH := 10
+UNIT_MESH_WIDTH := 1.6
+UNIT_M6_M7_CUT_PITCH := 0.078
+UNIT_M7_M8_CUT_PITCH := 0.078
+UNIT_M8_M9_CUT_PITCH := 0.114
+UNIT_M8_RESISTANCE := 8.4e-3
+UNIT_M9_RESISTANCE := 8.9e-3
+UNIT_PDN_SETTINGS := UNIT_BUMP_PITCH UNIT_BUMP_SIZE UNIT_RAIL_WIDTH UNIT_M5_WIDTH UNIT_M5_PITCH \
+  UNIT_M6_WIDTH UNIT_M6_PITCH UNIT_M7_WIDTH UNIT_STRAP_PITCH UNIT_STRAP_FIRST UNIT_MESH_PITCH \
+  UNIT_MESH_WIDTH UNIT_M6_M7_CUT_PITCH UNIT_M7_M8_CUT_PITCH UNIT_M8_M9_CUT_PITCH \
+  UNIT_M8_RESISTANCE UNIT_M9_RESISTANCE
+
+# Placement
+# Signals route on M2 to M7 and nothing above. Port buffers are LVT, the
+# threshold of the driver that the port budgets assume.
+UNIT_SIGNAL_LAYERS := M2-M7
+UNIT_CLOCK_LAYERS := M4-M7
+UNIT_INPUT_BUFFER := BUFx4f_ASAP7_75t_L
+UNIT_OUTPUT_BUFFER := BUFx2_ASAP7_75t_L
+UNIT_PLACE_DENSITY := 0.6
+
+# Spine regions
+# Registers are grouped by module name: the job controller, register block,
+# searchers, probe arbiter and reset synchronizers at the left end, and each
+# lane's segment and count registers in a band of the spine along its tile's
+# pins. The segment writer and count collector serve every lane and are left
+# to the placer.
+UNIT_CONTROL_CELLS := ^(u_job_control|u_register_block|g_search\[[0-9]+\]|u_probe_arbiter|u_core_reset_sync|u_register_reset_sync)\.
+UNIT_LANE_CELLS := ^g_lane\[([0-9]+)\]\.
+UNIT_LABEL_MAX_PINS := 16
+UNIT_LANE_BAND := 2.7
+UNIT_CONTROL_DENSITY := 0.55
+UNIT_PLACE_SETTINGS := SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS UNIT_INPUT_BUFFER UNIT_OUTPUT_BUFFER \
+  UNIT_PLACE_DENSITY LAYOUT_DONT_USE SLOW_LIBS UNIT_CHANNEL_LIMIT UNIT_LANE_PORTS UNIT_CONTROL_CELLS \
+  UNIT_LANE_CELLS UNIT_LABEL_MAX_PINS UNIT_LANE_BAND UNIT_CONTROL_DENSITY
+UNIT_SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_END_AVOID SCAN_OUT_BUFFER
+
+# Clock tree
+# The trunk, branches, taps and register roots are laid by hand. The trees
+# below the register roots are built to 30 ps, well inside the 80 ps that a
+# tile may spend, since routing and the corners add to it. A delay stage is
+# a small buffer of about 20 ps at SS, and a column may end up to 20 ps
+# off its tiles.
+UNIT_TRUNK_BUFFER := BUFx12_ASAP7_75t_L
+UNIT_REGISTER_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+UNIT_REGISTER_ROOT_OFFSET := 2.16
+UNIT_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+UNIT_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+UNIT_CTS_CLUSTER_SIZE := 20
+UNIT_CTS_MAX_SKEW := 30
+UNIT_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+UNIT_DELAY_MIN_GAP := 10
+UNIT_DELAY_STAGE_LIMIT := 12
+UNIT_CLOCK_GAP_LIMIT := 20
+UNIT_CLOCK_GATE_CELL := ICGx3_ASAP7_75t_L
+UNIT_CTS_SETTINGS := SLOW_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_USE UNIT_TRUNK_BUFFER \
+  UNIT_REGISTER_ROOT_BUFFER UNIT_REGISTER_ROOT_OFFSET UNIT_CTS_BUFFERS UNIT_CTS_ROOT_BUFFER \
+  UNIT_CTS_CLUSTER_SIZE UNIT_CTS_MAX_SKEW UNIT_DELAY_BUFFER UNIT_DELAY_MIN_GAP UNIT_DELAY_STAGE_LIMIT UNIT_CLOCK_GAP_LIMIT UNIT_CLOCK_GATE_CELL
+
+# Repair after the tree
+# The hold margin leaves room for what routing takes back.
+UNIT_CTS_SETUP_MARGIN := 10
+UNIT_CTS_HOLD_MARGIN := 8
+UNIT_CTS_REPAIR_SETTINGS := SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
+  LAYOUT_DONT_USE UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_CHANNEL_LIMIT
+
+# Global route
+# Hold is closed with a few ps in hand, because the extracted wires of the
+# detailed route and flat timing each take a little back.
+UNIT_GRT_SETUP_MARGIN := 5
+UNIT_GRT_HOLD_MARGIN := 6
+UNIT_GRT_SETTINGS := SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
+  LAYOUT_DONT_USE UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN UNIT_CHANNEL_LIMIT
+
+# Picture
+UNIT_IMAGE_RESOLUTION := 0.25
+
+export UNIT_TOP UNIT_BUILD UNIT_TILE_MASTER UNIT_TILE_LEF UNIT_TILE_LIB UNIT_TILE_TYPICAL_LIB UNIT_TILE_FAST_LIB UNIT_SDC
+export UNIT_TRUNK_BUFFER UNIT_REGISTER_ROOT_BUFFER UNIT_REGISTER_ROOT_OFFSET UNIT_CTS_BUFFERS UNIT_CTS_ROOT_BUFFER
+export UNIT_CTS_CLUSTER_SIZE UNIT_CTS_MAX_SKEW UNIT_DELAY_BUFFER UNIT_DELAY_MIN_GAP UNIT_DELAY_STAGE_LIMIT UNIT_CLOCK_GAP_LIMIT UNIT_CLOCK_GATE_CELL
+export UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN
+export UNIT_SITE UNIT_CHANNEL UNIT_CHANNEL_LIMIT UNIT_EDGE_MARGIN UNIT_SPINE_HEIGHT UNIT_STRIP_HEIGHT
+export UNIT_LANE_PORTS UNIT_LANE_PIN_LAYER UNIT_LANE_PIN_STEP UNIT_PIN_LENGTH UNIT_PIN_CLEARANCE
+export UNIT_SIDE_PIN_ORDER UNIT_SIDE_PIN_LAYER UNIT_SIDE_PIN_MIN_STEP UNIT_STRAP_PITCH UNIT_STRAP_FIRST
+export UNIT_M7_WIDTH UNIT_BUMP_PITCH UNIT_BUMP_SIZE UNIT_RAIL_WIDTH UNIT_M5_WIDTH UNIT_M5_PITCH
+export UNIT_M6_WIDTH UNIT_M6_PITCH UNIT_MESH_PITCH UNIT_MESH_WIDTH UNIT_M6_M7_CUT_PITCH
+export UNIT_M7_M8_CUT_PITCH UNIT_M8_M9_CUT_PITCH UNIT_M8_RESISTANCE UNIT_M9_RESISTANCE
+export UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS UNIT_INPUT_BUFFER UNIT_OUTPUT_BUFFER UNIT_PLACE_DENSITY UNIT_IMAGE_RESOLUTION
+export UNIT_CONTROL_CELLS UNIT_LANE_CELLS UNIT_LABEL_MAX_PINS UNIT_LANE_BAND UNIT_CONTROL_DENSITY
+
+# Targets
+.PHONY: unit synth-unit floorplan-unit place-unit cts-unit global-route-unit image-unit early-unit clean-unit times-unit
+all: unit
+unit: global-route-unit image-unit
+synth-unit: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v
+floorplan-unit: $(UNIT_BUILD)/2_pdn.odb
+place-unit: $(UNIT_BUILD)/6_detail_place.odb
+cts-unit: $(UNIT_BUILD)/7_cts.odb
+global-route-unit: $(UNIT_BUILD)/8_global_route.odb
+image-unit: $(UNIT_BUILD)/$(UNIT_TOP)_place.png
+
+# Refuse a stage without the tile's views
+# The tile's own targets write them, and the top never starts that flow.
+unit_require_views = @for view in $(UNIT_TILE_VIEWS); do \
+  [ -s $$view ] || { echo "the tile's view $$view is missing: run make views-tile first"; exit 1; }; done
+
+# Stage run times
+# $(call unit_stage_start,NAME) and $(call unit_stage_time,NAME)
+unit_stage_start = mkdir -p $(UNIT_BUILD) && date +%s.%N > $(UNIT_BUILD)/$(1).start
+unit_stage_time = awk -v start=$$(cat $(UNIT_BUILD)/$(1).start) -v stop=$$(date +%s.%N) \
+  'BEGIN { printf "%s\t%.1f\n", "$(1)", stop - start }' > $(UNIT_BUILD)/$(1).seconds
+
+times-unit:
+	@cat $(UNIT_BUILD)/*.seconds
+
+# Synthesis
+$(UNIT_SYNTH_BUILD)/synth.stamp: FORCE
+	$(unit_require_views)
+	$(call stage_stamp,$(UNIT_RTL) $(UNIT_TILE_LIB) tools/synth_tile.tcl tools/unit.mk $(UNIT_SDC),$(UNIT_SYNTH_SETTINGS))
+
+$(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v: $(UNIT_SYNTH_BUILD)/synth.stamp
+	@echo "synthesis of $(UNIT_TOP)"
+	rm -rf $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).stages
+	SYNTH_TOP=$(UNIT_TOP) SYNTH_OUT=$(UNIT_SYNTH_BUILD) SYNTH_LIBS="$(SLOW_LIBS) $(UNIT_TILE_LIB)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INCLUDE=rtl/common SYNTH_RTL="$(UNIT_RTL)" \
+	  SYNTH_SDC=$(UNIT_SDC) SDC_SCAN_FREE=0 \
+	  $(call run_unit_synthesis,tools/synth_tile.tcl,$(UNIT_TILE_MASTER),$(UNIT_SYNTH_BUILD)/synth.log)
+	@cat $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).counts
+
+# Floorplan, bumps and power grid
+$(UNIT_BUILD)/floorplan.stamp: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v FORCE
+	$(unit_require_views)
+	$(call stage_stamp,$< $(UNIT_TILE_LEF) $(UNIT_TILE_LIB) flow/unit/floorplan.tcl flow/unit/plan.tcl,$(UNIT_FLOORPLAN_SETTINGS))
+
+$(UNIT_BUILD)/1_floorplan.odb: $(UNIT_BUILD)/floorplan.stamp
+	@echo "floorplan of $(UNIT_TOP)"
+	UNIT_NETLIST=$(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v $(call run_unit_layout,flow/unit/floorplan.tcl,$(UNIT_BUILD)/floorplan.log)
+	@grep "^floorplan:" $(UNIT_BUILD)/floorplan.log
+
+$(UNIT_BUILD)/bumps.tsv: $(UNIT_BUILD)/1_floorplan.odb flow/unit/bumps.tcl
+	tclsh flow/unit/bumps.tcl $(UNIT_BUILD)/floorplan.figures $@ > $(UNIT_BUILD)/bumps.log 2>&1 \
+	  || $(call show_failure,$(UNIT_BUILD)/bumps.log)
+	@cat $(UNIT_BUILD)/bumps.log
+
+$(UNIT_BUILD)/pdn.stamp: $(UNIT_BUILD)/1_floorplan.odb $(UNIT_BUILD)/bumps.tsv FORCE
+	$(call stage_stamp,$< $(UNIT_BUILD)/bumps.tsv flow/unit/pdn.tcl flow/unit/plan.tcl,$(UNIT_PDN_SETTINGS))
+
+$(UNIT_BUILD)/2_pdn.odb: $(UNIT_BUILD)/pdn.stamp
+	@echo "power grid of $(UNIT_TOP)"
+	$(call run_unit_layout,flow/unit/pdn.tcl,$(UNIT_BUILD)/pdn.log)
+	@grep "^pdn:" $(UNIT_BUILD)/pdn.log
+
+# Scan swap and placement
+$(UNIT_BUILD)/scan_swap.stamp: $(UNIT_BUILD)/2_pdn.odb FORCE
+	$(call stage_stamp,$< flow/unit/scan_swap.tcl flow/common/scan.tcl,$(UNIT_SCAN_SETTINGS))
+
+$(UNIT_BUILD)/3_scan_swap.odb: $(UNIT_BUILD)/scan_swap.stamp
+	@echo "scan swap of $(UNIT_TOP)"
+	$(call run_unit_layout,flow/unit/scan_swap.tcl,$(UNIT_BUILD)/scan_swap.log)
+
+$(UNIT_BUILD)/global_place.stamp: $(UNIT_BUILD)/3_scan_swap.odb FORCE
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) flow/unit/global_place.tcl flow/unit/plan.tcl $(UNIT_SDC),$(UNIT_PLACE_SETTINGS))
+
+$(UNIT_BUILD)/4_global_place.odb: $(UNIT_BUILD)/global_place.stamp
+	@echo "global placement of $(UNIT_TOP)"
+	$(call run_unit_layout,flow/unit/global_place.tcl,$(UNIT_BUILD)/global_place.log)
+	@grep "^global placement:" $(UNIT_BUILD)/global_place.log
+
+$(UNIT_BUILD)/scan_stitch.stamp: $(UNIT_BUILD)/4_global_place.odb FORCE
+	$(call stage_stamp,$< flow/unit/scan_stitch.tcl flow/common/scan.tcl,$(UNIT_SCAN_SETTINGS))
+
+$(UNIT_BUILD)/5_scan_stitch.odb: $(UNIT_BUILD)/scan_stitch.stamp
+	@echo "scan stitch of $(UNIT_TOP)"
+	$(call run_unit_layout,flow/unit/scan_stitch.tcl,$(UNIT_BUILD)/scan_stitch.log)
+	@grep "^scan stitch:" $(UNIT_BUILD)/scan_stitch.log
+
+$(UNIT_BUILD)/detail_place.stamp: $(UNIT_BUILD)/5_scan_stitch.odb FORCE
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) flow/unit/detail_place.tcl flow/unit/plan.tcl $(UNIT_SDC),$(UNIT_PLACE_SETTINGS))
+
+$(UNIT_BUILD)/6_detail_place.odb: $(UNIT_BUILD)/detail_place.stamp
+	@echo "detailed placement of $(UNIT_TOP)"
+	$(call run_unit_layout,flow/unit/detail_place.tcl,$(UNIT_BUILD)/detail_place.log)
+	@grep "^detailed placement:" $(UNIT_BUILD)/detail_place.log
+
+# Clock tree
+$(UNIT_BUILD)/clock_tree.stamp: $(UNIT_BUILD)/6_detail_place.odb FORCE
+	$(unit_require_views)
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) flow/unit/cts.tcl flow/unit/clock.tcl flow/unit/plan.tcl $(UNIT_SDC),$(UNIT_CTS_SETTINGS))
+
+$(UNIT_BUILD)/7_1_clock_tree.odb: $(UNIT_BUILD)/clock_tree.stamp
+	@echo "clock tree of $(UNIT_TOP)"
+	@$(call unit_stage_start,clock_tree)
+	$(call run_unit_layout,flow/unit/cts.tcl,$(UNIT_BUILD)/clock_tree.log)
+	@$(call unit_stage_time,clock_tree)
+	@grep -E "^cts: (column|tap|[0-9]+ delay)" $(UNIT_BUILD)/clock_tree.log
+
+# Repair after the tree
+$(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_1_clock_tree.odb FORCE
+	$(unit_require_views)
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/cts_repair.tcl flow/unit/plan.tcl flow/unit/report.tcl $(UNIT_SDC),$(UNIT_CTS_REPAIR_SETTINGS))
+
+$(UNIT_BUILD)/7_cts.odb: $(UNIT_BUILD)/cts_repair.stamp
+	@echo "repair after the clock tree of $(UNIT_TOP)"
+	@$(call unit_stage_start,cts_repair)
+	$(call run_unit_layout,flow/unit/cts_repair.tcl,$(UNIT_BUILD)/cts_repair.log)
+	@$(call unit_stage_time,cts_repair)
+	@grep -E "^cts: " $(UNIT_BUILD)/cts_repair.log
+
+# Global route
+$(UNIT_BUILD)/global_route.stamp: $(UNIT_BUILD)/7_cts.odb FORCE
+	$(unit_require_views)
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/global_route.tcl flow/unit/report.tcl $(UNIT_SDC),$(UNIT_GRT_SETTINGS))
+
+$(UNIT_BUILD)/8_global_route.odb: $(UNIT_BUILD)/global_route.stamp
+	@echo "global route of $(UNIT_TOP)"
+	@$(call unit_stage_start,global_route)
+	$(call run_unit_layout,flow/unit/global_route.tcl,$(UNIT_BUILD)/global_route.log)
+	@$(call unit_stage_time,global_route)
+	@grep -E "^global_route: |GRT-9011|[Oo]verflow" $(UNIT_BUILD)/global_route.log | tail -n 6
+
+# Picture of the placed top
+$(UNIT_BUILD)/$(UNIT_TOP)_place.png: $(UNIT_BUILD)/6_detail_place.odb flow/unit/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(UNIT_BUILD)/6_detail_place.def IMAGE_PNG=$@ \
+	  openroad -no_init -no_splash -threads $(UNIT_THREADS) -exit flow/unit/image.tcl > $(UNIT_BUILD)/image.log 2>&1 \
+	  || $(call show_failure,$(UNIT_BUILD)/image.log)
+
+# Early sign-off of the placed top
+early-unit: $(UNIT_BUILD)/6_detail_place.odb
+	signoff run signoff/$(UNIT_TOP).toml --early $(UNIT_BUILD)/6_detail_place.def
+
+clean-unit:
+	rm -rf $(UNIT_BUILD)
+clean: clean-unit

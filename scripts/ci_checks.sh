@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Landing checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir="build/ci"
+mkdir -p "$log_dir"
+passed=0
+failed=0
+summary=()
+
+# Run one check and keep its log
+check() {
+  local name="$1"
+  shift
+  local log="$log_dir/$name.log"
+  local start status
+  start=$(date +%s)
+  echo "ci: $name: $*"
+  "$@" >"$log" 2>&1
+  status=$?
+  local seconds=$(( $(date +%s) - start ))
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    summary+=("$(printf 'PASS %-24s %5ss' "$name" "$seconds")")
+  else
+    failed=$((failed + 1))
+    summary+=("$(printf 'FAIL %-24s %5ss  %s' "$name" "$seconds" "$log")")
+    tail -n 30 "$log" | sed 's/^/    /'
+  fi
+  echo "ci: ${summary[-1]}"
+}
+
+# Sign-off verdicts other than FAIL and ERROR exit 0
+signoff_check() {
+  local name="$1"
+  shift
+  check "$name" signoff run "$@"
+  grep -E '^(PASS|FAIL|ERROR|OPEN) ' "$log_dir/$name.log" | sed 's/^/    /'
+}
+
+# Specification model and its cases
+check model make model-check
+
+# Bench in both simulators
+check bench make bench
+
+# Function checks of both levels
+signoff_check function-unit signoff/vix_unit.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-unit-function
+signoff_check function-tile signoff/vix_tile.toml --only lock,design,bench -j 4 --out build/signoff/ci-tile-function
+
+# Tile flow through placement, equivalence, floorplan check, early sign-off
+check tile-flow make ci-tile
+
+# Top flow through placement and its early sign-off
+check unit-flow make ci-unit
+
+echo
+echo "ci: summary"
+printf '  %s\n' "${summary[@]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
