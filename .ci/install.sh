@@ -16,8 +16,4 @@ if [ "${#missing[@]}" -gt 0 ]; then
 fi
 
 # Tools of the machine
-for tool in gatesyn laypnr poppy eqcheck openroad verilator signoff; do
-  command -v "$tool" >/dev/null || { echo "install: $tool is not on PATH"; exit 1; }
-done
-test -d "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7" || { echo "install: no ASAP7 platform"; exit 1; }
-echo "install: tools present"
+bash tools/check_tools.sh
