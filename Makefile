@@ -60,10 +60,10 @@ FORCE:
 # Tile targets
 .PHONY: synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile
 .PHONY: gds-tile views-tile image-tile eqcheck-tile eqcheck-final-tile check-tile check-final-tile
-.PHONY: check-clock-tile check-clock-selftest check-floorplan-selftest early-tile ci-tile times-tile
+.PHONY: check-clock-tile check-clock-selftest check-floorplan-selftest check-fill-selftest early-tile ci-tile times-tile
 .PHONY: clean-tile
 tile: final-tile gds-tile views-tile image-tile eqcheck-tile eqcheck-final-tile check-tile \
-  check-final-tile check-clock-tile times-tile
+  check-final-tile check-clock-tile check-clock-selftest check-fill-selftest times-tile
 synth-tile: $(SYNTH_BUILD)/$(TILE_TOP).v
 floorplan-tile: $(TILE_BUILD)/2_pdn.odb
 place-tile: $(TILE_BUILD)/6_place.odb
@@ -350,6 +350,15 @@ check-floorplan-selftest:
 	done < $$case/expected_failures.txt; \
 	echo "check_floorplan fails on $$case as expected"
 
+# Show that the fill check fails on rows left open
+FILL_BAD_LOG := $(TILE_BUILD)/check_fill_bad.log
+check-fill-selftest: $(TILE_BUILD)/6_place.odb
+	@if $(CHECK_FLOORPLAN) --def $(TILE_BUILD)/6_place.def --figures $(TILE_BUILD)/floorplan.figures \
+	    --chain-file $(TILE_BUILD)/scan_chains.tsv --filled > $(FILL_BAD_LOG) 2>&1; then \
+	  cat $(FILL_BAD_LOG); echo "check_floorplan passed a layout without fill"; exit 1; fi
+	@grep -q "^FAIL rows filled:" $(FILL_BAD_LOG) || { cat $(FILL_BAD_LOG); echo "check_floorplan failed for another cause"; exit 1; }
+	@echo "check_floorplan fails on the unfilled placement as expected"
+
 # Early sign-off of the placed tile
 early-tile: $(TILE_BUILD)/6_place.odb
 	signoff run signoff/$(TILE_TOP).toml --early $(TILE_BUILD)/6_place.def
@@ -368,7 +377,7 @@ include tb/bench.mk
 .PHONY: model-check ci-unit ci
 model-check: bench-check-cases
 
-ci-unit: place-unit early-unit
+ci-unit: views-tile place-unit early-unit
 
 # Landing checks
 ci:
@@ -378,3 +387,17 @@ ci:
 .PHONY: xcheck
 xcheck:
 	BENCH_STATES=four BENCH_BUILD=$(BUILD)/bench/xcheck tb/run_bench.sh sim test=core_reset test=reg_reset test=registers
+
+# Sign-off power sources
+# The committed tables are generated from the grids' feed points, and the
+# check fails where a grid has moved them.
+.PHONY: power-sources check-power-sources
+power-sources: $(TILE_BUILD)/2_pdn.odb
+	$(PYTHON) scripts/power_sources.py $(TILE_BUILD)/feed_points.tsv signoff/vix_tile.power.toml \
+	  --what "feed points where the parent's M7 straps cross the tile's M6 straps"
+
+check-power-sources: $(TILE_BUILD)/2_pdn.odb
+	$(PYTHON) scripts/power_sources.py $(TILE_BUILD)/feed_points.tsv $(TILE_BUILD)/vix_tile.power.toml \
+	  --what "feed points where the parent's M7 straps cross the tile's M6 straps"
+	diff -I '^# generated' signoff/vix_tile.power.toml $(TILE_BUILD)/vix_tile.power.toml \
+	  || { echo "signoff/vix_tile.power.toml is stale: run make power-sources"; exit 1; }

@@ -47,11 +47,12 @@ check model make model-check
 check bench make bench
 
 # Function checks of both levels
-signoff_check function-unit signoff/vix_unit.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-unit-function
+signoff_check function-unit signoff/vix_unit.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-unit-function
 signoff_check function-tile signoff/vix_tile.toml --only lock,design,bench -j 4 --out build/signoff/ci-tile-function
 
 # Tile flow through placement, equivalence, floorplan check, early sign-off
 check tile-flow make ci-tile
+check power-sources make check-power-sources
 
 # Top flow through placement and its early sign-off
 check unit-flow make ci-unit

@@ -58,8 +58,10 @@ def main():
         print("stream: the layout holds no vias")
         return 1
 
-    # Write the stream
-    layout.write(args.out)
+    # Write the stream without dates, so that the same layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print("stream: wrote %s" % args.out)
     return 0
 

@@ -2,10 +2,9 @@
 
 set out $::env(TILE_BUILD)
 read_db $out/6_place.odb
-set block [ord::get_db_block]
 
 # Read the slow and fast corners
-# Setup is repaired at the slow corner and hold at the fast one.
+# Setup binds at the slow corner, and hold is repaired at both.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -24,9 +23,9 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 set_wire_rc -clock -layer M5
 
 # Build the tree from clk
-# Every register and clock gate hangs on one tree. The skew bound is well
-# inside the tile's limit, because the routed tree spreads further and the
-# limit holds at every corner.
+# Every register and clock gate hangs on one tree, built to the SDC's clock
+# slew limit at SS. The skew bound is well inside the tile's limit, because
+# the routed tree spreads further and the limit holds at every corner.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 report_clock_skew

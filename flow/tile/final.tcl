@@ -2,15 +2,13 @@
 
 set out $::env(TILE_BUILD)
 read_db $out/$::env(FINAL_SOURCE).odb
-set block [ord::get_db_block]
 
 # Write the layout
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches from the wires in the session.
 write_db $out/final.odb
 write_def $out/final.def
-write_verilog $out/final.v
-write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $out/final_power.v
+write_verilog -remove_cells $::env(FILL_CELLS) $out/final.v
 
 # Read the corners and the constraints against the tree
 define_corners slow fast

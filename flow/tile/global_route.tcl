@@ -2,7 +2,6 @@
 
 set out $::env(TILE_BUILD)
 read_db $out/7_cts.odb
-set block [ord::get_db_block]
 
 # Read the corners and the constraints against the tree
 define_corners slow fast

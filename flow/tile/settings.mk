@@ -75,7 +75,8 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx*
 
 # Port buffers
 # Inputs take the driver that the port budgets assume. Outputs drive the
-# parent's M7 nets across the tile, about 43 fF, in under 100 ps at SS.
+# parent's M7 nets across the tile, about 43 fF, in under 100 ps at SS. The
+# data inputs take a delay cell instead, which repairs may not use.
 PORT_INPUT_BUFFER := BUFx2_ASAP7_75t_L
 PORT_OUTPUT_BUFFER := BUFx6f_ASAP7_75t_L
 PORT_DELAY_BUFFER := HB1xp67_ASAP7_75t_R
