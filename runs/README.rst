@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at SS in
+``func`` unless a note says otherwise, and hold is the worst at the corner the
+run timed. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``synth-tile-1``
+     - tile
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,725
+   * - ``tile-place-1``
+     - tile
+     - detailed placement
+     - +47.7
+     - 0
+     - -8.95 (ideal clock)
+     - --
+     - --
+     - 1,971 with taps
+   * - ``unit-place-1``
+     - top
+     - detailed placement
+     - +44.8
+     - 0
+     - +11.7 (ideal clock)
+     - --
+     - --
+     - 3,428 without tiles
+   * - ``bench-1``
+     - unit
+     - RTL bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
