@@ -54,3 +54,7 @@ budget_wall_s: 1800
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
+
+# A layout script's command alone, for a check whose failure is expected
+# $(call layout_command,SCRIPT)
+layout_command = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1)
