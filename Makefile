@@ -59,10 +59,10 @@ FORCE:
 
 # Tile targets
 .PHONY: synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile
-.PHONY: gds-tile views-tile image-tile eqcheck-tile eqcheck-final-tile check-tile check-final-tile
+.PHONY: gds-tile views-tile image-tile equivalence-tile equivalence-final-tile check-tile check-final-tile
 .PHONY: check-clock-tile check-clock-selftest check-floorplan-selftest check-fill-selftest early-tile ci-tile times-tile
 .PHONY: clean-tile
-tile: final-tile gds-tile views-tile image-tile eqcheck-tile eqcheck-final-tile check-tile \
+tile: final-tile gds-tile views-tile image-tile equivalence-tile equivalence-final-tile check-tile \
   check-final-tile check-clock-tile check-clock-selftest check-fill-selftest times-tile
 synth-tile: $(SYNTH_BUILD)/$(TILE_TOP).v
 floorplan-tile: $(TILE_BUILD)/2_pdn.odb
@@ -74,12 +74,12 @@ final-tile: $(TILE_BUILD)/final.odb
 gds-tile: $(TILE_BUILD)/final.gds
 views-tile: $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/views/$(TILE_TOP)_$(corner).lib)
 image-tile: $(TILE_BUILD)/$(TILE_TOP)_place.png $(TILE_BUILD)/$(TILE_TOP)_route.png
-eqcheck-tile: $(TILE_BUILD)/eqcheck/passed
-eqcheck-final-tile: $(TILE_BUILD)/eqcheck_final/passed
+equivalence-tile: $(TILE_BUILD)/equivalence/passed
+equivalence-final-tile: $(TILE_BUILD)/equivalence_final/passed
 check-tile: $(TILE_BUILD)/check_floorplan.passed
 check-final-tile: $(TILE_BUILD)/check_final.passed
 check-clock-tile: $(foreach mode,$(CLOCK_CHECK_MODES),$(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/clock/$(mode)_$(corner).tsv))
-ci-tile: place-tile eqcheck-tile check-tile check-floorplan-selftest early-tile
+ci-tile: place-tile equivalence-tile check-tile check-floorplan-selftest early-tile
 
 # Tile synthesis
 $(SYNTH_BUILD)/synth.stamp: FORCE
@@ -251,7 +251,7 @@ check-clock-selftest: $(TILE_BUILD)/final.odb
 	@if CHECK_MODE=func CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC=constraints/$(TILE_TOP).func.sdc \
 	    SDC_SCAN_FREE=0 CHECK_ODB=$(TILE_BUILD)/final.odb CHECK_SPEF=$(TILE_BUILD)/final.spef \
 	    CHECK_CLOCK_PORT=clk CHECK_SKEW_LIMIT=1 CHECK_OUT=$(TILE_BUILD)/clock/selftest.tsv \
-	    $(LAYPNR) -threads $(THREADS) -no_splash -exit scripts/clock_tree_check.tcl > $(CLOCK_BAD_LOG) 2>&1; then \
+	    $(call layout_command,scripts/clock_tree_check.tcl) > $(CLOCK_BAD_LOG) 2>&1; then \
 	  cat $(CLOCK_BAD_LOG); echo "the clock check passed a skew over 1 ps"; exit 1; fi
 	@grep -q "^FAIL skew:" $(CLOCK_BAD_LOG) || { cat $(CLOCK_BAD_LOG); echo "the clock check failed for another cause"; exit 1; }
 	@echo "the clock check fails on a skew limit of 1 ps as expected"
@@ -261,57 +261,57 @@ times-tile:
 	@cat $(TILE_BUILD)/*.seconds
 
 # Tile equivalence with the RTL
-TILE_EQCHECK := $(TILE_BUILD)/eqcheck
-$(TILE_EQCHECK)/in:
+TILE_EQUIV := $(TILE_BUILD)/equivalence
+$(TILE_EQUIV)/in:
 	mkdir -p $@
 
-$(TILE_EQCHECK)/in/ref.v: $(SYNTH_BUILD)/synth.stamp | $(TILE_EQCHECK)/in
-	$(call write_reference,$(TILE_TOP),$@,$(TILE_EQCHECK)/in/ref.findings,$(SCAN_OUT_PORT),rtl/common,$(SLOW_LIBS),$(TILE_RTL),$(TILE_EQCHECK)/reference.log)
+$(TILE_EQUIV)/in/ref.v: $(SYNTH_BUILD)/synth.stamp | $(TILE_EQUIV)/in
+	$(call write_reference,$(TILE_TOP),$@,$(TILE_EQUIV)/in/ref.findings,$(SCAN_OUT_PORT),rtl/common,$(SLOW_LIBS),$(TILE_RTL),$(TILE_EQUIV)/reference.log)
 
-$(TILE_EQCHECK)/in/$(TILE_TOP).v: $(TILE_BUILD)/6_place.odb flow/tile/eqcheck_netlist.tcl | $(TILE_EQCHECK)/in
-	EQCHECK_SOURCE=6_place EQCHECK_NETLIST=$@ $(call run_layout,flow/tile/eqcheck_netlist.tcl,$(TILE_EQCHECK)/netlist.log)
+$(TILE_EQUIV)/in/$(TILE_TOP).v: $(TILE_BUILD)/6_place.odb flow/tile/equivalence_netlist.tcl | $(TILE_EQUIV)/in
+	EQUIV_SOURCE=6_place EQUIV_NETLIST=$@ $(call run_layout,flow/tile/equivalence_netlist.tcl,$(TILE_EQUIV)/netlist.log)
 
-$(TILE_EQCHECK)/in/stages: $(SYNTH_BUILD)/$(TILE_TOP).v | $(TILE_EQCHECK)/in
+$(TILE_EQUIV)/in/stages: $(SYNTH_BUILD)/$(TILE_TOP).v | $(TILE_EQUIV)/in
 	rm -rf $@
 	cp -r $(SYNTH_BUILD)/$(TILE_TOP).stages $@
 
-$(TILE_EQCHECK)/job.yaml: tools/tools.mk flow/tile/settings.mk | $(TILE_EQCHECK)/in
+$(TILE_EQUIV)/job.yaml: tools/tools.mk flow/tile/settings.mk | $(TILE_EQUIV)/in
 	$(file >$@,$(call equivalence_job,$(TILE_TOP),in/ref.v,in/$(TILE_TOP).v,$(SLOW_LIBS),clk,$(SCAN_ENABLE_PORT),in/stages))
 
-$(TILE_EQCHECK)/passed: $(TILE_EQCHECK)/job.yaml $(TILE_EQCHECK)/in/ref.v $(TILE_EQCHECK)/in/$(TILE_TOP).v $(TILE_EQCHECK)/in/stages
+$(TILE_EQUIV)/passed: $(TILE_EQUIV)/job.yaml $(TILE_EQUIV)/in/ref.v $(TILE_EQUIV)/in/$(TILE_TOP).v $(TILE_EQUIV)/in/stages
 	@echo "equivalence of the placed $(TILE_TOP) with its RTL"
 	rm -f $@
-	$(call run_equivalence,$(TILE_EQCHECK))
-	@tail -n 1 $(TILE_EQCHECK)/run.log
+	$(call run_equivalence,$(TILE_EQUIV))
+	@tail -n 1 $(TILE_EQUIV)/run.log
 	touch $@
 
 # Routed tile equivalence with the RTL
-TILE_EQCHECK_FINAL := $(TILE_BUILD)/eqcheck_final
-$(TILE_EQCHECK_FINAL)/in:
+TILE_EQUIV_FINAL := $(TILE_BUILD)/equivalence_final
+$(TILE_EQUIV_FINAL)/in:
 	mkdir -p $@
 
-$(TILE_EQCHECK_FINAL)/in/ref.v: $(TILE_EQCHECK)/in/ref.v | $(TILE_EQCHECK_FINAL)/in
+$(TILE_EQUIV_FINAL)/in/ref.v: $(TILE_EQUIV)/in/ref.v | $(TILE_EQUIV_FINAL)/in
 	cp $< $@
 	cp $<.boxes $@.boxes
 
-$(TILE_EQCHECK_FINAL)/in/$(TILE_TOP).v: $(TILE_BUILD)/final.odb flow/tile/eqcheck_netlist.tcl | $(TILE_EQCHECK_FINAL)/in
-	EQCHECK_SOURCE=final EQCHECK_NETLIST=$@ $(call run_layout,flow/tile/eqcheck_netlist.tcl,$(TILE_EQCHECK_FINAL)/netlist.log)
+$(TILE_EQUIV_FINAL)/in/$(TILE_TOP).v: $(TILE_BUILD)/final.odb flow/tile/equivalence_netlist.tcl | $(TILE_EQUIV_FINAL)/in
+	EQUIV_SOURCE=final EQUIV_NETLIST=$@ $(call run_layout,flow/tile/equivalence_netlist.tcl,$(TILE_EQUIV_FINAL)/netlist.log)
 
-$(TILE_EQCHECK_FINAL)/in/stages: $(TILE_EQCHECK)/in/stages | $(TILE_EQCHECK_FINAL)/in
+$(TILE_EQUIV_FINAL)/in/stages: $(TILE_EQUIV)/in/stages | $(TILE_EQUIV_FINAL)/in
 	rm -rf $@
 	cp -r $< $@
 
-$(TILE_EQCHECK_FINAL)/job.yaml: tools/tools.mk flow/tile/settings.mk | $(TILE_EQCHECK_FINAL)/in
+$(TILE_EQUIV_FINAL)/job.yaml: tools/tools.mk flow/tile/settings.mk | $(TILE_EQUIV_FINAL)/in
 	$(file >$@,$(call equivalence_job,$(TILE_TOP),in/ref.v,in/$(TILE_TOP).v,$(SLOW_LIBS),clk,$(SCAN_ENABLE_PORT),in/stages))
 
-$(TILE_EQCHECK_FINAL)/passed: $(TILE_EQCHECK_FINAL)/job.yaml $(TILE_EQCHECK_FINAL)/in/ref.v \
-  $(TILE_EQCHECK_FINAL)/in/$(TILE_TOP).v $(TILE_EQCHECK_FINAL)/in/stages
+$(TILE_EQUIV_FINAL)/passed: $(TILE_EQUIV_FINAL)/job.yaml $(TILE_EQUIV_FINAL)/in/ref.v \
+  $(TILE_EQUIV_FINAL)/in/$(TILE_TOP).v $(TILE_EQUIV_FINAL)/in/stages
 	@echo "equivalence of the routed $(TILE_TOP) with its RTL"
 	rm -f $@
-	@$(call stage_start,eqcheck_final)
-	$(call run_equivalence,$(TILE_EQCHECK_FINAL))
-	@$(call stage_time,eqcheck_final)
-	@tail -n 1 $(TILE_EQCHECK_FINAL)/run.log
+	@$(call stage_start,equivalence_final)
+	$(call run_equivalence,$(TILE_EQUIV_FINAL))
+	@$(call stage_time,equivalence_final)
+	@tail -n 1 $(TILE_EQUIV_FINAL)/run.log
 	touch $@
 
 # Tile floorplan and scan check

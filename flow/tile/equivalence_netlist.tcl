@@ -1,7 +1,7 @@
 # Tile netlist for the equivalence check
 
 set out $::env(TILE_BUILD)
-read_db $out/$::env(EQCHECK_SOURCE).odb
+read_db $out/$::env(EQUIV_SOURCE).odb
 set block [ord::get_db_block]
 
 # Take the scan outputs off
@@ -15,6 +15,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$removed != $::env(SCAN_CHAINS)} {
-  error "eqcheck netlist: $removed scan outputs found, $::env(SCAN_CHAINS) expected"
+  error "equivalence netlist: $removed scan outputs found, $::env(SCAN_CHAINS) expected"
 }
-write_verilog $::env(EQCHECK_NETLIST)
+write_verilog $::env(EQUIV_NETLIST)
