@@ -401,3 +401,4 @@ check-power-sources: $(TILE_BUILD)/2_pdn.odb
 	  --what "feed points where the parent's M7 straps cross the tile's M6 straps"
 	diff -I '^# generated' signoff/vix_tile.power.toml $(TILE_BUILD)/vix_tile.power.toml \
 	  || { echo "signoff/vix_tile.power.toml is stale: run make power-sources"; exit 1; }
+include tests/scan/scan.mk

@@ -54,6 +54,9 @@ signoff_check function-tile signoff/vix_tile.toml --only lock,design,bench -j 4 
 check tile-flow make ci-tile
 check power-sources make check-power-sources
 
+# Scan flush through the routed tile's chains
+check scan-tile make scan-sim-tile scan-sim-selftest
+
 # Top flow through placement and its early sign-off
 check unit-flow make ci-unit
 
