@@ -402,3 +402,11 @@ check-power-sources: $(TILE_BUILD)/2_pdn.odb
 	diff -I '^# generated' signoff/vix_tile.power.toml $(TILE_BUILD)/vix_tile.power.toml \
 	  || { echo "signoff/vix_tile.power.toml is stale: run make power-sources"; exit 1; }
 include tests/scan/scan.mk
+
+# IR maps at 1.25 times power-virus power
+# They read the ir folders of the last whole sign-off run of each level.
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(BUILD)/ir
+	$(PYTHON) scripts/ir_map.py --level vix_tile $(BUILD)/signoff/vix_tile/ir 0.8 \
+	  --level vix_unit $(BUILD)/signoff/vix_unit/ir 1.6 --out $(BUILD)/ir

@@ -211,9 +211,16 @@ so an edge of length ``w`` offers ``w / 0.036 + w / 0.048`` pin tracks. The
 pins need one track each with a free track beside it, so the edge must be at
 least ``2 * 627 / (1 / 0.036 + 1 / 0.048)`` = 26 um, which every outline here
 exceeds by far. The load and store nets of a tile, 534 of them, cross over the
-tile on M7 at a 64 nm pitch. On a tile 104 um wide that is 33% of the M7
-tracks, and the share grows as the tile narrows. The measured outline is in
-the README and ``runs/``.
+tile on M7 at a 64 nm pitch. The tile is 79.92 um wide, which offers 1,248
+M7 tracks. The top's M7 straps over it, 14 of 0.544 um, take about 120 of
+them, so the 534 nets use 47% of the rest.
+
+The tile's cells take 1,897 um2 after the scan swap. With an allowance of 12%
+for taps, the clock tree, the ``scan_en`` tree and repair, 62% gives a core of
+3,401 um2, and with the plan's aspect ratio and the row, track and strap grids
+the tile is 79.92 by 45.90 um. The routed tile is at 61.6%. The unit is then
+four tiles, three channels of about 5 um and two side margins along the spine,
+and two rows of tiles, the spine and the two port strips across it.
 
 Clocks
 ------
@@ -240,7 +247,15 @@ straps, VDD and VSS pairs at a fixed 10.8 um pitch aligned to each tile's
 origin, join the mesh to each tile's M6 straps and to the top's own M6. A
 tile's grid is M1 and M2 rails with M5 and M6 straps, and M4 straps where the
 drop needs them. The pitch is aligned to the tile's origin, so the M7 straps
-fall at the same place in every tile, mirrored or not.
+fall at the same place in every tile, mirrored or not. VDD M7 straps lie at
+2.7 um plus multiples of 10.8 um from each tile's origin and VSS straps half a
+pitch later. The top lays them column by column from each tile's origin, so
+the tile pitch along the spine need not be a multiple of 10.8 um.
+
+At the first grid, with M5 and M6 pairs every 10.8 um, the tile's VSS drop was
+1.83% in the rows along the pin edge, where the output buffers switch. M6 pairs
+every 5.4 um and M5 pairs every 3.6 um took it to 0.60%, within the tile's
+0.8%. The M5 pitch also keeps every M7 strap over an M5 strap of its own net.
 
 The IR limit is 3% of the supply at 1.25 times power-virus power. Static drop
 is linear in load current, so that is 2.4% at virus power, the figure that
