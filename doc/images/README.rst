@@ -5,3 +5,8 @@ These pictures are generated. ``vix_unit_place.png`` is drawn by
 ``make image-unit`` (``flow/unit/image.tcl``) and ``vix_tile_route.png`` by
 the tile flow's picture of the routed tile (``flow/tile/image.tcl``). Copy them
 here again after a layout run that changes them.
+
+``vix_tile_VDD.png`` and ``vix_tile_VSS.png`` are the tile's static drop maps
+at 1.25 times power-virus power, drawn by ``make ir-maps``
+(``scripts/ir_map.py``) from the tile's whole sign-off run. Blue is no drop
+and red is the tile's share of the limit, 1.0% at 1.25 times virus power.

@@ -1,0 +1,24 @@
+name,figure,value
+vix_tile,bench_cycles,2259
+vix_tile,bench_load_toggle_bits_per_beat,72
+vix_tile,bench_match_latency_cycles,3
+vix_tile,bench_merge_width,8
+vix_tile,bench_positions_per_cycle,64
+vix_tile,bench_virus_end_ns,2633.12
+vix_tile,bench_virus_load_busy_percent,100
+vix_tile,bench_virus_start_ns,1038.12
+vix_tile,bench_virus_store_busy_percent,100
+vix_tile,bench_virus_window_cycles,1276
+vix_tile,cell_area_um2,2076.96
+vix_tile,core_area_um2,3401.22
+vix_tile,die_area_um2,3668.33
+vix_tile,excepted_endpoints,486
+vix_tile,exceptions,7
+vix_tile,hold_slack_ns,0.006125
+vix_tile,max_delays_ns,1.25
+vix_tile,period_ns,1.25
+vix_tile,power_mw,3.36325
+vix_tile,setup_slack_ns,0.047968
+vix_tile,synth_cells,11501
+vix_tile,timed_endpoints,9893
+vix_tile,wire_length_um,74785.3
