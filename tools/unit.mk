@@ -3,9 +3,21 @@
 # The top keeps to four threads, so that it can run beside the tile's steps.
 UNIT_THREADS := 4
 
+# Layout tool settings kept in the database
+# The layout scripts run this line once the design is read. Without it the
+# repair buffers every net that crosses a tile against crosstalk from its
+# neighbours, which no limit asks for: after global routing it put 7,256
+# buffers on the lane nets over the tiles and overflowed the spine.
+UNIT_LAYOUT_HOOK := set_signoff_parts -noise_cures 0
+export UNIT_LAYOUT_HOOK
+
 # Run a layout script of the top
 # $(call run_unit_layout,SCRIPT,LOG)
 run_unit_layout = $(LAYPNR) -threads $(UNIT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || $(call show_failure,$(2))
+
+# Run a layout script of the top and keep its exit status
+# $(call run_unit_layout_status,SCRIPT,LOG)
+run_unit_layout_status = $(LAYPNR) -threads $(UNIT_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # Synthesize the top with the tile as a black box
 # The tile's module is declared by its RTL and kept as an instance. Its
