@@ -377,7 +377,7 @@ include tb/bench.mk
 .PHONY: model-check ci-unit ci
 model-check: bench-check-cases
 
-ci-unit: views-tile place-unit early-unit
+ci-unit: views-tile place-unit early-unit check-power-sources-unit
 
 # Landing checks
 ci:
@@ -391,16 +391,23 @@ xcheck:
 # Sign-off power sources
 # The committed tables are generated from the grids' feed points, and the
 # check fails where a grid has moved them.
+TILE_FEEDS_WHAT := feed points where the parent's M7 straps cross the tile's M6 straps
+UNIT_FEEDS_WHAT := feed points on the M9 mesh under the 16 um VDD and VSS bumps
 .PHONY: power-sources check-power-sources
-power-sources: $(TILE_BUILD)/2_pdn.odb
-	$(PYTHON) scripts/power_sources.py $(TILE_BUILD)/feed_points.tsv signoff/vix_tile.power.toml \
-	  --what "feed points where the parent's M7 straps cross the tile's M6 straps"
+power-sources: $(TILE_BUILD)/2_pdn.odb $(UNIT_BUILD)/2_pdn.odb
+	$(PYTHON) scripts/power_sources.py $(TILE_BUILD)/feed_points.tsv signoff/vix_tile.power.toml --what "$(TILE_FEEDS_WHAT)"
+	$(PYTHON) scripts/power_sources.py $(UNIT_BUILD)/bump_feeds.tsv signoff/vix_unit.power.toml --what "$(UNIT_FEEDS_WHAT)"
 
 check-power-sources: $(TILE_BUILD)/2_pdn.odb
-	$(PYTHON) scripts/power_sources.py $(TILE_BUILD)/feed_points.tsv $(TILE_BUILD)/vix_tile.power.toml \
-	  --what "feed points where the parent's M7 straps cross the tile's M6 straps"
+	$(PYTHON) scripts/power_sources.py $(TILE_BUILD)/feed_points.tsv $(TILE_BUILD)/vix_tile.power.toml --what "$(TILE_FEEDS_WHAT)"
 	diff -I '^# generated' signoff/vix_tile.power.toml $(TILE_BUILD)/vix_tile.power.toml \
 	  || { echo "signoff/vix_tile.power.toml is stale: run make power-sources"; exit 1; }
+
+check-power-sources-unit: $(UNIT_BUILD)/2_pdn.odb
+	$(PYTHON) scripts/power_sources.py $(UNIT_BUILD)/bump_feeds.tsv $(UNIT_BUILD)/vix_unit.power.toml --what "$(UNIT_FEEDS_WHAT)"
+	diff -I '^# generated' signoff/vix_unit.power.toml $(UNIT_BUILD)/vix_unit.power.toml \
+	  || { echo "signoff/vix_unit.power.toml is stale: run make power-sources"; exit 1; }
+
 include tests/scan/scan.mk
 
 # IR maps at 1.25 times power-virus power

@@ -207,6 +207,7 @@ foreach column {0 1 2 3} register_root $register_roots tap $taps {
   puts [format "cts: column %d, %d registers at %.1f to %.1f ps, its tiles' registers at %.1f to %.1f ps, gap %.1f ps before and %.1f ps after %d stages from the %s" \
     $column $count $early $late $tile_early $tile_late $first_gap $gap $stage_count $feed]
 }
+
 # Keep the trunk as laid
 # Later repairs may neither move, resize nor remove its cells.
 detailed_placement

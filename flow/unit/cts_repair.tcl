@@ -7,6 +7,11 @@ read_db $out/7_1_clock_tree.odb
 set block [ord::get_db_block]
 set tiles [plan::tiles $block $::env(UNIT_TILE_MASTER) 8]
 
+# Apply the layout tool's own settings
+if {[info exists ::env(UNIT_LAYOUT_HOOK)]} {
+  eval $::env(UNIT_LAYOUT_HOOK)
+}
+
 # Read the slow and fast corners
 # Setup is repaired at the slow corner and hold at the fast one, each with
 # the tile's view of that corner.

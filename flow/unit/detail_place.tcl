@@ -11,6 +11,11 @@ read_liberty $::env(UNIT_TILE_LIB)
 set tiles [plan::tiles $block $::env(UNIT_TILE_MASTER) 8]
 read_sdc $::env(UNIT_SDC)
 
+# Apply the layout tool's own settings
+if {[info exists ::env(UNIT_LAYOUT_HOOK)]} {
+  eval $::env(UNIT_LAYOUT_HOOK)
+}
+
 # Set wires, layers and cells
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(UNIT_SIGNAL_LAYERS) -clock $::env(UNIT_CLOCK_LAYERS)

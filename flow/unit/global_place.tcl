@@ -10,6 +10,11 @@ foreach lib $::env(SLOW_LIBS) {
 read_liberty $::env(UNIT_TILE_LIB)
 set tiles [plan::tiles $block $::env(UNIT_TILE_MASTER) 8]
 
+# Apply the layout tool's own settings
+if {[info exists ::env(UNIT_LAYOUT_HOOK)]} {
+  eval $::env(UNIT_LAYOUT_HOOK)
+}
+
 # Read the constraints
 # A constraint that names nothing is an error here, not a warning.
 with_output_to_variable sdc_messages {
@@ -147,7 +152,10 @@ foreach tile $tiles lane {0 1 2 3 4 5 6 7} {
 
 # Put the controller, register block and searchers at the left end
 # The region spans the spine between the lane bands and is as long as its
-# cells need at the planned density.
+# cells need at the planned density. The searchers share it with the
+# controller, and the placer slices them by bit there, which keeps the
+# probe arbiter's and the controller's buses short. Fenced one by one, the
+# searchers' buses crossed the whole left end and overflowed the spine.
 set control_height [expr {$spine_high - $spine_low - 2 * $band}]
 set control_length [expr {$control_area / ($control_height * $::env(UNIT_CONTROL_DENSITY))}]
 set control_length [expr {min($die_width, $site_width * ceil($control_length / $site_width))}]

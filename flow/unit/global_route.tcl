@@ -7,6 +7,11 @@ read_db $out/7_cts.odb
 set block [ord::get_db_block]
 set tiles [plan::tiles $block $::env(UNIT_TILE_MASTER) 8]
 
+# Apply the layout tool's own settings
+if {[info exists ::env(UNIT_LAYOUT_HOOK)]} {
+  eval $::env(UNIT_LAYOUT_HOOK)
+}
+
 # Read the corners and the constraints against the tree
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {

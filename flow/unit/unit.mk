@@ -26,11 +26,14 @@ UNIT_SYNTH_SETTINGS := UNIT_TOP UNIT_TILE_MASTER SYNTH_DONT_USE SLVT_LIMIT_PCT S
 # Channels and side margins are 5 um, half the largest channel allowed. The
 # spine and the edge strips include the row given up beside each tile.
 # Lane pins stand two M7 tracks apart and clear the M7 straps by 0.1 um.
+# The spine is 128 rows high. Only its M2, M4 and M6 tracks carry the bit
+# slices of the searchers and the count and segment buses along the unit,
+# and at 94 rows global routing overflowed there.
 UNIT_SITE := $(TILE_SITE)
 UNIT_CHANNEL := 5
 UNIT_CHANNEL_LIMIT := 10
 UNIT_EDGE_MARGIN := 5
-UNIT_SPINE_HEIGHT := 25.4
+UNIT_SPINE_HEIGHT := 34.56
 UNIT_STRIP_HEIGHT := 3.2
 UNIT_LANE_PORTS := ^(load_[ab]_(valid|ready|data)|store_(valid|ready|data|mask))\[
 UNIT_LANE_PIN_LAYER := M7
@@ -78,7 +81,7 @@ UNIT_SIGNAL_LAYERS := M2-M7
 UNIT_CLOCK_LAYERS := M4-M7
 UNIT_INPUT_BUFFER := BUFx4f_ASAP7_75t_L
 UNIT_OUTPUT_BUFFER := BUFx2_ASAP7_75t_L
-UNIT_PLACE_DENSITY := 0.6
+UNIT_PLACE_DENSITY := 0.45
 
 # Spine regions
 # Registers are grouped by module name: the job controller, register block,
@@ -90,8 +93,8 @@ UNIT_CONTROL_CELLS := ^(u_job_control|u_register_block|g_search\[[0-9]+\]|u_prob
 UNIT_LANE_CELLS := ^g_lane\[([0-9]+)\]\.
 UNIT_LABEL_MAX_PINS := 16
 UNIT_LANE_BAND := 2.7
-UNIT_CONTROL_DENSITY := 0.55
-UNIT_PLACE_SETTINGS := SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS UNIT_INPUT_BUFFER UNIT_OUTPUT_BUFFER \
+UNIT_CONTROL_DENSITY := 0.38
+UNIT_PLACE_SETTINGS := UNIT_LAYOUT_HOOK SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS UNIT_INPUT_BUFFER UNIT_OUTPUT_BUFFER \
   UNIT_PLACE_DENSITY LAYOUT_DONT_USE SLOW_LIBS UNIT_CHANNEL_LIMIT UNIT_LANE_PORTS UNIT_CONTROL_CELLS \
   UNIT_LANE_CELLS UNIT_LABEL_MAX_PINS UNIT_LANE_BAND UNIT_CONTROL_DENSITY
 UNIT_SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_END_AVOID SCAN_OUT_BUFFER
@@ -110,7 +113,7 @@ UNIT_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 UNIT_CTS_CLUSTER_SIZE := 20
 UNIT_CTS_MAX_SKEW := 30
 UNIT_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-UNIT_DELAY_MIN_GAP := 10
+UNIT_DELAY_MIN_GAP := 13
 UNIT_DELAY_STAGE_LIMIT := 12
 UNIT_CLOCK_GAP_LIMIT := 20
 UNIT_CLOCK_GATE_CELL := ICGx3_ASAP7_75t_L
@@ -122,7 +125,7 @@ UNIT_CTS_SETTINGS := SLOW_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_
 # The hold margin leaves room for what routing takes back.
 UNIT_CTS_SETUP_MARGIN := 10
 UNIT_CTS_HOLD_MARGIN := 8
-UNIT_CTS_REPAIR_SETTINGS := SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
+UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
 # Global route
@@ -130,16 +133,50 @@ UNIT_CTS_REPAIR_SETTINGS := SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNI
 # detailed route and flat timing each take a little back.
 UNIT_GRT_SETUP_MARGIN := 5
 UNIT_GRT_HOLD_MARGIN := 6
-UNIT_GRT_SETTINGS := SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
+UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
-# Picture
+# Detailed route and fill
+UNIT_ROUTE_ITERATIONS := 64
+UNIT_FILL_CELLS := FILLER*_ASAP7_75t_*
+UNIT_ROUTE_SETTINGS := UNIT_LAYOUT_HOOK SLOW_LIBS FAST_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
+  UNIT_ROUTE_ITERATIONS UNIT_FILL_CELLS
+
+# Final layout and stream
+# The stream takes the kit's cells and the routed tile's own layout, and
+# keeps every cell as an instance.
+UNIT_FINAL_SOURCE := 9_detail_route
+UNIT_TILE_GDS ?= $(TILE_BUILD)/final.gds
+UNIT_FINAL_SETTINGS := UNIT_LAYOUT_HOOK UNIT_FINAL_SOURCE UNIT_FILL_CELLS SLOW_LIBS FAST_LIBS SLVT_LIMIT_PCT
+
+# Flat timing
+# Both levels' routed netlists and wires are timed as one design in each
+# mode at the slow and fast corners, in sessions of one corner, and again
+# with the tile's view in place of its netlist. Skew is judged across the
+# unit and within each tile.
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_VIEWS := flat liberty
+FLAT_UNIT_SKEW_LIMIT := 100
+FLAT_TILE_SKEW_LIMIT := 80
+FLAT_CLOCK_PORTS := clk reg_clk
+FLAT_BUILD := $(UNIT_BUILD)/flat
+FLAT_RUNS := $(foreach view,$(FLAT_VIEWS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(view)_$(mode)_$(corner))))
+FLAT_TILE_FILES := $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef
+FLAT_SETTINGS := FLAT_MODES FLAT_CORNERS FLAT_UNIT_SKEW_LIMIT FLAT_TILE_SKEW_LIMIT FLAT_CLOCK_PORTS
+
+# Pictures
+# The placed top shows cells and side pins, the routed one its signal
+# layers above M1.
 UNIT_IMAGE_RESOLUTION := 0.25
+UNIT_PLACE_IMAGE_HIDE := M1 M2 M3 M5 M6 M7 M8 M9
+UNIT_ROUTE_IMAGE_HIDE := M1 M8 M9
 
 export UNIT_TOP UNIT_BUILD UNIT_TILE_MASTER UNIT_TILE_LEF UNIT_TILE_LIB UNIT_TILE_TYPICAL_LIB UNIT_TILE_FAST_LIB UNIT_SDC
 export UNIT_TRUNK_BUFFER UNIT_REGISTER_ROOT_BUFFER UNIT_REGISTER_ROOT_OFFSET UNIT_CTS_BUFFERS UNIT_CTS_ROOT_BUFFER
 export UNIT_CTS_CLUSTER_SIZE UNIT_CTS_MAX_SKEW UNIT_DELAY_BUFFER UNIT_DELAY_MIN_GAP UNIT_DELAY_STAGE_LIMIT UNIT_CLOCK_GAP_LIMIT UNIT_CLOCK_GATE_CELL
 export UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN
+export UNIT_ROUTE_ITERATIONS UNIT_FILL_CELLS UNIT_FINAL_SOURCE
 export UNIT_SITE UNIT_CHANNEL UNIT_CHANNEL_LIMIT UNIT_EDGE_MARGIN UNIT_SPINE_HEIGHT UNIT_STRIP_HEIGHT
 export UNIT_LANE_PORTS UNIT_LANE_PIN_LAYER UNIT_LANE_PIN_STEP UNIT_PIN_LENGTH UNIT_PIN_CLEARANCE
 export UNIT_SIDE_PIN_ORDER UNIT_SIDE_PIN_LAYER UNIT_SIDE_PIN_MIN_STEP UNIT_STRAP_PITCH UNIT_STRAP_FIRST
@@ -150,15 +187,21 @@ export UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS UNIT_INPUT_BUFFER UNIT_OUTPUT_BUFFER
 export UNIT_CONTROL_CELLS UNIT_LANE_CELLS UNIT_LABEL_MAX_PINS UNIT_LANE_BAND UNIT_CONTROL_DENSITY
 
 # Targets
-.PHONY: unit synth-unit floorplan-unit place-unit cts-unit global-route-unit image-unit early-unit clean-unit times-unit
+.PHONY: unit synth-unit floorplan-unit place-unit cts-unit global-route-unit route-unit final-unit gds-unit flat-unit
+.PHONY: check-flat-selftest power-sources-unit image-unit early-unit clean-unit times-unit
 all: unit
-unit: global-route-unit image-unit
+unit: final-unit gds-unit flat-unit image-unit
 synth-unit: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v
 floorplan-unit: $(UNIT_BUILD)/2_pdn.odb
 place-unit: $(UNIT_BUILD)/6_detail_place.odb
 cts-unit: $(UNIT_BUILD)/7_cts.odb
 global-route-unit: $(UNIT_BUILD)/8_global_route.odb
-image-unit: $(UNIT_BUILD)/$(UNIT_TOP)_place.png
+route-unit: $(UNIT_BUILD)/9_detail_route.odb
+final-unit: $(UNIT_BUILD)/final.odb
+gds-unit: $(UNIT_BUILD)/final.gds
+flat-unit: $(FLAT_BUILD)/compare.tsv
+power-sources-unit: $(UNIT_BUILD)/power_sources.toml
+image-unit: $(UNIT_BUILD)/$(UNIT_TOP)_place.png $(UNIT_BUILD)/$(UNIT_TOP)_route.png
 
 # Refuse a stage without the tile's views
 # The tile's own targets write them, and the top never starts that flow.
@@ -181,6 +224,7 @@ $(UNIT_SYNTH_BUILD)/synth.stamp: FORCE
 
 $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v: $(UNIT_SYNTH_BUILD)/synth.stamp
 	@echo "synthesis of $(UNIT_TOP)"
+	@$(call unit_stage_start,synth)
 	rm -rf $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).stages
 	SYNTH_TOP=$(UNIT_TOP) SYNTH_OUT=$(UNIT_SYNTH_BUILD) SYNTH_LIBS="$(SLOW_LIBS) $(UNIT_TILE_LIB)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INCLUDE=rtl/common SYNTH_RTL="$(UNIT_RTL)" \
@@ -191,11 +235,13 @@ $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v: $(UNIT_SYNTH_BUILD)/synth.stamp
 # Floorplan, bumps and power grid
 $(UNIT_BUILD)/floorplan.stamp: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LEF) $(UNIT_TILE_LIB) flow/unit/floorplan.tcl flow/unit/plan.tcl,$(UNIT_FLOORPLAN_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_TILE_LEF) $(UNIT_TILE_LIB) flow/unit/floorplan.tcl flow/unit/plan.tcl flow/common/reset_bypass.tcl,$(UNIT_FLOORPLAN_SETTINGS) TIE_HIGH TIE_LOW)
 
 $(UNIT_BUILD)/1_floorplan.odb: $(UNIT_BUILD)/floorplan.stamp
 	@echo "floorplan of $(UNIT_TOP)"
+	@$(call unit_stage_start,floorplan)
 	UNIT_NETLIST=$(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v $(call run_unit_layout,flow/unit/floorplan.tcl,$(UNIT_BUILD)/floorplan.log)
+	@$(call unit_stage_time,floorplan)
 	@grep "^floorplan:" $(UNIT_BUILD)/floorplan.log
 
 $(UNIT_BUILD)/bumps.tsv: $(UNIT_BUILD)/1_floorplan.odb flow/unit/bumps.tcl
@@ -208,7 +254,9 @@ $(UNIT_BUILD)/pdn.stamp: $(UNIT_BUILD)/1_floorplan.odb $(UNIT_BUILD)/bumps.tsv F
 
 $(UNIT_BUILD)/2_pdn.odb: $(UNIT_BUILD)/pdn.stamp
 	@echo "power grid of $(UNIT_TOP)"
+	@$(call unit_stage_start,pdn)
 	$(call run_unit_layout,flow/unit/pdn.tcl,$(UNIT_BUILD)/pdn.log)
+	@$(call unit_stage_time,pdn)
 	@grep "^pdn:" $(UNIT_BUILD)/pdn.log
 
 # Scan swap and placement
@@ -217,14 +265,18 @@ $(UNIT_BUILD)/scan_swap.stamp: $(UNIT_BUILD)/2_pdn.odb FORCE
 
 $(UNIT_BUILD)/3_scan_swap.odb: $(UNIT_BUILD)/scan_swap.stamp
 	@echo "scan swap of $(UNIT_TOP)"
+	@$(call unit_stage_start,scan_swap)
 	$(call run_unit_layout,flow/unit/scan_swap.tcl,$(UNIT_BUILD)/scan_swap.log)
+	@$(call unit_stage_time,scan_swap)
 
 $(UNIT_BUILD)/global_place.stamp: $(UNIT_BUILD)/3_scan_swap.odb FORCE
 	$(call stage_stamp,$< $(UNIT_TILE_LIB) flow/unit/global_place.tcl flow/unit/plan.tcl $(UNIT_SDC),$(UNIT_PLACE_SETTINGS))
 
 $(UNIT_BUILD)/4_global_place.odb: $(UNIT_BUILD)/global_place.stamp
 	@echo "global placement of $(UNIT_TOP)"
+	@$(call unit_stage_start,global_place)
 	$(call run_unit_layout,flow/unit/global_place.tcl,$(UNIT_BUILD)/global_place.log)
+	@$(call unit_stage_time,global_place)
 	@grep "^global placement:" $(UNIT_BUILD)/global_place.log
 
 $(UNIT_BUILD)/scan_stitch.stamp: $(UNIT_BUILD)/4_global_place.odb FORCE
@@ -232,7 +284,9 @@ $(UNIT_BUILD)/scan_stitch.stamp: $(UNIT_BUILD)/4_global_place.odb FORCE
 
 $(UNIT_BUILD)/5_scan_stitch.odb: $(UNIT_BUILD)/scan_stitch.stamp
 	@echo "scan stitch of $(UNIT_TOP)"
+	@$(call unit_stage_start,scan_stitch)
 	$(call run_unit_layout,flow/unit/scan_stitch.tcl,$(UNIT_BUILD)/scan_stitch.log)
+	@$(call unit_stage_time,scan_stitch)
 	@grep "^scan stitch:" $(UNIT_BUILD)/scan_stitch.log
 
 $(UNIT_BUILD)/detail_place.stamp: $(UNIT_BUILD)/5_scan_stitch.odb FORCE
@@ -240,7 +294,9 @@ $(UNIT_BUILD)/detail_place.stamp: $(UNIT_BUILD)/5_scan_stitch.odb FORCE
 
 $(UNIT_BUILD)/6_detail_place.odb: $(UNIT_BUILD)/detail_place.stamp
 	@echo "detailed placement of $(UNIT_TOP)"
+	@$(call unit_stage_start,detail_place)
 	$(call run_unit_layout,flow/unit/detail_place.tcl,$(UNIT_BUILD)/detail_place.log)
+	@$(call unit_stage_time,detail_place)
 	@grep "^detailed placement:" $(UNIT_BUILD)/detail_place.log
 
 # Clock tree
@@ -279,11 +335,103 @@ $(UNIT_BUILD)/8_global_route.odb: $(UNIT_BUILD)/global_route.stamp
 	@$(call unit_stage_time,global_route)
 	@grep -E "^global_route: |GRT-9011|[Oo]verflow" $(UNIT_BUILD)/global_route.log | tail -n 6
 
-# Picture of the placed top
+# Detailed route and fill
+$(UNIT_BUILD)/detail_route.stamp: $(UNIT_BUILD)/8_global_route.odb FORCE
+	$(unit_require_views)
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/detail_route.tcl $(UNIT_SDC),$(UNIT_ROUTE_SETTINGS))
+
+$(UNIT_BUILD)/9_detail_route.odb: $(UNIT_BUILD)/detail_route.stamp
+	@echo "detailed route of $(UNIT_TOP)"
+	@$(call unit_stage_start,detail_route)
+	$(call run_unit_layout,flow/unit/detail_route.tcl,$(UNIT_BUILD)/detail_route.log)
+	@$(call unit_stage_time,detail_route)
+	@grep -E "^detailed route:" $(UNIT_BUILD)/detail_route.log
+
+# Final layout, netlist and parasitics
+$(UNIT_BUILD)/final.stamp: $(UNIT_BUILD)/$(UNIT_FINAL_SOURCE).odb FORCE
+	$(unit_require_views)
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/final.tcl flow/unit/report.tcl $(UNIT_SDC),$(UNIT_FINAL_SETTINGS))
+
+$(UNIT_BUILD)/final.odb: $(UNIT_BUILD)/final.stamp
+	@echo "final layout of $(UNIT_TOP)"
+	@$(call unit_stage_start,final)
+	$(call run_unit_layout,flow/unit/final.tcl,$(UNIT_BUILD)/final.log)
+	@$(call unit_stage_time,final)
+	@grep -E "^final: " $(UNIT_BUILD)/final.log
+
+$(UNIT_BUILD)/final.def $(UNIT_BUILD)/final.v $(UNIT_BUILD)/final.spef: $(UNIT_BUILD)/final.odb ;
+
+# Stream with the tile's layout
+$(UNIT_BUILD)/gds.stamp: $(UNIT_BUILD)/final.odb FORCE
+	@[ -s $(UNIT_TILE_GDS) ] || { echo "the tile's stream $(UNIT_TILE_GDS) is missing: run make gds-tile first"; exit 1; }
+	$(call stage_stamp,$(UNIT_BUILD)/final.def $(UNIT_TILE_GDS) $(UNIT_TILE_LEF) scripts/unit_stream_gds.py,GDS_LAYER_TECH CELL_GDS)
+
+$(UNIT_BUILD)/final.gds: $(UNIT_BUILD)/gds.stamp
+	@echo "stream of $(UNIT_TOP)"
+	@$(call unit_stage_start,gds)
+	$(PYTHON) scripts/unit_stream_gds.py --def $(UNIT_BUILD)/final.def --lyt $(GDS_LAYER_TECH) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(abspath $(UNIT_TILE_LEF)),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) --block-gds $(UNIT_TILE_MASTER)=$(abspath $(UNIT_TILE_GDS)) \
+	  --top $(UNIT_TOP) --out $@ > $(UNIT_BUILD)/gds.log 2>&1 || $(call show_failure,$(UNIT_BUILD)/gds.log)
+	@$(call unit_stage_time,gds)
+	@tail -n 2 $(UNIT_BUILD)/gds.log
+
+# Flat timing
+$(FLAT_BUILD)/flat.stamp: $(UNIT_BUILD)/final.odb FORCE
+	$(unit_require_views)
+	@for file in $(FLAT_TILE_FILES); do \
+	  [ -s $$file ] || { echo "the tile's $$file is missing: run make final-tile first"; exit 1; }; done
+	$(call stage_stamp,$(UNIT_BUILD)/final.v $(UNIT_BUILD)/final.spef $(FLAT_TILE_FILES) $(UNIT_TILE_VIEWS) \
+	  scripts/flat_timing.tcl $(foreach mode,$(FLAT_MODES),constraints/$(UNIT_TOP).$(mode).sdc),$(FLAT_SETTINGS))
+
+# $(call flat_run,VIEW,MODE,CORNER,OUT,UNIT_SKEW_LIMIT,RUNNER)
+flat_run = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(strip $(call kit_libs,$(3)))" \
+  FLAT_SDC=constraints/$(UNIT_TOP).$(2).sdc SDC_SCAN_FREE=0 FLAT_TOP=$(UNIT_TOP) \
+  FLAT_TOP_NETLIST=$(UNIT_BUILD)/final.v FLAT_TOP_SPEF=$(UNIT_BUILD)/final.spef \
+  FLAT_TILE_MASTER=$(UNIT_TILE_MASTER) FLAT_TILE_COUNT=8 FLAT_TILE_NETLIST=$(TILE_BUILD)/final.v \
+  FLAT_TILE_SPEF=$(TILE_BUILD)/final.spef FLAT_TILE_LIB=$(TILE_BUILD)/views/$(TILE_TOP)_$(3).lib \
+  FLAT_CLOCK_PORTS="$(FLAT_CLOCK_PORTS)" FLAT_UNIT_SKEW_LIMIT=$(5) FLAT_TILE_SKEW_LIMIT=$(FLAT_TILE_SKEW_LIMIT) \
+  FLAT_OUT=$(4) $(call $(6),scripts/flat_timing.tcl,$(4).log)
+
+$(FLAT_BUILD)/%.tsv: $(FLAT_BUILD)/flat.stamp
+	@echo "flat timing, $(subst _, ,$*)"
+	@rm -f $@
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$(FLAT_BUILD)/$*,$(FLAT_UNIT_SKEW_LIMIT),run_unit_layout)
+	@grep -E "^(PASS|FAIL)|^flat timing: (setup|clk)" $(FLAT_BUILD)/$*.log
+
+$(FLAT_BUILD)/compare.tsv: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).tsv) scripts/flat_compare.tcl
+	FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" tclsh scripts/flat_compare.tcl $(FLAT_BUILD) $@ \
+	  > $(FLAT_BUILD)/compare.log 2>&1 || $(call show_failure,$(FLAT_BUILD)/compare.log)
+	@cat $(FLAT_BUILD)/compare.log
+
+# Show that flat timing fails on a skew limit of 1 ps
+check-flat-selftest: $(FLAT_BUILD)/flat.stamp
+	@if $(call flat_run,flat,func,SS,$(FLAT_BUILD)/selftest,1,run_unit_layout_status); then \
+	  echo "flat timing passed a skew over 1 ps"; exit 1; fi
+	@grep -q "^FAIL skew: clk" $(FLAT_BUILD)/selftest.log \
+	  || { tail -n 20 $(FLAT_BUILD)/selftest.log; echo "flat timing failed for another cause"; exit 1; }
+	@echo "flat timing fails on a skew limit of 1 ps as expected"
+
+# Feed points of the bumps for sign-off
+# Every point under a bump becomes a source of its net on M9.
+$(UNIT_BUILD)/power_sources.toml: $(UNIT_BUILD)/2_pdn.odb
+	awk -F'\t' 'NR == 1 { if ($$0 != "net\tlayer\tx_um\ty_um") exit 1; next } \
+	  { points[$$1] = points[$$1] (points[$$1] == "" ? "" : ", ") sprintf("[\"%s\", %s, %s]", $$2, $$3, $$4); count[$$1]++ } \
+	  END { if (count["VDD"] == 0 || count["VSS"] == 0) exit 1; \
+	    for (net in points) printf "sources.%s = [%s]\n", net, points[net] }' $(UNIT_BUILD)/bump_feeds.tsv > $@.new
+	mv $@.new $@
+	@echo "$(@F): $$(grep -o '\[\"M9' $@ | wc -l) feed points"
+
+# Pictures
 $(UNIT_BUILD)/$(UNIT_TOP)_place.png: $(UNIT_BUILD)/6_detail_place.odb flow/unit/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(UNIT_BUILD)/6_detail_place.def IMAGE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(UNIT_BUILD)/6_detail_place.def IMAGE_PNG=$@ IMAGE_HIDE="$(UNIT_PLACE_IMAGE_HIDE)" \
 	  openroad -no_init -no_splash -threads $(UNIT_THREADS) -exit flow/unit/image.tcl > $(UNIT_BUILD)/image.log 2>&1 \
 	  || $(call show_failure,$(UNIT_BUILD)/image.log)
+
+$(UNIT_BUILD)/$(UNIT_TOP)_route.png: $(UNIT_BUILD)/final.odb flow/unit/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(UNIT_BUILD)/final.def IMAGE_PNG=$@ IMAGE_HIDE="$(UNIT_ROUTE_IMAGE_HIDE)" \
+	  openroad -no_init -no_splash -threads $(UNIT_THREADS) -exit flow/unit/image.tcl > $(UNIT_BUILD)/image_route.log 2>&1 \
+	  || $(call show_failure,$(UNIT_BUILD)/image_route.log)
 
 # Early sign-off of the placed top
 early-unit: $(UNIT_BUILD)/6_detail_place.odb
