@@ -69,6 +69,14 @@ scheme = "synchroniser"
 from = ["u_register_block.start_request_q", "u_job_control.acknowledge_q", "u_job_control.busy_q", "u_job_control.done_q", "u_job_control.partitioned_q"]
 reason = "the start request, its acknowledge and the job status are levels, each taken into the other domain through a vix_sync"
 
+# the raw core reset into the tiles
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile_*.rst_n"]
+modes = ["func"]
+reason = "every tile synchronizes the raw rst_n itself, so that all eight stop their ports at the same edge, and the tile's own sign-off checks that synchronizer"
+
 # reset pins and each domain's reset brought to the other
 [[crossing]]
 scheme = "reset"
