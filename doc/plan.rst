@@ -222,6 +222,26 @@ the tile is 79.92 by 45.90 um. The routed tile is at 61.6%. The unit is then
 four tiles, three channels of about 5 um and two side margins along the spine,
 and two rows of tiles, the spine and the two port strips across it.
 
+The spine was first planned at about 25 um. At 25.4 um the searchers' compare
+nets detoured around a horizontal band of congestion across the spine, and
+global routing overflowed or left setup misses. The spine is 34.56 um, which
+gives those nets their tracks. The port strips are 3.24 um.
+
+==========  ======================  ================  =========================
+Level       Die (um)                Die area (um2)    Channels (um)
+==========  ======================  ================  =========================
+Tile        79.92 x 45.90           3,668             --
+Unit        344.682 x 132.840       45,787            5.040 and 4.896
+==========  ======================  ================  =========================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with the outlines above, derived from the routed tile at 62%
+utilization and the routed top with its 5 um channels. From here an RTL change
+needs a reason from a report, a review finding or a failing test, named in its
+commit.
+
 Clocks
 ------
 

@@ -53,3 +53,30 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``tile-signoff-1``
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +48.0
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 2,077
+   * - ``unit-route-1``
+     - top
+     - routed, GDS
+     - +71.0
+     - 0
+     - +4.8
+     - 0 (3% of the die over capacity after global route)
+     - 0 (router)
+     - 2,888 without tiles
+   * - ``flat-1``
+     - unit, flat
+     - flat timing of the routed levels
+     - +38.6
+     - 0
+     - +4.8 (FF)
+     - --
+     - --
+     - --

@@ -104,3 +104,9 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes each reset pin around its synchronizer while scanning, and the tester holds both released while it shifts"
+
+# register port byte offset
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32 bits wide and the interface ignores the byte offset within one"
