@@ -69,11 +69,17 @@ package vix_tb_pkg;
     int beats [PORTS];
     string problem;
 
+    // Lists given as arithmetic progressions instead of stored elements
+    bit by_formula;
+    int unsigned first_value [2];
+    int unsigned value_step [2];
+
     function new();
       list_a = new[0];
       list_b = new[0];
       na = 0;
       nb = 0;
+      by_formula = 1'b0;
       problem = "";
       compute();
     endfunction
@@ -83,6 +89,9 @@ package vix_tb_pkg;
     endfunction
 
     function int unsigned element(input int list, input int unsigned index);
+      if (by_formula) begin
+        return index < length(list) ? first_value[list] + value_step[list] * index : 32'hFFFF_FFFF;
+      end
       if (list == 0) begin
         return index < na ? list_a[index] : 32'hFFFF_FFFF;
       end
@@ -106,6 +115,10 @@ package vix_tb_pkg;
       int lane;
       int owner [];
 
+      if (by_formula) begin
+        compute_progressions();
+        return;
+      end
       na = list_a.size();
       nb = list_b.size();
       problem = "";
@@ -191,6 +204,97 @@ package vix_tb_pkg;
         if (split != edges[k]) begin
           problem = $sformatf("bench reference: lane %0d edge flag %b disagrees with its records", k, edges[k]);
         end
+      end
+    endfunction
+
+    // Set both lists as progressions, list A first
+    function void make_progressions(input int unsigned length_a, input int unsigned first_a, input int unsigned step_a,
+                                    input int unsigned length_b, input int unsigned first_b,
+                                    input int unsigned step_b);
+      list_a = new[0];
+      list_b = new[0];
+      by_formula = 1'b1;
+      na = length_a;
+      nb = length_b;
+      first_value[0] = first_a;
+      value_step[0] = step_a;
+      first_value[1] = first_b;
+      value_step[1] = step_b;
+    endfunction
+
+    // Count the elements of list B below a value
+    function longint unsigned b_below(input longint unsigned value);
+      longint unsigned count;
+      if (value <= first_value[1]) begin
+        return 0;
+      end
+      count = (value - first_value[1] + value_step[1] - 1) / value_step[1];
+      return count < nb ? count : nb;
+    endfunction
+
+    // Count the elements of list A among the first d merged positions. A[i] sits at merged
+    // position i plus the number of B elements below it, since it goes before an equal B element.
+    function int unsigned a_rank(input longint unsigned d);
+      longint unsigned low;
+      longint unsigned high;
+      longint unsigned middle;
+      low = 0;
+      high = na;
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (middle + b_below(element(0, 32'(middle))) < d) begin
+          low = middle + 1;
+        end else begin
+          high = middle;
+        end
+      end
+      return 32'(low);
+    endfunction
+
+    // Bounds and edge flags of progression lists. Their records are not listed, so such a job is
+    // only partitioned.
+    function void compute_progressions();
+      int unsigned d [LANES+1];
+      int unsigned rank_a [LANES+1];
+      int unsigned rank_b [LANES+1];
+
+      problem = "";
+      for (int list = 0; list < 2; list++) begin
+        if (value_step[list] == 0) begin
+          problem = "bench progression with a step of 0";
+        end else if (length(list) > 0
+                     && longint'(first_value[list]) + longint'(value_step[list]) * (length(list) - 1) > 64'hFFFF_FFFF) begin
+          problem = "bench progression runs past 32 bits";
+        end
+      end
+      if (longint'(na) + longint'(nb) > 64'hFFFF_FFFF) begin
+        problem = "bench progressions hold 2^32 elements or more";
+      end
+      for (int k = 0; k <= LANES; k++) begin
+        d[k] = diagonal(k);
+        rank_a[k] = a_rank(d[k]);
+        rank_b[k] = d[k] - rank_a[k];
+      end
+
+      // Apply the three no-pair rules at each edge
+      edges = '0;
+      for (int k = 1; k < LANES; k++) begin
+        if (rank_a[k] != 0 && rank_b[k] != nb && d[k] != d[k - 1]) begin
+          if (element(0, rank_a[k] - 1) == element(1, rank_b[k])) begin
+            edges[k - 1] = 1'b1;
+          end
+        end
+      end
+      total = 0;
+      for (int k = 0; k < LANES; k++) begin
+        a_begin[k] = rank_a[k];
+        a_end[k] = rank_a[k + 1];
+        b_begin[k] = rank_b[k];
+        b_end[k] = rank_b[k + 1];
+        records[k].delete();
+        count[k] = 0;
+        beats[k] = int'((longint'(a_end[k]) - longint'(a_begin[k]) + 3) / 4);
+        beats[LANES + k] = int'((longint'(b_end[k]) - longint'(b_begin[k]) + 3) / 4);
       end
     endfunction
 

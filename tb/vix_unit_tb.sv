@@ -1170,8 +1170,13 @@ module vix_unit_tb;
     stall_from_edge = -1;
     stall_to_edge = -1;
     seen_partitioned = 1'b0;
-    $display("[%s] %s: na %0d, nb %0d, expected total %0d, edges %b", now_text(), job_label, job.na, job.nb,
-             job.total, job.edges);
+    if (job.by_formula) begin
+      $display("[%s] %s: na %0d, nb %0d, partitioned only, edges %b", now_text(), job_label, job.na, job.nb,
+               job.edges);
+    end else begin
+      $display("[%s] %s: na %0d, nb %0d, expected total %0d, edges %b", now_text(), job_label, job.na, job.nb,
+               job.total, job.edges);
+    end
   endtask
 
   function automatic bit job_is_slow();
@@ -1518,6 +1523,7 @@ module vix_unit_tb;
 
   task automatic test_probe();
     vix_job saved;
+    int length_a;
     make_lists(3000, 2100, SHAPE_MIXED, 40);
     saved = next_job;
     for (int n = 0; n < 5; n++) begin
@@ -1534,7 +1540,82 @@ module vix_unit_tb;
       prepare_job($sformatf("probe pattern %0d", n));
       job_steps(STEP_RUN);
     end
+
+    // Hold the progression reference to the merge walk on short lists of each shape
+    job_label = "progression reference";
+    check_progression_reference(900, 1, 2, 900, 1, 2);
+    check_progression_reference(700, 0, 1, 380, 701, 1);
+    check_progression_reference(300, 520, 1, 520, 0, 1);
+    check_progression_reference(2000, 0, 1, 223, 5, 9);
+    check_progression_reference(37, 3, 7, 50, 1, 5);
+    check_progression_reference(0, 0, 1, 9, 4, 3);
+    check_progression_reference(6, 2, 2, 0, 0, 1);
+    $display("[%s] progression reference agrees with the merge walk on 7 short cases", now_text());
+
+    // Partition lists of nearly 2^32 elements in all
+    partition_progressions("equal progressions", 32'h7A3C_95E1, 1, 2, 32'h7A3C_95E1, 1, 2);
+    partition_progressions("A below B, 2^32 - 1 elements", 32'hA5CB_9E47, 0, 1, 32'h5A34_61B8, 32'hA5CB_9E48, 1);
+    partition_progressions("B below A", 32'h52A7_C3E9, 32'h9D2F_61A8, 1, 32'h9D2F_61A8, 0, 1);
+    partition_progressions("dense A, every ninth value in B", 32'hE4C1_B2F7, 0, 1, 32'h0F3A_5C21, 5, 9);
+
+    // Stream a list A of more than 2^19 elements with the last diagonal past its end
+    length_a = 32'h0008_0000 + int'(list_rng.below(8192));
+    make_lists(length_a, length_a / 7 + 600 + int'(list_rng.below(1400)), SHAPE_MIXED, 30);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_UNIFORM, 80);
+    prepare_job("long list A");
+    if (job.diagonal(LANES - 1) < job.na) begin
+      fault("bench: the last diagonal of the long job falls inside list A");
+    end
+    job_steps(STEP_RUN);
     $display("[%s] worst probe requests outstanding %0d", now_text(), probe_worst_outstanding);
+  endtask
+
+  function automatic void check_progression_reference(input int unsigned length_a, input int unsigned first_a,
+                                                     input int unsigned step_a, input int unsigned length_b,
+                                                     input int unsigned first_b, input int unsigned step_b);
+    vix_job formula;
+    vix_job stored;
+    formula = new();
+    formula.make_progressions(length_a, first_a, step_a, length_b, first_b, step_b);
+    formula.compute();
+    stored = new();
+    stored.list_a = new[length_a];
+    stored.list_b = new[length_b];
+    foreach (stored.list_a[i]) stored.list_a[i] = formula.element(0, i);
+    foreach (stored.list_b[j]) stored.list_b[j] = formula.element(1, j);
+    stored.compute();
+    for (int k = 0; k < LANES; k++) begin
+      if (formula.a_begin[k] != stored.a_begin[k] || formula.a_end[k] != stored.a_end[k]
+          || formula.b_begin[k] != stored.b_begin[k] || formula.b_end[k] != stored.b_end[k]) begin
+        fault($sformatf("bench reference: progressions of %0d and %0d elements give lane %0d bounds %0d %0d %0d %0d, the merge walk %0d %0d %0d %0d",
+                        length_a, length_b, k, formula.a_begin[k], formula.a_end[k], formula.b_begin[k],
+                        formula.b_end[k], stored.a_begin[k], stored.a_end[k], stored.b_begin[k], stored.b_end[k]));
+      end
+    end
+    if (formula.edges != stored.edges || formula.problem != "" || stored.problem != "") begin
+      fault($sformatf("bench reference: progressions of %0d and %0d elements give edges %b, the merge walk %b (%s%s)",
+                      length_a, length_b, formula.edges, stored.edges, formula.problem, stored.problem));
+    end
+  endfunction
+
+  // Partition two progressions, check the bounds and edge flags, then cancel the job with a core reset
+  task automatic partition_progressions(input string label, input int unsigned length_a, input int unsigned first_a,
+                                        input int unsigned step_a, input int unsigned length_b,
+                                        input int unsigned first_b, input int unsigned step_b);
+    logic [31:0] status;
+    next_job = new();
+    next_job.make_progressions(length_a, first_a, step_a, length_b, first_b, step_b);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_MIXED, 60);
+    prepare_job(label);
+    job_steps(STEP_START);
+    wait_status_bit(STATUS_PARTITIONED, 3000, status);
+    read_bounds();
+    core_reset_pulse(CORE_RESET_CYCLES);
+    job_label = $sformatf("%s, cancelled", job_label);
+    expect_idle_after_core_reset("after a core reset cancelled the partitioned job");
+    expect_register(ADDR_LEN_A, length_a, "LEN_A kept over the core reset");
+    expect_register(ADDR_LEN_B, length_b, "LEN_B kept over the core reset");
+    wait_core_reset_over();
   endtask
 
   // ------------------------------------------------------------------
