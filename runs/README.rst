@@ -80,3 +80,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``unit-signoff-1``
+     - top
+     - whole sign-off, SIGNOFF FAIL (structure, placement, electrical)
+     - +79.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 2,888
