@@ -95,15 +95,16 @@ First review
      - medium
      - The top's M7 straps are pairs at a fixed 10.8 um pitch aligned to the
        tile's origin, and the tile's IR run is fed only at those crossings.
-     - Tile sign-off IR run with the crossing points as sources (not run yet)
+     - The tile's sign-off IR run, fed only at the crossing points
+       (``tile-signoff-1``: 0.60% on VSS after the grid was tightened)
    * - 10
      - A ``clk`` pin on the left edge gives about 280 ps of trunk, whose
        derate and spread eat into the 450 ps output budget.
      - medium
      - The ``clk`` pin is on the top edge above the middle channel, so the
        tree starts at the spine's midpoint.
-     - Top floorplan (pin side checked by the flow), port timing at sign-off
-       (not run yet)
+     - Top floorplan (pin side checked by the flow) and the top's sign-off
+       timing (``unit-signoff-1``: slack, clocks and port budgets pass)
 
 Second review
 -------------
