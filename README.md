@@ -5,47 +5,53 @@ processor. It intersects two sorted lists of 32-bit column indices: the top
 level, `vix_unit`, splits the merged order into eight equal segments by co-rank
 binary search over a probe port, and eight identical lane tiles, `vix_tile`,
 each retire eight merged positions a cycle and write a 64-bit record for every
-equal pair. It is built in ASAP7 at 800 MHz with no macros.
+equal pair. It is built in ASAP7 at 800 MHz with no macros, and the RTL is
+frozen.
 
-![Placed unit: eight tiles in two rows along the spine](doc/images/vix_unit_place.png)
+![Routed unit: eight tiles in two rows along the spine](doc/images/vix_unit_route.png)
 
-The design is **not signed off**. The open items are listed below and in
-`signoff/pending`.
+The tile is signed off (SIGNOFF PASS). The unit is **not signed off**: its
+open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the commit that last changed this table, and from the runs
-named in the last column (records in `runs/`).
+Each figure names the run that made it; the records are in `runs/`, and the
+sign-off figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 8 x `MERGE_WIDTH` = 64 positions/cycle | 64.00 | bench `test=sustained` | met |
-| `MERGE_WIDTH` | 6 to 8 | 8 | bench | met |
-| Match latency | at most 8 cycles | 5 worst, 3 in the virus run | bench, all runs | met |
-| Tile cells | about 26,000, ceiling 52,000 | 11,394 after synthesis, 13,954 routed (no fill) | `tile-route-1` | under the estimate, see `doc/plan.rst` |
-| Top cells | about 18,000, ceiling 36,000 | 13,305 after synthesis, 23,739 placed | `unit-place-1` | within the ceiling |
-| Tile utilization | 62% of a rectangle | 62.4% sized, 61.7% routed | `tile-route-1` | met |
-| Tile setup at SS, func | 0 ps or better | +47 ps routed | `tile-route-1` | met (flow's timer, not yet sign-off) |
-| Tile hold | 0 ps or better | +7 ps routed | `tile-route-1` | met (flow's timer) |
-| Top setup at SS, func | within 5% (-62 ps) at placement | +44.8 ps | `unit-place-1` | met at placement |
-| SLVT share | at most 25% | tile 4.8%, top 9.7% | `tile-place-1`, `unit-place-1` | met |
-| Channels | at most 10 um | 5.04 and 4.90 um | `unit-place-1` | met |
-| Skew | 80 ps tile, 100 ps unit | not yet measured flat | | open |
-| Static IR drop | tile 0.8%, top 1.6% at virus power | not run | | open |
-| Timing closed in both modes | sign-off | not run | | open |
+| Throughput | 8 x `MERGE_WIDTH` = 64 positions/cycle | 64.00 | bench `test=sustained` (`bench-1`) | met |
+| `MERGE_WIDTH` | 6 to 8 | 8 | `synth-tile-1` | met |
+| Match latency | at most 8 cycles | 3 in the virus run, 5 worst over all runs | `bench-1` | met |
+| Tile cells | about 26,000, ceiling 52,000 | 11,501 after synthesis | `tile-signoff-1` | under the estimate (`doc/plan.rst`) |
+| Top cells | about 18,000, ceiling 36,000 | 13,391 after synthesis, 20,715 routed | `unit-signoff-1`, `unit-route-1` | within the ceiling |
+| Tile utilization | 62% of a rectangle | 61.6% routed, 79.92 x 45.90 um | `tile-signoff-1` | met |
+| Unit outline | tiles in two rows, channels at most 10 um | 344.682 x 132.840 um, channels 5.04 and 4.90 um | `unit-route-1` | met |
+| Setup and hold, tile | closed in func and shift, SS and FF | +48.0 ps, +6.1 ps | `tile-signoff-1` | signed off |
+| Setup and hold, top | closed in func and shift, SS and FF | +79.3 ps, +7.6 ps | `unit-signoff-1` | sign-off timing passes |
+| Setup and hold, flat | closed across the hierarchy | +38.6 ps (SS), +4.8 ps (FF) | `flat-1` | met |
+| Skew | 80 ps in a tile, 100 ps across the unit | 13.9 ps, 37.4 ps (flat, SS) | `flat-1` | met |
+| SLVT share | at most 25% of cells | tile 2.2%, top 8.8% | `tile-signoff-1`, `unit-route-1` | met |
+| Static IR drop, tile | 0.8% at virus power | 0.60% (VSS) | `tile-signoff-1` | signed off |
+| Static IR drop, top | 1.6% at virus power | 0.82% (VSS) | `unit-signoff-1` | passes at sign-off |
+| IR drop, both levels | 3% at 1.25 times virus power | 1.60% worst tile (VSS, `u_tile_4`) | `make ir-maps` on the two runs | met |
+| Scan | chains within 2,500 flops, shift through every chain | 8 tile chains of 288 and 289, 35 unit chains, all shift | `make scan-sim-tile scan-sim-unit` | met |
+| Unit sign-off | SIGNOFF PASS | SIGNOFF FAIL: placement (a fault of the check), port buffer on `reg_rst_n`, an unlisted unread input | `unit-signoff-1` | open |
+| Sustained workload power | reported from its activity | not measured | | open |
 
 ## Using the repository
 
-You need the installed `signoff` command (the project's sign-off), the
-synthesis, layout, simulation and equivalence tools listed with their versions
-in `tools/README.rst`, OpenROAD, Verilator, KLayout and the ASAP7 platform.
+You need the installed `signoff` command, which is the project's sign-off,
+and the synthesis, layout, simulation and equivalence tools named with their
+versions in `tools/README.rst`, as well as OpenROAD, Verilator, KLayout and the
+ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: model, bench in both simulators, sign-off's function checks at both levels, the tile flow through placement with equivalence, the floorplan check and early sign-off, and the top flow through placement with early sign-off |
-| `make bench` | Every bench run in Verilator and in the simulator |
-| `make xcheck` | Four-state runs from X after each reset |
-| `make tile`, `make unit` | The layouts |
+| `make ci` | The landing checks, which CI runs: model, bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off |
+| `make tile`, `make unit` | The layouts, to GDS, with the tile's views and flat timing |
+| `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
+| `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs |
 | `signoff run signoff/vix_tile.toml` | Sign-off of the tile, then `signoff/vix_unit.toml` for the top |
 
 Build results go to `build/`. The test command is `make ci`.
@@ -53,7 +59,8 @@ Build results go to `build/`. The test command is `make ci`.
 ## Documents
 
 - `doc/plan.rst`: the specification of the implementation, with its floorplan,
-  clocking, power and test, and the derivations of its sizes and margins.
+  clocking, power, test and the derivations of its sizes and margins.
 - `doc/interface.rst`: ports, registers and their rules, enough to verify from.
 - `doc/design_review.rst`: the review's failing cases and the runs that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
+- `tools/README.rst`: the tools, their versions and the step each one runs.
