@@ -72,7 +72,11 @@ puts "detailed route: $wire_count signal nets, none above $top_layer"
 
 # Fill every row
 # Each threshold has its own fillers, whose implant matches the cells beside
-# them. Taps stay where the floorplan put them.
+# them. Taps stay where the floorplan put them, and the blockages that kept
+# the margin rows beside the tiles empty go first.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $::env(UNIT_FILL_CELLS)
 global_connect
 check_placement -verbose

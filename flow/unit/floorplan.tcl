@@ -218,12 +218,73 @@ if {[llength $unplaced] > 0} {
 
 # Cut rows out of the tiles and channels, and place well taps
 # The halo reaches over the channels and the side margins, so rows remain
-# only in the spine and the two strips. One row is given up beside each
-# tile, so that no rail lies on a tile's edge and every rail meets the M5
-# straps that the tiles cut.
+# only in the spine and the two strips until the margins get their own
+# below. One row is given up beside each tile, so that no rail lies on a
+# tile's edge and every rail meets the M5 straps that the tiles cut.
 set halo_x [expr {max($channel, $margin) + $site_width}]
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo_x -halo_width_y $row_height
+
+# Add rows in the side margins beside the tiles
+# The halo leaves the tile bands without rows, and check_placement then
+# fails on row heights that no row covers. Each margin row stops a site
+# short of the tile and gets a tap at the die's edge, and the rest of it
+# stays blocked to placement until fill.
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set die [$block getDieArea]
+set tap_width [$tap_master getWidth]
+set left_sites [expr {[[[lindex $tiles 0] getBBox] xMin] / $site_dbu - 1}]
+set right_first [expr {int(ceil(double([[[lindex $tiles 3] getBBox] xMax]) / $site_dbu)) + 1}]
+set right_sites [expr {[$die xMax] / $site_dbu - $right_first}]
+set covered [dict create]
+foreach row [$block getRows] {
+  dict set covered [lindex [$row getOrigin] 1] 1
+}
+set margin_rows 0
+set runs {}
+set run_start -1
+set row_total [expr {[$die yMax] / $row_dbu}]
+for {set index 0} {$index <= $row_total} {incr index} {
+  set y [expr {$index * $row_dbu}]
+  if {$index == $row_total || [dict exists $covered $y]} {
+    if {$run_start >= 0} {
+      lappend runs [list $run_start $y]
+      set run_start -1
+    }
+    continue
+  }
+  if {$run_start < 0} {
+    set run_start $y
+  }
+  set orient [expr {$index % 2 ? "MX" : "R0"}]
+  foreach side {left right} first [list 0 $right_first] sites [list $left_sites $right_sites] \
+    tap_x [list 0 [expr {[$die xMax] - $tap_width}]] {
+    odb::dbRow_create $block ROW_${side}_$index $site [expr {$first * $site_dbu}] $y $orient HORIZONTAL $sites $site_dbu
+    set tap [odb::dbInst_create $block $tap_master MARGIN_TAP_${side}_$index]
+    $tap setOrient $orient
+    $tap setLocation $tap_x $y
+    $tap setPlacementStatus FIRM
+    incr margin_rows
+  }
+}
+foreach run $runs {
+  lassign $run low high
+  odb::dbBlockage_create $block $tap_width $low [expr {$left_sites * $site_dbu}] $high
+  odb::dbBlockage_create $block [expr {$right_first * $site_dbu}] $low [expr {[$die xMax] - $tap_width}] $high
+}
+puts "floorplan: $margin_rows margin rows beside the tiles, [llength [$block getRows]] rows in all"
+
+# Refuse a row height that no row covers
+set heights [dict create]
+foreach row [$block getRows] {
+  dict set heights [lindex [$row getOrigin] 1] 1
+}
+set uncovered [expr {$row_total - [dict size $heights]}]
+if {$uncovered > 0} {
+  error "floorplan: $uncovered of $row_total row heights have no row"
+}
 
 # Record the floorplan
 set figures [open $out/floorplan.figures w]

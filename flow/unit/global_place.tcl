@@ -36,6 +36,34 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 buffer_ports -inputs -buffer_cell $::env(UNIT_INPUT_BUFFER)
 buffer_ports -outputs -buffer_cell $::env(UNIT_OUTPUT_BUFFER)
 
+# Buffer the inputs that buffer_ports left bare
+# It passes over a port under case analysis, such as test_mode, and one
+# that reaches a dont-touch pin, such as reg_rst_n at its reset bypass
+# gate. Clock ports are left to the clock tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set added 0
+foreach name [plan::bare_ports $block $clock_ports] {
+  if {[[$block findBTerm $name] getIoType] ne "INPUT"} {
+    continue
+  }
+  set stem [regsub -all {[^A-Za-z0-9_]} $name _]
+  insert_buffer -buffer_cell $::env(UNIT_INPUT_BUFFER) -net $name \
+    -buffer_name ${stem}_input -net_name ${stem}_buffered
+  incr added
+}
+puts "global placement: $added inputs buffered after buffer_ports"
+
+# Refuse a port that meets logic with no buffer
+set bare [plan::bare_ports $block $clock_ports]
+if {[llength $bare] > 0} {
+  error "global placement: [llength $bare] ports meet logic with no buffer: $bare"
+}
+
 # Place the lane ports' buffers at their pins
 # Each buffer goes straight under its pin, in the strip along that edge,
 # with pins in order of place taking the strip's rows in turn from the edge

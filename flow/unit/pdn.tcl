@@ -36,6 +36,15 @@ add_pdn_stripe -grid unit -layer M2 -width $::env(UNIT_RAIL_WIDTH) -followpins
 set m5_width $::env(UNIT_M5_WIDTH)
 add_pdn_stripe -grid unit -layer M5 -width $m5_width -pitch $::env(UNIT_M5_PITCH) \
   -spacing [expr {$::env(UNIT_M5_PITCH) / 2.0 - $m5_width}] -offset $::env(UNIT_M5_PITCH) -starts_with POWER
+
+# Lay an M5 pair in the left margin
+# The margin rows beside the tiles reach the grid only through it, where
+# it crosses the M6 of the spine and the strips. The right margin already
+# has a pair of the regular straps.
+add_pdn_stripe -grid unit -layer M5 -width $m5_width -pitch $::env(UNIT_M5_PITCH) \
+  -spacing [expr {$::env(UNIT_M5_PITCH) / 2.0 - $m5_width}] -offset $::env(UNIT_M5_MARGIN_OFFSET) \
+  -number_of_straps 1 -starts_with POWER
+
 set m6_width $::env(UNIT_M6_WIDTH)
 set m6_pitch $::env(UNIT_M6_PITCH)
 set spine_bottom [dict get $figures spine_bottom_um]

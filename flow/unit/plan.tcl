@@ -154,6 +154,25 @@ proc plan::figures {path} {
   return $figures
 }
 
+# List the signal ports whose net reaches a cell other than a buffer
+# Ports named in skip are left out. Returns port names.
+proc plan::bare_ports {block skip} {
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $skip} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  return $bare
+}
+
 # Give the logic between registers the group of its registers
 # Seeds map instance names to groups. Each pass gives every unlabelled
 # logic cell the group that most of its labelled neighbours have, over nets
