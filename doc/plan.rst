@@ -225,7 +225,9 @@ and two rows of tiles, the spine and the two port strips across it.
 The spine was first planned at about 25 um. At 25.4 um the searchers' compare
 nets detoured around a horizontal band of congestion across the spine, and
 global routing overflowed or left setup misses. The spine is 34.56 um, which
-gives those nets their tracks. The port strips are 3.24 um.
+gives those nets their tracks. The port strips are 3.24 um. The side margins
+hold a row at every row height, each with a tap and fill, and a VDD and VSS
+M5 pair in the left margin joins their rails to the mesh.
 
 ==========  ======================  ================  =========================
 Level       Die (um)                Die area (um2)    Channels (um)

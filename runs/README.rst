@@ -89,3 +89,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,888
+   * - ``unit-route-2``
+     - top
+     - routed, GDS, margin rows
+     - +87.7 (sign-off)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 2,977 without tiles
