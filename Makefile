@@ -361,7 +361,7 @@ check-fill-selftest: $(TILE_BUILD)/6_place.odb
 
 # Early sign-off of the placed tile
 early-tile: $(TILE_BUILD)/6_place.odb
-	signoff run signoff/$(TILE_TOP).toml --early $(TILE_BUILD)/6_place.def
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(TILE_TOP).toml --early $(TILE_BUILD)/6_place.def
 
 clean-tile:
 	rm -rf $(SYNTH_BUILD) $(TILE_BUILD)
@@ -417,3 +417,13 @@ ir-maps:
 	@mkdir -p $(BUILD)/ir
 	$(PYTHON) scripts/ir_map.py --level vix_tile $(BUILD)/signoff/vix_tile/ir 0.8 \
 	  --level vix_unit $(BUILD)/signoff/vix_unit/ir 1.6 --out $(BUILD)/ir
+
+# Sign-off of both levels and the project's own checks
+# Each whole run empties its own folder under build/signoff, so the levels
+# run one after the other, the tile first, since the top's run reads its
+# verdict.
+.PHONY: signoff
+signoff: tile unit check-clock-tile check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(TILE_TOP).toml
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml
+	$(MAKE) ir-maps

@@ -98,3 +98,21 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,977 without tiles
+   * - ``tile-signoff-2``
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +48.0
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 2,077
+   * - ``unit-signoff-2``
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +87.7
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 2,977 without tiles

@@ -438,7 +438,7 @@ $(UNIT_BUILD)/$(UNIT_TOP)_route.png: $(UNIT_BUILD)/final.odb flow/unit/image.tcl
 
 # Early sign-off of the placed top
 early-unit: $(UNIT_BUILD)/6_detail_place.odb
-	signoff run signoff/$(UNIT_TOP).toml --early $(UNIT_BUILD)/6_detail_place.def
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml --early $(UNIT_BUILD)/6_detail_place.def
 
 clean-unit:
 	rm -rf $(UNIT_BUILD)
