@@ -10,8 +10,12 @@ frozen.
 
 ![Routed unit: eight tiles in two rows along the spine](doc/images/vix_unit_route.png)
 
-The tile is signed off (SIGNOFF PASS). The unit is **not signed off**: its
-open items are listed below and in `signoff/pending`.
+Both levels gave SIGNOFF PASS, the tile in run `tile-signoff-2` on the layout
+of commit 8012d7b and the top in run `unit-signoff-2` on the layout of commit
+c266b4e, and the project's own checks pass on those layouts. A `make signoff`
+from a clean checkout has not been run yet, and the sustained workload's
+power is not measured, so the design is **not yet signed off as a release**.
+The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,20 +27,20 @@ sign-off figures are in `runs/signoff.csv`.
 | Throughput | 8 x `MERGE_WIDTH` = 64 positions/cycle | 64.00 | bench `test=sustained` (`bench-1`) | met |
 | `MERGE_WIDTH` | 6 to 8 | 8 | `synth-tile-1` | met |
 | Match latency | at most 8 cycles | 3 in the virus run, 5 worst over all runs | `bench-1` | met |
-| Tile cells | about 26,000, ceiling 52,000 | 11,501 after synthesis | `tile-signoff-1` | under the estimate (`doc/plan.rst`) |
-| Top cells | about 18,000, ceiling 36,000 | 13,391 after synthesis, 20,715 routed | `unit-signoff-1`, `unit-route-1` | within the ceiling |
-| Tile utilization | 62% of a rectangle | 61.6% routed, 79.92 x 45.90 um | `tile-signoff-1` | met |
+| Tile cells | about 26,000, ceiling 52,000 | 11,501 after synthesis | `tile-signoff-2` | under the estimate (`doc/plan.rst`) |
+| Top cells | about 18,000, ceiling 36,000 | 13,391 after synthesis, 21,086 routed | `unit-signoff-2`, `unit-route-2` | within the ceiling |
+| Tile utilization | 62% of a rectangle | 61.6% routed, 79.92 x 45.90 um | `tile-signoff-2` | met |
 | Unit outline | tiles in two rows, channels at most 10 um | 344.682 x 132.840 um, channels 5.04 and 4.90 um | `unit-route-1` | met |
-| Setup and hold, tile | closed in func and shift, SS and FF | +48.0 ps, +6.1 ps | `tile-signoff-1` | signed off |
-| Setup and hold, top | closed in func and shift, SS and FF | +79.3 ps, +7.6 ps | `unit-signoff-1` | sign-off timing passes |
+| Setup and hold, tile | closed in func and shift, SS and FF | +48.0 ps, +6.1 ps | `tile-signoff-2` | SIGNOFF PASS |
+| Setup and hold, top | closed in func and shift, SS and FF | +87.7 ps, +5.2 ps | `unit-signoff-2` | SIGNOFF PASS |
 | Setup and hold, flat | closed across the hierarchy | +38.6 ps (SS), +4.8 ps (FF) | `flat-1` | met |
 | Skew | 80 ps in a tile, 100 ps across the unit | 13.9 ps, 37.4 ps (flat, SS) | `flat-1` | met |
-| SLVT share | at most 25% of cells | tile 2.2%, top 8.8% | `tile-signoff-1`, `unit-route-1` | met |
-| Static IR drop, tile | 0.8% at virus power | 0.60% (VSS) | `tile-signoff-1` | signed off |
-| Static IR drop, top | 1.6% at virus power | 0.82% (VSS) | `unit-signoff-1` | passes at sign-off |
-| IR drop, both levels | 3% at 1.25 times virus power | 1.60% worst tile (VSS, `u_tile_4`) | `make ir-maps` on the two runs | met |
+| SLVT share | at most 25% of cells | tile 2.2%, top 10.8% | `tile-signoff-1`, `unit-route-2` | met |
+| Static IR drop, tile | 0.8% at virus power | 0.60% (VSS) | `tile-signoff-2` | SIGNOFF PASS |
+| Static IR drop, top | 1.6% at virus power | 0.79% (VSS) | `unit-signoff-2` | SIGNOFF PASS |
+| IR drop, both levels | 3% at 1.25 times virus power | 1.60% worst tile (VSS, `u_tile_4`) | `make ir-maps` on `tile-signoff-2` and `unit-signoff-2` | met |
 | Scan | chains within 2,500 flops, shift through every chain | 8 tile chains of 288 and 289, 35 unit chains, all shift | `make scan-sim-tile scan-sim-unit` | met |
-| Unit sign-off | SIGNOFF PASS | SIGNOFF FAIL: placement (a fault of the check), port buffer on `reg_rst_n`, an unlisted unread input | `unit-signoff-1` | open |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels | `tile-signoff-2`, `unit-signoff-2` | met; `make signoff` from a clean checkout not run yet |
 | Sustained workload power | reported from its activity | not measured | | open |
 
 ## Using the repository
