@@ -374,8 +374,8 @@ clean: clean-tile
 export BENCH_SIMULATOR := $(CURDIR)/tools/simulator.sh
 include tb/bench.mk
 
-.PHONY: model-check ci-unit ci
-model-check: bench-check-cases
+.PHONY: model-cases ci-unit ci
+model-cases: bench-check-cases
 
 ci-unit: views-tile place-unit early-unit check-power-sources-unit
 

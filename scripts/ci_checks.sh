@@ -40,8 +40,8 @@ signoff_check() {
   grep -E '^(PASS|FAIL|ERROR|OPEN) ' "$log_dir/$name.log" | sed 's/^/    /'
 }
 
-# Specification model and its cases
-check model make model-check
+# Reference model and its cases
+check model make model-cases
 
 # Bench in both simulators
 check bench make bench

@@ -52,7 +52,7 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: model, bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views and flat timing |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs |
