@@ -1,0 +1,30 @@
+ci-1: the landing checks from a clean checkout
+==============================================
+
+``.ci/run`` ran three times in a fresh clone with an empty ``HOME`` and a
+build folder of its own.
+
+The first run failed the tile flow and the top flow. The tile's early
+sign-off lacked port entries for ``scan_en`` and the scan ports in ``func``,
+and the top flow did not build the tile's views before it read them. Both were
+fixed in the sign-off configuration and the make targets.
+
+The second run failed only the top's early sign-off, on its crossings and
+``scan_en``'s budget. The make target passed on the layout flow's setting
+``SDC_SCAN_FREE=1``, which leaves ``scan_en`` free, to the sign-off command.
+The early targets now set it to 0, as a whole run reads the SDC.
+
+The third run passed every check (8 passed, 0 failed) in about 11 minutes:
+
+==================  =========
+Check               Seconds
+==================  =========
+model               0
+bench               108
+function-unit       about 420
+function-tile       about 35
+tile-flow           about 60
+power-sources       1
+scan-tile           17
+unit-flow           71
+==================  =========
