@@ -14,16 +14,16 @@ The second run failed only the top's early sign-off, on its crossings and
 ``SDC_SCAN_FREE=1``, which leaves ``scan_en`` free, to the sign-off command.
 The early targets now set it to 0, as a whole run reads the SDC.
 
-The third run passed every check (8 passed, 0 failed) in about 11 minutes:
+The third run passed every check (8 passed, 0 failed) in about 11 minutes, on the commit that states both levels' SIGNOFF PASS in the README:
 
 ==================  =========
 Check               Seconds
 ==================  =========
 model               0
-bench               108
-function-unit       about 420
-function-tile       about 35
-tile-flow           about 60
+bench               104
+function-unit       371
+function-tile       28
+tile-flow           38
 power-sources       1
 scan-tile           17
 unit-flow           71
