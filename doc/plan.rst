@@ -183,10 +183,15 @@ Port group                  Unit budget       Tile budget       Left in the tile
 ``seg_*`` in                --                600 ps            620 ps
 ``lane_*`` out              --                600 ps            620 ps
 ``scan_in``, ``scan_out``   3.0 ns (shift)    3.0 ns (shift)    7 ns
+``scan_in``, ``scan_out``   250 ps (func)     900 ps (func)     320 ps
 ==========================  ================  ================  ==================
 
 Every budget counts from the mean clock arrival at the registers, so the tree's
-insertion delay is not lost, only its spread and the derate on it.
+insertion delay is not lost, only its spread and the derate on it. In
+``func`` the scan ports carry no function, but the layout flow leaves
+``scan_en`` free so that hold repair covers the shift paths. The tile's scan
+ends are single flops, so they take 900 ps outside each way, which leaves the
+top the hop from one tile's ``scan_out`` to the next tile's ``scan_in``.
 
 Floorplan
 ---------
@@ -298,12 +303,17 @@ synchronizer's first stage.
 =========================  ==========  ==================================================
 Chains                     Count       Length
 =========================  ==========  ==================================================
-Tile                       8           About 290 flops each (2,304 flops in the tile)
+Tile                       8           288 or 289 flops (2,307 flops in the tile)
 Unit, through tiles        32          Tile chain ``c`` of tile ``k`` then tile ``k + 4``,
-                                       about 580 flops
-Unit, top ``clk``          2           Stitched by the top's flow
-Unit, top ``reg_clk``      1           Stitched by the top's flow
+                                       576 or 578 flops
+Unit, top ``clk``          2           1,484 and 1,485 flops, stitched by the top's flow
+Unit, top ``reg_clk``      1           114 flops
 =========================  ==========  ==================================================
+
+A shift simulation of the routed netlists (``make scan-sim-tile
+scan-sim-unit``) shifts a pattern, its complement and each chain's number
+through every chain at once and checks each arrives after exactly the
+chain's length.
 
 Verification
 ------------
