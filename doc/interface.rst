@@ -274,15 +274,15 @@ which the pin is sampled high. While a domain is in reset none of its ports
 accepts or offers a transfer. Every output of the domain changes only at its
 clock edges.
 
-============  ========================  ===================================================
-Reset         Minimum length            Why
-============  ========================  ===================================================
-``rst_n``     128 ``clk`` cycles        The synchronizers, the 64-cycle probe latency of a
-                                        request sent just before the reset, and the crossing
-                                        of the reset into the ``reg_clk`` domain.
-``reg_rst_n`` 8 ``reg_clk`` cycles      The synchronizers of both domains and the start
-                                        handshake.
-============  ========================  ===================================================
+=============  ========================  ===================================================
+Reset          Minimum length            Why
+=============  ========================  ===================================================
+``rst_n``      128 ``clk`` cycles        The synchronizers, the 64-cycle probe latency of a
+                                         request sent just before the reset, and the crossing
+                                         of the reset into the ``reg_clk`` domain.
+``reg_rst_n``  8 ``reg_clk`` cycles      The synchronizers of both domains and the start
+                                         handshake.
+=============  ========================  ===================================================
 
 Core reset alone
    ``load_*_ready``, ``store_valid`` and ``probe_req_valid`` fall at the edge
