@@ -116,3 +116,30 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,977 without tiles
+   * - ``signoff-clean-1``
+     - both
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels
+     - +48.0 tile, +87.7 top
+     - 0
+     - +6.1 tile, +5.2 top
+     - 0
+     - 0
+     - --
+   * - ``workload-power-1``
+     - both
+     - sustained workload power, bench failed on the netlists
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``ci-1``
+     - both
+     - landing checks from a clean clone, 8 passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

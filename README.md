@@ -10,12 +10,11 @@ frozen.
 
 ![Routed unit: eight tiles in two rows along the spine](doc/images/vix_unit_route.png)
 
-Both levels gave SIGNOFF PASS, the tile in run `tile-signoff-2` on the layout
-of commit 8012d7b and the top in run `unit-signoff-2` on the layout of commit
-c266b4e, and the project's own checks pass on those layouts. A `make signoff`
-from a clean checkout has not been run yet, and the sustained workload's
-power is not measured, so the design is **not yet signed off as a release**.
-The open items are listed below and in `signoff/pending`.
+Both levels are signed off. A `make signoff` from a clean checkout of commit
+ff4c5f8 rebuilt them from the RTL and gave SIGNOFF PASS at the tile and at the
+top, and the project's own checks passed (run `signoff-clean-1`). One item of
+the project's own stays open: the sustained workload's power is not measured
+(`signoff/pending`).
 
 ## Targets and results
 
@@ -40,8 +39,8 @@ sign-off figures are in `runs/signoff.csv`.
 | Static IR drop, top | 1.6% at virus power | 0.79% (VSS) | `unit-signoff-2` | SIGNOFF PASS |
 | IR drop, both levels | 3% at 1.25 times virus power | 1.60% worst tile (VSS, `u_tile_4`) | `make ir-maps` on `tile-signoff-2` and `unit-signoff-2` | met |
 | Scan | chains within 2,500 flops, shift through every chain | 8 tile chains of 288 and 289, 35 unit chains, all shift | `make scan-sim-tile scan-sim-unit` | met |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels | `tile-signoff-2`, `unit-signoff-2` | met; `make signoff` from a clean checkout not run yet |
-| Sustained workload power | reported from its activity | not measured | | open |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels | `signoff-clean-1` | met |
+| Sustained workload power | reported from its activity | not measured, the script's netlist simulation fails | `workload-power-1` | open |
 
 ## Using the repository
 
