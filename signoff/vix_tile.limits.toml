@@ -34,3 +34,8 @@ ir_drop_pct = 0.8
 workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# outline at RTL freeze, 79.92 x 45.90 um at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3668.4

@@ -113,3 +113,8 @@ max = 8
 [[goal]]
 figure = "bench_match_latency_cycles"
 max = 8
+
+# outline at RTL freeze, 344.682 x 132.840 um, tiles in two rows of four
+[[goal]]
+figure = "die_area_um2"
+max = 45788.0
