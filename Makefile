@@ -97,7 +97,7 @@ $(SYNTH_BUILD)/$(TILE_TOP).v: $(SYNTH_BUILD)/synth.stamp
 
 # Tile floorplan and power grid
 $(TILE_BUILD)/floorplan.stamp: $(SYNTH_BUILD)/$(TILE_TOP).v FORCE
-	$(call stage_stamp,$< flow/tile/floorplan.tcl flow/common/scan.tcl flow/common/reset_bypass.tcl,$(FLOORPLAN_SETTINGS))
+	$(call stage_stamp,$< flow/tile/floorplan.tcl flow/common/scan.tcl,$(FLOORPLAN_SETTINGS))
 
 $(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/floorplan.stamp
 	@echo "floorplan of $(TILE_TOP)"
@@ -210,7 +210,7 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb flow/common/stream_gds.py
 # Tile views for the parent
 # Each corner is written in a session of its own, from the routed tile.
 $(TILE_BUILD)/views.stamp: $(TILE_BUILD)/final.odb FORCE
-	$(call stage_stamp,$< $(TILE_BUILD)/final.spef flow/tile/views.tcl flow/common/reset_bypass.tcl $(TILE_SDC),VIEW_CORNERS VIEW_ABSTRACT_CORNER)
+	$(call stage_stamp,$< $(TILE_BUILD)/final.spef flow/tile/views.tcl $(TILE_SDC),VIEW_CORNERS VIEW_ABSTRACT_CORNER)
 
 $(TILE_BUILD)/views/$(TILE_TOP)_%.lib: $(TILE_BUILD)/views.stamp
 	@mkdir -p $(@D)

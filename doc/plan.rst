@@ -60,9 +60,12 @@ no asynchronous reset, and an asynchronously asserted reset would change port
 ready and valid signals between clock edges, where a running neighbor samples
 them. Every register has a synchronous reset or none. While ``test_mode`` is 1
 the reset pin bypasses the synchronizer, so the tester controls reset during
-capture. The raw ``rst_n`` goes to every tile, and each tile synchronizes it
-itself, so every tile's ports stop at the same edge without a spine register
-stage.
+capture. The bypass is an and-or cell and an inverter of the kit, placed in
+the wrapper, because synthesis otherwise adds a term that passes the raw pin
+to the reset net in functional mode. The raw ``rst_n`` goes to every tile, and
+each tile synchronizes it itself, without a spine register stage.
+Independent synchronizers can resolve one cycle apart, so the tiles' ports
+stop, and start again, within one cycle of each other.
 
 Tile
 ----

@@ -15,11 +15,6 @@ read_verilog $::env(TILE_NETLIST)
 link_design $::env(TILE_TOP)
 set block [ord::get_db_block]
 
-# Drop the reset's redundant terms from the test bypass
-source $::env(FLOW_DIR)/common/reset_bypass.tcl
-set tied [bypass::drop_reset_terms $block rst_n test_mode $::env(TIE_HIGH) $::env(TIE_LOW)]
-puts "floorplan: $tied reset inputs of the test bypass tied off"
-
 # Size the core from the area after the scan swap
 # The allowance covers taps, the clock tree, scan_en buffers and repair, so
 # that the routed tile lands on the target utilization.

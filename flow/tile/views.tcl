@@ -1,6 +1,5 @@
 # Tile views for the parent
 
-source $::env(FLOW_DIR)/common/reset_bypass.tcl
 set out $::env(TILE_BUILD)
 set corner $::env(VIEW_CORNER)
 read_db $out/final.odb
@@ -25,22 +24,15 @@ read_spef $out/final.spef
 
 # Cut the reset bypass
 # The timing model follows every arc, also those that test_mode at 0 turns
-# off, so the view would show rst_n reaching the port gating and the
-# registers' resets through the synchronizer's test bypass. The arcs from
-# rst_n's own cone into the gates where test_mode joins it are disabled,
-# which leaves rst_n with its path to the synchronizer alone.
-set cut_pins {}
-foreach join [bypass::joins $block rst_n test_mode] {
-  lassign $join inst pins
-  foreach pin $pins {
-    set_disable_timing -from $pin [get_cells [$inst getName]]
-    lappend cut_pins [$inst getName]/$pin
-  }
+# off, so the view would show rst_n reaching the registers' resets through
+# the synchronizer's test bypass. The bypass gate's arc from rst_n is
+# disabled, which leaves rst_n with its path to the synchronizer alone.
+set bypass [get_cells -quiet u_reset_sync.u_bypass]
+if {[llength $bypass] != 1} {
+  error "views: no reset bypass gate u_reset_sync.u_bypass"
 }
-if {[llength $cut_pins] == 0} {
-  error "views: no gate joins rst_n and test_mode"
-}
-puts "views: reset bypass cut at $cut_pins"
+set_disable_timing -from A2 $bypass
+puts "views: reset bypass cut at [get_full_name $bypass]/A2"
 
 # Write the timing view and, once, the abstract
 write_timing_model -library_name vix_tile_$corner -cell_name vix_tile $out/views/vix_tile_$corner.lib

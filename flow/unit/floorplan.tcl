@@ -18,13 +18,6 @@ link_design $::env(UNIT_TOP)
 set block [ord::get_db_block]
 set tiles [plan::tiles $block $::env(UNIT_TILE_MASTER) 8]
 
-# Drop the resets' redundant terms from the test bypasses
-source $::env(FLOW_DIR)/common/reset_bypass.tcl
-foreach reset_port {rst_n reg_rst_n} {
-  set tied [bypass::drop_reset_terms $block $reset_port test_mode $::env(TIE_HIGH) $::env(TIE_LOW)]
-  puts "floorplan: $tied inputs of the $reset_port test bypass tied off"
-}
-
 # Size the die from the tile and the spine
 # Four columns of tiles with plain channels between them, a spine between
 # the two rows and a strip of rows for port buffers along the top and bottom

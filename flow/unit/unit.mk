@@ -238,7 +238,7 @@ $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v: $(UNIT_SYNTH_BUILD)/synth.stamp
 # Floorplan, bumps and power grid
 $(UNIT_BUILD)/floorplan.stamp: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LEF) $(UNIT_TILE_LIB) flow/unit/floorplan.tcl flow/unit/plan.tcl flow/common/reset_bypass.tcl,$(UNIT_FLOORPLAN_SETTINGS) TIE_HIGH TIE_LOW)
+	$(call stage_stamp,$< $(UNIT_TILE_LEF) $(UNIT_TILE_LIB) flow/unit/floorplan.tcl flow/unit/plan.tcl,$(UNIT_FLOORPLAN_SETTINGS))
 
 $(UNIT_BUILD)/1_floorplan.odb: $(UNIT_BUILD)/floorplan.stamp
 	@echo "floorplan of $(UNIT_TOP)"
