@@ -37,8 +37,13 @@ Corners          SS (0.63 V, 100 C) with maximum RC for setup, FF with minimum R
 about 11,400 cells at width 8, 10,300 at width 7 and 9,600 at width 6 (see
 ``runs/``). Every width is far below the estimate of 26,000 cells, so width 8
 is the nearest and is kept. The estimate assumed separate load, window and
-staging registers, which this tile merges (see below). The tile is not padded
-to reach the estimate.
+staging registers, which this tile merges (see below).
+
+The planned size is therefore about 11,500 cells for the tile at width 8
+(11,443 in the present synthesis) and about 21,000 placed cells in the top
+without the tiles. The unit holds about 133,000 placed cells without fill,
+not the 226,000 of the first estimate. The tile is neither padded to reach
+the estimate nor cut below its function.
 
 Clocks, modes and resets
 ------------------------
