@@ -106,11 +106,13 @@ def parse_def(path):
 class Report:
     def __init__(self):
         self.failures = 0
+        self.failed = []
 
     def result(self, name, passed, detail):
         print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail), flush=True)
         if not passed:
             self.failures += 1
+            self.failed.append(name)
 
 
 def read_figures(path):
@@ -272,6 +274,33 @@ def check_taps(report, design, macros, args):
                   % (sum(len(v) for v in taps.values()), len(far), len(cells), args.tap_reach, far[:3]))
 
 
+# Follow a net through buffers and inverter pairs
+# Either may stand between two flops of a chain. Returns a function that
+# gives the nets a net reaches without inversion.
+def repeater_reach(components, nets):
+    repeaters = defaultdict(set)
+    for name, (master, *_) in components.items():
+        kind = re.match(r"(BUF|HB|INV)", master)
+        source = nets.get((name, "A"))
+        target = nets.get((name, "Y"))
+        if kind and source and target:
+            repeaters[source].add((target, kind.group(1) == "INV"))
+
+    def reached(net):
+        found = {(net, False)}
+        pending = [(net, False)]
+        while pending:
+            source, inverted = pending.pop()
+            for target, inverts in repeaters.get(source, ()):
+                state = (target, inverted != inverts)
+                if state not in found:
+                    found.add(state)
+                    pending.append(state)
+        return {target for target, inverted in found if not inverted}
+
+    return reached
+
+
 def check_scan(report, design, chains, args):
     print("checking the scan chains", flush=True)
     components = design["components"]
@@ -296,27 +325,7 @@ def check_scan(report, design, chains, args):
     bad_ends = [chains[c][-1] for c in sorted(chains) if chains[c] and avoid.search(chains[c][-1])]
     report.result("chain ends", not bad_ends, "chains ending on a synchronizer first stage %s" % bad_ends)
 
-    # Buffers and inverter pairs may stand between two flops of a chain
-    repeaters = defaultdict(set)
-    for name, (master, _) in components.items():
-        kind = re.match(r"(BUF|HB|INV)", master)
-        source = nets.get((name, "A"))
-        target = nets.get((name, "Y"))
-        if kind and source and target:
-            repeaters[source].add((target, kind.group(1) == "INV"))
-
-    def reached(net):
-        found = {(net, False)}
-        pending = [(net, False)]
-        while pending:
-            source, inverted = pending.pop()
-            for target, inverts in repeaters.get(source, ()):
-                state = (target, inverted != inverts)
-                if state not in found:
-                    found.add(state)
-                    pending.append(state)
-        return {target for target, inverted in found if not inverted}
-
+    reached = repeater_reach(components, nets)
     broken = []
     for chain in sorted(chains):
         members = chains[chain]
@@ -332,7 +341,7 @@ def check_scan(report, design, chains, args):
             expected = nets.get((name, "QN"))
         else:
             out_net = nets.get(("PIN", "%s[%d]" % (args.scan_out, chain)))
-            if out_net not in reached(expected):
+            if expected is None or out_net not in reached(expected):
                 broken.append("chain %d does not reach %s[%d]" % (chain, args.scan_out, chain))
     report.result("chain wiring", not broken, "%d chains wired from %s to %s; faults %s"
                   % (len(chains) - len(broken), args.scan_in, args.scan_out, broken[:4]))
