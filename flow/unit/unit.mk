@@ -175,6 +175,15 @@ UNIT_IMAGE_RESOLUTION := 0.25
 UNIT_PLACE_IMAGE_HIDE := M1 M2 M3 M5 M6 M7 M8 M9
 UNIT_ROUTE_IMAGE_HIDE := M1 M8 M9
 
+# Floorplan and scan check
+# Each lane port gives every lane the same number of bits, lane k taking
+# the k-th group. The top layer is the last of the signal layers.
+UNIT_TILE_COUNT := 8
+UNIT_LANE_WIDTHS := load_a_valid:1 load_a_ready:1 load_a_data:128 load_b_valid:1 load_b_ready:1 load_b_data:128 \
+  store_valid:1 store_ready:1 store_data:256 store_mask:16
+UNIT_TOP_LAYER := $(lastword $(subst -, ,$(UNIT_SIGNAL_LAYERS)))
+UNIT_STRAP_LAYER := M7
+
 export UNIT_TOP UNIT_BUILD UNIT_TILE_MASTER UNIT_TILE_LEF UNIT_TILE_LIB UNIT_TILE_TYPICAL_LIB UNIT_TILE_FAST_LIB UNIT_SDC
 export UNIT_TRUNK_BUFFER UNIT_REGISTER_ROOT_BUFFER UNIT_REGISTER_ROOT_OFFSET UNIT_CTS_BUFFERS UNIT_CTS_ROOT_BUFFER
 export UNIT_CTS_CLUSTER_SIZE UNIT_CTS_MAX_SKEW UNIT_DELAY_BUFFER UNIT_DELAY_MIN_GAP UNIT_DELAY_STAGE_LIMIT UNIT_CLOCK_GAP_LIMIT UNIT_CLOCK_GATE_CELL
@@ -192,8 +201,9 @@ export UNIT_CONTROL_CELLS UNIT_LANE_CELLS UNIT_LABEL_MAX_PINS UNIT_LANE_BAND UNI
 # Targets
 .PHONY: unit synth-unit floorplan-unit place-unit cts-unit global-route-unit route-unit final-unit gds-unit flat-unit
 .PHONY: check-flat-selftest power-sources-unit image-unit early-unit clean-unit times-unit
+.PHONY: check-unit check-final-unit check-floorplan-unit-selftest
 all: unit
-unit: final-unit gds-unit flat-unit image-unit
+unit: final-unit gds-unit flat-unit image-unit check-unit check-final-unit check-floorplan-unit-selftest
 synth-unit: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v
 floorplan-unit: $(UNIT_BUILD)/2_pdn.odb
 place-unit: $(UNIT_BUILD)/6_detail_place.odb
@@ -205,6 +215,8 @@ gds-unit: $(UNIT_BUILD)/final.gds
 flat-unit: $(FLAT_BUILD)/compare.tsv
 power-sources-unit: $(UNIT_BUILD)/power_sources.toml
 image-unit: $(UNIT_BUILD)/$(UNIT_TOP)_place.png $(UNIT_BUILD)/$(UNIT_TOP)_route.png
+check-unit: $(UNIT_BUILD)/check_floorplan.passed
+check-final-unit: $(UNIT_BUILD)/check_final.passed
 
 # Refuse a stage without the tile's views
 # The tile's own targets write them, and the top never starts that flow.
@@ -435,6 +447,55 @@ $(UNIT_BUILD)/$(UNIT_TOP)_route.png: $(UNIT_BUILD)/final.odb flow/unit/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(UNIT_BUILD)/final.def IMAGE_PNG=$@ IMAGE_HIDE="$(UNIT_ROUTE_IMAGE_HIDE)" \
 	  openroad -no_init -no_splash -threads $(UNIT_THREADS) -exit flow/unit/image.tcl > $(UNIT_BUILD)/image_route.log 2>&1 \
 	  || $(call show_failure,$(UNIT_BUILD)/image_route.log)
+
+# Floorplan and scan check
+# The chain count is the one that the scan flush expects.
+CHECK_FLOORPLAN_UNIT = $(PYTHON) scripts/check_floorplan_unit.py --lef $(TECH_LEF) \
+  --tile-master $(UNIT_TILE_MASTER) --tiles $(UNIT_TILE_COUNT) --channel-limit $(UNIT_CHANNEL_LIMIT) \
+  --spine-height $(UNIT_SPINE_HEIGHT) --lane-widths "$(UNIT_LANE_WIDTHS)" --lane-ports '$(UNIT_LANE_PORTS)' \
+  --top-layer $(UNIT_TOP_LAYER) --strap-layer $(UNIT_STRAP_LAYER) --strap-pitch $(UNIT_STRAP_PITCH) \
+  --strap-first $(UNIT_STRAP_FIRST) --strap-width $(UNIT_M7_WIDTH) --chains $(SCAN_UNIT_CHAINS) \
+  --max-length $(SCAN_MAX_LENGTH) --end-avoid '$(SCAN_END_AVOID)' --scan-in $(SCAN_IN_PORT) --scan-out $(SCAN_OUT_PORT)
+CHECK_UNIT_INPUTS := scripts/check_floorplan_unit.py scripts/check_floorplan.py flow/unit/unit.mk
+
+$(UNIT_BUILD)/check_floorplan.passed: $(UNIT_BUILD)/6_detail_place.odb $(CHECK_UNIT_INPUTS)
+	$(unit_require_views)
+	rm -f $@
+	$(CHECK_FLOORPLAN_UNIT) --def $(UNIT_BUILD)/6_detail_place.def --tile-lef $(UNIT_TILE_LEF) \
+	  --chain-file $(UNIT_BUILD)/scan_chains.tsv --tile-chain-file $(TILE_BUILD)/scan_chains.tsv
+	touch $@
+
+# The same check on the routed top, with its signal wires
+$(UNIT_BUILD)/check_final.passed: $(UNIT_BUILD)/final.odb $(CHECK_UNIT_INPUTS)
+	$(unit_require_views)
+	rm -f $@
+	$(CHECK_FLOORPLAN_UNIT) --def $(UNIT_BUILD)/final.def --tile-lef $(UNIT_TILE_LEF) \
+	  --chain-file $(UNIT_BUILD)/scan_chains.tsv --tile-chain-file $(TILE_BUILD)/scan_chains.tsv --routed
+	touch $@
+
+# Show that the check fails on a bad layout
+# Every listed item must fail with its detail, and no other. The case's
+# tile chain is lengthened here to 1,251 flops, so that the chains through
+# two tiles exceed the limit without a long file in the case.
+UNIT_CHECK_CASE := tests/cases/check_floorplan_unit_bad
+UNIT_CHECK_BAD_LOG := $(UNIT_BUILD)/check_floorplan_bad.log
+UNIT_CHECK_BAD_CHAINS := $(UNIT_BUILD)/check_floorplan_bad_tile_chains.tsv
+check-floorplan-unit-selftest:
+	@mkdir -p $(UNIT_BUILD)
+	@{ cat $(UNIT_CHECK_CASE)/tile_chains.tsv; \
+	  seq 2 1250 | awk '{ printf "0\t%d\tlong_q_%d\n", $$1, $$1 }'; } > $(UNIT_CHECK_BAD_CHAINS)
+	@if $(CHECK_FLOORPLAN_UNIT) --def $(UNIT_CHECK_CASE)/unit.def --tile-lef $(UNIT_CHECK_CASE)/tile.lef \
+	    --chain-file $(UNIT_CHECK_CASE)/scan_chains.tsv --tile-chain-file $(UNIT_CHECK_BAD_CHAINS) --routed \
+	    > $(UNIT_CHECK_BAD_LOG) 2>&1; then \
+	  cat $(UNIT_CHECK_BAD_LOG); echo "check_floorplan_unit passed a bad layout"; exit 1; fi
+	@while IFS=$$'\t' read -r name detail; do \
+	  grep "^FAIL $$name: " $(UNIT_CHECK_BAD_LOG) | grep -qF -- "$$detail" \
+	    || { cat $(UNIT_CHECK_BAD_LOG); echo "check_floorplan_unit missed: $$name ($$detail)"; exit 1; }; \
+	done < $(UNIT_CHECK_CASE)/expected_failures.tsv
+	@unexpected=$$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(UNIT_CHECK_BAD_LOG) | grep -vxF -f <(cut -f 1 $(UNIT_CHECK_CASE)/expected_failures.tsv)); \
+	if [ -n "$$unexpected" ]; then cat $(UNIT_CHECK_BAD_LOG); echo "check_floorplan_unit also failed: $$unexpected"; exit 1; fi
+	@grep "^FAIL " $(UNIT_CHECK_BAD_LOG)
+	@echo "check_floorplan_unit fails on $(UNIT_CHECK_CASE) as expected"
 
 # Early sign-off of the placed top
 early-unit: $(UNIT_BUILD)/6_detail_place.odb
