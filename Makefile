@@ -377,7 +377,7 @@ include tb/bench.mk
 .PHONY: model-cases ci-unit ci
 model-cases: bench-check-cases
 
-ci-unit: views-tile place-unit early-unit check-power-sources-unit
+ci-unit: views-tile place-unit early-unit check-power-sources-unit check-floorplan-unit-selftest check-unit
 
 # Landing checks
 ci:

@@ -57,7 +57,7 @@ check power-sources make check-power-sources
 # Scan flush through the routed tile's chains
 check scan-tile make scan-sim-tile scan-sim-selftest
 
-# Top flow through placement and its early sign-off
+# Top flow through placement, early sign-off and floorplan check
 check unit-flow make ci-unit
 
 echo
