@@ -143,3 +143,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``unit-floorplan-check-1``
+     - top
+     - floorplan and scan check of the placed and routed top, lane pin spans failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
