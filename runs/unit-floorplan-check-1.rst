@@ -48,3 +48,22 @@ items that its case breaks, with the listed details, and on no other.
 The check does not look at the side pins on the left edge, the clock pin's
 place, the side margins or the die size, and it reads the tile's chains from
 the tile's own list, not from the tile's layout.
+
+Fix
+---
+
+The lane pins now stand one M7 track apart (``UNIT_LANE_PIN_STEP`` of
+0.064 um, the M7 pitch) instead of two, so the pins keep close to the tile pins
+that they feed and none is pushed past its tile. The M7 tracks over the tile
+are one pin wide anyway, since every lane net crosses the tile on M7 at that
+pitch. Rerun on the rebuilt top (commit of this record's fix):
+
+.. code-block:: text
+
+   PASS lane port spans: 0 pins outside their tile's span, up to 0.000 um
+   past its side, by lane [0, 0, 0, 0, 0, 0, 0, 0] []
+   check_floorplan_unit: all checks passed
+
+The top then routed with no violation and met timing in the flow's own
+report (+25.0 ps of setup at SS, +6.3 ps of hold at FF), against +49.7 ps and
++1.5 ps before. Sign-off's figures of the final layout are in the later runs.
