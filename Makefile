@@ -429,3 +429,4 @@ signoff: tile unit check-clock-tile check-flat-selftest scan-sim-tile scan-sim-u
 	$(MAKE) ir-maps
 include scripts/power.mk
 include flow/views.mk
+include flow/timing_reports.mk
