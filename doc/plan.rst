@@ -29,8 +29,9 @@ Partition        ``vix_tile``, hardened once, placed as ``u_tile_0`` to
                  ``8 * MERGE_WIDTH`` = 64 positions per cycle.
 Kit              ASAP7, 7.5-track cells, LVT and RVT unrestricted, SLVT at most
                  25% of the cells at each level
-Corners          SS (0.63 V, 100 C) with maximum RC for setup, FF with minimum RC
-                 for hold, TT for power and IR drop
+Corners          SS (0.63 V, 100 C) for setup, FF for hold, TT for power and IR
+                 drop. The platform has one set of extraction rules, so every
+                 corner takes the same parasitics.
 ===============  ==================================================================
 
 ``MERGE_WIDTH`` was set after the first synthesis of the tile, which gave

@@ -55,6 +55,8 @@ ASAP7 platform.
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views and flat timing |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs |
+| `make views`, `make check-views` | The hand-off views of both levels in `build/views/`, and their read-back against the routed layouts |
+| `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
 | `signoff run signoff/vix_tile.toml` | Sign-off of the tile, then `signoff/vix_unit.toml` for the top |
 
 Build results go to `build/`. The test command is `make ci`.
@@ -64,6 +66,8 @@ Build results go to `build/`. The test command is `make ci`.
 - `doc/plan.rst`: the specification of the implementation, with its floorplan,
   clocking, power, test and the derivations of its sizes and margins.
 - `doc/interface.rst`: ports, registers and their rules, enough to verify from.
+- `doc/integration.rst`: the hand-off views, how they are made and checked,
+  and the timing reports.
 - `doc/design_review.rst`: the review's failing cases and the runs that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and the step each one runs.
