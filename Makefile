@@ -411,12 +411,19 @@ check-power-sources-unit: $(UNIT_BUILD)/2_pdn.odb
 include tests/scan/scan.mk
 
 # IR maps at 1.25 times power-virus power
-# They read the ir folders of the last whole sign-off run of each level.
+# They read the last whole sign-off run of each level, the layout that the
+# run exported included, because build/LEVEL/final.def can be newer than the
+# run.
+IR_TILE_RUN := $(BUILD)/signoff/vix_tile
+IR_UNIT_RUN := $(BUILD)/signoff/vix_unit
+IR_INSTANCES := $(PYTHON) scripts/ir_instances.py --sources signoff/vix_tile.power.toml \
+  --bumps signoff/vix_unit.power.toml
 .PHONY: ir-maps
 ir-maps:
 	@mkdir -p $(BUILD)/ir
-	$(PYTHON) scripts/ir_map.py --level vix_tile $(BUILD)/signoff/vix_tile/ir 0.8 \
-	  --level vix_unit $(BUILD)/signoff/vix_unit/ir 1.6 --out $(BUILD)/ir
+	$(PYTHON) scripts/ir_map.py --level vix_tile $(IR_TILE_RUN)/ir 0.8 \
+	  --level vix_unit $(IR_UNIT_RUN)/ir 1.6 --out $(BUILD)/ir
+	$(IR_INSTANCES) --tile-run $(IR_TILE_RUN) --unit-run $(IR_UNIT_RUN) --out $(BUILD)/ir
 
 # Sign-off of both levels and the project's own checks
 # Each whole run empties its own folder under build/signoff, so the levels

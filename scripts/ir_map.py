@@ -108,26 +108,6 @@ def main():
                          f"{scaled_pct:.3f}% at {SCALE} times, at {worst[0]} ({worst[1]:.2f}, {worst[2]:.2f}) um, "
                          f"limit {float(limit):.2f}% at virus power")
 
-    # Add each tile instance's own worst drop to the top's drop at its pins
-    if len(args.level) == 2:
-        tile_name, tile_folder, _ = args.level[0]
-        top_name, top_folder, _ = args.level[1]
-        for rail in ("VDD", "VSS"):
-            tile_worst = max(p[3] for p in read_rail(f"{tile_folder}/{rail}.voltage.csv", rail))
-            at_pins = {}
-            for instance, _, _, drop in read_rail(f"{top_folder}/{rail}.voltage.csv", rail):
-                if instance.startswith("u_tile_"):
-                    at_pins[instance] = max(drop, at_pins.get(instance, 0.0))
-            if len(at_pins) != 8:
-                sys.exit(f"ir_map: {top_folder}/{rail}.voltage.csv has pins of {len(at_pins)} tiles, not 8")
-            for instance in sorted(at_pins):
-                scaled_pct = SCALE * 100.0 * (tile_worst + at_pins[instance]) / SUPPLY_V
-                state = "PASS" if scaled_pct <= LIMIT_PCT else "FAIL"
-                failed |= state == "FAIL"
-                lines.append(f"{state} {instance} {rail}: {scaled_pct:.3f}% at {SCALE} times virus power, "
-                             f"{1000 * at_pins[instance]:.2f} mV in the top and {1000 * tile_worst:.2f} mV in the tile "
-                             f"at virus power, limit {LIMIT_PCT}%")
-
     # Add the levels' worst drops
     for rail in ("VDD", "VSS"):
         state = "PASS" if total_pct[rail] <= LIMIT_PCT else "FAIL"
