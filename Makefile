@@ -418,12 +418,51 @@ IR_TILE_RUN := $(BUILD)/signoff/vix_tile
 IR_UNIT_RUN := $(BUILD)/signoff/vix_unit
 IR_INSTANCES := $(PYTHON) scripts/ir_instances.py --sources signoff/vix_tile.power.toml \
   --bumps signoff/vix_unit.power.toml
-.PHONY: ir-maps
+.PHONY: ir-maps ir-maps-selftest ir-image
 ir-maps:
 	@mkdir -p $(BUILD)/ir
 	$(PYTHON) scripts/ir_map.py --level vix_tile $(IR_TILE_RUN)/ir 0.8 \
 	  --level vix_unit $(IR_UNIT_RUN)/ir 1.6 --out $(BUILD)/ir
 	$(IR_INSTANCES) --tile-run $(IR_TILE_RUN) --unit-run $(IR_UNIT_RUN) --out $(BUILD)/ir
+
+# IR map self-test
+# One case gives u_tile_3 six times its drop in the top's VDD voltage file,
+# so that it alone goes over 3%. The other takes the tile's VSS voltage file
+# away. Both must fail, each for its own reason.
+IR_BAD := $(BUILD)/ir/selftest
+ir-maps-selftest:
+	@rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)/over/ir $(IR_BAD)/no_rail/ir
+	@ln -s $(abspath $(IR_UNIT_RUN))/layout $(IR_BAD)/over/layout
+	@for file in VDD.tcl VDD.current.csv VSS.voltage.csv VSS.current.csv; do \
+	  ln -s $(abspath $(IR_UNIT_RUN))/ir/$$file $(IR_BAD)/over/ir/$$file; done
+	@awk -F, -v OFS=, '$$1 == "u_tile_3" { $$6 = sprintf("%.6f", 0.7 - 6 * (0.7 - $$6)) } { print }' \
+	  $(IR_UNIT_RUN)/ir/VDD.voltage.csv > $(IR_BAD)/over/ir/VDD.voltage.csv
+	@echo "ir-maps-selftest: u_tile_3 at six times its drop in the top"
+	@if $(IR_INSTANCES) --tile-run $(IR_TILE_RUN) --unit-run $(IR_BAD)/over --out $(IR_BAD)/over/maps \
+	    > $(IR_BAD)/over.log 2>&1; then \
+	  cat $(IR_BAD)/over.log; echo "ir_instances passed an instance over 3%"; exit 1; fi
+	@grep "^FAIL" $(IR_BAD)/over.log
+	@test "$$(grep -c '^FAIL' $(IR_BAD)/over.log)" = 1 && grep -q "^FAIL u_tile_3 VDD:" $(IR_BAD)/over.log \
+	  || { cat $(IR_BAD)/over.log; echo "ir_instances failed other than on u_tile_3 VDD alone"; exit 1; }
+	@ln -s $(abspath $(IR_TILE_RUN))/layout $(IR_BAD)/no_rail/layout
+	@ln -s $(abspath $(IR_TILE_RUN))/power $(IR_BAD)/no_rail/power
+	@for file in VDD.voltage.csv VDD.current.csv VSS.current.csv; do \
+	  ln -s $(abspath $(IR_TILE_RUN))/ir/$$file $(IR_BAD)/no_rail/ir/$$file; done
+	@echo "ir-maps-selftest: the tile's run without its VSS voltage file"
+	@if $(IR_INSTANCES) --tile-run $(IR_BAD)/no_rail --unit-run $(IR_UNIT_RUN) --out $(IR_BAD)/no_rail/maps \
+	    > $(IR_BAD)/no_rail.log 2>&1; then \
+	  cat $(IR_BAD)/no_rail.log; echo "ir_instances passed with a rail missing"; exit 1; fi
+	@grep "VSS.voltage.csv is missing" $(IR_BAD)/no_rail.log \
+	  || { cat $(IR_BAD)/no_rail.log; echo "ir_instances failed for another cause"; exit 1; }
+	@echo "ir_instances fails on an instance over 3% and on a missing rail as expected"
+
+# Worst instance's map for the documents
+ir-image: ir-maps
+	@worst=$$(awk -F'\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
+	  $$column["bound_pct"] + 0 > best { best = $$column["bound_pct"] + 0; name = $$1 "_" $$2 } \
+	  END { print name }' $(BUILD)/ir/ir_instances.tsv); \
+	test -n "$$worst" && cp $(BUILD)/ir/$$worst.png doc/images/ir_worst_instance.png \
+	  && echo "copied $(BUILD)/ir/$$worst.png to doc/images/ir_worst_instance.png"
 
 # Sign-off of both levels and the project's own checks
 # Each whole run empties its own folder under build/signoff, so the levels
@@ -434,4 +473,5 @@ signoff: tile unit check-clock-tile check-flat-selftest scan-sim-tile scan-sim-u
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(TILE_TOP).toml
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml
 	$(MAKE) ir-maps
+	$(MAKE) ir-maps-selftest
 include scripts/power.mk
