@@ -439,7 +439,9 @@ def describe(spot, rail, cells, power, core, stripes, feeds, bumps, tile_drop, t
         place = f"{first} ({power.get(first, ('?', 0))[0]}) among {len(near)} cells within {NEAR_UM:g} um, mostly {named}"
     else:
         place = f"no cell within {NEAR_UM:g} um"
-    if clock_buffers:
+    if clock_buffers == 1:
+        place += ", one of them a clock buffer"
+    elif clock_buffers:
         place += f", {clock_buffers} of them clock buffers"
 
     # Name the grid around it
@@ -470,6 +472,8 @@ def describe(spot, rail, cells, power, core, stripes, feeds, bumps, tile_drop, t
         causes.append(f"{density_ratio:.1f} times the tile's mean power density within {NEAR_UM:g} um ({named})")
     if clock_buffers >= 2:
         causes.append(f"a cluster of {clock_buffers} clock buffers")
+    elif near and group_of(near[0][0]) == "clkbuf":
+        causes.append(f"the clock buffer {near[0][0]} ({power.get(near[0][0], ('?', 0))[0]}) at the spot")
     if x < m5[0] or x > m5[-1]:
         causes.append(f"a row end {m5_um:.1f} um outside the last {rail} M5 strap, fed along the M1 and M2 rails")
     if strap:
@@ -568,7 +572,9 @@ def main():
             # Judge the bound, the tile's worst plus the instance's worst feed
             # The drop that the feeds add at a pin is a weighted mean of their
             # drops, so this bound holds wherever the tile's current flows,
-            # while the map's blend between feeds is only an estimate.
+            # while the map's blend between feeds is only an estimate. The
+            # bound is pessimistic because the feeds beside the middle of the
+            # straps carry most of the tile's current in the top's run.
             state = "PASS" if bound_pct <= LIMIT_PCT else "FAIL"
             failed |= state == "FAIL"
             total, name, x, y, ux, uy, tile_drop, top_drop = worst
