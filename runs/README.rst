@@ -125,6 +125,15 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - --
+   * - ``ir-instances-1``
+     - both
+     - static drop of each tile instance, 1.57% worst at 1.25 times virus power
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - ``workload-power-1``
      - both
      - sustained workload power, bench failed on the netlists

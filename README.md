@@ -37,7 +37,7 @@ sign-off figures are in `runs/signoff.csv`.
 | SLVT share | at most 25% of cells | tile 2.2%, top 10.8% | `tile-signoff-1`, `unit-route-2` | met |
 | Static IR drop, tile | 0.8% at virus power | 0.60% (VSS) | `tile-signoff-2` | SIGNOFF PASS |
 | Static IR drop, top | 1.6% at virus power | 0.79% (VSS) | `unit-signoff-2` | SIGNOFF PASS |
-| IR drop, both levels | 3% at 1.25 times virus power | 1.60% worst tile (VSS, `u_tile_4`) | `make ir-maps` on `tile-signoff-2` and `unit-signoff-2` | met |
+| IR drop, both levels | 3% at 1.25 times virus power in every tile instance | 1.57% worst instance (VSS, `u_tile_4`) | `ir-instances-1` | met |
 | Scan | chains within 2,500 flops, shift through every chain | 8 tile chains of 288 and 289, 35 unit chains, all shift | `make scan-sim-tile scan-sim-unit` | met |
 | Sign-off | SIGNOFF PASS at every level | PASS at both levels | `signoff-clean-1` | met |
 | Sustained workload power | reported from its activity | not measured, the script's netlist simulation fails | `workload-power-1` | open |
@@ -54,7 +54,9 @@ ASAP7 platform.
 | `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views and flat timing |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
-| `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs |
+| `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs, with a map and a figure for each tile instance and rail in `build/ir/ir_instances.tsv` |
+| `make ir-maps-selftest` | Shows that the per-instance check fails on an instance over 3% and on a missing rail |
+| `make ir-image` | Copies the worst instance's map to `doc/images/ir_worst_instance.png` |
 | `signoff run signoff/vix_tile.toml` | Sign-off of the tile, then `signoff/vix_unit.toml` for the top |
 
 Build results go to `build/`. The test command is `make ci`.
