@@ -436,6 +436,17 @@ $(UNIT_BUILD)/$(UNIT_TOP)_route.png: $(UNIT_BUILD)/final.odb flow/unit/image.tcl
 	  openroad -no_init -no_splash -threads $(UNIT_THREADS) -exit flow/unit/image.tcl > $(UNIT_BUILD)/image_route.log 2>&1 \
 	  || $(call show_failure,$(UNIT_BUILD)/image_route.log)
 
+# Pin tables of the integration notes
+# The tables in doc/integration.rst are generated from the routed top's DEF
+# and written between their marker comments.
+.PHONY: pin-table
+pin-table: $(UNIT_BUILD)/final.odb scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $(UNIT_BUILD)/final.def --lanes 8 --lane-ports '$(UNIT_LANE_PORTS)' \
+	  --group 'load A=^load_a_' --group 'load B=^load_b_' --group 'store=^store_' --group 'probe=^probe_' \
+	  --group 'register port=^csr_' --group 'scan=^(scan_|test_mode$$)' \
+	  --group 'core clock and reset=^(clk|rst_n)$$' --group 'register clock and reset=^(reg_clk|reg_rst_n)$$' \
+	  --update doc/integration.rst
+
 # Early sign-off of the placed top
 early-unit: $(UNIT_BUILD)/6_detail_place.odb
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml --early $(UNIT_BUILD)/6_detail_place.def

@@ -1,0 +1,401 @@
+fumarole-vix integration
+========================
+
+You place ``vix_unit`` as one hardened block, once for each vector core. It
+holds the top level's logic and eight copies of the hardened lane tile
+``vix_tile``, with its own power mesh up to M9 and its own clock trees. You
+bring the two clocks, the two resets, the load, store, probe and register
+ports and the scan ports to its pins, and you put VDD and VSS bumps over it.
+What the ports do is in the interface specification (``doc/interface.rst``),
+and how the block is built is in the plan (``doc/plan.rst``).
+
+Every figure here names the run that made it. Runs named like
+``unit-signoff-2`` have a record in ``runs/``. Figures taken from "the routed
+top of the present commit" come from the layout that ``make unit`` builds from
+this commit, in ``build/vix_unit/``.
+
+The block
+---------
+
+==========================  ===================================================  ==================
+Item                        Value                                                Run
+==========================  ===================================================  ==================
+Outline                     344.682 x 132.840 um, a rectangle                    ``unit-signoff-2``
+Origin                      The lower left corner, (0, 0)                        ``unit-signoff-2``
+Rows                        492 rows of 6,383 sites (0.054 x 0.270 um), the      Routed top of the
+                            first at y = 0 in orientation N                      present commit
+Origin grid                 x on a multiple of 1.728 um, y on a multiple of      Derived below
+                            2.160 um
+Orientations                R0 and MX                                            Derived below
+Placed cells                21,086 in the top and 8 x 13,306 in the tiles        ``unit-signoff-2``,
+                                                                                 ``tile-signoff-2``
+==========================  ===================================================  ==================
+
+Place the origin on a point that suits the unit's rows and pins at once. The
+rows need x on the 0.054 um site grid and y on two row heights (0.540 um), so
+that the unit's bottom row meets yours with the same rail. The lane pins lie
+on the kit's M7 tracks (0.064 um pitch) and the side pins on its M4 tracks
+(0.048 um pitch), both counted from the unit's origin. The least common
+multiples are 1.728 um in x and 2.160 um in y.
+
+Sign-off ran on the unit in R0. MX mirrors it about its horizontal axis, which
+swaps the top and bottom edges, so that lanes 0 to 3 then face down. The
+outline's height leaves every side pin on the M4 track grid after the mirror,
+and the bump array is symmetric about the same axis, so MX keeps the origin
+grid and the bump sites above. MY and R180 move the side pins to the right
+edge and put the M7 pins 10 nm off their track grid, because the width is not
+a whole number of M7 pitches. A rotation by 90 degrees would turn every
+layer's preferred direction, so it is not possible.
+
+Views
+~~~~~
+
+``make views`` writes the views of the unit into ``build/views/vix_unit/``
+and those of the tile into ``build/views/vix_tile/``. They are built from the
+final layouts and are never committed. The unit's netlist instantiates
+``vix_tile``, so every step that reads the netlist needs the tile's views of
+the same kind as well.
+
+======================================  ================================================================
+View                                    Use
+======================================  ================================================================
+GDS                                     Stream merge into the chip's layout, chip DRC and LVS. The
+                                        unit's stream holds the tile's layout in every tile instance.
+LEF abstract                            Floorplan, placement and routing of the parent. It holds the
+                                        signal pins as routed, the VDD and VSS pins on the supply
+                                        straps, and obstructions over the outline on every layer in use.
+Liberty at SS                           Setup timing of the parent, in ``func``
+Liberty at FF                           Hold timing of the parent, in ``func``
+Liberty at TT                           Power estimates and typical timing, in ``func``
+Netlist without physical cells          Simulation, equivalence and timing with the SPEF
+Netlist with physical cells             Physical verification, with fill and tap cells and their
+                                        supply connections
+SPEF                                    Timing of the unit's own wires in flat or hierarchical timing.
+                                        The kit has one set of extraction rules, so one SPEF serves SS,
+                                        TT and FF.
+SDC for ``func`` and ``shift``          The unit's constraints as sign-off reads them, to time the unit
+                                        in place and to derive your own budgets
+======================================  ================================================================
+
+The Liberty views are written from the ``func`` constraints, with
+``test_mode`` and ``scan_en`` held at 0, and without port drivers, since you
+time your own drivers into these pins. Scan shift has no Liberty view. You
+time ``shift`` with the netlist, the SPEF and the ``shift`` SDC.
+
+Pins
+----
+
+Every signal pin of the unit lies on its top, bottom or left edge, and each is
+0.5 um long. The lane ports are on M7, at least two tracks apart (0.128 um),
+with wider gaps where the unit's M7 straps pass, and lane
+``k``'s load and store ports lie along the column of tile ``k``: lanes 0 to 3
+on the top edge above the upper row of tiles and lanes 4 to 7 on the bottom
+edge below the lower row. Within each lane, load A is on the left, the store
+port in the middle and load B on the right. The ``clk`` pin is on the top edge
+between the columns of tiles 1 and 2, over the middle of the spine. The
+register, probe, reset and scan pins are on M4 on the left edge, at least
+0.144 um apart. The right edge has no pin.
+
+The tables below are generated by ``scripts/pin_table.py`` from the DEF of the
+routed top of the present commit. ``make pin-table`` writes them again from the
+present layout. Positions are the pin centres in um from the unit's origin,
+along x on the top and bottom edges and along y on the left edge.
+
+.. pin table begin
+
+======  =====  ====  =========  =======
+Edge    Layer  Pins  From (um)  To (um)
+======  =====  ====  =========  =======
+top     M7     2137  7.248      341.776
+bottom  M7     2136  7.248      341.776
+left    M4     218   49.308     83.580
+======  =====  ====  =========  =======
+
+======  =====  ========================  ====  ====  =========  =======  ======================================================================================================================================
+Edge    Layer  Interface                 Lane  Pins  From (um)  To (um)  Ports
+======  =====  ========================  ====  ====  =========  =======  ======================================================================================================================================
+top     M7     load A                    0     130   7.248      26.512   ``load_a_data[127:0]``, ``load_a_ready[0]``, ``load_a_valid[0]``
+top     M7     store                     0     274   27.664     68.048   ``store_data[255:0]``, ``store_mask[15:0]``, ``store_ready[0]``, ``store_valid[0]``
+top     M7     load B                    0     130   68.176     86.672   ``load_b_data[127:0]``, ``load_b_ready[0]``, ``load_b_valid[0]``
+top     M7     load A                    1     130   92.240     111.504  ``load_a_data[255:128]``, ``load_a_ready[1]``, ``load_a_valid[1]``
+top     M7     store                     1     274   112.656    153.168  ``store_data[511:256]``, ``store_mask[31:16]``, ``store_ready[1]``, ``store_valid[1]``
+top     M7     load B                    1     130   153.296    171.920  ``load_b_data[255:128]``, ``load_b_ready[1]``, ``load_b_valid[1]``
+top     M7     core clock and reset      --    1     172.368    172.368  ``clk``
+top     M7     load A                    2     130   177.040    196.432  ``load_a_data[383:256]``, ``load_a_ready[2]``, ``load_a_valid[2]``
+top     M7     store                     2     274   197.456    237.840  ``store_data[767:512]``, ``store_mask[47:32]``, ``store_ready[2]``, ``store_valid[2]``
+top     M7     load B                    2     130   237.968    256.592  ``load_b_data[383:256]``, ``load_b_ready[2]``, ``load_b_valid[2]``
+top     M7     load A                    3     130   262.032    281.360  ``load_a_data[511:384]``, ``load_a_ready[3]``, ``load_a_valid[3]``
+top     M7     store                     3     274   282.448    323.024  ``store_data[1023:768]``, ``store_mask[63:48]``, ``store_ready[3]``, ``store_valid[3]``
+top     M7     load B                    3     130   323.152    341.776  ``load_b_data[511:384]``, ``load_b_ready[3]``, ``load_b_valid[3]``
+bottom  M7     load A                    4     130   7.248      26.512   ``load_a_data[639:512]``, ``load_a_ready[4]``, ``load_a_valid[4]``
+bottom  M7     store                     4     274   27.664     68.048   ``store_data[1279:1024]``, ``store_mask[79:64]``, ``store_ready[4]``, ``store_valid[4]``
+bottom  M7     load B                    4     130   68.176     86.672   ``load_b_data[639:512]``, ``load_b_ready[4]``, ``load_b_valid[4]``
+bottom  M7     load A                    5     130   92.240     111.504  ``load_a_data[767:640]``, ``load_a_ready[5]``, ``load_a_valid[5]``
+bottom  M7     store                     5     274   112.656    153.168  ``store_data[1535:1280]``, ``store_mask[95:80]``, ``store_ready[5]``, ``store_valid[5]``
+bottom  M7     load B                    5     130   153.296    171.920  ``load_b_data[767:640]``, ``load_b_ready[5]``, ``load_b_valid[5]``
+bottom  M7     load A                    6     130   177.040    196.432  ``load_a_data[895:768]``, ``load_a_ready[6]``, ``load_a_valid[6]``
+bottom  M7     store                     6     274   197.456    237.840  ``store_data[1791:1536]``, ``store_mask[111:96]``, ``store_ready[6]``, ``store_valid[6]``
+bottom  M7     load B                    6     130   237.968    256.592  ``load_b_data[895:768]``, ``load_b_ready[6]``, ``load_b_valid[6]``
+bottom  M7     load A                    7     130   262.032    281.360  ``load_a_data[1023:896]``, ``load_a_ready[7]``, ``load_a_valid[7]``
+bottom  M7     store                     7     274   282.448    323.024  ``store_data[2047:1792]``, ``store_mask[127:112]``, ``store_ready[7]``, ``store_valid[7]``
+bottom  M7     load B                    7     130   323.152    341.776  ``load_b_data[1023:896]``, ``load_b_ready[7]``, ``load_b_valid[7]``
+left    M4     probe                     --    68    49.308     59.916   ``probe_req_index[31:0]``, ``probe_req_list``, ``probe_req_ready``, ``probe_req_valid``, ``probe_rsp_data[31:0]``, ``probe_rsp_valid``
+left    M4     core clock and reset      --    1     60.060     60.060   ``rst_n``
+left    M4     scan                      --    72    60.204     71.436   ``scan_en``, ``scan_in[34:0]``, ``scan_out[34:0]``, ``test_mode``
+left    M4     register clock and reset  --    2     71.580     71.724   ``reg_clk``, ``reg_rst_n``
+left    M4     register port             --    75    71.868     83.580   ``csr_ack``, ``csr_addr[7:0]``, ``csr_rdata[31:0]``, ``csr_req``, ``csr_wdata[31:0]``, ``csr_write``
+======  =====  ========================  ====  ====  =========  =======  ======================================================================================================================================
+
+.. pin table end
+
+Clocks
+------
+
+===========  ============  ===========  ======================================
+Clock        ``func``      ``shift``    Relation
+===========  ============  ===========  ======================================
+``clk``      800 MHz       100 MHz      Core clock, the memory controller's
+``reg_clk``  200 MHz       100 MHz      Asynchronous to ``clk`` in both modes
+===========  ============  ===========  ======================================
+
+The SDC sets no clock transition. It takes every input, the clock pins
+included, as driven by ``BUFx2_ASAP7_75t_L``, so you must deliver each clock
+with an edge at least as fast as that buffer gives into the pin.
+
+===========  ==========  =========  ============  ============================================
+Clock pin    Pin load    Slew, SS   Driver, SS    Run
+===========  ==========  =========  ============  ============================================
+``clk``      8.1 fF      54.4 ps    21.6 ps       Routed top of the present commit, final
+                                                  setup report
+``reg_clk``  6.5 fF      44.3 ps    17.9 ps       Routed top of the present commit, final
+                                                  setup report
+===========  ==========  =========  ============  ============================================
+
+Each clock has its own tree inside the unit. The insertion delay runs from the
+clock pin to the registers. Flat timing measures it over every register of
+the unit, the tiles' included, and over the top level's own registers alone.
+
+===========  ======  ===========  ==========  ===========  ========  ===============  ======================================
+Clock        Corner  Earliest     Mean        Latest       Skew      Mean, top level  Run
+===========  ======  ===========  ==========  ===========  ========  ===============  ======================================
+``clk``      SS      299.4 ps     323.9 ps    349.6 ps     50.2 ps   333.3 ps         Flat timing of the routed top of the
+                                                                                      present commit, ``func``
+``clk``      FF      169.1 ps     186.4 ps    206.8 ps     37.7 ps   194.3 ps         The same
+``reg_clk``  SS      146.9 ps     149.9 ps    153.3 ps     6.4 ps    149.9 ps         The same
+``reg_clk``  FF      82.9 ps      85.8 ps     88.9 ps      6.0 ps    85.8 ps          The same
+===========  ======  ===========  ==========  ===========  ========  ===============  ======================================
+
+Every port budget counts from the mean clock arrival at the top level's own
+registers, and not from the clock pin. Balance your tree to that mean, for
+example by giving the unit's clock pins the mean above as their insertion
+delay when you build your own tree.
+
+Both clocks are timed with 30 ps of setup uncertainty and 10 ps of hold
+uncertainty in both modes, and with 5% OCV derate early and late on cells and
+nets. Jitter and skew of the clocks you deliver beyond that uncertainty are
+not covered.
+
+Resets
+------
+
+=============  ===========  ======  ==============================================
+Reset          Clock        Active  Minimum length
+=============  ===========  ======  ==============================================
+``rst_n``      ``clk``      Low     128 ``clk`` cycles (160 ns at 800 MHz)
+``reg_rst_n``  ``reg_clk``  Low     8 ``reg_clk`` cycles (40 ns at 200 MHz)
+=============  ===========  ======  ==============================================
+
+Both resets are asynchronous at the pins and are synchronized inside the unit,
+on assertion as well as on release. Keep each clock running while its reset is
+asserted. The pins have no port budget. The unit bounds its own paths from
+each pin to its synchronizers to one period of the clock. What each reset
+clears, and what the other domain sees of it, is in the interface
+specification, section Resets.
+
+While ``test_mode`` is 1 the reset pins reach the registers without their
+synchronizers. Hold both resets released while you shift.
+
+Port budgets
+------------
+
+The SDC gives every port a budget against its clock's mean arrival at the top
+level's own registers (see Clocks). An input delay is the time your logic may use from that
+edge to the pin. An output delay is the time that the unit leaves you from the
+pin to your register. Every minimum delay is 0 ps. The unit expects an input
+to change no earlier than that edge, and its outputs change no earlier than
+that edge either, so the hold margin on your side of each port is your own.
+
+==============================================================  =========  ===========  ============  ============
+Ports                                                           Direction  Clock        ``func``      ``shift``
+==============================================================  =========  ===========  ============  ============
+``load_a_valid``, ``load_a_data``                               in         ``clk``      500 ps        500 ps
+``load_b_valid``, ``load_b_data``                               in         ``clk``      500 ps        500 ps
+``load_a_ready``, ``load_b_ready``                              out        ``clk``      500 ps        500 ps
+``store_ready``                                                 in         ``clk``      500 ps        500 ps
+``store_valid``, ``store_data``, ``store_mask``                 out        ``clk``      450 ps        450 ps
+``probe_req_ready``, ``probe_rsp_valid``, ``probe_rsp_data``    in         ``clk``      500 ps        500 ps
+``probe_req_valid``, ``probe_req_list``, ``probe_req_index``    out        ``clk``      500 ps        500 ps
+``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``         in         ``reg_clk``  2.5 ns        2.5 ns
+``csr_ack``, ``csr_rdata``                                      out        ``reg_clk``  2.5 ns        2.5 ns
+``scan_in[33:0]``, ``scan_out[33:0]``                           in, out    ``clk``      250 ps        3.0 ns
+``scan_in[34]``, ``scan_out[34]``                               in, out    ``reg_clk``  2.5 ns        3.0 ns
+``scan_en``, ``test_mode``                                      in         --           held at 0     held at 1
+``rst_n``, ``reg_rst_n``                                        in         --           asynchronous  asynchronous
+==============================================================  =========  ===========  ============  ============
+
+Every input is taken as driven by ``BUFx2_ASAP7_75t_L``, and every output as
+loaded with 5 fF. In ``shift`` both clocks run at 10 ns, and the functional
+ports keep their functional budgets on them. In ``func`` the scan ports carry
+no function, and their budgets only keep the shift paths timed.
+
+``constraints/vix_unit.func.sdc`` is the functional mode and
+``constraints/vix_unit.shift.sdc`` the shift mode. ``make views`` writes both
+as sign-off reads them. The budgets there name a register clock pin as the
+reference of the mean arrival, so those files hold for this layout only.
+
+Scan
+----
+
+In shift mode ``test_mode`` and ``scan_en`` are both 1 and both clocks run at
+100 MHz. Each ``scan_in[c]`` shifts into chain ``c``, which leaves on
+``scan_out[c]``. ``scan_en`` and ``test_mode`` must be 0 in functional use.
+
+=======  ===========  ==============  =================================================================
+Chains   Clock        Length (flops)  Path
+=======  ===========  ==============  =================================================================
+0-31     ``clk``      576 or 578      Chain ``8m + c`` runs through chain ``c`` of tile ``m``, then
+                                      chain ``c`` of tile ``m + 4`` (m = 0 to 3, c = 0 to 7)
+32       ``clk``      1,484           The top's ``clk`` registers
+33       ``clk``      1,485           The top's ``clk`` registers
+34       ``reg_clk``  114             The top's ``reg_clk`` registers
+=======  ===========  ==============  =================================================================
+
+The tile's chains 2, 5 and 7 have 289 flops and the others 288, so unit chains
+2, 5, 7, 10, 13, 15, 18, 21, 23, 26, 29 and 31 have 578 flops and the rest
+576. These counts come from the scan chain files of the routed tile and top of
+the present commit (``scan_chains.tsv`` in ``build/vix_tile/`` and
+``build/vix_unit/``). ``make scan-sim-unit`` shifted every one of the 35
+chains through the routed netlists and saw each pattern arrive after exactly
+the chain's length (``signoff-clean-1``).
+
+The ASAP7 scan flops have only an inverted output, so a chain inverts once
+for every flop. Chain 33, with an odd number of flops, delivers the complement
+of what you shift in. Every other chain delivers it unchanged.
+
+Power
+-----
+
+The unit takes VDD and VSS from a 50 um array of bumps over its whole area,
+VDD and VSS alternating in a checkerboard. Each bump is a 16 um landing that
+you place over the unit's M9 straps, at the positions below. They are the bump
+centres in um from the unit's origin, from the routed top of the present
+commit (``build/vix_unit/bumps.tsv``).
+
+=============  ======  ======  =======  =======  =======  =======  =======
+y \\ x         22.341  72.341  122.341  172.341  222.341  272.341  322.341
+=============  ======  ======  =======  =======  =======  =======  =======
+116.420        VDD     VSS     VDD      VSS      VDD      VSS      VDD
+66.420         VSS     VDD     VSS      VDD      VSS      VDD      VSS
+16.420         VDD     VSS     VDD      VSS      VDD      VSS      VDD
+=============  ======  ======  =======  =======  =======  =======  =======
+
+That is 11 VDD and 10 VSS bumps. Under them the unit's M9 straps run the full
+height, 1.6 um wide, with VDD at x = 4.841 + 10n um and VSS at
+x = 9.841 + 10n um, and M8 straps of the same width and pitch cross them.
+Every bump covers two M9 straps of its own net. Sign-off feeds the unit only
+at points on those straps under the bumps (88 on VDD and 80 on VSS), which
+``signoff/vix_unit.power.toml`` lists. That file is generated from the power
+grid by ``scripts/power_sources.py``.
+
+=====================================  ===========================  ====================================
+Figure                                 Value                        Run
+=====================================  ===========================  ====================================
+Supply at the power corner (TT)        0.70 V                       ``unit-signoff-2``
+Power at virus activity                32.24 mW, of which           ``unit-signoff-2``, each tile from
+                                       8 x 3.363 mW in the tiles    ``tile-signoff-2``
+Current at virus activity              46.1 mA on each rail         Derived from the two rows above
+Current at 1.25 times virus power      57.6 mA on each rail         Derived
+Power of the sustained workload        To be measured               ``runs/workload-power-2.rst``
+=====================================  ===========================  ====================================
+
+The IR limit is 3% of the supply on each rail, at every instance of the tile,
+at 1.25 times virus power. Sign-off measures the static drop at virus power,
+with ideal supplies at the feed points, separately in the tile and in the
+top. Scaled to 1.25 times virus power, the unit takes the following share.
+
+=====  ===============================  ================================  ===================  ======================================
+Rail   Worst tile instance              Worst of top plus worst of tile   Left to you          Run
+=====  ===============================  ================================  ===================  ======================================
+VDD    1.191% (8.34 mV, ``u_tile_4``)   1.191% (8.34 mV)                  1.809% (12.66 mV)    ``make ir-maps`` on ``unit-signoff-2``
+                                                                                               and ``tile-signoff-2``
+VSS    1.598% (11.19 mV, ``u_tile_4``)  1.744% (12.21 mV)                 1.256% (8.79 mV)     The same
+=====  ===============================  ================================  ===================  ======================================
+
+The worst tile instance adds the top's drop at that instance to the tile's own
+worst drop. The next column adds the two levels' worst drops as if they fell
+at one place, and what is left to you is 3% minus that. It must cover every
+drop outside the unit: the bumps, the package and the supply. At virus power
+itself the tile's worst drops are 0.216% (VDD) and 0.601% (VSS) against its
+0.8%, and the top's are 0.737% and 0.794% against its 1.6%
+(``tile-signoff-2``, ``unit-signoff-2``).
+
+Routing over the unit
+---------------------
+
+The unit uses every metal layer up to M9 over its whole outline, so you route
+nothing across it.
+
+=======  ============================================================  ===================================
+Layer    In the unit                                                   For you over the unit
+=======  ============================================================  ===================================
+M1       Cell pins and supply rails                                    Nothing
+M2-M6    Signals, supply rails on M2 and the supply straps of the      Nothing
+         tiles and the top
+M7       Signals, among them every lane net across its tile, the M7    Nothing
+         straps over the tiles, and the lane and ``clk`` pins
+M8       The horizontal supply mesh                                    Nothing
+M9       The vertical supply mesh and the VDD and VSS pins             Only the bumps' connections onto
+                                                                       the straps under them
+=======  ============================================================  ===================================
+
+Signals are routed on M2 to M7 in the top and M2 to M6 in the tiles, and M8
+and M9 carry only the supply mesh. The abstract blocks every layer that the
+unit uses over the whole outline, so your router sees the same. The unit's
+cells reach its outline, with rows of tap and fill cells in its side margins,
+so it has no halo of its own. Your routes reach the lane pins on M7 from
+beyond the top and bottom edges and the side pins on M4 from beyond the left
+edge.
+
+What was not checked
+--------------------
+
+Sign-off (``unit-signoff-2``, ``tile-signoff-2``) and the project's own checks
+cover timing in both modes at SS, TT and FF, flat timing at SS and FF, static
+IR drop at TT, DRC and LVS as listed below. The following were not run or are
+limited.
+
+* No crosstalk delay or noise analysis was run.
+* No electromigration check was run on the supply grid or the signal wires.
+* The IR drop is static, with ideal supplies at the feed points under the
+  bumps. Dynamic drop and the resistance of the bumps and the package are not
+  included.
+* The kit has one set of extraction rules, so setup at SS and hold at FF use
+  the same parasitics, with no maximum or minimum RC corner.
+* Power and IR drop are at TT only. The activity comes from a simulation
+  without cell delays, so glitch power is left out.
+* Your clock tree is not modelled. The clock pins are driven by a
+  ``BUFx2_ASAP7_75t_L`` with no source latency, and jitter is covered only by
+  the uncertainty above.
+* Only ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1)
+  are timed. Capture cycles with ``test_mode`` at 1 and ``scan_en`` at 0 are
+  not timed, and no test patterns were generated.
+* Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, so the scan
+  outputs are covered only by the shift simulation.
+* The clock-domain crossing check searched ``func`` only.
+* DRC ran on 98 of the top's 490 windows and 36 of the tile's 40. Markers in
+  rules that stock blocks also break were not judged, 76,516 in 15 rules in the
+  top and 17,486 in 11 rules in the tile.
+* ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins and no device was extracted. The top traced each tile to its pins, and
+  the tile's own sign-off traced inside it.
+* The kit has no antenna rules, so no antenna check was run.

@@ -64,6 +64,7 @@ Build results go to `build/`. The test command is `make ci`.
 - `doc/plan.rst`: the specification of the implementation, with its floorplan,
   clocking, power, test and the derivations of its sizes and margins.
 - `doc/interface.rst`: ports, registers and their rules, enough to verify from.
+- `doc/integration.rst`: how to place, connect, clock and power the unit in a chip.
 - `doc/design_review.rst`: the review's failing cases and the runs that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and the step each one runs.
