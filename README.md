@@ -69,8 +69,8 @@ Build results go to `build/`. The test command is `make ci`.
 - `doc/plan.rst`: the specification of the implementation, with its floorplan,
   clocking, power, test and the derivations of its sizes and margins.
 - `doc/interface.rst`: ports, registers and their rules, enough to verify from.
-- `doc/integration.rst`: the hand-off views, how they are made and checked,
-  and the timing reports.
+- `doc/integration.rst`: how to place, connect, clock and power the unit in a
+  chip, the hand-off views and how they are checked, and the timing reports.
 - `doc/design_review.rst`: the review's failing cases and the runs that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and the step each one runs.
