@@ -10,6 +10,13 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 10 [get_clocks reg_clk]
 
+# Keep clock edges sharp
+# The tiles hold clk to 60 ps at every corner, and the top's trees of both
+# clocks are held to the same, so they are built to it at SS. Sign-off
+# checks register clock pins only at the typical corner.
+set_max_transition 60 -clock_path [get_clocks clk]
+set_max_transition 60 -clock_path [get_clocks reg_clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

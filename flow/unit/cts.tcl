@@ -46,20 +46,29 @@ for {set column 0} {$column < 4} {incr column} {
 puts "cts: column taps at x [join [lmap x $columns {format %.3f $x}] { }] um, spine middle at y [format %.3f $spine_middle] um"
 
 # Lay the trunk
-# The root sits under the clock pin, where the trunk from the top edge
-# reaches the spine's middle. It feeds one branch between each pair of
-# columns, and each branch feeds the taps of its two columns.
+# The root sits under the clock pin, in the spine's top row, where the wire
+# from the pin enters the spine. That wire is driven from outside the unit
+# by the port's own driver, and it is kept as short as the tiles allow. The
+# root feeds one branch between each pair of columns, along the spine's
+# middle, and each branch feeds the taps of its two columns. The wire from
+# the root to a branch is up to 100 um long, and one repeater halfway along
+# each keeps its edge within the clock slew limit at SS. Both sides get
+# one, so they stay balanced.
 set clock_net [[$block findBTerm clk] getNet]
 set clock_x [lindex [clock::pin_centre [lindex [$clock_net getBTerms] 0]] 0]
 set trunk_master $::env(UNIT_TRUNK_BUFFER)
-set root [clock::add_buffer $block $trunk_master clk_root $clock_x $spine_middle $clock_net]
+set spine_top [expr {[dict get $figures spine_bottom_um] + [dict get $figures spine_um] - 2 * $row_height}]
+set spine_top [expr {$row_height * floor($spine_top / $row_height)}]
+set root [clock::add_buffer $block $trunk_master clk_root $clock_x $spine_top $clock_net]
 set trunk [list $root]
 set taps {}
 foreach side {0 1} {
   set pair [lrange $columns [expr {2 * $side}] [expr {2 * $side + 1}]]
   set branch_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
-  set branch [clock::add_buffer $block $trunk_master clk_branch_$side $branch_x $spine_middle [[$root findITerm Y] getNet]]
-  lappend trunk $branch
+  set repeater [clock::add_buffer $block $trunk_master clk_repeater_$side [expr {($clock_x + $branch_x) / 2.0}] \
+    $spine_middle [[$root findITerm Y] getNet]]
+  set branch [clock::add_buffer $block $trunk_master clk_branch_$side $branch_x $spine_middle [[$repeater findITerm Y] getNet]]
+  lappend trunk $repeater $branch
   foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
     set tap [clock::add_buffer $block $trunk_master clk_tap_$column [lindex $columns $column] $spine_middle \
       [[$branch findITerm Y] getNet]]
@@ -78,6 +87,53 @@ foreach tap $taps column {0 1 2 3} {
     $register_x $spine_middle [[$tap findITerm Y] getNet]]
 }
 set trunk [concat $trunk $register_roots]
+
+# Strengthen the clock gates
+# Synthesis gives every gate the smallest cell, whose slow edge would add a
+# stage to each gated tree. The layout flow itself never resizes a gate.
+set gate_master [[ord::get_db] findMaster $::env(UNIT_CLOCK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+  error "cts: no cell $::env(UNIT_CLOCK_GATE_CELL)"
+}
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr resized
+  }
+}
+puts "cts: $resized clock gates take $::env(UNIT_CLOCK_GATE_CELL)"
+
+# Move each clock gate to its registers
+# The placer leaves a gate by the logic of its enable, up to 70 um from the
+# registers that it clocks, farther than a gate's output can drive within
+# the clock slew limit at SS. At the middle of its registers the gate's
+# output stays short, and the long wire moves to its input, where the tree
+# above buffers it.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set x_sum 0.0
+  set y_sum 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [clock::pin_centre $iterm] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    error "cts: clock gate [$inst getName] drives nothing"
+  }
+  $inst setLocation [ord::microns_to_dbu [expr {$x_sum / $sinks}]] [ord::microns_to_dbu [expr {$y_sum / $sinks}]]
+  incr moved_gates
+}
+detailed_placement
+puts "cts: $moved_gates clock gates moved to the middle of their registers"
 
 # Hang the sinks on the taps
 # Tile pins go to the tap of their column, and every register and clock
@@ -118,22 +174,6 @@ detailed_placement
 foreach inst $trunk {
   $inst setPlacementStatus FIRM
 }
-
-# Strengthen the clock gates
-# Synthesis gives every gate the smallest cell, whose slow edge would add a
-# stage to each gated tree. The layout flow itself never resizes a gate.
-set gate_master [[ord::get_db] findMaster $::env(UNIT_CLOCK_GATE_CELL)]
-if {$gate_master eq "NULL"} {
-  error "cts: no cell $::env(UNIT_CLOCK_GATE_CELL)"
-}
-set resized 0
-foreach inst [$block getInsts] {
-  if {[string match "ICG*" [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
-    $inst swapMaster $gate_master
-    incr resized
-  }
-}
-puts "cts: $resized clock gates take $::env(UNIT_CLOCK_GATE_CELL)"
 
 # Build the trees behind the clock gates
 # They are built first, so that the trees above see the delay behind each
