@@ -11,6 +11,14 @@ UNIT_THREADS := 4
 UNIT_LAYOUT_HOOK := set_signoff_parts -noise_cures 0
 export UNIT_LAYOUT_HOOK
 
+# Hold repair options
+# Without -hold_missed_only, hold repair also pads every end that meets the
+# margin narrowly: at global route it put 1,261 buffers where 9 brought the
+# missed ends to the margin, most of them on store outputs with 21 ps of
+# hold to spare.
+UNIT_HOLD_REPAIR_OPTIONS := -hold_missed_only
+export UNIT_HOLD_REPAIR_OPTIONS
+
 # Run a layout script of the top
 # $(call run_unit_layout,SCRIPT,LOG)
 run_unit_layout = $(LAYPNR) -threads $(UNIT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || $(call show_failure,$(2))
