@@ -238,7 +238,7 @@ $(TILE_BUILD)/clock/%.tsv: $(TILE_BUILD)/final.odb scripts/clock_tree_check.tcl 
 	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
 	  CHECK_LIBS="$(strip $(call kit_libs,$(word 2,$(subst _, ,$*))))" \
 	  CHECK_SDC=constraints/$(TILE_TOP).$(word 1,$(subst _, ,$*)).sdc SDC_SCAN_FREE=0 \
-	  CHECK_ODB=$(TILE_BUILD)/final.odb CHECK_SPEF=$(TILE_BUILD)/final.spef CHECK_CLOCK_PORT=clk \
+	  CHECK_ODB=$(TILE_BUILD)/final.odb CHECK_SPEF=$(TILE_BUILD)/final.spef CHECK_CLOCK_PORTS=clk \
 	  CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CHECK_OUT=$@.new \
 	  $(call run_layout,scripts/clock_tree_check.tcl,$(TILE_BUILD)/clock/$*.log)
 	@grep -E "^(PASS|FAIL)" $(TILE_BUILD)/clock/$*.log
@@ -250,7 +250,7 @@ check-clock-selftest: $(TILE_BUILD)/final.odb
 	@mkdir -p $(TILE_BUILD)/clock
 	@if CHECK_MODE=func CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC=constraints/$(TILE_TOP).func.sdc \
 	    SDC_SCAN_FREE=0 CHECK_ODB=$(TILE_BUILD)/final.odb CHECK_SPEF=$(TILE_BUILD)/final.spef \
-	    CHECK_CLOCK_PORT=clk CHECK_SKEW_LIMIT=1 CHECK_OUT=$(TILE_BUILD)/clock/selftest.tsv \
+	    CHECK_CLOCK_PORTS=clk CHECK_SKEW_LIMIT=1 CHECK_OUT=$(TILE_BUILD)/clock/selftest.tsv \
 	    $(call layout_command,scripts/clock_tree_check.tcl) > $(CLOCK_BAD_LOG) 2>&1; then \
 	  cat $(CLOCK_BAD_LOG); echo "the clock check passed a skew over 1 ps"; exit 1; fi
 	@grep -q "^FAIL skew:" $(CLOCK_BAD_LOG) || { cat $(CLOCK_BAD_LOG); echo "the clock check failed for another cause"; exit 1; }
@@ -423,7 +423,7 @@ ir-maps:
 # run one after the other, the tile first, since the top's run reads its
 # verdict.
 .PHONY: signoff
-signoff: tile unit check-clock-tile check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck
+signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(TILE_TOP).toml
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml
 	$(MAKE) ir-maps

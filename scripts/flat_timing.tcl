@@ -1,5 +1,7 @@
 # Flat timing across the hierarchy
 
+source [file join [file dirname [info script]] clock_slew_limits.tcl]
+
 # Read the settings
 set view $::env(FLAT_VIEW)
 set mode $::env(FLAT_MODE)
@@ -34,17 +36,25 @@ if {[llength $tiles] != $::env(FLAT_TILE_COUNT)} {
   error "flat timing: [llength $tiles] instances of $tile_master, $::env(FLAT_TILE_COUNT) expected"
 }
 
-# Read the constraints against the tree and the parasitics
+# Read the parasitics and the constraints against the tree
 # Each tile instance takes the tile's own extracted wires under its path.
+# The wires are read ahead of the constraints, whose port budgets pick the
+# register nearest the mean clock arrival as they are read, and again
+# after them, because a load that the constraints set is timed wrongly
+# until then.
+proc read_parasitics {view tiles} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  if {$view eq "flat"} {
+    foreach tile $tiles {
+      read_spef -path $tile $::env(FLAT_TILE_SPEF)
+    }
+  }
+}
+read_parasitics $view $tiles
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLAT_TOP_SPEF)
-if {$view eq "flat"} {
-  foreach tile $tiles {
-    read_spef -path $tile $::env(FLAT_TILE_SPEF)
-  }
-}
+read_parasitics $view $tiles
 
 # Report the slack
 with_output_to_variable slack_report {
@@ -165,7 +175,9 @@ proc clock_tree {port_name} {
       set cell [get_cells -of_objects $pin]
       set reference [get_property $cell ref_name]
       if {[string match "ICG*" $reference]} {
-        lappend nets [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]
+        set gated [get_pins [get_full_name $cell]/GCLK]
+        lappend tree_pins $gated
+        lappend nets [get_nets -of_objects $gated]
       } elseif {[get_property $pin is_register_clock]} {
         lappend register_pins $pin
       } elseif {[regexp {^(BUF|INV|HB|CKINV)} $reference]} {
@@ -206,10 +218,18 @@ proc spread {arrivals} {
 
 # Measure skew, insertion and slew on the flat trees
 # Every register counts, the tiles' own included, so only the flat view
-# gives these figures.
+# gives these figures. Every tree pin, the tiles' own included, is held to
+# the clock slew limit that the SDC sets for its clock, and each clock that
+# is measured must have one.
 set skews {}
 set failures {}
 if {$view eq "flat"} {
+  set slew_limits [clock_slew_limits $::env(FLAT_SDC)]
+  foreach port $::env(FLAT_CLOCK_PORTS) {
+    if {![dict exists $slew_limits $port]} {
+      error "flat timing: $::env(FLAT_SDC) sets no clock slew limit on $port"
+    }
+  }
   foreach port $::env(FLAT_CLOCK_PORTS) {
     lassign [clock_tree $port] tree_pins register_pins
     if {[llength $register_pins] == 0} {
@@ -230,23 +250,39 @@ if {$view eq "flat"} {
       }
       dict lappend by_level $level [arrival $pin]
     }
+    set slew_limit [dict get $slew_limits $port]
     set worst_slew 0.0
     set worst_slew_pin ""
+    set over {}
     foreach pin $tree_pins {
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set rise [get_property $pin slew_max_rise]
+      set fall [get_property $pin slew_max_fall]
+      if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        error "flat timing: no slew at [get_full_name $pin]"
+      }
+      set slew [expr {max($rise, $fall)}]
       if {$slew > $worst_slew} {
         set worst_slew $slew
         set worst_slew_pin [get_full_name $pin]
       }
+      if {$slew > $slew_limit} {
+        lappend over [list $slew [get_full_name $pin]]
+      }
     }
     set unit [spread [concat {*}[dict values $by_level]]]
     dict set skews $port unit $unit
-    dict set skews $port slew [list $worst_slew $worst_slew_pin [llength $tree_pins]]
+    dict set skews $port slew [list $worst_slew $worst_slew_pin [llength $tree_pins] $slew_limit [llength $over]]
     lassign $unit count early mean late skew
     puts [format "flat timing: %s reaches %d registers at %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
       $port $count $early $late $mean $skew]
-    puts [format "flat timing: %s worst slew %.1f ps at %s over %d tree pins" $port $worst_slew $worst_slew_pin \
-      [llength $tree_pins]]
+    puts [format "flat timing: %s worst slew %.1f ps at %s over %d tree pins, limit %s ps" $port $worst_slew \
+      $worst_slew_pin [llength $tree_pins] $slew_limit]
+    if {[llength $over] > 0} {
+      set worst_pins [lmap entry [lrange [lsort -real -decreasing -index 0 $over] 0 4] \
+        {format "%s %.1f" [lindex $entry 1] [lindex $entry 0]}]
+      lappend failures [format "clock slew: %s has %d tree pins over %s ps, %s" $port [llength $over] $slew_limit \
+        [join $worst_pins {, }]]
+    }
     if {$skew > $::env(FLAT_UNIT_SKEW_LIMIT)} {
       lappend failures [format "skew: %s %.1f ps across the unit, limit %s ps" $port $skew $::env(FLAT_UNIT_SKEW_LIMIT)]
     }
@@ -279,8 +315,10 @@ dict for {class slacks} $classes {
 dict for {port levels} $skews {
   dict for {level values} $levels {
     if {$level eq "slew"} {
-      lassign $values slew pin count
+      lassign $values slew pin count limit over
       puts $report "${port}_worst_slew_ps\t[format %.1f $slew]"
+      puts $report "${port}_slew_limit_ps\t$limit"
+      puts $report "${port}_slew_pins_over\t$over"
       continue
     }
     lassign $values count early mean late skew

@@ -44,7 +44,7 @@ report_tns -digits 1
 # Repair slew, setup and hold
 repair_design
 repair_timing -setup -setup_margin $::env(UNIT_CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(UNIT_CTS_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(UNIT_CTS_HOLD_MARGIN) {*}$::env(UNIT_HOLD_REPAIR_OPTIONS)
 
 # Legalize
 detailed_placement

@@ -40,7 +40,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $::env(UNIT_GRT_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(UNIT_GRT_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(UNIT_GRT_HOLD_MARGIN) {*}$::env(UNIT_HOLD_REPAIR_OPTIONS)
 
 # Legalize the repairs and route them
 global_route -start_incremental

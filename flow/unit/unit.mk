@@ -128,15 +128,17 @@ UNIT_CTS_SETTINGS := SLOW_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_
 # The hold margin leaves room for what routing takes back.
 UNIT_CTS_SETUP_MARGIN := 10
 UNIT_CTS_HOLD_MARGIN := 8
-UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
+UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
 # Global route
-# Hold is closed with a few ps in hand, because the extracted wires of the
-# detailed route and flat timing each take a little back.
+# Hold is closed with 10 ps in hand. The extracted wires of the detailed
+# route take a little back, and flat timing counts the port budgets from
+# the mean arrival of the tiles' registers as well, which at FF lies about
+# 7 ps ahead of the top's own.
 UNIT_GRT_SETUP_MARGIN := 5
-UNIT_GRT_HOLD_MARGIN := 6
-UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
+UNIT_GRT_HOLD_MARGIN := 10
+UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
 # Detailed route and fill
@@ -156,17 +158,31 @@ UNIT_FINAL_SETTINGS := UNIT_LAYOUT_HOOK UNIT_FINAL_SOURCE UNIT_FILL_CELLS SLOW_L
 # Both levels' routed netlists and wires are timed as one design in each
 # mode at the slow and fast corners, in sessions of one corner, and again
 # with the tile's view in place of its netlist. Skew is judged across the
-# unit and within each tile.
+# unit and within each tile, and clock slew at every pin of the flat trees.
+# The flat view also runs at the typical corner, for clock slew, which the
+# constraints limit at every corner.
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
+FLAT_SLEW_CORNERS := TT
 FLAT_VIEWS := flat liberty
 FLAT_UNIT_SKEW_LIMIT := 100
 FLAT_TILE_SKEW_LIMIT := 80
 FLAT_CLOCK_PORTS := clk reg_clk
 FLAT_BUILD := $(UNIT_BUILD)/flat
-FLAT_RUNS := $(foreach view,$(FLAT_VIEWS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(view)_$(mode)_$(corner))))
+FLAT_RUNS := $(foreach view,$(FLAT_VIEWS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(view)_$(mode)_$(corner)))) \
+  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_SLEW_CORNERS),flat_$(mode)_$(corner)))
 FLAT_TILE_FILES := $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef
-FLAT_SETTINGS := FLAT_MODES FLAT_CORNERS FLAT_UNIT_SKEW_LIMIT FLAT_TILE_SKEW_LIMIT FLAT_CLOCK_PORTS
+FLAT_SETTINGS := FLAT_MODES FLAT_CORNERS FLAT_SLEW_CORNERS FLAT_UNIT_SKEW_LIMIT FLAT_TILE_SKEW_LIMIT FLAT_CLOCK_PORTS
+
+# Clock check
+# The top's own trees are checked on its routed layout in each mode at every
+# corner, through the tile's view: skew across the top's registers, and
+# clock slew at every pin of both trees, the tiles' clock pins included.
+UNIT_CLOCK_MODES := func shift
+UNIT_CLOCK_CORNERS := SS TT FF
+UNIT_CLOCK_PORTS := clk reg_clk
+UNIT_CLOCK_SKEW_LIMIT := 100
+UNIT_CLOCK_BUILD := $(UNIT_BUILD)/clock
 
 # Pictures
 # The placed top shows cells and side pins, the routed one its signal
@@ -192,6 +208,7 @@ export UNIT_CONTROL_CELLS UNIT_LANE_CELLS UNIT_LABEL_MAX_PINS UNIT_LANE_BAND UNI
 # Targets
 .PHONY: unit synth-unit floorplan-unit place-unit cts-unit global-route-unit route-unit final-unit gds-unit flat-unit
 .PHONY: check-flat-selftest power-sources-unit image-unit early-unit clean-unit times-unit
+.PHONY: check-clock-unit check-clock-unit-selftest
 all: unit
 unit: final-unit gds-unit flat-unit image-unit
 synth-unit: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v
@@ -205,6 +222,7 @@ gds-unit: $(UNIT_BUILD)/final.gds
 flat-unit: $(FLAT_BUILD)/compare.tsv
 power-sources-unit: $(UNIT_BUILD)/power_sources.toml
 image-unit: $(UNIT_BUILD)/$(UNIT_TOP)_place.png $(UNIT_BUILD)/$(UNIT_TOP)_route.png
+check-clock-unit: $(foreach mode,$(UNIT_CLOCK_MODES),$(foreach corner,$(UNIT_CLOCK_CORNERS),$(UNIT_CLOCK_BUILD)/$(mode)_$(corner).tsv))
 
 # Refuse a stage without the tile's views
 # The tile's own targets write them, and the top never starts that flow.
@@ -385,11 +403,11 @@ $(FLAT_BUILD)/flat.stamp: $(UNIT_BUILD)/final.odb FORCE
 	@for file in $(FLAT_TILE_FILES); do \
 	  [ -s $$file ] || { echo "the tile's $$file is missing: run make final-tile first"; exit 1; }; done
 	$(call stage_stamp,$(UNIT_BUILD)/final.v $(UNIT_BUILD)/final.spef $(FLAT_TILE_FILES) $(UNIT_TILE_VIEWS) \
-	  scripts/flat_timing.tcl $(foreach mode,$(FLAT_MODES),constraints/$(UNIT_TOP).$(mode).sdc),$(FLAT_SETTINGS))
+	  scripts/flat_timing.tcl scripts/clock_slew_limits.tcl $(foreach mode,$(FLAT_MODES),constraints/$(UNIT_TOP).$(mode).sdc),$(FLAT_SETTINGS))
 
-# $(call flat_run,VIEW,MODE,CORNER,OUT,UNIT_SKEW_LIMIT,RUNNER)
+# $(call flat_run,VIEW,MODE,CORNER,OUT,UNIT_SKEW_LIMIT,RUNNER[,SDC])
 flat_run = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(strip $(call kit_libs,$(3)))" \
-  FLAT_SDC=constraints/$(UNIT_TOP).$(2).sdc SDC_SCAN_FREE=0 FLAT_TOP=$(UNIT_TOP) \
+  FLAT_SDC=$(or $(7),constraints/$(UNIT_TOP).$(2).sdc) SDC_SCAN_FREE=0 FLAT_TOP=$(UNIT_TOP) \
   FLAT_TOP_NETLIST=$(UNIT_BUILD)/final.v FLAT_TOP_SPEF=$(UNIT_BUILD)/final.spef \
   FLAT_TILE_MASTER=$(UNIT_TILE_MASTER) FLAT_TILE_COUNT=8 FLAT_TILE_NETLIST=$(TILE_BUILD)/final.v \
   FLAT_TILE_SPEF=$(TILE_BUILD)/final.spef FLAT_TILE_LIB=$(TILE_BUILD)/views/$(TILE_TOP)_$(3).lib \
@@ -414,6 +432,48 @@ check-flat-selftest: $(FLAT_BUILD)/flat.stamp
 	@grep -q "^FAIL skew: clk" $(FLAT_BUILD)/selftest.log \
 	  || { tail -n 20 $(FLAT_BUILD)/selftest.log; echo "flat timing failed for another cause"; exit 1; }
 	@echo "flat timing fails on a skew limit of 1 ps as expected"
+
+# Show that both clock checks fail on a clock slew limit of 1 ps
+# The bad constraints are the functional ones with every clock slew limit
+# set to 1 ps.
+UNIT_BAD_SDC := $(UNIT_CLOCK_BUILD)/slew_1ps.sdc
+$(UNIT_BAD_SDC): constraints/$(UNIT_TOP).func.sdc
+	@mkdir -p $(@D)
+	sed -E 's/^set_max_transition [0-9.]+ -clock_path/set_max_transition 1 -clock_path/' $< > $@.new
+	@[ $$(grep -c '^set_max_transition 1 -clock_path' $@.new) -eq $(words $(UNIT_CLOCK_PORTS)) ] \
+	  || { echo "$< does not set one clock slew limit for each of $(UNIT_CLOCK_PORTS)"; exit 1; }
+	mv $@.new $@
+
+check-clock-unit-selftest: $(UNIT_BAD_SDC) $(UNIT_BUILD)/final.odb $(FLAT_BUILD)/flat.stamp
+	@if $(call unit_clock_check,func,SS,$(UNIT_BAD_SDC),$(UNIT_CLOCK_BUILD)/selftest.tsv) \
+	    $(call run_unit_layout_status,scripts/clock_tree_check.tcl,$(UNIT_CLOCK_BUILD)/selftest.log); then \
+	  cat $(UNIT_CLOCK_BUILD)/selftest.log; echo "the clock check passed a clock slew over 1 ps"; exit 1; fi
+	@for port in $(UNIT_CLOCK_PORTS); do \
+	  grep -q "^FAIL clock slew: $$port " $(UNIT_CLOCK_BUILD)/selftest.log \
+	    || { tail -n 20 $(UNIT_CLOCK_BUILD)/selftest.log; echo "the clock check missed the slew of $$port"; exit 1; }; done
+	@echo "the top's clock check fails on a clock slew limit of 1 ps as expected"
+	@if $(call flat_run,flat,func,SS,$(FLAT_BUILD)/slew_selftest,$(FLAT_UNIT_SKEW_LIMIT),run_unit_layout_status,$(UNIT_BAD_SDC)); then \
+	  echo "flat timing passed a clock slew over 1 ps"; exit 1; fi
+	@for port in $(FLAT_CLOCK_PORTS); do \
+	  grep -q "^FAIL clock slew: $$port " $(FLAT_BUILD)/slew_selftest.log \
+	    || { tail -n 20 $(FLAT_BUILD)/slew_selftest.log; echo "flat timing missed the slew of $$port"; exit 1; }; done
+	@echo "flat timing fails on a clock slew limit of 1 ps as expected"
+
+# Clock check of the routed top
+# $(call unit_clock_check,MODE,CORNER,SDC,OUT) gives the settings of one
+# session.
+unit_clock_check = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(strip $(call kit_libs,$(2))) $(TILE_BUILD)/views/$(TILE_TOP)_$(2).lib" \
+  CHECK_SDC=$(3) SDC_SCAN_FREE=0 CHECK_ODB=$(UNIT_BUILD)/final.odb CHECK_SPEF=$(UNIT_BUILD)/final.spef \
+  CHECK_CLOCK_PORTS="$(UNIT_CLOCK_PORTS)" CHECK_SKEW_LIMIT=$(UNIT_CLOCK_SKEW_LIMIT) CHECK_OUT=$(4)
+
+$(UNIT_CLOCK_BUILD)/%.tsv: $(UNIT_BUILD)/final.odb $(UNIT_TILE_VIEWS) scripts/clock_tree_check.tcl scripts/clock_slew_limits.tcl \
+  $(foreach mode,$(UNIT_CLOCK_MODES),constraints/$(UNIT_TOP).$(mode).sdc)
+	@mkdir -p $(@D)
+	@echo "clock check of $(UNIT_TOP), $(subst _, ,$*)"
+	$(call unit_clock_check,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/$(UNIT_TOP).$(word 1,$(subst _, ,$*)).sdc,$@.new) \
+	  $(call run_unit_layout,scripts/clock_tree_check.tcl,$(UNIT_CLOCK_BUILD)/$*.log)
+	@grep -E "^(PASS|FAIL)" $(UNIT_CLOCK_BUILD)/$*.log
+	mv $@.new $@
 
 # Feed points of the bumps for sign-off
 # Every point under a bump becomes a source of its net on M9.
