@@ -253,9 +253,11 @@ Clocks
 ------
 
 The ``clk`` pin is on the top edge above the channel between tiles 1 and 2.
-It drops down that channel to the spine's midpoint, which splits as a balanced
-tree to four taps, one per tile column. Each tap drives the pair of tile clock
-pins at the same x and the top's registers near it. Each tile's tree is built
+It drops down that channel to the root in the spine's top row. The root feeds
+a repeater halfway to each of two branches along the spine's middle, and the
+branches split as a balanced tree to four taps, one per tile column. Each tap
+drives the pair of tile clock pins at the same x and the top's registers near
+it. Each tile's tree is built
 once from its ``clk`` pin, so all eight copies have the same insertion delay,
 and the top's tree is balanced to the tiles' registers, not to their pins. The
 targets are 80 ps of skew within a tile and 100 ps across the unit, measured
@@ -264,6 +266,15 @@ flat at each corner. ``reg_clk`` has its own small tree at the left end.
 Clock gates are ICG cells behind ``vix_clock_gate``, with their test enable on
 ``scan_en``. During reset every gate's enable is forced on, so the registers
 behind it see their synchronous reset.
+
+Every clock tree, the tile's and both of the top's, is held to 60 ps of slew at
+every corner by ``set_max_transition -clock_path`` in its SDC, and is built to
+it at SS. The top places each clock gate at the middle of its registers before
+its trees are built, so that no gate drives a long wire. The clock check
+(``make check-clock-tile`` and ``make check-clock-unit``) reads the slew at
+every pin of a level's trees in each mode at SS, TT and FF, and flat timing
+does the same on the flat trees of the whole unit, so ``make signoff`` fails
+where one pin is over.
 
 Power
 -----

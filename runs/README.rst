@@ -143,3 +143,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``unit-clock-1``
+     - top, flat
+     - routed, clock slew within 60 ps at every corner, 5,852 buffers
+     - +83.7 (sign-off)
+     - 0
+     - +5.3 (sign-off, FF), +2.3 (flat, FF)
+     - 0
+     - 0 (router)
+     - 2,835 without tiles
