@@ -117,7 +117,8 @@ Cell area (um2), SLVT                     2,977, 10.8%    2,835, 8.7%
 
 Flat setup at SS is bound inside a tile, as in ``flat-1``. ``signoff run
 signoff/vix_unit.toml --only timing --out build/so-timing`` on this layout
-passed parasitics, slack (36 of 36 items), electrical and corners:
+gave SIGNOFF PARTIAL with all 8 checks of the group passed (parasitics,
+slack, electrical, corners, clocks, constrained, exceptions, sdc):
 
 ==========================  ==============  ==============
 Sign-off slack (ps)         unit-signoff-2  unit-clock-1
