@@ -154,10 +154,19 @@ run timed. Each run has a record beside this file.
      - --
    * - ``unit-floorplan-check-1``
      - top
-     - floorplan and scan check of the placed and routed top, lane pin spans failed
+     - floorplan and scan check of the placed and routed top; lane pin spans failed, then passed at one track apart
      - --
      - --
      - --
      - --
      - --
      - --
+   * - ``unit-clock-1``
+     - top, flat
+     - routed, clock slew within 60 ps at every corner, 5,852 buffers
+     - +83.7 (sign-off)
+     - 0
+     - +5.3 (sign-off, FF), +2.3 (flat, FF)
+     - 0
+     - 0 (router)
+     - 2,835 without tiles
