@@ -802,6 +802,9 @@ module vix_unit_tb;
       if (core_high_run == 2 && core_in_reset) begin
         core_in_reset = 1'b0;
         core_reset_end_ns = $realtime;
+        if (core_resets == 1) begin
+          $asserton;
+        end
       end
     end
 
@@ -2241,6 +2244,9 @@ module vix_unit_tb;
       source_enable[k] = 1'b0;
     end
     clear_sources();
+
+    // Hold the design's assertions off until the first core reset ends, since registers start from random values
+    $assertoff;
     $display("run %s: seed %0d, clk %0.3f ns, reg_clk %0.3f ns from %0.3f ns, merge width %0d", test_name, seed,
              clk_period_ns, reg_period_ns, reg_phase_ns, MERGE_WIDTH);
 

@@ -48,8 +48,10 @@ module vix_tile_store
   assign fill_next = fill_q + FILL_WIDTH'(push) - FILL_WIDTH'(pop);
 
   // Stall the step from a registered flag
-  // The beat in compaction still arrives after the flag rises, so the flag
-  // rises while the buffer has room for one more beat.
+  // The flag rises once a beat is held, which leaves room for exactly one
+  // beat in flight, the one that compaction forms from the step register in
+  // the cycle the flag rises. A register stage between compaction and this
+  // buffer would put two beats in flight and needs a deeper buffer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
@@ -74,6 +76,13 @@ module vix_tile_store
 
   assign almost_full = almost_full_q;
   assign empty = !buffered && !port_valid_q;
+
+  // Check that no beat lands on a full buffer
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && fill_q == FILL_WIDTH'(DEPTH)));
+    end
+  end
 
   // Hold buffered beats
   logic [BEAT_WIDTH-1:0] entry [DEPTH];
