@@ -154,6 +154,26 @@ is not accepted, and stays offered into the next job, where it would be taken
 as the first beat. Ready can drop in any cycle. The two lists of a lane are
 independent, and a lane can take a beat of each list in every cycle.
 
+The unit configures the lanes one at a time, lane 0 first and each further
+lane 5 cycles later. Lane ``k`` raises its ready for each list whose segment
+is not empty, so that it can take its first beat, at the latest at the
+``N``-th rising edge of ``clk`` after the event in the table. Lane 7 can
+therefore wait 50 cycles after the last probe response, which your memory
+controller loses once a job.
+
+=====================  ================================================  =============
+Job                    Event                                             ``N`` for
+                                                                         lane ``k``
+=====================  ================================================  =============
+With probe reads       The edge of ``clk`` that takes the job's last     ``15 + 5k``
+                       probe response
+Without probe reads    The edge of ``reg_clk`` at which ``csr_ack``      ``20 + 5k``
+                       acknowledges the start
+=====================  ================================================  =============
+
+A job sends no probe reads when every edge's search range is a single
+position, for example when ``na`` or ``nb`` is 0.
+
 Store ports
 ~~~~~~~~~~~
 

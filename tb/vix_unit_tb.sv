@@ -14,6 +14,9 @@ module vix_unit_tb;
   localparam int MAX_OUTSTANDING = 8;
   localparam int MAX_PROBE_LATENCY = 64;
   localparam int LATENCY_BOUND = 8;
+  localparam int FIRST_READY_AFTER_RESPONSE = 15;
+  localparam int FIRST_READY_AFTER_ACK = 20;
+  localparam int FIRST_READY_LANE_STEP = 5;
   localparam int STATUS_CLEAR_REG_CYCLES = 4;
   localparam int START_WAIT_REG_CYCLES = 8;
   localparam int FAULT_LIMIT = 25;
@@ -253,6 +256,15 @@ module vix_unit_tb;
   int job_first_probe = 0;
   int probe_worst_outstanding = 0;
   int probe_low_left = 0;
+
+  // Start to first ready
+  longint ready_ack_edge = -1;
+  longint ready_response_edge = -1;
+  bit ready_ack_open = 1'b0;
+  bit ready_seen [PORTS];
+  int ready_worst_response [LANES];
+  int ready_worst_ack [LANES];
+  int ready_checks = 0;
 
   // Throughput window
   longint window_first_edge = -1;
@@ -529,6 +541,34 @@ module vix_unit_tb;
     probe_held = 1'b0;
   endfunction
 
+  // Time a lane's first ready from the later of the start's acknowledge and the job's last probe response
+  function automatic void check_first_ready(input int port);
+    int lane;
+    bit from_response;
+    longint mark;
+    longint delay;
+    int bound;
+    lane = port_lane(port);
+    from_response = ready_response_edge > ready_ack_edge;
+    mark = from_response ? ready_response_edge : ready_ack_edge;
+    if (mark < 0) begin
+      return;
+    end
+    delay = clk_edge - mark;
+    bound = (from_response ? FIRST_READY_AFTER_RESPONSE : FIRST_READY_AFTER_ACK) + FIRST_READY_LANE_STEP * lane;
+    ready_checks++;
+    if (from_response && delay > ready_worst_response[lane]) begin
+      ready_worst_response[lane] = int'(delay);
+    end
+    if (!from_response && delay > ready_worst_ack[lane]) begin
+      ready_worst_ack[lane] = int'(delay);
+    end
+    if (delay > bound) begin
+      fault($sformatf("lane %0d load %s first ready %0d cycles after the %s, above %0d", lane, port < LANES ? "A" : "B",
+                      delay, from_response ? "last probe response" : "start's acknowledge", bound));
+    end
+  endfunction
+
   function automatic void record_latency(input int lane, input longint unsigned record, input longint first_edge);
     int unsigned a_index;
     int unsigned b_index;
@@ -689,6 +729,9 @@ module vix_unit_tb;
     end
 
     // Retire the response taken at this edge
+    if (probe_rsp_valid && core_reset_acted && !cycle_in_reset) begin
+      ready_response_edge = clk_edge;
+    end
     if (probe_rsp_valid) begin
       void'(probe_due_edge.pop_front());
       void'(probe_due_data.pop_front());
@@ -710,6 +753,10 @@ module vix_unit_tb;
       valid = p < LANES ? load_a_valid[lane] : load_b_valid[lane];
       if (!core_reset_acted || cycle_in_reset) begin
         continue;
+      end
+      if (ready === 1'b1 && !ready_seen[p]) begin
+        ready_seen[p] = 1'b1;
+        check_first_ready(p);
       end
       if (ready === 1'b1 && (!job_active && !job_may_run)) begin
         fault($sformatf("lane %0d load %s ready with no job running", lane, p < LANES ? "A" : "B"));
@@ -927,6 +974,10 @@ module vix_unit_tb;
         csr_result_acked[slot] = 1'b1;
         if (is_start(csr_current)) begin
           last_start_ack_ns = $realtime;
+          if (ready_ack_open) begin
+            ready_ack_edge = clk_edge;
+            ready_ack_open = 1'b0;
+          end
         end
         csr_completed++;
         csr_presenting = 1'b0;
@@ -1173,6 +1224,12 @@ module vix_unit_tb;
     stall_from_edge = -1;
     stall_to_edge = -1;
     seen_partitioned = 1'b0;
+    ready_ack_edge = -1;
+    ready_response_edge = -1;
+    ready_ack_open = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_seen[p] = job.beats[p] == 0;
+    end
     if (job.by_formula) begin
       $display("[%s] %s: na %0d, nb %0d, partitioned only, edges %b", now_text(), job_label, job.na, job.nb,
                job.edges);
@@ -2218,6 +2275,19 @@ module vix_unit_tb;
     end_job();
   endtask
 
+  // Print the worst first-ready delay of each lane
+  function automatic void report_first_ready();
+    if (ready_checks == 0) begin
+      return;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      $display("run %s: lane %0d first ready at most %0d cycles after the last probe response, %0d after the start's acknowledge",
+               test_name, k, ready_worst_response[k], ready_worst_ack[k]);
+    end
+    $display("FIGURE first_ready_lane7_cycles %0d", ready_worst_response[LANES - 1]);
+    $display("run %s: %0d first readies checked", test_name, ready_checks);
+  endfunction
+
   // ------------------------------------------------------------------
   // Main sequence
 
@@ -2238,7 +2308,12 @@ module vix_unit_tb;
     test_rng = new(seed, 1000);
     list_rng = new(seed, 2000);
     reg_phase_ns = reg_period_ns * (0.1 + 0.8 * real'(test_rng.below(1000)) / 1000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      ready_seen[p] = 1'b1;
+    end
     for (int k = 0; k < LANES; k++) begin
+      ready_worst_response[k] = 0;
+      ready_worst_ack[k] = 0;
       store_burst_left[k] = 0;
       store_burst_low[k] = 1'b1;
       source_enable[k] = 1'b0;
@@ -2274,6 +2349,7 @@ module vix_unit_tb;
     if (latency_samples > 0) begin
       $display("run %s: worst match latency %0d cycles over %0d records", test_name, worst_latency, latency_samples);
     end
+    report_first_ready();
     finish_bench();
   end
 
