@@ -67,6 +67,9 @@ Port                   Dir    Width   Clock       Description
 Every transfer on a valid/ready pair happens at a rising edge of ``clk`` at
 which both are high. The unit never requires a source to hold ``valid`` until
 ``ready``, and it holds its own ``valid`` and data stable until ``ready``.
+While ``store_valid`` is low, ``store_data`` and ``store_mask`` are undefined
+and can change at any edge of ``clk``. The same holds for ``probe_req_list``
+and ``probe_req_index`` while ``probe_req_valid`` is low.
 
 A job
 -----
@@ -133,9 +136,11 @@ and never has more than 8 requests outstanding. Requests can be accepted
 back to back, and two responses can arrive in consecutive cycles.
 
 The unit only reads indices inside the lists (``probe_req_index`` below
-``na`` for list A and below ``nb`` for list B). The number of reads and their
-order are free: a job's partitioning needs at most 33 search steps of two
-reads for each of the seven edges, and two reads for each edge check.
+``na`` for list A and below ``nb`` for list B). Only the bounds and edge flags
+that the reads give are specified. The order of the reads, the edge that each
+one serves and the time that partitioning takes are free. A job's
+partitioning needs at most 33 search steps of two reads for each of the seven
+edges, and two reads for each edge check.
 
 Load ports
 ~~~~~~~~~~
@@ -281,8 +286,13 @@ Probe requests
 Store backpressure
    Holding ``store_ready`` low on any lane for any time changes only when the
    records appear, never which records or their order. The latency bound only
-   applies while ``store_ready`` is high, and from 32 cycles after a stall
-   ends, once the lane has drained what the stall held back.
+   applies while ``store_ready`` is high, and to pairs whose later beat is
+   accepted 32 cycles or more after a stall ends. That margin is not the time
+   the lane needs to drain. With the source offering a beat of each list in
+   every cycle, the lane retires positions no faster than they arrive, so a
+   backlog that a stall leaves in staging can stay. The bound holds with it,
+   because the load credits cap that backlog at what the 8-cycle bound
+   already allows for.
 
 Resets
 ------
