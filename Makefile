@@ -373,6 +373,7 @@ clean: clean-tile
 # Testbench and model
 export BENCH_SIMULATOR := $(CURDIR)/tools/simulator.sh
 include tb/bench.mk
+include tb/checks.mk
 
 .PHONY: model-cases ci-unit ci
 model-cases: bench-check-cases

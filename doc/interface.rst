@@ -299,10 +299,23 @@ Resets
 
 Each reset is synchronized inside the unit on its own clock, on assertion as
 well as on release. A reset takes effect at the second rising edge of its
-clock at which the pin is sampled low, and ends at the second rising edge at
-which the pin is sampled high. While a domain is in reset none of its ports
-accepts or offers a transfer. Every output of the domain changes only at its
-clock edges.
+clock at which the pin is sampled low, or at the third, because a
+synchronizer can need one more cycle to resolve a pin that changes close to a
+clock edge. It ends in the same way at the second or third rising edge at
+which the pin is sampled high. While a part of the unit is in reset none of
+its ports accepts or offers a transfer. Every output of a domain changes only
+at its clock edges.
+
+The core reset is synchronized nine times, once in the top for the probe port
+and the job control, and once in each lane for its load and store ports. Each
+synchronizer resolves on its own. The lanes can therefore stop, and restart, one cycle
+apart. Lane 3 can still accept a load beat or give a store beat at the edge
+after lane 0 has stopped. Such a transfer belongs to the job that the reset
+cancels and is dropped with it. From the third rising edge at which
+``rst_n`` is sampled low, every port of the core is idle. The register
+port's one synchronizer can resolve late in the same way, so ``csr_ack`` can
+still be high in the cycle after the second rising edge at which
+``reg_rst_n`` is sampled low, for a request presented before the reset.
 
 =============  ========================  ===================================================
 Reset          Minimum length            Why

@@ -61,8 +61,11 @@ ready and valid signals between clock edges, where a running neighbor samples
 them. Every register has a synchronous reset or none. While ``test_mode`` is 1
 the reset pin bypasses the synchronizer, so the tester controls reset during
 capture. The raw ``rst_n`` goes to every tile, and each tile synchronizes it
-itself, so every tile's ports stop at the same edge without a spine register
-stage.
+itself, so every tile's ports stop without a spine register stage. The
+synchronizers resolve independently, and tiles about 250 um apart can take the
+pin's fall one edge apart, so the tiles stop and restart within one cycle of
+each other. The interface allows that spread, and ``make reset-spread`` runs
+the reset tests with each synchronizer a cycle late in turn.
 
 Tile
 ----

@@ -75,7 +75,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_tile_*.rst_n"]
 modes = ["func"]
-reason = "every tile synchronizes the raw rst_n itself, so that all eight stop their ports at the same edge, and the tile's own sign-off checks that synchronizer"
+reason = "every tile synchronizes the raw rst_n itself and stops its own ports, and the tile's own sign-off checks that synchronizer. The nine synchronizers resolve independently, so tiles can stop and restart one cycle apart, which the interface allows and make reset-spread simulates"
 
 # reset pins and each domain's reset brought to the other
 [[crossing]]

@@ -175,6 +175,7 @@ module vix_unit_tb;
   bit core_in_reset = 1'b0;
   bit core_reset_acted = 1'b0;
   realtime core_reset_effect_ns = -1.0e9;
+  longint core_reset_effect_edge = 0;
   realtime core_reset_end_ns = -1.0e9;
   int core_resets = 0;
 
@@ -184,6 +185,7 @@ module vix_unit_tb;
   bit reg_in_reset = 1'b0;
   bit reg_reset_acted = 1'b0;
   realtime reg_reset_end_ns = -1.0e9;
+  longint reg_reset_effect_edge = 0;
   longint reg_reset_end_edge = 0;
 
   // Job under test
@@ -673,10 +675,12 @@ module vix_unit_tb;
     end
 
     // Check the ports against reset
+    // Each synchronizer can resolve the pin a cycle late, so a port may still
+    // be active in the first cycle of the reset, and must be idle after it.
     if (core_reset_acted && $isunknown({load_a_ready, load_b_ready, store_valid, probe_req_valid})) begin
       fault("a clk control output is unknown after the core reset");
     end
-    if (core_reset_acted && cycle_in_reset) begin
+    if (core_reset_acted && cycle_in_reset && clk_edge > core_reset_effect_edge + 1) begin
       if (load_a_ready !== '0 || load_b_ready !== '0) begin
         fault($sformatf("load ready %h/%h high while the core is in reset", load_a_ready, load_b_ready));
       end
@@ -839,6 +843,7 @@ module vix_unit_tb;
         core_in_reset = 1'b1;
         core_reset_acted = 1'b1;
         core_reset_effect_ns = $realtime;
+        core_reset_effect_edge = clk_edge;
         core_resets++;
         $display("[%s] core reset takes effect, %0d probe responses outstanding", now_text(), probe_due_edge.size());
         cancel_core_job();
@@ -937,6 +942,12 @@ module vix_unit_tb;
            || $realtime < reg_reset_end_ns + window;
   endfunction
 
+  // Allow the acknowledge one more cycle for a request presented by the end of a register reset,
+  // whose synchronizer can release a cycle late
+  function automatic int release_slack();
+    return reg_reset_acted && csr_present_edge <= reg_reset_end_edge ? 1 : 0;
+  endfunction
+
   always @(posedge reg_clk) begin : register_port
     bit cycle_in_reset;
     longint effective_edge;
@@ -949,8 +960,12 @@ module vix_unit_tb;
     if (reg_reset_acted && $isunknown(csr_ack)) begin
       fault("csr_ack is unknown after the register reset");
     end
+    // A synchronizer that resolves the reset a cycle late still acknowledges, in
+    // the reset's first cycle, a request presented before the reset.
     if (reg_reset_acted && csr_ack === 1'b1) begin
-      if (cycle_in_reset) begin
+      if (cycle_in_reset && reg_edge == reg_reset_effect_edge + 1 && !csr_presenting) begin
+        $display("[%s] csr_ack in the first cycle of the register reset, for the request it cancelled", now_text());
+      end else if (cycle_in_reset && reg_edge > reg_reset_effect_edge + 1) begin
         fault("csr_ack high while the register port is in reset");
       end else if (!csr_presenting) begin
         fault("csr_ack with no request presented");
@@ -958,7 +973,7 @@ module vix_unit_tb;
         fault("csr_ack in the cycle a request was first presented");
       end else begin
         effective_edge = csr_present_edge > reg_reset_end_edge ? csr_present_edge : reg_reset_end_edge;
-        if (!csr_may_wait && reg_edge != effective_edge + 2) begin
+        if (!csr_may_wait && reg_edge != effective_edge + 2 && reg_edge != effective_edge + 2 + release_slack()) begin
           fault($sformatf("csr_ack for address %02h came %0d cycles after the request, not 1",
                           csr_current.addr, reg_edge - effective_edge - 1));
         end
@@ -990,7 +1005,7 @@ module vix_unit_tb;
     end
     if (reg_reset_acted && csr_presenting && !cycle_in_reset && !csr_late_reported) begin
       effective_edge = csr_present_edge > reg_reset_end_edge ? csr_present_edge : reg_reset_end_edge;
-      if (!csr_may_wait && reg_edge >= effective_edge + 2) begin
+      if (!csr_may_wait && reg_edge >= effective_edge + 2 + release_slack()) begin
         fault($sformatf("no csr_ack in the cycle after the request to address %02h", csr_current.addr));
         csr_late_reported = 1'b1;
       end
@@ -1010,6 +1025,7 @@ module vix_unit_tb;
       if (reg_low_run == 2) begin
         reg_in_reset = 1'b1;
         reg_reset_acted = 1'b1;
+        reg_reset_effect_edge = reg_edge;
         if (csr_presenting && !csr_current.hold_through_reset) begin
           slot = csr_completed % CSR_SLOTS;
           csr_result_data[slot] = 'x;
@@ -1998,7 +2014,7 @@ module vix_unit_tb;
     // Reset in mid-stream, with a read held through it
     wait_clk(60);
     start_reg_reset(REG_RESET_CYCLES);
-    wait (!reg_rst_n);
+    wait (reg_in_reset);
     @(posedge reg_clk);
     id = csr_post(1'b0, ADDR_LEN_B, '0, 1'b1);
     wait_reset_pulses();
@@ -2026,7 +2042,8 @@ module vix_unit_tb;
     csr_write_register(ADDR_LEN_A, job.na);
     csr_write_register(ADDR_LEN_B, job.nb);
     start_reg_reset(REG_RESET_CYCLES);
-    wait (!reg_rst_n);
+    wait (reg_in_reset);
+    @(posedge reg_clk);
     job_may_run = 1'b1;
     id = csr_post(1'b1, ADDR_CTRL, 32'h1, 1'b1);
     wait_reset_pulses();
