@@ -119,17 +119,29 @@ Edge    Event
 ======  ================================================================
 t       The later beat is written into staging
 t + 1   The frontier step and its match result are registered
-t + 2   The compaction result is registered
-t + 3   The record is in the store port register and on the port
+t + 2   Compaction, which has no register, forms the beat from the step
+        register, and the store port register takes it (the store buffer
+        does when the port is held)
 ======  ================================================================
 
-The minimum is 3 cycles, which the power virus shows, and each step of backlog
-ahead of the pair adds one. Only one list can hold entries that are not yet
-settled, and a list holds at most 16, so at most 20 positions are ahead of a
-pair when its later beat lands. That is three steps at width 8, so the latency
-is at most 5. The edge record needs one more cycle to see both lists drained,
+The record is on the port in the cycle after edge ``t + 2``, the third cycle
+as the interface counts it. The minimum is 3 cycles, which the power virus
+shows, and each step of backlog ahead of the pair adds one. Only one list can
+hold entries that are not yet settled, and a list holds at most 16, so at most
+20 positions are ahead of a pair when its later beat lands. That is three
+steps at width 8, so the latency is at most 5. The edge record needs one more cycle to see both lists drained,
 so it is at most 6. Both bounds are asserted by the testbench in every run that
 keeps ``store_ready`` high.
+
+The store buffer's depth of 2 and its almost-full threshold rest on exactly
+one beat between the step register and the buffer. The flag rises once the
+buffer holds a beat, and the beat that compaction forms in that cycle still
+fits. A register stage after compaction would put two beats in flight: after
+a stall from cycle ``m`` the beats of cycles ``m - 1`` and ``m`` would arrive
+at ``m + 1`` and ``m + 2``, the fill would reach 3, and the write pointer
+would overwrite a beat not yet sent. An assertion in the store buffer fails
+every run in which a beat reaches a full buffer, and ``make
+store-overflow-selftest`` shows it firing on a copy with that register.
 
 The credit limit of 16 entries is what full throughput needs. A limit of 12
 dropped a lane to 6.7 positions per cycle in the tile's own trial.
