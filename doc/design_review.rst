@@ -168,3 +168,83 @@ Second review
      - A start write is not acknowledged until the register side has seen the
        core leave reset, and is then accepted.
      - ``core_reset``
+
+Third review
+------------
+
+The third review worked cases through the tile pipeline as built and the
+testbench around it. Rows that name a ``make`` target are covered by the
+project's own checks, which ``make signoff`` also runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan's latency table registers the compaction result at edge
+       ``t + 2`` and loads the store port at ``t + 3``, but the RTL has no
+       compaction register and loads the port at ``t + 2``, as the virus
+       run's 3 cycles show. The store buffer's depth of 2 and its almost-full
+       threshold hold only with one beat between the step and the buffer.
+       Built as documented, a stall from cycle ``m`` lets the beats of cycles
+       ``m - 1`` and ``m`` arrive at ``m + 1`` and ``m + 2``, the fill reaches
+       3 and the write pointer overwrites a beat not yet sent.
+     - high
+     - The table loads the port at ``t + 2``. The plan and a comment at the
+       flag state the one-beat assumption, and an assertion in the store
+       buffer fails any run in which a beat is written to a full buffer.
+     - Every run (the assertion). ``make store-overflow-selftest``: a copy
+       with the register fires it in ``backpressure`` and loses records, and
+       the plain copy passes.
+   * - 2
+     - The interface and the crossing reason said that every tile stops its
+       ports at the edge at which the core reset takes effect. Each tile and
+       the top resolve ``rst_n`` in their own two flops, and tiles about
+       250 um apart can take its fall one edge apart, so lane 3 can accept a
+       beat one cycle after lane 0 has stopped. The testbench, written to the
+       single edge, failed on such a unit.
+     - medium
+     - Each synchronizer takes effect at the second or third edge, lanes stop
+       and restart within one cycle of each other, and every core port is
+       idle from the third edge. The testbench checks that, and the register
+       port's acknowledge has the same cycle.
+     - ``make reset-spread`` (``core_reset``, ``reg_reset`` and
+       ``handshake`` under 18 selections of late synchronizers),
+       ``make reset-spread-selftest`` (tile 3 eight cycles late must fail)
+   * - 3
+     - Nothing bounded the time from a start to a lane's first load ready,
+       which the memory controller loses at every start. A segment writer
+       that spends seven cycles a lane instead of five delays lane 7 by 14
+       cycles and passed every run (mutant 6).
+     - medium
+     - Lane ``k`` is ready by the ``(15 + 5k)``-th edge of ``clk`` after the
+       job's last probe response, or the ``(20 + 5k)``-th after the start's
+       acknowledge for a job without probe reads.
+     - Every run, at each lane's first ready (``first_ready_lane7_cycles``).
+       The mutant is now caught (``bench-2``).
+   * - 4
+     - The interface said the latency bound applies again 32 cycles after a
+       stall, once the lane has drained. With the source offering a beat in
+       every cycle the lane retires positions no faster than they arrive, so
+       the backlog need not drain, and the reason was wrong although the
+       bound holds.
+     - low
+     - The reason rests on the load credits, which cap the backlog at what
+       the 8-cycle bound allows for.
+     - ``backpressure`` (the one-stall jobs assert the bound from 32 cycles
+       after the stall)
+   * - 5
+     - The interface did not say whether store data while ``store_valid`` is
+       low, or the order of the probe reads, are specified. A store port
+       clock gate that ignores reset changes only the first, and a probe
+       arbiter that never moves its round-robin pointer changes only the
+       second (mutants 109 and 96), and both survived.
+     - low
+     - The interface says both are free, and the two survivors are listed
+       with that reason in ``runs/bench-2.rst``.
+     - --

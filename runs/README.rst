@@ -53,6 +53,15 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``bench-2``
+     - unit
+     - RTL bench, coverage, mutants, reset spread
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - ``tile-signoff-1``
      - tile
      - whole sign-off, SIGNOFF PASS
