@@ -67,6 +67,9 @@ Port                   Dir    Width   Clock       Description
 Every transfer on a valid/ready pair happens at a rising edge of ``clk`` at
 which both are high. The unit never requires a source to hold ``valid`` until
 ``ready``, and it holds its own ``valid`` and data stable until ``ready``.
+While ``store_valid`` is low, ``store_data`` and ``store_mask`` are undefined
+and can change at any edge of ``clk``. The same holds for ``probe_req_list``
+and ``probe_req_index`` while ``probe_req_valid`` is low.
 
 A job
 -----
@@ -133,9 +136,11 @@ and never has more than 8 requests outstanding. Requests can be accepted
 back to back, and two responses can arrive in consecutive cycles.
 
 The unit only reads indices inside the lists (``probe_req_index`` below
-``na`` for list A and below ``nb`` for list B). The number of reads and their
-order are free: a job's partitioning needs at most 33 search steps of two
-reads for each of the seven edges, and two reads for each edge check.
+``na`` for list A and below ``nb`` for list B). Only the bounds and edge flags
+that the reads give are specified. The order of the reads, the edge that each
+one serves and the time that partitioning takes are free. A job's
+partitioning needs at most 33 search steps of two reads for each of the seven
+edges, and two reads for each edge check.
 
 Load ports
 ~~~~~~~~~~
@@ -153,6 +158,26 @@ needs. A source must send no more than that. A beat offered at any other time
 is not accepted, and stays offered into the next job, where it would be taken
 as the first beat. Ready can drop in any cycle. The two lists of a lane are
 independent, and a lane can take a beat of each list in every cycle.
+
+The unit configures the lanes one at a time, lane 0 first and each further
+lane 5 cycles later. Lane ``k`` raises its ready for each list whose segment
+is not empty, so that it can take its first beat, at the latest at the
+``N``-th rising edge of ``clk`` after the event in the table. Lane 7 can
+therefore wait 50 cycles after the last probe response, which your memory
+controller loses once a job.
+
+=====================  ================================================  =============
+Job                    Event                                             ``N`` for
+                                                                         lane ``k``
+=====================  ================================================  =============
+With probe reads       The edge of ``clk`` that takes the job's last     ``15 + 5k``
+                       probe response
+Without probe reads    The edge of ``reg_clk`` at which ``csr_ack``      ``20 + 5k``
+                       acknowledges the start
+=====================  ================================================  =============
+
+A job sends no probe reads when every edge's search range is a single
+position, for example when ``na`` or ``nb`` is 0.
 
 Store ports
 ~~~~~~~~~~~
@@ -261,18 +286,36 @@ Probe requests
 Store backpressure
    Holding ``store_ready`` low on any lane for any time changes only when the
    records appear, never which records or their order. The latency bound only
-   applies while ``store_ready`` is high, and from 32 cycles after a stall
-   ends, once the lane has drained what the stall held back.
+   applies while ``store_ready`` is high, and to pairs whose later beat is
+   accepted 32 cycles or more after a stall ends. That margin is not the time
+   the lane needs to drain. With the source offering a beat of each list in
+   every cycle, the lane retires positions no faster than they arrive, so a
+   backlog that a stall leaves in staging can stay. The bound holds with it,
+   because the load credits cap that backlog at what the 8-cycle bound
+   already allows for.
 
 Resets
 ------
 
 Each reset is synchronized inside the unit on its own clock, on assertion as
 well as on release. A reset takes effect at the second rising edge of its
-clock at which the pin is sampled low, and ends at the second rising edge at
-which the pin is sampled high. While a domain is in reset none of its ports
-accepts or offers a transfer. Every output of the domain changes only at its
-clock edges.
+clock at which the pin is sampled low, or at the third, because a
+synchronizer can need one more cycle to resolve a pin that changes close to a
+clock edge. It ends in the same way at the second or third rising edge at
+which the pin is sampled high. While a part of the unit is in reset none of
+its ports accepts or offers a transfer. Every output of a domain changes only
+at its clock edges.
+
+The core reset is synchronized nine times, once in the top for the probe port
+and the job control, and once in each lane for its load and store ports. Each
+synchronizer resolves on its own. The lanes can therefore stop, and restart, one cycle
+apart. Lane 3 can still accept a load beat or give a store beat at the edge
+after lane 0 has stopped. Such a transfer belongs to the job that the reset
+cancels and is dropped with it. From the third rising edge at which
+``rst_n`` is sampled low, every port of the core is idle. The register
+port's one synchronizer can resolve late in the same way, so ``csr_ack`` can
+still be high in the cycle after the second rising edge at which
+``reg_rst_n`` is sampled low, for a request presented before the reset.
 
 =============  ========================  ===================================================
 Reset          Minimum length            Why

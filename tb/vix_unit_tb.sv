@@ -14,6 +14,9 @@ module vix_unit_tb;
   localparam int MAX_OUTSTANDING = 8;
   localparam int MAX_PROBE_LATENCY = 64;
   localparam int LATENCY_BOUND = 8;
+  localparam int FIRST_READY_AFTER_RESPONSE = 15;
+  localparam int FIRST_READY_AFTER_ACK = 20;
+  localparam int FIRST_READY_LANE_STEP = 5;
   localparam int STATUS_CLEAR_REG_CYCLES = 4;
   localparam int START_WAIT_REG_CYCLES = 8;
   localparam int FAULT_LIMIT = 25;
@@ -172,6 +175,7 @@ module vix_unit_tb;
   bit core_in_reset = 1'b0;
   bit core_reset_acted = 1'b0;
   realtime core_reset_effect_ns = -1.0e9;
+  longint core_reset_effect_edge = 0;
   realtime core_reset_end_ns = -1.0e9;
   int core_resets = 0;
 
@@ -181,6 +185,7 @@ module vix_unit_tb;
   bit reg_in_reset = 1'b0;
   bit reg_reset_acted = 1'b0;
   realtime reg_reset_end_ns = -1.0e9;
+  longint reg_reset_effect_edge = 0;
   longint reg_reset_end_edge = 0;
 
   // Job under test
@@ -253,6 +258,15 @@ module vix_unit_tb;
   int job_first_probe = 0;
   int probe_worst_outstanding = 0;
   int probe_low_left = 0;
+
+  // Start to first ready
+  longint ready_ack_edge = -1;
+  longint ready_response_edge = -1;
+  bit ready_ack_open = 1'b0;
+  bit ready_seen [PORTS];
+  int ready_worst_response [LANES];
+  int ready_worst_ack [LANES];
+  int ready_checks = 0;
 
   // Throughput window
   longint window_first_edge = -1;
@@ -529,6 +543,34 @@ module vix_unit_tb;
     probe_held = 1'b0;
   endfunction
 
+  // Time a lane's first ready from the later of the start's acknowledge and the job's last probe response
+  function automatic void check_first_ready(input int port);
+    int lane;
+    bit from_response;
+    longint mark;
+    longint delay;
+    int bound;
+    lane = port_lane(port);
+    from_response = ready_response_edge > ready_ack_edge;
+    mark = from_response ? ready_response_edge : ready_ack_edge;
+    if (mark < 0) begin
+      return;
+    end
+    delay = clk_edge - mark;
+    bound = (from_response ? FIRST_READY_AFTER_RESPONSE : FIRST_READY_AFTER_ACK) + FIRST_READY_LANE_STEP * lane;
+    ready_checks++;
+    if (from_response && delay > ready_worst_response[lane]) begin
+      ready_worst_response[lane] = int'(delay);
+    end
+    if (!from_response && delay > ready_worst_ack[lane]) begin
+      ready_worst_ack[lane] = int'(delay);
+    end
+    if (delay > bound) begin
+      fault($sformatf("lane %0d load %s first ready %0d cycles after the %s, above %0d", lane, port < LANES ? "A" : "B",
+                      delay, from_response ? "last probe response" : "start's acknowledge", bound));
+    end
+  endfunction
+
   function automatic void record_latency(input int lane, input longint unsigned record, input longint first_edge);
     int unsigned a_index;
     int unsigned b_index;
@@ -633,10 +675,12 @@ module vix_unit_tb;
     end
 
     // Check the ports against reset
+    // Each synchronizer can resolve the pin a cycle late, so a port may still
+    // be active in the first cycle of the reset, and must be idle after it.
     if (core_reset_acted && $isunknown({load_a_ready, load_b_ready, store_valid, probe_req_valid})) begin
       fault("a clk control output is unknown after the core reset");
     end
-    if (core_reset_acted && cycle_in_reset) begin
+    if (core_reset_acted && cycle_in_reset && clk_edge > core_reset_effect_edge + 1) begin
       if (load_a_ready !== '0 || load_b_ready !== '0) begin
         fault($sformatf("load ready %h/%h high while the core is in reset", load_a_ready, load_b_ready));
       end
@@ -689,6 +733,9 @@ module vix_unit_tb;
     end
 
     // Retire the response taken at this edge
+    if (probe_rsp_valid && core_reset_acted && !cycle_in_reset) begin
+      ready_response_edge = clk_edge;
+    end
     if (probe_rsp_valid) begin
       void'(probe_due_edge.pop_front());
       void'(probe_due_data.pop_front());
@@ -710,6 +757,10 @@ module vix_unit_tb;
       valid = p < LANES ? load_a_valid[lane] : load_b_valid[lane];
       if (!core_reset_acted || cycle_in_reset) begin
         continue;
+      end
+      if (ready === 1'b1 && !ready_seen[p]) begin
+        ready_seen[p] = 1'b1;
+        check_first_ready(p);
       end
       if (ready === 1'b1 && (!job_active && !job_may_run)) begin
         fault($sformatf("lane %0d load %s ready with no job running", lane, p < LANES ? "A" : "B"));
@@ -792,6 +843,7 @@ module vix_unit_tb;
         core_in_reset = 1'b1;
         core_reset_acted = 1'b1;
         core_reset_effect_ns = $realtime;
+        core_reset_effect_edge = clk_edge;
         core_resets++;
         $display("[%s] core reset takes effect, %0d probe responses outstanding", now_text(), probe_due_edge.size());
         cancel_core_job();
@@ -802,6 +854,9 @@ module vix_unit_tb;
       if (core_high_run == 2 && core_in_reset) begin
         core_in_reset = 1'b0;
         core_reset_end_ns = $realtime;
+        if (core_resets == 1) begin
+          $asserton;
+        end
       end
     end
 
@@ -887,6 +942,12 @@ module vix_unit_tb;
            || $realtime < reg_reset_end_ns + window;
   endfunction
 
+  // Allow the acknowledge one more cycle for a request presented by the end of a register reset,
+  // whose synchronizer can release a cycle late
+  function automatic int release_slack();
+    return reg_reset_acted && csr_present_edge <= reg_reset_end_edge ? 1 : 0;
+  endfunction
+
   always @(posedge reg_clk) begin : register_port
     bit cycle_in_reset;
     longint effective_edge;
@@ -899,8 +960,12 @@ module vix_unit_tb;
     if (reg_reset_acted && $isunknown(csr_ack)) begin
       fault("csr_ack is unknown after the register reset");
     end
+    // A synchronizer that resolves the reset a cycle late still acknowledges, in
+    // the reset's first cycle, a request presented before the reset.
     if (reg_reset_acted && csr_ack === 1'b1) begin
-      if (cycle_in_reset) begin
+      if (cycle_in_reset && reg_edge == reg_reset_effect_edge + 1 && !csr_presenting) begin
+        $display("[%s] csr_ack in the first cycle of the register reset, for the request it cancelled", now_text());
+      end else if (cycle_in_reset && reg_edge > reg_reset_effect_edge + 1) begin
         fault("csr_ack high while the register port is in reset");
       end else if (!csr_presenting) begin
         fault("csr_ack with no request presented");
@@ -908,7 +973,7 @@ module vix_unit_tb;
         fault("csr_ack in the cycle a request was first presented");
       end else begin
         effective_edge = csr_present_edge > reg_reset_end_edge ? csr_present_edge : reg_reset_end_edge;
-        if (!csr_may_wait && reg_edge != effective_edge + 2) begin
+        if (!csr_may_wait && reg_edge != effective_edge + 2 && reg_edge != effective_edge + 2 + release_slack()) begin
           fault($sformatf("csr_ack for address %02h came %0d cycles after the request, not 1",
                           csr_current.addr, reg_edge - effective_edge - 1));
         end
@@ -924,6 +989,10 @@ module vix_unit_tb;
         csr_result_acked[slot] = 1'b1;
         if (is_start(csr_current)) begin
           last_start_ack_ns = $realtime;
+          if (ready_ack_open) begin
+            ready_ack_edge = clk_edge;
+            ready_ack_open = 1'b0;
+          end
         end
         csr_completed++;
         csr_presenting = 1'b0;
@@ -936,7 +1005,7 @@ module vix_unit_tb;
     end
     if (reg_reset_acted && csr_presenting && !cycle_in_reset && !csr_late_reported) begin
       effective_edge = csr_present_edge > reg_reset_end_edge ? csr_present_edge : reg_reset_end_edge;
-      if (!csr_may_wait && reg_edge >= effective_edge + 2) begin
+      if (!csr_may_wait && reg_edge >= effective_edge + 2 + release_slack()) begin
         fault($sformatf("no csr_ack in the cycle after the request to address %02h", csr_current.addr));
         csr_late_reported = 1'b1;
       end
@@ -956,6 +1025,7 @@ module vix_unit_tb;
       if (reg_low_run == 2) begin
         reg_in_reset = 1'b1;
         reg_reset_acted = 1'b1;
+        reg_reset_effect_edge = reg_edge;
         if (csr_presenting && !csr_current.hold_through_reset) begin
           slot = csr_completed % CSR_SLOTS;
           csr_result_data[slot] = 'x;
@@ -1170,6 +1240,12 @@ module vix_unit_tb;
     stall_from_edge = -1;
     stall_to_edge = -1;
     seen_partitioned = 1'b0;
+    ready_ack_edge = -1;
+    ready_response_edge = -1;
+    ready_ack_open = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_seen[p] = job.beats[p] == 0;
+    end
     if (job.by_formula) begin
       $display("[%s] %s: na %0d, nb %0d, partitioned only, edges %b", now_text(), job_label, job.na, job.nb,
                job.edges);
@@ -1938,7 +2014,7 @@ module vix_unit_tb;
     // Reset in mid-stream, with a read held through it
     wait_clk(60);
     start_reg_reset(REG_RESET_CYCLES);
-    wait (!reg_rst_n);
+    wait (reg_in_reset);
     @(posedge reg_clk);
     id = csr_post(1'b0, ADDR_LEN_B, '0, 1'b1);
     wait_reset_pulses();
@@ -1966,7 +2042,8 @@ module vix_unit_tb;
     csr_write_register(ADDR_LEN_A, job.na);
     csr_write_register(ADDR_LEN_B, job.nb);
     start_reg_reset(REG_RESET_CYCLES);
-    wait (!reg_rst_n);
+    wait (reg_in_reset);
+    @(posedge reg_clk);
     job_may_run = 1'b1;
     id = csr_post(1'b1, ADDR_CTRL, 32'h1, 1'b1);
     wait_reset_pulses();
@@ -2215,6 +2292,19 @@ module vix_unit_tb;
     end_job();
   endtask
 
+  // Print the worst first-ready delay of each lane
+  function automatic void report_first_ready();
+    if (ready_checks == 0) begin
+      return;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      $display("run %s: lane %0d first ready at most %0d cycles after the last probe response, %0d after the start's acknowledge",
+               test_name, k, ready_worst_response[k], ready_worst_ack[k]);
+    end
+    $display("FIGURE first_ready_lane7_cycles %0d", ready_worst_response[LANES - 1]);
+    $display("run %s: %0d first readies checked", test_name, ready_checks);
+  endfunction
+
   // ------------------------------------------------------------------
   // Main sequence
 
@@ -2235,12 +2325,20 @@ module vix_unit_tb;
     test_rng = new(seed, 1000);
     list_rng = new(seed, 2000);
     reg_phase_ns = reg_period_ns * (0.1 + 0.8 * real'(test_rng.below(1000)) / 1000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      ready_seen[p] = 1'b1;
+    end
     for (int k = 0; k < LANES; k++) begin
+      ready_worst_response[k] = 0;
+      ready_worst_ack[k] = 0;
       store_burst_left[k] = 0;
       store_burst_low[k] = 1'b1;
       source_enable[k] = 1'b0;
     end
     clear_sources();
+
+    // Hold the design's assertions off until the first core reset ends, since registers start from random values
+    $assertoff;
     $display("run %s: seed %0d, clk %0.3f ns, reg_clk %0.3f ns from %0.3f ns, merge width %0d", test_name, seed,
              clk_period_ns, reg_period_ns, reg_phase_ns, MERGE_WIDTH);
 
@@ -2268,6 +2366,7 @@ module vix_unit_tb;
     if (latency_samples > 0) begin
       $display("run %s: worst match latency %0d cycles over %0d records", test_name, worst_latency, latency_samples);
     end
+    report_first_ready();
     finish_bench();
   end
 
