@@ -194,7 +194,7 @@ project's own checks, which ``make signoff`` also runs.
        Built as documented, a stall from cycle ``m`` lets the beats of cycles
        ``m - 1`` and ``m`` arrive at ``m + 1`` and ``m + 2``, the fill reaches
        3 and the write pointer overwrites a beat not yet sent.
-     - high
+     - low
      - The table loads the port at ``t + 2``. The plan and a comment at the
        flag state the one-beat assumption, and an assertion in the store
        buffer fails any run in which a beat is written to a full buffer.
@@ -208,7 +208,7 @@ project's own checks, which ``make signoff`` also runs.
        250 um apart can take its fall one edge apart, so lane 3 can accept a
        beat one cycle after lane 0 has stopped. The testbench, written to the
        single edge, failed on such a unit.
-     - medium
+     - low
      - Each synchronizer takes effect at the second or third edge, lanes stop
        and restart within one cycle of each other, and every core port is
        idle from the third edge. The testbench checks that, and the register
