@@ -248,3 +248,40 @@ project's own checks, which ``make signoff`` also runs.
      - The interface says both are free, and the two survivors are listed
        with that reason in ``runs/bench-2.rst``.
      - --
+   * - 6
+     - The flow tied off a redundant term that synthesis adds to each reset
+       synchronizer's test bypass, by editing the netlist at the floorplan of
+       both levels. Such an edit breaks with any change of synthesis, and
+       without it the raw reset reaches the reset net in functional mode.
+     - medium
+     - The bypass is an inverter and an and-or cell of the kit, instantiated
+       in ``vix_reset_sync``, which synthesis keeps. The netlist edit is gone.
+     - Equivalence of the placed and routed tile, and sign-off's ``equiv``,
+       ``rtl`` and ``crossings`` at both levels. ``make xcheck``.
+   * - 7
+     - The CI's floorplan check held the tile only. Run on the top, it found
+       124 load B pins per side up to 2.1 um past their tile, pushed right at
+       two M7 tracks apart.
+     - low
+     - The top's check runs in CI after placement, and the lane pins stand
+       one M7 track apart, all over their tile.
+     - ``make check-unit``, ``make check-final-unit``,
+       ``make check-floorplan-unit-selftest`` (``unit-floorplan-check-1``)
+   * - 8
+     - The top's constraints set no clock slew limit, and flat timing read
+       69.6 ps on ``clk`` and 80.2 ps on ``reg_clk`` at SS, against the
+       tile's 60 ps.
+     - medium
+     - Both top SDCs limit both clocks to 60 ps. The tree is built to it at
+       SS, with the clock gates moved to their registers and repeaters on
+       the trunk.
+     - ``make check-clock-unit`` and flat timing at SS, TT and FF in both
+       modes, ``make check-clock-unit-selftest`` (``unit-clock-1``)
+   * - 9
+     - Hold repair at the top's global route padded ends that already met
+       their margin, about 1,200 buffers, 767 of them on store outputs,
+       while the top's worst hold stayed at +5.2 ps.
+     - low
+     - Hold repair fixes only ends under the margin, at 10 ps after global
+       route. The top has 5,852 buffers instead of 7,260.
+     - ``unit-clock-1``, the top's sign-off timing
