@@ -2131,6 +2131,8 @@ module vix_unit_tb;
     $display("FIGURE positions_per_cycle %0.2f", positions_per_cycle);
     $display("FIGURE merge_width %0d", MERGE_WIDTH);
     $display("FIGURE match_latency_cycles %0d", worst_latency);
+    $display("FIGURE sustained_start_ns %0.3f", (real'(window_first_edge) - 0.5) * clk_period_ns);
+    $display("FIGURE sustained_end_ns %0.3f", (real'(window_last_edge) - 0.5) * clk_period_ns);
     if (positions_per_cycle < required) begin
       fault($sformatf("%0.2f positions per cycle over cycles %0d to %0d, below %0.0f", positions_per_cycle,
                       window_first_edge, window_last_edge, required));
