@@ -388,15 +388,34 @@ package vix_tb_pkg;
       end
     endfunction
 
-    // Equal lists whose every load slot flips its low sixteen bits from beat to beat
-    function void make_virus(input int length);
+    // Equal lists for the power virus
+    // Patterns 0 to 2 keep the rank in the high half, so the low sixteen bits
+    // are free to flip. A load slot sees elements four apart and a staging
+    // entry sixteen apart, and no bit can flip at both distances every time.
+    // Pattern 0 flips the low half every beat and never at a staging entry.
+    // Patterns 1 and 2 skip every fourth beat and flip at every staging
+    // write, and pattern 2 also sets the four slots of a beat out of phase.
+    // Pattern 3 spreads the list evenly over 32 bits.
+    function void make_virus(input int length, input int pattern);
+      bit [7:0] skip_fourth = 8'b0101_1010;
+      int unsigned slot_phase [4] = '{0, 2, 6, 7};
+      int unsigned stride;
       int unsigned t;
       int unsigned s;
       list_a = new[length];
+      if (length > 65536 || pattern < 0 || pattern > 3) begin
+        problem = $sformatf("bench virus pattern %0d has no list of %0d elements", pattern, length);
+      end
+      stride = 32'hFFFF_FFFF / length;
       for (int m = 0; m < length; m++) begin
         t = m / 4;
         s = m % 4;
-        list_a[m] = (t << 18) | (s << 16) | ((t % 2 == 1) ? 32'h0000_FFFF : 32'h0);
+        case (pattern)
+          1: list_a[m] = (m << 16) | (skip_fourth[t % 8] ? 32'h0000_FFFF : 32'h0);
+          2: list_a[m] = (m << 16) | (skip_fourth[(t + slot_phase[s]) % 8] ? 32'h0000_FFFF : 32'h0);
+          3: list_a[m] = m * stride;
+          default: list_a[m] = (m << 16) | ((t % 2 == 1) ? 32'h0000_FFFF : 32'h0);
+        endcase
       end
       list_b = list_a;
     endfunction

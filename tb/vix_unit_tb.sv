@@ -2154,9 +2154,18 @@ module vix_unit_tb;
     longint store_beats;
     longint window;
     longint need;
+    int pattern;
+
+    // Pick the list pattern
+    pattern = 0;
+    void'($value$plusargs("virus_pattern=%d", pattern));
+    $display("run virus: list pattern %0d", pattern);
 
     next_job = new();
-    next_job.make_virus(40960);
+    next_job.make_virus(40960, pattern);
+    if (next_job.problem != "") begin
+      fault(next_job.problem);
+    end
     set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_FAST, 100);
     prepare_job("virus");
     job_steps(STEP_START | STEP_STREAM);
@@ -2203,6 +2212,7 @@ module vix_unit_tb;
     $display("FIGURE virus_start_ns %0.3f", start_ns);
     $display("FIGURE virus_end_ns %0.3f", end_ns);
     $display("FIGURE virus_window_cycles %0d", window);
+    $display("FIGURE virus_pattern %0d", pattern);
     $display("FIGURE match_latency_cycles %0d", worst_latency);
     $display("FIGURE load_toggle_bits_per_beat %0.1f", toggle_beats > 0 ? real'(toggles) / real'(toggle_beats) : 0.0);
     $display("FIGURE virus_load_busy_percent %0.1f", 100.0 * real'(load_beats) / real'(window * PORTS));
