@@ -427,3 +427,4 @@ signoff: tile unit check-clock-tile check-flat-selftest scan-sim-tile scan-sim-u
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(TILE_TOP).toml
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml
 	$(MAKE) ir-maps
+include scripts/workload_power.mk
