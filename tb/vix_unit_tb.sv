@@ -2157,7 +2157,8 @@ module vix_unit_tb;
     int pattern;
 
     // Pick the list pattern
-    pattern = 0;
+    // Pattern 2 gave the highest tile power of the four (runs/virus-patterns-1.rst).
+    pattern = 2;
     void'($value$plusargs("virus_pattern=%d", pattern));
     $display("run virus: list pattern %0d", pattern);
 
