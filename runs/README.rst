@@ -143,3 +143,21 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``virus-patterns-1``
+     - tile
+     - tile power of four virus list patterns, pattern 2 highest (3.562 mW) and made the default
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``workload-power-2``
+     - both
+     - virus and sustained power by the sign-off power check, 33.28 and 21.87 mW at the top
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

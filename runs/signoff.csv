@@ -1,11 +1,14 @@
 name,figure,value
 vix_tile,bench_cycles,2259
-vix_tile,bench_load_toggle_bits_per_beat,72
+vix_tile,bench_load_toggle_bits_per_beat,56
 vix_tile,bench_match_latency_cycles,3
 vix_tile,bench_merge_width,8
 vix_tile,bench_positions_per_cycle,64
+vix_tile,bench_sustained_end_ns,2636.88
+vix_tile,bench_sustained_start_ns,1356.88
 vix_tile,bench_virus_end_ns,2633.12
 vix_tile,bench_virus_load_busy_percent,100
+vix_tile,bench_virus_pattern,2
 vix_tile,bench_virus_start_ns,1038.12
 vix_tile,bench_virus_store_busy_percent,100
 vix_tile,bench_virus_window_cycles,1276
@@ -17,18 +20,21 @@ vix_tile,exceptions,7
 vix_tile,hold_slack_ns,0.006125
 vix_tile,max_delays_ns,1.25
 vix_tile,period_ns,1.25
-vix_tile,power_mw,3.36325
+vix_tile,power_mw,3.56236
 vix_tile,setup_slack_ns,0.047968
 vix_tile,synth_cells,11501
 vix_tile,timed_endpoints,9893
 vix_tile,wire_length_um,74785.3
 vix_unit,bench_cycles,2259
-vix_unit,bench_load_toggle_bits_per_beat,72
+vix_unit,bench_load_toggle_bits_per_beat,56
 vix_unit,bench_match_latency_cycles,3
 vix_unit,bench_merge_width,8
 vix_unit,bench_positions_per_cycle,64
+vix_unit,bench_sustained_end_ns,2636.88
+vix_unit,bench_sustained_start_ns,1356.88
 vix_unit,bench_virus_end_ns,2633.12
 vix_unit,bench_virus_load_busy_percent,100
+vix_unit,bench_virus_pattern,2
 vix_unit,bench_virus_start_ns,1038.12
 vix_unit,bench_virus_store_busy_percent,100
 vix_unit,bench_virus_window_cycles,1276
@@ -41,7 +47,7 @@ vix_unit,hold_slack_ns,0.005214
 vix_unit,max_delays_ns,16.25
 vix_unit,period_ns,1.25
 vix_unit,positions_per_cycle_per_width,8
-vix_unit,power_mw,32.2359
+vix_unit,power_mw,33.2766
 vix_unit,setup_slack_ns,0.087663
 vix_unit,synth_cells,13391
 vix_unit,timed_endpoints,21884

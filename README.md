@@ -12,9 +12,11 @@ frozen.
 
 Both levels are signed off. A `make signoff` from a clean checkout of commit
 ff4c5f8 rebuilt them from the RTL and gave SIGNOFF PASS at the tile and at the
-top, and the project's own checks passed (run `signoff-clean-1`). One item of
-the project's own stays open: the sustained workload's power is not measured
-(`signoff/pending`).
+top, and the project's own checks passed (run `signoff-clean-1`). The virus list
+pattern changed after that run (`virus-patterns-1`), and the bench, power
+and IR checks then passed again at both levels on the same layouts, but no
+whole run has followed. The power of both workloads is measured
+(`workload-power-2`), and nothing is pending.
 
 ## Targets and results
 
@@ -35,12 +37,12 @@ sign-off figures are in `runs/signoff.csv`.
 | Setup and hold, flat | closed across the hierarchy | +38.6 ps (SS), +4.8 ps (FF) | `flat-1` | met |
 | Skew | 80 ps in a tile, 100 ps across the unit | 13.9 ps, 37.4 ps (flat, SS) | `flat-1` | met |
 | SLVT share | at most 25% of cells | tile 2.2%, top 10.8% | `tile-signoff-1`, `unit-route-2` | met |
-| Static IR drop, tile | 0.8% at virus power | 0.60% (VSS) | `tile-signoff-2` | SIGNOFF PASS |
-| Static IR drop, top | 1.6% at virus power | 0.79% (VSS) | `unit-signoff-2` | SIGNOFF PASS |
-| IR drop, both levels | 3% at 1.25 times virus power | 1.60% worst tile (VSS, `u_tile_4`) | `make ir-maps` on `tile-signoff-2` and `unit-signoff-2` | met |
+| Static IR drop, tile | 0.8% at virus power | 0.47% (VSS) | `virus-patterns-1` | passed |
+| Static IR drop, top | 1.6% at virus power | 0.77% (VDD) | `virus-patterns-1` | passed |
+| IR drop, both levels | 3% at 1.25 times virus power | 1.47% worst tile (VSS, `u_tile_4`) | `make ir-maps` on the runs of `virus-patterns-1` | met |
 | Scan | chains within 2,500 flops, shift through every chain | 8 tile chains of 288 and 289, 35 unit chains, all shift | `make scan-sim-tile scan-sim-unit` | met |
 | Sign-off | SIGNOFF PASS at every level | PASS at both levels | `signoff-clean-1` | met |
-| Sustained workload power | reported from its activity | not measured, the script's netlist simulation fails | `workload-power-1` | open |
+| Sustained workload power | reported from its activity | 21.87 mW for the unit and 2.294 mW a tile, against 33.28 and 3.562 mW under the virus | `workload-power-2` | met |
 
 ## Using the repository
 
@@ -55,6 +57,7 @@ ASAP7 platform.
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views and flat timing |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs |
+| `make workload-power` | Power of the virus and sustained workloads at both levels by the sign-off power check, with each run's activity, into `build/power/workload_power.tsv`; `make workload-power-selftest` shows it failing on a bad report |
 | `signoff run signoff/vix_tile.toml` | Sign-off of the tile, then `signoff/vix_unit.toml` for the top |
 
 Build results go to `build/`. The test command is `make ci`.
