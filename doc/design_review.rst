@@ -123,10 +123,11 @@ Second review
        about 2 bits per load slot per cycle, because each slot sees elements
        four apart.
      - medium
-     - The virus toggles the same slot between successive beats as far as
-       sorted order allows, and the run reports the toggles it measures on
-       the load ports.
-     - ``virus`` (``load_toggle_bits_per_beat``)
+     - The virus flips the low sixteen bits of each slot at three beats of
+       four and at every write of a staging entry, which sees elements
+       sixteen apart, the most that sorted order allows at both together.
+       The run reports the toggles it measures on the load ports.
+     - ``virus`` (``load_toggle_bits_per_beat``), ``virus-patterns-1``
    * - 2
      - An asynchronously asserted reset changes ready and valid between clock
        edges, where the running memory controller samples them.
