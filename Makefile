@@ -475,6 +475,6 @@ signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest c
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml
 	$(MAKE) ir-maps
 	$(MAKE) ir-maps-selftest
-include scripts/power.mk
+include scripts/workload_power.mk
 include flow/views.mk
 include flow/timing_reports.mk

@@ -2208,6 +2208,8 @@ module vix_unit_tb;
     $display("FIGURE positions_per_cycle %0.2f", positions_per_cycle);
     $display("FIGURE merge_width %0d", MERGE_WIDTH);
     $display("FIGURE match_latency_cycles %0d", worst_latency);
+    $display("FIGURE sustained_start_ns %0.3f", (real'(window_first_edge) - 0.5) * clk_period_ns);
+    $display("FIGURE sustained_end_ns %0.3f", (real'(window_last_edge) - 0.5) * clk_period_ns);
     if (positions_per_cycle < required) begin
       fault($sformatf("%0.2f positions per cycle over cycles %0d to %0d, below %0.0f", positions_per_cycle,
                       window_first_edge, window_last_edge, required));
@@ -2229,9 +2231,19 @@ module vix_unit_tb;
     longint store_beats;
     longint window;
     longint need;
+    int pattern;
+
+    // Pick the list pattern
+    // Pattern 2 gave the highest tile power of the four (runs/virus-patterns-1.rst).
+    pattern = 2;
+    void'($value$plusargs("virus_pattern=%d", pattern));
+    $display("run virus: list pattern %0d", pattern);
 
     next_job = new();
-    next_job.make_virus(40960);
+    next_job.make_virus(40960, pattern);
+    if (next_job.problem != "") begin
+      fault(next_job.problem);
+    end
     set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_FAST, 100);
     prepare_job("virus");
     job_steps(STEP_START | STEP_STREAM);
@@ -2278,6 +2290,7 @@ module vix_unit_tb;
     $display("FIGURE virus_start_ns %0.3f", start_ns);
     $display("FIGURE virus_end_ns %0.3f", end_ns);
     $display("FIGURE virus_window_cycles %0d", window);
+    $display("FIGURE virus_pattern %0d", pattern);
     $display("FIGURE match_latency_cycles %0d", worst_latency);
     $display("FIGURE load_toggle_bits_per_beat %0.1f", toggle_beats > 0 ? real'(toggles) / real'(toggle_beats) : 0.0);
     $display("FIGURE virus_load_busy_percent %0.1f", 100.0 * real'(load_beats) / real'(window * PORTS));
