@@ -469,12 +469,17 @@ ir-image: ir-maps
 # Each whole run empties its own folder under build/signoff, so the levels
 # run one after the other, the tile first, since the top's run reads its
 # verdict.
+# SIGNOFF_FLAGS passes --record or --release to both whole runs.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(TILE_TOP).toml
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(TILE_TOP).toml $(SIGNOFF_FLAGS)
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps
 	$(MAKE) ir-maps-selftest
+	$(MAKE) views check-views check-views-selftest
+	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
+	$(MAKE) workload-power workload-power-selftest
 include scripts/workload_power.mk
 include flow/views.mk
 include flow/timing_reports.mk
