@@ -71,7 +71,7 @@ $(UNIT_VIEWS_BUILD)/$(UNIT_TOP).spef: $(UNIT_BUILD)/final.spef
 # Timing view of the whole unit, one corner a session
 # The tile instances are timed by the tile's view of the same corner.
 $(UNIT_VIEWS_BUILD)/$(UNIT_TOP)_%.lib: $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.spef $(UNIT_TILE_VIEWS) \
-  $(UNIT_SDC) flow/unit/views.tcl flow/common/reset_bypass.tcl
+  $(UNIT_SDC) flow/unit/views.tcl
 	@mkdir -p $(@D)
 	@echo "timing view of $(UNIT_TOP) at $*"
 	VIEW_CORNER=$* VIEW_LIBS="$(strip $(call kit_libs,$*))" VIEW_TILE_LIB=$(TILE_BUILD)/views/$(TILE_TOP)_$*.lib \

@@ -1,6 +1,5 @@
 # Unit views for integration
 
-source $::env(FLOW_DIR)/common/reset_bypass.tcl
 set out $::env(VIEW_OUT)
 set corner $::env(VIEW_CORNER)
 read_db $::env(UNIT_BUILD)/final.odb
@@ -34,22 +33,16 @@ set_propagated_clock [all_clocks]
 read_spef $::env(UNIT_BUILD)/final.spef
 
 # Cut the reset bypasses
-# As in the tile's views, the arcs from each reset pin's own cone into the
-# gates where test_mode joins it are disabled, because the timing model
-# follows them although test_mode is held at 0.
-foreach reset {rst_n reg_rst_n} {
-  set cut_pins {}
-  foreach join [bypass::joins $block $reset test_mode] {
-    lassign $join inst pins
-    foreach pin $pins {
-      set_disable_timing -from $pin [get_cells [$inst getName]]
-      lappend cut_pins [$inst getName]/$pin
-    }
+# As in the tile's views, each bypass gate's arc from its reset pin is
+# disabled, because the timing model follows it although test_mode is held
+# at 0.
+foreach name {u_core_reset_sync.u_bypass u_register_reset_sync.u_bypass} {
+  set bypass [get_cells -quiet $name]
+  if {[llength $bypass] != 1} {
+    error "views: no reset bypass gate $name"
   }
-  if {[llength $cut_pins] == 0} {
-    error "views: no gate joins $reset and test_mode"
-  }
-  puts "views: $reset bypass cut at $cut_pins"
+  set_disable_timing -from A2 $bypass
+  puts "views: reset bypass cut at $name/A2"
 }
 
 # Write the timing view and, once, the abstract
