@@ -197,3 +197,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``signoff-closure-1``
+     - tile and top
+     - whole sign-off, SIGNOFF PASS at both levels, figures recorded
+     - +38.2 (tile), +67.6 (top), +15.4 (flat)
+     - 0
+     - +8.1 (tile), +8.1 (top), +5.7 (flat, FF)
+     - 0
+     - 0
+     - 2,092 (tile), 2,877 (top without tiles)

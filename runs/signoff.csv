@@ -1,5 +1,6 @@
 name,figure,value
 vix_tile,bench_cycles,2259
+vix_tile,bench_first_ready_lane7_cycles,48
 vix_tile,bench_load_toggle_bits_per_beat,56
 vix_tile,bench_match_latency_cycles,3
 vix_tile,bench_merge_width,8
@@ -12,20 +13,21 @@ vix_tile,bench_virus_pattern,2
 vix_tile,bench_virus_start_ns,1038.12
 vix_tile,bench_virus_store_busy_percent,100
 vix_tile,bench_virus_window_cycles,1276
-vix_tile,cell_area_um2,2076.96
+vix_tile,cell_area_um2,2092.32
 vix_tile,core_area_um2,3401.22
 vix_tile,die_area_um2,3668.33
 vix_tile,excepted_endpoints,486
 vix_tile,exceptions,7
-vix_tile,hold_slack_ns,0.006125
+vix_tile,hold_slack_ns,0.008128
 vix_tile,max_delays_ns,1.25
 vix_tile,period_ns,1.25
-vix_tile,power_mw,3.56236
-vix_tile,setup_slack_ns,0.047968
-vix_tile,synth_cells,11501
+vix_tile,power_mw,3.62873
+vix_tile,setup_slack_ns,0.038159
+vix_tile,synth_cells,11443
 vix_tile,timed_endpoints,9893
-vix_tile,wire_length_um,74785.3
+vix_tile,wire_length_um,76202.6
 vix_unit,bench_cycles,2259
+vix_unit,bench_first_ready_lane7_cycles,48
 vix_unit,bench_load_toggle_bits_per_beat,56
 vix_unit,bench_match_latency_cycles,3
 vix_unit,bench_merge_width,8
@@ -38,17 +40,17 @@ vix_unit,bench_virus_pattern,2
 vix_unit,bench_virus_start_ns,1038.12
 vix_unit,bench_virus_store_busy_percent,100
 vix_unit,bench_virus_window_cycles,1276
-vix_unit,cell_area_um2,2977.27
+vix_unit,cell_area_um2,2877.09
 vix_unit,core_area_um2,45787.6
 vix_unit,die_area_um2,45787.6
 vix_unit,excepted_endpoints,888
 vix_unit,exceptions,16
-vix_unit,hold_slack_ns,0.005214
+vix_unit,hold_slack_ns,0.008082
 vix_unit,max_delays_ns,16.25
 vix_unit,period_ns,1.25
 vix_unit,positions_per_cycle_per_width,8
-vix_unit,power_mw,33.2766
-vix_unit,setup_slack_ns,0.087663
-vix_unit,synth_cells,13391
+vix_unit,power_mw,33.7275
+vix_unit,setup_slack_ns,0.067626
+vix_unit,synth_cells,13697
 vix_unit,timed_endpoints,21884
-vix_unit,wire_length_um,466028
+vix_unit,wire_length_um,457749

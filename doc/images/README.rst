@@ -14,3 +14,9 @@ and red is the tile's share of the limit, 1.0% at 1.25 times virus power.
 ``vix_unit_VDD.png`` and ``vix_unit_VSS.png`` are the top level's maps, drawn
 the same way from the top's whole sign-off run, with red at the top's share,
 2.0% at 1.25 times virus power. The tiles show as their pin points.
+
+``ir_worst_instance.png`` is the map of the tile instance and rail with the
+highest drop at 1.25 times virus power, the tile's drop plus the top's drop at
+that instance's feed points, copied by ``make ir-image``
+(``scripts/ir_instances.py``). Red is the 3% limit, the black dots are the
+feed points and the white cross is the worst point.
