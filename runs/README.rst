@@ -206,3 +206,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,092 (tile), 2,877 (top without tiles)
+   * - ``timing-reports-1``
+     - tile, top, flat
+     - timing reports of the final layouts, both modes at SS and FF
+     - +28.5 (tile), +61.3 (top), +15.4 (flat)
+     - 0
+     - +8.9 (tile), +8.6 (top), +5.7 (flat), FF
+     - --
+     - --
+     - --
