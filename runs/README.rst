@@ -215,3 +215,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``workload-power-3``
+     - tile and top
+     - virus and sustained power of the final layouts, 33.73 and 22.16 mW at the top
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

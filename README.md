@@ -44,7 +44,7 @@ the layouts of commit cb8e660, which later commits left unchanged.
 | Power virus | the pattern of highest tile power | pattern 2 of 4, 3.562 against 3.363 mW for the earlier one | `virus-patterns-1` | met |
 | Scan | chains within 2,500 flops, shift through every chain | 8 tile chains of 288 and 289, 35 unit chains, all shift | `signoff-closure-1` | met |
 | Sign-off | SIGNOFF PASS at every level | PASS at both levels | `signoff-closure-1` | met |
-| Workload power | virus and sustained, from their activity | see `workload-power-3` | `workload-power-3` | met |
+| Workload power | virus and sustained, from their activity | unit 33.73 mW (virus), 22.16 mW (sustained); tile 3.629 and 2.347 mW; 100% of pins annotated | `workload-power-3` | met |
 
 ## Using the repository
 
