@@ -286,3 +286,17 @@ project's own checks, which ``make signoff`` also runs.
      - Hold repair fixes only ends under the margin, at 10 ps after global
        route. The top has 5,852 buffers instead of 7,260.
      - ``unit-clock-1``, the top's sign-off timing
+   * - 10
+     - The virus toggled 72 of 128 load bits a beat, but no other sorted
+       pattern that meets the virus definition was compared, so it was not
+       shown to draw the most power.
+     - medium
+     - Four patterns were measured by sign-off's power check. Pattern 2,
+       whose slots flip out of phase and whose staging entries flip at every
+       write, gives the highest tile power (3.562 mW against 3.363 mW for
+       the earlier pattern) and is the default of ``test=virus``. The earlier
+       pattern toggles the load ports more and gives a higher local drop in
+       the tile's pin-edge rows (0.601% against 0.468% at virus power), and
+       both are within the limit.
+     - ``make virus-patterns`` (``virus-patterns-1``), the ``virus`` run
+       (``bench_virus_pattern``, ``load_toggle_bits_per_beat``)
