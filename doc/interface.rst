@@ -372,4 +372,8 @@ chains 32 and 33 through the top's ``clk`` registers and chain 34 through its
 than 2,500 registers. The scan flops invert, so a chain with an odd number of
 registers delivers the complement of what was shifted in. While
 ``test_mode`` is 1 the reset pins reach the registers directly, without their
-synchronizers.
+synchronizers. A reset then takes effect at the first rising edge of its clock
+at which the pin is sampled low, and ends as the pin rises. The outputs that a
+reset holds idle can then change with its pin between clock edges. Otherwise,
+with ``scan_en`` at 0, the resets behave as described in Resets, and their
+minimum lengths still apply.

@@ -178,6 +178,9 @@ module vix_unit_tb;
   longint core_reset_effect_edge = 0;
   realtime core_reset_end_ns = -1.0e9;
   int core_resets = 0;
+  int core_reset_slack = 1;
+  bit core_ports_busy = 1'b0;
+  bit core_busy_before_reset = 1'b0;
 
   // Register reset state
   int reg_low_run = 0;
@@ -187,6 +190,7 @@ module vix_unit_tb;
   realtime reg_reset_end_ns = -1.0e9;
   longint reg_reset_effect_edge = 0;
   longint reg_reset_end_edge = 0;
+  int reg_reset_slack = 1;
 
   // Job under test
   vix_job job = new();
@@ -401,17 +405,19 @@ module vix_unit_tb;
 
   // ------------------------------------------------------------------
   // Outputs change only at their clock edges
+  // In test mode the reset pins reach the output gating directly, so the check
+  // is off while test_mode is 1.
 
   always @(load_a_ready or load_b_ready or store_valid or store_mask or store_data
            or probe_req_valid or probe_req_list or probe_req_index) begin
-    if (core_reset_acted && $realtime != clk_rise_ns) begin
+    if (core_reset_acted && $realtime != clk_rise_ns && test_mode !== 1'b1) begin
       fault($sformatf("a clk output changed %0.3f ns after the last rising edge of clk (rst_n %b)",
                       $realtime - clk_rise_ns, rst_n));
     end
   end
 
   always @(csr_ack or csr_rdata) begin
-    if (reg_reset_acted && $realtime != reg_rise_ns) begin
+    if (reg_reset_acted && $realtime != reg_rise_ns && test_mode !== 1'b1) begin
       fault($sformatf("a reg_clk output changed %0.3f ns after the last rising edge of reg_clk",
                       $realtime - reg_rise_ns));
     end
@@ -654,6 +660,7 @@ module vix_unit_tb;
 
   always @(posedge clk) begin : core_ports
     bit cycle_in_reset;
+    bit busy_previous;
     int outstanding;
     int lane;
     int list;
@@ -665,6 +672,8 @@ module vix_unit_tb;
 
     clk_edge++;
     cycle_in_reset = core_in_reset;
+    busy_previous = core_ports_busy;
+    core_ports_busy = (|{load_a_ready, load_b_ready, store_valid, probe_req_valid}) === 1'b1;
     if (clk_edge > watchdog_cycles && !bench_finished) begin
       fault($sformatf("watchdog: run %s still going after %0d clk cycles", test_name, watchdog_cycles));
       stop_requested = 1'b1;
@@ -677,10 +686,11 @@ module vix_unit_tb;
     // Check the ports against reset
     // Each synchronizer can resolve the pin a cycle late, so a port may still
     // be active in the first cycle of the reset, and must be idle after it.
+    // A reset in test mode has no synchronizer and no such cycle.
     if (core_reset_acted && $isunknown({load_a_ready, load_b_ready, store_valid, probe_req_valid})) begin
       fault("a clk control output is unknown after the core reset");
     end
-    if (core_reset_acted && cycle_in_reset && clk_edge > core_reset_effect_edge + 1) begin
+    if (core_reset_acted && cycle_in_reset && clk_edge > core_reset_effect_edge + core_reset_slack) begin
       if (load_a_ready !== '0 || load_b_ready !== '0) begin
         fault($sformatf("load ready %h/%h high while the core is in reset", load_a_ready, load_b_ready));
       end
@@ -836,22 +846,27 @@ module vix_unit_tb;
     end
 
     // Follow the core reset pin
+    // In test mode the reset takes effect at the first edge at which the pin is
+    // sampled low and is over by the first at which it is sampled high.
     if (!rst_n) begin
       core_high_run = 0;
       core_low_run++;
-      if (core_low_run == 2) begin
+      if (core_low_run == (test_mode === 1'b1 ? 1 : 2)) begin
         core_in_reset = 1'b1;
         core_reset_acted = 1'b1;
         core_reset_effect_ns = $realtime;
         core_reset_effect_edge = clk_edge;
+        core_reset_slack = test_mode === 1'b1 ? 0 : 1;
+        core_busy_before_reset = busy_previous;
         core_resets++;
-        $display("[%s] core reset takes effect, %0d probe responses outstanding", now_text(), probe_due_edge.size());
+        $display("[%s] core reset takes effect%s, %0d probe responses outstanding", now_text(),
+                 test_mode === 1'b1 ? " in test mode" : "", probe_due_edge.size());
         cancel_core_job();
       end
     end else begin
       core_low_run = 0;
       core_high_run++;
-      if (core_high_run == 2 && core_in_reset) begin
+      if (core_high_run == (test_mode === 1'b1 ? 1 : 2) && core_in_reset) begin
         core_in_reset = 1'b0;
         core_reset_end_ns = $realtime;
         if (core_resets == 1) begin
@@ -945,7 +960,7 @@ module vix_unit_tb;
   // Allow the acknowledge one more cycle for a request presented by the end of a register reset,
   // whose synchronizer can release a cycle late
   function automatic int release_slack();
-    return reg_reset_acted && csr_present_edge <= reg_reset_end_edge ? 1 : 0;
+    return reg_reset_acted && csr_present_edge <= reg_reset_end_edge ? reg_reset_slack : 0;
   endfunction
 
   always @(posedge reg_clk) begin : register_port
@@ -963,9 +978,9 @@ module vix_unit_tb;
     // A synchronizer that resolves the reset a cycle late still acknowledges, in
     // the reset's first cycle, a request presented before the reset.
     if (reg_reset_acted && csr_ack === 1'b1) begin
-      if (cycle_in_reset && reg_edge == reg_reset_effect_edge + 1 && !csr_presenting) begin
+      if (cycle_in_reset && reg_reset_slack > 0 && reg_edge == reg_reset_effect_edge + 1 && !csr_presenting) begin
         $display("[%s] csr_ack in the first cycle of the register reset, for the request it cancelled", now_text());
-      end else if (cycle_in_reset && reg_edge > reg_reset_effect_edge + 1) begin
+      end else if (cycle_in_reset && reg_edge > reg_reset_effect_edge + reg_reset_slack) begin
         fault("csr_ack high while the register port is in reset");
       end else if (!csr_presenting) begin
         fault("csr_ack with no request presented");
@@ -1019,13 +1034,19 @@ module vix_unit_tb;
     end
 
     // Follow the register reset pin
+    // In test mode the reset ends as the pin rises, so the registers act on a
+    // held request from the first edge at which the pin is sampled high.
     if (!reg_rst_n) begin
       reg_high_run = 0;
       reg_low_run++;
-      if (reg_low_run == 2) begin
+      if (reg_low_run == (test_mode === 1'b1 ? 1 : 2)) begin
         reg_in_reset = 1'b1;
         reg_reset_acted = 1'b1;
         reg_reset_effect_edge = reg_edge;
+        reg_reset_slack = test_mode === 1'b1 ? 0 : 1;
+        if (test_mode === 1'b1) begin
+          $display("[%s] register reset takes effect in test mode", now_text());
+        end
         if (csr_presenting && !csr_current.hold_through_reset) begin
           slot = csr_completed % CSR_SLOTS;
           csr_result_data[slot] = 'x;
@@ -1037,10 +1058,10 @@ module vix_unit_tb;
     end else begin
       reg_low_run = 0;
       reg_high_run++;
-      if (reg_high_run == 2 && reg_in_reset) begin
+      if (reg_high_run == (test_mode === 1'b1 ? 1 : 2) && reg_in_reset) begin
         reg_in_reset = 1'b0;
         reg_reset_end_ns = $realtime;
-        reg_reset_end_edge = reg_edge;
+        reg_reset_end_edge = test_mode === 1'b1 ? reg_edge - 1 : reg_edge;
       end
     end
 
@@ -1980,6 +2001,46 @@ module vix_unit_tb;
     make_lists(500, 450, SHAPE_MIXED, 50);
     prepare_job("after the last core reset");
     job_steps(STEP_RUN);
+
+    test_mode_core_reset(1'b0);
+    test_mode_core_reset(1'b1);
+    make_lists(520, 480, SHAPE_MIXED, 50);
+    prepare_job("after the core resets in test mode");
+    job_steps(STEP_RUN);
+  endtask
+
+  // Reset the core in test mode while the probe port or the load ports are busy
+  // The reset must take effect at the first edge at which rst_n is sampled low,
+  // so every port is idle from the next edge. Through the synchronizers a port
+  // would still be active there.
+  task automatic test_mode_core_reset(input bit streaming);
+    make_lists(2200, 2000, SHAPE_MIXED, 50);
+    set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_FAST, 100);
+    prepare_job(streaming ? "core reset in test mode in mid-stream" : "core reset in test mode in partitioning");
+    $display("[%s] %s: rst_n pulsed low with test_mode at 1, scan_en at 0", now_text(), job_label);
+    if (streaming) begin
+      job_steps(STEP_START | STEP_STREAM);
+      wait_clk(40);
+    end else begin
+      job_steps(STEP_START);
+      while (probe_requests < job_first_probe + 4) @(posedge clk);
+    end
+    test_mode = 1'b1;
+    start_core_reset(CORE_RESET_CYCLES);
+    wait (core_in_reset);
+    if (!core_busy_before_reset) begin
+      fault("bench: no clk port was active at the edge before the core reset in test mode");
+    end
+    job_label = streaming ? "after a core reset in test mode in mid-stream"
+                          : "after a core reset in test mode in partitioning";
+    expect_idle_after_core_reset("after a core reset in test mode");
+    wait_reset_pulses();
+    wait_core_reset_over();
+
+    // Leave test mode once the synchronizers hold the released pin
+    wait_clk(3);
+    test_mode = 1'b0;
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after a core reset in test mode");
   endtask
 
   // ------------------------------------------------------------------
@@ -2073,6 +2134,46 @@ module vix_unit_tb;
     expect_register(ADDR_LEN_A, 32'h0, "LEN_A once both resets ended");
     make_lists(800, 820, SHAPE_INTERLEAVED, 50);
     prepare_job("after both resets");
+    job_steps(STEP_RUN);
+
+    test_mode_register_reset();
+  endtask
+
+  // Reset the register port in test mode in the cycle after a read is presented
+  // The reset must take effect at the next edge, so the read is never
+  // acknowledged. Through the synchronizer it would be acknowledged first.
+  task automatic test_mode_register_reset();
+    logic [31:0] data;
+    bit acked;
+    int id;
+
+    job_label = "register reset in test mode";
+    $display("[%s] %s: reg_rst_n pulsed low with test_mode at 1, scan_en at 0", now_text(), job_label);
+    csr_write_register(ADDR_LEN_A, 32'h5A5A_0F0F);
+    expect_register(ADDR_LEN_A, 32'h5A5A_0F0F, "LEN_A before the register reset in test mode");
+    wait_reg(2);
+    test_mode = 1'b1;
+    wait_reg(2);
+    #(reg_period_ns / 4.0);
+    id = csr_post(1'b0, ADDR_LEN_A, '0);
+    start_reg_reset(REG_RESET_CYCLES);
+    wait_reset_pulses();
+    csr_wait(id, data, acked);
+    if (reg_reset_effect_edge != csr_present_edge + 1) begin
+      fault($sformatf("bench: the register reset took effect %0d cycles after the read was presented, not 1",
+                      reg_reset_effect_edge - csr_present_edge));
+    end
+    while (reg_in_reset) @(posedge reg_clk);
+
+    // Leave test mode once the synchronizer holds the released pin
+    wait_reg(3);
+    test_mode = 1'b0;
+    wait_reg(2);
+    job_label = "after the register reset in test mode";
+    expect_register(ADDR_LEN_A, 32'h0, "LEN_A after the register reset in test mode");
+    expect_register(ADDR_LEN_B, 32'h0, "LEN_B after the register reset in test mode");
+    make_lists(300, 340, SHAPE_MIXED, 50);
+    prepare_job("after the register reset in test mode");
     job_steps(STEP_RUN);
   endtask
 
