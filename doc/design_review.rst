@@ -300,3 +300,15 @@ project's own checks, which ``make signoff`` also runs.
        both are within the limit.
      - ``make virus-patterns`` (``virus-patterns-1``), the ``virus`` run
        (``bench_virus_pattern``, ``load_toggle_bits_per_beat``)
+   * - 11
+     - The interface said only that the reset pins bypass their
+       synchronizers while ``test_mode`` is 1, and no run set it. A bypass
+       whose inverter input is stuck at 0 still waits for the register
+       port's synchronizer, and it passed every run (mutant 15).
+     - low
+     - The Scan section says a reset in test mode takes effect at the first
+       edge at which its pin is sampled low and ends as the pin rises.
+       ``core_reset`` and ``reg_reset`` take each reset in test mode and
+       check that.
+     - ``core_reset`` and ``reg_reset``. The mutant is now caught
+       (``bench-2``).

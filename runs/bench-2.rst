@@ -115,11 +115,88 @@ Verilator, before the testbench sees the first lost record
 (``lane 0 record 12 is (27, 26), expected (20, 20)`` at 2,775 ns). With the
 assertion made unable to fire, the target fails.
 
+Test-mode reset bypass
+----------------------
+
+The whole sign-off after each reset synchronizer's test bypass was built from
+kit cells left one new survivor:
+
+.. code-block:: text
+
+   15,all,survived,,rtl/common/vix_reset_sync.sv:26: u_tile_0.u_reset_sync.test_mode stuck at 0 at pin A of u_register_reset_sync.u_test_mode_inv
+
+With the inverter's input stuck at 0, the register port's reset in test mode
+is ``reg_rst_n | stage_q``, so it takes effect only once the synchronizer has
+seen the pin, two edges late. No run set ``test_mode`` to 1, and the interface
+did not say when a reset takes effect in test mode. The Scan section now says
+that it takes effect at the first rising edge at which the pin is sampled low
+and ends as the pin rises, and that the rest of section Resets holds, the
+minimum lengths included.
+
+``core_reset`` and ``reg_reset`` now end with resets taken with ``test_mode``
+at 1 and ``scan_en`` at 0. ``reg_reset`` pulls ``reg_rst_n`` low for 8 cycles
+in the cycle after a read of ``LEN_A`` is presented, so the read must never be
+acknowledged. It then leaves test mode and reads ``LEN_A`` and ``LEN_B`` as 0
+before one more job. ``core_reset`` pulls ``rst_n`` low for 128 cycles once
+during partitioning and once in mid-stream, and every ``clk`` port must be
+idle from the edge after the reset takes effect. While ``test_mode`` is 1 the
+testbench follows each pin without the synchronizer's cycle, and does not
+require the outputs to change only at clock edges. Mutant 15 now fails
+``reg_reset``:
+
+.. code-block:: text
+
+   [9371.890 ns] register reset takes effect in test mode
+   [9376.920 ns] ERROR register reset in test mode: csr_ack high while the register port is in reset
+
+=================  ==============================  ==============================
+Figure             Whole sign-off before           ``--out build/so-mut`` after
+=================  ==============================  ==============================
+Mutants, all       29 of 30 caught, 1 set aside    30 of 30 caught, 1 set aside
+Mutants, control   16 of 20 caught                 16 of 20 caught
+Line coverage      99.6% (471 of 473)              99.6% (471 of 473)
+Branch coverage    99.5% (210 of 211)              99.5% (210 of 211)
+=================  ==============================  ==============================
+
+No other mutant changed its verdict. Ten caught mutants are now credited to
+another run than before (mostly ``registers`` instead of ``reg_reset``). The
+control survivors are still 96, 103, 107 and 109.
+
+Copies of the RTL under ``build/scratch``, each with the inverter's input tied
+to 0 in one kind of synchronizer, failed in Verilator as follows:
+
+=====================================  ==========  =====================================================
+Synchronizer                           Run         First error
+=====================================  ==========  =====================================================
+``u_register_reset_sync``              reg_reset   ``csr_ack high while the register port is in reset``
+``u_core_reset_sync``                  core_reset  ``probe_req_valid high while the core is in reset``
+                                                   (during partitioning)
+``u_reset_sync`` of every tile         core_reset  ``load ready ff/7f high while the core is in reset``
+                                                   (in mid-stream)
+=====================================  ==========  =====================================================
+
+A scratch variant of the register check pulled ``reg_rst_n`` low for a single
+cycle in test mode and expected ``LEN_A`` to read 0 afterwards. It failed on
+the unchanged RTL (``address 08 reads 5a5a0f0f, expected 00000000``), because
+the lengths are cleared only at the third edge of a register reset. The
+interface's 8-cycle minimum applies in test mode as well, so the check uses
+it.
+
+All eleven runs pass in Verilator and in the simulator, and the faulty case
+file is still rejected in both. ``make xcheck`` passes (4 of 4).
+``signoff run signoff/vix_unit.toml --only lock,design,bench,coverage,mutants``
+passes with 15 of 15 bench items, and ``--only bench`` for
+``signoff/vix_tile.toml`` with 14 of 14. ``--only gatesim`` passes for both
+configurations, 22 of 22 items each, on copies of the netlists from the last
+whole sign-off, since the RTL did not change.
+
 Not checked
 -----------
 
-The gate-level runs of sign-off (``gatesim``) were not repeated, since this
-work built no netlists. The spread model delays only ``vix_reset_sync``, not
+The gate-level runs of sign-off (``gatesim``) were not repeated for the
+survivors and checks above the test-mode section, since that work built no
+netlists. The test-mode checks cover only the reset path, and no run holds a
+request through a reset taken in test mode. The spread model delays only ``vix_reset_sync``, not
 the ``vix_sync`` instances that carry each domain's reset into the other. The
 backlog that a stall leaves in staging is not visible at the ports: in a
 scratch run of the virus lists with one 40-cycle stall, records whose beats
