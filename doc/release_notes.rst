@@ -76,8 +76,10 @@ Known limitations
   same workload.
 * The hold margins are thin at FF: a few picoseconds at the top and in flat
   timing (see the README).
-* Four mutants survive the mutant check, each listed with its reason in
-  ``runs/bench-2.rst``, where the interface leaves the behaviour free or the
-  mutant is equivalent.
+* Four mutants of the control-logic draw survive the mutant check (96, 103,
+  107 and 109), each listed with its reason in ``runs/bench-2.rst``: the
+  interface leaves the behaviour free, or the mutant is equivalent.
+* No run captures test patterns in test mode. The bench checks only the
+  reset bypass with ``test_mode`` at 1, and the scan flush checks shifting.
 * The GDS view is not read back by ``make check-views``. Sign-off's ``drc``
   and ``lvs`` checks read it.
