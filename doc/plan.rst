@@ -41,10 +41,10 @@ is the nearest and is kept. The estimate assumed separate load, window and
 staging registers, which this tile merges (see below).
 
 The planned size is therefore about 11,500 cells for the tile at width 8
-(11,443 in the present synthesis) and about 21,000 placed cells in the top
-without the tiles. The unit holds about 133,000 placed cells without fill,
-not the 226,000 of the first estimate. The tile is neither padded to reach
-the estimate nor cut below its function.
+(11,443 in the present synthesis, 13,257 placed) and about 20,400 placed
+cells in the top without the tiles. The unit holds about 126,000 placed cells
+without fill, not the 226,000 of the first estimate. The tile is neither
+padded to reach the estimate nor cut below its function.
 
 Clocks, modes and resets
 ------------------------

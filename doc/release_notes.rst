@@ -58,7 +58,7 @@ scripts.
 Known limitations
 -----------------
 
-* The unit holds about 133,000 placed cells without fill, against the first
+* The unit holds about 126,000 placed cells without fill, against the first
   estimate of 226,000. The tile synthesizes to about 11,500 cells at
   ``MERGE_WIDTH`` 8, the nearest of the allowed widths to the estimate, and
   is neither padded nor cut.
