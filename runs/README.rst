@@ -224,3 +224,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``release-1``
+     - tile and top
+     - make signoff with the release bars from a clean checkout of 89d4b0f, SIGNOFF PASS at both levels
+     - +38.2 (tile), +67.6 (top), +15.4 (flat)
+     - 0
+     - +8.1 (tile), +8.1 (top), +5.7 (flat, FF)
+     - 0
+     - 0
+     - 2,092 (tile), 2,877 (top without tiles)

@@ -10,10 +10,23 @@ frozen.
 
 ![Routed unit: eight tiles in two rows along the spine](doc/images/vix_unit_route.png)
 
-Both levels are signed off. The whole sign-off of commit cb8e660 gave SIGNOFF
-PASS at the tile and at the top, and the project's own checks passed (run
-`signoff-closure-1`). Nothing is open in `signoff/pending`. Release 1.0 is
-described in `doc/release_notes.rst`, and its clean-checkout run is `release-1`.
+Both levels are signed off. Release 1.0 is commit 89d4b0f: a `make signoff`
+from a clean checkout of it, with the release bars, gave SIGNOFF PASS at the
+tile and at the top, and every project script passed (run `release-1`). The
+same layouts were first signed off in `signoff-closure-1`, whose figures the
+table gives. Nothing is open in `signoff/pending`.
+
+## Release 1.0
+
+The release holds the RTL, the testbench and reference model, the constraints
+of both modes, the flow of both levels to GDS, the sign-off configurations and
+the documents below. `make views` builds the hand-off views (GDS, LEF,
+Liberty at SS, TT and FF, netlists, SPEF and SDC of each mode), and
+`doc/release_notes.rst` says how to rebuild each one and lists the known
+limitations. Every target in the table is closed. The weakest margins are
+flat setup (+15.4 ps) and hold at FF (+5.7 ps flat, +8.1 ps in sign-off), and
+the unit has about 126,000 placed cells without fill, far below the first
+estimate of 226,000, because the tile is neither padded nor cut.
 
 ## Targets and results
 
