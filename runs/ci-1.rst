@@ -28,3 +28,20 @@ power-sources       1
 scan-tile           17
 unit-flow           71
 ==================  =========
+
+A fourth run, on commit ad5b9b3 after the closure work and release 1.0, also
+passed every check (8 passed, 0 failed) in 12 minutes. The top's flow step now
+includes its floorplan check and that check's self-test.
+
+==================  =========
+Check               Seconds
+==================  =========
+model               0
+bench               131
+function-unit       396
+function-tile       37
+tile-flow           49
+power-sources       1
+scan-tile           19
+unit-flow           90
+==================  =========
