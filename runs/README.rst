@@ -233,3 +233,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,092 (tile), 2,877 (top without tiles)
+   * - ``ir-instances-2``
+     - tile instances
+     - static drop of each tile instance on the final layouts, 1.432% worst (``u_tile_4``, VSS)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -53,7 +53,7 @@ the layouts of commit cb8e660, which later commits left unchanged.
 | SLVT share | at most 25% of cells | tile 0.9%, top 10.6% | `signoff-closure-1` | met |
 | Static IR drop, tile | 0.8% at virus power | 0.455% (VSS) | `signoff-closure-1` | SIGNOFF PASS |
 | Static IR drop, top | 1.6% at virus power | 0.791% (VSS) | `signoff-closure-1` | SIGNOFF PASS |
-| IR drop, both levels | 3% at 1.25 times virus power in every tile instance | 1.432% worst instance (`u_tile_4`, VSS) | `signoff-closure-1` (`make ir-maps`) | met |
+| IR drop, both levels | 3% at 1.25 times virus power in every tile instance | 1.432% worst instance (`u_tile_4`, VSS) | `signoff-closure-1`, `ir-instances-2` | met |
 | Power virus | the pattern of highest tile power | pattern 2 of 4, 3.562 against 3.363 mW for the earlier one | `virus-patterns-1` | met |
 | Scan | chains within 2,500 flops, shift through every chain | 8 tile chains of 288 and 289, 35 unit chains, all shift | `signoff-closure-1` | met |
 | Sign-off | SIGNOFF PASS at every level | PASS at both levels | `signoff-closure-1` | met |
