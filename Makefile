@@ -481,5 +481,6 @@ signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest c
 	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
 	$(MAKE) workload-power workload-power-selftest
 include scripts/workload_power.mk
+include eco/eco.mk
 include flow/views.mk
 include flow/timing_reports.mk
