@@ -20,3 +20,102 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	@sha256sum $(ECO_PATCHES) > $@
+
+# Patched synthesis
+# The patched top is synthesized as the release's top is, with the tile
+# boxed. Its netlist is the source of the new cells and the netlist that
+# sign-off's equivalence check reads.
+ECO_SYNTH_BUILD := $(ECO_BUILD)/synth
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(UNIT_RTL))
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_BUILD)/$(UNIT_TOP).v
+
+$(ECO_SYNTH_BUILD)/synth.stamp: $(ECO_SRC)/applied FORCE
+	$(unit_require_views)
+	$(call stage_stamp,$(ECO_RTL) $(UNIT_TILE_LIB) tools/synth_tile.tcl tools/unit.mk $(UNIT_SDC),$(UNIT_SYNTH_SETTINGS))
+
+$(ECO_SYNTH_BUILD)/$(UNIT_TOP).v: $(ECO_SYNTH_BUILD)/synth.stamp
+	@echo "synthesis of the patched $(UNIT_TOP)"
+	rm -rf $(ECO_SYNTH_BUILD)/$(UNIT_TOP).stages
+	SYNTH_TOP=$(UNIT_TOP) SYNTH_OUT=$(ECO_SYNTH_BUILD) SYNTH_LIBS="$(SLOW_LIBS) $(UNIT_TILE_LIB)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INCLUDE=$(ECO_SRC)/rtl/common SYNTH_RTL="$(ECO_RTL)" \
+	  SYNTH_SDC=$(UNIT_SDC) SDC_SCAN_FREE=0 \
+	  $(call run_unit_synthesis,tools/synth_tile.tcl,$(UNIT_TILE_MASTER),$(ECO_SYNTH_BUILD)/synth.log)
+	@cat $(ECO_SYNTH_BUILD)/$(UNIT_TOP).counts
+
+# Layout of the ECO
+# The stages start from the routed top that make unit builds, and never
+# rebuild it.
+ECO_START := $(UNIT_BUILD)/final.odb
+ECO_START_CHAINS := $(UNIT_BUILD)/scan_chains.tsv
+ECO_CELLS := $(ECO_BUILD)/cells.tcl
+ECO_SETTINGS := UNIT_LAYOUT_HOOK SLOW_LIBS FAST_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_USE
+export ECO_BUILD ECO_START ECO_START_CHAINS ECO_CELLS
+
+# Require the start layout
+eco_require_start = @for file in $(ECO_START) $(ECO_START_CHAINS) $(UNIT_BUILD)/final.v; do \
+  [ -s $$file ] || { echo "the routed top's $$file is missing: run make unit first"; exit 1; }; done
+
+$(ECO_CELLS): $(ECO_SYNTH_BUILD)/$(UNIT_TOP).v eco/eco_cells.py $(UNIT_BUILD)/final.v
+	$(eco_require_start)
+	$(PYTHON) eco/eco_cells.py --patched $< --routed $(UNIT_BUILD)/final.v \
+	  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --out $@
+
+$(ECO_BUILD)/edit.stamp: $(ECO_CELLS) FORCE
+	$(eco_require_start)
+	$(call stage_stamp,$(ECO_CELLS) $(ECO_START) $(ECO_START_CHAINS) eco/edit.tcl eco/session.tcl flow/common/scan.tcl,$(ECO_SETTINGS))
+
+$(ECO_BUILD)/1_edit.odb: $(ECO_BUILD)/edit.stamp
+	@echo "ECO edit of $(UNIT_TOP)"
+	$(call run_unit_layout,eco/edit.tcl,$(ECO_BUILD)/edit.log)
+	@grep -E "^eco: " $(ECO_BUILD)/edit.log
+
+# Repair, route and fill
+# The repair keeps every start cell and every start net that the edit left
+# alone. The hold margin is that of the top's global route. The setup
+# margin keeps the new counter, whose carry chain is the longest new path,
+# well clear of the slow corner once it is routed.
+ECO_SETUP_MARGIN := 30
+ECO_HOLD_MARGIN := $(UNIT_GRT_HOLD_MARGIN)
+ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) UNIT_HOLD_REPAIR_OPTIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN UNIT_ROUTE_ITERATIONS UNIT_FILL_CELLS
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+# Two rounds of repair and route
+# The first repairs on wires estimated from the placement, the second on
+# the extracted wires of the first. Each round routes only what it changed.
+# $(call eco_round,ROUND,SOURCE,REPAIRED,ROUTED,EXTRACT)
+define eco_round
+$$(ECO_BUILD)/repair_$(1).stamp: $$(ECO_BUILD)/$(2).odb FORCE
+	$$(call stage_stamp,$$< eco/repair.tcl eco/session.tcl,$$(ECO_ROUTE_SETTINGS))
+
+$$(ECO_BUILD)/$(3).odb: $$(ECO_BUILD)/repair_$(1).stamp
+	@echo "ECO repair of $$(UNIT_TOP), round $(1)"
+	ECO_REPAIR_SOURCE=$(2) ECO_REPAIR_RESULT=$(3) ECO_REPAIR_EXTRACT=$(5) \
+	  $$(call run_unit_layout,eco/repair.tcl,$$(ECO_BUILD)/repair_$(1).log)
+	@grep -E "^eco: |^worst slack" $$(ECO_BUILD)/repair_$(1).log
+
+$$(ECO_BUILD)/route_$(1).stamp: $$(ECO_BUILD)/$(3).odb FORCE
+	$$(call stage_stamp,$$< eco/route.tcl eco/session.tcl,$$(ECO_ROUTE_SETTINGS))
+
+$$(ECO_BUILD)/$(4).odb: $$(ECO_BUILD)/route_$(1).stamp
+	@echo "ECO route of $$(UNIT_TOP), round $(1)"
+	ECO_ROUTE_SOURCE=$(3) ECO_ROUTE_RESULT=$(4) \
+	  $$(call run_unit_layout,eco/route.tcl,$$(ECO_BUILD)/route_$(1).log)
+	@grep -E "^eco: " $$(ECO_BUILD)/route_$(1).log
+endef
+$(eval $(call eco_round,1,1_edit,2_repair,3_route,0))
+$(eval $(call eco_round,2,3_route,4_repair,5_route,1))
+
+# Final layout, netlist and parasitics
+# The release's own final script writes them, from the ECO's last stage.
+ECO_FINAL_SOURCE := 5_route
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/$(ECO_FINAL_SOURCE).odb FORCE
+	$(call stage_stamp,$< flow/unit/final.tcl flow/unit/report.tcl $(UNIT_SDC),$(UNIT_FINAL_SETTINGS))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
+	@echo "final layout of the ECO"
+	UNIT_BUILD=$(ECO_BUILD) UNIT_FINAL_SOURCE=$(ECO_FINAL_SOURCE) \
+	  $(call run_unit_layout,flow/unit/final.tcl,$(ECO_BUILD)/final.log)
+	@grep -E "^final: " $(ECO_BUILD)/final.log
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb ;
