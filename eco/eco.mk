@@ -20,3 +20,5 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	@sha256sum $(ECO_PATCHES) > $@
+
+include eco/formal/formal.mk

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Job cycle counter proof
+
+set -uo pipefail
+
+if [ $# -ne 3 ] || [ "$1" != prove ]; then
+  echo "usage: $0 prove RTL_FOLDER WORK_FOLDER" >&2
+  exit 2
+fi
+mode=$1
+rtl=$2
+work=$3
+formal=$(cd "$(dirname "$0")" && pwd)
+properties="clear saturate increment hold_done hold_idle done_idle"
+log=$work/sby.log
+
+# Stage the sources beside the job
+rm -rf "$work"
+mkdir -p "$work/src"
+for file in common/vix_pkg.sv common/vix_sync.sv common/vix_clock_gate.sv unit/vix_job_control.sv; do
+  if ! cp "$rtl/$file" "$work/src/"; then
+    echo "formal: could not run, $rtl/$file is missing"
+    exit 1
+  fi
+done
+cp "$formal/job_cycles.sby" "$formal/vix_job_control_props.sv" "$formal/kit_cells.sv" "$work/src/"
+
+# Run the proof
+echo "formal: $mode, proving the job cycle counter in $work/job"
+start=$(date +%s)
+(cd "$work/src" && sby -f -d ../job job_cycles.sby) > "$log" 2>&1
+code=$?
+seconds=$(( $(date +%s) - start ))
+status=$(awk 'NR == 1 { print $1 }' "$work/job/status" 2>/dev/null)
+status=${status:-NONE}
+echo "formal: sby ended with $status (exit code $code) after $seconds s, log in $log"
+grep -E "failed assertion|Reached TIMEOUT|ERROR" "$log" | head -n 20
+
+# Require every property in the model
+model=$work/job/model/design_smt2.smt2
+if [ ! -s "$model" ]; then
+  echo "formal: could not run, sby wrote no model"
+  exit 1
+fi
+for name in $properties; do
+  if ! grep -Eq "yosys-smt2-assert [0-9]+ u_props\.$name\$" "$model"; then
+    echo "formal: could not run, $name is not in the model"
+    exit 1
+  fi
+done
+
+# Accept only a finished induction
+if [ "$status" = PASS ] && [ $code -eq 0 ] && grep -q "successful proof by k-induction" "$log"; then
+  echo "formal: PASS, proved $properties"
+  exit 0
+fi
+echo "formal: FAIL, the proof ended with $status"
+exit 1
