@@ -3,8 +3,8 @@
 
 set -uo pipefail
 
-if [ $# -ne 3 ] || [ "$1" != prove ]; then
-  echo "usage: $0 prove RTL_FOLDER WORK_FOLDER" >&2
+if [ $# -ne 3 ] || { [ "$1" != prove ] && [ "$1" != selftest ]; }; then
+  echo "usage: $0 prove|selftest RTL_FOLDER WORK_FOLDER" >&2
   exit 2
 fi
 mode=$1
@@ -24,6 +24,15 @@ for file in common/vix_pkg.sv common/vix_sync.sv common/vix_clock_gate.sv unit/v
   fi
 done
 cp "$formal/job_cycles.sby" "$formal/vix_job_control_props.sv" "$formal/kit_cells.sv" "$work/src/"
+
+# Let the counter wrap to 0 in the selftest
+if [ "$mode" = selftest ]; then
+  if ! patch -d "$work/src" -p1 --quiet --no-backup-if-mismatch < "$formal/cycles_wrap.patch"; then
+    echo "formal: could not run, cycles_wrap.patch does not apply"
+    exit 1
+  fi
+  echo "formal: selftest, saturation removed from the staged job controller"
+fi
 
 # Run the proof
 echo "formal: $mode, proving the job cycle counter in $work/job"
@@ -48,6 +57,27 @@ for name in $properties; do
     exit 1
   fi
 done
+
+# Require a counterexample on saturation alone in the selftest
+if [ "$mode" = selftest ]; then
+  failed=$(sed -nE 's/.*failed assertion .*u_props\.([a-z_]+) .*/\1/p' "$log" | sort -u | tr '\n' ' ')
+  case "$status" in
+    FAIL)
+      if [ "$failed" = "saturate " ]; then
+        echo "formal: selftest PASS, the wrapping counter fails saturate as expected"
+        exit 0
+      fi
+      echo "formal: selftest FAIL, the proof failed on ${failed:-no named property} instead of saturate alone"
+      ;;
+    PASS)
+      echo "formal: selftest FAIL, the proof passes on a wrapping counter"
+      ;;
+    *)
+      echo "formal: selftest could not run, the proof ended with $status"
+      ;;
+  esac
+  exit 1
+fi
 
 # Accept only a finished induction
 if [ "$status" = PASS ] && [ $code -eq 0 ] && grep -q "successful proof by k-induction" "$log"; then
