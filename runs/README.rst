@@ -242,3 +242,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``eco-formal-1``
+     - job controller, ECO 1
+     - proof of the job cycle counter by k-induction, PASS, and its selftest on a wrapping counter
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
