@@ -119,3 +119,5 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
 	@grep -E "^final: " $(ECO_BUILD)/final.log
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb ;
+
+include eco/formal/formal.mk
