@@ -415,16 +415,23 @@ include tests/scan/scan.mk
 # They read the last whole sign-off run of each level, the layout that the
 # run exported included, because build/LEVEL/final.def can be newer than the
 # run.
-IR_TILE_RUN := $(BUILD)/signoff/vix_tile
-IR_UNIT_RUN := $(BUILD)/signoff/vix_unit
-IR_INSTANCES := $(PYTHON) scripts/ir_instances.py --sources signoff/vix_tile.power.toml \
-  --bumps signoff/vix_unit.power.toml
+# The maps' titles name the run as IR_RUN_NAME gives it, or else by the
+# run folders' own names.
+IR_TILE_RUN := $(BUILD)/signoff/$(TILE_TOP)
+IR_UNIT_RUN := $(BUILD)/signoff/$(UNIT_TOP)
+IR_RUN_NAME ?=
+IR_TILE_RUN_NAME = $(or $(IR_RUN_NAME),$(notdir $(abspath $(IR_TILE_RUN))))
+IR_UNIT_RUN_NAME = $(or $(IR_RUN_NAME),$(notdir $(abspath $(IR_UNIT_RUN))))
+IR_OUT := $(BUILD)/ir
+IR_INSTANCES := $(PYTHON) scripts/ir_instances.py --cell $(TILE_TOP) --sources signoff/$(TILE_TOP).power.toml \
+  --bumps signoff/$(UNIT_TOP).power.toml
 .PHONY: ir-maps ir-maps-selftest ir-image
 ir-maps:
-	@mkdir -p $(BUILD)/ir
-	$(PYTHON) scripts/ir_map.py --level vix_tile $(IR_TILE_RUN)/ir 0.8 \
-	  --level vix_unit $(IR_UNIT_RUN)/ir 1.6 --out $(BUILD)/ir
-	$(IR_INSTANCES) --tile-run $(IR_TILE_RUN) --unit-run $(IR_UNIT_RUN) --out $(BUILD)/ir
+	@mkdir -p $(IR_OUT)
+	$(PYTHON) scripts/ir_map.py --level $(TILE_TOP) $(IR_TILE_RUN)/ir 0.8 '$(IR_TILE_RUN_NAME)' \
+	  --level $(UNIT_TOP) $(IR_UNIT_RUN)/ir 1.6 '$(IR_UNIT_RUN_NAME)' --out $(IR_OUT)
+	$(IR_INSTANCES) --tile-run $(IR_TILE_RUN) --unit-run $(IR_UNIT_RUN) \
+	  --tile-run-name '$(IR_TILE_RUN_NAME)' --unit-run-name '$(IR_UNIT_RUN_NAME)' --out $(IR_OUT)
 
 # IR map self-test
 # One case gives u_tile_3 six times its drop in the top's VDD voltage file,
@@ -457,13 +464,15 @@ ir-maps-selftest:
 	  || { cat $(IR_BAD)/no_rail.log; echo "ir_instances failed for another cause"; exit 1; }
 	@echo "ir_instances fails on an instance over 3% and on a missing rail as expected"
 
-# Worst instance's map for the documents
+# Maps for the documents
 ir-image: ir-maps
+	@for map in $(foreach level,$(TILE_TOP) $(UNIT_TOP),$(level)_VDD $(level)_VSS); do \
+	  cp $(IR_OUT)/$$map.png doc/images/$$map.png && echo "copied $(IR_OUT)/$$map.png to doc/images" || exit 1; done
 	@worst=$$(awk -F'\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
 	  $$column["bound_pct"] + 0 > best { best = $$column["bound_pct"] + 0; name = $$1 "_" $$2 } \
-	  END { print name }' $(BUILD)/ir/ir_instances.tsv); \
-	test -n "$$worst" && cp $(BUILD)/ir/$$worst.png doc/images/ir_worst_instance.png \
-	  && echo "copied $(BUILD)/ir/$$worst.png to doc/images/ir_worst_instance.png"
+	  END { print name }' $(IR_OUT)/ir_instances.tsv); \
+	test -n "$$worst" && cp $(IR_OUT)/$$worst.png doc/images/ir_worst_instance.png \
+	  && echo "copied $(IR_OUT)/$$worst.png to doc/images/ir_worst_instance.png"
 
 # Sign-off of both levels and the project's own checks
 # Each whole run empties its own folder under build/signoff, so the levels

@@ -10,7 +10,8 @@ import re
 import sys
 import tomllib
 
-from ir_map import SCALE, SUPPLY_V, LIMIT_PCT, colour, write_png
+from ir_map import SCALE, SUPPLY_V, LIMIT_PCT
+from ir_picture import colour, framed
 
 RAILS = ("VDD", "VSS")
 TOLERANCE_UM = 0.005
@@ -66,6 +67,16 @@ def def_statements(path, section):
                 yield " ".join(statement)
                 statement = []
     fail(f"{path} has no {section} section")
+
+
+def def_design(path):
+    with open(need(path)) as handle:
+        for line in handle:
+            if line.startswith("DESIGN "):
+                return line.split()[1]
+            if line.startswith("COMPONENTS"):
+                break
+    fail(f"{path} has no DESIGN line")
 
 
 def def_header(path):
@@ -363,7 +374,7 @@ def blend(xs, ys, values, x, y):
             + (1 - tx) * ty * values[(xs[i0], ys[j1])] + tx * ty * values[(xs[i1], ys[j1])])
 
 
-def draw(path, box, points, full_scale_v, cell_um, zoom, marks=()):
+def draw(path, box, points, full_scale_v, cell_um, zoom, title, notes, marks=()):
     """Draw the worst drop in each square of cell_um, with marks as (x, y, rgb, size)."""
     x0, y0, x1, y1 = box
     columns = int(math.ceil((x1 - x0) / cell_um))
@@ -399,7 +410,9 @@ def draw(path, box, points, full_scale_v, cell_um, zoom, marks=()):
                 for ex, ey in ((dx, dy), (dy, dx)):
                     if 0 <= px + ex < width and 0 <= py + ey < height:
                         pixels[py + ey][3 * (px + ex):3 * (px + ex) + 3] = rgb
-    write_png(path, width, height, pixels)
+    if any(value is None for row in filled for value in row):
+        notes = list(notes) + ["Black squares hold no pins."]
+    framed(path, pixels, width, height, full_scale_v, SUPPLY_V, title, notes)
 
 
 # Hot spots
@@ -491,10 +504,16 @@ def main():
     parser.add_argument("--unit-run", required=True, help="the top's whole sign-off run folder")
     parser.add_argument("--sources", required=True, help="the tile's power sources (TOML)")
     parser.add_argument("--bumps", required=True, help="the top's power sources (TOML)")
+    parser.add_argument("--tile-run-name", help="the tile's run in the maps' titles, by default its folder's name")
+    parser.add_argument("--unit-run-name", help="the top's run in the maps' titles, by default its folder's name")
     parser.add_argument("--cell", default="vix_tile")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    tile_run_name = args.tile_run_name or os.path.basename(os.path.abspath(args.tile_run))
+    unit_run_name = args.unit_run_name or os.path.basename(os.path.abspath(args.unit_run))
+    run_line = (f"Run {tile_run_name}" if tile_run_name == unit_run_name
+                else f"Tile run {tile_run_name}, top run {unit_run_name}")
 
     # Read the tile's layout, the top's placement and the feed points
     tile_def = f"{args.tile_run}/layout/final.def"
@@ -504,6 +523,7 @@ def main():
     core = def_rows(tile_def, tile_units)
     tile_stripes = def_stripes(tile_def, tile_units)
     unit_units, unit_die = def_header(unit_def)
+    unit_design = def_design(unit_def)
     placed = instances_of(unit_def, unit_units, args.cell)
     print(f"ir_instances: {len(placed)} instances of {args.cell} in {unit_def}")
     feeds = read_sources(args.sources, "M6")
@@ -582,8 +602,14 @@ def main():
                                     tile_drop, top_drop)
             box = (origin[0], origin[1], origin[0] + size[0], origin[1] + size[1])
             marks = [(*to_unit(fx, fy, origin, size), (0, 0, 0), 1) for fx, fy in feeds[rail]]
-            marks.append((ux, uy, (255, 255, 255), 4))
-            draw(f"{args.out}/{instance}_{rail}.png", box, points, LIMIT_PCT / 100.0 * SUPPLY_V, 0.54, 3, marks)
+            marks.append((ux, uy, (255, 255, 255), 7))
+            title = [f"{instance} {rail} static IR drop at {SCALE:g} times power-virus power, tile and top",
+                     f"Bound {bound_pct:.3f}% ({1000 * bound_v:.2f} mV of {SUPPLY_V:g} V), map's worst "
+                     f"{estimate_pct:.3f}% ({1000 * total:.2f} mV) at ({ux:.2f}, {uy:.2f}) um", run_line]
+            notes = [f"Red is the {LIMIT_PCT:g}% limit and above. The bound is the tile's worst plus the worst feed.",
+                     "Black dots are the feed points, and the white cross is the map's worst point."]
+            draw(f"{args.out}/{instance}_{rail}.png", box, points, LIMIT_PCT / 100.0 * SUPPLY_V, 0.54, 5,
+                 title, notes, marks)
             rows.append({
                 "instance": instance, "rail": rail, "orientation": origin[2],
                 "worst_pct": f"{estimate_pct:.3f}", "bound_pct": f"{bound_pct:.3f}", "limit_pct": f"{LIMIT_PCT:.1f}",
@@ -605,7 +631,12 @@ def main():
         writer.writeheader()
         writer.writerows(rows)
     for rail in RAILS:
-        draw(f"{args.out}/unit_{rail}.png", unit_die, unit_points[rail], LIMIT_PCT / 100.0 * SUPPLY_V, 1.08, 2)
+        worst = max(unit_points[rail], key=lambda point: point[2])
+        title = [f"{unit_design} {rail} static IR drop at {SCALE:g} times power-virus power, tiles included",
+                 f"Worst {1000 * worst[2]:.2f} mV ({100 * worst[2] / SUPPLY_V:.3f}% of {SUPPLY_V:g} V) at "
+                 f"({worst[0]:.2f}, {worst[1]:.2f}) um", run_line]
+        draw(f"{args.out}/unit_{rail}.png", unit_die, unit_points[rail], LIMIT_PCT / 100.0 * SUPPLY_V, 1.08, 2,
+             title, [f"Red is the {LIMIT_PCT:g}% limit and above."])
 
     print(f"ir_instances: {checked_links} M7 links check the feed voltages, worst mismatch {worst_link_uv:.1f} uV")
     print(f"{'instance':10} {'rail':4} {'orient':6} {'map %':>7} {'bound %':>8} {'limit %':>7} "

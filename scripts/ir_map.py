@@ -3,13 +3,14 @@
 
 import argparse
 import csv
-import struct
 import sys
-import zlib
+
+from ir_picture import colour, framed
 
 SUPPLY_V = 0.7
 SCALE = 1.25
 LIMIT_PCT = 3.0
+MAP_WIDTH_PX = 800
 
 
 def read_rail(path, rail):
@@ -34,32 +35,8 @@ def read_rail(path, rail):
     return points
 
 
-def write_png(path, width, height, pixels):
-    """Write an RGB picture with no library."""
-    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
-
-
-def colour(fraction):
-    """Blue at no drop, through green and yellow, to red at the scale's top."""
-    fraction = max(0.0, min(1.0, fraction))
-    stops = [(0.0, (20, 30, 140)), (0.35, (20, 170, 90)), (0.7, (240, 210, 30)), (1.0, (220, 30, 30))]
-    for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):
-        if fraction <= high:
-            t = (fraction - low) / (high - low)
-            return tuple(int(a + (b - a) * t) for a, b in zip(low_rgb, high_rgb))
-    return stops[-1][1]
-
-
-def draw(points, path, full_scale_v, cell_um):
-    """Draw the worst drop in each square of cell_um, four pixels a side."""
+def draw(points, path, full_scale_v, cell_um, title, notes):
+    """Draw the worst drop in each square of cell_um, scaled to about MAP_WIDTH_PX across."""
     xs = [p[1] for p in points]
     ys = [p[2] for p in points]
     x0, y0 = min(xs), min(ys)
@@ -71,20 +48,23 @@ def draw(points, path, full_scale_v, cell_um):
         row = rows - 1 - int((y - y0) / cell_um)
         if worst[row][column] is None or drop > worst[row][column]:
             worst[row][column] = drop
-    zoom = 4
+    zoom = max(1, round(MAP_WIDTH_PX / columns))
     pixels = []
     for row in worst:
         line = []
         for value in row:
             line.extend(((0, 0, 0) if value is None else colour(value / full_scale_v)) * zoom)
         pixels.extend([line] * zoom)
-    write_png(path, columns * zoom, rows * zoom, pixels)
+    if any(value is None for row in worst for value in row):
+        notes = list(notes) + ["Black squares hold no pins."]
+    framed(path, pixels, columns * zoom, rows * zoom, full_scale_v, SUPPLY_V, title, notes)
 
 
 def main():
     parser = argparse.ArgumentParser(description="IR maps at 1.25 times power-virus power")
-    parser.add_argument("--level", action="append", nargs=3, metavar=("NAME", "IR_FOLDER", "LIMIT_PCT"), required=True,
-                        help="a level's sign-off ir folder and its share of the drop at virus power")
+    parser.add_argument("--level", action="append", nargs=4, metavar=("NAME", "IR_FOLDER", "LIMIT_PCT", "RUN_NAME"),
+                        required=True, help="a level's sign-off ir folder, its share of the drop at virus power "
+                        "and the name of the run for the maps' titles")
     parser.add_argument("--out", required=True, help="folder for the maps and the summary")
     parser.add_argument("--cell-um", type=float, default=1.0)
     args = parser.parse_args()
@@ -93,15 +73,21 @@ def main():
     total_pct = {"VDD": 0.0, "VSS": 0.0}
     failed = False
     lines = []
-    for name, folder, limit in args.level:
+    for name, folder, limit, run_name in args.level:
         for rail in ("VDD", "VSS"):
             points = read_rail(f"{folder}/{rail}.voltage.csv", rail)
             worst = max(points, key=lambda p: p[3])
             at_virus_pct = 100.0 * worst[3] / SUPPLY_V
             scaled_pct = SCALE * at_virus_pct
             total_pct[rail] += scaled_pct
+            title = [f"{name} {rail} static IR drop at {SCALE:g} times power-virus power",
+                     f"Worst {1000 * SCALE * worst[3]:.2f} mV ({scaled_pct:.3f}% of {SUPPLY_V:g} V) at "
+                     f"({worst[1]:.2f}, {worst[2]:.2f}) um, {at_virus_pct:.3f}% at virus power",
+                     f"Run {run_name}"]
+            notes = [f"Red is the level's share of the limit, {SCALE * float(limit):.2f}% at {SCALE:g} times "
+                     f"virus power, and above."]
             draw([(i, x, y, SCALE * d) for i, x, y, d in points], f"{args.out}/{name}_{rail}.png",
-                 SCALE * float(limit) / 100.0 * SUPPLY_V, args.cell_um)
+                 SCALE * float(limit) / 100.0 * SUPPLY_V, args.cell_um, title, notes)
             state = "PASS" if at_virus_pct <= float(limit) else "FAIL"
             failed |= state == "FAIL"
             lines.append(f"{state} {name} {rail}: worst {1000 * worst[3]:.2f} mV ({at_virus_pct:.3f}%) at virus power, "
