@@ -6,17 +6,40 @@ These pictures are generated. ``vix_unit_place.png`` and
 the tile flow's picture of the routed tile (``flow/tile/image.tcl``). Copy them
 here again after a layout run that changes them.
 
-``vix_tile_VDD.png`` and ``vix_tile_VSS.png`` are the tile's static drop maps
-at 1.25 times power-virus power, drawn by ``make ir-maps``
-(``scripts/ir_map.py``) from the tile's whole sign-off run. Blue is no drop
-and red is the tile's share of the limit, 1.0% at 1.25 times virus power.
+The IR pictures are static drop maps at 1.25 times power-virus power. Each
+title names the level or tile instance, the rail and the load, gives the worst
+drop in mV and in percent of the 0.7 V supply, and names the sign-off run that
+the map was read from. The colour scale beside the map runs from blue at no
+drop to red at the full scale in the table, in mV and in percent. Drops above
+the full scale stay red, and black squares hold no pins.
 
-``vix_unit_VDD.png`` and ``vix_unit_VSS.png`` are the top level's maps, drawn
-the same way from the top's whole sign-off run, with red at the top's share,
-2.0% at 1.25 times virus power. The tiles show as their pin points.
+=========================  =================================================  ===================
+Picture                    Map                                                Full scale
+=========================  =================================================  ===================
+``vix_tile_VDD.png``,      the tile, from its own whole sign-off run          1.00% (7.0 mV), the
+``vix_tile_VSS.png``       (``scripts/ir_map.py``)                            tile's share
+``vix_unit_VDD.png``,      the top level, from its own whole sign-off run,    2.00% (14.0 mV), the
+``vix_unit_VSS.png``       with the tiles as their pin points                 top's share
+                           (``scripts/ir_map.py``)
+``ir_worst_instance.png``  the tile instance and rail with the highest        3.00% (21.0 mV), the
+                           bound, the tile's drop plus the top's drop at      limit
+                           that instance's feed points
+                           (``scripts/ir_instances.py``), with the feed
+                           points as black dots and the worst point as a
+                           white cross
+=========================  =================================================  ===================
 
-``ir_worst_instance.png`` is the map of the tile instance and rail with the
-highest drop at 1.25 times virus power, the tile's drop plus the top's drop at
-that instance's feed points, copied by ``make ir-image``
-(``scripts/ir_instances.py``). Red is the 3% limit, the black dots are the
-feed points and the white cross is the worst point.
+``make ir-image`` runs ``make ir-maps`` and copies these five pictures here.
+The committed ones were read from the whole sign-off runs of
+``signoff-closure-1`` and made by the command below, with ``IR_TILE_RUN`` and
+``IR_UNIT_RUN`` set to that run's ``build/signoff/vix_tile`` and
+``build/signoff/vix_unit`` folders.
+
+.. code-block:: text
+
+   make ir-image IR_RUN_NAME=signoff-closure-1
+
+To map another run, such as an ECO's sign-off, you point ``IR_TILE_RUN`` and
+``IR_UNIT_RUN`` at its folders, give its name in ``IR_RUN_NAME`` and an output
+folder of its own in ``IR_OUT``, and run ``make ir-maps``. Without
+``IR_RUN_NAME`` the titles name each run by its folder.

@@ -74,9 +74,9 @@ ASAP7 platform.
 | `make reset-spread` | The reset runs with each reset synchronizer a cycle late in turn; `make reset-spread-selftest` shows the port check failing on a tile eight cycles late |
 | `make store-overflow-selftest` | Shows the store buffer assertion firing on a copy of the tile with a compaction register |
 | `make check-clock-tile`, `make check-clock-unit` | Skew and clock slew at every tree pin of each level, both modes at SS, TT and FF |
-| `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs, with a map and a figure for each tile instance and rail in `build/ir/ir_instances.tsv` |
+| `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs, with a map and a figure for each tile instance and rail in `build/ir/ir_instances.tsv`; `IR_TILE_RUN`, `IR_UNIT_RUN`, `IR_RUN_NAME` and `IR_OUT` choose the runs, the run name in the maps' titles and the output folder |
 | `make ir-maps-selftest` | Shows that the per-instance check fails on an instance over 3% and on a missing rail |
-| `make ir-image` | Copies the worst instance's map to `doc/images/ir_worst_instance.png` |
+| `make ir-image` | Copies the level maps and the worst instance's map to `doc/images/` |
 | `make views`, `make check-views` | The hand-off views of both levels in `build/views/`, and their read-back against the routed layouts |
 | `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
 | `make workload-power` | Power of the virus and sustained workloads at both levels by the sign-off power check, with each run's activity, into `build/power/workload_power.tsv`; `make workload-power-selftest` shows it failing on a bad report |
