@@ -242,3 +242,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``ir-images-1``
+     - tile and top
+     - the IR pictures of ``signoff-closure-1`` redrawn with titles and colour scales, figures unchanged
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

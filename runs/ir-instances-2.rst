@@ -7,7 +7,8 @@ bound is the tile's worst drop plus the top's worst drop at that instance's
 feed points, at 1.25 times virus power (list pattern 2) against the 3% limit.
 The maps are ``build/ir/u_tile_K_RAIL.png``, and the worst one is committed as
 ``doc/images/ir_worst_instance.png``. Every instance passes, and no strap or
-via was added.
+via was added. That picture was later redrawn with a title and a colour scale
+from the same figures (``ir-images-1``).
 
 
 ========  ====  =========  ======  =======================  ================  ===============================
