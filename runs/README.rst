@@ -245,6 +245,12 @@ run timed. Each run has a record beside this file.
    * - ``eco-formal-1``
      - job controller, ECO 1
      - proof of the job cycle counter by k-induction, PASS, and its selftest on a wrapping counter
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - ``ir-images-1``
      - tile and top
      - the IR pictures of ``signoff-closure-1`` redrawn with titles and colour scales, figures unchanged
