@@ -43,6 +43,8 @@ $(ECO_SYNTH_BUILD)/$(UNIT_TOP).v: $(ECO_SYNTH_BUILD)/synth.stamp
 	  $(call run_unit_synthesis,tools/synth_tile.tcl,$(UNIT_TILE_MASTER),$(ECO_SYNTH_BUILD)/synth.log)
 	@cat $(ECO_SYNTH_BUILD)/$(UNIT_TOP).counts
 
+ifneq ($(UNIT_BUILD),$(ECO_BUILD))
+
 # Layout of the ECO
 # The stages start from the routed top that make unit builds, and never
 # rebuild it.
@@ -106,18 +108,23 @@ endef
 $(eval $(call eco_round,1,1_edit,2_repair,3_route,0))
 $(eval $(call eco_round,2,3_route,4_repair,5_route,1))
 
-# Final layout, netlist and parasitics
-# The release's own final script writes them, from the ECO's last stage.
+endif
+
+# Final layout and its checks
+# The release's own rules write the final layout, stream it and check it,
+# in a second make with the top's build folder set to the ECO's. That make
+# leaves the rules above out, so that it only reads the last round.
 ECO_FINAL_SOURCE := 5_route
-$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/$(ECO_FINAL_SOURCE).odb FORCE
-	$(call stage_stamp,$< flow/unit/final.tcl flow/unit/report.tcl $(UNIT_SDC),$(UNIT_FINAL_SETTINGS))
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
-	@echo "final layout of the ECO"
-	UNIT_BUILD=$(ECO_BUILD) UNIT_FINAL_SOURCE=$(ECO_FINAL_SOURCE) \
-	  $(call run_unit_layout,flow/unit/final.tcl,$(ECO_BUILD)/final.log)
-	@grep -E "^final: " $(ECO_BUILD)/final.log
-
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb ;
+ECO_MAKE = $(MAKE) --no-print-directory UNIT_BUILD=$(ECO_BUILD) UNIT_FINAL_SOURCE=$(ECO_FINAL_SOURCE) \
+  SCAN_BUILD=$(ECO_BUILD)/scan VIEWS_BUILD=$(ECO_BUILD)/views REPORTS_BUILD=$(ECO_BUILD)/reports
+ECO_CHECKS := final-unit gds-unit flat-unit check-final-unit check-clock-unit scan-sim-unit \
+  $(ECO_BUILD)/$(UNIT_TOP)_route.png
+.PHONY: eco eco-layout eco-final
+eco-layout: $(ECO_BUILD)/$(ECO_FINAL_SOURCE).odb
+eco-final: eco-layout
+	$(ECO_MAKE) final-unit gds-unit
+eco: eco-layout
+	$(ECO_MAKE) $(ECO_CHECKS)
 
 include eco/formal/formal.mk
+

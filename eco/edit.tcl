@@ -124,7 +124,7 @@ foreach inst $new_registers {
     }
   }
   if {$true_net eq ""} {
-    set inverter [add_cell "eco1_count_$bit" INVx1_ASAP7_75t_R [list A [list new [$qn_net getName]] Y [list new "eco1_count_$bit"]]]
+    set inverter [add_cell "eco1_count_$bit" INVx1_ASAP7_75t_R [list A [list new [$qn_net getName]] Y [list new "eco1_count_${bit}_net"]]]
     lappend new_cells $inverter
     set true_net [[$inverter findITerm Y] getNet]
   }
@@ -145,12 +145,12 @@ set hold_qn [list inst [[start_cell u_register_block.start_hold_q] getName] QN]
 set alive_qn [list inst [[start_cell u_register_block.u_core_alive_sync.stage_q\[1\]] getName] QN]
 set done_qn [list inst [[start_cell u_register_block.u_status_sync.stage_q\[1\]\[2\]] getName] QN]
 set register_reset [list inst u_register_reset_sync.u_bypass Y]
-lappend new_cells [add_cell eco1_read_seen NOR2x1_ASAP7_75t_R [list A $alive_qn B $done_qn Y {new eco1_read_seen}]]
-lappend new_cells [add_cell eco1_read_high NOR3x1_ASAP7_75t_R [list A {port csr_addr[7]} B {port csr_addr[6]} C {port csr_addr[5]} Y {new eco1_read_high}]]
-lappend new_cells [add_cell eco1_read_low NOR2x1_ASAP7_75t_R [list A {port csr_write} B {port csr_addr[2]} Y {new eco1_read_low}]]
-lappend new_cells [add_cell eco1_read_request AND4x1_ASAP7_75t_R [list A $register_reset B {port csr_req} C $ack_qn D $hold_qn Y {new eco1_read_request}]]
-lappend new_cells [add_cell eco1_read_word AND5x1_ASAP7_75t_R [list A {new eco1_read_seen} B {new eco1_read_high} C {new eco1_read_low} D {port csr_addr[4]} E {port csr_addr[3]} Y {new eco1_read_word}]]
-lappend new_cells [add_cell eco1_read_select AND2x2_ASAP7_75t_R [list A {new eco1_read_request} B {new eco1_read_word} Y {new eco1_read_select}]]
+lappend new_cells [add_cell eco1_read_seen NOR2x1_ASAP7_75t_R [list A $alive_qn B $done_qn Y {new eco1_read_seen_net}]]
+lappend new_cells [add_cell eco1_read_high NOR3x1_ASAP7_75t_R [list A {port csr_addr[7]} B {port csr_addr[6]} C {port csr_addr[5]} Y {new eco1_read_high_net}]]
+lappend new_cells [add_cell eco1_read_low NOR2x1_ASAP7_75t_R [list A {port csr_write} B {port csr_addr[2]} Y {new eco1_read_low_net}]]
+lappend new_cells [add_cell eco1_read_request AND4x1_ASAP7_75t_R [list A $register_reset B {port csr_req} C $ack_qn D $hold_qn Y {new eco1_read_request_net}]]
+lappend new_cells [add_cell eco1_read_word AND5x1_ASAP7_75t_R [list A {new eco1_read_seen_net} B {new eco1_read_high_net} C {new eco1_read_low_net} D {port csr_addr[4]} E {port csr_addr[3]} Y {new eco1_read_word_net}]]
+lappend new_cells [add_cell eco1_read_select AND2x2_ASAP7_75t_R [list A {new eco1_read_request_net} B {new eco1_read_word_net} Y {new eco1_read_select_net}]]
 
 # OR the count into each read data input
 # The old multiplexer stays, since word 6 already reads 0 through it. Each
@@ -163,9 +163,9 @@ for {set bit 0} {$bit < 32} {incr bit} {
   $d_pin disconnect
   lappend changed_nets $old_net
   set name "eco1_read_data_$bit"
-  set gate [add_cell $name AO21x1_ASAP7_75t_R [list A1 {new eco1_read_select} A2 [list new [dict get $count_bits $bit]] \
-    B [list new [$old_net getName]] Y [list new $name]]]
-  $d_pin connect [$block findNet $name]
+  set gate [add_cell $name AO21x1_ASAP7_75t_R [list A1 {new eco1_read_select_net} A2 [list new [dict get $count_bits $bit]] \
+    B [list new [$old_net getName]] Y [list new ${name}_net]]]
+  $d_pin connect [$block findNet ${name}_net]
   lappend new_cells $gate
   dict set beside $gate $flop
 }
@@ -186,11 +186,11 @@ if {$leaf_driver eq ""} {
   error "eco: no driver on the clock net [$leaf_net getName]"
 }
 set parent_net [[$leaf_driver findITerm A] getNet]
-set leaf_buffer [add_cell eco1_clock_leaf [[$leaf_driver getMaster] getName] [list A [list new [$parent_net getName]] Y {new eco1_clock_leaf}]]
+set leaf_buffer [add_cell eco1_clock_leaf [[$leaf_driver getMaster] getName] [list A [list new [$parent_net getName]] Y {new eco1_clock_leaf_net}]]
 lappend new_cells $leaf_buffer
-[$block findNet eco1_clock_leaf] setSigType CLOCK
+[$block findNet eco1_clock_leaf_net] setSigType CLOCK
 foreach inst $new_registers {
-  [$inst findITerm CLK] connect [$block findNet eco1_clock_leaf]
+  [$inst findITerm CLK] connect [$block findNet eco1_clock_leaf_net]
 }
 puts "eco: clock leaf from [$parent_net getName], beside [$leaf_driver getName] ([[$leaf_driver getMaster] getName])"
 

@@ -111,3 +111,54 @@ reason = "test_mode passes each reset pin around its synchronizer while scanning
 what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "registers are 32 bits wide and the interface ignores the byte offset within one"
+
+# ECO 1 on the routed top of release 1.0
+[frozen]
+start = "build/vix_unit/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "eco1_clock_leaf",
+  "u_job_control.cycles_q[0]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[1]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[2]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[3]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[4]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[5]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[6]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[7]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[8]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[9]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[10]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[11]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[12]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[13]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[14]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[15]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[16]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[17]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[18]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[19]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[20]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[21]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[22]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[23]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[24]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[25]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[26]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[27]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[28]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[29]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[30]$_SDFFE_PP0P_",
+  "u_job_control.cycles_q[31]$_SDFFE_PP0P_",
+]
+reason = "the tree gains one leaf buffer, eco1_clock_leaf, beside the job controller's own leaf and fed from the same net, and the 32 registers of the job cycle count that it alone clocks; no start cell of the tree is moved, resized or removed"
+
+# cells that the ECO adds: 209 from the patched synthesis and the read term, with room for repair (doc/plan.rst)
+[[goal]]
+figure = "cells_added"
+max = 299
+
+# no start cell moves
+[[goal]]
+figure = "cells_moved"
+max = 0
