@@ -78,3 +78,80 @@ timing-reports-selftest: $(REPORTS_BUILD)/summary.tsv
 timing-excerpt: $(REPORTS_BUILD)/summary.tsv scripts/timing_excerpt.tcl
 	tclsh scripts/timing_excerpt.tcl $(REPORTS_BUILD) $(REPORTS_BUILD)/excerpt.txt
 	@cat $(REPORTS_BUILD)/excerpt.txt
+
+# Path of a tile instance in both views
+# One path of the tile is reported alone and in one instance of the flat
+# unit, each with its level's sign-off constraints, and the two are compared
+# pin by pin. The default is the worst flat path at SS. Both reports run on
+# every call, since the path is given by settings and not by files. Point
+# TRACE_TILE_BUILD and TRACE_UNIT_BUILD at other layouts to compare those.
+TRACE_BUILD := $(REPORTS_BUILD)/trace
+TRACE_INSTANCE ?= u_tile_4
+TRACE_FROM ?= u_frontier.step_hit[4]$$_SDFF_PP0_/CLK
+TRACE_TO ?= u_store.port_data_q[31]$$_DFF_P_/D
+TRACE_MODE ?= func
+TRACE_CORNER ?= SS
+TRACE_TILE_BUILD ?= $(TILE_BUILD)
+TRACE_UNIT_BUILD ?= $(UNIT_BUILD)
+
+.PHONY: path-compare path-compare-selftest
+path-compare: $(TRACE_BUILD)/compare.tsv
+
+# $(call path_report,LEVEL,REPORT,TO)
+path_report = TRACE_LEVEL=$(1) TRACE_MODE=$(TRACE_MODE) TRACE_CORNER=$(TRACE_CORNER) \
+  TRACE_LIBS="$(strip $(call kit_libs,$(TRACE_CORNER)))" TRACE_FROM='$(TRACE_FROM)' TRACE_TO='$(or $(3),$(TRACE_TO))' \
+  TRACE_OUT=$(2) SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1
+tile_path_inputs = TRACE_ODB=$(TRACE_TILE_BUILD)/final.odb TRACE_SPEF=$(TRACE_TILE_BUILD)/final.spef \
+  TRACE_SDC=constraints/$(TILE_TOP).$(TRACE_MODE).sdc
+
+$(TRACE_BUILD)/tile.rpt: $(TRACE_TILE_BUILD)/final.odb $(TRACE_TILE_BUILD)/final.spef scripts/path_report.tcl FORCE
+	@mkdir -p $(@D)
+	@echo "path report of $(TILE_TOP) alone, $(TRACE_MODE) mode at $(TRACE_CORNER)"
+	@$(call path_report,tile,$@) $(tile_path_inputs) $(call run_layout,scripts/path_report.tcl,$(TRACE_BUILD)/tile.log)
+	@grep "^path report: slack" $(TRACE_BUILD)/tile.log
+
+$(TRACE_BUILD)/flat.rpt: $(TRACE_UNIT_BUILD)/final.v $(TRACE_UNIT_BUILD)/final.spef $(TRACE_TILE_BUILD)/final.v \
+  $(TRACE_TILE_BUILD)/final.spef scripts/path_report.tcl FORCE
+	@mkdir -p $(@D)
+	@echo "path report of $(TRACE_INSTANCE) in the flat $(UNIT_TOP), $(TRACE_MODE) mode at $(TRACE_CORNER)"
+	@$(call path_report,flat,$@) TRACE_TOP=$(UNIT_TOP) TRACE_NETLIST=$(TRACE_UNIT_BUILD)/final.v \
+	  TRACE_SPEF=$(TRACE_UNIT_BUILD)/final.spef TRACE_SDC=constraints/$(UNIT_TOP).$(TRACE_MODE).sdc \
+	  TRACE_TILE_MASTER=$(UNIT_TILE_MASTER) TRACE_INSTANCE=$(TRACE_INSTANCE) \
+	  TRACE_TILE_NETLIST=$(TRACE_TILE_BUILD)/final.v TRACE_TILE_SPEF=$(TRACE_TILE_BUILD)/final.spef \
+	  $(call run_layout,scripts/path_report.tcl,$(TRACE_BUILD)/flat.log)
+	@grep "^path report: slack" $(TRACE_BUILD)/flat.log
+
+$(TRACE_BUILD)/compare.tsv: $(TRACE_BUILD)/tile.rpt $(TRACE_BUILD)/flat.rpt scripts/path_compare.tcl
+	tclsh scripts/path_compare.tcl $(TRACE_BUILD)/tile.rpt $(TRACE_BUILD)/flat.rpt $(TRACE_INSTANCE) $@ \
+	  > $(TRACE_BUILD)/compare.log 2>&1 || $(call show_failure,$(TRACE_BUILD)/compare.log)
+	@cat $(TRACE_BUILD)/compare.log
+
+# Show that the comparison fails on a missing report, on views that part
+# and on a path that does not exist
+# The parted view is the flat report without the path's endpoint. No path
+# runs from the frontier's register to the reset synchronizer.
+TRACE_BAD := $(TRACE_BUILD)/selftest
+TRACE_NO_PATH_TO := u_reset_sync.stage_q[0]$$_DFF_P_/D
+path-compare-selftest: $(TRACE_BUILD)/compare.tsv
+	@rm -rf $(TRACE_BAD)
+	@mkdir -p $(TRACE_BAD)
+	@if tclsh scripts/path_compare.tcl $(TRACE_BAD)/tile.rpt $(TRACE_BUILD)/flat.rpt $(TRACE_INSTANCE) \
+	    $(TRACE_BAD)/missing.tsv > $(TRACE_BAD)/missing.log 2>&1; then \
+	  cat $(TRACE_BAD)/missing.log; echo "the comparison passed a missing report"; exit 1; fi
+	@grep -q "tile.rpt is missing" $(TRACE_BAD)/missing.log \
+	  || { cat $(TRACE_BAD)/missing.log; echo "the comparison failed for another cause"; exit 1; }
+	@awk '{line[NR] = $$0} /data arrival time/ && !end {end = NR - 1} \
+	  END {for (number = 1; number <= NR; number++) if (number != end) print line[number]}' \
+	  $(TRACE_BUILD)/flat.rpt > $(TRACE_BAD)/parted.rpt
+	@if tclsh scripts/path_compare.tcl $(TRACE_BUILD)/tile.rpt $(TRACE_BAD)/parted.rpt $(TRACE_INSTANCE) \
+	    $(TRACE_BAD)/parted.tsv > $(TRACE_BAD)/parted.log 2>&1; then \
+	  cat $(TRACE_BAD)/parted.log; echo "the comparison passed views that part"; exit 1; fi
+	@grep -q "the views part at point" $(TRACE_BAD)/parted.log \
+	  || { cat $(TRACE_BAD)/parted.log; echo "the comparison failed for another cause"; exit 1; }
+	@if $(call path_report,tile,$(TRACE_BAD)/no_path.rpt,$(TRACE_NO_PATH_TO)) $(tile_path_inputs) \
+	    $(call layout_command,scripts/path_report.tcl) > $(TRACE_BAD)/no_path.log 2>&1; then \
+	  tail -n 5 $(TRACE_BAD)/no_path.log; echo "the path report found a path that does not exist"; exit 1; fi
+	@grep -q "path report: no path from" $(TRACE_BAD)/no_path.log \
+	  || { tail -n 20 $(TRACE_BAD)/no_path.log; echo "the path report failed for another cause"; exit 1; }
+	@grep -h "^path compare: .* is missing\|^path compare: the views part\|path report: no path" $(TRACE_BAD)/*.log
+	@echo "the path comparison fails on a missing report, on views that part and on a path that does not exist as expected"

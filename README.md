@@ -79,6 +79,7 @@ ASAP7 platform.
 | `make ir-image` | Copies the worst instance's map to `doc/images/ir_worst_instance.png` |
 | `make views`, `make check-views` | The hand-off views of both levels in `build/views/`, and their read-back against the routed layouts |
 | `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
+| `make path-compare` | One path of the tile reported alone and in one tile instance of the flat unit, and compared pin by pin into `build/reports/trace/compare.tsv`; set `TRACE_FROM`, `TRACE_TO` (a `$` in a pin name is written `$$`), `TRACE_INSTANCE`, `TRACE_MODE` and `TRACE_CORNER`, by default the worst flat path at SS; `make path-compare-selftest` shows it failing on a missing report, on views that part and on a path that does not exist |
 | `make workload-power` | Power of the virus and sustained workloads at both levels by the sign-off power check, with each run's activity, into `build/power/workload_power.tsv`; `make workload-power-selftest` shows it failing on a bad report |
 | `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, and the hand-off views, reports and workload power; `SIGNOFF_FLAGS=--record` or `--release` is passed to both whole runs |
 | `signoff run signoff/vix_tile.toml` | Sign-off of the tile, then `signoff/vix_unit.toml` for the top |
