@@ -242,3 +242,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``flat-trace-1``
+     - tile and flat
+     - the worst flat path traced pin by pin; two gates slower flat by a delay term that the router's timer picks by instance name
+     - +35.6 (the path, tile alone), +15.4 (the path, flat)
+     - --
+     - --
+     - --
+     - --
+     - --
