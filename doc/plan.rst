@@ -359,3 +359,84 @@ interface specification only. Its runs are listed in
 ``doc/design_review.rst`` against the findings they cover. The run
 ``+test=sustained`` measures throughput and ``+test=virus`` gives the activity
 for power and IR drop.
+
+ECO 1: job cycle count
+----------------------
+
+Release 1.1 adds ``CYCLES`` at 0x18, the ``clk`` cycles of the last job
+(``doc/interface.rst``). It is made as a functional ECO on the routed top of
+release 1.0, whose RTL and scripts stay as they are, so that make still
+builds that release. The tiles are unchanged.
+
+Logic
+~~~~~
+
+The job controller gets a 32-bit counter on ``clk``. It clears at the edge
+that takes a start, counts at every later edge while the job state is not
+idle, up to and including the edge that sets DONE, and then holds, so it is
+still while the synchronized DONE is up. It saturates at all ones. The
+register block reads it at word 6 behind that DONE, the same qualified
+crossing as ``TOTAL``. ``eco/eco1_rtl.patch`` holds the change, and
+``make eco-src`` applies it, with the testbench patch, to a copy under
+``build/eco/src``.
+
+Netlist edit
+~~~~~~~~~~~~
+
+The patched RTL is synthesized as the release's top is (``make eco-synth``).
+``eco/eco_cells.py`` takes from it the 32 new registers and the gates of their
+fan-in cones. A cone ends at a register or a named cell that the routed top
+already holds, or at a port, and the edit connects to that cell's net in the
+database. Gates that synthesis names by number are copied under new names.
+The read data path is not taken from the patched netlist, because every bit
+of ``csr_rdata_q`` has a new next-state function there, and copying those
+cones would replace the whole read multiplexer. Address word 6 already reads
+0 through the old multiplexer, so one term is ORed into each ``csr_rdata_q``
+input instead: an AO21 beside each register, whose AND input is a decode of a
+read of word 6 while the synchronized DONE is seen, built from the register
+block's own registers and the port buffers. The new registers hang from a
+leaf buffer of their own, of the master of the job controller's leaf and fed
+from the same net, and follow ``u_job_control.state_q[0]`` in the top's first
+``clk`` chain.
+
+=====================================  =====
+Cells of the edit                      Count
+=====================================  =====
+Counter registers (scan flops)         32
+Gates of their cones                   138
+Read decode                            6
+OR gates at ``csr_rdata_q``            32
+Clock leaf buffer                      1
+Total                                  209
+=====================================  =====
+
+The top grew from 13,697 cells after synthesis to 20,414 placed, 1.49 times,
+through its trees, port and hold buffers and repair. The same growth on the
+209 cells of the edit allows at most 311 added cells, which is the ECO's goal
+on ``cells_added`` in ``signoff/vix_unit_eco1.toml``. No start cell may move.
+
+Layout procedure
+~~~~~~~~~~~~~~~~
+
+``make eco`` runs the stages below on ``build/vix_unit/final.odb`` and never
+rebuilds it. Each stage is a script in ``eco/`` and saves a database.
+
+1. ``edit.tcl`` takes the fill out, adds the cells and the read term, the
+   clock leaf and the chain, places each new cell at the mean place of the
+   cells that it is wired to (each OR gate at its register) and legalizes
+   them with every start cell locked.
+2. ``repair.tcl`` repairs slew, setup and hold with every start cell and
+   every start net that the edit left alone held, so only new cells and the
+   nets that they touch change.
+3. ``route.tcl`` destroys the wires of every changed net, routes them
+   incrementally, checks antennas, checks the routing and fills the rows
+   again.
+4. A second round repeats 2 and 3, with the fill taken out again and the
+   repair timed on the extracted wires of the first.
+5. The release's own final stage writes the layout and its parasitics, and
+   the release's checks run on it: flat timing in both modes at SS and FF,
+   the clock checks at every corner, the floorplan check and the scan flush.
+
+The first round's estimate from the placement gave the counter's carry chain
+54 ps of setup slack, and routed it missed by 29 ps. The second round,
+repaired on the extracted wires, brings it to +25.8 ps.

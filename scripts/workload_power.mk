@@ -15,16 +15,19 @@ $(foreach pattern,$(VIRUS_PATTERNS),$(eval POWER_WINDOW_pattern$(pattern) := vir
 # The configuration is the level's own with the measurement limits in place
 # of the locked ones. The top counts each tile with the tile's power under the
 # same workload, so the tile must be measured first.
-# $(call power_run,LEVEL,WORKLOAD)
+# A fourth argument names another configuration of the level, such as the
+# ECO's, whose runs are kept under that name.
+# $(call power_run,LEVEL,WORKLOAD[,CONFIG_NAME])
 define power_run
-	@echo "workload power: $(1) under $(POWER_RUN_$(2))"
+	@echo "workload power: $(or $(3),$(1)) under $(POWER_RUN_$(2))"
 	$(PYTHON) scripts/workload_power.py config --level $(1) --run "$(POWER_RUN_$(2))" --window $(POWER_WINDOW_$(2)) \
+	  $(if $(3),--config signoff/$(3).toml) \
 	  $(if $(filter vix_unit,$(1)),--tile-report $(POWER_BUILD)/vix_tile.$(2)/report.json) \
-	  --out $(POWER_BUILD)/$(1).$(2).toml
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(POWER_BUILD)/$(1).$(2).toml --only power -j $(THREADS) \
-	  --out $(POWER_BUILD)/$(1).$(2) > $(POWER_BUILD)/$(1).$(2).log 2>&1 \
-	  || $(call show_failure,$(POWER_BUILD)/$(1).$(2).log)
-	@grep -E "power|SIGNOFF" $(POWER_BUILD)/$(1).$(2).log
+	  --out $(POWER_BUILD)/$(or $(3),$(1)).$(2).toml
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(POWER_BUILD)/$(or $(3),$(1)).$(2).toml --only power -j $(THREADS) \
+	  --out $(POWER_BUILD)/$(or $(3),$(1)).$(2) > $(POWER_BUILD)/$(or $(3),$(1)).$(2).log 2>&1 \
+	  || $(call show_failure,$(POWER_BUILD)/$(or $(3),$(1)).$(2).log)
+	@grep -E "power|SIGNOFF" $(POWER_BUILD)/$(or $(3),$(1)).$(2).log
 
 endef
 
@@ -38,6 +41,18 @@ workload-power:
 	$(PYTHON) scripts/workload_power.py summary --out $(POWER_BUILD)/workload_power.tsv \
 	  $(foreach workload,virus sustained,$(foreach level,vix_tile vix_unit,$(workload)=$(POWER_BUILD)/$(level).$(workload)))
 	@column -t -s "$$(printf '\t')" $(POWER_BUILD)/workload_power.tsv
+
+# Both workloads on the ECO's top, each tile counted with its release power
+# under the same workload, which make workload-power measures first.
+.PHONY: workload-power-eco
+workload-power-eco:
+	@mkdir -p $(POWER_BUILD)
+	@for workload in virus sustained; do [ -s $(POWER_BUILD)/vix_tile.$$workload/report.json ] \
+	  || { echo "the tile's $$workload power is missing: run make workload-power first"; exit 1; }; done
+	$(foreach workload,virus sustained,$(call power_run,vix_unit,$(workload),vix_unit_eco1))
+	$(PYTHON) scripts/workload_power.py summary --out $(POWER_BUILD)/workload_power_eco.tsv \
+	  $(foreach workload,virus sustained,$(workload)=$(POWER_BUILD)/vix_unit_eco1.$(workload))
+	@column -t -s "$$(printf '\t')" $(POWER_BUILD)/workload_power_eco.tsv
 
 # Show that the table fails on a missing figure and on a low annotated share
 POWER_BAD := tests/cases/workload_power_bad

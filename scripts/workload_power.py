@@ -19,7 +19,7 @@ def fail(message):
 
 def write_config(args):
     # Swap the locked limits for the measurement ones
-    source = Path(f"signoff/{args.level}.toml")
+    source = Path(args.config or f"signoff/{args.level}.toml")
     locked = f'"signoff/{args.level}.limits.toml"'
     text = source.read_text()
     if text.count(locked) != 1:
@@ -124,6 +124,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     config = commands.add_parser("config")
     config.add_argument("--level", required=True)
+    config.add_argument("--config", help="configuration to measure, default signoff/LEVEL.toml")
     config.add_argument("--run", required=True)
     config.add_argument("--window", required=True)
     config.add_argument("--tile-report")
