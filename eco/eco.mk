@@ -128,3 +128,4 @@ eco: eco-layout
 
 include eco/formal/formal.mk
 
+include eco/xcheck.mk
