@@ -478,7 +478,8 @@ ir-image: ir-maps
 # Each whole run empties its own folder under build/signoff, so the levels
 # run one after the other, the tile first, since the top's run reads its
 # verdict.
-# SIGNOFF_FLAGS passes --record or --release to both whole runs.
+# SIGNOFF_FLAGS passes --record or --release to every whole run. The ECO is
+# built and signed off last, on the release's routed top.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck
@@ -489,6 +490,7 @@ signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest c
 	$(MAKE) views check-views check-views-selftest
 	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
 	$(MAKE) workload-power workload-power-selftest
+	$(MAKE) eco-signoff
 include scripts/workload_power.mk
 include eco/eco.mk
 include flow/views.mk

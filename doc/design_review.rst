@@ -312,3 +312,73 @@ project's own checks, which ``make signoff`` also runs.
        check that.
      - ``core_reset`` and ``reg_reset``. The mutant is now caught
        (``bench-2``).
+
+Review of ECO 1
+---------------
+
+The plan's section on ECO 1, the job cycle count, was reviewed against the
+statement of work, the interface of release 1.0 and the top's RTL and
+sign-off configuration. The register's behaviour held in every case worked
+through: DONE rising, a start after DONE, a core reset just after DONE, a
+start while busy, a cancelled start, the first access after each reset, and
+both resets. The faults were in the layout procedure and in verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The plan routed and filled before it repaired timing. Fill takes every
+       free site, so a hold buffer added afterwards has no legal site and its
+       nets stay unrouted, and routing again changes the parasitics that the
+       repair timed.
+     - medium
+     - Each round takes the fill out, edits or repairs with every start cell
+       locked, destroys the wires of the changed nets and routes them
+       incrementally, checks antennas, fills again and is timed on its
+       extracted wires. A second round repairs on the first round's
+       extraction.
+     - ``make eco`` (``eco/edit.tcl``, ``eco/repair.tcl``,
+       ``eco/route.tcl``), sign-off's ``frozen``, ``placement`` and
+       ``routing`` on the ECO (``eco-layout-1``)
+   * - 14
+     - Repair limited to the touched nets misses hold that moves elsewhere.
+       The new registers load the ``clk`` tree at the left end, and the
+       router moves neighbouring wires and clock trunks, so capture clocks
+       shift on paths that the ECO never touched. Release 1.0 had +8.1 ps of
+       sign-off hold and +5.7 ps flat at FF.
+     - medium
+     - The new registers hang from a leaf buffer of their own. After routing
+       every endpoint is timed flat in both modes at SS and FF by the
+       release's flat timing, and the clock checks run at every corner.
+     - ``make eco`` (flat timing and ``check-clock-unit`` on
+       ``build/eco``), sign-off's ``slack`` and ``clocks`` on the ECO
+       (``eco-layout-1``)
+   * - 15
+     - Copying the changed registers' fan-in cones takes the whole read
+       multiplexer, since every bit of ``csr_rdata_q`` gets a new next-state
+       function. That sweeps and replaces about 1,000 cells along the spine
+       and turns each one into a removed start cell.
+     - medium
+     - Address 0x18 already reads 0, so the old multiplexer stays. One AO21
+       beside each ``csr_rdata_q`` register ORs in a read of word 6, the
+       synchronized DONE and the counter bit. No start cell is removed.
+     - sign-off's ``equiv`` against the resynthesized patched RTL and ``rtl``
+       against the patched RTL, register by register, and ``frozen``
+       (``eco-layout-1``)
+   * - 16
+     - Saturation needs 2\ :sup:`32` cycles and the longest bench job runs
+       about 2,300, so bits 12 to 31 never change in simulation and the
+       saturation logic is never exercised.
+     - low
+     - Saturation, hold while DONE is up and the increment are proved on the
+       job controller by k-induction on smtbmc with z3. The interface and
+       this table say that the bench checks the count below 2\ :sup:`12`
+       cycles only.
+     - ``make eco-formal`` and ``make eco-formal-selftest``
+       (``eco-formal-1``), every bench run that reaches DONE

@@ -50,6 +50,11 @@ check bench make bench
 signoff_check function-unit signoff/vix_unit.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-unit-function
 signoff_check function-tile signoff/vix_tile.toml --only lock,design,bench -j 4 --out build/signoff/ci-tile-function
 
+# ECO 1: function checks of the patched RTL, and the counter's proof
+check eco-src make eco-src
+signoff_check function-eco signoff/vix_unit_eco1.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-eco-function
+check eco-formal make eco-formal eco-formal-selftest
+
 # Tile flow through placement, equivalence, floorplan check, early sign-off
 check tile-flow make ci-tile
 check power-sources make check-power-sources

@@ -8,11 +8,11 @@ gds = "build/vix_tile/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/vix_tile.func.sdc"]
+sdc = ["constraints/vix_tile.func.sdc", "constraints/vix_tile.context.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vix_tile.shift.sdc"]
+sdc = ["constraints/vix_tile.shift.sdc", "constraints/vix_tile.context.sdc"]
 
 # scan added by the layout flow
 [[inserted]]
