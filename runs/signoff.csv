@@ -21,7 +21,7 @@ vix_tile,exceptions,7
 vix_tile,hold_slack_ns,0.008128
 vix_tile,max_delays_ns,1.25
 vix_tile,period_ns,1.25
-vix_tile,power_mw,3.62873
+vix_tile,power_mw,3.71794
 vix_tile,setup_slack_ns,0.038159
 vix_tile,synth_cells,11443
 vix_tile,timed_endpoints,9893
