@@ -74,17 +74,22 @@ $(ECO_BUILD)/1_edit.odb: $(ECO_BUILD)/edit.stamp
 
 # Repair, route and fill
 # The repair keeps every start cell and every start net that the edit left
-# alone. The hold margin is that of the top's global route. The setup
-# margin keeps the new counter, whose carry chain is the longest new path,
-# well clear of the slow corner once it is routed.
+# alone. The setup margin keeps the new counter, whose carry chain is the
+# longest new path, well clear of the slow corner once it is routed. The
+# hold margin is 15 ps, since sign-off's extraction read the new scan hop
+# from the last counter bit 5 ps shorter than the flow's at FF, where a
+# 10 ps margin left it +2.3 ps.
 ECO_SETUP_MARGIN := 30
-ECO_HOLD_MARGIN := $(UNIT_GRT_HOLD_MARGIN)
-ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) UNIT_HOLD_REPAIR_OPTIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN UNIT_ROUTE_ITERATIONS UNIT_FILL_CELLS
+ECO_HOLD_MARGIN := 15
+ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN UNIT_ROUTE_ITERATIONS UNIT_FILL_CELLS
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
-# Two rounds of repair and route
-# The first repairs on wires estimated from the placement, the second on
-# the extracted wires of the first. Each round routes only what it changed.
+# Three rounds of repair and route
+# The first repairs on wires estimated from the placement, the later ones on
+# the extracted wires of the round before. A round's own new nets are timed
+# without wire until the next round extracts them, so the third catches
+# what the second's repairs cost once routed. Each round routes only what it
+# changed.
 # $(call eco_round,ROUND,SOURCE,REPAIRED,ROUTED,EXTRACT)
 define eco_round
 $$(ECO_BUILD)/repair_$(1).stamp: $$(ECO_BUILD)/$(2).odb FORCE
@@ -107,6 +112,7 @@ $$(ECO_BUILD)/$(4).odb: $$(ECO_BUILD)/route_$(1).stamp
 endef
 $(eval $(call eco_round,1,1_edit,2_repair,3_route,0))
 $(eval $(call eco_round,2,3_route,4_repair,5_route,1))
+$(eval $(call eco_round,3,5_route,6_repair,7_route,1))
 
 endif
 
@@ -114,7 +120,7 @@ endif
 # The release's own rules write the final layout, stream it and check it,
 # in a second make with the top's build folder set to the ECO's. That make
 # leaves the rules above out, so that it only reads the last round.
-ECO_FINAL_SOURCE := 5_route
+ECO_FINAL_SOURCE := 7_route
 ECO_MAKE = $(MAKE) --no-print-directory UNIT_BUILD=$(ECO_BUILD) UNIT_FINAL_SOURCE=$(ECO_FINAL_SOURCE) \
   SCAN_BUILD=$(ECO_BUILD)/scan VIEWS_BUILD=$(ECO_BUILD)/views REPORTS_BUILD=$(ECO_BUILD)/reports
 ECO_CHECKS := final-unit gds-unit flat-unit check-final-unit check-clock-unit scan-sim-unit \

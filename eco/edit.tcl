@@ -196,24 +196,28 @@ puts "eco: clock leaf from [$parent_net getName], beside [$leaf_driver getName] 
 
 # Stitch the new registers into the job controller's clk chain
 # They follow the neighbour register, in bit order, and the register that
-# followed it now follows the last new one. Hold buffers on the old hop
-# stay in front of the first new register.
+# followed it now follows the last new one. The hold buffers of the old hop
+# stay in front of that register, whose clock comes through a clock gate
+# later than the new leaf's.
 set enable_net [[$neighbour findITerm SE] getNet]
-set previous [[$neighbour findITerm QN] getNet]
+set neighbour_net [[$neighbour findITerm QN] getNet]
 set next_si {}
-set nets [list $previous]
+set hop_head {}
+set nets [list [list $neighbour_net ""]]
 while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
+  set nets [lassign $nets entry]
+  lassign $entry net head
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set load [$iterm getInst]
+    set this_head [expr {$head eq "" ? $iterm : $head}]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend next_si $iterm
-      set previous $net
+      lappend hop_head $this_head
     } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
-      lappend nets [[$load findITerm Y] getNet]
+      lappend nets [list [[$load findITerm Y] getNet] $this_head]
     }
   }
 }
@@ -221,19 +225,22 @@ if {[llength $next_si] != 1} {
   error "eco: [$neighbour getName] feeds [llength $next_si] scan inputs"
 }
 set follower [[$next_si getInst] getName]
+set hop_head [lindex $hop_head 0]
 set ordered [lsort -command {apply {{a b} {
   regexp {cycles_q\[([0-9]+)\]} [$a getName] -> bit_a
   regexp {cycles_q\[([0-9]+)\]} [$b getName] -> bit_b
   expr {$bit_a - $bit_b}
 }}} $new_registers]
+set previous $neighbour_net
 foreach inst $ordered {
   [$inst findITerm SE] connect $enable_net
   [$inst findITerm SI] connect $previous
   set previous [[$inst findITerm QN] getNet]
 }
-$next_si disconnect
-$next_si connect $previous
-lappend changed_nets $enable_net
+$hop_head disconnect
+$hop_head connect $previous
+lappend changed_nets $enable_net $neighbour_net
+puts "eco: the hop into the follower keeps its [expr {[$hop_head getInst] eq [$next_si getInst] ? 0 : 1}] buffer chain"
 
 # Write the chain list with the new registers after the neighbour
 set chains [open $::env(ECO_START_CHAINS)]

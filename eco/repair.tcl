@@ -64,10 +64,12 @@ foreach net [$block getNets] {
 puts "eco: [llength $start_names] start cells and [llength $kept_nets] start nets held"
 
 # Repair slew, setup and hold on what the edit changed
+# Hold is padded on every new end under the margin. Since the start nets are
+# held, that can only add buffers on the nets that the ECO made.
 set before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again {*}$::env(UNIT_HOLD_REPAIR_OPTIONS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
 detailed_placement
 check_placement -verbose
 foreach net $kept_nets {
