@@ -49,7 +49,7 @@ vix_unit,hold_slack_ns,0.008082
 vix_unit,max_delays_ns,16.25
 vix_unit,period_ns,1.25
 vix_unit,positions_per_cycle_per_width,8
-vix_unit,power_mw,33.7275
+vix_unit,power_mw,34.4412
 vix_unit,setup_slack_ns,0.067626
 vix_unit,synth_cells,13697
 vix_unit,timed_endpoints,21884
