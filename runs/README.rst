@@ -269,3 +269,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``tile-context-1``
+     - tile and top
+     - the tile's sign-off with 30 fF on every output, as the unit loads them; whole runs of both levels, SIGNOFF PASS
+     - +38.2 (tile), +67.6 (top)
+     - 0
+     - +8.1 (tile), +8.1 (top)
+     - 0
+     - 0
+     - 2,092 (tile), 2,877 (top without tiles)
