@@ -21,6 +21,8 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
 	done
 	@sha256sum $(ECO_PATCHES) > $@
 
+ifneq ($(UNIT_BUILD),$(ECO_BUILD))
+
 # Patched synthesis
 # The patched top is synthesized as the release's top is, with the tile
 # boxed. Its netlist is the source of the new cells and the netlist that
@@ -42,8 +44,6 @@ $(ECO_SYNTH_BUILD)/$(UNIT_TOP).v: $(ECO_SYNTH_BUILD)/synth.stamp
 	  SYNTH_SDC=$(UNIT_SDC) SDC_SCAN_FREE=0 \
 	  $(call run_unit_synthesis,tools/synth_tile.tcl,$(UNIT_TILE_MASTER),$(ECO_SYNTH_BUILD)/synth.log)
 	@cat $(ECO_SYNTH_BUILD)/$(UNIT_TOP).counts
-
-ifneq ($(UNIT_BUILD),$(ECO_BUILD))
 
 # Layout of the ECO
 # The stages start from the routed top that make unit builds, and never

@@ -89,7 +89,9 @@ proc start_cell {plain} {
 }
 
 # Add the counter's registers and gates from the patched netlist
-# Registers go in as their scan twins, as the scan swap did for the rest.
+# Registers go in as their scan twins, as the scan swap did for the rest,
+# with the bit index escaped as the database keeps every other register's
+# name, so that the DEF and the netlist name them alike.
 source $::env(ECO_CELLS)
 set new_cells {}
 set new_registers {}
@@ -99,7 +101,7 @@ foreach entry $eco_registers {
   if {$twin eq ""} {
     error "eco: $master of $name has no scan twin"
   }
-  set inst [add_cell $name $twin $connections]
+  set inst [add_cell [string map {[ \\[ ] \\]} $name] $twin $connections]
   lappend new_cells $inst
   lappend new_registers $inst
 }
@@ -113,7 +115,7 @@ puts "eco: [llength $new_registers] registers and [llength $eco_gates] gates fro
 # The scan flops give QN, and the cone inverts it where it needs the count.
 set count_bits {}
 foreach inst $new_registers {
-  regexp {cycles_q\[([0-9]+)\]} [$inst getName] -> bit
+  regexp {cycles_q\\?\[([0-9]+)\\?\]} [$inst getName] -> bit
   set qn_net [[$inst findITerm QN] getNet]
   set true_net ""
   foreach iterm [$qn_net getITerms] {
@@ -227,8 +229,8 @@ if {[llength $next_si] != 1} {
 set follower [[$next_si getInst] getName]
 set hop_head [lindex $hop_head 0]
 set ordered [lsort -command {apply {{a b} {
-  regexp {cycles_q\[([0-9]+)\]} [$a getName] -> bit_a
-  regexp {cycles_q\[([0-9]+)\]} [$b getName] -> bit_b
+  regexp {cycles_q\\?\[([0-9]+)\\?\]} [$a getName] -> bit_a
+  regexp {cycles_q\\?\[([0-9]+)\\?\]} [$b getName] -> bit_b
   expr {$bit_a - $bit_b}
 }}} $new_registers]
 set previous $neighbour_net
