@@ -86,7 +86,7 @@ In normal operation a job runs as follows.
    port and the B segment into its load B port. Collect each lane's records
    from its store port.
 5. ``STATUS.DONE`` rises when every lane has written its last record and
-   ``BUSY`` falls. Read ``LANE_COUNT`` and ``TOTAL``.
+   ``BUSY`` falls. Read ``LANE_COUNT``, ``TOTAL`` and ``CYCLES``.
 
 The lists must be strictly increasing and ``na + nb`` must be below
 2\ :sup:`32`. With lists that break either rule the records and bounds are
@@ -213,6 +213,76 @@ edge that ends cycle ``t``, the record is on the port in cycle ``t + 8`` or
 earlier. For an edge record the count starts from the later of the beats that
 hold the lane's last element of A and its last element of B.
 
+Job cycle count
+~~~~~~~~~~~~~~~
+
+``CYCLES`` gives the length of the last job in ``clk`` cycles. It counts the
+rising edges of ``clk`` after the edge at which the core takes the start, up to
+and including the edge at which the core sets DONE. The count stops at
+0xFFFFFFFF, which a job reaches after about 5.4 s.
+
+Both edges follow from events at the ports, and all the edges below are rising
+edges of ``clk``.
+
+* The core takes the start at the third edge after the rising edge of
+  ``reg_clk`` that ends the cycle in which ``csr_ack`` acknowledges the start
+  write. It takes it at the fourth when the request synchronizer resolves late,
+  which it can only do when the two clock edges fall close together.
+* DONE is set at the fifth edge after the last lane with elements finishes. A
+  lane with an empty segment always finishes before that lane.
+* A lane finishes at the edge after its last merge step or at the edge after
+  its last store transfer, whichever is later.
+* A job with ``na`` and ``nb`` both 0 has no lane work, and ``CYCLES`` reads 56.
+
+A lane merges its segment in steps, at most one at each edge. A step retires
+the next positions of the segment in merged order, up to ``MERGE_WIDTH`` (8)
+of them, and stops at the first position that the lane has not yet settled.
+The lane settles a position only from elements that it accepted at earlier
+edges, and only once it has accepted the position's own element:
+
+* an element of A once the lane has accepted its whole B segment, or holds an
+  element of B that is equal or greater,
+* an element of B once the lane has accepted its whole A segment, or holds an
+  element of A that is greater.
+
+The lane holds an element from the edge that accepts it until the step that
+retires it. A step that retires an element of A with an equal element in the
+lane's own B segment forms a record beat at the next edge. When the lane's
+``EDGES`` bit is 1, the lane makes one more step for the edge record once every
+position is retired, and that step forms a beat as well. The lane makes no
+step at an edge if, counting up to the edge before, it has formed two beats
+more than its store port has transferred.
+
+With ``store_ready`` held high a lane never waits for its store port. A lane
+that holds at most eight positions after its last load beat retires them at
+the next edge, so it finishes two edges after that beat unless a store
+transfer comes later. The testbench checks ``CYCLES`` against these rules for
+every job that it runs to DONE, and all its jobs take fewer than 2\ :sup:`15`
+cycles. The saturation, the hold while DONE is 1 and the step of one at each
+edge are proved on the job controller (``make eco-formal``).
+
+``CYCLES`` reads as follows when requests or resets meet a job.
+
+=======================================  ===============================================
+Event                                    ``CYCLES`` reads
+=======================================  ===============================================
+Start while busy                         The running job's count once it sets DONE. The
+                                         ignored start changes nothing.
+Core reset in mid-job or after DONE      0 from 4 ``reg_clk`` cycles after the reset
+                                         takes effect, until a later job sets DONE.
+Register reset in mid-job                0 until the job sets DONE, then the job's whole
+                                         count, which the core keeps counting through
+                                         the reset.
+Both resets in mid-job                   0 once both have ended, until a later job sets
+                                         DONE.
+Start cancelled by a core reset          0 until a later job sets DONE.
+Start cancelled by a register reset      From the second access after the reset, the
+                                         count of the job before it if that job set
+                                         DONE, and 0 otherwise.
+First access after a core reset          0 until a later job sets DONE.
+First access after a register reset      0, or the value that the second access reads.
+=======================================  ===============================================
+
 Register port
 -------------
 
@@ -238,6 +308,8 @@ Address        Register     Access  Reset   Contents
 0x10           TOTAL        R       0       Sum of the eight lane counts, when DONE is 1.
 0x14           EDGES        R       0       Bit ``k``: lane ``k`` writes an edge record
                                             (bits 6:0), when PARTITIONED is 1.
+0x18           CYCLES       R       0       ``clk`` cycles of the job, when DONE is 1.
+                                            New in release 1.1.
 0x20 + 4k      LANE_COUNT   R       0       Records written by lane ``k``, when DONE is 1.
 0x40 + 16k     A_BEGIN      R       0       ``i(k)``, when PARTITIONED is 1.
 0x44 + 16k     A_END        R       0       ``i(k+1)``, when PARTITIONED is 1.
@@ -246,8 +318,8 @@ Address        Register     Access  Reset   Contents
 =============  ===========  ======  ======  ====================================================
 
 While PARTITIONED is 0 the bounds and ``EDGES`` read 0, and while DONE is 0
-the counts read 0. These registers hold their values until the next start is
-acknowledged.
+the counts and ``CYCLES`` read 0. These registers hold their values until the
+next start is acknowledged.
 
 =================  ====================================================================
 STATUS bit         Meaning
@@ -269,7 +341,7 @@ Start while busy
 Status right after a start
    BUSY, PARTITIONED and DONE change in the cycle that acknowledges an accepted
    start. No read after that acknowledge shows the previous job's
-   PARTITIONED, DONE, bounds or counts.
+   PARTITIONED, DONE, bounds, counts or ``CYCLES``.
 
 Register writes during a job
    ``LEN_A`` and ``LEN_B`` are read-only while BUSY is 1, so a job keeps the
