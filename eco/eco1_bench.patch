@@ -58,7 +58,7 @@
      for (int p = 0; p < PORTS; p++) begin
        ready_seen[p] = job.beats[p] == 0;
      end
-@@ -1397,6 +1414,230 @@ module vix_unit_tb;
+@@ -1397,6 +1414,234 @@ module vix_unit_tb;
      end
    endtask
  
@@ -250,6 +250,7 @@
 +    logic [31:0] data;
 +    longint expected;
 +    bit either;
++    string note;
 +    expected = expected_cycles(either);
 +    csr_read_register(ADDR_CYCLES, data);
 +    job_cycles = data;
@@ -257,11 +258,14 @@
 +      return;
 +    end
 +    cycles_checks++;
-+    if (data !== 32'(expected) && !(either && data === 32'(expected + 1))) begin
-+      fault($sformatf("CYCLES reads %0d, expected %0d%s", data, expected,
-+                      either ? $sformatf(" or %0d", expected + 1) : ""));
++    note = "";
++    if (either) begin
++      note = $sformatf(" or %0d, the start being acknowledged at a clk edge", expected + 1);
 +    end
-+    $display("[%s] %s: CYCLES %0d%s", now_text(), job_label, data, either ? ", start acknowledged at a clk edge" : "");
++    if (data !== 32'(expected) && !(either && data === 32'(expected + 1))) begin
++      fault($sformatf("CYCLES reads %0d, expected %0d%s", data, expected, note));
++    end
++    $display("[%s] %s: CYCLES %0d, expected %0d%s", now_text(), job_label, data, expected, note);
 +    if (cycles_trace) begin
 +      trace_cycles(data);
 +    end
@@ -289,7 +293,7 @@
    // Wait for DONE and check everything the job left
    task automatic finish_job_checks(input int limit_reg_cycles);
      logic [31:0] status;
-@@ -1434,6 +1675,7 @@ module vix_unit_tb;
+@@ -1434,6 +1679,7 @@ module vix_unit_tb;
      if (data !== job.total) begin
        fault($sformatf("TOTAL reads %0d, expected %0d", data, job.total));
      end
@@ -297,7 +301,7 @@
    endtask
  
    function automatic int job_reg_cycle_limit();
-@@ -1733,6 +1975,7 @@ module vix_unit_tb;
+@@ -1733,6 +1979,7 @@ module vix_unit_tb;
      expect_register(ADDR_LEN_B, 32'h0, "LEN_B after reset");
      expect_register(ADDR_TOTAL, 32'h0, "TOTAL after reset");
      expect_register(ADDR_EDGES, 32'h0, "EDGES after reset");
@@ -305,7 +309,7 @@
      for (int k = 0; k < LANES; k++) begin
        expect_register(ADDR_LANE_COUNT + 8'(4 * k), 32'h0, "LANE_COUNT after reset");
        for (int field = 0; field < 4; field++) begin
-@@ -1750,7 +1993,7 @@ module vix_unit_tb;
+@@ -1750,7 +1997,7 @@ module vix_unit_tb;
      csr_write_register(ADDR_STATUS, 32'h7);
      csr_write_register(ADDR_TOTAL, 32'h55);
      csr_write_register(ADDR_EDGES, 32'h7F);
@@ -314,7 +318,7 @@
      csr_write_register(8'h1C, 32'hFFFF_FFFF);
      csr_write_register(8'hC0, 32'hFFFF_FFFF);
      csr_write_register(8'hFC, 32'hFFFF_FFFF);
-@@ -1762,7 +2005,7 @@ module vix_unit_tb;
+@@ -1762,7 +2009,7 @@ module vix_unit_tb;
      expect_register(ADDR_EDGES, 32'h0, "EDGES after a write");
      expect_register(ADDR_LANE_COUNT, 32'h0, "LANE_COUNT after a write");
      expect_register(bound_address(3, 2), 32'h0, "B_BEGIN after a write");
@@ -323,7 +327,7 @@
      expect_register(8'h1C, 32'h0, "unused address");
      expect_register(8'hC0, 32'h0, "unused address");
      expect_register(8'hFC, 32'h0, "unused address");
-@@ -1814,6 +2057,8 @@ module vix_unit_tb;
+@@ -1814,6 +2061,8 @@ module vix_unit_tb;
      end
      csr_read_register(ADDR_TOTAL, data);
      if (data !== '0) fault($sformatf("TOTAL reads %0d before DONE", data));
@@ -332,7 +336,7 @@
  
      // Lengths are read-only and a second start is ignored while busy
      old_na = job.na;
-@@ -1837,6 +2082,7 @@ module vix_unit_tb;
+@@ -1837,6 +2086,7 @@ module vix_unit_tb;
      wait_reg(60);
      expect_register(ADDR_STATUS, 32'h6, "STATUS after DONE and ignored starts");
      expect_register(ADDR_TOTAL, job.total, "TOTAL held after DONE");
@@ -340,7 +344,7 @@
      expect_register(bound_address(5, 3), job.b_end[5], "B_END held after DONE");
      expect_register(ADDR_LEN_A, old_na, "LEN_A after the job");
      if (probe_requests != requests_before) begin
-@@ -1853,6 +2099,7 @@ module vix_unit_tb;
+@@ -1853,6 +2103,7 @@ module vix_unit_tb;
      if (status[STATUS_DONE] === 1'b1 || (job_is_slow() && status[STATUS_PARTITIONED] === 1'b1)) begin
        fault($sformatf("STATUS %h right after a start shows the previous job", status));
      end
@@ -348,7 +352,7 @@
      job_steps(STEP_STREAM | STEP_FINISH);
  
      // A short job right after a long one
-@@ -1890,6 +2137,10 @@ module vix_unit_tb;
+@@ -1890,6 +2141,10 @@ module vix_unit_tb;
      if (data !== '0) begin
        fault($sformatf("TOTAL reads %h %s", data, when_text));
      end
@@ -359,7 +363,7 @@
    endtask
  
    task automatic wait_probe_outstanding();
-@@ -1915,6 +2166,7 @@ module vix_unit_tb;
+@@ -1915,6 +2170,7 @@ module vix_unit_tb;
      set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_SLOWEST, 100);
      prepare_job("reset over a probe");
      job_steps(STEP_START);
@@ -367,7 +371,7 @@
      wait_clk(30);
      wait_probe_outstanding();
      start_core_reset(CORE_RESET_CYCLES);
-@@ -1946,6 +2198,7 @@ module vix_unit_tb;
+@@ -1946,6 +2202,7 @@ module vix_unit_tb;
      prepare_job("reset in mid-stream");
      job_steps(STEP_START | STEP_STREAM);
      wait_clk(120);
@@ -375,7 +379,7 @@
      records_before = 0;
      for (int k = 0; k < LANES; k++) records_before += sink_taken[k];
      if (records_before == 0) fault("no records before the mid-stream reset");
-@@ -1963,6 +2216,7 @@ module vix_unit_tb;
+@@ -1963,6 +2220,7 @@ module vix_unit_tb;
        source_taken[LANES + k] = source_beats[LANES + k];
      end
      wait_core_reset_over();
@@ -383,7 +387,7 @@
      wait_clk(20);
      job_extra_beats = 1'b0;
      for (int k = 0; k < LANES; k++) source_enable[k] = 1'b0;
-@@ -1998,6 +2252,7 @@ module vix_unit_tb;
+@@ -1998,6 +2256,7 @@ module vix_unit_tb;
      expect_idle_after_core_reset("after a core reset following DONE");
      expect_register(ADDR_LEN_A, 32'd40, "LEN_A kept over the core reset");
      wait_core_reset_over();
@@ -391,7 +395,7 @@
      make_lists(500, 450, SHAPE_MIXED, 50);
      prepare_job("after the last core reset");
      job_steps(STEP_RUN);
-@@ -2057,6 +2312,7 @@ module vix_unit_tb;
+@@ -2057,6 +2316,7 @@ module vix_unit_tb;
      set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_SLOWEST, 100);
      prepare_job("register reset in partitioning");
      job_steps(STEP_START);
@@ -399,7 +403,7 @@
      wait_clk(40);
      reg_reset_pulse(REG_RESET_CYCLES);
      job_label = "after a register reset in partitioning";
-@@ -2070,6 +2326,7 @@ module vix_unit_tb;
+@@ -2070,6 +2330,7 @@ module vix_unit_tb;
      if (status[STATUS_BUSY] !== 1'b1 && status[STATUS_DONE] !== 1'b1) begin
        fault($sformatf("STATUS %h after a register reset does not show the running job", status));
      end
@@ -407,7 +411,7 @@
      job_steps(STEP_STREAM);
  
      // Reset in mid-stream, with a read held through it
-@@ -2096,6 +2353,16 @@ module vix_unit_tb;
+@@ -2096,6 +2357,16 @@ module vix_unit_tb;
      expect_register(ADDR_TOTAL, job.total, "TOTAL after a register reset");
      expect_register(ADDR_LANE_COUNT + 8'd28, job.count[7], "LANE_COUNT 7 after a register reset");
      expect_register(bound_address(2, 0), job.a_begin[2], "A_BEGIN 2 after a register reset");
@@ -424,15 +428,15 @@
  
      // Reset while a start is presented, held through the reset
      make_lists(600, 500, SHAPE_MIXED, 50);
-@@ -2131,6 +2398,7 @@ module vix_unit_tb;
+@@ -2130,6 +2401,7 @@ module vix_unit_tb;
+     wait_core_reset_over();
      while (reg_in_reset) @(posedge reg_clk);
      job_label = "after both resets";
++    expect_register(ADDR_CYCLES, 32'h0, "CYCLES in the first access once both resets ended");
      expect_register(ADDR_STATUS, 32'h0, "STATUS once both resets ended");
-+    expect_register(ADDR_CYCLES, 32'h0, "CYCLES once both resets ended");
      expect_register(ADDR_LEN_A, 32'h0, "LEN_A once both resets ended");
      make_lists(800, 820, SHAPE_INTERLEAVED, 50);
-     prepare_job("after both resets");
-@@ -2229,6 +2497,7 @@ module vix_unit_tb;
+@@ -2229,6 +2501,7 @@ module vix_unit_tb;
            fault("a start cancelled by the register reset began a job later");
          end
          $display("[%s] %s: cancelled, start %s", now_text(), job_label, acked ? "acknowledged" : "dropped");
@@ -440,7 +444,7 @@
          return;
        end
        job_active = 1'b1;
-@@ -2254,6 +2523,7 @@ module vix_unit_tb;
+@@ -2254,6 +2527,7 @@ module vix_unit_tb;
      if (status !== '0) begin
        fault($sformatf("STATUS %h after a core reset over the start", status));
      end
@@ -448,7 +452,7 @@
      requests_at_start = probe_requests;
      wait_reg(24);
      csr_read_register(ADDR_STATUS, status);
-@@ -2311,6 +2581,12 @@ module vix_unit_tb;
+@@ -2311,6 +2585,12 @@ module vix_unit_tb;
      $display("FIGURE match_latency_cycles %0d", worst_latency);
      $display("FIGURE sustained_start_ns %0.3f", (real'(window_first_edge) - 0.5) * clk_period_ns);
      $display("FIGURE sustained_end_ns %0.3f", (real'(window_last_edge) - 0.5) * clk_period_ns);
@@ -461,7 +465,7 @@
      if (positions_per_cycle < required) begin
        fault($sformatf("%0.2f positions per cycle over cycles %0d to %0d, below %0.0f", positions_per_cycle,
                        window_first_edge, window_last_edge, required));
-@@ -2435,6 +2711,7 @@ module vix_unit_tb;
+@@ -2435,6 +2715,7 @@ module vix_unit_tb;
      if ($value$plusargs("cases=%s", file)) begin
        case_file = file;
      end
@@ -469,7 +473,7 @@
      seed_streams(seed);
      test_rng = new(seed, 1000);
      list_rng = new(seed, 2000);
-@@ -2481,6 +2758,7 @@ module vix_unit_tb;
+@@ -2481,6 +2762,7 @@ module vix_unit_tb;
        $display("run %s: worst match latency %0d cycles over %0d records", test_name, worst_latency, latency_samples);
      end
      report_first_ready();
