@@ -242,3 +242,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``eco-bench-1``
+     - unit, ECO 1 sources
+     - RTL bench with the CYCLES checks in both simulators, coverage, mutants (30 of 30, 16 of 20)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
