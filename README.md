@@ -73,6 +73,7 @@ ASAP7 platform.
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make reset-spread` | The reset runs with each reset synchronizer a cycle late in turn; `make reset-spread-selftest` shows the port check failing on a tile eight cycles late |
 | `make store-overflow-selftest` | Shows the store buffer assertion firing on a copy of the tile with a compaction register |
+| `make eco-bench` | ECO 1: the patched copy of the sources from `make eco-src`, with every bench run in both simulators; `make eco-bench-selftest` shows the `CYCLES` check failing on counts one high and one low, and the reference model agreeing with a traced run |
 | `make check-clock-tile`, `make check-clock-unit` | Skew and clock slew at every tree pin of each level, both modes at SS, TT and FF |
 | `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs, with a map and a figure for each tile instance and rail in `build/ir/ir_instances.tsv` |
 | `make ir-maps-selftest` | Shows that the per-instance check fails on an instance over 3% and on a missing rail |
