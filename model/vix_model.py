@@ -187,22 +187,31 @@ def lane_finish_edge(job, lane, beat_edges, store_edges):
         if len(beat_edges[list_index]) != beats[list_index]:
             raise ModelError(f"lane {lane}: {len(beat_edges[list_index])} beats of list "
                              f"{'AB'[list_index]}, the segment needs {beats[list_index]}")
-    paired = set(segments[1])
-    paired = [value in paired for value in segments[0]]
+    b_values = set(segments[1])
+    paired = [value in b_values for value in segments[0]]
     edge_pending = lane < EDGES and job.edge_pair[lane]
     edge = min(edges[0] for edges in beat_edges if edges)
     limit = max(edges[-1] for edges in beat_edges if edges)
     limit = max([limit] + list(store_edges)) + sum(lengths) + 64
     retired = [0, 0]
+    taken = [0, 0]
     beat_entry = []
+    entered = 0
+    transferred = 0
     step_busy = False
 
     while True:
         # Take the beats accepted at this edge
-        taken = [sum(1 for accepted in beat_edges[k] if accepted <= edge) for k in range(2)]
+        for k in range(2):
+            while taken[k] < beats[k] and beat_edges[k][taken[k]] <= edge:
+                taken[k] += 1
         held = [min(LOAD_ELEMENTS * taken[k], lengths[k]) for k in range(2)]
         complete = [taken[k] == beats[k] for k in range(2)]
-        path = sum(1 for entry in beat_entry if entry <= edge) - sum(1 for sent in store_edges if sent <= edge)
+        while entered < len(beat_entry) and beat_entry[entered] <= edge:
+            entered += 1
+        while transferred < len(store_edges) and store_edges[transferred] <= edge:
+            transferred += 1
+        path = entered - transferred
         drained = all(complete) and retired == lengths
 
         # Finish once drained with nothing in the store path
