@@ -250,8 +250,8 @@ retires it. A step that retires an element of A with an equal element in the
 lane's own B segment forms a record beat at the next edge. When the lane's
 ``EDGES`` bit is 1, the lane makes one more step for the edge record once every
 position is retired, and that step forms a beat as well. The lane makes no
-step at an edge if, counting up to the edge before, it has formed two beats
-more than its store port has transferred.
+step at an edge if, by the edge before, it has formed at least two beats that
+its store port has not transferred.
 
 With ``store_ready`` held high a lane never waits for its store port. A lane
 that holds at most eight positions after its last load beat retires them at
