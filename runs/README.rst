@@ -251,6 +251,15 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``eco-bench-1``
+     - unit, ECO 1 sources
+     - RTL bench with the CYCLES checks in both simulators, coverage, mutants (30 of 30, 16 of 20)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - ``ir-images-1``
      - tile and top
      - the IR pictures of ``signoff-closure-1`` redrawn with titles and colour scales, figures unchanged
