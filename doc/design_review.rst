@@ -373,12 +373,12 @@ both resets. The faults were in the layout procedure and in verification.
        (``eco-layout-1``)
    * - 16
      - Saturation needs 2\ :sup:`32` cycles and the longest bench job runs
-       about 2,300, so bits 12 to 31 never change in simulation and the
-       saturation logic is never exercised.
+       21,224 (the long list of ``probe``), so bits 15 to 31 never change in
+       simulation and the saturation logic is never exercised.
      - low
      - Saturation, hold while DONE is up and the increment are proved on the
        job controller by k-induction on smtbmc with z3. The interface and
-       this table say that the bench checks the count below 2\ :sup:`12`
+       this table say that the bench checks the count below 2\ :sup:`15`
        cycles only.
      - ``make eco-formal`` and ``make eco-formal-selftest``
        (``eco-formal-1``), every bench run that reaches DONE
