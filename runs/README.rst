@@ -287,3 +287,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,092 (tile), 2,877 (top without tiles)
+   * - ``eco-layout-1``
+     - top, ECO 1
+     - the job cycle count added to the routed top in three rounds of repair and incremental route; 221 cells added, none moved
+     - +67.6 (sign-off), +45.3 (flow), +15.4 (flat)
+     - 0
+     - +7.9 (sign-off, FF), +5.4 (flat, FF)
+     - 0
+     - 0
+     - 2,906 (top without tiles)
