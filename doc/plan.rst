@@ -423,20 +423,25 @@ rebuilds it. Each stage is a script in ``eco/`` and saves a database.
 
 1. ``edit.tcl`` takes the fill out, adds the cells and the read term, the
    clock leaf and the chain, places each new cell at the mean place of the
-   cells that it is wired to (each OR gate at its register) and legalizes
-   them with every start cell locked.
-2. ``repair.tcl`` repairs slew, setup and hold with every start cell and
-   every start net that the edit left alone held, so only new cells and the
-   nets that they touch change.
+   cells that it is wired to (each OR gate beside its register) and
+   legalizes them with every start cell locked.
+2. ``repair.tcl`` takes the fill out and repairs slew, setup and hold with
+   every start cell and every start net that the edit left alone held, so
+   only new cells and the nets that they touch change. New ends are padded to
+   15 ps of hold, and the counter is repaired to 30 ps of setup.
 3. ``route.tcl`` destroys the wires of every changed net, routes them
    incrementally, checks antennas, checks the routing and fills the rows
    again.
-4. A second round repeats 2 and 3, with the fill taken out again and the
-   repair timed on the extracted wires of the first.
+4. Two more rounds repeat 2 and 3, each repaired on the extracted wires of
+   the round before, since a round's own repairs are timed without wire.
 5. The release's own final stage writes the layout and its parasitics, and
-   the release's checks run on it: flat timing in both modes at SS and FF,
-   the clock checks at every corner, the floorplan check and the scan flush.
+   the release's checks run on it: flat timing of every end in both modes at
+   SS, TT and FF, the clock checks at every corner, the floorplan check and
+   the scan flush.
 
-The first round's estimate from the placement gave the counter's carry chain
-54 ps of setup slack, and routed it missed by 29 ps. The second round,
-repaired on the extracted wires, brings it to +25.8 ps.
+The new registers take the neighbour's output directly, and the hold buffers
+of the old hop stay in front of the register that followed it, whose clock
+comes through a clock gate later than the new leaf's. The first round's
+estimate gave the counter's carry chain 54 ps of setup slack, and routed it
+missed by 29 ps. The later rounds bring it to +45 ps. ``runs/eco-layout-1.rst``
+gives the figures before and after.
