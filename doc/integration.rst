@@ -86,6 +86,28 @@ The Liberty views are written from the ``func`` constraints, with
 time your own drivers into these pins. Scan shift has no Liberty view. You
 time ``shift`` with the netlist, the SPEF and the ``shift`` SDC.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with ECO 1, the ``CYCLES`` register at 0x18
+(``doc/interface.rst``). It was made on the routed top, so the unit's pins,
+pin order, outline, rows, supply straps and bumps, and the tile and its views,
+are those of release 1.0. What changes for you:
+
+- The unit's netlists, SPEF and Liberty views. Rebuild the block's timing in
+  your flow with them. The unit has 221 more cells in its top (20,635 placed
+  without fill), and its worst hold at FF in sign-off is +7.9 ps against
+  +8.1 ps in release 1.0.
+- The GDS, whose layers up to M7 change around the register block and the
+  job controller at the left end. The LEF abstract is the same as release
+  1.0's.
+- The top's first ``clk`` scan chain, ``scan_in[32]`` to ``scan_out[32]``,
+  holds 1,516 flops instead of 1,484. Regenerate your test patterns for it.
+
+``make eco-signoff`` writes the views of release 1.1 into
+``build/eco/views/``, read back by the same check, and
+``doc/release_notes.rst`` says how to build each release's views.
+
 Timing models
 ~~~~~~~~~~~~~
 
