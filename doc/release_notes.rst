@@ -1,6 +1,88 @@
 fumarole-vix release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``CYCLES``, a read-only register at 0x18 that gives the
+``clk`` cycles of the last job, from the edge at which the core takes its
+start to the edge at which it sets DONE. The driver reads it with ``TOTAL``
+to report a job's throughput. The interface specification
+(``doc/interface.rst``) gives the count in port events and its value around
+resets, and the reference model gives it for every job.
+
+The change is ECO 1 on the routed top of release 1.0. The released RTL and
+scripts are unchanged, so the same commit still builds release 1.0. The RTL
+and testbench change is a patch in ``eco/``, the layout change is a scripted
+ECO in ``eco/`` on release 1.0's routed top, and the ECO is signed off by its
+own configuration, ``signoff/vix_unit_eco1.toml``, with the same limits and a
+``[frozen]`` table against release 1.0. The tile is unchanged.
+
+==========================  ==================================================
+Item                        Change
+==========================  ==================================================
+Registers                   ``CYCLES`` at 0x18, new
+Job controller              A 32-bit saturating counter on ``clk``
+Register block              Word 6 reads the counter while DONE is seen
+Top layout                  221 cells added (32 registers, 138 gates of their
+                            cones, 38 of the read term, a clock leaf and 12
+                            repair buffers), none moved or removed
+Scan                        The first top ``clk`` chain holds 1,516 flops
+Pins, outline, grid         Unchanged
+Tile                        Unchanged
+Tile sign-off               Times the tile with 30 fF on every output, as
+                            the unit loads them (``runs/tile-context-1.rst``)
+==========================  ==================================================
+
+Building each release
+---------------------
+
+Both releases build from the release 1.1 commit.
+
+============================================  ===================================================
+Command                                       Result
+============================================  ===================================================
+``make tile unit views``                      Release 1.0: the routed tile and top and their
+                                              hand-off views in ``build/views/``
+``make eco``                                  Release 1.1's top in ``build/eco/``, from
+                                              release 1.0's routed top, with its flat timing,
+                                              clock checks, floorplan check and scan flush
+``make eco-views``                            Release 1.1's hand-off views in
+                                              ``build/eco/views/``, read back. The tile's views
+                                              are those of release 1.0.
+``make eco-signoff``                          ``make eco``, the counter's proof, the four-state
+                                              runs on the ECO's netlist, the whole sign-off of
+                                              ``signoff/vix_unit_eco1.toml``, and the ECO's IR
+                                              maps, views, timing reports and workload power
+``make signoff``                              Both levels of release 1.0 and their sign-off,
+                                              then ``make eco-signoff``
+============================================  ===================================================
+
+Known limitations of release 1.1
+--------------------------------
+
+Those of release 1.0 below still hold, and these are added:
+
+* The testbench checks ``CYCLES`` exactly in every job that it runs to DONE,
+  and its jobs take at most 21,224 cycles, so it checks the count below
+  2\ :sup:`15` only. Saturation, the hold while DONE is up and the step of
+  one are proved on the job controller alone (``make eco-formal``). The read
+  of the count at 0x18 is covered by the bench and by sign-off's equivalence
+  checks, not by the proof.
+* The testbench's ``reg_clk`` always starts at the same phase, so it never
+  sees a start acknowledged at a ``clk`` edge or a late-resolving request
+  synchronizer, and no run cancels a start by a register reset after a job
+  has set DONE.
+* No mutant of the sign-off draw falls in the new count logic. The count's
+  own check was shown to fail on counts one high and one low
+  (``make eco-bench-selftest``).
+* Hold at FF is +7.9 ps in sign-off and +5.4 ps flat. Flat setup at SS,
+  +15.4 ps, rests on a delay term of the router's timer that depends on the
+  tile instance's name (``runs/flat-trace-1.rst``). OpenROAD's timer gives
+  the flat worst as +30.5 ps.
+* The tile's sign-off bounds the output loads that the unit gives, not the
+  input slews. Flat timing times the tile's inputs with the unit's wires.
+
 Release 1.0
 -----------
 

@@ -138,12 +138,16 @@ ECO_MAKE = $(MAKE) --no-print-directory UNIT_BUILD=$(ECO_BUILD) UNIT_FINAL_SOURC
   SCAN_BUILD=$(ECO_BUILD)/scan VIEWS_BUILD=$(ECO_BUILD)/views REPORTS_BUILD=$(ECO_BUILD)/reports
 ECO_CHECKS := final-unit gds-unit flat-unit check-final-unit check-clock-unit scan-sim-unit \
   $(ECO_BUILD)/$(UNIT_TOP)_route.png
-.PHONY: eco eco-layout eco-final
+.PHONY: eco eco-layout eco-final eco-views
 eco-layout: $(ECO_BUILD)/$(ECO_FINAL_SOURCE).odb
 eco-final: eco-layout
 	$(ECO_MAKE) final-unit gds-unit
 eco: eco-layout
 	$(ECO_MAKE) $(ECO_CHECKS)
+
+# Hand-off views of release 1.1, read back, in build/eco/views
+eco-views: eco-final
+	$(ECO_MAKE) views check-views
 
 # Sign-off of the ECO
 # The ECO's layout and its checks, the proof and the four-state runs on its
@@ -154,7 +158,8 @@ ECO_SIGNOFF_RUN := $(BUILD)/signoff/vix_unit_eco1
 eco-signoff: eco eco-formal eco-formal-selftest eco-xcheck eco-xcheck-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/vix_unit_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps IR_UNIT_RUN=$(ECO_SIGNOFF_RUN) IR_OUT=$(ECO_BUILD)/ir
-	$(ECO_MAKE) views check-views timing-reports
+	$(MAKE) eco-views
+	$(ECO_MAKE) timing-reports
 	$(MAKE) workload-power-eco
 
 include eco/formal/formal.mk
