@@ -54,3 +54,33 @@ vix_unit,setup_slack_ns,0.067626
 vix_unit,synth_cells,13697
 vix_unit,timed_endpoints,21884
 vix_unit,wire_length_um,457749
+vix_unit_eco1,bench_cycles,2271
+vix_unit_eco1,bench_first_ready_lane7_cycles,48
+vix_unit_eco1,bench_job_cycles,2195
+vix_unit_eco1,bench_job_positions_per_cycle,44.79
+vix_unit_eco1,bench_load_toggle_bits_per_beat,56
+vix_unit_eco1,bench_match_latency_cycles,3
+vix_unit_eco1,bench_merge_width,8
+vix_unit_eco1,bench_positions_per_cycle,64
+vix_unit_eco1,bench_sustained_end_ns,2636.88
+vix_unit_eco1,bench_sustained_start_ns,1356.88
+vix_unit_eco1,bench_virus_end_ns,2633.12
+vix_unit_eco1,bench_virus_load_busy_percent,100
+vix_unit_eco1,bench_virus_pattern,2
+vix_unit_eco1,bench_virus_start_ns,1038.12
+vix_unit_eco1,bench_virus_store_busy_percent,100
+vix_unit_eco1,bench_virus_window_cycles,1276
+vix_unit_eco1,cell_area_um2,2905.72
+vix_unit_eco1,core_area_um2,45787.6
+vix_unit_eco1,die_area_um2,45787.6
+vix_unit_eco1,excepted_endpoints,952
+vix_unit_eco1,exceptions,16
+vix_unit_eco1,hold_slack_ns,0.007885
+vix_unit_eco1,max_delays_ns,16.25
+vix_unit_eco1,period_ns,1.25
+vix_unit_eco1,positions_per_cycle_per_width,8
+vix_unit_eco1,power_mw,34.5044
+vix_unit_eco1,setup_slack_ns,0.067626
+vix_unit_eco1,synth_cells,14065
+vix_unit_eco1,timed_endpoints,22012
+vix_unit_eco1,wire_length_um,461985
