@@ -296,3 +296,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,906 (top without tiles)
+   * - ``eco-signoff-1``
+     - top, ECO 1
+     - whole sign-off of ``signoff/vix_unit_eco1.toml``, SIGNOFF PASS, 30 checks
+     - +67.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 2,906 (top without tiles)

@@ -10,11 +10,56 @@ frozen.
 
 ![Routed unit: eight tiles in two rows along the spine](doc/images/vix_unit_route.png)
 
-Both levels are signed off. Release 1.0 is commit 89d4b0f: a `make signoff`
-from a clean checkout of it, with the release bars, gave SIGNOFF PASS at the
-tile and at the top, and every project script passed (run `release-1`). The
-same layouts were first signed off in `signoff-closure-1`, whose figures the
-table gives. Nothing is open in `signoff/pending`.
+Release 1.0 is commit 89d4b0f: a `make signoff` from a clean checkout of it,
+with the release bars, gave SIGNOFF PASS at the tile and at the top, and every
+project script passed (run `release-1`). Release 1.1 adds the `CYCLES`
+register at 0x18 as ECO 1 on release 1.0's routed top. The ECO's own
+configuration, `signoff/vix_unit_eco1.toml`, gave SIGNOFF PASS
+(`eco-signoff-1`), and the whole runs of both levels of release 1.0 still pass
+(`tile-context-1`). Nothing is open in `signoff/pending`.
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1. The RTL and testbench change is a
+patch in `eco/` that make applies to a copy, so that the released RTL and
+scripts still build release 1.0, and the layout change is a scripted ECO in
+`eco/` on release 1.0's routed top: the counter's cells taken from the
+synthesized patch, one OR term in each read data input, a clock leaf of their
+own, three rounds of repair and incremental routing with every start cell
+locked, and the release's own flat timing, clock, floorplan and scan checks on
+the result. `doc/plan.rst` derives the ECO's cell budget, `doc/interface.rst`
+specifies the register, and `doc/release_notes.rst` says how to build each
+release and lists the known limitations.
+
+Each figure below names its run. The ECO's figures are on the layout that
+`make eco` builds at this commit, and the sign-off figures are in
+`runs/signoff.csv`.
+
+| Target | Specification | Measured, release 1.1 | Run | State |
+|---|---|---|---|---|
+| `CYCLES` | clk cycles from the start taken to DONE, exact in port events | checked in all 134 jobs that reach DONE, below 2^15 cycles; saturation, hold and step proved | `eco-bench-1`, `eco-formal-1` | met |
+| Throughput | 64 positions/cycle | 64.00; 44.79 over the whole sustained job (`CYCLES` 2,195) | `eco-signoff-1` | met |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 16 of 20; 99.6% of lines, 99.5% of branches | `eco-signoff-1` | met |
+| Cells added | at most 311 (`doc/plan.rst`) | 221, with 0 removed, resized or moved; 636 nets rerouted | `eco-signoff-1` | met |
+| Frozen | pins, pin order, outline, placement, clock tree of release 1.0 | unchanged but the listed clock leaf and 32 registers | `eco-signoff-1` | met |
+| Setup and hold, top | closed in func and shift, SS and FF | +67.6 ps, +7.9 ps | `eco-signoff-1` | SIGNOFF PASS |
+| Setup and hold, flat | closed across the hierarchy | +15.4 ps (SS), +5.4 ps (FF) | `eco-layout-1` | met |
+| Skew | 80 ps in a tile, 100 ps across the unit | 10.3 ps, 39.1 ps (flat, SS) | `eco-layout-1` | met |
+| Clock slew | 60 ps at every tree pin, every corner and mode | 52.7 ps worst (flat, SS) | `eco-layout-1` | met |
+| SLVT share | at most 25% of cells | top 10.6% | `eco-layout-1` | met |
+| Unit outline | 344.682 x 132.840 um | unchanged | `eco-signoff-1` | met |
+| Scan | chains within 2,500 flops, shift through every chain | 35 chains, the top's 1,516, 1,485 and 114; all shift | `eco-layout-1` | met |
+| Four-state after each reset | no control output unknown | core_reset, reg_reset and registers pass on the ECO's routed netlist | `eco-signoff-1` | met |
+| Static IR drop, top | 1.6% at virus power | 0.806% | `eco-signoff-1` | SIGNOFF PASS |
+| IR drop, both levels | 3% at 1.25 times virus power in every tile instance | 1.454% worst instance (`u_tile_4`, VSS) | `eco-signoff-1` | met |
+| Workload power | virus and sustained | unit 34.50 mW (virus) | `eco-signoff-1` | met |
+| Sign-off | SIGNOFF PASS at every level | vix_unit_eco1 PASS (30 checks); vix_tile and vix_unit PASS | `eco-signoff-1`, `tile-context-1` | met |
+
+The tile's sign-off now also loads every tile output with 30 fF, as the unit
+does (`tile-context-1`), which raised the tile's virus power to 3.718 mW and
+the unit's to 34.44 mW in release 1.0's layouts. The flat setup figure rests
+on a delay term of the router's timer that depends on the tile instance's name
+(`flat-trace-1`).
 
 ## Release 1.0
 
@@ -28,7 +73,7 @@ flat setup (+15.4 ps) and hold at FF (+5.7 ps flat, +8.1 ps in sign-off), and
 the unit has about 126,000 placed cells without fill, far below the first
 estimate of 226,000, because the tile is neither padded nor cut.
 
-## Targets and results
+## Release 1.0 targets and results
 
 Each figure names the run that made it; the records are in `runs/`, and the
 sign-off figures are in `runs/signoff.csv`. Runs of `signoff-closure-1` are on
@@ -68,11 +113,16 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off and the floorplan check |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included) and of ECO 1's patched RTL (mutants included), the proof of ECO 1's counter with its self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off and the floorplan check |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make reset-spread` | The reset runs with each reset synchronizer a cycle late in turn; `make reset-spread-selftest` shows the port check failing on a tile eight cycles late |
 | `make store-overflow-selftest` | Shows the store buffer assertion firing on a copy of the tile with a compaction register |
+| `make eco` | ECO 1 on release 1.0's routed top, in `build/eco/`: the patched synthesis, the edit, three rounds of repair and incremental routing, the final layout and its GDS, flat timing, clock checks, floorplan check and scan flush |
+| `make eco-views` | Release 1.1's hand-off views in `build/eco/views/`, read back against its layout |
+| `make eco-formal`, `make eco-formal-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
+| `make eco-xcheck`, `make eco-xcheck-selftest` | The four-state runs after each reset on the ECO's routed netlist, and a copy with the register port's acknowledge flop held at X that must fail |
+| `make eco-signoff` | `make eco`, the proof, the four-state runs, the whole sign-off of `signoff/vix_unit_eco1.toml`, and the ECO's IR maps, views, timing reports and workload power (`make workload-power-eco`) |
 | `make eco-bench` | ECO 1: the patched copy of the sources from `make eco-src`, with every bench run in both simulators; `make eco-bench-selftest` shows the `CYCLES` check failing on counts one high and one low, and the reference model agreeing with a traced run |
 | `make check-clock-tile`, `make check-clock-unit` | Skew and clock slew at every tree pin of each level, both modes at SS, TT and FF |
 | `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs, with a map and a figure for each tile instance and rail in `build/ir/ir_instances.tsv`; `IR_TILE_RUN`, `IR_UNIT_RUN`, `IR_RUN_NAME` and `IR_OUT` choose the runs, the run name in the maps' titles and the output folder |
@@ -82,8 +132,8 @@ ASAP7 platform.
 | `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
 | `make path-compare` | One path of the tile reported alone and in one tile instance of the flat unit, and compared pin by pin into `build/reports/trace/compare.tsv`; set `TRACE_FROM`, `TRACE_TO` (a `$` in a pin name is written `$$`), `TRACE_INSTANCE`, `TRACE_MODE` and `TRACE_CORNER`, by default the worst flat path at SS; `make path-compare-selftest` shows it failing on a missing report, on views that part and on a path that does not exist |
 | `make workload-power` | Power of the virus and sustained workloads at both levels by the sign-off power check, with each run's activity, into `build/power/workload_power.tsv`; `make workload-power-selftest` shows it failing on a bad report |
-| `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, and the hand-off views, reports and workload power; `SIGNOFF_FLAGS=--record` or `--release` is passed to both whole runs |
-| `signoff run signoff/vix_tile.toml` | Sign-off of the tile, then `signoff/vix_unit.toml` for the top |
+| `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, the hand-off views, reports and workload power, and then `make eco-signoff`; `SIGNOFF_FLAGS=--record` or `--release` is passed to every whole run |
+| `signoff run signoff/vix_tile.toml` | Sign-off of the tile, then `signoff/vix_unit.toml` for the top and `signoff/vix_unit_eco1.toml` for release 1.1's top |
 
 Build results go to `build/`. The test command is `make ci`.
 
@@ -95,7 +145,7 @@ Build results go to `build/`. The test command is `make ci`.
 - `doc/integration.rst`: how to place, connect, clock and power the unit in a
   chip, the hand-off views and how they are checked, and the timing reports.
 - `doc/design_review.rst`: the review's failing cases and the runs that cover them.
-- `doc/release_notes.rst`: release 1.0, how to rebuild every view, and the
-  known limitations.
+- `doc/release_notes.rst`: releases 1.0 and 1.1, how to rebuild every view,
+  and the known limitations.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and the step each one runs.
