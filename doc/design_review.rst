@@ -382,3 +382,15 @@ both resets. The faults were in the layout procedure and in verification.
        cycles only.
      - ``make eco-formal`` and ``make eco-formal-selftest``
        (``eco-formal-1``), every bench run that reaches DONE
+
+The review left three questions to the layout, which answered them
+(``eco-layout-1``, ``eco-signoff-1``). The frozen placement check does not
+count fill that the ECO takes out and lays again: placement passed with
+every round removing and refilling the rows. No gate is swept, since the read
+multiplexer stays, so no removed cell needs listing, and the only exceptions
+are the clock tree's new leaf and the 32 registers that it clocks, each named.
+The new clock load moved hold on the searchers' scan hops at the left end by
+about 3 ps at SS and TT, and the new hop into a register behind a clock gate
+read +2.3 ps at FF until the release's hold buffers were kept in front of
+that register. Sign-off's worst hold is then +7.9 ps, against +8.1 ps in
+release 1.0.
