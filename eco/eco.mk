@@ -91,11 +91,14 @@ $(ECO_BUILD)/1_edit.odb: $(ECO_BUILD)/edit.stamp
 # longest new path, well clear of the slow corner once it is routed. The
 # hold margin is 15 ps, since sign-off's extraction read the new scan hop
 # from the last counter bit 5 ps shorter than the flow's at FF, where a
-# 10 ps margin left it +2.3 ps.
+# 10 ps margin left it +2.3 ps. Slew and load keep 10% in hand, since the
+# count bits run from the job controller to the read data registers, and one
+# came out 1.3 ps over the 320 ps slew limit with none.
 ECO_SETUP_MARGIN := 30
 ECO_HOLD_MARGIN := 15
-ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN UNIT_ROUTE_ITERATIONS UNIT_FILL_CELLS
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_SLEW_MARGIN := 10
+ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN UNIT_ROUTE_ITERATIONS UNIT_FILL_CELLS
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
 
 # Three rounds of repair and route
 # The first repairs on wires estimated from the placement, the later ones on

@@ -67,7 +67,7 @@ puts "eco: [llength $start_names] start cells and [llength $kept_nets] start net
 # Hold is padded on every new end under the margin. Since the start nets are
 # held, that can only add buffers on the nets that the ECO made.
 set before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
 detailed_placement
