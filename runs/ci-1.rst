@@ -45,3 +45,26 @@ power-sources       1
 scan-tile           19
 unit-flow           90
 ==================  =========
+
+A fifth run, on commit 6dfdcb3 with ECO 1's checks added, passed every check
+(11 passed, 0 failed) in 19 minutes, from a clean clone with an empty HOME.
+The ECO adds its patched copy, the function checks of its configuration with
+mutants drawn from the patched RTL, and the counter's proof with its
+self-test, about six minutes. The machine ran a whole sign-off and the
+workload power runs beside it, which slowed the function checks.
+
+==================  =========
+Check               Seconds
+==================  =========
+model               0
+bench               125
+function-unit       455
+function-tile       37
+eco-src             0
+function-eco        366
+eco-formal          5
+tile-flow           46
+power-sources       0
+scan-tile           18
+unit-flow           86
+==================  =========
