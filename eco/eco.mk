@@ -153,12 +153,13 @@ eco-views: eco-final
 	$(ECO_MAKE) views check-views
 
 # Sign-off of the ECO
-# The ECO's layout and its checks, the proof and the four-state runs on its
-# netlist, the whole sign-off of its configuration, and its IR maps,
-# hand-off views, timing reports and workload power.
+# The ECO's layout and its checks, the patched bench in both simulators, the
+# proof and the four-state runs on its netlist, the whole sign-off of its
+# configuration, and its IR maps, hand-off views, timing reports and
+# workload power.
 ECO_SIGNOFF_RUN := $(BUILD)/signoff/vix_unit_eco1
 .PHONY: eco-signoff
-eco-signoff: eco eco-formal eco-formal-selftest eco-xcheck eco-xcheck-selftest
+eco-signoff: eco eco-bench eco-bench-selftest eco-formal eco-formal-selftest eco-xcheck eco-xcheck-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/vix_unit_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps IR_UNIT_RUN=$(ECO_SIGNOFF_RUN) IR_OUT=$(ECO_BUILD)/ir
 	$(MAKE) eco-views
