@@ -153,13 +153,14 @@ eco-views: eco-final
 	$(ECO_MAKE) views check-views
 
 # Sign-off of the ECO
-# The ECO's layout and its checks, the patched bench in both simulators, the
+# The ECO's layout and its checks, the self-test of its start-cell check,
+# the patched bench in both simulators, the
 # proof and the four-state runs on its netlist, the whole sign-off of its
 # configuration, and its IR maps, hand-off views, timing reports and
 # workload power.
 ECO_SIGNOFF_RUN := $(BUILD)/signoff/vix_unit_eco1
 .PHONY: eco-signoff
-eco-signoff: eco eco-bench eco-bench-selftest eco-formal eco-formal-selftest eco-xcheck eco-xcheck-selftest
+eco-signoff: eco eco-start-selftest eco-bench eco-bench-selftest eco-formal eco-formal-selftest eco-xcheck eco-xcheck-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/vix_unit_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps IR_UNIT_RUN=$(ECO_SIGNOFF_RUN) IR_OUT=$(ECO_BUILD)/ir
 	$(MAKE) eco-views
@@ -169,3 +170,9 @@ eco-signoff: eco eco-bench eco-bench-selftest eco-formal eco-formal-selftest eco
 include eco/formal/formal.mk
 
 include eco/xcheck.mk
+
+# Show that the start-cell check of the ECO's stages fails on a moved cell
+.PHONY: eco-start-selftest
+eco-start-selftest: eco-layout
+	ECO_FINAL_SOURCE=$(ECO_FINAL_SOURCE) $(call run_unit_layout,eco/start_places_selftest.tcl,$(ECO_BUILD)/start_selftest.log)
+	@grep -E "^(eco|selftest): " $(ECO_BUILD)/start_selftest.log
