@@ -154,10 +154,9 @@ eco-views: eco-final
 
 # Sign-off of the ECO
 # The ECO's layout and its checks, the self-test of its start-cell check,
-# the patched bench in both simulators, the
-# proof and the four-state runs on its netlist, the whole sign-off of its
-# configuration, and its IR maps, hand-off views, timing reports and
-# workload power.
+# the patched bench in both simulators, the proof and the four-state runs on
+# its netlist, the whole sign-off of its configuration, and its IR maps,
+# hand-off views, timing reports and workload power.
 ECO_SIGNOFF_RUN := $(BUILD)/signoff/vix_unit_eco1
 .PHONY: eco-signoff
 eco-signoff: eco eco-start-selftest eco-bench eco-bench-selftest eco-formal eco-formal-selftest eco-xcheck eco-xcheck-selftest
