@@ -119,10 +119,11 @@ ASAP7 platform.
 | `make reset-spread` | The reset runs with each reset synchronizer a cycle late in turn; `make reset-spread-selftest` shows the port check failing on a tile eight cycles late |
 | `make store-overflow-selftest` | Shows the store buffer assertion firing on a copy of the tile with a compaction register |
 | `make eco` | ECO 1 on release 1.0's routed top, in `build/eco/`: the patched synthesis, the edit, three rounds of repair and incremental routing, the final layout and its GDS, flat timing, clock checks, floorplan check and scan flush |
+| `make eco-start-selftest` | Shows that the check of every ECO stage, that no start cell moved or changed, fails on a start cell moved by one site |
 | `make eco-views` | Release 1.1's hand-off views in `build/eco/views/`, read back against its layout |
 | `make eco-formal`, `make eco-formal-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
 | `make eco-xcheck`, `make eco-xcheck-selftest` | The four-state runs after each reset on the ECO's routed netlist, and a copy with the register port's acknowledge flop held at X that must fail |
-| `make eco-signoff` | `make eco`, the proof, the four-state runs, the whole sign-off of `signoff/vix_unit_eco1.toml`, and the ECO's IR maps, views, timing reports and workload power (`make workload-power-eco`) |
+| `make eco-signoff` | `make eco`, the self-tests, the patched bench, the proof, the four-state runs, the whole sign-off of `signoff/vix_unit_eco1.toml`, and the ECO's IR maps, views, timing reports and workload power (`make workload-power-eco`) |
 | `make eco-bench` | ECO 1: the patched copy of the sources from `make eco-src`, with every bench run in both simulators; `make eco-bench-selftest` shows the `CYCLES` check failing on counts one high and one low, and the reference model agreeing with a traced run |
 | `make check-clock-tile`, `make check-clock-unit` | Skew and clock slew at every tree pin of each level, both modes at SS, TT and FF |
 | `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs, with a map and a figure for each tile instance and rail in `build/ir/ir_instances.tsv`; `IR_TILE_RUN`, `IR_UNIT_RUN`, `IR_RUN_NAME` and `IR_OUT` choose the runs, the run name in the maps' titles and the output folder |
