@@ -70,17 +70,17 @@ vix_unit_eco1,bench_virus_pattern,2
 vix_unit_eco1,bench_virus_start_ns,1038.12
 vix_unit_eco1,bench_virus_store_busy_percent,100
 vix_unit_eco1,bench_virus_window_cycles,1276
-vix_unit_eco1,cell_area_um2,2905.72
+vix_unit_eco1,cell_area_um2,2906.03
 vix_unit_eco1,core_area_um2,45787.6
 vix_unit_eco1,die_area_um2,45787.6
 vix_unit_eco1,excepted_endpoints,952
 vix_unit_eco1,exceptions,16
-vix_unit_eco1,hold_slack_ns,0.007885
+vix_unit_eco1,hold_slack_ns,0.007949
 vix_unit_eco1,max_delays_ns,16.25
 vix_unit_eco1,period_ns,1.25
 vix_unit_eco1,positions_per_cycle_per_width,8
-vix_unit_eco1,power_mw,34.5044
-vix_unit_eco1,setup_slack_ns,0.067626
+vix_unit_eco1,power_mw,34.5046
+vix_unit_eco1,setup_slack_ns,0.067598
 vix_unit_eco1,synth_cells,14065
 vix_unit_eco1,timed_endpoints,22012
-vix_unit_eco1,wire_length_um,461985
+vix_unit_eco1,wire_length_um,461969
