@@ -95,7 +95,7 @@ pin order, outline, rows, supply straps and bumps, and the tile and its views,
 are those of release 1.0. What changes for you:
 
 - The unit's netlists, SPEF and Liberty views. Rebuild the block's timing in
-  your flow with them. The unit has 221 more cells in its top (20,635 placed
+  your flow with them. The unit has 226 more cells in its top (20,640 placed
   without fill), and its worst hold at FF in sign-off is +7.9 ps against
   +8.1 ps in release 1.0.
 - The GDS, whose layers up to M7 change around the register block and the

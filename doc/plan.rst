@@ -428,7 +428,8 @@ rebuilds it. Each stage is a script in ``eco/`` and saves a database.
 2. ``repair.tcl`` takes the fill out and repairs slew, setup and hold with
    every start cell and every start net that the edit left alone held, so
    only new cells and the nets that they touch change. New ends are padded to
-   15 ps of hold, and the counter is repaired to 30 ps of setup.
+   15 ps of hold, the counter is repaired to 30 ps of setup, and 10% of the
+   slew and load limits is kept in hand.
 3. ``route.tcl`` destroys the wires of every changed net, routes them
    incrementally, checks antennas, checks the routing and fills the rows
    again.
@@ -443,5 +444,5 @@ The new registers take the neighbour's output directly, and the hold buffers
 of the old hop stay in front of the register that followed it, whose clock
 comes through a clock gate later than the new leaf's. The first round's
 estimate gave the counter's carry chain 54 ps of setup slack, and routed it
-missed by 29 ps. The later rounds bring it to +45 ps. ``runs/eco-layout-1.rst``
+missed by 29 ps. The later rounds bring it to +40 ps. ``runs/eco-layout-1.rst``
 gives the figures before and after.

@@ -24,8 +24,8 @@ Item                        Change
 Registers                   ``CYCLES`` at 0x18, new
 Job controller              A 32-bit saturating counter on ``clk``
 Register block              Word 6 reads the counter while DONE is seen
-Top layout                  221 cells added (32 registers, 138 gates of their
-                            cones, 38 of the read term, a clock leaf and 12
+Top layout                  226 cells added (32 registers, 138 gates of their
+                            cones, 38 of the read term, a clock leaf and 17
                             repair buffers), none moved or removed
 Scan                        The first top ``clk`` chain holds 1,516 flops
 Pins, outline, grid         Unchanged

@@ -305,3 +305,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,906 (top without tiles)
+   * - ``workload-power-4``
+     - tile, top and ECO 1
+     - virus and sustained power with the tile's output loads: unit 34.44 and 23.18 mW, ECO 34.51 and 23.25 mW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -5,7 +5,7 @@ eco-layout-1: ECO 1 on the routed top of release 1.0
 release 1.0 and checked the result with the release's own rules. Sign-off's
 layout, logic and timing checks then ran on it (``eco-layout-check-2``, every
 check but the function checks). This record follows the runs that decided the
-procedure, on commits f47ed56 to 1357c47.
+procedure, on commits f47ed56 to baab72e.
 
 The edit
 --------
@@ -45,16 +45,21 @@ What the runs found
   nets without parasitics (``eco-layout-check-1``, which also could not run
   ``power`` and ``ir``). They are now named with the escaped index, as every
   other register is.
-* Each round routed 271 to 275 changed nets. The router also moved
-  neighbouring wires: sign-off counts 636 nets rerouted, with no routing
+* The flow's timing report then found the count bit into the OR gate of
+  read data bit 23 at 321.3 ps, against the 320 ps slew limit, where
+  sign-off's extraction read it within. The repair now keeps 10% of the slew
+  and load limits in hand, which buffers the long count nets, and the setup
+  of the carry chain settled at +40.0 ps in the flow's timing.
+* Each round routed 274 to 280 changed nets. The router also moved
+  neighbouring wires: sign-off counts 684 nets rerouted, with no routing
   violation. Fill that the ECO took out and laid again does not count as a
   moved or removed start cell.
 
 Figures
 -------
 
-``frozen`` reads the ECO against release 1.0's DEF: 221 cells added, 0
-removed, 0 resized, 0 moved, 636 nets rerouted. Ports, pins, pin order,
+``frozen`` reads the ECO against release 1.0's DEF: 226 cells added, 0
+removed, 0 resized, 0 moved, 684 nets rerouted. Ports, pins, pin order,
 outline, placement and the clock tree are unchanged but for the listed leaf
 and registers.
 
@@ -63,21 +68,21 @@ Figure                               Release 1.0                 ECO 1
 ===================================  ==========================  ==========================
 Sign-off setup, ``func`` SS          +67.6 ps                    +67.6 ps
 Sign-off hold, ``func`` FF           +8.1 ps                     +7.9 ps
-Sign-off hold, ``func`` SS and TT    +21.9 ps, +14.1 ps          +18.7 ps, +11.9 ps
-Sign-off setup, ``shift`` SS         +6,252 ps                   +6,202 ps
-Flow's setup, hold (top)             +61.3 ps, +8.6 ps           +45.3 ps, +7.7 ps
+Sign-off hold, ``func`` SS and TT    +21.9 ps, +14.1 ps          +18.9 ps, +12.0 ps
+Sign-off setup, ``shift`` SS         +6,252 ps                   +6,203 ps
+Flow's setup, hold (top)             +61.3 ps, +8.6 ps           +40.0 ps, +7.6 ps
 Flat setup, SS (``func``)            +15.4 ps                    +15.4 ps
 Flat hold, FF (both modes)           +5.7 ps                     +5.4 ps
-Skew, flat at SS                     35.2 ps                     39.1 ps
-Sign-off clock skew                  40.0 ps                     43.0 ps
-Clock slew, worst tree pin           52.7 ps (clk), 50.5 ps      52.7 ps (clk), 51.0 ps
+Skew, flat at SS                     35.2 ps                     39.2 ps
+Sign-off clock skew                  40.0 ps                     43.2 ps
+Clock slew, worst tree pin           52.7 ps (clk), 50.5 ps      52.7 ps (clk), 51.1 ps
                                      (reg_clk)                   (reg_clk)
 SLVT share of the top                10.6%                       10.6%
-Top cells, cell area                 20,414, 2,877.1 um2         20,635, 2,905.7 um2
+Top cells, cell area                 20,414, 2,877.1 um2         20,640, 2,906.0 um2
 Outline                              344.682 x 132.840 um        unchanged
 Top ``clk`` chains                   1,484 and 1,485 flops       1,516 and 1,485 flops
-Virus power, unit                    34.44 mW                    34.50 mW
-Static drop, top (VSS)               0.804%                      0.806%
+Virus power, unit                    34.44 mW                    34.51 mW
+Static drop, top (VDD)               0.804%                      0.806%
 ===================================  ==========================  ==========================
 
 The release's figures are those of ``tile-context-1`` and of the release's

@@ -40,7 +40,7 @@ Each figure below names its run. The ECO's figures are on the layout that
 | `CYCLES` | clk cycles from the start taken to DONE, exact in port events | checked in all 134 jobs that reach DONE, below 2^15 cycles; saturation, hold and step proved | `eco-bench-1`, `eco-formal-1` | met |
 | Throughput | 64 positions/cycle | 64.00; 44.79 over the whole sustained job (`CYCLES` 2,195) | `eco-signoff-1` | met |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 16 of 20; 99.6% of lines, 99.5% of branches | `eco-signoff-1` | met |
-| Cells added | at most 311 (`doc/plan.rst`) | 221, with 0 removed, resized or moved; 636 nets rerouted | `eco-signoff-1` | met |
+| Cells added | at most 311 (`doc/plan.rst`) | 226, with 0 removed, resized or moved; 684 nets rerouted | `eco-signoff-1` | met |
 | Frozen | pins, pin order, outline, placement, clock tree of release 1.0 | unchanged but the listed clock leaf and 32 registers | `eco-signoff-1` | met |
 | Setup and hold, top | closed in func and shift, SS and FF | +67.6 ps, +7.9 ps | `eco-signoff-1` | SIGNOFF PASS |
 | Setup and hold, flat | closed across the hierarchy | +15.4 ps (SS), +5.4 ps (FF) | `eco-layout-1` | met |
@@ -50,9 +50,9 @@ Each figure below names its run. The ECO's figures are on the layout that
 | Unit outline | 344.682 x 132.840 um | unchanged | `eco-signoff-1` | met |
 | Scan | chains within 2,500 flops, shift through every chain | 35 chains, the top's 1,516, 1,485 and 114; all shift | `eco-layout-1` | met |
 | Four-state after each reset | no control output unknown | core_reset, reg_reset and registers pass on the ECO's routed netlist | `eco-signoff-1` | met |
-| Static IR drop, top | 1.6% at virus power | 0.806% | `eco-signoff-1` | SIGNOFF PASS |
+| Static IR drop, top | 1.6% at virus power | 0.806% (VDD) | `eco-signoff-1` | SIGNOFF PASS |
 | IR drop, both levels | 3% at 1.25 times virus power in every tile instance | 1.454% worst instance (`u_tile_4`, VSS) | `eco-signoff-1` | met |
-| Workload power | virus and sustained | unit 34.50 mW (virus) | `eco-signoff-1` | met |
+| Workload power | virus and sustained, from their activity | unit 34.51 mW (virus), 23.25 mW (sustained), each tile at 3.718 and 2.475 mW; 100% of pins annotated | `workload-power-4` | met |
 | Sign-off | SIGNOFF PASS at every level | vix_unit_eco1 PASS (30 checks); vix_tile and vix_unit PASS | `eco-signoff-1`, `tile-context-1` | met |
 
 The tile's sign-off now also loads every tile output with 30 fF, as the unit
