@@ -44,7 +44,7 @@ Each figure below names its run. The ECO's figures are on the layout that
 | Frozen | pins, pin order, outline, placement, clock tree of release 1.0 | unchanged but the listed clock leaf and 32 registers | `eco-signoff-1` | met |
 | Setup and hold, top | closed in func and shift, SS and FF | +67.6 ps, +7.9 ps | `eco-signoff-1` | SIGNOFF PASS |
 | Setup and hold, flat | closed across the hierarchy | +15.4 ps (SS), +5.4 ps (FF) | `eco-layout-1` | met |
-| Skew | 80 ps in a tile, 100 ps across the unit | 10.3 ps, 39.1 ps (flat, SS) | `eco-layout-1` | met |
+| Skew | 80 ps in a tile, 100 ps across the unit | 10.3 ps, 39.2 ps (flat, SS) | `eco-layout-1` | met |
 | Clock slew | 60 ps at every tree pin, every corner and mode | 52.7 ps worst (flat, SS) | `eco-layout-1` | met |
 | SLVT share | at most 25% of cells | top 10.6% | `eco-layout-1` | met |
 | Unit outline | 344.682 x 132.840 um | unchanged | `eco-signoff-1` | met |
