@@ -314,3 +314,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``release-2``
+     - tile, top and ECO 1
+     - make signoff with the release bars from a clean checkout of d24cbaf, SIGNOFF PASS at all three configurations
+     - +38.2 (tile), +67.6 (top), +67.6 (ECO), +15.4 (flat)
+     - 0
+     - +8.1 (tile), +8.1 (top), +7.9 (ECO), +5.4 (flat, FF)
+     - 0
+     - 0
+     - 2,092 (tile), 2,906 (ECO top without tiles)

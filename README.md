@@ -13,10 +13,12 @@ frozen.
 Release 1.0 is commit 89d4b0f: a `make signoff` from a clean checkout of it,
 with the release bars, gave SIGNOFF PASS at the tile and at the top, and every
 project script passed (run `release-1`). Release 1.1 adds the `CYCLES`
-register at 0x18 as ECO 1 on release 1.0's routed top. The ECO's own
-configuration, `signoff/vix_unit_eco1.toml`, gave SIGNOFF PASS
-(`eco-signoff-1`), and the whole runs of both levels of release 1.0 still pass
-(`tile-context-1`). Nothing is open in `signoff/pending`.
+register at 0x18 as ECO 1 on release 1.0's routed top, and is commit d24cbaf:
+a `make signoff` from a clean checkout of it, with the release bars, rebuilt
+release 1.0, signed off its tile and top, built the ECO on the rebuilt top and
+gave SIGNOFF PASS for the ECO's own configuration,
+`signoff/vix_unit_eco1.toml`, and every project script passed (run
+`release-2`). Nothing is open in `signoff/pending`.
 
 ## Release 1.1
 
@@ -53,7 +55,7 @@ Each figure below names its run. The ECO's figures are on the layout that
 | Static IR drop, top | 1.6% at virus power | 0.806% (VDD) | `eco-signoff-1` | SIGNOFF PASS |
 | IR drop, both levels | 3% at 1.25 times virus power in every tile instance | 1.454% worst instance (`u_tile_4`, VSS) | `eco-signoff-1` | met |
 | Workload power | virus and sustained, from their activity | unit 34.51 mW (virus), 23.25 mW (sustained), each tile at 3.718 and 2.475 mW; 100% of pins annotated | `workload-power-4` | met |
-| Sign-off | SIGNOFF PASS at every level | vix_unit_eco1 PASS (30 checks); vix_tile and vix_unit PASS | `eco-signoff-1`, `tile-context-1` | met |
+| Sign-off | SIGNOFF PASS at every level | vix_unit_eco1 PASS (31 checks with the release bars); vix_tile and vix_unit PASS | `release-2`, `eco-signoff-1`, `tile-context-1` | met |
 
 The tile's sign-off now also loads every tile output with 30 fF, as the unit
 does (`tile-context-1`), which raised the tile's virus power to 3.718 mW and
