@@ -68,3 +68,9 @@ power-sources       0
 scan-tile           18
 unit-flow           86
 ==================  =========
+
+A sixth run, on commit 6eee313 after release 1.1, passed every check
+(11 passed, 0 failed) in 18 minutes, from a clean clone with an empty HOME and
+nothing else running: model 0 s, bench 120, function-unit 387, function-tile
+34, eco-src 0, function-eco 363, eco-formal 6, tile-flow 41, power-sources 0,
+scan-tile 19 and unit-flow 98 seconds. Later commits change only ``runs/``.
