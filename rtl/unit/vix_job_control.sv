@@ -19,6 +19,7 @@ module vix_job_control
   output logic [INDEX_WIDTH-1:0] length_a,
   output logic [INDEX_WIDTH-1:0] length_b,
   output logic [INDEX_WIDTH-1:0] list_sum,
+  output logic [31:0]            cycles,
 
   // Phases
   output logic                   search_start,
@@ -45,6 +46,7 @@ module vix_job_control
   logic [INDEX_WIDTH-1:0] length_a_q;
   logic [INDEX_WIDTH-1:0] length_b_q;
   logic [INDEX_WIDTH-1:0] list_sum_q;
+  logic [31:0]            cycles_q;
 
   logic                   register_alive;
   logic                   request_clear_n;
@@ -158,11 +160,26 @@ module vix_job_control
     end
   end
 
+  // Count the job's cycles
+  // The count clears at the edge that takes the start and rises at every
+  // later edge up to the one that sets DONE, which leaves the job state.
+  // It then holds still while DONE is up, until the next job is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycles_q <= '0;
+    end else if (job_start) begin
+      cycles_q <= '0;
+    end else if ((state_q != IDLE) && (cycles_q != '1)) begin
+      cycles_q <= cycles_q + 32'd1;
+    end
+  end
+
   assign start_acknowledge = acknowledge_q;
   assign status = {done_q, partitioned_q, busy_q};
   assign length_a = length_a_q;
   assign length_b = length_b_q;
   assign list_sum = list_sum_q;
+  assign cycles = cycles_q;
   assign search_start = state_q == SUM;
   assign configure_start = (state_q == SEARCH) && search_done;
   assign run_start = (state_q == CONFIGURE) && configure_done;

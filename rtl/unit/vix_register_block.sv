@@ -35,7 +35,8 @@ module vix_register_block
   input  logic [LANES-1:1][INDEX_WIDTH-1:0] corank_b,
   input  logic [LANES-1:1]                  edge_pairs,
   input  logic [LANES-1:0][INDEX_WIDTH-1:0] lane_count,
-  input  logic [INDEX_WIDTH-1:0]            total
+  input  logic [INDEX_WIDTH-1:0]            total,
+  input  logic [31:0]                       cycles
 );
 
   // Register words
@@ -45,6 +46,7 @@ module vix_register_block
   localparam logic [5:0] WORD_LEN_B = 6'h03;
   localparam logic [5:0] WORD_TOTAL = 6'h04;
   localparam logic [5:0] WORD_EDGES = 6'h05;
+  localparam logic [5:0] WORD_CYCLES = 6'h06;
   localparam logic [5:0] WORD_LANE_COUNT = 6'h08;
   localparam logic [5:0] WORD_BOUNDS = 6'h10;
   localparam logic [5:0] WORD_BOUNDS_END = 6'h30;
@@ -211,6 +213,8 @@ module vix_register_block
       read_value = length_b_q;
     end else if (word == WORD_TOTAL && done_view) begin
       read_value = total;
+    end else if (word == WORD_CYCLES && done_view) begin
+      read_value = cycles;
     end else if (word == WORD_EDGES && partitioned_view) begin
       read_value = 32'(edge_pairs);
     end else if (word >= WORD_LANE_COUNT && word < WORD_BOUNDS && done_view) begin

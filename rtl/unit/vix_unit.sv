@@ -62,6 +62,7 @@ module vix_unit
   logic [INDEX_WIDTH-1:0]              length_a;
   logic [INDEX_WIDTH-1:0]              length_b;
   logic [INDEX_WIDTH-1:0]              list_sum;
+  logic [31:0]                         job_cycles;
 
   logic                                search_start;
   logic                                search_done;
@@ -139,7 +140,8 @@ module vix_unit
     .corank_b          (corank_b),
     .edge_pairs        (edge_pairs),
     .lane_count        (lane_count),
-    .total             (total)
+    .total             (total),
+    .cycles            (job_cycles)
   );
 
   // Job controller
@@ -156,6 +158,7 @@ module vix_unit
     .length_a          (length_a),
     .length_b          (length_b),
     .list_sum          (list_sum),
+    .cycles            (job_cycles),
     .search_start      (search_start),
     .search_done       (search_done),
     .configure_start   (configure_start),
