@@ -37,7 +37,16 @@ if {[llength $clock_gates] == 0} {
 set_dont_touch $clock_gates
 
 # Build the netlist
-synthesize -stages $out_dir/$top.stages
+# SYNTH_FIGURES replaces figures of the layout estimate, such as the share
+# of the period to aim at, and SYNTH_EFFORT sets the effort.
+if {[info exists ::env(SYNTH_FIGURES)] && [llength $::env(SYNTH_FIGURES)] > 0} {
+  set_layout_estimate -figures $::env(SYNTH_FIGURES)
+}
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/$top.stages
 
 # Write results
 write_netlist $out_dir/$top.v
