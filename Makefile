@@ -31,8 +31,29 @@ FAST_LIBS := $(strip $(call kit_libs,FF))
 FLOW_DIR := flow
 export FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS THREADS
 
+# Speed grade
+# The grade's file holds the core period and every bound and port budget
+# that follows it. The SDCs of both levels read it as VIX_GRADE names it,
+# every stage's stamp holds its sum, and every bench run takes its period.
+GRADE := 900
+GRADE_FILE := constraints/grade_$(GRADE).tcl
+CLK_PERIOD_PS := $(shell awk '$$1 == "set" && $$2 == "grade_clk_period" { print $$3 }' $(GRADE_FILE))
+ifeq ($(CLK_PERIOD_PS),)
+$(error $(GRADE_FILE) gives no grade_clk_period)
+endif
+CLK_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(CLK_PERIOD_PS) / 1000 }')
+VIX_GRADE := $(GRADE)
+BENCH_PERIOD_NS := $(CLK_PERIOD_NS)
+export VIX_GRADE BENCH_PERIOD_NS
+
 include tools/tools.mk
 include flow/tile/settings.mk
+
+# The grade's sign-off configurations and their run folders
+TILE_SIGNOFF = signoff/$(TILE_TOP)_$(GRADE).toml
+UNIT_SIGNOFF = signoff/$(UNIT_TOP)_$(GRADE).toml
+TILE_SIGNOFF_RUN = $(BUILD)/signoff/$(TILE_TOP)_$(GRADE)
+UNIT_SIGNOFF_RUN = $(BUILD)/signoff/$(UNIT_TOP)_$(GRADE)
 
 # Stage stamps
 # A stamp holds the sums of a stage's files and its settings, and is
@@ -41,7 +62,7 @@ include flow/tile/settings.mk
 # $(call stage_stamp,FILES,SETTING_NAMES)
 define stage_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$($(name))';) } > $@.new
+	@{ sha256sum $(1) $(GRADE_FILE); $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$($(name))';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -361,7 +382,7 @@ check-fill-selftest: $(TILE_BUILD)/6_place.odb
 
 # Early sign-off of the placed tile
 early-tile: $(TILE_BUILD)/6_place.odb
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(TILE_TOP).toml --early $(TILE_BUILD)/6_place.def
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/6_place.def
 
 clean-tile:
 	rm -rf $(SYNTH_BUILD) $(TILE_BUILD)
@@ -417,8 +438,8 @@ include tests/scan/scan.mk
 # run.
 # The maps' titles name the run as IR_RUN_NAME gives it, or else by the
 # run folders' own names.
-IR_TILE_RUN := $(BUILD)/signoff/$(TILE_TOP)
-IR_UNIT_RUN := $(BUILD)/signoff/$(UNIT_TOP)
+IR_TILE_RUN = $(TILE_SIGNOFF_RUN)
+IR_UNIT_RUN = $(UNIT_SIGNOFF_RUN)
 IR_RUN_NAME ?=
 IR_TILE_RUN_NAME = $(or $(IR_RUN_NAME),$(notdir $(abspath $(IR_TILE_RUN))))
 IR_UNIT_RUN_NAME = $(or $(IR_RUN_NAME),$(notdir $(abspath $(IR_UNIT_RUN))))
@@ -483,8 +504,8 @@ ir-image: ir-maps
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(TILE_TOP).toml $(SIGNOFF_FLAGS)
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml $(SIGNOFF_FLAGS)
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps
 	$(MAKE) ir-maps-selftest
 	$(MAKE) views check-views check-views-selftest

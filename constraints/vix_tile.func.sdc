@@ -1,7 +1,15 @@
 # Tile constraints, functional mode
 
+# Speed grade
+# The grade's file gives the core period, the bounds that follow it and the
+# tile's port budgets. VIX_GRADE names it, and make sets it.
+if {![info exists ::env(VIX_GRADE)]} {
+  error "VIX_GRADE names no speed grade"
+}
+source constraints/grade_$::env(VIX_GRADE).tcl
+
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $grade_clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -40,42 +48,43 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Load ports
-set_input_delay {*}$outside -max 650 [get_ports {load_a_valid load_a_data[*] load_b_valid load_b_data[*]}]
+set_input_delay {*}$outside -max $grade_tile_load_input [get_ports {load_a_valid load_a_data[*] load_b_valid load_b_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {load_a_valid load_a_data[*] load_b_valid load_b_data[*]}]
-set_output_delay {*}$outside -max 650 [get_ports {load_a_ready load_b_ready}]
+set_output_delay {*}$outside -max $grade_tile_load_output [get_ports {load_a_ready load_b_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {load_a_ready load_b_ready}]
 
 # Store port
-set_input_delay {*}$outside -max 650 [get_ports store_ready]
+set_input_delay {*}$outside -max $grade_tile_store_input [get_ports store_ready]
 set_input_delay {*}$outside -min 0 [get_ports store_ready]
-set_output_delay {*}$outside -max 600 [get_ports {store_valid store_data[*] store_mask[*]}]
+set_output_delay {*}$outside -max $grade_tile_store_output [get_ports {store_valid store_data[*] store_mask[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {store_valid store_data[*] store_mask[*]}]
 
 # Segment bus
-set_input_delay {*}$outside -max 600 [get_ports {seg_valid seg_field[*] seg_data[*]}]
+set_input_delay {*}$outside -max $grade_tile_seg_input [get_ports {seg_valid seg_field[*] seg_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {seg_valid seg_field[*] seg_data[*]}]
 
 # Lane status
-set_output_delay {*}$outside -max 600 [get_ports {lane_done lane_count[*]}]
+set_output_delay {*}$outside -max $grade_tile_lane_output [get_ports {lane_done lane_count[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {lane_done lane_count[*]}]
 
 # Scan ports
 # They carry no function in this mode, and the layout flow leaves scan_en
 # free so that these budgets bound the shift paths. scan_en keeps the
-# spine's 600 ps, because its tree reaches every register. scan_in and
-# scan_out get 900 ps each way, so that the parent can close the hop from
-# one tile's scan_out to the next tile's scan_in within a period.
-set_input_delay {*}$outside -max 600 [get_ports scan_en]
+# spine's budget, because its tree reaches every register. scan_in and
+# scan_out leave the parent most of a period for the hop from one tile's
+# scan_out to the next tile's scan_in. The grade's file gives each.
+set_input_delay {*}$outside -max $grade_tile_scan_en_input [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 900 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $grade_tile_scan_input [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 900 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $grade_tile_scan_output [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset pin
 # rst_n is asynchronous at the pin and is resolved by the reset synchronizer.
-# Bound its delay to one period, which also covers the direct path to the
-# registers in test mode, and check no hold on an asynchronous input.
+# The unit bounds it to one core period from its own pin, and the tile
+# keeps that less the top's wire to the farthest tile (the grade's file).
+# Hold is not checked on an asynchronous input.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $grade_tile_reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

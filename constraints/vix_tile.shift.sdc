@@ -1,5 +1,13 @@
 # Tile constraints, scan shift mode
 
+# Speed grade
+# The grade's file gives the core period, the bounds that follow it and the
+# tile's port budgets. VIX_GRADE names it, and make sets it.
+if {![info exists ::env(VIX_GRADE)]} {
+  error "VIX_GRADE names no speed grade"
+}
+source constraints/grade_$::env(VIX_GRADE).tcl
+
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -33,23 +41,23 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Load ports
-set_input_delay {*}$outside -max 650 [get_ports {load_a_valid load_a_data[*] load_b_valid load_b_data[*]}]
+set_input_delay {*}$outside -max $grade_tile_load_input [get_ports {load_a_valid load_a_data[*] load_b_valid load_b_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {load_a_valid load_a_data[*] load_b_valid load_b_data[*]}]
-set_output_delay {*}$outside -max 650 [get_ports {load_a_ready load_b_ready}]
+set_output_delay {*}$outside -max $grade_tile_load_output [get_ports {load_a_ready load_b_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {load_a_ready load_b_ready}]
 
 # Store port
-set_input_delay {*}$outside -max 650 [get_ports store_ready]
+set_input_delay {*}$outside -max $grade_tile_store_input [get_ports store_ready]
 set_input_delay {*}$outside -min 0 [get_ports store_ready]
-set_output_delay {*}$outside -max 600 [get_ports {store_valid store_data[*] store_mask[*]}]
+set_output_delay {*}$outside -max $grade_tile_store_output [get_ports {store_valid store_data[*] store_mask[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {store_valid store_data[*] store_mask[*]}]
 
 # Segment bus
-set_input_delay {*}$outside -max 600 [get_ports {seg_valid seg_field[*] seg_data[*]}]
+set_input_delay {*}$outside -max $grade_tile_seg_input [get_ports {seg_valid seg_field[*] seg_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {seg_valid seg_field[*] seg_data[*]}]
 
 # Lane status
-set_output_delay {*}$outside -max 600 [get_ports {lane_done lane_count[*]}]
+set_output_delay {*}$outside -max $grade_tile_lane_output [get_ports {lane_done lane_count[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {lane_done lane_count[*]}]
 
 # Scan data
@@ -60,8 +68,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset pin
 # With test_mode high the pin reaches the registers directly, and the tester
-# holds it released while shifting. Keep the functional bound so that the
-# path stays timed; hold is not checked on an asynchronous input.
+# holds it released while shifting. The unit bounds the pin to one shift
+# period, and the tile keeps that less the top's wire to its pin, so that
+# the path stays timed; hold is not checked on an asynchronous input.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $grade_tile_shift_reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

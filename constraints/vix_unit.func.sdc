@@ -1,7 +1,15 @@
 # Unit constraints, functional mode
 
+# Speed grade
+# The grade's file gives the core period, the bounds that follow it and the
+# tile's port budgets. VIX_GRADE names it, and make sets it.
+if {![info exists ::env(VIX_GRADE)]} {
+  error "VIX_GRADE names no speed grade"
+}
+source constraints/grade_$::env(VIX_GRADE).tcl
+
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $grade_clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -111,7 +119,7 @@ if {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)} {
 # asynchronous input.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $grade_core_bound -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
@@ -121,7 +129,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # flag. Bound them to one core period, the faster clock, so that a change is
 # seen within one cycle of either side. Hold across asynchronous clocks has
 # no meaning.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $grade_core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $grade_core_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -1,5 +1,13 @@
 # Unit constraints, scan shift mode
 
+# Speed grade
+# The grade's file gives the core period, the bounds that follow it and the
+# tile's port budgets. VIX_GRADE names it, and make sets it.
+if {![info exists ::env(VIX_GRADE)]} {
+  error "VIX_GRADE names no speed grade"
+}
+source constraints/grade_$::env(VIX_GRADE).tcl
+
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]

@@ -15,28 +15,27 @@ read_verilog $::env(TILE_NETLIST)
 link_design $::env(TILE_TOP)
 set block [ord::get_db_block]
 
-# Size the core from the area after the scan swap
-# The allowance covers taps, the clock tree, scan_en buffers and repair, so
-# that the routed tile lands on the target utilization.
+# Take the outline of the grade
+# The die is fixed at RTL freeze. The core lies a margin inside it, on whole
+# grid steps, so rows, tracks and straps stay on the grid counted from the
+# tile's origin. The scan netlist's area times the allowance must land on
+# the target utilization, which the floorplan check judges.
 set cell_area [scan::swapped_area $block]
-set target [expr {$::env(TILE_UTILIZATION) / 100.0}]
-set core_area [expr {$cell_area * $::env(TILE_ALLOWANCE) / $target}]
-set aspect $::env(TILE_ASPECT)
-set core_width [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {$core_area / $core_width}]
-puts "floorplan: cell area after scan swap [format %.1f $cell_area] um2, core [format %.1f $core_area] um2"
-
-# Round the outline to whole grid steps
-# Width and height are whole multiples of the row pair pitch in y and of
-# twenty sites in x, and the margins keep rows, tracks and straps on the same
-# grid counted from the tile's origin.
 set step_x $::env(TILE_GRID_X)
 set step_y $::env(TILE_GRID_Y)
 set margin $::env(TILE_MARGIN)
-set core_width [expr {$step_x * round($core_width / $step_x)}]
-set core_height [expr {$step_y * round($core_height / $step_y)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width $::env(TILE_DIE_WIDTH)
+set die_height $::env(TILE_DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+foreach {length step} [list $core_width $step_x $core_height $step_y] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    error "floorplan: core side $length um is not a whole number of $step um steps"
+  }
+}
+set core_area [expr {$core_width * $core_height}]
+puts "floorplan: cell area after scan swap [format %.1f $cell_area] um2, sized utilization\
+  [format %.1f [expr {100.0 * $cell_area * $::env(TILE_ALLOWANCE) / $core_area}]]%"
 initialize_floorplan -site $::env(TILE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

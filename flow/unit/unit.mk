@@ -570,7 +570,7 @@ pin-table: $(UNIT_BUILD)/final.odb scripts/pin_table.py
 
 # Early sign-off of the placed top
 early-unit: $(UNIT_BUILD)/6_detail_place.odb
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/$(UNIT_TOP).toml --early $(UNIT_BUILD)/6_detail_place.def
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) --early $(UNIT_BUILD)/6_detail_place.def
 
 clean-unit:
 	rm -rf $(UNIT_BUILD)
