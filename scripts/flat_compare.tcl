@@ -31,6 +31,9 @@ set corners $::env(FLAT_CORNERS)
 set keys {setup_wns_ps hold_wns_ps top_to_top_setup_ps top_to_top_hold_ps top_to_tile_setup_ps
   top_to_tile_hold_ps tile_to_top_setup_ps tile_to_top_hold_ps tile_to_tile_setup_ps tile_to_tile_hold_ps
   within_tile_setup_ps within_tile_hold_ps}
+for {set tile 0} {$tile < $::env(FLAT_TILE_COUNT)} {incr tile} {
+  lappend keys instance_u_tile_${tile}_setup_ps instance_u_tile_${tile}_hold_ps
+}
 set table [open $output w]
 puts $table "mode\tcorner\tfigure\tflat_ps\tliberty_ps\tdifference_ps"
 foreach mode $modes {

@@ -147,6 +147,22 @@ dict for {class slacks} $classes {
     [dict get $slacks max] [dict get $slacks min]]
 }
 
+# Time each tile instance
+# An instance's figure is the worst path that starts or ends on one of its
+# registers, so the tile is judged in every place the top puts it.
+set all_starts [concat $top_starts $all_tile_registers]
+set all_ends [concat $top_ends $all_tile_registers]
+set instances [dict create]
+foreach tile $tiles {
+  set own [dict get $tile_registers $tile]
+  foreach delay {max min} {
+    dict set instances $tile $delay [lowest [list [worst_slack $all_starts $own $delay] \
+      [worst_slack $own $all_ends $delay]]]
+  }
+  puts [format "flat timing: instance %-9s setup %s ps, hold %s ps" $tile \
+    [dict get $instances $tile max] [dict get $instances $tile min]]
+}
+
 # Walk a clock tree from its port
 # Buffers and inverters pass the clock on, and so does a clock gate from
 # its clock input to GCLK; a tile's pin leads into the tile. Returns the
@@ -311,6 +327,10 @@ foreach key {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps} {
 dict for {class slacks} $classes {
   puts $report "${class}_setup_ps\t[dict get $slacks max]"
   puts $report "${class}_hold_ps\t[dict get $slacks min]"
+}
+dict for {tile slacks} $instances {
+  puts $report "instance_${tile}_setup_ps\t[dict get $slacks max]"
+  puts $report "instance_${tile}_hold_ps\t[dict get $slacks min]"
 }
 dict for {port levels} $skews {
   dict for {level values} $levels {

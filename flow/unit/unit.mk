@@ -20,7 +20,7 @@ UNIT_TILE_VIEWS := $(UNIT_TILE_LEF) $(UNIT_TILE_LIB) $(UNIT_TILE_TYPICAL_LIB) $(
 # Synthesis
 UNIT_RTL := $(TILE_RTL) $(sort $(wildcard rtl/unit/*.sv))
 UNIT_SDC := constraints/vix_unit.func.sdc
-UNIT_SYNTH_SETTINGS := UNIT_TOP UNIT_TILE_MASTER SYNTH_DONT_USE SLVT_LIMIT_PCT SLOW_LIBS
+UNIT_SYNTH_SETTINGS := UNIT_TOP UNIT_TILE_MASTER SYNTH_DONT_USE SLVT_LIMIT_PCT SLOW_LIBS SYNTH_FIGURES SYNTH_EFFORT
 
 # Floorplan
 # Channels and side margins are 5 um, half the largest channel allowed. The
@@ -127,17 +127,18 @@ UNIT_CTS_SETTINGS := SLOW_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_
 # Repair after the tree
 # The hold margin leaves room for what routing takes back.
 UNIT_CTS_SETUP_MARGIN := 10
-UNIT_CTS_HOLD_MARGIN := 8
+UNIT_CTS_HOLD_MARGIN := 18
 UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
 # Global route
-# Hold is closed with 10 ps in hand. The extracted wires of the detailed
+# Hold is closed with 20 ps in hand. The extracted wires of the detailed
 # route take a little back, and flat timing counts the port budgets from
 # the mean arrival of the tiles' registers as well, which at FF lies about
-# 7 ps ahead of the top's own.
+# 7 ps ahead of the top's own. With 10 ps the ports' hold paths kept only
+# 0.5 ps flat at FF (grade-place-1).
 UNIT_GRT_SETUP_MARGIN := 5
-UNIT_GRT_HOLD_MARGIN := 10
+UNIT_GRT_HOLD_MARGIN := 20
 UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
@@ -433,7 +434,7 @@ $(FLAT_BUILD)/%.tsv: $(FLAT_BUILD)/flat.stamp
 	@grep -E "^(PASS|FAIL)|^flat timing: (setup|clk)" $(FLAT_BUILD)/$*.log
 
 $(FLAT_BUILD)/compare.tsv: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).tsv) scripts/flat_compare.tcl
-	FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" tclsh scripts/flat_compare.tcl $(FLAT_BUILD) $@ \
+	FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_TILE_COUNT=$(UNIT_TILE_COUNT) tclsh scripts/flat_compare.tcl $(FLAT_BUILD) $@ \
 	  > $(FLAT_BUILD)/compare.log 2>&1 || $(call show_failure,$(FLAT_BUILD)/compare.log)
 	@cat $(FLAT_BUILD)/compare.log
 
