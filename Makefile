@@ -515,4 +515,5 @@ signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest c
 include scripts/workload_power.mk
 include eco/eco.mk
 include flow/views.mk
+include flow/release_views.mk
 include flow/timing_reports.mk
