@@ -323,3 +323,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,092 (tile), 2,906 (ECO top without tiles)
+   * - ``pins-compare-1``
+     - tile and top
+     - abstracts of the 900 MHz grade against release 1.0's, rebuilt from 89d4b0f: outline, origin, every pin and the pin order the same (637 and 4,505 items)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
