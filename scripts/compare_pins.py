@@ -27,9 +27,9 @@ class Tokens:
         self.position = 0
 
     def line(self):
-        if self.position < len(self.items):
-            return self.items[self.position][1]
-        return self.items[-1][1] if self.items else 0
+        if not self.items:
+            return 0
+        return self.items[max(0, min(self.position, len(self.items)) - 1)][1]
 
     def fail(self, message):
         raise ParseError(f"{self.path} line {self.line()}: {message}")
