@@ -332,3 +332,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``grade-place-1``
+     - tile and top
+     - both levels synthesized (aim 0.8, high effort) and placed at 1.111 ns; worst classes at placement: tile staging pointers +37.4, top count collector +32.6; release 1.0's placements at 1.111 ns read -114.5 and -39.5
+     - +37.4 (tile), +32.6 (top)
+     - 0
+     - +6.8 (tile), +7.3 (top), placement estimate
+     - --
+     - --
+     - 2,039 with taps (tile)
