@@ -7,8 +7,8 @@ indices. The top level, ``vix_unit``, splits the merged order of the two lists
 into eight equal segments by co-rank binary search, and eight identical lane
 tiles, ``vix_tile`` instances ``u_tile_0`` to ``u_tile_7``, each advance
 through one segment ``MERGE_WIDTH`` merged positions per cycle and write a
-64-bit record for every equal pair. The unit is built in ASAP7 at 800 MHz with
-no macros, and is signed off for static IR drop under a power-virus load.
+64-bit record for every equal pair. The unit is built in ASAP7 at 900 MHz with
+no macros (releases 1.0 and 1.1 ran at 800 MHz), and is signed off for static IR drop under a power-virus load.
 
 This page is the specification of the implementation: its structure,
 pipelines, floorplan, clocking, power and test. What you see at the ports and
@@ -52,7 +52,7 @@ Clocks, modes and resets
 =============  ===============  ============  ====================================
 Clock          ``func``         ``shift``     Domain
 =============  ===============  ============  ====================================
-``clk``        1.25 ns          10 ns         Tiles, partitioner, job controller
+``clk``        1.111 ns         10 ns         Tiles, partitioner, job controller
 ``reg_clk``    5 ns, async      10 ns         Register block
 =============  ===============  ============  ====================================
 
@@ -187,34 +187,61 @@ qualified crossing.
 Timing budgets
 --------------
 
-At the SS corner a 1.25 ns stage loses about 60 ps to the launching flop, 30 ps
-to uncertainty, about 25 ps to setup and 5% of the rest to derate, which leaves
-about 1.05 ns for logic and wire.
+The unit is built in speed grades. The 900 MHz grade runs ``clk`` at 1.111 ns,
+and ``constraints/grade_900.tcl`` holds its period, every bound that stands
+for one core period, and the tile's port budgets. Release 1.0 and 1.1 were the
+800 MHz grade, at 1.25 ns.
+
+At the SS corner a 1.111 ns stage loses about 60 ps to the launching flop, 30
+ps to uncertainty, about 25 ps to setup and 5% of the rest to derate, which
+leaves about 0.95 ns for logic and wire. Synthesis aims at 80% of the period,
+and the tile keeps at least 25 ps of setup slack in its own timing, because
+flat timing reads some of its gates up to 20 ps slower inside the unit than
+alone.
 
 The tile's port budgets are the unit's, plus the top's buffer and wire between
-the unit pin and the tile pin. A port buffer and up to 150 um of M7 wire cost
-about 100 to 150 ps at SS, so the tile is given the unit's budget plus 150 ps
-on load ports and 150 ps on store ports, and 600 ps on the spine's own
-segment and lane signals, whose registers sit next to the tile.
+the unit's pin and the tile's pin, plus the derate on the deeper clock that the
+tile's registers have inside the unit. The delays were measured at SS on the
+routed top of release 1.0, as the arrival at the worst tile pin less the
+arrival at the unit's pin, or the reverse for outputs. The tile's registers
+are clocked 152 ps later inside the unit (335 ps) than alone (183 ps), and 5%
+early and late derate on that difference costs about 15 ps. Each budget is
+rounded up to 5 ps.
 
-==========================  ================  ================  ==================
-Port group                  Unit budget       Tile budget       Left in the tile
-==========================  ================  ================  ==================
-``load_*`` in, ready out    500 ps            650 ps            570 ps
-``store_ready`` in          500 ps            650 ps            570 ps
-``store_*`` out             450 ps            600 ps            620 ps
-``seg_*`` in                --                600 ps            620 ps
-``lane_*`` out              --                600 ps            620 ps
-``scan_in``, ``scan_out``   3.0 ns (shift)    3.0 ns (shift)    7 ns
-``scan_in``, ``scan_out``   250 ps (func)     900 ps (func)     320 ps
-==========================  ================  ================  ==================
+==========================  ===========  ===========  ============  ===========
+Port group                  Unit budget  Top's delay  Tile budget   Left in the
+                                                                    tile
+==========================  ===========  ===========  ============  ===========
+``load_*`` in               500 ps       115 ps       630 ps        450 ps
+``load_*_ready`` out        500 ps       63 ps        580 ps        500 ps
+``store_ready`` in          500 ps       69 ps        585 ps        495 ps
+``store_*`` out             450 ps       104 ps       570 ps        510 ps
+``seg_*`` in                --           220 ps       300 ps        780 ps
+``lane_*`` out              --           --           840 ps        240 ps
+``scan_in``, ``scan_out``   250 ps       --           830 ps        250 ps
+(func)
+``scan_in``, ``scan_out``   3.0 ns       --           3.0 ns        7 ns
+(shift)
+==========================  ===========  ===========  ============  ===========
 
-Every budget counts from the mean clock arrival at the registers, so the tree's
-insertion delay is not lost, only its spread and the derate on it. In
-``func`` the scan ports carry no function, but the layout flow leaves
-``scan_en`` free so that hold repair covers the shift paths. The tile's scan
-ends are single flops, so they take 900 ps outside each way, which leaves the
-top the hop from one tile's ``scan_out`` to the next tile's ``scan_in``.
+The segment bus comes from the top's registers next to each tile and reaches
+the farthest tile pin 220 ps after the mean clock arrival, so the tile gets
+300 ps and keeps far more than its paths need. The lane status goes to the
+top's count collector, the top's longest path, so the tile must deliver it
+within 240 ps. Every budget counts from the mean clock arrival at the
+registers, so the tree's insertion delay is not lost, only its spread and the
+derate on it. In ``func`` the scan ports carry no function, but the layout
+flow leaves ``scan_en`` free so that hold repair covers the shift paths.
+
+The reset pin follows the same split. The unit bounds ``rst_n`` from its pin to
+one core period in ``func`` and one shift period in ``shift``. The top's
+buffers and wires take 398 ps to the farthest tile's pin, so the tile bounds
+the pin to 710 ps in ``func`` and 9,600 ps in ``shift``. The crossings between
+``clk`` and ``reg_clk`` are bounded to one core period, 1,111 ps.
+
+The flat paths across the tiles' pins are the check of this split: flat
+timing times both levels as one design and reports setup and hold for every
+tile instance.
 
 Floorplan
 ---------
@@ -243,10 +270,14 @@ tile on M7 at a 64 nm pitch. The tile is 79.92 um wide, which offers 1,248
 M7 tracks. The top's M7 straps over it, 14 of 0.544 um, take about 120 of
 them, so the 534 nets use 47% of the rest.
 
-The tile's cells take 1,897 um2 after the scan swap. With an allowance of 12%
-for taps, the clock tree, the ``scan_en`` tree and repair, 62% gives a core of
-3,401 um2, and with the plan's aspect ratio and the row, track and strap grids
-the tile is 79.92 by 45.90 um. The routed tile is at 61.6%. The unit is then
+At RTL freeze the tile's cells took 1,897 um2 after the scan swap. With an
+allowance of 12% for taps, the clock tree, the ``scan_en`` tree and repair,
+62% gave a core of 3,401 um2, and with an aspect ratio of 0.56 and the row,
+track and strap grids the tile is 79.92 by 45.90 um. That outline is now fixed
+for every grade (``TILE_DIE_WIDTH`` and ``TILE_DIE_HEIGHT``), and the
+floorplan check holds the scan netlist times the allowance within one point
+of 62%, and the placed cells at most one point above it. The tile can
+therefore grow only about 2% from release 1.0 by sizing and hold buffers. The unit is then
 four tiles, three channels of about 5 um and two side margins along the spine,
 and two rows of tiles, the spine and the two port strips across it.
 
