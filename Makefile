@@ -395,6 +395,7 @@ clean: clean-tile
 export BENCH_SIMULATOR := $(CURDIR)/tools/simulator.sh
 include tb/bench.mk
 include tb/checks.mk
+include formal/proof.mk
 
 .PHONY: model-cases ci-unit ci
 model-cases: bench-check-cases
@@ -503,7 +504,8 @@ ir-image: ir-maps
 # built and signed off last, on the release's routed top.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck
+signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
+  cycles-proof cycles-proof-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps
