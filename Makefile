@@ -397,8 +397,14 @@ include tb/bench.mk
 include tb/checks.mk
 include formal/proof.mk
 
-.PHONY: model-cases ci-unit ci
+.PHONY: model-cases ci-unit ci bench-cycles-selftest
 model-cases: bench-check-cases
+
+# Show that the bench's CYCLES check fails on a count one low and one high,
+# and that the reference model agrees with a traced run and rejects a wrong
+# count in it
+bench-cycles-selftest:
+	SELFTEST_BUILD=$(BUILD)/bench/cycles_selftest tests/cycles/cycles_selftest.sh
 
 ci-unit: views-tile place-unit early-unit check-power-sources-unit check-floorplan-unit-selftest check-unit
 
@@ -505,7 +511,7 @@ ir-image: ir-maps
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
-  cycles-proof cycles-proof-selftest
+  cycles-proof cycles-proof-selftest bench-cycles-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps

@@ -24,15 +24,10 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
 # Patched testbench in both simulators
 # The runs start in the patched copy, so they read its own tb, model and tests.
 ECO_BENCH := $(abspath $(ECO_BUILD))/bench
-.PHONY: eco-bench eco-bench-selftest
+.PHONY: eco-bench
 eco-bench: eco-src
 	cd $(ECO_SRC) && tb/run_bench.sh check-cases
 	cd $(ECO_SRC) && BENCH_BUILD=$(ECO_BENCH) tb/run_bench.sh all
-
-# Check that a count off by one fails the bench, and that the reference model
-# agrees with the traced directed run and rejects a wrong count in it
-eco-bench-selftest: eco-src
-	ECO_SRC=$(ECO_SRC) SELFTEST_BUILD=$(ECO_BUILD)/selftest eco/bench_selftest.sh
 
 ifneq ($(UNIT_BUILD),$(ECO_BUILD))
 
@@ -159,7 +154,7 @@ eco-views: eco-final
 # hand-off views, timing reports and workload power.
 ECO_SIGNOFF_RUN := $(BUILD)/signoff/vix_unit_eco1
 .PHONY: eco-signoff
-eco-signoff: eco eco-start-selftest eco-bench eco-bench-selftest eco-xcheck eco-xcheck-selftest
+eco-signoff: eco eco-start-selftest eco-bench eco-xcheck eco-xcheck-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/vix_unit_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps IR_UNIT_RUN=$(ECO_SIGNOFF_RUN) IR_OUT=$(ECO_BUILD)/ir
 	$(MAKE) eco-views

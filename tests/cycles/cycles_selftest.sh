@@ -3,20 +3,19 @@
 
 set -u
 
-cd "$(dirname "$0")/.."
-source_copy="${ECO_SRC:-build/eco/src}"
-build="${SELFTEST_BUILD:-build/eco/selftest}"
+cd "$(dirname "$0")/../.."
+build="${SELFTEST_BUILD:-build/bench/cycles_selftest}"
 python="${PYTHON:-python3}"
-period_ns="${BENCH_PERIOD_NS:-1.25}"
 
-if [ ! -f "$source_copy/applied" ]; then
-  echo "no patched sources in $source_copy, run make eco-src first"
-  exit 1
-fi
 if [ -z "${BENCH_SIMULATOR:-}" ]; then
-  echo "BENCH_SIMULATOR is not set, so the runs cannot start"
+  echo "cycles selftest: could not run, BENCH_SIMULATOR is not set"
   exit 1
 fi
+if [ -z "${BENCH_PERIOD_NS:-}" ]; then
+  echo "cycles selftest: could not run, BENCH_PERIOD_NS is not set"
+  exit 1
+fi
+period_ns="$BENCH_PERIOD_NS"
 
 passed=0
 failed=0
@@ -42,15 +41,17 @@ file_list() {
 rm -rf "$build"
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
-source_copy=$(cd "$source_copy" && pwd)
+sources=$(pwd)
+echo "cycles selftest: clk period $period_ns ns"
 
 # Run the directed cases on each copy whose count is off by one
 # The run must fail on CYCLES and on nothing else.
-for patch_file in eco/selftest/cycles_*.patch; do
+for patch_file in tests/cycles/cycles_one_*.patch; do
   name=$(basename "$patch_file" .patch)
   copy="$build/$name"
-  mkdir -p "$copy"
-  cp -r "$source_copy"/rtl "$source_copy"/tb "$source_copy"/tests "$copy"/
+  mkdir -p "$copy/tests"
+  cp -r rtl tb "$copy"/
+  cp -r tests/cases "$copy"/tests/
   echo "cycles selftest: applying $patch_file to $copy"
   if ! patch -s -d "$copy" -p1 <"$patch_file"; then
     judge 0 "$name: the patch does not apply"
@@ -70,20 +71,23 @@ for patch_file in eco/selftest/cycles_*.patch; do
   fi
 done
 
-# Trace the directed cases on the patched sources and give the model one wrong count
+# Trace the directed cases and give the model one wrong count
 trace="$build/cycles_trace.log"
-file_list "$source_copy" >"$build/files.f"
-echo "cycles selftest: tracing test=directed on $source_copy"
+file_list "$sources" >"$build/files.f"
+echo "cycles selftest: tracing test=directed on $sources"
 # shellcheck disable=SC2086
-(cd "$source_copy" && BENCH_BUILD="$build/trace" $BENCH_SIMULATOR "$build/files.f" vix_unit_tb +test=directed \
-  +cycles_trace "+period_ns=$period_ns") >"$trace" 2>&1
-if "$python" "$source_copy/model/vix_model.py" cycles "$trace" >"$build/model.log" 2>&1; then
-  judge 1 "the model agrees with every traced count"
+BENCH_BUILD="$build/trace" $BENCH_SIMULATOR "$build/files.f" vix_unit_tb +test=directed \
+  +cycles_trace "+period_ns=$period_ns" >"$trace" 2>&1
+traced=$(grep -c '^CYCLES_TRACE ' "$trace")
+if [ "$traced" -eq 0 ]; then
+  judge 0 "the traced run gave no count, see $trace"
+elif "$python" model/vix_model.py cycles "$trace" >"$build/model.log" 2>&1; then
+  judge 1 "the model agrees with all $traced traced counts"
 else
   judge 0 "the model disagrees with the traced counts, see $build/model.log"
 fi
 awk '!done && /^CYCLES_TRACE / { $NF = $NF + 1; done = 1 } { print }' "$trace" >"$build/cycles_trace_bad.log"
-if "$python" "$source_copy/model/vix_model.py" cycles "$build/cycles_trace_bad.log" >"$build/model_bad.log" 2>&1; then
+if "$python" model/vix_model.py cycles "$build/cycles_trace_bad.log" >"$build/model_bad.log" 2>&1; then
   judge 0 "the model accepted a count one too high, see $build/model_bad.log"
 else
   judge 1 "the model rejects a count one too high"
