@@ -412,7 +412,8 @@ ci-unit: views-tile place-unit early-unit check-power-sources-unit check-floorpl
 ci:
 	scripts/ci_checks.sh
 
-# Four-state runs from X after each reset
+# Four-state runs from X after each reset, on the RTL
+# make xcheck-netlist runs the same on the routed netlists.
 .PHONY: xcheck
 xcheck:
 	BENCH_STATES=four BENCH_BUILD=$(BUILD)/bench/xcheck tb/run_bench.sh sim test=core_reset test=reg_reset test=registers
@@ -438,6 +439,7 @@ check-power-sources-unit: $(UNIT_BUILD)/2_pdn.odb
 	  || { echo "signoff/vix_unit.power.toml is stale: run make power-sources"; exit 1; }
 
 include tests/scan/scan.mk
+include tests/xcheck/xcheck.mk
 
 # IR maps at 1.25 times power-virus power
 # They read the last whole sign-off run of each level, the layout that the
@@ -511,7 +513,7 @@ ir-image: ir-maps
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
-  cycles-proof cycles-proof-selftest bench-cycles-selftest
+  cycles-proof cycles-proof-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps

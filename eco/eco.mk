@@ -154,14 +154,13 @@ eco-views: eco-final
 # hand-off views, timing reports and workload power.
 ECO_SIGNOFF_RUN := $(BUILD)/signoff/vix_unit_eco1
 .PHONY: eco-signoff
-eco-signoff: eco eco-start-selftest eco-bench eco-xcheck eco-xcheck-selftest
+eco-signoff: eco eco-start-selftest eco-bench
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/vix_unit_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps IR_UNIT_RUN=$(ECO_SIGNOFF_RUN) IR_OUT=$(ECO_BUILD)/ir
 	$(MAKE) eco-views
 	$(ECO_MAKE) timing-reports
 	$(MAKE) workload-power-eco
 
-include eco/xcheck.mk
 
 # Show that the start-cell check of the ECO's stages fails on a moved cell
 .PHONY: eco-start-selftest
