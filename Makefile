@@ -508,12 +508,11 @@ ir-image: ir-maps
 # Each whole run empties its own folder under build/signoff, so the levels
 # run one after the other, the tile first, since the top's run reads its
 # verdict.
-# SIGNOFF_FLAGS passes --record or --release to every whole run. The ECO is
-# built and signed off last, on the release's routed top.
+# SIGNOFF_FLAGS passes --record or --release to every whole run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
-  cycles-proof cycles-proof-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest
+  cycles-proof cycles-proof-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps
@@ -521,7 +520,6 @@ signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest c
 	$(MAKE) views check-views check-views-selftest
 	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
 	$(MAKE) workload-power workload-power-selftest
-	$(MAKE) eco-signoff
 include scripts/workload_power.mk
 include eco/eco.mk
 include flow/views.mk

@@ -1,18 +1,30 @@
-# ECO 1: job cycle count
+# Functional ECO on the routed top
 
-ECO_BUILD := $(BUILD)/eco
+# ECO name and folders
+# An ECO is named on the command line, for example ECO_NAME=eco2. Its
+# patches are eco/NAME_*.patch, its own edit steps eco/NAME_edit.tcl, and its
+# stages go to build/NAME. Without a name only the start-cell self-test runs.
+ECO_NAME ?=
+ECO_BUILD := $(BUILD)/$(or $(ECO_NAME),eco)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/eco1_rtl.patch $(filter-out eco/eco1_rtl.patch,$(sort $(wildcard eco/eco1_*.patch)))
+ECO_PATCHES := $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)_*.patch)))
+ECO_EDIT := eco/$(ECO_NAME)_edit.tcl
 ECO_COPIED := rtl tb model tests
+export ECO_BUILD ECO_EDIT
+
+# Require a name and its patches
+eco_require_name = @[ -n "$(ECO_NAME)" ] || { echo "name the ECO, for example ECO_NAME=eco2"; exit 1; }; \
+  [ -n "$(ECO_PATCHES)" ] || { echo "no patch eco/$(ECO_NAME)_*.patch"; exit 1; }
 
 # Patched copy of the sources
-# The released sources stay as they are, and the patches apply to a copy
-# that is laid anew whenever a source or a patch changes.
-ECO_SOURCES := $(shell find $(ECO_COPIED) -type f 2>/dev/null | sort)
+# The sources stay as they are, and the patches apply to a copy that is laid
+# anew whenever a source or a patch changes.
+ECO_SOURCES := $(if $(ECO_NAME),$(shell find $(ECO_COPIED) -type f 2>/dev/null | sort))
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
 
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
+	$(eco_require_name)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r $(ECO_COPIED) $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
@@ -21,20 +33,12 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
 	done
 	@sha256sum $(ECO_PATCHES) > $@
 
-# Patched testbench in both simulators
-# The runs start in the patched copy, so they read its own tb, model and tests.
-ECO_BENCH := $(abspath $(ECO_BUILD))/bench
-.PHONY: eco-bench
-eco-bench: eco-src
-	cd $(ECO_SRC) && tb/run_bench.sh check-cases
-	cd $(ECO_SRC) && BENCH_BUILD=$(ECO_BENCH) tb/run_bench.sh all
-
 ifneq ($(UNIT_BUILD),$(ECO_BUILD))
 
 # Patched synthesis
-# The patched top is synthesized as the release's top is, with the tile
-# boxed. Its netlist is the source of the new cells and the netlist that
-# sign-off's equivalence check reads.
+# The patched top is synthesized as the top is, with the tile boxed. Its
+# netlist is the source of the new cells and the netlist that sign-off's
+# equivalence check reads.
 ECO_SYNTH_BUILD := $(ECO_BUILD)/synth
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(UNIT_RTL))
 .PHONY: eco-synth
@@ -60,7 +64,7 @@ ECO_START := $(UNIT_BUILD)/final.odb
 ECO_START_CHAINS := $(UNIT_BUILD)/scan_chains.tsv
 ECO_CELLS := $(ECO_BUILD)/cells.tcl
 ECO_SETTINGS := UNIT_LAYOUT_HOOK SLOW_LIBS FAST_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_USE
-export ECO_BUILD ECO_START ECO_START_CHAINS ECO_CELLS
+export ECO_START ECO_START_CHAINS ECO_CELLS
 
 # Require the start layout
 eco_require_start = @for file in $(ECO_START) $(ECO_START_CHAINS) $(UNIT_BUILD)/final.v; do \
@@ -68,12 +72,14 @@ eco_require_start = @for file in $(ECO_START) $(ECO_START_CHAINS) $(UNIT_BUILD)/
 
 $(ECO_CELLS): $(ECO_SYNTH_BUILD)/$(UNIT_TOP).v eco/eco_cells.py $(UNIT_BUILD)/final.v
 	$(eco_require_start)
-	$(PYTHON) eco/eco_cells.py --patched $< --routed $(UNIT_BUILD)/final.v \
+	$(PYTHON) eco/eco_cells.py --patched $< --routed $(UNIT_BUILD)/final.v --prefix $(ECO_NAME)_ \
 	  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --out $@
 
 $(ECO_BUILD)/edit.stamp: $(ECO_CELLS) FORCE
 	$(eco_require_start)
-	$(call stage_stamp,$(ECO_CELLS) $(ECO_START) $(ECO_START_CHAINS) eco/edit.tcl eco/session.tcl flow/common/scan.tcl,$(ECO_SETTINGS))
+	@[ -s $(ECO_EDIT) ] || { echo "the ECO's own edit steps $(ECO_EDIT) are missing"; exit 1; }
+	$(call stage_stamp,$(ECO_CELLS) $(ECO_START) $(ECO_START_CHAINS) $(ECO_EDIT) eco/edit.tcl eco/session.tcl \
+	  flow/common/scan.tcl,$(ECO_SETTINGS))
 
 $(ECO_BUILD)/1_edit.odb: $(ECO_BUILD)/edit.stamp
 	@echo "ECO edit of $(UNIT_TOP)"
@@ -82,16 +88,14 @@ $(ECO_BUILD)/1_edit.odb: $(ECO_BUILD)/edit.stamp
 
 # Repair, route and fill
 # The repair keeps every start cell and every start net that the edit left
-# alone. The setup margin keeps the new counter, whose carry chain is the
-# longest new path, well clear of the slow corner once it is routed. The
-# hold margin is 15 ps, since sign-off's extraction read the new scan hop
-# from the last counter bit 5 ps shorter than the flow's at FF, where a
-# 10 ps margin left it +2.3 ps. Slew and load keep 10% in hand, since the
-# count bits run from the job controller to the read data registers, and one
-# came out 1.3 ps over the 320 ps slew limit with none.
-ECO_SETUP_MARGIN := 30
-ECO_HOLD_MARGIN := 15
-ECO_SLEW_MARGIN := 10
+# alone. The margins are those that closed ECO 1 at 800 MHz, and an ECO may
+# set its own on the command line. There a 10 ps hold margin left the new
+# scan hop +2.3 ps in sign-off at FF, since sign-off's extraction read it
+# 5 ps shorter than the flow's, and a count bit came out 1.3 ps over the
+# 320 ps slew limit with no slew margin.
+ECO_SETUP_MARGIN ?= 30
+ECO_HOLD_MARGIN ?= 15
+ECO_SLEW_MARGIN ?= 10
 ECO_ROUTE_SETTINGS := $(ECO_SETTINGS) ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN UNIT_ROUTE_ITERATIONS UNIT_FILL_CELLS
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
 
@@ -128,42 +132,32 @@ $(eval $(call eco_round,3,5_route,6_repair,7_route,1))
 endif
 
 # Final layout and its checks
-# The release's own rules write the final layout, stream it and check it,
-# in a second make with the top's build folder set to the ECO's. That make
-# leaves the rules above out, so that it only reads the last round.
+# The top's own rules write the final layout, stream it and check it, in a
+# second make with the top's build folder set to the ECO's. That make leaves
+# the rules above out, so that it only reads the last round.
 ECO_FINAL_SOURCE := 7_route
 ECO_MAKE = $(MAKE) --no-print-directory UNIT_BUILD=$(ECO_BUILD) UNIT_FINAL_SOURCE=$(ECO_FINAL_SOURCE) \
   SCAN_BUILD=$(ECO_BUILD)/scan VIEWS_BUILD=$(ECO_BUILD)/views REPORTS_BUILD=$(ECO_BUILD)/reports
 ECO_CHECKS := final-unit gds-unit flat-unit check-final-unit check-clock-unit scan-sim-unit \
   $(ECO_BUILD)/$(UNIT_TOP)_route.png
-.PHONY: eco eco-layout eco-final eco-views
+.PHONY: eco eco-layout eco-views
 eco-layout: $(ECO_BUILD)/$(ECO_FINAL_SOURCE).odb
-eco-final: eco-layout
-	$(ECO_MAKE) final-unit gds-unit
 eco: eco-layout
 	$(ECO_MAKE) $(ECO_CHECKS)
 
-# Hand-off views of release 1.1, read back, in build/eco/views
-eco-views: eco-final
-	$(ECO_MAKE) views check-views
+# Hand-off views of the ECO, read back, in build/NAME/views
+eco-views: eco-layout
+	$(ECO_MAKE) final-unit views check-views
 
-# Sign-off of the ECO
-# The ECO's layout and its checks, the self-test of its start-cell check,
-# the patched bench in both simulators, the proof and the four-state runs on
-# its netlist, the whole sign-off of its configuration, and its IR maps,
-# hand-off views, timing reports and workload power.
-ECO_SIGNOFF_RUN := $(BUILD)/signoff/vix_unit_eco1
-.PHONY: eco-signoff
-eco-signoff: eco eco-start-selftest eco-bench
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/vix_unit_eco1.toml $(SIGNOFF_FLAGS)
-	$(MAKE) ir-maps IR_UNIT_RUN=$(ECO_SIGNOFF_RUN) IR_OUT=$(ECO_BUILD)/ir
-	$(MAKE) eco-views
-	$(ECO_MAKE) timing-reports
-	$(MAKE) workload-power-eco
-
-
-# Show that the start-cell check of the ECO's stages fails on a moved cell
+# Show that the start-cell check fails on a start cell moved by one site
+# The routed top is the start, and its copy with the cell moved must fail.
+ECO_SELFTEST_BUILD := $(BUILD)/eco/start_selftest
 .PHONY: eco-start-selftest
-eco-start-selftest: eco-layout
-	ECO_FINAL_SOURCE=$(ECO_FINAL_SOURCE) $(call run_unit_layout,eco/start_places_selftest.tcl,$(ECO_BUILD)/start_selftest.log)
-	@grep -E "^(eco|selftest): " $(ECO_BUILD)/start_selftest.log
+eco-start-selftest: $(UNIT_BUILD)/final.def $(UNIT_TILE_LEF)
+	@rm -rf $(ECO_SELFTEST_BUILD) && mkdir -p $(ECO_SELFTEST_BUILD)
+	ECO_SELFTEST_STEP=start ECO_SELFTEST_BUILD=$(ECO_SELFTEST_BUILD) ECO_START_DEF=$(UNIT_BUILD)/final.def \
+	  $(call run_unit_layout,eco/start_places_selftest.tcl,$(ECO_SELFTEST_BUILD)/start.log)
+	@grep -E "^(eco|selftest): " $(ECO_SELFTEST_BUILD)/start.log
+	ECO_SELFTEST_STEP=moved ECO_SELFTEST_BUILD=$(ECO_SELFTEST_BUILD) \
+	  $(call run_unit_layout,eco/start_places_selftest.tcl,$(ECO_SELFTEST_BUILD)/moved.log)
+	@grep -E "^(eco|selftest): " $(ECO_SELFTEST_BUILD)/moved.log

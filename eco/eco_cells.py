@@ -103,7 +103,7 @@ def main():
     parser.add_argument("--patched", required=True, help="netlist of the patched RTL")
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
     parser.add_argument("--lib", action="append", default=[], help="Liberty file of the cells")
-    parser.add_argument("--prefix", default="eco1_", help="prefix of copied gates and new nets")
+    parser.add_argument("--prefix", required=True, help="prefix of copied gates and new nets, the ECO's name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

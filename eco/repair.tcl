@@ -1,4 +1,4 @@
-# ECO 1 repair
+# ECO repair
 
 source eco/session.tcl
 set out $::env(ECO_BUILD)

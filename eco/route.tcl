@@ -1,4 +1,4 @@
-# ECO 1 route
+# ECO route
 
 source eco/session.tcl
 set out $::env(ECO_BUILD)

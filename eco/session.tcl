@@ -24,14 +24,17 @@ proc eco::read_corners {} {
   }
 }
 
-# Read the names of the start cells that the edit stage wrote
-proc eco::start_cells {path} {
-  set file [open $path]
-  set names [split [string trim [read $file]] "\n"]
-  close $file
-  if {[llength $names] < 1000} {
-    error "eco: $path lists only [llength $names] start cells"
+# Write every cell of the start layout with its master and place
+# Returns the names of the cells.
+proc eco::write_start_places {block path} {
+  set file [open $path w]
+  set names {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    puts $file [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]] "\t"]
+    lappend names [$inst getName]
   }
+  close $file
   return $names
 }
 
@@ -60,8 +63,8 @@ proc eco::unlock {held} {
 }
 
 # Check that no start cell has moved or changed its master
-# The places and masters are those of the start database, written by the
-# edit stage.
+# The places and masters are those that eco::write_start_places wrote from
+# the start layout.
 proc eco::check_start_places {block path} {
   set file [open $path]
   set moved {}

@@ -1,96 +1,0 @@
-{
-  "top": "vix_unit",
-  "files": [
-    "build/eco/src/rtl/common/vix_pkg.sv",
-    "build/eco/src/rtl/common/vix_sync.sv",
-    "build/eco/src/rtl/common/vix_reset_sync.sv",
-    "build/eco/src/rtl/common/vix_clock_gate.sv",
-    "build/eco/src/rtl/tile/vix_tile.sv",
-    "build/eco/src/rtl/tile/vix_tile_compact.sv",
-    "build/eco/src/rtl/tile/vix_tile_control.sv",
-    "build/eco/src/rtl/tile/vix_tile_frontier.sv",
-    "build/eco/src/rtl/tile/vix_tile_staging.sv",
-    "build/eco/src/rtl/tile/vix_tile_store.sv",
-    "build/eco/src/rtl/tile/vix_tile_thermometer.sv",
-    "build/eco/src/rtl/unit/vix_corank_search.sv",
-    "build/eco/src/rtl/unit/vix_count_collector.sv",
-    "build/eco/src/rtl/unit/vix_job_control.sv",
-    "build/eco/src/rtl/unit/vix_lane_port.sv",
-    "build/eco/src/rtl/unit/vix_probe_arbiter.sv",
-    "build/eco/src/rtl/unit/vix_register_block.sv",
-    "build/eco/src/rtl/unit/vix_segment_writer.sv",
-    "build/eco/src/rtl/unit/vix_unit.sv"
-  ],
-  "inc": [
-    "build/eco/src/rtl/common"
-  ],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "vix_unit_tb",
-    "files": [
-      "build/eco/src/tb/vix_tb_pkg.sv",
-      "build/eco/src/tb/vix_unit_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=sustained",
-      "+test=virus",
-      "+test=directed",
-      "+test=random +seed=1",
-      "+test=random +seed=8",
-      "+test=backpressure +seed=2",
-      "+test=probe +seed=3",
-      "+test=registers +seed=4",
-      "+test=core_reset +seed=5",
-      "+test=reg_reset +seed=6",
-      "+test=handshake +seed=7"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "model/vix_model.py",
-  "macros": [
-    "vix_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/unit/unit.mk",
-    "sdc": [
-      "constraints/vix_unit.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
