@@ -410,10 +410,14 @@ Clock leaf buffer                      1
 Total                                  209
 =====================================  =====
 
-The top grew from 13,697 cells after synthesis to 20,414 placed, 1.49 times,
-through its trees, port and hold buffers and repair. The same growth on the
-209 cells of the edit allows at most 311 added cells, which is the ECO's goal
-on ``cells_added`` in ``signoff/vix_unit_eco1.toml``. No start cell may move.
+The top grew from 13,697 cells after synthesis to 19,649 after detailed
+placement, 1.43 times, through its port buffers and the repair of the
+placement (the top's detailed placement in ``release-2``). The same growth on
+the 209 cells of the edit gives 299.8, rounded down to 299, which is the
+ECO's goal on ``cells_added`` in ``signoff/vix_unit_eco1.toml``. The growth to
+the routed top, 20,414 cells or 1.49 times, is not used, because it counts the
+clock trees and the hold padding of every start path, and the ECO adds one
+leaf buffer to the tree and pads only its own ends. No start cell may move.
 
 Layout procedure
 ~~~~~~~~~~~~~~~~

@@ -38,6 +38,11 @@ takes the counter as held data of the qualified read crossing with ``TOTAL``
 and the counts. ``frozen`` gave 226 cells added, 0 removed, 0 resized, 0 moved
 and 684 nets rerouted, against the goals of at most 311 added and none moved.
 
+Correction: the configuration that this run read,
+``signoff/vix_unit_eco1.toml``, bounds ``cells_added`` at 299, not 311. The
+plan then gave 311, from the growth to the routed top, and this record took
+that figure. The 226 cells added meet either bound.
+
 Mutants were drawn from the patched RTL: 30 of 30 caught, and 16 of 20 in
 control logic. The four survivors are mutants 96, 103, 107 and 109 of release
 1.0, whose reasons are in ``bench-2``. None of the draw falls in the new count

@@ -42,7 +42,7 @@ Each figure below names its run. The ECO's figures are on the layout that
 | `CYCLES` | clk cycles from the start taken to DONE, exact in port events | checked in all 134 jobs that reach DONE, below 2^15 cycles; saturation, hold and step proved | `eco-bench-1`, `eco-formal-1` | met |
 | Throughput | 64 positions/cycle | 64.00; 44.79 over the whole sustained job (`CYCLES` 2,195) | `eco-signoff-1` | met |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 16 of 20; 99.6% of lines, 99.5% of branches | `eco-signoff-1` | met |
-| Cells added | at most 311 (`doc/plan.rst`) | 226, with 0 removed, resized or moved; 684 nets rerouted | `eco-signoff-1` | met |
+| Cells added | at most 299 (`doc/plan.rst`) | 226, with 0 removed, resized or moved; 684 nets rerouted | `eco-signoff-1` | met |
 | Frozen | pins, pin order, outline, placement, clock tree of release 1.0 | unchanged but the listed clock leaf and 32 registers | `eco-signoff-1` | met |
 | Setup and hold, top | closed in func and shift, SS and FF | +67.6 ps, +7.9 ps | `eco-signoff-1` | SIGNOFF PASS |
 | Setup and hold, flat | closed across the hierarchy | +15.4 ps (SS), +5.4 ps (FF) | `eco-layout-1` | met |
