@@ -47,13 +47,12 @@ check model make model-cases
 check bench make bench
 
 # Function checks of both levels
-signoff_check function-unit signoff/vix_unit.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-unit-function
-signoff_check function-tile signoff/vix_tile.toml --only lock,design,bench -j 4 --out build/signoff/ci-tile-function
+signoff_check function-unit signoff/vix_unit_900.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-unit-function
+signoff_check function-tile signoff/vix_tile_900.toml --only lock,design,bench -j 4 --out build/signoff/ci-tile-function
 
-# ECO 1: function checks of the patched RTL, and the counter's proof
-check eco-src make eco-src
-signoff_check function-eco signoff/vix_unit_eco1.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-eco-function
-check eco-formal make eco-formal eco-formal-selftest
+# Job cycle counter: its proof, and the bench's CYCLES check on counts off by one
+check cycles-proof make cycles-proof cycles-proof-selftest
+check bench-cycles make bench-cycles-selftest
 
 # Tile flow through placement, equivalence, floorplan check, early sign-off
 check tile-flow make ci-tile
