@@ -161,3 +161,33 @@ eco-start-selftest: $(UNIT_BUILD)/final.def $(UNIT_TILE_LEF)
 	ECO_SELFTEST_STEP=moved ECO_SELFTEST_BUILD=$(ECO_SELFTEST_BUILD) \
 	  $(call run_unit_layout,eco/start_places_selftest.tcl,$(ECO_SELFTEST_BUILD)/moved.log)
 	@grep -E "^(eco|selftest): " $(ECO_SELFTEST_BUILD)/moved.log
+
+# Untouched nets that the ECO's route moved, against the routed top
+# ECO_MAX_MOVED is the number that the ECO's plan allows.
+ECO_MAX_MOVED ?= 0
+.PHONY: eco-moved-nets eco-moved-nets-selftest
+eco-moved-nets:
+	$(eco_require_name)
+	$(PYTHON) scripts/eco_moved_nets.py $(UNIT_BUILD)/final.def $(ECO_BUILD)/$(ECO_FINAL_SOURCE).def \
+	  --changed $(ECO_BUILD)/changed_nets.txt --max-moved $(ECO_MAX_MOVED) --out $(ECO_BUILD)/moved_nets.tsv
+
+# Show that the check passes the routed top against itself and fails on a
+# copy with one wire of one net moved by a site
+ECO_MOVED_BAD := $(BUILD)/eco/moved_selftest
+eco-moved-nets-selftest: $(UNIT_BUILD)/final.def
+	@rm -rf $(ECO_MOVED_BAD) && mkdir -p $(ECO_MOVED_BAD)
+	@: > $(ECO_MOVED_BAD)/changed_nets.txt
+	$(PYTHON) scripts/eco_moved_nets.py $< $< --changed $(ECO_MOVED_BAD)/changed_nets.txt --max-moved 0
+	@awk '/^NETS / { nets = 1 } nets && /^ *- / { name = $$2 } \
+	  nets && !done && /\+ ROUTED/ && match($$0, /\( [0-9]+ /) { \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	    $$0 = substr($$0, 1, RSTART + 1) (x + 54) substr($$0, RSTART + RLENGTH - 1); \
+	    done = 1; print name > "$(ECO_MOVED_BAD)/moved_net.txt" } { print }' $< > $(ECO_MOVED_BAD)/moved.def
+	@echo "eco-moved-nets-selftest: one wire of $$(cat $(ECO_MOVED_BAD)/moved_net.txt) moved by a site"
+	@if $(PYTHON) scripts/eco_moved_nets.py $< $(ECO_MOVED_BAD)/moved.def --changed $(ECO_MOVED_BAD)/changed_nets.txt \
+	    --max-moved 0 > $(ECO_MOVED_BAD)/moved.log 2>&1; then \
+	  cat $(ECO_MOVED_BAD)/moved.log; echo "eco_moved_nets passed a moved net"; exit 1; fi
+	@grep -q "^FAIL 1 untouched nets moved" $(ECO_MOVED_BAD)/moved.log \
+	  || { cat $(ECO_MOVED_BAD)/moved.log; echo "eco_moved_nets failed for another cause"; exit 1; }
+	@grep "^FAIL" $(ECO_MOVED_BAD)/moved.log
+	@echo "eco_moved_nets fails on the moved copy as expected"
