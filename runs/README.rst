@@ -323,3 +323,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,092 (tile), 2,906 (ECO top without tiles)
+   * - ``eco-route-moves-1``
+     - top, ECO 1
+     - the 404 untouched nets among the 684 that ECO 1's route moved, by kind and round; rounds routed again with them held FIXED
+     - --
+     - --
+     - --
+     - --
+     - 0 (round 3 held), 2 (round 1, 242 nets free)
+     - --
