@@ -82,19 +82,19 @@ taken as every net on a cell that ``start_cells.tsv`` does not hold, which
 gives the 274 nets that the first repair wrote, and for round 3 the same rule
 gives the 280 of ``changed_nets.txt``.
 
-========================================  ==========  =========  ==========
-Route                                     Held nets   Violations  Untouched
-                                                                  nets moved
-========================================  ==========  =========  ==========
-Round 3 as the ECO ran it, again          none        0          105
-Round 3, every untouched net held         25,651      0          0
-Round 1 as the ECO ran it, again          none        0          265
-Round 1, every untouched net held         25,651      stopped    --
-Round 1, nets with M1 or M2 wiring over   25,409      2          110
-a new cell left free (242)
-Round 1, the same within 0.2 um left      24,949      0          244
-free (702)
-========================================  ==========  =========  ==========
+==========================================  ==========  ==========  ==========
+Route                                       Held nets   Violations  Untouched
+                                                                    nets moved
+==========================================  ==========  ==========  ==========
+Round 3 as the ECO ran it, again            none        0           105
+Round 3, every untouched net held           25,651      0           0
+Round 1 as the ECO ran it, again            none        0           265
+Round 1, every untouched net held           25,651      stopped     --
+Round 1, the 242 nets with M1 or M2 wiring  25,409      2           110
+over a new cell left free
+Round 1, the 702 nets within 0.2 um of a    24,949      0           244
+new cell on M1 or M2 left free
+==========================================  ==========  ==========  ==========
 
 Both runs without held nets gave exactly the DEFs of the release's rounds,
 so the scratch sessions route as ``eco/route.tcl`` did. With every untouched
@@ -109,7 +109,8 @@ two M2 violations, a corner spacing and an end-of-line spacing between the
 held net ``_01290_`` and a pin of ``u_job_control.cycles_q[31]``, beside which
 that net's patch lies. Freeing every net within 0.2 um of a new cell closed
 the route, but 244 of the 702 freed nets moved, nearly as many as without any
-held net.
+held net. The freed nets were found from each new cell's outline in the DEF
+and the cell's size in the kit's LEF, by a scratch script that is not kept.
 
 Not tried: holding nets as special nets, freeing only the nets that block a
 pin named by the router and routing again, placing new cells away from sites
