@@ -381,7 +381,8 @@ both resets. The faults were in the layout procedure and in verification.
        this table say that the bench checks the count below 2\ :sup:`15`
        cycles only.
      - ``make eco-formal`` and ``make eco-formal-selftest``
-       (``eco-formal-1``), every bench run that reaches DONE
+       (``eco-formal-1``), now ``make cycles-proof`` and
+       ``make cycles-proof-selftest``, every bench run that reaches DONE
 
 The review left three questions to the layout, which answered them
 (``eco-layout-1``, ``eco-signoff-1``). The frozen placement check does not

@@ -104,7 +104,7 @@ are those of release 1.0. What changes for you:
 - The top's first ``clk`` scan chain, ``scan_in[32]`` to ``scan_out[32]``,
   holds 1,516 flops instead of 1,484. Regenerate your test patterns for it.
 
-``make eco-signoff`` writes the views of release 1.1 into
+At release 1.1's commit, d24cbaf, ``make eco-views`` writes its views into
 ``build/eco/views/``, read back by the same check, and
 ``doc/release_notes.rst`` says how to build each release's views.
 

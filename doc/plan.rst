@@ -363,10 +363,13 @@ for power and IR drop.
 ECO 1: job cycle count
 ----------------------
 
-Release 1.1 adds ``CYCLES`` at 0x18, the ``clk`` cycles of the last job
-(``doc/interface.rst``). It is made as a functional ECO on the routed top of
-release 1.0, whose RTL and scripts stay as they are, so that make still
-builds that release. The tiles are unchanged.
+Release 1.1 added ``CYCLES`` at 0x18, the ``clk`` cycles of the last job
+(``doc/interface.rst``), as a functional ECO on the routed top of release 1.0.
+The tiles were unchanged. The counter is now part of ``rtl/`` and ``tb/``,
+and the head lays the top out anew with it, so ECO 1's patches, targets and
+sign-off configuration are found only at release 1.1's commit, d24cbaf. This
+section describes the ECO as that commit builds it. ``eco/README.rst`` says
+how a next ECO uses the same stages, and which nets their route moves.
 
 Logic
 ~~~~~
@@ -376,9 +379,11 @@ that takes a start, counts at every later edge while the job state is not
 idle, up to and including the edge that sets DONE, and then holds, so it is
 still while the synchronized DONE is up. It saturates at all ones. The
 register block reads it at word 6 behind that DONE, the same qualified
-crossing as ``TOTAL``. ``eco/eco1_rtl.patch`` holds the change, and
-``make eco-src`` applies it, with the testbench patch, to a copy under
-``build/eco/src``.
+crossing as ``TOTAL``. At d24cbaf, ``eco/eco1_rtl.patch`` holds the change,
+and ``make eco-src`` applies it, with the testbench patch, to a copy under
+``build/eco/src``. ``make cycles-proof`` proves the counter at the head
+(``formal/``), and ``make bench-cycles-selftest`` shows the bench's check of
+it failing on counts one low and one high.
 
 Netlist edit
 ~~~~~~~~~~~~
@@ -422,8 +427,10 @@ leaf buffer to the tree and pads only its own ends. No start cell may move.
 Layout procedure
 ~~~~~~~~~~~~~~~~
 
-``make eco`` runs the stages below on ``build/vix_unit/final.odb`` and never
-rebuilds it. Each stage is a script in ``eco/`` and saves a database.
+``make eco`` at d24cbaf runs the stages below on ``build/vix_unit/final.odb``
+and never rebuilds it. Each stage is a script in ``eco/`` and saves a
+database. The stages at the head are the same, with ECO 1's own edits moved
+out of ``edit.tcl`` into the ECO's edit steps.
 
 1. ``edit.tcl`` takes the fill out, adds the cells and the read term, the
    clock leaf and the chain, places each new cell at the mean place of the
@@ -450,3 +457,7 @@ comes through a clock gate later than the new leaf's. The first round's
 estimate gave the counter's carry chain 54 ps of setup slack, and routed it
 missed by 29 ps. The later rounds bring it to +40 ps. ``runs/eco-layout-1.rst``
 gives the figures before and after.
+
+Sign-off counted 684 nets rerouted for the 280 that the ECO changed. The
+other 404 are start nets near the changed wires, 18 of them clock nets, which
+the router moved for room (``runs/eco-route-moves-1.rst``).

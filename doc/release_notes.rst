@@ -34,29 +34,37 @@ Tile sign-off               Times the tile with 30 fF on every output, as
                             the unit loads them (``runs/tile-context-1.rst``)
 ==========================  ==================================================
 
-Building each release
----------------------
+Building releases 1.0 and 1.1
+-----------------------------
 
-Both releases build from the release 1.1 commit.
+Each release builds from its own commit. The head builds the 900 MHz grade
+instead: its RTL and testbench hold the ``CYCLES`` counter, and its
+constraints give ``clk`` a period of 1,111 ps. Check the release's commit out
+into a clean worktree of its own (for example ``git worktree add ../vix-1.1
+d24cbaf``), with an empty ``build/``, and use the tools that
+``tools/README.rst`` names at that commit.
 
-============================================  ===================================================
-Command                                       Result
-============================================  ===================================================
-``make tile unit views``                      Release 1.0: the routed tile and top and their
-                                              hand-off views in ``build/views/``
-``make eco``                                  Release 1.1's top in ``build/eco/``, from
-                                              release 1.0's routed top, with its flat timing,
-                                              clock checks, floorplan check and scan flush
-``make eco-views``                            Release 1.1's hand-off views in
-                                              ``build/eco/views/``, read back. The tile's views
-                                              are those of release 1.0.
-``make eco-signoff``                          ``make eco``, the counter's proof, the four-state
-                                              runs on the ECO's netlist, the whole sign-off of
-                                              ``signoff/vix_unit_eco1.toml``, and the ECO's IR
-                                              maps, views, timing reports and workload power
-``make signoff``                              Both levels of release 1.0 and their sign-off,
-                                              then ``make eco-signoff``
-============================================  ===================================================
+=======  ========  ==========================================  =======================================
+Release  Commit    Command                                     Result
+=======  ========  ==========================================  =======================================
+1.0      89d4b0f   ``make signoff SIGNOFF_FLAGS=--release``    Both levels from the RTL to GDS, every
+                                                               project check, and the whole sign-off
+                                                               of ``vix_tile`` and ``vix_unit`` with
+                                                               the release bars (``release-1``)
+1.1      d24cbaf   ``make signoff SIGNOFF_FLAGS=--release``    Release 1.0 rebuilt and signed off as
+                                                               above, then ``make eco-signoff``: ECO 1
+                                                               on the rebuilt routed top, its checks,
+                                                               and the whole sign-off of
+                                                               ``signoff/vix_unit_eco1.toml``
+                                                               (``release-2``)
+=======  ========  ==========================================  =======================================
+
+At d24cbaf, ``make tile unit views`` builds release 1.0's layouts and views
+alone, ``make eco`` then builds release 1.1's top in ``build/eco/`` from
+release 1.0's routed top, and ``make eco-views`` writes release 1.1's views
+into ``build/eco/views/``. The tile's views of release 1.1 are those of
+release 1.0. The commands under "Rebuilding the views" below are those of
+release 1.0's commit.
 
 Known limitations of release 1.1
 --------------------------------
@@ -66,7 +74,8 @@ Those of release 1.0 below still hold, and these are added:
 * The testbench checks ``CYCLES`` exactly in every job that it runs to DONE,
   and its jobs take at most 21,224 cycles, so it checks the count below
   2\ :sup:`15` only. Saturation, the hold while DONE is up and the step of
-  one are proved on the job controller alone (``make eco-formal``). The read
+  one are proved on the job controller alone (``make eco-formal``, now
+  ``make cycles-proof``). The read
   of the count at 0x18 is covered by the bench and by sign-off's equivalence
   checks, not by the proof.
 * The testbench's ``reg_clk`` always starts at the same phase, so it never
@@ -75,7 +84,7 @@ Those of release 1.0 below still hold, and these are added:
   has set DONE.
 * No mutant of the sign-off draw falls in the new count logic. The count's
   own check was shown to fail on counts one high and one low
-  (``make eco-bench-selftest``).
+  (``make eco-bench-selftest``, now ``make bench-cycles-selftest``).
 * Hold at FF is +7.9 ps in sign-off and +5.4 ps flat. Flat setup at SS,
   +15.4 ps, rests on a delay term of the router's timer that depends on the
   tile instance's name (``runs/flat-trace-1.rst``). OpenROAD's timer gives

@@ -22,11 +22,11 @@ gave SIGNOFF PASS for the ECO's own configuration,
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with ECO 1. The RTL and testbench change is a
-patch in `eco/` that make applies to a copy, so that the released RTL and
-scripts still build release 1.0, and the layout change is a scripted ECO in
-`eco/` on release 1.0's routed top: the counter's cells taken from the
-synthesized patch, one OR term in each read data input, a clock leaf of their
+Release 1.1 is release 1.0 with ECO 1. At its commit, d24cbaf, the RTL and
+testbench change is a patch in `eco/` that make applies to a copy, so that
+the released RTL and scripts still build release 1.0, and the layout change
+is a scripted ECO in `eco/` on release 1.0's routed top: the counter's cells
+taken from the synthesized patch, one OR term in each read data input, a clock leaf of their
 own, three rounds of repair and incremental routing with every start cell
 locked, and the release's own flat timing, clock, floorplan and scan checks on
 the result. `doc/plan.rst` derives the ECO's cell budget, `doc/interface.rst`
@@ -34,8 +34,9 @@ specifies the register, and `doc/release_notes.rst` says how to build each
 release and lists the known limitations.
 
 Each figure below names its run. The ECO's figures are on the layout that
-`make eco` builds at this commit, and the sign-off figures are in
-`runs/signoff.csv`.
+`make eco` builds at d24cbaf, and the sign-off figures are in
+`runs/signoff.csv`. The counter is now part of `rtl/` and `tb/`, and
+`eco/README.rst` says how a next ECO uses the same stages.
 
 | Target | Specification | Measured, release 1.1 | Run | State |
 |---|---|---|---|---|
@@ -106,6 +107,20 @@ the layouts of commit cb8e660, which later commits left unchanged.
 | Sign-off | SIGNOFF PASS at every level | PASS at both levels | `signoff-closure-1` | met |
 | Workload power | virus and sustained, from their activity | unit 33.73 mW (virus), 22.16 mW (sustained); tile 3.629 and 2.347 mW; 100% of pins annotated | `workload-power-3` | met |
 
+## Building releases 1.0 and 1.1
+
+Each release builds from its own commit, checked out into a clean worktree
+with an empty `build/`. The head builds the 900 MHz grade, whose RTL holds the
+counter, and builds neither release.
+
+| Release | Commit | Command | What it builds and signs off |
+|---|---|---|---|
+| 1.0 | 89d4b0f | `make signoff SIGNOFF_FLAGS=--release` | both levels from the RTL, every check, the whole sign-off of `vix_tile` and `vix_unit` (`release-1`) |
+| 1.1 | d24cbaf | `make signoff SIGNOFF_FLAGS=--release` | release 1.0 as above, then `make eco-signoff`: ECO 1 on the rebuilt routed top and the whole sign-off of `signoff/vix_unit_eco1.toml` (`release-2`) |
+
+`doc/release_notes.rst` gives the commands that build each release's layouts
+and views alone.
+
 ## Using the repository
 
 You need the installed `signoff` command, which is the project's sign-off,
@@ -115,18 +130,16 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included) and of ECO 1's patched RTL (mutants included), the proof of ECO 1's counter with its self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off and the floorplan check |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the job cycle counter's proof and the bench's `CYCLES` self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off and the floorplan check |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
+| `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
+| `make cycles-proof`, `make cycles-proof-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
+| `make bench-cycles-selftest` | Shows the bench's `CYCLES` check failing on counts one low and one high, and the reference model agreeing with a traced run and rejecting a wrong count |
 | `make reset-spread` | The reset runs with each reset synchronizer a cycle late in turn; `make reset-spread-selftest` shows the port check failing on a tile eight cycles late |
 | `make store-overflow-selftest` | Shows the store buffer assertion firing on a copy of the tile with a compaction register |
-| `make eco` | ECO 1 on release 1.0's routed top, in `build/eco/`: the patched synthesis, the edit, three rounds of repair and incremental routing, the final layout and its GDS, flat timing, clock checks, floorplan check and scan flush |
-| `make eco-start-selftest` | Shows that the check of every ECO stage, that no start cell moved or changed, fails on a start cell moved by one site |
-| `make eco-views` | Release 1.1's hand-off views in `build/eco/views/`, read back against its layout |
-| `make eco-formal`, `make eco-formal-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
-| `make eco-xcheck`, `make eco-xcheck-selftest` | The four-state runs after each reset on the ECO's routed netlist, and a copy with the register port's acknowledge flop held at X that must fail |
-| `make eco-signoff` | `make eco`, the self-tests, the patched bench, the proof, the four-state runs, the whole sign-off of `signoff/vix_unit_eco1.toml`, and the ECO's IR maps, views, timing reports and workload power (`make workload-power-eco`) |
-| `make eco-bench` | ECO 1: the patched copy of the sources from `make eco-src`, with every bench run in both simulators; `make eco-bench-selftest` shows the `CYCLES` check failing on counts one high and one low, and the reference model agreeing with a traced run |
+| `make eco ECO_NAME=NAME` | A next ECO on the routed top, in `build/NAME/`, as `eco/README.rst` describes: its patched synthesis, the edit, three rounds of repair and incremental routing, the final layout and its checks; `make eco-moved-nets` lists the untouched nets that its route moved |
+| `make eco-start-selftest`, `make eco-moved-nets-selftest` | Show the ECO stages' check that no start cell moved failing on a copy of the routed top with a cell moved by one site, and the moved-net check failing on a copy with one wire moved |
 | `make check-clock-tile`, `make check-clock-unit` | Skew and clock slew at every tree pin of each level, both modes at SS, TT and FF |
 | `make ir-maps` | IR maps and sums at 1.25 times virus power from the last whole sign-off runs, with a map and a figure for each tile instance and rail in `build/ir/ir_instances.tsv`; `IR_TILE_RUN`, `IR_UNIT_RUN`, `IR_RUN_NAME` and `IR_OUT` choose the runs, the run name in the maps' titles and the output folder |
 | `make ir-maps-selftest` | Shows that the per-instance check fails on an instance over 3% and on a missing rail |
@@ -135,8 +148,8 @@ ASAP7 platform.
 | `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
 | `make path-compare` | One path of the tile reported alone and in one tile instance of the flat unit, and compared pin by pin into `build/reports/trace/compare.tsv`; set `TRACE_FROM`, `TRACE_TO` (a `$` in a pin name is written `$$`), `TRACE_INSTANCE`, `TRACE_MODE` and `TRACE_CORNER`, by default the worst flat path at SS; `make path-compare-selftest` shows it failing on a missing report, on views that part and on a path that does not exist |
 | `make workload-power` | Power of the virus and sustained workloads at both levels by the sign-off power check, with each run's activity, into `build/power/workload_power.tsv`; `make workload-power-selftest` shows it failing on a bad report |
-| `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, the hand-off views, reports and workload power, and then `make eco-signoff`; `SIGNOFF_FLAGS=--record` or `--release` is passed to every whole run |
-| `signoff run signoff/vix_tile.toml` | Sign-off of the tile, then `signoff/vix_unit.toml` for the top and `signoff/vix_unit_eco1.toml` for release 1.1's top |
+| `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, the hand-off views, reports and workload power; `SIGNOFF_FLAGS=--record` or `--release` is passed to every whole run |
+| `signoff run signoff/vix_tile_900.toml` | Sign-off of the tile, then `signoff/vix_unit_900.toml` for the top |
 
 Build results go to `build/`. The test command is `make ci`.
 
@@ -148,7 +161,9 @@ Build results go to `build/`. The test command is `make ci`.
 - `doc/integration.rst`: how to place, connect, clock and power the unit in a
   chip, the hand-off views and how they are checked, and the timing reports.
 - `doc/design_review.rst`: the review's failing cases and the runs that cover them.
-- `doc/release_notes.rst`: releases 1.0 and 1.1, how to rebuild every view,
-  and the known limitations.
+- `doc/release_notes.rst`: releases 1.0 and 1.1, how to build each release
+  and rebuild every view, and the known limitations.
+- `eco/README.rst`: how to make a functional ECO on the routed top, and which
+  nets its route moves.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and the step each one runs.
