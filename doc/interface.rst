@@ -259,7 +259,7 @@ the next edge, so it finishes two edges after that beat unless a store
 transfer comes later. The testbench checks ``CYCLES`` against these rules for
 every job that it runs to DONE, and all its jobs take fewer than 2\ :sup:`15`
 cycles. The saturation, the hold while DONE is 1 and the step of one at each
-edge are proved on the job controller (``make eco-formal``).
+edge are proved on the job controller (``make cycles-proof``).
 
 ``CYCLES`` reads as follows when requests or resets meet a job.
 
