@@ -395,9 +395,16 @@ clean: clean-tile
 export BENCH_SIMULATOR := $(CURDIR)/tools/simulator.sh
 include tb/bench.mk
 include tb/checks.mk
+include formal/proof.mk
 
-.PHONY: model-cases ci-unit ci
+.PHONY: model-cases ci-unit ci bench-cycles-selftest
 model-cases: bench-check-cases
+
+# Show that the bench's CYCLES check fails on a count one low and one high,
+# and that the reference model agrees with a traced run and rejects a wrong
+# count in it
+bench-cycles-selftest:
+	SELFTEST_BUILD=$(BUILD)/bench/cycles_selftest tests/cycles/cycles_selftest.sh
 
 ci-unit: views-tile place-unit early-unit check-power-sources-unit check-floorplan-unit-selftest check-unit
 
@@ -405,7 +412,8 @@ ci-unit: views-tile place-unit early-unit check-power-sources-unit check-floorpl
 ci:
 	scripts/ci_checks.sh
 
-# Four-state runs from X after each reset
+# Four-state runs from X after each reset, on the RTL
+# make xcheck-netlist runs the same on the routed netlists.
 .PHONY: xcheck
 xcheck:
 	BENCH_STATES=four BENCH_BUILD=$(BUILD)/bench/xcheck tb/run_bench.sh sim test=core_reset test=reg_reset test=registers
@@ -431,6 +439,7 @@ check-power-sources-unit: $(UNIT_BUILD)/2_pdn.odb
 	  || { echo "signoff/vix_unit.power.toml is stale: run make power-sources"; exit 1; }
 
 include tests/scan/scan.mk
+include tests/xcheck/xcheck.mk
 
 # IR maps at 1.25 times power-virus power
 # They read the last whole sign-off run of each level, the layout that the
@@ -499,11 +508,12 @@ ir-image: ir-maps
 # Each whole run empties its own folder under build/signoff, so the levels
 # run one after the other, the tile first, since the top's run reads its
 # verdict.
-# SIGNOFF_FLAGS passes --record or --release to every whole run. The ECO is
-# built and signed off last, on the release's routed top.
+# SIGNOFF_FLAGS passes --record or --release to every whole run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck
+signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
+  cycles-proof cycles-proof-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
+  eco-moved-nets-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps
@@ -511,7 +521,6 @@ signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest c
 	$(MAKE) views check-views check-views-selftest
 	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
 	$(MAKE) workload-power workload-power-selftest
-	$(MAKE) eco-signoff
 include scripts/workload_power.mk
 include eco/eco.mk
 include flow/views.mk

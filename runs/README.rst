@@ -332,6 +332,15 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``eco-route-moves-1``
+     - top, ECO 1
+     - the 404 untouched nets among the 684 that ECO 1's route moved, by kind and round; rounds routed again with them held FIXED
+     - --
+     - --
+     - --
+     - --
+     - 0 (round 3 held), 2 (round 1, 242 nets free)
+     - --
    * - ``grade-place-1``
      - tile and top
      - both levels synthesized (aim 0.8, high effort) and placed at 1.111 ns; worst classes at placement: tile staging pointers +37.4, top count collector +32.6; release 1.0's placements at 1.111 ns read -114.5 and -39.5
