@@ -519,6 +519,7 @@ signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest c
 	$(MAKE) ir-maps
 	$(MAKE) ir-maps-selftest
 	$(MAKE) views check-views check-views-selftest
+	$(MAKE) release-1.0-views check-pins check-pins-selftest
 	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
 	$(MAKE) workload-power workload-power-selftest
 include scripts/workload_power.mk

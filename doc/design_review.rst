@@ -395,3 +395,79 @@ about 3 ps at SS and TT, and the new hop into a register behind a clock gate
 read +2.3 ps at FF until the release's hold buffers were kept in front of
 that register. Sign-off's worst hold is then +7.9 ps, against +8.1 ps in
 release 1.0.
+
+Review of the 900 MHz grade
+---------------------------
+
+The plan's section on the 900 MHz grade was reviewed against release 1.1's
+layouts timed at 1.111 ns, the tile's port budgets, the utilization check
+and the bench's settings. The function does not change, so the faults were
+in the constraints, the closure plan and verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The tile's port budgets were the unit's plus a fixed 150 ps. At
+       1.111 ns the tile's worst input path reads -49.2 ps and its worst
+       output path -35.9 ps, while the same crossings keep +11.4 and
+       +49.4 ps flat, so the tile fails where the unit passes.
+     - high
+     - The budgets are derived again from the top's delays measured on
+       release 1.0's routed top (115 ps into the tile on the load ports,
+       69 ps on ``store_ready``, 63 and 104 ps out) plus the derate on the
+       tiles' deeper clock, in ``doc/plan.rst``, and held in
+       ``constraints/grade_900.tcl``. Flat timing reports every crossing
+       and every tile instance.
+     - sign-off's ``slack`` on ``vix_tile_900``, flat timing's
+       ``top_to_tile`` and ``tile_to_top`` classes (``make flat-unit``),
+       ``grade-place-1``
+   * - 18
+     - The worst flat path, ``step_hit`` through the record position
+       adder to ``u_store.port_data_q``, would be -123.6 ps at 1.111 ns,
+       and flat timing reads it about 20 ps worse than the tile alone. No
+       register can be added.
+     - high
+     - Synthesis aims at 80% of the period with the high effort, which
+       took that class to +181.5 ps at placement for 0.4% more area. The
+       tile keeps at least 25 ps of setup slack in its own timing, and
+       flat setup and hold are reported per instance.
+     - ``grade-place-1`` (every class, release 1.0 against the grade),
+       sign-off's ``slack`` on ``vix_tile_900``, flat timing per instance
+   * - 19
+     - The tile is at 62.0% in a fixed outline, so upsizing the frontier
+       and staging cones or a few hundred hold buffers would break the
+       utilization check.
+     - medium
+     - The outline is fixed in the settings, not sized from the netlist.
+       Synthesis takes the speed, with SLVT cells where they pay, and the
+       repairs in the tile keep their margins. The floorplan check holds
+       the scan netlist and the placed cells to 62% within one point, and
+       the top takes the crossings' buffering and 20 ps of hold margin.
+     - ``make check-tile check-final-tile`` (placed utilization,
+       sized utilization, SLVT share), ``grade-place-1``
+   * - 20
+     - Nothing set the bench to 900 MHz, so the virus window, power and
+       IR would be read at 800 MHz, about 11% low.
+     - medium
+     - The grade's design file gives ``clk`` at 1.111 ns, so sign-off's
+       bench runs at that period, and make exports the grade's period to
+       every bench run, whose logs print it. Power and IR are read only
+       from those runs.
+     - ``make bench-period``, sign-off's ``power`` and ``ir``
+   * - 21
+     - The SDCs bounded both ``clk``/``reg_clk`` crossings and ``rst_n`` to
+       1,250 ps as one core period, which at 1.111 ns allows 139 ps more
+       than a cycle, and the tile's shift SDC reused the functional bound.
+     - low
+     - Every bound that stands for a core period reads the grade's period.
+       The tile's ``rst_n`` bounds are the unit's less the top's measured
+       398 ps, 710 ps in ``func`` and 9,600 ps in ``shift``.
+     - ``constraints/grade_900.tcl``, sign-off's ``sdc`` and
+       ``constrained`` on both configurations
