@@ -399,6 +399,17 @@ include tb/checks.mk
 .PHONY: model-cases ci-unit ci
 model-cases: bench-check-cases
 
+# Bench clock period
+# It reads the logs that the bench left, so run it after the bench, as in
+# make bench bench-period.
+BENCH_OUT = $(or $(BENCH_BUILD),$(BUILD)/bench)
+.PHONY: bench-period bench-period-selftest
+bench-period:
+	$(PYTHON) scripts/bench_period.py --period-ns $(BENCH_PERIOD_NS) $(BENCH_OUT)
+
+bench-period-selftest:
+	scripts/bench_period_selftest.sh $(BENCH_OUT) $(BENCH_PERIOD_NS) $(BUILD)/bench_period
+
 ci-unit: views-tile place-unit early-unit check-power-sources-unit check-floorplan-unit-selftest check-unit
 
 # Landing checks
