@@ -69,8 +69,9 @@ def read_bench(path, check):
 
 def clock_steps(check, precision_ps):
     # Check that the bench can hold a half period at its time precision
-    # Every delay is rounded to the precision, and the clock is made of two
-    # half-period delays, so an odd number of steps gives another period.
+    # Every delay is rounded to the precision and the clock is two equal
+    # half-period delays, so a period of an odd number of steps runs a step
+    # long or short whatever the figures say.
     half = check.period_ps / 2.0 / precision_ps
     steps = round(half)
     whole = abs(half - steps) < 1e-6
@@ -103,6 +104,7 @@ def read_figures(name, lines, check):
 
 
 def check_log(check, name, path, simulator, workload, sustained_cycles):
+    # Read one log of the bench folder
     if not path.is_file():
         check.judge(name, False, f"{path} is missing")
         return
@@ -182,12 +184,8 @@ def main():
     parser.add_argument("--period-ns", type=float, required=True, help="the grade's clk period")
     parser.add_argument("--bench", default="tb/vix_unit_tb.sv")
     parser.add_argument("--runner", default="tb/run_bench.sh")
-    parser.add_argument("--run", action="append", default=[], metavar="WORKLOAD=LOG",
-                        help="one run's log alone, such as a power run's, for virus or sustained")
-    parser.add_argument("folder", nargs="?", help="bench build folder, with sim/ and verilator/")
+    parser.add_argument("folder", help="bench build folder, with sim/ and verilator/")
     args = parser.parse_args()
-    if bool(args.folder) == bool(args.run):
-        parser.error("give a bench folder or --run, not both")
 
     check = Check(args.period_ns)
     print(f"bench period: the grade's clk period is {args.period_ns:g} ns; window figures must agree to "
@@ -196,22 +194,16 @@ def main():
     if precision:
         clock_steps(check, precision)
 
-    if args.folder:
-        folder = Path(args.folder)
-        print("bench period: simulator logs must begin with the period that the run was given")
-        print("bench period: Verilator logs have no period line of the run's command, because run_bench.sh calls "
-              "the Verilator binary directly; they are judged by the bench's own clk line (1 ps) and by the "
-              "virus and sustained figures (0.1 ps)")
-        logs = [(name, log, "sim") for name, log in bench_runs(args.runner)]
-        logs += [("faulty_cases", "faulty_cases.log", "sim")]
-        logs = [(name, log, simulator) for simulator in ("verilator", "sim") for name, log, _ in logs]
-        for name, log, simulator in logs:
+    # Judge every log that the bench's script writes
+    folder = Path(args.folder)
+    print("bench period: simulator logs must begin with the period that the run was given")
+    print("bench period: Verilator logs have no period line of the run's command, because run_bench.sh calls "
+          "the Verilator binary directly; they are judged by the bench's own clk line (1 ps) and by the "
+          "virus and sustained figures (0.1 ps)")
+    runs = bench_runs(args.runner) + [("faulty_cases", "faulty_cases.log")]
+    for simulator in ("verilator", "sim"):
+        for name, log in runs:
             check_log(check, f"{simulator}/{log}", folder / simulator / log, simulator, workload_of(name), sustained)
-    for entry in args.run:
-        workload, _, log = entry.partition("=")
-        if workload not in ("virus", "sustained") or not log:
-            parser.error(f"--run takes virus=LOG or sustained=LOG, not {entry}")
-        check_log(check, log, Path(log), None, workload, sustained)
 
     if check.failures:
         print(f"bench period: FAIL, {len(check.failures)} failed and {check.passes} passed")
