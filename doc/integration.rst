@@ -405,6 +405,17 @@ Power of the sustained workload        22.16 mW, of which           ``workload-p
 Current of the sustained workload      31.7 mA on each rail         Derived
 =====================================  ===========================  ====================================
 
+These figures are release 1.0's, at 1.25 ns. ``make workload-power``
+measures both workloads at the grade's ``clk`` period. It writes each run's
+configuration from the level's grade configuration
+(``signoff/vix_tile_900.toml`` or ``signoff/vix_unit_900.toml``), with
+measurement limits written from the grade's locked limits, and stops if those
+give another period than ``constraints/grade_900.tcl``. Every log in
+``build/power/`` begins with the period. On the grade's first routed layouts
+at 1.111 ns the unit drew 38.45 mW under the virus and 26.03 mW under the
+sustained workload, with each tile at 4.154 and 2.778 mW
+(``workload-power-5``).
+
 The IR limit is 3% of the supply on each rail, at every instance of the tile,
 at 1.25 times virus power. Sign-off measures the static drop at virus power,
 with ideal supplies at the feed points, separately in the tile and in the

@@ -360,6 +360,37 @@ interface specification only. Its runs are listed in
 ``+test=sustained`` measures throughput and ``+test=virus`` gives the activity
 for power and IR drop.
 
+Clock period of the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bench run takes the ``clk`` period from ``+period_ns``. Make reads the
+grade's period from ``constraints/grade_900.tcl`` and hands it to
+``tb/run_bench.sh`` as ``BENCH_PERIOD_NS``, so ``make bench`` runs at
+1.111 ns. The bench's own default of 1.25 ns applies only to a run that is
+given no period, and sign-off's runs take the first clock of ``design.json``.
+The simulator's logs begin with the period that the run was given, or say
+that the default applies. The Verilator logs have no such line, because the
+bench script calls the Verilator binary directly. There only the bench's own
+run line names the period (``clk 1.111 ns``), to 1 ps.
+
+``make bench bench-period`` runs the bench and then reads its logs in
+``build/bench``. Every simulator log must begin with the grade's period, and
+the virus and sustained runs of both simulators must give it within 0.1 ps
+from their window figures. The bench prints each window's ends as
+``(edge - 0.5)`` times the period, so the period is the window's length over
+its cycles: ``virus_window_cycles`` for the virus, and the 1,024 cycles that
+the bench gives the sustained window, which the check reads from
+``tb/vix_unit_tb.sv``. A missing log, period line or figure fails.
+``make bench-period-selftest`` reruns both workloads at 1.25 ns in both
+simulators, and takes away a log, a period line and a figure, and the check
+must fail on each.
+
+Note that the figures follow the period that the bench was given, not the
+simulated time. The bench's time precision is 1 ps and its clock is two equal
+half periods, so a period of an odd number of picoseconds cannot be run
+exactly, and the check fails on it. At 1.111 ns both simulators run the clock
+at 1.112 ns (``bench-3``).
+
 ECO 1: job cycle count
 ----------------------
 
