@@ -323,3 +323,21 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,092 (tile), 2,906 (ECO top without tiles)
+   * - ``bench-3``
+     - unit
+     - RTL bench at 1.111 ns in both simulators, 20 of 24 passed (CYCLES one high in handshake and random), period check 40 of 41 (clock at 1.112 ns)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``workload-power-5``
+     - tile and top
+     - virus and sustained power at 1.111 ns on the grade's first routed layouts: unit 38.45 and 26.03 mW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
