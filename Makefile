@@ -406,6 +406,17 @@ model-cases: bench-check-cases
 bench-cycles-selftest:
 	SELFTEST_BUILD=$(BUILD)/bench/cycles_selftest tests/cycles/cycles_selftest.sh
 
+# Bench clock period
+# It reads the logs that the bench left, so run it after the bench, as in
+# make bench bench-period.
+BENCH_OUT = $(or $(BENCH_BUILD),$(BUILD)/bench)
+.PHONY: bench-period bench-period-selftest
+bench-period:
+	$(PYTHON) scripts/bench_period.py --period-ns $(BENCH_PERIOD_NS) $(BENCH_OUT)
+
+bench-period-selftest:
+	scripts/bench_period_selftest.sh $(BENCH_OUT) $(BENCH_PERIOD_NS) $(BUILD)/bench_period
+
 ci-unit: views-tile place-unit early-unit check-power-sources-unit check-floorplan-unit-selftest check-unit
 
 # Landing checks

@@ -332,6 +332,24 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``bench-3``
+     - unit
+     - RTL bench at 1.111 ns in both simulators, 20 of 24 passed (CYCLES one high in handshake and random), period check 40 of 41 (clock at 1.112 ns)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``workload-power-5``
+     - tile and top
+     - virus and sustained power at 1.111 ns on the grade's first routed layouts: unit 38.45 and 26.03 mW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - ``eco-route-moves-1``
      - top, ECO 1
      - the 404 untouched nets among the 684 that ECO 1's route moved, by kind and round; rounds routed again with them held FIXED
