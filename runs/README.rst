@@ -350,3 +350,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - 2,039 with taps (tile)
+   * - ``bench-cycles-900-1``
+     - top
+     - RTL bench at 1.111 ns: CYCLES one high in three runs, since the clock processes take their first half period from the 1.25 ns default and every clk edge lies 69 ps after the bench's computed edge; the RTL meets the interface
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
