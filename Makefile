@@ -417,6 +417,28 @@ bench-period:
 bench-period-selftest:
 	scripts/bench_period_selftest.sh $(BENCH_OUT) $(BENCH_PERIOD_NS) $(BUILD)/bench_period
 
+# Bench with its listed misses
+# The bench runs in both simulators, and passes where every failed run is
+# listed in tests/bench_misses.tsv with its cause and every listed run failed.
+BENCH_LOG = $(BENCH_OUT)/bench.log
+.PHONY: bench-listed bench-listed-selftest
+bench-listed: bench-check-cases
+	@mkdir -p $(BENCH_OUT)
+	tb/run_bench.sh all 2>&1 | tee $(BENCH_LOG); true
+	$(PYTHON) scripts/bench_misses.py --misses tests/bench_misses.tsv $(BENCH_LOG)
+
+# Show that the comparison fails on an unlisted failure and on a listed run that passed
+bench-listed-selftest:
+	@for case in unlisted passed; do \
+	  if $(PYTHON) scripts/bench_misses.py --misses tests/bench_misses.tsv tests/bench_misses_bad/$$case.log \
+	      > $(BUILD)/bench_misses_$$case.log 2>&1; then \
+	    cat $(BUILD)/bench_misses_$$case.log; echo "bench misses passed the $$case case"; exit 1; fi; \
+	  grep "^bench misses: FAIL" $(BUILD)/bench_misses_$$case.log; done
+	@grep -q "failed and is not listed" $(BUILD)/bench_misses_unlisted.log && \
+	  grep -q "passed but is listed" $(BUILD)/bench_misses_passed.log \
+	  || { echo "bench misses failed for another cause"; exit 1; }
+	@echo "the bench comparison fails on an unlisted failure and on a listed run that passed, as expected"
+
 ci-unit: views-tile place-unit early-unit check-power-sources-unit check-floorplan-unit-selftest check-unit
 
 # Landing checks

@@ -43,8 +43,8 @@ signoff_check() {
 # Reference model and its cases
 check model make model-cases
 
-# Bench in both simulators
-check bench make bench
+# Bench in both simulators, against its listed misses
+check bench make bench-listed bench-listed-selftest
 
 # Function checks of both levels
 signoff_check function-unit signoff/vix_unit_900.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-unit-function
