@@ -48,18 +48,6 @@ workload-power:
 	  $(foreach workload,virus sustained,$(foreach level,vix_tile vix_unit,$(workload)=$(POWER_BUILD)/$(level).$(workload)))
 	@column -t -s "$$(printf '\t')" $(POWER_BUILD)/workload_power.tsv
 
-# Both workloads on the ECO's top, each tile counted with its release power
-# under the same workload, which make workload-power measures first.
-.PHONY: workload-power-eco
-workload-power-eco:
-	@mkdir -p $(POWER_BUILD)
-	@for workload in virus sustained; do [ -s $(POWER_BUILD)/vix_tile.$$workload/report.json ] \
-	  || { echo "the tile's $$workload power is missing: run make workload-power first"; exit 1; }; done
-	$(foreach workload,virus sustained,$(call power_run,vix_unit,$(workload),vix_unit_eco1))
-	$(PYTHON) scripts/workload_power.py summary --period-ns $(CLK_PERIOD_NS) --out $(POWER_BUILD)/workload_power_eco.tsv \
-	  $(foreach workload,virus sustained,$(workload)=$(POWER_BUILD)/vix_unit_eco1.$(workload))
-	@column -t -s "$$(printf '\t')" $(POWER_BUILD)/workload_power_eco.tsv
-
 # Show that the table fails on a missing figure and on a low annotated share,
 # and that no configuration is written from limits at another period
 POWER_BAD := tests/cases/workload_power_bad
