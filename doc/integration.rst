@@ -108,6 +108,25 @@ At release 1.1's commit, d24cbaf, ``make eco-views`` writes its views into
 ``build/eco/views/``, read back by the same check, and
 ``doc/release_notes.rst`` says how to build each release's views.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 runs ``clk`` at 900 MHz (1.111 ns) with release 1.1's function.
+The unit's pins, pin order and outline, and the tile's, are those of release
+1.0: both levels' abstracts equal release 1.0's, rebuilt from its own commit,
+in every pin shape and in the outline and origin (``make check-pins``,
+``runs/pins-compare-1.rst``). What changes for you:
+
+- The clock. Deliver ``clk`` at 1.111 ns. The bounds on the crossings between
+  ``clk`` and ``reg_clk`` and on ``rst_n`` are 1,111 ps in the SDC.
+- Every timing view, netlist, SPEF and SDC, at both levels, since both were
+  laid out again. Rebuild the block's timing in your flow with them.
+- Power, about 11% up with the clock, and the static drop (below).
+- The scan chains keep their ports. The tiles' chains keep their lengths,
+  and the top's own two ``clk`` chains hold 1,500 and 1,501 flops (release
+  1.1: 1,516 and 1,485), but the flops on every chain and their order are
+  new. Regenerate your test patterns.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -235,7 +254,7 @@ Clocks
 ===========  ============  ===========  ======================================
 Clock        ``func``      ``shift``    Relation
 ===========  ============  ===========  ======================================
-``clk``      800 MHz       100 MHz      Core clock, the memory controller's
+``clk``      900 MHz       100 MHz      Core clock, the memory controller's
 ``reg_clk``  200 MHz       100 MHz      Asynchronous to ``clk`` in both modes
 ===========  ============  ===========  ======================================
 
@@ -286,7 +305,7 @@ Resets
 =============  ===========  ======  ==============================================
 Reset          Clock        Active  Minimum length
 =============  ===========  ======  ==============================================
-``rst_n``      ``clk``      Low     128 ``clk`` cycles (160 ns at 800 MHz)
+``rst_n``      ``clk``      Low     128 ``clk`` cycles (142 ns at 900 MHz)
 ``reg_rst_n``  ``reg_clk``  Low     8 ``reg_clk`` cycles (40 ns at 200 MHz)
 =============  ===========  ======  ==============================================
 

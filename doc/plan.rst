@@ -422,6 +422,14 @@ half periods, so a period of an odd number of picoseconds cannot be run
 exactly, and the check fails on it. At 1.111 ns both simulators run the clock
 at 1.112 ns (``bench-3``).
 
+The bench's clock also takes its first half period before the bench reads
+``+period_ns``, so the first ``clk`` edge is at 0.625 ns whatever the period,
+and at 1.111 ns every later edge lies 69 ps after the bench's own edge
+arithmetic. That makes the bench's ``CYCLES`` check expect one cycle too few
+for a start acknowledged in that gap (``bench-cycles-900-1``), and four runs
+fail on it. ``make bench-listed`` runs the bench and passes only while
+exactly the runs listed in ``tests/bench_misses.tsv`` fail.
+
 ECO 1: job cycle count
 ----------------------
 

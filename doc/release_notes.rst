@@ -1,6 +1,68 @@
 fumarole-vix release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 900 MHz grade of the unit: ``clk`` at 1.111 ns, with the
+function, RTL and testbench of release 1.1. ECO 1's patches are folded into
+``rtl/`` and ``tb/``, so the head builds the counter from its sources. The
+layouts of both levels are built again at the new period on release 1.0's
+outlines, pins, pin order, rows and grid. The grade's period, the bounds of
+one core period and the tile's port budgets are in
+``constraints/grade_900.tcl``, and its sign-off configurations are
+``signoff/vix_tile_900.toml`` and ``signoff/vix_unit_900.toml``.
+
+==========================  ==================================================
+Item                        Change
+==========================  ==================================================
+``clk``                     1.111 ns in ``func``; ``reg_clk`` and shift as
+                            before
+Crossing and reset bounds   1,111 ps; the tile's ``rst_n`` bounds 710 ps in
+                            ``func`` and 9,600 ps in ``shift``
+Tile port budgets           Derived again from the top's measured delays
+                            (``doc/plan.rst``)
+Synthesis                   Both levels aim at 80% of the period
+Top hold margin             20 ps at global route, 18 ps after the tree
+Layouts, netlists, views    New at both levels
+Pins, outlines, grid        Unchanged (``runs/pins-compare-1.rst``)
+Registers and function      Unchanged from release 1.1
+==========================  ==================================================
+
+Release 2.0 is commit ff1df79. From a clean checkout of it, ``make signoff
+SIGNOFF_FLAGS=--record`` builds both levels from the RTL, runs every project
+check, signs off both configurations and writes the views, IR maps, reports
+and workload power (``runs/release-3.rst``). With ``--release`` the whole
+runs stop at the open items below, since the release bars allow none.
+
+Known limitations of release 2.0
+--------------------------------
+
+* It is not signed off. Every layout, timing, power and IR check passes at
+  both levels, but the testbench, which is locked as release 1.1's, fails
+  ``test=handshake,seed=7`` at 1.111 ns on its ``CYCLES`` check. Its clock
+  takes the first half period at the 1.25 ns default before it reads
+  ``+period_ns``, so every ``clk`` edge lies 69 ps after the bench's own edge
+  arithmetic, and a start acknowledged in that gap is expected one edge late.
+  The RTL counts as the interface specifies (``runs/bench-cycles-900-1.rst``).
+  Gate-level runs of that test fail the same way, and coverage and mutants
+  cannot be measured. ``signoff/pending`` lists each item; the fix is a
+  change of ``tb/`` that reads ``+period_ns`` before the clocks start.
+* In ``make bench`` the same cause fails the handshake run in both
+  simulators and two random runs in the simulator, which ``make
+  bench-listed`` lists with their cause.
+* The bench works in 1 ps steps, so its ``clk`` runs at 1.112 ns, not
+  1.111 ns, and the power read from its activity is about 0.09% low
+  (``runs/bench-3.rst``). ``make bench-period`` fails on this by design.
+* Hold at FF is +8.4 ps in the tile's sign-off and +8.7 ps flat. The tile's
+  utilization, 62.1% of a fixed outline, leaves little room for more hold
+  buffers.
+* The tile's sign-off still bounds the output loads that the unit gives, not
+  the input slews, and flat timing remains the check of the inputs.
+* Release 1.1's limitations on ``CYCLES`` still hold: the bench checks the
+  count below 2\ :sup:`15` cycles, saturation and hold rest on the proof
+  (``make cycles-proof``), and no sign-off mutant falls in the count logic.
+
 Release 1.1
 -----------
 
@@ -37,8 +99,8 @@ Tile sign-off               Times the tile with 30 fF on every output, as
 Building releases 1.0 and 1.1
 -----------------------------
 
-Each release builds from its own commit. The head builds the 900 MHz grade
-instead: its RTL and testbench hold the ``CYCLES`` counter, and its
+Each release builds from its own commit. The head builds release 2.0, the
+900 MHz grade, instead: its RTL and testbench hold the ``CYCLES`` counter, and its
 constraints give ``clk`` a period of 1,111 ps. Check the release's commit out
 into a clean worktree of its own (for example ``git worktree add ../vix-1.1
 d24cbaf``), with an empty ``build/``, and use the tools that

@@ -377,3 +377,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``grade-signoff-1``
+     - tile and top
+     - whole sign-off of both levels at 1.111 ns: every layout, timing, power and IR check passed; bench, gatesim, coverage and mutants open on the locked bench's clock start (``bench-cycles-900-1``)
+     - +49.8 (tile), +59.8 (top), +38.8 (flat)
+     - 0
+     - +8.4 (tile), +15.6 (top), +8.7 (flat, FF)
+     - 0
+     - 0
+     - 2,095 (tile), 3,040 (top without tiles)

@@ -5,20 +5,68 @@ processor. It intersects two sorted lists of 32-bit column indices: the top
 level, `vix_unit`, splits the merged order into eight equal segments by co-rank
 binary search over a probe port, and eight identical lane tiles, `vix_tile`,
 each retire eight merged positions a cycle and write a 64-bit record for every
-equal pair. It is built in ASAP7 at 800 MHz with no macros, and the RTL is
-frozen.
+equal pair. It is built in ASAP7 with no macros, and its RTL is frozen. The
+head builds the 900 MHz grade (`clk` at 1.111 ns), which is release 2.0;
+releases 1.0 and 1.1 are the 800 MHz grade.
 
 ![Routed unit: eight tiles in two rows along the spine](doc/images/vix_unit_route.png)
 
-Release 1.0 is commit 89d4b0f: a `make signoff` from a clean checkout of it,
-with the release bars, gave SIGNOFF PASS at the tile and at the top, and every
-project script passed (run `release-1`). Release 1.1 adds the `CYCLES`
-register at 0x18 as ECO 1 on release 1.0's routed top, and is commit d24cbaf:
-a `make signoff` from a clean checkout of it, with the release bars, rebuilt
-release 1.0, signed off its tile and top, built the ECO on the rebuilt top and
-gave SIGNOFF PASS for the ECO's own configuration,
-`signoff/vix_unit_eco1.toml`, and every project script passed (run
-`release-2`). Nothing is open in `signoff/pending`.
+Release 1.0 is commit 89d4b0f (run `release-1`) and release 1.1, which adds
+the `CYCLES` register at 0x18 as ECO 1, is commit d24cbaf (run `release-2`).
+Each gave SIGNOFF PASS with the release bars from a clean checkout of its own
+commit. Release 2.0 is commit ff1df79: the same function, RTL and testbench as
+release 1.1, laid out again at 900 MHz on the same die and pins. It is not
+signed off. Every layout, timing, power and IR check passes at both levels,
+but the locked testbench fails one of its runs at 1.111 ns (below), so the
+verdicts are SIGNOFF OPEN and `--release` fails on those items. They are
+listed in `signoff/pending`.
+
+## Release 2.0, the 900 MHz grade
+
+`constraints/grade_900.tcl` holds the grade's period, the bounds of one core
+period and the tile's port budgets, and every SDC, stage stamp and bench run
+takes them from there. `doc/plan.rst` derives the budgets from the top's
+measured delays, and `doc/design_review.rst` lists the review's findings 17 to
+21 and what covers each. The tile keeps release 1.0's outline, fixed in its
+settings, and synthesis of both levels aims at 80% of the period.
+
+The bench's clock starts with its 1.25 ns default half period before it reads
+`+period_ns`, so at 1.111 ns every `clk` edge lies 69 ps after the bench's own
+edge arithmetic. A start acknowledged in that gap is expected one edge late,
+and `CYCLES` reads one more than the bench expects, as the interface specifies
+(`runs/bench-cycles-900-1.rst`). One sign-off run, `test=handshake,seed=7`,
+fails so, and with it the gate-level runs of it; coverage and mutants cannot
+be measured while a run fails. In `make bench` the same handshake run fails
+in both simulators and two random runs fail in the simulator; `make
+bench-listed` passes only while exactly these four fail. The bench also holds
+the 555.5 ps half period as 556 ps, so it runs `clk` at 1.112 ns
+(`runs/bench-3.rst`), and the power figures below are 0.09% low. Both need a
+change of `tb/`, which this release does not make.
+
+Each figure names its run. `grade-signoff-1` is the whole sign-off of both
+levels on layouts built from the content of commit c2c7d1c, and `release-3` is
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ff1df79.
+
+| Target | Specification | Measured, release 2.0 | Run | State |
+|---|---|---|---|---|
+| Clock | `clk` 1.111 ns in func, `reg_clk` 5 ns, shift 10 ns | as specified, with bounds of 1,111 ps on both crossings and `rst_n` | `grade-signoff-1` | met |
+| Setup and hold, tile | closed in func and shift, SS and FF, with at least 25 ps of setup | +49.8 ps, +8.4 ps | `grade-signoff-1` | met, verdict OPEN (bench) |
+| Setup and hold, top | closed in func and shift, SS and FF | +59.8 ps, +15.6 ps | `grade-signoff-1` | met, verdict OPEN (bench) |
+| Setup and hold, flat | closed in every tile instance, both modes, SS and FF | +38.8 ps (SS) and +8.7 ps (FF) in each of the eight instances | `grade-signoff-1` | met |
+| SLVT share | at most 25% of cells at each level | tile 10.0%, top 6.6% | `grade-signoff-1` | met |
+| Outline | tile 79.92 x 45.90 um, unit 344.682 x 132.840 um, 62% | unchanged; tile at 62.1% routed | `grade-signoff-1` | met |
+| Pins | every pin in the place and order of release 1.0 | both levels' abstracts equal release 1.0's (637 and 4,505 items) | `pins-compare-1` | met |
+| Skew | 80 ps in a tile, 100 ps across the unit | 22.3 ps, 55.7 ps (flat, SS) | `grade-signoff-1` | met |
+| Clock slew | 60 ps at every tree pin, every corner and mode | 49.1 ps worst (flat, SS) | `grade-signoff-1` | met |
+| Scan | chains within 2,500 flops, a flush through each | 8 tile chains of 288 and 289, 35 unit chains, all shift | `grade-signoff-1` | met |
+| Four-state after each reset | no control output unknown | RTL and routed netlists pass at 1.111 ns | `grade-signoff-1` | met |
+| Static IR drop | tile 0.8%, top 1.6% at virus power | 0.402% (VSS), 0.897% (VDD) | `grade-signoff-1` | met |
+| IR drop, both levels | 3% at 1.25 times virus power in every tile instance and rail | 1.488% worst (`u_tile_4`, VSS) | `grade-signoff-1` | met |
+| Power | virus and sustained at 900 MHz, both levels | virus: tile 4.154 mW, unit 38.45 mW; sustained: see `release-3` | `grade-signoff-1`, `release-3` | met |
+| Throughput | 64 positions/cycle (57.6 billion a second) | 64.00; 43.73 over the whole sustained job (`CYCLES` 2,248) | `grade-signoff-1` | met |
+| Match latency | within 8 cycles | 3 (virus run) | `grade-signoff-1` | met |
+| Mutants, coverage | on the folded RTL | not measured: sign-off needs every bench run to pass | `grade-signoff-1` | open (bench) |
+| Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | OPEN at both: bench, gatesim, coverage, mutants (and the top's levels check) | `grade-signoff-1`, `release-3` | open (bench) |
 
 ## Release 1.1
 
