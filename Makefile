@@ -395,6 +395,18 @@ clean: clean-tile
 export BENCH_SIMULATOR := $(CURDIR)/tools/simulator.sh
 include tb/bench.mk
 include tb/checks.mk
+
+# Reset runs against their listed misses
+# At the 900 MHz grade the bench's clock start makes some reset runs read
+# CYCLES one high (runs/bench-cycles-900-1.rst). This recipe replaces the
+# bench's own, runs the same sweep, and passes only while exactly the runs in
+# tests/reset_spread_misses.tsv fail, each on that count alone.
+RESET_SPREAD_LOG = $(BUILD)/reset_spread/sweep.log
+reset-spread:
+	@mkdir -p $(dir $(RESET_SPREAD_LOG))
+	BENCH_JOBS=$(THREADS) tb/reset_spread.sh sweep 2>&1 | tee $(RESET_SPREAD_LOG); true
+	$(PYTHON) scripts/bench_misses.py --format spread --cause cycles-one-high \
+	  --misses tests/reset_spread_misses.tsv $(RESET_SPREAD_LOG)
 include formal/proof.mk
 
 .PHONY: model-cases ci-unit ci bench-cycles-selftest
@@ -425,19 +437,21 @@ BENCH_LOG = $(BENCH_OUT)/bench.log
 bench-listed: bench-check-cases
 	@mkdir -p $(BENCH_OUT)
 	tb/run_bench.sh all 2>&1 | tee $(BENCH_LOG); true
-	$(PYTHON) scripts/bench_misses.py --misses tests/bench_misses.tsv $(BENCH_LOG)
+	$(PYTHON) scripts/bench_misses.py --cause cycles-one-high --misses tests/bench_misses.tsv $(BENCH_LOG)
 
-# Show that the comparison fails on an unlisted failure and on a listed run that passed
+# Show that the comparison fails on an unlisted failure, on a listed run that
+# passed and on a listed run that also fails for another cause
 bench-listed-selftest:
-	@for case in unlisted passed; do \
-	  if $(PYTHON) scripts/bench_misses.py --misses tests/bench_misses.tsv tests/bench_misses_bad/$$case.log \
-	      > $(BUILD)/bench_misses_$$case.log 2>&1; then \
+	@for case in unlisted passed cause; do \
+	  if $(PYTHON) scripts/bench_misses.py --cause cycles-one-high --misses tests/bench_misses.tsv \
+	      tests/bench_misses_bad/$$case.log > $(BUILD)/bench_misses_$$case.log 2>&1; then \
 	    cat $(BUILD)/bench_misses_$$case.log; echo "bench misses passed the $$case case"; exit 1; fi; \
 	  grep "^bench misses: FAIL" $(BUILD)/bench_misses_$$case.log; done
 	@grep -q "failed and is not listed" $(BUILD)/bench_misses_unlisted.log && \
-	  grep -q "passed but is listed" $(BUILD)/bench_misses_passed.log \
+	  grep -q "passed but is listed" $(BUILD)/bench_misses_passed.log && \
+	  grep -q "is listed, but it also fails on" $(BUILD)/bench_misses_cause.log \
 	  || { echo "bench misses failed for another cause"; exit 1; }
-	@echo "the bench comparison fails on an unlisted failure and on a listed run that passed, as expected"
+	@echo "the bench comparison fails on an unlisted failure, a listed run that passed and another cause, as expected"
 
 ci-unit: views-tile place-unit early-unit check-power-sources-unit check-floorplan-unit-selftest check-unit
 

@@ -37,8 +37,10 @@ and `CYCLES` reads one more than the bench expects, as the interface specifies
 (`runs/bench-cycles-900-1.rst`). One sign-off run, `test=handshake,seed=7`,
 fails so, and with it the gate-level runs of it; coverage and mutants cannot
 be measured while a run fails. In `make bench` the same handshake run fails
-in both simulators and two random runs fail in the simulator; `make
-bench-listed` passes only while exactly these four fail. The bench also holds
+in both simulators and two random runs fail in the simulator, and 24 of the
+54 reset-spread runs fail the same way. `make bench-listed` and `make
+reset-spread` pass only while exactly these runs fail, each on the count
+alone. The bench also holds
 the 555.5 ps half period as 556 ps, so it runs `clk` at 1.112 ns
 (`runs/bench-3.rst`), and the power figures below are 0.09% low. Both need a
 change of `tb/`, which this release does not make.
@@ -185,7 +187,8 @@ ASAP7 platform.
 | `make cycles-proof`, `make cycles-proof-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
 | `make bench-cycles-selftest` | Shows the bench's `CYCLES` check failing on counts one low and one high, and the reference model agreeing with a traced run and rejecting a wrong count |
 | `make bench bench-period` | The bench, then a check that every run took the grade's `clk` period: each simulator log's first line, and the virus and sustained window figures of both simulators to 0.1 ps; `make bench-period-selftest` shows it failing on runs at 1.25 ns and on a missing log, period line or figure |
-| `make reset-spread` | The reset runs with each reset synchronizer a cycle late in turn; `make reset-spread-selftest` shows the port check failing on a tile eight cycles late |
+| `make reset-spread` | The reset runs with each reset synchronizer a cycle late in turn, passing only while exactly the runs in `tests/reset_spread_misses.tsv` fail, each on the bench's `CYCLES` count alone; `make reset-spread-selftest` shows the port check failing on a tile eight cycles late |
+| `make bench-listed`, `make bench-listed-selftest` | The bench in both simulators, passing only while exactly the runs in `tests/bench_misses.tsv` fail, each on the bench's `CYCLES` count alone, and the comparison failing on an unlisted failure, a listed run that passed and a listed run with another fault |
 | `make store-overflow-selftest` | Shows the store buffer assertion firing on a copy of the tile with a compaction register |
 | `make eco ECO_NAME=NAME` | A next ECO on the routed top, in `build/NAME/`, as `eco/README.rst` describes: its patched synthesis, the edit, three rounds of repair and incremental routing, the final layout and its checks; `make eco-moved-nets` lists the untouched nets that its route moved |
 | `make eco-start-selftest`, `make eco-moved-nets-selftest` | Show the ECO stages' check that no start cell moved failing on a copy of the routed top with a cell moved by one site, and the moved-net check failing on a copy with one wire moved |
