@@ -29,7 +29,7 @@ Pins, outlines, grid        Unchanged (``runs/pins-compare-1.rst``)
 Registers and function      Unchanged from release 1.1
 ==========================  ==================================================
 
-Release 2.0 is commit ff1df79. From a clean checkout of it, ``make signoff
+Release 2.0 is commit 4524f6b. From a clean checkout of it, ``make signoff
 SIGNOFF_FLAGS=--record`` builds both levels from the RTL, runs every project
 check, signs off both configurations and writes the views, IR maps, reports
 and workload power (``runs/release-3.rst``). With ``--release`` the whole

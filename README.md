@@ -14,7 +14,7 @@ releases 1.0 and 1.1 are the 800 MHz grade.
 Release 1.0 is commit 89d4b0f (run `release-1`) and release 1.1, which adds
 the `CYCLES` register at 0x18 as ECO 1, is commit d24cbaf (run `release-2`).
 Each gave SIGNOFF PASS with the release bars from a clean checkout of its own
-commit. Release 2.0 is commit ff1df79: the same function, RTL and testbench as
+commit. Release 2.0 is commit 4524f6b: the same function, RTL and testbench as
 release 1.1, laid out again at 900 MHz on the same die and pins. It is not
 signed off. Every layout, timing, power and IR check passes at both levels,
 but the locked testbench fails one of its runs at 1.111 ns (below), so the
@@ -47,7 +47,7 @@ change of `tb/`, which this release does not make.
 
 Each figure names its run. `grade-signoff-1` is the whole sign-off of both
 levels on layouts built from the content of commit c2c7d1c, and `release-3` is
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ff1df79.
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 4524f6b.
 
 | Target | Specification | Measured, release 2.0 | Run | State |
 |---|---|---|---|---|
