@@ -12,8 +12,10 @@ and how the block is built is in the plan (``doc/plan.rst``).
 Every figure here names the run that made it. Runs named like
 ``signoff-closure-1`` have a record in ``runs/``. Figures taken from "the
 routed top of release 1.0" come from the final layouts that
-``signoff-closure-1`` signed off, which ``make tile`` and ``make unit`` write
-to ``build/vix_tile/`` and ``build/vix_unit/``.
+``signoff-closure-1`` signed off. Release 2.0 keeps those pins, outlines and
+bumps, so the figures of its pins and grid still hold; its own layouts,
+which ``make tile`` and ``make unit`` write to ``build/vix_tile/`` and
+``build/vix_unit/``, give the cell counts, power and drop (``release-3``).
 
 The block
 ---------
@@ -31,7 +33,7 @@ Rows                        492 rows of 0.054 x 0.270 um sites, the first at    
 Origin grid                 x on a multiple of 1.728 um, y on a multiple of      Derived below
                             2.160 um
 Orientations                R0 and MX                                            Derived below
-Placed cells                20,414 in the top and 8 x 13,257 in the tiles,       ``signoff-closure-1``
+Placed cells                22,435 in the top and 8 x 13,223 in the tiles,       ``release-3``
                             without fill
 ==========================  ===================================================  =====================
 
@@ -414,26 +416,27 @@ grid by ``scripts/power_sources.py``.
 =====================================  ===========================  ====================================
 Figure                                 Value                        Run
 =====================================  ===========================  ====================================
-Supply at the power corner (TT)        0.70 V                       ``signoff-closure-1``
-Power at virus activity                33.73 mW, of which           ``signoff-closure-1``
-                                       8 x 3.629 mW in the tiles
-Current at virus activity              48.2 mA on each rail         Derived from the two rows above
-Current at 1.25 times virus power      60.2 mA on each rail         Derived
-Power of the sustained workload        22.16 mW, of which           ``workload-power-3``
-                                       8 x 2.347 mW in the tiles
-Current of the sustained workload      31.7 mA on each rail         Derived
+Supply at the power corner (TT)        0.70 V                       ``release-3``
+Power at virus activity                38.45 mW, of which           ``release-3``
+                                       8 x 4.154 mW in the tiles
+Current at virus activity              54.9 mA on each rail         Derived from the two rows above
+Current at 1.25 times virus power      68.7 mA on each rail         Derived
+Power of the sustained workload        26.03 mW, of which           ``release-3``
+                                       8 x 2.778 mW in the tiles
+Current of the sustained workload      37.2 mA on each rail         Derived
 =====================================  ===========================  ====================================
 
-These figures are release 1.0's, at 1.25 ns. ``make workload-power``
+These figures are release 2.0's, at 1.111 ns. Release 1.0 drew 33.73 mW
+under the virus and 22.16 mW under the sustained workload at 1.25 ns
+(``signoff-closure-1``, ``workload-power-3``). ``make workload-power``
 measures both workloads at the grade's ``clk`` period. It writes each run's
 configuration from the level's grade configuration
 (``signoff/vix_tile_900.toml`` or ``signoff/vix_unit_900.toml``), with
 measurement limits written from the grade's locked limits, and stops if those
 give another period than ``constraints/grade_900.tcl``. Every log in
-``build/power/`` begins with the period. On the grade's first routed layouts
-at 1.111 ns the unit drew 38.45 mW under the virus and 26.03 mW under the
-sustained workload, with each tile at 4.154 and 2.778 mW
-(``workload-power-5``).
+``build/power/`` begins with the period. The bench runs its clock at 1.112 ns
+for the grade's 1.111 ns, so these figures are about 0.09% low
+(``runs/bench-3.rst``).
 
 The IR limit is 3% of the supply on each rail, at every instance of the tile,
 at 1.25 times virus power. Sign-off measures the static drop at virus power,
@@ -443,18 +446,17 @@ top. Scaled to 1.25 times virus power, the unit takes the following share.
 =====  ===============================  ================================  ===================  ======================================
 Rail   Worst tile instance              Worst of top plus worst of tile   Left to you          Run
 =====  ===============================  ================================  ===================  ======================================
-VDD    0.821% (5.75 mV, ``u_tile_4``)   1.172% (8.20 mV)                  1.828% (12.80 mV)    ``make ir-maps`` on
-                                                                                               ``signoff-closure-1``
-VSS    1.432% (10.02 mV, ``u_tile_4``)  1.558% (10.91 mV)                 1.442% (10.09 mV)    The same
+VDD    0.960% (6.72 mV, ``u_tile_4``)   1.362% (9.53 mV)                  1.638% (11.47 mV)    ``make ir-maps`` on ``release-3``
+VSS    1.488% (10.42 mV, ``u_tile_4``)  1.612% (11.28 mV)                 1.388% (9.72 mV)     The same
 =====  ===============================  ================================  ===================  ======================================
 
 The worst tile instance adds the top's drop at that instance to the tile's own
 worst drop. The next column adds the two levels' worst drops as if they fell
 at one place, and what is left to you is 3% minus that. It must cover every
 drop outside the unit: the bumps, the package and the supply. At virus power
-itself the tile's worst drops are 0.152% (VDD) and 0.455% (VSS) against its
-0.8%, and the top's are 0.786% and 0.791% against its 1.6%
-(``signoff-closure-1``).
+itself the tile's worst drops are 0.193% (VDD) and 0.402% (VSS) against its
+0.8%, and the top's are 0.897% and 0.888% against its 1.6% (``release-3``).
+Release 1.0 left you 1.828% and 1.442%.
 
 Routing over the unit
 ---------------------

@@ -386,3 +386,21 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,095 (tile), 3,040 (top without tiles)
+   * - ``release-3``
+     - tile and top
+     - make signoff --record from a clean checkout of 4524f6b, 32 minutes, exit 0: SIGNOFF OPEN at both levels on the bench items of signoff/pending alone, every project check passed; power 38.45 and 26.03 mW at 1.111 ns
+     - +49.8 (tile), +59.8 (top), +38.8 (flat)
+     - 0
+     - +8.4 (tile), +15.6 (top), +8.7 (flat, FF)
+     - 0
+     - 0
+     - 2,095 (tile), 3,040 (top without tiles)
+   * - ``ci-2``
+     - tile and top
+     - .ci/run in a clean clone of 99a0f3a: 10 passed, 0 failed, 9 minutes 53 seconds
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -1,5 +1,5 @@
 grade-signoff-1: whole sign-off of the 900 MHz grade
-===================================================
+====================================================
 
 Both levels were laid out at 1.111 ns with the settings of ``grade-place-1``
 and the top's hold margin of 20 ps, from the content of commit c2c7d1c, and

@@ -64,7 +64,7 @@ levels on layouts built from the content of commit c2c7d1c, and `release-3` is
 | Four-state after each reset | no control output unknown | RTL and routed netlists pass at 1.111 ns | `grade-signoff-1` | met |
 | Static IR drop | tile 0.8%, top 1.6% at virus power | 0.402% (VSS), 0.897% (VDD) | `grade-signoff-1` | met |
 | IR drop, both levels | 3% at 1.25 times virus power in every tile instance and rail | 1.488% worst (`u_tile_4`, VSS) | `grade-signoff-1` | met |
-| Power | virus and sustained at 900 MHz, both levels | virus: tile 4.154 mW, unit 38.45 mW; sustained: see `release-3` | `grade-signoff-1`, `release-3` | met |
+| Power | virus and sustained at 900 MHz, both levels | virus: tile 4.154 mW, unit 38.45 mW; sustained: tile 2.778 mW, unit 26.03 mW (about 0.09% low, the bench's clock being 1.112 ns) | `release-3` | met |
 | Throughput | 64 positions/cycle (57.6 billion a second) | 64.00; 43.73 over the whole sustained job (`CYCLES` 2,248) | `grade-signoff-1` | met |
 | Match latency | within 8 cycles | 3 (virus run) | `grade-signoff-1` | met |
 | Mutants, coverage | on the folded RTL | not measured: sign-off needs every bench run to pass | `grade-signoff-1` | open (bench) |
