@@ -66,7 +66,16 @@ the unit, close to the clock's 12.5%.
 
 The same build was then signed off with the release bars,
 ``signoff run signoff/vix_tile_900.toml --release`` and the same for the
-top, each with its own output folder. Those runs fail, since the release
-bars allow no open item, and so would ``make signoff
-SIGNOFF_FLAGS=--release``, which stops at the tile's run. That command was
-not run for this record.
+top, each with its own output folder. The release bars allow no open item,
+so both end in FAIL on the pending items alone, and every other check,
+``record`` included, passes::
+
+  SIGNOFF FAIL vix_tile_900 (not signed off): 24 passed; failed: bench,
+    coverage, mutants, gatesim; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults
+  SIGNOFF FAIL vix_unit_900 (not signed off): 25 passed; failed: bench,
+    coverage, mutants, gatesim, levels; not applicable: frozen, antenna,
+    rebuilt, faults
+
+``make signoff SIGNOFF_FLAGS=--release`` would stop at the tile's run for the
+same reason. That command was not run for this record.
