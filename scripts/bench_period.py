@@ -16,11 +16,18 @@ SIMULATOR_DEFAULT = "simulator: clk period not given"
 # check reads them back only while the bench still computes them so.
 FORMULAS = {
     "virus window": r"window = end_edge - start_edge;",
-    "virus start": r"start_ns = \(real'\(start_edge\) - 0\.5\) \* clk_period_ns;",
-    "virus end": r"end_ns = \(real'\(end_edge\) - 0\.5\) \* clk_period_ns;",
-    "sustained start": r"FIGURE sustained_start_ns %0\.3f\", \(real'\(window_first_edge\) - 0\.5\) \* clk_period_ns\)",
-    "sustained end": r"FIGURE sustained_end_ns %0\.3f\", \(real'\(window_last_edge\) - 0\.5\) \* clk_period_ns\)",
+    "virus start": r"start_ns = clk_edge_ns\(start_edge\);",
+    "virus end": r"end_ns = clk_edge_ns\(end_edge\);",
+    "sustained start": r"FIGURE sustained_start_ns %0\.3f\", clk_edge_ns\(window_first_edge\)\)",
+    "sustained end": r"FIGURE sustained_end_ns %0\.3f\", clk_edge_ns\(window_last_edge\)\)",
+    "edge time": r"return real'\(clk_first_rise_ps \+ \(k - 1\) \* clk_period_ps\) / 1000\.0;",
 }
+# The clock is a high and a low phase in whole picoseconds that add up to the period
+CLOCK_PHASES = [
+    r"clk_period_ps = longint'\(period_ns \* 1000\.0\);",
+    r"#\(real'\(clk_period_ps / 2\) / 1000\.0\);",
+    r"#\(real'\(clk_period_ps - clk_period_ps / 2\) / 1000\.0\);",
+]
 SUSTAINED_WINDOW = re.compile(r"window_last_edge = window_first_edge \+ (\d+);")
 TIMESCALE = re.compile(r"^`timescale\s+\S+\s*/\s*(\d+)\s*(s|ms|us|ns|ps|fs)\s*$", re.M)
 UNIT_PS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
@@ -47,11 +54,14 @@ class Check:
 
 
 def read_bench(path, check):
-    # Read how the bench computes its window figures, and its time precision
+    # Read how the bench computes its clock and window figures, and its time precision
     text = path.read_text()
     for what, pattern in FORMULAS.items():
         if not re.search(pattern, text):
             check.judge(f"{path}", False, f"the {what} figure is no longer computed as this check expects")
+    phases = all(re.search(pattern, text) for pattern in CLOCK_PHASES)
+    if not phases:
+        check.judge(f"{path}", False, "the clock is no longer made of whole-picosecond phases as this check expects")
     windows = SUSTAINED_WINDOW.findall(text)
     sustained = None
     if len(windows) == 1:
@@ -64,24 +74,26 @@ def read_bench(path, check):
         precision_ps = int(scales[0][0]) * UNIT_PS[scales[0][1]]
     else:
         check.judge(f"{path}", False, f"{len(scales)} timescale lines found, not one")
+    if not phases:
+        precision_ps = None
     return sustained, precision_ps
 
 
 def clock_steps(check, precision_ps):
-    # Check that the bench can hold a half period at its time precision
-    # Every delay is rounded to the precision and the clock is two equal
-    # half-period delays, so a period of an odd number of steps runs a step
-    # long or short whatever the figures say.
-    half = check.period_ps / 2.0 / precision_ps
-    steps = round(half)
-    whole = abs(half - steps) < 1e-6
+    # Check that the bench can hold the period at its time precision
+    # The bench rounds the period to whole picoseconds and splits it into a
+    # high and a low phase that add up to it, so the period must be a whole
+    # number of simulator steps and of picoseconds.
+    steps = check.period_ps / precision_ps
+    whole = abs(steps - round(steps)) < 1e-6 and abs(check.period_ps - round(check.period_ps)) < 1e-6
     if whole:
-        text = f"half period {check.period_ps / 2.0:.3f} ps is {steps} steps of {precision_ps:g} ps"
+        high = int(round(check.period_ps)) // 2
+        low = int(round(check.period_ps)) - high
+        text = (f"period {check.period_ps:.3f} ps is {round(steps)} steps of {precision_ps:g} ps, "
+                f"held as {high} ps high and {low} ps low")
     else:
-        low = 2 * int(half) * precision_ps
-        high = low + 2 * precision_ps
-        text = (f"half period {check.period_ps / 2.0:.3f} ps is not a whole number of {precision_ps:g} ps steps, "
-                f"so the bench's clock runs at {low / 1000:.3f} or {high / 1000:.3f} ns as the simulator rounds it")
+        text = (f"period {check.period_ps:.3f} ps is not a whole number of {precision_ps:g} ps steps "
+                f"and picoseconds, so the bench's clock cannot run at it")
     check.judge("clock steps", whole, text)
 
 

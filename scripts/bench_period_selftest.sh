@@ -93,8 +93,14 @@ for expected in "sim/test_directed.log: $out/damaged/sim/test_directed.log is mi
 done
 [ "$(new_failures damaged | wc -l)" -eq 3 ] || { new_failures damaged; fail "the damaged logs gave other failures"; }
 
+# Ask for a period of half a picosecond more, which the clock cannot hold
+echo "bench-period-selftest: a period that is not a whole number of picoseconds"
+"$python" scripts/bench_period.py --period-ns "$("$python" -c "print($period + 0.0005)")" "$out/as_run" \
+  >"$out/half_step.log" 2>&1 && fail "the check passed a period of half a picosecond more"
+grep -q '^bench period: FAIL clock steps: ' "$out/half_step.log" || fail "no failure on the clock steps"
+
 if [ "$failed" -ne 0 ]; then
   echo "bench-period-selftest: FAIL, see $out"
   exit 1
 fi
-echo "bench-period-selftest: the check fails on runs at 1.25 ns, a missing log, a missing period line and a missing figure as expected"
+echo "bench-period-selftest: the check fails on runs at 1.25 ns, a missing log, a missing period line, a missing figure and a half-picosecond period as expected"

@@ -150,6 +150,12 @@ module vix_unit_tb;
   // Run reg_clk 0.6% slower than 5 ns so that its phase against clk drifts through every value
   real reg_period_ns = 5.03;
   real reg_phase_ns = 1.0;
+  // The clocks wait for the run's period and reg_clk phase before their first edge
+  bit clocks_set = 1'b0;
+  // clk in whole picoseconds: the first rising edge and the period; the high
+  // phase takes the smaller half when the period is odd, so each cycle is exact
+  longint clk_period_ps = 1250;
+  longint clk_first_rise_ps = 625;
   longint watchdog_cycles = 400000;
 
   // Faults
@@ -395,18 +401,27 @@ module vix_unit_tb;
   // ------------------------------------------------------------------
   // Clocks
 
+  // Take the run's clk period in picoseconds, before the clocks start
+  function automatic void set_clk_period(input real period_ns);
+    clk_period_ns = period_ns;
+    clk_period_ps = longint'(period_ns * 1000.0);
+    clk_first_rise_ps = clk_period_ps - clk_period_ps / 2;
+  endfunction
+
   initial begin : core_clock
-    #(clk_period_ns / 2.0);
+    wait (clocks_set);
+    #(real'(clk_first_rise_ps) / 1000.0);
     forever begin
       clk_rise_ns = $realtime;
       clk = 1'b1;
-      #(clk_period_ns / 2.0);
+      #(real'(clk_period_ps / 2) / 1000.0);
       clk = 1'b0;
-      #(clk_period_ns / 2.0);
+      #(real'(clk_period_ps - clk_period_ps / 2) / 1000.0);
     end
   end
 
   initial begin : register_clock
+    wait (clocks_set);
     #(reg_phase_ns);
     forever begin
       reg_rise_ns = $realtime;
@@ -674,6 +689,8 @@ module vix_unit_tb;
 
   always @(posedge clk) begin : core_ports
     bit cycle_in_reset;
+    bit on_arithmetic_edge;
+    longint edges_by_arithmetic;
     bit busy_previous;
     int outstanding;
     int lane;
@@ -685,6 +702,12 @@ module vix_unit_tb;
     longint due;
 
     clk_edge++;
+    // Every simulated rising edge of clk lies on the edge that the bench's arithmetic gives
+    edges_by_arithmetic = clk_edges_by($realtime, on_arithmetic_edge);
+    if (!on_arithmetic_edge || edges_by_arithmetic != clk_edge) begin
+      fault($sformatf("clk edge %0d at %0.3f ns is not the bench's edge %0d at %0.3f ns (on an edge: %0b)",
+                      clk_edge, $realtime, clk_edge, clk_edge_ns(clk_edge), on_arithmetic_edge));
+    end
     cycle_in_reset = core_in_reset;
     busy_previous = core_ports_busy;
     core_ports_busy = (|{load_a_ready, load_b_ready, store_valid, probe_req_valid}) === 1'b1;
@@ -1415,15 +1438,23 @@ module vix_unit_tb;
   endtask
 
   // Count the clk edges up to a time and tell whether one falls on it
+  // Rising edge k (from 1) of clk lies at clk_first_rise_ps + (k - 1) * clk_period_ps
   function automatic longint clk_edges_by(input realtime at_ns, output bit on_edge);
-    longint half_ps;
     longint at_ps;
     longint edges;
-    half_ps = longint'(clk_period_ns * 500.0);
     at_ps = longint'(at_ns * 1000.0);
-    edges = (at_ps / half_ps + 1) / 2;
-    on_edge = edges > 0 && (2 * edges - 1) * half_ps == at_ps;
+    if (at_ps < clk_first_rise_ps) begin
+      on_edge = 1'b0;
+      return 0;
+    end
+    edges = (at_ps - clk_first_rise_ps) / clk_period_ps + 1;
+    on_edge = (at_ps - clk_first_rise_ps) % clk_period_ps == 0;
     return edges;
+  endfunction
+
+  // Give the time in ns of rising edge k of clk
+  function automatic real clk_edge_ns(input longint k);
+    return real'(clk_first_rise_ps + (k - 1) * clk_period_ps) / 1000.0;
   endfunction
 
   // Give the edge at which a lane finishes, from its load beats and store transfers
@@ -2583,8 +2614,8 @@ module vix_unit_tb;
     $display("FIGURE positions_per_cycle %0.2f", positions_per_cycle);
     $display("FIGURE merge_width %0d", MERGE_WIDTH);
     $display("FIGURE match_latency_cycles %0d", worst_latency);
-    $display("FIGURE sustained_start_ns %0.3f", (real'(window_first_edge) - 0.5) * clk_period_ns);
-    $display("FIGURE sustained_end_ns %0.3f", (real'(window_last_edge) - 0.5) * clk_period_ns);
+    $display("FIGURE sustained_start_ns %0.3f", clk_edge_ns(window_first_edge));
+    $display("FIGURE sustained_end_ns %0.3f", clk_edge_ns(window_last_edge));
 
     // Give the whole job's throughput from CYCLES
     $display("FIGURE job_cycles %0d", job_cycles);
@@ -2640,8 +2671,8 @@ module vix_unit_tb;
       if (source_last_edge[p] < end_edge) end_edge = source_last_edge[p];
     end
     window = end_edge - start_edge;
-    start_ns = (real'(start_edge) - 0.5) * clk_period_ns;
-    end_ns = (real'(end_edge) - 0.5) * clk_period_ns;
+    start_ns = clk_edge_ns(start_edge);
+    end_ns = clk_edge_ns(end_edge);
     if (window < 1000) begin
       fault($sformatf("virus window of %0d cycles is below 1000", window));
     end
@@ -2706,7 +2737,9 @@ module vix_unit_tb;
     real period;
     string file;
     if ($value$plusargs("period_ns=%f", period)) begin
-      clk_period_ns = period;
+      set_clk_period(period);
+    end else begin
+      set_clk_period(clk_period_ns);
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "random";
@@ -2720,6 +2753,7 @@ module vix_unit_tb;
     test_rng = new(seed, 1000);
     list_rng = new(seed, 2000);
     reg_phase_ns = reg_period_ns * (0.1 + 0.8 * real'(test_rng.below(1000)) / 1000.0);
+    clocks_set = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       ready_seen[p] = 1'b1;
     end
