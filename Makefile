@@ -396,17 +396,6 @@ export BENCH_SIMULATOR := $(CURDIR)/tools/simulator.sh
 include tb/bench.mk
 include tb/checks.mk
 
-# Reset runs against their listed misses
-# At the 900 MHz grade the bench's clock start makes some reset runs read
-# CYCLES one high (runs/bench-cycles-900-1.rst). This recipe replaces the
-# bench's own, runs the same sweep, and passes only while exactly the runs in
-# tests/reset_spread_misses.tsv fail, each on that count alone.
-RESET_SPREAD_LOG = $(BUILD)/reset_spread/sweep.log
-reset-spread:
-	@mkdir -p $(dir $(RESET_SPREAD_LOG))
-	BENCH_JOBS=$(THREADS) tb/reset_spread.sh sweep 2>&1 | tee $(RESET_SPREAD_LOG); true
-	$(PYTHON) scripts/bench_misses.py --format spread --cause cycles-one-high \
-	  --misses tests/reset_spread_misses.tsv $(RESET_SPREAD_LOG)
 include formal/proof.mk
 
 .PHONY: model-cases ci-unit ci bench-cycles-selftest
@@ -418,6 +407,11 @@ model-cases: bench-check-cases
 bench-cycles-selftest:
 	SELFTEST_BUILD=$(BUILD)/bench/cycles_selftest tests/cycles/cycles_selftest.sh
 
+# Show that the bench's clock edge check fails on the old clock start
+.PHONY: bench-clock-selftest
+bench-clock-selftest:
+	SELFTEST_BUILD=$(BUILD)/bench/clock_selftest tests/clock/clock_selftest.sh
+
 # Bench clock period
 # It reads the logs that the bench left, so run it after the bench, as in
 # make bench bench-period.
@@ -428,30 +422,6 @@ bench-period:
 
 bench-period-selftest:
 	scripts/bench_period_selftest.sh $(BENCH_OUT) $(BENCH_PERIOD_NS) $(BUILD)/bench_period
-
-# Bench with its listed misses
-# The bench runs in both simulators, and passes where every failed run is
-# listed in tests/bench_misses.tsv with its cause and every listed run failed.
-BENCH_LOG = $(BENCH_OUT)/bench.log
-.PHONY: bench-listed bench-listed-selftest
-bench-listed: bench-check-cases
-	@mkdir -p $(BENCH_OUT)
-	tb/run_bench.sh all 2>&1 | tee $(BENCH_LOG); true
-	$(PYTHON) scripts/bench_misses.py --cause cycles-one-high --misses tests/bench_misses.tsv $(BENCH_LOG)
-
-# Show that the comparison fails on an unlisted failure, on a listed run that
-# passed and on a listed run that also fails for another cause
-bench-listed-selftest:
-	@for case in unlisted passed cause; do \
-	  if $(PYTHON) scripts/bench_misses.py --cause cycles-one-high --misses tests/bench_misses.tsv \
-	      tests/bench_misses_bad/$$case.log > $(BUILD)/bench_misses_$$case.log 2>&1; then \
-	    cat $(BUILD)/bench_misses_$$case.log; echo "bench misses passed the $$case case"; exit 1; fi; \
-	  grep "^bench misses: FAIL" $(BUILD)/bench_misses_$$case.log; done
-	@grep -q "failed and is not listed" $(BUILD)/bench_misses_unlisted.log && \
-	  grep -q "passed but is listed" $(BUILD)/bench_misses_passed.log && \
-	  grep -q "is listed, but it also fails on" $(BUILD)/bench_misses_cause.log \
-	  || { echo "bench misses failed for another cause"; exit 1; }
-	@echo "the bench comparison fails on an unlisted failure, a listed run that passed and another cause, as expected"
 
 ci-unit: views-tile place-unit early-unit check-power-sources-unit check-floorplan-unit-selftest check-unit
 
@@ -560,7 +530,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
   cycles-proof cycles-proof-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
-  eco-moved-nets-selftest bench-listed bench-listed-selftest
+  eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) ir-maps

@@ -43,8 +43,8 @@ signoff_check() {
 # Reference model and its cases
 check model make model-cases
 
-# Bench in both simulators, against its listed misses
-check bench make bench-listed bench-listed-selftest
+# Bench in both simulators, its clock period and clock edge checks
+check bench make bench bench-period bench-period-selftest bench-clock-selftest
 
 # Function checks of both levels
 signoff_check function-unit signoff/vix_unit_900.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-unit-function

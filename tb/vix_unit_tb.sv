@@ -152,8 +152,8 @@ module vix_unit_tb;
   real reg_phase_ns = 1.0;
   // The clocks wait for the run's period and reg_clk phase before their first edge
   bit clocks_set = 1'b0;
-  // clk in whole picoseconds: the first rising edge and the period; the high
-  // phase takes the smaller half when the period is odd, so each cycle is exact
+  // clk edges in whole picoseconds
+  // With an odd period the high phase takes the shorter half, and every cycle is exact.
   longint clk_period_ps = 1250;
   longint clk_first_rise_ps = 625;
   longint watchdog_cycles = 400000;
