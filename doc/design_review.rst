@@ -471,3 +471,18 @@ in the constraints, the closure plan and verification.
        398 ps, 710 ps in ``func`` and 9,600 ps in ``shift``.
      - ``constraints/grade_900.tcl``, sign-off's ``sdc`` and
        ``constrained`` on both configurations
+   * - 22
+     - The bench's clocks took their first half period from the declared
+       1.25 ns before the bench read ``+period_ns``. At 1.111 ns every
+       ``clk`` edge lay 69 ps after the bench's edge arithmetic, so a start
+       acknowledged in that gap was expected one edge late and ``CYCLES``
+       failed on correct RTL in ``test=handshake,seed=7``. The 555.5 ps
+       half period also ran as 556 ps.
+     - high
+     - Both clocks wait for the run's period and ``reg_clk`` phase. ``clk``
+       is a 555 ps high and 556 ps low phase at 1.111 ns, and the edge
+       count, ``on_edge`` and the window figures use the same first edge
+       and period. Every run faults on a ``clk`` edge that its arithmetic
+       does not give.
+     - the bench's clock edge check in every run, ``make
+       bench-clock-selftest``, ``make bench-period``, ``bench-4``

@@ -404,31 +404,39 @@ that the default applies. The Verilator logs have no such line, because the
 bench script calls the Verilator binary directly. There only the bench's own
 run line names the period (``clk 1.111 ns``), to 1 ps.
 
+Both clocks wait until the bench has read ``+period_ns`` and the seed's
+``reg_clk`` phase, so their first edges follow the run's settings. The bench
+holds ``clk`` in whole picoseconds. The period is rounded to 1 ps, the first
+rising edge comes after the longer half of it, and the high phase takes the
+shorter half, so that at 1.111 ns the clock is 555 ps high and 556 ps low and
+every cycle is exactly 1,111 ps. Rising edge ``k`` (from 1) lies at the first
+edge plus ``k - 1`` periods, and the bench's edge count for ``CYCLES``, its
+``on_edge`` test and its window figures all use that arithmetic. In every run
+the bench faults on a ``clk`` edge that is not the edge its arithmetic gives,
+so a clock that drifts from the bench's expectations fails at any period.
+``make bench-clock-selftest`` shows that check failing on a copy with the
+clock start of release 1.1 (``bench-4``).
+
 ``make bench bench-period`` runs the bench and then reads its logs in
-``build/bench``. Every simulator log must begin with the grade's period, and
-the virus and sustained runs of both simulators must give it within 0.1 ps
-from their window figures. The bench prints each window's ends as
-``(edge - 0.5)`` times the period, so the period is the window's length over
-its cycles: ``virus_window_cycles`` for the virus, and the 1,024 cycles that
-the bench gives the sustained window, which the check reads from
-``tb/vix_unit_tb.sv``. A missing log, period line or figure fails.
+``build/bench``. The check first reads ``tb/vix_unit_tb.sv`` and fails where
+the clock is no longer made of whole-picosecond phases or the window figures
+are no longer computed from the edge arithmetic above, and where the period
+is not a whole number of picoseconds. Every simulator log must then begin
+with the grade's period, and the virus and sustained runs of both simulators
+must give it within 0.1 ps from their window figures: ``virus_window_cycles``
+for the virus, and the 1,024 cycles that the bench gives the sustained
+window. A missing log, period line or figure fails.
 ``make bench-period-selftest`` reruns both workloads at 1.25 ns in both
-simulators, and takes away a log, a period line and a figure, and the check
-must fail on each.
+simulators, takes away a log, a period line and a figure, and asks for a
+period half a picosecond longer, and the check must fail on each.
 
-Note that the figures follow the period that the bench was given, not the
-simulated time. The bench's time precision is 1 ps and its clock is two equal
-half periods, so a period of an odd number of picoseconds cannot be run
-exactly, and the check fails on it. At 1.111 ns both simulators run the clock
-at 1.112 ns (``bench-3``).
-
-The bench's clock also takes its first half period before the bench reads
-``+period_ns``, so the first ``clk`` edge is at 0.625 ns whatever the period,
-and at 1.111 ns every later edge lies 69 ps after the bench's own edge
-arithmetic. That makes the bench's ``CYCLES`` check expect one cycle too few
-for a start acknowledged in that gap (``bench-cycles-900-1``), and four runs
-fail on it. ``make bench-listed`` runs the bench and passes only while
-exactly the runs listed in ``tests/bench_misses.tsv`` fail.
+Up to release 2.0's first candidate (commit 4524f6b) the clocks took their
+first half period from the declared defaults before the bench read
+``+period_ns``, so at 1.111 ns every ``clk`` edge lay 69 ps after the bench's
+edge arithmetic. A start acknowledged in that gap was expected one edge late,
+and the ``CYCLES`` check failed on correct RTL (``bench-cycles-900-1``). The
+two equal half periods of 555.5 ps also ran as 556 ps, so ``clk`` ran at
+1.112 ns (``bench-3``). ``bench-4`` records the change and its runs.
 
 ECO 1: job cycle count
 ----------------------

@@ -180,15 +180,15 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the job cycle counter's proof and the bench's `CYCLES` self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off and the floorplan check |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the job cycle counter's proof and the bench's `CYCLES` self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off and the floorplan check |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
 | `make cycles-proof`, `make cycles-proof-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
 | `make bench-cycles-selftest` | Shows the bench's `CYCLES` check failing on counts one low and one high, and the reference model agreeing with a traced run and rejecting a wrong count |
-| `make bench bench-period` | The bench, then a check that every run took the grade's `clk` period: each simulator log's first line, and the virus and sustained window figures of both simulators to 0.1 ps; `make bench-period-selftest` shows it failing on runs at 1.25 ns and on a missing log, period line or figure |
-| `make reset-spread` | The reset runs with each reset synchronizer a cycle late in turn, passing only while exactly the runs in `tests/reset_spread_misses.tsv` fail, each on the bench's `CYCLES` count alone; `make reset-spread-selftest` shows the port check failing on a tile eight cycles late |
-| `make bench-listed`, `make bench-listed-selftest` | The bench in both simulators, passing only while exactly the runs in `tests/bench_misses.tsv` fail, each on the bench's `CYCLES` count alone, and the comparison failing on an unlisted failure, a listed run that passed and a listed run with another fault |
+| `make bench-clock-selftest` | Shows the bench's check that every `clk` edge lies on the bench's own edge arithmetic failing on a copy with the clock start of release 1.1 |
+| `make bench bench-period` | The bench, then a check that every run took the grade's `clk` period: the clock's whole-picosecond phases, each simulator log's first line, and the virus and sustained window figures of both simulators to 0.1 ps; `make bench-period-selftest` shows it failing on runs at 1.25 ns, on a missing log, period line or figure, and on a period of half a picosecond |
+| `make reset-spread` | The reset runs with each reset synchronizer a cycle late in turn; `make reset-spread-selftest` shows the port check failing on a tile eight cycles late |
 | `make store-overflow-selftest` | Shows the store buffer assertion firing on a copy of the tile with a compaction register |
 | `make eco ECO_NAME=NAME` | A next ECO on the routed top, in `build/NAME/`, as `eco/README.rst` describes: its patched synthesis, the edit, three rounds of repair and incremental routing, the final layout and its checks; `make eco-moved-nets` lists the untouched nets that its route moved |
 | `make eco-start-selftest`, `make eco-moved-nets-selftest` | Show the ECO stages' check that no start cell moved failing on a copy of the routed top with a cell moved by one site, and the moved-net check failing on a copy with one wire moved |
