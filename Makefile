@@ -485,6 +485,46 @@ check-power-sources-unit: $(UNIT_BUILD)/2_pdn.odb
 	diff -I '^# generated' signoff/vix_unit.power.toml $(UNIT_BUILD)/vix_unit.power.toml \
 	  || { echo "signoff/vix_unit.power.toml is stale: run make power-sources"; exit 1; }
 
+# Tile input slews from the routed unit
+# The committed table is generated from the routed top with sign-off's own
+# extraction of it at SS and the tile's SS view, and the tile's context SDC
+# reads it. Point SLEWS_UNIT_BUILD, SLEWS_UNIT_RUN and SLEWS_TILE_LIB at
+# another build to measure that one.
+SLEWS_UNIT_BUILD ?= $(UNIT_BUILD)
+SLEWS_UNIT_RUN ?= $(UNIT_SIGNOFF_RUN)
+SLEWS_TILE_LIB ?= $(TILE_BUILD)/views/$(TILE_TOP)_SS.lib
+SLEWS_GROUPS := load_a_* load_b_* store_ready seg_* rst_n scan_en scan_in* test_mode
+SLEWS_TABLE := constraints/tile_slews_$(GRADE).tcl
+SLEWS_BUILD := $(BUILD)/slews
+
+# $(call tile_pin_slews,GROUPS,OUT)
+tile_pin_slews = SLEWS_LIBS="$(SLOW_LIBS)" SLEWS_TILE_LIB=$(SLEWS_TILE_LIB) \
+  SLEWS_ODB=$(SLEWS_UNIT_BUILD)/final.odb SLEWS_SPEF=$(SLEWS_UNIT_RUN)/parasitics/SS.spef \
+  SLEWS_SDC=constraints/$(UNIT_TOP).func.sdc SDC_SCAN_FREE=1 SLEWS_TILE_MASTER=$(UNIT_TILE_MASTER) \
+  SLEWS_TILE_COUNT=$(UNIT_TILE_COUNT) SLEWS_GROUPS='$(1)' SLEWS_STEP=5 \
+  SLEWS_SOURCE='the sign-off run $(notdir $(abspath $(SLEWS_UNIT_RUN)))' SLEWS_OUT=$(2)
+
+.PHONY: tile-pin-slews tile-pin-slews-selftest
+tile-pin-slews:
+	@mkdir -p $(SLEWS_BUILD)
+	@echo "input slews at the tile pins of $(SLEWS_UNIT_RUN)"
+	@$(call tile_pin_slews,$(SLEWS_GROUPS),$(SLEWS_TABLE)) \
+	  $(call run_unit_layout,scripts/tile_pin_slews.tcl,$(SLEWS_BUILD)/tile_pin_slews.log)
+	@grep "^tile pin slews:" $(SLEWS_BUILD)/tile_pin_slews.log
+
+# Show that the measurement fails on a group that matches no pin
+SLEWS_BAD_GROUP := load_a_* lane_*
+tile-pin-slews-selftest:
+	@mkdir -p $(SLEWS_BUILD)
+	@rm -f $(SLEWS_BUILD)/selftest.tcl
+	@if $(call tile_pin_slews,$(SLEWS_BAD_GROUP),$(SLEWS_BUILD)/selftest.tcl) \
+	    $(call run_unit_layout_status,scripts/tile_pin_slews.tcl,$(SLEWS_BUILD)/selftest.log); then \
+	  tail -n 5 $(SLEWS_BUILD)/selftest.log; echo "the slew measurement passed a group without pins"; exit 1; fi
+	@grep "lane_\* matches no input pin" $(SLEWS_BUILD)/selftest.log \
+	  || { tail -n 20 $(SLEWS_BUILD)/selftest.log; echo "the slew measurement failed for another cause"; exit 1; }
+	@test ! -e $(SLEWS_BUILD)/selftest.tcl || { echo "the slew measurement wrote a table"; exit 1; }
+	@echo "the slew measurement fails on a group without pins as expected"
+
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 
