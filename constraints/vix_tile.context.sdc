@@ -5,10 +5,14 @@
 # against 5 fF in the tile's own constraints. Sign-off times the tile with
 # 30 fF on every output, and the layout flow and the timing views keep the
 # tile's own load.
-#
-# The inputs keep the BUFx2 driver. The unit's wires reach them with up to
-# 191 ps of slew, but a load that gives the driver that slew also adds the
-# wire's delay, which the input budgets already count: with 32 fF on every
-# input, store_ready missed setup by 15 ps in func and rst_n by 51 ps in
-# shift. Flat timing times the inputs with the unit's own wires.
 set_load 30 [all_outputs]
+
+# Inputs
+# The unit's wires reach the tile's input pins with up to 182 ps of slew on
+# the data ports and 201 ps on test_mode at SS (constraints/tile_slews_900.tcl),
+# against about 10 ps from the BUFx2 driver that sign-off wants on every
+# input. No slew bound is set here. OpenSTA ignores an input or assigned
+# transition on a port that has a driving cell, sign-off refuses an assigned
+# transition on the pins behind the port, and a load that gives the driver
+# that slew also adds the wire's delay, which the input budgets already
+# count. Flat timing times the inputs with the unit's own wires.
