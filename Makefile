@@ -487,9 +487,8 @@ check-power-sources-unit: $(UNIT_BUILD)/2_pdn.odb
 
 # Tile input slews from the routed unit
 # The committed table is generated from the routed top with sign-off's own
-# extraction of it at SS and the tile's SS view, and the tile's context SDC
-# reads it. Point SLEWS_UNIT_BUILD, SLEWS_UNIT_RUN and SLEWS_TILE_LIB at
-# another build to measure that one.
+# extraction of it at SS and the tile's SS view. Point SLEWS_UNIT_BUILD,
+# SLEWS_UNIT_RUN and SLEWS_TILE_LIB at another build to measure that one.
 SLEWS_UNIT_BUILD ?= $(UNIT_BUILD)
 SLEWS_UNIT_RUN ?= $(UNIT_SIGNOFF_RUN)
 SLEWS_TILE_LIB ?= $(TILE_BUILD)/views/$(TILE_TOP)_SS.lib
