@@ -404,3 +404,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``tile-context-2``
+     - tile and top
+     - input slews at the tile pins of the routed unit at SS, up to 182 ps on the data ports and 201 ps on test_mode (make tile-pin-slews); the tile's sign-off cannot take them beside the BUFx2 driver, and with them assigned behind the ports its slack check gives +34.4 ps while sdc fails
+     - +49.8 (tile, committed), +34.4 (tile, slews assigned)
+     - 0
+     - +8.4 (tile, FF)
+     - --
+     - --
+     - --
