@@ -6,15 +6,17 @@ synth = "build/synth/vix_tile.v"
 def = "build/vix_tile/final.def"
 gds = "build/vix_tile/final.gds"
 
-# the grade's file, constraints/grade_900.tcl, gives the clock and budgets
+# the grade's file, constraints/grade_900.tcl, gives the clock and budgets;
+# the slews files charge the inputs for the unit's measured slews, and only
+# sign-off reads them
 [[mode]]
 name = "func"
-sdc = ["constraints/vix_tile.func.sdc", "constraints/vix_tile.context.sdc"]
+sdc = ["constraints/vix_tile.func.sdc", "constraints/vix_tile.context.sdc", "constraints/vix_tile.func.slews.sdc"]
 vars = { VIX_GRADE = "900" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vix_tile.shift.sdc", "constraints/vix_tile.context.sdc"]
+sdc = ["constraints/vix_tile.shift.sdc", "constraints/vix_tile.context.sdc", "constraints/vix_tile.shift.slews.sdc"]
 vars = { VIX_GRADE = "900" }
 
 # scan added by the layout flow

@@ -1,0 +1,36 @@
+# Tile constraints, input slew charges in scan shift mode
+
+# Charges
+# The unit's wires reach the tile's inputs with slower edges than the BUFx2
+# driver gives (constraints/tile_slews_900.tcl), and sign-off accepts no
+# slew behind a port. Each group's max input delay is raised instead by the
+# setup slack that its measured slews cost, from the grade's charges file.
+# Only sign-off reads this file, after vix_tile.shift.sdc and the context in
+# the same session, and it keeps their reference ($outside) and budgets.
+if {![info exists outside] || ![info exists grade_tile_load_input]} {
+  error "vix_tile.shift.slews.sdc must be read after vix_tile.shift.sdc in the same session"
+}
+source constraints/tile_slew_charges_$::env(VIX_GRADE).tcl
+set charge $tile_slew_charges(shift)
+
+# Load ports
+set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_a_valid]}] [get_ports load_a_valid]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_a_data*]}] [get_ports {load_a_data[*]}]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_b_valid]}] [get_ports load_b_valid]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_b_data*]}] [get_ports {load_b_data[*]}]
+
+# Store port
+set_input_delay {*}$outside -max [expr {$grade_tile_store_input + [dict get $charge store_ready]}] [get_ports store_ready]
+
+# Segment bus
+set_input_delay {*}$outside -max [expr {$grade_tile_seg_input + [dict get $charge seg_*]}] [get_ports {seg_valid seg_field[*] seg_data[*]}]
+
+# Scan data
+# Shift holds scan_en and test_mode high, so both carry no charge. The
+# scan inputs keep the 3000 ps of vix_tile.shift.sdc plus their charge.
+set_input_delay {*}$outside -max [expr {3000 + [dict get $charge scan_in*]}] [get_ports {scan_in[*]}]
+
+# Reset pin
+# Tighten the reset bound by the charge, because rst_n is timed against
+# this bound and not against an input budget.
+set_max_delay [expr {$grade_tile_shift_reset_bound - [dict get $charge rst_n]}] -ignore_clock_latency -from [get_ports rst_n]
