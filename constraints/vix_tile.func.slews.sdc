@@ -31,6 +31,7 @@ set_input_delay {*}$outside -max [expr {$grade_tile_seg_input + [dict get $charg
 set_input_delay {*}$outside -max [expr {$grade_tile_scan_input + [dict get $charge scan_in*]}] [get_ports {scan_in[*]}]
 
 # Reset pin
-# Tighten the reset bound by the charge, because rst_n is timed against
-# this bound and not against an input budget.
-set_max_delay [expr {$grade_tile_reset_bound - [dict get $charge rst_n]}] -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is timed by the mode's set_max_delay alone, from an input delay of
+# 0. Its charge is added to that input delay, which shortens the bound by
+# the same amount and leaves the one exception in place.
+set_input_delay {*}$outside -max [dict get $charge rst_n] [get_ports rst_n]
