@@ -15,4 +15,7 @@ set_load 30 [all_outputs]
 # transition on a port that has a driving cell, sign-off refuses an assigned
 # transition on the pins behind the port, and a load that gives the driver
 # that slew also adds the wire's delay, which the input budgets already
-# count. Flat timing times the inputs with the unit's own wires.
+# count. Sign-off reads constraints/vix_tile.MODE.slews.sdc after this file
+# instead, which raises each group's max input delay by the setup slack that
+# its slews cost (constraints/tile_slew_charges_900.tcl). Flat timing times
+# the inputs with the unit's own wires.
