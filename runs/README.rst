@@ -413,3 +413,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``tile-context-3``
+     - tile
+     - each input group charged the setup slack that its measured slews cost, 16 to 53 ps, as a larger max input delay that sign-off alone reads (make tile-slew-charges); sdc, slack, electrical, constrained and exceptions pass, and every group's charged slack is at or below its slack with the slews assigned
+     - +32.9 (tile, charged), +34.4 (tile, slews assigned)
+     - 0
+     - +8.4 (tile, FF)
+     - --
+     - --
+     - --
