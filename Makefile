@@ -494,6 +494,14 @@ tile-pin-slews-selftest:
 	@test ! -e $(SLEWS_BUILD)/selftest.tcl || { echo "the slew measurement wrote a table"; exit 1; }
 	@echo "the slew measurement fails on a group without pins as expected"
 
+# Show that the committed table still gives the routed unit's slews
+.PHONY: check-tile-slews
+check-tile-slews:
+	$(MAKE) tile-pin-slews SLEWS_TABLE=$(SLEWS_BUILD)/current.tcl
+	@diff -I '^#' $(SLEWS_TABLE) $(SLEWS_BUILD)/current.tcl \
+	  || { echo "$(SLEWS_TABLE) is stale: run make tile-pin-slews"; exit 1; }
+	@echo "$(SLEWS_TABLE) gives the routed unit's slews"
+
 # Tile input slew charges
 # Sign-off reads each mode's input budgets again from
 # constraints/vix_tile.MODE.slews.sdc, raised by the setup slack that the
@@ -647,6 +655,8 @@ signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest c
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
+	$(MAKE) check-tile-slews tile-pin-slews-selftest
+	$(MAKE) tile-slew-charges-check tile-slew-charges-selftest
 	$(MAKE) ir-maps
 	$(MAKE) ir-maps-selftest
 	$(MAKE) views check-views check-views-selftest
