@@ -422,3 +422,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``bench-4``
+     - tile and top
+     - the bench's clocks start at the run's period with exact 1 ps phases, and every run checks each clk edge; 24 of 24 bench runs at 1.111 and 1.25 ns in both simulators and 54 of 54 reset-spread runs pass, and make signoff on f250ab0 gives SIGNOFF PASS at both levels in 32 minutes
+     - +49.8 (tile), +59.8 (top)
+     - 0
+     - +8.4 (tile), +15.6 (top)
+     - 0
+     - 0
+     - 2,095 (tile), 3,040 (top without tiles)
