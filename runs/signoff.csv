@@ -26,20 +26,20 @@ vix_tile,setup_slack_ns,0.038159
 vix_tile,synth_cells,11443
 vix_tile,timed_endpoints,9893
 vix_tile,wire_length_um,76202.6
-vix_tile_900,bench_cycles,2347
+vix_tile_900,bench_cycles,2334
 vix_tile_900,bench_first_ready_lane7_cycles,48
-vix_tile_900,bench_job_cycles,2248
-vix_tile_900,bench_job_positions_per_cycle,43.73
+vix_tile_900,bench_job_cycles,2249
+vix_tile_900,bench_job_positions_per_cycle,43.71
 vix_tile_900,bench_load_toggle_bits_per_beat,56
 vix_tile_900,bench_match_latency_cycles,3
 vix_tile_900,bench_merge_width,8
 vix_tile_900,bench_positions_per_cycle,64
-vix_tile_900,bench_sustained_end_ns,2412.54
-vix_tile_900,bench_sustained_start_ns,1274.87
-vix_tile_900,bench_virus_end_ns,2393.65
+vix_tile_900,bench_sustained_end_ns,2410.32
+vix_tile_900,bench_sustained_start_ns,1272.65
+vix_tile_900,bench_virus_end_ns,2391.43
 vix_tile_900,bench_virus_load_busy_percent,100
 vix_tile_900,bench_virus_pattern,2
-vix_tile_900,bench_virus_start_ns,976.014
+vix_tile_900,bench_virus_start_ns,973.792
 vix_tile_900,bench_virus_store_busy_percent,100
 vix_tile_900,bench_virus_window_cycles,1276
 vix_tile_900,cell_area_um2,2095.07
@@ -50,8 +50,8 @@ vix_tile_900,exceptions,7
 vix_tile_900,hold_slack_ns,0.008396
 vix_tile_900,max_delays_ns,10.31
 vix_tile_900,period_ns,1.111
-vix_tile_900,power_mw,4.1536
-vix_tile_900,setup_slack_ns,0.04981
+vix_tile_900,power_mw,4.15691
+vix_tile_900,setup_slack_ns,0.032884
 vix_tile_900,synth_cells,11377
 vix_tile_900,timed_endpoints,9893
 vix_tile_900,wire_length_um,77646.9
@@ -83,20 +83,20 @@ vix_unit,setup_slack_ns,0.067626
 vix_unit,synth_cells,13697
 vix_unit,timed_endpoints,21884
 vix_unit,wire_length_um,457749
-vix_unit_900,bench_cycles,2347
+vix_unit_900,bench_cycles,2334
 vix_unit_900,bench_first_ready_lane7_cycles,48
-vix_unit_900,bench_job_cycles,2248
-vix_unit_900,bench_job_positions_per_cycle,43.73
+vix_unit_900,bench_job_cycles,2249
+vix_unit_900,bench_job_positions_per_cycle,43.71
 vix_unit_900,bench_load_toggle_bits_per_beat,56
 vix_unit_900,bench_match_latency_cycles,3
 vix_unit_900,bench_merge_width,8
 vix_unit_900,bench_positions_per_cycle,64
-vix_unit_900,bench_sustained_end_ns,2412.54
-vix_unit_900,bench_sustained_start_ns,1274.87
-vix_unit_900,bench_virus_end_ns,2393.65
+vix_unit_900,bench_sustained_end_ns,2410.32
+vix_unit_900,bench_sustained_start_ns,1272.65
+vix_unit_900,bench_virus_end_ns,2391.43
 vix_unit_900,bench_virus_load_busy_percent,100
 vix_unit_900,bench_virus_pattern,2
-vix_unit_900,bench_virus_start_ns,976.014
+vix_unit_900,bench_virus_start_ns,973.792
 vix_unit_900,bench_virus_store_busy_percent,100
 vix_unit_900,bench_virus_window_cycles,1276
 vix_unit_900,cell_area_um2,3040
@@ -108,7 +108,7 @@ vix_unit_900,hold_slack_ns,0.015553
 vix_unit_900,max_delays_ns,16.111
 vix_unit_900,period_ns,1.111
 vix_unit_900,positions_per_cycle_per_width,8
-vix_unit_900,power_mw,38.4496
+vix_unit_900,power_mw,38.4788
 vix_unit_900,setup_slack_ns,0.059799
 vix_unit_900,synth_cells,15089
 vix_unit_900,timed_endpoints,22012
