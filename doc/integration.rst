@@ -15,7 +15,7 @@ routed top of release 1.0" come from the final layouts that
 ``signoff-closure-1`` signed off. Release 2.0 keeps those pins, outlines and
 bumps, so the figures of its pins and grid still hold; its own layouts,
 which ``make tile`` and ``make unit`` write to ``build/vix_tile/`` and
-``build/vix_unit/``, give the cell counts, power and drop (``release-3``).
+``build/vix_unit/``, give the cell counts, power and drop (``release-4``).
 
 The block
 ---------
@@ -33,7 +33,7 @@ Rows                        492 rows of 0.054 x 0.270 um sites, the first at    
 Origin grid                 x on a multiple of 1.728 um, y on a multiple of      Derived below
                             2.160 um
 Orientations                R0 and MX                                            Derived below
-Placed cells                22,435 in the top and 8 x 13,223 in the tiles,       ``release-3``
+Placed cells                22,435 in the top and 8 x 13,223 in the tiles,       ``release-4``
                             without fill
 ==========================  ===================================================  =====================
 
@@ -416,13 +416,13 @@ grid by ``scripts/power_sources.py``.
 =====================================  ===========================  ====================================
 Figure                                 Value                        Run
 =====================================  ===========================  ====================================
-Supply at the power corner (TT)        0.70 V                       ``release-3``
-Power at virus activity                38.45 mW, of which           ``release-3``
-                                       8 x 4.154 mW in the tiles
-Current at virus activity              54.9 mA on each rail         Derived from the two rows above
+Supply at the power corner (TT)        0.70 V                       ``release-4``
+Power at virus activity                38.48 mW, of which           ``release-4``
+                                       8 x 4.157 mW in the tiles
+Current at virus activity              55.0 mA on each rail         Derived from the two rows above
 Current at 1.25 times virus power      68.7 mA on each rail         Derived
-Power of the sustained workload        26.03 mW, of which           ``release-3``
-                                       8 x 2.778 mW in the tiles
+Power of the sustained workload        26.05 mW, of which           ``release-4``
+                                       8 x 2.780 mW in the tiles
 Current of the sustained workload      37.2 mA on each rail         Derived
 =====================================  ===========================  ====================================
 
@@ -434,9 +434,8 @@ configuration from the level's grade configuration
 (``signoff/vix_tile_900.toml`` or ``signoff/vix_unit_900.toml``), with
 measurement limits written from the grade's locked limits, and stops if those
 give another period than ``constraints/grade_900.tcl``. Every log in
-``build/power/`` begins with the period. The bench runs its clock at 1.112 ns
-for the grade's 1.111 ns, so these figures are about 0.09% low
-(``runs/bench-3.rst``).
+``build/power/`` begins with the period, and the bench runs ``clk`` at
+exactly 1,111 ps (``runs/bench-4.rst``).
 
 The IR limit is 3% of the supply on each rail, at every instance of the tile,
 at 1.25 times virus power. Sign-off measures the static drop at virus power,
@@ -446,8 +445,8 @@ top. Scaled to 1.25 times virus power, the unit takes the following share.
 =====  ===============================  ================================  ===================  ======================================
 Rail   Worst tile instance              Worst of top plus worst of tile   Left to you          Run
 =====  ===============================  ================================  ===================  ======================================
-VDD    0.960% (6.72 mV, ``u_tile_4``)   1.362% (9.53 mV)                  1.638% (11.47 mV)    ``make ir-maps`` on ``release-3``
-VSS    1.488% (10.42 mV, ``u_tile_4``)  1.612% (11.28 mV)                 1.388% (9.72 mV)     The same
+VDD    0.961% (6.73 mV, ``u_tile_4``)   1.363% (9.54 mV)                  1.637% (11.46 mV)    ``make ir-maps`` on ``release-4``
+VSS    1.489% (10.42 mV, ``u_tile_4``)  1.613% (11.29 mV)                 1.387% (9.71 mV)     The same
 =====  ===============================  ================================  ===================  ======================================
 
 The worst tile instance adds the top's drop at that instance to the tile's own
@@ -455,7 +454,7 @@ worst drop. The next column adds the two levels' worst drops as if they fell
 at one place, and what is left to you is 3% minus that. It must cover every
 drop outside the unit: the bumps, the package and the supply. At virus power
 itself the tile's worst drops are 0.193% (VDD) and 0.402% (VSS) against its
-0.8%, and the top's are 0.897% and 0.888% against its 1.6% (``release-3``).
+0.8%, and the top's are 0.897% and 0.888% against its 1.6% (``release-4``).
 Release 1.0 left you 1.828% and 1.442%.
 
 Routing over the unit
