@@ -11,3 +11,19 @@ cycles-proof:
 # Check that the proof fails on a counter that wraps
 cycles-proof-selftest:
 	formal/run_proof.sh selftest rtl $(FORMAL_BUILD)/selftest
+
+# Prove that surviving mutants 103, 107 and 109 reach no port the interface fixes
+MUTANT_PROOFS := repeat collector store_port
+
+.PHONY: mutant-proofs mutant-proofs-selftest
+
+mutant-proofs:
+	@failed=0; for name in $(MUTANT_PROOFS); do \
+	  formal/run_mutant_proof.sh prove $$name rtl $(FORMAL_BUILD)/mutants/$$name || failed=$$((failed + 1)); \
+	done; echo "mutant proofs: $$failed of $(words $(MUTANT_PROOFS)) failed"; test $$failed -eq 0
+
+# Check that each proof fails on a copy with the property its claim rests on broken
+mutant-proofs-selftest:
+	@failed=0; for name in $(MUTANT_PROOFS); do \
+	  formal/run_mutant_proof.sh selftest $$name rtl $(FORMAL_BUILD)/mutants/$$name-selftest || failed=$$((failed + 1)); \
+	done; echo "mutant proof selftests: $$failed of $(words $(MUTANT_PROOFS)) failed"; test $$failed -eq 0

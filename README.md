@@ -185,6 +185,7 @@ ASAP7 platform.
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
 | `make cycles-proof`, `make cycles-proof-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
+| `make mutant-proofs`, `make mutant-proofs-selftest` | Proofs that surviving mutants 103, 107 and 109 change no port value that the interface fixes, each with a cover of the state in which the mutant differs, and patched copies on which each proof must fail |
 | `make bench-cycles-selftest` | Shows the bench's `CYCLES` check failing on counts one low and one high, and the reference model agreeing with a traced run and rejecting a wrong count |
 | `make bench bench-period` | The bench, then a check that every run took the grade's `clk` period: each simulator log's first line, and the virus and sustained window figures of both simulators to 0.1 ps; `make bench-period-selftest` shows it failing on runs at 1.25 ns and on a missing log, period line or figure |
 | `make reset-spread` | The reset runs with each reset synchronizer a cycle late in turn, passing only while exactly the runs in `tests/reset_spread_misses.tsv` fail, each on the bench's `CYCLES` count alone; `make reset-spread-selftest` shows the port check failing on a tile eight cycles late |
