@@ -404,3 +404,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``mutants-900-1``
+     - unit
+     - RTL mutants at 1.111 ns, 30 of 30 and 16 of 20 in control logic; survivors 103, 107 and 109 proved to reach no port value that the interface fixes, 96 changes only the probe read order
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
