@@ -27,42 +27,65 @@ Top hold margin             20 ps at global route, 18 ps after the tree
 Layouts, netlists, views    New at both levels
 Pins, outlines, grid        Unchanged (``runs/pins-compare-1.rst``)
 Registers and function      Unchanged from release 1.1
+Testbench                   The clocks start at the run's period and phase,
+                            ``clk`` runs at exactly 1,111 ps, and every run
+                            checks each ``clk`` edge (below)
+Tile sign-off               Charges each input group the setup slack that
+                            the unit's measured input slews cost it
 ==========================  ==================================================
 
-Release 2.0 is commit 4524f6b. From a clean checkout of it, ``make signoff
-SIGNOFF_FLAGS=--record`` builds both levels from the RTL, runs every project
-check, signs off both configurations and writes the views, IR maps, reports
-and workload power (``runs/release-3.rst``). With ``--release`` the whole
-runs stop at the open items below, since the release bars allow none.
+Release 2.0 is the commit that ``runs/release-4.rst`` signs off. From a clean
+checkout of it, ``make signoff
+SIGNOFF_FLAGS=--release`` builds both levels from the RTL, runs every project
+check, signs off both configurations with the release bars and writes the
+views, IR maps, reports and workload power (``runs/release-4.rst``). Commit
+4524f6b was the first candidate. Its layouts are the release's, but its bench
+failed at 1.111 ns and both verdicts were SIGNOFF OPEN (``runs/release-3.rst``).
+
+Changes in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of release 1.1 started ``clk`` and ``reg_clk`` from their declared
+defaults (1.25 ns and a 1.0 ns phase) before it read ``+period_ns`` and drew
+the seed's phase. At 1.111 ns every ``clk`` edge then lay 69 ps after the
+edge that the bench computed, a start acknowledged in that gap was expected
+one edge late, and the ``CYCLES`` check failed on correct RTL in
+``test=handshake,seed=7``, two random runs and 24 of the 54 reset-spread runs
+(``runs/bench-cycles-900-1.rst``). The two equal half periods of 555.5 ps also
+ran as 556 ps, so ``clk`` ran at 1.112 ns.
+
+Only the clock start and the edge arithmetic of ``tb/vix_unit_tb.sv`` changed
+for this. Both clocks wait for the run's settings, ``clk`` is a whole number
+of picoseconds high and low (555 and 556 ps at 1.111 ns, 625 and 625 at
+1.25 ns), and the edge count, ``on_edge`` and the window figures use the same
+first edge and period. A check was added that faults on any ``clk`` edge that
+the arithmetic does not give, and ``make bench-clock-selftest`` shows it
+failing on the old start. No check, run, seed, bound or allowance was removed
+or widened (``runs/bench-4.rst`` holds the diff). The bench also reads
+every ``LANE_COUNT`` as 0 after each core reset, and ``STATUS``, ``TOTAL`` and
+the counts once the mid-stream reset has ended (``runs/mutants-900-1.rst``).
 
 Known limitations of release 2.0
 --------------------------------
 
-* It is not signed off. Every layout, timing, power and IR check passes at
-  both levels, but the testbench, which is locked as release 1.1's, fails
-  ``test=handshake,seed=7`` at 1.111 ns on its ``CYCLES`` check. Its clock
-  takes the first half period at the 1.25 ns default before it reads
-  ``+period_ns``, so every ``clk`` edge lies 69 ps after the bench's own edge
-  arithmetic, and a start acknowledged in that gap is expected one edge late.
-  The RTL counts as the interface specifies (``runs/bench-cycles-900-1.rst``).
-  Gate-level runs of that test fail the same way, and coverage and mutants
-  cannot be measured. ``signoff/pending`` lists each item; the fix is a
-  change of ``tb/`` that reads ``+period_ns`` before the clocks start.
-* In ``make bench`` the same cause fails the handshake run in both
-  simulators and two random runs in the simulator, and 24 of the 54 runs of
-  ``make reset-spread``. ``tests/bench_misses.tsv`` and
-  ``tests/reset_spread_misses.tsv`` list them, and ``make bench-listed`` and
-  ``make reset-spread`` pass only while exactly those runs fail, each on the
-  ``CYCLES`` count alone. ``make reset-spread`` replaces the locked bench's
-  own recipe for that target to judge so.
-* The bench works in 1 ps steps, so its ``clk`` runs at 1.112 ns, not
-  1.111 ns, and the power read from its activity is about 0.09% low
-  (``runs/bench-3.rst``). ``make bench-period`` fails on this by design.
 * Hold at FF is +8.4 ps in the tile's sign-off and +8.7 ps flat. The tile's
   utilization, 62.1% of a fixed outline, leaves little room for more hold
   buffers.
-* The tile's sign-off still bounds the output loads that the unit gives, not
-  the input slews, and flat timing remains the check of the inputs.
+* The tile's sign-off cannot take the unit's input slews as transitions,
+  because it requires a driving cell on every input and OpenSTA then ignores
+  an input transition, and it refuses an assigned one. It charges each input
+  group the setup slack that its measured slews cost instead
+  (``runs/tile-context-3.rst``). Hold keeps the driver's sharper edges, and
+  ``clk`` is not charged. Flat timing remains the check with the unit's own
+  wires.
+* The charges and the slews table follow the present layouts. ``make
+  signoff`` checks both again, and a new layout needs ``make tile-pin-slews
+  tile-slew-charges``.
+* Four control mutants of the unit survive (16 of 20 caught, 14 needed).
+  Mutants 103, 107 and 109 are proved to change no port value that the
+  interface fixes (``make mutant-proofs``), and 96 changes only the order of
+  the probe reads, which the interface leaves free
+  (``runs/mutants-900-1.rst``).
 * Release 1.1's limitations on ``CYCLES`` still hold: the bench checks the
   count below 2\ :sup:`15` cycles, saturation and hold rest on the proof
   (``make cycles-proof``), and no sign-off mutant falls in the count logic.

@@ -13,13 +13,11 @@ releases 1.0 and 1.1 are the 800 MHz grade.
 
 Release 1.0 is commit 89d4b0f (run `release-1`) and release 1.1, which adds
 the `CYCLES` register at 0x18 as ECO 1, is commit d24cbaf (run `release-2`).
-Each gave SIGNOFF PASS with the release bars from a clean checkout of its own
-commit. Release 2.0 is commit 4524f6b: the same function, RTL and testbench as
-release 1.1, laid out again at 900 MHz on the same die and pins. It is not
-signed off. Every layout, timing, power and IR check passes at both levels,
-but the locked testbench fails one of its runs at 1.111 ns (below), so the
-verdicts are SIGNOFF OPEN and `--release` fails on those items. They are
-listed in `signoff/pending`.
+Release 2.0 is the commit that run `release-4` signs off: the same function and RTL as
+release 1.1, laid out again at 900 MHz on the same die and pins, with the
+bench's clock start mended. Each gave SIGNOFF PASS with the release bars from
+a clean checkout of its own commit. Commit 4524f6b was release 2.0's first
+candidate, which ended SIGNOFF OPEN on the bench's clock start.
 
 ## Release 2.0, the 900 MHz grade
 
@@ -27,48 +25,45 @@ listed in `signoff/pending`.
 period and the tile's port budgets, and every SDC, stage stamp and bench run
 takes them from there. `doc/plan.rst` derives the budgets from the top's
 measured delays, and `doc/design_review.rst` lists the review's findings 17 to
-21 and what covers each. The tile keeps release 1.0's outline, fixed in its
+22 and what covers each. The tile keeps release 1.0's outline, fixed in its
 settings, and synthesis of both levels aims at 80% of the period.
 
-The bench's clock starts with its 1.25 ns default half period before it reads
-`+period_ns`, so at 1.111 ns every `clk` edge lies 69 ps after the bench's own
-edge arithmetic. A start acknowledged in that gap is expected one edge late,
-and `CYCLES` reads one more than the bench expects, as the interface specifies
-(`runs/bench-cycles-900-1.rst`). One sign-off run, `test=handshake,seed=7`,
-fails so, and with it the gate-level runs of it; coverage and mutants cannot
-be measured while a run fails. In `make bench` the same handshake run fails
-in both simulators and two random runs fail in the simulator, and 24 of the
-54 reset-spread runs fail the same way. `make bench-listed` and `make
-reset-spread` pass only while exactly these runs fail, each on the count
-alone. The bench also holds
-the 555.5 ps half period as 556 ps, so it runs `clk` at 1.112 ns
-(`runs/bench-3.rst`), and the power figures below are 0.09% low. Both need a
-change of `tb/`, which this release does not make.
+The bench's clocks now wait for the run's period and `reg_clk` phase, `clk`
+runs in whole-picosecond phases (555 ps high and 556 ps low at 1.111 ns), and
+every run faults on a `clk` edge that the bench's own edge arithmetic does not
+give (`bench-4`). Before that change the first candidate's bench expected
+`CYCLES` one low in a few runs at 1.111 ns and ran `clk` at 1.112 ns. The
+tile's sign-off now also charges each input group the setup slack that the
+unit's measured input slews cost it (`tile-context-2`, `tile-context-3`),
+since sign-off cannot take an input transition beside the driving cell that
+it requires.
 
-Each figure names its run. `grade-signoff-1` is the whole sign-off of both
-levels on layouts built from the content of commit c2c7d1c, and `release-3` is
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 4524f6b.
+Each figure names its run. `grade-signoff-2` is the whole sign-off of both
+levels with `--record` on the layouts that the release builds, and `release-4` is
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release.
+The layouts are those of the first candidate, since nothing that builds them
+changed; `grade-signoff-1` and `release-3` measured them first.
 
 | Target | Specification | Measured, release 2.0 | Run | State |
 |---|---|---|---|---|
-| Clock | `clk` 1.111 ns in func, `reg_clk` 5 ns, shift 10 ns | as specified, with bounds of 1,111 ps on both crossings and `rst_n` | `grade-signoff-1` | met |
-| Setup and hold, tile | closed in func and shift, SS and FF, with at least 25 ps of setup | +49.8 ps, +8.4 ps | `grade-signoff-1` | met, verdict OPEN (bench) |
-| Setup and hold, top | closed in func and shift, SS and FF | +59.8 ps, +15.6 ps | `grade-signoff-1` | met, verdict OPEN (bench) |
-| Setup and hold, flat | closed in every tile instance, both modes, SS and FF | +38.8 ps (SS) and +8.7 ps (FF) in each of the eight instances | `grade-signoff-1` | met |
+| Clock | `clk` 1.111 ns in func, `reg_clk` 5 ns, shift 10 ns | as specified, with bounds of 1,111 ps on both crossings and `rst_n`; the bench runs `clk` at exactly 1,111 ps | `grade-signoff-2`, `bench-4` | met |
+| Setup and hold, tile | closed in func and shift, SS and FF, with at least 25 ps of setup | +32.9 ps, +8.4 ps, with the input slews charged | `grade-signoff-2` | SIGNOFF PASS |
+| Setup and hold, top | closed in func and shift, SS and FF | +59.8 ps, +15.6 ps | `grade-signoff-2` | SIGNOFF PASS |
+| Setup and hold, flat | closed in every tile instance, both modes, SS and FF | +38.8 ps (SS) and +8.7 ps (FF) in each of the eight instances | `release-4` | met |
 | SLVT share | at most 25% of cells at each level | tile 10.0%, top 6.6% | `grade-signoff-1` | met |
-| Outline | tile 79.92 x 45.90 um, unit 344.682 x 132.840 um, 62% | unchanged; tile at 62.1% routed | `grade-signoff-1` | met |
-| Pins | every pin in the place and order of release 1.0 | both levels' abstracts equal release 1.0's (637 and 4,505 items) | `pins-compare-1` | met |
-| Skew | 80 ps in a tile, 100 ps across the unit | 22.3 ps, 55.7 ps (flat, SS) | `grade-signoff-1` | met |
-| Clock slew | 60 ps at every tree pin, every corner and mode | 49.1 ps worst (flat, SS) | `grade-signoff-1` | met |
-| Scan | chains within 2,500 flops, a flush through each | 8 tile chains of 288 and 289, 35 unit chains, all shift | `grade-signoff-1` | met |
-| Four-state after each reset | no control output unknown | RTL and routed netlists pass at 1.111 ns | `grade-signoff-1` | met |
-| Static IR drop | tile 0.8%, top 1.6% at virus power | 0.402% (VSS), 0.897% (VDD) | `grade-signoff-1` | met |
-| IR drop, both levels | 3% at 1.25 times virus power in every tile instance and rail | 1.488% worst (`u_tile_4`, VSS) | `grade-signoff-1` | met |
-| Power | virus and sustained at 900 MHz, both levels | virus: tile 4.154 mW, unit 38.45 mW; sustained: tile 2.778 mW, unit 26.03 mW (about 0.09% low, the bench's clock being 1.112 ns) | `release-3` | met |
-| Throughput | 64 positions/cycle (57.6 billion a second) | 64.00; 43.73 over the whole sustained job (`CYCLES` 2,248) | `grade-signoff-1` | met |
-| Match latency | within 8 cycles | 3 (virus run) | `grade-signoff-1` | met |
-| Mutants, coverage | on the folded RTL | not measured: sign-off needs every bench run to pass | `grade-signoff-1` | open (bench) |
-| Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | OPEN at both: bench, gatesim, coverage, mutants (and the top's levels check) | `grade-signoff-1`, `release-3` | open (bench) |
+| Outline | tile 79.92 x 45.90 um, unit 344.682 x 132.840 um, 62% | unchanged; tile at 62.1% routed | `grade-signoff-2` | met |
+| Pins | every pin in the place and order of release 1.0 | both levels' abstracts equal release 1.0's (637 and 4,505 items) | `release-4` | met |
+| Skew | 80 ps in a tile, 100 ps across the unit | 22.3 ps, 55.7 ps (flat, SS) | `release-4` | met |
+| Clock slew | 60 ps at every tree pin, every corner and mode | 49.1 ps worst (flat, SS) | `release-4` | met |
+| Scan | chains within 2,500 flops, a flush through each | 8 tile chains of 288 and 289, 35 unit chains, all shift | `release-4` | met |
+| Four-state after each reset | no control output unknown | RTL and routed netlists pass at 1.111 ns | `release-4` | met |
+| Static IR drop | tile 0.8%, top 1.6% at virus power | 0.402% (VSS), 0.897% (VDD) | `grade-signoff-2` | SIGNOFF PASS |
+| IR drop, both levels | 3% at 1.25 times virus power in every tile instance and rail | 1.489% worst (`u_tile_4`, VSS) | `release-4` | met |
+| Power | virus and sustained at 900 MHz, both levels | virus: tile 4.157 mW, unit 38.48 mW; sustained: tile 2.780 mW, unit 26.05 mW | `release-4` | met |
+| Throughput | 64 positions/cycle (57.6 billion a second) | 64.00; 43.71 over the whole sustained job (`CYCLES` 2,249) | `grade-signoff-2` | met |
+| Match latency | within 8 cycles | 3 (virus run) | `grade-signoff-2` | met |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | tile 30 of 30 and 20 of 20, 100% of lines and branches; unit 30 of 30 and 16 of 20, 99.6% of lines, 99.5% of branches; the four survivors change no port value that the interface fixes, three of them proved | `grade-signoff-2`, `mutants-900-1` | met |
+| Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | PASS at both, with the release bars | `grade-signoff-2`, `release-4` | met |
 
 ## Release 1.1
 
@@ -180,7 +175,7 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the job cycle counter's proof and the bench's `CYCLES` self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off and the floorplan check |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter and of the surviving mutants, the bench's `CYCLES` self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the scan flush of the routed tile, and the top flow through placement with early sign-off and the floorplan check |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
