@@ -35,12 +35,12 @@ Tile sign-off               Charges each input group the setup slack that
 ==========================  ==================================================
 
 Release 2.0 is the commit that ``runs/release-4.rst`` signs off. From a clean
-checkout of it, ``make signoff
-SIGNOFF_FLAGS=--release`` builds both levels from the RTL, runs every project
-check, signs off both configurations with the release bars and writes the
-views, IR maps, reports and workload power (``runs/release-4.rst``). Commit
-4524f6b was the first candidate. Its layouts are the release's, but its bench
-failed at 1.111 ns and both verdicts were SIGNOFF OPEN (``runs/release-3.rst``).
+checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` builds both levels
+from the RTL, runs every project check, signs off both configurations with the
+release bars and writes the views, IR maps, reports and workload power
+(``runs/release-4.rst``). Commit 4524f6b was the first candidate. Its layouts
+are the release's, but its bench failed at 1.111 ns and both verdicts were
+SIGNOFF OPEN (``runs/release-3.rst``).
 
 Changes in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~
