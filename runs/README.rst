@@ -440,3 +440,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``grade-signoff-2``
+     - tile and top
+     - whole sign-off of both levels with --record on the layouts of grade-signoff-1, the mended bench and the tile's input charges: SIGNOFF PASS at both, coverage and mutants measured at the grade
+     - +32.9 (tile), +59.8 (top)
+     - 0
+     - +8.4 (tile), +15.6 (top)
+     - 0
+     - 0
+     - 2,095 (tile), 3,040 (top without tiles)
