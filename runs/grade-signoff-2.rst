@@ -6,7 +6,7 @@ signoff/vix_unit_900.toml --record``, ran on the layouts of
 ``grade-signoff-1``, which no later change rebuilt, with the bench of
 ``bench-4`` and the tile's input slew charges of ``tile-context-3``. Both gave
 SIGNOFF PASS with ``signoff/pending`` empty, and their figures renewed
-``runs/signoff.csv``. The tile's run took 6 minutes and the top's 14 on eight
+``runs/signoff.csv``. The tile's run took 7 minutes and the top's 14 on eight
 cores.
 
 .. code-block:: text
