@@ -142,7 +142,9 @@ Diff
 ----
 
 The change against the bench of release 1.1 (``git diff bcbb223 f250ab0 --
-tb/vix_unit_tb.sv``):
+tb/vix_unit_tb.sv``) is below. ``mutants-900-1`` later added the count reads
+after each core reset (``git diff f250ab0 4f1c214 -- tb/vix_unit_tb.sv``), and
+nothing else in the bench changed for release 2.0.
 
 .. code-block:: diff
 
