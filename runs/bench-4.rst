@@ -289,3 +289,41 @@ nothing else in the bench changed for release 2.0.
         for (int p = 0; p < PORTS; p++) begin
           ready_seen[p] = 1'b1;
         end
+
+The count reads that ``mutants-900-1`` added:
+
+.. code-block:: diff
+
+   diff --git a/tb/vix_unit_tb.sv b/tb/vix_unit_tb.sv
+   index f230d6c..7b0d9b0 100644
+   --- a/tb/vix_unit_tb.sv
+   +++ b/tb/vix_unit_tb.sv
+   @@ -2176,6 +2176,18 @@ module vix_unit_tb;
+        if (data !== '0) begin
+          fault($sformatf("CYCLES reads %0d %s", data, when_text));
+        end
+   +    expect_counts_clear(when_text);
+   +  endtask
+   +
+   +  // Read every lane count, which must be 0 while DONE is 0
+   +  task automatic expect_counts_clear(input string when_text);
+   +    logic [31:0] data;
+   +    for (int k = 0; k < LANES; k++) begin
+   +      csr_read_register(ADDR_LANE_COUNT + 8'(4 * k), data);
+   +      if (data !== '0) begin
+   +        fault($sformatf("LANE_COUNT %0d reads %0d %s", k, data, when_text));
+   +      end
+   +    end
+      endtask
+    
+      task automatic wait_probe_outstanding();
+   @@ -2252,6 +2264,9 @@ module vix_unit_tb;
+        end
+        wait_core_reset_over();
+        expect_register(ADDR_CYCLES, 32'h0, "CYCLES in the first access after the mid-stream core reset");
+   +    expect_register(ADDR_STATUS, 32'h0, "STATUS after the mid-stream core reset");
+   +    expect_register(ADDR_TOTAL, 32'h0, "TOTAL after the mid-stream core reset");
+   +    expect_counts_clear("after the mid-stream core reset ended");
+        wait_clk(20);
+        job_extra_beats = 1'b0;
+        for (int k = 0; k < LANES; k++) source_enable[k] = 1'b0;
