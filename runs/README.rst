@@ -449,3 +449,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,095 (tile), 3,040 (top without tiles)
+   * - ``ci-3``
+     - tile and top
+     - .ci/run in a clean clone of d1da0b7: 10 passed, 0 failed, 11 minutes 59 seconds
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
