@@ -34,8 +34,7 @@ Tile sign-off               Charges each input group the setup slack that
                             the unit's measured input slews cost it
 ==========================  ==================================================
 
-Release 2.0 is the commit that ``runs/release-4.rst`` signs off. From a clean
-checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` builds both levels
+Release 2.0 is commit d1da0b7. From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` builds both levels
 from the RTL, runs every project check, signs off both configurations with the
 release bars and writes the views, IR maps, reports and workload power
 (``runs/release-4.rst``). Commit 4524f6b was the first candidate. Its layouts
@@ -123,8 +122,8 @@ Tile sign-off               Times the tile with 30 fF on every output, as
                             the unit loads them (``runs/tile-context-1.rst``)
 ==========================  ==================================================
 
-Building releases 1.0 and 1.1
------------------------------
+Building releases
+-----------------
 
 Each release builds from its own commit. The head builds release 2.0, the
 900 MHz grade, instead: its RTL and testbench hold the ``CYCLES`` counter, and its
@@ -146,6 +145,11 @@ Release  Commit    Command                                     Result
                                                                and the whole sign-off of
                                                                ``signoff/vix_unit_eco1.toml``
                                                                (``release-2``)
+2.0      d1da0b7   ``make signoff SIGNOFF_FLAGS=--release``    Both levels of the 900 MHz grade from
+                                                               the RTL to GDS, every project check,
+                                                               and the whole sign-off of
+                                                               ``vix_tile_900`` and ``vix_unit_900``
+                                                               with the release bars (``release-4``)
 =======  ========  ==========================================  =======================================
 
 At d24cbaf, ``make tile unit views`` builds release 1.0's layouts and views

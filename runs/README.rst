@@ -458,3 +458,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``release-4``
+     - tile and top
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout of d1da0b7, 34 minutes, exit 0: SIGNOFF PASS at both levels with the release bars, every project check passed; power 38.48 and 26.05 mW at 1.111 ns
+     - +32.9 (tile), +59.8 (top), +38.8 (flat)
+     - 0
+     - +8.4 (tile), +15.6 (top), +8.7 (flat, FF)
+     - 0
+     - 0
+     - 2,095 (tile), 3,040 (top without tiles)

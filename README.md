@@ -13,7 +13,7 @@ releases 1.0 and 1.1 are the 800 MHz grade.
 
 Release 1.0 is commit 89d4b0f (run `release-1`) and release 1.1, which adds
 the `CYCLES` register at 0x18 as ECO 1, is commit d24cbaf (run `release-2`).
-Release 2.0 is the commit that run `release-4` signs off: the same function and RTL as
+Release 2.0 is commit d1da0b7 (run `release-4`): the same function and RTL as
 release 1.1, laid out again at 900 MHz on the same die and pins, with the
 bench's clock start mended. Each gave SIGNOFF PASS with the release bars from
 a clean checkout of its own commit. Commit 4524f6b was release 2.0's first
@@ -39,8 +39,8 @@ since sign-off cannot take an input transition beside the driving cell that
 it requires.
 
 Each figure names its run. `grade-signoff-2` is the whole sign-off of both
-levels with `--record` on the layouts that the release builds, and `release-4` is
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release.
+levels with `--record` on the layouts that d1da0b7 builds, and `release-4` is
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of d1da0b7.
 The layouts are those of the first candidate, since nothing that builds them
 changed; `grade-signoff-1` and `release-3` measured them first.
 
@@ -152,16 +152,17 @@ the layouts of commit cb8e660, which later commits left unchanged.
 | Sign-off | SIGNOFF PASS at every level | PASS at both levels | `signoff-closure-1` | met |
 | Workload power | virus and sustained, from their activity | unit 33.73 mW (virus), 22.16 mW (sustained); tile 3.629 and 2.347 mW; 100% of pins annotated | `workload-power-3` | met |
 
-## Building releases 1.0 and 1.1
+## Building releases
 
 Each release builds from its own commit, checked out into a clean worktree
-with an empty `build/`. The head builds the 900 MHz grade, whose RTL holds the
-counter, and builds neither release.
+with an empty `build/`. The head builds the 900 MHz grade, so releases 1.0
+and 1.1 are built only from their own commits.
 
 | Release | Commit | Command | What it builds and signs off |
 |---|---|---|---|
 | 1.0 | 89d4b0f | `make signoff SIGNOFF_FLAGS=--release` | both levels from the RTL, every check, the whole sign-off of `vix_tile` and `vix_unit` (`release-1`) |
 | 1.1 | d24cbaf | `make signoff SIGNOFF_FLAGS=--release` | release 1.0 as above, then `make eco-signoff`: ECO 1 on the rebuilt routed top and the whole sign-off of `signoff/vix_unit_eco1.toml` (`release-2`) |
+| 2.0 | d1da0b7 | `make signoff SIGNOFF_FLAGS=--release` | both levels of the 900 MHz grade from the RTL, every check, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-4`) |
 
 `doc/release_notes.rst` gives the commands that build each release's layouts
 and views alone.
