@@ -113,7 +113,8 @@ At release 1.1's commit, d24cbaf, ``make eco-views`` writes its views into
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0 runs ``clk`` at 900 MHz (1.111 ns) with release 1.1's function.
+Release 2.0, commit d1da0b7 (``release-4``), runs ``clk`` at 900 MHz
+(1.111 ns) with release 1.1's function.
 The unit's pins, pin order and outline, and the tile's, are those of release
 1.0: both levels' abstracts equal release 1.0's, rebuilt from its own commit,
 in every pin shape and in the outline and origin (``make check-pins``,
