@@ -144,7 +144,9 @@ Diff
 The change against the bench of release 1.1 (``git diff bcbb223 f250ab0 --
 tb/vix_unit_tb.sv``) is below. ``mutants-900-1`` later added the count reads
 after each core reset (``git diff f250ab0 4f1c214 -- tb/vix_unit_tb.sv``), and
-nothing else in the bench changed for release 2.0.
+nothing else in the bench changed for release 2.0. With those reads the
+bench passed 24 of 24 at both periods (``mutants-900-1``), the reset-spread
+sweep 54 of 54 at 1.111 ns (``release-4``) and again 54 of 54 at 1.25 ns.
 
 .. code-block:: diff
 
