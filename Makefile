@@ -146,7 +146,7 @@ $(TILE_BUILD)/3_scan_swap.odb: $(TILE_BUILD)/scan_swap.stamp
 	@$(call stage_time,scan_swap)
 
 $(TILE_BUILD)/global_place.stamp: $(TILE_BUILD)/3_scan_swap.odb FORCE
-	$(call stage_stamp,$< flow/tile/global_place.tcl $(TILE_SDC),$(PLACE_SETTINGS))
+	$(call stage_stamp,$< flow/tile/global_place.tcl $(TILE_LAYOUT_SDCS),$(PLACE_SETTINGS))
 
 $(TILE_BUILD)/4_global_place.odb: $(TILE_BUILD)/global_place.stamp
 	@echo "global placement of $(TILE_TOP)"
@@ -154,7 +154,16 @@ $(TILE_BUILD)/4_global_place.odb: $(TILE_BUILD)/global_place.stamp
 	$(call run_layout,flow/tile/global_place.tcl,$(TILE_BUILD)/global_place.log)
 	@$(call stage_time,global_place)
 
-$(TILE_BUILD)/scan_stitch.stamp: $(TILE_BUILD)/4_global_place.odb FORCE
+$(TILE_BUILD)/spares.stamp: $(TILE_BUILD)/4_global_place.odb FORCE
+	$(call stage_stamp,$< flow/tile/spares.tcl $(TILE_SPARE_PLAN) flow/common/scan.tcl,$(TILE_SPARE_SETTINGS))
+
+$(TILE_BUILD)/4_1_spares.odb: $(TILE_BUILD)/spares.stamp
+	@echo "spare cells of $(TILE_TOP)"
+	@$(call stage_start,spares)
+	SPARE_PLAN=$(TILE_SPARE_PLAN) $(call run_layout,flow/tile/spares.tcl,$(TILE_BUILD)/spares.log)
+	@$(call stage_time,spares)
+
+$(TILE_BUILD)/scan_stitch.stamp: $(TILE_BUILD)/4_1_spares.odb FORCE
 	$(call stage_stamp,$< flow/tile/scan_stitch.tcl flow/common/scan.tcl,$(SCAN_SETTINGS))
 
 $(TILE_BUILD)/5_scan_stitch.odb: $(TILE_BUILD)/scan_stitch.stamp
@@ -164,7 +173,7 @@ $(TILE_BUILD)/5_scan_stitch.odb: $(TILE_BUILD)/scan_stitch.stamp
 	@$(call stage_time,scan_stitch)
 
 $(TILE_BUILD)/detail_place.stamp: $(TILE_BUILD)/5_scan_stitch.odb FORCE
-	$(call stage_stamp,$< flow/tile/detail_place.tcl $(TILE_SDC),$(PLACE_SETTINGS))
+	$(call stage_stamp,$< flow/tile/detail_place.tcl $(TILE_LAYOUT_SDCS),$(PLACE_SETTINGS))
 
 $(TILE_BUILD)/6_place.odb: $(TILE_BUILD)/detail_place.stamp
 	@echo "detailed placement of $(TILE_TOP)"
@@ -175,7 +184,7 @@ $(TILE_BUILD)/6_place.odb: $(TILE_BUILD)/detail_place.stamp
 
 # Tile clock tree and repair
 $(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/6_place.odb FORCE
-	$(call stage_stamp,$< flow/tile/cts.tcl $(TILE_SDC),$(CTS_SETTINGS))
+	$(call stage_stamp,$< flow/tile/cts.tcl $(TILE_LAYOUT_SDCS),$(CTS_SETTINGS))
 
 $(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.stamp
 	@echo "clock tree of $(TILE_TOP)"
@@ -186,7 +195,7 @@ $(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.stamp
 
 # Tile routing
 $(TILE_BUILD)/global_route.stamp: $(TILE_BUILD)/7_cts.odb FORCE
-	$(call stage_stamp,$< flow/tile/global_route.tcl $(TILE_SDC),$(ROUTE_SETTINGS))
+	$(call stage_stamp,$< flow/tile/global_route.tcl $(TILE_LAYOUT_SDCS),$(ROUTE_SETTINGS))
 
 $(TILE_BUILD)/8_global_route.odb: $(TILE_BUILD)/global_route.stamp
 	@echo "global route of $(TILE_TOP)"
@@ -196,7 +205,7 @@ $(TILE_BUILD)/8_global_route.odb: $(TILE_BUILD)/global_route.stamp
 	@grep -E "^(Design area|worst slack|tns)|GRT-9011" $(TILE_BUILD)/global_route.log
 
 $(TILE_BUILD)/detail_route.stamp: $(TILE_BUILD)/8_global_route.odb FORCE
-	$(call stage_stamp,$< flow/tile/detail_route.tcl,$(ROUTE_SETTINGS))
+	$(call stage_stamp,$< flow/tile/detail_route.tcl $(TILE_LAYOUT_SDCS),$(ROUTE_SETTINGS))
 
 $(TILE_BUILD)/9_detail_route.odb: $(TILE_BUILD)/detail_route.stamp
 	@echo "detailed route of $(TILE_TOP)"
@@ -207,7 +216,7 @@ $(TILE_BUILD)/9_detail_route.odb: $(TILE_BUILD)/detail_route.stamp
 
 # Tile final layout, netlist and parasitics
 $(TILE_BUILD)/final.stamp: $(TILE_BUILD)/$(FINAL_SOURCE).odb FORCE
-	$(call stage_stamp,$< flow/tile/final.tcl $(TILE_SDC),FINAL_SOURCE FILL_CELLS SLOW_LIBS FAST_LIBS)
+	$(call stage_stamp,$< flow/tile/final.tcl $(TILE_LAYOUT_SDCS),FINAL_SOURCE FILL_CELLS SLOW_LIBS FAST_LIBS)
 
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp
 	@echo "final layout of $(TILE_TOP)"
@@ -342,7 +351,8 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py \
   --pin-order "$(TILE_PIN_ORDER)" --pin-layers "$(TILE_PIN_LAYERS)" --pin-edge bottom \
   --signal-layers $(SIGNAL_LAYERS) --top-layer M6 --tap-cell $(TAP_CELL) --tap-reach $(CHECK_TAP_REACH) \
   --chains $(SCAN_CHAINS) --max-length $(SCAN_MAX_LENGTH) --end-avoid '$(SCAN_END_AVOID)' \
-  --scan-in $(SCAN_IN_PORT) --scan-out $(SCAN_OUT_PORT) --slvt-limit $(SLVT_LIMIT_PCT)
+  --scan-in $(SCAN_IN_PORT) --scan-out $(SCAN_OUT_PORT) --slvt-limit $(SLVT_LIMIT_PCT) \
+  --spare-pattern 'spare_*' --spare-limit $(TILE_SPARE_LIMIT_PCT)
 
 $(TILE_BUILD)/check_floorplan.passed: $(TILE_BUILD)/6_place.odb scripts/check_floorplan.py flow/tile/settings.mk
 	rm -f $@

@@ -5,8 +5,9 @@
 # driver gives (constraints/tile_slews_900.tcl), and sign-off accepts no
 # slew behind a port. Each group's max input delay is raised instead by the
 # setup slack that its measured slews cost, from the grade's charges file.
-# Only sign-off reads this file, after vix_tile.func.sdc and the context in
-# the same session, and it keeps their reference ($outside) and budgets.
+# Sign-off reads this file after vix_tile.func.sdc and the context in the
+# same session, and the tile's layout after vix_tile.func.sdc, so that repair
+# works on the charged paths. It keeps their reference ($outside) and budgets.
 if {![info exists outside] || ![info exists grade_tile_load_input]} {
   error "vix_tile.func.slews.sdc must be read after vix_tile.func.sdc in the same session"
 }

@@ -163,20 +163,28 @@ def check_outline(report, design, macros, args, figures):
     cell_area = 0.0
     tap_area = 0.0
     fill_area = 0.0
+    spare_area = 0.0
     for name, (master, _) in design["components"].items():
         width, height, kind = macros[master]
         if "WELLTAP" in kind or master == args.tap_cell:
             tap_area += width * height
         elif "SPACER" in kind:
             fill_area += width * height
+        elif fnmatch.fnmatchcase(unescape(name), args.spare_pattern):
+            spare_area += width * height
         else:
             cell_area += width * height
-    placed = 100.0 * (cell_area + tap_area) / core_area
+    placed = 100.0 * (cell_area + spare_area + tap_area) / core_area
     report.result("placed utilization", placed <= args.utilization + args.tolerance,
-                  "%.1f%% of the core (cells %.1f um2, taps %.1f um2, core %.1f um2), target %.1f%% after the tree and repair"
-                  % (placed, cell_area, tap_area, core_area, args.utilization))
+                  "%.1f%% of the core (cells %.1f um2, spares %.1f um2, taps %.1f um2, core %.1f um2), "
+                  "target %.1f%% after the tree and repair"
+                  % (placed, cell_area, spare_area, tap_area, core_area, args.utilization))
+    spare_share = 100.0 * spare_area / core_area
+    report.result("spares within their bound", spare_share <= args.spare_limit,
+                  "spares take %.1f um2, %.2f%% of the core, bound %.2f%%"
+                  % (spare_area, spare_share, args.spare_limit))
     if args.filled:
-        filled = 100.0 * (cell_area + tap_area + fill_area) / core_area
+        filled = 100.0 * (cell_area + spare_area + tap_area + fill_area) / core_area
         report.result("rows filled", abs(filled - 100.0) < 0.01,
                       "cells, taps and %.1f um2 of fill cover %.2f%% of the core" % (fill_area, filled))
     scan_area = figures["cell_area_after_scan_um2"]
@@ -186,7 +194,7 @@ def check_outline(report, design, macros, args, figures):
                   % (scan_area, args.allowance, sized, args.utilization))
     growth = cell_area / scan_area
     report.result("growth within allowance", growth <= args.allowance,
-                  "cells grew %.1f%% from the scan netlist, allowance %.0f%%"
+                  "cells other than spares grew %.1f%% from the scan netlist, allowance %.0f%%"
                   % (100 * (growth - 1), 100 * (args.allowance - 1)))
     return core
 
@@ -379,6 +387,8 @@ def main():
     parser.add_argument("--scan-in", required=True)
     parser.add_argument("--scan-out", required=True)
     parser.add_argument("--slvt-limit", type=float, required=True)
+    parser.add_argument("--spare-pattern", required=True, help="instance names of spare cells")
+    parser.add_argument("--spare-limit", type=float, required=True, help="spare area, percent of the core")
     parser.add_argument("--filled", action="store_true", help="the layout is routed and its rows filled")
     args = parser.parse_args()
 

@@ -7,8 +7,7 @@ def = "build/vix_tile/final.def"
 gds = "build/vix_tile/final.gds"
 
 # the grade's file, constraints/grade_900.tcl, gives the clock and budgets;
-# the slews files charge the inputs for the unit's measured slews, and only
-# sign-off reads them
+# the slews files charge the inputs for the unit's measured slews
 [[mode]]
 name = "func"
 sdc = ["constraints/vix_tile.func.sdc", "constraints/vix_tile.context.sdc", "constraints/vix_tile.func.slews.sdc"]

@@ -13,6 +13,7 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_sdc $::env(TILE_SDC)
+read_sdc $::env(TILE_SLEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(LAYOUT_DONT_USE)
@@ -35,6 +36,7 @@ report_clock_latency
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
+read_sdc $::env(TILE_SLEWS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

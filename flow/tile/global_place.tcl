@@ -11,6 +11,7 @@ foreach lib $::env(SLOW_LIBS) {
 # A constraint that names nothing is an error here, not a warning.
 with_output_to_variable sdc_messages {
   read_sdc $::env(TILE_SDC)
+  read_sdc $::env(TILE_SLEWS_SDC)
 }
 puts -nonewline $sdc_messages
 if {[regexp {WARNING|ERROR} $sdc_messages]} {

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common/scan.tcl
 set out $::env(TILE_BUILD)
-read_db $out/4_global_place.odb
+read_db $out/4_1_spares.odb
 set block [ord::get_db_block]
 
 # Stitch the chains by place

@@ -10,6 +10,11 @@ TILE_RTL := rtl/common/vix_pkg.sv \
   $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC := constraints/vix_tile.func.sdc
 TILE_SHIFT_SDC := constraints/vix_tile.shift.sdc
+# The layout also charges each input group the slack that its slews in the
+# unit cost, so that repair works on the paths that sign-off charges.
+TILE_SLEWS_SDC := constraints/vix_tile.func.slews.sdc
+TILE_SLEW_CHARGES := constraints/tile_slew_charges_$(GRADE).tcl
+TILE_LAYOUT_SDCS := $(TILE_SDC) $(TILE_SLEWS_SDC) $(TILE_SLEW_CHARGES)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* SDF*
 SLVT_LIMIT_PCT := 25
 # The grade's clock leaves the logic no slack at SS, and the layout's repair
@@ -69,6 +74,14 @@ SCAN_END_AVOID := \.stage_q\[0\]
 SCAN_OUT_BUFFER := BUFx2_ASAP7_75t_R
 SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS SCAN_MAX_LENGTH \
   SCAN_END_AVOID SCAN_OUT_BUFFER
+
+# Spare cells
+# Clusters stand at the plan's points from global placement on. The plan
+# gives 10 um of reach over the frontier, match and compaction logic and 20
+# um elsewhere, in at most 0.6% of the core.
+TILE_SPARE_PLAN := flow/tile/spare_plan.tsv
+TILE_SPARE_LIMIT_PCT := 0.6
+TILE_SPARE_SETTINGS := SCAN_ENABLE_PORT TECH_LEF CELL_LEFS
 
 # Placement
 # The flow leaves scan_en free in the functional SDC.
@@ -137,7 +150,7 @@ CHECK_UTILIZATION_TOLERANCE := 1.0
 # Picture
 IMAGE_RESOLUTION := 0.1
 
-export TILE_TOP TILE_BUILD TILE_SDC SLVT_LIMIT_PCT
+export TILE_TOP TILE_BUILD TILE_SDC TILE_SLEWS_SDC SLVT_LIMIT_PCT
 export SYNTH_FIGURES SYNTH_EFFORT
 export TILE_UTILIZATION TILE_ALLOWANCE TILE_DIE_WIDTH TILE_DIE_HEIGHT TILE_GRID_X TILE_GRID_Y TILE_MARGIN TILE_SITE
 export TILE_PIN_ORDER TILE_PIN_LAYERS TILE_PIN_CORNER TILE_PIN_LENGTH TAP_CELL TAP_DISTANCE
