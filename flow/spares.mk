@@ -1,0 +1,103 @@
+# Spare cells and base layers of both levels
+
+# Spare check settings
+# Regions are NAME:X0,Y0,X1,Y1:REACH in um, and a row site counts in the
+# first region that holds it. The tile's sites outside its dense region are
+# sparse. The top's control region is the fence that global placement gives
+# the control logic, the left 180.7 um of the spine between the lane bands,
+# and its spine is every row between the tile rows. The top's channels and
+# edge strips have no bound. The top's area bound holds the plan's 45
+# clusters of 2.216 um2.
+TILE_SPARE_PLAN := flow/tile/spare_plan.tsv
+TILE_SPARE_CLUSTERS := 17
+TILE_SPARE_FLOPS := clk=17
+TILE_SPARE_AREA_LIMIT := 0.6%
+TILE_SPARE_UTILIZATION_LIMIT := $(shell awk 'BEGIN { print $(TILE_UTILIZATION) + $(CHECK_UTILIZATION_TOLERANCE) }')
+TILE_SPARE_REGIONS := dense:20,8,56,30:10
+TILE_SPARE_OTHER_REGION := sparse:20
+TILE_SPARE_STAGES := 4_1_spares 5_scan_stitch 6_place 7_cts 8_global_route 9_detail_route final
+
+UNIT_SPARE_PLAN := flow/unit/spare_plan.tsv
+UNIT_SPARE_CLUSTERS := 45
+UNIT_SPARE_AREA_LIMIT := 100
+UNIT_SPARE_REGIONS := control:0,52.11,180.7,80.73:10 spine:0,49.14,344.682,83.70:20
+UNIT_SPARE_STAGES := 4_1_spares 5_scan_stitch 6_detail_place 7_1_clock_tree 7_cts 8_global_route 9_detail_route final
+
+SPARES_BUILD := $(BUILD)/spares
+TILE_LEFS := $(TECH_LEF) $(CELL_LEFS)
+UNIT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(UNIT_TILE_LEF)
+
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --scan-enable $(SCAN_ENABLE_PORT)
+CHECK_SPARES_INPUTS := scripts/check_spares.py scripts/layout_files.py scripts/check_floorplan.py flow/spares.mk
+
+# $(call check_spares_tile,PLAN) and $(call check_spares_unit,PLAN)
+check_spares_tile = $(CHECK_SPARES) $(foreach lef,$(TILE_LEFS),--lef $(lef)) --plan $(1) \
+  --clusters $(TILE_SPARE_CLUSTERS) $(foreach item,$(TILE_SPARE_FLOPS),--flops $(item)) \
+  --area-limit $(TILE_SPARE_AREA_LIMIT) --utilization-limit $(TILE_SPARE_UTILIZATION_LIMIT) \
+  $(foreach region,$(TILE_SPARE_REGIONS),--region $(region)) --other-region $(TILE_SPARE_OTHER_REGION)
+check_spares_unit = $(CHECK_SPARES) $(foreach lef,$(UNIT_LEFS),--lef $(lef)) --plan $(1) \
+  --clusters $(UNIT_SPARE_CLUSTERS) --area-limit $(UNIT_SPARE_AREA_LIMIT) \
+  $(foreach region,$(UNIT_SPARE_REGIONS),--region $(region))
+
+# $(call check_spares,COMMAND,LAYOUT_BUILD,STAGE)
+# Every checkpoint from the spares stage on is held to the stage's record.
+define check_spares
+	@rm -f $@
+	@[ -s $(2)/spares.tsv ] || { echo "FAIL $(2)/spares.tsv: the spares stage left no record"; exit 1; }
+	@echo "spare check of $(notdir $(2)) at $(3)"
+	@$(1) --def $(2)/$(3).def --reference $(2)/spares.tsv > $(2)/spares_$(3).log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|NOTE)" $(2)/spares_$(3).log; tail -n 1 $(2)/spares_$(3).log; exit $$status
+	@touch $@
+endef
+
+.PHONY: check-spares check-spares-tile check-spares-unit check-spares-selftest
+check-spares: check-spares-tile check-spares-unit
+check-spares-tile: $(foreach stage,$(TILE_SPARE_STAGES),$(TILE_BUILD)/spares_$(stage).passed)
+check-spares-unit: $(foreach stage,$(UNIT_SPARE_STAGES),$(UNIT_BUILD)/spares_$(stage).passed)
+
+# A stage can depend on the check of the checkpoint that it reads, as the
+# scan stitch's stamp on $(TILE_BUILD)/spares_4_1_spares.passed.
+$(TILE_BUILD)/spares_%.passed: $(TILE_BUILD)/%.odb $(TILE_BUILD)/4_1_spares.odb $(TILE_SPARE_PLAN) $(CHECK_SPARES_INPUTS)
+	$(call check_spares,$(call check_spares_tile,$(TILE_SPARE_PLAN)),$(TILE_BUILD),$*)
+
+$(UNIT_BUILD)/spares_%.passed: $(UNIT_BUILD)/%.odb $(UNIT_BUILD)/4_1_spares.odb $(UNIT_SPARE_PLAN) $(CHECK_SPARES_INPUTS)
+	$(unit_require_views)
+	$(call check_spares,$(call check_spares_unit,$(UNIT_SPARE_PLAN)),$(UNIT_BUILD),$*)
+
+# Show that the check fails on a missing cluster and a moved flop
+# The case has two clusters in four filled rows. Each damaged copy must
+# fail exactly the items its list names, each with its detail.
+SPARES_CASE := tests/cases/check_spares
+SPARES_SELFTEST := $(SPARES_BUILD)/selftest
+CHECK_SPARES_CASE = $(CHECK_SPARES) $(foreach lef,$(TILE_LEFS),--lef $(lef)) --plan $(SPARES_CASE)/plan.tsv \
+  --clusters 2 --flops clk=2 --area-limit 1.2 --utilization-limit 30 --region near:0,0,2.7,2.16:2 --other-region far:2 \
+  --reference $(SPARES_CASE)/spares.tsv
+
+# $(call expect_failures,LOG,LIST)
+define expect_failures
+	@while IFS=$$'\t' read -r name detail; do \
+	  grep "^FAIL $$name: " $(1) | grep -qF -- "$$detail" \
+	    || { cat $(1); echo "check_spares missed: $$name ($$detail)"; exit 1; }; \
+	done < $(2)
+	@unexpected=$$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(1) | grep -vxF -f <(cut -f 1 $(2))); \
+	if [ -n "$$unexpected" ]; then cat $(1); echo "check_spares also failed: $$unexpected"; exit 1; fi
+	@grep "^FAIL " $(1)
+endef
+
+check-spares-selftest: $(CHECK_SPARES_INPUTS) tests/spares/damage_def.py
+	@rm -rf $(SPARES_SELFTEST) && mkdir -p $(SPARES_SELFTEST)
+	@echo "check-spares-selftest: the case as it stands"
+	@$(CHECK_SPARES_CASE) --def $(SPARES_CASE)/layout.def > $(SPARES_SELFTEST)/good.log 2>&1 \
+	  || { cat $(SPARES_SELFTEST)/good.log; echo "check_spares failed the good case"; exit 1; }
+	@tail -n 1 $(SPARES_SELFTEST)/good.log
+	@echo "check-spares-selftest: cluster c01 removed"
+	$(PYTHON) tests/spares/damage_def.py $(SPARES_CASE)/layout.def $(SPARES_SELFTEST)/dropped.def --drop-cluster c01
+	@if $(CHECK_SPARES_CASE) --def $(SPARES_SELFTEST)/dropped.def > $(SPARES_SELFTEST)/dropped.log 2>&1; then \
+	  cat $(SPARES_SELFTEST)/dropped.log; echo "check_spares passed a missing cluster"; exit 1; fi
+	$(call expect_failures,$(SPARES_SELFTEST)/dropped.log,$(SPARES_CASE)/dropped_cluster.tsv)
+	@echo "check-spares-selftest: spare flop spare_c00_flop_0 moved one site"
+	$(PYTHON) tests/spares/damage_def.py $(SPARES_CASE)/layout.def $(SPARES_SELFTEST)/moved.def --move spare_c00_flop_0 1
+	@if $(CHECK_SPARES_CASE) --def $(SPARES_SELFTEST)/moved.def > $(SPARES_SELFTEST)/moved.log 2>&1; then \
+	  cat $(SPARES_SELFTEST)/moved.log; echo "check_spares passed a moved flop"; exit 1; fi
+	$(call expect_failures,$(SPARES_SELFTEST)/moved.log,$(SPARES_CASE)/moved_flop.tsv)
+	@echo "check_spares fails on a missing cluster and on a moved spare flop as expected"

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Damaged copies of a DEF for the self-tests."""
+
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("out", metavar="OUT")
+    action = parser.add_mutually_exclusive_group(required=True)
+    action.add_argument("--drop-cluster", metavar="CLUSTER", help="remove a spare cluster, its cells and tie net")
+    action.add_argument("--drop", metavar="INSTANCE", help="remove one instance")
+    action.add_argument("--move", nargs=2, metavar=("INSTANCE", "SITES"), help="move one instance along its row")
+    args = parser.parse_args()
+
+    with open(args.def_file) as handle:
+        lines = handle.read().split("\n")
+    step = int(re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \w+ DO \d+ BY \d+ STEP (\d+)", "\n".join(lines), re.M).group(1))
+
+    # Pick the instances
+    if args.drop_cluster:
+        prefix = "spare_%s_" % args.drop_cluster
+        chosen = lambda name: name.startswith(prefix)
+    else:
+        target = args.drop or args.move[0]
+        chosen = lambda name: name == target
+    component = re.compile(r"^(\s*- )(\S+)( \S+ .*\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) \w+ ;)$")
+    kept = []
+    hit = []
+    section = None
+    for line in lines:
+        words = line.split()
+        if words and words[0] in ("COMPONENTS", "NETS"):
+            section = words[0]
+        elif words and words[0] == "END":
+            section = None
+        match = component.match(line) if section == "COMPONENTS" else None
+        if match and chosen(match.group(2).replace("\\", "")):
+            hit.append(match.group(2))
+            if args.move:
+                x = int(match.group(4)) + int(args.move[1]) * step
+                kept.append("%s%s%s%d%s" % (match.group(1), match.group(2), match.group(3), x, match.group(5)))
+            continue
+        kept.append(line)
+    if not hit:
+        sys.exit("damage_def: nothing in %s matches" % args.def_file)
+
+    # Cut the removed instances out of the nets and drop their tie net
+    text = "\n".join(kept)
+    if not args.move:
+        for name in hit:
+            text = re.sub(r"\( %s \S+ \) ?" % re.escape(name), "", text)
+        if args.drop_cluster:
+            text, count = re.subn(r"\n\s*- spare_%s_tie [^;]*;" % re.escape(args.drop_cluster), "", text)
+            if count != 1:
+                sys.exit("damage_def: no tie net of %s" % args.drop_cluster)
+        for section, change in (("COMPONENTS", -len(hit)), ("NETS", -1 if args.drop_cluster else 0)):
+            count = int(re.search(r"^%s (\d+) ;" % section, text, re.M).group(1))
+            text = re.sub(r"^%s \d+ ;" % section, "%s %d ;" % (section, count + change), text, count=1, flags=re.M)
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    what = "moved by %s sites" % args.move[1] if args.move else "removed"
+    print("damage_def: %d instances %s in %s: %s" % (len(hit), what, args.out, " ".join(hit[:4])))
+
+
+if __name__ == "__main__":
+    main()
