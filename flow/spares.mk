@@ -50,7 +50,7 @@ define check_spares
 	@touch $@
 endef
 
-.PHONY: check-spares check-spares-tile check-spares-unit check-spares-selftest
+.PHONY: check-spares check-spares-tile check-spares-unit check-spares-selftest check-spares-trial
 check-spares: check-spares-tile check-spares-unit
 check-spares-tile: $(foreach stage,$(TILE_SPARE_STAGES),$(TILE_BUILD)/spares_$(stage).passed)
 check-spares-unit: $(foreach stage,$(UNIT_SPARE_STAGES),$(UNIT_BUILD)/spares_$(stage).passed)
@@ -101,3 +101,30 @@ check-spares-selftest: $(CHECK_SPARES_INPUTS) tests/spares/damage_def.py
 	  cat $(SPARES_SELFTEST)/moved.log; echo "check_spares passed a moved flop"; exit 1; fi
 	$(call expect_failures,$(SPARES_SELFTEST)/moved.log,$(SPARES_CASE)/moved_flop.tsv)
 	@echo "check_spares fails on a missing cluster and on a moved spare flop as expected"
+
+# Trial on a placed layout without spares
+# The plans' clusters are written into copies of each level's placement as
+# the spares stage would place them, and checked with the levels' settings.
+# The trial reads the placements that the build holds and never rebuilds
+# them.
+SPARES_TRIAL := $(SPARES_BUILD)/trial
+SPARES_TRIAL_TILE_PLAN ?= $(TILE_SPARE_PLAN)
+SPARES_TRIAL_UNIT_PLAN ?= $(UNIT_SPARE_PLAN)
+
+# $(call spares_trial,LEFS,DEF,PLAN,LEVEL)
+spares_trial = $(PYTHON) tests/spares/fake_spares.py $(foreach lef,$(1),--lef $(lef)) --def $(2) --plan $(3) \
+  --scan-enable $(SCAN_ENABLE_PORT) --out $(SPARES_TRIAL)/$(4).def --record $(SPARES_TRIAL)/$(4)_spares.tsv
+
+check-spares-trial: $(CHECK_SPARES_INPUTS) tests/spares/fake_spares.py
+	$(unit_require_views)
+	@for def in $(TILE_BUILD)/6_place.def $(UNIT_BUILD)/6_detail_place.def; do \
+	  [ -s $$def ] || { echo "the trial needs $$def: build both levels' placement first"; exit 1; }; done
+	@mkdir -p $(SPARES_TRIAL)
+	$(call spares_trial,$(TILE_LEFS),$(TILE_BUILD)/6_place.def,$(SPARES_TRIAL_TILE_PLAN),$(TILE_TOP))
+	$(call spares_trial,$(UNIT_LEFS),$(UNIT_BUILD)/6_detail_place.def,$(SPARES_TRIAL_UNIT_PLAN),$(UNIT_TOP))
+	@status=0; \
+	$(call check_spares_tile,$(SPARES_TRIAL_TILE_PLAN)) --def $(SPARES_TRIAL)/$(TILE_TOP).def \
+	  --reference $(SPARES_TRIAL)/$(TILE_TOP)_spares.tsv || status=1; \
+	$(call check_spares_unit,$(SPARES_TRIAL_UNIT_PLAN)) --def $(SPARES_TRIAL)/$(UNIT_TOP).def \
+	  --reference $(SPARES_TRIAL)/$(UNIT_TOP)_spares.tsv || status=1; \
+	exit $$status
