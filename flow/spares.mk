@@ -128,3 +128,28 @@ check-spares-trial: $(CHECK_SPARES_INPUTS) tests/spares/fake_spares.py
 	$(call check_spares_unit,$(SPARES_TRIAL_UNIT_PLAN)) --def $(SPARES_TRIAL)/$(UNIT_TOP).def \
 	  --reference $(SPARES_TRIAL)/$(UNIT_TOP)_spares.tsv || status=1; \
 	exit $$status
+
+# Spare tables for the integrator
+# They are generated from each level's final layout once it passes the
+# spare check. check-spare-tables fails where a committed table is stale.
+HANDOFF := doc/handoff
+TILE_SPARE_TABLE := $(HANDOFF)/$(TILE_TOP)_spares.tsv
+UNIT_SPARE_TABLE := $(HANDOFF)/$(UNIT_TOP)_spares.tsv
+
+# $(call spare_table,LEFS,LAYOUT_BUILD,OUT)
+spare_table = $(PYTHON) scripts/spare_table.py $(foreach lef,$(1),--lef $(lef)) --def $(2)/final.def \
+  --source $(2)/final.def --out $(3)
+
+.PHONY: spare-tables check-spare-tables
+spare-tables: $(TILE_BUILD)/spares_final.passed $(UNIT_BUILD)/spares_final.passed scripts/spare_table.py
+	$(call spare_table,$(TILE_LEFS),$(TILE_BUILD),$(TILE_SPARE_TABLE))
+	$(call spare_table,$(UNIT_LEFS),$(UNIT_BUILD),$(UNIT_SPARE_TABLE))
+
+check-spare-tables: $(TILE_BUILD)/spares_final.passed $(UNIT_BUILD)/spares_final.passed scripts/spare_table.py
+	@mkdir -p $(SPARES_BUILD)
+	$(call spare_table,$(TILE_LEFS),$(TILE_BUILD),$(SPARES_BUILD)/$(TILE_TOP)_spares.tsv)
+	$(call spare_table,$(UNIT_LEFS),$(UNIT_BUILD),$(SPARES_BUILD)/$(UNIT_TOP)_spares.tsv)
+	@for level in $(TILE_TOP) $(UNIT_TOP); do \
+	  diff $(HANDOFF)/$${level}_spares.tsv $(SPARES_BUILD)/$${level}_spares.tsv \
+	    || { echo "$(HANDOFF)/$${level}_spares.tsv is stale: run make spare-tables"; exit 1; }; done
+	@echo "the spare tables give the final layouts' spares"
