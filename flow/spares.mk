@@ -153,3 +153,48 @@ check-spare-tables: $(TILE_BUILD)/spares_final.passed $(UNIT_BUILD)/spares_final
 	  diff $(HANDOFF)/$${level}_spares.tsv $(SPARES_BUILD)/$${level}_spares.tsv \
 	    || { echo "$(HANDOFF)/$${level}_spares.tsv is stale: run make spare-tables"; exit 1; }; done
 	@echo "the spare tables give the final layouts' spares"
+
+# Base layer digests
+# A change in metal starts from the layout that make rebuilds, and stops
+# on any difference from the digest of the base that went to masks. Run
+# make base-digests only for a release's base.
+TILE_BASE_DIGEST := $(HANDOFF)/$(TILE_TOP)_base.tsv
+UNIT_BASE_DIGEST := $(HANDOFF)/$(UNIT_TOP)_base.tsv
+
+# $(call base_digest,LEFS,DEF,OUT)
+base_digest = $(PYTHON) scripts/base_digest.py write $(2) $(3) $(foreach lef,$(1),--lef $(lef))
+
+# $(call compare_base,LEFS,DIGEST,DEF)
+compare_base = $(PYTHON) scripts/base_digest.py compare $(2) $(3) $(foreach lef,$(1),--lef $(lef))
+
+.PHONY: base-digests check-base-digests base-digest-selftest
+base-digests: $(TILE_BUILD)/final.odb $(UNIT_BUILD)/final.odb scripts/base_digest.py
+	$(unit_require_views)
+	$(call base_digest,$(TILE_LEFS),$(TILE_BUILD)/final.def,$(TILE_BASE_DIGEST))
+	$(call base_digest,$(UNIT_LEFS),$(UNIT_BUILD)/final.def,$(UNIT_BASE_DIGEST))
+
+check-base-digests: $(TILE_BUILD)/final.odb $(UNIT_BUILD)/final.odb scripts/base_digest.py
+	$(unit_require_views)
+	$(call compare_base,$(TILE_LEFS),$(TILE_BASE_DIGEST),$(TILE_BUILD)/final.def)
+	$(call compare_base,$(UNIT_LEFS),$(UNIT_BASE_DIGEST),$(UNIT_BUILD)/final.def)
+
+# Show that the comparison fails on one filler moved or removed
+BASE_SELFTEST := $(SPARES_BUILD)/base_selftest
+BASE_SELFTEST_FILLER := FILLER_3_40
+base-digest-selftest: scripts/base_digest.py scripts/layout_files.py tests/spares/damage_def.py
+	@rm -rf $(BASE_SELFTEST) && mkdir -p $(BASE_SELFTEST)
+	$(call base_digest,$(TILE_LEFS),$(SPARES_CASE)/layout.def,$(BASE_SELFTEST)/base.tsv)
+	@echo "base-digest-selftest: the case against its own digest"
+	@$(call compare_base,$(TILE_LEFS),$(BASE_SELFTEST)/base.tsv,$(SPARES_CASE)/layout.def)
+	@for damage in "--move $(BASE_SELFTEST_FILLER) 1" "--drop $(BASE_SELFTEST_FILLER)"; do \
+	  echo "base-digest-selftest: $$damage"; \
+	  $(PYTHON) tests/spares/damage_def.py $(SPARES_CASE)/layout.def $(BASE_SELFTEST)/start.def $$damage || exit 1; \
+	  if $(call compare_base,$(TILE_LEFS),$(BASE_SELFTEST)/base.tsv,$(BASE_SELFTEST)/start.def) \
+	      > $(BASE_SELFTEST)/compare.log 2>&1; then \
+	    cat $(BASE_SELFTEST)/compare.log; echo "the comparison passed a changed filler"; exit 1; fi; \
+	  grep "^FAIL" $(BASE_SELFTEST)/compare.log; \
+	  [ $$(grep -c "^FAIL" $(BASE_SELFTEST)/compare.log) -eq 1 ] \
+	    && grep -q "^FAIL row ROW_3: .*open sites 40-" $(BASE_SELFTEST)/compare.log \
+	    || { cat $(BASE_SELFTEST)/compare.log; echo "the comparison failed other than on the filler's sites in ROW_3"; exit 1; }; \
+	done
+	@echo "the base comparison fails on a filler moved and on one removed as expected"
