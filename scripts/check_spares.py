@@ -81,7 +81,7 @@ def read_reference(path):
     """Return {name: (master, x_um, y_um, orient, clock)} of the spares of a record or a DEF."""
     with open(path) as handle:
         first = handle.readline()
-    if first.startswith("VERSION") or path.endswith(".def"):
+    if first.startswith(("VERSION", "#")) or path.endswith(".def"):
         layout = Layout(path, connections=False)
         return {name: (part.master, layout.um(part.x), layout.um(part.y), part.orient, None)
                 for name, part in layout.components.items() if name.startswith("spare_") and part.x is not None}
@@ -253,9 +253,7 @@ def check_counts(report, design, plan, spares, clusters, args):
         port, why = design.trace(design.layout.net_of.get((name, "CLK")))
         found_clocks[port or "?"] += 1
     expected = dict(planned_clocks)
-    for item in args.flops:
-        clock, _, count = item.partition("=")
-        expected[clock] = int(count)
+    expected.update(args.flops)
     report.result("spare flops by clock", found_clocks == Counter(planned_clocks) and expected == dict(planned_clocks),
                   "%s in the layout, planned %s, set %s"
                   % (dict(sorted(found_clocks.items())), dict(sorted(planned_clocks.items())), dict(sorted(expected.items()))))
@@ -489,6 +487,13 @@ def area_limit(text):
         raise argparse.ArgumentTypeError("%r is not an area in um2 or a percentage" % text)
 
 
+def flop_count(text):
+    clock, _, count = text.partition("=")
+    if not clock or not count.isdigit():
+        raise argparse.ArgumentTypeError("%r is not CLOCK=COUNT" % text)
+    return clock, int(count)
+
+
 def region(text):
     try:
         name, box, reach = text.split(":")
@@ -512,7 +517,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--plan", required=True, help="the level's spare plan table")
     parser.add_argument("--clusters", type=int, required=True, help="the number of clusters that the level plans")
-    parser.add_argument("--flops", action="append", default=[], metavar="CLOCK=COUNT",
+    parser.add_argument("--flops", type=flop_count, action="append", default=[], metavar="CLOCK=COUNT",
                         help="spare flops that the level plans on a clock")
     parser.add_argument("--area-limit", type=area_limit, required=True,
                         help="bound on the spare area, in um2 or with %% of the core")
