@@ -114,8 +114,8 @@ class Design:
     def direction(self, instance, pin):
         if instance == "PIN":
             return "OUTPUT" if self.layout.ports.get(pin, ("",))[0] == "INPUT" else "INPUT"
-        master = self.layout.components[instance].master
-        return self.macros[master].pins.get(pin, ["?"])[0]
+        part = self.layout.components.get(instance)
+        return self.macros[part.master].pins.get(pin, ["?"])[0] if part else "?"
 
     def signal_pins(self, instance, direction):
         master = self.macros[self.layout.components[instance].master]
