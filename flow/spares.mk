@@ -8,7 +8,7 @@
 # and its spine is every row between the tile rows. The top's channels and
 # edge strips have no bound. The top's area bound holds the plan's 45
 # clusters of 2.216 um2.
-TILE_SPARE_PLAN := flow/tile/spare_plan.tsv
+TILE_SPARE_PLAN ?= flow/tile/spare_plan.tsv
 TILE_SPARE_CLUSTERS := 17
 TILE_SPARE_FLOPS := clk=17
 TILE_SPARE_AREA_LIMIT := 0.6%
@@ -17,7 +17,7 @@ TILE_SPARE_REGIONS := dense:20,8,56,30:10
 TILE_SPARE_OTHER_REGION := sparse:20
 TILE_SPARE_STAGES := 4_1_spares 5_scan_stitch 6_place 7_cts 8_global_route 9_detail_route final
 
-UNIT_SPARE_PLAN := flow/unit/spare_plan.tsv
+UNIT_SPARE_PLAN ?= flow/unit/spare_plan.tsv
 UNIT_SPARE_CLUSTERS := 45
 UNIT_SPARE_AREA_LIMIT := 100
 UNIT_SPARE_REGIONS := control:0,52.11,180.7,80.73:10 spine:0,49.14,344.682,83.70:20
