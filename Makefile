@@ -84,7 +84,7 @@ FORCE:
 .PHONY: check-clock-tile check-clock-selftest check-floorplan-selftest check-fill-selftest early-tile ci-tile times-tile
 .PHONY: clean-tile
 tile: final-tile gds-tile views-tile image-tile equivalence-tile equivalence-final-tile check-tile \
-  check-final-tile check-clock-tile check-clock-selftest check-fill-selftest times-tile
+  check-final-tile check-spares-tile check-clock-tile check-clock-selftest check-fill-selftest times-tile
 synth-tile: $(SYNTH_BUILD)/$(TILE_TOP).v
 floorplan-tile: $(TILE_BUILD)/2_pdn.odb
 place-tile: $(TILE_BUILD)/6_place.odb
@@ -163,7 +163,7 @@ $(TILE_BUILD)/4_1_spares.odb: $(TILE_BUILD)/spares.stamp
 	SPARE_PLAN=$(TILE_SPARE_PLAN) $(call run_layout,flow/tile/spares.tcl,$(TILE_BUILD)/spares.log)
 	@$(call stage_time,spares)
 
-$(TILE_BUILD)/scan_stitch.stamp: $(TILE_BUILD)/4_1_spares.odb FORCE
+$(TILE_BUILD)/scan_stitch.stamp: $(TILE_BUILD)/4_1_spares.odb $(TILE_BUILD)/spares_4_1_spares.passed FORCE
 	$(call stage_stamp,$< flow/tile/scan_stitch.tcl flow/common/scan.tcl,$(SCAN_SETTINGS))
 
 $(TILE_BUILD)/5_scan_stitch.odb: $(TILE_BUILD)/scan_stitch.stamp
@@ -172,7 +172,7 @@ $(TILE_BUILD)/5_scan_stitch.odb: $(TILE_BUILD)/scan_stitch.stamp
 	$(call run_layout,flow/tile/scan_stitch.tcl,$(TILE_BUILD)/scan_stitch.log)
 	@$(call stage_time,scan_stitch)
 
-$(TILE_BUILD)/detail_place.stamp: $(TILE_BUILD)/5_scan_stitch.odb FORCE
+$(TILE_BUILD)/detail_place.stamp: $(TILE_BUILD)/5_scan_stitch.odb $(TILE_BUILD)/spares_5_scan_stitch.passed FORCE
 	$(call stage_stamp,$< flow/tile/detail_place.tcl $(TILE_LAYOUT_SDCS),$(PLACE_SETTINGS))
 
 $(TILE_BUILD)/6_place.odb: $(TILE_BUILD)/detail_place.stamp
@@ -183,7 +183,7 @@ $(TILE_BUILD)/6_place.odb: $(TILE_BUILD)/detail_place.stamp
 	@grep -E "^(Design area|worst slack|tns)" $(TILE_BUILD)/detail_place.log
 
 # Tile clock tree and repair
-$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/6_place.odb FORCE
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/6_place.odb $(TILE_BUILD)/spares_6_place.passed FORCE
 	$(call stage_stamp,$< flow/tile/cts.tcl $(TILE_LAYOUT_SDCS),$(CTS_SETTINGS))
 
 $(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.stamp
@@ -194,7 +194,7 @@ $(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.stamp
 	@grep -E "^(Design area|worst slack|tns)" $(TILE_BUILD)/cts.log
 
 # Tile routing
-$(TILE_BUILD)/global_route.stamp: $(TILE_BUILD)/7_cts.odb FORCE
+$(TILE_BUILD)/global_route.stamp: $(TILE_BUILD)/7_cts.odb $(TILE_BUILD)/spares_7_cts.passed FORCE
 	$(call stage_stamp,$< flow/tile/global_route.tcl $(TILE_LAYOUT_SDCS),$(ROUTE_SETTINGS))
 
 $(TILE_BUILD)/8_global_route.odb: $(TILE_BUILD)/global_route.stamp
@@ -204,7 +204,7 @@ $(TILE_BUILD)/8_global_route.odb: $(TILE_BUILD)/global_route.stamp
 	@$(call stage_time,global_route)
 	@grep -E "^(Design area|worst slack|tns)|GRT-9011" $(TILE_BUILD)/global_route.log
 
-$(TILE_BUILD)/detail_route.stamp: $(TILE_BUILD)/8_global_route.odb FORCE
+$(TILE_BUILD)/detail_route.stamp: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/spares_8_global_route.passed FORCE
 	$(call stage_stamp,$< flow/tile/detail_route.tcl $(TILE_LAYOUT_SDCS),$(ROUTE_SETTINGS))
 
 $(TILE_BUILD)/9_detail_route.odb: $(TILE_BUILD)/detail_route.stamp
@@ -215,7 +215,7 @@ $(TILE_BUILD)/9_detail_route.odb: $(TILE_BUILD)/detail_route.stamp
 	@grep -E "^detailed route:" $(TILE_BUILD)/detail_route.log
 
 # Tile final layout, netlist and parasitics
-$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/$(FINAL_SOURCE).odb FORCE
+$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/$(FINAL_SOURCE).odb $(TILE_BUILD)/spares_$(FINAL_SOURCE).passed FORCE
 	$(call stage_stamp,$< flow/tile/final.tcl $(TILE_LAYOUT_SDCS),FINAL_SOURCE FILL_CELLS SLOW_LIBS FAST_LIBS)
 
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp
