@@ -466,6 +466,46 @@ SLEWS_GROUPS := load_a_* load_b_* store_ready seg_* rst_n scan_en scan_in* test_
 SLEWS_TABLE := constraints/tile_slews_$(GRADE).tcl
 SLEWS_BUILD := $(BUILD)/slews
 
+# Extraction of the routed layouts
+# The slews and the charges are taken on an extraction of each level's
+# routed DEF in OpenROAD with the kit's rules, made as sign-off makes its
+# own. The layout tool's final.spef gave slews up to 12 ps lower on load_b_*
+# and charges up to 0.8 ps short of what sign-off's extraction costs
+# (runs/tile-slews-1.rst).
+# The kit's technology LEF and rules give the cuts no resistance. The ohms
+# below are the kilohms of the kit's setRC.tcl, and V9, which it leaves
+# out, takes V8's.
+SLEWS_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+SLEWS_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+SLEWS_EXTRACTION_SETTINGS := TECH_LEF CELL_LEFS SLEWS_RULES SLEWS_CUT_OHMS
+
+# $(call slews_extraction,DEF,EXTRA_LEFS,CUT_OHMS,SPEF)
+slews_extraction = EXTRACT_DEF=$(1) EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(2)" EXTRACT_RULES=$(SLEWS_RULES) \
+  EXTRACT_CUT_OHMS="$(3)" EXTRACT_SPEF=$(4) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/slews_extraction.tcl
+
+# $(call slews_extract,DEF,EXTRA_LEFS,SPEF,LOG)
+slews_extract = $(call slews_extraction,$(1),$(2),$(SLEWS_CUT_OHMS),$(3)) > $(4) 2>&1 || $(call show_failure,$(4))
+
+# Show that the extraction fails on a layout without wires and on a cut
+# that is not one
+SLEWS_EXTRACTION_BAD := $(SLEWS_BUILD)/extraction_selftest
+.PHONY: slews-extraction-selftest
+slews-extraction-selftest: $(TILE_BUILD)/6_place.odb $(TILE_BUILD)/final.odb
+	@mkdir -p $(SLEWS_EXTRACTION_BAD)
+	@if $(call slews_extraction,$(TILE_BUILD)/6_place.def,,$(SLEWS_CUT_OHMS),$(SLEWS_EXTRACTION_BAD)/placed.spef) \
+	    > $(SLEWS_EXTRACTION_BAD)/placed.log 2>&1; then \
+	  tail -n 5 $(SLEWS_EXTRACTION_BAD)/placed.log; echo "the extraction passed a layout without wires"; exit 1; fi
+	@grep "nothing was extracted from 6_place.def" $(SLEWS_EXTRACTION_BAD)/placed.log \
+	  || { tail -n 20 $(SLEWS_EXTRACTION_BAD)/placed.log; echo "the extraction failed for another cause"; exit 1; }
+	@if $(call slews_extraction,$(TILE_BUILD)/final.def,,M1 17.2,$(SLEWS_EXTRACTION_BAD)/metal.spef) \
+	    > $(SLEWS_EXTRACTION_BAD)/metal.log 2>&1; then \
+	  tail -n 5 $(SLEWS_EXTRACTION_BAD)/metal.log; echo "the extraction passed a metal layer as a cut"; exit 1; fi
+	@grep "M1 is not a cut layer" $(SLEWS_EXTRACTION_BAD)/metal.log \
+	  || { tail -n 20 $(SLEWS_EXTRACTION_BAD)/metal.log; echo "the extraction failed for another cause"; exit 1; }
+	@test ! -e $(SLEWS_EXTRACTION_BAD)/placed.spef -a ! -e $(SLEWS_EXTRACTION_BAD)/metal.spef \
+	  || { echo "the extraction wrote a file"; exit 1; }
+	@echo "the extraction fails on a layout without wires and on a metal layer as a cut as expected"
+
 # $(call tile_pin_slews,GROUPS,OUT)
 tile_pin_slews = SLEWS_LIBS="$(SLOW_LIBS)" SLEWS_TILE_LIB=$(SLEWS_TILE_LIB) \
   SLEWS_ODB=$(SLEWS_UNIT_BUILD)/final.odb SLEWS_SPEF=$(SLEWS_UNIT_RUN)/parasitics/SS.spef \
