@@ -456,15 +456,17 @@ check-power-sources-unit: $(UNIT_BUILD)/2_pdn.odb
 	  || { echo "signoff/vix_unit.power.toml is stale: run make power-sources"; exit 1; }
 
 # Tile input slews from the routed unit
-# The committed table is generated from the routed top with sign-off's own
-# extraction of it at SS and the tile's SS view. Point SLEWS_UNIT_BUILD,
-# SLEWS_UNIT_RUN and SLEWS_TILE_LIB at another build to measure that one.
+# The table gives the worst slew at the tile pins of the routed top for each
+# group of ports, at SS with the tile's SS view, and is measured again
+# whenever the routed top changes. Point SLEWS_UNIT_BUILD and SLEWS_TILE_LIB
+# at another build to measure that one.
 SLEWS_UNIT_BUILD ?= $(UNIT_BUILD)
-SLEWS_UNIT_RUN ?= $(UNIT_SIGNOFF_RUN)
 SLEWS_TILE_LIB ?= $(TILE_BUILD)/views/$(TILE_TOP)_SS.lib
 SLEWS_GROUPS := load_a_* load_b_* store_ready seg_* rst_n scan_en scan_in* test_mode
-SLEWS_TABLE := constraints/tile_slews_$(GRADE).tcl
+SLEWS_STEP := 5
 SLEWS_BUILD := $(BUILD)/slews
+SLEWS_TABLE := $(SLEWS_BUILD)/tile_slews_$(GRADE).tcl
+SLEWS_UNIT_SPEF := $(SLEWS_BUILD)/$(UNIT_TOP)_SS.spef
 
 # Extraction of the routed layouts
 # The slews and the charges are taken on an extraction of each level's
@@ -506,27 +508,42 @@ slews-extraction-selftest: $(TILE_BUILD)/6_place.odb $(TILE_BUILD)/final.odb
 	  || { echo "the extraction wrote a file"; exit 1; }
 	@echo "the extraction fails on a layout without wires and on a metal layer as a cut as expected"
 
-# $(call tile_pin_slews,GROUPS,OUT)
+# $(call tile_pin_slews,GROUPS,SPEF,SOURCE,OUT)
 tile_pin_slews = SLEWS_LIBS="$(SLOW_LIBS)" SLEWS_TILE_LIB=$(SLEWS_TILE_LIB) \
-  SLEWS_ODB=$(SLEWS_UNIT_BUILD)/final.odb SLEWS_SPEF=$(SLEWS_UNIT_RUN)/parasitics/SS.spef \
+  SLEWS_ODB=$(SLEWS_UNIT_BUILD)/final.odb SLEWS_SPEF=$(2) \
   SLEWS_SDC=constraints/$(UNIT_TOP).func.sdc SDC_SCAN_FREE=1 SLEWS_TILE_MASTER=$(UNIT_TILE_MASTER) \
-  SLEWS_TILE_COUNT=$(UNIT_TILE_COUNT) SLEWS_GROUPS='$(1)' SLEWS_STEP=5 \
-  SLEWS_SOURCE='the sign-off run $(notdir $(abspath $(SLEWS_UNIT_RUN)))' SLEWS_OUT=$(2)
+  SLEWS_TILE_COUNT=$(UNIT_TILE_COUNT) SLEWS_GROUPS='$(1)' SLEWS_STEP=$(SLEWS_STEP) \
+  SLEWS_SOURCE='$(3)' SLEWS_OUT=$(4)
 
 .PHONY: tile-pin-slews tile-pin-slews-selftest
-tile-pin-slews:
-	@mkdir -p $(SLEWS_BUILD)
-	@echo "input slews at the tile pins of $(SLEWS_UNIT_RUN)"
-	@$(call tile_pin_slews,$(SLEWS_GROUPS),$(SLEWS_TABLE)) \
+tile-pin-slews: $(SLEWS_TABLE)
+
+# Extract the routed top
+$(SLEWS_BUILD)/unit_extraction.stamp: $(SLEWS_UNIT_BUILD)/final.odb FORCE
+	$(call stage_stamp,$(SLEWS_UNIT_BUILD)/final.def $(UNIT_TILE_LEF) scripts/slews_extraction.tcl,$(SLEWS_EXTRACTION_SETTINGS))
+
+$(SLEWS_UNIT_SPEF): $(SLEWS_BUILD)/unit_extraction.stamp
+	@echo "extraction of $(UNIT_TOP) for the tile's input slews"
+	$(call slews_extract,$(SLEWS_UNIT_BUILD)/final.def,$(UNIT_TILE_LEF),$@,$(SLEWS_BUILD)/$(UNIT_TOP)_extraction.log)
+	@tail -n 1 $(SLEWS_BUILD)/$(UNIT_TOP)_extraction.log
+
+# Measure the slews at the tile pins
+$(SLEWS_BUILD)/tile_slews.stamp: $(SLEWS_UNIT_SPEF) FORCE
+	$(call stage_stamp,$(SLEWS_UNIT_BUILD)/final.odb $(SLEWS_UNIT_SPEF) $(SLEWS_TILE_LIB) constraints/$(UNIT_TOP).func.sdc \
+	  scripts/tile_pin_slews.tcl,SLEWS_GROUPS SLEWS_STEP SLOW_LIBS UNIT_TILE_MASTER UNIT_TILE_COUNT)
+
+$(SLEWS_TABLE): $(SLEWS_BUILD)/tile_slews.stamp
+	@echo "input slews at the tile pins of $(UNIT_TOP)"
+	@$(call tile_pin_slews,$(SLEWS_GROUPS),$(SLEWS_UNIT_SPEF),$(SLEWS_UNIT_BUILD)/final.def,$@) \
 	  $(call run_unit_layout,scripts/tile_pin_slews.tcl,$(SLEWS_BUILD)/tile_pin_slews.log)
 	@grep "^tile pin slews:" $(SLEWS_BUILD)/tile_pin_slews.log
 
 # Show that the measurement fails on a group that matches no pin
 SLEWS_BAD_GROUP := load_a_* lane_*
-tile-pin-slews-selftest:
+tile-pin-slews-selftest: $(SLEWS_UNIT_SPEF)
 	@mkdir -p $(SLEWS_BUILD)
 	@rm -f $(SLEWS_BUILD)/selftest.tcl
-	@if $(call tile_pin_slews,$(SLEWS_BAD_GROUP),$(SLEWS_BUILD)/selftest.tcl) \
+	@if $(call tile_pin_slews,$(SLEWS_BAD_GROUP),$(SLEWS_UNIT_SPEF),$(SLEWS_UNIT_BUILD)/final.def,$(SLEWS_BUILD)/selftest.tcl) \
 	    $(call run_unit_layout_status,scripts/tile_pin_slews.tcl,$(SLEWS_BUILD)/selftest.log); then \
 	  tail -n 5 $(SLEWS_BUILD)/selftest.log; echo "the slew measurement passed a group without pins"; exit 1; fi
 	@grep "lane_\* matches no input pin" $(SLEWS_BUILD)/selftest.log \
@@ -534,42 +551,76 @@ tile-pin-slews-selftest:
 	@test ! -e $(SLEWS_BUILD)/selftest.tcl || { echo "the slew measurement wrote a table"; exit 1; }
 	@echo "the slew measurement fails on a group without pins as expected"
 
-# Show that the committed table still gives the routed unit's slews
-.PHONY: check-tile-slews
-check-tile-slews:
-	$(MAKE) tile-pin-slews SLEWS_TABLE=$(SLEWS_BUILD)/current.tcl
-	@diff -I '^#' $(SLEWS_TABLE) $(SLEWS_BUILD)/current.tcl \
-	  || { echo "$(SLEWS_TABLE) is stale: run make tile-pin-slews"; exit 1; }
-	@echo "$(SLEWS_TABLE) gives the routed unit's slews"
+# Slews with the top's sign-off extraction
+# The checks below run after the whole runs and read the extraction of
+# SLEWS_UNIT_RUN, by default the top's last whole run.
+SLEWS_UNIT_RUN ?= $(UNIT_SIGNOFF_RUN)
+SLEWS_SIGNOFF_BUILD := $(SLEWS_BUILD)/signoff
+SLEWS_SIGNOFF_TABLE := $(SLEWS_SIGNOFF_BUILD)/tile_slews_$(GRADE).tcl
+
+.PHONY: tile-pin-slews-signoff check-tile-slews
+tile-pin-slews-signoff:
+	@mkdir -p $(SLEWS_SIGNOFF_BUILD)
+	@[ -s $(SLEWS_UNIT_RUN)/parasitics/SS.spef ] \
+	  || { echo "$(SLEWS_UNIT_RUN) holds no SS extraction: run the top's sign-off first"; exit 1; }
+	@echo "input slews at the tile pins of $(SLEWS_UNIT_RUN)"
+	@$(call tile_pin_slews,$(SLEWS_GROUPS),$(SLEWS_UNIT_RUN)/parasitics/SS.spef,the sign-off run $(notdir $(abspath $(SLEWS_UNIT_RUN))),$(SLEWS_SIGNOFF_TABLE)) \
+	  $(call run_unit_layout,scripts/tile_pin_slews.tcl,$(SLEWS_SIGNOFF_BUILD)/tile_pin_slews.log)
+	@grep "^tile pin slews:" $(SLEWS_SIGNOFF_BUILD)/tile_pin_slews.log
+
+# Show that the table gives the slews of sign-off's extraction
+check-tile-slews: $(SLEWS_TABLE) tile-pin-slews-signoff
+	@diff -I '^#' $(SLEWS_TABLE) $(SLEWS_SIGNOFF_TABLE) \
+	  || { echo "$(SLEWS_TABLE) differs from the slews of $(SLEWS_UNIT_RUN)"; exit 1; }
+	@echo "$(SLEWS_TABLE) gives the slews of $(SLEWS_UNIT_RUN)"
 
 # Tile input slew charges
 # Sign-off reads each mode's input budgets again from
 # constraints/vix_tile.MODE.slews.sdc, raised by the setup slack that the
-# measured slews cost on the routed tile. The costs are taken at SS with
-# the tile's sign-off extraction. Point CHARGES_TILE_RUN at another sign-off
-# run of the same layout to use its extraction.
-CHARGES_TILE_RUN ?= $(TILE_SIGNOFF_RUN)
+# measured slews cost on the routed tile. The costs are taken at SS on the
+# tile's own extraction, and are measured again whenever the routed tile or
+# the slews table changes.
 CHARGES_GROUPS := load_a_valid load_a_data* load_b_valid load_b_data* store_ready seg_* rst_n scan_en scan_in* test_mode
 CHARGES_UNTIMED := test_mode scan_en
 CHARGES_MODES := func shift
-CHARGES_TABLE := constraints/tile_slew_charges_$(GRADE).tcl
-CHARGES_BUILD := $(BUILD)/slews/charges
+CHARGES_SDCS := $(foreach mode,$(CHARGES_MODES),constraints/$(TILE_TOP).$(mode).sdc) constraints/$(TILE_TOP).context.sdc
+CHARGES_TABLE := $(SLEWS_BUILD)/tile_slew_charges_$(GRADE).tcl
+CHARGES_BUILD := $(SLEWS_BUILD)/charges
+CHARGES_TILE_SPEF := $(SLEWS_BUILD)/$(TILE_TOP)_SS.spef
 
-# $(call tile_slew_charges,MODE,CORNER,PHASE,GROUPS,UNTIMED,EXTRA_SDC)
+# $(call tile_slew_charges,MODE,CORNER,PHASE,GROUPS,UNTIMED,EXTRA_SDC,SPEF,SOURCE,SLEWS,FOLDER)
 tile_slew_charges = VIX_GRADE=$(GRADE) SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 \
   CHARGES_MODE=$(1) CHARGES_CORNER=$(2) CHARGES_PHASE=$(3) CHARGES_GROUPS='$(4)' CHARGES_UNTIMED='$(5)' \
   CHARGES_LIBS="$(if $(filter FF,$(2)),$(FAST_LIBS),$(SLOW_LIBS))" CHARGES_ODB=$(TILE_BUILD)/final.odb \
-  CHARGES_SPEF=$(CHARGES_TILE_RUN)/parasitics/$(2).spef CHARGES_SOURCE='the sign-off run $(notdir $(abspath $(CHARGES_TILE_RUN)))' \
+  CHARGES_SPEF=$(7) CHARGES_SOURCE='$(8)' \
   CHARGES_SDCS='constraints/$(TILE_TOP).$(1).sdc constraints/$(TILE_TOP).context.sdc $(6)' \
-  CHARGES_SLEWS=$(SLEWS_TABLE) CHARGES_STEP=1 CHARGES_TABLE=$(CHARGES_BUILD)/$(1)_$(2).tsv
+  CHARGES_SLEWS=$(9) CHARGES_STEP=1 CHARGES_TABLE=$(10)/$(1)_$(2).tsv
 
-# $(call charges_measure,MODE,CORNER)
-charges_measure = $(call tile_slew_charges,$(1),$(2),measure,$(CHARGES_GROUPS),$(CHARGES_UNTIMED))
+# On the tile's own extraction at SS
+# $(call charges_own,MODE,PHASE,GROUPS,UNTIMED,EXTRA_SDC)
+charges_own = $(call tile_slew_charges,$(1),SS,$(2),$(3),$(4),$(5),$(CHARGES_TILE_SPEF),$(TILE_BUILD)/final.def,$(SLEWS_TABLE),$(CHARGES_BUILD))
 
 .PHONY: tile-slew-charges tile-slew-charges-check tile-slew-charges-selftest
-tile-slew-charges:
+tile-slew-charges: $(CHARGES_TABLE)
+
+# Extract the routed tile
+$(SLEWS_BUILD)/tile_extraction.stamp: $(TILE_BUILD)/final.odb FORCE
+	$(call stage_stamp,$(TILE_BUILD)/final.def scripts/slews_extraction.tcl,$(SLEWS_EXTRACTION_SETTINGS))
+
+$(CHARGES_TILE_SPEF): $(SLEWS_BUILD)/tile_extraction.stamp
+	@echo "extraction of $(TILE_TOP) for its input slew charges"
+	$(call slews_extract,$(TILE_BUILD)/final.def,,$@,$(SLEWS_BUILD)/$(TILE_TOP)_extraction.log)
+	@tail -n 1 $(SLEWS_BUILD)/$(TILE_TOP)_extraction.log
+
+# Charge each group the cost of its slews
+$(SLEWS_BUILD)/charges.stamp: $(CHARGES_TILE_SPEF) $(SLEWS_TABLE) FORCE
+	$(call stage_stamp,$(TILE_BUILD)/final.odb $(CHARGES_TILE_SPEF) $(SLEWS_TABLE) $(CHARGES_SDCS) \
+	  scripts/tile_slew_charges.tcl,CHARGES_GROUPS CHARGES_UNTIMED CHARGES_MODES SLOW_LIBS)
+
+$(CHARGES_TABLE): $(SLEWS_BUILD)/charges.stamp
 	@mkdir -p $(CHARGES_BUILD)
-	@$(foreach mode,$(CHARGES_MODES),$(call charges_measure,$(mode),SS) CHARGES_OUT=$(CHARGES_BUILD)/$(mode).tcl \
+	@$(foreach mode,$(CHARGES_MODES),$(call charges_own,$(mode),measure,$(CHARGES_GROUPS),$(CHARGES_UNTIMED)) \
+	  CHARGES_OUT=$(CHARGES_BUILD)/$(mode).tcl \
 	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/$(mode)_SS_measure.log) \
 	  && grep "^tile slew charges" $(CHARGES_BUILD)/$(mode)_SS_measure.log;)
 	@{ echo "# Tile input slew charges"; \
@@ -577,40 +628,52 @@ tile-slew-charges:
 	  echo "#"; \
 	  echo "# Setup slack in ps that the slews of $(SLEWS_TABLE) cost each group"; \
 	  echo "# of input ports, read by constraints/$(TILE_TOP).MODE.slews.sdc."; \
-	  for mode in $(CHARGES_MODES); do echo; cat $(CHARGES_BUILD)/$$mode.tcl; done; } > $(CHARGES_TABLE).new
-	@mv $(CHARGES_TABLE).new $(CHARGES_TABLE)
-	@echo "wrote $(CHARGES_TABLE)"
+	  for mode in $(CHARGES_MODES); do echo; cat $(CHARGES_BUILD)/$$mode.tcl; done; } > $@.new
+	@mv $@.new $@
+	@echo "wrote $@"
 
 # Show that each charged slack is at or below the slack with the slews assigned
-tile-slew-charges-check:
-	@mkdir -p $(CHARGES_BUILD)
-	@$(foreach corner,SS FF,$(foreach mode,$(CHARGES_MODES),$(call charges_measure,$(mode),$(corner)) \
-	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/$(mode)_$(corner)_measure.log) \
-	  && $(call tile_slew_charges,$(mode),$(corner),check,$(CHARGES_GROUPS),$(CHARGES_UNTIMED),constraints/$(TILE_TOP).$(mode).slews.sdc) \
-	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/$(mode)_$(corner)_check.log) \
-	  && grep "^tile slew charges" $(CHARGES_BUILD)/$(mode)_$(corner)_check.log;))
+# The check reads the tile's sign-off extraction at SS and FF, from
+# CHARGES_TILE_RUN, and the slews that the top's sign-off extraction gives.
+CHARGES_TILE_RUN ?= $(TILE_SIGNOFF_RUN)
+CHARGES_SIGNOFF_BUILD := $(SLEWS_SIGNOFF_BUILD)/charges
+CHARGES_TILE_RUN_NAME = the sign-off run $(notdir $(abspath $(CHARGES_TILE_RUN)))
+
+# $(call charges_signoff,MODE,CORNER,PHASE,EXTRA_SDC)
+charges_signoff = $(call tile_slew_charges,$(1),$(2),$(3),$(CHARGES_GROUPS),$(CHARGES_UNTIMED),$(4),$(CHARGES_TILE_RUN)/parasitics/$(2).spef,$(CHARGES_TILE_RUN_NAME),$(SLEWS_SIGNOFF_TABLE),$(CHARGES_SIGNOFF_BUILD))
+
+tile-slew-charges-check: $(CHARGES_TABLE) tile-pin-slews-signoff
+	@mkdir -p $(CHARGES_SIGNOFF_BUILD)
+	@for corner in SS FF; do [ -s $(CHARGES_TILE_RUN)/parasitics/$$corner.spef ] \
+	  || { echo "$(CHARGES_TILE_RUN) holds no $$corner extraction: run the tile's sign-off first"; exit 1; }; done
+	@$(foreach corner,SS FF,$(foreach mode,$(CHARGES_MODES),$(call charges_signoff,$(mode),$(corner),measure,) \
+	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_SIGNOFF_BUILD)/$(mode)_$(corner)_measure.log) \
+	  && $(call charges_signoff,$(mode),$(corner),check,constraints/$(TILE_TOP).$(mode).slews.sdc) \
+	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_SIGNOFF_BUILD)/$(mode)_$(corner)_check.log) \
+	  && grep "^tile slew charges" $(CHARGES_SIGNOFF_BUILD)/$(mode)_$(corner)_check.log;))
 
 # Show that the charges fail on a group without ports and on a lost path,
 # and that the check fails without the charges
 CHARGES_BAD_GROUP := load_a_valid lane_*
-tile-slew-charges-selftest:
+tile-slew-charges-selftest: $(CHARGES_TILE_SPEF) $(SLEWS_TABLE)
 	@mkdir -p $(CHARGES_BUILD)
 	@rm -f $(CHARGES_BUILD)/selftest.tcl
-	@if $(call tile_slew_charges,func,SS,measure,$(CHARGES_BAD_GROUP),) CHARGES_OUT=$(CHARGES_BUILD)/selftest.tcl \
+	@if $(call charges_own,func,measure,$(CHARGES_BAD_GROUP),) CHARGES_OUT=$(CHARGES_BUILD)/selftest.tcl \
 	    $(call run_unit_layout_status,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/selftest_group.log); then \
 	  tail -n 5 $(CHARGES_BUILD)/selftest_group.log; echo "the charges passed a group without ports"; exit 1; fi
 	@grep "lane_\* matches no input port" $(CHARGES_BUILD)/selftest_group.log \
 	  || { tail -n 20 $(CHARGES_BUILD)/selftest_group.log; echo "the charges failed for another cause"; exit 1; }
 	@echo "the charges fail on a group without ports as expected"
-	@if $(call tile_slew_charges,func,SS,measure,$(CHARGES_GROUPS),scan_en) CHARGES_OUT=$(CHARGES_BUILD)/selftest.tcl \
+	@if $(call charges_own,func,measure,$(CHARGES_GROUPS),scan_en) CHARGES_OUT=$(CHARGES_BUILD)/selftest.tcl \
 	    $(call run_unit_layout_status,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/selftest_path.log); then \
 	  tail -n 5 $(CHARGES_BUILD)/selftest_path.log; echo "the charges passed a port without paths"; exit 1; fi
 	@grep "no rise path from test_mode" $(CHARGES_BUILD)/selftest_path.log \
 	  || { tail -n 20 $(CHARGES_BUILD)/selftest_path.log; echo "the charges failed for another cause"; exit 1; }
 	@echo "the charges fail on a port without paths as expected"
 	@test ! -e $(CHARGES_BUILD)/selftest.tcl || { echo "the charges were written"; exit 1; }
-	@$(call charges_measure,func,SS) $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/func_SS_measure.log)
-	@if $(call tile_slew_charges,func,SS,check,$(CHARGES_GROUPS),$(CHARGES_UNTIMED),) \
+	@$(call charges_own,func,measure,$(CHARGES_GROUPS),$(CHARGES_UNTIMED)) \
+	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/func_SS_measure.log)
+	@if $(call charges_own,func,check,$(CHARGES_GROUPS),$(CHARGES_UNTIMED),) \
 	    $(call run_unit_layout_status,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/selftest_check.log); then \
 	  tail -n 5 $(CHARGES_BUILD)/selftest_check.log; echo "the check passed the tile without charges"; exit 1; fi
 	@grep "time some ports more easily" $(CHARGES_BUILD)/selftest_check.log \
@@ -686,16 +749,17 @@ ir-image: ir-maps
 # Sign-off of both levels and the project's own checks
 # Each whole run empties its own folder under build/signoff, so the levels
 # run one after the other, the tile first, since the top's run reads its
-# verdict.
+# verdict. The tile's run reads the input slew charges in build/slews, so
+# they are brought up to date first.
 # SIGNOFF_FLAGS passes --record or --release to every whole run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
+signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
   cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
-	$(MAKE) check-tile-slews tile-pin-slews-selftest
+	$(MAKE) check-tile-slews tile-pin-slews-selftest slews-extraction-selftest
 	$(MAKE) tile-slew-charges-check tile-slew-charges-selftest
 	$(MAKE) ir-maps
 	$(MAKE) ir-maps-selftest

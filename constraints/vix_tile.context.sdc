@@ -9,7 +9,7 @@ set_load 30 [all_outputs]
 
 # Inputs
 # The unit's wires reach the tile's input pins with up to 182 ps of slew on
-# the data ports and 201 ps on test_mode at SS (constraints/tile_slews_900.tcl),
+# the data ports and 201 ps on test_mode at SS (build/slews/tile_slews_900.tcl),
 # against about 10 ps from the BUFx2 driver that sign-off wants on every
 # input. No slew bound is set here. OpenSTA ignores an input or assigned
 # transition on a port that has a driving cell, sign-off refuses an assigned
@@ -17,5 +17,5 @@ set_load 30 [all_outputs]
 # that slew also adds the wire's delay, which the input budgets already
 # count. Sign-off reads constraints/vix_tile.MODE.slews.sdc after this file
 # instead, which raises each group's max input delay by the setup slack that
-# its slews cost (constraints/tile_slew_charges_900.tcl). Flat timing times
+# its slews cost (build/slews/tile_slew_charges_900.tcl). Flat timing times
 # the inputs with the unit's own wires.

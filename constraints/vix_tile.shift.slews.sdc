@@ -2,15 +2,20 @@
 
 # Charges
 # The unit's wires reach the tile's inputs with slower edges than the BUFx2
-# driver gives (constraints/tile_slews_900.tcl), and sign-off accepts no
+# driver gives (build/slews/tile_slews_900.tcl), and sign-off accepts no
 # slew behind a port. Each group's max input delay is raised instead by the
-# setup slack that its measured slews cost, from the grade's charges file.
+# setup slack that its measured slews cost, from the grade's charges file,
+# which make tile-slew-charges builds from the routed layouts.
 # Only sign-off reads this file, after vix_tile.shift.sdc and the context in
 # the same session, and it keeps their reference ($outside) and budgets.
 if {![info exists outside] || ![info exists grade_tile_load_input]} {
   error "vix_tile.shift.slews.sdc must be read after vix_tile.shift.sdc in the same session"
 }
-source constraints/tile_slew_charges_$::env(VIX_GRADE).tcl
+set charges_file build/slews/tile_slew_charges_$::env(VIX_GRADE).tcl
+if {![file exists $charges_file]} {
+  error "$charges_file is missing: run make tile-slew-charges"
+}
+source $charges_file
 set charge $tile_slew_charges(shift)
 
 # Load ports
