@@ -467,3 +467,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,095 (tile), 3,040 (top without tiles)
+   * - ``tile-slews-1``
+     - tile and top
+     - the input slews table and charges as make stages in build/slews, on an extraction of each routed DEF that equals sign-off's; on release 2.0's layouts both equal the removed committed files, the checks against the release's whole runs pass, a second make does nothing and a changed DEF reruns them
+     - +32.9 (tile, sdc and slack alone)
+     - 0
+     - +8.4 (tile, FF)
+     - --
+     - --
+     - --
