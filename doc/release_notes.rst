@@ -79,7 +79,8 @@ Known limitations of release 2.0
   wires.
 * The charges and the slews table follow the present layouts. ``make
   signoff`` checks both again, and a new layout needs ``make tile-pin-slews
-  tile-slew-charges``.
+  tile-slew-charges``. After release 2.0 both became make stages in
+  ``build/slews`` that follow the routed layouts (``runs/tile-slews-1.rst``).
 * Four control mutants of the unit survive (16 of 20 caught, 14 needed).
   Mutants 103, 107 and 109 are proved to change no port value that the
   interface fixes (``make mutant-proofs``), and 96 changes only the order of

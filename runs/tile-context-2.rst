@@ -22,7 +22,9 @@ to 5 ps. The router's timer gives a net held by case analysis a nominal slew
 (52.8 ps on ``test_mode`` and 28.7 ps on ``scan_en``), so the script frees both
 test controls first. The data groups read the same in both modes. The table
 was measured again after a later sign-off of the same layout had written that
-run folder anew, with the same result.
+run folder anew, with the same result. ``tile-slews-1`` later made the table a
+stage of make, ``build/slews/tile_slews_900.tcl``, and removed the committed
+copy.
 
 ===============  =====  =========  =========  ===============================
 Group            Pins   Rise (ps)  Fall (ps)  Worst pin

@@ -21,7 +21,9 @@ setup slack from every input on both edges. Then it assigns the bounds of
 slacks again and charges each group its worst loss on one port, rounded up to
 1 ps, into ``constraints/tile_slew_charges_900.tcl``. The extraction was that
 of ``build/signoff/slew-before`` (``CHARGES_TILE_RUN``), whose ``SS.spef``
-equals that of ``slew-charges-2`` apart from its date line.
+equals that of ``slew-charges-2`` apart from its date line. ``tile-slews-1``
+later made the charges a stage of make,
+``build/slews/tile_slew_charges_900.tcl``, and removed the committed copy.
 
 The load groups are charged with valid and data ports apart. The data ports
 pass through delay cells that lose up to 52 ps, while the valid ports lose at
