@@ -107,6 +107,12 @@ The checks, pointed at the release's whole runs with
   tile slew charges, func FF: every charged slack is at or below the assigned one
   tile slew charges, shift FF: every charged slack is at or below the assigned one
 
+Pointed at a folder whose ``parasitics/SS.spef`` is the top's
+``build/vix_unit/final.spef``, ``make check-tile-slews`` failed on the six
+groups whose bounds differ in the first table::
+
+  build/slews/tile_slews_900.tcl differs from the slews of /tmp/slews_exp/flow_run
+
 The worst slack from each group in ``func`` in the router, in ps, with the
 slews assigned and with the charges:
 
