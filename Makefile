@@ -382,7 +382,7 @@ check-fill-selftest: $(TILE_BUILD)/6_place.odb
 
 # Early sign-off of the placed tile
 early-tile: $(TILE_BUILD)/6_place.odb
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/6_place.def
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=0 signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/6_place.def
 
 clean-tile:
 	rm -rf $(SYNTH_BUILD) $(TILE_BUILD)
@@ -589,7 +589,7 @@ CHARGES_BUILD := $(SLEWS_BUILD)/charges
 CHARGES_TILE_SPEF := $(SLEWS_BUILD)/$(TILE_TOP)_SS.spef
 
 # $(call tile_slew_charges,MODE,CORNER,PHASE,GROUPS,UNTIMED,EXTRA_SDC,SPEF,SOURCE,SLEWS,FOLDER)
-tile_slew_charges = VIX_GRADE=$(GRADE) SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 \
+tile_slew_charges = VIX_GRADE=$(GRADE) SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=1 \
   CHARGES_MODE=$(1) CHARGES_CORNER=$(2) CHARGES_PHASE=$(3) CHARGES_GROUPS='$(4)' CHARGES_UNTIMED='$(5)' \
   CHARGES_LIBS="$(if $(filter FF,$(2)),$(FAST_LIBS),$(SLOW_LIBS))" CHARGES_ODB=$(TILE_BUILD)/final.odb \
   CHARGES_SPEF=$(7) CHARGES_SOURCE='$(8)' \
@@ -757,7 +757,7 @@ SIGNOFF_FLAGS ?=
 signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
   cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) check-tile-slews tile-pin-slews-selftest slews-extraction-selftest
 	$(MAKE) tile-slew-charges-check tile-slew-charges-selftest

@@ -11,6 +11,15 @@
 if {![info exists outside] || ![info exists grade_tile_load_input]} {
   error "vix_tile.func.slews.sdc must be read after vix_tile.func.sdc in the same session"
 }
+
+# Keep the budgets on an early run
+# make early-tile judges the placed tile before the routed layouts that the
+# charges are measured on exist, and sets SDC_SLEW_CHARGES to 0 for it.
+if {[info exists ::env(SDC_SLEW_CHARGES)] && !$::env(SDC_SLEW_CHARGES)} {
+  return
+}
+
+# Read the charges
 set charges_file build/slews/tile_slew_charges_$::env(VIX_GRADE).tcl
 if {![file exists $charges_file]} {
   error "$charges_file is missing: run make tile-slew-charges"
