@@ -138,6 +138,25 @@ build/signoff/slews-stage`` read the charges from ``build/slews`` (0.656 ns on
   PASS  sdc          20 of 20 items passed, 120 s
   figures: period_ns=1.111 setup_slack_ns=0.032884 hold_slack_ns=0.008396 timed_endpoints=9893 exceptions=7 excepted_endpoints=486 max_delays_ns=10.31
 
+``make ci`` runs ``make early-tile`` on the placed tile, before any routed
+layout exists. Its sign-off command, run with
+``build/slews/tile_slew_charges_900.tcl`` moved away and ``--out
+build/signoff/slews-early``, stopped on the missing charges::
+
+  ERROR sdc          0 of 1 items passed, 14 s
+          error run: openroad exited with 1: Error: constraints/vix_tile.func.slews.sdc:16: build/slews/tile_slew_charges_900.tcl is missing: run make tile-slew-charges; ...
+
+It now sets ``SDC_SLEW_CHARGES=0``, and the slews SDCs then keep the mode's
+budgets. With the charges moved away again, ``make early-tile`` passed, with
+the exceptions and excepted endpoints of the ``--only`` run above::
+
+  PASS  sdc          20 of 20 items passed, 31 s
+  figures: timed_endpoints=9893 exceptions=7 excepted_endpoints=486 max_delays_ns=10.31
+
+The whole run in ``make signoff`` and the charges' runs set it to 1. The
+``--only`` run above was made again with ``SDC_SLEW_CHARGES=1`` and gave the
+same figures.
+
 The three self-tests failed as they should::
 
   Error: tile_pin_slews.tcl, 83 tile pin slews: lane_* matches no input pin of the tiles

@@ -205,7 +205,7 @@ ASAP7 platform.
 | `make tile-pin-slews`, `make tile-pin-slews-selftest` | The worst input slew at SS, rise and fall, at the pins of the eight tile instances of the routed unit for each port group, into `build/slews/tile_slews_900.tcl`, on the top's own extraction in `build/slews/vix_unit_SS.spef`, which is made from `build/vix_unit/final.def` as sign-off makes its own; it is made again whenever the routed unit changes, `SLEWS_UNIT_BUILD` and `SLEWS_TILE_LIB` choose the layouts, and the self-test shows it failing on a group that matches no input pin |
 | `make slews-extraction-selftest` | Shows the extraction for the slews and charges failing on the placed tile, which has no wires, and on a metal layer given a cut's resistance |
 | `make check-tile-slews` | Measures the slews again with the top's sign-off extraction into `build/slews/signoff/tile_slews_900.tcl` and fails where `build/slews/tile_slews_900.tcl` does not give them; `SLEWS_UNIT_RUN` chooses the sign-off run, and `make signoff` runs it with the charges' check and the self-tests after the whole runs |
-| `make tile-slew-charges`, `make tile-slew-charges-check`, `make tile-slew-charges-selftest` | The setup slack that the measured input slews cost each group of the tile's input ports, at SS on the routed tile with its own extraction, into `build/slews/tile_slew_charges_900.tcl`, made again whenever the routed tile or the slews change; sign-off alone reads it through `constraints/vix_tile.func.slews.sdc` and `constraints/vix_tile.shift.slews.sdc`, and `make signoff` builds it before the tile's run. The check times every input at SS and FF on the tile's sign-off extraction, with the charges and with the slews of the top's sign-off extraction assigned, and fails where a charge times a port more easily; `CHARGES_TILE_RUN` and `SLEWS_UNIT_RUN` choose the sign-off runs. The self-test shows the charges failing on a group without ports and on a port without paths, and the check failing without the charges |
+| `make tile-slew-charges`, `make tile-slew-charges-check`, `make tile-slew-charges-selftest` | The setup slack that the measured input slews cost each group of the tile's input ports, at SS on the routed tile with its own extraction, into `build/slews/tile_slew_charges_900.tcl`, made again whenever the routed tile or the slews change; sign-off alone reads it through `constraints/vix_tile.func.slews.sdc` and `constraints/vix_tile.shift.slews.sdc`, and `make signoff` builds it before the tile's run. `make early-tile` sets `SDC_SLEW_CHARGES=0`, so that the early run of the placed tile keeps the budgets without the charges. The check times every input at SS and FF on the tile's sign-off extraction, with the charges and with the slews of the top's sign-off extraction assigned, and fails where a charge times a port more easily; `CHARGES_TILE_RUN` and `SLEWS_UNIT_RUN` choose the sign-off runs. The self-test shows the charges failing on a group without ports and on a port without paths, and the check failing without the charges |
 | `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
 | `make path-compare` | One path of the tile reported alone and in one tile instance of the flat unit, and compared pin by pin into `build/reports/trace/compare.tsv`; set `TRACE_FROM`, `TRACE_TO` (a `$` in a pin name is written `$$`), `TRACE_INSTANCE`, `TRACE_MODE` and `TRACE_CORNER`, by default the worst flat path at SS; `make path-compare-selftest` shows it failing on a missing report, on views that part and on a path that does not exist |
 | `make workload-power` | Power of the virus and sustained workloads at both levels by the sign-off power check at the grade's `clk` period, with each run's activity, into `build/power/workload_power.tsv`; `make workload-power-selftest` shows it failing on a bad report and on limits at another period |
