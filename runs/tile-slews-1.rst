@@ -196,5 +196,6 @@ were comment lines in the DEF with the databases unchanged. The extraction
 follows sign-off 1.6d's own settings, and a later sign-off that extracts
 otherwise would show up only in ``make check-tile-slews`` after the runs. The
 layout tool's extraction was compared by hand on release 2.0's layouts alone,
-and those runs are not committed. ``make ci`` does not run the stages or
-their self-tests.
+and those runs are not committed. A whole ``make ci`` was not run, and of
+its checks only ``make early-tile`` was tried. ``make ci`` does not run the
+stages or their self-tests.
