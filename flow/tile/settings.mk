@@ -10,11 +10,12 @@ TILE_RTL := rtl/common/vix_pkg.sv \
   $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC := constraints/vix_tile.func.sdc
 TILE_SHIFT_SDC := constraints/vix_tile.shift.sdc
-# The layout also charges each input group the slack that its slews in the
-# unit cost, so that repair works on the paths that sign-off charges.
+# The layout also charges each input group the grade's allowance for the
+# slews that the unit gives its pins, so that repair works on the paths that
+# sign-off charges.
 TILE_SLEWS_SDC := constraints/vix_tile.func.slews.sdc
-TILE_SLEW_CHARGES := constraints/tile_slew_charges_$(GRADE).tcl
-TILE_LAYOUT_SDCS := $(TILE_SDC) $(TILE_SLEWS_SDC) $(TILE_SLEW_CHARGES)
+TILE_SLEW_ALLOWANCE := constraints/tile_slew_allowance_$(GRADE).tcl
+TILE_LAYOUT_SDCS := $(TILE_SDC) $(TILE_SLEWS_SDC) $(TILE_SLEW_ALLOWANCE)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* SDF*
 SLVT_LIMIT_PCT := 25
 # The grade's clock leaves the logic no slack at SS, and the layout's repair
