@@ -218,9 +218,10 @@ proc scan::domains {block} {
 # one chain a strip, and no chain crosses a domain. The chains are shared
 # out by domain size, and take the ports in the order in which the block
 # first meets each domain. A chain may not end on a flop whose name matches
-# end_avoid (a synchronizer's first stage). Returns a list of chains, each a
-# list of instance names.
-proc scan::stitch {block chain_count in_ports out_ports max_length end_avoid buffer_master} {
+# end_avoid (a synchronizer's first stage). Each pair of flop names in pairs
+# is stitched next to each other, at least pair_gap flops from either end of
+# its chain. Returns a list of chains, each a list of instance names.
+proc scan::stitch {block chain_count in_ports out_ports max_length end_avoid buffer_master {pairs {}} {pair_gap 0}} {
   set domains [scan::domains $block]
   if {[dict size $domains] > $chain_count} {
     error "scan: [dict size $domains] clock domains for $chain_count chains"
@@ -244,7 +245,75 @@ proc scan::stitch {block chain_count in_ports out_ports max_length end_avoid buf
   }
   dict incr shares $largest [expr {$chain_count - $given}]
   set chains [scan::cut_strips $block $domains $shares]
+  if {[llength $pairs] > 0} {
+    set chains [scan::join_pairs $block $chains $pairs $pair_gap]
+  }
   return [scan::connect $block $chains $in_ports $out_ports $max_length $end_avoid $buffer_master]
+}
+
+# Put each pair of flops next to each other in its chain
+# The second flop of a pair follows the first, and a pair with fewer than
+# gap other flops before or after it moves inwards until it has them. Both
+# flops must be in one chain. Returns the chains of instances.
+proc scan::join_pairs {block chains pairs gap} {
+  set partners [dict create]
+  foreach pair $pairs {
+    lassign [lmap name $pair {$block findInst $name}] first second
+    if {[llength $pair] != 2 || "NULL" in [list $first $second]} {
+      error "scan: the pair $pair names no two instances"
+    }
+    dict set partners $first $second
+  }
+  set seconds [dict values $partners]
+  set joined 0
+  set result {}
+  foreach chain $chains {
+    set units {}
+    foreach inst $chain {
+      if {$inst in $seconds} {
+        continue
+      }
+      if {[dict exists $partners $inst]} {
+        if {[dict get $partners $inst] ni $chain} {
+          error "scan: the flops of the pair [$inst getName] [[dict get $partners $inst] getName] lie in different chains"
+        }
+        lappend units [list $inst [dict get $partners $inst]]
+        incr joined
+      } else {
+        lappend units [list $inst]
+      }
+    }
+    set units [scan::clear_front $units $gap]
+    set units [lreverse [scan::clear_front [lreverse $units] $gap]]
+    lappend result [concat {*}$units]
+  }
+  if {$joined != [dict size $partners]} {
+    error "scan: [expr {[dict size $partners] - $joined}] pairs lie in no chain"
+  }
+  return $result
+}
+
+# Move the pairs near the front of a chain behind its first gap flops
+# A chain is a list of units, each a single flop or a pair.
+proc scan::clear_front {units gap} {
+  set kept {}
+  set moved {}
+  set singles 0
+  foreach unit $units {
+    if {$singles >= $gap} {
+      break
+    }
+    if {[llength $unit] == 2} {
+      lappend moved $unit
+    } else {
+      lappend kept $unit
+      incr singles
+    }
+  }
+  if {$singles < $gap} {
+    error "scan: a chain has no $gap flops to stand before its pairs"
+  }
+  return [concat $kept $moved [lrange $units [expr {[llength $kept] + [llength $moved]}] end]]
 }
 
 # Stitch the scan chains by place, with ports given by clock domain
