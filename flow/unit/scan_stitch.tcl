@@ -1,8 +1,8 @@
 # Unit scan stitch
 
-source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/unit/spare.tcl
 set out $::env(UNIT_BUILD)
-read_db $out/4_global_place.odb
+read_db $out/4_1_spares.odb
 set block [ord::get_db_block]
 
 # Give each clock domain its chain ports
@@ -32,10 +32,28 @@ foreach domain $domain_order {
   lappend out_ports {*}$domain_out
 }
 
+# Pair the spare flops of each reg_clk cluster
+set pair_members [dict create]
+foreach inst [scan::flops $block] {
+  if {[regexp {^spare_(c[0-9]+)_flop_[0-9]+$} [$inst getName] -> cluster]
+      && [scan::clock_domain [$inst findITerm CLK]] eq "reg_clk"} {
+    dict lappend pair_members $cluster [$inst getName]
+  }
+}
+set pairs {}
+dict for {cluster members} $pair_members {
+  if {[llength $members] != 2} {
+    error "scan stitch: spare cluster $cluster has [llength $members] reg_clk flops, not a pair"
+  }
+  lappend pairs [lsort -dictionary $members]
+}
+
 # Stitch by place
-# A chain may not end on a synchronizer's first stage.
+# A chain may not end on a synchronizer's first stage, and a pair of spare
+# flops stays together away from the chain ends.
+set pair_gap $::env(UNIT_SPARE_PAIR_END_GAP)
 set chains [scan::stitch $block [llength $in_ports] $in_ports $out_ports \
-  $::env(SCAN_MAX_LENGTH) $::env(SCAN_END_AVOID) $::env(SCAN_OUT_BUFFER)]
+  $::env(SCAN_MAX_LENGTH) $::env(SCAN_END_AVOID) $::env(SCAN_OUT_BUFFER) $pairs $pair_gap]
 
 # Refuse a chain on the wrong ports
 foreach chain $chains in_port $in_ports {
@@ -54,6 +72,29 @@ foreach chain $chains in_port $in_ports {
 dict for {domain count} $domain_count {
   puts "scan stitch: $count flops on $domain"
 }
+
+# Refuse a spare pair split or near a chain end
+foreach pair $pairs {
+  set placed 0
+  foreach chain $chains in_port $in_ports {
+    set position [lsearch -exact $chain [lindex $pair 0]]
+    if {$position < 0} {
+      continue
+    }
+    if {[lindex $chain $position+1] ne [lindex $pair 1]} {
+      error "scan stitch: the spare pair $pair is split on $in_port"
+    }
+    if {$position < $pair_gap || [llength $chain] - $position - 2 < $pair_gap} {
+      error "scan stitch: the spare pair $pair stands within $pair_gap flops of an end of $in_port"
+    }
+    set placed 1
+  }
+  if {!$placed} {
+    error "scan stitch: the spare pair $pair is in no chain"
+  }
+}
+puts "scan stitch: [llength $pairs] spare pairs stitched together, each at least $pair_gap flops from the ends of its chain"
+spare::check $block $out/spares.tsv "scan stitch"
 
 # Record the chains in port order
 # Line numbers in the file count from chain 32 of the unit.

@@ -100,7 +100,24 @@ UNIT_CONTROL_DENSITY := 0.38
 UNIT_PLACE_SETTINGS := UNIT_LAYOUT_HOOK SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS UNIT_INPUT_BUFFER UNIT_OUTPUT_BUFFER \
   UNIT_PLACE_DENSITY LAYOUT_DONT_USE SLOW_LIBS UNIT_CHANNEL_LIMIT UNIT_LANE_PORTS UNIT_CONTROL_CELLS \
   UNIT_LANE_CELLS UNIT_LABEL_MAX_PINS UNIT_LANE_BAND UNIT_CONTROL_DENSITY
-UNIT_SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_END_AVOID SCAN_OUT_BUFFER
+
+# Spare cells
+# Clusters stand about 10 um apart over the control region at the left end
+# of the spine, where register and control fixes land, and about 20 um apart
+# along the rest of it. A region is x0 y0 x1 y1 in microns, and its reach is
+# the largest Manhattan distance from the centre of one of its row sites to
+# the centre of the nearest whole cluster. A pair of reg_clk spare flops
+# stands at least the end gap of flops from either end of its chain.
+UNIT_SPARE_PLAN := flow/unit/spare_plan.tsv
+UNIT_SPARE_CONTROL := 0 52.11 165.24 80.73
+UNIT_SPARE_SPINE := 0 49.14 344.682 83.70
+UNIT_SPARE_CONTROL_REACH := 10
+UNIT_SPARE_SPINE_REACH := 20
+UNIT_SPARE_PAIR_END_GAP := 8
+UNIT_SPARE_FILES = flow/unit/spare.tcl flow/common/scan.tcl $(UNIT_BUILD)/spares.tsv
+UNIT_SPARE_SETTINGS := UNIT_SPARE_PLAN UNIT_SPARE_CONTROL UNIT_SPARE_SPINE UNIT_SPARE_CONTROL_REACH \
+  UNIT_SPARE_SPINE_REACH UNIT_LANE_BAND
+UNIT_SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_END_AVOID SCAN_OUT_BUFFER UNIT_SPARE_PAIR_END_GAP
 
 # Clock tree
 # The trunk, branches, taps and register roots are laid by hand. The trees
@@ -214,9 +231,10 @@ export UNIT_M6_WIDTH UNIT_M6_PITCH UNIT_MESH_PITCH UNIT_MESH_WIDTH UNIT_M6_M7_CU
 export UNIT_M7_M8_CUT_PITCH UNIT_M8_M9_CUT_PITCH UNIT_M8_RESISTANCE UNIT_M9_RESISTANCE
 export UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS UNIT_INPUT_BUFFER UNIT_OUTPUT_BUFFER UNIT_PLACE_DENSITY UNIT_IMAGE_RESOLUTION
 export UNIT_CONTROL_CELLS UNIT_LANE_CELLS UNIT_LABEL_MAX_PINS UNIT_LANE_BAND UNIT_CONTROL_DENSITY
+export UNIT_SPARE_PLAN UNIT_SPARE_CONTROL UNIT_SPARE_SPINE UNIT_SPARE_CONTROL_REACH UNIT_SPARE_SPINE_REACH UNIT_SPARE_PAIR_END_GAP
 
 # Targets
-.PHONY: unit synth-unit floorplan-unit place-unit cts-unit global-route-unit route-unit final-unit gds-unit flat-unit
+.PHONY: unit synth-unit floorplan-unit spares-unit place-unit cts-unit global-route-unit route-unit final-unit gds-unit flat-unit
 .PHONY: check-flat-selftest power-sources-unit image-unit early-unit clean-unit times-unit
 .PHONY: check-unit check-final-unit check-floorplan-unit-selftest
 .PHONY: check-clock-unit check-clock-unit-selftest
@@ -224,6 +242,7 @@ all: unit
 unit: final-unit gds-unit flat-unit image-unit check-unit check-final-unit check-floorplan-unit-selftest
 synth-unit: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v
 floorplan-unit: $(UNIT_BUILD)/2_pdn.odb
+spares-unit: $(UNIT_BUILD)/4_1_spares.odb
 place-unit: $(UNIT_BUILD)/6_detail_place.odb
 cts-unit: $(UNIT_BUILD)/7_cts.odb
 global-route-unit: $(UNIT_BUILD)/8_global_route.odb
@@ -313,8 +332,22 @@ $(UNIT_BUILD)/4_global_place.odb: $(UNIT_BUILD)/global_place.stamp
 	@$(call unit_stage_time,global_place)
 	@grep "^global placement:" $(UNIT_BUILD)/global_place.log
 
-$(UNIT_BUILD)/scan_stitch.stamp: $(UNIT_BUILD)/4_global_place.odb FORCE
-	$(call stage_stamp,$< flow/unit/scan_stitch.tcl flow/common/scan.tcl,$(UNIT_SCAN_SETTINGS))
+# Spare cells
+$(UNIT_BUILD)/spares.stamp: $(UNIT_BUILD)/4_global_place.odb FORCE
+	$(call stage_stamp,$< $(UNIT_SPARE_PLAN) flow/unit/spares.tcl flow/unit/spare.tcl flow/unit/plan.tcl flow/common/scan.tcl,$(UNIT_SPARE_SETTINGS))
+
+$(UNIT_BUILD)/4_1_spares.odb: $(UNIT_BUILD)/spares.stamp
+	@echo "spare cells of $(UNIT_TOP)"
+	@$(call unit_stage_start,spares)
+	$(call run_unit_layout,flow/unit/spares.tcl,$(UNIT_BUILD)/spares.log)
+	@$(call unit_stage_time,spares)
+	@grep "^spares:" $(UNIT_BUILD)/spares.log
+
+$(UNIT_BUILD)/spares.tsv: $(UNIT_BUILD)/4_1_spares.odb ;
+
+# Scan stitch
+$(UNIT_BUILD)/scan_stitch.stamp: $(UNIT_BUILD)/4_1_spares.odb FORCE
+	$(call stage_stamp,$< flow/unit/scan_stitch.tcl $(UNIT_SPARE_FILES),$(UNIT_SCAN_SETTINGS))
 
 $(UNIT_BUILD)/5_scan_stitch.odb: $(UNIT_BUILD)/scan_stitch.stamp
 	@echo "scan stitch of $(UNIT_TOP)"
@@ -324,7 +357,7 @@ $(UNIT_BUILD)/5_scan_stitch.odb: $(UNIT_BUILD)/scan_stitch.stamp
 	@grep "^scan stitch:" $(UNIT_BUILD)/scan_stitch.log
 
 $(UNIT_BUILD)/detail_place.stamp: $(UNIT_BUILD)/5_scan_stitch.odb FORCE
-	$(call stage_stamp,$< $(UNIT_TILE_LIB) flow/unit/detail_place.tcl flow/unit/plan.tcl $(UNIT_SDC),$(UNIT_PLACE_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) flow/unit/detail_place.tcl flow/unit/plan.tcl $(UNIT_SPARE_FILES) $(UNIT_SDC),$(UNIT_PLACE_SETTINGS))
 
 $(UNIT_BUILD)/6_detail_place.odb: $(UNIT_BUILD)/detail_place.stamp
 	@echo "detailed placement of $(UNIT_TOP)"
@@ -336,7 +369,7 @@ $(UNIT_BUILD)/6_detail_place.odb: $(UNIT_BUILD)/detail_place.stamp
 # Clock tree
 $(UNIT_BUILD)/clock_tree.stamp: $(UNIT_BUILD)/6_detail_place.odb FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LIB) flow/unit/cts.tcl flow/unit/clock.tcl flow/unit/plan.tcl $(UNIT_SDC),$(UNIT_CTS_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) flow/unit/cts.tcl flow/unit/clock.tcl flow/unit/plan.tcl $(UNIT_SPARE_FILES) $(UNIT_SDC),$(UNIT_CTS_SETTINGS))
 
 $(UNIT_BUILD)/7_1_clock_tree.odb: $(UNIT_BUILD)/clock_tree.stamp
 	@echo "clock tree of $(UNIT_TOP)"
@@ -348,7 +381,7 @@ $(UNIT_BUILD)/7_1_clock_tree.odb: $(UNIT_BUILD)/clock_tree.stamp
 # Repair after the tree
 $(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_1_clock_tree.odb FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/cts_repair.tcl flow/unit/plan.tcl flow/unit/report.tcl $(UNIT_SDC),$(UNIT_CTS_REPAIR_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/cts_repair.tcl flow/unit/plan.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_SDC),$(UNIT_CTS_REPAIR_SETTINGS))
 
 $(UNIT_BUILD)/7_cts.odb: $(UNIT_BUILD)/cts_repair.stamp
 	@echo "repair after the clock tree of $(UNIT_TOP)"
@@ -360,7 +393,7 @@ $(UNIT_BUILD)/7_cts.odb: $(UNIT_BUILD)/cts_repair.stamp
 # Global route
 $(UNIT_BUILD)/global_route.stamp: $(UNIT_BUILD)/7_cts.odb FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/global_route.tcl flow/unit/report.tcl $(UNIT_SDC),$(UNIT_GRT_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/global_route.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_SDC),$(UNIT_GRT_SETTINGS))
 
 $(UNIT_BUILD)/8_global_route.odb: $(UNIT_BUILD)/global_route.stamp
 	@echo "global route of $(UNIT_TOP)"
@@ -372,7 +405,7 @@ $(UNIT_BUILD)/8_global_route.odb: $(UNIT_BUILD)/global_route.stamp
 # Detailed route and fill
 $(UNIT_BUILD)/detail_route.stamp: $(UNIT_BUILD)/8_global_route.odb FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/detail_route.tcl $(UNIT_SDC),$(UNIT_ROUTE_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/detail_route.tcl $(UNIT_SPARE_FILES) $(UNIT_SDC),$(UNIT_ROUTE_SETTINGS))
 
 $(UNIT_BUILD)/9_detail_route.odb: $(UNIT_BUILD)/detail_route.stamp
 	@echo "detailed route of $(UNIT_TOP)"
@@ -384,7 +417,7 @@ $(UNIT_BUILD)/9_detail_route.odb: $(UNIT_BUILD)/detail_route.stamp
 # Final layout, netlist and parasitics
 $(UNIT_BUILD)/final.stamp: $(UNIT_BUILD)/$(UNIT_FINAL_SOURCE).odb FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/final.tcl flow/unit/report.tcl $(UNIT_SDC),$(UNIT_FINAL_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/final.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_SDC),$(UNIT_FINAL_SETTINGS))
 
 $(UNIT_BUILD)/final.odb: $(UNIT_BUILD)/final.stamp
 	@echo "final layout of $(UNIT_TOP)"
