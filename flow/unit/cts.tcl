@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/unit/plan.tcl
 source $::env(FLOW_DIR)/unit/clock.tcl
+source $::env(FLOW_DIR)/unit/spare.tcl
 set out $::env(UNIT_BUILD)
 read_db $out/6_detail_place.odb
 set block [ord::get_db_block]
@@ -265,6 +266,9 @@ foreach column {0 1 2 3} register_root $register_roots {
 }
 close $windows
 puts "cts: $delay_stages delay stages in all"
+
+# Refuse a spare flop off its clock's tree
+spare::check $block $out/spares.tsv cts 1
 
 # Write the checkpoint
 write_db $out/7_1_clock_tree.odb

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/unit/plan.tcl
 source $::env(FLOW_DIR)/unit/report.tcl
+source $::env(FLOW_DIR)/unit/spare.tcl
 set out $::env(UNIT_BUILD)
 read_db $out/7_1_clock_tree.odb
 set block [ord::get_db_block]
@@ -64,6 +65,9 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $out/cts_setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $out/cts_hold_paths.rpt
 report::figures $block cts $out/cts.figures
+
+# Refuse a moved or changed spare
+spare::check $block $out/spares.tsv cts 1
 
 # Write the checkpoint
 write_db $out/7_cts.odb

@@ -1,6 +1,7 @@
 # Unit detailed placement
 
 source $::env(FLOW_DIR)/unit/plan.tcl
+source $::env(FLOW_DIR)/unit/spare.tcl
 set out $::env(UNIT_BUILD)
 read_db $out/5_scan_stitch.odb
 set block [ord::get_db_block]
@@ -128,6 +129,9 @@ if {$slvt_pct > $::env(SLVT_LIMIT_PCT)} {
   error "detailed placement: SLVT share [format %.1f $slvt_pct]% is over $::env(SLVT_LIMIT_PCT)%"
 }
 puts "detailed placement: worst setup [format %.1f $worst_setup] ps, total [format %.1f $total_setup] ps, worst hold [format %.1f $worst_hold] ps"
+
+# Refuse a moved or changed spare
+spare::check $block $out/spares.tsv "detailed placement"
 
 # Write the checkpoint
 write_db $out/6_detail_place.odb

@@ -1,5 +1,6 @@
 # Unit detailed route
 
+source $::env(FLOW_DIR)/unit/spare.tcl
 set out $::env(UNIT_BUILD)
 read_db $out/8_global_route.odb
 set block [ord::get_db_block]
@@ -83,6 +84,9 @@ check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+
+# Refuse a moved or changed spare
+spare::check $block $out/spares.tsv "detailed route" 1
 
 # Write the checkpoint
 write_db $out/9_detail_route.odb

@@ -1,9 +1,13 @@
 # Unit final layout and parasitics
 
 source $::env(FLOW_DIR)/unit/report.tcl
+source $::env(FLOW_DIR)/unit/spare.tcl
 set out $::env(UNIT_BUILD)
 read_db $out/$::env(UNIT_FINAL_SOURCE).odb
 set block [ord::get_db_block]
+
+# Refuse a moved or changed spare
+spare::check $block $out/spares.tsv final 1
 
 # Write the layout
 # The database and DEF are written ahead of extraction, which drops the
