@@ -68,6 +68,36 @@ proc spare::read_table {path} {
   return $table
 }
 
+# Find the free row span of a given width nearest a point
+# Rows map each row's y to its ends x0 and x1 and its taken spans, all in
+# database units. Returns {cost x y}, the cost being the Manhattan distance
+# between the span's centre and the point, or nothing if no row has room.
+proc spare::nearest_span {rows width target_x target_y row_height site} {
+  set best {}
+  dict for {y row} $rows {
+    set dy [expr {abs($y + $row_height / 2 - $target_y)}]
+    if {[llength $best] > 0 && $dy >= [lindex $best 0]} {
+      continue
+    }
+    set start [dict get $row x0]
+    foreach span [concat [lsort -integer -index 0 [dict get $row taken]] [list [list [dict get $row x1] [dict get $row x1]]]] {
+      lassign $span taken_x0 taken_x1
+      set end [expr {min($taken_x0, [dict get $row x1])}]
+      if {$end - $start >= $width} {
+        set x [expr {$target_x - $width / 2}]
+        set x [expr {[dict get $row x0] + $site * round(double($x - [dict get $row x0]) / $site)}]
+        set x [expr {min(max($x, $start), $end - $width)}]
+        set cost [expr {abs($x + $width / 2 - $target_x) + $dy}]
+        if {[llength $best] == 0 || $cost < [lindex $best 0]} {
+          set best [list $cost $x $y]
+        }
+      }
+      set start [expr {max($start, $taken_x1)}]
+    }
+  }
+  return $best
+}
+
 # Largest distance from a row site to the nearest cluster centre
 # Distance is Manhattan, from the site's centre. Along one row the distance
 # to the nearest centre is made of lines of slope one, so its largest value

@@ -63,35 +63,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Find the place nearest a point for a span of a given width
-# Returns {cost x y} in database units, the cost being the Manhattan
-# distance between the span's centre and the point.
-proc nearest_span {rows width target_x target_y row_height site} {
-  set best {}
-  dict for {y row} $rows {
-    set dy [expr {abs($y + $row_height / 2 - $target_y)}]
-    if {[llength $best] > 0 && $dy >= [lindex $best 0]} {
-      continue
-    }
-    set start [dict get $row x0]
-    foreach span [concat [lsort -integer -index 0 [dict get $row taken]] [list [list [dict get $row x1] [dict get $row x1]]]] {
-      lassign $span taken_x0 taken_x1
-      set end [expr {min($taken_x0, [dict get $row x1])}]
-      if {$end - $start >= $width} {
-        set x [expr {$target_x - $width / 2}]
-        set x [expr {[dict get $row x0] + $site * round(double($x - [dict get $row x0]) / $site)}]
-        set x [expr {min(max($x, $start), $end - $width)}]
-        set cost [expr {abs($x + $width / 2 - $target_x) + $dy}]
-        if {[llength $best] == 0 || $cost < [lindex $best 0]} {
-          set best [list $cost $x $y]
-        }
-      }
-      set start [expr {max($start, $taken_x1)}]
-    }
-  }
-  return $best
-}
-
 # Note every functional scan flop's scan enable net
 set enable_sources {}
 foreach inst [scan::flops $block] {
@@ -110,8 +81,7 @@ if {[llength $enable_sources] == 0} {
 # clock from the port before the tree is built, so the tree builder takes
 # it as a sink, and its scan enable from the nearest functional flop, which
 # keeps it on a leaf of the scan enable tree.
-set table [open $out/spares.tsv w]
-puts $table "name\tmaster\tx_um\ty_um\torient\tclock"
+set table [list [join {name master x_um y_um orient clock} "\t"]]
 set row_dbu [ord::microns_to_dbu $row_height]
 set site_dbu [ord::microns_to_dbu $site_width]
 set centres [dict create control {} spine {}]
@@ -143,7 +113,7 @@ foreach cluster [spare::read_plan $::env(UNIT_SPARE_PLAN)] {
   if {[llength [lsearch -all $cells TIELO*]] != 1} {
     error "spares: cluster $name needs exactly one tie cell"
   }
-  set place [nearest_span $rows $width [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $row_dbu $site_dbu]
+  set place [spare::nearest_span $rows $width [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $row_dbu $site_dbu]
   if {[llength $place] == 0} {
     error "spares: no free row span holds cluster $name"
   }
@@ -211,7 +181,7 @@ foreach cluster [spare::read_plan $::env(UNIT_SPARE_PLAN)] {
       $inst setDoNotTouch 1
     }
     lassign [$inst getLocation] inst_x inst_y
-    puts $table [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" [$inst getName] [[$inst getMaster] getName] \
+    lappend table [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" [$inst getName] [[$inst getMaster] getName] \
       [ord::dbu_to_microns $inst_x] [ord::dbu_to_microns $inst_y] [$inst getOrient] [expr {$kind eq "flop" ? $clock : "-"}]]
   }
   $tie_net setDoNotTouch 1
@@ -229,7 +199,6 @@ foreach cluster [spare::read_plan $::env(UNIT_SPARE_PLAN)] {
     dict lappend centres spine $centre
   }
 }
-close $table
 global_connect
 
 # Refuse a row site beyond the reach of every cluster
@@ -238,7 +207,7 @@ foreach region {control spine} {
   puts [format "spares: every %s site within %.2f um of a cluster, the farthest at %.2f %.2f um, bound %s um" \
     $region $distance $x $y [dict get $reaches $region]]
   if {$distance > [dict get $reaches $region]} {
-    error "spares: a $region site at $x $y um lies [format %.2f $distance] um from the nearest cluster"
+    error [format "spares: a %s site at %.2f %.2f um lies %.2f um from the nearest cluster" $region $x $y $distance]
   }
 }
 
@@ -257,6 +226,14 @@ puts [format "spares: %d clusters, %d cells, %.1f um2, %.1f%% of the top's %.1f 
 puts "spares: flops [join [lmap {clock count} $flop_count {format "%d on %s" $count $clock}] {, }]"
 puts [format "spares: the farthest cluster stands %.3f um from its planned point" [ord::dbu_to_microns $largest_move]]
 
-# Write the checkpoint
+# Write the checkpoint and the table
+# The self-test gives a folder of its own, so that a bad plan never
+# overwrites the stage's results.
+if {[info exists ::env(UNIT_SPARE_OUT)]} {
+  set out $::env(UNIT_SPARE_OUT)
+}
+set file [open $out/spares.tsv w]
+puts $file [join $table "\n"]
+close $file
 write_db $out/4_1_spares.odb
 write_def $out/4_1_spares.def

@@ -237,9 +237,10 @@ export UNIT_SPARE_PLAN UNIT_SPARE_CONTROL UNIT_SPARE_SPINE UNIT_SPARE_CONTROL_RE
 .PHONY: unit synth-unit floorplan-unit spares-unit place-unit cts-unit global-route-unit route-unit final-unit gds-unit flat-unit
 .PHONY: check-flat-selftest power-sources-unit image-unit early-unit clean-unit times-unit
 .PHONY: check-unit check-final-unit check-floorplan-unit-selftest
-.PHONY: check-clock-unit check-clock-unit-selftest
+.PHONY: check-clock-unit check-clock-unit-selftest check-spares-unit-selftest
 all: unit
-unit: final-unit gds-unit flat-unit image-unit check-unit check-final-unit check-floorplan-unit-selftest
+unit: final-unit gds-unit flat-unit image-unit check-unit check-final-unit check-floorplan-unit-selftest \
+  check-spares-unit-selftest
 synth-unit: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v
 floorplan-unit: $(UNIT_BUILD)/2_pdn.odb
 spares-unit: $(UNIT_BUILD)/4_1_spares.odb
@@ -344,6 +345,30 @@ $(UNIT_BUILD)/4_1_spares.odb: $(UNIT_BUILD)/spares.stamp
 	@grep "^spares:" $(UNIT_BUILD)/spares.log
 
 $(UNIT_BUILD)/spares.tsv: $(UNIT_BUILD)/4_1_spares.odb ;
+
+# Show that the spare checks fail on bad input
+# A plan without one control cluster must leave a control site beyond the
+# reach, and a table with one spare flop a site off its place must fail the
+# check that every later stage runs.
+UNIT_SPARE_SELFTEST := $(UNIT_BUILD)/spares_selftest
+UNIT_SPARE_DROPPED := c20
+check-spares-unit-selftest: $(UNIT_BUILD)/4_1_spares.odb flow/unit/spare_check.tcl
+	@mkdir -p $(UNIT_SPARE_SELFTEST)
+	@awk -F'\t' '$$1 != "$(UNIT_SPARE_DROPPED)"' $(UNIT_SPARE_PLAN) > $(UNIT_SPARE_SELFTEST)/plan.tsv
+	@if UNIT_SPARE_PLAN=$(UNIT_SPARE_SELFTEST)/plan.tsv UNIT_SPARE_OUT=$(UNIT_SPARE_SELFTEST) \
+	    $(call run_unit_layout_status,flow/unit/spares.tcl,$(UNIT_SPARE_SELFTEST)/reach.log); then \
+	  echo "the spare stage passed a plan without $(UNIT_SPARE_DROPPED)"; exit 1; fi
+	@grep -q "spares: a control site at .* from the nearest cluster" $(UNIT_SPARE_SELFTEST)/reach.log \
+	  || { tail -n 20 $(UNIT_SPARE_SELFTEST)/reach.log; echo "the spare stage failed for another cause"; exit 1; }
+	@echo "the spare stage fails on a plan without $(UNIT_SPARE_DROPPED) as expected"
+	@awk -F'\t' -v OFS='\t' '$$1 == "spare_$(UNIT_SPARE_DROPPED)_flop_0" { $$3 = sprintf("%.3f", $$3 + 0.054) } { print }' \
+	  $(UNIT_BUILD)/spares.tsv > $(UNIT_SPARE_SELFTEST)/spares.tsv
+	@if SPARE_CHECK_ODB=$(UNIT_BUILD)/4_1_spares.odb SPARE_CHECK_TABLE=$(UNIT_SPARE_SELFTEST)/spares.tsv \
+	    $(call run_unit_layout_status,flow/unit/spare_check.tcl,$(UNIT_SPARE_SELFTEST)/check.log); then \
+	  echo "the spare check passed a moved spare_$(UNIT_SPARE_DROPPED)_flop_0"; exit 1; fi
+	@grep -q "1 spare cells changed: spare_$(UNIT_SPARE_DROPPED)_flop_0 stands at" $(UNIT_SPARE_SELFTEST)/check.log \
+	  || { tail -n 20 $(UNIT_SPARE_SELFTEST)/check.log; echo "the spare check failed for another cause"; exit 1; }
+	@echo "the spare check fails on a moved spare_$(UNIT_SPARE_DROPPED)_flop_0 as expected"
 
 # Scan stitch
 $(UNIT_BUILD)/scan_stitch.stamp: $(UNIT_BUILD)/4_1_spares.odb FORCE
