@@ -303,6 +303,68 @@ utilization and the routed top with its 5 um channels. From here an RTL change
 needs a reason from a report, a review finding or a failing test, named in its
 commit.
 
+Spare cells of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds spare cells to the top, so that a later fix can be made in
+metal alone. The top holds 58 clusters, each one row of 16 RVT cells, 8.208 um
+long and 2.216 um2, placed left to right as ``flow/unit/spare_plan.tsv`` lists
+them: two each of NAND2x1, NOR2x1, INVx1, XOR2x2 and XNOR2x2, a TIELOx1, one
+each of BUFx2, AOI22x1 and OAI22x1, and two SDFHx1 flops. The tie cell stands
+in the middle of the row and holds every gate input and each flop's D low, and
+the gate outputs are open. The stage ``4_1_spares`` (``make spares-unit``)
+places the clusters after global placement, fixes them and lists every spare
+cell with its place and clock in ``build/vix_unit/spares.tsv``. Every later
+stage stops if a spare cell has moved, changed its cell or lost its
+protection, and from the clock tree on, if a spare flop does not hang on its
+clock's tree.
+
+The reach of a region is the largest Manhattan distance from the centre of one
+of its row sites to the centre of the nearest cluster. The stage fails if a
+site lies beyond it. The settings ``UNIT_SPARE_CONTROL``, ``UNIT_SPARE_SPINE``
+and their reaches in ``flow/unit/unit.mk`` hold the figures below.
+
+============  ================================  ======  ==========  ================
+Region        Box (x0 y0 x1 y1, um)             Reach   Clusters    Reached
+============  ================================  ======  ==========  ================
+Control       0 52.11 165.24 80.73              10 um   42          9.10 um
+Spine         0 49.14 344.682 83.70             20 um   58          17.77 um
+============  ================================  ======  ==========  ================
+
+The reached figures are those of ``unit-spares-1``. The points were chosen as
+follows.
+
+- The control region is the part of the control fence between the lane bands
+  that the job controller, register block, searchers and probe arbiter fill.
+  At release 2.0 their cells run from 3 to 165 um along the spine, so the
+  region is half the unit long, not a short end.
+- Over the control region the clusters stand in four rows, one at each of its
+  edges and two between, about 9.3 um apart. With clusters ``s`` apart in a
+  row and each row shifted by ``s / 2`` against its neighbours, a site between
+  two rows ``d`` apart lies at most ``(s / 2 + d) / 2`` from a centre, so a
+  reach of 10 um allows ``s`` up to about 21 um. The rows take 17.4 um, which
+  leaves about 1 um for moving clusters off the taps, and every row has a
+  cluster at each end of the region. That makes 10 or 11 clusters a row and 42
+  in all, which is why the top holds more than the 45 clusters first
+  estimated for it.
+- The rest of the spine has two rows, at about 54.4 and 78.2 um, with clusters
+  23 um apart in each row and shifted half a step between the rows. They start
+  at 176 um, clear of the channel between tiles 1 and 2, where the clock drops
+  into the spine and where release 2.0's global routing reported all of its
+  crowded gcells (x 167 to 170 um).
+- No cluster lies in a lane band or the row beside a tile, where the lane nets
+  meet the tiles' load and store pins, nor in a channel or a port strip.
+- Every point is a free row span. Where a tap stands in the way, the cluster
+  takes the neighbouring row, whose taps lie 25 um off, so the stage finds
+  each point as planned.
+- A control cluster's flops hang on ``reg_clk`` where at least five of the
+  register block's flops stood within 10 um of its point in release 2.0's
+  placement. That gives 12 clusters, in the top two rows of the control region
+  from 21 to 161 um. The flops of the other 46 clusters hang on ``clk``.
+
+The spare cells take 128.5 um2, 4.0% of the routed top's 3,189 um2 of cells
+(tiles, taps and fill left out).
+
 Clocks
 ------
 
@@ -371,9 +433,15 @@ Chains                     Count       Length
 Tile                       8           288 or 289 flops (2,307 flops in the tile)
 Unit, through tiles        32          Tile chain ``c`` of tile ``k`` then tile ``k + 4``,
                                        576 or 578 flops
-Unit, top ``clk``          2           1,484 and 1,485 flops, stitched by the top's flow
-Unit, top ``reg_clk``      1           114 flops
+Unit, top ``clk``          2           1,546 and 1,547 flops with 92 spare flops, stitched
+                                       by the top's flow
+Unit, top ``reg_clk``      1           138 flops with 12 pairs of spare flops
 =========================  ==========  ==================================================
+
+The top's chain lengths are those of ``unit-spares-1``. The two spare flops of
+a ``reg_clk`` cluster are stitched next to each other, at least 8 flops
+(``UNIT_SPARE_PAIR_END_GAP``) from either end of the chain, so that a pair can
+serve as a new register or as a two-flop synchronizer from ``clk``.
 
 A shift simulation of the routed netlists (``make scan-sim-tile
 scan-sim-unit``) shifts a pattern, its complement and each chain's number

@@ -467,3 +467,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,095 (tile), 3,040 (top without tiles)
+   * - ``unit-spares-1``
+     - top
+     - release 2.1's spare stage on release 2.0's placement, through the final layout: 58 clusters, 128.5 um2, every site within 9.10 um (control) and 17.77 um (spine), scan flush, four-state runs, clock checks and flat timing passed
+     - +52.7 (top), +38.8 (flat)
+     - 0
+     - +13.3 (top), +5.3 (flat, FF)
+     - 0
+     - 0
+     - 3,189 (top without tiles)
