@@ -24,6 +24,13 @@ write_reference = $(GATESYN) ref --threads $(THREADS) --top $(1) -o $(2) --findi
   $(foreach port,$(4),--remove-port $(port)) -I $(5) $(foreach lib,$(6),--lib $(lib)) $(7) > $(8) 2>&1 \
   || $(call show_failure,$(8))
 
+# Time as sign-off's timer does
+# The layout tool's timer adds a delay for inputs that switch together, a
+# term that sign-off's timer lacks. Scripts that compare with sign-off run
+# this line once the constraints are read.
+SIGNOFF_TIMER_HOOK := set_joint_inputs 0
+export SIGNOFF_TIMER_HOOK
+
 # Run a layout script
 # $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || $(call show_failure,$(2))
