@@ -668,3 +668,4 @@ include eco/eco.mk
 include flow/views.mk
 include flow/release_views.mk
 include flow/timing_reports.mk
+include flow/spare_reach.mk
