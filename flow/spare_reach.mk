@@ -57,3 +57,56 @@ $(REACH_BUILD)/unit_slack.tsv: scripts/spare_reach_slack.tcl FORCE
 	@$(call reach_slack,unit,$(REACH_UNIT_CLASSES),$@) $(reach_unit_inputs) \
 	  $(call run_layout,scripts/spare_reach_slack.tcl,$(REACH_BUILD)/unit_slack.log)
 	@grep "^spare reach slack" $(REACH_BUILD)/unit_slack.log
+
+# Trials on the routed layouts
+# A trial takes the worst path of a class, puts an x1 gate on it in a
+# scratch session of the routed level, routes the changed nets between the
+# wires that stay and times both sides on the router's own extraction. A
+# trial is KEY:LEVEL:MODE:CLASS:ENDS:FRACTION. insert puts a BUFx2 in series
+# before the first cell input past the fraction of the path, and replace
+# moves the first gate there whose kind the clusters hold to a spare of the
+# same kind. Each runs at every threshold, axis and distance below, and its
+# result is build/reach/trials/KEY_VT_AXIS_DISTANCE.tsv.
+REACH_TRIALS := \
+  frontier-in:tile:insert:frontier_step:u_staging_b.read_q*:0.5 \
+  count-in:tile:insert:frontier_step:u_frontier.step_count_a*:0.3 \
+  compare-in:tile:insert:window_compare:u_frontier.step_hit*:0.5 \
+  compact-in:tile:insert:compaction:u_store.port_data_q*:0.5 \
+  frontier-re:tile:replace:frontier_step:u_staging_b.read_q*:0.5 \
+  compare-re:tile:replace:window_compare:u_frontier.step_hit*:0.3 \
+  compact-re:tile:replace:compaction:u_store.port_data_q*:0.3 \
+  collector-in:unit:insert:count_collector:u_count_collector.*:0.5 \
+  search-in:unit:insert:searchers:g_search*:0.5
+REACH_VTS := R SL
+REACH_AXES := x y
+REACH_DISTANCES := 2 5 10 15 20
+REACH_TRIAL_NAMES := $(foreach trial,$(REACH_TRIALS),$(foreach vt,$(REACH_VTS),$(foreach axis,$(REACH_AXES), \
+  $(foreach distance,$(REACH_DISTANCES),$(word 1,$(subst :, ,$(trial)))_$(vt)_$(axis)_$(distance)))))
+REACH_TRIALS_BUILD := $(REACH_BUILD)/trials
+
+# $(call reach_trial,NAME,SPEC)
+reach_trial = VIX_GRADE=$(GRADE) SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 TRIAL_NAME=$(1) \
+  TRIAL_LEVEL=$(word 2,$(subst :, ,$(2))) TRIAL_MODE=$(word 3,$(subst :, ,$(2))) \
+  TRIAL_CLASS=$(word 4,$(subst :, ,$(2))) TRIAL_TO='$(word 5,$(subst :, ,$(2)))' \
+  TRIAL_FRACTION=$(word 6,$(subst :, ,$(2))) TRIAL_VT=$(word 2,$(subst _, ,$(1))) \
+  TRIAL_AXIS=$(word 3,$(subst _, ,$(1))) TRIAL_DISTANCE=$(word 4,$(subst _, ,$(1))) \
+  TRIAL_LIBS="$(SLOW_LIBS)" TRIAL_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  TRIAL_WORK=$(REACH_TRIALS_BUILD) TRIAL_OUT=$(REACH_TRIALS_BUILD)/$(1).tsv \
+  $(if $(filter unit,$(word 2,$(subst :, ,$(2)))),$(reach_trial_unit),$(reach_trial_tile))
+reach_trial_tile = TRIAL_ODB=$(TILE_BUILD)/final.odb TRIAL_BLOCK_LIBS= TRIAL_LAYOUT_HOOK= \
+  TRIAL_SDCS='constraints/$(TILE_TOP).func.sdc constraints/$(TILE_TOP).context.sdc constraints/$(TILE_TOP).func.slews.sdc' \
+  TRIAL_SIGNAL_LAYERS=$(SIGNAL_LAYERS) TRIAL_CLOCK_LAYERS=$(CLOCK_LAYERS) TRIAL_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+reach_trial_unit = TRIAL_ODB=$(UNIT_BUILD)/final.odb TRIAL_BLOCK_LIBS=$(TILE_BUILD)/views/$(TILE_TOP)_SS.lib \
+  TRIAL_LAYOUT_HOOK='$(UNIT_LAYOUT_HOOK)' TRIAL_SDCS=constraints/$(UNIT_TOP).func.sdc \
+  TRIAL_SIGNAL_LAYERS=$(UNIT_SIGNAL_LAYERS) TRIAL_CLOCK_LAYERS=$(UNIT_CLOCK_LAYERS) \
+  TRIAL_ROUTE_ITERATIONS=$(UNIT_ROUTE_ITERATIONS)
+reach_trial_spec = $(filter $(word 1,$(subst _, ,$(1))):%,$(REACH_TRIALS))
+
+.PHONY: spare-reach-trials
+spare-reach-trials: $(foreach name,$(REACH_TRIAL_NAMES),$(REACH_TRIALS_BUILD)/$(name).tsv)
+
+$(REACH_TRIALS_BUILD)/%.tsv: scripts/spare_reach_trial.tcl
+	@mkdir -p $(@D)
+	@$(call reach_trial,$*,$(call reach_trial_spec,$*)) \
+	  $(call run_layout,scripts/spare_reach_trial.tcl,$(REACH_TRIALS_BUILD)/$*.log)
+	@grep "cost" $(REACH_TRIALS_BUILD)/$*.log
