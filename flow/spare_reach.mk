@@ -41,7 +41,7 @@ reach_unit_inputs = REACH_ODB=$(UNIT_BUILD)/final.odb REACH_SPEF=$(REACH_UNIT_RU
   REACH_BLOCK_LIBS=$(TILE_BUILD)/views/$(TILE_TOP)_SS.lib \
   REACH_SOURCE='the sign-off run $(notdir $(abspath $(REACH_UNIT_RUN)))' REACH_SDCS=constraints/$(UNIT_TOP).func.sdc
 
-.PHONY: spare-reach-slack
+.PHONY: spare-reach spare-reach-slack spare-reach-selftest
 spare-reach-slack: $(REACH_BUILD)/tile_slack.tsv $(REACH_BUILD)/unit_slack.tsv
 
 $(REACH_BUILD)/tile_slack.tsv: scripts/spare_reach_slack.tcl FORCE
@@ -110,3 +110,57 @@ $(REACH_TRIALS_BUILD)/%.tsv: scripts/spare_reach_trial.tcl
 	@$(call reach_trial,$*,$(call reach_trial_spec,$*)) \
 	  $(call run_layout,scripts/spare_reach_trial.tcl,$(REACH_TRIALS_BUILD)/$*.log)
 	@grep "cost" $(REACH_TRIALS_BUILD)/$*.log
+
+# Reach table
+# Each class's reach is the distance at which one added gate of its spare
+# threshold leaves the level's floor: 25 ps in the tile and 0 in the top.
+REACH_FLOORS := tile=25 unit=0
+REACH_SPARE_VTS := tile:frontier_step=SL tile:window_compare=SL tile:compaction=SL tile:position_adder=SL \
+  tile:staging=R tile:tile_control=R \
+  $(foreach class,job_control register_block register_block_in register_block_out searchers probe_arbiter \
+    count_collector segment_writer lane_ports,unit:$(class)=R)
+
+# $(call spare_reach_table,TRIAL_FILES,OUT)
+spare_reach_table = $(PYTHON) scripts/spare_reach.py --slacks tile=$(REACH_BUILD)/tile_slack.tsv \
+  unit=$(REACH_BUILD)/unit_slack.tsv --floors $(REACH_FLOORS) --spare-vt $(REACH_SPARE_VTS) \
+  --trials $(1) --out $(2)
+
+spare-reach: spare-reach-slack spare-reach-trials scripts/spare_reach.py
+	@$(call spare_reach_table,$(foreach name,$(REACH_TRIAL_NAMES),$(REACH_TRIALS_BUILD)/$(name).tsv),$(REACH_BUILD)/reach) \
+	  > $(REACH_BUILD)/reach.log 2>&1 || { cat $(REACH_BUILD)/reach.log; exit 1; }
+	@cat $(REACH_BUILD)/reach.log
+
+# Show that each step fails on bad input
+# The slack fails on a class whose ends match nothing, a trial on ends that
+# match no register, and the table on a missing trial and an unreadable
+# slack.
+REACH_BAD := $(REACH_BUILD)/selftest
+spare-reach-selftest: spare-reach
+	@rm -rf $(REACH_BAD)
+	@mkdir -p $(REACH_BAD)
+	@if $(call reach_slack,tile,frontier_step any u_frontier.no_such_q*,$(REACH_BAD)/slack.tsv) $(reach_tile_inputs) \
+	    $(call layout_command,scripts/spare_reach_slack.tcl) > $(REACH_BAD)/slack.log 2>&1; then \
+	  tail -n 5 $(REACH_BAD)/slack.log; echo "the class slacks passed a class without ends"; exit 1; fi
+	@grep -q "u_frontier.no_such_q\* matches no cell" $(REACH_BAD)/slack.log \
+	  || { tail -n 20 $(REACH_BAD)/slack.log; echo "the class slacks failed for another cause"; exit 1; }
+	@if $(call reach_trial,bad-in_R_x_5,bad-in:tile:insert:frontier_step:u_frontier.no_such_q*:0.5) \
+	    TRIAL_WORK=$(REACH_BAD) TRIAL_OUT=$(REACH_BAD)/trial.tsv \
+	    $(call layout_command,scripts/spare_reach_trial.tcl) > $(REACH_BAD)/trial.log 2>&1; then \
+	  tail -n 5 $(REACH_BAD)/trial.log; echo "the trial passed ends without registers"; exit 1; fi
+	@grep -q "matches no register D pin" $(REACH_BAD)/trial.log \
+	  || { tail -n 20 $(REACH_BAD)/trial.log; echo "the trial failed for another cause"; exit 1; }
+	@if $(call spare_reach_table,$(REACH_TRIALS_BUILD)/frontier-in_R_x_5.tsv $(REACH_BAD)/missing.tsv,$(REACH_BAD)/reach) \
+	    > $(REACH_BAD)/missing.log 2>&1; then \
+	  cat $(REACH_BAD)/missing.log; echo "the table passed a missing trial"; exit 1; fi
+	@grep -q "^FAIL .*missing.tsv is missing" $(REACH_BAD)/missing.log \
+	  || { cat $(REACH_BAD)/missing.log; echo "the table failed for another cause"; exit 1; }
+	@sed '3s/\t[-+0-9.]*\t\([-0-9.]*\t[-0-9.]*\)$$/\t1.2.3\t\1/' $(REACH_BUILD)/tile_slack.tsv > $(REACH_BAD)/tile_slack.tsv
+	@cp $(REACH_BUILD)/tile_slack.cells.tsv $(REACH_BAD)/tile_slack.cells.tsv
+	@if $(PYTHON) scripts/spare_reach.py --slacks tile=$(REACH_BAD)/tile_slack.tsv --floors $(REACH_FLOORS) \
+	    --spare-vt $(REACH_SPARE_VTS) --trials $(foreach name,$(REACH_TRIAL_NAMES),$(REACH_TRIALS_BUILD)/$(name).tsv) \
+	    --out $(REACH_BAD)/reach > $(REACH_BAD)/unreadable.log 2>&1; then \
+	  cat $(REACH_BAD)/unreadable.log; echo "the table passed an unreadable slack"; exit 1; fi
+	@grep -q "^FAIL .*cannot read slack_ps '1.2.3'" $(REACH_BAD)/unreadable.log \
+	  || { cat $(REACH_BAD)/unreadable.log; echo "the table failed for another cause"; exit 1; }
+	@grep -h "matches no\|^FAIL" $(REACH_BAD)/*.log
+	@echo "the spare reach fails on ends without registers, a missing trial and an unreadable slack as expected"
