@@ -467,3 +467,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,095 (tile), 3,040 (top without tiles)
+   * - ``spare-reach-1``
+     - tile and top
+     - class slacks on release 2.0's layouts with sign-off's SS extraction, and 180 trials of one spare gate at 2 to 20 um: an added SLVT gate costs 12.4 ps + 1.62 ps/um in the tile, an RVT one 26.4 + 2.04 in the tile and 34.0 + 2.54 in the top
+     - +32.8 (tile), +59.7 (top)
+     - --
+     - --
+     - --
+     - 0 (trial routes)
+     - --
