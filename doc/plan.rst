@@ -303,6 +303,119 @@ utilization and the routed top with its 5 um channels. From here an RTL change
 needs a reason from a report, a review finding or a failing test, named in its
 commit.
 
+Spare cells and reach
+~~~~~~~~~~~~~~~~~~~~~
+
+A change in metal connects spare cells where they already stand. It can add
+no buffer and swap no threshold, so the spare's delay and the wire to it and
+back come out of the slack of the path that it changes. The reach of a path
+class is the largest distance from a fault to its spare at which one added
+gate leaves the class at its floor, 25 ps in the tile and 0 in the top. The
+spare clusters must lie within that reach of the logic that a late fix is
+likely to touch.
+
+``make spare-reach`` measures both sides on the routed layouts.
+``scripts/spare_reach_slack.tcl`` times each class at SS in ``func`` on
+sign-off's extraction, ``scripts/spare_reach_trial.tcl`` adds a gate or
+moves one to a spare of its kind at 2 to 20 um on the worst paths in a
+scratch session, routes the changed nets and times them again, and
+``scripts/spare_reach.py`` fits the cost and derives each class's reach.
+The figures below are from release 2.0's layouts (``runs/spare-reach-1.rst``).
+
+A gate at distance ``d`` costs ``g + w d`` on the fit over the trials:
+
+==============================  ======  =========  =====  =====
+Spare gate                      g (ps)  w (ps/um)  10 um  20 um
+==============================  ======  =========  =====  =====
+Tile, added, SLVT               12.4    1.62       28.6   44.8
+Tile, added, RVT                26.4    2.04       46.8   67.2
+Tile, gate moved to SLVT spare  -9.7    1.76       7.9    25.5
+Top, added, RVT                 34.0    2.54       59.4   84.8
+Top, added, SLVT                17.2    1.95       36.7   56.2
+==============================  ======  =========  =====  =====
+
+The wire runs there and back, about 2 um for each um of distance, and a gate
+18 um away costs 63 ps in the tile, 37 ps of it wire, and 80 ps in the top.
+Single nets cost up to 23 ps more than the fit in the tile and 27 ps more in
+the top. A moved gate also gains or loses the difference between its own
+threshold and the spare's, which is why moving an LVT or RVT gate to an SLVT
+spare nearby costs little or nothing.
+
+================================  =====  ======  ========  =====  ===========  ===========
+Class                             Ends   Worst   Median    Spare  Reach from   Reach from
+                                         (ps)    (ps)             worst (um)   median (um)
+================================  =====  ======  ========  =====  ===========  ===========
+Tile frontier step                19     +49.8   +74.6     SLVT   7.6          22.9
+Tile window compare               25     +113.8  +189.1    SLVT   47.0         93.4
+Tile compaction                   821    +208.8  +335.4    SLVT   105.5        183.5
+Tile record position adder        832    +234.6  +533.8    SLVT   121.4        305.6
+Tile staging                      1,108  +33.5   +200.1    RVT    none         73.0
+Tile control                      234    +102.5  +867.5    RVT    25.1         400.4
+Top searchers                     1,841  +94.7   +203.2    RVT    23.9         66.7
+Top job controller                139    +129.3  +750.9    RVT    37.6         282.7
+Top probe arbiter                 178    +166.6  +242.6    RVT    52.3         82.3
+Top register block                112    +958.2  +2,237.7  RVT    364.5        869.1
+Top crossings into ``reg_clk``    37     +314.1  +456.7    RVT    110.5        166.7
+Top crossings into ``clk``        65     +808.1  +929.9    RVT    305.3        353.3
+Top count collector               231    +59.7   +350.9    RVT    10.1         125.0
+Top segment writer                51     +190.2  +307.7    RVT    61.6         107.9
+Top lane ports                    552    +256.8  +838.6    RVT    87.9         317.4
+================================  =====  ======  ========  =====  ===========  ===========
+
+In the tile the frontier step sets the density. An SLVT gate 10 um away costs
+28.6 ps, which 18 of the 19 frontier endpoints can pay above the floor, and
+13 of them on the costliest net measured. The median endpoint reaches 22.9
+um, and 14.8 um on the costliest net. SLVT clusters within 10 um of the
+frontier and match logic therefore serve it with room for a costlier net. The window
+compare, which shares that logic, reaches 47 um from its worst endpoint.
+
+The worst frontier endpoint, ``u_staging_b.read_q[1]`` at +49.8 ps, keeps
+24.8 ps over the floor and reaches only 7.6 um, and 3.0 um on the costliest
+net. No spacing within the spare cells' bound of 0.6% of the core comes that
+close. A change on the worst frontier paths must therefore replace a gate
+rather than add one. Moving a gate of a spare kind to an SLVT spare 10 um
+away costs 7.9 ps on the fit and at most 23.1 ps in the trials, which that
+endpoint can pay.
+
+Compaction and the record position adder keep 184 and 210 ps over the floor.
+Even RVT gates reach 77 and 90 um from their worst endpoints. They need
+neither the dense spacing nor SLVT gates. Their logic lies along the pin edge
+(x 7 to 44 um, y 5 to 17 um), while the frontier and match logic spans x 28
+to 63 um and y 16 to 42 um, the 5th to 95th percentile of the cells on the
+classes' worst paths. The figures therefore ask for the dense region over x
+28 to 63 um and y 16 to 42 um instead of x 20 to 56 um and y 8 to 30 um.
+The present region leaves the upper part of the frontier logic at the 20 um
+reach, where an RVT gate costs 67.2 ps, more than the median frontier
+endpoint has over the floor. The new region is 910 um2 against 792 um2, and
+the spare check of the placed clusters shows whether the nine dense clusters
+hold it within 10 um.
+
+Elsewhere in the tile an RVT gate 20 um away costs 67.2 ps. Every staging
+endpoint but two keeps at least 74.2 ps over the floor and the control logic
+77.5 ps, and a 20 um reach serves them all on the fit (1,096 of the 1,108
+staging endpoints and 233 of the 234 control endpoints on the costliest
+net). The two exceptions are the staging
+ready registers, timed from ``load_a_valid`` and ``load_b_valid`` with 8.5
+and 11.6 ps over the floor. No added gate fits on those paths. A fault there
+can be fixed in metal only by moving a gate to an SLVT spare within about 4
+um, and otherwise needs new base layers.
+
+In the top an RVT gate 20 um away costs 84.8 ps. Along the spine the segment
+writer and the lane ports keep at least 190 ps, and the count collector
+pays it at 227 of its 231 endpoints. The 20 um spacing holds there. The
+count collector's four worst endpoints (+59.7 to +83.0 ps, ``quad_sum_q``
+and ``total_q``) lie at x 182 to 184 um, just beyond the control region's end
+at 180.7 um, and the worst reaches 10.1 um with RVT gates. The figures
+therefore ask for the 10 um spacing to run on to about x = 190 um, with SLVT
+gates in the clusters there, since an SLVT gate 10 um away costs 36.7 ps.
+
+Over the control region the searchers are the tightest class, at +94.7 ps,
+and reach 23.9 um, and 16.5 um on the costliest net. The job controller, the
+probe arbiter and the register block in both clocks reach 37 um or more. On
+slack alone a 20 um spacing would serve the control region, but for 28
+searcher endpoints on the costliest net. The 10 um spacing there is kept
+because the register-level fixes land there, not because its paths need it.
+
 Clocks
 ------
 
