@@ -205,6 +205,7 @@ ASAP7 platform.
 | `make tile-pin-slews`, `make tile-pin-slews-selftest` | The worst input slew at SS, rise and fall, at the pins of the eight tile instances of the routed unit for each port group, with the top's sign-off extraction, into `constraints/tile_slews_900.tcl`; `SLEWS_UNIT_BUILD`, `SLEWS_UNIT_RUN` and `SLEWS_TILE_LIB` choose the layouts, and the self-test shows it failing on a group that matches no input pin |
 | `make check-tile-slews` | Measures the slews again into `build/slews/current.tcl` and fails where `constraints/tile_slews_900.tcl` no longer gives them; `make signoff` runs it with the charges' check and both self-tests after the whole runs |
 | `make tile-slew-charges`, `make tile-slew-charges-check`, `make tile-slew-charges-selftest` | The setup slack that the measured input slews cost each group of the tile's input ports, at SS on the routed tile with its sign-off extraction, into `constraints/tile_slew_charges_900.tcl`, which sign-off alone reads through `constraints/vix_tile.func.slews.sdc` and `constraints/vix_tile.shift.slews.sdc`; `CHARGES_TILE_RUN` chooses the sign-off run. The check times every input at SS and FF with the charges and with the slews assigned, and fails where a charge times a port more easily; the self-test shows the charges failing on a group without ports and on a port without paths, and the check failing without the charges |
+| `make spare-reach`, `make spare-reach-selftest` | The setup slack of the tile's and the top's path classes at SS on their sign-off extractions, one spare gate added or moved at 2 to 20 um on scratch sessions of both routed levels, the fits of its cost and each class's reach, in `build/reach/`; `REACH_TILE_RUN` and `REACH_UNIT_RUN` choose the sign-off runs, and the self-test shows it failing on ends without registers, a missing trial and an unreadable slack |
 | `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
 | `make path-compare` | One path of the tile reported alone and in one tile instance of the flat unit, and compared pin by pin into `build/reports/trace/compare.tsv`; set `TRACE_FROM`, `TRACE_TO` (a `$` in a pin name is written `$$`), `TRACE_INSTANCE`, `TRACE_MODE` and `TRACE_CORNER`, by default the worst flat path at SS; `make path-compare-selftest` shows it failing on a missing report, on views that part and on a path that does not exist |
 | `make workload-power` | Power of the virus and sustained workloads at both levels by the sign-off power check at the grade's `clk` period, with each run's activity, into `build/power/workload_power.tsv`; `make workload-power-selftest` shows it failing on a bad report and on limits at another period |
