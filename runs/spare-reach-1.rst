@@ -17,7 +17,10 @@ figures are those of ``release-4`` (+32.9 and +59.8 ps). The command was::
 ``scripts/spare_reach_trial.tcl`` make the trials, and
 ``scripts/spare_reach.py`` fits the cost and derives the reach into
 ``build/reach/reach.tsv`` and ``reach_fits.tsv``. A trial session takes
-about 2 seconds on the tile and 5 on the top.
+about 2 seconds on the tile and 5 on the top, and the whole command took 8
+minutes 50 seconds from an empty ``build/reach``. It ran twice from empty,
+the second time with the committed scripts, and gave the same 180 trial
+results and the same tables.
 
 Class slacks
 ------------
