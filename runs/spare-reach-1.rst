@@ -29,8 +29,9 @@ The router read every SDC of sign-off's ``func`` mode at the global level
 and timed without its term for inputs that switch together
 (``SIGNOFF_TIMER_HOOK``). It then gives the tile's worst setup slack as
 +32.8 ps against sign-off's +32.9 ps, and the top's as +59.7 ps against
-+59.8 ps. Without the hook the tile reads +30.0 ps and the frontier step
-+48.5 ps (``build/reach-joint``)::
++59.8 ps. Without the hook (``make spare-reach-slack SIGNOFF_TIMER_HOOK=
+REACH_BUILD=build/reach-joint``) the tile reads +30.0 ps and the frontier
+step +48.5 ps. With it::
 
   spare reach slack, tile: worst setup slack +32.8 ps
   spare reach slack, tile: frontier_step              19 of   19 endpoints timed, worst +49.8 ps, median +74.6 ps
