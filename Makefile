@@ -804,3 +804,4 @@ include flow/views.mk
 include flow/release_views.mk
 include flow/timing_reports.mk
 include flow/spares.mk
+include flow/spare_reach.mk
