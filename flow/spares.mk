@@ -1,13 +1,12 @@
 # Spare cells and base layers of both levels
 
 # Spare check settings
+join_commas_tight = $(subst $(space),$(comma),$(strip $(1)))
 # Regions are NAME:X0,Y0,X1,Y1:REACH in um, and a row site counts in the
 # first region that holds it. The tile's sites outside its dense region are
-# sparse. The top's control region is the fence that global placement gives
-# the control logic, the left 180.7 um of the spine between the lane bands,
-# and its spine is every row between the tile rows. The top's channels and
-# edge strips have no bound. The top's area bound holds the plan's 45
-# clusters of 2.216 um2.
+# sparse. The top's regions and reaches are those that its spares stage
+# holds, from flow/unit/unit.mk. Its channels and edge strips have no bound,
+# and its area bound holds the plan's 58 clusters of 2.2155 um2.
 TILE_SPARE_PLAN ?= flow/tile/spare_plan.tsv
 TILE_SPARE_CLUSTERS := 17
 TILE_SPARE_FLOPS := clk=17
@@ -18,9 +17,11 @@ TILE_SPARE_OTHER_REGION := sparse:20
 TILE_SPARE_STAGES := 4_1_spares 5_scan_stitch 6_place 7_cts 8_global_route 9_detail_route final
 
 UNIT_SPARE_PLAN ?= flow/unit/spare_plan.tsv
-UNIT_SPARE_CLUSTERS := 45
-UNIT_SPARE_AREA_LIMIT := 100
-UNIT_SPARE_REGIONS := control:0,52.11,180.7,80.73:10 spine:0,49.14,344.682,83.70:20
+UNIT_SPARE_CLUSTERS := 58
+UNIT_SPARE_FLOPS := clk=92 reg_clk=24
+UNIT_SPARE_AREA_LIMIT := 128.5
+UNIT_SPARE_REGIONS := control:$(call join_commas_tight,$(UNIT_SPARE_CONTROL)):$(UNIT_SPARE_CONTROL_REACH) \
+  spine:$(call join_commas_tight,$(UNIT_SPARE_SPINE)):$(UNIT_SPARE_SPINE_REACH)
 UNIT_SPARE_STAGES := 4_1_spares 5_scan_stitch 6_detail_place 7_1_clock_tree 7_cts 8_global_route 9_detail_route final
 
 SPARES_BUILD := $(BUILD)/spares
@@ -36,7 +37,7 @@ check_spares_tile = $(CHECK_SPARES) $(foreach lef,$(TILE_LEFS),--lef $(lef)) --p
   --area-limit $(TILE_SPARE_AREA_LIMIT) --utilization-limit $(TILE_SPARE_UTILIZATION_LIMIT) \
   $(foreach region,$(TILE_SPARE_REGIONS),--region $(region)) --other-region $(TILE_SPARE_OTHER_REGION)
 check_spares_unit = $(CHECK_SPARES) $(foreach lef,$(UNIT_LEFS),--lef $(lef)) --plan $(1) \
-  --clusters $(UNIT_SPARE_CLUSTERS) --area-limit $(UNIT_SPARE_AREA_LIMIT) \
+  --clusters $(UNIT_SPARE_CLUSTERS) $(foreach item,$(UNIT_SPARE_FLOPS),--flops $(item)) --area-limit $(UNIT_SPARE_AREA_LIMIT) \
   $(foreach region,$(UNIT_SPARE_REGIONS),--region $(region))
 
 # $(call check_spares,COMMAND,LAYOUT_BUILD,STAGE)

@@ -240,7 +240,7 @@ export UNIT_SPARE_PLAN UNIT_SPARE_CONTROL UNIT_SPARE_SPINE UNIT_SPARE_CONTROL_RE
 .PHONY: check-clock-unit check-clock-unit-selftest check-spares-unit-selftest
 all: unit
 unit: final-unit gds-unit flat-unit image-unit check-unit check-final-unit check-floorplan-unit-selftest \
-  check-spares-unit-selftest
+  check-spares-unit-selftest check-spares-unit
 synth-unit: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v
 floorplan-unit: $(UNIT_BUILD)/2_pdn.odb
 spares-unit: $(UNIT_BUILD)/4_1_spares.odb
