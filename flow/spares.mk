@@ -6,7 +6,7 @@ join_commas_tight = $(subst $(space),$(comma),$(strip $(1)))
 # first region that holds it. The tile's sites outside its dense region are
 # sparse. The top's regions and reaches are those that its spares stage
 # holds, from flow/unit/unit.mk. Its channels and edge strips have no bound,
-# and its area bound holds the plan's 58 clusters of 2.2155 um2.
+# and its area bound holds the plan's 58 clusters of 2.2156 um2 (128.5 um2).
 TILE_SPARE_PLAN ?= flow/tile/spare_plan.tsv
 TILE_SPARE_CLUSTERS := 17
 TILE_SPARE_FLOPS := clk=17
@@ -19,7 +19,7 @@ TILE_SPARE_STAGES := 4_1_spares 5_scan_stitch 6_place 7_cts 8_global_route 9_det
 UNIT_SPARE_PLAN ?= flow/unit/spare_plan.tsv
 UNIT_SPARE_CLUSTERS := 58
 UNIT_SPARE_FLOPS := clk=92 reg_clk=24
-UNIT_SPARE_AREA_LIMIT := 128.5
+UNIT_SPARE_AREA_LIMIT := 128.6
 UNIT_SPARE_REGIONS := control:$(call join_commas_tight,$(UNIT_SPARE_CONTROL)):$(UNIT_SPARE_CONTROL_REACH) \
   spine:$(call join_commas_tight,$(UNIT_SPARE_SPINE)):$(UNIT_SPARE_SPINE_REACH)
 UNIT_SPARE_STAGES := 4_1_spares 5_scan_stitch 6_detail_place 7_1_clock_tree 7_cts 8_global_route 9_detail_route final
