@@ -58,14 +58,14 @@ check bench-cycles make bench-cycles-selftest
 check tile-flow make ci-tile
 check power-sources make check-power-sources
 
-# Spare check and base digest on their small case
-check spares make check-spares-selftest base-digest-selftest
+# Spare check and base digest on their small case, and the slew allowance check
+check spares make check-spares-selftest base-digest-selftest check-tile-slew-allowance-selftest
 
 # Scan flush through the routed tile's chains
 check scan-tile make scan-sim-tile scan-sim-selftest
 
-# Top flow through placement, early sign-off and floorplan check
-check unit-flow make ci-unit
+# Top flow through placement, early sign-off, floorplan check and the spare stage's self-test
+check unit-flow make ci-unit check-spares-unit-selftest
 
 echo
 echo "ci: summary"
