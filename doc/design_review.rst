@@ -486,3 +486,84 @@ in the constraints, the closure plan and verification.
        does not give.
      - the bench's clock edge check in every run, ``make
        bench-clock-selftest``, ``make bench-period``, ``bench-4``
+
+Review of the spare cells
+-------------------------
+
+The plan's section on spare cells for changes in metal, release 2.1, was
+reviewed against the requirements, the tile's floorplan and scan scripts and
+sign-off's treatment of frozen layers. By the kit's footprints a first-draft
+tile cluster was about 1.6 um2, and twelve of them put the routed tile at
+about 62.65% of its core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Every spare flop was a ``clk`` sink, but the register block runs on
+       ``reg_clk`` in a chain of its own. A new register bit or a two-flop
+       synchronizer there would put a ``reg_clk`` flop on an unbalanced leaf
+       inside a ``clk`` chain.
+     - high
+     - The top's clusters over the register block hang their flops on
+       ``reg_clk``, 12 clusters and 24 flops, stitched as pairs next to each
+       other inside the ``reg_clk`` chain and at least 8 flops from its ends.
+       The spare check counts the flops by the clock that their pins trace
+       to.
+     - the scan stitch's pair check and the spare check on every checkpoint
+       of the top (92 ``clk`` and 24 ``reg_clk`` flops), the scan flush of
+       the routed top, ``unit-spares-1``
+   * - 24
+     - The trial routed the changed nets incrementally, and the router also
+       moves neighbouring nets and clock wires, which a change in metal
+       cannot repair with a buffer. With +8.4 ps of hold at FF in the tile,
+       a moved clock leaf could leave a miss.
+     - high
+     - The changed nets are routed in a scratch session in which every other
+       net is held as special wiring, and only their wires are merged back.
+       The trial passes only if exactly the changed nets are rerouted, no
+       clock net moved, sign-off's frozen check with the base layers kept
+       passes, and equivalence and flat timing at SS and FF hold.
+     - ``make metal-trial`` on both levels (``eco/metal.mk``),
+       ``metal-trial-1``
+   * - 25
+     - Every cluster cell was protected from sizing, buffering and removal,
+       and a protected flop stops the tree builder at both levels.
+     - medium
+     - Only the gates and the tie cells are protected. The spare flops are
+       free, and the spare check runs on every checkpoint from the spares
+       stage on and fails if a spare's count, cell or place changed.
+     - ``make check-spares`` (a stage cannot start on a checkpoint that
+       fails it), ``make check-spares-selftest`` (a moved spare flop and a
+       missing cluster), ``make check-spares-unit-selftest``
+   * - 26
+     - The reach came from the area budget. An x1 gate 18 um away costs
+       about 50 ps at SS, and the tile keeps +32.9 ps against its 25 ps
+       floor, so no fix on the frontier, match or compaction paths could use
+       a spare at that reach.
+     - medium
+     - ``doc/plan.rst`` derives the reach from measured slack and the
+       measured cost of a spare gate. The tile's nine SLVT clusters stand
+       within 10 um of every site over the frontier and window logic, the
+       other eight within 20 um elsewhere, and the top's three clusters over
+       the count collector have SLVT gates.
+     - ``spare-reach-1``, the spare check's reach items on both levels,
+       ``tile-spares-1``
+   * - 27
+     - A change in metal starts from the database that make rebuilds, and
+       the frozen check compares with that rebuild, not with the base on the
+       masks. A rebuild that differs by one filler cell would still pass.
+     - medium
+     - Each level's base digest (every instance's name, cell, orientation
+       and place, fill included) is committed, and the first stage of every
+       change in metal compares its start with it and stops on any
+       difference. ``make signoff`` compares the rebuilt layouts with the
+       digests too.
+     - ``make check-base-digests``, ``make base-digest-selftest`` (one
+       filler moved, one removed), the first stage of ``make metal-trial``

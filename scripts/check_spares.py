@@ -121,8 +121,10 @@ class Design:
         master = self.macros[self.layout.components[instance].master]
         return [pin for pin, (way, use) in master.pins.items() if way == direction and use not in ("POWER", "GROUND")]
 
-    def trace(self, net):
-        """Follow a net back through buffers, inverters and clock gates to a port."""
+    def trace(self, net, parity=None):
+        """Follow a net back through buffers, inverters and clock gates to a port.
+
+        With a parity list, each inverter passed appends to it."""
         seen = set()
         while True:
             if net is None:
@@ -140,9 +142,11 @@ class Design:
             master = self.layout.components[instance].master
             if master.startswith("ICG"):
                 source = "CLK"
-            elif re.match(r"(BUF|HB|INV)", master):
+            elif re.match(r"(BUF|HB|INV|CKINV)", master):
                 inputs = self.signal_pins(instance, "INPUT")
                 source = inputs[0] if len(inputs) == 1 else None
+                if parity is not None and "INV" in master.split("x")[0]:
+                    parity.append(instance)
             else:
                 source = None
             if source is None:
@@ -188,9 +192,13 @@ def measure_clusters(design, plan, args):
                 if port != cluster["clock"]:
                     faults.append("%s CLK from %s, planned %s" % (name, port or why, cluster["clock"]))
                 if args.scan_enable:
-                    port, why = design.trace(layout.net_of.get((name, "SE")))
+                    inverters = []
+                    port, why = design.trace(layout.net_of.get((name, "SE")), inverters)
                     if port != args.scan_enable:
                         faults.append("%s SE from %s, not %s" % (name, port or why, args.scan_enable))
+                    elif len(inverters) % 2:
+                        faults.append("%s SE from %s through an odd number of inverters %s"
+                                      % (name, port, inverters))
                 continue
             loose = [pin for pin in design.signal_pins(name, "INPUT") if layout.net_of.get((name, pin)) != tie]
             if loose:

@@ -144,18 +144,19 @@ UNIT_CTS_SETTINGS := SLOW_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_
 # Repair after the tree
 # The hold margin leaves room for what routing takes back.
 UNIT_CTS_SETUP_MARGIN := 10
-UNIT_CTS_HOLD_MARGIN := 18
+UNIT_CTS_HOLD_MARGIN := 28
 UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
 # Global route
-# Hold is closed with 20 ps in hand. The extracted wires of the detailed
+# Hold is closed with 30 ps in hand. The extracted wires of the detailed
 # route take a little back, and flat timing counts the port budgets from
-# the mean arrival of the tiles' registers as well, which at FF lies about
-# 7 ps ahead of the top's own. With 10 ps the ports' hold paths kept only
-# 0.5 ps flat at FF (grade-place-1).
+# the mean arrival of the tiles' registers as well, which at FF lies ahead
+# of the top's own. With 10 ps the ports' hold paths kept only 0.5 ps flat
+# at FF (grade-place-1), and with 20 ps and release 2.1's tile they missed
+# by 1.9 ps (unit-spares-2).
 UNIT_GRT_SETUP_MARGIN := 5
-UNIT_GRT_HOLD_MARGIN := 20
+UNIT_GRT_HOLD_MARGIN := 30
 UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
