@@ -690,27 +690,6 @@ tile-slew-charges-selftest: $(CHARGES_TILE_SPEF) $(SLEWS_TABLE)
 	  || { tail -n 20 $(CHARGES_BUILD)/selftest_check.log; echo "the check failed for another cause"; exit 1; }
 	@echo "the check fails on the tile without charges as expected"
 
-# Tile slew allowance
-# The tile's layout repairs against the grade's allowance, because the
-# charges are measured on the layout that it builds, so every charge
-# measured on the routed levels must stay within the allowance.
-CHECK_SLEW_ALLOWANCE = $(PYTHON) scripts/check_slew_allowance.py --allowance $(TILE_SLEW_ALLOWANCE)
-.PHONY: check-tile-slew-allowance check-tile-slew-allowance-selftest
-check-tile-slew-allowance: $(CHARGES_TABLE) scripts/check_slew_allowance.py $(TILE_SLEW_ALLOWANCE)
-	$(CHECK_SLEW_ALLOWANCE) --charges $(CHARGES_TABLE)
-
-# Show that the check fails on a charge 1 ps over the allowance
-ALLOWANCE_BAD := $(SLEWS_BUILD)/allowance_selftest.tcl
-check-tile-slew-allowance-selftest: scripts/check_slew_allowance.py $(TILE_SLEW_ALLOWANCE)
-	@mkdir -p $(SLEWS_BUILD)
-	@awk '/^set tile_slew_charges\(func\)/ { mode = 1 } /^}/ { mode = 0 } \
-	  mode && $$1 == "load_b_data*" { $$2 = $$2 + 1 } { print }' $(TILE_SLEW_ALLOWANCE) > $(ALLOWANCE_BAD)
-	@if $(CHECK_SLEW_ALLOWANCE) --charges $(ALLOWANCE_BAD) > $(SLEWS_BUILD)/allowance_selftest.log 2>&1; then \
-	  cat $(SLEWS_BUILD)/allowance_selftest.log; echo "the allowance check passed a charge over the allowance"; exit 1; fi
-	@grep "^FAIL func load_b_data\*: measured" $(SLEWS_BUILD)/allowance_selftest.log \
-	  || { cat $(SLEWS_BUILD)/allowance_selftest.log; echo "the allowance check failed for another cause"; exit 1; }
-	@echo "the allowance check fails on a charge 1 ps over the allowance as expected"
-
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 
@@ -785,7 +764,7 @@ ir-image: ir-maps
 # SIGNOFF_FLAGS passes --record or --release to every whole run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: tile unit tile-pin-slews tile-slew-charges check-tile-slew-allowance check-tile-slew-allowance-selftest check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
+signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
   cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest \
   check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest

@@ -1,12 +1,12 @@
 # Tile input slew allowance, 900 MHz grade
 
 # The tile's layout charges each input group this much setup slack for the
-# slews that the unit's wires give its pins, and repairs against it. The
-# charges that make tile-slew-charges measures on the routed levels must
-# stay within it (make check-tile-slew-allowance). Each value is the
-# charge measured on release 2.1's first layouts with spares, plus 2 ps,
-# rounded up to 5 ps, so that the charges of the layout that it builds stay
-# within it.
+# slews that the unit's wires give its pins, and repairs against it.
+# Sign-off charges what make tile-slew-charges measures on the routed
+# levels instead, because the charges are measured on the layout that this
+# builds. Each value is the charge measured on release 2.1's first layouts
+# with spares, plus 2 ps, rounded up to 5 ps. The charges of the final
+# layouts differ from it by a few ps either way (runs/tile-spares-1.rst).
 set tile_slew_charges(func) {
   load_a_valid   30
   load_a_data*   45

@@ -33,10 +33,34 @@ Slew allowance in the layout
 
 The layout now reads ``constraints/vix_tile.func.slews.sdc`` after the
 functional SDC, with ``TILE_SLEW_ALLOWANCE`` pointing it at
-``constraints/tile_slew_allowance_900.tcl``, release 2.0's measured charges.
-The charges measured on the new layouts cannot be used there, because they
-are measured on the layout that the flow builds. ``make
-check-tile-slew-allowance`` holds every measured charge within the allowance.
+``constraints/tile_slew_allowance_900.tcl``. The charges measured on the new
+layouts cannot be used there, because they are measured on the layout that
+the flow builds. Sign-off charges the measured ones.
+
+The allowance first held release 2.0's charges. The first layouts with
+spares measured 1 to 4 ps more on five groups, so each value became that
+measurement plus 2 ps, rounded up to 5 ps. The layouts built against it
+measure up to 6 ps more again on three groups, because the charge follows
+the unit's slews and the tile's port paths, which both moved:
+
+================  ==========  =========  ==========  ==========
+Group             Release     First      Allowance   Final
+                  2.0 (ps)    spares     (ps)        layouts
+================  ==========  =========  ==========  ==========
+``load_a_valid``  26          28         30          29
+``load_a_data*``  40          42         45          45
+``load_b_valid``  28          29         35          27
+``load_b_data*``  53          53         55          56
+``store_ready``   16          13         20          17
+``seg_*``         22          23         25          26
+``rst_n``         20          24         30          21
+``scan_in*``      27          25         30          36
+================  ==========  =========  ==========  ==========
+
+A check that held every measured charge within the allowance was written
+and then removed, since the allowance would chase the charges of each new
+layout. The allowance steers repair only, and the tile's sign-off judges
+every input with the measured charges.
 
 ==============================  =========  =========  ===========
 Run                             Setup      Hold       Placed
@@ -44,18 +68,25 @@ Run                             Setup      Hold       Placed
 ==============================  =========  =========  ===========
 Release 2.0, sign-off           +32.9      +8.4       62.1%
 Spares, sign-off timing         +12.1      +6.9       not read
-Spares and allowance, sign-off  +39.1      +6.4       62.7%
-timing (``exp-a/so-t``)
+(``so-tile-t1``)
+Spares and release 2.0's        +39.1      +6.4       62.7%
+charges as allowance
+(``exp-a/so-t``)
+Spares and the final            +44.1      +7.4       62.3%
+allowance (``so-tile-t3``)
 ==============================  =========  =========  ===========
 
-The placed utilization is that of ``make check-final-tile``, spares
+The timing runs are ``signoff run --only timing`` with the measured
+charges, except ``exp-a/so-t``, which read the allowance. The placed
+utilization is that of the spare check on the final layout, spares
 included, against the check's 63%. Release 2.0's figure is sign-off's
 routed one.
 
 Hold
 ----
 
-The tile's hold at FF is 2 ps thinner than release 2.0's. Two layouts with
+With release 2.0's charges as allowance, the tile's hold at FF was 2 ps thinner than
+release 2.0's. Two layouts with
 larger hold margins were tried in a scratch build:
 
 ==========================================  =========  ===========

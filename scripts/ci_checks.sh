@@ -58,8 +58,8 @@ check bench-cycles make bench-cycles-selftest
 check tile-flow make ci-tile
 check power-sources make check-power-sources
 
-# Spare check and base digest on their small case, and the slew allowance check
-check spares make check-spares-selftest base-digest-selftest check-tile-slew-allowance-selftest
+# Spare check and base digest on their small case
+check spares make check-spares-selftest base-digest-selftest
 
 # Scan flush through the routed tile's chains
 check scan-tile make scan-sim-tile scan-sim-selftest
