@@ -303,46 +303,6 @@ utilization and the routed top with its 5 um channels. From here an RTL change
 needs a reason from a report, a review finding or a failing test, named in its
 commit.
 
-Region        Box (x0 y0 x1 y1, um)             Reach   Clusters    Reached
-============  ================================  ======  ==========  ================
-Control       0 52.11 165.24 80.73              10 um   42          9.10 um
-Spine         0 49.14 344.682 83.70             20 um   58          17.77 um
-============  ================================  ======  ==========  ================
-
-The reached figures are those of ``unit-spares-1``. The points were chosen as
-follows.
-
-- The control region is the part of the control fence between the lane bands
-  that the job controller, register block, searchers and probe arbiter fill.
-  At release 2.0 their cells run from 3 to 165 um along the spine, so the
-  region is half the unit long, not a short end.
-- Over the control region the clusters stand in four rows, one at each of its
-  edges and two between, about 9.3 um apart. With clusters ``s`` apart in a
-  row and each row shifted by ``s / 2`` against its neighbours, a site between
-  two rows ``d`` apart lies at most ``(s / 2 + d) / 2`` from a centre, so a
-  reach of 10 um allows ``s`` up to about 21 um. The rows take 17.4 um, which
-  leaves about 1 um for moving clusters off the taps, and every row has a
-  cluster at each end of the region. That makes 10 or 11 clusters a row and 42
-  in all, which is why the top holds more than the 45 clusters first
-  estimated for it.
-- The rest of the spine has two rows, at about 54.4 and 78.2 um, with clusters
-  23 um apart in each row and shifted half a step between the rows. They start
-  at 176 um, clear of the channel between tiles 1 and 2, where the clock drops
-  into the spine and where release 2.0's global routing reported all of its
-  crowded gcells (x 167 to 170 um).
-- No cluster lies in a lane band or the row beside a tile, where the lane nets
-  meet the tiles' load and store pins, nor in a channel or a port strip.
-- Every point is a free row span. Where a tap stands in the way, the cluster
-  takes the neighbouring row, whose taps lie 25 um off, so the stage finds
-  each point as planned.
-- A control cluster's flops hang on ``reg_clk`` where at least five of the
-  register block's flops stood within 10 um of its point in release 2.0's
-  placement. That gives 12 clusters, in the top two rows of the control region
-  from 21 to 161 um. The flops of the other 46 clusters hang on ``clk``.
-
-The spare cells take 128.5 um2, 4.0% of the routed top's 3,189 um2 of cells
-(tiles, taps and fill left out).
-=======
 Spare cells and reach
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -422,13 +382,10 @@ Even RVT gates reach 77 and 90 um from their worst endpoints. They need
 neither the dense spacing nor SLVT gates. Their logic lies along the pin edge
 (x 7 to 44 um, y 5 to 17 um), while the frontier and match logic spans x 28
 to 63 um and y 16 to 42 um, the 5th to 95th percentile of the cells on the
-classes' worst paths. The figures therefore ask for the dense region over x
-28 to 63 um and y 16 to 42 um instead of x 20 to 56 um and y 8 to 30 um.
-The present region leaves the upper part of the frontier logic at the 20 um
-reach, where an RVT gate costs 67.2 ps, more than the median frontier
-endpoint has over the floor. The new region is 910 um2 against 792 um2, and
-the spare check of the placed clusters shows whether the nine dense clusters
-hold it within 10 um.
+classes' worst paths. The tile's dense region is therefore x 28 to 63 um and y 16 to 42 um, not
+the first draft's x 20 to 56 um and y 8 to 30 um, which left the upper part
+of the frontier logic at the 20 um reach. Its nine clusters hold it within
+9.83 um (below).
 
 Elsewhere in the tile an RVT gate 20 um away costs 67.2 ps. Every staging
 endpoint but two keeps at least 74.2 ps over the floor and the control logic
@@ -445,9 +402,11 @@ writer and the lane ports keep at least 190 ps, and the count collector
 pays it at 227 of its 231 endpoints. The 20 um spacing holds there. The
 count collector's four worst endpoints (+59.7 to +83.0 ps, ``quad_sum_q``
 and ``total_q``) lie at x 182 to 184 um, just beyond the control region's end
-at 180.7 um, and the worst reaches 10.1 um with RVT gates. The figures
-therefore ask for the 10 um spacing to run on to about x = 190 um, with SLVT
-gates in the clusters there, since an SLVT gate 10 um away costs 36.7 ps.
+at 180.7 um, and the worst reaches 10.1 um with RVT gates. An SLVT
+gate reaches 21.8 um there, so the three spine clusters nearest those
+registers, ``c42`` to ``c44``, have SLVT gates, and the collector's
+``quad_sum_q`` and ``total_q`` registers right of the control region lie 4 to
+17 um from them.
 
 Over the control region the searchers are the tightest class, at +94.7 ps,
 and reach 23.9 um, and 16.5 um on the costliest net. The job controller, the
@@ -456,11 +415,51 @@ slack alone a 20 um spacing would serve the control region, but for 28
 searcher endpoints on the costliest net. The 10 um spacing there is kept
 because the register-level fixes land there, not because its paths need it.
 
+Spare cells of the tile
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile holds 17 clusters, each one row of nine cells, 4.266 um long and
+1.152 um2, placed left to right as ``flow/tile/spare_plan.tsv`` lists them:
+NAND2x1, NOR2x1, INVx1, BUFx2, a TIELOx1, AOI22x1, OAI22x1, an XOR2x2 in
+even clusters or an XNOR2x2 in odd ones, and one SDFHx1 flop on ``clk``. The
+tie cell holds every gate input and the flop's D low. The gates of the nine
+clusters over the frontier and match logic are SLVT, and the rest RVT. The
+stage ``4_1_spares`` places each cluster on the free row span nearest its
+planned point after global placement and fixes it. The gates and the tie
+cell are kept from repair. The flops are not, because the tree builder stops
+on a flop that it may not touch, so every later stage of the tile starts only
+once the spare check has passed on the checkpoint that it reads.
+
+The spares take 19.6 um2, 0.58% of the 3,401.2 um2 core against a bound of
+0.6%. The floorplan check counts them as a term of their own, so the 12%
+growth allowance over the scan netlist stays for taps, trees and repair, and
+the placed utilization counts them against the check's 62% plus one point.
+A change in a tile is made once and appears in all eight instances.
+
+======  ===========================  =====  ========  ==============
+Region  Box (x0 y0 x1 y1, um)        Reach  Clusters  Reached
+======  ===========================  =====  ========  ==============
+Dense   28 16 63 42                  10 um  9         9.83 um
+Sparse  the rest of the core         20 um  8         17.12 um
+======  ===========================  =====  ========  ==============
+
+The points were found by moving nine points within the dense region, and
+then eight more within the rest of the core, until the farthest row site from
+its nearest point was least. The eight stand at least 6 um above the pin edge,
+out of the port buffers' rows. The reached figures are those of the final
+layout's spare check.
+
+The tile's layout also charges each input group an allowance for the slews
+that the unit's wires give its pins, ``constraints/tile_slew_allowance_900.tcl``,
+and repairs against it. The spares moved the tree and the repair enough that
+the charged ``load_a_valid`` path fell to +12.1 ps in sign-off's timing
+without it (``runs/tile-spares-1.rst``).
+
 Spare cells of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.1 adds spare cells to the top, so that a later fix can be made in
-metal alone. The top holds 58 clusters, each one row of 16 RVT cells, 8.208 um
+metal alone. The top holds 58 clusters, each one row of 16 cells, 8.208 um
 long and 2.216 um2, placed left to right as ``flow/unit/spare_plan.tsv`` lists
 them: two each of NAND2x1, NOR2x1, INVx1, XOR2x2 and XNOR2x2, a TIELOx1, one
 each of BUFx2, AOI22x1 and OAI22x1, and two SDFHx1 flops. The tie cell stands
@@ -477,7 +476,49 @@ of its row sites to the centre of the nearest cluster. The stage fails if a
 site lies beyond it. The settings ``UNIT_SPARE_CONTROL``, ``UNIT_SPARE_SPINE``
 and their reaches in ``flow/unit/unit.mk`` hold the figures below.
 
-============  ================================  ======  ==========  =========
+============  ================================  ======  ==========  ================
+Region        Box (x0 y0 x1 y1, um)             Reach   Clusters    Reached
+============  ================================  ======  ==========  ================
+Control       0 52.11 165.24 80.73              10 um   42          9.10 um
+Spine         0 49.14 344.682 83.70             20 um   58          17.74 um
+============  ================================  ======  ==========  ================
+
+The reached figures are those of the final layout's spare check. The points
+were chosen as follows.
+
+- The control region is the part of the control fence between the lane bands
+  that the job controller, register block, searchers and probe arbiter fill.
+  At release 2.0 their cells run from 3 to 165 um along the spine, so the
+  region is half the unit long, not a short end.
+- Over the control region the clusters stand in four rows, one at each of its
+  edges and two between, about 9.3 um apart. With clusters ``s`` apart in a
+  row and each row shifted by ``s / 2`` against its neighbours, a site between
+  two rows ``d`` apart lies at most ``(s / 2 + d) / 2`` from a centre, so a
+  reach of 10 um allows ``s`` up to about 21 um. The rows take 17.4 um, which
+  leaves about 1 um for moving clusters off the taps, and every row has a
+  cluster at each end of the region. That makes 10 or 11 clusters a row and 42
+  in all, which is why the top holds more than the 45 clusters first
+  estimated for it.
+- The rest of the spine has two rows, at about 54.4 and 78.2 um, with clusters
+  23 um apart in each row and shifted half a step between the rows. They start
+  at 176 um, clear of the channel between tiles 1 and 2, where the clock drops
+  into the spine and where release 2.0's global routing reported all of its
+  crowded gcells (x 167 to 170 um).
+- No cluster lies in a lane band or the row beside a tile, where the lane nets
+  meet the tiles' load and store pins, nor in a channel or a port strip.
+- Every point is a free row span. Where a tap stands in the way, the cluster
+  takes the neighbouring row, whose taps lie 25 um off, so the stage finds
+  each point as planned.
+- A control cluster's flops hang on ``reg_clk`` where at least five of the
+  register block's flops stood within 10 um of its point in release 2.0's
+  placement. That gives 12 clusters, in the top two rows of the control region
+  from 21 to 161 um. The flops of the other 46 clusters hang on ``clk``.
+- The gates are RVT, but for the SLVT gates of ``c42`` to ``c44`` over the
+  count collector (above).
+
+The spare cells take 128.5 um2, 3.7% of the routed top's 3,440 um2 of cells
+(tiles, taps and fill left out), by the final layout's spare check.
+
 Clocks
 ------
 
