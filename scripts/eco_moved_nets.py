@@ -67,6 +67,22 @@ def read_nets(path):
     return nets
 
 
+def special_nets(path):
+    """The lines of a DEF's SPECIALNETS section."""
+    lines = []
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            inside = inside or line.startswith("SPECIALNETS ")
+            if inside:
+                lines.append(line)
+                if line.startswith("END SPECIALNETS"):
+                    break
+    if not lines:
+        fail(f"{path} has no SPECIALNETS section")
+    return lines
+
+
 def segments(statements):
     """Layer and end points of each statement, with * resolved."""
     result = []
@@ -111,6 +127,9 @@ def main():
     parser.add_argument("--near-um", type=float, default=2.0, help="distance that makes a neighbour")
     parser.add_argument("--long-um", type=float, default=100.0, help="routed length that makes a long net")
     parser.add_argument("--out", help="table of the untouched nets that moved")
+    parser.add_argument("--exact", action="store_true",
+                        help="also fail unless every changed net and no other is routed anew, no net is gone "
+                             "and the special nets are unchanged, as a change in metal requires")
     args = parser.parse_args()
 
     start = read_nets(args.start)
@@ -181,6 +200,24 @@ def main():
             for row in rows:
                 out.write(f"{row['net']}\t{row['use']}\t{int(row['shares_cell'])}\t{int(row['near'])}\t"
                           f"{row['start_um']:.3f}\t{row['result_um']:.3f}\t{row['layers']}\n")
+
+    clock_moved = [name for name in untouched if start[name][2] == "CLOCK"]
+    print(f"eco moved nets: {len(clock_moved)} clock nets moved")
+    if args.exact:
+        gone = sorted(set(start) - set(result))
+        same = sorted(name for name in changed if name in start and name not in moved)
+        specials_equal = special_nets(args.start) == special_nets(args.result)
+        print(f"eco moved nets: {len(changed) - len(same)} of {len(changed)} changed nets routed anew, "
+              f"{len(gone)} nets gone, special nets {'unchanged' if specials_equal else 'changed'}")
+        if gone:
+            fail(f"{len(gone)} start nets are gone, such as {gone[:3]}")
+        unnamed = sorted(set(new) - changed)
+        if unnamed:
+            fail(f"{len(unnamed)} new nets are not among the changed ones, such as {unnamed[:3]}")
+        if same:
+            fail(f"{len(same)} changed nets kept their start wiring, such as {same[:3]}")
+        if not specials_equal:
+            fail(f"the special nets of {args.result} differ from those of {args.start}")
 
     if len(untouched) > args.max_moved:
         fail(f"{len(untouched)} untouched nets moved, over the limit of {args.max_moved}, such as {untouched[:3]}")
