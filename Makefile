@@ -665,6 +665,7 @@ signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest c
 	$(MAKE) workload-power workload-power-selftest
 include scripts/workload_power.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/views.mk
 include flow/release_views.mk
 include flow/timing_reports.mk

@@ -1,0 +1,232 @@
+# Changes in metal alone, on the routed tile and top
+
+# Change and folders
+# METAL_CHANGE names the change's own edit script. Each level's stages go
+# to build/metal/LEVEL, and start from the routed level that its base
+# folder holds, which the stages never write.
+METAL_CHANGE ?= eco/metal_trial.tcl
+METAL_BUILD := $(BUILD)/metal
+METAL_TILE_BASE ?= $(TILE_BUILD)
+METAL_UNIT_BASE ?= $(UNIT_BUILD)
+METAL_TILE := $(METAL_BUILD)/$(TILE_TOP)
+METAL_UNIT := $(METAL_BUILD)/$(UNIT_TOP)
+METAL_BASE_FILES := final.odb final.def final.v final.spef
+
+# Trial change
+# The trial puts the spare buffer in series on the nearest net that has the
+# setup slack to pay for it, and moves that net's nearest load behind it.
+METAL_SPARE ?= spare_c00_buf_0
+METAL_REACH_UM ?= 10
+METAL_MIN_SETUP_PS ?= 100
+export METAL_CHANGE METAL_SPARE METAL_REACH_UM METAL_MIN_SETUP_PS
+
+# Base digest
+# The start of every change must equal the release's committed base
+# layers. The comparison is scripts/base_digest.py's, and the stage fails
+# while that script is missing, unless METAL_DIGEST=unchecked lets a trial
+# go on without it.
+METAL_DIGEST_SCRIPT := scripts/base_digest.py
+METAL_TILE_DIGEST ?= flow/tile/base_digest.txt
+METAL_UNIT_DIGEST ?= flow/unit/base_digest.txt
+METAL_DIGEST ?= checked
+
+# Settings of each level's layout scripts
+METAL_TILE_SETTINGS := METAL_LEVEL=tile METAL_OUT=$(METAL_TILE) METAL_SDC=$(TILE_SDC) \
+  METAL_SIGNAL_LAYERS=$(SIGNAL_LAYERS) METAL_CLOCK_LAYERS=$(CLOCK_LAYERS) METAL_FILL_CELLS='$(FILL_CELLS)' \
+  METAL_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+METAL_UNIT_SETTINGS := METAL_LEVEL=unit METAL_OUT=$(METAL_UNIT) METAL_SDC=$(UNIT_SDC) \
+  METAL_SIGNAL_LAYERS=$(UNIT_SIGNAL_LAYERS) METAL_CLOCK_LAYERS=$(UNIT_CLOCK_LAYERS) \
+  METAL_FILL_CELLS='$(UNIT_FILL_CELLS)' METAL_ROUTE_ITERATIONS=$(UNIT_ROUTE_ITERATIONS)
+METAL_SIGNOFF_ENV := SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1
+
+# Stages of one level
+# $(call metal_level,LEVEL,TOP,OUT,BASE,SETTINGS,RUNNER,BUILD_VARIABLE,FINAL_SOURCE_VARIABLE,DIGEST)
+define metal_level
+.PHONY: metal-$(1) metal-start-$(1) metal-edit-$(1) metal-route-$(1) metal-final-$(1)
+.PHONY: metal-nets-$(1) metal-slack-$(1) metal-flat-$(1) metal-gds-$(1) metal-signoff-$(1)
+metal-$(1): metal-nets-$(1) metal-slack-$(1) metal-flat-$(1) metal-signoff-$(1)
+metal-start-$(1): $(3)/start.odb
+metal-edit-$(1): $(3)/1_edit.odb
+metal-route-$(1): $(3)/2_route.odb
+metal-final-$(1): $(3)/final.odb
+
+# Copy the base and compare it with the committed digest
+$(3)/start.odb: $(addprefix $(4)/,$(METAL_BASE_FILES))
+	@mkdir -p $(3)
+	@for file in $(METAL_BASE_FILES); do cp $(4)/$$$$file $(3)/start.$$$${file#final.}; done
+	@if [ -f $(METAL_DIGEST_SCRIPT) ]; then \
+	  $(PYTHON) $(METAL_DIGEST_SCRIPT) compare $(9) $(3)/start.def || { rm -f $$@; exit 1; }; \
+	elif [ "$(METAL_DIGEST)" = unchecked ]; then \
+	  echo "metal start: $(METAL_DIGEST_SCRIPT) is missing, base digest NOT compared (METAL_DIGEST=unchecked)"; \
+	else \
+	  rm -f $$@; echo "metal start: $(METAL_DIGEST_SCRIPT) is missing, so the start cannot be compared with $(9);" \
+	    "set METAL_DIGEST=unchecked to run a trial without it"; exit 1; fi
+	@echo "metal start: $(4)/final.* copied to $(3)/start.*"
+
+# Edit the start
+$(3)/1_edit.odb: $(3)/start.odb $(METAL_CHANGE) eco/metal_edit.tcl eco/metal_session.tcl
+	@echo "metal edit of $(2) with $(METAL_CHANGE)"
+	$(5) $$(call $(6),eco/metal_edit.tcl,$(3)/edit.log)
+	@grep -E "^metal( trial)?: " $(3)/edit.log
+
+# Route the changed nets with every other net held, and merge their wiring
+$(3)/scratch/held.def: $(3)/1_edit.odb eco/metal_route.tcl eco/metal_session.tcl
+	@echo "metal route of $(2), changed nets only"
+	@mkdir -p $(3)/scratch
+	$(5) $$(call $(6),eco/metal_route.tcl,$(3)/route.log)
+	@grep -E "^metal route: " $(3)/route.log
+
+$(3)/2_splice.def: $(3)/scratch/held.def eco/metal_splice.py
+	$(PYTHON) eco/metal_splice.py $(3)/1_edit.def $(3)/scratch/held.def --nets $(3)/changed_nets.txt --out $$@
+
+$(3)/2_route.odb: $(3)/2_splice.def eco/metal_merge.tcl eco/metal_session.tcl
+	@echo "metal merge of $(2)"
+	$(5) $$(call $(6),eco/metal_merge.tcl,$(3)/merge.log)
+	@grep -E "^metal merge: " $(3)/merge.log
+	@cmp -s $(3)/2_route.def $(3)/2_splice.def || { rm -f $$@; \
+	  echo "metal merge: $(3)/2_route.def differs from the spliced $(3)/2_splice.def"; exit 1; }
+	@echo "metal merge: the merged layout's DEF equals the edited DEF with the scratch route spliced in"
+
+# Write the final layout, netlist and parasitics with the level's own script
+$(3)/final.odb: $(3)/2_route.odb flow/$(1)/final.tcl
+	@echo "metal final layout of $(2)"
+	$(7)=$(3) $(8)=2_route $$(call $(6),flow/$(1)/final.tcl,$(3)/final.log)
+	@grep -E "^(final: |worst slack|tns)" $(3)/final.log
+
+$(3)/final.def $(3)/final.v $(3)/final.spef: $(3)/final.odb ;
+
+# Compare every net's wiring with the start
+metal-nets-$(1): $(3)/final.odb scripts/eco_moved_nets.py
+	$(PYTHON) scripts/eco_moved_nets.py $(3)/start.def $(3)/final.def --changed $(3)/changed_nets.txt \
+	  --exact --max-moved 0 --out $(3)/moved_nets.tsv
+
+# Slack of the changed nets' pins before and after
+metal-slack-$(1): $(3)/final.odb eco/metal_slack.tcl
+	@$$(foreach step,start final,$(5) METAL_SLACK_STEP=$$(step) $$(call $(6),eco/metal_slack.tcl,$(3)/slack_$$(step).log) \
+	  && grep -E "^metal slack: " $(3)/slack_$$(step).log &&) true
+endef
+
+$(eval $(call metal_level,tile,$(TILE_TOP),$(METAL_TILE),$(METAL_TILE_BASE),$(METAL_TILE_SETTINGS),run_layout,TILE_BUILD,FINAL_SOURCE,$(METAL_TILE_DIGEST)))
+$(eval $(call metal_level,unit,$(UNIT_TOP),$(METAL_UNIT),$(METAL_UNIT_BASE),$(METAL_UNIT_SETTINGS),run_unit_layout,UNIT_BUILD,UNIT_FINAL_SOURCE,$(METAL_UNIT_DIGEST)))
+
+# Flat timing of the changed level with the other level's base
+# The flat view alone is timed, at SS and FF in both modes, first with both
+# bases and then with the changed level: each tile instance takes the
+# routed tile's netlist and wires, and the tile's timing views are not
+# written again for a change.
+METAL_FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat_$(mode)_$(corner)))
+
+# $(call metal_flat,WHAT,OUT)
+metal_flat = @mkdir -p $(2) && $(foreach run,$(METAL_FLAT_RUNS),echo "flat timing, $(1), $(subst _, ,$(run))" && \
+  $(call flat_run,flat,$(word 2,$(subst _, ,$(run))),$(word 3,$(subst _, ,$(run))),$(2)/$(run),$(FLAT_UNIT_SKEW_LIMIT),run_unit_layout) \
+  && grep -E "^(PASS|FAIL)|^flat timing: setup" $(2)/$(run).log &&) true
+
+# $(call metal_flat_compare,OUT) lists every figure that the change moved
+metal_flat_compare = @for run in $(METAL_FLAT_RUNS); do \
+  awk -F'\t' -v run=$$run 'NR == FNR { start[$$1] = $$2; next } FNR > 1 && start[$$1] != $$2 \
+    { printf "flat timing: %s %s from %s to %s\n", run, $$1, start[$$1], $$2 }' $(1)/flat_start/$$run.tsv $(1)/flat/$$run.tsv; done
+
+.PHONY: metal-flat-start-tile metal-flat-start-unit
+metal-flat-start-tile: private TILE_BUILD := $(METAL_TILE_BASE)
+metal-flat-start-tile: private UNIT_BUILD := $(METAL_UNIT_BASE)
+metal-flat-start-tile:
+	$(call metal_flat,both bases,$(METAL_TILE)/flat_start)
+
+metal-flat-tile: private TILE_BUILD := $(METAL_TILE)
+metal-flat-tile: private UNIT_BUILD := $(METAL_UNIT_BASE)
+metal-flat-tile: $(METAL_TILE)/final.odb metal-flat-start-tile
+	$(call metal_flat,the changed tile,$(METAL_TILE)/flat)
+	$(call metal_flat_compare,$(METAL_TILE))
+
+metal-flat-start-unit: private TILE_BUILD := $(METAL_TILE_BASE)
+metal-flat-start-unit: private UNIT_BUILD := $(METAL_UNIT_BASE)
+metal-flat-start-unit:
+	$(call metal_flat,both bases,$(METAL_UNIT)/flat_start)
+
+metal-flat-unit: private UNIT_BUILD := $(METAL_UNIT)
+metal-flat-unit: private TILE_BUILD := $(METAL_TILE_BASE)
+metal-flat-unit: $(METAL_UNIT)/final.odb metal-flat-start-unit
+	$(call metal_flat,the changed top,$(METAL_UNIT)/flat)
+	$(call metal_flat_compare,$(METAL_UNIT))
+
+# Stream each changed level for sign-off's decks
+$(METAL_TILE)/final.gds: $(METAL_TILE)/final.odb flow/common/stream_gds.py
+	$(PYTHON) flow/common/stream_gds.py --def $(METAL_TILE)/final.def --lyt $(GDS_LAYER_TECH) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) \
+	  --top $(TILE_TOP) --out $@ > $(METAL_TILE)/gds.log 2>&1 || $(call show_failure,$(METAL_TILE)/gds.log)
+	@tail -n 2 $(METAL_TILE)/gds.log
+
+$(METAL_UNIT)/final.gds: $(METAL_UNIT)/final.odb scripts/unit_stream_gds.py
+	$(PYTHON) scripts/unit_stream_gds.py --def $(METAL_UNIT)/final.def --lyt $(GDS_LAYER_TECH) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(abspath $(UNIT_TILE_LEF)),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) --block-gds $(UNIT_TILE_MASTER)=$(abspath $(METAL_TILE_BASE)/final.gds) \
+	  --top $(UNIT_TOP) --out $@ > $(METAL_UNIT)/gds.log 2>&1 || $(call show_failure,$(METAL_UNIT)/gds.log)
+	@tail -n 2 $(METAL_UNIT)/gds.log
+
+# Sign-off of each changed level against its start
+# The configurations read the stages' folders through their variables, so
+# that a trial on another build can point them there.
+METAL_TILE_GROUPS ?= frozen,equiv,placement,routing,drc,lvs
+METAL_UNIT_GROUPS ?= frozen,equiv,placement,routing
+metal-signoff-tile: $(METAL_TILE)/final.gds
+	$(METAL_SIGNOFF_ENV) signoff run signoff/$(TILE_TOP)_$(GRADE)_metal.toml -D metal=$(METAL_TILE) \
+	  -D synth=$(SYNTH_BUILD) --only $(METAL_TILE_GROUPS) --out $(BUILD)/so-metal-tile
+
+metal-signoff-unit: $(METAL_UNIT)/final.gds
+	$(METAL_SIGNOFF_ENV) signoff run signoff/$(UNIT_TOP)_$(GRADE)_metal.toml -D metal=$(METAL_UNIT) \
+	  -D synth=$(UNIT_SYNTH_BUILD) -D tile=$(METAL_TILE_BASE) --only $(METAL_UNIT_GROUPS) --out $(BUILD)/so-metal-unit
+
+# Stand-in spare for a trial on a layout without spares
+# It replaces fillers near a point with a tie cell and a buffer, named as a
+# spare cluster names them, routes the tie net and writes the final
+# layout of the result, which METAL_TILE_BASE can then name.
+METAL_DEV := $(METAL_BUILD)/dev/$(TILE_TOP)
+METAL_DEV_POINT ?= 38 19
+.PHONY: metal-dev-tile
+metal-dev-tile: $(METAL_DEV)/final.odb
+
+$(METAL_DEV)/final.odb: $(TILE_BUILD)/final.odb eco/metal_dev_spare.tcl flow/tile/final.tcl
+	@mkdir -p $(METAL_DEV)
+	$(METAL_TILE_SETTINGS) METAL_DEV_SOURCE=$< METAL_DEV_OUT=$(METAL_DEV) METAL_DEV_POINT='$(METAL_DEV_POINT)' \
+	  METAL_DEV_CLUSTER=spare_c00 METAL_DEV_TIE=TIELOx1_ASAP7_75t_R METAL_DEV_BUFFER=BUFx2_ASAP7_75t_R \
+	  $(call run_layout,eco/metal_dev_spare.tcl,$(METAL_DEV)/spare.log)
+	@grep -E "^metal dev: " $(METAL_DEV)/spare.log
+	TILE_BUILD=$(METAL_DEV) FINAL_SOURCE=spared $(call run_layout,flow/tile/final.tcl,$(METAL_DEV)/final.log)
+
+# Show that the edit fails on a change that moves a cell
+# The tile's start is edited again in a folder of its own with a change
+# that moves the spare by one site.
+METAL_SELFTEST := $(METAL_BUILD)/selftest
+.PHONY: metal-places-selftest metal-nets-selftest
+metal-places-selftest: $(METAL_TILE)/start.odb
+	@rm -rf $(METAL_SELFTEST)/places && mkdir -p $(METAL_SELFTEST)/places
+	@cp $(METAL_TILE)/start.odb $(METAL_TILE)/start.spef $(METAL_SELFTEST)/places/
+	@if $(METAL_TILE_SETTINGS) METAL_OUT=$(METAL_SELFTEST)/places METAL_CHANGE=tests/metal/move_spare.tcl \
+	    $(call layout_command,eco/metal_edit.tcl) > $(METAL_SELFTEST)/places/edit.log 2>&1; then \
+	  tail -n 5 $(METAL_SELFTEST)/places/edit.log; echo "the edit passed a moved cell"; exit 1; fi
+	@grep -q "metal: 1 cells differ from the start, such as .*$(METAL_SPARE) moved" $(METAL_SELFTEST)/places/edit.log \
+	  || { tail -n 20 $(METAL_SELFTEST)/places/edit.log; echo "the edit failed for another cause"; exit 1; }
+	@grep -h "cells differ" $(METAL_SELFTEST)/places/edit.log | tail -n 1
+	@echo "the edit fails on a moved spare as expected"
+
+# Show that the wiring comparison fails on a changed net that kept its
+# wiring and on a moved supply shape
+metal-nets-selftest: $(METAL_TILE)/final.odb
+	@rm -rf $(METAL_SELFTEST)/nets && mkdir -p $(METAL_SELFTEST)/nets
+	@awk '/^NETS / { nets = 1 } nets && $$1 == "-" { print $$2 }' $(METAL_TILE)/start.def \
+	  | grep -xF -f $(METAL_TILE)/changed_nets.txt > $(METAL_SELFTEST)/nets/changed_nets.txt
+	@if $(PYTHON) scripts/eco_moved_nets.py $(METAL_TILE)/start.def $(METAL_TILE)/start.def \
+	    --changed $(METAL_SELFTEST)/nets/changed_nets.txt --exact --max-moved 0 > $(METAL_SELFTEST)/nets/same.log 2>&1; then \
+	  cat $(METAL_SELFTEST)/nets/same.log; echo "the comparison passed a start against itself"; exit 1; fi
+	@grep "^FAIL .* changed nets kept their start wiring" $(METAL_SELFTEST)/nets/same.log \
+	  || { cat $(METAL_SELFTEST)/nets/same.log; echo "the comparison failed for another cause"; exit 1; }
+	@awk '/^SPECIALNETS / { special = 1 } special && !done && match($$0, /\( [0-9]+ /) { \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	    $$0 = substr($$0, 1, RSTART + 1) (x + 54) substr($$0, RSTART + RLENGTH - 1); done = 1 } { print }' \
+	  $(METAL_TILE)/final.def > $(METAL_SELFTEST)/nets/supply.def
+	@if $(PYTHON) scripts/eco_moved_nets.py $(METAL_TILE)/start.def $(METAL_SELFTEST)/nets/supply.def \
+	    --changed $(METAL_TILE)/changed_nets.txt --exact --max-moved 0 > $(METAL_SELFTEST)/nets/supply.log 2>&1; then \
+	  cat $(METAL_SELFTEST)/nets/supply.log; echo "the comparison passed a moved supply shape"; exit 1; fi
+	@grep "^FAIL the special nets" $(METAL_SELFTEST)/nets/supply.log \
+	  || { cat $(METAL_SELFTEST)/nets/supply.log; echo "the comparison failed for another cause"; exit 1; }
+	@echo "the wiring comparison fails on both bad copies as expected"
