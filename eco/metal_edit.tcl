@@ -58,15 +58,19 @@ proc metal::pin {inst_name pin_name} {
   }
   return $iterm
 }
-# Rewire a pin of a protected cell
-# Spare gates and ties are dont_touch, which the database enforces on
-# every connection, so the mark is lifted for the rewiring alone.
-proc metal::untouched {iterm script} {
+# Rewire a pin of a protected cell or net
+# Spare gates, ties and tie nets are dont_touch, which the database
+# enforces on every connection, so the marks are lifted for the rewiring
+# alone.
+proc metal::untouched {iterm net script} {
   set inst [$iterm getInst]
-  set held [$inst isDoNotTouch]
+  set held_inst [$inst isDoNotTouch]
+  set held_net [$net isDoNotTouch]
   $inst setDoNotTouch 0
+  $net setDoNotTouch 0
   set failed [catch {uplevel 1 $script} message]
-  $inst setDoNotTouch $held
+  $inst setDoNotTouch $held_inst
+  $net setDoNotTouch $held_net
   if {$failed} {
     error $message
   }
@@ -78,7 +82,7 @@ proc metal::disconnect {iterm} {
     error "metal: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected"
   }
   lappend changed_nets $net
-  metal::untouched $iterm {$iterm disconnect}
+  metal::untouched $iterm $net {$iterm disconnect}
   return $net
 }
 proc metal::connect {iterm net} {
@@ -86,7 +90,7 @@ proc metal::connect {iterm net} {
   if {[$iterm getNet] ne "NULL"} {
     metal::disconnect $iterm
   }
-  metal::untouched $iterm {$iterm connect $net}
+  metal::untouched $iterm $net {$iterm connect $net}
   lappend changed_nets $net
 }
 

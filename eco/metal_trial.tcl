@@ -29,6 +29,8 @@ proc metal::slack {iterm kind} {
 # A signal net between cells is taken, with a load within reach of the
 # spare and two loads at least, so that the net keeps its driver and one
 # branch moves. Its driver must have the setup slack to pay for the buffer.
+# Scan pins are left alone, because equivalence compares functional mode
+# only and would not see the change.
 set reach [expr {$::env(METAL_REACH_UM) * $units}]
 set best {}
 foreach net [$block getNets] {
@@ -40,7 +42,7 @@ foreach net [$block getNets] {
   set loads {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    if {[$master isBlock] || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {SI SE}} {
       set loads {}
       break
     }
