@@ -5,7 +5,7 @@
 # to build/metal/LEVEL, and start from the routed level that its base
 # folder holds, which the stages never write.
 METAL_CHANGE ?= eco/metal_trial.tcl
-METAL_BUILD := $(BUILD)/metal
+METAL_BUILD ?= $(BUILD)/metal
 METAL_TILE_BASE ?= $(TILE_BUILD)
 METAL_UNIT_BASE ?= $(UNIT_BUILD)
 METAL_TILE := $(METAL_BUILD)/$(TILE_TOP)
@@ -34,9 +34,11 @@ METAL_DIGEST ?= checked
 METAL_TILE_SETTINGS := METAL_LEVEL=tile METAL_OUT=$(METAL_TILE) METAL_SDC=$(TILE_SDC) \
   METAL_SIGNAL_LAYERS=$(SIGNAL_LAYERS) METAL_CLOCK_LAYERS=$(CLOCK_LAYERS) METAL_FILL_CELLS='$(FILL_CELLS)' \
   METAL_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+METAL_UNIT_TILE_VIEWS := UNIT_TILE_LEF=$(METAL_TILE_BASE)/views/$(TILE_TOP).lef \
+  UNIT_TILE_LIB=$(METAL_TILE_BASE)/views/$(TILE_TOP)_SS.lib UNIT_TILE_FAST_LIB=$(METAL_TILE_BASE)/views/$(TILE_TOP)_FF.lib
 METAL_UNIT_SETTINGS := METAL_LEVEL=unit METAL_OUT=$(METAL_UNIT) METAL_SDC=$(UNIT_SDC) \
   METAL_SIGNAL_LAYERS=$(UNIT_SIGNAL_LAYERS) METAL_CLOCK_LAYERS=$(UNIT_CLOCK_LAYERS) \
-  METAL_FILL_CELLS='$(UNIT_FILL_CELLS)' METAL_ROUTE_ITERATIONS=$(UNIT_ROUTE_ITERATIONS)
+  METAL_FILL_CELLS='$(UNIT_FILL_CELLS)' METAL_ROUTE_ITERATIONS=$(UNIT_ROUTE_ITERATIONS) $(METAL_UNIT_TILE_VIEWS)
 METAL_SIGNOFF_ENV := SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1
 
 # Stages of one level
@@ -90,7 +92,7 @@ $(3)/2_route.odb: $(3)/2_splice.def eco/metal_merge.tcl eco/metal_session.tcl
 # Write the final layout, netlist and parasitics with the level's own script
 $(3)/final.odb: $(3)/2_route.odb flow/$(1)/final.tcl
 	@echo "metal final layout of $(2)"
-	$(7)=$(3) $(8)=2_route $$(call $(6),flow/$(1)/final.tcl,$(3)/final.log)
+	$(5) $(7)=$(3) $(8)=2_route $$(call $(6),flow/$(1)/final.tcl,$(3)/final.log)
 	@grep -E "^(final: |worst slack|tns)" $(3)/final.log
 
 $(3)/final.def $(3)/final.v $(3)/final.spef: $(3)/final.odb ;
@@ -123,8 +125,10 @@ metal_flat = @mkdir -p $(2) && $(foreach run,$(METAL_FLAT_RUNS),echo "flat timin
 
 # $(call metal_flat_compare,OUT) lists every figure that the change moved
 metal_flat_compare = @for run in $(METAL_FLAT_RUNS); do \
-  awk -F'\t' -v run=$$run 'NR == FNR { start[$$1] = $$2; next } FNR > 1 && start[$$1] != $$2 \
-    { printf "flat timing: %s %s from %s to %s\n", run, $$1, start[$$1], $$2 }' $(1)/flat_start/$$run.tsv $(1)/flat/$$run.tsv; done
+  awk -F'\t' -v run=$$run 'NR == FNR { start[$$1] = $$2; next } FNR > 1 { count++ } FNR > 1 && start[$$1] != $$2 \
+    { moved++; printf "flat timing: %s %s from %s to %s\n", run, $$1, start[$$1], $$2 } \
+    END { printf "flat timing: %s, %d of %d figures moved\n", run, moved, count }' \
+    $(1)/flat_start/$$run.tsv $(1)/flat/$$run.tsv || exit 1; done
 
 .PHONY: metal-flat-start-tile metal-flat-start-unit
 metal-flat-start-tile: private TILE_BUILD := $(METAL_TILE_BASE)
@@ -158,7 +162,7 @@ $(METAL_TILE)/final.gds: $(METAL_TILE)/final.odb flow/common/stream_gds.py
 
 $(METAL_UNIT)/final.gds: $(METAL_UNIT)/final.odb scripts/unit_stream_gds.py
 	$(PYTHON) scripts/unit_stream_gds.py --def $(METAL_UNIT)/final.def --lyt $(GDS_LAYER_TECH) \
-	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(abspath $(UNIT_TILE_LEF)),--lef $(lef)) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(abspath $(METAL_TILE_BASE)/views/$(TILE_TOP).lef),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) --block-gds $(UNIT_TILE_MASTER)=$(abspath $(METAL_TILE_BASE)/final.gds) \
 	  --top $(UNIT_TOP) --out $@ > $(METAL_UNIT)/gds.log 2>&1 || $(call show_failure,$(METAL_UNIT)/gds.log)
 	@tail -n 2 $(METAL_UNIT)/gds.log
@@ -167,7 +171,7 @@ $(METAL_UNIT)/final.gds: $(METAL_UNIT)/final.odb scripts/unit_stream_gds.py
 # The configurations read the stages' folders through their variables, so
 # that a trial on another build can point them there.
 METAL_TILE_GROUPS ?= frozen,equiv,placement,routing,drc,lvs
-METAL_UNIT_GROUPS ?= frozen,equiv,placement,routing
+METAL_UNIT_GROUPS ?= frozen,equiv,placement,routing,drc,lvs
 metal-signoff-tile: $(METAL_TILE)/final.gds
 	$(METAL_SIGNOFF_ENV) signoff run signoff/$(TILE_TOP)_$(GRADE)_metal.toml -D metal=$(METAL_TILE) \
 	  -D synth=$(SYNTH_BUILD) --only $(METAL_TILE_GROUPS) --out $(BUILD)/so-metal-tile
@@ -178,20 +182,28 @@ metal-signoff-unit: $(METAL_UNIT)/final.gds
 
 # Stand-in spare for a trial on a layout without spares
 # It replaces fillers near a point with a tie cell and a buffer, named as a
-# spare cluster names them, routes the tie net and writes the final
-# layout of the result, which METAL_TILE_BASE can then name.
-METAL_DEV := $(METAL_BUILD)/dev/$(TILE_TOP)
-METAL_DEV_POINT ?= 38 19
-.PHONY: metal-dev-tile
-metal-dev-tile: $(METAL_DEV)/final.odb
+# spare cluster names them, routes the tie net and writes the final layout
+# of the result with the level's own script. METAL_TILE_BASE or
+# METAL_UNIT_BASE can then name its folder.
+METAL_DEV := $(METAL_BUILD)/dev
+METAL_DEV_TILE_POINT ?= 38 19
+METAL_DEV_UNIT_POINT ?= 20 66
+.PHONY: metal-dev-tile metal-dev-unit
+metal-dev-tile: $(METAL_DEV)/$(TILE_TOP)/final.odb
+metal-dev-unit: $(METAL_DEV)/$(UNIT_TOP)/final.odb
 
-$(METAL_DEV)/final.odb: $(TILE_BUILD)/final.odb eco/metal_dev_spare.tcl flow/tile/final.tcl
-	@mkdir -p $(METAL_DEV)
-	$(METAL_TILE_SETTINGS) METAL_DEV_SOURCE=$< METAL_DEV_OUT=$(METAL_DEV) METAL_DEV_POINT='$(METAL_DEV_POINT)' \
+# $(call metal_dev,LEVEL,TOP,BASE,SETTINGS,POINT,RUNNER,BUILD_VARIABLE,FINAL_SOURCE_VARIABLE)
+define metal_dev
+$(METAL_DEV)/$(2)/final.odb: $(3)/final.odb eco/metal_dev_spare.tcl flow/$(1)/final.tcl
+	@mkdir -p $(METAL_DEV)/$(2)
+	$(4) METAL_DEV_SOURCE=$(3)/final.odb METAL_DEV_OUT=$(METAL_DEV)/$(2) METAL_DEV_POINT='$(5)' \
 	  METAL_DEV_CLUSTER=spare_c00 METAL_DEV_TIE=TIELOx1_ASAP7_75t_R METAL_DEV_BUFFER=BUFx2_ASAP7_75t_R \
-	  $(call run_layout,eco/metal_dev_spare.tcl,$(METAL_DEV)/spare.log)
-	@grep -E "^metal dev: " $(METAL_DEV)/spare.log
-	TILE_BUILD=$(METAL_DEV) FINAL_SOURCE=spared $(call run_layout,flow/tile/final.tcl,$(METAL_DEV)/final.log)
+	  $$(call $(6),eco/metal_dev_spare.tcl,$(METAL_DEV)/$(2)/spare.log)
+	@grep -E "^metal dev: " $(METAL_DEV)/$(2)/spare.log
+	$(4) $(7)=$(METAL_DEV)/$(2) $(8)=spared $$(call $(6),flow/$(1)/final.tcl,$(METAL_DEV)/$(2)/final.log)
+endef
+$(eval $(call metal_dev,tile,$(TILE_TOP),$(TILE_BUILD),$(METAL_TILE_SETTINGS),$(METAL_DEV_TILE_POINT),run_layout,TILE_BUILD,FINAL_SOURCE))
+$(eval $(call metal_dev,unit,$(UNIT_TOP),$(UNIT_BUILD),$(METAL_UNIT_SETTINGS),$(METAL_DEV_UNIT_POINT),run_unit_layout,UNIT_BUILD,UNIT_FINAL_SOURCE))
 
 # Show that the edit fails on a change that moves a cell
 # The tile's start is edited again in a folder of its own with a change
