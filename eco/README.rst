@@ -125,3 +125,159 @@ untouched nets moved than ``ECO_MAX_MOVED`` (0 by default) allows, and it
 writes each moved net with its kind to ``build/eco2/moved_nets.tsv``.
 ``make eco-moved-nets-selftest`` shows it failing on a copy of the routed top
 with one wire moved by a site.
+
+Changes in metal alone
+----------------------
+
+Once a release is on masks, a late fix may change only the metal and via
+layers. Release 2.1 places spare cells in both levels for such fixes: every
+cluster has gates, a buffer, a TIELO and scan flops, named
+``spare_<cluster>_<kind>_<n>``, with every gate input on the cluster's tie net
+``spare_<cluster>_tie``. A change in metal cuts spare inputs from that tie and
+wires them to existing nets. No cell is added, removed, moved or resized, and
+the fill stays as it is, so the base layers of the masks are reused.
+
+The stages start from a level's routed layout, copy it into
+``build/metal/vix_tile`` or ``build/metal/vix_unit`` and never write the base.
+They are scripts in this folder and rules in ``eco/metal.mk``:
+
+==========================  ========================================================
+File                        Step
+==========================  ========================================================
+``metal_edit.tcl``          Notes every cell of the start, sources the change's own
+                            script, takes the old wires off the changed nets, checks
+                            that every cell is in its place and none was added, and
+                            writes ``1_edit.odb``, ``1_edit.def`` and
+                            ``changed_nets.txt``
+``metal_route.tcl``         Reads ``1_edit.def`` into a scratch session, makes every
+                            other net a special net whose shapes are its old wire,
+                            routes the changed nets and writes their wires and
+                            ``scratch/held.def``
+``metal_splice.py``         Puts the changed nets' wiring from ``scratch/held.def``
+                            into a copy of ``1_edit.def``, ``2_splice.def``
+``metal_merge.tcl``         Lays the scratch route's wires on ``1_edit.odb``, checks
+                            the whole layout's routing and antennas, and writes
+                            ``2_route.odb`` and ``2_route.def``, which must equal
+                            ``2_splice.def``
+``metal_slack.tcl``         Times each pin that the change names, at the start and
+                            at the result
+``metal_session.tcl``       Procedures that the stages share
+``metal_trial.tcl``         The trial change of release 2.1
+``metal_dev_spare.tcl``     A stand-in spare for trials on layouts without spares
+==========================  ========================================================
+
+The level's own ``final.tcl`` then writes ``final.odb``, ``final.def``,
+``final.v`` and ``final.spef`` from ``2_route.odb``.
+
+Making a change
+~~~~~~~~~~~~~~~
+
+A change is a Tcl script that ``metal_edit.tcl`` sources, named on the make
+command line as ``METAL_CHANGE=eco/fix1.tcl``. It may only rewire pins and
+add nets, with these procedures:
+
+==================================  ==================================================
+Procedure                           Result
+==================================  ==================================================
+``metal::spare NAME``               The spare cell, which must be named ``spare_*``
+``metal::pin CELL PIN``             The pin of any cell
+``metal::net NAME``                 An existing net
+``metal::new_net NAME``             A new net
+``metal::disconnect PIN``           Cuts the pin from its net
+``metal::connect PIN NET``          Cuts the pin from its net, if any, and connects it
+==================================  ==================================================
+
+Every net that these procedures touch is routed again. Spare gates, ties and
+tie nets are dont_touch, and the procedures lift that only for the rewiring.
+A change to a power, ground or clock net is refused. The script must also
+write ``change.tsv`` in the stage's folder (``$out``), with a header line and
+one line a pin (role and pin name, tab separated), for the slack report.
+``metal_trial.tcl`` shows all of this.
+
+Then run the stages of the level. For the tile:
+
+======================================  ==============================================
+Command                                 Result
+======================================  ==============================================
+``make metal-start-tile``               The start, compared with the base digest
+``make metal-edit-tile``                The edit, ``1_edit.odb``
+``make metal-route-tile``               The held route, splice and merge,
+                                        ``2_route.odb``
+``make metal-final-tile``               The final layout, netlist and parasitics
+``make metal-nets-tile``                Every net's wiring compared with the start
+``make metal-slack-tile``               The slack of the change's pins, before and
+                                        after
+``make metal-flat-tile``                Flat timing at SS and FF in both modes, with
+                                        the base and with the change, and every figure
+                                        that moved
+``make metal-signoff-tile``             The GDS, and sign-off of the frozen, equiv,
+                                        placement, routing, drc and lvs checks in
+                                        ``build/so-metal-tile``
+``make metal-tile``                     All of the above
+======================================  ==============================================
+
+The top's targets end in ``-unit`` and write ``build/so-metal-unit``.
+``METAL_TILE_BASE`` and ``METAL_UNIT_BASE`` name the folders that hold each
+base's ``final.odb``, ``final.def``, ``final.v`` and ``final.spef``, by default
+``build/vix_tile`` and ``build/vix_unit``. The top's stages read the tile's
+views and GDS from ``METAL_TILE_BASE``, and flat timing of each level takes
+the other level from its base. The sign-off configurations are
+``signoff/vix_tile_900_metal.toml`` and ``signoff/vix_unit_900_metal.toml``.
+Their ``[frozen]`` table keeps ``base_layers``, ``pins``, ``pin_order`` and
+``outline`` against the copied start.
+
+A change passes only if all of these hold:
+
+* ``metal-nets`` passes: the nets routed anew are exactly the changed ones, no
+  other net and no clock net moved, no net is gone and the special nets are
+  unchanged.
+* Sign-off's ``frozen`` check passes with no cell added, removed, resized or
+  moved, and ``nets_rerouted`` equals the number of changed nets.
+* ``equiv`` passes against the synthesized netlist.
+* Flat timing closes at SS and FF in both modes.
+
+Base digest
+~~~~~~~~~~~
+
+Masks made for another base would not fit the wafers, so the first stage
+compares the copied start with the release's committed digest of its base
+layers, by ``scripts/base_digest.py compare DIGEST DEF``, and stops on any
+difference. ``METAL_TILE_DIGEST`` and ``METAL_UNIT_DIGEST`` name the digests.
+While the script is missing from the branch the stage fails, unless
+``METAL_DIGEST=unchecked`` is given, and then it says that the digest was not
+compared.
+
+Holding the other nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router moves routed neighbours to make room for the nets that it routes
+(404 untouched nets for ECO 1, ``runs/eco-route-moves-1.rst``), and a change
+in metal cannot buffer a clock leaf or a path that such a move slows.
+``metal_route.tcl`` therefore routes in a scratch session in which every
+other net is special wiring. The router never moves a special net's shapes and
+keeps its spacing to them. Only the changed nets' wires leave that session.
+
+They are merged into the edited database, not read back from the spliced
+DEF. A layout read from its DEF loses the pins that the router marks in each
+wire, and extraction then gives other parasitics to nets that did not change.
+On the trial's tile, a DEF read back changed the worst setup slack of the
+final layout from +38.8 to +33.2 ps with no wire moved
+(``runs/metal-trial-1.rst``). The merged layout's DEF must still equal the
+spliced DEF byte for byte, which shows that the merge laid exactly the
+scratch route.
+
+Trials on layouts without spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make metal-dev-tile`` and ``make metal-dev-unit`` take the level's routed
+layout, replace four fillers near ``METAL_DEV_TILE_POINT`` or
+``METAL_DEV_UNIT_POINT`` with ``spare_c00_tielo`` and ``spare_c00_buf_0`` on
+the tie net ``spare_c00_tie``, route that net and write the final layout in
+``build/metal/dev``. Name that folder as the base, for example
+``METAL_TILE_BASE=build/metal/dev/vix_tile``, to try the stages on release
+2.0.
+
+``make metal-places-selftest`` shows that the edit fails on a change that
+moves a spare by one site, and ``make metal-nets-selftest`` that the wiring
+comparison fails on a changed net that kept its wiring and on a supply shape
+moved by one site.

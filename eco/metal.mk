@@ -2,8 +2,8 @@
 
 # Change and folders
 # METAL_CHANGE names the change's own edit script. Each level's stages go
-# to build/metal/LEVEL, and start from the routed level that its base
-# folder holds, which the stages never write.
+# to build/metal/TOP, and start from the routed level that its base folder
+# holds, which the stages never write.
 METAL_CHANGE ?= eco/metal_trial.tcl
 METAL_BUILD ?= $(BUILD)/metal
 METAL_TILE_BASE ?= $(TILE_BUILD)
@@ -45,7 +45,7 @@ METAL_SIGNOFF_ENV := SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1
 # $(call metal_level,LEVEL,TOP,OUT,BASE,SETTINGS,RUNNER,BUILD_VARIABLE,FINAL_SOURCE_VARIABLE,DIGEST)
 define metal_level
 .PHONY: metal-$(1) metal-start-$(1) metal-edit-$(1) metal-route-$(1) metal-final-$(1)
-.PHONY: metal-nets-$(1) metal-slack-$(1) metal-flat-$(1) metal-gds-$(1) metal-signoff-$(1)
+.PHONY: metal-nets-$(1) metal-slack-$(1) metal-flat-$(1) metal-signoff-$(1)
 metal-$(1): metal-nets-$(1) metal-slack-$(1) metal-flat-$(1) metal-signoff-$(1)
 metal-start-$(1): $(3)/start.odb
 metal-edit-$(1): $(3)/1_edit.odb
