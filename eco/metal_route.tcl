@@ -10,7 +10,6 @@ set scratch $out/scratch
 metal::read_views
 read_def $out/1_edit.def
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set changed [metal::read_list $out/changed_nets.txt]
 set changed_set {}
 foreach name $changed {
@@ -25,10 +24,10 @@ foreach name $changed {
 }
 
 # Hold every other net as special wiring
-# The router moves a routed neighbour that is in its way, whatever its wire
-# type, but never a special net's shapes. Each held wire becomes boxes and
-# vias of a special wire on its own net, so the changed nets are routed
-# around them by the usual spacing rules.
+# The router may move a routed neighbour that is in its way
+# (runs/eco-route-moves-1.rst), but never a special net's shapes. Each held
+# wire becomes boxes and vias of a special wire on its own net, so the
+# changed nets are routed around them by the usual spacing rules.
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set held 0
@@ -57,13 +56,12 @@ foreach net [$block getNets] {
   }
   odb::dbWire_destroy $wire
   $net setSpecial
-  $net setWireOrdered 0
   incr held
 }
 puts "metal route: $held nets held as $boxes special shapes, [llength $changed] nets to route"
 
 # Route the changed nets
-# Timing has no part in a route of three nets.
+# The scratch session reads no timing, so the route runs without it.
 set_routing_layers -signal $::env(METAL_SIGNAL_LAYERS) -clock $::env(METAL_CLOCK_LAYERS)
 lassign [split $::env(METAL_SIGNAL_LAYERS) -] bottom_layer top_layer
 global_route -critical_nets_percentage 0 -verbose
