@@ -5,12 +5,10 @@ set out $::env(METAL_OUT)
 read_db $out/start.odb
 set block [ord::get_db_block]
 metal::read_corners
-if {$::env(METAL_LEVEL) eq "unit"} {
-  read_spef -corner slow $out/start.spef
-  read_spef -corner fast $out/start.spef
-} else {
-  read_spef $out/start.spef
-}
+
+# Read the extracted wires for each corner
+read_spef -corner slow $out/start.spef
+read_spef -corner fast $out/start.spef
 metal::write_places $block $out/start_cells.tsv
 set units [$block getDbUnitsPerMicron]
 

@@ -5,12 +5,10 @@ set out $::env(METAL_OUT)
 set step $::env(METAL_SLACK_STEP)
 read_db $out/$step.odb
 metal::read_corners
-if {$::env(METAL_LEVEL) eq "unit"} {
-  read_spef -corner slow $out/$step.spef
-  read_spef -corner fast $out/$step.spef
-} else {
-  read_spef $out/$step.spef
-}
+
+# Read the extracted wires for each corner
+read_spef -corner slow $out/$step.spef
+read_spef -corner fast $out/$step.spef
 
 # Find the worst slack in ps through a pin at one corner, or none
 proc metal::path_slack {name delay corner} {
