@@ -221,7 +221,9 @@ The top's targets end in ``-unit`` and write ``build/so-metal-unit``.
 base's ``final.odb``, ``final.def``, ``final.v`` and ``final.spef``, by default
 ``build/vix_tile`` and ``build/vix_unit``. The top's stages read the tile's
 views and GDS from ``METAL_TILE_BASE``, and flat timing of each level takes
-the other level from its base. The sign-off configurations are
+the other level from its base. ``METAL_TILE_SYNTH`` and ``METAL_UNIT_SYNTH``
+name the folders of the synthesized netlists that equivalence is proved
+against. The sign-off configurations are
 ``signoff/vix_tile_900_metal.toml`` and ``signoff/vix_unit_900_metal.toml``.
 Their ``[frozen]`` table keeps ``base_layers``, ``pins``, ``pin_order`` and
 ``outline`` against the copied start.

@@ -169,16 +169,20 @@ $(METAL_UNIT)/final.gds: $(METAL_UNIT)/final.odb scripts/unit_stream_gds.py
 
 # Sign-off of each changed level against its start
 # The configurations read the stages' folders through their variables, so
-# that a trial on another build can point them there.
+# that a trial on another build can point them there. Equivalence is proved
+# against the synthesized netlist that METAL_TILE_SYNTH or METAL_UNIT_SYNTH
+# holds.
+METAL_TILE_SYNTH ?= $(SYNTH_BUILD)
+METAL_UNIT_SYNTH ?= $(UNIT_SYNTH_BUILD)
 METAL_TILE_GROUPS ?= frozen,equiv,placement,routing,drc,lvs
 METAL_UNIT_GROUPS ?= frozen,equiv,placement,routing,drc,lvs
 metal-signoff-tile: $(METAL_TILE)/final.gds
 	$(METAL_SIGNOFF_ENV) signoff run signoff/$(TILE_TOP)_$(GRADE)_metal.toml -D metal=$(METAL_TILE) \
-	  -D synth=$(SYNTH_BUILD) --only $(METAL_TILE_GROUPS) --out $(BUILD)/so-metal-tile
+	  -D synth=$(METAL_TILE_SYNTH) --only $(METAL_TILE_GROUPS) --out $(BUILD)/so-metal-tile
 
 metal-signoff-unit: $(METAL_UNIT)/final.gds
 	$(METAL_SIGNOFF_ENV) signoff run signoff/$(UNIT_TOP)_$(GRADE)_metal.toml -D metal=$(METAL_UNIT) \
-	  -D synth=$(UNIT_SYNTH_BUILD) -D tile=$(METAL_TILE_BASE) --only $(METAL_UNIT_GROUPS) --out $(BUILD)/so-metal-unit
+	  -D synth=$(METAL_UNIT_SYNTH) -D tile=$(METAL_TILE_BASE) --only $(METAL_UNIT_GROUPS) --out $(BUILD)/so-metal-unit
 
 # Stand-in spare for a trial on a layout without spares
 # It replaces fillers near a point with a tie cell and a buffer, named as a
