@@ -84,7 +84,7 @@ FORCE:
 .PHONY: check-clock-tile check-clock-selftest check-floorplan-selftest check-fill-selftest early-tile ci-tile times-tile
 .PHONY: clean-tile
 tile: final-tile gds-tile views-tile image-tile equivalence-tile equivalence-final-tile check-tile \
-  check-final-tile check-clock-tile check-clock-selftest check-fill-selftest times-tile
+  check-final-tile check-spares-tile check-clock-tile check-clock-selftest check-fill-selftest times-tile
 synth-tile: $(SYNTH_BUILD)/$(TILE_TOP).v
 floorplan-tile: $(TILE_BUILD)/2_pdn.odb
 place-tile: $(TILE_BUILD)/6_place.odb
@@ -146,15 +146,24 @@ $(TILE_BUILD)/3_scan_swap.odb: $(TILE_BUILD)/scan_swap.stamp
 	@$(call stage_time,scan_swap)
 
 $(TILE_BUILD)/global_place.stamp: $(TILE_BUILD)/3_scan_swap.odb FORCE
-	$(call stage_stamp,$< flow/tile/global_place.tcl $(TILE_SDC),$(PLACE_SETTINGS))
+	$(call stage_stamp,$< flow/tile/global_place.tcl $(TILE_LAYOUT_SDCS),$(PLACE_SETTINGS))
 
 $(TILE_BUILD)/4_global_place.odb: $(TILE_BUILD)/global_place.stamp
 	@echo "global placement of $(TILE_TOP)"
 	@$(call stage_start,global_place)
-	$(call run_layout,flow/tile/global_place.tcl,$(TILE_BUILD)/global_place.log)
+	TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) $(call run_layout,flow/tile/global_place.tcl,$(TILE_BUILD)/global_place.log)
 	@$(call stage_time,global_place)
 
-$(TILE_BUILD)/scan_stitch.stamp: $(TILE_BUILD)/4_global_place.odb FORCE
+$(TILE_BUILD)/spares.stamp: $(TILE_BUILD)/4_global_place.odb FORCE
+	$(call stage_stamp,$< flow/tile/spares.tcl $(TILE_SPARE_PLAN) flow/common/scan.tcl,$(TILE_SPARE_SETTINGS))
+
+$(TILE_BUILD)/4_1_spares.odb: $(TILE_BUILD)/spares.stamp
+	@echo "spare cells of $(TILE_TOP)"
+	@$(call stage_start,spares)
+	SPARE_PLAN=$(TILE_SPARE_PLAN) $(call run_layout,flow/tile/spares.tcl,$(TILE_BUILD)/spares.log)
+	@$(call stage_time,spares)
+
+$(TILE_BUILD)/scan_stitch.stamp: $(TILE_BUILD)/4_1_spares.odb $(TILE_BUILD)/spares_4_1_spares.passed FORCE
 	$(call stage_stamp,$< flow/tile/scan_stitch.tcl flow/common/scan.tcl,$(SCAN_SETTINGS))
 
 $(TILE_BUILD)/5_scan_stitch.odb: $(TILE_BUILD)/scan_stitch.stamp
@@ -163,56 +172,56 @@ $(TILE_BUILD)/5_scan_stitch.odb: $(TILE_BUILD)/scan_stitch.stamp
 	$(call run_layout,flow/tile/scan_stitch.tcl,$(TILE_BUILD)/scan_stitch.log)
 	@$(call stage_time,scan_stitch)
 
-$(TILE_BUILD)/detail_place.stamp: $(TILE_BUILD)/5_scan_stitch.odb FORCE
-	$(call stage_stamp,$< flow/tile/detail_place.tcl $(TILE_SDC),$(PLACE_SETTINGS))
+$(TILE_BUILD)/detail_place.stamp: $(TILE_BUILD)/5_scan_stitch.odb $(TILE_BUILD)/spares_5_scan_stitch.passed FORCE
+	$(call stage_stamp,$< flow/tile/detail_place.tcl $(TILE_LAYOUT_SDCS),$(PLACE_SETTINGS))
 
 $(TILE_BUILD)/6_place.odb: $(TILE_BUILD)/detail_place.stamp
 	@echo "detailed placement of $(TILE_TOP)"
 	@$(call stage_start,detail_place)
-	$(call run_layout,flow/tile/detail_place.tcl,$(TILE_BUILD)/detail_place.log)
+	TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) $(call run_layout,flow/tile/detail_place.tcl,$(TILE_BUILD)/detail_place.log)
 	@$(call stage_time,detail_place)
 	@grep -E "^(Design area|worst slack|tns)" $(TILE_BUILD)/detail_place.log
 
 # Tile clock tree and repair
-$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/6_place.odb FORCE
-	$(call stage_stamp,$< flow/tile/cts.tcl $(TILE_SDC),$(CTS_SETTINGS))
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/6_place.odb $(TILE_BUILD)/spares_6_place.passed FORCE
+	$(call stage_stamp,$< flow/tile/cts.tcl $(TILE_LAYOUT_SDCS),$(CTS_SETTINGS))
 
 $(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.stamp
 	@echo "clock tree of $(TILE_TOP)"
 	@$(call stage_start,cts)
-	$(call run_layout,flow/tile/cts.tcl,$(TILE_BUILD)/cts.log)
+	TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) $(call run_layout,flow/tile/cts.tcl,$(TILE_BUILD)/cts.log)
 	@$(call stage_time,cts)
 	@grep -E "^(Design area|worst slack|tns)" $(TILE_BUILD)/cts.log
 
 # Tile routing
-$(TILE_BUILD)/global_route.stamp: $(TILE_BUILD)/7_cts.odb FORCE
-	$(call stage_stamp,$< flow/tile/global_route.tcl $(TILE_SDC),$(ROUTE_SETTINGS))
+$(TILE_BUILD)/global_route.stamp: $(TILE_BUILD)/7_cts.odb $(TILE_BUILD)/spares_7_cts.passed FORCE
+	$(call stage_stamp,$< flow/tile/global_route.tcl $(TILE_LAYOUT_SDCS),$(ROUTE_SETTINGS))
 
 $(TILE_BUILD)/8_global_route.odb: $(TILE_BUILD)/global_route.stamp
 	@echo "global route of $(TILE_TOP)"
 	@$(call stage_start,global_route)
-	$(call run_layout,flow/tile/global_route.tcl,$(TILE_BUILD)/global_route.log)
+	TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) $(call run_layout,flow/tile/global_route.tcl,$(TILE_BUILD)/global_route.log)
 	@$(call stage_time,global_route)
 	@grep -E "^(Design area|worst slack|tns)|GRT-9011" $(TILE_BUILD)/global_route.log
 
-$(TILE_BUILD)/detail_route.stamp: $(TILE_BUILD)/8_global_route.odb FORCE
-	$(call stage_stamp,$< flow/tile/detail_route.tcl,$(ROUTE_SETTINGS))
+$(TILE_BUILD)/detail_route.stamp: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/spares_8_global_route.passed FORCE
+	$(call stage_stamp,$< flow/tile/detail_route.tcl $(TILE_LAYOUT_SDCS),$(ROUTE_SETTINGS))
 
 $(TILE_BUILD)/9_detail_route.odb: $(TILE_BUILD)/detail_route.stamp
 	@echo "detailed route of $(TILE_TOP)"
 	@$(call stage_start,detail_route)
-	$(call run_layout,flow/tile/detail_route.tcl,$(TILE_BUILD)/detail_route.log)
+	TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) $(call run_layout,flow/tile/detail_route.tcl,$(TILE_BUILD)/detail_route.log)
 	@$(call stage_time,detail_route)
 	@grep -E "^detailed route:" $(TILE_BUILD)/detail_route.log
 
 # Tile final layout, netlist and parasitics
-$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/$(FINAL_SOURCE).odb FORCE
-	$(call stage_stamp,$< flow/tile/final.tcl $(TILE_SDC),FINAL_SOURCE FILL_CELLS SLOW_LIBS FAST_LIBS)
+$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/$(FINAL_SOURCE).odb $(TILE_BUILD)/spares_$(FINAL_SOURCE).passed FORCE
+	$(call stage_stamp,$< flow/tile/final.tcl $(TILE_LAYOUT_SDCS),FINAL_SOURCE FILL_CELLS SLOW_LIBS FAST_LIBS)
 
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp
 	@echo "final layout of $(TILE_TOP)"
 	@$(call stage_start,final)
-	$(call run_layout,flow/tile/final.tcl,$(TILE_BUILD)/final.log)
+	TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) $(call run_layout,flow/tile/final.tcl,$(TILE_BUILD)/final.log)
 	@$(call stage_time,final)
 	@grep -E "^(Design area|worst slack|tns)" $(TILE_BUILD)/final.log
 
@@ -342,7 +351,8 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py \
   --pin-order "$(TILE_PIN_ORDER)" --pin-layers "$(TILE_PIN_LAYERS)" --pin-edge bottom \
   --signal-layers $(SIGNAL_LAYERS) --top-layer M6 --tap-cell $(TAP_CELL) --tap-reach $(CHECK_TAP_REACH) \
   --chains $(SCAN_CHAINS) --max-length $(SCAN_MAX_LENGTH) --end-avoid '$(SCAN_END_AVOID)' \
-  --scan-in $(SCAN_IN_PORT) --scan-out $(SCAN_OUT_PORT) --slvt-limit $(SLVT_LIMIT_PCT)
+  --scan-in $(SCAN_IN_PORT) --scan-out $(SCAN_OUT_PORT) --slvt-limit $(SLVT_LIMIT_PCT) \
+  --spare-pattern 'spare_*' --spare-limit $(TILE_SPARE_LIMIT_PCT)
 
 $(TILE_BUILD)/check_floorplan.passed: $(TILE_BUILD)/6_place.odb scripts/check_floorplan.py flow/tile/settings.mk
 	rm -f $@
@@ -382,7 +392,7 @@ check-fill-selftest: $(TILE_BUILD)/6_place.odb
 
 # Early sign-off of the placed tile
 early-tile: $(TILE_BUILD)/6_place.odb
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/6_place.def
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=0 signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/6_place.def
 
 clean-tile:
 	rm -rf $(SYNTH_BUILD) $(TILE_BUILD)
@@ -456,37 +466,94 @@ check-power-sources-unit: $(UNIT_BUILD)/2_pdn.odb
 	  || { echo "signoff/vix_unit.power.toml is stale: run make power-sources"; exit 1; }
 
 # Tile input slews from the routed unit
-# The committed table is generated from the routed top with sign-off's own
-# extraction of it at SS and the tile's SS view. Point SLEWS_UNIT_BUILD,
-# SLEWS_UNIT_RUN and SLEWS_TILE_LIB at another build to measure that one.
+# The table gives the worst slew at the tile pins of the routed top for each
+# group of ports, at SS with the tile's SS view, and is measured again
+# whenever the routed top changes. Point SLEWS_UNIT_BUILD and SLEWS_TILE_LIB
+# at another build to measure that one.
 SLEWS_UNIT_BUILD ?= $(UNIT_BUILD)
-SLEWS_UNIT_RUN ?= $(UNIT_SIGNOFF_RUN)
 SLEWS_TILE_LIB ?= $(TILE_BUILD)/views/$(TILE_TOP)_SS.lib
 SLEWS_GROUPS := load_a_* load_b_* store_ready seg_* rst_n scan_en scan_in* test_mode
-SLEWS_TABLE := constraints/tile_slews_$(GRADE).tcl
+SLEWS_STEP := 5
 SLEWS_BUILD := $(BUILD)/slews
+SLEWS_TABLE := $(SLEWS_BUILD)/tile_slews_$(GRADE).tcl
+SLEWS_UNIT_SPEF := $(SLEWS_BUILD)/$(UNIT_TOP)_SS.spef
 
-# $(call tile_pin_slews,GROUPS,OUT)
+# Extraction of the routed layouts
+# The slews and the charges are taken on an extraction of each level's
+# routed DEF in OpenROAD with the kit's rules, made as sign-off makes its
+# own. The layout tool's final.spef gave slews up to 12 ps lower on load_b_*
+# and charges up to 0.8 ps short of what sign-off's extraction costs
+# (runs/tile-slews-1.rst).
+# The kit's technology LEF and rules give the cuts no resistance. The ohms
+# below are the kilohms of the kit's setRC.tcl, and V9, which it leaves
+# out, takes V8's.
+SLEWS_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+SLEWS_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+SLEWS_EXTRACTION_SETTINGS := TECH_LEF CELL_LEFS SLEWS_RULES SLEWS_CUT_OHMS
+
+# $(call slews_extraction,DEF,EXTRA_LEFS,CUT_OHMS,SPEF)
+slews_extraction = EXTRACT_DEF=$(1) EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(2)" EXTRACT_RULES=$(SLEWS_RULES) \
+  EXTRACT_CUT_OHMS="$(3)" EXTRACT_SPEF=$(4) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/slews_extraction.tcl
+
+# $(call slews_extract,DEF,EXTRA_LEFS,SPEF,LOG)
+slews_extract = $(call slews_extraction,$(1),$(2),$(SLEWS_CUT_OHMS),$(3)) > $(4) 2>&1 || $(call show_failure,$(4))
+
+# Show that the extraction fails on a layout without wires and on a cut
+# that is not one
+SLEWS_EXTRACTION_BAD := $(SLEWS_BUILD)/extraction_selftest
+.PHONY: slews-extraction-selftest
+slews-extraction-selftest: $(TILE_BUILD)/6_place.odb $(TILE_BUILD)/final.odb
+	@mkdir -p $(SLEWS_EXTRACTION_BAD)
+	@if $(call slews_extraction,$(TILE_BUILD)/6_place.def,,$(SLEWS_CUT_OHMS),$(SLEWS_EXTRACTION_BAD)/placed.spef) \
+	    > $(SLEWS_EXTRACTION_BAD)/placed.log 2>&1; then \
+	  tail -n 5 $(SLEWS_EXTRACTION_BAD)/placed.log; echo "the extraction passed a layout without wires"; exit 1; fi
+	@grep "nothing was extracted from 6_place.def" $(SLEWS_EXTRACTION_BAD)/placed.log \
+	  || { tail -n 20 $(SLEWS_EXTRACTION_BAD)/placed.log; echo "the extraction failed for another cause"; exit 1; }
+	@if $(call slews_extraction,$(TILE_BUILD)/final.def,,M1 17.2,$(SLEWS_EXTRACTION_BAD)/metal.spef) \
+	    > $(SLEWS_EXTRACTION_BAD)/metal.log 2>&1; then \
+	  tail -n 5 $(SLEWS_EXTRACTION_BAD)/metal.log; echo "the extraction passed a metal layer as a cut"; exit 1; fi
+	@grep "M1 is not a cut layer" $(SLEWS_EXTRACTION_BAD)/metal.log \
+	  || { tail -n 20 $(SLEWS_EXTRACTION_BAD)/metal.log; echo "the extraction failed for another cause"; exit 1; }
+	@test ! -e $(SLEWS_EXTRACTION_BAD)/placed.spef -a ! -e $(SLEWS_EXTRACTION_BAD)/metal.spef \
+	  || { echo "the extraction wrote a file"; exit 1; }
+	@echo "the extraction fails on a layout without wires and on a metal layer as a cut as expected"
+
+# $(call tile_pin_slews,GROUPS,SPEF,SOURCE,OUT)
 tile_pin_slews = SLEWS_LIBS="$(SLOW_LIBS)" SLEWS_TILE_LIB=$(SLEWS_TILE_LIB) \
-  SLEWS_ODB=$(SLEWS_UNIT_BUILD)/final.odb SLEWS_SPEF=$(SLEWS_UNIT_RUN)/parasitics/SS.spef \
+  SLEWS_ODB=$(SLEWS_UNIT_BUILD)/final.odb SLEWS_SPEF=$(2) \
   SLEWS_SDC=constraints/$(UNIT_TOP).func.sdc SDC_SCAN_FREE=1 SLEWS_TILE_MASTER=$(UNIT_TILE_MASTER) \
-  SLEWS_TILE_COUNT=$(UNIT_TILE_COUNT) SLEWS_GROUPS='$(1)' SLEWS_STEP=5 \
-  SLEWS_SOURCE='the sign-off run $(notdir $(abspath $(SLEWS_UNIT_RUN)))' SLEWS_OUT=$(2)
+  SLEWS_TILE_COUNT=$(UNIT_TILE_COUNT) SLEWS_GROUPS='$(1)' SLEWS_STEP=$(SLEWS_STEP) \
+  SLEWS_SOURCE='$(3)' SLEWS_OUT=$(4)
 
 .PHONY: tile-pin-slews tile-pin-slews-selftest
-tile-pin-slews:
-	@mkdir -p $(SLEWS_BUILD)
-	@echo "input slews at the tile pins of $(SLEWS_UNIT_RUN)"
-	@$(call tile_pin_slews,$(SLEWS_GROUPS),$(SLEWS_TABLE)) \
+tile-pin-slews: $(SLEWS_TABLE)
+
+# Extract the routed top
+$(SLEWS_BUILD)/unit_extraction.stamp: $(SLEWS_UNIT_BUILD)/final.odb FORCE
+	$(call stage_stamp,$(SLEWS_UNIT_BUILD)/final.def $(UNIT_TILE_LEF) scripts/slews_extraction.tcl,$(SLEWS_EXTRACTION_SETTINGS))
+
+$(SLEWS_UNIT_SPEF): $(SLEWS_BUILD)/unit_extraction.stamp
+	@echo "extraction of $(UNIT_TOP) for the tile's input slews"
+	$(call slews_extract,$(SLEWS_UNIT_BUILD)/final.def,$(UNIT_TILE_LEF),$@,$(SLEWS_BUILD)/$(UNIT_TOP)_extraction.log)
+	@tail -n 1 $(SLEWS_BUILD)/$(UNIT_TOP)_extraction.log
+
+# Measure the slews at the tile pins
+$(SLEWS_BUILD)/tile_slews.stamp: $(SLEWS_UNIT_SPEF) FORCE
+	$(call stage_stamp,$(SLEWS_UNIT_BUILD)/final.odb $(SLEWS_UNIT_SPEF) $(SLEWS_TILE_LIB) constraints/$(UNIT_TOP).func.sdc \
+	  scripts/tile_pin_slews.tcl,SLEWS_GROUPS SLEWS_STEP SLOW_LIBS UNIT_TILE_MASTER UNIT_TILE_COUNT)
+
+$(SLEWS_TABLE): $(SLEWS_BUILD)/tile_slews.stamp
+	@echo "input slews at the tile pins of $(UNIT_TOP)"
+	@$(call tile_pin_slews,$(SLEWS_GROUPS),$(SLEWS_UNIT_SPEF),$(SLEWS_UNIT_BUILD)/final.def,$@) \
 	  $(call run_unit_layout,scripts/tile_pin_slews.tcl,$(SLEWS_BUILD)/tile_pin_slews.log)
 	@grep "^tile pin slews:" $(SLEWS_BUILD)/tile_pin_slews.log
 
 # Show that the measurement fails on a group that matches no pin
 SLEWS_BAD_GROUP := load_a_* lane_*
-tile-pin-slews-selftest:
+tile-pin-slews-selftest: $(SLEWS_UNIT_SPEF)
 	@mkdir -p $(SLEWS_BUILD)
 	@rm -f $(SLEWS_BUILD)/selftest.tcl
-	@if $(call tile_pin_slews,$(SLEWS_BAD_GROUP),$(SLEWS_BUILD)/selftest.tcl) \
+	@if $(call tile_pin_slews,$(SLEWS_BAD_GROUP),$(SLEWS_UNIT_SPEF),$(SLEWS_UNIT_BUILD)/final.def,$(SLEWS_BUILD)/selftest.tcl) \
 	    $(call run_unit_layout_status,scripts/tile_pin_slews.tcl,$(SLEWS_BUILD)/selftest.log); then \
 	  tail -n 5 $(SLEWS_BUILD)/selftest.log; echo "the slew measurement passed a group without pins"; exit 1; fi
 	@grep "lane_\* matches no input pin" $(SLEWS_BUILD)/selftest.log \
@@ -494,42 +561,76 @@ tile-pin-slews-selftest:
 	@test ! -e $(SLEWS_BUILD)/selftest.tcl || { echo "the slew measurement wrote a table"; exit 1; }
 	@echo "the slew measurement fails on a group without pins as expected"
 
-# Show that the committed table still gives the routed unit's slews
-.PHONY: check-tile-slews
-check-tile-slews:
-	$(MAKE) tile-pin-slews SLEWS_TABLE=$(SLEWS_BUILD)/current.tcl
-	@diff -I '^#' $(SLEWS_TABLE) $(SLEWS_BUILD)/current.tcl \
-	  || { echo "$(SLEWS_TABLE) is stale: run make tile-pin-slews"; exit 1; }
-	@echo "$(SLEWS_TABLE) gives the routed unit's slews"
+# Slews with the top's sign-off extraction
+# The checks below run after the whole runs and read the extraction of
+# SLEWS_UNIT_RUN, by default the top's last whole run.
+SLEWS_UNIT_RUN ?= $(UNIT_SIGNOFF_RUN)
+SLEWS_SIGNOFF_BUILD := $(SLEWS_BUILD)/signoff
+SLEWS_SIGNOFF_TABLE := $(SLEWS_SIGNOFF_BUILD)/tile_slews_$(GRADE).tcl
+
+.PHONY: tile-pin-slews-signoff check-tile-slews
+tile-pin-slews-signoff:
+	@mkdir -p $(SLEWS_SIGNOFF_BUILD)
+	@[ -s $(SLEWS_UNIT_RUN)/parasitics/SS.spef ] \
+	  || { echo "$(SLEWS_UNIT_RUN) holds no SS extraction: run the top's sign-off first"; exit 1; }
+	@echo "input slews at the tile pins of $(SLEWS_UNIT_RUN)"
+	@$(call tile_pin_slews,$(SLEWS_GROUPS),$(SLEWS_UNIT_RUN)/parasitics/SS.spef,the sign-off run $(notdir $(abspath $(SLEWS_UNIT_RUN))),$(SLEWS_SIGNOFF_TABLE)) \
+	  $(call run_unit_layout,scripts/tile_pin_slews.tcl,$(SLEWS_SIGNOFF_BUILD)/tile_pin_slews.log)
+	@grep "^tile pin slews:" $(SLEWS_SIGNOFF_BUILD)/tile_pin_slews.log
+
+# Show that the table gives the slews of sign-off's extraction
+check-tile-slews: $(SLEWS_TABLE) tile-pin-slews-signoff
+	@diff -I '^#' $(SLEWS_TABLE) $(SLEWS_SIGNOFF_TABLE) \
+	  || { echo "$(SLEWS_TABLE) differs from the slews of $(SLEWS_UNIT_RUN)"; exit 1; }
+	@echo "$(SLEWS_TABLE) gives the slews of $(SLEWS_UNIT_RUN)"
 
 # Tile input slew charges
 # Sign-off reads each mode's input budgets again from
 # constraints/vix_tile.MODE.slews.sdc, raised by the setup slack that the
-# measured slews cost on the routed tile. The costs are taken at SS with
-# the tile's sign-off extraction. Point CHARGES_TILE_RUN at another sign-off
-# run of the same layout to use its extraction.
-CHARGES_TILE_RUN ?= $(TILE_SIGNOFF_RUN)
+# measured slews cost on the routed tile. The costs are taken at SS on the
+# tile's own extraction, and are measured again whenever the routed tile or
+# the slews table changes.
 CHARGES_GROUPS := load_a_valid load_a_data* load_b_valid load_b_data* store_ready seg_* rst_n scan_en scan_in* test_mode
 CHARGES_UNTIMED := test_mode scan_en
 CHARGES_MODES := func shift
-CHARGES_TABLE := constraints/tile_slew_charges_$(GRADE).tcl
-CHARGES_BUILD := $(BUILD)/slews/charges
+CHARGES_SDCS := $(foreach mode,$(CHARGES_MODES),constraints/$(TILE_TOP).$(mode).sdc) constraints/$(TILE_TOP).context.sdc
+CHARGES_TABLE := $(SLEWS_BUILD)/tile_slew_charges_$(GRADE).tcl
+CHARGES_BUILD := $(SLEWS_BUILD)/charges
+CHARGES_TILE_SPEF := $(SLEWS_BUILD)/$(TILE_TOP)_SS.spef
 
-# $(call tile_slew_charges,MODE,CORNER,PHASE,GROUPS,UNTIMED,EXTRA_SDC)
-tile_slew_charges = VIX_GRADE=$(GRADE) SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 \
+# $(call tile_slew_charges,MODE,CORNER,PHASE,GROUPS,UNTIMED,EXTRA_SDC,SPEF,SOURCE,SLEWS,FOLDER)
+tile_slew_charges = VIX_GRADE=$(GRADE) SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=1 \
   CHARGES_MODE=$(1) CHARGES_CORNER=$(2) CHARGES_PHASE=$(3) CHARGES_GROUPS='$(4)' CHARGES_UNTIMED='$(5)' \
   CHARGES_LIBS="$(if $(filter FF,$(2)),$(FAST_LIBS),$(SLOW_LIBS))" CHARGES_ODB=$(TILE_BUILD)/final.odb \
-  CHARGES_SPEF=$(CHARGES_TILE_RUN)/parasitics/$(2).spef CHARGES_SOURCE='the sign-off run $(notdir $(abspath $(CHARGES_TILE_RUN)))' \
+  CHARGES_SPEF=$(7) CHARGES_SOURCE='$(8)' \
   CHARGES_SDCS='constraints/$(TILE_TOP).$(1).sdc constraints/$(TILE_TOP).context.sdc $(6)' \
-  CHARGES_SLEWS=$(SLEWS_TABLE) CHARGES_STEP=1 CHARGES_TABLE=$(CHARGES_BUILD)/$(1)_$(2).tsv
+  CHARGES_SLEWS=$(9) CHARGES_STEP=1 CHARGES_TABLE=$(10)/$(1)_$(2).tsv
 
-# $(call charges_measure,MODE,CORNER)
-charges_measure = $(call tile_slew_charges,$(1),$(2),measure,$(CHARGES_GROUPS),$(CHARGES_UNTIMED))
+# On the tile's own extraction at SS
+# $(call charges_own,MODE,PHASE,GROUPS,UNTIMED,EXTRA_SDC)
+charges_own = $(call tile_slew_charges,$(1),SS,$(2),$(3),$(4),$(5),$(CHARGES_TILE_SPEF),$(TILE_BUILD)/final.def,$(SLEWS_TABLE),$(CHARGES_BUILD))
 
 .PHONY: tile-slew-charges tile-slew-charges-check tile-slew-charges-selftest
-tile-slew-charges:
+tile-slew-charges: $(CHARGES_TABLE)
+
+# Extract the routed tile
+$(SLEWS_BUILD)/tile_extraction.stamp: $(TILE_BUILD)/final.odb FORCE
+	$(call stage_stamp,$(TILE_BUILD)/final.def scripts/slews_extraction.tcl,$(SLEWS_EXTRACTION_SETTINGS))
+
+$(CHARGES_TILE_SPEF): $(SLEWS_BUILD)/tile_extraction.stamp
+	@echo "extraction of $(TILE_TOP) for its input slew charges"
+	$(call slews_extract,$(TILE_BUILD)/final.def,,$@,$(SLEWS_BUILD)/$(TILE_TOP)_extraction.log)
+	@tail -n 1 $(SLEWS_BUILD)/$(TILE_TOP)_extraction.log
+
+# Charge each group the cost of its slews
+$(SLEWS_BUILD)/charges.stamp: $(CHARGES_TILE_SPEF) $(SLEWS_TABLE) FORCE
+	$(call stage_stamp,$(TILE_BUILD)/final.odb $(CHARGES_TILE_SPEF) $(SLEWS_TABLE) $(CHARGES_SDCS) \
+	  scripts/tile_slew_charges.tcl,CHARGES_GROUPS CHARGES_UNTIMED CHARGES_MODES SLOW_LIBS)
+
+$(CHARGES_TABLE): $(SLEWS_BUILD)/charges.stamp
 	@mkdir -p $(CHARGES_BUILD)
-	@$(foreach mode,$(CHARGES_MODES),$(call charges_measure,$(mode),SS) CHARGES_OUT=$(CHARGES_BUILD)/$(mode).tcl \
+	@$(foreach mode,$(CHARGES_MODES),$(call charges_own,$(mode),measure,$(CHARGES_GROUPS),$(CHARGES_UNTIMED)) \
+	  CHARGES_OUT=$(CHARGES_BUILD)/$(mode).tcl \
 	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/$(mode)_SS_measure.log) \
 	  && grep "^tile slew charges" $(CHARGES_BUILD)/$(mode)_SS_measure.log;)
 	@{ echo "# Tile input slew charges"; \
@@ -537,45 +638,78 @@ tile-slew-charges:
 	  echo "#"; \
 	  echo "# Setup slack in ps that the slews of $(SLEWS_TABLE) cost each group"; \
 	  echo "# of input ports, read by constraints/$(TILE_TOP).MODE.slews.sdc."; \
-	  for mode in $(CHARGES_MODES); do echo; cat $(CHARGES_BUILD)/$$mode.tcl; done; } > $(CHARGES_TABLE).new
-	@mv $(CHARGES_TABLE).new $(CHARGES_TABLE)
-	@echo "wrote $(CHARGES_TABLE)"
+	  for mode in $(CHARGES_MODES); do echo; cat $(CHARGES_BUILD)/$$mode.tcl; done; } > $@.new
+	@mv $@.new $@
+	@echo "wrote $@"
 
 # Show that each charged slack is at or below the slack with the slews assigned
-tile-slew-charges-check:
-	@mkdir -p $(CHARGES_BUILD)
-	@$(foreach corner,SS FF,$(foreach mode,$(CHARGES_MODES),$(call charges_measure,$(mode),$(corner)) \
-	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/$(mode)_$(corner)_measure.log) \
-	  && $(call tile_slew_charges,$(mode),$(corner),check,$(CHARGES_GROUPS),$(CHARGES_UNTIMED),constraints/$(TILE_TOP).$(mode).slews.sdc) \
-	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/$(mode)_$(corner)_check.log) \
-	  && grep "^tile slew charges" $(CHARGES_BUILD)/$(mode)_$(corner)_check.log;))
+# The check reads the tile's sign-off extraction at SS and FF, from
+# CHARGES_TILE_RUN, and the slews that the top's sign-off extraction gives.
+CHARGES_TILE_RUN ?= $(TILE_SIGNOFF_RUN)
+CHARGES_SIGNOFF_BUILD := $(SLEWS_SIGNOFF_BUILD)/charges
+CHARGES_TILE_RUN_NAME = the sign-off run $(notdir $(abspath $(CHARGES_TILE_RUN)))
+
+# $(call charges_signoff,MODE,CORNER,PHASE,EXTRA_SDC)
+charges_signoff = $(call tile_slew_charges,$(1),$(2),$(3),$(CHARGES_GROUPS),$(CHARGES_UNTIMED),$(4),$(CHARGES_TILE_RUN)/parasitics/$(2).spef,$(CHARGES_TILE_RUN_NAME),$(SLEWS_SIGNOFF_TABLE),$(CHARGES_SIGNOFF_BUILD))
+
+tile-slew-charges-check: $(CHARGES_TABLE) tile-pin-slews-signoff
+	@mkdir -p $(CHARGES_SIGNOFF_BUILD)
+	@for corner in SS FF; do [ -s $(CHARGES_TILE_RUN)/parasitics/$$corner.spef ] \
+	  || { echo "$(CHARGES_TILE_RUN) holds no $$corner extraction: run the tile's sign-off first"; exit 1; }; done
+	@$(foreach corner,SS FF,$(foreach mode,$(CHARGES_MODES),$(call charges_signoff,$(mode),$(corner),measure,) \
+	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_SIGNOFF_BUILD)/$(mode)_$(corner)_measure.log) \
+	  && $(call charges_signoff,$(mode),$(corner),check,constraints/$(TILE_TOP).$(mode).slews.sdc) \
+	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_SIGNOFF_BUILD)/$(mode)_$(corner)_check.log) \
+	  && grep "^tile slew charges" $(CHARGES_SIGNOFF_BUILD)/$(mode)_$(corner)_check.log;))
 
 # Show that the charges fail on a group without ports and on a lost path,
 # and that the check fails without the charges
 CHARGES_BAD_GROUP := load_a_valid lane_*
-tile-slew-charges-selftest:
+tile-slew-charges-selftest: $(CHARGES_TILE_SPEF) $(SLEWS_TABLE)
 	@mkdir -p $(CHARGES_BUILD)
 	@rm -f $(CHARGES_BUILD)/selftest.tcl
-	@if $(call tile_slew_charges,func,SS,measure,$(CHARGES_BAD_GROUP),) CHARGES_OUT=$(CHARGES_BUILD)/selftest.tcl \
+	@if $(call charges_own,func,measure,$(CHARGES_BAD_GROUP),) CHARGES_OUT=$(CHARGES_BUILD)/selftest.tcl \
 	    $(call run_unit_layout_status,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/selftest_group.log); then \
 	  tail -n 5 $(CHARGES_BUILD)/selftest_group.log; echo "the charges passed a group without ports"; exit 1; fi
 	@grep "lane_\* matches no input port" $(CHARGES_BUILD)/selftest_group.log \
 	  || { tail -n 20 $(CHARGES_BUILD)/selftest_group.log; echo "the charges failed for another cause"; exit 1; }
 	@echo "the charges fail on a group without ports as expected"
-	@if $(call tile_slew_charges,func,SS,measure,$(CHARGES_GROUPS),scan_en) CHARGES_OUT=$(CHARGES_BUILD)/selftest.tcl \
+	@if $(call charges_own,func,measure,$(CHARGES_GROUPS),scan_en) CHARGES_OUT=$(CHARGES_BUILD)/selftest.tcl \
 	    $(call run_unit_layout_status,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/selftest_path.log); then \
 	  tail -n 5 $(CHARGES_BUILD)/selftest_path.log; echo "the charges passed a port without paths"; exit 1; fi
 	@grep "no rise path from test_mode" $(CHARGES_BUILD)/selftest_path.log \
 	  || { tail -n 20 $(CHARGES_BUILD)/selftest_path.log; echo "the charges failed for another cause"; exit 1; }
 	@echo "the charges fail on a port without paths as expected"
 	@test ! -e $(CHARGES_BUILD)/selftest.tcl || { echo "the charges were written"; exit 1; }
-	@$(call charges_measure,func,SS) $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/func_SS_measure.log)
-	@if $(call tile_slew_charges,func,SS,check,$(CHARGES_GROUPS),$(CHARGES_UNTIMED),) \
+	@$(call charges_own,func,measure,$(CHARGES_GROUPS),$(CHARGES_UNTIMED)) \
+	  $(call run_unit_layout,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/func_SS_measure.log)
+	@if $(call charges_own,func,check,$(CHARGES_GROUPS),$(CHARGES_UNTIMED),) \
 	    $(call run_unit_layout_status,scripts/tile_slew_charges.tcl,$(CHARGES_BUILD)/selftest_check.log); then \
 	  tail -n 5 $(CHARGES_BUILD)/selftest_check.log; echo "the check passed the tile without charges"; exit 1; fi
 	@grep "time some ports more easily" $(CHARGES_BUILD)/selftest_check.log \
 	  || { tail -n 20 $(CHARGES_BUILD)/selftest_check.log; echo "the check failed for another cause"; exit 1; }
 	@echo "the check fails on the tile without charges as expected"
+
+# Tile slew allowance
+# The tile's layout repairs against the grade's allowance, because the
+# charges are measured on the layout that it builds, so every charge
+# measured on the routed levels must stay within the allowance.
+CHECK_SLEW_ALLOWANCE = $(PYTHON) scripts/check_slew_allowance.py --allowance $(TILE_SLEW_ALLOWANCE)
+.PHONY: check-tile-slew-allowance check-tile-slew-allowance-selftest
+check-tile-slew-allowance: $(CHARGES_TABLE) scripts/check_slew_allowance.py $(TILE_SLEW_ALLOWANCE)
+	$(CHECK_SLEW_ALLOWANCE) --charges $(CHARGES_TABLE)
+
+# Show that the check fails on a charge 1 ps over the allowance
+ALLOWANCE_BAD := $(SLEWS_BUILD)/allowance_selftest.tcl
+check-tile-slew-allowance-selftest: scripts/check_slew_allowance.py $(TILE_SLEW_ALLOWANCE)
+	@mkdir -p $(SLEWS_BUILD)
+	@awk '/^set tile_slew_charges\(func\)/ { mode = 1 } /^}/ { mode = 0 } \
+	  mode && $$1 == "load_b_data*" { $$2 = $$2 + 1 } { print }' $(TILE_SLEW_ALLOWANCE) > $(ALLOWANCE_BAD)
+	@if $(CHECK_SLEW_ALLOWANCE) --charges $(ALLOWANCE_BAD) > $(SLEWS_BUILD)/allowance_selftest.log 2>&1; then \
+	  cat $(SLEWS_BUILD)/allowance_selftest.log; echo "the allowance check passed a charge over the allowance"; exit 1; fi
+	@grep "^FAIL func load_b_data\*: measured" $(SLEWS_BUILD)/allowance_selftest.log \
+	  || { cat $(SLEWS_BUILD)/allowance_selftest.log; echo "the allowance check failed for another cause"; exit 1; }
+	@echo "the allowance check fails on a charge 1 ps over the allowance as expected"
 
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
@@ -646,16 +780,18 @@ ir-image: ir-maps
 # Sign-off of both levels and the project's own checks
 # Each whole run empties its own folder under build/signoff, so the levels
 # run one after the other, the tile first, since the top's run reads its
-# verdict.
+# verdict. The tile's run reads the input slew charges in build/slews, so
+# they are brought up to date first.
 # SIGNOFF_FLAGS passes --record or --release to every whole run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: tile unit check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
+signoff: tile unit tile-pin-slews tile-slew-charges check-tile-slew-allowance check-tile-slew-allowance-selftest check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
   cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
-  eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest
-	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
+  eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest \
+  check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
-	$(MAKE) check-tile-slews tile-pin-slews-selftest
+	$(MAKE) check-tile-slews tile-pin-slews-selftest slews-extraction-selftest
 	$(MAKE) tile-slew-charges-check tile-slew-charges-selftest
 	$(MAKE) ir-maps
 	$(MAKE) ir-maps-selftest
@@ -669,3 +805,5 @@ include eco/metal.mk
 include flow/views.mk
 include flow/release_views.mk
 include flow/timing_reports.mk
+include flow/spares.mk
+include flow/spare_reach.mk

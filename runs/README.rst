@@ -467,6 +467,33 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,095 (tile), 3,040 (top without tiles)
+   * - ``tile-slews-1``
+     - tile and top
+     - the input slews table and charges as make stages in build/slews, on an extraction of each routed DEF that equals sign-off's; on release 2.0's layouts both equal the removed committed files, the checks against the release's whole runs pass, a second make does nothing and a changed DEF reruns them
+     - +32.9 (tile, sdc and slack alone)
+     - 0
+     - +8.4 (tile, FF)
+     - --
+     - --
+     - --
+   * - ``unit-spares-1``
+     - top
+     - release 2.1's spare stage on release 2.0's placement, through the final layout: 58 clusters, 128.5 um2, every site within 9.10 um (control) and 17.77 um (spine), scan flush, four-state runs, clock checks and flat timing passed
+     - +52.7 (top), +38.8 (flat)
+     - 0
+     - +13.3 (top), +5.3 (flat, FF)
+     - 0
+     - 0
+     - 3,189 (top without tiles)
+   * - ``spare-reach-1``
+     - tile and top
+     - class slacks on release 2.0's layouts with sign-off's SS extraction, and 180 trials of one spare gate at 2 to 20 um: an added SLVT gate costs 12.4 ps + 1.62 ps/um in the tile, an RVT one 26.4 + 2.04 in the tile and 34.0 + 2.54 in the top
+     - +32.8 (tile), +59.7 (top)
+     - --
+     - --
+     - --
+     - 0 (trial routes)
+     - --
    * - ``metal-trial-1``
      - tile and top
      - a spare buffer put in series in metal alone on the release 2.1 tile and on stand-in spares in release 2.0's tile and top, every other net held as special wiring: 0 cells added, removed, resized or moved, 3 nets rerouted, no other net moved, frozen, equiv, placement, routing, drc and lvs passed, flat timing closed
