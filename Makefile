@@ -801,9 +801,9 @@ signoff: tile unit tile-pin-slews tile-slew-charges check-tile-slew-allowance ch
 	$(MAKE) workload-power workload-power-selftest
 include scripts/workload_power.mk
 include eco/eco.mk
-include eco/metal.mk
 include flow/views.mk
 include flow/release_views.mk
 include flow/timing_reports.mk
 include flow/spares.mk
 include flow/spare_reach.mk
+include eco/metal.mk

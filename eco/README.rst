@@ -167,7 +167,9 @@ File                        Step
 ==========================  ========================================================
 
 The level's own ``final.tcl`` then writes ``final.odb``, ``final.def``,
-``final.v`` and ``final.spef`` from ``2_route.odb``.
+``final.v`` and ``final.spef`` from ``2_route.odb``. The top's also checks
+every spare against the base's spare table, which the first stage copies as
+``spares.tsv``.
 
 Making a change
 ~~~~~~~~~~~~~~~
@@ -243,11 +245,11 @@ Base digest
 
 Masks made for another base would not fit the wafers, so the first stage
 compares the copied start with the release's committed digest of its base
-layers, by ``scripts/base_digest.py compare DIGEST DEF``, and stops on any
-difference. ``METAL_TILE_DIGEST`` and ``METAL_UNIT_DIGEST`` name the digests.
-While the script is missing from the branch the stage fails, unless
-``METAL_DIGEST=unchecked`` is given, and then it says that the digest was not
-compared.
+layers (``doc/handoff/vix_tile_base.tsv`` and ``vix_unit_base.tsv``) by
+``scripts/base_digest.py compare``, and stops on any difference.
+``METAL_TILE_DIGEST`` and ``METAL_UNIT_DIGEST`` name other digests. A trial
+on a stand-in layout, which no digest covers, can set
+``METAL_DIGEST=unchecked``, and the stage then says that it compared nothing.
 
 Holding the other nets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -22,18 +22,19 @@ export METAL_CHANGE METAL_SPARE METAL_REACH_UM METAL_MIN_SETUP_PS
 
 # Base digest
 # The start of every change must equal the release's committed base
-# layers. The comparison is scripts/base_digest.py's, and the stage fails
-# while that script is missing, unless METAL_DIGEST=unchecked lets a trial
-# go on without it.
-METAL_DIGEST_SCRIPT := scripts/base_digest.py
-METAL_TILE_DIGEST ?= flow/tile/base_digest.txt
-METAL_UNIT_DIGEST ?= flow/unit/base_digest.txt
+# layers, and the first stage stops on any difference. A trial on a
+# stand-in layout, which no digest covers, can set METAL_DIGEST=unchecked,
+# and the stage then says that it compared nothing.
+METAL_TILE_DIGEST ?= $(TILE_BASE_DIGEST)
+METAL_UNIT_DIGEST ?= $(UNIT_BASE_DIGEST)
+METAL_TILE_LEFS := $(TECH_LEF) $(CELL_LEFS)
+METAL_UNIT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(METAL_TILE_BASE)/views/$(TILE_TOP).lef
 METAL_DIGEST ?= checked
 
 # Settings of each level's layout scripts
-METAL_TILE_SETTINGS := METAL_LEVEL=tile METAL_OUT=$(METAL_TILE) METAL_SDC=$(TILE_SDC) \
-  METAL_SIGNAL_LAYERS=$(SIGNAL_LAYERS) METAL_CLOCK_LAYERS=$(CLOCK_LAYERS) METAL_FILL_CELLS='$(FILL_CELLS)' \
-  METAL_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+METAL_TILE_SETTINGS := METAL_LEVEL=tile METAL_OUT=$(METAL_TILE) METAL_SDC='$(TILE_SDC) $(TILE_SLEWS_SDC)' \
+  TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) METAL_SIGNAL_LAYERS=$(SIGNAL_LAYERS) METAL_CLOCK_LAYERS=$(CLOCK_LAYERS) \
+  METAL_FILL_CELLS='$(FILL_CELLS)' METAL_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 METAL_UNIT_TILE_VIEWS := UNIT_TILE_LEF=$(METAL_TILE_BASE)/views/$(TILE_TOP).lef \
   UNIT_TILE_LIB=$(METAL_TILE_BASE)/views/$(TILE_TOP)_SS.lib UNIT_TILE_FAST_LIB=$(METAL_TILE_BASE)/views/$(TILE_TOP)_FF.lib
 METAL_UNIT_SETTINGS := METAL_LEVEL=unit METAL_OUT=$(METAL_UNIT) METAL_SDC=$(UNIT_SDC) \
@@ -42,7 +43,7 @@ METAL_UNIT_SETTINGS := METAL_LEVEL=unit METAL_OUT=$(METAL_UNIT) METAL_SDC=$(UNIT
 METAL_SIGNOFF_ENV := SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1
 
 # Stages of one level
-# $(call metal_level,LEVEL,TOP,OUT,BASE,SETTINGS,RUNNER,BUILD_VARIABLE,FINAL_SOURCE_VARIABLE,DIGEST)
+# $(call metal_level,LEVEL,TOP,OUT,BASE,SETTINGS,RUNNER,BUILD_VARIABLE,FINAL_SOURCE_VARIABLE,DIGEST,LEFS)
 define metal_level
 .PHONY: metal-$(1) metal-start-$(1) metal-edit-$(1) metal-route-$(1) metal-final-$(1)
 .PHONY: metal-nets-$(1) metal-slack-$(1) metal-flat-$(1) metal-signoff-$(1)
@@ -53,17 +54,17 @@ metal-route-$(1): $(3)/2_route.odb
 metal-final-$(1): $(3)/final.odb
 
 # Copy the base and compare it with the committed digest
+# The spare table goes beside the copy, where the top's final stage checks
+# every spare against it.
 $(3)/start.odb: $(addprefix $(4)/,$(METAL_BASE_FILES))
 	@mkdir -p $(3)
 	@for file in $(METAL_BASE_FILES); do cp $(4)/$$$$file $(3)/start.$$$${file#final.}; done
-	@if [ -f $(METAL_DIGEST_SCRIPT) ]; then \
-	  $(PYTHON) $(METAL_DIGEST_SCRIPT) compare $(9) $(3)/start.def || { rm -f $$@; exit 1; }; \
-	elif [ "$(METAL_DIGEST)" = unchecked ]; then \
-	  echo "metal start: $(METAL_DIGEST_SCRIPT) is missing, base digest NOT compared (METAL_DIGEST=unchecked)"; \
-	else \
-	  rm -f $$@; echo "metal start: $(METAL_DIGEST_SCRIPT) is missing, so the start cannot be compared with $(9);" \
-	    "set METAL_DIGEST=unchecked to run a trial without it"; exit 1; fi
+	@if [ -f $(4)/spares.tsv ]; then cp $(4)/spares.tsv $(3)/spares.tsv; else rm -f $(3)/spares.tsv; fi
 	@echo "metal start: $(4)/final.* copied to $(3)/start.*"
+	@if [ "$(METAL_DIGEST)" = unchecked ]; then \
+	  echo "metal start: base digest NOT compared (METAL_DIGEST=unchecked)"; \
+	else \
+	  $$(call compare_base,$(10),$(9),$(3)/start.def) || { rm -f $$@; exit 1; }; fi
 
 # Edit the start
 $(3)/1_edit.odb: $(3)/start.odb $(METAL_CHANGE) eco/metal_edit.tcl eco/metal_session.tcl
@@ -108,8 +109,8 @@ metal-slack-$(1): $(3)/final.odb eco/metal_slack.tcl
 	  && grep -E "^metal slack: " $(3)/slack_$$(step).log &&) true
 endef
 
-$(eval $(call metal_level,tile,$(TILE_TOP),$(METAL_TILE),$(METAL_TILE_BASE),$(METAL_TILE_SETTINGS),run_layout,TILE_BUILD,FINAL_SOURCE,$(METAL_TILE_DIGEST)))
-$(eval $(call metal_level,unit,$(UNIT_TOP),$(METAL_UNIT),$(METAL_UNIT_BASE),$(METAL_UNIT_SETTINGS),run_unit_layout,UNIT_BUILD,UNIT_FINAL_SOURCE,$(METAL_UNIT_DIGEST)))
+$(eval $(call metal_level,tile,$(TILE_TOP),$(METAL_TILE),$(METAL_TILE_BASE),$(METAL_TILE_SETTINGS),run_layout,TILE_BUILD,FINAL_SOURCE,$(METAL_TILE_DIGEST),$(METAL_TILE_LEFS)))
+$(eval $(call metal_level,unit,$(UNIT_TOP),$(METAL_UNIT),$(METAL_UNIT_BASE),$(METAL_UNIT_SETTINGS),run_unit_layout,UNIT_BUILD,UNIT_FINAL_SOURCE,$(METAL_UNIT_DIGEST),$(METAL_UNIT_LEFS)))
 
 # Flat timing of the changed level with the other level's base
 # The flat view alone is timed, at SS and FF in both modes, first with both
@@ -172,17 +173,18 @@ $(METAL_UNIT)/final.gds: $(METAL_UNIT)/final.odb scripts/unit_stream_gds.py
 # that a trial on another build can point them there. Equivalence is proved
 # against the synthesized netlist that METAL_TILE_SYNTH or METAL_UNIT_SYNTH
 # holds.
+METAL_SIGNOFF_OUT ?= $(BUILD)/so-metal
 METAL_TILE_SYNTH ?= $(SYNTH_BUILD)
 METAL_UNIT_SYNTH ?= $(UNIT_SYNTH_BUILD)
 METAL_TILE_GROUPS ?= frozen,equiv,placement,routing,drc,lvs
 METAL_UNIT_GROUPS ?= frozen,equiv,placement,routing,drc,lvs
 metal-signoff-tile: $(METAL_TILE)/final.gds
 	$(METAL_SIGNOFF_ENV) signoff run signoff/$(TILE_TOP)_$(GRADE)_metal.toml -D metal=$(METAL_TILE) \
-	  -D synth=$(METAL_TILE_SYNTH) --only $(METAL_TILE_GROUPS) --out $(BUILD)/so-metal-tile
+	  -D synth=$(METAL_TILE_SYNTH) --only $(METAL_TILE_GROUPS) --out $(METAL_SIGNOFF_OUT)-tile
 
 metal-signoff-unit: $(METAL_UNIT)/final.gds
 	$(METAL_SIGNOFF_ENV) signoff run signoff/$(UNIT_TOP)_$(GRADE)_metal.toml -D metal=$(METAL_UNIT) \
-	  -D synth=$(METAL_UNIT_SYNTH) -D tile=$(METAL_TILE_BASE) --only $(METAL_UNIT_GROUPS) --out $(BUILD)/so-metal-unit
+	  -D synth=$(METAL_UNIT_SYNTH) -D tile=$(METAL_TILE_BASE) --only $(METAL_UNIT_GROUPS) --out $(METAL_SIGNOFF_OUT)-unit
 
 # Stand-in spare for a trial on a layout without spares
 # It replaces fillers near a point with a tie cell and a buffer, named as a

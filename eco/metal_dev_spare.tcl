@@ -94,6 +94,16 @@ if {$violations > 0} {
   error "metal dev: the route is not clean"
 }
 
+# Write the spare table that the later stages check the spares against
+set table [open $::env(METAL_DEV_OUT)/spares.tsv w]
+puts $table [join {name master x_um y_um orient clock} "\t"]
+foreach inst [list $tie $buffer] {
+  lassign [$inst getLocation] x y
+  puts $table [join [list [$inst getName] [[$inst getMaster] getName] [format %.3f [expr {double($x) / $units}]] \
+    [format %.3f [expr {double($y) / $units}]] [$inst getOrient] -] "\t"]
+}
+close $table
+
 # Fill what the two cells left open and write the checkpoint
 filler_placement $::env(METAL_FILL_CELLS)
 global_connect

@@ -17,7 +17,9 @@ proc metal::read_corners {} {
     read_liberty -corner fast $::env(UNIT_TILE_FAST_LIB)
   }
   set ::clock_tree_built 1
-  read_sdc $::env(METAL_SDC)
+  foreach sdc $::env(METAL_SDC) {
+    read_sdc $sdc
+  }
   set_propagated_clock [all_clocks]
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(METAL_SIGNAL_LAYERS) -clock $::env(METAL_CLOCK_LAYERS)
