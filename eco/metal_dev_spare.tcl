@@ -17,6 +17,11 @@ if {$tie_master eq "NULL" || $buffer_master eq "NULL"} {
   error "metal dev: no master $::env(METAL_DEV_TIE) or $::env(METAL_DEV_BUFFER)"
 }
 set need [expr {[$tie_master getWidth] + [$buffer_master getWidth]}]
+foreach name [list $::env(METAL_DEV_CLUSTER)_tielo $::env(METAL_DEV_CLUSTER)_buf_0] {
+  if {[$block findInst $name] ne "NULL"} {
+    error "metal dev: $name exists already, so this layout has its own spares"
+  }
+}
 
 # Find the run of abutting fillers nearest the point that holds both cells
 set rows {}
