@@ -264,7 +264,7 @@ keeps its spacing to them. Only the changed nets' wires leave that session.
 They are merged into the edited database, not read back from the spliced
 DEF. A layout read from its DEF loses the pins that the router marks in each
 wire, and extraction then gives other parasitics to nets that did not change.
-On the trial's tile, a DEF read back changed the worst setup slack of the
+On release 2.0's tile, a DEF read back changed the worst setup slack of the
 final layout from +38.8 to +33.2 ps with no wire moved
 (``runs/metal-trial-1.rst``). The merged layout's DEF must still equal the
 spliced DEF byte for byte, which shows that the merge laid exactly the

@@ -496,10 +496,10 @@ run timed. Each run has a record beside this file.
      - --
    * - ``metal-trial-1``
      - tile and top
-     - a spare buffer put in series in metal alone on the release 2.1 tile and on stand-in spares in release 2.0's tile and top, every other net held as special wiring: 0 cells added, removed, resized or moved, 3 nets rerouted, no other net moved, frozen, equiv, placement, routing, drc and lvs passed, flat timing closed
-     - +54.6 (tile 2.1), +50.7 (top stand-in), +50.7 (flat, tile 2.1)
+     - a spare buffer put in series in metal alone on release 2.1's tile and top, starts matching the committed base digests, every other net held as special wiring: 0 cells added, removed, resized or moved, 3 nets rerouted and no other net moved on each level; frozen, equiv, placement, routing, drc and lvs passed, flat timing closed with no figure moved
+     - +26.6 (tile), +70.1 (top), +34.9 (flat)
      - 0
-     - +7.7 (tile 2.1), +16.2 (top stand-in), +7.7 (flat, FF)
+     - +8.2 (tile), +14.8 (top), +5.7 (flat, FF)
      - --
      - 0
      - --
