@@ -785,3 +785,4 @@ include flow/release_views.mk
 include flow/timing_reports.mk
 include flow/spares.mk
 include flow/spare_reach.mk
+include eco/metal.mk

@@ -494,3 +494,12 @@ run timed. Each run has a record beside this file.
      - --
      - 0 (trial routes)
      - --
+   * - ``metal-trial-1``
+     - tile and top
+     - a spare buffer put in series in metal alone on release 2.1's tile and top, starts matching the committed base digests, every other net held as special wiring: 0 cells added, removed, resized or moved, 3 nets rerouted and no other net moved on each level; frozen, equiv, placement, routing, drc and lvs passed, flat timing closed with no figure moved
+     - +26.6 (tile), +70.1 (top), +34.9 (flat)
+     - 0
+     - +8.2 (tile), +14.8 (top), +5.7 (flat, FF)
+     - --
+     - 0
+     - --
