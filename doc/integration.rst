@@ -130,6 +130,49 @@ in every pin shape and in the outline and origin (``make check-pins``,
   1.1: 1,516 and 1,485), but the flops on every chain and their order are
   new. Regenerate your test patterns.
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is release 2.0 with spare cells in both levels, the base for
+later fixes in the metal and via layers alone. The function, clock, pins,
+pin order, outlines, rows and bumps are release 2.0's. What changes for you:
+
+- Every view, since both levels were laid out again around the spares.
+  Rebuild the block's timing with them.
+- The scan chains hold the spare flops. The tile's chains hold 290 and 291
+  flops, the top's two ``clk`` chains 1,546 and 1,547 and its ``reg_clk``
+  chain 138 (release 2.0: 288 and 289, 1,500 and 1,501, and 114), and the
+  flops on every chain and their order are new. Regenerate your test
+  patterns.
+- Two hand-off tables per level in ``doc/handoff/``, described in its
+  ``README.rst``.
+
+The spare table (``vix_tile_spares.tsv``, ``vix_unit_spares.tsv``) lists every
+spare cell with its cell, threshold, clock and place. The tile holds 17
+clusters and the top 58, each with gates whose inputs sit on the cluster's
+TIELO and whose outputs are open, and scan flops that hang on their clock's
+tree and lie in a scan chain with their data input tied. A tile spare's place
+in the unit is its place in the tile transformed by the instance's origin and
+orientation, and a change in a tile is made once and appears in all eight
+instances.
+
+The base digest (``vix_tile_base.tsv``, ``vix_unit_base.tsv``) holds, row by
+row, a digest of every instance's name, cell, orientation and place, fill
+included. It fixes the base layers that go to masks. A change in metal
+starts from the layout that make rebuilds at the release's commit, and its
+first stage compares that start with the digest and stops on any
+difference, because metal masks made for another base would not fit the
+wafers. ``make signoff`` compares the rebuilt layouts with the digests too,
+and a rebuild from a clean checkout matched them at both levels
+(``base-rebuild-1``).
+
+A change in metal cuts a spare's inputs from its tie, connects them and its
+output in metal, and routes only the changed nets with every other net held
+as it was. ``eco/README.rst`` gives its stages and ``runs/metal-trial-1.rst``
+the trial made before the release. What changes for you after one: the GDS
+layers above the cells, the netlists, the SPEF and the timing views. The
+LEF abstract, the pins and the digest stay as they are.
+
 Timing models
 ~~~~~~~~~~~~~
 
