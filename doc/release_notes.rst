@@ -1,6 +1,71 @@
 fumarole-vix release notes
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in both levels, so that later
+fixes can be made in the metal and via layers alone. The function, RTL,
+testbench, model, grade, outlines, pins, pin order, rows and grid are
+release 2.0's. The spares exist only in the layouts and their netlists.
+
+==========================  ==================================================
+Item                        Change
+==========================  ==================================================
+Tile spares                 17 clusters of NAND2, NOR2, INV, BUF, AOI22,
+                            OAI22, XOR2 or XNOR2, a TIELO and one SDFH flop,
+                            19.6 um2 (0.58% of the core); SLVT gates in the
+                            nine over the frontier and match logic
+Top spares                  58 clusters with two flops each, 128.5 um2; 12
+                            over the register block on ``reg_clk``, stitched
+                            as pairs in its chain; SLVT gates in the three
+                            over the count collector
+Spare stage                 ``4_1_spares`` after global placement at both
+                            levels; every later stage checks the spares
+Spare check                 ``make check-spares``: kinds, thresholds, clocks,
+                            whole clusters, area, utilization and reach
+Hand-off tables             Spare tables and base digests of both levels in
+                            ``doc/handoff/``
+Changes in metal            Stages in ``eco/metal.mk``, tried on both levels
+                            (``runs/metal-trial-1.rst``)
+Tile layout                 Repairs the input paths against a fixed slew
+                            allowance, ``constraints/tile_slew_allowance_900.tcl``
+Slew table and charges      Make stages in ``build/slews`` on an extraction
+                            of each routed level, rebuilt when a layout
+                            changes
+Top hold margin             30 ps at global route, 28 ps after the tree
+Scan chains                 Tile 290 and 291 flops, top ``clk`` 1,546 and
+                            1,547, top ``reg_clk`` 138
+==========================  ==================================================
+
+``doc/plan.rst`` derives the reach of a change in metal from the measured
+slack of the tight paths and the measured cost of a spare gate, and places
+the clusters by it.
+
+Known limitations of release 2.1
+--------------------------------
+
+* Hold at FF is thinner than release 2.0's. The tile reads +7.4 ps in
+  sign-off's timing (release 2.0: +8.4 ps), because the spares and the
+  input repair take the room under the tile's utilization bound that more
+  hold buffers would need (``runs/tile-spares-1.rst``). Flat timing reads
+  the top's probe input ports at +3.6 ps at FF (release 2.0: +8.7 ps in the
+  tile), because it counts their budgets from the tiles' registers, which
+  arrive later than the top's own.
+* The worst frontier endpoints and the two staging ready registers cannot
+  pay for an added gate at any spacing that the tile's spare area allows. A
+  fault there can be fixed in metal only by replacing a gate with an SLVT
+  spare nearby, and otherwise needs new base layers (``doc/plan.rst``).
+* The tile's slew allowance steers repair only. The charges measured on the
+  final layouts exceed it by up to 6 ps on three groups, and sign-off
+  charges the measured values.
+* The trial change in metal moved no other net, and a plain incremental
+  route moved none either in those cases, so the trial does not show what
+  holding the other nets saves. The trial's equivalence covers functional
+  mode only, and its scan chains were not flushed.
+* Release 2.0's limitations on the input slew charges, the surviving
+  mutants and ``CYCLES`` still hold.
+
 Release 2.0
 -----------
 
@@ -126,9 +191,9 @@ Tile sign-off               Times the tile with 30 fF on every output, as
 Building releases
 -----------------
 
-Each release builds from its own commit. The head builds release 2.0, the
-900 MHz grade, instead: its RTL and testbench hold the ``CYCLES`` counter, and its
-constraints give ``clk`` a period of 1,111 ps. Check the release's commit out
+Each release builds from its own commit. The head builds release 2.1, the
+900 MHz grade with spare cells, instead: its RTL and testbench hold the
+``CYCLES`` counter, and its constraints give ``clk`` a period of 1,111 ps. Check the release's commit out
 into a clean worktree of its own (for example ``git worktree add ../vix-1.1
 d24cbaf``), with an empty ``build/``, and use the tools that
 ``tools/README.rst`` names at that commit.
