@@ -70,13 +70,17 @@ PINS_HEAD_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/views/$(TILE_T
   $(UNIT_VIEWS_BUILD)/$(UNIT_TOP).lef
 endif
 
-# $(call compare_pins,LEVEL,RELEASE_LEF,HEAD_LEF,HEAD_LAYOUT)
+# $(call compare_pins,LEVEL,RELEASE_LEF,HEAD_LEF,HEAD_LAYOUT[,STAMP])
 # An abstract older than its level's final layout is refused, because a
-# view left from an earlier build would compare an old layout.
+# view left from an earlier build would compare an old layout. The tile's
+# views are rebuilt on content, so its abstract may be older than a layout
+# rewritten with the same content, and it passes if the views' stamp holds
+# the layout's present sum.
 define compare_pins
 	@[ -s $(3) ] || { echo "FAIL $(1): no view $(3)"; exit 1; }
 	@[ -e $(4) ] || { echo "FAIL $(1): no layout $(4) to date the view by"; exit 1; }
-	@[ ! $(4) -nt $(3) ] || { echo "FAIL $(1): $(3) is older than $(4)"; exit 1; }
+	@[ ! $(4) -nt $(3) ] $(if $(5),|| grep -q "^$$(sha256sum < $(4) | cut -d' ' -f1)  $(4)$$" $(5)) \
+	  || { echo "FAIL $(1): $(3) is older than $(4)$(if $(5), and $(5) holds another sum of it)"; exit 1; }
 	@echo "pins of $(1): release $(RELEASE_NAME) against $(3)"
 	@$(COMPARE_PINS) --macro $(1) $(2) $(3) > $(PINS_BUILD)/$(1).log 2>&1; status=$$?; \
 	  sed '$$d' $(PINS_BUILD)/$(1).log | grep -E "^(FAIL|NOTE)" | head -n 40; \
@@ -86,7 +90,7 @@ endef
 .PHONY: check-pins check-pins-selftest
 check-pins: $(RELEASE_TILE_LEF) $(RELEASE_UNIT_LEF) scripts/compare_pins.py $(PINS_HEAD_VIEWS)
 	@mkdir -p $(PINS_BUILD)
-	$(call compare_pins,$(TILE_TOP),$(RELEASE_TILE_LEF),$(PINS_HEAD_TILE_LEF),$(PINS_HEAD_BUILD)/$(TILE_TOP)/final.odb)
+	$(call compare_pins,$(TILE_TOP),$(RELEASE_TILE_LEF),$(PINS_HEAD_TILE_LEF),$(PINS_HEAD_BUILD)/$(TILE_TOP)/final.odb,$(PINS_HEAD_BUILD)/$(TILE_TOP)/views.stamp)
 	$(call compare_pins,$(UNIT_TOP),$(RELEASE_UNIT_LEF),$(PINS_HEAD_UNIT_LEF),$(PINS_HEAD_BUILD)/$(UNIT_TOP)/final.odb)
 
 # Show that the comparison fails on a moved pin
