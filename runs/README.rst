@@ -503,3 +503,30 @@ run timed. Each run has a record beside this file.
      - --
      - 0
      - --
+   * - ``tile-spares-1``
+     - tile
+     - 17 spare clusters after global placement, and the layout's slew allowance; sign-off timing with the measured charges
+     - +44.1 (tile, charged)
+     - 0
+     - +7.4 (tile, FF)
+     - 0
+     - 0
+     - 2,101 (sign-off)
+   * - ``base-rebuild-1``
+     - tile and top
+     - both levels rebuilt from the RTL in an empty build folder: every row of both base digests matched
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``grade-signoff-3``
+     - tile and top
+     - whole sign-off of release 2.1 with ``--record``: SIGNOFF PASS at both levels, figures in ``runs/signoff.csv``
+     - +44.1 (tile), +53.1 (top), +41.9 (flat)
+     - 0
+     - +7.4 (tile), +15.2 (top), +3.6 (flat, FF)
+     - 0
+     - 0
+     - 2,101 (tile), 3,440 (top without tiles)

@@ -42,19 +42,19 @@ vix_tile_900,bench_virus_pattern,2
 vix_tile_900,bench_virus_start_ns,973.792
 vix_tile_900,bench_virus_store_busy_percent,100
 vix_tile_900,bench_virus_window_cycles,1276
-vix_tile_900,cell_area_um2,2095.07
+vix_tile_900,cell_area_um2,2101.02
 vix_tile_900,core_area_um2,3401.22
 vix_tile_900,die_area_um2,3668.33
 vix_tile_900,excepted_endpoints,486
 vix_tile_900,exceptions,7
-vix_tile_900,hold_slack_ns,0.008396
+vix_tile_900,hold_slack_ns,0.007378
 vix_tile_900,max_delays_ns,10.31
 vix_tile_900,period_ns,1.111
-vix_tile_900,power_mw,4.15691
-vix_tile_900,setup_slack_ns,0.032884
+vix_tile_900,power_mw,4.15012
+vix_tile_900,setup_slack_ns,0.044113
 vix_tile_900,synth_cells,11377
-vix_tile_900,timed_endpoints,9893
-vix_tile_900,wire_length_um,77646.9
+vix_tile_900,timed_endpoints,9927
+vix_tile_900,wire_length_um,77158.8
 vix_unit,bench_cycles,2259
 vix_unit,bench_first_ready_lane7_cycles,48
 vix_unit,bench_load_toggle_bits_per_beat,56
@@ -99,20 +99,20 @@ vix_unit_900,bench_virus_pattern,2
 vix_unit_900,bench_virus_start_ns,973.792
 vix_unit_900,bench_virus_store_busy_percent,100
 vix_unit_900,bench_virus_window_cycles,1276
-vix_unit_900,cell_area_um2,3040
+vix_unit_900,cell_area_um2,3440.21
 vix_unit_900,core_area_um2,45787.6
 vix_unit_900,die_area_um2,45787.6
 vix_unit_900,excepted_endpoints,952
 vix_unit_900,exceptions,16
-vix_unit_900,hold_slack_ns,0.015553
+vix_unit_900,hold_slack_ns,0.015211
 vix_unit_900,max_delays_ns,16.111
 vix_unit_900,period_ns,1.111
 vix_unit_900,positions_per_cycle_per_width,8
-vix_unit_900,power_mw,38.4788
-vix_unit_900,setup_slack_ns,0.059799
-vix_unit_900,synth_cells,15089
-vix_unit_900,timed_endpoints,22012
-vix_unit_900,wire_length_um,482810
+vix_unit_900,power_mw,38.9321
+vix_unit_900,setup_slack_ns,0.0531
+vix_unit_900,synth_cells,15214
+vix_unit_900,timed_endpoints,22244
+vix_unit_900,wire_length_um,478241
 vix_unit_eco1,bench_cycles,2271
 vix_unit_eco1,bench_first_ready_lane7_cycles,48
 vix_unit_eco1,bench_job_cycles,2195
