@@ -49,9 +49,10 @@ Known limitations of release 2.1
   sign-off's timing (release 2.0: +8.4 ps), because the spares and the
   input repair take the room under the tile's utilization bound that more
   hold buffers would need (``runs/tile-spares-1.rst``). Flat timing reads
-  the top's probe input ports at +3.6 ps at FF (release 2.0: +8.7 ps in the
-  tile), because it counts their budgets from the tiles' registers, which
-  arrive later than the top's own.
+  +7.5 ps inside each tile instance (release 2.0: +8.7 ps) and +3.6 ps at
+  the top's probe input ports, because it counts their budgets from the
+  tiles' registers, which arrive later than the top's own
+  (``runs/grade-signoff-3.rst``).
 * The worst frontier endpoints and the two staging ready registers cannot
   pay for an added gate at any spacing that the tile's spare area allows. A
   fault there can be fixed in metal only by replacing a gate with an SLVT

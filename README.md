@@ -6,8 +6,9 @@ level, `vix_unit`, splits the merged order into eight equal segments by co-rank
 binary search over a probe port, and eight identical lane tiles, `vix_tile`,
 each retire eight merged positions a cycle and write a 64-bit record for every
 equal pair. It is built in ASAP7 with no macros, and its RTL is frozen. The
-head builds the 900 MHz grade (`clk` at 1.111 ns), which is release 2.0;
-releases 1.0 and 1.1 are the 800 MHz grade.
+head builds the 900 MHz grade (`clk` at 1.111 ns) with spare cells in both
+levels, which is release 2.1; release 2.0 is the same grade without spares,
+and releases 1.0 and 1.1 are the 800 MHz grade.
 
 ![Routed unit: eight tiles in two rows along the spine](doc/images/vix_unit_route.png)
 
@@ -18,6 +19,57 @@ release 1.1, laid out again at 900 MHz on the same die and pins, with the
 bench's clock start mended. Each gave SIGNOFF PASS with the release bars from
 a clean checkout of its own commit. Commit 4524f6b was release 2.0's first
 candidate, which ended SIGNOFF OPEN on the bench's clock start.
+
+## Release 2.1, spare cells for changes in metal
+
+Release 2.1 is release 2.0 with spare cells in both levels, so that a later
+fix can be made in the metal and via layers alone. The function, RTL,
+testbench, grade, die, pins, pin order and grid are release 2.0's. The tile
+holds 17 clusters (NAND2, NOR2, INV, BUF, AOI22, OAI22, XOR2 or XNOR2, a
+TIELO and one scan flop each, SLVT gates over the frontier and match logic),
+and the top 58 with two flops each, 12 of them on `reg_clk` over the
+register block. A stage after global placement places them at the points of
+`flow/tile/spare_plan.tsv` and `flow/unit/spare_plan.tsv`, and the spare
+check runs on every later checkpoint. `doc/plan.rst` derives the spacing
+from the measured slack of the tight paths and the measured cost of a spare
+gate (`spare-reach-1`), and `doc/design_review.rst` lists findings 23 to 27
+and what covers each. The spare tables and base-layer digests of both levels
+are in `doc/handoff/`, and `eco/README.rst` gives the stages of a change in
+metal, which a trial ran on both levels (`metal-trial-1`).
+
+Each figure names its run. `grade-signoff-3` is the whole sign-off of both
+levels with `--record` on the layouts that the head builds.
+
+| Target | Specification | Measured, release 2.1 | Run | State |
+|---|---|---|---|---|
+| Clock | `clk` 1.111 ns in func, `reg_clk` 5 ns, shift 10 ns | as specified | `grade-signoff-3` | met |
+| Setup and hold, tile | closed in func and shift, SS and FF, with at least 25 ps of setup | +44.1 ps, +7.4 ps with the measured input slews charged (release 2.0: +32.9, +8.4) | `grade-signoff-3` | SIGNOFF PASS |
+| Setup and hold, top | closed in func and shift, SS and FF | +53.1 ps, +15.2 ps | `grade-signoff-3` | SIGNOFF PASS |
+| Setup and hold, flat | closed in every tile instance, both modes, SS and FF | +55.3 ps (SS) and +7.5 ps (FF) in each of the eight instances (release 2.0: +38.8, +8.7); +41.9 ps and +3.6 ps over all paths, the latter at the top's probe inputs | `grade-signoff-3` | met |
+| Spare cells, tile | at most 0.6% of the core, utilization within 62% plus one point | 17 clusters, 19.6 um2 (0.58%), 62.3% with them and 61.7% without | `grade-signoff-3` | met |
+| Spare reach, tile | 10 um over the frontier, match and compaction logic, 20 um elsewhere | 9.83 um and 17.12 um from any row site to a whole cluster | `grade-signoff-3` | met |
+| Spare cells, top | about 20 um along the spine, about 10 um over the control region | 58 clusters, 128.5 um2 (3.7% of the top's cells), 9.10 um over the control region and 17.74 um along the spine; 24 `reg_clk` flops in pairs | `grade-signoff-3` | met |
+| Base digests | a change in metal starts from the base on the masks | both levels' digests committed; a rebuild from the RTL matched every row | `base-rebuild-1` | met |
+| Change in metal | a spare put in series in metal alone, only the changed nets rerouted | 3 nets rerouted at each level, no other net and no clock net moved, frozen base layers, equivalence and flat timing passed | `metal-trial-1` | met |
+| SLVT share | at most 25% of cells at each level | tile 3.0%, top 6.1% | `grade-signoff-3` | met |
+| Outline and pins | release 1.0's | both abstracts equal release 1.0's (637 and 4,505 items) | `grade-signoff-3` | met |
+| Skew | 80 ps in a tile, 100 ps across the unit | 12.6 ps, 53.8 ps (flat, SS) | `grade-signoff-3` | met |
+| Clock slew | 60 ps at every tree pin, every corner and mode | 51.9 ps worst (flat, SS) | `grade-signoff-3` | met |
+| Scan | chains within 2,500 flops, a flush through each | tile chains of 290 and 291, top `clk` chains of 1,546 and 1,547 and the `reg_clk` chain of 138, all shift | `grade-signoff-3` | met |
+| Four-state after each reset | no control output unknown | RTL and routed netlists pass | `grade-signoff-3` | met |
+| Static IR drop | tile 0.8%, top 1.6% at virus power | 0.344% (VSS), 0.899% (VDD) | `grade-signoff-3` | SIGNOFF PASS |
+| IR drop, both levels | 3% at 1.25 times virus power in every tile instance and rail | 1.422% worst (`u_tile_4`, VSS) | `grade-signoff-3` | met |
+| Power | virus and sustained at 900 MHz | virus: tile 4.150 mW, unit 38.93 mW; sustained: tile 2.820 mW, unit 26.70 mW | `grade-signoff-3` | met |
+| Throughput, latency | 64 positions/cycle, within 8 cycles | 64.00 (43.71 over the whole sustained job), 3 | `grade-signoff-3` | met |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | tile 30 of 30 and 20 of 20, 100%; unit 30 of 30 and 16 of 20, 99.6% of lines, 99.5% of branches | `grade-signoff-3` | met |
+| Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | PASS at both | `grade-signoff-3` | met |
+
+Nothing is open, and `signoff/pending` is empty. The weakest margins are hold
+at FF: +7.4 ps in the tile's sign-off, +7.5 ps inside each tile flat and
++3.6 ps at the top's probe inputs flat, all thinner than release 2.0's. The
+worst frontier endpoints and the staging ready registers cannot pay for an
+added gate at any spacing that the tile's spare area allows.
+`doc/release_notes.rst` lists these and release 2.0's remaining limitations.
 
 ## Release 2.0, the 900 MHz grade
 
