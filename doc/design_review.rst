@@ -530,8 +530,9 @@ about 62.65% of its core.
        The trial passes only if exactly the changed nets are rerouted, no
        clock net moved, sign-off's frozen check with the base layers kept
        passes, and equivalence and flat timing at SS and FF hold.
-     - ``make metal-trial`` on both levels (``eco/metal.mk``),
-       ``metal-trial-1``
+     - ``make metal-tile metal-unit`` (``eco/metal.mk``), ``make
+       metal-places-selftest metal-nets-selftest``, ``metal-trial-1``,
+       ``metal-trial-2``
    * - 25
      - Every cluster cell was protected from sizing, buffering and removal,
        and a protected flop stops the tree builder at both levels.
@@ -566,4 +567,5 @@ about 62.65% of its core.
        difference. ``make signoff`` compares the rebuilt layouts with the
        digests too.
      - ``make check-base-digests``, ``make base-digest-selftest`` (one
-       filler moved, one removed), the first stage of ``make metal-trial``
+       filler moved, one removed), the first stage of ``make metal-tile`` and
+       ``make metal-unit``, ``base-rebuild-1``

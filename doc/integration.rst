@@ -169,8 +169,8 @@ and a rebuild from a clean checkout matched them at both levels
 
 A change in metal cuts a spare's inputs from its tie, connects them and its
 output in metal, and routes only the changed nets with every other net held
-as it was. ``eco/README.rst`` gives its stages and ``runs/metal-trial-1.rst``
-the trial made before the release. What changes for you after one: the GDS
+as it was. ``eco/README.rst`` gives its stages and ``runs/metal-trial-2.rst``
+the trial made on the release's layouts. What changes for you after one: the GDS
 layers above the cells, the netlists, the SPEF and the timing views. The
 LEF abstract, the pins and the digest stay as they are.
 

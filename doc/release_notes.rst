@@ -27,7 +27,7 @@ Spare check                 ``make check-spares``: kinds, thresholds, clocks,
 Hand-off tables             Spare tables and base digests of both levels in
                             ``doc/handoff/``
 Changes in metal            Stages in ``eco/metal.mk``, tried on both levels
-                            (``runs/metal-trial-1.rst``)
+                            (``runs/metal-trial-2.rst``)
 Tile layout                 Repairs the input paths against a fixed slew
                             allowance, ``constraints/tile_slew_allowance_900.tcl``
 Slew table and charges      Make stages in ``build/slews`` on an extraction

@@ -530,3 +530,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,101 (tile), 3,440 (top without tiles)
+   * - ``metal-trial-2``
+     - tile and top
+     - the trial change in metal on release 2.1's final layouts: each start matched its base digest, 3 nets rerouted, no cell and no other or clock net changed, frozen, equiv, drc and lvs passed, flat timing unchanged
+     - +41.9 (flat)
+     - 0
+     - +3.6 (flat, FF)
+     - --
+     - 0
+     - --

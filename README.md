@@ -35,7 +35,7 @@ from the measured slack of the tight paths and the measured cost of a spare
 gate (`spare-reach-1`), and `doc/design_review.rst` lists findings 23 to 27
 and what covers each. The spare tables and base-layer digests of both levels
 are in `doc/handoff/`, and `eco/README.rst` gives the stages of a change in
-metal, which a trial ran on both levels (`metal-trial-1`).
+metal, which a trial ran on both levels (`metal-trial-1`, `metal-trial-2`).
 
 Each figure names its run. `grade-signoff-3` is the whole sign-off of both
 levels with `--record` on the layouts that the head builds.
@@ -50,7 +50,7 @@ levels with `--record` on the layouts that the head builds.
 | Spare reach, tile | 10 um over the frontier, match and compaction logic, 20 um elsewhere | 9.83 um and 17.12 um from any row site to a whole cluster | `grade-signoff-3` | met |
 | Spare cells, top | about 20 um along the spine, about 10 um over the control region | 58 clusters, 128.5 um2 (3.7% of the top's cells), 9.10 um over the control region and 17.74 um along the spine; 24 `reg_clk` flops in pairs | `grade-signoff-3` | met |
 | Base digests | a change in metal starts from the base on the masks | both levels' digests committed; a rebuild from the RTL matched every row | `base-rebuild-1` | met |
-| Change in metal | a spare put in series in metal alone, only the changed nets rerouted | 3 nets rerouted at each level, no other net and no clock net moved, frozen base layers, equivalence and flat timing passed | `metal-trial-1` | met |
+| Change in metal | a spare put in series in metal alone, only the changed nets rerouted | 3 nets rerouted at each level, no other net and no clock net moved, frozen base layers, equivalence and flat timing passed | `metal-trial-2` | met |
 | SLVT share | at most 25% of cells at each level | tile 3.0%, top 6.1% | `grade-signoff-3` | met |
 | Outline and pins | release 1.0's | both abstracts equal release 1.0's (637 and 4,505 items) | `grade-signoff-3` | met |
 | Skew | 80 ps in a tile, 100 ps across the unit | 12.6 ps, 53.8 ps (flat, SS) | `grade-signoff-3` | met |
@@ -266,6 +266,7 @@ ASAP7 platform.
 | `make check-spares-trial` | Writes the spare plans' clusters into copies of both levels' placements and checks them, in `build/spares/trial/`; `SPARES_TRIAL_TILE_PLAN` and `SPARES_TRIAL_UNIT_PLAN` choose other plans |
 | `make spare-tables`, `make check-spare-tables` | The table of every spare cell of each level, from its final layout, into `doc/handoff/`, and a check that the committed tables are current |
 | `make base-digests`, `make check-base-digests` | The digest of each level's base layers, from its final layout, into `doc/handoff/`, and the comparison of both final layouts with the committed digests; `make base-digest-selftest` shows the comparison failing on one filler moved and on one removed |
+| `make metal-tile`, `make metal-unit` | A change in metal alone on a copy of the routed level in `build/metal/`, as `eco/README.rst` describes: the start compared with the committed base digest, the edit of `METAL_CHANGE` (the trial by default), the route of the changed nets with every other net held, the merge, the moved-net check, the slack of the changed pins, flat timing and sign-off's frozen, equivalence and layout checks; `make metal-places-selftest metal-nets-selftest` show the edit failing on a moved spare and the wiring comparison on a changed net that kept its wires and on a moved supply shape |
 | `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, the hand-off views, reports and workload power; `SIGNOFF_FLAGS=--record` or `--release` is passed to every whole run |
 | `signoff run signoff/vix_tile_900.toml` | Sign-off of the tile, then `signoff/vix_unit_900.toml` for the top |
 
