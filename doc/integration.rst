@@ -134,7 +134,8 @@ in every pin shape and in the outline and origin (``make check-pins``,
 Release 2.1
 ~~~~~~~~~~~
 
-Release 2.1 is release 2.0 with spare cells in both levels, the base for
+Release 2.1, commit 47b0acf (``release-5``), is release 2.0 with spare cells
+in both levels, the base for
 later fixes in the metal and via layers alone. The function, clock, pins,
 pin order, outlines, rows and bumps are release 2.0's. What changes for you:
 

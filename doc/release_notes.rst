@@ -42,6 +42,11 @@ Scan chains                 Tile 290 and 291 flops, top ``clk`` 1,546 and
 slack of the tight paths and the measured cost of a spare gate, and places
 the clusters by it.
 
+Release 2.1 is commit 47b0acf. From a clean checkout of it, ``make signoff
+SIGNOFF_FLAGS=--release`` builds both levels from the RTL, compares them
+with the committed base digests, runs every project check and signs off both
+configurations with the release bars (``runs/release-5.rst``).
+
 Known limitations of release 2.1
 --------------------------------
 
@@ -192,7 +197,8 @@ Tile sign-off               Times the tile with 30 fF on every output, as
 Building releases
 -----------------
 
-Each release builds from its own commit. The head builds release 2.1, the
+Each release builds from its own commit. Release 2.0 stays buildable from
+d1da0b7 as below. The head builds release 2.1, the
 900 MHz grade with spare cells, instead: its RTL and testbench hold the
 ``CYCLES`` counter, and its constraints give ``clk`` a period of 1,111 ps. Check the release's commit out
 into a clean worktree of its own (for example ``git worktree add ../vix-1.1
@@ -217,6 +223,13 @@ Release  Commit    Command                                     Result
                                                                and the whole sign-off of
                                                                ``vix_tile_900`` and ``vix_unit_900``
                                                                with the release bars (``release-4``)
+2.1      47b0acf   ``make signoff SIGNOFF_FLAGS=--release``    Release 2.0's grade with the spare cells
+                                                               of both levels from the RTL to GDS,
+                                                               every project check, the comparison
+                                                               with the committed base digests, and
+                                                               the whole sign-off of ``vix_tile_900``
+                                                               and ``vix_unit_900`` with the release
+                                                               bars (``release-5``)
 =======  ========  ==========================================  =======================================
 
 At d24cbaf, ``make tile unit views`` builds release 1.0's layouts and views

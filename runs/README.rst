@@ -539,3 +539,12 @@ run timed. Each run has a record beside this file.
      - --
      - 0
      - --
+   * - ``release-5``
+     - tile and top
+     - release 2.1, commit 47b0acf: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, SIGNOFF PASS at both levels, base digests matched, 37 minutes
+     - +44.1 (tile), +53.1 (top), +41.9 (flat)
+     - 0
+     - +7.4 (tile), +15.2 (top), +3.6 (flat, FF)
+     - 0
+     - 0
+     - 2,101 (tile), 3,440 (top without tiles)

@@ -18,7 +18,8 @@ Release 2.0 is commit d1da0b7 (run `release-4`): the same function and RTL as
 release 1.1, laid out again at 900 MHz on the same die and pins, with the
 bench's clock start mended. Each gave SIGNOFF PASS with the release bars from
 a clean checkout of its own commit. Commit 4524f6b was release 2.0's first
-candidate, which ended SIGNOFF OPEN on the bench's clock start.
+candidate, which ended SIGNOFF OPEN on the bench's clock start. Release 2.1,
+which adds spare cells to both levels, is commit 47b0acf (run `release-5`).
 
 ## Release 2.1, spare cells for changes in metal
 
@@ -38,7 +39,10 @@ are in `doc/handoff/`, and `eco/README.rst` gives the stages of a change in
 metal, which a trial ran on both levels (`metal-trial-1`, `metal-trial-2`).
 
 Each figure names its run. `grade-signoff-3` is the whole sign-off of both
-levels with `--record` on the layouts that the head builds.
+levels with `--record` on the layouts that 47b0acf builds, and `release-5` is
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 47b0acf,
+which gave SIGNOFF PASS at both levels, the same figures and layouts that
+match the committed base digests.
 
 | Target | Specification | Measured, release 2.1 | Run | State |
 |---|---|---|---|---|
@@ -49,7 +53,7 @@ levels with `--record` on the layouts that the head builds.
 | Spare cells, tile | at most 0.6% of the core, utilization within 62% plus one point | 17 clusters, 19.6 um2 (0.58%), 62.3% with them and 61.7% without | `grade-signoff-3` | met |
 | Spare reach, tile | 10 um over the frontier, match and compaction logic, 20 um elsewhere | 9.83 um and 17.12 um from any row site to a whole cluster | `grade-signoff-3` | met |
 | Spare cells, top | about 20 um along the spine, about 10 um over the control region | 58 clusters, 128.5 um2 (3.7% of the top's cells), 9.10 um over the control region and 17.74 um along the spine; 24 `reg_clk` flops in pairs | `grade-signoff-3` | met |
-| Base digests | a change in metal starts from the base on the masks | both levels' digests committed; a rebuild from the RTL matched every row | `base-rebuild-1` | met |
+| Base digests | a change in metal starts from the base on the masks | both levels' digests committed; rebuilds from the RTL matched every row | `base-rebuild-1`, `release-5` | met |
 | Change in metal | a spare put in series in metal alone, only the changed nets rerouted | 3 nets rerouted at each level, no other net and no clock net moved, frozen base layers, equivalence and flat timing passed | `metal-trial-2` | met |
 | SLVT share | at most 25% of cells at each level | tile 3.0%, top 6.1% | `grade-signoff-3` | met |
 | Outline and pins | release 1.0's | both abstracts equal release 1.0's (637 and 4,505 items) | `grade-signoff-3` | met |
@@ -62,7 +66,7 @@ levels with `--record` on the layouts that the head builds.
 | Power | virus and sustained at 900 MHz | virus: tile 4.150 mW, unit 38.93 mW; sustained: tile 2.820 mW, unit 26.70 mW | `grade-signoff-3` | met |
 | Throughput, latency | 64 positions/cycle, within 8 cycles | 64.00 (43.71 over the whole sustained job), 3 | `grade-signoff-3` | met |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | tile 30 of 30 and 20 of 20, 100%; unit 30 of 30 and 16 of 20, 99.6% of lines, 99.5% of branches | `grade-signoff-3` | met |
-| Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | PASS at both | `grade-signoff-3` | met |
+| Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | PASS at both, with the release bars | `grade-signoff-3`, `release-5` | met |
 
 Nothing is open, and `signoff/pending` is empty. The weakest margins are hold
 at FF: +7.4 ps in the tile's sign-off, +7.5 ps inside each tile flat and
@@ -221,6 +225,7 @@ and 1.1 are built only from their own commits.
 | 1.0 | 89d4b0f | `make signoff SIGNOFF_FLAGS=--release` | both levels from the RTL, every check, the whole sign-off of `vix_tile` and `vix_unit` (`release-1`) |
 | 1.1 | d24cbaf | `make signoff SIGNOFF_FLAGS=--release` | release 1.0 as above, then `make eco-signoff`: ECO 1 on the rebuilt routed top and the whole sign-off of `signoff/vix_unit_eco1.toml` (`release-2`) |
 | 2.0 | d1da0b7 | `make signoff SIGNOFF_FLAGS=--release` | both levels of the 900 MHz grade from the RTL, every check, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-4`) |
+| 2.1 | 47b0acf | `make signoff SIGNOFF_FLAGS=--release` | release 2.0's grade with the spare cells of both levels from the RTL, every check, the comparison with the committed base digests, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-5`) |
 
 `doc/release_notes.rst` gives the commands that build each release's layouts
 and views alone.
