@@ -101,7 +101,12 @@ check-spares-selftest: $(CHECK_SPARES_INPUTS) tests/spares/damage_def.py
 	@if $(CHECK_SPARES_CASE) --def $(SPARES_SELFTEST)/moved.def > $(SPARES_SELFTEST)/moved.log 2>&1; then \
 	  cat $(SPARES_SELFTEST)/moved.log; echo "check_spares passed a moved flop"; exit 1; fi
 	$(call expect_failures,$(SPARES_SELFTEST)/moved.log,$(SPARES_CASE)/moved_flop.tsv)
-	@echo "check_spares fails on a missing cluster and on a moved spare flop as expected"
+	@echo "check-spares-selftest: an inverter between scan_en and spare_c00_flop_0"
+	$(PYTHON) tests/spares/damage_def.py $(SPARES_CASE)/layout.def $(SPARES_SELFTEST)/inverted.def --invert-se spare_c00_flop_0
+	@if $(CHECK_SPARES_CASE) --def $(SPARES_SELFTEST)/inverted.def > $(SPARES_SELFTEST)/inverted.log 2>&1; then \
+	  cat $(SPARES_SELFTEST)/inverted.log; echo "check_spares passed an inverted scan enable"; exit 1; fi
+	$(call expect_failures,$(SPARES_SELFTEST)/inverted.log,$(SPARES_CASE)/inverted_se.tsv)
+	@echo "check_spares fails on a missing cluster, a moved spare flop and an inverted scan enable as expected"
 
 # Trial on a placed layout without spares
 # The plans' clusters are written into copies of each level's placement as

@@ -14,10 +14,14 @@ def main():
     action.add_argument("--drop-cluster", metavar="CLUSTER", help="remove a spare cluster, its cells and tie net")
     action.add_argument("--drop", metavar="INSTANCE", help="remove one instance")
     action.add_argument("--move", nargs=2, metavar=("INSTANCE", "SITES"), help="move one instance along its row")
+    action.add_argument("--invert-se", metavar="INSTANCE", help="put one inverter between scan_en and a flop's SE")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
         lines = handle.read().split("\n")
+    if args.invert_se:
+        invert_se(lines, args.invert_se, args.out)
+        return
     step = int(re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \w+ DO \d+ BY \d+ STEP (\d+)", "\n".join(lines), re.M).group(1))
 
     # Pick the instances
@@ -64,6 +68,27 @@ def main():
         handle.write(text)
     what = "moved by %s sites" % args.move[1] if args.move else "removed"
     print("damage_def: %d instances %s in %s: %s" % (len(hit), what, args.out, " ".join(hit[:4])))
+
+
+def invert_se(lines, flop, out):
+    """Feed a flop's SE from scan_en through one inverter placed on the flop."""
+    text = "\n".join(lines)
+    pin = "( %s SE )" % flop
+    net = re.search(r"^(\s*- scan_en \( .*)$", text, re.M)
+    place = re.search(r"^\s*- %s \S+ .*\+ (?:PLACED|FIXED) (\( -?\d+ -?\d+ \) \w+) ;$" % re.escape(flop), text, re.M)
+    if not net or pin not in net.group(1) or not place:
+        sys.exit("damage_def: %s has no SE on scan_en" % flop)
+    text = text.replace(net.group(1), net.group(1).replace(pin, "( selftest_se_inverter A )"))
+    text = re.sub(r"^(COMPONENTS \d+ ;)$", r"\1\n    - selftest_se_inverter INVx1_ASAP7_75t_R + PLACED %s ;" % place.group(1),
+                  text, count=1, flags=re.M)
+    text = re.sub(r"^(NETS \d+ ;)$", r"\1\n    - selftest_se_inverted ( selftest_se_inverter Y ) %s + USE SIGNAL ;" % pin,
+                  text, count=1, flags=re.M)
+    for section in ("COMPONENTS", "NETS"):
+        count = int(re.search(r"^%s (\d+) ;" % section, text, re.M).group(1))
+        text = re.sub(r"^%s \d+ ;" % section, "%s %d ;" % (section, count + 1), text, count=1, flags=re.M)
+    with open(out, "w") as handle:
+        handle.write(text)
+    print("damage_def: scan_en reaches %s SE through selftest_se_inverter in %s" % (flop, out))
 
 
 if __name__ == "__main__":
