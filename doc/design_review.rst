@@ -541,8 +541,8 @@ about 62.65% of its core.
        free, and the spare check runs on every checkpoint from the spares
        stage on and fails if a spare's count, cell or place changed.
      - ``make check-spares`` (a stage cannot start on a checkpoint that
-       fails it), ``make check-spares-selftest`` (a moved spare flop and a
-       missing cluster), ``make check-spares-unit-selftest``
+       fails it), ``make check-spares-selftest`` (a moved spare flop, a
+       missing cluster and an inverted scan enable), ``make check-spares-unit-selftest``
    * - 26
      - The reach came from the area budget. An x1 gate 18 um away costs
        about 50 ps at SS, and the tile keeps +32.9 ps against its 25 ps

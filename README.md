@@ -239,7 +239,7 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter and of the surviving mutants, the bench's `CYCLES` self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the scan flush of the routed tile, and the top flow through placement with early sign-off and the floorplan check |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter and of the surviving mutants, the bench's `CYCLES` self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the top's spare stage self-test |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
@@ -267,7 +267,7 @@ ASAP7 platform.
 | `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
 | `make path-compare` | One path of the tile reported alone and in one tile instance of the flat unit, and compared pin by pin into `build/reports/trace/compare.tsv`; set `TRACE_FROM`, `TRACE_TO` (a `$` in a pin name is written `$$`), `TRACE_INSTANCE`, `TRACE_MODE` and `TRACE_CORNER`, by default the worst flat path at SS; `make path-compare-selftest` shows it failing on a missing report, on views that part and on a path that does not exist |
 | `make workload-power` | Power of the virus and sustained workloads at both levels by the sign-off power check at the grade's `clk` period, with each run's activity, into `build/power/workload_power.tsv`; `make workload-power-selftest` shows it failing on a bad report and on limits at another period |
-| `make check-spares` | The spare check of each level after every stage from the spares stage on: spares by kind, threshold and clock domain, whole clusters, spare area, utilization with and without them, the farthest row site from a whole cluster in each region, and every spare held to the spares stage's record in `build/LEVEL/spares.tsv`; each checkpoint leaves `build/LEVEL/spares_STAGE.passed` and its log; `make check-spares-selftest` shows it failing on a case with one cluster removed and with one spare flop moved |
+| `make check-spares` | The spare check of each level after every stage from the spares stage on: spares by kind, threshold and clock domain, whole clusters, spare area, utilization with and without them, the farthest row site from a whole cluster in each region, and every spare held to the spares stage's record in `build/LEVEL/spares.tsv`; each checkpoint leaves `build/LEVEL/spares_STAGE.passed` and its log; `make check-spares-selftest` shows it failing on a case with one cluster removed, with one spare flop moved and with a spare flop's scan enable behind an inverter |
 | `make check-spares-trial` | Writes the spare plans' clusters into copies of both levels' placements and checks them, in `build/spares/trial/`; `SPARES_TRIAL_TILE_PLAN` and `SPARES_TRIAL_UNIT_PLAN` choose other plans |
 | `make spare-tables`, `make check-spare-tables` | The table of every spare cell of each level, from its final layout, into `doc/handoff/`, and a check that the committed tables are current |
 | `make base-digests`, `make check-base-digests` | The digest of each level's base layers, from its final layout, into `doc/handoff/`, and the comparison of both final layouts with the committed digests; `make base-digest-selftest` shows the comparison failing on one filler moved and on one removed |
