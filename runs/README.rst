@@ -548,3 +548,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,101 (tile), 3,440 (top without tiles)
+   * - ``ci-4``
+     - tile and top
+     - the landing checks on a clean clone of 431ae25: 11 of 11 passed in 12 minutes, the spare check's and base digest's self-tests included
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
