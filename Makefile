@@ -786,3 +786,4 @@ include flow/timing_reports.mk
 include flow/spares.mk
 include flow/spare_reach.mk
 include eco/metal.mk
+include eco/eco2.mk
