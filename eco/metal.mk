@@ -5,6 +5,7 @@
 # to build/metal/TOP, and start from the routed level that its base folder
 # holds, which the stages never write.
 METAL_CHANGE ?= eco/metal_trial.tcl
+METAL_CHANGE_INPUTS ?=
 METAL_BUILD ?= $(BUILD)/metal
 METAL_TILE_BASE ?= $(TILE_BUILD)
 METAL_UNIT_BASE ?= $(UNIT_BUILD)
@@ -67,7 +68,7 @@ $(3)/start.odb: $(addprefix $(4)/,$(METAL_BASE_FILES))
 	  $$(call compare_base,$(10),$(9),$(3)/start.def) || { rm -f $$@; exit 1; }; fi
 
 # Edit the start
-$(3)/1_edit.odb: $(3)/start.odb $(METAL_CHANGE) eco/metal_edit.tcl eco/metal_session.tcl
+$(3)/1_edit.odb: $(3)/start.odb $(METAL_CHANGE) $(METAL_CHANGE_INPUTS) eco/metal_edit.tcl eco/metal_session.tcl
 	@echo "metal edit of $(2) with $(METAL_CHANGE)"
 	$(5) $$(call $(6),eco/metal_edit.tcl,$(3)/edit.log)
 	@grep -E "^metal( trial)?: " $(3)/edit.log
