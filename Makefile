@@ -407,6 +407,7 @@ include tb/bench.mk
 include tb/checks.mk
 
 include formal/proof.mk
+include formal/eco2_flag.mk
 
 .PHONY: model-cases ci-unit ci bench-cycles-selftest
 model-cases: bench-check-cases
