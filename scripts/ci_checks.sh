@@ -54,6 +54,9 @@ signoff_check function-tile signoff/vix_tile_900.toml --only lock,design,bench -
 check proofs make cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest
 check bench-cycles make bench-cycles-selftest
 
+# Proof of ECO 2's IGNORED flag on the patched register block, and its selftest
+check eco2-flag-proof make eco2-flag-proof eco2-flag-proof-selftest
+
 # Tile flow through placement, equivalence, floorplan check, early sign-off
 check tile-flow make ci-tile
 check power-sources make check-power-sources
