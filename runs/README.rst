@@ -557,3 +557,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``eco2-flag-proof-1``
+     - register block, ECO 2 sources
+     - proof of the IGNORED flag's set, clear, hold and STATUS read rules by k-induction, PASS with every cover reached, and its selftest failing on ``clear_accepted``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
