@@ -239,11 +239,12 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter and of the surviving mutants, the bench's `CYCLES` self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the top's spare stage self-test |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter and of the surviving mutants, the bench's `CYCLES` self-test, the proof of ECO 2's `IGNORED` flag and its self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the top's spare stage self-test |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
 | `make cycles-proof`, `make cycles-proof-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
+| `make eco2-flag-proof`, `make eco2-flag-proof-selftest` | The k-induction proof of ECO 2's `IGNORED` flag on the patched register block (set, clears, hold through reads and the `STATUS` read), with a cover of each rule from a register reset, and a copy without the clear on an accepted start that must fail |
 | `make mutant-proofs`, `make mutant-proofs-selftest` | Proofs that surviving mutants 103, 107 and 109 change no port value that the interface fixes, each with a cover of the state in which the mutant differs, and patched copies on which each proof must fail |
 | `make bench-cycles-selftest` | Shows the bench's `CYCLES` check failing on counts one low and one high, and the reference model agreeing with a traced run and rejecting a wrong count |
 | `make bench-clock-selftest` | Shows the bench's check that every `clk` edge lies on the bench's own edge arithmetic failing on a copy with the clock start of release 1.1 |
