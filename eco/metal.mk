@@ -6,6 +6,9 @@
 # holds, which the stages never write.
 METAL_CHANGE ?= eco/metal_trial.tcl
 METAL_CHANGE_INPUTS ?=
+METAL_KEEPOUT_TRACKS ?= 0
+METAL_CLOCK_KEEPOUT_TRACKS ?= 0
+export METAL_KEEPOUT_TRACKS METAL_CLOCK_KEEPOUT_TRACKS
 METAL_BUILD ?= $(BUILD)/metal
 METAL_TILE_BASE ?= $(TILE_BUILD)
 METAL_UNIT_BASE ?= $(UNIT_BUILD)
@@ -42,6 +45,15 @@ METAL_UNIT_SETTINGS := METAL_LEVEL=unit METAL_OUT=$(METAL_UNIT) METAL_SDC=$(UNIT
   METAL_SIGNAL_LAYERS=$(UNIT_SIGNAL_LAYERS) METAL_CLOCK_LAYERS=$(UNIT_CLOCK_LAYERS) \
   METAL_FILL_CELLS='$(UNIT_FILL_CELLS)' METAL_ROUTE_ITERATIONS=$(UNIT_ROUTE_ITERATIONS) $(METAL_UNIT_TILE_VIEWS)
 METAL_SIGNOFF_ENV := SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1
+
+# Constraints of each level and mode for the endpoint comparison
+# Every endpoint that the change does not name may move by at most
+# METAL_ENDPOINT_LIMIT_PS in setup or hold.
+METAL_tile_func_SDC := $(TILE_SDC) $(TILE_SLEWS_SDC)
+METAL_tile_shift_SDC := $(TILE_SHIFT_SDC) constraints/vix_tile.shift.slews.sdc
+METAL_unit_func_SDC := $(UNIT_SDC)
+METAL_unit_shift_SDC := constraints/vix_unit.shift.sdc
+METAL_ENDPOINT_LIMIT_PS ?= 1.0
 
 # Stages of one level
 # $(call metal_level,LEVEL,TOP,OUT,BASE,SETTINGS,RUNNER,BUILD_VARIABLE,FINAL_SOURCE_VARIABLE,DIGEST,LEFS)
@@ -108,6 +120,16 @@ metal-nets-$(1): $(3)/final.odb scripts/eco_moved_nets.py
 metal-slack-$(1): $(3)/final.odb eco/metal_slack.tcl
 	@$$(foreach step,start final,$(5) METAL_SLACK_STEP=$$(step) $$(call $(6),eco/metal_slack.tcl,$(3)/slack_$$(step).log) \
 	  && grep -E "^metal slack: " $(3)/slack_$$(step).log &&) true
+
+# Slack of every endpoint in both modes, at the start and after the change
+.PHONY: metal-endpoints-$(1)
+metal-endpoints-$(1): $(3)/final.odb eco/metal_endpoints.tcl scripts/endpoint_compare.py
+	@$$(foreach mode,func shift,$$(foreach step,start final,$(5) SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 METAL_SDC='$$(METAL_$(1)_$$(mode)_SDC)' \
+	  METAL_ENDPOINTS_MODE=$$(mode) METAL_ENDPOINTS_STEP=$$(step) \
+	  $$(call $(6),eco/metal_endpoints.tcl,$(3)/endpoints_$$(mode)_$$(step).log) \
+	  && grep -E "^metal endpoints: " $(3)/endpoints_$$(mode)_$$(step).log &&) \
+	  $(PYTHON) scripts/endpoint_compare.py $(3)/endpoints_$$(mode)_start.tsv $(3)/endpoints_$$(mode)_final.tsv \
+	  --mode $$(mode) --changed $(3)/change.tsv --reached $(3)/endpoints_$$(mode)_reached.txt --limit-ps $(METAL_ENDPOINT_LIMIT_PS) --out $(3)/endpoints_$$(mode).tsv &&) true
 endef
 
 $(eval $(call metal_level,tile,$(TILE_TOP),$(METAL_TILE),$(METAL_TILE_BASE),$(METAL_TILE_SETTINGS),run_layout,TILE_BUILD,FINAL_SOURCE,$(METAL_TILE_DIGEST),$(METAL_TILE_LEFS)))

@@ -60,6 +60,52 @@ foreach net [$block getNets] {
 }
 puts "metal route: $held nets held as $boxes special shapes, [llength $changed] nets to route"
 
+# Keep the changed nets off the tracks beside held wires
+# A new or rerouted wire beside a held one adds coupling that slows it. The
+# first route of ECO 2 added 3 fF to a searcher's gated clock trunk and up
+# to 1.5 fF to weak signal nets, and moved 422 endpoints by more than 1 ps.
+# Each held wire on the layers from the clock layers' lowest up is widened
+# by an obstruction of METAL_KEEPOUT_TRACKS tracks each side, or
+# METAL_CLOCK_KEEPOUT_TRACKS for a clock wire, which the scratch route alone
+# sees. Keep-outs on the lower layers too moved more endpoints, not fewer
+# (runs/eco2-layout-1.rst), since they push the changed nets' short
+# connections to the pins on longer detours.
+set tracks(signal) [expr {[info exists ::env(METAL_KEEPOUT_TRACKS)] ? $::env(METAL_KEEPOUT_TRACKS) : 0}]
+set tracks(clock) [expr {[info exists ::env(METAL_CLOCK_KEEPOUT_TRACKS)] ? $::env(METAL_CLOCK_KEEPOUT_TRACKS) : 0}]
+set tech [ord::get_db_tech]
+lassign [split $::env(METAL_CLOCK_LAYERS) -] keepout_bottom keepout_top
+set lowest [[$tech findLayer $keepout_bottom] getRoutingLevel]
+set keepouts {}
+set kept {signal 0 clock 0}
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [dict exists $changed_set [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+  if {$tracks($kind) == 0} {
+    continue
+  }
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] < $lowest} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set bloat [expr {$tracks($kind) * [$layer getPitch]}]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        lappend keepouts [odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $bloat}] \
+          [$box xMax] [expr {[$box yMax] + $bloat}]]
+      } else {
+        lappend keepouts [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $bloat}] [$box yMin] \
+          [expr {[$box xMax] + $bloat}] [$box yMax]]
+      }
+      dict incr kept $kind
+    }
+  }
+}
+puts "metal route: keep-outs of $tracks(clock) tracks beside [dict get $kept clock] clock wires and\
+  $tracks(signal) beside [dict get $kept signal] signal wires"
+
 # Route the changed nets
 # The scratch session reads no timing, so the route runs without it.
 set_routing_layers -signal $::env(METAL_SIGNAL_LAYERS) -clock $::env(METAL_CLOCK_LAYERS)
@@ -67,6 +113,11 @@ lassign [split $::env(METAL_SIGNAL_LAYERS) -] bottom_layer top_layer
 global_route -critical_nets_percentage 0 -verbose
 detailed_route -no_timing -output_drc $scratch/route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -droute_end_iter $::env(METAL_ROUTE_ITERATIONS)
+
+# Take the keep-outs away, since they are no part of the layout
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # Check the scratch route
 detailed_route -check_only -output_drc $scratch/route_check.rpt

@@ -143,3 +143,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# every net in eco/eco2_nets.txt is routed anew, and no other
+[[goal]]
+figure = "nets_rerouted"
+min = 24
+max = 24
