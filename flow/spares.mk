@@ -106,7 +106,23 @@ check-spares-selftest: $(CHECK_SPARES_INPUTS) tests/spares/damage_def.py
 	@if $(CHECK_SPARES_CASE) --def $(SPARES_SELFTEST)/inverted.def > $(SPARES_SELFTEST)/inverted.log 2>&1; then \
 	  cat $(SPARES_SELFTEST)/inverted.log; echo "check_spares passed an inverted scan enable"; exit 1; fi
 	$(call expect_failures,$(SPARES_SELFTEST)/inverted.log,$(SPARES_CASE)/inverted_se.tsv)
-	@echo "check_spares fails on a missing cluster, a moved spare flop and an inverted scan enable as expected"
+	@echo "check-spares-selftest: spare_c00_inv_0 A moved onto scan_en, as a change in metal would use it"
+	$(PYTHON) tests/spares/damage_def.py $(SPARES_CASE)/layout.def $(SPARES_SELFTEST)/used.def --rewire spare_c00_inv_0 A scan_en
+	@if $(CHECK_SPARES_CASE) --def $(SPARES_SELFTEST)/used.def > $(SPARES_SELFTEST)/used.log 2>&1; then \
+	  cat $(SPARES_SELFTEST)/used.log; echo "check_spares passed a used spare on a layout that is no change"; exit 1; fi
+	$(call expect_failures,$(SPARES_SELFTEST)/used.log,$(SPARES_CASE)/used_gate.tsv)
+	@$(CHECK_SPARES_CASE) --def $(SPARES_SELFTEST)/used.def --changed > $(SPARES_SELFTEST)/used_changed.log 2>&1 \
+	  || { cat $(SPARES_SELFTEST)/used_changed.log; echo "check_spares failed a used spare on a change"; exit 1; }
+	@grep -q "^NOTE spares used: 1 of 8 (inv 1), free 7$$" $(SPARES_SELFTEST)/used_changed.log \
+	  && grep -q "^NOTE spare used: spare_c00_inv_0 by A$$" $(SPARES_SELFTEST)/used_changed.log \
+	  || { cat $(SPARES_SELFTEST)/used_changed.log; echo "check_spares counted the used spare otherwise"; exit 1; }
+	@grep "^NOTE spare" $(SPARES_SELFTEST)/used_changed.log
+	@echo "check-spares-selftest: the used spare_c00_inv_0 also moved one site, on a change"
+	$(PYTHON) tests/spares/damage_def.py $(SPARES_SELFTEST)/used.def $(SPARES_SELFTEST)/used_moved.def --move spare_c00_inv_0 1
+	@if $(CHECK_SPARES_CASE) --def $(SPARES_SELFTEST)/used_moved.def --changed > $(SPARES_SELFTEST)/used_moved.log 2>&1; then \
+	  cat $(SPARES_SELFTEST)/used_moved.log; echo "check_spares passed a moved spare on a change"; exit 1; fi
+	$(call expect_failures,$(SPARES_SELFTEST)/used_moved.log,$(SPARES_CASE)/used_moved.tsv)
+	@echo "check_spares fails on a missing cluster, a moved spare flop, an inverted scan enable, a used spare on a layout that is no change and a moved spare on a change as expected"
 
 # Trial on a placed layout without spares
 # The plans' clusters are written into copies of each level's placement as

@@ -16,6 +16,7 @@ THRESHOLDS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 ORIENTS = {"R0": "N", "R180": "S", "MY": "FN", "MX": "FS", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
 PLAN_HEADER = ["cluster", "x_um", "y_um", "region", "clock", "cells"]
 RECORD_HEADER = ["name", "master", "x_um", "y_um", "orient", "clock"]
+TABLE_HEADER = ["name", "cell", "threshold", "clock", "x_um", "y_um", "orient"]
 EPSILON = 5e-4
 
 
@@ -78,24 +79,31 @@ def read_plan(path, macros):
 
 
 def read_reference(path):
-    """Return {name: (master, x_um, y_um, orient, clock)} of the spares of a record or a DEF."""
+    """Return {name: (master, x_um, y_um, orient, clock)} of the spares of a record, a hand-off table or a DEF."""
     with open(path) as handle:
         first = handle.readline()
-    if first.startswith(("VERSION", "#")) or path.endswith(".def"):
+        second = handle.readline()
+    table = first.startswith("#") and second.rstrip("\n").split("\t")[:len(TABLE_HEADER)] == TABLE_HEADER
+    if not table and (first.startswith(("VERSION", "#")) or path.endswith(".def")):
         layout = Layout(path, connections=False)
         return {name: (part.master, layout.um(part.x), layout.um(part.y), part.orient, None)
                 for name, part in layout.components.items() if name.startswith("spare_") and part.x is not None}
     spares = {}
     with open(path) as handle:
+        if table:
+            handle.readline()
         header = handle.readline().rstrip("\n").split("\t")
-        if header != RECORD_HEADER:
+        if not table and header != RECORD_HEADER:
             raise PlanError("%s: header %s, expected %s" % (path, header, RECORD_HEADER))
-        for number, line in enumerate(handle, 2):
+        for number, line in enumerate(handle, 3 if table else 2):
             if not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
             try:
-                name, master, x, y, orient, clock = fields
+                if table:
+                    name, master, _, clock, x, y, orient = fields[:len(TABLE_HEADER)]
+                else:
+                    name, master, x, y, orient, clock = fields
                 spares[name] = (master, float(x), float(y), ORIENTS.get(orient, orient), clock or None)
             except ValueError:
                 raise PlanError("%s:%d: unread line %r" % (path, number, line.rstrip()))
@@ -154,8 +162,34 @@ class Design:
             net = self.layout.net_of.get((instance, source))
 
 
+def use_of(design, name, kind, tie, own):
+    """Return the pins by which a change in metal uses a spare.
+
+    A gate is used by an input off its cluster's tie net or an output that
+    drives a net, a flop by its data input off the tie net or a load on its
+    output besides its scan hop, and a tie cell by a load outside its
+    cluster."""
+    layout = design.layout
+    if kind == "tielo":
+        pins = design.signal_pins(name, "OUTPUT")
+        return sorted(pin for pin in pins if any(member[0] not in own
+                                                 for member in layout.members.get(layout.net_of.get((name, pin)), [])))
+    if kind == "flop":
+        pins = ["D"] if layout.net_of.get((name, "D")) != tie else []
+        for pin in design.signal_pins(name, "OUTPUT"):
+            if len(layout.members.get(layout.net_of.get((name, pin)), [])) > 2:
+                pins.append(pin)
+        return pins
+    pins = [pin for pin in design.signal_pins(name, "INPUT") if layout.net_of.get((name, pin)) != tie]
+    for pin in design.signal_pins(name, "OUTPUT"):
+        net = layout.net_of.get((name, pin))
+        if net is not None and len(layout.members.get(net, [])) > 1:
+            pins.append(pin)
+    return sorted(pins)
+
+
 def measure_clusters(design, plan, args):
-    """Return each planned cluster's faults, box and flops' clocks."""
+    """Return each planned cluster's faults, box, flops' clocks and, on a change, its used spares."""
     layout = design.layout
     components = layout.components
     results = {}
@@ -165,6 +199,7 @@ def measure_clusters(design, plan, args):
         faults = []
         clocks = {}
         placed = []
+        used = {}
 
         # Check each planned cell and its pins
         for name, master, kind in cluster["members"]:
@@ -179,13 +214,18 @@ def measure_clusters(design, plan, args):
                 faults.append("%s unplaced" % name)
                 continue
             placed.append((name, part))
+
+            # Count a used spare's own connections as its use on a change, not as faults
+            pins = use_of(design, name, kind, tie, own) if args.changed else []
+            if pins:
+                used[name] = pins
             if kind == "tielo":
                 outputs = design.signal_pins(name, "OUTPUT")
                 if [layout.net_of.get((name, pin)) for pin in outputs] != [tie]:
                     faults.append("%s does not drive %s" % (name, tie))
                 continue
             if kind == "flop":
-                if layout.net_of.get((name, "D")) != tie:
+                if layout.net_of.get((name, "D")) != tie and not pins:
                     faults.append("%s D not on %s" % (name, tie))
                 port, why = design.trace(layout.net_of.get((name, "CLK")))
                 clocks[name] = port or "?"
@@ -200,6 +240,8 @@ def measure_clusters(design, plan, args):
                         faults.append("%s SE from %s through an odd number of inverters %s"
                                       % (name, port, inverters))
                 continue
+            if pins:
+                continue
             loose = [pin for pin in design.signal_pins(name, "INPUT") if layout.net_of.get((name, pin)) != tie]
             if loose:
                 faults.append("%s %s not on %s" % (name, ",".join(sorted(loose)), tie))
@@ -210,7 +252,7 @@ def measure_clusters(design, plan, args):
 
         # Keep the tie net to its own cluster
         strangers = [member for member in layout.members.get(tie, []) if member[0] not in own]
-        if strangers:
+        if strangers and "spare_%s_tielo" % cluster["name"] not in used:
             faults.append("%s also reaches %s" % (tie, " ".join("%s/%s" % member for member in strangers[:3])))
 
         # Take the box of the placed cells
@@ -221,7 +263,7 @@ def measure_clusters(design, plan, args):
             x1 = max(layout.um(part.x) + design.macros[part.master].width for _, part in placed)
             y1 = max(layout.um(part.y) + design.macros[part.master].height for _, part in placed)
             box = (x0, y0, x1, y1)
-        results[cluster["name"]] = {"faults": faults, "clocks": clocks, "placed": placed, "box": box}
+        results[cluster["name"]] = {"faults": faults, "clocks": clocks, "placed": placed, "box": box, "used": used}
     return results
 
 
@@ -357,17 +399,20 @@ def subtract(spans, cuts):
     return spans
 
 
-def check_reach(report, design, plan, clusters, args):
-    print("checking the reach of the whole clusters", flush=True)
-    layout = design.layout
+def centres_of(plan, clusters, wanted=lambda cluster, result: True):
+    """Return the box centres of the whole clusters that wanted accepts, sorted by x."""
     centres = []
     for cluster in plan:
         result = clusters[cluster["name"]]
-        if not result["faults"] and result["box"]:
+        if not result["faults"] and result["box"] and wanted(cluster, result):
             box = result["box"]
             centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, cluster["name"]))
-    centres.sort()
+    return sorted(centres)
 
+
+def measure_reach(design, centres, args):
+    """Return each region's farthest row site from the nearest centre, its sites and the unbounded sites."""
+    layout = design.layout
     blocks = []
     for part in layout.components.values():
         macro = design.macros[part.master]
@@ -377,10 +422,8 @@ def check_reach(report, design, plan, clusters, args):
             blocks.append((layout.um(part.x), layout.um(part.y), layout.um(part.x) + width, layout.um(part.y) + height))
 
     regions = args.region
-    bounds = {name: reach for name, _, reach in regions}
-    if args.other_region:
-        bounds[args.other_region[0]] = args.other_region[1]
-    worst = {name: (-1.0, None, None) for name in bounds}
+    names = [name for name, _, _ in regions] + ([args.other_region[0]] if args.other_region else [])
+    worst = {name: (-1.0, None, None) for name in names}
     sites = Counter()
     unbounded = 0
 
@@ -441,8 +484,21 @@ def check_reach(report, design, plan, clusters, args):
                                             for (cx, _, cluster), height in zip(centres, heights))
                     if distance > worst[name][0]:
                         worst[name] = (distance, (x, y), nearest)
+    return worst, sites, unbounded
 
-    for name, bound in bounds.items():
+
+def region_bounds(args):
+    bounds = {name: reach for name, _, reach in args.region}
+    if args.other_region:
+        bounds[args.other_region[0]] = args.other_region[1]
+    return bounds
+
+
+def check_reach(report, design, plan, clusters, args):
+    print("checking the reach of the whole clusters", flush=True)
+    centres = centres_of(plan, clusters)
+    worst, sites, unbounded = measure_reach(design, centres, args)
+    for name, bound in region_bounds(args).items():
         distance, point, nearest = worst[name]
         if not sites[name]:
             report.result("reach %s" % name, False, "no row sites in the region")
@@ -454,6 +510,66 @@ def check_reach(report, design, plan, clusters, args):
                           % (distance, point[0], point[1], nearest, bound, sites[name]))
     if unbounded:
         print("NOTE reach: %d row sites lie in no region and have no bound" % unbounded, flush=True)
+
+
+def report_use(design, plan, clusters, args):
+    """Count the spares that the change used and measure the reach that the free ones leave.
+
+    The reach of the free spares is that of the whole clusters still free of
+    any use, and for each kind that of the whole clusters that still hold a
+    free spare of it, flops by clock, over the regions where the plan puts
+    that kind. Each region keeps its own bound to compare with, but a change
+    may leave more than it, so the figures are notes and fail nothing."""
+    print("counting the spares that the change used", flush=True)
+    components = design.layout.components
+    used = {name: pins for result in clusters.values() for name, pins in result["used"].items()}
+    members = [(name, kind) for cluster in plan for name, _, kind in cluster["members"] if name in components]
+    counts = Counter(kind for name, kind in members if name in used)
+    print("NOTE spares used: %d of %d (%s), free %d" % (
+        len(used), len(members), ", ".join("%s %d" % item for item in sorted(counts.items())) or "none",
+        len(members) - len(used)), flush=True)
+    for name in sorted(used):
+        print("NOTE spare used: %s by %s" % (name, ",".join(used[name])), flush=True)
+
+    # Sort the free kinds, flops by clock
+    def label(cluster, name, kind):
+        return "flop %s" % cluster["clock"] if kind == "flop" else kind
+
+    order = [kind for _, kind in KINDS if kind not in ("flop", "tielo")]
+    labels = sorted({label(cluster, name, kind) for cluster in plan for name, _, kind in cluster["members"]
+                     if kind != "tielo"}, key=lambda text: (order.index(text) if text in order else len(order), text))
+    subsets = [("clusters without a used spare", None, lambda cluster, result: not result["used"])]
+    for text in labels:
+        regions = {cluster["region"] for cluster in plan for name, _, kind in cluster["members"]
+                   if label(cluster, name, kind) == text}
+        subsets.append(("free %s" % text, regions, lambda cluster, result, text=text: any(
+            label(cluster, name, kind) == text and name not in result["used"] and name in components
+            for name, _, kind in cluster["members"])))
+
+    # Measure each set once, and note each region's figures together
+    measured = []
+    for what, regions, wanted in subsets:
+        centres = centres_of(plan, clusters, wanted)
+        measured.append((what, regions, centres, measure_reach(design, centres, args)))
+    rows = []
+    for name, bound in region_bounds(args).items():
+        for what, regions, centres, (worst, sites, _) in measured:
+            if not sites[name] or (regions is not None and name not in regions):
+                continue
+            if not centres:
+                print("NOTE free reach %s, %s: no cluster left" % (name, what), flush=True)
+                rows.append((name, what, "-", "-", "-", "-", "%g" % bound, 0))
+                continue
+            distance, point, nearest = worst[name]
+            print("NOTE free reach %s, %s: %.2f um from the row site at (%.2f, %.2f) to %s, bound %.0f um, %d clusters"
+                  % (name, what, distance, point[0], point[1], nearest, bound, len(centres)), flush=True)
+            rows.append((name, what, "%.2f" % distance, "%.2f" % point[0], "%.2f" % point[1], nearest,
+                         "%g" % bound, len(centres)))
+    if args.free_reach:
+        with open(args.free_reach, "w") as handle:
+            handle.write("region\tspares\treach_um\tx_um\ty_um\tnearest\tbound_um\tclusters\n")
+            for row in rows:
+                handle.write("\t".join(str(item) for item in row) + "\n")
 
 
 def check_reference(report, design, spares, clusters, reference):
@@ -535,8 +651,14 @@ def main():
     parser.add_argument("--other-region", type=other_region, metavar="NAME:REACH",
                         help="the region of the row sites in no rectangle")
     parser.add_argument("--scan-enable", help="the port that every spare flop's SE must come from")
-    parser.add_argument("--reference", help="the spares stage's record or a DEF whose spares must stand unchanged")
+    parser.add_argument("--reference",
+                        help="the spares stage's record, a hand-off spare table or a DEF whose spares must stand unchanged")
+    parser.add_argument("--changed", action="store_true",
+                        help="the layout is a change in metal: count the spares that it used, and fail none for its use")
+    parser.add_argument("--free-reach", metavar="TSV", help="with --changed, a table of the reach of the free spares")
     args = parser.parse_args()
+    if args.free_reach and not args.changed:
+        parser.error("--free-reach needs --changed")
 
     # Read the layout, plan and reference
     report = Report()
@@ -576,6 +698,8 @@ def main():
     check_reach(report, design, plan, clusters, args)
     if reference is not None:
         check_reference(report, design, spares, clusters, reference)
+    if args.changed:
+        report_use(design, plan, clusters, args)
 
     if report.failures:
         print("check_spares: %d checks failed in %s" % (report.failures, args.def_file))

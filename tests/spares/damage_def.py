@@ -15,12 +15,16 @@ def main():
     action.add_argument("--drop", metavar="INSTANCE", help="remove one instance")
     action.add_argument("--move", nargs=2, metavar=("INSTANCE", "SITES"), help="move one instance along its row")
     action.add_argument("--invert-se", metavar="INSTANCE", help="put one inverter between scan_en and a flop's SE")
+    action.add_argument("--rewire", nargs=3, metavar=("INSTANCE", "PIN", "NET"), help="move one pin onto another net")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
         lines = handle.read().split("\n")
     if args.invert_se:
         invert_se(lines, args.invert_se, args.out)
+        return
+    if args.rewire:
+        rewire(lines, *args.rewire, args.out)
         return
     step = int(re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \w+ DO \d+ BY \d+ STEP (\d+)", "\n".join(lines), re.M).group(1))
 
@@ -89,6 +93,22 @@ def invert_se(lines, flop, out):
     with open(out, "w") as handle:
         handle.write(text)
     print("damage_def: scan_en reaches %s SE through selftest_se_inverter in %s" % (flop, out))
+
+
+def rewire(lines, instance, pin, net, out):
+    """Cut a pin from its net and connect it to another, as a change in metal would."""
+    text = "\n".join(lines)
+    member = "( %s %s )" % (instance, pin)
+    if text.count(member) != 1:
+        sys.exit("damage_def: %s appears %d times" % (member, text.count(member)))
+    text = text.replace(" " + member, "")
+    target = re.search(r"^(\s*- %s )" % re.escape(net), text, re.M)
+    if not target:
+        sys.exit("damage_def: no net %s" % net)
+    text = text[:target.end()] + member + " " + text[target.end():]
+    with open(out, "w") as handle:
+        handle.write(text)
+    print("damage_def: %s/%s moved onto %s in %s" % (instance, pin, net, out))
 
 
 if __name__ == "__main__":
