@@ -270,6 +270,20 @@ final layout from +38.8 to +33.2 ps with no wire moved
 spliced DEF byte for byte, which shows that the merge laid exactly the
 scratch route.
 
+Hand-off of the changed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A changed level needs views of its own, since the base's netlist fails LVS
+against the changed stream. ``eco/eco2_handoff.mk`` builds them for ECO 2 with
+the rules of ``flow/views.mk``, from the changed top that ``ECO2_UNIT`` names
+(``build/eco2/metal/vix_unit`` by default). It does not run the top's rules in
+a second make, as ``eco-views`` does, because the top's final rule would
+write the changed ``final.odb`` again. The same file compares the changed
+stream with release 2.1's layer by layer, checks the spares of the changed
+top with ``scripts/check_spares.py --changed``, and writes release 2.2's
+spare and layer tables. ``doc/handoff/README.rst`` describes the targets and
+tables.
+
 Trials on layouts without spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

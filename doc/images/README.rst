@@ -6,6 +6,16 @@ These pictures are generated. ``vix_unit_place.png`` and
 the tile flow's picture of the routed tile (``flow/tile/image.tcl``). Copy them
 here again after a layout run that changes them.
 
+``vix_tile_spares.png`` and ``vix_unit_spares_eco2.png`` show each level's
+placement, as the placement pictures do, with every spare cluster marked in
+yellow and named above its row. A change in metal leaves the placement as it
+is. On the top, the spares that release 2.2's change uses are red, and their
+names stand in red below their cluster, taken from
+``doc/handoff/vix_unit_spares_eco2.tsv``. ``make eco2-image`` draws both
+(``flow/common/spare_image.tcl``) and copies them here. The committed ones
+were made in ``eco2-handoff-1`` from the trial change of release 2.1, whose
+one used spare is ``spare_c00_buf_0``.
+
 The IR pictures are static drop maps at 1.25 times power-virus power. Each
 title names the level or tile instance, the rail and the load, gives the worst
 drop in mV and in percent of the 0.7 V supply, and names the sign-off run that
