@@ -557,3 +557,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``eco2-handoff-1``
+     - top
+     - release 2.2's hand-off from the trial change in place of ECO 2: the changed top's views read back, their netlists differing from release 2.1's in exactly the change's 3 nets, pins equal to release 1.0's, 7 metal and via layers differing and no base layer, the moved-cell self-test failing on 13 base layers, 1 of 928 spares used, tables and pictures written
+     - +41.9 (views, SS)
+     - --
+     - +28.6 (views, SS)
+     - --
+     - --
+     - --
