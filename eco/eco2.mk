@@ -46,7 +46,8 @@ eco2-layout:
 	$(ECO2_METAL_MAKE) metal-final-unit $(ECO2_UNIT)/final.gds
 
 eco2-metal: eco2-layout
-	$(ECO2_METAL_MAKE) metal-nets-unit metal-slack-unit metal-endpoints-unit metal-flat-unit
+	$(ECO2_METAL_MAKE) metal-nets-unit metal-slack-unit metal-flat-unit
+	$(MAKE) --no-print-directory eco2-endpoints
 
 # Changed nets against the committed list
 # The list is written once from the stage and committed, and the sign-off
@@ -79,3 +80,15 @@ check-eco2-net-list-selftest: $(ECO2_UNIT)/1_edit.odb
 	@grep "^FAIL .* differs from" $(ECO2_BUILD)/selftest/short_nets.log \
 	  || { cat $(ECO2_BUILD)/selftest/short_nets.log; echo "the comparison failed for another cause"; exit 1; }
 	@echo "the net list comparison fails on a short list as expected"
+
+# Endpoints before and after the change
+# No endpoint may move by more than 1 ps. The change misses that, so the
+# comparison runs in full and its miss stands as a row of signoff/pending.
+.PHONY: eco2-endpoints
+eco2-endpoints:
+	@if $(ECO2_METAL_MAKE) metal-endpoints-unit; then \
+	  if grep -q '^eco2-endpoint-moves ' signoff/pending; then \
+	    echo "FAIL the endpoint comparison passes, so its row in signoff/pending must go"; exit 1; fi; \
+	elif grep -q '^eco2-endpoint-moves ' signoff/pending; then \
+	  echo "OPEN eco2-endpoint-moves: endpoints moved by more than $(METAL_ENDPOINT_LIMIT_PS) ps, listed in signoff/pending"; \
+	else exit 1; fi

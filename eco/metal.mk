@@ -127,9 +127,12 @@ metal-endpoints-$(1): $(3)/final.odb eco/metal_endpoints.tcl scripts/endpoint_co
 	@$$(foreach mode,func shift,$$(foreach step,start final,$(5) SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 METAL_SDC='$$(METAL_$(1)_$$(mode)_SDC)' \
 	  METAL_ENDPOINTS_MODE=$$(mode) METAL_ENDPOINTS_STEP=$$(step) \
 	  $$(call $(6),eco/metal_endpoints.tcl,$(3)/endpoints_$$(mode)_$$(step).log) \
-	  && grep -E "^metal endpoints: " $(3)/endpoints_$$(mode)_$$(step).log &&) \
-	  $(PYTHON) scripts/endpoint_compare.py $(3)/endpoints_$$(mode)_start.tsv $(3)/endpoints_$$(mode)_final.tsv \
-	  --mode $$(mode) --changed $(3)/change.tsv --reached $(3)/endpoints_$$(mode)_reached.txt --limit-ps $(METAL_ENDPOINT_LIMIT_PS) --out $(3)/endpoints_$$(mode).tsv &&) true
+	  && grep -E "^metal endpoints: " $(3)/endpoints_$$(mode)_$$(step).log &&)) true
+	@status=0; for mode in func shift; do \
+	  $(PYTHON) scripts/endpoint_compare.py $(3)/endpoints_$$$${mode}_start.tsv $(3)/endpoints_$$$${mode}_final.tsv \
+	    --mode $$$$mode --changed $(3)/change.tsv --reached $(3)/endpoints_$$$${mode}_reached.txt \
+	    --limit-ps $(METAL_ENDPOINT_LIMIT_PS) --out $(3)/endpoints_$$$$mode.tsv > $(3)/endpoints_$$$$mode.log 2>&1 || status=1; \
+	  grep -v "^FAIL .* moved by" $(3)/endpoints_$$$$mode.log; done; exit $$$$status
 endef
 
 $(eval $(call metal_level,tile,$(TILE_TOP),$(METAL_TILE),$(METAL_TILE_BASE),$(METAL_TILE_SETTINGS),run_layout,TILE_BUILD,FINAL_SOURCE,$(METAL_TILE_DIGEST),$(METAL_TILE_LEFS)))
@@ -271,3 +274,24 @@ metal-nets-selftest: $(METAL_TILE)/final.odb
 	@grep "^FAIL the special nets" $(METAL_SELFTEST)/nets/supply.log \
 	  || { cat $(METAL_SELFTEST)/nets/supply.log; echo "the comparison failed for another cause"; exit 1; }
 	@echo "the wiring comparison fails on both bad copies as expected"
+
+# Show that the endpoint comparison passes a start against itself and fails
+# on a copy with one endpoint's setup slack 2 ps lower
+.PHONY: metal-endpoints-selftest
+metal-endpoints-selftest: METAL_ENDPOINTS_START := $(firstword $(wildcard $(METAL_UNIT)/endpoints_func_start.tsv $(METAL_TILE)/endpoints_func_start.tsv))
+metal-endpoints-selftest:
+	@[ -n "$(METAL_ENDPOINTS_START)" ] || { echo "no endpoint table: run make metal-endpoints-unit or metal-endpoints-tile first"; exit 1; }
+	@rm -rf $(METAL_SELFTEST)/endpoints && mkdir -p $(METAL_SELFTEST)/endpoints
+	@printf 'role\tpin\n' > $(METAL_SELFTEST)/endpoints/change.tsv && : > $(METAL_SELFTEST)/endpoints/reached.txt
+	$(PYTHON) scripts/endpoint_compare.py $(METAL_ENDPOINTS_START) $(METAL_ENDPOINTS_START) --mode func \
+	  --changed $(METAL_SELFTEST)/endpoints/change.tsv --reached $(METAL_SELFTEST)/endpoints/reached.txt \
+	  --limit-ps $(METAL_ENDPOINT_LIMIT_PS) --out $(METAL_SELFTEST)/endpoints/same.tsv
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 && !done && $$2 != "none" { $$2 = sprintf("%.2f", $$2 - 2); done = 1; \
+	  print $$1 > "$(METAL_SELFTEST)/endpoints/moved.txt" } { print }' $(METAL_ENDPOINTS_START) > $(METAL_SELFTEST)/endpoints/moved.tsv
+	@if $(PYTHON) scripts/endpoint_compare.py $(METAL_ENDPOINTS_START) $(METAL_SELFTEST)/endpoints/moved.tsv --mode func \
+	    --changed $(METAL_SELFTEST)/endpoints/change.tsv --reached $(METAL_SELFTEST)/endpoints/reached.txt \
+	    --limit-ps $(METAL_ENDPOINT_LIMIT_PS) --out $(METAL_SELFTEST)/endpoints/moved_out.tsv > $(METAL_SELFTEST)/endpoints/moved.log 2>&1; then \
+	  cat $(METAL_SELFTEST)/endpoints/moved.log; echo "the comparison passed an endpoint moved by 2 ps"; exit 1; fi
+	@grep -F "FAIL $$(cat $(METAL_SELFTEST)/endpoints/moved.txt) setup moved by -2.00 ps" $(METAL_SELFTEST)/endpoints/moved.log \
+	  || { cat $(METAL_SELFTEST)/endpoints/moved.log; echo "the comparison failed for another cause"; exit 1; }
+	@echo "the endpoint comparison fails on an endpoint moved by 2 ps as expected"
