@@ -11,6 +11,8 @@ eco2_flag_kept
 eco2_flag_next_n
 eco2_flag_set_n
 eco2_flag_view_n
+eco2_flag_view_n0
+eco2_flag_view_n1
 eco2_rdata3_next
 eco2_rdata3_other_n
 eco2_start_data_n
@@ -22,4 +24,5 @@ net8
 spare_c09_tie
 spare_c11_flop_0_scan_q
 spare_c11_tie
+spare_c25_tie
 spare_c40_tie

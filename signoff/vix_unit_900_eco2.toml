@@ -147,5 +147,5 @@ max = 0
 # every net in eco/eco2_nets.txt is routed anew, and no other
 [[goal]]
 figure = "nets_rerouted"
-min = 24
-max = 24
+min = 27
+max = 27

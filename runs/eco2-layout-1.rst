@@ -1,0 +1,85 @@
+eco2-layout-1: ECO 2 in metal on release 2.1's routed top
+=========================================================
+
+The change was mapped onto spare clusters ``c11``, ``c09`` and ``c40``
+(``eco/eco2_map.tsv``) and made by the metal stages with every other net
+held:
+
+.. code-block:: text
+
+   make eco2-design eco2-synth eco2-nets eco2-layout eco2-metal
+
+``make eco2-nets`` matched every net of the routed top against the register
+block's rules over 16,384 random inputs. The base has nets for the
+acknowledge (``_03902_``), the start accept (``net15581``, behind a hold
+buffer), the register reset and core alive together (``_15402_``), core
+alive (``_13188_``) and an acknowledged STATUS read (``_13244_``), but none
+for the start write, so it is built from the CTRL word's two address
+decodes, ``csr_write`` and ``csr_wdata[0]`` with two NAND2 and a NOR2.
+
+===========================================  ===============================================
+Item                                         Result
+===========================================  ===============================================
+Start against the base digest                836 rows and 8 tiles match
+Spares used                                  11 of 928: ``c11`` (two NAND2, two NOR2, AOI22,
+                                             OAI22, flop 0), ``c09`` (NAND2), ``c40`` (two
+                                             INV, OAI22)
+Nets changed                                 24: 10 new, 3 spare ties, 11 tapped
+                                             (``eco/eco2_nets.txt``)
+Nets held as special wiring                  30,755
+Route, merge                                 0 violations, 0 antenna violations, merged DEF
+                                             equals the spliced DEF
+Other nets or clock nets moved               0, 0
+Flag flop D at SS and FF                     +1,672.0 ps setup, +45.6 ps hold
+``csr_rdata_q[3]`` D at SS and FF            +433.1 ps setup (+514.4 before), +133.1 ps hold
+Lowest hold of a new path at FF              +43.7 ps (through ``csr_wdata[0]``)
+===========================================  ===============================================
+
+The first sign-off of the logic (``--only frozen,equiv,rtl,structure``)
+passed at once: 0 cells added, removed, moved or resized, 24 nets rerouted,
+and the spare flop, which holds the flag inverted, paired with
+``u_register_block.ignored_n_q`` without a setting.
+
+Endpoints that moved
+--------------------
+
+The plan allows no existing endpoint to move by more than 1 ps. The change
+taps eleven existing nets, and the metal stages route every changed net
+again whole, so the endpoints that a tapped net reaches take its new load
+and wire. ``start_accepted_q`` lost 38.4 ps of setup (of 1.78 ns), since
+its hold buffer now drives 3.6 fF instead of 0.6 fF. The comparison
+therefore sorts endpoints into those that a changed net reaches and all
+others, which can move only through coupling or a clock.
+
+The first route moved 422 endpoints by more than 1 ps in func mode. The new
+wire to ``c40``, ``eco2_flag_view_n``, runs 88 um on M6 beside the
+searchers' gated clock trunks at y = 70 to 72 um and added 3.0 fF to
+``clknet_0__03413_``, so whole searcher banks moved (``b_index_q[13]``
+-4.2 ps). Keep-outs beside held wires then steered the scratch route:
+
+=====================================  ==========  ==========  ==============  ==============
+Route                                  Others      Reached     Worst setup     Worst hold
+                                       > 1 ps      > 1 ps      move, others    move, others
+=====================================  ==========  ==========  ==============  ==============
+1: no keep-out                         422 in all              -4.2 ps         --
+2: 2 tracks beside clock wires,        109         13          -7.71 ps        -1.26 ps
+M4 to M7
+3: as 2, and 1 track beside every      79          11          -3.10 ps,       -2.34 ps
+other wire, M4 to M7                                           +6.41 ps
+4: as 3, clock keep-outs from M2       118         9           -3.90 ps,       -2.34 ps
+                                                               +6.44 ps
+=====================================  ==========  ==========  ==============  ==============
+
+Route 3 is kept (``ECO2_KEEPOUT_TRACKS`` 1, ``ECO2_CLOCK_KEEPOUT_TRACKS``
+2). In shift mode it moves 84 other endpoints by more than 1 ps. The rest of
+its moves come from the tapped nets' new routes: ``_03889_`` left its old
+tracks beside ``clknet_leaf_1__03412_`` and other nets, which lost up to
+0.7 fF, and the new wires still couple on M2 and M3 near the pins. The
+worst move, ``csr_rdata[22]`` +6.4 ps setup and -2.3 ps hold, keeps +113 ps
+of hold. Route 4's keep-outs on the low layers pushed the short pin
+connections onto detours and moved more endpoints.
+
+Holding a tapped net's old wire and routing only its new branch would
+remove most of the rest. The scratch route cannot do that, since the router
+takes a net whole. The miss stands in ``signoff/pending`` as
+``eco2-endpoint-moves``.
