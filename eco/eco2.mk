@@ -11,7 +11,7 @@ eco2-src:
 	$(ECO2_MAKE) eco-src
 
 eco2-design: eco2-src
-	$(PYTHON) scripts/eco_design.py design.json --source $(ECO2_SRC) --out $(ECO2_DESIGN)
+	$(PYTHON) scripts/eco_design.py design.json --source $(ECO2_SRC) --runs eco/eco2_runs.txt --out $(ECO2_DESIGN)
 
 eco2-synth: eco2-src
 	$(ECO2_MAKE) eco-synth

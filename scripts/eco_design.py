@@ -13,11 +13,22 @@ def move(path, source):
     return moved
 
 
+def read_runs(path):
+    runs = []
+    with open(path) as file:
+        for line in file:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                runs.append(line)
+    return runs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("--source", required=True, help="folder of the patched copy")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--runs", help="file of bench runs that the ECO adds, one plusargs entry a line")
     args = parser.parse_args()
 
     with open(args.design) as file:
@@ -32,10 +43,18 @@ def main():
     bench["data"] = [move(path, args.source) for path in bench["data"]]
     design["model"] = move(design["model"], args.source)
 
+    # Add the ECO's own bench runs
+    added = read_runs(args.runs) if args.runs else []
+    for run in added:
+        if run in bench["plusargs"]:
+            sys.exit(f"eco_design: {args.runs} repeats the run {run}")
+        bench["plusargs"].append(run)
+
     with open(args.out, "w") as file:
         json.dump(design, file, indent=2)
         file.write("\n")
-    print(f"eco_design: {len(design['files'])} RTL and {len(bench['files'])} bench files in {args.source}")
+    print(f"eco_design: {len(design['files'])} RTL and {len(bench['files'])} bench files in {args.source}, "
+          f"{len(bench['plusargs'])} bench runs ({len(added)} added)")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,2 @@
+# Bench runs that ECO 2 adds
++test=ignored +seed=9
