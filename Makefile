@@ -787,3 +787,4 @@ include flow/spares.mk
 include flow/spare_reach.mk
 include eco/metal.mk
 include eco/eco2.mk
+include eco/eco2_bench.mk
