@@ -78,7 +78,7 @@ In normal operation a job runs as follows.
 
 1. Write ``LEN_A`` and ``LEN_B``, then write 1 to ``CTRL.START``. From the
    acknowledge of that write, ``STATUS`` reads ``BUSY`` = 1,
-   ``PARTITIONED`` = 0 and ``DONE`` = 0.
+   ``PARTITIONED`` = 0, ``DONE`` = 0 and ``IGNORED`` = 0.
 2. The unit reads elements over the probe port and finds the lane bounds.
 3. ``STATUS.PARTITIONED`` rises. Read each lane's ``A_BEGIN``, ``A_END``,
    ``B_BEGIN`` and ``B_END``.
@@ -302,7 +302,9 @@ read of an unused address returns 0.
 Address        Register     Access  Reset   Contents
 =============  ===========  ======  ======  ====================================================
 0x00           CTRL         W       --      Bit 0 START: write 1 to start a job. Reads 0.
-0x04           STATUS       R       0       Bit 0 BUSY, bit 1 PARTITIONED, bit 2 DONE.
+0x04           STATUS       R       0       Bit 0 BUSY, bit 1 PARTITIONED, bit 2 DONE,
+                                            bit 3 IGNORED (new in release 2.2). Bits
+                                            31:4 read 0.
 0x08           LEN_A        RW      0       ``na``
 0x0C           LEN_B        RW      0       ``nb``
 0x10           TOTAL        R       0       Sum of the eight lane counts, when DONE is 1.
@@ -329,18 +331,60 @@ PARTITIONED        The current job's bounds and edge flags can be read. It stays
                    to the end of the job and after it.
 DONE               Every lane has written its last record, and the counts can be
                    read. It stays 1 until the next start.
+IGNORED            A start write was acknowledged while BUSY read 1 and was ignored,
+                   after the last accepted start and the last reset. New in release
+                   2.2.
 =================  ====================================================================
+
+Dropped starts
+~~~~~~~~~~~~~~
+
+New in release 2.2. A start write while BUSY is 1 is acknowledged and
+ignored, so without ``IGNORED`` your driver cannot tell that its job never
+ran, and it would take the running job's DONE and counts for its own. Read
+STATUS after the acknowledge of your start write. ``IGNORED`` = 1 means that
+your start was dropped and that the job running is not yours.
+
+``IGNORED`` is set by every start write that is acknowledged while BUSY reads
+1, whether or not the handshake first held the start back (see First access
+after a reset). It is cleared by an accepted start, by the register reset,
+and while the register side sees the core in reset, so STATUS still reads 0
+after a core reset. Reads do not clear it, and the ignored start changes
+nothing else. A start that a reset cancels does not set it.
+
+``IGNORED`` reads as follows when requests or resets meet a job.
+
+=======================================  ===============================================
+Event                                    ``IGNORED`` reads
+=======================================  ===============================================
+Start while busy                         1 from the cycle that acknowledges it, until
+                                         the next accepted start or reset.
+Start in the cycle after an accepted     1, since BUSY reads 1 from the acknowledge of
+start                                    the accepted start.
+Start held back after a reset, then      1, as for any start while busy.
+acknowledged while busy
+Start held back after a reset, then      0 from the cycle that acknowledges it.
+accepted
+Accepted start                           0 from the cycle that acknowledges it.
+Other writes and every read              Unchanged.
+Core reset in mid-job or after DONE      0 from 4 ``reg_clk`` cycles after the reset
+                                         takes effect, until a later start is ignored.
+Register reset in mid-job or after DONE  0 from the first access after the reset, until
+                                         a later start is ignored.
+Start cancelled by a reset               0, cleared by the reset.
+=======================================  ===============================================
 
 Requests that meet
 ------------------
 
 Start while busy
    A start write while BUSY is 1 is acknowledged and ignored. The running job
-   goes on.
+   goes on. From release 2.2 the start sets ``STATUS.IGNORED`` (see Dropped
+   starts).
 
 Status right after a start
-   BUSY, PARTITIONED and DONE change in the cycle that acknowledges an accepted
-   start. No read after that acknowledge shows the previous job's
+   BUSY, PARTITIONED, DONE and, from release 2.2, IGNORED change in the cycle
+   that acknowledges an accepted start. No read after that acknowledge shows the previous job's
    PARTITIONED, DONE, bounds, counts or ``CYCLES``.
 
 Register writes during a job
@@ -404,14 +448,14 @@ Core reset alone
    at which the reset takes effect. The job is cancelled, and beats that were
    offered but not taken, and records not yet taken by the sink, are dropped.
    Probe responses that arrive during the reset are dropped. Within 4
-   ``reg_clk`` cycles of the reset taking effect, STATUS reads 0 and a start
-   not yet taken by the core is cancelled. The register values ``LEN_A`` and
-   ``LEN_B`` are kept.
+   ``reg_clk`` cycles of the reset taking effect, STATUS reads 0, with
+   ``IGNORED`` cleared, and a start not yet taken by the core is cancelled.
+   The register values ``LEN_A`` and ``LEN_B`` are kept.
 
 Register reset alone
-   ``csr_ack`` stays low, and ``LEN_A``, ``LEN_B`` and a start not yet taken
-   by the core are cleared. A request presented during the reset is
-   acknowledged after it ends if it is still presented. A start acknowledged
+   ``csr_ack`` stays low, and ``LEN_A``, ``LEN_B``, ``STATUS.IGNORED`` and a
+   start not yet taken by the core are cleared. A request presented during
+   the reset is acknowledged after it ends if it is still presented. A start acknowledged
    up to 4 ``clk`` cycles before the reset takes effect can still be cleared
    before the core takes it, and is then lost. A job that the core has already
    taken runs on. From the second access after the reset ends, STATUS shows it
@@ -423,7 +467,12 @@ First access after a reset
    takes effect. A start write acknowledged in that time is cancelled, and
    STATUS then reads 0. A start write that arrives once the register side has
    seen the core reset, and before it has seen the core leave reset, is not
-   acknowledged until then, and is then accepted. A start write is
+   acknowledged until then, and is then accepted. For its first cycles after
+   ``reg_rst_n`` ends, the register side also sees the core as in reset, so a
+   start write that arrives then is held back in the same way. It is accepted
+   if no job is running, and if a job that the core took before the register
+   reset is still running, it is acknowledged while BUSY reads 1, ignored,
+   and sets ``STATUS.IGNORED`` (new in release 2.2). A start write is
    acknowledged within 8 ``reg_clk`` cycles after either reset ends. Every
    other register access is acknowledged as usual in the first cycle after
    ``reg_rst_n`` ends, and ``LEN_A`` and ``LEN_B`` show their reset values.
