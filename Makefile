@@ -789,3 +789,4 @@ include flow/spare_reach.mk
 include eco/metal.mk
 include eco/eco2.mk
 include eco/eco2_handoff.mk
+include eco/eco2_bench.mk
