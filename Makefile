@@ -779,6 +779,7 @@ signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock
 	$(MAKE) release-1.0-views check-pins check-pins-selftest
 	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
 	$(MAKE) workload-power workload-power-selftest
+	$(MAKE) eco2
 include scripts/workload_power.mk
 include eco/eco.mk
 include flow/views.mk

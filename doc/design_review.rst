@@ -569,3 +569,94 @@ about 62.65% of its core.
      - ``make check-base-digests``, ``make base-digest-selftest`` (one
        filler moved, one removed), the first stage of ``make metal-tile`` and
        ``make metal-unit``, ``base-rebuild-1``
+
+Review of ECO 2
+---------------
+
+The plan's section on ECO 2, the dropped-start flag made in metal alone for
+release 2.2, was reviewed against the requirements, the register block, the
+bench's ``STATUS`` checks, the register port's constraints, the spare tables
+and the records of the trial change in metal. The flag's function held for
+starts acknowledged while busy, accepted starts and resets. The faults were
+in the bench patch, the rule for held-back starts, the timing budgets, the
+count of rerouted nets and the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - The ``registers`` run writes a start three times while BUSY reads 1
+       and then expects ``STATUS`` to be exactly 0x6, which reads 0xE with
+       the flag. The four-state runs read the locked bench, which faults on
+       any bit above DONE, and a core reset with the flag set would read 0x8.
+     - medium
+     - The bench patch lists every exact ``STATUS`` expectation that the
+       flag changes and takes bit 3 from its own model of the flag. The
+       register block clears the flag while it sees the core in reset and
+       reads bit 3 as 0 then. The four-state runs of the changed netlist use
+       the patched bench.
+     - ``eco/eco2_bench.patch`` (its header lists the expectations), ``make
+       eco2-bench``, the ECO 2 sign-off's bench and gatesim checks,
+       ``make eco2-xcheck``, ``eco2-bench-1``
+   * - 29
+     - A start held back after a register reset is acknowledged two edges
+       later while BUSY reads 1 and ignored. A rule that a held-back start
+       never sets the flag fails a correct block and hides this dropped
+       start.
+     - medium
+     - The flag is set by every start acknowledged while BUSY reads 1,
+       whether or not it was first held back.
+     - ``test=ignored`` (the held-back case among its directed steps), ``make
+       eco2-bench-selftest`` (a block that flags a held-back start, and one
+       without the set term), ``make eco2-flag-proof`` with its cover of
+       the held-back case, ``eco2-flag-proof-1``
+   * - 30
+     - ``csr_rdata_q[3]`` also ends the ``clk`` to ``reg_clk`` read paths of
+       bit 3, bounded at 1,111 ps with +314.1 ps left, and the plan let new
+       paths close at +10 ps of hold while saying that the top's +15.2 ps
+       must not fall.
+     - low
+     - The OR term comes from ``c40``, 2.5 um from ``csr_rdata_q[3]``, and is
+       timed against the bound. New paths close with at least 10 ps of hold
+       at FF, release 2.1's flat figures must not fall, and every endpoint's
+       slack is compared before and after.
+     - ``make eco2-metal`` (new pins' slack, flat timing, endpoint
+       comparison), the ECO 2 sign-off, ``eco2-layout-1``. The endpoint
+       bound of 1 ps is missed and open (``eco2-endpoint-moves``)
+   * - 31
+     - The metal stages route again every net that a spare pin joins, so a
+       goal counted from the plan's list of new nets and cut ties is short
+       by one for each tapped net and the frozen goal fails.
+     - low
+     - The change's net list holds every tapped net, the flag flop's output
+       with its scan hop among them, and the goal on rerouted nets equals
+       its length.
+     - ``eco/eco2_nets.txt`` (27 nets), ``make check-eco2-net-list`` and its
+       self-test, the ECO 2 sign-off's frozen check and goals
+   * - 32
+     - The views were built from release 2.1's top, so release 2.2's GDS
+       with release 2.1's netlist fails LVS and release 2.1's Liberty hides
+       the new paths. A spare table marked for release 2.2 fails the currency
+       check of release 2.1's.
+     - medium
+     - The changed top gets its own views built by make, and release 2.2's
+       spare table is a file of its own.
+     - ``make eco2-views`` (read back, pins against release 1.0's, netlists
+       differing from release 2.1's in exactly the changed nets) and its
+       self-test, ``doc/handoff/vix_unit_spares_eco2.tsv`` with ``make
+       check-eco2-tables``, ``eco2-handoff-1``
+
+The review could not settle three questions by reading. The base netlist has
+nets for the acknowledge, the start accept, the reset and core alive
+together, core alive and an acknowledged ``STATUS`` read, but none for the
+start write, which two NAND2 and a NOR2 build from the address decodes,
+``csr_write`` and ``csr_wdata[0]`` (``make eco2-nets``). Every spare pin kept
+an access point with all other wiring held, and the route had no violation.
+Equivalence paired the spare flop, which holds the flag inverted, with the
+patched RTL's register without a setting.

@@ -270,6 +270,62 @@ final layout from +38.8 to +33.2 ps with no wire moved
 spliced DEF byte for byte, which shows that the merge laid exactly the
 scratch route.
 
+Keep-outs and endpoint moves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Holding the other nets keeps their wires in place but not their
+parasitics. A changed wire beside a held one adds coupling to it, and a
+tapped net that is routed again leaves its old neighbours with less. ECO 2's
+first route ran the flag's 136 um view on M6 beside the searchers' gated
+clock trunks, added 3 fF to one of them and moved whole searcher banks by up
+to 4 ps (``runs/eco2-layout-1.rst``). ``METAL_CLOCK_KEEPOUT_TRACKS`` and
+``METAL_KEEPOUT_TRACKS`` widen every held clock wire and every other held
+wire, on the clock layers and above, by obstructions of that many tracks
+each side, which only the scratch route sees. Both default to 0, and ECO 2
+sets 2 and 1.
+
+``make metal-endpoints-tile`` and ``make metal-endpoints-unit`` time every
+endpoint at the start and at the result in both modes, and
+``scripts/endpoint_compare.py`` compares them. Endpoints that a changed net
+reaches through combinational cells are reported on their own, and every
+other endpoint may move by at most ``METAL_ENDPOINT_LIMIT_PS`` (1 ps) in setup
+or hold. ``make metal-endpoints-selftest`` shows the comparison failing on a
+table with one endpoint moved by 2 ps.
+
+ECO 2
+~~~~~
+
+ECO 2 adds ``STATUS`` bit 3, ``IGNORED``, on release 2.1's top with the
+stages above. Its RTL, bench and directed run are patches,
+``eco/eco2_rtl.patch`` and ``eco/eco2_bench.patch``, and its rules are in
+``eco/eco2.mk``:
+
+======================================  ==============================================
+Command                                 Result
+======================================  ==============================================
+``make eco2-src eco2-design``           The patched copy in ``build/eco2/src`` and a
+                                        design file that points sign-off at it
+``make eco2-synth``                     The patched top, synthesized with the tile
+                                        boxed, for equivalence
+``make eco2-nets``                      Every net of the routed top matched against
+                                        the register block's rules, which is how the
+                                        nets in ``eco/eco2_map.tsv`` were found
+``make eco2-layout``                    The metal stages with ``eco/eco2_change.tcl``,
+                                        which rewires the pins that
+                                        ``eco/eco2_map.tsv`` lists, to
+                                        ``build/eco2/metal/vix_unit``
+``make eco2-metal``                     The wiring comparison, the new pins' slack,
+                                        flat timing and the endpoint comparison
+``make check-eco2-net-list``            The changed nets against
+                                        ``eco/eco2_nets.txt`` and the sign-off goal on
+                                        rerouted nets
+``make eco2``                           All of ECO 2, its checks and its sign-off
+======================================  ==============================================
+
+The endpoint comparison misses its 1 ps bound on about 80 endpoints in each
+mode, which ``signoff/pending`` lists as ``eco2-endpoint-moves``. Make goes
+on past the miss only while that row stands.
+
 Hand-off of the changed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

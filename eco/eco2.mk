@@ -92,3 +92,17 @@ eco2-endpoints:
 	elif grep -q '^eco2-endpoint-moves ' signoff/pending; then \
 	  echo "OPEN eco2-endpoint-moves: endpoints moved by more than $(METAL_ENDPOINT_LIMIT_PS) ps, listed in signoff/pending"; \
 	else exit 1; fi
+
+# All of ECO 2
+# The change is made on the routed top that make unit builds, its checks
+# run on the changed top, and the whole sign-off follows with SIGNOFF_FLAGS.
+.PHONY: eco2 eco2-signoff
+eco2: eco2-design eco2-synth eco2-metal
+	$(MAKE) --no-print-directory check-eco2-net-list check-eco2-net-list-selftest
+	$(ECO2_METAL_MAKE) metal-endpoints-selftest
+	$(MAKE) --no-print-directory eco2-bench eco2-bench-selftest eco2-flag-proof eco2-flag-proof-selftest
+	$(MAKE) --no-print-directory eco2-handoff
+	$(MAKE) --no-print-directory eco2-signoff
+
+eco2-signoff:
+	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS)
