@@ -50,6 +50,10 @@ provides:
 * Its own sign-off configuration, with a ``[frozen]`` table against
   ``build/vix_unit/final.def`` and goals on ``cells_added`` and
   ``cells_moved``, as ``git show d24cbaf:signoff/vix_unit_eco1.toml`` has.
+* The bench runs that it adds, if any, one plusargs entry a line in
+  ``eco/eco2_runs.txt``. ``scripts/eco_design.py --runs`` appends them to the
+  runs of ``design.json`` in the ECO's design file, so sign-off runs them on
+  the patched bench, which must list them too.
 
 The targets then run in this order:
 
@@ -70,7 +74,10 @@ Command                                 Result
 
 Run the patched testbench in its copy (``cd build/eco2/src &&
 tb/run_bench.sh all``) and the ECO's whole sign-off before the patches are
-folded into ``rtl/`` and ``tb/``.
+folded into ``rtl/`` and ``tb/``. For ECO 2, ``make eco2-bench`` runs the
+patched bench in the simulator, and ``make eco2-bench-selftest`` shows it
+failing on ``STATUS.IGNORED`` alone with the bad register blocks in
+``tests/eco2/`` (``runs/eco2-bench-1.rst``).
 
 The start is ``build/vix_unit/final.odb``, which ``make unit`` builds and the
 ECO never rebuilds. Every stage checks that each start cell keeps its place,

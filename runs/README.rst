@@ -557,3 +557,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``eco2-bench-1``
+     - unit, ECO 2 sources
+     - RTL bench with the IGNORED checks and the run ``test=ignored``: 12 of 12 runs in both simulators, coverage, mutants (30 of 30, 16 of 20), and the bench seen failing on IGNORED alone for two bad register blocks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
