@@ -775,7 +775,7 @@ signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock
 	$(MAKE) ir-maps
 	$(MAKE) ir-maps-selftest
 	$(MAKE) views check-views check-views-selftest
-	$(MAKE) release-1.0-views check-pins check-pins-selftest
+	$(MAKE) release-1.0-views check-pins check-pins-selftest check-pins-stamp-selftest
 	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
 	$(MAKE) workload-power workload-power-selftest
 include scripts/workload_power.mk

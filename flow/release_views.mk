@@ -121,3 +121,39 @@ check-pins-selftest: scripts/compare_pins.py $(filter %_$(VIEW_ABSTRACT_CORNER).
 	  && tail -n 1 $(PINS_BAD)/compare.log | grep -q "^FAIL $(TILE_TOP): 1 of " \
 	  || { echo "the comparison failed other than on $(PINS_BAD_PIN) alone"; exit 1; }
 	@echo "the comparison fails on $(PINS_BAD_PIN) moved by one $(PINS_BAD_LAYER) track as expected"
+
+# Show that an older abstract passes only on the layout's own sum
+# The case holds a small abstract as both the release's and the head's, a
+# layout and the views' stamp, with the head's abstract dated a day before
+# the layout. With another sum of the layout in the stamp the comparison
+# must fail on the date, before it reads a pin, and with the layout's own
+# sum it must go on to pass the pins. The case runs in a make of its own,
+# with its logs in the case folder.
+PINS_STAMP_BAD := $(BUILD)/pins/stamp_selftest
+PINS_STAMP_LEF := tests/cases/check_floorplan_unit_bad/tile.lef
+.PHONY: check-pins-stamp-selftest pins-stamp-case
+pins-stamp-case:
+	$(call compare_pins,$(TILE_TOP),$(PINS_STAMP_BAD)/release.lef,$(PINS_STAMP_BAD)/head.lef,$(PINS_STAMP_BAD)/final.odb,$(PINS_STAMP_BAD)/views.stamp)
+
+check-pins-stamp-selftest: $(PINS_STAMP_LEF) scripts/compare_pins.py
+	@rm -rf $(PINS_STAMP_BAD) && mkdir -p $(PINS_STAMP_BAD)
+	@cp $(PINS_STAMP_LEF) $(PINS_STAMP_BAD)/release.lef
+	@cp $(PINS_STAMP_LEF) $(PINS_STAMP_BAD)/head.lef
+	@echo "layout of the stamp self-test" > $(PINS_STAMP_BAD)/final.odb
+	@touch -d '1 day ago' $(PINS_STAMP_BAD)/head.lef
+	@echo "check-pins-stamp-selftest: the stamp holds another sum of the layout"
+	@printf '%s  %s\n' "$$(echo 'an earlier layout' | sha256sum | cut -d' ' -f1)" $(PINS_STAMP_BAD)/final.odb \
+	  > $(PINS_STAMP_BAD)/views.stamp
+	@if $(MAKE) --no-print-directory PINS_BUILD=$(PINS_STAMP_BAD) pins-stamp-case > $(PINS_STAMP_BAD)/other_sum.log 2>&1; then \
+	  cat $(PINS_STAMP_BAD)/other_sum.log; echo "the comparison passed an older abstract on another sum"; exit 1; fi
+	@grep -qxF "FAIL $(TILE_TOP): $(PINS_STAMP_BAD)/head.lef is older than $(PINS_STAMP_BAD)/final.odb and $(PINS_STAMP_BAD)/views.stamp holds another sum of it" \
+	  $(PINS_STAMP_BAD)/other_sum.log && ! grep -q "^pins of " $(PINS_STAMP_BAD)/other_sum.log \
+	  || { cat $(PINS_STAMP_BAD)/other_sum.log; echo "the comparison failed for another cause"; exit 1; }
+	@grep "^FAIL" $(PINS_STAMP_BAD)/other_sum.log
+	@echo "check-pins-stamp-selftest: the stamp holds the layout's own sum"
+	@sha256sum $(PINS_STAMP_BAD)/final.odb > $(PINS_STAMP_BAD)/views.stamp
+	@$(MAKE) --no-print-directory PINS_BUILD=$(PINS_STAMP_BAD) pins-stamp-case > $(PINS_STAMP_BAD)/own_sum.log 2>&1 \
+	  || { cat $(PINS_STAMP_BAD)/own_sum.log; echo "the comparison refused an older abstract on the layout's own sum"; exit 1; }
+	@grep -q "^PASS $(TILE_TOP): " $(PINS_STAMP_BAD)/own_sum.log \
+	  || { cat $(PINS_STAMP_BAD)/own_sum.log; echo "the comparison passed without comparing the pins"; exit 1; }
+	@echo "the comparison refuses an older abstract on another sum of the layout and takes it on its own, as expected"

@@ -60,4 +60,6 @@ sustained power rose by the spare flops on the tree and the top's hold
 buffers. The tile's mutants and coverage stay at 100%.
 
 A check that fails on a view older than its layout now passes one whose
-stamp holds the layout's sum. That path has no self-test of its own.
+stamp holds the layout's sum. That path had no self-test of its own in this
+run. ``make check-pins-stamp-selftest``, added afterwards, shows it failing on
+a stamp with another sum of the layout and passing on the layout's own sum.

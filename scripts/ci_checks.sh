@@ -61,6 +61,9 @@ check power-sources make check-power-sources
 # Spare check and base digest on their small case
 check spares make check-spares-selftest base-digest-selftest
 
+# Pin comparison on an older abstract whose stamp holds another sum of the layout
+check pins-stamp make check-pins-stamp-selftest
+
 # Scan flush through the routed tile's chains
 check scan-tile make scan-sim-tile scan-sim-selftest
 

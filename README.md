@@ -239,7 +239,7 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter and of the surviving mutants, the bench's `CYCLES` self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the top's spare stage self-test |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter and of the surviving mutants, the bench's `CYCLES` self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the pin comparison's self-test on an older abstract, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the top's spare stage self-test |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
@@ -258,7 +258,7 @@ ASAP7 platform.
 | `make ir-image` | Copies the level maps and the worst instance's map to `doc/images/` |
 | `make views`, `make check-views` | The hand-off views of both levels in `build/views/`, and their read-back against the routed layouts |
 | `make release-1.0-views` | Release 1.0's abstracts of both levels in `build/release_1.0/views/`, built by release 1.0's own make in an export of commit 89d4b0f, and built again only when `RELEASE_COMMIT` names another commit |
-| `make check-pins` | The outline, origin, pins and pin order of both levels' abstracts compared with release 1.0's, logged in `build/pins/`; `PINS_HEAD_BUILD` reads the head's views from another build folder instead of building them here; `make check-pins-selftest` shows it failing on `clk` moved by one M5 track |
+| `make check-pins` | The outline, origin, pins and pin order of both levels' abstracts compared with release 1.0's, logged in `build/pins/`; `PINS_HEAD_BUILD` reads the head's views from another build folder instead of building them here; `make check-pins-selftest` shows it failing on `clk` moved by one M5 track, and `make check-pins-stamp-selftest` shows that a tile abstract older than its layout fails when the views' stamp holds another sum of the layout and passes on the layout's own sum |
 | `make tile-pin-slews`, `make tile-pin-slews-selftest` | The worst input slew at SS, rise and fall, at the pins of the eight tile instances of the routed unit for each port group, into `build/slews/tile_slews_900.tcl`, on the top's own extraction in `build/slews/vix_unit_SS.spef`, which is made from `build/vix_unit/final.def` as sign-off makes its own; it is made again whenever the routed unit changes, `SLEWS_UNIT_BUILD` and `SLEWS_TILE_LIB` choose the layouts, and the self-test shows it failing on a group that matches no input pin |
 | `make slews-extraction-selftest` | Shows the extraction for the slews and charges failing on the placed tile, which has no wires, and on a metal layer given a cut's resistance |
 | `make check-tile-slews` | Measures the slews again with the top's sign-off extraction into `build/slews/signoff/tile_slews_900.tcl` and fails where `build/slews/tile_slews_900.tcl` does not give them; `SLEWS_UNIT_RUN` chooses the sign-off run, and `make signoff` runs it with the charges' check and the self-tests after the whole runs |
