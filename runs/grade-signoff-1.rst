@@ -30,7 +30,7 @@ Flat setup, each tile instance     +15.4 to +55.6 ps       +38.8 ps in all eight
 Skew in a tile (flat, SS)          10.3 ps                 22.3 ps
 Skew across the unit (flat, SS)    39.2 ps                 55.7 ps
 Clock slew, worst (flat)           52.7 ps                 49.1 ps
-SLVT share, tile and top           0.9%, 10.6%             10.0%, 6.6%
+SLVT share, tile and top           0.9%, 10.6%             3.3%, 6.6%
 Tile utilization, routed           61.6%                   62.1%
 Tile virus power                   3.718 mW                4.154 mW
 Unit virus power                   34.51 mW                38.45 mW
@@ -38,6 +38,10 @@ Static drop, tile                  0.456%                  0.402% (VSS)
 Static drop, top                   0.806%                  0.897% (VDD)
 Worst tile instance, 1.25 times    1.454% (u_tile_4 VSS)   1.488% (u_tile_4 VSS)
 =================================  ======================  ======================
+
+The tile's SLVT share was first given here as 10.0%, which is the growth line
+of the tile's final check (cells grew 10.0% from the scan netlist). The same
+check reads 442 SLVT cells of 13,223 (3.3%), as ``grade-signoff-3`` shows.
 
 The release 1.1 column is from ``eco-signoff-1``, ``tile-context-1`` and
 ``workload-power-4``; its per-instance flat setup is from ``flat-trace-1``.

@@ -59,6 +59,47 @@ the top's ``probe_req_ready`` input into the probe arbiter at FF. The unit's
 sustained power rose by the spare flops on the tree and the top's hold
 buffers. The tile's mutants and coverage stay at 100%.
 
+SLVT share
+----------
+
+The README's shares (tile 3.0%, top 6.1%) are counts of placed cells, taps
+and fill left out, on the final layouts of this run. The tile's comes from
+the threshold check of ``make check-final-tile`` on its final DEF, and the
+top's from the figures that its final stage reports. Read again from the
+cached final layouts of both levels:
+
+.. code-block:: text
+
+   PASS SLVT share: 403 of 13227 cells, 3.0%, limit 25%
+   final: 26516 cells, 10121 of them buffers, 3440.2 um2, SLVT 6.1%
+
+The top's cell report (``final_cells.rpt``) gives the same count, 1,613 SLVT
+cells of 26,516.
+
+Release 2.0's tile had 3.3%, not the 10.0% that ``grade-signoff-1`` and the
+README gave for it. The same check on release 2.0's final tile, in the build
+of ``release-4``, read:
+
+.. code-block:: text
+
+   PASS growth within allowance: cells grew 10.0% from the scan netlist, allowance 12%
+   PASS SLVT share: 442 of 13223 cells, 3.3%, limit 25%
+
+The 10.0% is the growth line of the same output. The tile's share therefore
+fell from 3.3% to 3.0%, by 39 SLVT cells. Synthesis gives 744 SLVT cells of 11,377 (6.5%) at both releases, so
+the difference arises in the layout. Between d1da0b7 and 47b0acf two changes
+reach the tile's cells: the 17 spare clusters placed after global placement,
+whose 63 SLVT gates repair may not touch, and the grade's slew allowance, which
+every layout stage from global placement on reads with the tile's
+constraints. Without its spares the tile keeps 563 SLVT cells after
+placement against 650, and 340 on the final layout against 442. The repair
+after the tree sizes every cell for slack and area together and moves
+thresholds both ways (``Resized 4846 instances: 1495 up, 0 up match, 1472
+down, 1879 VT`` in the tile's tree stage), so the share follows the slack that
+repair has to buy. The tile's sign-off setup rose from +32.9 ps to +44.1 ps
+between the releases. No build separated the spares from the allowance, so their shares of
+the fall are not known.
+
 A check that fails on a view older than its layout now passes one whose
 stamp holds the layout's sum. That path had no self-test of its own in this
 run. ``make check-pins-stamp-selftest``, added afterwards, shows it failing on

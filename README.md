@@ -106,7 +106,7 @@ changed; `grade-signoff-1` and `release-3` measured them first.
 | Setup and hold, tile | closed in func and shift, SS and FF, with at least 25 ps of setup | +32.9 ps, +8.4 ps, with the input slews charged | `grade-signoff-2` | SIGNOFF PASS |
 | Setup and hold, top | closed in func and shift, SS and FF | +59.8 ps, +15.6 ps | `grade-signoff-2` | SIGNOFF PASS |
 | Setup and hold, flat | closed in every tile instance, both modes, SS and FF | +38.8 ps (SS) and +8.7 ps (FF) in each of the eight instances | `release-4` | met |
-| SLVT share | at most 25% of cells at each level | tile 10.0%, top 6.6% | `grade-signoff-1` | met |
+| SLVT share | at most 25% of cells at each level | tile 3.3%, top 6.6% | `grade-signoff-1`, `grade-signoff-3` | met |
 | Outline | tile 79.92 x 45.90 um, unit 344.682 x 132.840 um, 62% | unchanged; tile at 62.1% routed | `grade-signoff-2` | met |
 | Pins | every pin in the place and order of release 1.0 | both levels' abstracts equal release 1.0's (637 and 4,505 items) | `release-4` | met |
 | Skew | 80 ps in a tile, 100 ps across the unit | 22.3 ps, 55.7 ps (flat, SS) | `release-4` | met |
