@@ -154,11 +154,20 @@ UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS 
 # the mean arrival of the tiles' registers as well, which at FF lies ahead
 # of the top's own. With 10 ps the ports' hold paths kept only 0.5 ps flat
 # at FF (grade-place-1), and with 20 ps and release 2.1's tile they missed
-# by 1.9 ps (unit-spares-2).
+# by 1.9 ps (unit-spares-2). Most of the buffers that the last 10 ps added
+# sit on scan shift paths and store outputs (unit-hold-margin-1).
 UNIT_GRT_SETUP_MARGIN := 5
 UNIT_GRT_HOLD_MARGIN := 30
 UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN UNIT_CHANNEL_LIMIT
+
+# Constraints of the repair
+# Repair after the tree and at global route reads UNIT_REPAIR_SDC. A trial
+# can name UNIT_MEAN_SDC, whose clk port budgets count from the mean
+# arrival over every register of the unit, the tiles' own included, as
+# flat timing counts them (runs/unit-hold-margin-1.rst).
+UNIT_REPAIR_SDC ?= $(UNIT_SDC)
+UNIT_MEAN_SDC := $(UNIT_BUILD)/trial/vix_unit.func.unit_mean.sdc
 
 # Detailed route and fill
 UNIT_ROUTE_ITERATIONS := 64
@@ -405,28 +414,54 @@ $(UNIT_BUILD)/7_1_clock_tree.odb: $(UNIT_BUILD)/clock_tree.stamp
 	@grep -E "^cts: (column|tap|[0-9]+ delay)" $(UNIT_BUILD)/clock_tree.log
 
 # Repair after the tree
-$(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_1_clock_tree.odb FORCE
+$(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_1_clock_tree.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/cts_repair.tcl flow/unit/plan.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_SDC),$(UNIT_CTS_REPAIR_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/cts_repair.tcl flow/unit/plan.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_REPAIR_SDC),$(UNIT_CTS_REPAIR_SETTINGS))
 
 $(UNIT_BUILD)/7_cts.odb: $(UNIT_BUILD)/cts_repair.stamp
 	@echo "repair after the clock tree of $(UNIT_TOP)"
 	@$(call unit_stage_start,cts_repair)
-	$(call run_unit_layout,flow/unit/cts_repair.tcl,$(UNIT_BUILD)/cts_repair.log)
+	UNIT_SDC=$(UNIT_REPAIR_SDC) $(call run_unit_layout,flow/unit/cts_repair.tcl,$(UNIT_BUILD)/cts_repair.log)
 	@$(call unit_stage_time,cts_repair)
 	@grep -E "^cts: " $(UNIT_BUILD)/cts_repair.log
 
 # Global route
-$(UNIT_BUILD)/global_route.stamp: $(UNIT_BUILD)/7_cts.odb FORCE
+$(UNIT_BUILD)/global_route.stamp: $(UNIT_BUILD)/7_cts.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/global_route.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_SDC),$(UNIT_GRT_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/global_route.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_REPAIR_SDC),$(UNIT_GRT_SETTINGS))
 
 $(UNIT_BUILD)/8_global_route.odb: $(UNIT_BUILD)/global_route.stamp
 	@echo "global route of $(UNIT_TOP)"
 	@$(call unit_stage_start,global_route)
-	$(call run_unit_layout,flow/unit/global_route.tcl,$(UNIT_BUILD)/global_route.log)
+	UNIT_SDC=$(UNIT_REPAIR_SDC) $(call run_unit_layout,flow/unit/global_route.tcl,$(UNIT_BUILD)/global_route.log)
 	@$(call unit_stage_time,global_route)
 	@grep -E "^global_route: |GRT-9011|[Oo]verflow" $(UNIT_BUILD)/global_route.log | tail -n 6
+
+# Trial constraints with the unit's mean arrival
+# A copy of the unit's constraints whose clk port budgets count from the
+# register nearest the mean arrival over the whole unit. The copy holds the
+# procedures of constraints/unit_mean_arrival.tcl, so that the stamps of the
+# stages that read it hold their sum too. The tile's own register count and
+# mean insertion at each corner come from its clock check.
+UNIT_MEAN_LINE := set core_outside [at_mean_arrival clk]
+$(UNIT_MEAN_SDC): $(UNIT_SDC) constraints/unit_mean_arrival.tcl \
+  $(foreach corner,SS TT FF,$(TILE_BUILD)/clock/func_$(corner).tsv)
+	@mkdir -p $(@D)
+	tiles=$$(for corner in SS TT FF; do awk -F'\t' -v corner=$$corner 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
+	  NR == 2 && $$column["registers"] > 0 && $$column["insertion_mean_ps"] > 0 \
+	  { printf "%s {%d %s} ", corner, $$column["registers"], $$column["insertion_mean_ps"]; found = 1 } \
+	  END { if (!found) exit 1 }' $(TILE_BUILD)/clock/func_$$corner.tsv || exit 1; done) \
+	  || { echo "the tile's clock check gives no insertion"; exit 1; }; \
+	awk -v line='$(UNIT_MEAN_LINE)' -v tiles="$$tiles" -v master=$(UNIT_TILE_MASTER) -v procs=constraints/unit_mean_arrival.tcl \
+	  '$$0 == line { while ((getline text < procs) > 0) print text; \
+	    printf "set core_outside [at_unit_mean_arrival clk %s {%s}]\n", master, tiles; found++; next } { print } \
+	  END { if (found != 1) exit 1 }' $(UNIT_SDC) > $@.new \
+	  || { echo "$(UNIT_SDC) holds the line '$(UNIT_MEAN_LINE)' other than once"; exit 1; }
+	mv $@.new $@
+	@grep "^set core_outside" $@
+
+.PHONY: unit-mean-sdc
+unit-mean-sdc: $(UNIT_MEAN_SDC)
 
 # Detailed route and fill
 $(UNIT_BUILD)/detail_route.stamp: $(UNIT_BUILD)/8_global_route.odb FORCE
@@ -616,6 +651,23 @@ check-floorplan-unit-selftest:
 	if [ -n "$$unexpected" ]; then cat $(UNIT_CHECK_BAD_LOG); echo "check_floorplan_unit also failed: $$unexpected"; exit 1; fi
 	@grep "^FAIL " $(UNIT_CHECK_BAD_LOG)
 	@echo "check_floorplan_unit fails on $(UNIT_CHECK_CASE) as expected"
+
+# Hold buffers by path class
+# Every hold buffer of a checkpoint of the top, the class of the worst path
+# through it at FF, its area and its power at TT under the sustained
+# workload's activity, which make workload-power leaves in build/power.
+# HOLD_ODB chooses the checkpoint, global route's by default.
+HOLD_ODB ?= $(UNIT_BUILD)/8_global_route.odb
+HOLD_ACTIVITY ?= $(BUILD)/power/$(UNIT_TOP).sustained/activity/activity.tcl
+HOLD_OUT = $(basename $(HOLD_ODB)).hold_buffers.tsv
+.PHONY: hold-buffers-unit
+hold-buffers-unit: $(HOLD_ODB) scripts/hold_buffers.tcl
+	@[ -s $(HOLD_ACTIVITY) ] || { echo "$(HOLD_ACTIVITY) is missing: run make workload-power first"; exit 1; }
+	HOLD_ODB=$(HOLD_ODB) HOLD_OUT=$(HOLD_OUT) HOLD_ACTIVITY=$(HOLD_ACTIVITY) HOLD_SDC=$(UNIT_SDC) SDC_SCAN_FREE=1 \
+	  HOLD_TILE_MASTER=$(UNIT_TILE_MASTER) HOLD_FAST_LIBS="$(FAST_LIBS) $(UNIT_TILE_FAST_LIB)" \
+	  HOLD_TYPICAL_LIBS="$(TYPICAL_LIBS) $(UNIT_TILE_TYPICAL_LIB)" \
+	  $(call run_unit_layout,scripts/hold_buffers.tcl,$(basename $(HOLD_OUT)).log)
+	@grep "^hold buffers:" $(basename $(HOLD_OUT)).log
 
 # Pin tables of the integration notes
 # The tables in doc/integration.rst are generated from the routed top's DEF
