@@ -557,3 +557,21 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``unit-spares-2``
+     - top
+     - the top at release 2.0's hold margins (20 ps, 18 ps after the tree) on release 2.1's tile, rerun afterwards to write its record: flat hold missed at FF on ``scan_in[32]``
+     - +89.3 (sign-off), +55.3 (flat)
+     - 0
+     - +7.4 (sign-off), -1.9 (flat, FF)
+     - 0
+     - 0 (router)
+     - 3,241 without tiles
+   * - ``unit-hold-margin-1``
+     - top
+     - what 30 ps of hold margin bought (2,404 hold buffers, 194 um2, about 0.13 mW, 36 of them on the probe and ``scan_in`` inputs), and a trial at 20 ps with port budgets from the unit's mean clock arrival: 23,331 cells and +17.5 ps of flat hold on the top's paths
+     - +64.0 (trial, sign-off), +55.3 (trial, flat)
+     - 0
+     - +16.0 (trial, sign-off), +7.5 (trial, flat, FF)
+     - 0
+     - 0 (router)
+     - 3,236 (trial, top without tiles)
