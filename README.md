@@ -106,7 +106,7 @@ changed; `grade-signoff-1` and `release-3` measured them first.
 | Setup and hold, tile | closed in func and shift, SS and FF, with at least 25 ps of setup | +32.9 ps, +8.4 ps, with the input slews charged | `grade-signoff-2` | SIGNOFF PASS |
 | Setup and hold, top | closed in func and shift, SS and FF | +59.8 ps, +15.6 ps | `grade-signoff-2` | SIGNOFF PASS |
 | Setup and hold, flat | closed in every tile instance, both modes, SS and FF | +38.8 ps (SS) and +8.7 ps (FF) in each of the eight instances | `release-4` | met |
-| SLVT share | at most 25% of cells at each level | tile 10.0%, top 6.6% | `grade-signoff-1` | met |
+| SLVT share | at most 25% of cells at each level | tile 3.3%, top 6.6% | `grade-signoff-1`, `grade-signoff-3` | met |
 | Outline | tile 79.92 x 45.90 um, unit 344.682 x 132.840 um, 62% | unchanged; tile at 62.1% routed | `grade-signoff-2` | met |
 | Pins | every pin in the place and order of release 1.0 | both levels' abstracts equal release 1.0's (637 and 4,505 items) | `release-4` | met |
 | Skew | 80 ps in a tile, 100 ps across the unit | 22.3 ps, 55.7 ps (flat, SS) | `release-4` | met |
@@ -239,7 +239,7 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter and of the surviving mutants, the bench's `CYCLES` self-test, the proof of ECO 2's `IGNORED` flag and its self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the top's spare stage self-test |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter and of the surviving mutants, the bench's `CYCLES` self-test, the patched top's lock, design, bench and mutant checks for ECO 2 with the patched bench's self-test, the proof of ECO 2's `IGNORED` flag and its self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the pin comparison's self-test on an older abstract, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the top's spare stage self-test |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
@@ -259,7 +259,9 @@ ASAP7 platform.
 | `make ir-image` | Copies the level maps and the worst instance's map to `doc/images/` |
 | `make views`, `make check-views` | The hand-off views of both levels in `build/views/`, and their read-back against the routed layouts |
 | `make release-1.0-views` | Release 1.0's abstracts of both levels in `build/release_1.0/views/`, built by release 1.0's own make in an export of commit 89d4b0f, and built again only when `RELEASE_COMMIT` names another commit |
-| `make check-pins` | The outline, origin, pins and pin order of both levels' abstracts compared with release 1.0's, logged in `build/pins/`; `PINS_HEAD_BUILD` reads the head's views from another build folder instead of building them here; `make check-pins-selftest` shows it failing on `clk` moved by one M5 track |
+| `make hold-buffers-unit` | Every hold buffer of the top's global route checkpoint (or of the checkpoint that `HOLD_ODB` names), classed by the worst hold path through it at FF, with its area and its power at TT under the sustained workload's activity that `make workload-power` leaves, into a table beside the checkpoint |
+| `make unit-mean-sdc` | A copy of the top's functional constraints whose `clk` port budgets count from the register nearest the mean clock arrival over the whole unit, the tiles' registers included, as flat timing counts them; naming it in `UNIT_REPAIR_SDC` makes both repair stages read it, for trials (`runs/unit-hold-margin-1.rst`) |
+| `make check-pins` | The outline, origin, pins and pin order of both levels' abstracts compared with release 1.0's, logged in `build/pins/`; `PINS_HEAD_BUILD` reads the head's views from another build folder instead of building them here; `make check-pins-selftest` shows it failing on `clk` moved by one M5 track, and `make check-pins-stamp-selftest` shows that a tile abstract older than its layout fails when the views' stamp holds another sum of the layout and passes on the layout's own sum |
 | `make tile-pin-slews`, `make tile-pin-slews-selftest` | The worst input slew at SS, rise and fall, at the pins of the eight tile instances of the routed unit for each port group, into `build/slews/tile_slews_900.tcl`, on the top's own extraction in `build/slews/vix_unit_SS.spef`, which is made from `build/vix_unit/final.def` as sign-off makes its own; it is made again whenever the routed unit changes, `SLEWS_UNIT_BUILD` and `SLEWS_TILE_LIB` choose the layouts, and the self-test shows it failing on a group that matches no input pin |
 | `make slews-extraction-selftest` | Shows the extraction for the slews and charges failing on the placed tile, which has no wires, and on a metal layer given a cut's resistance |
 | `make check-tile-slews` | Measures the slews again with the top's sign-off extraction into `build/slews/signoff/tile_slews_900.tcl` and fails where `build/slews/tile_slews_900.tcl` does not give them; `SLEWS_UNIT_RUN` chooses the sign-off run, and `make signoff` runs it with the charges' check and the self-tests after the whole runs |
