@@ -6,7 +6,12 @@ XCHECK_NETLIST ?= $(UNIT_BUILD)/final.v
 XCHECK_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 XCHECK_BUILD ?= $(BUILD)/xcheck_netlist
 XCHECK_TESTS := core_reset reg_reset registers
-XCHECK_BENCH_FILES := rtl/common/vix_pkg.sv tb/vix_tb_pkg.sv tb/vix_unit_tb.sv
+
+# Testbench
+# XCHECK_BENCH names the source tree whose package and testbench the runs
+# read, such as a patched copy.
+XCHECK_BENCH ?= .
+XCHECK_BENCH_FILES = $(addprefix $(XCHECK_BENCH)/,rtl/common/vix_pkg.sv tb/vix_tb_pkg.sv tb/vix_unit_tb.sv)
 
 # Self-test fault
 # The copy ties the D pin of the register acknowledge's flop to X, so its
@@ -22,6 +27,7 @@ xcheck-netlist: $(XCHECK_TILE_NETLIST) $(XCHECK_NETLIST)
 	@[ -n "$(BENCH_PERIOD_NS)" ] || { echo "xcheck: BENCH_PERIOD_NS is not set"; exit 1; }
 	@rm -rf $(XCHECK_BUILD)/*.log $(XCHECK_BUILD)/results.txt && mkdir -p $(XCHECK_BUILD)
 	@echo "xcheck: $(XCHECK_NETLIST) with $(XCHECK_TILE_NETLIST), clk period $(BENCH_PERIOD_NS) ns"
+	@echo "xcheck: testbench $(XCHECK_BENCH)/tb/vix_unit_tb.sv"
 
 # Write the cell models and the file list
 	@$(PYTHON) tests/scan/make_cells.py $(foreach model,$(SCAN_KIT_MODELS),--model $(model)) \
@@ -31,7 +37,7 @@ xcheck-netlist: $(XCHECK_TILE_NETLIST) $(XCHECK_NETLIST)
 
 # Run each test with the seed of the testbench's own table
 	@for test in $(XCHECK_TESTS); do \
-	  plusargs=$$(tb/run_bench.sh list | grep -m 1 -E "^\+test=$$test( |$$)"); \
+	  plusargs=$$($(XCHECK_BENCH)/tb/run_bench.sh list | grep -m 1 -E "^\+test=$$test( |$$)"); \
 	  [ -n "$$plusargs" ] || { echo "xcheck: the testbench lists no run test=$$test"; exit 1; }; \
 	  log=$(XCHECK_BUILD)/$$test.log; \
 	  echo "xcheck: running $$plusargs"; \
