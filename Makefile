@@ -791,3 +791,4 @@ include eco/metal.mk
 include eco/eco2.mk
 include eco/eco2_handoff.mk
 include eco/eco2_bench.mk
+include eco/eco2_checks.mk

@@ -347,6 +347,46 @@ top with ``scripts/check_spares.py --changed``, and writes release 2.2's
 spare and layer tables. ``doc/handoff/README.rst`` describes the targets and
 tables.
 
+Release 2.1's checks on the changed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/eco2_checks.mk`` measures again, on the changed top in ``ECO2_UNIT``,
+the targets of release 2.1 that the metal stages and the sign-off run do not
+give. It reuses the project's own rules and scripts with their inputs
+pointed at the changed top, and never runs the top's layout rules.
+
+==============================  ==================================================
+Target                          What it runs on the changed top
+==============================  ==================================================
+``make eco2-scan``              The flush of all 35 chains, with the flop count
+                                of each chain list, and the routed floorplan and
+                                scan check, both against release 2.1's chain lists
+``make eco2-xcheck``            The four-state runs after each reset, with the
+                                package and testbench of ``build/eco2/src``
+``make eco2-xcheck-selftest``   The same runs on a copy whose acknowledge flop
+                                never leaves X, which must fail
+``make eco2-clock``             The top's clock check in both modes at SS, TT and
+                                FF and flat timing of the clock trees, every
+                                figure compared with release 2.1's
+``make eco2-clock-selftest``    The comparison of a table with one skew raised by
+                                2 ps, which must fail
+``make eco2-digest``            The changed ``final.def`` against
+                                ``doc/handoff/vix_unit_base.tsv``
+``make eco2-power``             Sustained power with the ECO's sign-off
+                                configuration
+``make eco2-ir``                The IR maps and the drop of every tile instance at
+                                1.25 times virus power, from the ECO's whole
+                                sign-off run in ``ECO2_SIGNOFF_RUN``
+``make eco2-checks``            All of the above
+==============================  ==================================================
+
+A skew or clock slew may rise by at most ``ECO2_CLOCK_LIMIT_PS`` (1 ps, the
+endpoint comparison's limit) over release 2.1's, since the change moves no
+clock wire. ``eco2-power`` counts each tile with the sustained power that
+``make workload-power`` measured for it, so run that first. ``eco2-ir`` needs
+the whole run ``signoff run signoff/vix_unit_900_eco2.toml``, which writes
+``build/signoff/vix_unit_900_eco2``.
+
 Trials on layouts without spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
