@@ -602,3 +602,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0 (router)
      - 3,236 (trial, top without tiles)
+   * - ``eco2-checks-1``
+     - top, ECO 2
+     - release 2.1's checks on the changed top: 35 chains flushed and wired as listed, three four-state reset runs with the patched bench, skew and clock slew within 0.1 ps of release 2.1's (12.6 / 53.9 ps, 51.9 ps), base digest matched, sustained power 26.704 mW, worst tile instance 1.422% (``u_tile_4`` VSS) from the ECO's sign-off run
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
