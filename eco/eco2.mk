@@ -103,6 +103,7 @@ eco2: eco2-design eco2-synth eco2-metal
 	$(MAKE) --no-print-directory eco2-bench eco2-bench-selftest eco2-flag-proof eco2-flag-proof-selftest
 	$(MAKE) --no-print-directory eco2-handoff
 	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory eco2-checks
 
 eco2-signoff:
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS)
