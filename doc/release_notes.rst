@@ -1,6 +1,75 @@
 fumarole-vix release notes
 ==========================
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with ``STATUS`` bit 3, ``IGNORED``, added as
+ECO 2 in the metal and via layers alone. The flag records a start written
+while a job was busy, which is acknowledged and ignored as before
+(``doc/interface.rst``). The tile, its views and its sign-off are release
+2.1's, and the top's base layers are release 2.1's, which its base digest
+vouches for.
+
+==========================  ==================================================
+Item                        Change
+==========================  ==================================================
+Register block              ``STATUS`` bit 3: set by every start acknowledged
+                            while BUSY reads 1, cleared by an accepted start,
+                            the register reset and while the block sees the
+                            core in reset; patch ``eco/eco2_rtl.patch``
+Bench                       The flag checked on every ``STATUS`` read, the
+                            ``registers`` run's final ``STATUS`` 0xE, and the
+                            run ``test=ignored``; patch
+                            ``eco/eco2_bench.patch``
+Proof                       The flag's rules by k-induction,
+                            ``make eco2-flag-proof``
+Top, in metal               13 spares of clusters ``c09``, ``c11``, ``c25``
+                            and ``c40`` rewired, 27 nets routed again with
+                            every other net held and keep-outs beside held
+                            wires (``eco/eco2_map.tsv``, ``eco/eco2_nets.txt``)
+Masks                       M1 to M6 and V1 to V5
+                            (``doc/handoff/vix_unit_layers_eco2.tsv``)
+Hand-off                    Views of the changed top from ``make
+                            eco2-views``, and release 2.2's spare table,
+                            ``doc/handoff/vix_unit_spares_eco2.tsv``
+Sign-off                    ``signoff/vix_unit_900_eco2.toml``, with
+                            ``[frozen]`` on release 2.1's rebuilt top
+==========================  ==================================================
+
+Release 2.2 is the commit that its release run names. From a clean
+checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` builds release 2.1's
+two levels from the RTL, signs them off, makes ECO 2 in metal on the routed
+top, runs its checks and signs it off with the release bars. Release 2.1
+stays buildable from commit 47b0acf. The patches are folded into ``rtl/``
+and ``tb/`` only when the next base is made.
+
+Known limitations of release 2.2
+--------------------------------
+
+* Existing endpoints move by more than 1 ps: 79 in func mode and 84 in shift
+  mode that no changed net reaches, by up to 6.4 ps, and 11 of the 44 that a
+  tapped net reaches, by up to 38 ps of setup with 1.7 ns left. The metal
+  stages route every tapped net again whole, so its old neighbours lose
+  their coupling, and new wires add some on M2 and M3 beside the pins. The
+  item is open in ``signoff/pending`` (``runs/eco2-layout-1.rst``).
+* With ``c11``'s gates used, a free NAND2, NOR2, AOI22 or OAI22 lies up to
+  17.69 um from a row site of the control region, against the 10 um that
+  the plan asks of the spares. A further change over the register block's
+  write decode must reach ``c07`` or ``c13``.
+* A core reset shows in bit 3 only through the register block's synchronizer,
+  so the bench leaves the flag free for 4 ``reg_clk`` cycles after a core
+  reset takes effect, as the interface does. A block that drops the
+  ``core_alive`` term from the flag's read view passes every bench run, and
+  only the proof covers that term.
+* Equivalence covers functional mode only. The scan chains were flushed on
+  the changed netlist, and no scan pattern was generated.
+* Release 2.1's limitations still hold. Its note on the top's probe inputs
+  is corrected here: flat timing counts their budgets from the mean clock
+  arrival over all registers, the tiles' included, which at FF is 190.2 ps
+  against the top's own 201.5 ps, so flat timing starts the budget earlier
+  and gives less hold (``runs/unit-hold-margin-1.rst``).
+
 Release 2.1
 -----------
 
@@ -198,8 +267,8 @@ Building releases
 -----------------
 
 Each release builds from its own commit. Release 2.0 stays buildable from
-d1da0b7 as below. The head builds release 2.1, the
-900 MHz grade with spare cells, instead: its RTL and testbench hold the
+d1da0b7 and release 2.1 from 47b0acf as below. The head builds release 2.1,
+the 900 MHz grade with spare cells, and then release 2.2 from it in metal: its RTL and testbench hold the
 ``CYCLES`` counter, and its constraints give ``clk`` a period of 1,111 ps. Check the release's commit out
 into a clean worktree of its own (for example ``git worktree add ../vix-1.1
 d24cbaf``), with an empty ``build/``, and use the tools that
@@ -230,7 +299,19 @@ Release  Commit    Command                                     Result
                                                                the whole sign-off of ``vix_tile_900``
                                                                and ``vix_unit_900`` with the release
                                                                bars (``release-5``)
+2.2      head      ``make signoff SIGNOFF_FLAGS=--release``    Release 2.1 rebuilt and signed off as
+                                                               above, then ``make eco2``: ECO 2 in
+                                                               metal on the rebuilt routed top, its
+                                                               checks and hand-off, and the whole
+                                                               sign-off of ``vix_unit_900_eco2`` with
+                                                               the release bars
 =======  ========  ==========================================  =======================================
+
+At the head, ``make tile unit views`` builds release 2.1's layouts and views
+alone, ``make eco2-layout`` then builds release 2.2's top in
+``build/eco2/metal/vix_unit/`` from release 2.1's routed top, and ``make
+eco2-views`` writes release 2.2's views into ``build/eco2/views/``. The
+tile's views of release 2.2 are those of release 2.1.
 
 At d24cbaf, ``make tile unit views`` builds release 1.0's layouts and views
 alone, ``make eco`` then builds release 1.1's top in ``build/eco/`` from

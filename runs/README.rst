@@ -611,3 +611,21 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``eco2-layout-1``
+     - top, ECO 2
+     - ECO 2 in metal on release 2.1's routed top: 13 spares rewired, 27 nets routed again with every other net held, route and merge clean, no other net or clock net moved; four routes with and without keep-outs beside held wires, the best moving 79 (func) and 84 (shift) endpoints that no changed net reaches by more than 1 ps
+     - +41.9 (flat, SS)
+     - 0
+     - +3.6 (flat, FF)
+     - 0
+     - 0 (router)
+     - 3,440.2 (top without tiles)
+   * - ``eco2-signoff-1``
+     - top, ECO 2
+     - whole sign-off of ``vix_unit_900_eco2`` with ``--record``: SIGNOFF PASS, 30 checks; 0 cells added, removed, moved or resized, 27 nets rerouted; the hand-off of the changed top with 11 metal and via layers changed and no base layer
+     - +53.1
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 3,440.2 (top without tiles)

@@ -113,6 +113,36 @@ vix_unit_900,setup_slack_ns,0.0531
 vix_unit_900,synth_cells,15214
 vix_unit_900,timed_endpoints,22244
 vix_unit_900,wire_length_um,478241
+vix_unit_900_eco2,bench_cycles,2334
+vix_unit_900_eco2,bench_first_ready_lane7_cycles,48
+vix_unit_900_eco2,bench_job_cycles,2249
+vix_unit_900_eco2,bench_job_positions_per_cycle,43.71
+vix_unit_900_eco2,bench_load_toggle_bits_per_beat,56
+vix_unit_900_eco2,bench_match_latency_cycles,3
+vix_unit_900_eco2,bench_merge_width,8
+vix_unit_900_eco2,bench_positions_per_cycle,64
+vix_unit_900_eco2,bench_sustained_end_ns,2410.32
+vix_unit_900_eco2,bench_sustained_start_ns,1272.65
+vix_unit_900_eco2,bench_virus_end_ns,2391.43
+vix_unit_900_eco2,bench_virus_load_busy_percent,100
+vix_unit_900_eco2,bench_virus_pattern,2
+vix_unit_900_eco2,bench_virus_start_ns,973.792
+vix_unit_900_eco2,bench_virus_store_busy_percent,100
+vix_unit_900_eco2,bench_virus_window_cycles,1276
+vix_unit_900_eco2,cell_area_um2,3440.21
+vix_unit_900_eco2,core_area_um2,45787.6
+vix_unit_900_eco2,die_area_um2,45787.6
+vix_unit_900_eco2,excepted_endpoints,954
+vix_unit_900_eco2,exceptions,16
+vix_unit_900_eco2,hold_slack_ns,0.01544
+vix_unit_900_eco2,max_delays_ns,16.111
+vix_unit_900_eco2,period_ns,1.111
+vix_unit_900_eco2,positions_per_cycle_per_width,8
+vix_unit_900_eco2,power_mw,38.9327
+vix_unit_900_eco2,setup_slack_ns,0.0531
+vix_unit_900_eco2,synth_cells,14915
+vix_unit_900_eco2,timed_endpoints,22246
+vix_unit_900_eco2,wire_length_um,478553
 vix_unit_eco1,bench_cycles,2271
 vix_unit_eco1,bench_first_ready_lane7_cycles,48
 vix_unit_eco1,bench_job_cycles,2195

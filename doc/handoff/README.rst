@@ -143,7 +143,9 @@ Command                          Result
                                  by one site
 ===============================  ==================================================
 
-The committed tables were made in ``eco2-handoff-1`` from the trial change of
-release 2.1 (``eco/metal_trial.tcl``), which uses ``spare_c00_buf_0`` alone,
-while ECO 2 itself was not yet routed. Run ``make eco2-tables`` again on ECO 2's
-layout before release 2.2 is tagged.
+The committed tables were made from ECO 2's changed top in ``eco2-signoff-1``.
+The change uses 13 of the top's 928 spares in clusters ``c09``, ``c11``,
+``c25`` and ``c40``, and its stream differs from release 2.1's in 11 layers,
+M1 to M6 and V1 to V5, so those are the masks that release 2.2 needs. The
+tables were first tried in ``eco2-handoff-1`` on the trial change of release
+2.1.

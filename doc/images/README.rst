@@ -13,8 +13,8 @@ is. On the top, the spares that release 2.2's change uses are red, and their
 names stand in red below their cluster, taken from
 ``doc/handoff/vix_unit_spares_eco2.tsv``. ``make eco2-image`` draws both
 (``flow/common/spare_image.tcl``) and copies them here. The committed ones
-were made in ``eco2-handoff-1`` from the trial change of release 2.1, whose
-one used spare is ``spare_c00_buf_0``.
+were made from ECO 2's changed top in ``eco2-signoff-1``, with its 13 used
+spares in clusters ``c09``, ``c11``, ``c25`` and ``c40``.
 
 The IR pictures are static drop maps at 1.25 times power-virus power. Each
 title names the level or tile instance, the rail and the load, gives the worst

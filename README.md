@@ -7,8 +7,9 @@ binary search over a probe port, and eight identical lane tiles, `vix_tile`,
 each retire eight merged positions a cycle and write a 64-bit record for every
 equal pair. It is built in ASAP7 with no macros, and its RTL is frozen. The
 head builds the 900 MHz grade (`clk` at 1.111 ns) with spare cells in both
-levels, which is release 2.1; release 2.0 is the same grade without spares,
-and releases 1.0 and 1.1 are the 800 MHz grade.
+levels, which is release 2.1, and then makes ECO 2 on its routed top in the
+metal and via layers alone, which is release 2.2. Release 2.0 is the same
+grade without spares, and releases 1.0 and 1.1 are the 800 MHz grade.
 
 ![Routed unit: eight tiles in two rows along the spine](doc/images/vix_unit_route.png)
 
@@ -20,6 +21,55 @@ bench's clock start mended. Each gave SIGNOFF PASS with the release bars from
 a clean checkout of its own commit. Commit 4524f6b was release 2.0's first
 candidate, which ended SIGNOFF OPEN on the bench's clock start. Release 2.1,
 which adds spare cells to both levels, is commit 47b0acf (run `release-5`).
+
+## Release 2.2, a dropped-start flag in metal alone
+
+Release 2.2 adds `STATUS` bit 3, `IGNORED`, which records a start that was
+written while a job was busy and so was acknowledged and ignored
+(`doc/interface.rst`). It is made as ECO 2, in the metal and via layers
+alone, on release 2.1's routed top with 13 of its spare cells: a
+`reg_clk` spare flop in cluster `c11` holds the flag inverted, the gates of
+`c11` and `c09` give its next state, two spare buffers carry it 136 um along
+the register block, and `c40` ORs it into the input of `csr_rdata_q[3]`,
+keeping the old read multiplexer. No cell is added, removed, moved or
+resized, and the tile and its eight instances are release 2.1's.
+
+The RTL, bench and directed run are patches in `eco/`, which make applies to
+a copy, so make still builds release 2.1 from the locked sources.
+`eco/README.rst` gives the stages, `eco/eco2_map.tsv` the spare pins and the
+base nets that they tap, `eco/eco2_nets.txt` the 27 changed nets, and
+`doc/design_review.rst` findings 28 to 32 and what covers each. The change
+needs new masks for M1 to M6 and V1 to V5 only
+(`doc/handoff/vix_unit_layers_eco2.tsv`).
+
+`eco2-layout-1` made the change, `eco2-signoff-1` signed it off whole with
+`--record`, and `eco2-checks-1` and `make eco2-checks` measured release
+2.1's other targets on the changed top.
+
+| Target | Specification | Measured, release 2.2 | Run | State |
+|---|---|---|---|---|
+| Function | `STATUS` bit 3 set by every start acknowledged while BUSY reads 1, cleared by an accepted start and both resets | patched bench with the flag checked on every `STATUS` read, 12 of 12 runs; the flag's k-induction proof; the bench failing on two bad flags | `eco2-bench-1`, `eco2-flag-proof-1`, `eco2-signoff-1` | met |
+| Change in metal | 0 cells added, removed, moved or resized; rerouted nets exactly the change's list; no clock net moved | 0, 0, 0, 0; 27 nets, the list's length; no other net moved | `eco2-layout-1`, `eco2-signoff-1` | SIGNOFF PASS |
+| New paths | hold of at least 10 ps at FF, setup at SS, the OR term within the 1,111 ps read bound | lowest new hold +43.7 ps; `csr_rdata_q[3]` +459.8 ps of setup (release 2.1: +522.9) | `eco2-layout-1`, `eco2-signoff-1` | met |
+| Existing endpoints | none moves by more than 1 ps | 79 (func) and 84 (shift) endpoints that no changed net reaches move by 1.0 to 6.4 ps, and 11 that a tapped net reaches by more | `eco2-layout-1` | open |
+| Setup and hold, top | closed in func and shift, SS and FF | +53.1 ps, +15.4 ps (release 2.1: +53.1, +15.2) | `eco2-signoff-1` | SIGNOFF PASS |
+| Setup and hold, flat | release 2.1's +41.9 ps (SS) and +3.6 ps (FF) over all paths do not fall | +41.9 ps, +3.6 ps | `eco2-layout-1` | met |
+| Skew, clock slew | as release 2.1 | 12.6 ps, 53.9 ps; 51.9 ps | `eco2-checks-1` | met |
+| SLVT share | at most 25% | top 6.1%, tile 3.0% (unchanged) | `eco2-layout-1` | met |
+| Outline and pins | release 1.0's | equal (4,505 items) | `eco2-signoff-1` | met |
+| Scan, four-state | a flush through all 35 chains, no control output unknown after reset | flush passes; 3 of 3 with the patched bench | `eco2-checks-1` | met |
+| Power | virus and sustained | 38.933 mW, 26.704 mW | `eco2-signoff-1`, `eco2-checks-1` | met |
+| IR drop | top 1.6% at virus power; 3% at 1.25 times in every tile instance | 0.899% (VDD); 1.422% (`u_tile_4`, VSS) | `eco2-signoff-1`, `eco2-checks-1` | SIGNOFF PASS, met |
+| Base layers | match release 2.1's digest | all 836 rows; no base layer of the stream differs | `eco2-checks-1`, `eco2-signoff-1` | met |
+| Mutants, coverage | the unit's bars | 30 of 30, 16 of 20; 99.6% of lines, 99.5% of branches | `eco2-signoff-1` | met |
+| Sign-off | SIGNOFF PASS of `vix_tile_900`, `vix_unit_900` and `vix_unit_900_eco2` | `vix_unit_900_eco2` PASS | `eco2-signoff-1` | met |
+
+One item is open and listed in `signoff/pending`: the endpoint comparison.
+Every net that a spare pin taps is routed again whole, so its old neighbours
+lose their coupling, and the new wires add some on M2 and M3 beside the
+pins. Keep-outs beside held wires, tried in four routes, cut the endpoints
+that move by more than 1 ps from 422 to 79, but not to none. The worst
+moves keep more than +113 ps of hold.
 
 ## Release 2.1, spare cells for changes in metal
 
@@ -226,6 +276,7 @@ and 1.1 are built only from their own commits.
 | 1.1 | d24cbaf | `make signoff SIGNOFF_FLAGS=--release` | release 1.0 as above, then `make eco-signoff`: ECO 1 on the rebuilt routed top and the whole sign-off of `signoff/vix_unit_eco1.toml` (`release-2`) |
 | 2.0 | d1da0b7 | `make signoff SIGNOFF_FLAGS=--release` | both levels of the 900 MHz grade from the RTL, every check, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-4`) |
 | 2.1 | 47b0acf | `make signoff SIGNOFF_FLAGS=--release` | release 2.0's grade with the spare cells of both levels from the RTL, every check, the comparison with the committed base digests, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-5`) |
+| 2.2 | the release commit, named in `doc/release_notes.rst` once its run is recorded | `make signoff SIGNOFF_FLAGS=--release` | release 2.1 as above, then ECO 2 in metal on the rebuilt routed top, its checks, hand-off and the whole sign-off of `vix_unit_900_eco2` |
 
 `doc/release_notes.rst` gives the commands that build each release's layouts
 and views alone.
@@ -275,7 +326,9 @@ ASAP7 platform.
 | `make spare-tables`, `make check-spare-tables` | The table of every spare cell of each level, from its final layout, into `doc/handoff/`, and a check that the committed tables are current |
 | `make base-digests`, `make check-base-digests` | The digest of each level's base layers, from its final layout, into `doc/handoff/`, and the comparison of both final layouts with the committed digests; `make base-digest-selftest` shows the comparison failing on one filler moved and on one removed |
 | `make metal-tile`, `make metal-unit` | A change in metal alone on a copy of the routed level in `build/metal/`, as `eco/README.rst` describes: the start compared with the committed base digest, the edit of `METAL_CHANGE` (the trial by default), the route of the changed nets with every other net held, the merge, the moved-net check, the slack of the changed pins, flat timing and sign-off's frozen, equivalence and layout checks; `make metal-places-selftest metal-nets-selftest` show the edit failing on a moved spare and the wiring comparison on a changed net that kept its wires and on a moved supply shape |
-| `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, the hand-off views, reports and workload power; `SIGNOFF_FLAGS=--record` or `--release` is passed to every whole run |
+| `make eco2` | ECO 2 on the routed top, as `eco/README.rst` describes: the patched copy and its synthesis, the change in metal, the wiring comparison, the new pins' slack, flat timing, the endpoint comparison, the net list check, the patched bench and its self-test, the flag's proof, the hand-off (`make eco2-handoff`), the whole sign-off of `signoff/vix_unit_900_eco2.toml` and the other targets on the changed top (`make eco2-checks`) |
+| `make metal-endpoints-unit`, `make metal-endpoints-selftest` | Every endpoint's setup and hold before and after a change in metal, in both modes, with those that a changed net reaches apart; the self-test shows the comparison failing on one endpoint moved by 2 ps |
+| `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, the hand-off views, reports and workload power, then `make eco2`; `SIGNOFF_FLAGS=--record` or `--release` is passed to every whole run |
 | `signoff run signoff/vix_tile_900.toml` | Sign-off of the tile, then `signoff/vix_unit_900.toml` for the top |
 
 Build results go to `build/`. The test command is `make ci`.
@@ -288,10 +341,10 @@ Build results go to `build/`. The test command is `make ci`.
 - `doc/integration.rst`: how to place, connect, clock and power the unit in a
   chip, the hand-off views and how they are checked, and the timing reports.
 - `doc/design_review.rst`: the review's failing cases and the runs that cover them.
-- `doc/release_notes.rst`: releases 1.0 and 1.1, how to build each release
-  and rebuild every view, and the known limitations.
+- `doc/release_notes.rst`: every release, how to build each one and rebuild
+  every view, and the known limitations.
 - `doc/handoff/README.rst`: the spare tables and base digests of both levels.
-- `eco/README.rst`: how to make a functional ECO on the routed top, and which
-  nets its route moves.
+- `eco/README.rst`: how to make a functional ECO on the routed top or a change
+  in metal alone, which nets a route moves, and ECO 2.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and the step each one runs.
