@@ -131,6 +131,37 @@ in every pin shape and in the outline and origin (``make check-pins``,
   1.1: 1,516 and 1,485), but the flops on every chain and their order are
   new. Regenerate your test patterns.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is release 2.1 with ``STATUS`` bit 3, ``IGNORED``, made as ECO 2
+in the metal and via layers alone on release 2.1's top. Your driver can now
+tell that a start it wrote while a job was busy was dropped: after writing
+``CTRL.START``, read ``STATUS`` and, if bit 3 reads 1, the start was
+acknowledged and ignored, and DONE and the counts belong to the job that was
+running. An accepted start, the register reset and a core reset clear the
+bit, and reads leave it as it is. ``doc/interface.rst`` gives the rules.
+What changes for you:
+
+- The masks of M1 to M6 and V1 to V5 of the top, and no base layer. The
+  tile's GDS and all eight instances are release 2.1's.
+  ``doc/handoff/vix_unit_layers_eco2.tsv`` lists the layers that differ.
+- The top's GDS, netlists, SPEF, Liberty and SDC, which ``make eco2-views``
+  builds into ``build/eco2/views/vix_unit/`` from the changed layout. Release
+  2.1's netlist fails LVS against release 2.2's GDS, and its Liberty lacks
+  the new paths from the ``csr_*`` inputs, so use these. The LEF abstract,
+  pins and outline are release 2.1's and release 1.0's.
+- 13 of the top's spares are used (``doc/handoff/vix_unit_spares_eco2.tsv``,
+  column ``state``). The flag's flop, ``spare_c11_flop_0``, keeps its place
+  in the ``reg_clk`` chain, so the chains and their lengths are release
+  2.1's. It and ``csr_rdata_q[3]`` now capture new logic, so regenerate your
+  test patterns.
+
+The changed top's figures are those of ``eco2-signoff-1`` and
+``eco2-checks-1``: +53.1 ps of setup and +15.4 ps of hold in sign-off, 38.933
+mW at virus power and 26.704 mW sustained, a static drop of 0.899% over the
+top and 1.422% in the worst tile instance at 1.25 times virus power.
+
 Release 2.1
 ~~~~~~~~~~~
 
