@@ -761,3 +761,64 @@ gives the figures before and after.
 Sign-off counted 684 nets rerouted for the 280 that the ECO changed. The
 other 404 are start nets near the changed wires, 18 of them clock nets, which
 the router moved for room (``runs/eco-route-moves-1.rst``).
+
+ECO 2: dropped-start flag in metal
+----------------------------------
+
+ECO 2 adds ``STATUS`` bit 3, ``IGNORED``, on release 2.1's routed top with
+spare cells and new metal only. The patched register block holds the flag
+inverted with a synchronous clear, because the spare scan flop has no reset
+pin and only an inverted output. Its next state is the inverted flag kept
+while the register reset is released and the core is alive, set by an
+acknowledged start write and cleared by an accepted one. ``STATUS`` reads the
+flag gated by core alive, so that it reads 0 whenever the block sees the core
+in reset, as bits 2:0 do.
+
+Mapping
+~~~~~~~
+
+Every input is taken from a net that the base netlist already has, found by
+``make eco2-nets``, which matches every routed net against the block's rules
+over random inputs. No net carries the start write, so two NAND2 and a NOR2
+build it from the CTRL word's two address decodes, ``csr_write`` and
+``csr_wdata[0]``. The gates stand as follows, with the full pin table in
+``eco/eco2_map.tsv``:
+
+==================  ===============================  ============================
+Cluster             Cells                            Function
+==================  ===============================  ============================
+``c11`` (x 35 um)   two NAND2, NOR2                  start write
+``c11``             AOI22, NOR2, OAI22 as a NAND2    the flag's next state
+``c11``             ``spare_c11_flop_0``             the flag, inverted
+``c09`` (x 26 um)   NAND2, BUF                       the flag gated by core alive
+``c25`` (x 100 um)  BUF                              a repeater along the block
+``c40`` (x 160 um)  two INV, OAI22                   OR of the ``STATUS`` read
+                                                     term into ``csr_rdata_q[3]``
+==================  ===============================  ============================
+
+``c11`` lies over the write decode and the acknowledge, 8 to 10 um from each
+tapped net, and ``c40`` 2.5 um from ``csr_rdata_q[3]``. The flag's view runs
+136 um from the control end to ``c40``. A NAND2x1 alone drove it with 595 ps
+of slew at SS, so two spare BUFx2 split it into spans of about 4, 70 and
+62 um.
+
+Timing
+~~~~~~
+
+The flag's own paths are ``reg_clk`` to ``reg_clk`` at 5 ns, so setup is
+never at risk. Hold is, since the register port's inputs have a minimum
+delay of 0 and a change in metal cannot add a hold buffer. Each new path
+from a port input passes its input buffer and at least two spare gates,
+and the lowest hold at FF on a new pin is +43.7 ps. The OR term adds an inverter and an
+OAI22 to every read path into ``csr_rdata_q[3]``, about 60 ps at SS, against
++522.9 ps of slack under the 1,111 ps bound.
+
+Routing
+~~~~~~~
+
+The changed nets are routed with every other net held as special wiring
+(``eco/README.rst``). A new wire still couples to its held neighbours, so
+the scratch route keeps two tracks clear of every clock wire and one of
+every other wire from M4 up. The tapped nets are routed again whole, and the
+1 ps bound on every existing endpoint stays open
+(``runs/eco2-layout-1.rst``).
