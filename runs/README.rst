@@ -629,3 +629,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 3,440.2 (top without tiles)
+   * - ``ci-5``
+     - tile and top
+     - the landing checks on a clean clone of 12c63dd: 16 of 16 passed in about 17.5 minutes, ECO 2's function checks, bench self-test and flag proof included
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
