@@ -809,7 +809,7 @@ The flag's own paths are ``reg_clk`` to ``reg_clk`` at 5 ns, so setup is
 never at risk. Hold is, since the register port's inputs have a minimum
 delay of 0 and a change in metal cannot add a hold buffer. Each new path
 from a port input passes its input buffer and at least two spare gates,
-and the lowest hold at FF on a new pin is +43.7 ps. The OR term adds an inverter and an
+and the lowest hold at FF on a new pin is +45.4 ps. The OR term adds an inverter and an
 OAI22 to every read path into ``csr_rdata_q[3]``, about 60 ps at SS, against
 +522.9 ps of slack under the 1,111 ps bound.
 

@@ -47,9 +47,10 @@ and ``tb/`` only when the next base is made.
 Known limitations of release 2.2
 --------------------------------
 
-* Existing endpoints move by more than 1 ps: 79 in func mode and 84 in shift
-  mode that no changed net reaches, by up to 6.4 ps, and 11 of the 44 that a
-  tapped net reaches, by up to 38 ps of setup with 1.7 ns left. The metal
+* Existing endpoints move by more than 1 ps: 96 in func mode and 101 in
+  shift mode that no changed net reaches, by up to 6.4 ps, and 9 and 35 of
+  the 44 that a tapped net reaches, by up to 52 ps of setup with 1.7 ns
+  left. The metal
   stages route every tapped net again whole, so its old neighbours lose
   their coupling, and new wires add some on M2 and M3 beside the pins. The
   item is open in ``signoff/pending`` (``runs/eco2-layout-1.rst``).

@@ -329,7 +329,7 @@ Command                                 Result
 ``make eco2``                           All of ECO 2, its checks and its sign-off
 ======================================  ==============================================
 
-The endpoint comparison misses its 1 ps bound on about 80 endpoints in each
+The endpoint comparison misses its 1 ps bound on about 100 endpoints in each
 mode, which ``signoff/pending`` lists as ``eco2-endpoint-moves``. Make goes
 on past the miss only while that row stands.
 

@@ -613,7 +613,7 @@ run timed. Each run has a record beside this file.
      - --
    * - ``eco2-layout-1``
      - top, ECO 2
-     - ECO 2 in metal on release 2.1's routed top: 13 spares rewired, 27 nets routed again with every other net held, route and merge clean, no other net or clock net moved; four routes with and without keep-outs beside held wires, the best moving 79 (func) and 84 (shift) endpoints that no changed net reaches by more than 1 ps
+     - ECO 2 in metal on release 2.1's routed top: 13 spares rewired, 27 nets routed again with every other net held, route and merge clean, no other net or clock net moved; four routes with and without keep-outs beside held wires; with the best, 96 (func) and 101 (shift) endpoints that no changed net reaches move by more than 1 ps
      - +41.9 (flat, SS)
      - 0
      - +3.6 (flat, FF)

@@ -17,26 +17,39 @@ alive (``_13188_``) and an acknowledged STATUS read (``_13244_``), but none
 for the start write, so it is built from the CTRL word's two address
 decodes, ``csr_write`` and ``csr_wdata[0]`` with two NAND2 and a NOR2.
 
-===========================================  ===============================================
-Item                                         Result
-===========================================  ===============================================
-Start against the base digest                836 rows and 8 tiles match
-Spares used                                  11 of 928: ``c11`` (two NAND2, two NOR2, AOI22,
-                                             OAI22, flop 0), ``c09`` (NAND2), ``c40`` (two
-                                             INV, OAI22)
-Nets changed                                 24: 10 new, 3 spare ties, 11 tapped
-                                             (``eco/eco2_nets.txt``)
-Nets held as special wiring                  30,755
-Route, merge                                 0 violations, 0 antenna violations, merged DEF
-                                             equals the spliced DEF
-Other nets or clock nets moved               0, 0
-Flag flop D at SS and FF                     +1,672.0 ps setup, +45.6 ps hold
-``csr_rdata_q[3]`` D at SS and FF            +433.1 ps setup (+514.4 before), +133.1 ps hold
-Lowest hold of a new path at FF              +43.7 ps (through ``csr_wdata[0]``)
-===========================================  ===============================================
+The first mapping drove the flag's 136 um view from the NAND2 in ``c09``
+alone. Sign-off's electrical check then read 595 ps of slew at its end
+against 320 ps (``eco2-signoff-1``), so the final mapping puts the spare
+buffers of ``c09`` and ``c25`` in series on it.
+
+===============================  ======================  ==========================
+Item                             First mapping           Final mapping
+===============================  ======================  ==========================
+Start against the base digest    836 rows and 8 tiles    836 rows and 8 tiles
+                                 match                   match
+Spares used                      11 of 928               13 of 928: ``c11`` (two
+                                                         NAND2, two NOR2, AOI22,
+                                                         OAI22, flop 0), ``c09``
+                                                         (NAND2, BUF), ``c25``
+                                                         (BUF), ``c40`` (two INV,
+                                                         OAI22)
+Nets changed                     24                      27: 12 new, 4 spare ties,
+                                                         11 tapped
+                                                         (``eco/eco2_nets.txt``)
+Nets held as special wiring      30,755                  30,754
+Route, merge                     clean                   0 violations, 0 antenna
+                                                         violations, merged DEF
+                                                         equals the spliced DEF
+Other nets or clock nets moved   0, 0                    0, 0
+Flag flop D, SS and FF           +1,672.0, +45.6 ps      +1,674.3, +45.4 ps
+``csr_rdata_q[3]`` D, SS and FF  +433.1, +133.1 ps       +445.8, +136.3 ps
+                                                         (+514.4, +123.3 before)
+Lowest hold of a new pin at FF   +43.7 ps                +45.4 ps
+===============================  ======================  ==========================
 
 The first sign-off of the logic (``--only frozen,equiv,rtl,structure``)
-passed at once: 0 cells added, removed, moved or resized, 24 nets rerouted,
+passed at once on the first mapping: 0 cells added, removed, moved or
+resized, 24 nets rerouted,
 and the spare flop, which holds the flag inverted, paired with
 ``u_register_block.ignored_n_q`` without a setting.
 
@@ -46,12 +59,12 @@ Endpoints that moved
 The plan allows no existing endpoint to move by more than 1 ps. The change
 taps eleven existing nets, and the metal stages route every changed net
 again whole, so the endpoints that a tapped net reaches take its new load
-and wire. ``start_accepted_q`` lost 38.4 ps of setup (of 1.78 ns), since
-its hold buffer now drives 3.6 fF instead of 0.6 fF. The comparison
+and wire. On the first mapping ``start_accepted_q`` lost 38.4 ps of setup
+(of 1.78 ns), since its hold buffer now drives 3.6 fF instead of 0.6 fF. The comparison
 therefore sorts endpoints into those that a changed net reaches and all
 others, which can move only through coupling or a clock.
 
-The first route moved 422 endpoints by more than 1 ps in func mode. The new
+The four routes below ran on the first mapping. The first moved 422 endpoints by more than 1 ps in func mode. The new
 wire to ``c40``, ``eco2_flag_view_n``, runs 88 um on M6 beside the
 searchers' gated clock trunks at y = 70 to 72 um and added 3.0 fF to
 ``clknet_0__03413_``, so whole searcher banks moved (``b_index_q[13]``
@@ -71,13 +84,27 @@ other wire, M4 to M7                                           +6.41 ps
 =====================================  ==========  ==========  ==============  ==============
 
 Route 3 is kept (``ECO2_KEEPOUT_TRACKS`` 1, ``ECO2_CLOCK_KEEPOUT_TRACKS``
-2). In shift mode it moves 84 other endpoints by more than 1 ps. The rest of
-its moves come from the tapped nets' new routes: ``_03889_`` left its old
-tracks beside ``clknet_leaf_1__03412_`` and other nets, which lost up to
-0.7 fF, and the new wires still couple on M2 and M3 near the pins. The
-worst move, ``csr_rdata[22]`` +6.4 ps setup and -2.3 ps hold, keeps +113 ps
-of hold. Route 4's keep-outs on the low layers pushed the short pin
-connections onto detours and moved more endpoints.
+2). On the final mapping its keep-outs leave 96 endpoints in func mode and
+101 in shift mode that no changed net reaches moving by more than 1 ps, and
+9 and 35 of the 44 that a tapped net reaches. ``start_accepted_q`` loses
+51.6 ps of setup with 1.73 ns left. The rest of the moves come from the
+tapped nets' new routes: ``_03889_`` left its old tracks beside
+``clknet_leaf_1__03412_`` and other nets, which lost up to 0.7 fF, and the
+new wires still couple on M2 and M3 near the pins. The worst move of an
+endpoint that no changed net reaches is at ``csr_rdata[22]``, +6.35 ps of
+setup and -2.31 ps of hold, which leaves +199.1 ps. Route 4's keep-outs on
+the low layers pushed the short pin connections onto detours and moved more
+endpoints.
+
+.. code-block:: text
+
+   endpoint compare: func 11136 endpoints at the start, 11137 after, 44 reached by a changed net
+   endpoint compare: func reached endpoints: 38 moved, 9 by more than 1.0 ps, worst setup move -94.71 ps (spare_c11_flop_1/SI), worst hold move +34.31 ps (spare_c11_flop_1/SI)
+   endpoint compare: func other endpoints: 2474 moved, 96 by more than 1.0 ps, worst setup move +6.35 ps (csr_rdata[22]), worst hold move -2.31 ps (csr_rdata[22])
+   OPEN eco2-endpoint-moves: endpoints moved by more than 1.0 ps, listed in signoff/pending
+
+The largest move, at ``spare_c11_flop_1/SI``, is the scan hop that the
+flag's output net carries, which now also reaches the NAND2 in ``c09``.
 
 Holding a tapped net's old wire and routing only its new branch would
 remove most of the rest. The scratch route cannot do that, since the router

@@ -24,7 +24,7 @@ Sign-off setup, hold (SS, FF)            +53.1 ps, +15.2 ps      +53.1 ps, +15.4
 ``csr_rdata_q[3]`` D, hold at FF         +121.2 ps               +125.4 ps
 Worst ``clk`` to ``reg_clk`` read path   +254.0 ps               +254.0 ps
 (``csr_rdata_q[28]``, 1,111 ps bound)
-Flag flop D, setup at SS and hold at FF  --                      +1,672 ps, +45.6 ps
+Flag flop D, setup at SS and hold at FF  --                      +1,674 ps, +45.4 ps
 Flat, all paths, SS and FF               +41.9 ps, +3.6 ps       +41.9 ps, +3.6 ps
 Cells added, removed, moved, resized     --                      0, 0, 0, 0
 Nets rerouted                            --                      27, the goal

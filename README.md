@@ -50,8 +50,8 @@ needs new masks for M1 to M6 and V1 to V5 only
 |---|---|---|---|---|
 | Function | `STATUS` bit 3 set by every start acknowledged while BUSY reads 1, cleared by an accepted start and both resets | patched bench with the flag checked on every `STATUS` read, 12 of 12 runs; the flag's k-induction proof; the bench failing on two bad flags | `eco2-bench-1`, `eco2-flag-proof-1`, `eco2-signoff-1` | met |
 | Change in metal | 0 cells added, removed, moved or resized; rerouted nets exactly the change's list; no clock net moved | 0, 0, 0, 0; 27 nets, the list's length; no other net moved | `eco2-layout-1`, `eco2-signoff-1` | SIGNOFF PASS |
-| New paths | hold of at least 10 ps at FF, setup at SS, the OR term within the 1,111 ps read bound | lowest new hold +43.7 ps; `csr_rdata_q[3]` +459.8 ps of setup (release 2.1: +522.9) | `eco2-layout-1`, `eco2-signoff-1` | met |
-| Existing endpoints | none moves by more than 1 ps | 79 (func) and 84 (shift) endpoints that no changed net reaches move by 1.0 to 6.4 ps, and 11 that a tapped net reaches by more | `eco2-layout-1` | open |
+| New paths | hold of at least 10 ps at FF, setup at SS, the OR term within the 1,111 ps read bound | lowest new hold +45.4 ps; `csr_rdata_q[3]` +459.8 ps of setup (release 2.1: +522.9) | `eco2-layout-1`, `eco2-signoff-1` | met |
+| Existing endpoints | none moves by more than 1 ps | 96 (func) and 101 (shift) endpoints that no changed net reaches move by 1.0 to 6.4 ps, and 9 (func) and 35 (shift) of the 44 that a tapped net reaches by more | `eco2-layout-1` | open |
 | Setup and hold, top | closed in func and shift, SS and FF | +53.1 ps, +15.4 ps (release 2.1: +53.1, +15.2) | `eco2-signoff-1` | SIGNOFF PASS |
 | Setup and hold, flat | release 2.1's +41.9 ps (SS) and +3.6 ps (FF) over all paths do not fall | +41.9 ps, +3.6 ps | `eco2-layout-1` | met |
 | Skew, clock slew | as release 2.1 | 12.6 ps, 53.9 ps; 51.9 ps | `eco2-checks-1` | met |
@@ -68,8 +68,9 @@ One item is open and listed in `signoff/pending`: the endpoint comparison.
 Every net that a spare pin taps is routed again whole, so its old neighbours
 lose their coupling, and the new wires add some on M2 and M3 beside the
 pins. Keep-outs beside held wires, tried in four routes, cut the endpoints
-that move by more than 1 ps from 422 to 79, but not to none. The worst
-moves keep more than +113 ps of hold.
+that move by more than 1 ps from 422 to 79 on the first mapping, and to 96
+on the final one with its two buffers, but not to none. The worst hold move,
+-2.3 ps at `csr_rdata[22]`, leaves +199.1 ps.
 
 ## Release 2.1, spare cells for changes in metal
 
