@@ -134,8 +134,9 @@ in every pin shape and in the outline and origin (``make check-pins``,
 Release 2.2
 ~~~~~~~~~~~
 
-Release 2.2 is release 2.1 with ``STATUS`` bit 3, ``IGNORED``, made as ECO 2
-in the metal and via layers alone on release 2.1's top. Your driver can now
+Release 2.2, commit 9731733 (``release-6``), is release 2.1 with ``STATUS``
+bit 3, ``IGNORED``, made as ECO 2 in the metal and via layers alone on
+release 2.1's top. Your driver can now
 tell that a start it wrote while a job was busy was dropped: after writing
 ``CTRL.START``, read ``STATUS`` and, if bit 3 reads 1, the start was
 acknowledged and ignored, and DONE and the counts belong to the job that was

@@ -37,10 +37,11 @@ Sign-off                    ``signoff/vix_unit_900_eco2.toml``, with
                             ``[frozen]`` on release 2.1's rebuilt top
 ==========================  ==================================================
 
-Release 2.2 is the commit that its release run names. From a clean
+Release 2.2 is commit 9731733. From a clean
 checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` builds release 2.1's
 two levels from the RTL, signs them off, makes ECO 2 in metal on the routed
-top, runs its checks and signs it off with the release bars. Release 2.1
+top, runs its checks and signs it off with the release bars
+(``runs/release-6.rst``). Release 2.1
 stays buildable from commit 47b0acf. The patches are folded into ``rtl/``
 and ``tb/`` only when the next base is made.
 
@@ -300,12 +301,12 @@ Release  Commit    Command                                     Result
                                                                the whole sign-off of ``vix_tile_900``
                                                                and ``vix_unit_900`` with the release
                                                                bars (``release-5``)
-2.2      head      ``make signoff SIGNOFF_FLAGS=--release``    Release 2.1 rebuilt and signed off as
+2.2      9731733   ``make signoff SIGNOFF_FLAGS=--release``    Release 2.1 rebuilt and signed off as
                                                                above, then ``make eco2``: ECO 2 in
                                                                metal on the rebuilt routed top, its
                                                                checks and hand-off, and the whole
                                                                sign-off of ``vix_unit_900_eco2`` with
-                                                               the release bars
+                                                               the release bars (``release-6``)
 =======  ========  ==========================================  =======================================
 
 At the head, ``make tile unit views`` builds release 2.1's layouts and views

@@ -638,3 +638,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``release-6``
+     - tile and top, ECO 2
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout of 9731733, 54 minutes, exit 0: SIGNOFF PASS of ``vix_tile_900``, ``vix_unit_900`` and ``vix_unit_900_eco2`` with the release bars, every project check passed, the endpoint bound open in ``signoff/pending``
+     - +44.1 (tile), +53.1 (top, ECO 2)
+     - 0
+     - +7.4 (tile), +15.4 (top, ECO 2)
+     - 0
+     - 0
+     - 2,101 (tile), 3,440 (top without tiles)

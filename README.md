@@ -21,6 +21,8 @@ bench's clock start mended. Each gave SIGNOFF PASS with the release bars from
 a clean checkout of its own commit. Commit 4524f6b was release 2.0's first
 candidate, which ended SIGNOFF OPEN on the bench's clock start. Release 2.1,
 which adds spare cells to both levels, is commit 47b0acf (run `release-5`).
+Release 2.2, which adds the `STATUS` flag `IGNORED` as ECO 2 in metal alone,
+is commit 9731733 (run `release-6`).
 
 ## Release 2.2, a dropped-start flag in metal alone
 
@@ -44,7 +46,9 @@ needs new masks for M1 to M6 and V1 to V5 only
 
 `eco2-layout-1` made the change, `eco2-signoff-1` signed it off whole with
 `--record`, and `eco2-checks-1` and `make eco2-checks` measured release
-2.1's other targets on the changed top.
+2.1's other targets on the changed top. `release-6` is `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of 9731733, which gave SIGNOFF
+PASS at all three configurations and the same figures.
 
 | Target | Specification | Measured, release 2.2 | Run | State |
 |---|---|---|---|---|
@@ -62,7 +66,7 @@ needs new masks for M1 to M6 and V1 to V5 only
 | IR drop | top 1.6% at virus power; 3% at 1.25 times in every tile instance | 0.899% (VDD); 1.422% (`u_tile_4`, VSS) | `eco2-signoff-1`, `eco2-checks-1` | SIGNOFF PASS, met |
 | Base layers | match release 2.1's digest | all 836 rows; no base layer of the stream differs | `eco2-checks-1`, `eco2-signoff-1` | met |
 | Mutants, coverage | the unit's bars | 30 of 30, 16 of 20; 99.6% of lines, 99.5% of branches | `eco2-signoff-1` | met |
-| Sign-off | SIGNOFF PASS of `vix_tile_900`, `vix_unit_900` and `vix_unit_900_eco2` | `vix_unit_900_eco2` PASS | `eco2-signoff-1` | met |
+| Sign-off | SIGNOFF PASS of `vix_tile_900`, `vix_unit_900` and `vix_unit_900_eco2` | PASS at all three, with the release bars | `eco2-signoff-1`, `release-6` | met |
 
 One item is open and listed in `signoff/pending`: the endpoint comparison.
 Every net that a spare pin taps is routed again whole, so its old neighbours
@@ -119,7 +123,7 @@ match the committed base digests.
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | tile 30 of 30 and 20 of 20, 100%; unit 30 of 30 and 16 of 20, 99.6% of lines, 99.5% of branches | `grade-signoff-3` | met |
 | Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | PASS at both, with the release bars | `grade-signoff-3`, `release-5` | met |
 
-Nothing is open, and `signoff/pending` is empty. The weakest margins are hold
+Nothing was open at release 2.1, and `signoff/pending` was empty. The weakest margins are hold
 at FF: +7.4 ps in the tile's sign-off, +7.5 ps inside each tile flat and
 +3.6 ps at the top's probe inputs flat, all thinner than release 2.0's. The
 worst frontier endpoints and the staging ready registers cannot pay for an
@@ -172,7 +176,7 @@ changed; `grade-signoff-1` and `release-3` measured them first.
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | tile 30 of 30 and 20 of 20, 100% of lines and branches; unit 30 of 30 and 16 of 20, 99.6% of lines, 99.5% of branches; the four survivors change no port value that the interface fixes, three of them proved | `grade-signoff-2`, `mutants-900-1` | met |
 | Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | PASS at both, with the release bars | `grade-signoff-2`, `release-4` | met |
 
-Nothing is open, and `signoff/pending` is empty. The weakest margins are hold
+Nothing was open at release 2.1, and `signoff/pending` was empty. The weakest margins are hold
 at FF, +8.4 ps in the tile's sign-off and +8.7 ps flat. The tile's input slews
 are charged as delay, not taken as transitions, and four control mutants of
 the unit survive, three of them proved to change no port value that the
@@ -277,7 +281,7 @@ and 1.1 are built only from their own commits.
 | 1.1 | d24cbaf | `make signoff SIGNOFF_FLAGS=--release` | release 1.0 as above, then `make eco-signoff`: ECO 1 on the rebuilt routed top and the whole sign-off of `signoff/vix_unit_eco1.toml` (`release-2`) |
 | 2.0 | d1da0b7 | `make signoff SIGNOFF_FLAGS=--release` | both levels of the 900 MHz grade from the RTL, every check, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-4`) |
 | 2.1 | 47b0acf | `make signoff SIGNOFF_FLAGS=--release` | release 2.0's grade with the spare cells of both levels from the RTL, every check, the comparison with the committed base digests, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-5`) |
-| 2.2 | the release commit, named in `doc/release_notes.rst` once its run is recorded | `make signoff SIGNOFF_FLAGS=--release` | release 2.1 as above, then ECO 2 in metal on the rebuilt routed top, its checks, hand-off and the whole sign-off of `vix_unit_900_eco2` |
+| 2.2 | 9731733 | `make signoff SIGNOFF_FLAGS=--release` | release 2.1 as above, then ECO 2 in metal on the rebuilt routed top, its checks, hand-off and the whole sign-off of `vix_unit_900_eco2` (`release-6`) |
 
 `doc/release_notes.rst` gives the commands that build each release's layouts
 and views alone.
