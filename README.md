@@ -176,7 +176,7 @@ changed; `grade-signoff-1` and `release-3` measured them first.
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | tile 30 of 30 and 20 of 20, 100% of lines and branches; unit 30 of 30 and 16 of 20, 99.6% of lines, 99.5% of branches; the four survivors change no port value that the interface fixes, three of them proved | `grade-signoff-2`, `mutants-900-1` | met |
 | Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | PASS at both, with the release bars | `grade-signoff-2`, `release-4` | met |
 
-Nothing was open at release 2.1, and `signoff/pending` was empty. The weakest margins are hold
+Nothing was open at release 2.0, and `signoff/pending` was empty. The weakest margins are hold
 at FF, +8.4 ps in the tile's sign-off and +8.7 ps flat. The tile's input slews
 are charged as delay, not taken as transitions, and four control mutants of
 the unit survive, three of them proved to change no port value that the
