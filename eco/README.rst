@@ -289,7 +289,9 @@ to 4 ps (``runs/eco2-layout-1.rst``). ``METAL_CLOCK_KEEPOUT_TRACKS`` and
 ``METAL_KEEPOUT_TRACKS`` widen every held clock wire and every other held
 wire, on the clock layers and above, by obstructions of that many tracks
 each side, which only the scratch route sees. Both default to 0, and ECO 2
-sets 2 and 1.
+sets 2 and 1. ``METAL_KEEP_TAPPED=1`` leaves a net that only gained pins
+with its old wire for the router to extend. The router then tears up parts
+of it anyway, so it is off by default and served only a trial.
 
 ``make metal-endpoints-tile`` and ``make metal-endpoints-unit`` time every
 endpoint at the start and at the result in both modes, and

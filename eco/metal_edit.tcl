@@ -16,6 +16,7 @@ set units [$block getDbUnitsPerMicron]
 # A change rewires pins and adds nets, and nothing else. Every net that it
 # touches is noted, so that the route takes it.
 set changed_nets {}
+set cut_nets {}
 proc metal::spare {name} {
   global block
   if {![string match spare_* $name]} {
@@ -74,12 +75,13 @@ proc metal::untouched {iterm net script} {
   }
 }
 proc metal::disconnect {iterm} {
-  global changed_nets
+  global changed_nets cut_nets
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     error "metal: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected"
   }
   lappend changed_nets $net
+  dict set cut_nets [$net getName] 1
   metal::untouched $iterm $net {$iterm disconnect}
   return $net
 }
@@ -98,15 +100,26 @@ proc metal::connect {iterm net} {
 source $::env(METAL_CHANGE)
 
 # Take the old wires of the changed nets
+# With METAL_KEEP_TAPPED set, a net that only gained pins keeps its wire for
+# the route to extend.
+set keep_tapped [expr {[info exists ::env(METAL_KEEP_TAPPED)] && $::env(METAL_KEEP_TAPPED)}]
 set names [lsort -unique [lmap net $changed_nets {$net getName}]]
+set kept 0
 foreach name $names {
   set net [metal::net $name]
   if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
     error "metal: the change touches the [string tolower [$net getSigType]] net $name"
   }
+  if {$keep_tapped && ![dict exists $cut_nets $name] && [$net getWire] ne "NULL"} {
+    incr kept
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+if {$keep_tapped} {
+  puts "metal: $kept tapped nets keep their wires"
 }
 metal::check_places $block $out/start_cells.tsv
 set file [open $out/changed_nets.txt w]

@@ -17,7 +17,7 @@ foreach name $changed {
   if {$net eq "NULL"} {
     error "metal route: no changed net $name in $out/1_edit.def"
   }
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL" && !([info exists ::env(METAL_KEEP_TAPPED)] && $::env(METAL_KEEP_TAPPED))} {
     error "metal route: the changed net $name still has its old wire"
   }
   dict set changed_set $name 1

@@ -106,7 +106,20 @@ endpoints.
 The largest move, at ``spare_c11_flop_1/SI``, is the scan hop that the
 flag's output net carries, which now also reaches the NAND2 in ``c09``.
 
-Holding a tapped net's old wire and routing only its new branch would
+A fifth route, after ``release-6``, ran on the final mapping with route 3's
+keep-outs and ``METAL_KEEP_TAPPED=1``, which leaves the ten tapped nets
+that only gained pins with their old wires for the router to extend
+(``build/eco2x``). The router kept the old wires of four of them whole and
+tore up parts of the others (58 of 140 statements of ``_03889_`` stayed),
+so old neighbours still lost up to 0.6 fF. It moved 64 endpoints in func
+mode and 65 in shift mode that no changed net reaches by more than 1 ps,
+worst +5.76 ps of setup at ``u_segment_writer.seg_data_q[22]`` and
+-2.04 ps of hold at ``g_search[1].u_search.a_high_q[28]``, with 11 and 37
+of the reached endpoints. Its wiring comparison passed and its merge was
+clean. It was not taken into release 2.2, whose layout it would change
+without meeting the bound.
+
+Holding a tapped net's old wire whole and routing only its new branch would
 remove most of the rest. The scratch route cannot do that, since the router
-takes a net whole. The miss stands in ``signoff/pending`` as
+takes a net that it routes whole, and a held wire is another net to it. The miss stands in ``signoff/pending`` as
 ``eco2-endpoint-moves``.
