@@ -332,6 +332,9 @@ ASAP7 platform.
 | `make base-digests`, `make check-base-digests` | The digest of each level's base layers, from its final layout, into `doc/handoff/`, and the comparison of both final layouts with the committed digests; `make base-digest-selftest` shows the comparison failing on one filler moved and on one removed |
 | `make metal-tile`, `make metal-unit` | A change in metal alone on a copy of the routed level in `build/metal/`, as `eco/README.rst` describes: the start compared with the committed base digest, the edit of `METAL_CHANGE` (the trial by default), the route of the changed nets with every other net held, the merge, the moved-net check, the slack of the changed pins, flat timing and sign-off's frozen, equivalence and layout checks; `make metal-places-selftest metal-nets-selftest` show the edit failing on a moved spare and the wiring comparison on a changed net that kept its wires and on a moved supply shape |
 | `make eco2` | ECO 2 on the routed top, as `eco/README.rst` describes: the patched copy and its synthesis, the change in metal, the wiring comparison, the new pins' slack, flat timing, the endpoint comparison, the net list check, the patched bench and its self-test, the flag's proof, the hand-off (`make eco2-handoff`), the whole sign-off of `signoff/vix_unit_900_eco2.toml` and the other targets on the changed top (`make eco2-checks`) |
+| `make eco2-bench`, `make eco2-bench-selftest` | The patched bench's runs on the patched RTL in the simulator, and the patched bench failing on the flag alone for a register block without the set term and for one that flags a held-back start |
+| `make eco2-handoff` | The changed top's views (`make eco2-views`, read back, pins against release 1.0's, netlists against release 2.1's), the layer comparison with release 2.1's stream (`make eco2-layers`) and its self-test on a moved cell, the spare check of the changed top with used and free spares, the currency of release 2.2's tables and the spare pictures |
+| `make eco2-checks` | Release 2.1's other targets on the changed top: scan flush, four-state runs with the patched bench, skew and clock slew against release 2.1's, the base digest, sustained power and the static drop of every tile instance from ECO 2's sign-off run |
 | `make metal-endpoints-unit`, `make metal-endpoints-selftest` | Every endpoint's setup and hold before and after a change in metal, in both modes, with those that a changed net reaches apart; the self-test shows the comparison failing on one endpoint moved by 2 ps |
 | `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, the hand-off views, reports and workload power, then `make eco2`; `SIGNOFF_FLAGS=--record` or `--release` is passed to every whole run |
 | `signoff run signoff/vix_tile_900.toml` | Sign-off of the tile, then `signoff/vix_unit_900.toml` for the top |
