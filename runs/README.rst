@@ -647,3 +647,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,101 (tile), 3,440 (top without tiles)
+   * - ``ci-6``
+     - tile and top
+     - the landing checks on a clean clone of e02ea94, after release 2.2's records: 16 of 16 passed in about 16 minutes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
