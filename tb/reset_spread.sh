@@ -21,6 +21,7 @@ tests=(
   "+test=core_reset +seed=5"
   "+test=reg_reset +seed=6"
   "+test=handshake +seed=7"
+  "+test=ignored +seed=9"
 )
 
 # Selections: name, instances late on assertion, instances late on release.

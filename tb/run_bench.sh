@@ -33,6 +33,7 @@ runs=(
   "+test=core_reset +seed=5"
   "+test=reg_reset +seed=6"
   "+test=handshake +seed=7"
+  "+test=ignored +seed=9"
 )
 
 run_name() {
