@@ -144,7 +144,7 @@ UNIT_CTS_SETTINGS := SLOW_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_
 # Repair after the tree
 # The hold margin leaves room for what routing takes back.
 UNIT_CTS_SETUP_MARGIN := 10
-UNIT_CTS_HOLD_MARGIN := 28
+UNIT_CTS_HOLD_MARGIN := 8
 UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
@@ -157,17 +157,21 @@ UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS 
 # by 1.9 ps (unit-spares-2). Most of the buffers that the last 10 ps added
 # sit on scan shift paths and store outputs (unit-hold-margin-1).
 UNIT_GRT_SETUP_MARGIN := 5
-UNIT_GRT_HOLD_MARGIN := 30
+UNIT_GRT_HOLD_MARGIN := 10
 UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
-# Constraints of the repair
-# Repair after the tree and at global route reads UNIT_REPAIR_SDC. A trial
-# can name UNIT_MEAN_SDC, whose clk port budgets count from the mean
-# arrival over every register of the unit, the tiles' own included, as
-# flat timing counts them (runs/unit-hold-margin-1.rst).
-UNIT_REPAIR_SDC ?= $(UNIT_SDC)
-UNIT_MEAN_SDC := $(UNIT_BUILD)/trial/vix_unit.func.unit_mean.sdc
+# Constraints and tile view of the repair
+# Repair after the tree and at global route reads UNIT_REPAIR_SDC, by
+# default the copy that make unit-mean-sdc writes (below), and a tile view
+# whose input pins carry release 2.1's measured slews as their limits, less
+# UNIT_TILE_PIN_SLEW_MARGIN, so that no pin group of the tiles sees a worse
+# slew than the frozen tile was signed off with.
+UNIT_MEAN_SDC := $(UNIT_BUILD)/repair/vix_unit.func.repair.sdc
+UNIT_REPAIR_SDC ?= $(UNIT_MEAN_SDC)
+UNIT_TILE_PIN_SLEWS := constraints/tile_pin_slews_release_2.1.tsv
+UNIT_TILE_PIN_SLEW_MARGIN := 5
+UNIT_REPAIR_TILE_LIB := $(UNIT_BUILD)/repair/$(TILE_TOP)_SS.repair.lib
 
 # Detailed route and fill
 UNIT_ROUTE_ITERATIONS := 64
@@ -414,54 +418,61 @@ $(UNIT_BUILD)/7_1_clock_tree.odb: $(UNIT_BUILD)/clock_tree.stamp
 	@grep -E "^cts: (column|tap|[0-9]+ delay)" $(UNIT_BUILD)/clock_tree.log
 
 # Repair after the tree
-$(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_1_clock_tree.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) FORCE
+$(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_1_clock_tree.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) $(UNIT_REPAIR_TILE_LIB) FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/cts_repair.tcl flow/unit/plan.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_REPAIR_SDC),$(UNIT_CTS_REPAIR_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_REPAIR_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/cts_repair.tcl flow/unit/plan.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_REPAIR_SDC),$(UNIT_CTS_REPAIR_SETTINGS))
 
 $(UNIT_BUILD)/7_cts.odb: $(UNIT_BUILD)/cts_repair.stamp
 	@echo "repair after the clock tree of $(UNIT_TOP)"
 	@$(call unit_stage_start,cts_repair)
-	UNIT_SDC=$(UNIT_REPAIR_SDC) $(call run_unit_layout,flow/unit/cts_repair.tcl,$(UNIT_BUILD)/cts_repair.log)
+	UNIT_SDC=$(UNIT_REPAIR_SDC) UNIT_TILE_LIB=$(UNIT_REPAIR_TILE_LIB) $(call run_unit_layout,flow/unit/cts_repair.tcl,$(UNIT_BUILD)/cts_repair.log)
 	@$(call unit_stage_time,cts_repair)
 	@grep -E "^cts: " $(UNIT_BUILD)/cts_repair.log
 
 # Global route
-$(UNIT_BUILD)/global_route.stamp: $(UNIT_BUILD)/7_cts.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) FORCE
+$(UNIT_BUILD)/global_route.stamp: $(UNIT_BUILD)/7_cts.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) $(UNIT_REPAIR_TILE_LIB) FORCE
 	$(unit_require_views)
-	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/global_route.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_REPAIR_SDC),$(UNIT_GRT_SETTINGS))
+	$(call stage_stamp,$< $(UNIT_REPAIR_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/global_route.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_REPAIR_SDC),$(UNIT_GRT_SETTINGS))
 
 $(UNIT_BUILD)/8_global_route.odb: $(UNIT_BUILD)/global_route.stamp
 	@echo "global route of $(UNIT_TOP)"
 	@$(call unit_stage_start,global_route)
-	UNIT_SDC=$(UNIT_REPAIR_SDC) $(call run_unit_layout,flow/unit/global_route.tcl,$(UNIT_BUILD)/global_route.log)
+	UNIT_SDC=$(UNIT_REPAIR_SDC) UNIT_TILE_LIB=$(UNIT_REPAIR_TILE_LIB) $(call run_unit_layout,flow/unit/global_route.tcl,$(UNIT_BUILD)/global_route.log)
 	@$(call unit_stage_time,global_route)
 	@grep -E "^global_route: |GRT-9011|[Oo]verflow" $(UNIT_BUILD)/global_route.log | tail -n 6
 
-# Trial constraints with the unit's mean arrival
-# A copy of the unit's constraints whose clk port budgets count from the
-# register nearest the mean arrival over the whole unit. The copy holds the
-# procedures of constraints/unit_mean_arrival.tcl, so that the stamps of the
-# stages that read it hold their sum too. The tile's own register count and
-# mean insertion at each corner come from its clock check.
-UNIT_MEAN_LINE := set core_outside [at_mean_arrival clk]
-$(UNIT_MEAN_SDC): $(UNIT_SDC) constraints/unit_mean_arrival.tcl \
-  $(foreach corner,SS TT FF,$(TILE_BUILD)/clock/func_$(corner).tsv)
+# Repair constraints with both references
+# A copy of the unit's functional constraints in which input hold and output
+# setup count from the register nearest the mean arrival over the whole
+# unit, the tiles' registers included, and input setup and output hold from
+# the top's own mean, as sign-off counts them. Each repair stage chooses
+# both registers again on its own tree. The copy holds the procedures of
+# constraints/unit_mean_arrival.tcl, so that the stamps of the stages that
+# read it hold their sum too. The tile's register count and mean insertion
+# at each corner come from its clock check. UNIT_PORT_HOLD_EXTRAS lowers the
+# hold budgets of the port classes whose margin is above the repair's own.
+UNIT_PORT_HOLD_EXTRAS ?=
+$(UNIT_MEAN_SDC): $(UNIT_SDC) constraints/unit_mean_arrival.tcl scripts/repair_sdc.py \
+  $(foreach corner,SS TT FF,$(TILE_BUILD)/clock/func_$(corner).tsv) FORCE
 	@mkdir -p $(@D)
-	tiles=$$(for corner in SS TT FF; do awk -F'\t' -v corner=$$corner 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
+	@tiles=$$(for corner in SS TT FF; do awk -F'\t' -v corner=$$corner 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
 	  NR == 2 && $$column["registers"] > 0 && $$column["insertion_mean_ps"] > 0 \
 	  { printf "%s {%d %s} ", corner, $$column["registers"], $$column["insertion_mean_ps"]; found = 1 } \
 	  END { if (!found) exit 1 }' $(TILE_BUILD)/clock/func_$$corner.tsv || exit 1; done) \
 	  || { echo "the tile's clock check gives no insertion"; exit 1; }; \
-	awk -v line='$(UNIT_MEAN_LINE)' -v tiles="$$tiles" -v master=$(UNIT_TILE_MASTER) -v procs=constraints/unit_mean_arrival.tcl \
-	  '$$0 == line { while ((getline text < procs) > 0) print text; \
-	    printf "set core_outside [at_unit_mean_arrival clk %s {%s}]\n", master, tiles; found++; next } { print } \
-	  END { if (found != 1) exit 1 }' $(UNIT_SDC) > $@.new \
-	  || { echo "$(UNIT_SDC) holds the line '$(UNIT_MEAN_LINE)' other than once"; exit 1; }
-	mv $@.new $@
-	@grep "^set core_outside" $@
+	$(PYTHON) scripts/repair_sdc.py $(UNIT_SDC) constraints/unit_mean_arrival.tcl $@.new \
+	  --tile-master $(UNIT_TILE_MASTER) --tiles "$$tiles" $(foreach extra,$(UNIT_PORT_HOLD_EXTRAS),--extra $(extra))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "wrote $@"; fi
+	@grep "^set core_early" $@
 
 .PHONY: unit-mean-sdc
 unit-mean-sdc: $(UNIT_MEAN_SDC)
+
+# Tile view of the repair
+$(UNIT_REPAIR_TILE_LIB): $(UNIT_TILE_LIB) $(UNIT_TILE_PIN_SLEWS) scripts/repair_tile_lib.py flow/unit/unit.mk
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/repair_tile_lib.py $(UNIT_TILE_LIB) $(UNIT_TILE_PIN_SLEWS) $@.new --margin $(UNIT_TILE_PIN_SLEW_MARGIN)
+	mv $@.new $@
 
 # Detailed route and fill
 $(UNIT_BUILD)/detail_route.stamp: $(UNIT_BUILD)/8_global_route.odb FORCE
