@@ -22,7 +22,7 @@ UNIT_SPARE_FLOPS := clk=92 reg_clk=24
 UNIT_SPARE_AREA_LIMIT := 128.6
 UNIT_SPARE_REGIONS := control:$(call join_commas_tight,$(UNIT_SPARE_CONTROL)):$(UNIT_SPARE_CONTROL_REACH) \
   spine:$(call join_commas_tight,$(UNIT_SPARE_SPINE)):$(UNIT_SPARE_SPINE_REACH)
-UNIT_SPARE_STAGES := 4_1_spares 5_scan_stitch 6_detail_place 7_1_clock_tree 7_cts 8_global_route 9_detail_route final
+UNIT_SPARE_STAGES := 4_1_spares 5_scan_stitch 6_detail_place 7_1_clock_tree 7_2_scan_order 7_cts 8_global_route 9_detail_route final
 
 SPARES_BUILD := $(BUILD)/spares
 TILE_LEFS := $(TECH_LEF) $(CELL_LEFS)

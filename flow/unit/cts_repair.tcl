@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/unit/plan.tcl
 source $::env(FLOW_DIR)/unit/report.tcl
 source $::env(FLOW_DIR)/unit/spare.tcl
 set out $::env(UNIT_BUILD)
-read_db $out/7_1_clock_tree.odb
+read_db $out/7_2_scan_order.odb
 set block [ord::get_db_block]
 set tiles [plan::tiles $block $::env(UNIT_TILE_MASTER) 8]
 

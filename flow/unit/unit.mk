@@ -119,6 +119,11 @@ UNIT_SPARE_SETTINGS := UNIT_SPARE_PLAN UNIT_SPARE_CONTROL UNIT_SPARE_SPINE UNIT_
   UNIT_SPARE_SPINE_REACH UNIT_LANE_BAND
 UNIT_SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_END_AVOID SCAN_OUT_BUFFER UNIT_SPARE_PAIR_END_GAP
 
+# Scan order
+# Once the tree is built, each of the top's chains is reordered by clock
+# tree leaf into a chain list of its own.
+UNIT_SCAN_ORDER_SETTINGS := $(UNIT_SCAN_SETTINGS) SCAN_IN_PORT SCAN_OUT_PORT
+
 # Clock tree
 # The trunk, branches, taps and register roots are laid by hand. The trees
 # below the register roots are built to 30 ps, well inside the 80 ps that a
@@ -413,8 +418,21 @@ $(UNIT_BUILD)/7_1_clock_tree.odb: $(UNIT_BUILD)/clock_tree.stamp
 	@$(call unit_stage_time,clock_tree)
 	@grep -E "^cts: (column|tap|[0-9]+ delay)" $(UNIT_BUILD)/clock_tree.log
 
+# Scan order by clock tree leaf
+$(UNIT_BUILD)/scan_order.stamp: $(UNIT_BUILD)/7_1_clock_tree.odb FORCE
+	$(call stage_stamp,$< $(UNIT_BUILD)/scan_chains.tsv flow/unit/scan_order.tcl $(UNIT_SPARE_FILES),$(UNIT_SCAN_ORDER_SETTINGS))
+
+$(UNIT_BUILD)/7_2_scan_order.odb: $(UNIT_BUILD)/scan_order.stamp
+	@echo "scan order of $(UNIT_TOP)"
+	@$(call unit_stage_start,scan_order)
+	$(call run_unit_layout,flow/unit/scan_order.tcl,$(UNIT_BUILD)/scan_order.log)
+	@$(call unit_stage_time,scan_order)
+	@grep "^scan order:" $(UNIT_BUILD)/scan_order.log
+
+$(UNIT_BUILD)/scan_chains_ordered.tsv: $(UNIT_BUILD)/7_2_scan_order.odb ;
+
 # Repair after the tree
-$(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_1_clock_tree.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) FORCE
+$(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_2_scan_order.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) FORCE
 	$(unit_require_views)
 	$(call stage_stamp,$< $(UNIT_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/cts_repair.tcl flow/unit/plan.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_REPAIR_SDC),$(UNIT_CTS_REPAIR_SETTINGS))
 
