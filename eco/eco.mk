@@ -61,7 +61,7 @@ $(ECO_SYNTH_BUILD)/$(UNIT_TOP).v: $(ECO_SYNTH_BUILD)/synth.stamp
 # The stages start from the routed top that make unit builds, and never
 # rebuild it.
 ECO_START := $(UNIT_BUILD)/final.odb
-ECO_START_CHAINS := $(UNIT_BUILD)/scan_chains.tsv
+ECO_START_CHAINS := $(UNIT_SCAN_CHAINS)
 ECO_CELLS := $(ECO_BUILD)/cells.tcl
 ECO_SETTINGS := UNIT_LAYOUT_HOOK SLOW_LIBS FAST_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_USE
 export ECO_START ECO_START_CHAINS ECO_CELLS
@@ -134,10 +134,11 @@ endif
 # Final layout and its checks
 # The top's own rules write the final layout, stream it and check it, in a
 # second make with the top's build folder set to the ECO's. That make leaves
-# the rules above out, so that it only reads the last round.
+# the rules above out, so that it only reads the last round, and its checks
+# read the chain list that the ECO's edit wrote.
 ECO_FINAL_SOURCE := 7_route
 ECO_MAKE = $(MAKE) --no-print-directory UNIT_BUILD=$(ECO_BUILD) UNIT_FINAL_SOURCE=$(ECO_FINAL_SOURCE) \
-  SCAN_BUILD=$(ECO_BUILD)/scan VIEWS_BUILD=$(ECO_BUILD)/views REPORTS_BUILD=$(ECO_BUILD)/reports
+  UNIT_SCAN_CHAINS=$(ECO_BUILD)/scan_chains.tsv SCAN_BUILD=$(ECO_BUILD)/scan VIEWS_BUILD=$(ECO_BUILD)/views REPORTS_BUILD=$(ECO_BUILD)/reports
 ECO_CHECKS := final-unit gds-unit flat-unit check-final-unit check-clock-unit scan-sim-unit \
   $(ECO_BUILD)/$(UNIT_TOP)_route.png
 .PHONY: eco eco-layout eco-views

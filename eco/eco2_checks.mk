@@ -17,21 +17,21 @@ ECO2_SCAN := $(ECO2_CHECKS)/scan
 .PHONY: eco2-scan
 eco2-scan: $(ECO2_SCAN)/unit/passed $(ECO2_SCAN)/check_final.passed
 
-$(ECO2_SCAN)/unit/passed: $(ECO2_UNIT)/final.v $(UNIT_BUILD)/scan_chains.tsv $(TILE_BUILD)/final.v \
+$(ECO2_SCAN)/unit/passed: $(ECO2_UNIT)/final.v $(UNIT_SCAN_CHAINS) $(TILE_BUILD)/final.v \
   $(TILE_BUILD)/scan_chains.tsv $(SCAN_BENCH) tests/scan/vix_unit_scan_tb.sv $(SCAN_SCRIPTS) tools/scan.mk
 	$(call scan_inputs,$(@D),$(TILE_BUILD)/final.v $(ECO2_UNIT)/final.v,tests/scan/vix_unit_scan_tb.sv)
 	$(PYTHON) tests/scan/chain_lengths.py --tile $(TILE_BUILD)/scan_chains.tsv --tile-netlist $(TILE_BUILD)/final.v \
-	  --unit $(UNIT_BUILD)/scan_chains.tsv --unit-netlist $(ECO2_UNIT)/final.v --out $(@D)/chains.txt
+	  --unit $(UNIT_SCAN_CHAINS) --unit-netlist $(ECO2_UNIT)/final.v --out $(@D)/chains.txt
 	$(call scan_flush,$(@D),vix_unit_scan_tb,$(@D)/chains.txt,$(SCAN_UNIT_CHAINS))
 	@touch $@
 
-$(ECO2_SCAN)/check_final.passed: $(ECO2_UNIT)/final.def $(UNIT_BUILD)/scan_chains.tsv $(TILE_BUILD)/scan_chains.tsv \
+$(ECO2_SCAN)/check_final.passed: $(ECO2_UNIT)/final.def $(UNIT_SCAN_CHAINS) $(TILE_BUILD)/scan_chains.tsv \
   $(CHECK_UNIT_INPUTS)
 	$(unit_require_views)
 	@rm -f $@ && mkdir -p $(@D)
 	@echo "floorplan and scan check of the changed $(UNIT_TOP)"
 	$(CHECK_FLOORPLAN_UNIT) --def $(ECO2_UNIT)/final.def --tile-lef $(UNIT_TILE_LEF) \
-	  --chain-file $(UNIT_BUILD)/scan_chains.tsv --tile-chain-file $(TILE_BUILD)/scan_chains.tsv --routed \
+	  --chain-file $(UNIT_SCAN_CHAINS) --tile-chain-file $(TILE_BUILD)/scan_chains.tsv --routed \
 	  > $(ECO2_SCAN)/check_final.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL) " $(ECO2_SCAN)/check_final.log; tail -n 1 $(ECO2_SCAN)/check_final.log; exit $$status
 	@touch $@

@@ -121,7 +121,9 @@ UNIT_SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_END_AVOID SCAN_OUT_B
 
 # Scan order
 # Once the tree is built, each of the top's chains is reordered by clock
-# tree leaf into a chain list of its own.
+# tree leaf, and every later reader takes the ordered chain list. The check
+# of the placed top, which comes before the tree, keeps the stitched one.
+UNIT_SCAN_CHAINS := $(UNIT_BUILD)/scan_chains_ordered.tsv
 UNIT_SCAN_ORDER_SETTINGS := $(UNIT_SCAN_SETTINGS) SCAN_IN_PORT SCAN_OUT_PORT
 
 # Clock tree
@@ -639,11 +641,11 @@ $(UNIT_BUILD)/check_floorplan.passed: $(UNIT_BUILD)/6_detail_place.odb $(CHECK_U
 	touch $@
 
 # The same check on the routed top, with its signal wires
-$(UNIT_BUILD)/check_final.passed: $(UNIT_BUILD)/final.odb $(CHECK_UNIT_INPUTS)
+$(UNIT_BUILD)/check_final.passed: $(UNIT_BUILD)/final.odb $(UNIT_SCAN_CHAINS) $(CHECK_UNIT_INPUTS)
 	$(unit_require_views)
 	rm -f $@
 	$(CHECK_FLOORPLAN_UNIT) --def $(UNIT_BUILD)/final.def --tile-lef $(UNIT_TILE_LEF) \
-	  --chain-file $(UNIT_BUILD)/scan_chains.tsv --tile-chain-file $(TILE_BUILD)/scan_chains.tsv --routed
+	  --chain-file $(UNIT_SCAN_CHAINS) --tile-chain-file $(TILE_BUILD)/scan_chains.tsv --routed
 	touch $@
 
 # Show that the check fails on a bad layout

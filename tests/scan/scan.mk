@@ -8,6 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TILE_BUILD ?= $(BUILD)/vix_tile
 UNIT_BUILD ?= $(BUILD)/vix_unit
+UNIT_SCAN_CHAINS ?= $(UNIT_BUILD)/scan_chains_ordered.tsv
 SCAN_BUILD := $(BUILD)/scan
 SCAN_TILE_CHAINS := 8
 SCAN_UNIT_CHAINS := 35
@@ -70,11 +71,11 @@ $(SCAN_BUILD)/tile/passed: $(TILE_BUILD)/final.v $(TILE_BUILD)/scan_chains.tsv $
 # Unit flush
 # The top's netlist holds the tiles as instances, so the tile's netlist is
 # read beside it.
-$(SCAN_BUILD)/unit/passed: $(UNIT_BUILD)/final.v $(UNIT_BUILD)/scan_chains.tsv $(TILE_BUILD)/final.v \
+$(SCAN_BUILD)/unit/passed: $(UNIT_BUILD)/final.v $(UNIT_SCAN_CHAINS) $(TILE_BUILD)/final.v \
   $(TILE_BUILD)/scan_chains.tsv $(SCAN_BENCH) tests/scan/vix_unit_scan_tb.sv $(SCAN_SCRIPTS) tools/scan.mk
 	$(call scan_inputs,$(@D),$(TILE_BUILD)/final.v $(UNIT_BUILD)/final.v,tests/scan/vix_unit_scan_tb.sv)
 	$(PYTHON) tests/scan/chain_lengths.py --tile $(TILE_BUILD)/scan_chains.tsv --tile-netlist $(TILE_BUILD)/final.v \
-	  --unit $(UNIT_BUILD)/scan_chains.tsv --unit-netlist $(UNIT_BUILD)/final.v --out $(@D)/chains.txt
+	  --unit $(UNIT_SCAN_CHAINS) --unit-netlist $(UNIT_BUILD)/final.v --out $(@D)/chains.txt
 	$(call scan_flush,$(@D),vix_unit_scan_tb,$(@D)/chains.txt,$(SCAN_UNIT_CHAINS))
 	@touch $@
 
