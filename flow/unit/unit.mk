@@ -254,10 +254,10 @@ export UNIT_SPARE_PLAN UNIT_SPARE_CONTROL UNIT_SPARE_SPINE UNIT_SPARE_CONTROL_RE
 .PHONY: unit synth-unit floorplan-unit spares-unit place-unit cts-unit global-route-unit route-unit final-unit gds-unit flat-unit
 .PHONY: check-flat-selftest power-sources-unit image-unit early-unit clean-unit times-unit
 .PHONY: check-unit check-final-unit check-floorplan-unit-selftest
-.PHONY: check-clock-unit check-clock-unit-selftest check-spares-unit-selftest
+.PHONY: check-clock-unit check-clock-unit-selftest check-spares-unit-selftest scan-order-selftest
 all: unit
 unit: final-unit gds-unit flat-unit image-unit check-unit check-final-unit check-floorplan-unit-selftest \
-  check-spares-unit-selftest check-spares-unit
+  check-spares-unit-selftest check-spares-unit scan-order-selftest
 synth-unit: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v
 floorplan-unit: $(UNIT_BUILD)/2_pdn.odb
 spares-unit: $(UNIT_BUILD)/4_1_spares.odb
@@ -432,6 +432,45 @@ $(UNIT_BUILD)/7_2_scan_order.odb: $(UNIT_BUILD)/scan_order.stamp
 	@grep "^scan order:" $(UNIT_BUILD)/scan_order.log
 
 $(UNIT_BUILD)/scan_chains_ordered.tsv: $(UNIT_BUILD)/7_2_scan_order.odb ;
+
+# Show that the scan order refuses bad input
+# A chain list with two flops swapped must not match the layout, and an end
+# gap of 60 flops leaves chain 34's twelve spare pairs no room. The chain
+# check of the ordered layout must pass with the ordered list and fail the
+# chain wiring alone with the stitched one.
+UNIT_SCAN_ORDER_SELFTEST := $(UNIT_BUILD)/scan_order_selftest
+UNIT_SCAN_ORDER_BAD_GAP := 60
+scan-order-selftest: $(UNIT_BUILD)/7_2_scan_order.odb $(CHECK_UNIT_INPUTS)
+	$(unit_require_views)
+	@rm -rf $(UNIT_SCAN_ORDER_SELFTEST) && mkdir -p $(UNIT_SCAN_ORDER_SELFTEST)
+	@awk -F'\t' -v OFS='\t' 'NR == 12 { held = $$3; next } NR == 13 { print $$1, $$2 - 1, $$3; print $$1, $$2, held; next } { print }' \
+	  $(UNIT_BUILD)/scan_chains.tsv > $(UNIT_SCAN_ORDER_SELFTEST)/swapped.tsv
+	@if SCAN_ORDER_CHAINS=$(UNIT_SCAN_ORDER_SELFTEST)/swapped.tsv SCAN_ORDER_OUT=$(UNIT_SCAN_ORDER_SELFTEST) \
+	    $(call run_unit_layout_status,flow/unit/scan_order.tcl,$(UNIT_SCAN_ORDER_SELFTEST)/swapped.log); then \
+	  echo "the scan order passed a chain list with two flops swapped"; exit 1; fi
+	@grep -q "scan order: .* does not follow .* in the layout" $(UNIT_SCAN_ORDER_SELFTEST)/swapped.log \
+	  || { tail -n 20 $(UNIT_SCAN_ORDER_SELFTEST)/swapped.log; echo "the scan order failed for another cause"; exit 1; }
+	@echo "the scan order fails on a chain list with two flops swapped as expected"
+	@if UNIT_SPARE_PAIR_END_GAP=$(UNIT_SCAN_ORDER_BAD_GAP) SCAN_ORDER_OUT=$(UNIT_SCAN_ORDER_SELFTEST) \
+	    $(call run_unit_layout_status,flow/unit/scan_order.tcl,$(UNIT_SCAN_ORDER_SELFTEST)/gap.log); then \
+	  echo "the scan order passed spare pairs within $(UNIT_SCAN_ORDER_BAD_GAP) flops of a chain end"; exit 1; fi
+	@grep -q "scan order: the spare pair .* stands within $(UNIT_SCAN_ORDER_BAD_GAP) flops of an end of scan_in\[34\]" \
+	  $(UNIT_SCAN_ORDER_SELFTEST)/gap.log \
+	  || { tail -n 20 $(UNIT_SCAN_ORDER_SELFTEST)/gap.log; echo "the scan order failed for another cause"; exit 1; }
+	@echo "the scan order fails on an end gap of $(UNIT_SCAN_ORDER_BAD_GAP) flops as expected"
+	@$(CHECK_FLOORPLAN_UNIT) --def $(UNIT_BUILD)/7_2_scan_order.def --tile-lef $(UNIT_TILE_LEF) \
+	  --chain-file $(UNIT_BUILD)/scan_chains_ordered.tsv --tile-chain-file $(TILE_BUILD)/scan_chains.tsv \
+	  > $(UNIT_SCAN_ORDER_SELFTEST)/ordered.log 2>&1 \
+	  || { grep "^FAIL " $(UNIT_SCAN_ORDER_SELFTEST)/ordered.log; echo "the chain check failed the ordered list"; exit 1; }
+	@echo "the chain check passes the ordered layout with the ordered list"
+	@if $(CHECK_FLOORPLAN_UNIT) --def $(UNIT_BUILD)/7_2_scan_order.def --tile-lef $(UNIT_TILE_LEF) \
+	    --chain-file $(UNIT_BUILD)/scan_chains.tsv --tile-chain-file $(TILE_BUILD)/scan_chains.tsv \
+	    > $(UNIT_SCAN_ORDER_SELFTEST)/stale.log 2>&1; then \
+	  echo "the chain check passed the ordered layout with the stitched list"; exit 1; fi
+	@[ "$$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(UNIT_SCAN_ORDER_SELFTEST)/stale.log)" = "chain wiring" ] \
+	  || { grep "^FAIL " $(UNIT_SCAN_ORDER_SELFTEST)/stale.log; echo "the chain check failed other than on the chain wiring"; exit 1; }
+	@grep "^FAIL " $(UNIT_SCAN_ORDER_SELFTEST)/stale.log
+	@echo "the chain check fails on the stitched list as expected"
 
 # Repair after the tree
 $(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_2_scan_order.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) FORCE
