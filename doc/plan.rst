@@ -597,6 +597,17 @@ a ``reg_clk`` cluster are stitched next to each other, at least 8 flops
 (``UNIT_SPARE_PAIR_END_GAP``) from either end of the chain, so that a pair can
 serve as a new register or as a two-flop synchronizer from ``clk``.
 
+Once the clock tree is built, the scan order stage
+(``flow/unit/scan_order.tcl``) walks each of the top's chains leaf by leaf of
+the tree, a leaf being the clock buffer or clock gate that drives a flop's
+clock pin. The leaves are visited by nearest centre from the chain's scan
+input and the flops within a leaf by nearest place. A chain keeps its flops,
+ports and last flop, and its spare pairs keep the rule above. Only the scan
+inputs are rewired, and a hop that sits alone behind a repair buffer stays
+as it was stitched. The stage writes ``scan_chains_ordered.tsv``, which the
+routed chain check and the flush read, while the check of the placed top
+reads ``scan_chains.tsv`` (``scan-order-1``).
+
 A shift simulation of the routed netlists (``make scan-sim-tile
 scan-sim-unit``) shifts a pattern, its complement and each chain's number
 through every chain at once and checks each arrives after exactly the
