@@ -658,7 +658,7 @@ run timed. Each run has a record beside this file.
      - --
    * - ``scan-order-1``
      - top
-     - the top's chains ordered by clock tree leaf on release 2.1's tree: hops between leaves from 1,964 to 298, hold buffers on shift hops from 2,178 to 1,638 and in all from 4,488 to 3,859; the flush and the routed chain check pass on the ordered list
+     - the top's chains ordered by clock tree leaf on release 2.1's tree: hops between leaves from 1,964 to 298, hold buffers on shift hops from 2,178 to 1,638 and in all from 4,488 to 3,859; the flush, the routed chain check and flat timing pass on the ordered top
      - +36.2 (global route), +78.0 (final)
      - 0
      - +30.0 (global route), +25.8 (final)

@@ -38,7 +38,7 @@ log and DEF come from another run (22,126 cells), so they were not used.
 
    make THREADS=4 -o build/vix_unit/7_1_clock_tree.odb build/vix_unit/7_2_scan_order.odb
    make THREADS=4 -o build/vix_unit/7_1_clock_tree.odb -o build/vix_unit/7_2_scan_order.odb build/vix_unit/final.odb
-   make THREADS=4 -o ... hold-buffers-unit check-final-unit scan-sim-unit scan-order-selftest
+   make THREADS=4 -o ... hold-buffers-unit check-final-unit scan-sim-unit flat-unit scan-order-selftest
 
 The chains
 ----------
@@ -152,14 +152,25 @@ layout with the stitched list on the chain wiring alone:
    scan order: the spare pair spare_c07_flop_0 spare_c07_flop_1 stands within 60 flops of an end of scan_in[34]
    FAIL chain wiring: 32 of 35 chains wired from scan_in to scan_out; faults ['chain 32 at g_lane[4].u_lane_port.seg_data_q[7]$_DFF_P_', ...]
 
+The chains now start on other flops, and the ``scan_in`` hold paths were
+the ones that flat timing missed at 20 ps of margin (``unit-spares-2``).
+``make flat-unit`` on the ordered top passed every view, mode and corner.
+Its worst flat hold at FF is +7.1 ps on ``probe_req_ready``, against +3.6 ps
+on release 2.1 (``unit-hold-margin-1``), and no ``scan_in`` path is among
+the 20 worst hold paths, which end at +7.5 ps:
+
+.. code-block:: text
+
+   flat timing: setup 336.1 ps worst, 0.0 ps total, hold 7.1 ps worst, 0.0 ps total
+   PASS flat timing: flat view, func mode at FF
+   PASS flat timing: flat view, shift mode at FF
+
 Not checked
 -----------
 
-Flat timing, the clock checks, the four-state runs and sign-off were not
-run on the ordered top. The chains now start on other flops, and the
-``scan_in`` hold paths were the ones that flat timing missed at 20 ps of
-margin (``unit-spares-2``). They now carry 11 hold buffers instead of 6,
-but their flat hold at FF is not known. The leaf walk uses distance alone
+The clock checks, the four-state runs and sign-off were not run on the
+ordered top, and flat timing was not run again on the stitched build. The
+leaf walk uses distance alone
 and does not look at clock arrival. Orders that go from a later leaf to an
 earlier one, or a smaller shift margin, were not tried. A rebuilt top now
 differs from release 2.1's base, so ECO 2 in metal and the committed base
