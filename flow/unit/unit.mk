@@ -119,6 +119,13 @@ UNIT_SPARE_SETTINGS := UNIT_SPARE_PLAN UNIT_SPARE_CONTROL UNIT_SPARE_SPINE UNIT_
   UNIT_SPARE_SPINE_REACH UNIT_LANE_BAND
 UNIT_SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_MAX_LENGTH SCAN_END_AVOID SCAN_OUT_BUFFER UNIT_SPARE_PAIR_END_GAP
 
+# Scan order
+# Once the tree is built, each of the top's chains is reordered by clock
+# tree leaf, and every later reader takes the ordered chain list. The check
+# of the placed top, which comes before the tree, keeps the stitched one.
+UNIT_SCAN_CHAINS := $(UNIT_BUILD)/scan_chains_ordered.tsv
+UNIT_SCAN_ORDER_SETTINGS := $(UNIT_SCAN_SETTINGS) SCAN_IN_PORT SCAN_OUT_PORT
+
 # Clock tree
 # The trunk, branches, taps and register roots are laid by hand. The trees
 # below the register roots are built to 30 ps, well inside the 80 ps that a
@@ -251,10 +258,10 @@ export UNIT_SPARE_PLAN UNIT_SPARE_CONTROL UNIT_SPARE_SPINE UNIT_SPARE_CONTROL_RE
 .PHONY: unit synth-unit floorplan-unit spares-unit place-unit cts-unit global-route-unit route-unit final-unit gds-unit flat-unit
 .PHONY: check-flat-selftest power-sources-unit image-unit early-unit clean-unit times-unit
 .PHONY: check-unit check-final-unit check-floorplan-unit-selftest
-.PHONY: check-clock-unit check-clock-unit-selftest check-spares-unit-selftest
+.PHONY: check-clock-unit check-clock-unit-selftest check-spares-unit-selftest scan-order-selftest
 all: unit
 unit: final-unit gds-unit flat-unit image-unit check-unit check-final-unit check-floorplan-unit-selftest \
-  check-spares-unit-selftest check-spares-unit
+  check-spares-unit-selftest check-spares-unit scan-order-selftest
 synth-unit: $(UNIT_SYNTH_BUILD)/$(UNIT_TOP).v
 floorplan-unit: $(UNIT_BUILD)/2_pdn.odb
 spares-unit: $(UNIT_BUILD)/4_1_spares.odb
@@ -417,8 +424,60 @@ $(UNIT_BUILD)/7_1_clock_tree.odb: $(UNIT_BUILD)/clock_tree.stamp
 	@$(call unit_stage_time,clock_tree)
 	@grep -E "^cts: (column|tap|[0-9]+ delay)" $(UNIT_BUILD)/clock_tree.log
 
+# Scan order by clock tree leaf
+$(UNIT_BUILD)/scan_order.stamp: $(UNIT_BUILD)/7_1_clock_tree.odb FORCE
+	$(call stage_stamp,$< $(UNIT_BUILD)/scan_chains.tsv flow/unit/scan_order.tcl $(UNIT_SPARE_FILES),$(UNIT_SCAN_ORDER_SETTINGS))
+
+$(UNIT_BUILD)/7_2_scan_order.odb: $(UNIT_BUILD)/scan_order.stamp
+	@echo "scan order of $(UNIT_TOP)"
+	@$(call unit_stage_start,scan_order)
+	$(call run_unit_layout,flow/unit/scan_order.tcl,$(UNIT_BUILD)/scan_order.log)
+	@$(call unit_stage_time,scan_order)
+	@grep "^scan order:" $(UNIT_BUILD)/scan_order.log
+
+$(UNIT_BUILD)/scan_chains_ordered.tsv: $(UNIT_BUILD)/7_2_scan_order.odb ;
+
+# Show that the scan order refuses bad input
+# A chain list with two flops swapped must not match the layout, and an end
+# gap of 60 flops leaves chain 34's twelve spare pairs no room. The chain
+# check of the ordered layout must pass with the ordered list and fail the
+# chain wiring alone with the stitched one.
+UNIT_SCAN_ORDER_SELFTEST := $(UNIT_BUILD)/scan_order_selftest
+UNIT_SCAN_ORDER_BAD_GAP := 60
+scan-order-selftest: $(UNIT_BUILD)/7_2_scan_order.odb $(CHECK_UNIT_INPUTS)
+	$(unit_require_views)
+	@rm -rf $(UNIT_SCAN_ORDER_SELFTEST) && mkdir -p $(UNIT_SCAN_ORDER_SELFTEST)
+	@awk -F'\t' -v OFS='\t' 'NR == 12 { held = $$3; next } NR == 13 { print $$1, $$2 - 1, $$3; print $$1, $$2, held; next } { print }' \
+	  $(UNIT_BUILD)/scan_chains.tsv > $(UNIT_SCAN_ORDER_SELFTEST)/swapped.tsv
+	@if SCAN_ORDER_CHAINS=$(UNIT_SCAN_ORDER_SELFTEST)/swapped.tsv SCAN_ORDER_OUT=$(UNIT_SCAN_ORDER_SELFTEST) \
+	    $(call run_unit_layout_status,flow/unit/scan_order.tcl,$(UNIT_SCAN_ORDER_SELFTEST)/swapped.log); then \
+	  echo "the scan order passed a chain list with two flops swapped"; exit 1; fi
+	@grep -q "scan order: .* does not follow .* in the layout" $(UNIT_SCAN_ORDER_SELFTEST)/swapped.log \
+	  || { tail -n 20 $(UNIT_SCAN_ORDER_SELFTEST)/swapped.log; echo "the scan order failed for another cause"; exit 1; }
+	@echo "the scan order fails on a chain list with two flops swapped as expected"
+	@if UNIT_SPARE_PAIR_END_GAP=$(UNIT_SCAN_ORDER_BAD_GAP) SCAN_ORDER_OUT=$(UNIT_SCAN_ORDER_SELFTEST) \
+	    $(call run_unit_layout_status,flow/unit/scan_order.tcl,$(UNIT_SCAN_ORDER_SELFTEST)/gap.log); then \
+	  echo "the scan order passed spare pairs within $(UNIT_SCAN_ORDER_BAD_GAP) flops of a chain end"; exit 1; fi
+	@grep -q "scan order: the spare pair .* stands within $(UNIT_SCAN_ORDER_BAD_GAP) flops of an end of scan_in\[34\]" \
+	  $(UNIT_SCAN_ORDER_SELFTEST)/gap.log \
+	  || { tail -n 20 $(UNIT_SCAN_ORDER_SELFTEST)/gap.log; echo "the scan order failed for another cause"; exit 1; }
+	@echo "the scan order fails on an end gap of $(UNIT_SCAN_ORDER_BAD_GAP) flops as expected"
+	@$(CHECK_FLOORPLAN_UNIT) --def $(UNIT_BUILD)/7_2_scan_order.def --tile-lef $(UNIT_TILE_LEF) \
+	  --chain-file $(UNIT_BUILD)/scan_chains_ordered.tsv --tile-chain-file $(TILE_BUILD)/scan_chains.tsv \
+	  > $(UNIT_SCAN_ORDER_SELFTEST)/ordered.log 2>&1 \
+	  || { grep "^FAIL " $(UNIT_SCAN_ORDER_SELFTEST)/ordered.log; echo "the chain check failed the ordered list"; exit 1; }
+	@echo "the chain check passes the ordered layout with the ordered list"
+	@if $(CHECK_FLOORPLAN_UNIT) --def $(UNIT_BUILD)/7_2_scan_order.def --tile-lef $(UNIT_TILE_LEF) \
+	    --chain-file $(UNIT_BUILD)/scan_chains.tsv --tile-chain-file $(TILE_BUILD)/scan_chains.tsv \
+	    > $(UNIT_SCAN_ORDER_SELFTEST)/stale.log 2>&1; then \
+	  echo "the chain check passed the ordered layout with the stitched list"; exit 1; fi
+	@[ "$$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(UNIT_SCAN_ORDER_SELFTEST)/stale.log)" = "chain wiring" ] \
+	  || { grep "^FAIL " $(UNIT_SCAN_ORDER_SELFTEST)/stale.log; echo "the chain check failed other than on the chain wiring"; exit 1; }
+	@grep "^FAIL " $(UNIT_SCAN_ORDER_SELFTEST)/stale.log
+	@echo "the chain check fails on the stitched list as expected"
+
 # Repair after the tree
-$(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_1_clock_tree.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) $(UNIT_REPAIR_TILE_LIB) FORCE
+$(UNIT_BUILD)/cts_repair.stamp: $(UNIT_BUILD)/7_2_scan_order.odb $(filter-out $(UNIT_SDC),$(UNIT_REPAIR_SDC)) $(UNIT_REPAIR_TILE_LIB) FORCE
 	$(unit_require_views)
 	$(call stage_stamp,$< $(UNIT_REPAIR_TILE_LIB) $(UNIT_TILE_FAST_LIB) flow/unit/cts_repair.tcl flow/unit/plan.tcl flow/unit/report.tcl $(UNIT_SPARE_FILES) $(UNIT_REPAIR_SDC),$(UNIT_CTS_REPAIR_SETTINGS))
 
@@ -632,11 +691,11 @@ $(UNIT_BUILD)/check_floorplan.passed: $(UNIT_BUILD)/6_detail_place.odb $(CHECK_U
 	touch $@
 
 # The same check on the routed top, with its signal wires
-$(UNIT_BUILD)/check_final.passed: $(UNIT_BUILD)/final.odb $(CHECK_UNIT_INPUTS)
+$(UNIT_BUILD)/check_final.passed: $(UNIT_BUILD)/final.odb $(UNIT_SCAN_CHAINS) $(CHECK_UNIT_INPUTS)
 	$(unit_require_views)
 	rm -f $@
 	$(CHECK_FLOORPLAN_UNIT) --def $(UNIT_BUILD)/final.def --tile-lef $(UNIT_TILE_LEF) \
-	  --chain-file $(UNIT_BUILD)/scan_chains.tsv --tile-chain-file $(TILE_BUILD)/scan_chains.tsv --routed
+	  --chain-file $(UNIT_SCAN_CHAINS) --tile-chain-file $(TILE_BUILD)/scan_chains.tsv --routed
 	touch $@
 
 # Show that the check fails on a bad layout
