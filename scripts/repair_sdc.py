@@ -31,6 +31,8 @@ def main():
     # Take both references and the budgets that each one bounds
     # Input hold and output setup count from the unit's mean, the earlier
     # one, and input setup and output hold from the top's own, as sign-off.
+    # The unit's mean is taken first, since it estimates the wires that the
+    # top's own mean is then timed on.
     lines = open(args.sdc).read().split("\n")
     out = []
     references = 0
@@ -39,8 +41,8 @@ def main():
         if line.strip() == REFERENCE_LINE:
             references += 1
             out.extend(open(args.procs).read().rstrip("\n").split("\n"))
-            out.append("set core_late [at_mean_arrival clk]")
             out.append(f"set core_early [at_unit_mean_arrival clk {args.tile_master} {{{args.tiles}}}]")
+            out.append("set core_late [at_mean_arrival clk]")
             out.append("set core_outside $core_late")
             continue
         found = DELAY_LINE.match(line)
