@@ -1,6 +1,7 @@
 # Flat timing across the hierarchy
 
 source [file join [file dirname [info script]] clock_slew_limits.tcl]
+source [file join [file dirname [info script]] hold_class_table.tcl]
 
 # Read the settings
 set view $::env(FLAT_VIEW)
@@ -99,6 +100,19 @@ foreach register [all_registers -edge_triggered] {
 }
 set all_tile_registers [concat {*}[dict values $tile_registers]]
 puts "flat timing: [llength $top_registers] top registers, [llength $all_tile_registers] in the tiles"
+
+# Write the hold slack of the top's path classes
+# Only when FLAT_CLASSES_OUT names a table. The tiles' own registers stand
+# for the tiles, so a class names the flat view only when a tile's own
+# paths cannot fall in it.
+if {[info exists ::env(FLAT_CLASSES_OUT)] && $::env(FLAT_CLASSES_OUT) ne ""} {
+  if {$view ne "flat"} {
+    error "flat timing: the class table needs the flat view"
+  }
+  set top_gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  hold_class::table [hold_class::read_list $::env(FLAT_CLASSES_LIST)] flat $mode $top_registers $top_gates \
+    $all_tile_registers {} $::env(FLAT_CLASSES_OUT)
+}
 
 # Time the paths by where they start and end
 # A class without paths is recorded as none.

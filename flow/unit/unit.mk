@@ -669,6 +669,86 @@ hold-buffers-unit: $(HOLD_ODB) scripts/hold_buffers.tcl
 	  $(call run_unit_layout,scripts/hold_buffers.tcl,$(basename $(HOLD_OUT)).log)
 	@grep "^hold buffers:" $(basename $(HOLD_OUT)).log
 
+# Hold slack by path class
+# The worst hold slack at FF of every class in CLASSES_LIST, in three views
+# of one layout. The stage view times a layout checkpoint on the wires that
+# its repair estimates and against the repair's constraints with scan_en
+# free. The own view times the routed top on the FF extraction of its
+# sign-off run, against the unit's constraints as sign-off reads them, and
+# the flat view is flat timing at FF. Both run each mode. CLASSES_UNIT_BUILD
+# names a folder with the checkpoint and final.odb, final.v and final.spef,
+# CLASSES_SIGNOFF_RUN the sign-off run, and CLASSES_OUT the folder that
+# takes the tables, of which classes.tsv joins the views.
+CLASSES_LIST ?= flow/unit/hold_classes.tsv
+CLASSES_UNIT_BUILD ?= $(UNIT_BUILD)
+CLASSES_TILE_BUILD ?= $(TILE_BUILD)
+CLASSES_STAGE_ODB ?= $(CLASSES_UNIT_BUILD)/8_global_route.odb
+CLASSES_STAGE_SDC ?= $(UNIT_REPAIR_SDC)
+CLASSES_SIGNOFF_RUN ?= $(UNIT_SIGNOFF_RUN)
+CLASSES_OUT ?= $(UNIT_BUILD)/hold_classes
+CLASSES_MODES := func shift
+CLASSES_INPUTS = $(CLASSES_STAGE_ODB) $(CLASSES_STAGE_SDC) $(CLASSES_SIGNOFF_RUN)/parasitics/FF.spef \
+  $(foreach file,final.odb final.v final.spef,$(CLASSES_UNIT_BUILD)/$(file)) \
+  $(foreach file,final.v final.spef views/$(TILE_TOP)_SS.lib views/$(TILE_TOP)_FF.lib,$(CLASSES_TILE_BUILD)/$(file))
+
+# $(call hold_classes_session,VIEW,MODE,ODB,SPEF,SDC,SCAN_FREE,LIST,OUT)
+hold_classes_session = CLASSES_VIEW=$(1) CLASSES_MODE=$(2) CLASSES_ODB=$(3) CLASSES_SPEF=$(4) CLASSES_SDC=$(5) \
+  SDC_SCAN_FREE=$(6) CLASSES_LIST=$(7) CLASSES_OUT=$(8) \
+  CLASSES_SLOW_LIBS="$(SLOW_LIBS) $(CLASSES_TILE_BUILD)/views/$(TILE_TOP)_SS.lib" \
+  CLASSES_FAST_LIBS="$(FAST_LIBS) $(CLASSES_TILE_BUILD)/views/$(TILE_TOP)_FF.lib" \
+  CLASSES_SIGNAL_LAYERS=$(UNIT_SIGNAL_LAYERS) CLASSES_CLOCK_LAYERS=$(UNIT_CLOCK_LAYERS) \
+  CLASSES_TILE_MASTER=$(UNIT_TILE_MASTER) CLASSES_TILE_COUNT=$(UNIT_TILE_COUNT)
+
+# $(call hold_classes_flat,MODE)
+hold_classes_flat = FLAT_VIEW=flat FLAT_MODE=$(1) FLAT_CORNER=FF FLAT_LIBS="$(FAST_LIBS)" \
+  FLAT_SDC=constraints/$(UNIT_TOP).$(1).sdc SDC_SCAN_FREE=0 FLAT_TOP=$(UNIT_TOP) \
+  FLAT_TOP_NETLIST=$(CLASSES_UNIT_BUILD)/final.v FLAT_TOP_SPEF=$(CLASSES_UNIT_BUILD)/final.spef \
+  FLAT_TILE_MASTER=$(UNIT_TILE_MASTER) FLAT_TILE_COUNT=$(UNIT_TILE_COUNT) FLAT_TILE_NETLIST=$(CLASSES_TILE_BUILD)/final.v \
+  FLAT_TILE_SPEF=$(CLASSES_TILE_BUILD)/final.spef FLAT_TILE_LIB=$(CLASSES_TILE_BUILD)/views/$(TILE_TOP)_FF.lib \
+  FLAT_CLOCK_PORTS="$(FLAT_CLOCK_PORTS)" FLAT_UNIT_SKEW_LIMIT=$(FLAT_UNIT_SKEW_LIMIT) FLAT_TILE_SKEW_LIMIT=$(FLAT_TILE_SKEW_LIMIT) \
+  FLAT_OUT=$(CLASSES_OUT)/flat_$(1)_FF FLAT_CLASSES_LIST=$(CLASSES_LIST) FLAT_CLASSES_OUT=$(CLASSES_OUT)/flat_$(1).tsv
+
+.PHONY: hold-classes-unit hold-classes-unit-selftest
+hold-classes-unit:
+	@for file in $(CLASSES_INPUTS); do \
+	  [ -s $$file ] || { echo "hold classes: $$file is missing"; exit 1; }; done
+	@mkdir -p $(CLASSES_OUT)
+	@rm -f $(CLASSES_OUT)/*.tsv
+	@echo "hold classes, stage view: $(CLASSES_STAGE_ODB) against $(CLASSES_STAGE_SDC)"
+	@$(call hold_classes_session,stage,func,$(CLASSES_STAGE_ODB),,$(CLASSES_STAGE_SDC),1,$(CLASSES_LIST),$(CLASSES_OUT)/stage_func.tsv) \
+	  $(call run_unit_layout,scripts/hold_classes.tcl,$(CLASSES_OUT)/stage_func.log)
+	@for mode in $(CLASSES_MODES); do \
+	  echo "hold classes, own view, $$mode mode: $(CLASSES_SIGNOFF_RUN)/parasitics/FF.spef"; \
+	  $(call hold_classes_session,own,$$mode,$(CLASSES_UNIT_BUILD)/final.odb,$(CLASSES_SIGNOFF_RUN)/parasitics/FF.spef,constraints/$(UNIT_TOP).$$mode.sdc,0,$(CLASSES_LIST),$(CLASSES_OUT)/own_$$mode.tsv) \
+	    SDC_PORT_DRIVERS=1 $(call run_unit_layout,scripts/hold_classes.tcl,$(CLASSES_OUT)/own_$$mode.log); done
+	@for mode in $(CLASSES_MODES); do \
+	  echo "hold classes, flat view, $$mode mode"; \
+	  $(call hold_classes_flat,$$mode) $(call run_unit_layout,scripts/flat_timing.tcl,$(CLASSES_OUT)/flat_$$mode.log); done
+	@awk 'FNR > 1 || NR == 1' $(foreach run,stage_func $(foreach view,own flat,$(foreach mode,$(CLASSES_MODES),$(view)_$(mode))),$(CLASSES_OUT)/$(run).tsv) \
+	  > $(CLASSES_OUT)/classes.tsv
+	@grep -h "^hold classes: \(wires\|worst\|the worst\)" $(CLASSES_OUT)/*.log
+	@column -t -s $$'\t' $(CLASSES_OUT)/classes.tsv | cut -c 1-64
+
+# Show that the class table fails on a class without ends or paths
+# A port pattern that matches no port, and a class of register port inputs
+# to the tiles, which no path joins, must each stop the own view.
+CLASSES_SELFTEST := $(UNIT_BUILD)/hold_classes_selftest
+hold-classes-unit-selftest:
+	@for file in $(CLASSES_UNIT_BUILD)/final.odb $(CLASSES_SIGNOFF_RUN)/parasitics/FF.spef; do \
+	  [ -s $$file ] || { echo "hold classes: $$file is missing"; exit 1; }; done
+	@mkdir -p $(CLASSES_SELFTEST)
+	@for case in 'probe_inputs	port:probe_none_*	register	own	5	10|matches 0 starts' \
+	    'register_port_to_tiles	port:csr_*	tile	own	5	10|matches no timed path'; do \
+	  row=$${case%%|*}; expected=$${case#*|}; name=$${row%%	*}; \
+	  { grep -v "^probe_inputs	" $(CLASSES_LIST); echo "$$row"; } > $(CLASSES_SELFTEST)/$$name.tsv; \
+	  if $(call hold_classes_session,own,func,$(CLASSES_UNIT_BUILD)/final.odb,$(CLASSES_SIGNOFF_RUN)/parasitics/FF.spef,constraints/$(UNIT_TOP).func.sdc,0,$(CLASSES_SELFTEST)/$$name.tsv,$(CLASSES_SELFTEST)/$$name.out.tsv) \
+	      SDC_PORT_DRIVERS=1 $(call run_unit_layout_status,scripts/hold_classes.tcl,$(CLASSES_SELFTEST)/$$name.log); then \
+	    echo "the class table passed the class $$name"; exit 1; fi; \
+	  grep -q "hold classes: $$name $$expected" $(CLASSES_SELFTEST)/$$name.log \
+	    || { tail -n 20 $(CLASSES_SELFTEST)/$$name.log; echo "the class table failed for another cause"; exit 1; }; \
+	  test ! -e $(CLASSES_SELFTEST)/$$name.out.tsv || { echo "the class table was written for $$name"; exit 1; }; \
+	  echo "the class table fails on $$name ($$expected) as expected"; done
+
 # Pin tables of the integration notes
 # The tables in doc/integration.rst are generated from the routed top's DEF
 # and written between their marker comments.
