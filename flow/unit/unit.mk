@@ -749,6 +749,19 @@ hold-classes-unit-selftest:
 	  test ! -e $(CLASSES_SELFTEST)/$$name.out.tsv || { echo "the class table was written for $$name"; exit 1; }; \
 	  echo "the class table fails on $$name ($$expected) as expected"; done
 
+# Hold margins by path class
+# Each layout is NAME=CLASS_TABLE=SIGNOFF_RUN, with a class table from make
+# hold-classes-unit. The sign-off run's own tables give a check of the own
+# view, and the margins go to the committed HOLD_MARGINS.
+HOLD_MARGIN_LAYOUTS ?=
+HOLD_MARGINS := flow/unit/hold_margins.tsv
+.PHONY: hold-margins-unit
+hold-margins-unit: scripts/hold_margins.py $(CLASSES_LIST)
+	@[ $(words $(HOLD_MARGIN_LAYOUTS)) -ge 1 ] || { echo "HOLD_MARGIN_LAYOUTS names no layout"; exit 1; }
+	@mkdir -p $(BUILD)/hold_classes
+	$(PYTHON) scripts/hold_margins.py --classes $(CLASSES_LIST) $(foreach layout,$(HOLD_MARGIN_LAYOUTS),--layout $(layout)) \
+	  --out $(HOLD_MARGINS) --detail $(BUILD)/hold_classes/margins.tsv
+
 # Pin tables of the integration notes
 # The tables in doc/integration.rst are generated from the routed top's DEF
 # and written between their marker comments.
