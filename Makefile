@@ -562,6 +562,41 @@ tile-pin-slews-selftest: $(SLEWS_UNIT_SPEF)
 	@test ! -e $(SLEWS_BUILD)/selftest.tcl || { echo "the slew measurement wrote a table"; exit 1; }
 	@echo "the slew measurement fails on a group without pins as expected"
 
+# Tile input slews at global route
+# The same groups measured on the top's global route checkpoint at SS, on
+# the wires that global route estimates, and held to the slews that the
+# tile's sign-off charges (SLEWS_GRT_REFERENCE). The self-test lowers one
+# group of the reference by 20 ps.
+SLEWS_GRT_ODB ?= $(UNIT_BUILD)/8_global_route.odb
+SLEWS_GRT_REFERENCE ?= constraints/tile_pin_slews_release_2.1.tsv
+SLEWS_GRT_BUILD := $(SLEWS_BUILD)/global_route
+SLEWS_GRT_LOWERED := store_ready
+slews_grt = SLEWS_ODB=$(SLEWS_GRT_ODB) SLEWS_REFERENCE=$(1) SLEWS_SIGNAL_LAYERS=$(UNIT_SIGNAL_LAYERS) \
+  SLEWS_CLOCK_LAYERS=$(UNIT_CLOCK_LAYERS)
+
+.PHONY: check-tile-pin-slews-grt check-tile-pin-slews-grt-selftest
+check-tile-pin-slews-grt: $(SLEWS_GRT_REFERENCE) scripts/tile_pin_slews.tcl
+	@[ -s $(SLEWS_GRT_ODB) ] || { echo "$(SLEWS_GRT_ODB) is missing: run make global-route-unit first"; exit 1; }
+	@mkdir -p $(SLEWS_GRT_BUILD)
+	@echo "input slews at the tile pins of $(SLEWS_GRT_ODB) against $(SLEWS_GRT_REFERENCE)"
+	@$(call tile_pin_slews,$(SLEWS_GROUPS),,$(SLEWS_GRT_ODB),$(SLEWS_GRT_BUILD)/tile_pin_slews.tsv) \
+	  $(call slews_grt,$(SLEWS_GRT_REFERENCE)) $(call run_unit_layout,scripts/tile_pin_slews.tcl,$(SLEWS_GRT_BUILD)/tile_pin_slews.log)
+	@grep -E "^(PASS |FAIL )?tile pin slews:" $(SLEWS_GRT_BUILD)/tile_pin_slews.log
+
+check-tile-pin-slews-grt-selftest: $(SLEWS_GRT_REFERENCE) scripts/tile_pin_slews.tcl
+	@[ -s $(SLEWS_GRT_ODB) ] || { echo "$(SLEWS_GRT_ODB) is missing: run make global-route-unit first"; exit 1; }
+	@mkdir -p $(SLEWS_GRT_BUILD)
+	@awk -F'\t' -v OFS='\t' '$$1 == "$(SLEWS_GRT_LOWERED)" { $$2 -= 20; $$3 -= 20; found = 1 } { print } \
+	  END { if (!found) exit 1 }' $(SLEWS_GRT_REFERENCE) > $(SLEWS_GRT_BUILD)/lowered.tsv \
+	  || { echo "$(SLEWS_GRT_REFERENCE) has no group $(SLEWS_GRT_LOWERED)"; exit 1; }
+	@if $(call tile_pin_slews,$(SLEWS_GROUPS),,$(SLEWS_GRT_ODB),$(SLEWS_GRT_BUILD)/selftest.tsv) \
+	    $(call slews_grt,$(SLEWS_GRT_BUILD)/lowered.tsv) $(call run_unit_layout_status,scripts/tile_pin_slews.tcl,$(SLEWS_GRT_BUILD)/selftest.log); then \
+	  grep "tile pin slews: $(SLEWS_GRT_LOWERED) " $(SLEWS_GRT_BUILD)/selftest.log; \
+	  echo "the slew check passed a reference with $(SLEWS_GRT_LOWERED) lowered by 20 ps"; exit 1; fi
+	@grep "^FAIL tile pin slews: $(SLEWS_GRT_LOWERED) " $(SLEWS_GRT_BUILD)/selftest.log \
+	  || { tail -n 20 $(SLEWS_GRT_BUILD)/selftest.log; echo "the slew check failed for another cause"; exit 1; }
+	@echo "the slew check fails on a reference with $(SLEWS_GRT_LOWERED) lowered by 20 ps as expected"
+
 # Slews with the top's sign-off extraction
 # The checks below run after the whole runs and read the extraction of
 # SLEWS_UNIT_RUN, by default the top's last whole run.

@@ -3,7 +3,9 @@
 set groups $::env(SLEWS_GROUPS)
 set step $::env(SLEWS_STEP)
 set out $::env(SLEWS_OUT)
-puts "tile pin slews: [file tail $::env(SLEWS_ODB)] with [file tail $::env(SLEWS_SPEF)] at SS"
+set spef $::env(SLEWS_SPEF)
+set reference [expr {[info exists ::env(SLEWS_REFERENCE)] ? $::env(SLEWS_REFERENCE) : ""}]
+puts "tile pin slews: [file tail $::env(SLEWS_ODB)] with [expr {$spef eq "" ? "global route's wires" : [file tail $spef]}] at SS"
 
 # Read the unit at SS
 foreach lib $::env(SLEWS_LIBS) {
@@ -11,11 +13,28 @@ foreach lib $::env(SLEWS_LIBS) {
 }
 read_liberty $::env(SLEWS_TILE_LIB)
 read_db $::env(SLEWS_ODB)
-read_spef $::env(SLEWS_SPEF)
+if {$spef ne ""} {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SLEWS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SLEWS_SPEF)
+if {$spef ne ""} {
+  read_spef $spef
+}
+
+# Estimate the wires of a global route checkpoint
+# Without an extraction the routes that the checkpoint keeps give the
+# wires, as the global route stage estimates them. A checkpoint without
+# routes stops the measurement.
+if {$spef eq ""} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(SLEWS_SIGNAL_LAYERS) -clock $::env(SLEWS_CLOCK_LAYERS)
+  if {![grt::have_routes]} {
+    error "tile pin slews: [file tail $::env(SLEWS_ODB)] holds no global routes"
+  }
+  estimate_parasitics -global_routing
+}
 
 # Free the test controls
 # The SDC holds test_mode, and scan_en unless SDC_SCAN_FREE is set. The
@@ -80,6 +99,55 @@ foreach group $groups {
     [format %.1f $worst(fall)] $worst_pin(fall) $bound_rise $bound_fall]
   puts [format "tile pin slews: %-12s %4d pins, rise %6.1f ps (%s), fall %6.1f ps (%s), bound %d/%d ps" \
     $group [llength $pins] $worst(rise) $worst_pin(rise) $worst(fall) $worst_pin(fall) $bound_rise $bound_fall]
+}
+
+# Hold the slews to a reference table
+# The reference gives the worst rise and fall of every group in ps, and a
+# group that is missing from either side stops the check.
+if {$reference ne ""} {
+  set bounds [dict create]
+  set file [open $reference]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line] || [string match "group\t*" $line]} {
+      continue
+    }
+    lassign [split $line \t] group rise fall
+    if {[llength [split $line \t]] < 3 || ![string is double -strict $rise] || ![string is double -strict $fall]} {
+      error "tile pin slews: $reference has a row that is no group, rise and fall: $line"
+    }
+    dict set bounds $group [list $rise $fall]
+  }
+  close $file
+  if {[lsort [dict keys $bounds]] ne [lsort $groups]} {
+    error "tile pin slews: $reference gives the groups [dict keys $bounds], the measurement $groups"
+  }
+  set failures 0
+  set file [open $out.new w]
+  puts $file "group\trise_ps\trise_reference_ps\tfall_ps\tfall_reference_ps\tworst_rise_pin\tworst_fall_pin"
+  foreach row $rows {
+    lassign $row group count rise rise_pin fall fall_pin
+    lassign [dict get $bounds $group] rise_bound fall_bound
+    puts $file [join [list $group $rise $rise_bound $fall $fall_bound $rise_pin $fall_pin] \t]
+    foreach edge {rise fall} {
+      set value [set $edge]
+      set bound [set ${edge}_bound]
+      if {$value > $bound} {
+        puts [format "FAIL tile pin slews: %s %s %.1f ps at %s, over the reference %s ps" $group $edge $value \
+          [set ${edge}_pin] $bound]
+        incr failures
+      } else {
+        puts [format "tile pin slews: %-12s %s %6.1f ps, reference %s ps, %+.1f ps" $group $edge $value $bound \
+          [expr {$value - $bound}]]
+      }
+    }
+  }
+  close $file
+  file rename -force $out.new $out
+  if {$failures > 0} {
+    error "tile pin slews: $failures slews over $reference"
+  }
+  puts "PASS tile pin slews: every group within $reference"
+  return
 }
 
 # Write the table
