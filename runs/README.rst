@@ -656,3 +656,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``hold-classes-1``
+     - top
+     - worst hold slack at FF of 18 path classes at global route, in the top's own view and flat, on release 2.1 and the trial of ``unit-hold-margin-1``; margins of 4.3 to 41.9 ps by class in ``flow/unit/hold_margins.tsv``, the input ports' set by release 2.1's stage, which counts its port budgets from a register 26 ps later than sign-off's
+     - --
+     - --
+     - +28.9 (2.1, stage), +15.5 (2.1, own), +3.6 (2.1, flat)
+     - --
+     - --
+     - --
