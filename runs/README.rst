@@ -665,3 +665,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``tile-pin-slews-grt-1``
+     - top
+     - tile pin slews on the global route checkpoint against release 2.1's extracted slews: the estimate reads -39.2 to +34.4 ps off by group, so the check fails on release 2.1's own checkpoint (listed miss); the trial's routed top gives ``test_mode`` 343.5 ps at the tile pins
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

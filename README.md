@@ -318,6 +318,7 @@ ASAP7 platform.
 | `make hold-buffers-unit` | Every hold buffer of the top's global route checkpoint (or of the checkpoint that `HOLD_ODB` names), classed by the worst hold path through it at FF, with its area and its power at TT under the sustained workload's activity that `make workload-power` leaves, into a table beside the checkpoint |
 | `make hold-classes-unit`, `make hold-classes-unit-selftest` | The worst hold slack at FF of each path class in `flow/unit/hold_classes.tsv`, in the stage view (a global route checkpoint against the repair's constraints), the top's own view (the routed top on its sign-off run's `FF.spef`) and flat timing, both modes, into `build/vix_unit/hold_classes/classes.tsv`; `CLASSES_UNIT_BUILD`, `CLASSES_SIGNOFF_RUN`, `CLASSES_STAGE_SDC` and `CLASSES_OUT` choose the layout and the folder, and the self-test shows it failing on a class without ends or paths (`runs/hold-classes-1.rst`) |
 | `make hold-margins-unit` | Each path class's hold margin, its floor plus the largest change from the stage view to the view that judges it, from the class tables that `HOLD_MARGIN_LAYOUTS` names, into the committed `flow/unit/hold_margins.tsv` |
+| `make check-tile-pin-slews-grt`, `make check-tile-pin-slews-grt-selftest` | The worst input slew of each group at the tile pins of the top's global route checkpoint (`SLEWS_GRT_ODB`), at SS on global route's wires, held to release 2.1's extracted slews in `constraints/tile_pin_slews_release_2.1.tsv`; the self-test lowers `store_ready` by 20 ps in the reference and must fail. It fails on release 2.1's own checkpoint (`runs/tile-pin-slews-grt-1.rst`) |
 | `make unit-mean-sdc` | A copy of the top's functional constraints whose `clk` port budgets count from the register nearest the mean clock arrival over the whole unit, the tiles' registers included, as flat timing counts them; naming it in `UNIT_REPAIR_SDC` makes both repair stages read it, for trials (`runs/unit-hold-margin-1.rst`) |
 | `make check-pins` | The outline, origin, pins and pin order of both levels' abstracts compared with release 1.0's, logged in `build/pins/`; `PINS_HEAD_BUILD` reads the head's views from another build folder instead of building them here; `make check-pins-selftest` shows it failing on `clk` moved by one M5 track, and `make check-pins-stamp-selftest` shows that a tile abstract older than its layout fails when the views' stamp holds another sum of the layout and passes on the layout's own sum |
 | `make tile-pin-slews`, `make tile-pin-slews-selftest` | The worst input slew at SS, rise and fall, at the pins of the eight tile instances of the routed unit for each port group, into `build/slews/tile_slews_900.tcl`, on the top's own extraction in `build/slews/vix_unit_SS.spef`, which is made from `build/vix_unit/final.def` as sign-off makes its own; it is made again whenever the routed unit changes, `SLEWS_UNIT_BUILD` and `SLEWS_TILE_LIB` choose the layouts, and the self-test shows it failing on a group that matches no input pin |
