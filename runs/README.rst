@@ -665,3 +665,21 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 3,459.4 (top without tiles)
+   * - ``hold-classes-1``
+     - top
+     - worst hold slack at FF of 18 path classes at global route, in the top's own view and flat, on release 2.1 and the trial of ``unit-hold-margin-1``; margins of 4.3 to 41.9 ps by class in ``flow/unit/hold_margins.tsv``, the input ports' set by release 2.1's stage, which counts its port budgets from a register 26 ps later than sign-off's
+     - --
+     - --
+     - +28.9 (2.1, stage), +15.5 (2.1, own), +3.6 (2.1, flat)
+     - --
+     - --
+     - --
+   * - ``tile-pin-slews-grt-1``
+     - top
+     - tile pin slews on the global route checkpoint against release 2.1's extracted slews: the estimate reads -39.2 to +34.4 ps off by group, so the check fails on release 2.1's own checkpoint (listed miss); the trial's routed top gives ``test_mode`` 343.5 ps at the tile pins
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
