@@ -568,7 +568,7 @@ tile-pin-slews-selftest: $(SLEWS_UNIT_SPEF)
 # tile's sign-off charges (SLEWS_GRT_REFERENCE). The self-test lowers one
 # group of the reference by 20 ps.
 SLEWS_GRT_ODB ?= $(UNIT_BUILD)/8_global_route.odb
-SLEWS_GRT_REFERENCE ?= constraints/tile_pin_slews_release_2.1.tsv
+SLEWS_GRT_REFERENCE ?= constraints/tile_pin_slews_release_2.1_grt.tsv
 SLEWS_GRT_BUILD := $(SLEWS_BUILD)/global_route
 SLEWS_GRT_LOWERED := store_ready
 slews_grt = SLEWS_ODB=$(SLEWS_GRT_ODB) SLEWS_REFERENCE=$(1) SLEWS_SIGNAL_LAYERS=$(UNIT_SIGNAL_LAYERS) \

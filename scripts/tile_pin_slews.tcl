@@ -147,7 +147,7 @@ if {$reference ne ""} {
     error "tile pin slews: $failures slews over $reference"
   }
   puts "PASS tile pin slews: every group within $reference"
-  return
+  exit 0
 }
 
 # Write the table

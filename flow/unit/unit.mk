@@ -176,7 +176,7 @@ UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LI
 # slew than the frozen tile was signed off with.
 UNIT_MEAN_SDC := $(UNIT_BUILD)/repair/vix_unit.func.repair.sdc
 UNIT_REPAIR_SDC ?= $(UNIT_MEAN_SDC)
-UNIT_TILE_PIN_SLEWS := constraints/tile_pin_slews_release_2.1.tsv
+UNIT_TILE_PIN_SLEWS := constraints/tile_pin_slews_release_2.1_grt.tsv
 UNIT_TILE_PIN_SLEW_MARGIN := 5
 UNIT_REPAIR_TILE_LIB := $(UNIT_BUILD)/repair/$(TILE_TOP)_SS.repair.lib
 
