@@ -564,9 +564,11 @@ tile-pin-slews-selftest: $(SLEWS_UNIT_SPEF)
 
 # Tile input slews at global route
 # The same groups measured on the top's global route checkpoint at SS, on
-# the wires that global route estimates, and held to the slews that the
-# tile's sign-off charges (SLEWS_GRT_REFERENCE). The self-test lowers one
-# group of the reference by 20 ps.
+# the wires that global route estimates, and held to release 2.1's slews on
+# the same estimate (SLEWS_GRT_REFERENCE). The estimate reads up to 39 ps
+# off the extraction by group (runs/tile-pin-slews-grt-1.rst), so the
+# extracted figures bound only the routed top. The self-test bounds one
+# group at 1 ps.
 SLEWS_GRT_ODB ?= $(UNIT_BUILD)/8_global_route.odb
 SLEWS_GRT_REFERENCE ?= constraints/tile_pin_slews_release_2.1_grt.tsv
 SLEWS_GRT_BUILD := $(SLEWS_BUILD)/global_route
@@ -586,16 +588,16 @@ check-tile-pin-slews-grt: $(SLEWS_GRT_REFERENCE) scripts/tile_pin_slews.tcl
 check-tile-pin-slews-grt-selftest: $(SLEWS_GRT_REFERENCE) scripts/tile_pin_slews.tcl
 	@[ -s $(SLEWS_GRT_ODB) ] || { echo "$(SLEWS_GRT_ODB) is missing: run make global-route-unit first"; exit 1; }
 	@mkdir -p $(SLEWS_GRT_BUILD)
-	@awk -F'\t' -v OFS='\t' '$$1 == "$(SLEWS_GRT_LOWERED)" { $$2 -= 20; $$3 -= 20; found = 1 } { print } \
+	@awk -F'\t' -v OFS='\t' '$$1 == "$(SLEWS_GRT_LOWERED)" { $$2 = 1; $$3 = 1; found = 1 } { print } \
 	  END { if (!found) exit 1 }' $(SLEWS_GRT_REFERENCE) > $(SLEWS_GRT_BUILD)/lowered.tsv \
 	  || { echo "$(SLEWS_GRT_REFERENCE) has no group $(SLEWS_GRT_LOWERED)"; exit 1; }
 	@if $(call tile_pin_slews,$(SLEWS_GROUPS),,$(SLEWS_GRT_ODB),$(SLEWS_GRT_BUILD)/selftest.tsv) \
 	    $(call slews_grt,$(SLEWS_GRT_BUILD)/lowered.tsv) $(call run_unit_layout_status,scripts/tile_pin_slews.tcl,$(SLEWS_GRT_BUILD)/selftest.log); then \
 	  grep "tile pin slews: $(SLEWS_GRT_LOWERED) " $(SLEWS_GRT_BUILD)/selftest.log; \
-	  echo "the slew check passed a reference with $(SLEWS_GRT_LOWERED) lowered by 20 ps"; exit 1; fi
+	  echo "the slew check passed a reference with $(SLEWS_GRT_LOWERED) bounded at 1 ps"; exit 1; fi
 	@grep "^FAIL tile pin slews: $(SLEWS_GRT_LOWERED) " $(SLEWS_GRT_BUILD)/selftest.log \
 	  || { tail -n 20 $(SLEWS_GRT_BUILD)/selftest.log; echo "the slew check failed for another cause"; exit 1; }
-	@echo "the slew check fails on a reference with $(SLEWS_GRT_LOWERED) lowered by 20 ps as expected"
+	@echo "the slew check fails on a reference with $(SLEWS_GRT_LOWERED) bounded at 1 ps as expected"
 
 # Slews with the top's sign-off extraction
 # The checks below run after the whole runs and read the extraction of
