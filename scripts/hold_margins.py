@@ -91,6 +91,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--classes", required=True)
     parser.add_argument("--layout", action="append", required=True, help="NAME=CLASS_TABLE=SIGNOFF_RUN")
+    parser.add_argument("--skip", action="append", default=[],
+                        help="LAYOUT:CLASS_PATTERN, a layout whose stage timed those classes against another reference")
     parser.add_argument("--tile", default=r"u_tile_[0-9]+/")
     parser.add_argument("--out", required=True)
     parser.add_argument("--detail", required=True)
@@ -105,6 +107,17 @@ def main():
         name, table, run = parts
         print(f"hold margins: {name} from {table} and {run}")
         layouts.append((name, read_slacks(table), read_signoff(run, classes, arguments.tile)))
+    skips = []
+    for entry in arguments.skip:
+        layout, _, pattern = entry.partition(":")
+        if layout not in [name for name, _, _ in layouts] or not pattern:
+            sys.exit(f"FAIL --skip {entry} names no layout and class pattern")
+        if not any(fnmatch.fnmatchcase(row["class"], pattern) for row in classes):
+            sys.exit(f"FAIL --skip {entry} matches no class")
+        skips.append((layout, pattern))
+
+    def counted(layout, name):
+        return not any(layout == skip and fnmatch.fnmatchcase(name, pattern) for skip, pattern in skips)
 
     # Derive each class's margin
     # A view with a floor judges the class. The change is the stage slack
@@ -123,6 +136,8 @@ def main():
                 continue
             changes = []
             for layout, slacks, signoff in layouts:
+                if not counted(layout, name):
+                    continue
                 stage = slacks.get((name, "stage"))
                 judged = slacks.get((name, view))
                 if stage is None:
@@ -139,12 +154,15 @@ def main():
                                          for view in ("stage", "own", "flat")}
             detail["layouts"][layout]["signoff"] = signoff.get(name)
         signoff_changes = [slacks[(name, "stage")][0] - signoff[name]
-                           for _, slacks, signoff in layouts if name in signoff]
+                           for layout, slacks, signoff in layouts if name in signoff and counted(layout, name)]
         signoff_margins = [margin for margin, view in margins if view != "own"]
         if floors["own"] is not None and signoff_changes:
             signoff_margins.append(floors["own"] + max(signoff_changes))
         detail["signoff_margin"] = max(signoff_margins) if signoff_margins else floors["own"]
-        if margins:
+        # Keep at least the own floor
+        # A stage kinder than the judging view gives a negative change, and
+        # the repair never aims below the floor that the top keeps itself.
+        if margins and max(margins)[0] >= floors["own"]:
             detail["margin"], detail["set_by"] = max(margins)
         else:
             detail["margin"], detail["set_by"] = floors["own"], "floor"
@@ -159,7 +177,9 @@ def main():
         file.write(f"# Worst hold slack at FF from the class tables of {' and '.join(names)}. A change is the\n")
         file.write("# stage slack less the slack in the view that judges the class, the larger of the layouts.\n")
         file.write("# margin_ps is the floor plus the change in the view that sets it (set_by); a class that\n")
-        file.write("# no view judges keeps its own floor.\n")
+        file.write("# no view judges, or whose margin would fall below its own floor, keeps its own floor.\n")
+        for layout, pattern in skips:
+            file.write(f"# {layout} is not counted for {pattern}: its stage timed them against another reference.\n")
         file.write("class\town_floor_ps\town_change_ps\tflat_floor_ps\tflat_change_ps\tmargin_ps\tset_by\n")
         for detail in rows:
             file.write("\t".join([detail["class"], text(detail["floors"]["own"]), text(detail["changes"].get("own")),

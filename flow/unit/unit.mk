@@ -149,22 +149,21 @@ UNIT_CTS_SETTINGS := SLOW_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_
   UNIT_CTS_CLUSTER_SIZE UNIT_CTS_MAX_SKEW UNIT_DELAY_BUFFER UNIT_DELAY_MIN_GAP UNIT_DELAY_STAGE_LIMIT UNIT_CLOCK_GAP_LIMIT UNIT_CLOCK_GATE_CELL
 
 # Repair after the tree
-# The hold margin leaves room for what routing takes back.
+# The hold margin is 2 ps under global route's, which closes it.
 UNIT_CTS_SETUP_MARGIN := 10
-UNIT_CTS_HOLD_MARGIN := 8
+UNIT_CTS_HOLD_MARGIN := 8.5
 UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
 # Global route
-# Hold is closed with 30 ps in hand. The extracted wires of the detailed
-# route take a little back, and flat timing counts the port budgets from
-# the mean arrival of the tiles' registers as well, which at FF lies ahead
-# of the top's own. With 10 ps the ports' hold paths kept only 0.5 ps flat
-# at FF (grade-place-1), and with 20 ps and release 2.1's tile they missed
-# by 1.9 ps (unit-spares-2). Most of the buffers that the last 10 ps added
-# sit on scan shift paths and store outputs (unit-hold-margin-1).
+# A hold margin is the floor that a path class keeps in the view that judges
+# it plus the change of its worst slack from this stage to that view,
+# measured per class (flow/unit/hold_margins.tsv, doc/plan.rst). The repair
+# takes the largest margin of the internal classes, registers to registers,
+# and the port classes above it carry the rest in the repair copy's port
+# budgets (UNIT_PORT_HOLD_EXTRAS).
 UNIT_GRT_SETUP_MARGIN := 5
-UNIT_GRT_HOLD_MARGIN := 10
+UNIT_GRT_HOLD_MARGIN := 10.5
 UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
@@ -510,7 +509,8 @@ $(UNIT_BUILD)/8_global_route.odb: $(UNIT_BUILD)/global_route.stamp
 # read it hold their sum too. The tile's register count and mean insertion
 # at each corner come from its clock check. UNIT_PORT_HOLD_EXTRAS lowers the
 # hold budgets of the port classes whose margin is above the repair's own.
-UNIT_PORT_HOLD_EXTRAS ?=
+UNIT_PORT_HOLD_EXTRAS ?= in:*probe_*=10.5 in:*csr_*=0.4 in:*load_*=11 in:*store_ready*=12.2 in:*scan_in*=18 \
+  out:*probe_*=1.7 out:*csr_*=4.4 out:*scan_out*=2
 $(UNIT_MEAN_SDC): $(UNIT_SDC) constraints/unit_mean_arrival.tcl scripts/repair_sdc.py \
   $(foreach corner,SS TT FF,$(TILE_BUILD)/clock/func_$(corner).tsv) FORCE
 	@mkdir -p $(@D)
@@ -822,15 +822,24 @@ hold-classes-unit-selftest:
 # Hold margins by path class
 # Each layout is NAME=CLASS_TABLE=SIGNOFF_RUN, with a class table from make
 # hold-classes-unit. The sign-off run's own tables give a check of the own
-# view, and the margins go to the committed HOLD_MARGINS.
-HOLD_MARGIN_LAYOUTS ?=
+# view, and the margins go to the committed HOLD_MARGINS. A skip,
+# LAYOUT:CLASS_PATTERN, leaves out the classes that a layout's stage timed
+# against another reference than the repair copy's: release 2.1 chose its
+# port references before estimating any wire, and the trial's repair copy
+# counted output hold from the unit's mean.
+HOLD_MARGIN_BUILD := $(BUILD)/hold_classes
+HOLD_MARGIN_LAYOUTS ?= release_2.1=$(HOLD_MARGIN_BUILD)/release_2.1/classes.tsv=$(HOLD_MARGIN_BUILD)/release_2.1/signoff \
+  trial=$(HOLD_MARGIN_BUILD)/trial/classes.tsv=$(HOLD_MARGIN_BUILD)/trial/signoff \
+  new_top_1=$(HOLD_MARGIN_BUILD)/new_top_1/classes.tsv=$(HOLD_MARGIN_BUILD)/new_top_1/signoff
+HOLD_MARGIN_SKIPS ?= release_2.1:*_inputs release_2.1:scan_in_* release_2.1:*_outputs release_2.1:scan_out_* \
+  trial:probe_outputs trial:store_outputs trial:load_ready_outputs trial:scan_out_*
 HOLD_MARGINS := flow/unit/hold_margins.tsv
 .PHONY: hold-margins-unit
 hold-margins-unit: scripts/hold_margins.py $(CLASSES_LIST)
 	@[ $(words $(HOLD_MARGIN_LAYOUTS)) -ge 1 ] || { echo "HOLD_MARGIN_LAYOUTS names no layout"; exit 1; }
 	@mkdir -p $(BUILD)/hold_classes
 	$(PYTHON) scripts/hold_margins.py --classes $(CLASSES_LIST) $(foreach layout,$(HOLD_MARGIN_LAYOUTS),--layout $(layout)) \
-	  --out $(HOLD_MARGINS) --detail $(BUILD)/hold_classes/margins.tsv
+	  $(foreach skip,$(HOLD_MARGIN_SKIPS),--skip '$(skip)') --out $(HOLD_MARGINS) --detail $(HOLD_MARGIN_BUILD)/margins.tsv
 
 # Pin tables of the integration notes
 # The tables in doc/integration.rst are generated from the routed top's DEF
