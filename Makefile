@@ -407,7 +407,6 @@ include tb/bench.mk
 include tb/checks.mk
 
 include formal/proof.mk
-include formal/eco2_flag.mk
 
 .PHONY: model-cases ci-unit ci bench-cycles-selftest
 model-cases: bench-check-cases
@@ -779,7 +778,6 @@ signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock
 	$(MAKE) release-1.0-views check-pins check-pins-selftest check-pins-stamp-selftest
 	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
 	$(MAKE) workload-power workload-power-selftest
-	$(MAKE) eco2
 include scripts/workload_power.mk
 include eco/eco.mk
 include flow/views.mk
@@ -788,7 +786,3 @@ include flow/timing_reports.mk
 include flow/spares.mk
 include flow/spare_reach.mk
 include eco/metal.mk
-include eco/eco2.mk
-include eco/eco2_handoff.mk
-include eco/eco2_bench.mk
-include eco/eco2_checks.mk

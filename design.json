@@ -70,7 +70,8 @@
       "+test=registers +seed=4",
       "+test=core_reset +seed=5",
       "+test=reg_reset +seed=6",
-      "+test=handshake +seed=7"
+      "+test=handshake +seed=7",
+      "+test=ignored +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -31,14 +31,14 @@ File                        Step
 Making an ECO
 -------------
 
-An ECO is named on the make command line, for example ``ECO_NAME=eco2``. It
+An ECO is named on the make command line, for example ``ECO_NAME=eco3``. It
 provides:
 
-* Its patches, ``eco/eco2_*.patch``, made with ``-p1`` against the top of the
-  repository. ``make eco-src ECO_NAME=eco2`` applies them to a copy of
-  ``rtl``, ``tb``, ``model`` and ``tests`` in ``build/eco2/src``, so the
+* Its patches, ``eco/eco3_*.patch``, made with ``-p1`` against the top of the
+  repository. ``make eco-src ECO_NAME=eco3`` applies them to a copy of
+  ``rtl``, ``tb``, ``model`` and ``tests`` in ``build/eco3/src``, so the
   sources stay as they are until the ECO is signed off and folded in.
-* Its own edit steps, ``eco/eco2_edit.tcl``, which ``edit.tcl`` sources once
+* Its own edit steps, ``eco/eco3_edit.tcl``, which ``edit.tcl`` sources once
   the cells from the patched netlist are in. They add what the netlist cannot
   give, such as a changed read path, the new registers' clock leaf and their
   scan stitch, with the procedures ``add_cell``, ``net_of`` and
@@ -51,33 +51,33 @@ provides:
   ``build/vix_unit/final.def`` and goals on ``cells_added`` and
   ``cells_moved``, as ``git show d24cbaf:signoff/vix_unit_eco1.toml`` has.
 * The bench runs that it adds, if any, one plusargs entry a line in
-  ``eco/eco2_runs.txt``. ``scripts/eco_design.py --runs`` appends them to the
-  runs of ``design.json`` in the ECO's design file, so sign-off runs them on
-  the patched bench, which must list them too.
+  ``eco/eco3_runs.txt``. ``make eco-design ECO_NAME=eco3`` writes
+  ``build/eco3/design.json`` with ``scripts/eco_design.py``, which points
+  every source at the patched copy and appends these runs to those of
+  ``design.json``. Sign-off then runs them on the patched bench, which must
+  list them too.
 
 The targets then run in this order:
 
 ======================================  ==============================================
 Command                                 Result
 ======================================  ==============================================
-``make eco-src ECO_NAME=eco2``          The patched copy in ``build/eco2/src``
-``make eco-synth ECO_NAME=eco2``        The patched top, synthesized with the tile
-                                        boxed, in ``build/eco2/synth``
-``make eco-layout ECO_NAME=eco2``       The edit and three rounds of repair and
-                                        route, to ``build/eco2/7_route.odb``
-``make eco ECO_NAME=eco2``              The final layout, its GDS, flat timing, clock
+``make eco-src ECO_NAME=eco3``          The patched copy in ``build/eco3/src``
+``make eco-design ECO_NAME=eco3``       The design file of the patched copy
+``make eco-synth ECO_NAME=eco3``        The patched top, synthesized with the tile
+                                        boxed, in ``build/eco3/synth``
+``make eco-layout ECO_NAME=eco3``       The edit and three rounds of repair and
+                                        route, to ``build/eco3/7_route.odb``
+``make eco ECO_NAME=eco3``              The final layout, its GDS, flat timing, clock
                                         checks, floorplan check and scan flush
-``make eco-views ECO_NAME=eco2``        The hand-off views, read back
-``make eco-moved-nets ECO_NAME=eco2``   The untouched nets that the route moved, by
+``make eco-views ECO_NAME=eco3``        The hand-off views, read back
+``make eco-moved-nets ECO_NAME=eco3``   The untouched nets that the route moved, by
                                         kind, against ``ECO_MAX_MOVED``
 ======================================  ==============================================
 
-Run the patched testbench in its copy (``cd build/eco2/src &&
+Run the patched testbench in its copy (``cd build/eco3/src &&
 tb/run_bench.sh all``) and the ECO's whole sign-off before the patches are
-folded into ``rtl/`` and ``tb/``. For ECO 2, ``make eco2-bench`` runs the
-patched bench in the simulator, and ``make eco2-bench-selftest`` shows it
-failing on ``STATUS.IGNORED`` alone with the bad register blocks in
-``tests/eco2/`` (``runs/eco2-bench-1.rst``).
+folded into ``rtl/`` and ``tb/``.
 
 The start is ``build/vix_unit/final.odb``, which ``make unit`` builds and the
 ECO never rebuilds. Every stage checks that each start cell keeps its place,
@@ -127,9 +127,9 @@ away from sites under M1 and M2 wires. Neither was tried, nor was a whole ECO
 routed with held nets. Held wires stay FIXED in the database, so write them
 back as ROUTED if a later step must reroute them.
 
-Run ``make eco-moved-nets ECO_NAME=eco2`` after the layout. It fails when more
+Run ``make eco-moved-nets ECO_NAME=eco3`` after the layout. It fails when more
 untouched nets moved than ``ECO_MAX_MOVED`` (0 by default) allows, and it
-writes each moved net with its kind to ``build/eco2/moved_nets.tsv``.
+writes each moved net with its kind to ``build/eco3/moved_nets.tsv``.
 ``make eco-moved-nets-selftest`` shows it failing on a copy of the routed top
 with one wire moved by a site.
 
@@ -288,8 +288,8 @@ clock trunks, added 3 fF to one of them and moved whole searcher banks by up
 to 4 ps (``runs/eco2-layout-1.rst``). ``METAL_CLOCK_KEEPOUT_TRACKS`` and
 ``METAL_KEEPOUT_TRACKS`` widen every held clock wire and every other held
 wire, on the clock layers and above, by obstructions of that many tracks
-each side, which only the scratch route sees. Both default to 0, and ECO 2
-sets 2 and 1. ``METAL_KEEP_TAPPED=1`` leaves a net that only gained pins
+each side, which only the scratch route sees. Both default to 0, and
+release 2.2's change set 2 and 1. ``METAL_KEEP_TAPPED=1`` leaves a net that only gained pins
 with its old wire for the router to extend. The router then tears up parts
 of it anyway, so it is off by default and served only a trial.
 
@@ -304,90 +304,23 @@ table with one endpoint moved by 2 ps.
 ECO 2
 ~~~~~
 
-ECO 2 adds ``STATUS`` bit 3, ``IGNORED``, on release 2.1's top with the
-stages above. Its RTL, bench and directed run are patches,
-``eco/eco2_rtl.patch`` and ``eco/eco2_bench.patch``, and its rules are in
-``eco/eco2.mk``:
+Release 2.2 added ``STATUS`` bit 3, ``IGNORED``, to release 2.1's routed top
+with the stages above, from 13 spare cells and new wiring on M1 to M6 and
+V1 to V5. Its
+patches, change script, net tables, hand-off rules and checks are in the
+commit of release 2.2, 9731733, and are no longer part of the build. You
+rebuild release 2.2 from that commit:
 
-======================================  ==============================================
-Command                                 Result
-======================================  ==============================================
-``make eco2-src eco2-design``           The patched copy in ``build/eco2/src`` and a
-                                        design file that points sign-off at it
-``make eco2-synth``                     The patched top, synthesized with the tile
-                                        boxed, for equivalence
-``make eco2-nets``                      Every net of the routed top matched against
-                                        the register block's rules, which is how the
-                                        nets in ``eco/eco2_map.tsv`` were found
-``make eco2-layout``                    The metal stages with ``eco/eco2_change.tcl``,
-                                        which rewires the pins that
-                                        ``eco/eco2_map.tsv`` lists, to
-                                        ``build/eco2/metal/vix_unit``
-``make eco2-metal``                     The wiring comparison, the new pins' slack,
-                                        flat timing and the endpoint comparison
-``make check-eco2-net-list``            The changed nets against
-                                        ``eco/eco2_nets.txt`` and the sign-off goal on
-                                        rerouted nets
-``make eco2``                           All of ECO 2, its checks and its sign-off
-======================================  ==============================================
+.. code-block:: text
 
-The endpoint comparison misses its 1 ps bound on about 100 endpoints in each
-mode, which ``signoff/pending`` lists as ``eco2-endpoint-moves``. Make goes
-on past the miss only while that row stands.
+   git checkout 9731733
+   make signoff
 
-Hand-off of the changed top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A changed level needs views of its own, since the base's netlist fails LVS
-against the changed stream. ``eco/eco2_handoff.mk`` builds them for ECO 2 with
-the rules of ``flow/views.mk``, from the changed top that ``ECO2_UNIT`` names
-(``build/eco2/metal/vix_unit`` by default). It does not run the top's rules in
-a second make, as ``eco-views`` does, because the top's final rule would
-write the changed ``final.odb`` again. The same file compares the changed
-stream with release 2.1's layer by layer, checks the spares of the changed
-top with ``scripts/check_spares.py --changed``, and writes release 2.2's
-spare and layer tables. ``doc/handoff/README.rst`` describes the targets and
-tables.
-
-Release 2.1's checks on the changed top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``eco/eco2_checks.mk`` measures again, on the changed top in ``ECO2_UNIT``,
-the targets of release 2.1 that the metal stages and the sign-off run do not
-give. It reuses the project's own rules and scripts with their inputs
-pointed at the changed top, and never runs the top's layout rules.
-
-==============================  ==================================================
-Target                          What it runs on the changed top
-==============================  ==================================================
-``make eco2-scan``              The flush of all 35 chains, with the flop count
-                                of each chain list, and the routed floorplan and
-                                scan check, both against release 2.1's chain lists
-``make eco2-xcheck``            The four-state runs after each reset, with the
-                                package and testbench of ``build/eco2/src``
-``make eco2-xcheck-selftest``   The same runs on a copy whose acknowledge flop
-                                never leaves X, which must fail
-``make eco2-clock``             The top's clock check in both modes at SS, TT and
-                                FF and flat timing of the clock trees, every
-                                figure compared with release 2.1's
-``make eco2-clock-selftest``    The comparison of a table with one skew raised by
-                                2 ps, which must fail
-``make eco2-digest``            The changed ``final.def`` against
-                                ``doc/handoff/vix_unit_base.tsv``
-``make eco2-power``             Sustained power with the ECO's sign-off
-                                configuration
-``make eco2-ir``                The IR maps and the drop of every tile instance at
-                                1.25 times virus power, from the ECO's whole
-                                sign-off run in ``ECO2_SIGNOFF_RUN``
-``make eco2-checks``            All of the above
-==============================  ==================================================
-
-A skew or clock slew may rise by at most ``ECO2_CLOCK_LIMIT_PS`` (1 ps, the
-endpoint comparison's limit) over release 2.1's, since the change moves no
-clock wire. ``eco2-power`` counts each tile with the sustained power that
-``make workload-power`` measured for it, so run that first. ``eco2-ir`` needs
-the whole run ``signoff run signoff/vix_unit_900_eco2.toml``, which writes
-``build/signoff/vix_unit_900_eco2``.
+From release 3.0 on, the flag is base logic in ``rtl/unit/vix_register_block.sv``
+and its run is part of the testbench. A changed level needs hand-off views of
+its own, since the base's netlist fails LVS against the changed stream, so a
+next change in metal must build its views, spare table and layer list as
+release 2.2 did.
 
 Trials on layouts without spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,9 +1,10 @@
 # Functional ECO on the routed top
 
 # ECO name and folders
-# An ECO is named on the command line, for example ECO_NAME=eco2. Its
-# patches are eco/NAME_*.patch, its own edit steps eco/NAME_edit.tcl, and its
-# stages go to build/NAME. Without a name only the start-cell self-test runs.
+# An ECO is named on the command line, for example ECO_NAME=eco3. Its
+# patches are eco/NAME_*.patch, its own edit steps eco/NAME_edit.tcl, its
+# added bench runs eco/NAME_runs.txt, and its stages go to build/NAME.
+# Without a name only the start-cell self-test runs.
 ECO_NAME ?=
 ECO_BUILD := $(BUILD)/$(or $(ECO_NAME),eco)
 ECO_SRC := $(ECO_BUILD)/src
@@ -13,7 +14,7 @@ ECO_COPIED := rtl tb model tests
 export ECO_BUILD ECO_EDIT
 
 # Require a name and its patches
-eco_require_name = @[ -n "$(ECO_NAME)" ] || { echo "name the ECO, for example ECO_NAME=eco2"; exit 1; }; \
+eco_require_name = @[ -n "$(ECO_NAME)" ] || { echo "name the ECO, for example ECO_NAME=eco3"; exit 1; }; \
   [ -n "$(ECO_PATCHES)" ] || { echo "no patch eco/$(ECO_NAME)_*.patch"; exit 1; }
 
 # Patched copy of the sources
@@ -32,6 +33,15 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	@sha256sum $(ECO_PATCHES) > $@
+
+# Design file of the patched copy
+# Sign-off reads the copy's sources and bench through it, with the bench runs
+# that the ECO adds.
+ECO_RUNS := $(wildcard eco/$(ECO_NAME)_runs.txt)
+.PHONY: eco-design
+eco-design: $(ECO_SRC)/applied
+	$(PYTHON) scripts/eco_design.py design.json --source $(ECO_SRC) $(if $(ECO_RUNS),--runs $(ECO_RUNS)) \
+	  --out $(ECO_BUILD)/design.json
 
 ifneq ($(UNIT_BUILD),$(ECO_BUILD))
 

@@ -67,8 +67,8 @@ puts "metal route: $held nets held as $boxes special shapes, [llength $changed] 
 # Each held wire on the layers from the clock layers' lowest up is widened
 # by an obstruction of METAL_KEEPOUT_TRACKS tracks each side, or
 # METAL_CLOCK_KEEPOUT_TRACKS for a clock wire, which the scratch route alone
-# sees. Keep-outs on the lower layers too moved more endpoints, not fewer
-# (runs/eco2-layout-1.rst), since they push the changed nets' short
+# sees. Keep-outs on the lower layers too moved more endpoints, not fewer,
+# in release 2.2's route trials, since they push the changed nets' short
 # connections to the pins on longer detours.
 set tracks(signal) [expr {[info exists ::env(METAL_KEEPOUT_TRACKS)] ? $::env(METAL_KEEPOUT_TRACKS) : 0}]
 set tracks(clock) [expr {[info exists ::env(METAL_CLOCK_KEEPOUT_TRACKS)] ? $::env(METAL_CLOCK_KEEPOUT_TRACKS) : 0}]

@@ -176,6 +176,39 @@ check-spare-tables: $(TILE_BUILD)/spares_final.passed $(UNIT_BUILD)/spares_final
 	    || { echo "$(HANDOFF)/$${level}_spares.tsv is stale: run make spare-tables"; exit 1; }; done
 	@echo "the spare tables give the final layouts' spares"
 
+# Placement pictures with the spare clusters marked
+# Each level is drawn from the placement that its own picture shows. The
+# highlights and labels exist only in the layout window, so the pictures are
+# saved from a window on an offscreen display. IMAGE_USED may name a file of
+# used spares, one a line, which are drawn red.
+SPARE_IMAGE_SETTINGS := IMAGE_FREE_GROUP=1 IMAGE_USED_GROUP=4 IMAGE_USED_COLOR=red IMAGE_LABEL_COLOR=white \
+  IMAGE_LABEL_SIZE=10 IMAGE_MARGIN=0.02
+SPARE_IMAGES := $(SPARES_BUILD)/$(TILE_TOP)_spares.png $(SPARES_BUILD)/$(UNIT_TOP)_spares.png
+IMAGE_USED ?=
+
+# $(call spare_image,DEF,BLOCK_LEFS,USED,RESOLUTION,HIDE,LOG)
+spare_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_BLOCK_LEFS="$(2)" IMAGE_USED=$(3) IMAGE_RESOLUTION=$(4) \
+  IMAGE_HIDE="$(5)" IMAGE_PNG=$@ $(SPARE_IMAGE_SETTINGS) \
+  openroad -gui -no_init -no_splash -threads $(UNIT_THREADS) flow/common/spare_image.tcl > $(6) 2>&1 \
+  || $(call show_failure,$(6))
+
+.PHONY: spare-images spare-image
+spare-images: $(SPARE_IMAGES)
+
+$(SPARES_BUILD)/$(TILE_TOP)_spares.png: $(TILE_BUILD)/6_place.odb flow/common/spare_image.tcl
+	@mkdir -p $(@D)
+	$(call spare_image,$(TILE_BUILD)/6_place.def,,,$(IMAGE_RESOLUTION),M1 M2,$(SPARES_BUILD)/$(TILE_TOP)_image.log)
+	@grep "^spare image:" $(SPARES_BUILD)/$(TILE_TOP)_image.log
+
+$(SPARES_BUILD)/$(UNIT_TOP)_spares.png: $(UNIT_BUILD)/6_detail_place.odb flow/common/spare_image.tcl
+	@mkdir -p $(@D)
+	$(call spare_image,$(UNIT_BUILD)/6_detail_place.def,$(UNIT_TILE_LEF),$(IMAGE_USED),$(UNIT_IMAGE_RESOLUTION),$(UNIT_PLACE_IMAGE_HIDE),$(SPARES_BUILD)/$(UNIT_TOP)_image.log)
+	@grep "^spare image:" $(SPARES_BUILD)/$(UNIT_TOP)_image.log
+
+# Copy them for the documents
+spare-image: $(SPARE_IMAGES)
+	@for image in $(SPARE_IMAGES); do cp $$image doc/images/ && echo "copied $$image to doc/images" || exit 1; done
+
 # Base layer digests
 # A change in metal starts from the layout that make rebuilds, and stops
 # on any difference from the digest of the base that went to masks. Run

@@ -50,17 +50,9 @@ check bench make bench bench-period bench-period-selftest bench-clock-selftest
 signoff_check function-unit signoff/vix_unit_900.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-unit-function
 signoff_check function-tile signoff/vix_tile_900.toml --only lock,design,bench -j 4 --out build/signoff/ci-tile-function
 
-# ECO 2's patched sources: the patched top's lock, design, bench and mutants, and the patched bench failing on two bad flags
-check eco2-design make eco2-design
-signoff_check function-eco2 signoff/vix_unit_900_eco2.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-eco2-function
-check eco2-bench make eco2-bench-selftest
-
 # Proofs of the job cycle counter and of the surviving mutants, and the bench's CYCLES check on counts off by one
 check proofs make cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest
 check bench-cycles make bench-cycles-selftest
-
-# Proof of ECO 2's IGNORED flag on the patched register block, and its selftest
-check eco2-flag-proof make eco2-flag-proof eco2-flag-proof-selftest
 
 # Tile flow through placement, equivalence, floorplan check, early sign-off
 check tile-flow make ci-tile

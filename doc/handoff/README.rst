@@ -71,81 +71,9 @@ compares both levels' final layouts with the committed digests.
 Release 2.2
 -----------
 
-Release 2.2 changes the top of release 2.1 in metal alone (ECO 2, in
-``eco/``), and the tile stays as release 2.1 has it. The changed top has its
-own hand-off views, because release 2.1's netlist would fail LVS against the
-changed stream and its Liberty views would hide the new paths. Two more
-tables are generated from the changed top and committed here.
-``make eco2-tables`` writes both, and ``make check-eco2-tables`` fails where
-either is stale. ``vix_unit_spares.tsv`` stays as release 2.1 has it.
-
-``vix_unit_spares_eco2.tsv`` is the spare table of the changed top, written by
-``scripts/spare_table.py --changed``. Its columns are those of release 2.1's
-table and two more:
-
-=============  ==================================================================
-Column         Content
-=============  ==================================================================
-``state``      ``used`` or ``free``
-``used_pins``  the pins by which the change uses the spare, ``-`` for a free one
-=============  ==================================================================
-
-A gate is used when an input is off its cluster's tie net or its output
-drives a net. A flop is used when its data input is off the tie net or its
-output drives more than its scan hop, and a tie cell when its net reaches a
-cell outside its cluster.
-
-``vix_unit_layers_eco2.tsv`` lists the GDS layers on which the changed top's
-stream differs from release 2.1's, as ``scripts/compare_gds_layers.py``
-finds them. These are the masks that the change needs. The comparison walks
-both streams cell by cell, the tile and every kit cell included, and
-compares each cell's shapes layer by layer and its instances by cell and
-placement. A moved or changed instance counts on every layer that its cell
-draws. The comparison fails if any base layer differs, that is any layer
-but M1 to M9 and V1 to V9. V0 counts as a base layer, since it lies inside
-the cells.
-
-=============  ==================================================================
-Column         Content
-=============  ==================================================================
-``layer``      layer name in the kit's layer properties
-``purpose``    ``drawing``, ``pin`` or ``label``
-``gds``        GDS layer and datatype
-``class``      ``change`` for a metal or via layer, ``base`` otherwise
-``shapes``     shapes found in one stream only
-``instances``  instances found in one stream only whose cells draw on the layer
-=============  ==================================================================
-
-``make eco2-handoff`` builds and checks all of release 2.2's hand-off from the
-changed top in ``build/eco2/metal/vix_unit`` (``ECO2_UNIT`` names another
-folder):
-
-===============================  ==================================================
-Command                          Result
-===============================  ==================================================
-``make eco2-views``              GDS, LEF, Liberty at SS, TT and FF, netlists,
-                                 SPEF and SDC in ``build/eco2/views/vix_unit``,
-                                 read back against the changed top, the nets that
-                                 differ from release 2.1's netlists compared with
-                                 the change's list, and the LEF pins compared with
-                                 release 1.0's
-``make eco2-layers``             The layer comparison with release 2.1's stream
-``make eco2-spares``             The spare check of the changed top against
-                                 ``vix_unit_spares.tsv``, with the used and free
-                                 spares counted and the reach of the free ones in
-                                 ``build/eco2/handoff/free_reach.tsv``
-``make eco2-images``             The placement pictures with the spare clusters
-                                 marked (``doc/images``)
-``make eco2-views-selftest``     The netlist comparison failing on release 2.1's
-                                 own netlists
-``make eco2-layers-selftest``    The layer comparison failing on a copy of the
-                                 changed stream with ``spare_c00_nand2_0`` moved
-                                 by one site
-===============================  ==================================================
-
-The committed tables were made from ECO 2's changed top in ``eco2-signoff-1``.
-The change uses 13 of the top's 928 spares in clusters ``c09``, ``c11``,
-``c25`` and ``c40``, and its stream differs from release 2.1's in 11 layers,
-M1 to M6 and V1 to V5, so those are the masks that release 2.2 needs. The
-tables were first tried in ``eco2-handoff-1`` on the trial change of release
-2.1.
+Release 2.2 changed release 2.1's top in metal alone and handed over two
+more tables from the changed top, a spare table with the used and free
+spares and the list of GDS layers that differ from release 2.1's stream
+(M1 to M6 and V1 to V5). Both, with their generators, are in release 2.2's
+commit, 9731733. From release 3.0 on the change is base logic, so the tables
+above describe the whole hand-off again.

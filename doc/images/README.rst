@@ -6,15 +6,13 @@ These pictures are generated. ``vix_unit_place.png`` and
 the tile flow's picture of the routed tile (``flow/tile/image.tcl``). Copy them
 here again after a layout run that changes them.
 
-``vix_tile_spares.png`` and ``vix_unit_spares_eco2.png`` show each level's
-placement, as the placement pictures do, with every spare cluster marked in
-yellow and named above its row. A change in metal leaves the placement as it
-is. On the top, the spares that release 2.2's change uses are red, and their
-names stand in red below their cluster, taken from
-``doc/handoff/vix_unit_spares_eco2.tsv``. ``make eco2-image`` draws both
-(``flow/common/spare_image.tcl``) and copies them here. The committed ones
-were made from ECO 2's changed top in ``eco2-signoff-1``, with its 13 used
-spares in clusters ``c09``, ``c11``, ``c25`` and ``c40``.
+``vix_tile_spares.png`` shows the tile's placement, as the placement
+pictures do, with every spare cluster marked in yellow and named above its
+row. ``make spare-image`` draws it and the top's ``vix_unit_spares.png``
+(``flow/common/spare_image.tcl``) and copies both here. ``IMAGE_USED`` can
+name a file of used spares, one a line, which the top's picture then draws
+in red. The committed tile picture was made from release 2.1's tile, which a
+change in metal leaves as it is, and no top picture is committed yet.
 
 The IR pictures are static drop maps at 1.25 times power-virus power. Each
 title names the level or tile instance, the rail and the load, gives the worst

@@ -1,2 +1,0 @@
-# Bench runs that ECO 2 adds
-+test=ignored +seed=9
