@@ -303,7 +303,7 @@ Address        Register     Access  Reset   Contents
 =============  ===========  ======  ======  ====================================================
 0x00           CTRL         W       --      Bit 0 START: write 1 to start a job. Reads 0.
 0x04           STATUS       R       0       Bit 0 BUSY, bit 1 PARTITIONED, bit 2 DONE,
-                                            bit 3 IGNORED (new in release 2.2). Bits
+                                            bit 3 IGNORED (since release 2.2). Bits
                                             31:4 read 0.
 0x08           LEN_A        RW      0       ``na``
 0x0C           LEN_B        RW      0       ``nb``
@@ -332,16 +332,16 @@ PARTITIONED        The current job's bounds and edge flags can be read. It stays
 DONE               Every lane has written its last record, and the counts can be
                    read. It stays 1 until the next start.
 IGNORED            A start write was acknowledged while BUSY read 1 and was ignored,
-                   after the last accepted start and the last reset. New in release
+                   after the last accepted start and the last reset. Since release
                    2.2.
 =================  ====================================================================
 
 Dropped starts
 ~~~~~~~~~~~~~~
 
-New in release 2.2. A start write while BUSY is 1 is acknowledged and
-ignored, so without ``IGNORED`` your driver cannot tell that its job never
-ran, and it would take the running job's DONE and counts for its own. Read
+A start write while BUSY is 1 is acknowledged and ignored. ``IGNORED``,
+STATUS bit 3 since release 2.2, tells your driver that its job never ran, so
+that it does not take the running job's DONE and counts for its own. Read
 STATUS after the acknowledge of your start write. ``IGNORED`` = 1 means that
 your start was dropped and that the job running is not yours.
 
