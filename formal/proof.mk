@@ -27,3 +27,12 @@ mutant-proofs-selftest:
 	@failed=0; for name in $(MUTANT_PROOFS); do \
 	  formal/run_mutant_proof.sh selftest $$name rtl $(FORMAL_BUILD)/mutants/$$name-selftest || failed=$$((failed + 1)); \
 	done; echo "mutant proof selftests: $$failed of $(words $(MUTANT_PROOFS)) failed"; test $$failed -eq 0
+
+# Prove the IGNORED flag in the register block
+.PHONY: ignored-flag-proof ignored-flag-proof-selftest
+ignored-flag-proof:
+	formal/run_ignored_flag.sh prove rtl $(FORMAL_BUILD)/ignored_flag/prove
+
+# Check that the proof fails on a flag that an accepted start keeps
+ignored-flag-proof-selftest:
+	formal/run_ignored_flag.sh selftest rtl $(FORMAL_BUILD)/ignored_flag/selftest

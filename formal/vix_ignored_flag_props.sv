@@ -148,5 +148,5 @@ bind vix_register_block vix_ignored_flag_props u_flag_props (
   .csr_rdata    (csr_rdata),
   .busy         (busy_view),
   .core_alive   (core_alive),
-  .flag         (!ignored_n_q)
+  .flag         (ignored_q)
 );

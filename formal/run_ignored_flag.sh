@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# ECO 2 IGNORED flag proof
+# IGNORED flag proof
 
 set -uo pipefail
 
@@ -11,13 +11,13 @@ mode=$1
 rtl=$2
 work=$3
 formal=$(cd "$(dirname "$0")" && pwd)
-job=eco2_flag
+job=ignored_flag
 properties="set_ignored clear_accepted clear_register_reset clear_core_reset keep_on_read keep_otherwise read_flag read_reserved read_busy read_core_reset"
 covers="cover_ignored cover_held_ignored cover_accepted cover_register_reset cover_core_reset cover_read_set"
-patch_file=eco2_flag_accept_clear_removed.patch
+patch_file=ignored_flag_accept_clear_removed.patch
 expected=clear_accepted
 
-# Stage the patched sources beside the job
+# Stage the sources beside the job
 rm -rf "$work"
 mkdir -p "$work/src"
 for file in common/vix_pkg.sv common/vix_sync.sv common/vix_clock_gate.sv unit/vix_register_block.sv; do
@@ -26,8 +26,8 @@ for file in common/vix_pkg.sv common/vix_sync.sv common/vix_clock_gate.sv unit/v
     exit 1
   fi
 done
-if ! grep -q "ignored_n_q" "$work/src/vix_register_block.sv"; then
-  echo "formal: could not run, $rtl/unit/vix_register_block.sv has no IGNORED flag, so it is not the patched copy"
+if ! grep -q "ignored_q" "$work/src/vix_register_block.sv"; then
+  echo "formal: could not run, $rtl/unit/vix_register_block.sv has no IGNORED flag register ignored_q"
   exit 1
 fi
 cp "$formal/$job.sby" "$formal/vix_ignored_flag_props.sv" "$formal/kit_cells.sv" "$work/src/"
