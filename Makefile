@@ -766,7 +766,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
   cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest ignored-flag-proof ignored-flag-proof-selftest \
-  bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
+  register-equivalence register-equivalence-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest \
   check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)

@@ -36,3 +36,15 @@ ignored-flag-proof:
 # Check that the proof fails on a flag that an accepted start keeps
 ignored-flag-proof-selftest:
 	formal/run_ignored_flag.sh selftest rtl $(FORMAL_BUILD)/ignored_flag/selftest
+
+# Prove the register block equal to release 2.2's patched one
+# The release's block is written from its commit, so the clone needs that
+# commit in its history.
+REGISTER_RELEASE := 9731733
+.PHONY: register-equivalence register-equivalence-selftest
+register-equivalence:
+	REGISTER_RELEASE=$(REGISTER_RELEASE) tools/register_equivalence.sh prove $(FORMAL_BUILD)/register_equivalence/prove
+
+# Check that it fails on a block without the flag's set term
+register-equivalence-selftest:
+	REGISTER_RELEASE=$(REGISTER_RELEASE) tools/register_equivalence.sh selftest $(FORMAL_BUILD)/register_equivalence/selftest

@@ -54,6 +54,9 @@ signoff_check function-tile signoff/vix_tile_900.toml --only lock,design,bench -
 check proofs make cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest ignored-flag-proof ignored-flag-proof-selftest
 check bench-cycles make bench-cycles-selftest
 
+# Register block against release 2.2's patched one, and the same check on a block without the flag's set term
+check register-equivalence make register-equivalence register-equivalence-selftest
+
 # Tile flow through placement, equivalence, floorplan check, early sign-off
 check tile-flow make ci-tile
 check power-sources make check-power-sources
