@@ -656,3 +656,21 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``register-equivalence-1``
+     - register block
+     - the head's block, IGNORED held true, proved sequentially equivalent to release 2.2's patched block with every register paired and ``ignored_q`` paired inverted with ``ignored_n_q``; the self-test fails on a block without the set term
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``bench-5``
+     - unit
+     - function runs with IGNORED as base logic: 12 of 12 bench runs in both simulators, 72 of 72 reset-spread runs, four-state runs, proofs and self-tests, sign-off's lock, design, bench, coverage (99.6%, 99.5%) and mutants (30 of 30, 16 of 20, survivors 96, 103, 107 and 109)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
