@@ -305,19 +305,20 @@ ECO 2
 ~~~~~
 
 Release 2.2 added ``STATUS`` bit 3, ``IGNORED``, to release 2.1's routed top
-with the stages above, from 13 spare cells and new wiring on M1 to M6 and
-V1 to V5. Its
-patches, change script, net tables, hand-off rules and checks are in the
-commit of release 2.2, 9731733, and are no longer part of the build. You
-rebuild release 2.2 from that commit:
+with the stages above, from 13 spare cells and new wiring on M1 to M6 and V1
+to V5. Its patches, change script, net tables, hand-off rules and checks are
+in the commit of release 2.2, 9731733, and are no longer part of the build.
+You rebuild release 2.2 from that commit:
 
 .. code-block:: text
 
    git checkout 9731733
    make signoff
 
-From release 3.0 on, the flag is base logic in ``rtl/unit/vix_register_block.sv``
-and its run is part of the testbench. A changed level needs hand-off views of
+From release 3.0 on, the flag is base logic in
+``rtl/unit/vix_register_block.sv`` and its run is part of the testbench.
+``make register-equivalence`` proves the block equal to release 2.2's patched
+one. A changed level needs hand-off views of
 its own, since the base's netlist fails LVS against the changed stream, so a
 next change in metal must build its views, spare table and layer list as
 release 2.2 did.
