@@ -407,7 +407,6 @@ include tb/bench.mk
 include tb/checks.mk
 
 include formal/proof.mk
-include formal/eco2_flag.mk
 
 .PHONY: model-cases ci-unit ci bench-cycles-selftest
 model-cases: bench-check-cases
@@ -803,7 +802,8 @@ ir-image: ir-maps
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
-  cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
+  cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest ignored-flag-proof ignored-flag-proof-selftest \
+  register-equivalence register-equivalence-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest \
   check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
@@ -816,7 +816,6 @@ signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock
 	$(MAKE) release-1.0-views check-pins check-pins-selftest check-pins-stamp-selftest
 	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
 	$(MAKE) workload-power workload-power-selftest
-	$(MAKE) eco2
 include scripts/workload_power.mk
 include eco/eco.mk
 include flow/views.mk
@@ -825,7 +824,3 @@ include flow/timing_reports.mk
 include flow/spares.mk
 include flow/spare_reach.mk
 include eco/metal.mk
-include eco/eco2.mk
-include eco/eco2_handoff.mk
-include eco/eco2_bench.mk
-include eco/eco2_checks.mk

@@ -677,6 +677,18 @@ run timed. Each run has a record beside this file.
    * - ``tile-pin-slews-grt-1``
      - top
      - tile pin slews on the global route checkpoint against release 2.1's extracted slews: the estimate reads -39.2 to +34.4 ps off by group, so the check fails on release 2.1's own checkpoint (listed miss); the trial's routed top gives ``test_mode`` 343.5 ps at the tile pins
+   * - ``register-equivalence-1``
+     - register block
+     - the head's block, IGNORED held true, proved sequentially equivalent to release 2.2's patched block with every register paired and ``ignored_q`` paired inverted with ``ignored_n_q``; the self-test fails on a block without the set term
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``bench-5``
+     - unit
+     - function runs with IGNORED as base logic: 12 of 12 bench runs in both simulators, 72 of 72 reset-spread runs, four-state runs, proofs and self-tests, sign-off's lock, design, bench, coverage (99.6%, 99.5%) and mutants (30 of 30, 16 of 20, survivors 96, 103, 107 and 109)
      - --
      - --
      - --
