@@ -154,6 +154,8 @@ check-spares-trial: $(CHECK_SPARES_INPUTS) tests/spares/fake_spares.py
 # Spare tables for the integrator
 # They are generated from each level's final layout once it passes the
 # spare check. check-spare-tables fails where a committed table is stale.
+# Release 3.0 keeps release 2.1's tile, so make spare-tables renews the
+# top's table alone, and the tile's must still match the rebuilt tile.
 HANDOFF := doc/handoff
 TILE_SPARE_TABLE := $(HANDOFF)/$(TILE_TOP)_spares.tsv
 UNIT_SPARE_TABLE := $(HANDOFF)/$(UNIT_TOP)_spares.tsv
@@ -163,8 +165,7 @@ spare_table = $(PYTHON) scripts/spare_table.py $(foreach lef,$(1),--lef $(lef)) 
   --source $(2)/final.def --out $(3)
 
 .PHONY: spare-tables check-spare-tables
-spare-tables: $(TILE_BUILD)/spares_final.passed $(UNIT_BUILD)/spares_final.passed scripts/spare_table.py
-	$(call spare_table,$(TILE_LEFS),$(TILE_BUILD),$(TILE_SPARE_TABLE))
+spare-tables: $(UNIT_BUILD)/spares_final.passed scripts/spare_table.py
 	$(call spare_table,$(UNIT_LEFS),$(UNIT_BUILD),$(UNIT_SPARE_TABLE))
 
 check-spare-tables: $(TILE_BUILD)/spares_final.passed $(UNIT_BUILD)/spares_final.passed scripts/spare_table.py
@@ -176,14 +177,17 @@ check-spare-tables: $(TILE_BUILD)/spares_final.passed $(UNIT_BUILD)/spares_final
 	    || { echo "$(HANDOFF)/$${level}_spares.tsv is stale: run make spare-tables"; exit 1; }; done
 	@echo "the spare tables give the final layouts' spares"
 
-# Placement pictures with the spare clusters marked
-# Each level is drawn from the placement that its own picture shows. The
-# highlights and labels exist only in the layout window, so the pictures are
-# saved from a window on an offscreen display. IMAGE_USED may name a file of
-# used spares, one a line, which are drawn red.
+# Pictures with the spare clusters marked
+# Each level is drawn from the placement that its own picture shows, and
+# the top from its routed layout as well. The highlights and labels exist
+# only in the layout window, so the pictures are saved from a window on an
+# offscreen display. IMAGE_USED may name a file of used spares, one a line,
+# which are drawn red. A cluster within 10 um of a side of the die is
+# labelled from its edge on that side.
 SPARE_IMAGE_SETTINGS := IMAGE_FREE_GROUP=1 IMAGE_USED_GROUP=4 IMAGE_USED_COLOR=red IMAGE_LABEL_COLOR=white \
-  IMAGE_LABEL_SIZE=10 IMAGE_MARGIN=0.02
-SPARE_IMAGES := $(SPARES_BUILD)/$(TILE_TOP)_spares.png $(SPARES_BUILD)/$(UNIT_TOP)_spares.png
+  IMAGE_LABEL_SIZE=10 IMAGE_MARGIN=0.02 IMAGE_LABEL_EDGE_GAP=10
+SPARE_IMAGES := $(SPARES_BUILD)/$(TILE_TOP)_spares.png $(SPARES_BUILD)/$(UNIT_TOP)_spares.png \
+  $(SPARES_BUILD)/$(UNIT_TOP)_spares_route.png
 IMAGE_USED ?=
 
 # $(call spare_image,DEF,BLOCK_LEFS,USED,RESOLUTION,HIDE,LOG)
@@ -205,6 +209,11 @@ $(SPARES_BUILD)/$(UNIT_TOP)_spares.png: $(UNIT_BUILD)/6_detail_place.odb flow/co
 	$(call spare_image,$(UNIT_BUILD)/6_detail_place.def,$(UNIT_TILE_LEF),$(IMAGE_USED),$(UNIT_IMAGE_RESOLUTION),$(UNIT_PLACE_IMAGE_HIDE),$(SPARES_BUILD)/$(UNIT_TOP)_image.log)
 	@grep "^spare image:" $(SPARES_BUILD)/$(UNIT_TOP)_image.log
 
+$(SPARES_BUILD)/$(UNIT_TOP)_spares_route.png: $(UNIT_BUILD)/final.odb flow/common/spare_image.tcl
+	@mkdir -p $(@D)
+	$(call spare_image,$(UNIT_BUILD)/final.def,$(UNIT_TILE_LEF),$(IMAGE_USED),$(UNIT_IMAGE_RESOLUTION),$(UNIT_ROUTE_IMAGE_HIDE),$(SPARES_BUILD)/$(UNIT_TOP)_image_route.log)
+	@grep "^spare image:" $(SPARES_BUILD)/$(UNIT_TOP)_image_route.log
+
 # Copy them for the documents
 spare-image: $(SPARE_IMAGES)
 	@for image in $(SPARE_IMAGES); do cp $$image doc/images/ && echo "copied $$image to doc/images" || exit 1; done
@@ -212,7 +221,10 @@ spare-image: $(SPARE_IMAGES)
 # Base layer digests
 # A change in metal starts from the layout that make rebuilds, and stops
 # on any difference from the digest of the base that went to masks. Run
-# make base-digests only for a release's base.
+# make base-digests only for a release's base. Release 3.0 is a new base of
+# the top on release 2.1's tile, so it writes the top's digest alone, and
+# check-base-digests shows that the tile rebuilt from its RTL still matches
+# release 2.1's.
 TILE_BASE_DIGEST := $(HANDOFF)/$(TILE_TOP)_base.tsv
 UNIT_BASE_DIGEST := $(HANDOFF)/$(UNIT_TOP)_base.tsv
 
@@ -223,9 +235,8 @@ base_digest = $(PYTHON) scripts/base_digest.py write $(2) $(3) $(foreach lef,$(1
 compare_base = $(PYTHON) scripts/base_digest.py compare $(2) $(3) $(foreach lef,$(1),--lef $(lef))
 
 .PHONY: base-digests check-base-digests base-digest-selftest
-base-digests: $(TILE_BUILD)/final.odb $(UNIT_BUILD)/final.odb scripts/base_digest.py
+base-digests: $(UNIT_BUILD)/final.odb scripts/base_digest.py
 	$(unit_require_views)
-	$(call base_digest,$(TILE_LEFS),$(TILE_BUILD)/final.def,$(TILE_BASE_DIGEST))
 	$(call base_digest,$(UNIT_LEFS),$(UNIT_BUILD)/final.def,$(UNIT_BASE_DIGEST))
 
 check-base-digests: $(TILE_BUILD)/final.odb $(UNIT_BUILD)/final.odb scripts/base_digest.py

@@ -57,21 +57,32 @@ if {[catch {
   # Name each cluster above its row, and the used spares below it
   # A spare is a pixel or two high in the whole picture, so the used ones
   # are named in their own colour as well.
+  # A label near a side of the die starts at its cluster's edge on that
+  # side, so that the picture does not cut it.
   set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set edge_gap [expr {$::env(IMAGE_LABEL_EDGE_GAP) * $units}]
   dict for {cluster corners} $boxes {
     lassign $corners x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2.0 / $units}]
+    set side center
+    if {$x0 - [$die xMin] < $edge_gap} {
+      set x [expr {$x0 / double($units)}]
+      set side left
+    } elseif {[$die xMax] - $x1 < $edge_gap} {
+      set x [expr {$x1 / double($units)}]
+      set side right
+    }
     set color [expr {[dict exists $used_clusters $cluster] ? $::env(IMAGE_USED_COLOR) : $::env(IMAGE_LABEL_COLOR)}]
-    gui::add_label $x [expr {$y1 / double($units)}] $cluster "bottom center" $color $::env(IMAGE_LABEL_SIZE)
+    gui::add_label $x [expr {$y1 / double($units)}] $cluster "bottom $side" $color $::env(IMAGE_LABEL_SIZE)
     if {[dict exists $used_clusters $cluster]} {
       gui::add_label $x [expr {$y0 / double($units)}] [join [lsort [dict get $used_clusters $cluster]] " "] \
-        "top center" $color $::env(IMAGE_LABEL_SIZE)
+        "top $side" $color $::env(IMAGE_LABEL_SIZE)
     }
   }
   puts "spare image: [dict size $boxes] clusters, $marked spares marked, [dict size $used] of them used"
 
-  # Draw the placement over the die and a margin
-  set die [$block getDieArea]
+  # Draw the layout over the die and a margin
   set margin [expr {$::env(IMAGE_MARGIN) * max([$die dx], [$die dy]) / double($units)}]
   set area [list [expr {[$die xMin] / double($units) - $margin}] [expr {[$die yMin] / double($units) - $margin}] \
     [expr {[$die xMax] / double($units) + $margin}] [expr {[$die yMax] / double($units) + $margin}]]
