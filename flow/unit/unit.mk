@@ -150,8 +150,8 @@ UNIT_CTS_SETTINGS := SLOW_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_
 
 # Repair after the tree
 # The hold margin is 2 ps under global route's, which closes it.
-UNIT_CTS_SETUP_MARGIN := 10
-UNIT_CTS_HOLD_MARGIN := 8.5
+UNIT_CTS_SETUP_MARGIN := 45
+UNIT_CTS_HOLD_MARGIN := 10.5
 UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
@@ -161,9 +161,10 @@ UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS 
 # measured per class (flow/unit/hold_margins.tsv, doc/plan.rst). The repair
 # takes the largest margin of the internal classes, registers to registers,
 # and the port classes above it carry the rest in the repair copy's port
-# budgets (UNIT_PORT_HOLD_EXTRAS).
-UNIT_GRT_SETUP_MARGIN := 5
-UNIT_GRT_HOLD_MARGIN := 10.5
+# budgets (UNIT_PORT_HOLD_EXTRAS). The scan inputs share one budget, so
+# those to registers take the margin of those to tiles.
+UNIT_GRT_SETUP_MARGIN := 45
+UNIT_GRT_HOLD_MARGIN := 12.5
 UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_GRT_SETUP_MARGIN UNIT_GRT_HOLD_MARGIN UNIT_CHANNEL_LIMIT
 
@@ -509,8 +510,7 @@ $(UNIT_BUILD)/8_global_route.odb: $(UNIT_BUILD)/global_route.stamp
 # read it hold their sum too. The tile's register count and mean insertion
 # at each corner come from its clock check. UNIT_PORT_HOLD_EXTRAS lowers the
 # hold budgets of the port classes whose margin is above the repair's own.
-UNIT_PORT_HOLD_EXTRAS ?= in:*probe_*=10.5 in:*csr_*=0.4 in:*load_*=11 in:*store_ready*=12.2 in:*scan_in*=18 \
-  out:*probe_*=1.7 out:*csr_*=4.4 out:*scan_out*=2
+UNIT_PORT_HOLD_EXTRAS ?= in:*probe_*=8.5 in:*load_*=9 in:*store_ready*=10.2 in:*scan_in*=16 out:*csr_*=2.4
 $(UNIT_MEAN_SDC): $(UNIT_SDC) constraints/unit_mean_arrival.tcl scripts/repair_sdc.py \
   $(foreach corner,SS TT FF,$(TILE_BUILD)/clock/func_$(corner).tsv) FORCE
 	@mkdir -p $(@D)
@@ -818,6 +818,28 @@ hold-classes-unit-selftest:
 	    || { tail -n 20 $(CLASSES_SELFTEST)/$$name.log; echo "the class table failed for another cause"; exit 1; }; \
 	  test ! -e $(CLASSES_SELFTEST)/$$name.out.tsv || { echo "the class table was written for $$name"; exit 1; }; \
 	  echo "the class table fails on $$name ($$expected) as expected"; done
+
+# Hold floors by path class
+# The class table of the final layout must keep every class's floor in each
+# view that judges it. The self-test raises the floor of the registers to
+# registers to 100 ps.
+HOLD_FLOORS_SELFTEST := $(CLASSES_OUT)/floors_selftest
+.PHONY: check-hold-floors check-hold-floors-selftest
+check-hold-floors: scripts/hold_floors.py $(CLASSES_LIST)
+	@[ -s $(CLASSES_OUT)/classes.tsv ] || { echo "$(CLASSES_OUT)/classes.tsv is missing: run make hold-classes-unit first"; exit 1; }
+	$(PYTHON) scripts/hold_floors.py $(CLASSES_LIST) $(CLASSES_OUT)/classes.tsv
+
+check-hold-floors-selftest: scripts/hold_floors.py $(CLASSES_LIST)
+	@[ -s $(CLASSES_OUT)/classes.tsv ] || { echo "$(CLASSES_OUT)/classes.tsv is missing: run make hold-classes-unit first"; exit 1; }
+	@mkdir -p $(HOLD_FLOORS_SELFTEST)
+	@awk -F'\t' -v OFS='\t' '$$1 == "register_to_register" { $$5 = 100 } { print }' $(CLASSES_LIST) > $(HOLD_FLOORS_SELFTEST)/classes.tsv
+	@if $(PYTHON) scripts/hold_floors.py $(HOLD_FLOORS_SELFTEST)/classes.tsv $(CLASSES_OUT)/classes.tsv \
+	    > $(HOLD_FLOORS_SELFTEST)/check.log 2>&1; then \
+	  cat $(HOLD_FLOORS_SELFTEST)/check.log; echo "the floor check passed a floor of 100 ps"; exit 1; fi
+	@[ "$$(grep -c '^FAIL hold floors: [a-z]' $(HOLD_FLOORS_SELFTEST)/check.log)" = 1 ] \
+	  && grep -q "^FAIL hold floors: register_to_register *own" $(HOLD_FLOORS_SELFTEST)/check.log \
+	  || { cat $(HOLD_FLOORS_SELFTEST)/check.log; echo "the floor check failed other than on the raised floor"; exit 1; }
+	@echo "the floor check fails on a floor of 100 ps as expected"
 
 # Hold margins by path class
 # Each layout is NAME=CLASS_TABLE=SIGNOFF_RUN, with a class table from make
