@@ -598,6 +598,18 @@ check-tile-pin-slews-grt-selftest: $(SLEWS_GRT_REFERENCE) scripts/tile_pin_slews
 	  || { tail -n 20 $(SLEWS_GRT_BUILD)/selftest.log; echo "the slew check failed for another cause"; exit 1; }
 	@echo "the slew check fails on a reference with $(SLEWS_GRT_LOWERED) bounded at 1 ps as expected"
 
+# Tile input slews of the routed top
+# The same groups on the top's own extraction of its routed layout, held to
+# release 2.1's extracted slews, which the frozen tile was signed off with.
+SLEWS_ROUTED_REFERENCE ?= constraints/tile_pin_slews_release_2.1.tsv
+.PHONY: check-tile-pin-slews-routed
+check-tile-pin-slews-routed: $(SLEWS_UNIT_SPEF) $(SLEWS_ROUTED_REFERENCE) scripts/tile_pin_slews.tcl
+	@mkdir -p $(SLEWS_BUILD)/routed
+	@echo "input slews at the tile pins of $(SLEWS_UNIT_BUILD)/final.odb against $(SLEWS_ROUTED_REFERENCE)"
+	@$(call tile_pin_slews,$(SLEWS_GROUPS),$(SLEWS_UNIT_SPEF),$(SLEWS_UNIT_BUILD)/final.def,$(SLEWS_BUILD)/routed/tile_pin_slews.tsv) \
+	  SLEWS_REFERENCE=$(SLEWS_ROUTED_REFERENCE) $(call run_unit_layout,scripts/tile_pin_slews.tcl,$(SLEWS_BUILD)/routed/tile_pin_slews.log)
+	@grep -E "^(PASS |FAIL )?tile pin slews:" $(SLEWS_BUILD)/routed/tile_pin_slews.log
+
 # Slews with the top's sign-off extraction
 # The checks below run after the whole runs and read the extraction of
 # SLEWS_UNIT_RUN, by default the top's last whole run.
@@ -805,9 +817,12 @@ signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock
   cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest ignored-flag-proof ignored-flag-proof-selftest \
   register-equivalence register-equivalence-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest \
-  check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest
+  check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest \
+  check-tile-pin-slews-grt check-tile-pin-slews-grt-selftest check-tile-pin-slews-routed
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
+	$(MAKE) hold-classes-unit hold-classes-unit-selftest
+	$(MAKE) check-hold-floors check-hold-floors-selftest
 	$(MAKE) check-tile-slews tile-pin-slews-selftest slews-extraction-selftest
 	$(MAKE) tile-slew-charges-check tile-slew-charges-selftest
 	$(MAKE) ir-maps
@@ -816,6 +831,7 @@ signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock
 	$(MAKE) release-1.0-views check-pins check-pins-selftest check-pins-stamp-selftest
 	$(MAKE) timing-reports timing-reports-selftest timing-excerpt
 	$(MAKE) workload-power workload-power-selftest
+	$(MAKE) hold-buffers-unit
 include scripts/workload_power.mk
 include eco/eco.mk
 include flow/views.mk
