@@ -120,3 +120,32 @@ proc at_unit_mean_arrival {clock tile_master tiles} {
   puts [format "unit mean arrival: %s counts from %s, at most %.1f ps off the mean" $clock $name $off]
   return [list -clock $clock -reference_pin $pin]
 }
+
+# Order two port references by arrival
+# Hold budgets are ordered at the fast corner and setup budgets at the slow
+# one, or at the session's only corner. Returns the earlier reference first.
+# Before the tree neither names a register, and the order is as given.
+proc references_by_arrival {clock first second side} {
+  if {![dict exists $first -reference_pin] || ![dict exists $second -reference_pin]} {
+    return [list $first $second]
+  }
+  set first_pin [dict get $first -reference_pin]
+  set second_pin [dict get $second -reference_pin]
+  set wanted [dict get {hold fast setup slow} $side]
+  set names [lmap scene [sta::scenes] {$scene name}]
+  if {$wanted in $names} {
+    set scene $wanted
+  } elseif {[llength $names] == 1} {
+    set scene [lindex $names 0]
+  } else {
+    error "references_by_arrival: no $wanted corner among $names"
+  }
+  set first_time [unit_clock_arrival $clock $first_pin $scene]
+  set second_time [unit_clock_arrival $clock $second_pin $scene]
+  puts [format "port references: %s %s at %s, %s at %.1f ps and %s at %.1f ps" $clock $side $scene \
+    [get_full_name $first_pin] $first_time [get_full_name $second_pin] $second_time]
+  if {$second_time < $first_time} {
+    return [list $second $first]
+  }
+  return [list $first $second]
+}

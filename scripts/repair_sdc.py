@@ -29,9 +29,11 @@ def main():
         extras.append([found.group(1) + "put", found.group(2), float(found.group(3)), 0])
 
     # Take both references and the budgets that each one bounds
-    # Input hold and output setup count from the unit's mean, the earlier
-    # one, and input setup and output hold from the top's own, as sign-off.
-    # The unit's mean is taken first, since it estimates the wires that the
+    # One reference is the mean over the whole unit, as flat timing counts,
+    # and the other the top's own, as sign-off counts. Input hold and output
+    # setup count from the earlier of the two, input setup and output hold
+    # from the later, ordered at the corner that each check is made at. The
+    # unit's mean is taken first, since it estimates the wires that the
     # top's own mean is then timed on.
     lines = open(args.sdc).read().split("\n")
     out = []
@@ -41,9 +43,11 @@ def main():
         if line.strip() == REFERENCE_LINE:
             references += 1
             out.extend(open(args.procs).read().rstrip("\n").split("\n"))
-            out.append(f"set core_early [at_unit_mean_arrival clk {args.tile_master} {{{args.tiles}}}]")
-            out.append("set core_late [at_mean_arrival clk]")
-            out.append("set core_outside $core_late")
+            out.append(f"set core_unit [at_unit_mean_arrival clk {args.tile_master} {{{args.tiles}}}]")
+            out.append("set core_top [at_mean_arrival clk]")
+            out.append("lassign [references_by_arrival clk $core_unit $core_top hold] core_hold_early core_hold_late")
+            out.append("lassign [references_by_arrival clk $core_unit $core_top setup] core_setup_early core_setup_late")
+            out.append("set core_outside $core_top")
             continue
         found = DELAY_LINE.match(line)
         if not found:
@@ -51,8 +55,9 @@ def main():
             continue
         indent, direction, domain, side, value, rest, ports = found.groups()
         reference = f"${domain}_outside"
-        if domain == "core" and (direction, side) in {("input", "min"), ("output", "max")}:
-            reference = "$core_early"
+        if domain == "core":
+            reference = {("input", "min"): "$core_hold_early", ("output", "min"): "$core_hold_late",
+                         ("input", "max"): "$core_setup_late", ("output", "max"): "$core_setup_early"}[(direction, side)]
         if side == "min":
             for extra in extras:
                 if extra[0] == direction and fnmatch.fnmatchcase(ports, extra[1]):

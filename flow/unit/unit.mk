@@ -522,7 +522,7 @@ $(UNIT_MEAN_SDC): $(UNIT_SDC) constraints/unit_mean_arrival.tcl scripts/repair_s
 	$(PYTHON) scripts/repair_sdc.py $(UNIT_SDC) constraints/unit_mean_arrival.tcl $@.new \
 	  --tile-master $(UNIT_TILE_MASTER) --tiles "$$tiles" $(foreach extra,$(UNIT_PORT_HOLD_EXTRAS),--extra $(extra))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "wrote $@"; fi
-	@grep "^set core_early" $@
+	@grep "^set core_unit" $@
 
 .PHONY: unit-mean-sdc
 unit-mean-sdc: $(UNIT_MEAN_SDC)
