@@ -579,7 +579,11 @@ bench's ``STATUS`` checks, the register port's constraints, the spare tables
 and the records of the trial change in metal. The flag's function held for
 starts acknowledged while busy, accepted starts and resets. The faults were
 in the bench patch, the rule for held-back starts, the timing budgets, the
-count of rerouted nets and the hand-off.
+count of rerouted nets and the hand-off. The make targets named in this
+section build from commit 9731733, release 2.2. Release 3.0 writes the flag
+into the register block, so its checks there are the locked bench's
+``test=ignored``, ``make ignored-flag-proof`` and ``make
+register-equivalence``.
 
 .. list-table::
    :header-rows: 1
@@ -660,3 +664,75 @@ start write, which two NAND2 and a NOR2 build from the address decodes,
 an access point with all other wiring held, and the route had no violation.
 Equivalence paired the spare flop, which holds the flag inverted, with the
 patched RTL's register without a setting.
+
+Review of release 3.0
+---------------------
+
+The plan's section on release 3.0, a new top with the ``IGNORED`` flag in
+its RTL and the top's hold repair at its cause, was reviewed against the
+register block, ECO 2's patches, the unit's constraints and flow settings,
+the hold margin study and the records of releases 2.1 and 2.2. The flag as
+planned matches release 2.2's function, the clear winning over the set. The
+faults were in the hold margins, the tile's sign-off context and the port
+reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - A margin set to a class's change from global route to sign-off
+       alone lands the class near 0 ps, under the floors of +5 ps (own)
+       and +10 ps (flat), and a class that moves more than on the old
+       layouts repeats the -1.9 ps miss of ``unit-spares-2``.
+     - high
+     - A margin is the class's floor in its judging view plus its measured
+       change, counted on layouts whose repair timed the class against the
+       same reference. The repair takes the largest internal margin and
+       the port classes carry the rest in the repair copy's budgets. The
+       buffer and cell targets follow: at most 1,400 and 24,000.
+     - ``make hold-classes-unit``, ``make hold-margins-unit``
+       (``flow/unit/hold_margins.tsv``), ``make check-hold-floors`` and its
+       self-test in ``make signoff``, ``hold-classes-1``,
+       ``unit-repair-1``
+   * - 34
+     - The new top re-places and re-buffers the nets into the tile pins,
+       and a group whose slew grows by about 19 ps takes the frozen tile's
+       +44.1 ps of setup under its 25 ps floor with nothing left to repair
+       in the tile.
+     - medium
+     - The repair reads a tile view whose input pins are limited to
+       release 2.1's slews, the groups are checked at global route against
+       release 2.1's figures on the same estimate, and the routed top
+       against its extracted figures. The tile is signed off again on the
+       new charges.
+     - ``make check-tile-pin-slews-grt``, ``make
+       check-tile-pin-slews-routed``, the tile's sign-off in ``make
+       signoff``, ``tile-pin-slews-grt-1``
+   * - 35
+     - A unit constraint that names a top register at the unit's mean
+       counts the ``clk`` ports 11 to 14 ps early in sign-off, whose mean
+       skips the tiles, and fails the top's sign-off. Before routing no
+       register can be chosen on routed wires either.
+     - low
+     - The unit's constraints keep sign-off's rule. The unit's mean goes
+       only into the repair copy, chosen again at each repair stage, and
+       the copy's offset from flat timing is measured in each class's
+       change.
+     - ``make unit-mean-sdc`` (``scripts/repair_sdc.py``), the port
+       references in the repair logs, ``unit-repair-1``
+
+Of the questions that the review left open, one repair session times a
+port's minimum and maximum against different references: the copy gives
+the minimum and maximum budgets of a port different reference registers,
+and OpenSTA keeps both. The repair takes one margin, so a port class above
+it carries the rest as a lower minimum budget. The reordered scan chains
+keep the ``reg_clk`` spare pairs as placed, and equivalence pairs the
+inverted register of release 2.2 with the new one
+(``register-equivalence-1``). How much of the sustained power target the
+new placement and tree move is measured in the release's run.

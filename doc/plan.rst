@@ -833,3 +833,135 @@ the scratch route keeps two tracks clear of every clock wire and one of
 every other wire from M4 up. The tapped nets are routed again whole, and the
 1 ps bound on every existing endpoint stays open
 (``runs/eco2-layout-1.rst``).
+
+Release 3.0: the top's hold repair
+----------------------------------
+
+Release 3.0 writes the ``IGNORED`` flag of ECO 2 into the register block as
+base logic (``ignored_q``, held true) and lays the top out again on release
+2.1's tile. Since release 3.0 the ECO 2 section above describes release 2.2
+alone, which builds from commit 9731733. The floorplan, spine, channels,
+grid, straps, pins and spare plan are release 2.1's. Placement, the clock
+tree, repair, routing and fill are new, and the repair is planned as below.
+
+Port references
+~~~~~~~~~~~~~~~
+
+The unit's constraints count every ``clk`` port budget from the register
+nearest the mean clock arrival over the top's own registers, because sign-off
+counts them so and skips the tiles in that mean. Flat timing counts them
+from the mean over all 21,685 registers of the unit. On release 2.1's
+routed layouts the tiles' registers were clocked about 11 ps ahead of the
+top's, so flat timing read input hold about 11 ps harder than the top's own
+view and output hold about 11 ps easier, and one margin paid for both on
+every path.
+
+The repair stages read a copy of the functional constraints written by
+``make unit-mean-sdc`` (``scripts/repair_sdc.py``). It takes two references
+at each repair stage, on that stage's own tree and on wires estimated from
+placement. One is the register nearest the unit's mean, in which each tile
+instance stands for its 2,324 registers at the arrival at its clock pin
+plus the tile's own mean insertion (164.5, 118.5 and 92.3 ps at SS, TT and
+FF, from the tile's clock check). The other is the register nearest the
+top's own mean. Input hold and output setup count from the earlier of the
+two and input setup and output hold from the later, with hold budgets
+ordered at FF and setup budgets at SS, so that the repair closes both
+references. Every other stage and sign-off read the unit's constraints.
+
+=====================================  ===========  ===========  ===========
+Mean ``clk`` arrival (ps)              SS           TT           FF
+=====================================  ===========  ===========  ===========
+Release 2.1, routed, whole unit        331.9        240.5        190.2
+Release 2.1, routed, top's registers   344.3        252.3        201.5
+Release 3.0, repair stages, unit       355.2        --           205.4
+Release 3.0, repair stages, top        346.0        --           204.6
+Release 3.0, routed, whole unit        324.4        236.8        187.2
+Release 3.0, routed, top's registers   320.7        236.8        189.3
+=====================================  ===========  ===========  ===========
+
+The routed figures come from flat timing and the stage figures from the
+repair logs of the release's layout (``runs/unit-repair-1.rst``; release
+2.1's from ``unit-hold-margin-1`` and its rebuild). The new tree puts the
+tiles' registers within 4 ps of the top's at every corner. The repair
+stages time the clocks before any wire is routed, and their two references
+differ by 3.8 ps at FF and 6.4 ps at SS, the top's own being the earlier at
+both. The rest of the offset between the repair's references and flat
+timing's is measured in each class's change below.
+
+Hold margins by class
+~~~~~~~~~~~~~~~~~~~~~
+
+Repair fixes the worst hold of each end to exactly its margin, and routing
+and the judging view then move it. A class's margin is therefore the floor
+that it must keep in the view that judges it plus the change of its worst
+slack from global route to that view. Port classes are judged flat and in
+the top's own view, with floors of +10 and +5 ps. Classes inside the top are
+judged in the top's own view at +5 ps, and its functional classes flat at
++10 ps too. Scan hops keep +5 ps in both. ``make hold-classes-unit`` measures
+every class in the stage, own and flat views, and ``make hold-margins-unit``
+writes ``flow/unit/hold_margins.tsv`` from three layouts: release 2.1, the
+trial of ``unit-hold-margin-1`` and the first new top (``new_top_1``, at a
+10 ps margin).
+
+A change is counted only on a layout whose stage timed the class against
+the reference that the repair copy now uses. Release 2.1's stages chose
+their port references before any wire was estimated, 26 ps later than
+sign-off's at FF, so its port classes are left out. The trial's copy
+counted output hold from the unit's mean, so its output classes are left
+out. Its inputs and every internal class count.
+
+=========================  =========  ==========  ==========  =============
+Class                      Own        Flat        Margin      Repair
+                           change     change
+=========================  =========  ==========  ==========  =============
+Probe inputs               +10.2      +11.0       21.0        12.5 + 8.5
+Register port inputs       +1.3       +0.9        10.9        12.5
+Load inputs                +10.6      +11.5       21.5        12.5 + 9.0
+``store_ready`` inputs     +11.3      +12.7       22.7        12.5 + 10.2
+``scan_in`` to registers   +4.6       +5.6        15.6        12.5 + 16.0
+``scan_in`` to tiles       +22.9      +18.5       28.5        12.5 + 16.0
+Register port outputs      +5.1       +4.9        14.9        12.5 + 2.4
+Registers to registers     +5.5       +2.5        12.5        12.5
+Registers to tiles         +3.2       +1.9        11.9        12.5
+Scan hops                  +3.5       +2.8        8.5         12.5
+=========================  =========  ==========  ==========  =============
+
+Changes are in ps, the larger over the counted layouts, and the other
+classes, far above their floors, are in ``flow/unit/hold_margins.tsv``.
+The repair takes one margin, the largest of the internal classes (12.5 ps
+at global route and 10.5 ps after the tree). A port class above it carries
+the rest as a lower minimum delay in the repair copy
+(``UNIT_PORT_HOLD_EXTRAS``), and the scan inputs share one budget, so those
+to registers take the tiles' margin. Scan hops are repaired to 12.5 ps where
+8.5 ps would do, since the repair cannot give an internal class less than
+another.
+
+Setup is repaired to 45 ps at both stages. With 5 ps, the first new tops
+ended the count collector's sum at +36.8 ps flat, under the 40 ps that the
+top keeps, while the top's own view at global route read +39.0 ps.
+
+Scan order
+~~~~~~~~~~
+
+Scan hops join flops whose clocks come from different leaves of the tree
+when the chains are stitched by place before the tree. A stage after the
+tree (``flow/unit/scan_order.tcl``) walks each of the top's chains leaf by
+leaf from its scan input and rewires the scan inputs alone. It keeps every
+chain's flops, ports and last flop, the ``reg_clk`` spare pairs together and
+at least 8 flops from the chain ends, and writes the order to
+``scan_chains_ordered.tsv``, which the routed chain check and the flush read
+(``runs/scan-order-1.rst``).
+
+Tile pins
+~~~~~~~~~
+
+The tile's sign-off charges the slews that the top gives its input pins,
+and the frozen tile was repaired against a fixed allowance. The repair
+reads a copy of the tile's slow view in which every input pin's transition
+limit is release 2.1's worst slew of its group on global route's estimate,
+less 5 ps (``constraints/tile_pin_slews_release_2.1_grt.tsv``). ``make
+check-tile-pin-slews-grt`` holds every group to those figures at global
+route, and ``make check-tile-pin-slews-routed`` holds the routed top to
+release 2.1's extracted figures (``constraints/tile_pin_slews_release_2.1.tsv``).
+The estimate reads up to 39 ps off the extraction by group, so each check
+compares like with like (``runs/tile-pin-slews-grt-1.rst``).
