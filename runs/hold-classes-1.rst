@@ -216,3 +216,30 @@ Not measured
   on it gives the release's figures.
 * Flat timing leaves out the tiles-to-tiles class, and the trial's tile is
   release 2.1's.
+
+Margins of the release
+----------------------
+
+The first margins above took the larger change of both layouts for every
+class, and release 2.1 set the input classes' at 36 to 42 ps. That change
+is its stage's reference and not the wires: release 2.1's global route
+read its constraints before any wire was estimated and counted its port
+budgets from a register 26 ps later than sign-off's. The release's repair
+copy chooses both its references on estimated wires, so the margins were
+derived again with a third layout, the first new top at a 10 ps margin
+(``new_top_1``, layout B of ``unit-repair-1``), and with each layout counted
+only for the classes that its stage timed against the copy's reference:
+
+.. code-block:: text
+
+   make hold-margins-unit   (HOLD_MARGIN_SKIPS: release_2.1 for every port
+                             class, the trial for the core output classes)
+
+The functional classes inside the top were given the flat floor of +10 ps
+too, and scan hops +5 ps flat, since the release's target counts every
+functional path that starts or ends in the top. That set the margins of
+``flow/unit/hold_margins.tsv``: 21.0 ps for the probe inputs, 15.6 and
+28.5 ps for the scan inputs, 12.5 ps for registers to registers, 8.5 ps for
+scan hops, and the floor alone for the store outputs, whose stage reads
+them harder than sign-off and flat timing. ``doc/plan.rst`` gives the table,
+and ``unit-repair-1`` the layouts built with them.
