@@ -818,7 +818,7 @@ signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock
   register-equivalence register-equivalence-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest \
   check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest \
-  check-tile-pin-slews-grt check-tile-pin-slews-grt-selftest check-tile-pin-slews-routed
+  check-tile-pin-slews-grt check-tile-pin-slews-grt-selftest check-tile-pin-slews-routed repair-inputs-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) hold-classes-unit hold-classes-unit-selftest

@@ -70,8 +70,8 @@ check pins-stamp make check-pins-stamp-selftest
 # Scan flush through the routed tile's chains
 check scan-tile make scan-sim-tile scan-sim-selftest
 
-# Top flow through placement, early sign-off, floorplan check and the spare stage's self-test
-check unit-flow make ci-unit check-spares-unit-selftest
+# Top flow through placement, early sign-off, floorplan check, and the self-tests of the spare stage and the repair inputs
+check unit-flow make ci-unit check-spares-unit-selftest repair-inputs-selftest
 
 echo
 echo "ci: summary"

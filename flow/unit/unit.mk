@@ -527,6 +527,33 @@ $(UNIT_MEAN_SDC): $(UNIT_SDC) constraints/unit_mean_arrival.tcl scripts/repair_s
 .PHONY: unit-mean-sdc
 unit-mean-sdc: $(UNIT_MEAN_SDC)
 
+# Show that the repair copy and the repair's tile view refuse bad input
+# The copy must fail on constraints without the reference line and on an
+# extra that matches no budget, and the tile view on a group without pins.
+REPAIR_SELFTEST := $(UNIT_BUILD)/repair/selftest
+.PHONY: repair-inputs-selftest
+repair-inputs-selftest: $(UNIT_SDC) $(UNIT_TILE_LIB) $(UNIT_TILE_PIN_SLEWS) scripts/repair_sdc.py scripts/repair_tile_lib.py
+	@rm -rf $(REPAIR_SELFTEST) && mkdir -p $(REPAIR_SELFTEST)
+	@grep -v "^set core_outside \[at_mean_arrival clk\]" $(UNIT_SDC) > $(REPAIR_SELFTEST)/no_reference.sdc
+	@if $(PYTHON) scripts/repair_sdc.py $(REPAIR_SELFTEST)/no_reference.sdc constraints/unit_mean_arrival.tcl \
+	    $(REPAIR_SELFTEST)/copy.sdc --tile-master $(UNIT_TILE_MASTER) --tiles "FF {1 1}" > $(REPAIR_SELFTEST)/reference.log 2>&1; then \
+	  echo "the repair copy passed constraints without the reference line"; exit 1; fi
+	@grep -q "holds the line .* 0 times, not once" $(REPAIR_SELFTEST)/reference.log \
+	  || { cat $(REPAIR_SELFTEST)/reference.log; echo "the repair copy failed for another cause"; exit 1; }
+	@if $(PYTHON) scripts/repair_sdc.py $(UNIT_SDC) constraints/unit_mean_arrival.tcl $(REPAIR_SELFTEST)/copy.sdc \
+	    --tile-master $(UNIT_TILE_MASTER) --tiles "FF {1 1}" --extra "in:*lane_*=5" > $(REPAIR_SELFTEST)/extra.log 2>&1; then \
+	  echo "the repair copy passed an extra that matches no budget"; exit 1; fi
+	@grep -q "no budget matches in:\*lane_\*" $(REPAIR_SELFTEST)/extra.log \
+	  || { cat $(REPAIR_SELFTEST)/extra.log; echo "the repair copy failed for another cause"; exit 1; }
+	@test ! -e $(REPAIR_SELFTEST)/copy.sdc || { echo "the repair copy was written"; exit 1; }
+	@{ cat $(UNIT_TILE_PIN_SLEWS); printf 'lane_*\t100\t100\n'; } > $(REPAIR_SELFTEST)/slews.tsv
+	@if $(PYTHON) scripts/repair_tile_lib.py $(UNIT_TILE_LIB) $(REPAIR_SELFTEST)/slews.tsv $(REPAIR_SELFTEST)/tile.lib \
+	    > $(REPAIR_SELFTEST)/lib.log 2>&1; then \
+	  echo "the repair's tile view passed a group without pins"; exit 1; fi
+	@grep -q "lane_\* match no input pin" $(REPAIR_SELFTEST)/lib.log \
+	  || { cat $(REPAIR_SELFTEST)/lib.log; echo "the repair's tile view failed for another cause"; exit 1; }
+	@echo "the repair copy and the repair's tile view fail on bad input as expected"
+
 # Tile view of the repair
 $(UNIT_REPAIR_TILE_LIB): $(UNIT_TILE_LIB) $(UNIT_TILE_PIN_SLEWS) scripts/repair_tile_lib.py flow/unit/unit.mk
 	@mkdir -p $(@D)
