@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Tile view for the top's repair with slew limits at its input pins"""
 
+# A pin takes one transition limit for both edges, so each group is held to
+# its worst slew, the larger of its rise and fall.
+
 import argparse
 import fnmatch
 import re

@@ -103,7 +103,9 @@ foreach group $groups {
 
 # Hold the slews to a reference table
 # The reference gives the worst rise and fall of every group in ps, and a
-# group that is missing from either side stops the check.
+# group that is missing from either side stops the check. A group's worst
+# slew, the larger of its rise and fall, is held to the reference's, since
+# a tile pin takes one transition limit for both edges.
 if {$reference ne ""} {
   set bounds [dict create]
   set file [open $reference]
@@ -128,17 +130,16 @@ if {$reference ne ""} {
     lassign $row group count rise rise_pin fall fall_pin
     lassign [dict get $bounds $group] rise_bound fall_bound
     puts $file [join [list $group $rise $rise_bound $fall $fall_bound $rise_pin $fall_pin] \t]
-    foreach edge {rise fall} {
-      set value [set $edge]
-      set bound [set ${edge}_bound]
-      if {$value > $bound} {
-        puts [format "FAIL tile pin slews: %s %s %.1f ps at %s, over the reference %s ps" $group $edge $value \
-          [set ${edge}_pin] $bound]
-        incr failures
-      } else {
-        puts [format "tile pin slews: %-12s %s %6.1f ps, reference %s ps, %+.1f ps" $group $edge $value $bound \
-          [expr {$value - $bound}]]
-      }
+    set edge [expr {$rise >= $fall ? "rise" : "fall"}]
+    set value [set $edge]
+    set bound [expr {max($rise_bound, $fall_bound)}]
+    if {$value > $bound} {
+      puts [format "FAIL tile pin slews: %s worst slew %.1f ps (%s) at %s, over the reference %s ps" $group $value \
+        $edge [set ${edge}_pin] $bound]
+      incr failures
+    } else {
+      puts [format "tile pin slews: %-12s worst %6.1f ps (%s), reference %s ps, %+.1f ps; rise %.1f (%s), fall %.1f (%s)" \
+        $group $value $edge $bound [expr {$value - $bound}] $rise $rise_bound $fall $fall_bound]
     }
   }
   close $file
