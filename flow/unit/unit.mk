@@ -131,13 +131,15 @@ UNIT_SCAN_ORDER_SETTINGS := $(UNIT_SCAN_SETTINGS) SCAN_IN_PORT SCAN_OUT_PORT
 # below the register roots are built to 30 ps, well inside the 80 ps that a
 # tile may spend, since routing and the corners add to it. A delay stage is
 # a small buffer of about 20 ps at SS, and a column may end up to 20 ps
-# off its tiles.
+# off its tiles. Leaf clusters of 30 registers, against 20 before release
+# 3.0, save 0.04 mW of the sustained workload's clock power
+# (runs/unit-repair-1.rst).
 UNIT_TRUNK_BUFFER := BUFx12_ASAP7_75t_L
 UNIT_REGISTER_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 UNIT_REGISTER_ROOT_OFFSET := 2.16
 UNIT_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 UNIT_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
-UNIT_CTS_CLUSTER_SIZE := 20
+UNIT_CTS_CLUSTER_SIZE := 30
 UNIT_CTS_MAX_SKEW := 30
 UNIT_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 UNIT_DELAY_MIN_GAP := 13
@@ -149,8 +151,10 @@ UNIT_CTS_SETTINGS := SLOW_LIBS UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS LAYOUT_DONT_
   UNIT_CTS_CLUSTER_SIZE UNIT_CTS_MAX_SKEW UNIT_DELAY_BUFFER UNIT_DELAY_MIN_GAP UNIT_DELAY_STAGE_LIMIT UNIT_CLOCK_GAP_LIMIT UNIT_CLOCK_GATE_CELL
 
 # Repair after the tree
-# The hold margin is 2 ps under global route's, which closes it.
-UNIT_CTS_SETUP_MARGIN := 45
+# The hold margin is 2 ps under global route's, which closes it. Setup is
+# repaired to 45 ps only at global route, since doing so here on wires
+# estimated from placement upsized more and cost 0.02 mW of sustained power.
+UNIT_CTS_SETUP_MARGIN := 10
 UNIT_CTS_HOLD_MARGIN := 10.5
 UNIT_CTS_REPAIR_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LIBS SDC_SCAN_FREE SLVT_LIMIT_PCT UNIT_SIGNAL_LAYERS UNIT_CLOCK_LAYERS \
   LAYOUT_DONT_USE UNIT_CTS_SETUP_MARGIN UNIT_CTS_HOLD_MARGIN UNIT_CHANNEL_LIMIT
