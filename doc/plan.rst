@@ -936,9 +936,18 @@ to registers take the tiles' margin. Scan hops are repaired to 12.5 ps where
 8.5 ps would do, since the repair cannot give an internal class less than
 another.
 
-Setup is repaired to 45 ps at both stages. With 5 ps, the first new tops
-ended the count collector's sum at +36.8 ps flat, under the 40 ps that the
-top keeps, while the top's own view at global route read +39.0 ps.
+Setup is repaired to 45 ps at global route and to 10 ps after the tree.
+With 5 ps at global route, one new top ended the count collector's sum at
++36.8 ps flat, under the 40 ps that the top keeps, while its own view at
+global route read +39.0 ps. Repairing 45 ps after the tree as well, on
+wires estimated from placement, upsized more and cost 0.02 mW of the
+sustained workload's power.
+
+The leaf clusters of the top's clock tree hold 30 registers. With 20, as in
+release 2.1, the new tree took 1.290 mW of the sustained workload's power
+against release 2.1's 1.230 mW, and the unit's 26.635 mW missed the 26.60
+mW target. With 30 the tree takes 1.241 mW and the unit 26.585 mW
+(``runs/unit-repair-1.rst``).
 
 Scan order
 ~~~~~~~~~~

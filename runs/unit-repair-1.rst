@@ -1,9 +1,9 @@
-unit-repair-1: the new top's hold repair, six layouts
-=====================================================
+unit-repair-1: the new top's hold repair, nine layouts
+======================================================
 
 Release 3.0 lays the top out again on release 2.1's tile, with the register
 block's ``IGNORED`` flag in its RTL. The new top was built from synthesis to
-the final layout six times at the Makefile's thread counts, each time with
+the final layout nine times at the Makefile's thread counts, each time with
 one more change of the repair, and each layout was judged at global route
 (cells, hold buffers by class with ``make hold-buffers-unit``, tile pin
 slews with ``make check-tile-pin-slews-grt``) and then routed, timed flat
@@ -22,7 +22,12 @@ C       hold margins 8.5 and 10.5 ps with the port classes' extras of
 D       internal functional classes held to +10 ps flat too: hold margins
         10.5 and 12.5 ps, new extras
 E       setup margins 45 ps at both stages
-F       the two references ordered by arrival at each check's corner (the
+F       the two references ordered by arrival at each check's corner
+G       F with the port extras derived again from F's own class table
+        (not kept)
+H       F with setup repaired to 10 ps after the tree and 45 ps at global
+        route
+I       H with leaf clock clusters of 30 registers instead of 20 (the
         release's layout)
 ======  ====================================================================
 
@@ -60,23 +65,48 @@ repairs setup to 45 ps, 40 ps plus the 2 to 3 ps that routing took from
 it, and it ended at +97.3 ps. In F the repair copy counts each budget from
 the earlier or the later reference as measured at the check's corner: the
 top's own reference is the earlier at FF by 3.8 ps and at SS by 6.4 ps, so
-input hold and output setup now count from it. F adds 55 hold buffers on
-the probe inputs, whose budget now starts earlier, and keeps every class
-floor:
+input hold and output setup now count from it. F adds 55 hold buffers on the probe inputs, whose budget now starts
+earlier, and keeps every class floor. ``make signoff`` on F
+(``SIGNOFF_FLAGS=--record``, 38 minutes) gave SIGNOFF PASS at both levels,
+but the sustained workload's power was 26.635 mW, over the 26.60 mW
+target:
 
 .. code-block:: text
 
-   hold floors: probe_inputs             flat    20.2 ps, floor  10.0 ps
-   hold floors: register_port_inputs     flat    12.2 ps, floor  10.0 ps
-   hold floors: scan_hops                own     12.5 ps, floor   5.0 ps
-   PASS hold floors: 33 class floors kept
+   workload power: vix_unit sustained: 26.635 mW over 1137.7 ns at clk 1.111 ns
+
+Against release 2.2's 26.704 mW, the hold buffers saved about 0.23 mW, but
+the new tree's clock power rose from 1.230 to 1.290 mW and the rest of the
+top's logic by about 0.09 mW. Three changes were then tried, each timed by
+sign-off's power check alone on the sustained workload:
+
+======  =============  ===========  =============  =====================
+Layout  Power (mW)     Clock (mW)   Cells, global  Flat hold, top
+                                    route          paths (FF)
+======  =============  ===========  =============  =====================
+F       26.635         1.290        22,456         +12.2 ps
+G       26.641         --           22,415         +9.5 ps
+H       26.615         1.281        22,022         --
+I       26.585         1.241        22,146         +11.5 ps
+======  =============  ===========  =============  =====================
+
+G took the probe inputs' extra away, as F's own changes suggested. It left
+57 fewer hold buffers but no less power, and +9.5 ps of flat hold on the
+top's paths, whose class was not traced, so its margins were not kept. H
+repaired setup to 45 ps only at global route, on global route's wires, and
+upsized less after the tree. I built
+the leaf clusters below the register roots to 30 registers, which cut the
+tree's leaf buffers and 0.04 mW of clock power. I keeps every class floor
+(``make check-hold-floors``), +104.7 ps of setup and +10.7 ps of hold in
+sign-off's own timing, +102.6 ps and +11.5 ps flat on the top's paths, 262
+hold buffers and 22,146 cells at global route, flat skew 57.7 ps at SS
+(release 2.1: 53.9 ps) and clock slew 49.8 ps, and is the release's layout.
 
 Every layout routed with no violation, and every flat view, mode and
-corner passed. The tile pin slews at global route stayed 17 to 62 ps under
-release 2.1's on the same estimate in every layout, and F's routed top
-gives 174.4 ps at ``load_a_*`` against release 2.1's 195.5 ps.
+corner that ran passed. The tile pin slews at global route stayed within
+release 2.1's on the same estimate in every layout that was checked.
 
-F was built in a folder of its own while D's layout was in the main one,
-and make rebuilt it there from synthesis. Its final DEF equals the one that
-the main build then made. Not judged here: the whole sign-off, power, the
-flush and the four-state runs, which ``make signoff`` runs on F.
+F to I were built in a folder of their own, and make rebuilt F there from
+synthesis. The final DEFs of F and I equal those that the main build then
+made. Not judged here: G's and H's own sign-off timing, and the whole
+sign-off of I, which ``make signoff`` runs.
