@@ -873,20 +873,21 @@ Mean ``clk`` arrival (ps)              SS           TT           FF
 =====================================  ===========  ===========  ===========
 Release 2.1, routed, whole unit        331.9        240.5        190.2
 Release 2.1, routed, top's registers   344.3        252.3        201.5
-Release 3.0, repair stages, unit       355.2        --           205.4
-Release 3.0, repair stages, top        346.0        --           204.6
-Release 3.0, routed, whole unit        324.4        236.8        187.2
-Release 3.0, routed, top's registers   320.7        236.8        189.3
+Release 3.0, repair stages, unit       355.8        --           205.7
+Release 3.0, repair stages, top        350.4        --           207.3
+Release 3.0, routed, whole unit        327.5        239.1        189.0
+Release 3.0, routed, top's registers   329.3        243.1        194.4
 =====================================  ===========  ===========  ===========
 
 The routed figures come from flat timing and the stage figures from the
-repair logs of the release's layout (``runs/unit-repair-1.rst``; release
-2.1's from ``unit-hold-margin-1`` and its rebuild). The new tree puts the
-tiles' registers within 4 ps of the top's at every corner. The repair
-stages time the clocks before any wire is routed, and their two references
-differ by 3.8 ps at FF and 6.4 ps at SS, the top's own being the earlier at
-both. The rest of the offset between the repair's references and flat
-timing's is measured in each class's change below.
+global route log of the release's layout (``runs/unit-repair-1.rst``,
+layout I; release 2.1's from ``unit-hold-margin-1`` and its rebuild). The
+new tree puts the whole unit's mean within 6 ps of the top's own at every
+corner, against 11 to 12 ps on release 2.1. The repair stages time the
+clocks before any wire is routed. On the release's layout their two
+references lie 0.3 ps apart at FF and 7.7 ps apart at SS, the top's own
+being the earlier at both. The rest of the offset between the repair's
+references and flat timing's is measured in each class's change below.
 
 Hold margins by class
 ~~~~~~~~~~~~~~~~~~~~~
