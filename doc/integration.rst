@@ -131,6 +131,31 @@ in every pin shape and in the outline and origin (``make check-pins``,
   1.1: 1,516 and 1,485), but the flops on every chain and their order are
   new. Regenerate your test patterns.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 (``release-7``) is a new base of the top on release 2.1's tile.
+``STATUS`` bit 3, ``IGNORED``, behaves exactly as in release 2.2, and your
+driver needs no change from release 2.2's. The register map, the other
+registers, the pins, pin order, outline, rows, bumps and grid are release
+2.1's. What changes for you:
+
+- Every mask of the top, since it was placed, clocked, repaired and routed
+  again. The tile's GDS and all eight instances are release 2.1's.
+- Every view of the top: GDS, netlists, SPEF, Liberty and SDC, which ``make
+  views`` builds into ``build/views/vix_unit/``. Use them in place of
+  release 2.1's or 2.2's, whose netlists fail LVS against release 3.0's
+  GDS. The tile's views are release 2.1's. The LEF abstract, pins and
+  outline equal release 1.0's.
+- The top's scan chains are ordered by clock-tree leaf
+  (``build/vix_unit/scan_chains_ordered.tsv``). Their ports are release
+  2.1's, and they hold 1,546, 1,547 and 139 flops, chain 34 one more than
+  before for the flag's register. The order within each chain is new, so
+  regenerate your test patterns.
+- All 928 of the top's spares are free again
+  (``doc/handoff/vix_unit_spares.tsv``), and the top's base digest is
+  renewed (``doc/handoff/vix_unit_base.tsv``).
+
 Release 2.2
 ~~~~~~~~~~~
 

@@ -1,6 +1,81 @@
 fumarole-vix release notes
 ==========================
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base of the top on release 2.1's tile. ``STATUS`` bit
+3, ``IGNORED``, which release 2.2 made in metal alone, is now ordinary logic
+in the register block, and the top is laid out again with its hold repair
+planned by path class. The function is release 2.2's, the grade, die, pins,
+floorplan and grid are release 2.1's, and the tile, its eight instances, its
+views, spare table and base digest are release 2.1's.
+
+==========================  ==================================================
+Item                        Change
+==========================  ==================================================
+Register block              ``ignored_q`` holds the flag true, cleared by the
+                            block's synchronous clear and an accepted start,
+                            set by an acknowledged start write, read as
+                            ``STATUS`` bit 3 while the core is alive
+Bench                       Release 2.2's patched bench is the locked bench,
+                            with the run ``test=ignored``
+Proofs                      The flag's k-induction proof on ``ignored_q``
+                            (``make ignored-flag-proof``), and sequential
+                            equivalence with release 2.2's patched block, the
+                            flag's register paired inverted (``make
+                            register-equivalence``)
+Top repair                  Port budgets counted from two references in a
+                            repair copy of the constraints; hold margins by
+                            path class (``flow/unit/hold_margins.tsv``);
+                            setup repaired to 45 ps
+Scan                        The top's chains ordered by clock-tree leaf after
+                            the tree, in ``scan_chains_ordered.tsv``
+Tile pins                   The repair holds each tile pin group to release
+                            2.1's slew, checked at global route and on the
+                            routed top
+Hand-off                    The top's views, spare table and base digest are
+                            renewed; the tile's are release 2.1's
+Masks                       Every mask of the top changes; the tile's GDS is
+                            release 2.1's
+ECO 2                       Its patches, stages and sign-off configuration
+                            left the build; release 2.2 builds from 9731733
+==========================  ==================================================
+
+From a clean checkout, ``make signoff SIGNOFF_FLAGS=--release`` builds both
+levels from the RTL, checks that the rebuilt tile matches release 2.1's
+digest, lays out the new top, runs every project check and signs off both
+configurations with the release bars. Release 2.2 builds the same way from
+commit 9731733, and release 2.1 from commit 47b0acf.
+
+Known limitations of release 3.0
+--------------------------------
+
+* The hold margins of the port classes rest on one layout of the new flow
+  and on the trial of ``unit-hold-margin-1``. Release 2.1's port changes are
+  left out, because its repair chose its port references before any wire
+  was estimated. The probe inputs keep the least margin over their flat
+  floor (``runs/unit-repair-1.rst``).
+* The repair stages choose the port references on wires estimated from
+  placement, and the stage view of ``make hold-classes-unit`` reads the
+  probe inputs up to 7 ps off the repair's own figure, so the derived
+  changes carry that error.
+* Scan hops are repaired to the internal margin of 12.5 ps where 8.5 ps
+  would do, since the repair takes one margin.
+* Equivalence of the register block covers its registers as the tool pairs
+  them, and its report names 64 pairs. The register block's bench no longer
+  has a self-test with bad flag blocks; the flag's proof and its self-test,
+  the equivalence's self-test and the flag's mutants cover that ground.
+* Release 2.1's limitations on the tile still hold: its hold at FF of
+  +7.4 ps in sign-off and +7.5 ps flat, the frontier endpoints that no
+  spare gate can serve, and its slew allowance, which steers repair only.
+  The top's charges now lie under it. Release 2.0's limitations on the
+  surviving mutants and ``CYCLES`` still hold.
+* The trial change in metal on the new top covers functional mode in
+  equivalence, and the changed netlist's scan chains were not flushed
+  (``runs/metal-trial-3.rst``).
+
+
 Release 2.2
 -----------
 

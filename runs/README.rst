@@ -677,6 +677,12 @@ run timed. Each run has a record beside this file.
    * - ``tile-pin-slews-grt-1``
      - top
      - tile pin slews on the global route checkpoint against release 2.1's extracted slews: the estimate reads -39.2 to +34.4 ps off by group, so the check fails on release 2.1's own checkpoint (listed miss); the trial's routed top gives ``test_mode`` 343.5 ps at the tile pins
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - ``register-equivalence-1``
      - register block
      - the head's block, IGNORED held true, proved sequentially equivalent to release 2.2's patched block with every register paired and ``ignored_q`` paired inverted with ``ignored_n_q``; the self-test fails on a block without the set term
@@ -694,4 +700,22 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+     - --
+   * - ``unit-repair-1``
+     - top
+     - nine builds of the new top's repair: two port references, hold margins by class, scan order, setup repaired to 45 ps at global route and leaf clock clusters of 30; layout I keeps every hold class floor with 262 hold buffers and 22,146 cells, and 26.585 mW sustained
+     - +104.7 (sign-off), +102.6 (flat, top)
+     - 0
+     - +10.7 (sign-off), +11.5 (flat, top)
+     - 0
+     - 0
+     - 3,098.0 (top without tiles)
+   * - ``metal-trial-3``
+     - top
+     - the neutral trial change in metal on release 3.0's top: start equal to the committed digest, 3 nets routed anew, no other net moved; frozen, equivalence, placement, routing, DRC, LVS and flat timing pass
+     - +103.8 (unchanged)
+     - 0
+     - +11.5 (unchanged)
+     - 0
+     - 0
      - --

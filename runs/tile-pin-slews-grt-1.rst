@@ -115,3 +115,16 @@ repaired to release 2.1's slews.
 
 Not checked: the stage after the tree, and the estimate at the other
 corners.
+
+Reference on the same estimate
+------------------------------
+
+After this run the check's reference became release 2.1's own figures on
+global route's estimate, the calibration column above, in
+``constraints/tile_pin_slews_release_2.1_grt.tsv``, and the extracted
+figures bound the routed top alone (``make check-tile-pin-slews-routed``).
+Both compare a group's worst slew, the larger of rise and fall, since the
+repair's tile view gives each pin one transition limit. Release 3.0's top
+passes both (``unit-repair-1``, ``release3-signoff-1``). The self-test now
+bounds ``store_ready`` at 1 ps, since the new top's group lies under the
+lowered reference too.

@@ -5,11 +5,12 @@ processor. It intersects two sorted lists of 32-bit column indices: the top
 level, `vix_unit`, splits the merged order into eight equal segments by co-rank
 binary search over a probe port, and eight identical lane tiles, `vix_tile`,
 each retire eight merged positions a cycle and write a 64-bit record for every
-equal pair. It is built in ASAP7 with no macros, and its RTL is frozen. The
-head builds the 900 MHz grade (`clk` at 1.111 ns) with spare cells in both
-levels, which is release 2.1, and then makes ECO 2 on its routed top in the
-metal and via layers alone, which is release 2.2. Release 2.0 is the same
-grade without spares, and releases 1.0 and 1.1 are the 800 MHz grade.
+equal pair. It is built in ASAP7 with no macros. The head builds release 3.0: the
+900 MHz grade (`clk` at 1.111 ns) on release 2.1's tile, with the `STATUS`
+flag `IGNORED` of release 2.2 written into the register block and the top
+laid out again with its hold repair planned by path class. Releases 2.2,
+2.1 and 2.0 are the same grade, and releases 1.0 and 1.1 are the 800 MHz
+grade.
 
 ![Routed unit: eight tiles in two rows along the spine](doc/images/vix_unit_route.png)
 
@@ -22,9 +23,63 @@ a clean checkout of its own commit. Commit 4524f6b was release 2.0's first
 candidate, which ended SIGNOFF OPEN on the bench's clock start. Release 2.1,
 which adds spare cells to both levels, is commit 47b0acf (run `release-5`).
 Release 2.2, which adds the `STATUS` flag `IGNORED` as ECO 2 in metal alone,
-is commit 9731733 (run `release-6`).
+is commit 9731733 (run `release-6`). Release 3.0 is commit RELEASE30 (run
+`release-7`).
+
+## Release 3.0, a new top with the flag in its RTL
+
+Release 3.0 makes `STATUS` bit 3, `IGNORED`, ordinary logic in the register
+block (`ignored_q`, held true), with the function of release 2.2, and lays
+the top out again on release 2.1's tile, which make rebuilds from its RTL and
+checks against release 2.1's digest. The floorplan, grid, pins and spare
+plan are release 2.1's. The top's placement, clock tree, scan order, repair,
+routing and fill are new, and every mask of the top changes.
+
+The top's hold repair is planned at its cause (`doc/plan.rst`). The repair
+stages read a copy of the constraints that counts each `clk` port budget
+from the earlier or the later of two references, the mean arrival over the
+whole unit as flat timing counts it and the top's own as sign-off counts it.
+Each path class gets the hold margin of its floor plus its measured change
+from global route to the view that judges it (`flow/unit/hold_margins.tsv`),
+and the scan chains are ordered by clock-tree leaf after the tree. The
+repair holds every tile pin group to release 2.1's slew, and the leaf clock
+clusters hold 30 registers, which saves 0.04 mW of clock power.
+
+`unit-repair-1` built the top nine times to reach this layout (I), and
+`release3-signoff-1` signed both levels off whole with `--record`.
+`release-7` is `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout, which gave SIGNOFF PASS at both levels.
+
+| Target | Specification | Measured, release 3.0 | Run | State |
+|---|---|---|---|---|
+| Function | release 2.2's, `IGNORED` in RTL | locked bench 12 of 12 runs in both simulators, reset spread 72 of 72, four-state 4 of 4; the flag's proof; equivalence with release 2.2's block, the flag paired inverted | `bench-5`, `register-equivalence-1`, `release3-signoff-1` | met |
+| Mutants, coverage | the unit's bars | 30 of 30, 16 of 20 (survivors 96, 103, 107, 109 as before); 99.6% of lines, 99.5% of branches | `release3-signoff-1` | met |
+| Placed cells, top | at most 24,000 | 22,146 (release 2.1: 26,516) | `unit-repair-1`, `release3-signoff-1` | met |
+| Hold buffers at global route | at most 1,400, by class | 262: 160 probe inputs, 43 tiles to registers, 36 scan hops, 11 `scan_in`, 8 register port, 4 `scan_en` (release 2.1: 4,488) | `unit-repair-1` | met |
+| Unit sustained power | at most 26.60 mW | 26.585 mW (release 2.1: 26.704) | `release3-signoff-1` | met |
+| Flat hold at FF, top's functional paths | at least +10 ps | +14.1 ps (register port inputs; release 2.1: +3.6) | `unit-repair-1` | met |
+| Flat hold at FF, scan hops; tiles' own | at least +5 ps; not below +7.5 ps | +11.5 ps; +7.5 ps | `unit-repair-1` | met |
+| Top's own hold, both modes | at least +5 ps | +10.7 ps (release 2.1: +15.2) | `release3-signoff-1` | SIGNOFF PASS |
+| Top's own and flat setup, both modes | at least +40 ps | +104.7 ps own, +102.6 ps flat on the top's paths (release 2.1: +53.1, +41.9) | `release3-signoff-1`, `unit-repair-1` | SIGNOFF PASS |
+| Tile pin slews | no group worse than release 2.1's | every group under release 2.1's, at global route and routed | `release3-signoff-1` | met |
+| Tile sign-off on the new charges | setup at least +25 ps | TILESETUP (release 2.1: +44.1) | `release3-signoff-1` | SIGNOFF PASS |
+| Skew, clock slew | within 80 ps in a tile and 100 ps across the unit; 60 ps | 12.6 ps, 57.7 ps (flat, SS); 49.8 ps | `release3-signoff-1` | met |
+| SLVT share | at most 25% | top 7.9%, tile 3.0% | `unit-repair-1` | met |
+| Outline and pins | release 1.0's | LEF equal | `release3-signoff-1` | met |
+| Scan, four-state | 35 chains flushed, no control output unknown after reset | flush passes on the ordered chains; 3 of 3 on the netlists | `release3-signoff-1` | met |
+| Virus power | as measured | VIRUSPOWER mW | `release3-signoff-1` | met |
+| IR drop | top 1.6% at virus power; 3% at 1.25 times in every tile instance | IRTOP; IRTILE | `release3-signoff-1` | SIGNOFF PASS, met |
+| Throughput, latency | 64 positions a cycle at peak, 3 cycles to a match | 64, 3; 43.7 positions a cycle over the sustained job | `release3-signoff-1` | met |
+| Spares | 58 clusters at the plan's points, all free, checked at every stage; a trial change in metal | 928 free; the trial passes frozen, equivalence, DRC, LVS and flat timing | `release3-signoff-1`, `metal-trial-3` | met |
+| Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | PASS at both, with the release bars | `release3-signoff-1`, `release-7` | met |
+
+Nothing is open in `signoff/pending`. Release 2.2's open item, the endpoint
+comparison of its change in metal, stays with release 2.2 below.
 
 ## Release 2.2, a dropped-start flag in metal alone
+
+Release 2.2 builds from commit 9731733, which holds the patches, stages and
+tables named below. They left the head's build with release 3.0.
 
 Release 2.2 adds `STATUS` bit 3, `IGNORED`, which records a start that was
 written while a job was busy and so was acknowledged and ignored
@@ -272,8 +327,8 @@ the layouts of commit cb8e660, which later commits left unchanged.
 ## Building releases
 
 Each release builds from its own commit, checked out into a clean worktree
-with an empty `build/`. The head builds the 900 MHz grade, so releases 1.0
-and 1.1 are built only from their own commits.
+with an empty `build/`. The head builds release 3.0, so every earlier
+release is built only from its own commit.
 
 | Release | Commit | Command | What it builds and signs off |
 |---|---|---|---|
@@ -282,6 +337,7 @@ and 1.1 are built only from their own commits.
 | 2.0 | d1da0b7 | `make signoff SIGNOFF_FLAGS=--release` | both levels of the 900 MHz grade from the RTL, every check, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-4`) |
 | 2.1 | 47b0acf | `make signoff SIGNOFF_FLAGS=--release` | release 2.0's grade with the spare cells of both levels from the RTL, every check, the comparison with the committed base digests, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-5`) |
 | 2.2 | 9731733 | `make signoff SIGNOFF_FLAGS=--release` | release 2.1 as above, then ECO 2 in metal on the rebuilt routed top, its checks, hand-off and the whole sign-off of `vix_unit_900_eco2` (`release-6`) |
+| 3.0 | RELEASE30 | `make signoff SIGNOFF_FLAGS=--release` | release 2.1's tile from the RTL against its digest, the new top with `IGNORED` in its RTL, every check, the hold classes and their floors, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-7`) |
 
 `doc/release_notes.rst` gives the commands that build each release's layouts
 and views alone.
@@ -295,12 +351,13 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter and of the surviving mutants, the bench's `CYCLES` self-test, the patched top's lock, design, bench and mutant checks for ECO 2 with the patched bench's self-test, the proof of ECO 2's `IGNORED` flag and its self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the pin comparison's self-test on an older abstract, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the top's spare stage self-test |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter, of the surviving mutants and of the `IGNORED` flag with their self-tests, the bench's `CYCLES` self-test, the register block's equivalence with release 2.2's and its self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the pin comparison's self-test on an older abstract, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the self-tests of the top's spare stage and repair inputs |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
 | `make cycles-proof`, `make cycles-proof-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
-| `make eco2-flag-proof`, `make eco2-flag-proof-selftest` | The k-induction proof of ECO 2's `IGNORED` flag on the patched register block (set, clears, hold through reads and the `STATUS` read), with a cover of each rule from a register reset, and a copy without the clear on an accepted start that must fail |
+| `make ignored-flag-proof`, `make ignored-flag-proof-selftest` | The k-induction proof of the register block's `IGNORED` flag (set, clears, hold through reads and the `STATUS` read), and a copy without the clear on an accepted start that must fail |
+| `make register-equivalence`, `make register-equivalence-selftest` | Sequential equivalence of the register block with release 2.2's patched one, written from commit 9731733, the flag's register paired inverted, and a block without the flag's set term that must fail (`runs/register-equivalence-1.rst`) |
 | `make mutant-proofs`, `make mutant-proofs-selftest` | Proofs that surviving mutants 103, 107 and 109 change no port value that the interface fixes, each with a cover of the state in which the mutant differs, and patched copies on which each proof must fail |
 | `make bench-cycles-selftest` | Shows the bench's `CYCLES` check failing on counts one low and one high, and the reference model agreeing with a traced run and rejecting a wrong count |
 | `make bench-clock-selftest` | Shows the bench's check that every `clk` edge lies on the bench's own edge arithmetic failing on a copy with the clock start of release 1.1 |
@@ -319,8 +376,10 @@ ASAP7 platform.
 | `make scan-order-selftest` | Shows the top's scan order stage refusing a chain list with two flops swapped and spare pairs that cannot stand 60 flops from the chain ends, and the routed chain check passing the ordered layout with `scan_chains_ordered.tsv` and failing it with the stitched `scan_chains.tsv` |
 | `make hold-classes-unit`, `make hold-classes-unit-selftest` | The worst hold slack at FF of each path class in `flow/unit/hold_classes.tsv`, in the stage view (a global route checkpoint against the repair's constraints), the top's own view (the routed top on its sign-off run's `FF.spef`) and flat timing, both modes, into `build/vix_unit/hold_classes/classes.tsv`; `CLASSES_UNIT_BUILD`, `CLASSES_SIGNOFF_RUN`, `CLASSES_STAGE_SDC` and `CLASSES_OUT` choose the layout and the folder, and the self-test shows it failing on a class without ends or paths (`runs/hold-classes-1.rst`) |
 | `make hold-margins-unit` | Each path class's hold margin, its floor plus the largest change from the stage view to the view that judges it, from the class tables that `HOLD_MARGIN_LAYOUTS` names, into the committed `flow/unit/hold_margins.tsv` |
-| `make check-tile-pin-slews-grt`, `make check-tile-pin-slews-grt-selftest` | The worst input slew of each group at the tile pins of the top's global route checkpoint (`SLEWS_GRT_ODB`), at SS on global route's wires, held to release 2.1's extracted slews in `constraints/tile_pin_slews_release_2.1.tsv`; the self-test lowers `store_ready` by 20 ps in the reference and must fail. It fails on release 2.1's own checkpoint (`runs/tile-pin-slews-grt-1.rst`) |
-| `make unit-mean-sdc` | A copy of the top's functional constraints whose `clk` port budgets count from the register nearest the mean clock arrival over the whole unit, the tiles' registers included, as flat timing counts them; naming it in `UNIT_REPAIR_SDC` makes both repair stages read it, for trials (`runs/unit-hold-margin-1.rst`) |
+| `make check-tile-pin-slews-grt`, `make check-tile-pin-slews-grt-selftest` | The worst input slew of each group at the tile pins of the top's global route checkpoint (`SLEWS_GRT_ODB`), at SS on global route's wires, held to release 2.1's on the same estimate (`constraints/tile_pin_slews_release_2.1_grt.tsv`); the self-test bounds `store_ready` at 1 ps and must fail (`runs/tile-pin-slews-grt-1.rst`) |
+| `make check-tile-pin-slews-routed` | The same groups on the routed top's own extraction, held to release 2.1's extracted slews (`constraints/tile_pin_slews_release_2.1.tsv`) |
+| `make check-hold-floors`, `make check-hold-floors-selftest` | Every path class of `flow/unit/hold_classes.tsv` against its floor in each view that judges it, from the class table that `make hold-classes-unit` wrote; the self-test raises one floor to 100 ps and must fail |
+| `make unit-mean-sdc` | The repair copy of the top's functional constraints that both repair stages read: input hold and output setup count from the earlier, input setup and output hold from the later of two registers, the one nearest the mean `clk` arrival over the whole unit and the one nearest the top's own mean, and the port classes above the repair's margin carry `UNIT_PORT_HOLD_EXTRAS`; `make repair-inputs-selftest` shows it failing on constraints without the reference line and on an extra that matches no budget, and the repair's tile view on a group without pins |
 | `make check-pins` | The outline, origin, pins and pin order of both levels' abstracts compared with release 1.0's, logged in `build/pins/`; `PINS_HEAD_BUILD` reads the head's views from another build folder instead of building them here; `make check-pins-selftest` shows it failing on `clk` moved by one M5 track, and `make check-pins-stamp-selftest` shows that a tile abstract older than its layout fails when the views' stamp holds another sum of the layout and passes on the layout's own sum |
 | `make tile-pin-slews`, `make tile-pin-slews-selftest` | The worst input slew at SS, rise and fall, at the pins of the eight tile instances of the routed unit for each port group, into `build/slews/tile_slews_900.tcl`, on the top's own extraction in `build/slews/vix_unit_SS.spef`, which is made from `build/vix_unit/final.def` as sign-off makes its own; it is made again whenever the routed unit changes, `SLEWS_UNIT_BUILD` and `SLEWS_TILE_LIB` choose the layouts, and the self-test shows it failing on a group that matches no input pin |
 | `make slews-extraction-selftest` | Shows the extraction for the slews and charges failing on the placed tile, which has no wires, and on a metal layer given a cut's resistance |
@@ -332,15 +391,12 @@ ASAP7 platform.
 | `make workload-power` | Power of the virus and sustained workloads at both levels by the sign-off power check at the grade's `clk` period, with each run's activity, into `build/power/workload_power.tsv`; `make workload-power-selftest` shows it failing on a bad report and on limits at another period |
 | `make check-spares` | The spare check of each level after every stage from the spares stage on: spares by kind, threshold and clock domain, whole clusters, spare area, utilization with and without them, the farthest row site from a whole cluster in each region, and every spare held to the spares stage's record in `build/LEVEL/spares.tsv`; each checkpoint leaves `build/LEVEL/spares_STAGE.passed` and its log; `make check-spares-selftest` shows it failing on a case with one cluster removed, with one spare flop moved and with a spare flop's scan enable behind an inverter |
 | `make check-spares-trial` | Writes the spare plans' clusters into copies of both levels' placements and checks them, in `build/spares/trial/`; `SPARES_TRIAL_TILE_PLAN` and `SPARES_TRIAL_UNIT_PLAN` choose other plans |
-| `make spare-tables`, `make check-spare-tables` | The table of every spare cell of each level, from its final layout, into `doc/handoff/`, and a check that the committed tables are current |
-| `make base-digests`, `make check-base-digests` | The digest of each level's base layers, from its final layout, into `doc/handoff/`, and the comparison of both final layouts with the committed digests; `make base-digest-selftest` shows the comparison failing on one filler moved and on one removed |
+| `make spare-tables`, `make check-spare-tables` | The table of every spare cell of the top, from its final layout, into `doc/handoff/`, and a check that both levels' committed tables are current; the tile's is release 2.1's |
+| `make spare-images`, `make spare-image` | Pictures of the placed tile and of the placed and routed top with every spare cluster marked and labelled, in `build/spares/`, and their copies in `doc/images/` |
+| `make base-digests`, `make check-base-digests` | The digest of the top's base layers, from its final layout, into `doc/handoff/` (the tile's is release 2.1's), and the comparison of both final layouts with the committed digests; `make base-digest-selftest` shows the comparison failing on one filler moved and on one removed |
 | `make metal-tile`, `make metal-unit` | A change in metal alone on a copy of the routed level in `build/metal/`, as `eco/README.rst` describes: the start compared with the committed base digest, the edit of `METAL_CHANGE` (the trial by default), the route of the changed nets with every other net held, the merge, the moved-net check, the slack of the changed pins, flat timing and sign-off's frozen, equivalence and layout checks; `make metal-places-selftest metal-nets-selftest` show the edit failing on a moved spare and the wiring comparison on a changed net that kept its wires and on a moved supply shape |
-| `make eco2` | ECO 2 on the routed top, as `eco/README.rst` describes: the patched copy and its synthesis, the change in metal, the wiring comparison, the new pins' slack, flat timing, the endpoint comparison, the net list check, the patched bench and its self-test, the flag's proof, the hand-off (`make eco2-handoff`), the whole sign-off of `signoff/vix_unit_900_eco2.toml` and the other targets on the changed top (`make eco2-checks`) |
-| `make eco2-bench`, `make eco2-bench-selftest` | The patched bench's runs on the patched RTL in the simulator, and the patched bench failing on the flag alone for a register block without the set term and for one that flags a held-back start |
-| `make eco2-handoff` | The changed top's views (`make eco2-views`, read back, pins against release 1.0's, netlists against release 2.1's), the layer comparison with release 2.1's stream (`make eco2-layers`) and its self-test on a moved cell, the spare check of the changed top with used and free spares, the currency of release 2.2's tables and the spare pictures |
-| `make eco2-checks` | Release 2.1's other targets on the changed top: scan flush, four-state runs with the patched bench, skew and clock slew against release 2.1's, the base digest, sustained power and the static drop of every tile instance from ECO 2's sign-off run |
 | `make metal-endpoints-unit`, `make metal-endpoints-selftest` | Every endpoint's setup and hold before and after a change in metal, in both modes, with those that a changed net reaches apart; the self-test shows the comparison failing on one endpoint moved by 2 ps |
-| `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, the hand-off views, reports and workload power, then `make eco2`; `SIGNOFF_FLAGS=--record` or `--release` is passed to every whole run |
+| `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, the hold classes and their floors, the hand-off views, reports, workload power and the hold buffer count; `SIGNOFF_FLAGS=--record` or `--release` is passed to every whole run |
 | `signoff run signoff/vix_tile_900.toml` | Sign-off of the tile, then `signoff/vix_unit_900.toml` for the top |
 
 Build results go to `build/`. The test command is `make ci`.
