@@ -99,20 +99,20 @@ vix_unit_900,bench_virus_pattern,2
 vix_unit_900,bench_virus_start_ns,973.792
 vix_unit_900,bench_virus_store_busy_percent,100
 vix_unit_900,bench_virus_window_cycles,1276
-vix_unit_900,cell_area_um2,3108.32
+vix_unit_900,cell_area_um2,3097.97
 vix_unit_900,core_area_um2,45787.6
 vix_unit_900,die_area_um2,45787.6
 vix_unit_900,excepted_endpoints,954
 vix_unit_900,exceptions,16
-vix_unit_900,hold_slack_ns,0.010668
+vix_unit_900,hold_slack_ns,0.010729
 vix_unit_900,max_delays_ns,16.111
 vix_unit_900,period_ns,1.111
 vix_unit_900,positions_per_cycle_per_width,8
-vix_unit_900,power_mw,38.942
-vix_unit_900,setup_slack_ns,0.111507
+vix_unit_900,power_mw,38.8697
+vix_unit_900,setup_slack_ns,0.104687
 vix_unit_900,synth_cells,15021
 vix_unit_900,timed_endpoints,22248
-vix_unit_900,wire_length_um,468639
+vix_unit_900,wire_length_um,466202
 vix_unit_900_eco2,bench_cycles,2334
 vix_unit_900_eco2,bench_first_ready_lane7_cycles,48
 vix_unit_900_eco2,bench_job_cycles,2249

@@ -8,11 +8,13 @@ here again after a layout run that changes them.
 
 ``vix_tile_spares.png`` shows the tile's placement, as the placement
 pictures do, with every spare cluster marked in yellow and named above its
-row. ``make spare-image`` draws it and the top's ``vix_unit_spares.png``
-(``flow/common/spare_image.tcl``) and copies both here. ``IMAGE_USED`` can
-name a file of used spares, one a line, which the top's picture then draws
-in red. The committed tile picture was made from release 2.1's tile, which a
-change in metal leaves as it is, and no top picture is committed yet.
+row. ``make spare-image`` draws it, the top's placement
+``vix_unit_spares.png`` and the top's routed layout
+``vix_unit_spares_route.png`` (``flow/common/spare_image.tcl``), and copies
+them here. A cluster near a side of the die is named from its edge on that
+side. ``IMAGE_USED`` can name a file of used spares, one a line, which the
+top's pictures then draw in red. The tile's picture is release 2.1's tile,
+and the top's are release 3.0's, with every spare free.
 
 The IR pictures are static drop maps at 1.25 times power-virus power. Each
 title names the level or tile instance, the rail and the load, gives the worst
