@@ -719,3 +719,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - --
+   * - ``release3-signoff-1``
+     - tile and top
+     - make signoff SIGNOFF_FLAGS=--record on release 3.0's layouts, 30 minutes, exit 0: SIGNOFF PASS of ``vix_tile_900`` and ``vix_unit_900``, every project check passed, 26.585 mW sustained
+     - +48.1 (tile), +104.7 (top)
+     - 0
+     - +7.4 (tile), +10.7 (top)
+     - 0
+     - 0
+     - 2,101 (tile), 3,098 (top without tiles)
