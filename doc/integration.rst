@@ -12,11 +12,12 @@ and how the block is built is in the plan (``doc/plan.rst``).
 Every figure here names the run that made it. Runs named like
 ``signoff-closure-1`` have a record in ``runs/``. Figures taken from "the
 routed top of release 1.0" come from the final layouts that
-``signoff-closure-1`` signed off. Releases 2.0 and 2.1 keep those pins, outlines and
+``signoff-closure-1`` signed off. Releases 2.0 to 3.0 keep those pins, outlines and
 bumps, so the figures of its pins and grid still hold; its own layouts,
 which ``make tile`` and ``make unit`` write to ``build/vix_tile/`` and
 ``build/vix_unit/``, give the cell counts, power and drop. Those of release
-2.1 are from ``grade-signoff-3``.
+2.1 are from ``grade-signoff-3``, and those of release 3.0 from
+``release3-signoff-1``.
 
 The block
 ---------
@@ -34,7 +35,7 @@ Rows                        492 rows of 0.054 x 0.270 um sites, the first at    
 Origin grid                 x on a multiple of 1.728 um, y on a multiple of      Derived below
                             2.160 um
 Orientations                R0 and MX                                            Derived below
-Placed cells                26,516 in the top and 8 x 13,227 in the tiles,       ``grade-signoff-3``
+Placed cells                22,146 in the top and 8 x 13,227 in the tiles,       ``release3-signoff-1``
                             without fill
 ==========================  ===================================================  =====================
 
@@ -519,18 +520,19 @@ grid by ``scripts/power_sources.py``.
 =====================================  ===========================  ====================================
 Figure                                 Value                        Run
 =====================================  ===========================  ====================================
-Supply at the power corner (TT)        0.70 V                       ``grade-signoff-3``
-Power at virus activity                38.93 mW, of which           ``grade-signoff-3``
+Supply at the power corner (TT)        0.70 V                       ``release3-signoff-1``
+Power at virus activity                38.87 mW, of which           ``release3-signoff-1``
                                        8 x 4.150 mW in the tiles
-Current at virus activity              55.6 mA on each rail         Derived from the two rows above
-Current at 1.25 times virus power      69.5 mA on each rail         Derived
-Power of the sustained workload        26.70 mW, of which           ``grade-signoff-3``
+Current at virus activity              55.5 mA on each rail         Derived from the two rows above
+Current at 1.25 times virus power      69.4 mA on each rail         Derived
+Power of the sustained workload        26.59 mW, of which           ``release3-signoff-1``
                                        8 x 2.820 mW in the tiles
-Current of the sustained workload      38.1 mA on each rail         Derived
+Current of the sustained workload      38.0 mA on each rail         Derived
 =====================================  ===========================  ====================================
 
-These figures are release 2.1's, at 1.111 ns. Release 2.0 drew 38.48 and
-26.05 mW (``release-4``), and release 1.0 drew 33.73 mW
+These figures are release 3.0's, at 1.111 ns. Release 2.1 drew 38.93 and
+26.70 mW (``grade-signoff-3``), release 2.0 38.48 and 26.05 mW
+(``release-4``), and release 1.0 drew 33.73 mW
 under the virus and 22.16 mW under the sustained workload at 1.25 ns
 (``signoff-closure-1``, ``workload-power-3``). ``make workload-power``
 measures both workloads at the grade's ``clk`` period. It writes each run's
@@ -549,8 +551,8 @@ top. Scaled to 1.25 times virus power, the unit takes the following share.
 =====  ===============================  ================================  ===================  ======================================
 Rail   Worst tile instance              Worst of top plus worst of tile   Left to you          Run
 =====  ===============================  ================================  ===================  ======================================
-VDD    0.944% (6.61 mV, ``u_tile_4``)   1.344% (9.41 mV)                  1.656% (11.59 mV)    ``make ir-maps`` on ``grade-signoff-3``
-VSS    1.422% (9.95 mV, ``u_tile_4``)   1.532% (10.72 mV)                 1.468% (10.28 mV)    The same
+VDD    0.944% (6.61 mV, ``u_tile_4``)   1.344% (9.41 mV)                  1.656% (11.59 mV)    ``make ir-maps`` on ``release3-signoff-1``
+VSS    1.419% (9.93 mV, ``u_tile_4``)   1.580% (11.06 mV)                 1.420% (9.94 mV)     The same
 =====  ===============================  ================================  ===================  ======================================
 
 The worst tile instance adds the top's drop at that instance to the tile's own
@@ -558,9 +560,9 @@ worst drop. The next column adds the two levels' worst drops as if they fell
 at one place, and what is left to you is 3% minus that. It must cover every
 drop outside the unit: the bumps, the package and the supply. At virus power
 itself the tile's worst drops are 0.176% (VDD) and 0.344% (VSS) against its
-0.8%, and the top's are 0.899% and 0.881% against its 1.6%
-(``grade-signoff-3``). Release 2.0 left you 1.637% and 1.387%, and release
-1.0 1.828% and 1.442%.
+0.8%, and the top's are 0.899% and 0.920% against its 1.6%
+(``release3-signoff-1``). Release 2.1 left you 1.656% and 1.468%, release
+2.0 1.637% and 1.387%, and release 1.0 1.828% and 1.442%.
 
 Routing over the unit
 ---------------------

@@ -62,13 +62,13 @@ checkout, which gave SIGNOFF PASS at both levels.
 | Top's own hold, both modes | at least +5 ps | +10.7 ps (release 2.1: +15.2) | `release3-signoff-1` | SIGNOFF PASS |
 | Top's own and flat setup, both modes | at least +40 ps | +104.7 ps own, +102.6 ps flat on the top's paths (release 2.1: +53.1, +41.9) | `release3-signoff-1`, `unit-repair-1` | SIGNOFF PASS |
 | Tile pin slews | no group worse than release 2.1's | every group under release 2.1's, at global route and routed | `release3-signoff-1` | met |
-| Tile sign-off on the new charges | setup at least +25 ps | TILESETUP (release 2.1: +44.1) | `release3-signoff-1` | SIGNOFF PASS |
+| Tile sign-off on the new charges | setup at least +25 ps | +48.1 ps (release 2.1: +44.1) | `release3-signoff-1` | SIGNOFF PASS |
 | Skew, clock slew | within 80 ps in a tile and 100 ps across the unit; 60 ps | 12.6 ps, 57.7 ps (flat, SS); 49.8 ps | `release3-signoff-1` | met |
 | SLVT share | at most 25% | top 7.9%, tile 3.0% | `unit-repair-1` | met |
 | Outline and pins | release 1.0's | LEF equal | `release3-signoff-1` | met |
 | Scan, four-state | 35 chains flushed, no control output unknown after reset | flush passes on the ordered chains; 3 of 3 on the netlists | `release3-signoff-1` | met |
-| Virus power | as measured | VIRUSPOWER mW | `release3-signoff-1` | met |
-| IR drop | top 1.6% at virus power; 3% at 1.25 times in every tile instance | IRTOP; IRTILE | `release3-signoff-1` | SIGNOFF PASS, met |
+| Virus power | as measured | 38.870 mW (release 2.1: 38.933) | `release3-signoff-1` | met |
+| IR drop | top 1.6% at virus power; 3% at 1.25 times in every tile instance | 0.920% (VSS); 1.419% (`u_tile_4`, VSS) | `release3-signoff-1` | SIGNOFF PASS, met |
 | Throughput, latency | 64 positions a cycle at peak, 3 cycles to a match | 64, 3; 43.7 positions a cycle over the sustained job | `release3-signoff-1` | met |
 | Spares | 58 clusters at the plan's points, all free, checked at every stage; a trial change in metal | 928 free; the trial passes frozen, equivalence, DRC, LVS and flat timing | `release3-signoff-1`, `metal-trial-3` | met |
 | Sign-off | SIGNOFF PASS of `vix_tile_900` and `vix_unit_900` | PASS at both, with the release bars | `release3-signoff-1`, `release-7` | met |
