@@ -734,5 +734,7 @@ and OpenSTA keeps both. The repair takes one margin, so a port class above
 it carries the rest as a lower minimum budget. The reordered scan chains
 keep the ``reg_clk`` spare pairs as placed, and equivalence pairs the
 inverted register of release 2.2 with the new one
-(``register-equivalence-1``). How much of the sustained power target the
-new placement and tree move is measured in the release's run.
+(``register-equivalence-1``). The new placement and tree took about 0.16
+mW of what the hold buffers saved, so the first new top drew 26.635 mW.
+Repairing setup to 45 ps at global route alone and building the leaf clock
+clusters of 30 registers brought it to 26.585 mW (``unit-repair-1``).

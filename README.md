@@ -76,6 +76,17 @@ checkout, which gave SIGNOFF PASS at both levels.
 Nothing is open in `signoff/pending`. Release 2.2's open item, the endpoint
 comparison of its change in metal, stays with release 2.2 below.
 
+Weak or not run: the port classes' margins rest on one layout of the new
+flow and the trial of `unit-hold-margin-1`, and a second derivation from
+the release flow's own table (layout G) missed flat hold, so they were not
+taken from it. The sustained power meets its target by 0.015 mW. The
+register block's equivalence report names 64 of its 115 register pairs,
+and the bench lost its self-test with bad flag blocks, which the flag's
+proof, the equivalence self-test and the flag's mutants now cover. The trial
+change in metal covers functional mode in equivalence, and `make
+spare-reach` was not run again. Release 2.1's limitations on the tile hold
+(`doc/release_notes.rst`).
+
 ## Release 2.2, a dropped-start flag in metal alone
 
 Release 2.2 builds from commit 9731733, which holds the patches, stages and
