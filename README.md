@@ -78,8 +78,8 @@ comparison of its change in metal, stays with release 2.2 below.
 
 Weak or not run: the port classes' margins rest on one layout of the new
 flow and the trial of `unit-hold-margin-1`, and a second derivation from
-the release flow's own table (layout G) missed flat hold, so they were not
-taken from it. The sustained power meets its target by 0.015 mW. The
+the release flow's own table (layout G) read +9.5 ps of flat hold on the
+top's paths and saved no power, so they were not taken from it. The sustained power meets its target by 0.015 mW. The
 register block's equivalence report names 64 of its 115 register pairs,
 and the bench lost its self-test with bad flag blocks, which the flag's
 proof, the equivalence self-test and the flag's mutants now cover. The trial
