@@ -135,7 +135,8 @@ in every pin shape and in the outline and origin (``make check-pins``,
 Release 3.0
 ~~~~~~~~~~~
 
-Release 3.0 (``release-7``) is a new base of the top on release 2.1's tile.
+Release 3.0, commit 1bb8170 (``release-7``), is a new base of the top on
+release 2.1's tile.
 ``STATUS`` bit 3, ``IGNORED``, behaves exactly as in release 2.2, and your
 driver needs no change from release 2.2's. The register map, the other
 registers, the pins, pin order, outline, rows, bumps and grid are release

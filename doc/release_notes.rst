@@ -42,11 +42,12 @@ ECO 2                       Its patches, stages and sign-off configuration
                             left the build; release 2.2 builds from 9731733
 ==========================  ==================================================
 
-From a clean checkout, ``make signoff SIGNOFF_FLAGS=--release`` builds both
-levels from the RTL, checks that the rebuilt tile matches release 2.1's
-digest, lays out the new top, runs every project check and signs off both
-configurations with the release bars. Release 2.2 builds the same way from
-commit 9731733, and release 2.1 from commit 47b0acf.
+Release 3.0 is commit 1bb8170. From a clean checkout of it, ``make signoff
+SIGNOFF_FLAGS=--release`` builds both levels from the RTL, checks that the
+rebuilt tile matches release 2.1's digest, lays out the new top, runs every
+project check and signs off both configurations with the release bars
+(``runs/release-7.rst``). Release 2.2 builds the same way from commit
+9731733, and release 2.1 from commit 47b0acf.
 
 Known limitations of release 3.0
 --------------------------------

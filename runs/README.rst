@@ -728,3 +728,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,101 (tile), 3,098 (top without tiles)
+   * - ``release-7``
+     - tile and top
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout of 1bb8170, 41 minutes, exit 0: SIGNOFF PASS of ``vix_tile_900`` and ``vix_unit_900`` with the release bars, every project check passed, layouts equal to ``release3-signoff-1``'s
+     - +48.1 (tile), +104.7 (top)
+     - 0
+     - +7.4 (tile), +10.7 (top)
+     - 0
+     - 0
+     - 2,101 (tile), 3,098 (top without tiles)

@@ -23,8 +23,8 @@ a clean checkout of its own commit. Commit 4524f6b was release 2.0's first
 candidate, which ended SIGNOFF OPEN on the bench's clock start. Release 2.1,
 which adds spare cells to both levels, is commit 47b0acf (run `release-5`).
 Release 2.2, which adds the `STATUS` flag `IGNORED` as ECO 2 in metal alone,
-is commit 9731733 (run `release-6`). Release 3.0 is commit RELEASE30 (run
-`release-7`).
+is commit 9731733 (run `release-6`). Release 3.0, a new top with `IGNORED` in its RTL on release 2.1's tile, is
+commit 1bb8170 (run `release-7`).
 
 ## Release 3.0, a new top with the flag in its RTL
 
@@ -48,7 +48,8 @@ clusters hold 30 registers, which saves 0.04 mW of clock power.
 `unit-repair-1` built the top nine times to reach this layout (I), and
 `release3-signoff-1` signed both levels off whole with `--record`.
 `release-7` is `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout, which gave SIGNOFF PASS at both levels.
+checkout of 1bb8170, which gave SIGNOFF PASS at both levels in 41 minutes
+with the same layouts and figures.
 
 | Target | Specification | Measured, release 3.0 | Run | State |
 |---|---|---|---|---|
@@ -348,7 +349,7 @@ release is built only from its own commit.
 | 2.0 | d1da0b7 | `make signoff SIGNOFF_FLAGS=--release` | both levels of the 900 MHz grade from the RTL, every check, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-4`) |
 | 2.1 | 47b0acf | `make signoff SIGNOFF_FLAGS=--release` | release 2.0's grade with the spare cells of both levels from the RTL, every check, the comparison with the committed base digests, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-5`) |
 | 2.2 | 9731733 | `make signoff SIGNOFF_FLAGS=--release` | release 2.1 as above, then ECO 2 in metal on the rebuilt routed top, its checks, hand-off and the whole sign-off of `vix_unit_900_eco2` (`release-6`) |
-| 3.0 | RELEASE30 | `make signoff SIGNOFF_FLAGS=--release` | release 2.1's tile from the RTL against its digest, the new top with `IGNORED` in its RTL, every check, the hold classes and their floors, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-7`) |
+| 3.0 | 1bb8170 | `make signoff SIGNOFF_FLAGS=--release` | release 2.1's tile from the RTL against its digest, the new top with `IGNORED` in its RTL, every check, the hold classes and their floors, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-7`) |
 
 `doc/release_notes.rst` gives the commands that build each release's layouts
 and views alone.
