@@ -737,3 +737,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,101 (tile), 3,098 (top without tiles)
+   * - ``ci-7``
+     - tile and top
+     - the landing checks on clean clones of f72b809 and of 457979b after release 3.0's records: 13 of 13 each, in 1,079 s beside a sign-off run and in 953 s alone
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
