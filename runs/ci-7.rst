@@ -28,5 +28,5 @@ proofs check and the repair inputs' self-test in the top's flow check:
    PASS unit-flow                   82s
    13 passed, 0 failed
 
-ci-7 ran while ``release3-signoff-1``'s first attempt shared the machine,
+ci-7 ran beside the whole sign-off of layout F (``unit-repair-1``),
 which slowed its bench and function checks.
