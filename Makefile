@@ -43,6 +43,16 @@ $(error $(GRADE_FILE) gives no grade_clk_period)
 endif
 CLK_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(CLK_PERIOD_PS) / 1000 }')
 VIX_GRADE := $(GRADE)
+# The tile's input slews that the grade's allowance assumes, extracted and
+# on global route's estimate. The 900 MHz grade held its top to release
+# 2.1's.
+ifeq ($(GRADE),900)
+TILE_INPUT_SLEWS := constraints/tile_pin_slews_release_2.1.tsv
+TILE_INPUT_SLEWS_GRT := constraints/tile_pin_slews_release_2.1_grt.tsv
+else
+TILE_INPUT_SLEWS := constraints/tile_input_slews_$(GRADE).tsv
+TILE_INPUT_SLEWS_GRT := constraints/tile_input_slews_$(GRADE)_grt.tsv
+endif
 BENCH_PERIOD_NS := $(CLK_PERIOD_NS)
 export VIX_GRADE BENCH_PERIOD_NS
 
@@ -563,13 +573,13 @@ tile-pin-slews-selftest: $(SLEWS_UNIT_SPEF)
 
 # Tile input slews at global route
 # The same groups measured on the top's global route checkpoint at SS, on
-# the wires that global route estimates, and held to release 2.1's slews on
-# the same estimate (SLEWS_GRT_REFERENCE). The estimate reads up to 39 ps
+# the wires that global route estimates, and held to the grade's slews on
+# the same estimate (SLEWS_GRT_REFERENCE, TILE_INPUT_SLEWS_GRT). The estimate reads up to 39 ps
 # off the extraction by group (runs/tile-pin-slews-grt-1.rst), so the
 # extracted figures bound only the routed top. The self-test bounds one
 # group at 1 ps.
 SLEWS_GRT_ODB ?= $(UNIT_BUILD)/8_global_route.odb
-SLEWS_GRT_REFERENCE ?= constraints/tile_pin_slews_release_2.1_grt.tsv
+SLEWS_GRT_REFERENCE ?= $(TILE_INPUT_SLEWS_GRT)
 SLEWS_GRT_BUILD := $(SLEWS_BUILD)/global_route
 SLEWS_GRT_LOWERED := store_ready
 slews_grt = SLEWS_ODB=$(SLEWS_GRT_ODB) SLEWS_REFERENCE=$(1) SLEWS_SIGNAL_LAYERS=$(UNIT_SIGNAL_LAYERS) \
@@ -600,8 +610,8 @@ check-tile-pin-slews-grt-selftest: $(SLEWS_GRT_REFERENCE) scripts/tile_pin_slews
 
 # Tile input slews of the routed top
 # The same groups on the top's own extraction of its routed layout, held to
-# release 2.1's extracted slews, which the frozen tile was signed off with.
-SLEWS_ROUTED_REFERENCE ?= constraints/tile_pin_slews_release_2.1.tsv
+# the slews that the tile's allowance assumes (TILE_INPUT_SLEWS).
+SLEWS_ROUTED_REFERENCE ?= $(TILE_INPUT_SLEWS)
 .PHONY: check-tile-pin-slews-routed
 check-tile-pin-slews-routed: $(SLEWS_UNIT_SPEF) $(SLEWS_ROUTED_REFERENCE) scripts/tile_pin_slews.tcl
 	@mkdir -p $(SLEWS_BUILD)/routed
@@ -609,6 +619,38 @@ check-tile-pin-slews-routed: $(SLEWS_UNIT_SPEF) $(SLEWS_ROUTED_REFERENCE) script
 	@$(call tile_pin_slews,$(SLEWS_GROUPS),$(SLEWS_UNIT_SPEF),$(SLEWS_UNIT_BUILD)/final.def,$(SLEWS_BUILD)/routed/tile_pin_slews.tsv) \
 	  SLEWS_REFERENCE=$(SLEWS_ROUTED_REFERENCE) $(call run_unit_layout,scripts/tile_pin_slews.tcl,$(SLEWS_BUILD)/routed/tile_pin_slews.log)
 	@grep -E "^(PASS |FAIL )?tile pin slews:" $(SLEWS_BUILD)/routed/tile_pin_slews.log
+
+# Top delays into and out of the tile pins
+# The top's buffer and wire delay of each port group between the unit's pin
+# and a tile's pin, on the top's own extraction at SS, with the unit's
+# budget and the derate on the top's tree ahead of the tiles, is held to the
+# grade's tile budget. The self-test lowers the load valid budget to the
+# unit's own 500 ps, which no top can meet.
+ARRIVALS_BUILD := $(SLEWS_BUILD)/arrivals
+# $(call tile_pin_arrivals,GRADE_FILE,OUT)
+tile_pin_arrivals = VIX_GRADE=$(GRADE) SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 ARRIVALS_GRADE_FILE=$(1) \
+  ARRIVALS_LIBS="$(SLOW_LIBS)" ARRIVALS_TILE_LIB=$(SLEWS_TILE_LIB) ARRIVALS_ODB=$(SLEWS_UNIT_BUILD)/final.odb \
+  ARRIVALS_SPEF=$(SLEWS_UNIT_SPEF) ARRIVALS_SDC=constraints/$(UNIT_TOP).func.sdc \
+  ARRIVALS_TILE_MASTER=$(UNIT_TILE_MASTER) ARRIVALS_TILE_COUNT=$(UNIT_TILE_COUNT) ARRIVALS_OUT=$(2)
+
+.PHONY: check-tile-pin-arrivals check-tile-pin-arrivals-selftest
+check-tile-pin-arrivals: $(SLEWS_UNIT_SPEF) $(GRADE_FILE) scripts/tile_pin_arrivals.tcl
+	@mkdir -p $(ARRIVALS_BUILD)
+	@echo "top delays at the tile pins of $(SLEWS_UNIT_BUILD)/final.odb against $(GRADE_FILE)"
+	@$(call tile_pin_arrivals,$(GRADE_FILE),$(ARRIVALS_BUILD)/tile_pin_arrivals.tsv) \
+	  $(call run_unit_layout,scripts/tile_pin_arrivals.tcl,$(ARRIVALS_BUILD)/tile_pin_arrivals.log)
+	@grep -E "^(PASS |FAIL )?tile pin arrivals:" $(ARRIVALS_BUILD)/tile_pin_arrivals.log
+
+check-tile-pin-arrivals-selftest: $(SLEWS_UNIT_SPEF) $(GRADE_FILE) scripts/tile_pin_arrivals.tcl
+	@mkdir -p $(ARRIVALS_BUILD)
+	@{ cat $(GRADE_FILE); echo "set grade_tile_load_valid_input 500"; } > $(ARRIVALS_BUILD)/lowered.tcl
+	@if $(call tile_pin_arrivals,$(ARRIVALS_BUILD)/lowered.tcl,$(ARRIVALS_BUILD)/selftest.tsv) \
+	    $(call run_unit_layout_status,scripts/tile_pin_arrivals.tcl,$(ARRIVALS_BUILD)/selftest.log); then \
+	  grep "tile pin arrivals:" $(ARRIVALS_BUILD)/selftest.log; \
+	  echo "the arrival check passed a load valid budget of 500 ps"; exit 1; fi
+	@grep "^FAIL tile pin arrivals: load_valid " $(ARRIVALS_BUILD)/selftest.log \
+	  || { tail -n 20 $(ARRIVALS_BUILD)/selftest.log; echo "the arrival check failed for another cause"; exit 1; }
+	@echo "the arrival check fails on a load valid budget of 500 ps as expected"
 
 # Slews with the top's sign-off extraction
 # The checks below run after the whole runs and read the extraction of
@@ -818,7 +860,8 @@ signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock
   register-equivalence register-equivalence-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest \
   check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest \
-  check-tile-pin-slews-grt check-tile-pin-slews-grt-selftest check-tile-pin-slews-routed repair-inputs-selftest
+  check-tile-pin-slews-grt check-tile-pin-slews-grt-selftest check-tile-pin-slews-routed check-tile-pin-arrivals check-tile-pin-arrivals-selftest \
+  repair-inputs-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) hold-classes-unit hold-classes-unit-selftest

@@ -13,15 +13,18 @@ set grade_core_bound $grade_clk_period
 
 # Tile port budgets against the tile's mean clock arrival
 # Each is the unit's budget plus the top's buffer and wire delay between
-# the unit's pin and the tile's pin, measured at SS on the routed top of
-# release 1.0, plus the derate on the deeper clock that the tile's
-# registers have inside the unit (5% early and late on 152 ps), rounded up
-# to 5 ps. doc/plan.rst gives the measurement. The flat paths across the
-# tiles' pins are the check of this split.
-set grade_tile_load_input 630
+# the unit's pin and the tile's pin, measured at SS on release 3.0's routed
+# top, plus the derate on the top's tree ahead of the tiles (5% early and
+# late on 197 ps), rounded up to 5 ps (scripts/tile_pin_arrivals.tcl;
+# doc/plan.rst gives the measurement). The load valid and data inputs take
+# budgets of their own, since the top's hold buffers sit on data inputs
+# alone. make check-tile-pin-arrivals holds a routed top to these, and the
+# flat paths across the tiles' pins are the check of the split.
+set grade_tile_load_valid_input 585
+set grade_tile_load_data_input 680
 set grade_tile_load_output 580
-set grade_tile_store_input 585
-set grade_tile_store_output 570
+set grade_tile_store_input 595
+set grade_tile_store_output 585
 
 # Segment bus and lane status, between the tile and the top's registers
 # The top's segment registers reach the tiles' pins 220 ps after the mean

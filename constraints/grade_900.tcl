@@ -19,6 +19,8 @@ set grade_core_bound $grade_clk_period
 # to 5 ps. doc/plan.rst gives the measurement. The flat paths across the
 # tiles' pins are the check of this split.
 set grade_tile_load_input 630
+set grade_tile_load_valid_input $grade_tile_load_input
+set grade_tile_load_data_input $grade_tile_load_input
 set grade_tile_load_output 580
 set grade_tile_store_input 585
 set grade_tile_store_output 570

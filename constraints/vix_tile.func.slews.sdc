@@ -11,7 +11,7 @@
 # The tile's layout reads it too, with TILE_SLEW_ALLOWANCE naming the
 # grade's allowance in place of the measured charges, because those are
 # measured on the layout that it builds.
-if {![info exists outside] || ![info exists grade_tile_load_input]} {
+if {![info exists outside] || ![info exists grade_tile_load_valid_input]} {
   error "vix_tile.func.slews.sdc must be read after vix_tile.func.sdc in the same session"
 }
 
@@ -34,10 +34,10 @@ source $charges_file
 set charge $tile_slew_charges(func)
 
 # Load ports
-set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_a_valid]}] [get_ports load_a_valid]
-set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_a_data*]}] [get_ports {load_a_data[*]}]
-set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_b_valid]}] [get_ports load_b_valid]
-set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_b_data*]}] [get_ports {load_b_data[*]}]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_valid_input + [dict get $charge load_a_valid]}] [get_ports load_a_valid]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_data_input + [dict get $charge load_a_data*]}] [get_ports {load_a_data[*]}]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_valid_input + [dict get $charge load_b_valid]}] [get_ports load_b_valid]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_data_input + [dict get $charge load_b_data*]}] [get_ports {load_b_data[*]}]
 
 # Store port
 set_input_delay {*}$outside -max [expr {$grade_tile_store_input + [dict get $charge store_ready]}] [get_ports store_ready]

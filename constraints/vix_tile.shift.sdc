@@ -41,7 +41,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Load ports
-set_input_delay {*}$outside -max $grade_tile_load_input [get_ports {load_a_valid load_a_data[*] load_b_valid load_b_data[*]}]
+set_input_delay {*}$outside -max $grade_tile_load_valid_input [get_ports {load_a_valid load_b_valid}]
+set_input_delay {*}$outside -max $grade_tile_load_data_input [get_ports {load_a_data[*] load_b_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {load_a_valid load_a_data[*] load_b_valid load_b_data[*]}]
 set_output_delay {*}$outside -max $grade_tile_load_output [get_ports {load_a_ready load_b_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {load_a_ready load_b_ready}]

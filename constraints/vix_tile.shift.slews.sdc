@@ -8,7 +8,7 @@
 # which make tile-slew-charges builds from the routed layouts.
 # Sign-off reads this file after vix_tile.shift.sdc and the context in the
 # same session, and it keeps their reference ($outside) and budgets.
-if {![info exists outside] || ![info exists grade_tile_load_input]} {
+if {![info exists outside] || ![info exists grade_tile_load_valid_input]} {
   error "vix_tile.shift.slews.sdc must be read after vix_tile.shift.sdc in the same session"
 }
 
@@ -31,10 +31,10 @@ source $charges_file
 set charge $tile_slew_charges(shift)
 
 # Load ports
-set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_a_valid]}] [get_ports load_a_valid]
-set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_a_data*]}] [get_ports {load_a_data[*]}]
-set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_b_valid]}] [get_ports load_b_valid]
-set_input_delay {*}$outside -max [expr {$grade_tile_load_input + [dict get $charge load_b_data*]}] [get_ports {load_b_data[*]}]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_valid_input + [dict get $charge load_a_valid]}] [get_ports load_a_valid]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_data_input + [dict get $charge load_a_data*]}] [get_ports {load_a_data[*]}]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_valid_input + [dict get $charge load_b_valid]}] [get_ports load_b_valid]
+set_input_delay {*}$outside -max [expr {$grade_tile_load_data_input + [dict get $charge load_b_data*]}] [get_ports {load_b_data[*]}]
 
 # Store port
 set_input_delay {*}$outside -max [expr {$grade_tile_store_input + [dict get $charge store_ready]}] [get_ports store_ready]

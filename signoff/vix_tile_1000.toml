@@ -29,20 +29,29 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 # wire and the derate on the tiles' deeper clock (doc/plan.rst), and the
 # split of the period with the top's segment and count registers
 [[timing.port]]
+name = "load_*_valid"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.585]
+
+[[timing.port]]
+name = "load_*_data*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.68]
+
+[[timing.port]]
 name = "load_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.63]
 output_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = "store_ready"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.585]
+input_ns = [0.0, 0.595]
 
 [[timing.port]]
 name = "store_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.57]
+output_ns = [0.0, 0.585]
 
 [[timing.port]]
 name = "seg_*"

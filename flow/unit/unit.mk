@@ -175,12 +175,13 @@ UNIT_GRT_SETTINGS := UNIT_LAYOUT_HOOK UNIT_HOLD_REPAIR_OPTIONS SLOW_LIBS FAST_LI
 # Constraints and tile view of the repair
 # Repair after the tree and at global route reads UNIT_REPAIR_SDC, by
 # default the copy that make unit-mean-sdc writes (below), and a tile view
-# whose input pins carry release 2.1's measured slews as their limits, less
+# whose input pins carry the grade's tile input slews on global route's
+# estimate as their limits (TILE_INPUT_SLEWS_GRT), less
 # UNIT_TILE_PIN_SLEW_MARGIN, so that no pin group of the tiles sees a worse
-# slew than the frozen tile was signed off with.
+# slew than the tile's allowance assumes.
 UNIT_MEAN_SDC := $(UNIT_BUILD)/repair/vix_unit.func.repair.sdc
 UNIT_REPAIR_SDC ?= $(UNIT_MEAN_SDC)
-UNIT_TILE_PIN_SLEWS := constraints/tile_pin_slews_release_2.1_grt.tsv
+UNIT_TILE_PIN_SLEWS := $(TILE_INPUT_SLEWS_GRT)
 UNIT_TILE_PIN_SLEW_MARGIN := 5
 UNIT_REPAIR_TILE_LIB := $(UNIT_BUILD)/repair/$(TILE_TOP)_SS.repair.lib
 
