@@ -35,7 +35,7 @@ export FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS THREADS
 # The grade's file holds the core period and every bound and port budget
 # that follows it. The SDCs of both levels read it as VIX_GRADE names it,
 # every stage's stamp holds its sum, and every bench run takes its period.
-GRADE := 900
+GRADE := 1000
 GRADE_FILE := constraints/grade_$(GRADE).tcl
 CLK_PERIOD_PS := $(shell awk '$$1 == "set" && $$2 == "grade_clk_period" { print $$3 }' $(GRADE_FILE))
 ifeq ($(CLK_PERIOD_PS),)
