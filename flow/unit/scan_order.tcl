@@ -32,13 +32,16 @@ foreach line [lrange $lines 1 end] {
 }
 
 # Find the driver of a net through buffers
-# Returns the output pin of the first cell that is not a buffer, or the
-# input port, whichever comes first.
+# Returns the output pin of the first cell that is not a buffer or an
+# inverter, or the input port, whichever comes first. Repair may drive a
+# hop through a pair of inverters; an odd count of them is no hop, and
+# gives no source.
 proc source_of {net} {
+  set inverted 0
   for {set depth 0} {$depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return $bterm
+        return [expr {$inverted ? "" : $bterm}]
       }
     }
     set driver ""
@@ -47,8 +50,14 @@ proc source_of {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
-      return $driver
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match "INV*" $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match "BUF*" $master]} {
+      return [expr {$inverted ? "" : $driver}]
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
