@@ -37,11 +37,12 @@ set grade_tile_lane_output 600
 
 # Scan ports in the functional mode, where the layout flow leaves scan_en
 # free: scan_en reaches every register through its own tree; scan_in and
-# scan_out leave each tile 250 ps of the period for its side of the hop
-# from one tile to the next, and the hop keeps 500 ps.
+# scan_out leave each tile 280 ps of the period for its side of the hop
+# from one tile to the next, as at 900 MHz, and the hop keeps 440 ps. With
+# 250 ps a side the plain 1.0 ns tile kept only 8.6 ps on scan_out.
 set grade_tile_scan_en_input 600
-set grade_tile_scan_input 750
-set grade_tile_scan_output 750
+set grade_tile_scan_input 720
+set grade_tile_scan_output 720
 
 # rst_n inside the tile
 # The unit bounds rst_n from its pin to one core period in func and one

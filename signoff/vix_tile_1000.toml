@@ -83,12 +83,12 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.72]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.72]
 
 # the raw reset reaches only the reset synchronizer in func mode
 [[crossing]]
