@@ -154,8 +154,8 @@ check-spares-trial: $(CHECK_SPARES_INPUTS) tests/spares/fake_spares.py
 # Spare tables for the integrator
 # They are generated from each level's final layout once it passes the
 # spare check. check-spare-tables fails where a committed table is stale.
-# Release 3.0 keeps release 2.1's tile, so make spare-tables renews the
-# top's table alone, and the tile's must still match the rebuilt tile.
+# The 1 GHz grade lays out both levels anew, so make spare-tables renews
+# both tables.
 HANDOFF := doc/handoff
 TILE_SPARE_TABLE := $(HANDOFF)/$(TILE_TOP)_spares.tsv
 UNIT_SPARE_TABLE := $(HANDOFF)/$(UNIT_TOP)_spares.tsv
@@ -165,7 +165,8 @@ spare_table = $(PYTHON) scripts/spare_table.py $(foreach lef,$(1),--lef $(lef)) 
   --source $(2)/final.def --out $(3)
 
 .PHONY: spare-tables check-spare-tables
-spare-tables: $(UNIT_BUILD)/spares_final.passed scripts/spare_table.py
+spare-tables: $(TILE_BUILD)/spares_final.passed $(UNIT_BUILD)/spares_final.passed scripts/spare_table.py
+	$(call spare_table,$(TILE_LEFS),$(TILE_BUILD),$(TILE_SPARE_TABLE))
 	$(call spare_table,$(UNIT_LEFS),$(UNIT_BUILD),$(UNIT_SPARE_TABLE))
 
 check-spare-tables: $(TILE_BUILD)/spares_final.passed $(UNIT_BUILD)/spares_final.passed scripts/spare_table.py
@@ -221,10 +222,8 @@ spare-image: $(SPARE_IMAGES)
 # Base layer digests
 # A change in metal starts from the layout that make rebuilds, and stops
 # on any difference from the digest of the base that went to masks. Run
-# make base-digests only for a release's base. Release 3.0 is a new base of
-# the top on release 2.1's tile, so it writes the top's digest alone, and
-# check-base-digests shows that the tile rebuilt from its RTL still matches
-# release 2.1's.
+# make base-digests only for a release's base. The 1 GHz grade is a new
+# base of both levels, so it writes both digests.
 TILE_BASE_DIGEST := $(HANDOFF)/$(TILE_TOP)_base.tsv
 UNIT_BASE_DIGEST := $(HANDOFF)/$(UNIT_TOP)_base.tsv
 
@@ -235,8 +234,9 @@ base_digest = $(PYTHON) scripts/base_digest.py write $(2) $(3) $(foreach lef,$(1
 compare_base = $(PYTHON) scripts/base_digest.py compare $(2) $(3) $(foreach lef,$(1),--lef $(lef))
 
 .PHONY: base-digests check-base-digests base-digest-selftest
-base-digests: $(UNIT_BUILD)/final.odb scripts/base_digest.py
+base-digests: $(TILE_BUILD)/final.odb $(UNIT_BUILD)/final.odb scripts/base_digest.py
 	$(unit_require_views)
+	$(call base_digest,$(TILE_LEFS),$(TILE_BUILD)/final.def,$(TILE_BASE_DIGEST))
 	$(call base_digest,$(UNIT_LEFS),$(UNIT_BUILD)/final.def,$(UNIT_BASE_DIGEST))
 
 check-base-digests: $(TILE_BUILD)/final.odb $(UNIT_BUILD)/final.odb scripts/base_digest.py
