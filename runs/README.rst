@@ -746,3 +746,21 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``grade-1000-measure-1``
+     - tile and top
+     - release 3.0's layouts timed at 1.0 ns (tile -68.3, flat -54.8, top -8.4 ps), then release 3.0's RTL laid out at 1.0 ns through the final layout with the spare checks passed over: timing within reach, the tile's spare check fails at 63.03% at global route
+     - +19.4 (tile), over +40 (top), +36.7 (flat)
+     - 0
+     - +10.5 (top, layout's view)
+     - --
+     - --
+     - 2,144 (tile at global route)
+   * - ``tile-budgets-1000-1``
+     - top
+     - release 3.0's routed top measured for the tile's port budgets and slew allowance at 1.0 ns: load valid 585, load data 680, store_ready 595, load_ready 580, store outputs 585 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
