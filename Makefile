@@ -408,6 +408,21 @@ include tb/checks.mk
 
 include formal/proof.mk
 
+# Prove each changed module equal to release 3.0's RTL
+# The release's sources are written from its commit, so the clone needs that
+# commit in its history.
+RTL_RELEASE := 1bb8170
+RTL_EQUIVALENCE_LIST := formal/rtl_equivalence.tsv
+RTL_EQUIVALENCE_PATCH := tests/equivalence/count_collector_short_settle.patch
+.PHONY: rtl-equivalence rtl-equivalence-selftest
+rtl-equivalence:
+	RTL_RELEASE=$(RTL_RELEASE) tools/rtl_equivalence.sh prove $(RTL_EQUIVALENCE_LIST) $(FORMAL_BUILD)/rtl_equivalence
+
+# Check that the proof fails on a listed module with a fault
+rtl-equivalence-selftest:
+	RTL_RELEASE=$(RTL_RELEASE) tools/rtl_equivalence.sh selftest $(RTL_EQUIVALENCE_LIST) $(FORMAL_BUILD)/rtl_equivalence \
+	  $(RTL_EQUIVALENCE_PATCH)
+
 .PHONY: model-cases ci-unit ci bench-cycles-selftest
 model-cases: bench-check-cases
 
