@@ -39,9 +39,12 @@ module vix_tile_staging
   logic                     last_beat;
   logic [LANE_BITS:0]       beat_count;
   logic                     complete_next;
+  logic [GROUP_BITS:0]      write_group_ahead;
   logic [GROUP_BITS:0]      write_group_next;
+  logic                     ready_stay;
+  logic                     ready_advance;
+  logic                     ready_next;
   logic [POINTER_WIDTH-1:0] read_next;
-  logic [POINTER_WIDTH-1:0] used_next;
   logic [POINTER_WIDTH-1:0] count;
 
   // Accept a beat
@@ -50,7 +53,8 @@ module vix_tile_staging
   assign last_beat = remaining_q <= INDEX_WIDTH'(LOAD_ELEMENTS);
   assign beat_count = last_beat ? remaining_q[LANE_BITS:0] : (LANE_BITS+1)'(LOAD_ELEMENTS);
   assign complete_next = complete_q | (accept & last_beat);
-  assign write_group_next = write_group_q + (GROUP_BITS+1)'(accept);
+  assign write_group_ahead = write_group_q + (GROUP_BITS+1)'(1);
+  assign write_group_next = accept ? write_group_ahead : write_group_q;
 
   // Advance the read pointer by the step's share
   // Each candidate is formed from the register alone, so the step's one-hot
@@ -65,7 +69,13 @@ module vix_tile_staging
   // Count space against the read pointer before this cycle's step
   // Ready is a register, so the next beat can land one edge later; the step
   // of that cycle is not counted, which keeps the credit path off the loop.
-  assign used_next = {write_group_next, {LANE_BITS{1'b0}}} - read_q;
+  // Both outcomes of the beat are counted from registers alone, and
+  // load_valid selects between them last because it arrives late.
+  assign ready_stay = !complete_q
+    && ({write_group_q, {LANE_BITS{1'b0}}} - read_q <= POINTER_WIDTH'(CREDIT_LIMIT - LOAD_ELEMENTS));
+  assign ready_advance = !(complete_q || last_beat)
+    && ({write_group_ahead, {LANE_BITS{1'b0}}} - read_q <= POINTER_WIDTH'(CREDIT_LIMIT - LOAD_ELEMENTS));
+  assign ready_next = (load_valid && ready_q) ? ready_advance : ready_stay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,7 +98,7 @@ module vix_tile_staging
         written_q <= {write_group_q, {LANE_BITS{1'b0}}} + POINTER_WIDTH'(beat_count);
       end
       complete_q <= complete_next;
-      ready_q <= !complete_next && (used_next <= POINTER_WIDTH'(CREDIT_LIMIT - LOAD_ELEMENTS));
+      ready_q <= ready_next;
       write_group_q <= write_group_next;
       read_q <= read_next;
     end
