@@ -423,7 +423,7 @@ include formal/proof.mk
 # commit in its history.
 RTL_RELEASE := 1bb8170
 RTL_EQUIVALENCE_LIST := formal/rtl_equivalence.tsv
-RTL_EQUIVALENCE_PATCH := tests/equivalence/count_collector_short_settle.patch
+RTL_EQUIVALENCE_PATCH := tests/equivalence/staging_credit_limit_high.patch
 .PHONY: rtl-equivalence rtl-equivalence-selftest
 rtl-equivalence:
 	RTL_RELEASE=$(RTL_RELEASE) tools/rtl_equivalence.sh prove $(RTL_EQUIVALENCE_LIST) $(FORMAL_BUILD)/rtl_equivalence
@@ -872,7 +872,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
   cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest ignored-flag-proof ignored-flag-proof-selftest \
-  register-equivalence register-equivalence-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
+  register-equivalence register-equivalence-selftest rtl-equivalence rtl-equivalence-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest \
   check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest \
   check-tile-pin-slews-grt check-tile-pin-slews-grt-selftest check-tile-pin-slews-routed check-tile-pin-arrivals check-tile-pin-arrivals-selftest \

@@ -57,6 +57,9 @@ check bench-cycles make bench-cycles-selftest
 # Register block against release 2.2's patched one, and the same check on a block without the flag's set term
 check register-equivalence make register-equivalence register-equivalence-selftest
 
+# Modules changed for the 1 GHz grade against release 3.0's RTL, and the same check on a broken copy
+check rtl-equivalence make rtl-equivalence rtl-equivalence-selftest
+
 # Tile flow through placement, equivalence, floorplan check, early sign-off
 check tile-flow make ci-tile
 check power-sources make check-power-sources
