@@ -64,6 +64,59 @@ proc source_of {net} {
   return ""
 }
 
+# Find the scan output buffer that a net reaches through buffers
+# Repair may put buffers or a pair of inverters between a chain's last flop
+# and its scan output buffer; an odd count of inverters reaches none.
+proc scan_out_buffer_of {net} {
+  set frontier [list [list $net 0]]
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net inverted
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "scan_out_buffer_*" [$inst getName]]} {
+          if {!$inverted} {
+            return $inst
+          }
+        } elseif {[string match "BUF*" $master] || [string match "INV*" $master]} {
+          set flip [expr {[string match "INV*" $master] ? !$inverted : $inverted}]
+          lappend next [list [[$inst findITerm Y] getNet] $flip]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+# Find the output port that a net reaches through buffers
+# Repair may buffer the wire from a scan output buffer to its port.
+proc output_port_of {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return $bterm
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Follow a chain's wiring from its scan input to its scan output
 # Returns the two ports, or stops on the first flop that is not wired
 # behind the flop before it.
@@ -82,13 +135,9 @@ proc chain_ports {block chain stage} {
     set previous $inst
   }
   set end ""
-  foreach iterm [[[$previous findITerm QN] getNet] getITerms] {
-    if {[string match "scan_out_buffer_*" [[$iterm getInst] getName]]} {
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      foreach bterm [$output getBTerms] {
-        set end $bterm
-      }
-    }
+  set buffer [scan_out_buffer_of [[$previous findITerm QN] getNet]]
+  if {$buffer ne ""} {
+    set end [output_port_of [[$buffer findITerm Y] getNet]]
   }
   if {$end eq ""} {
     error "$stage: the chain from [$start getName] does not end on a scan output buffer at [scan::plain_name $previous]"
