@@ -3,8 +3,8 @@
 # Load the outputs as the unit does
 # In flat timing at SS the unit loads the tile's outputs with up to 29.6 fF,
 # against 5 fF in the tile's own constraints. Sign-off times the tile with
-# 30 fF on every output, and the layout flow and the timing views keep the
-# tile's own load.
+# 30 fF on every output, and so does the layout's repair, which reads this
+# file after the tile's own; the timing views keep the tile's own load.
 set_load 30 [all_outputs]
 
 # Inputs

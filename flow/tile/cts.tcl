@@ -14,6 +14,7 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_sdc $::env(TILE_SDC)
 read_sdc $::env(TILE_SLEWS_SDC)
+read_sdc $::env(TILE_CONTEXT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(LAYOUT_DONT_USE)
@@ -37,6 +38,7 @@ report_clock_latency
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 read_sdc $::env(TILE_SLEWS_SDC)
+read_sdc $::env(TILE_CONTEXT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

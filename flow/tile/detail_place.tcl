@@ -8,6 +8,7 @@ foreach lib $::env(SLOW_LIBS) {
 }
 read_sdc $::env(TILE_SDC)
 read_sdc $::env(TILE_SLEWS_SDC)
+read_sdc $::env(TILE_CONTEXT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(LAYOUT_DONT_USE)

@@ -14,6 +14,7 @@ foreach lib $::env(FAST_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 read_sdc $::env(TILE_SLEWS_SDC)
+read_sdc $::env(TILE_CONTEXT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

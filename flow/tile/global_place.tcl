@@ -12,6 +12,7 @@ foreach lib $::env(SLOW_LIBS) {
 with_output_to_variable sdc_messages {
   read_sdc $::env(TILE_SDC)
   read_sdc $::env(TILE_SLEWS_SDC)
+  read_sdc $::env(TILE_CONTEXT_SDC)
 }
 puts -nonewline $sdc_messages
 if {[regexp {WARNING|ERROR} $sdc_messages]} {

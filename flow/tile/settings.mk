@@ -15,7 +15,11 @@ TILE_SHIFT_SDC := constraints/vix_tile.shift.sdc
 # sign-off charges.
 TILE_SLEWS_SDC := constraints/vix_tile.func.slews.sdc
 TILE_SLEW_ALLOWANCE := constraints/tile_slew_allowance_$(GRADE).tcl
-TILE_LAYOUT_SDCS := $(TILE_SDC) $(TILE_SLEWS_SDC) $(TILE_SLEW_ALLOWANCE)
+# The layout loads the outputs as sign-off does, with the unit's context
+# (30 fF on every output). With the tile's own 5 fF the repair left the
+# scan outputs at +19.7 ps in sign-off's view at 1.0 ns (grade-1000-tile-1).
+TILE_CONTEXT_SDC := constraints/vix_tile.context.sdc
+TILE_LAYOUT_SDCS := $(TILE_SDC) $(TILE_SLEWS_SDC) $(TILE_SLEW_ALLOWANCE) $(TILE_CONTEXT_SDC)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* SDF*
 SLVT_LIMIT_PCT := 25
 # The grade's clock leaves the logic no slack at SS, and the layout's repair
@@ -120,8 +124,10 @@ CTS_SETTINGS := SLOW_LIBS FAST_LIBS SIGNAL_LAYERS CLOCK_LAYERS LAYOUT_DONT_USE C
 # Routing
 # The parent reads hold from the tile's views, and flat timing reads hold
 # inside the tile 4 to 6 ps worse than the tile alone, so hold is closed with
-# that much in hand.
-GRT_SETUP_MARGIN := 5
+# that much in hand. Setup is repaired to 20 ps: at 1.0 ns a margin of 5 ps
+# left the load_b data inputs at +10.6 ps in sign-off's view, under the
+# tile's 25 ps, and 20 ps left them at +31.3 ps for 8 um2 (grade-1000-tile-1).
+GRT_SETUP_MARGIN := 20
 GRT_HOLD_MARGIN := 6
 ROUTE_ITERATIONS := 64
 FILL_CELLS := FILLER*_ASAP7_75t_*
@@ -151,7 +157,7 @@ CHECK_UTILIZATION_TOLERANCE := 1.0
 # Picture
 IMAGE_RESOLUTION := 0.1
 
-export TILE_TOP TILE_BUILD TILE_SDC TILE_SLEWS_SDC SLVT_LIMIT_PCT
+export TILE_TOP TILE_BUILD TILE_SDC TILE_SLEWS_SDC TILE_CONTEXT_SDC SLVT_LIMIT_PCT
 export SYNTH_FIGURES SYNTH_EFFORT
 export TILE_UTILIZATION TILE_ALLOWANCE TILE_DIE_WIDTH TILE_DIE_HEIGHT TILE_GRID_X TILE_GRID_Y TILE_MARGIN TILE_SITE
 export TILE_PIN_ORDER TILE_PIN_LAYERS TILE_PIN_CORNER TILE_PIN_LENGTH TAP_CELL TAP_DISTANCE
