@@ -764,3 +764,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``grade-1000-tile-1``
+     - tile
+     - six repair variants of the 1.0 ns tile to the final layout; the head takes sign-off's output load and 20 ps of setup at global route
+     - +31.3
+     - 0
+     - +5.6
+     - 0
+     - --
+     - 2,141 at global route (62.95%)
