@@ -975,3 +975,102 @@ route, and ``make check-tile-pin-slews-routed`` holds the routed top to
 release 2.1's extracted figures (``constraints/tile_pin_slews_release_2.1.tsv``).
 The estimate reads up to 39 ps off the extraction by group, so each check
 compares like with like (``runs/tile-pin-slews-grt-1.rst``).
+
+Release 4.0: the 1 GHz grade
+----------------------------
+
+Release 4.0 closes release 3.0's function at 1.000 ns on the same die, pins
+and grid, with both levels synthesized and laid out anew. The grade's file
+is ``constraints/grade_1000.tcl`` and its sign-off configurations are
+``signoff/vix_tile_1000.toml`` and ``signoff/vix_unit_1000.toml``; ``make``
+builds the grade at the head, and release 3.0 builds from commit 1bb8170.
+
+Short classes at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's routed layouts, timed at 1.0 ns with sign-off's constraints,
+missed on these classes at SS (``runs/grade-1000-measure-1.rst``); shift
+mode had none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - Cause
+   * - ``u_store.lane_count_q`` to ``lane_count``
+     - -68.3
+     - the 900 MHz split left the tile 160 ps
+   * - ``load_a_valid`` to ``u_staging_a.ready_q``
+     - -65.3
+     - the credit loop: the beat's accept feeds an adder, a subtractor and a compare
+   * - ``u_staging_*.read_q`` loop
+     - -54.8
+     - the step: one read pointer bit drives 55 rotation selects, then the frontier's compare and the retire select
+   * - scan ports in ``func``
+     - -49.0
+     - the 900 MHz split left the tile 170 ps
+   * - ``u_control.done_q`` to ``lane_done``
+     - -37.6
+     - the 900 MHz lane split
+   * - ``read_q`` to ``u_frontier.step_count_*``
+     - -36.8
+     - the step, as above
+   * - ``u_frontier.step_hit`` to ``u_store``
+     - -35.2
+     - the compaction's select into the store buffer
+   * - ``u_staging_b.remaining_q`` loop
+     - -23.0
+     - the beat count's subtractor
+   * - count collector, ``pair_sum_q`` to ``quad_sum_q`` (top)
+     - -8.4
+     - a 32-bit ripple sum
+
+Laid out anew at 1.0 ns, release 3.0's RTL came within reach: the step
+loop kept +36.7 ps flat, the top over +40 ps in its own and flat views, and
+the tile's worst classes were its load data inputs and scan outputs near
++20 ps. What missed was the tile's area: its repair took the tile to
+63.03% at global route against the spare check's 63.0%.
+
+Tile budgets and slew allowance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's port budgets are derived again from release 3.0's routed top
+(``scripts/tile_pin_arrivals.tcl``, ``runs/tile-budgets-1000-1.rst``): the
+unit's budget, the top's buffer and wire delay at SS and 5% early and late
+derate on the top's tree ahead of the tiles (197.3 ps), rounded up to 5 ps.
+
+==========================  ===========  ===========  ============  ============
+Port group                  Unit budget  Top's delay  Tile budget   900 MHz
+==========================  ===========  ===========  ============  ============
+``load_*_valid`` in         500 ps       61.7 ps      585 ps        630 ps
+``load_*_data*`` in         500 ps       155.9 ps     680 ps        630 ps
+``store_ready`` in          500 ps       71.8 ps      595 ps        585 ps
+``load_*_ready`` out        500 ps       55.5 ps      580 ps        580 ps
+``store_*`` out             450 ps       112.3 ps     585 ps        570 ps
+``seg_*`` in                --           220 ps       300 ps        300 ps
+``lane_*`` out              --           --           600 ps        840 ps
+``scan_in``, ``scan_out``   250 ps       --           720 ps        830 ps
+(func)
+==========================  ===========  ===========  ============  ============
+
+The data inputs carry the top's hold buffers and the valid inputs do not,
+so the two take budgets of their own, and the credit loop gains 45 ps. On
+release 3.0's top at 1.0 ns the lane status reached the lane ports with 729
+ps to spare, so the tile now has 400 ps for it; the scan hops keep 280 ps a
+side, as at 900 MHz, and 440 ps between. The tile bounds ``rst_n`` to 600
+ps in ``func`` (398 ps of the top's wires before it) and 9,600 ps in
+``shift``. The crossings between ``clk`` and ``reg_clk`` are bounded to
+1,000 ps.
+
+The slew allowance (``constraints/tile_slew_allowance_1000.tcl``) is the
+charge that release 3.0's routed tile paid for release 3.0's routed slews,
+plus 2 ps, rounded up to 5 ps. Those slews, rounded up to 5 ps, are the
+grade's tables: ``constraints/tile_input_slews_1000.tsv`` on the
+extraction and ``constraints/tile_input_slews_1000_grt.tsv`` on global
+route's estimate. The new top's repair limits the nets into tile pins to
+the global route figures less 5 ps, ``make check-tile-pin-slews-grt`` and
+``check-tile-pin-slews-routed`` hold the top to the two tables, and ``make
+check-tile-pin-arrivals`` holds the routed top's delays to the tile's
+budgets. Release 3.0 held its top to release 2.1's slews, which are looser
+than the allowance (195.5 ps on ``load_a_*`` against 165 ps).
