@@ -64,55 +64,36 @@ proc source_of {net} {
   return ""
 }
 
-# Find the scan output buffer that a net reaches through buffers
-# Repair may put buffers or a pair of inverters between a chain's last flop
-# and its scan output buffer; an odd count of inverters reaches none.
-proc scan_out_buffer_of {net} {
+# Find the output port that a chain's last flop drives
+# The stitch puts a scan output buffer behind the last flop. Repair may
+# put buffers or pairs of inverters before or after it, or replace it, so
+# the port is followed through buffers and inverters alone; an odd count
+# of inverters reaches no port.
+proc scan_output_of {net} {
   set frontier [list [list $net 0]]
   for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach item $frontier {
       lassign $item net inverted
+      if {!$inverted} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT"} {
+            return $bterm
+          }
+        }
+      }
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           continue
         }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match "scan_out_buffer_*" [$inst getName]]} {
-          if {!$inverted} {
-            return $inst
-          }
-        } elseif {[string match "BUF*" $master] || [string match "INV*" $master]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match "BUF*" $master] || [string match "INV*" $master]} {
           set flip [expr {[string match "INV*" $master] ? !$inverted : $inverted}]
-          lappend next [list [[$inst findITerm Y] getNet] $flip]
+          lappend next [list [[[$iterm getInst] findITerm Y] getNet] $flip]
         }
       }
     }
     set frontier $next
-  }
-  return ""
-}
-
-# Find the output port that a net reaches through buffers
-# Repair may buffer the wire from a scan output buffer to its port.
-proc output_port_of {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        return $bterm
-      }
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
   }
   return ""
 }
@@ -134,13 +115,9 @@ proc chain_ports {block chain stage} {
     }
     set previous $inst
   }
-  set end ""
-  set buffer [scan_out_buffer_of [[$previous findITerm QN] getNet]]
-  if {$buffer ne ""} {
-    set end [output_port_of [[$buffer findITerm Y] getNet]]
-  }
+  set end [scan_output_of [[$previous findITerm QN] getNet]]
   if {$end eq ""} {
-    error "$stage: the chain from [$start getName] does not end on a scan output buffer at [scan::plain_name $previous]"
+    error "$stage: the chain from [$start getName] reaches no scan output from [scan::plain_name $previous]"
   }
   if {[$end getName] ne "$::env(SCAN_OUT_PORT)\[$in_index\]"} {
     error "$stage: the chain from [$start getName] ends on [$end getName]"
