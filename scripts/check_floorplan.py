@@ -288,11 +288,11 @@ def check_taps(report, design, macros, args):
 def repeater_reach(components, nets):
     repeaters = defaultdict(set)
     for name, (master, *_) in components.items():
-        kind = re.match(r"(BUF|HB|INV)", master)
+        kind = re.match(r"(BUF|HB|INV|CKINV)", master)
         source = nets.get((name, "A"))
         target = nets.get((name, "Y"))
         if kind and source and target:
-            repeaters[source].add((target, kind.group(1) == "INV"))
+            repeaters[source].add((target, kind.group(1) in ("INV", "CKINV")))
 
     def reached(net):
         found = {(net, False)}

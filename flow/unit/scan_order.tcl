@@ -54,7 +54,7 @@ proc source_of {net} {
       return ""
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match "INV*" $master]} {
+    if {[string match "*INV*" $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![string match "BUF*" $master]} {
       return [expr {$inverted ? "" : $driver}]
@@ -87,8 +87,8 @@ proc scan_output_of {net} {
           continue
         }
         set master [[[$iterm getInst] getMaster] getName]
-        if {[string match "BUF*" $master] || [string match "INV*" $master]} {
-          set flip [expr {[string match "INV*" $master] ? !$inverted : $inverted}]
+        if {[string match "BUF*" $master] || [string match "*INV*" $master]} {
+          set flip [expr {[string match "*INV*" $master] ? !$inverted : $inverted}]
           lappend next [list [[[$iterm getInst] findITerm Y] getNet] $flip]
         }
       }
