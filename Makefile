@@ -423,15 +423,18 @@ include formal/proof.mk
 # commit in its history.
 RTL_RELEASE := 1bb8170
 RTL_EQUIVALENCE_LIST := formal/rtl_equivalence.tsv
-RTL_EQUIVALENCE_PATCH := tests/equivalence/staging_credit_limit_high.patch
+# Each broken copy must fail: a credit limit one higher, and sign-off's
+# surviving tile mutant 24, which the locked bench misses.
+RTL_EQUIVALENCE_PATCHES := tests/equivalence/staging_credit_limit_high.patch tests/equivalence/staging_mutant_24.patch
 .PHONY: rtl-equivalence rtl-equivalence-selftest
 rtl-equivalence:
 	RTL_RELEASE=$(RTL_RELEASE) tools/rtl_equivalence.sh prove $(RTL_EQUIVALENCE_LIST) $(FORMAL_BUILD)/rtl_equivalence
 
 # Check that the proof fails on a listed module with a fault
 rtl-equivalence-selftest:
-	RTL_RELEASE=$(RTL_RELEASE) tools/rtl_equivalence.sh selftest $(RTL_EQUIVALENCE_LIST) $(FORMAL_BUILD)/rtl_equivalence \
-	  $(RTL_EQUIVALENCE_PATCH)
+	@for patch in $(RTL_EQUIVALENCE_PATCHES); do \
+	  RTL_RELEASE=$(RTL_RELEASE) tools/rtl_equivalence.sh selftest $(RTL_EQUIVALENCE_LIST) \
+	    $(FORMAL_BUILD)/rtl_equivalence_$$(basename $$patch .patch) $$patch || exit 1; done
 
 .PHONY: model-cases ci-unit ci bench-cycles-selftest
 model-cases: bench-check-cases
