@@ -900,4 +900,5 @@ include flow/release_views.mk
 include flow/timing_reports.mk
 include flow/spares.mk
 include flow/spare_reach.mk
+include flow/tile_hold.mk
 include eco/metal.mk

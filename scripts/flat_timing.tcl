@@ -114,6 +114,23 @@ if {[info exists ::env(FLAT_CLASSES_OUT)] && $::env(FLAT_CLASSES_OUT) ne ""} {
     $all_tile_registers {} $::env(FLAT_CLASSES_OUT)
 }
 
+# Write the hold slack of the tile's path classes
+# Only when FLAT_TILE_CLASSES_OUT names a table. A class takes its worst
+# path in any tile instance, and a port class the paths through that
+# instance's pins.
+if {[info exists ::env(FLAT_TILE_CLASSES_OUT)] && $::env(FLAT_TILE_CLASSES_OUT) ne ""} {
+  if {$view ne "flat"} {
+    error "flat timing: the tile's class table needs the flat view"
+  }
+  set instances [dict create]
+  foreach tile $tiles {
+    dict set instances $tile registers [dict get $tile_registers $tile]
+    dict set instances $tile gates [get_cells -quiet -filter "ref_name =~ ICG*" $tile/*]
+  }
+  hold_class::table [hold_class::read_list $::env(FLAT_TILE_CLASSES_LIST)] flat $mode {} {} {} {} \
+    $::env(FLAT_TILE_CLASSES_OUT) $instances
+}
+
 # Time the paths by where they start and end
 # A class without paths is recorded as none.
 proc worst_slack {from to delay} {

@@ -4,7 +4,7 @@ namespace eval hold_class {}
 
 # Read the class list
 # Each row gives a class, its start and end kinds, the views that must time
-# it, and its floors in the top's own view and in flat timing.
+# it, and its floors in the level's own view and in flat timing.
 proc hold_class::read_list {path} {
   set file [open $path]
   set classes {}
@@ -39,13 +39,21 @@ proc hold_class::read_list {path} {
 
 # Find the objects of one side of a class
 # A start is a port, a register or a tile; an end is a port, a data pin of
-# a register or clock gate (SI and SE stand apart), or a tile. In flat
-# timing the tiles' own registers stand for the tiles.
-proc hold_class::side {kind side registers gates tiles} {
+# a register or clock gate (SI and SE stand apart, and register:PIN takes
+# the pins of that name alone), or a tile. In flat timing the tiles' own
+# registers stand for the tiles. Given an instance, a port is that
+# instance's pin of the name.
+proc hold_class::side {kind side registers gates tiles {instance ""}} {
   if {[string match "port:*" $kind]} {
     set direction [expr {$side eq "start" ? "input" : "output"}]
+    set pattern [string range $kind 5 end]
+    if {$instance eq ""} {
+      set objects [get_ports -quiet $pattern]
+    } else {
+      set objects [get_pins -quiet $instance/$pattern]
+    }
     set ports {}
-    foreach port [get_ports -quiet [string range $kind 5 end]] {
+    foreach port $objects {
       if {[get_property $port direction] eq $direction} {
         lappend ports $port
       }
@@ -55,7 +63,7 @@ proc hold_class::side {kind side registers gates tiles} {
   if {$kind eq "tile"} {
     return $tiles
   }
-  if {![regexp {^register(?::(SI|SE))?$} $kind -> pin_name]} {
+  if {![regexp {^register(?::(\w+))?$} $kind -> pin_name]} {
     error "hold classes: no kind $kind"
   }
   if {$side eq "start"} {
@@ -77,10 +85,44 @@ proc hold_class::side {kind side registers gates tiles} {
   return $pins
 }
 
+# Find the worst hold path of one class
+# Returns the slack, start and end, or nothing where no path is timed.
+# Within an instance a path enters or leaves through the instance's pins.
+proc hold_class::worst {class view mode registers gates tiles scene {instance ""}} {
+  set name [dict get $class class]
+  set starts [side [dict get $class start] start $registers $gates $tiles $instance]
+  set ends [side [dict get $class end] end $registers $gates $tiles $instance]
+  if {[llength $starts] == 0 || [llength $ends] == 0} {
+    set where [expr {$instance eq "" ? "" : " of $instance"}]
+    error "hold classes: $name matches [llength $starts] starts and [llength $ends] ends$where in the $view view, $mode mode"
+  }
+  set from -from
+  set to -to
+  if {$instance ne ""} {
+    if {[string match "port:*" [dict get $class start]]} {
+      set from -through
+    }
+    if {[string match "port:*" [dict get $class end]]} {
+      set to -through
+    }
+  }
+  set worst {}
+  foreach path [find_timing_paths $from $starts $to $ends -path_delay min {*}$scene -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && ([llength $worst] == 0 || $slack < [lindex $worst 0])} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
 # Write the class table of one view and mode
 # Every class that names the view must have a timed path, since a blank
-# would read as a pass. scene is empty or -scene and a name.
-proc hold_class::table {classes view mode registers gates tiles scene out} {
+# would read as a pass. scene is empty or -scene and a name. Given a dict
+# of instances, each holding its registers and gates, a class takes the
+# worst of its paths in every instance.
+proc hold_class::table {classes view mode registers gates tiles scene out {instances {}}} {
   set file [open $out.new w]
   puts $file "class\tmode\tview\tslack_ps\tstart\tend"
   set count 0
@@ -89,21 +131,23 @@ proc hold_class::table {classes view mode registers gates tiles scene out} {
     if {$view ni [split [dict get $class views] ,]} {
       continue
     }
-    set starts [side [dict get $class start] start $registers $gates $tiles]
-    set ends [side [dict get $class end] end $registers $gates $tiles]
-    if {[llength $starts] == 0 || [llength $ends] == 0} {
-      close $file
-      error "hold classes: $name matches [llength $starts] starts and [llength $ends] ends in the $view view, $mode mode"
-    }
-    set worst ""
-    foreach path [find_timing_paths -from $starts -to $ends -path_delay min {*}$scene -group_path_count 1] {
-      set slack [get_property $path slack]
-      if {[string is double -strict $slack] && ($worst eq "" || $slack < [lindex $worst 0])} {
-        set worst [list $slack [get_full_name [get_property $path startpoint]] \
-          [get_full_name [get_property $path endpoint]]]
+    if {[catch {
+      if {[dict size $instances] == 0} {
+        set worst [worst $class $view $mode $registers $gates $tiles $scene]
+      } else {
+        set worst {}
+        dict for {instance cells} $instances {
+          set found [worst $class $view $mode [dict get $cells registers] [dict get $cells gates] {} $scene $instance]
+          if {[llength $found] > 0 && ([llength $worst] == 0 || [lindex $found 0] < [lindex $worst 0])} {
+            set worst $found
+          }
+        }
       }
+    } message]} {
+      close $file
+      error $message
     }
-    if {$worst eq ""} {
+    if {[llength $worst] == 0} {
       close $file
       error "hold classes: $name matches no timed path in the $view view, $mode mode"
     }
@@ -118,6 +162,7 @@ proc hold_class::table {classes view mode registers gates tiles scene out} {
 }
 
 # Name the kind of a path's start or end
+# A register end is named by its pin, as register:D or register:SI.
 proc hold_class::kind {pin side names} {
   set name [get_full_name $pin]
   if {[get_property $pin is_port]} {
@@ -130,8 +175,7 @@ proc hold_class::kind {pin side names} {
   if {![dict exists $names register $cell]} {
     return [list other $name]
   }
-  set pin_name [get_property $pin lib_pin_name]
-  return [expr {$side eq "end" && $pin_name in {SI SE} ? "register:$pin_name" : "register"}]
+  return [expr {$side eq "end" ? "register:[get_property $pin lib_pin_name]" : "register"}]
 }
 
 # Check that the classes cover every hold end
@@ -176,9 +220,13 @@ proc hold_class::cover {classes view registers gates tiles scene} {
 }
 
 # Match a kind of a class with the kind of a pin
+# A plain register end takes every data pin but SI and SE.
 proc hold_class::matches {pattern kind} {
   if {[string match "port:*" $pattern]} {
     return [expr {[lindex $kind 0] eq "port" && [string match [string range $pattern 5 end] [lindex $kind 1]]}]
+  }
+  if {$pattern eq "register" && [string match "register:*" $kind]} {
+    return [expr {[string range $kind 9 end] ni {SI SE}}]
   }
   return [expr {$pattern eq $kind}]
 }

@@ -1,4 +1,4 @@
-# Hold slack of the top by path class
+# Hold slack by path class
 
 source [file join [file dirname [info script]] hold_class_table.tcl]
 
@@ -8,7 +8,7 @@ if {$view ni {stage own}} {
   error "hold classes: no view $view, only stage or own"
 }
 set classes [hold_class::read_list $::env(CLASSES_LIST)]
-puts "hold classes: $view view, $mode mode, [file tail $::env(CLASSES_ODB)] against [file tail $::env(CLASSES_SDC)]"
+puts "hold classes: $view view, $mode mode, [file tail $::env(CLASSES_ODB)] against [join [lmap sdc $::env(CLASSES_SDC) {file tail $sdc}] {, }]"
 
 # Read a layout stage as its repair sees it
 # Global route reads both corners and its constraints before the wires,
@@ -24,7 +24,9 @@ if {$view eq "stage"} {
     read_liberty -corner fast $lib
   }
   set ::clock_tree_built 1
-  read_sdc $::env(CLASSES_SDC)
+  foreach sdc $::env(CLASSES_SDC) {
+    read_sdc $sdc
+  }
   set_propagated_clock [all_clocks]
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(CLASSES_SIGNAL_LAYERS) -clock $::env(CLASSES_CLOCK_LAYERS)
@@ -39,7 +41,7 @@ if {$view eq "stage"} {
   set scene {-scene fast}
 }
 
-# Read the routed top as sign-off times it
+# Read the routed layout as sign-off times it
 # Sign-off reads its extraction ahead of the constraints, at one corner.
 if {$view eq "own"} {
   foreach lib $::env(CLASSES_FAST_LIBS) {
@@ -48,7 +50,9 @@ if {$view eq "own"} {
   read_db $::env(CLASSES_ODB)
   read_spef $::env(CLASSES_SPEF)
   set ::clock_tree_built 1
-  read_sdc $::env(CLASSES_SDC)
+  foreach sdc $::env(CLASSES_SDC) {
+    read_sdc $sdc
+  }
   set_propagated_clock [all_clocks]
   eval $::env(SIGNOFF_TIMER_HOOK)
   set scene {}
@@ -63,7 +67,8 @@ if {![regexp {worst slack min (\S+)} $report -> worst] || ![string is double -st
 }
 puts "hold classes: worst hold $worst ps"
 
-# Sort the cells of the top
+# Sort the cells
+# A tile has no instances of a block, and CLASSES_TILE_COUNT is then 0.
 set tiles {}
 set registers {}
 foreach cell [all_registers -edge_triggered] {

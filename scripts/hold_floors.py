@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Hold floors of the top's path classes on one layout"""
+"""Hold floors of path classes on one layout"""
 
 import argparse
 import sys
+
+from hold_margins import read_signoff
 
 
 def read_rows(path, header):
@@ -22,7 +24,9 @@ def read_rows(path, header):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("classes", help="the class list with each view's floor")
-    parser.add_argument("slacks", help="the class table of make hold-classes-unit")
+    parser.add_argument("slacks", help="the class table of make hold-classes-unit or hold-classes-tile")
+    parser.add_argument("--signoff", help="a sign-off run whose own slacks are held to the own floors too")
+    parser.add_argument("--tile", default="", help="pattern of the tile instances in the sign-off run")
     arguments = parser.parse_args()
 
     classes = read_rows(arguments.classes, ["class", "start", "end", "views", "own_floor_ps", "flat_floor_ps"])
@@ -33,13 +37,21 @@ def main():
         if key not in worst or slack < worst[key][0]:
             worst[key] = (slack, row["mode"], row["start"], row["end"])
 
+    # Take the sign-off run's own slacks as a view of their own
+    # They are judged against the own floor, in every class that the own
+    # view times.
+    if arguments.signoff:
+        for name, slack in read_signoff(arguments.signoff, classes, arguments.tile).items():
+            worst[(name, "signoff")] = (slack, None, None, None)
+
     # Judge each class in every view that has a floor
     failures = 0
     judged = 0
+    views = ("own", "flat", "signoff") if arguments.signoff else ("own", "flat")
     for row in classes:
-        for view in ("own", "flat"):
-            floor = row[f"{view}_floor_ps"]
-            if floor == "-" or view not in row["views"].split(","):
+        for view in views:
+            floor = row[f"{'own' if view == 'signoff' else view}_floor_ps"]
+            if floor == "-" or ("own" if view == "signoff" else view) not in row["views"].split(","):
                 continue
             if (row["class"], view) not in worst:
                 print(f"FAIL hold floors: {row['class']} has no {view} slack in {arguments.slacks}")
@@ -47,8 +59,8 @@ def main():
                 continue
             slack, mode, start, end = worst[(row["class"], view)]
             judged += 1
-            line = (f"hold floors: {row['class']:<24} {view:<4} {slack:7.1f} ps, floor {float(floor):5.1f} ps "
-                    f"({mode}, {start} to {end})")
+            where = f"both modes of {arguments.signoff}" if view == "signoff" else f"{mode}, {start} to {end}"
+            line = f"hold floors: {row['class']:<24} {view:<7} {slack:7.1f} ps, floor {float(floor):5.1f} ps ({where})"
             if slack < float(floor):
                 print("FAIL " + line)
                 failures += 1
