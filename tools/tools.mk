@@ -31,6 +31,13 @@ write_reference = $(GATESYN) ref --threads $(THREADS) --top $(1) -o $(2) --findi
 SIGNOFF_TIMER_HOOK := set_joint_inputs 0
 export SIGNOFF_TIMER_HOOK
 
+# Tile hold repair options
+# Without -hold_missed_only, hold repair also pads the ends that meet the
+# margin narrowly. At the tile's global route at 1.0 ns it found 18 ends
+# that missed and put in 158 buffers (tile-hold-1).
+TILE_HOLD_REPAIR_OPTIONS := -hold_missed_only
+export TILE_HOLD_REPAIR_OPTIONS
+
 # Run a layout script
 # $(call run_layout,SCRIPT,LOG)
 run_layout = $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || $(call show_failure,$(2))
