@@ -192,27 +192,52 @@ $(TILE_BUILD)/6_place.odb: $(TILE_BUILD)/detail_place.stamp
 	@$(call stage_time,detail_place)
 	@grep -E "^(Design area|worst slack|tns)" $(TILE_BUILD)/detail_place.log
 
+# Tile repair constraints
+# TILE_PORT_HOLD_EXTRAS lowers the hold budgets of the port classes whose
+# margin is above the repair's own (flow/tile/hold_margins.tsv).
+$(TILE_REPAIR_SDC): $(TILE_SDC) scripts/repair_sdc.py FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/repair_sdc.py $(TILE_SDC) $@.new --target tile-repair-sdc \
+	  $(foreach extra,$(TILE_PORT_HOLD_EXTRAS),--extra $(extra))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "wrote $@"; fi
+
+.PHONY: tile-repair-sdc tile-repair-sdc-selftest
+tile-repair-sdc: $(TILE_REPAIR_SDC)
+
+# Show that the repair copy refuses an extra that matches no budget
+# The lane status pins are outputs, so no input budget matches them.
+TILE_REPAIR_SELFTEST := $(TILE_BUILD)/repair/selftest
+tile-repair-sdc-selftest: $(TILE_SDC) scripts/repair_sdc.py
+	@rm -rf $(TILE_REPAIR_SELFTEST) && mkdir -p $(TILE_REPAIR_SELFTEST)
+	@if $(PYTHON) scripts/repair_sdc.py $(TILE_SDC) $(TILE_REPAIR_SELFTEST)/copy.sdc --extra "in:*lane_*=5" \
+	    > $(TILE_REPAIR_SELFTEST)/extra.log 2>&1; then \
+	  echo "the tile's repair copy passed an extra that matches no budget"; exit 1; fi
+	@grep -q "no budget matches in:\*lane_\*" $(TILE_REPAIR_SELFTEST)/extra.log \
+	  || { cat $(TILE_REPAIR_SELFTEST)/extra.log; echo "the tile's repair copy failed for another cause"; exit 1; }
+	@test ! -e $(TILE_REPAIR_SELFTEST)/copy.sdc || { echo "the tile's repair copy was written"; exit 1; }
+	@echo "the tile's repair copy fails on an extra that matches no budget as expected"
+
 # Tile clock tree and repair
-$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/6_place.odb $(TILE_BUILD)/spares_6_place.passed FORCE
-	$(call stage_stamp,$< flow/tile/cts.tcl $(TILE_LAYOUT_SDCS),$(CTS_SETTINGS))
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/6_place.odb $(TILE_BUILD)/spares_6_place.passed $(TILE_REPAIR_SDC) FORCE
+	$(call stage_stamp,$< flow/tile/cts.tcl flow/common/repair_figures.tcl $(TILE_LAYOUT_SDCS) $(TILE_REPAIR_SDC),$(CTS_SETTINGS))
 
 $(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.stamp
 	@echo "clock tree of $(TILE_TOP)"
 	@$(call stage_start,cts)
-	TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) $(call run_layout,flow/tile/cts.tcl,$(TILE_BUILD)/cts.log)
+	TILE_SDC=$(TILE_REPAIR_SDC) TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) $(call run_layout,flow/tile/cts.tcl,$(TILE_BUILD)/cts.log)
 	@$(call stage_time,cts)
-	@grep -E "^(Design area|worst slack|tns)" $(TILE_BUILD)/cts.log
+	@grep -E "^(cts: |Design area|worst slack|tns)" $(TILE_BUILD)/cts.log
 
 # Tile routing
-$(TILE_BUILD)/global_route.stamp: $(TILE_BUILD)/7_cts.odb $(TILE_BUILD)/spares_7_cts.passed FORCE
-	$(call stage_stamp,$< flow/tile/global_route.tcl $(TILE_LAYOUT_SDCS),$(ROUTE_SETTINGS))
+$(TILE_BUILD)/global_route.stamp: $(TILE_BUILD)/7_cts.odb $(TILE_BUILD)/spares_7_cts.passed $(TILE_REPAIR_SDC) FORCE
+	$(call stage_stamp,$< flow/tile/global_route.tcl flow/common/repair_figures.tcl $(TILE_LAYOUT_SDCS) $(TILE_REPAIR_SDC),$(ROUTE_SETTINGS))
 
 $(TILE_BUILD)/8_global_route.odb: $(TILE_BUILD)/global_route.stamp
 	@echo "global route of $(TILE_TOP)"
 	@$(call stage_start,global_route)
-	TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) $(call run_layout,flow/tile/global_route.tcl,$(TILE_BUILD)/global_route.log)
+	TILE_SDC=$(TILE_REPAIR_SDC) TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) $(call run_layout,flow/tile/global_route.tcl,$(TILE_BUILD)/global_route.log)
 	@$(call stage_time,global_route)
-	@grep -E "^(Design area|worst slack|tns)|GRT-9011" $(TILE_BUILD)/global_route.log
+	@grep -E "^(global_route: |Design area|worst slack|tns)|GRT-9011" $(TILE_BUILD)/global_route.log
 
 $(TILE_BUILD)/detail_route.stamp: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/spares_8_global_route.passed FORCE
 	$(call stage_stamp,$< flow/tile/detail_route.tcl $(TILE_LAYOUT_SDCS),$(ROUTE_SETTINGS))

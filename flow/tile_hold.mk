@@ -12,8 +12,9 @@ signoff-slack-tile: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(CHARGES_TA
 # Hold slack by path class
 # The worst hold slack at FF of every class in TILE_CLASSES_LIST, in three
 # views of one layout. The stage view times the global route checkpoint on
-# the wires that its repair estimates, against the layout's constraints
-# with scan_en free. The own view times the routed tile on the FF
+# the wires that its repair estimates, against the constraints that the
+# layout reads, with scan_en free and with the tile's own port budgets in
+# place of the repair copy's. The own view times the routed tile on the FF
 # extraction of TILE_CLASSES_SIGNOFF_RUN against the tile's sign-off
 # constraints in each mode. The flat view times the whole unit at FF and
 # takes each class at its worst over the tile instances. TILE_CLASSES_BUILD

@@ -1,5 +1,6 @@
 # Tile clock tree
 
+source $::env(FLOW_DIR)/common/repair_figures.tcl
 set out $::env(TILE_BUILD)
 read_db $out/6_place.odb
 
@@ -43,14 +44,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair slew, setup and hold
+# The constraints are the repair copy, whose port budgets carry the hold
+# margin of each port class above the repair's own.
 repair_design
+repair_figures cts "before repair"
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_figures cts "setup repair"
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(TILE_HOLD_REPAIR_OPTIONS)
+repair_figures cts "hold repair"
 
 # Legalize
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+repair_figures cts "legalized"
 
 # Report timing and area
 report_design_area

@@ -1,5 +1,6 @@
 # Tile global route
 
+source $::env(FLOW_DIR)/common/repair_figures.tcl
 set out $::env(TILE_BUILD)
 read_db $out/7_cts.odb
 
@@ -25,10 +26,14 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
 # Repair on the global routes
+# The constraints are the repair copy, as after the tree.
 estimate_parasitics -global_routing
 repair_design
+repair_figures global_route "before repair"
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+repair_figures global_route "setup repair"
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}$::env(TILE_HOLD_REPAIR_OPTIONS)
+repair_figures global_route "hold repair"
 
 # Legalize the repairs and route them
 global_route -start_incremental
@@ -41,6 +46,7 @@ check_antennas -report_file $out/antenna_global.rpt
 
 # Report timing and area
 estimate_parasitics -global_routing
+repair_figures global_route "legalized"
 report_design_area
 report_clock_skew
 report_worst_slack -max

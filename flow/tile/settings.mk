@@ -110,29 +110,43 @@ PLACE_SETTINGS := SDC_SCAN_FREE SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY LAYOUT_
 
 # Clock tree
 # Leaves drive up to 20 clock pins. The tree is built to 30 ps of the 80 ps
-# that the tile may spend, since routing and the corners add to it. The hold
-# margin leaves room for what routing takes back.
+# that the tile may spend, since routing and the corners add to it. Hold is
+# repaired to global route's margin: at 4.8 and 7.8 ps the tile took 304
+# and 354 hold buffers by global route, against 263 at 6.8 ps (tile-hold-1).
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW := 30
 CTS_CLUSTER_SIZE := 20
 CTS_SETUP_MARGIN := 10
-CTS_HOLD_MARGIN := 8
+CTS_HOLD_MARGIN := 6.8
 CTS_SETTINGS := SLOW_LIBS FAST_LIBS SIGNAL_LAYERS CLOCK_LAYERS LAYOUT_DONT_USE CTS_BUFFERS \
-  CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+  CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN CTS_HOLD_MARGIN TILE_HOLD_REPAIR_OPTIONS
+
+# Repair constraints
+# The repairs after the tree and at global route read a copy of the
+# functional constraints in which the hold budgets of the port classes whose
+# margin is above the repair's own are lowered by the difference, and by
+# the 0.6 ps that the checkpoint read back lost on the load data inputs
+# against the stage's own timing (tile-hold-1, layout E).
+TILE_REPAIR_SDC := $(TILE_BUILD)/repair/$(TILE_TOP).func.repair.sdc
+TILE_PORT_HOLD_EXTRAS := in:*load_*=2.5 in:*seg_*=1.8 in:*scan_in*=4.1 out:*load_*=9.1 out:*store_*=4.2 \
+  out:*lane_*=34.1 out:*scan_out*=2.7
 
 # Routing
-# The parent reads hold from the tile's views, and flat timing reads hold
-# inside the tile 4 to 6 ps worse than the tile alone, so hold is closed with
-# that much in hand. Setup is repaired to 20 ps: at 1.0 ns a margin of 5 ps
+# A hold margin is the floor that a path class keeps in the view that judges
+# it plus the change of its worst slack from this stage to that view,
+# measured per class (flow/tile/hold_margins.tsv, doc/plan.rst). The repair
+# takes the largest margin of the internal classes that it pads, the scan
+# hops' 6.8 ps, and the port classes above it carry the rest in the repair
+# copy's budgets. Setup is repaired to 20 ps: at 1.0 ns a margin of 5 ps
 # left the load_b data inputs at +10.6 ps in sign-off's view, under the
 # tile's 25 ps, and 20 ps left them at +31.3 ps for 8 um2 (grade-1000-tile-1).
 GRT_SETUP_MARGIN := 20
-GRT_HOLD_MARGIN := 6
+GRT_HOLD_MARGIN := 6.8
 ROUTE_ITERATIONS := 64
 FILL_CELLS := FILLER*_ASAP7_75t_*
 ROUTE_SETTINGS := SLOW_LIBS FAST_LIBS SIGNAL_LAYERS CLOCK_LAYERS LAYOUT_DONT_USE GRT_SETUP_MARGIN \
-  GRT_HOLD_MARGIN ROUTE_ITERATIONS FILL_CELLS
+  GRT_HOLD_MARGIN ROUTE_ITERATIONS FILL_CELLS TILE_HOLD_REPAIR_OPTIONS
 
 # Final layout
 # FINAL_SOURCE names the last checkpoint of the layout.

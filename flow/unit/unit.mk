@@ -524,7 +524,7 @@ $(UNIT_MEAN_SDC): $(UNIT_SDC) constraints/unit_mean_arrival.tcl scripts/repair_s
 	  { printf "%s {%d %s} ", corner, $$column["registers"], $$column["insertion_mean_ps"]; found = 1 } \
 	  END { if (!found) exit 1 }' $(TILE_BUILD)/clock/func_$$corner.tsv || exit 1; done) \
 	  || { echo "the tile's clock check gives no insertion"; exit 1; }; \
-	$(PYTHON) scripts/repair_sdc.py $(UNIT_SDC) constraints/unit_mean_arrival.tcl $@.new \
+	$(PYTHON) scripts/repair_sdc.py $(UNIT_SDC) $@.new --procs constraints/unit_mean_arrival.tcl \
 	  --tile-master $(UNIT_TILE_MASTER) --tiles "$$tiles" $(foreach extra,$(UNIT_PORT_HOLD_EXTRAS),--extra $(extra))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "wrote $@"; fi
 	@grep "^set core_unit" $@
@@ -540,12 +540,12 @@ REPAIR_SELFTEST := $(UNIT_BUILD)/repair/selftest
 repair-inputs-selftest: $(UNIT_SDC) $(UNIT_TILE_LIB) $(UNIT_TILE_PIN_SLEWS) scripts/repair_sdc.py scripts/repair_tile_lib.py
 	@rm -rf $(REPAIR_SELFTEST) && mkdir -p $(REPAIR_SELFTEST)
 	@grep -v "^set core_outside \[at_mean_arrival clk\]" $(UNIT_SDC) > $(REPAIR_SELFTEST)/no_reference.sdc
-	@if $(PYTHON) scripts/repair_sdc.py $(REPAIR_SELFTEST)/no_reference.sdc constraints/unit_mean_arrival.tcl \
-	    $(REPAIR_SELFTEST)/copy.sdc --tile-master $(UNIT_TILE_MASTER) --tiles "FF {1 1}" > $(REPAIR_SELFTEST)/reference.log 2>&1; then \
+	@if $(PYTHON) scripts/repair_sdc.py $(REPAIR_SELFTEST)/no_reference.sdc $(REPAIR_SELFTEST)/copy.sdc \
+	    --procs constraints/unit_mean_arrival.tcl --tile-master $(UNIT_TILE_MASTER) --tiles "FF {1 1}" > $(REPAIR_SELFTEST)/reference.log 2>&1; then \
 	  echo "the repair copy passed constraints without the reference line"; exit 1; fi
 	@grep -q "holds the line .* 0 times, not once" $(REPAIR_SELFTEST)/reference.log \
 	  || { cat $(REPAIR_SELFTEST)/reference.log; echo "the repair copy failed for another cause"; exit 1; }
-	@if $(PYTHON) scripts/repair_sdc.py $(UNIT_SDC) constraints/unit_mean_arrival.tcl $(REPAIR_SELFTEST)/copy.sdc \
+	@if $(PYTHON) scripts/repair_sdc.py $(UNIT_SDC) $(REPAIR_SELFTEST)/copy.sdc --procs constraints/unit_mean_arrival.tcl \
 	    --tile-master $(UNIT_TILE_MASTER) --tiles "FF {1 1}" --extra "in:*lane_*=5" > $(REPAIR_SELFTEST)/extra.log 2>&1; then \
 	  echo "the repair copy passed an extra that matches no budget"; exit 1; fi
 	@grep -q "no budget matches in:\*lane_\*" $(REPAIR_SELFTEST)/extra.log \
