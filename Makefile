@@ -219,7 +219,7 @@ tile-repair-sdc-selftest: $(TILE_SDC) scripts/repair_sdc.py
 
 # Tile clock tree and repair
 $(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/6_place.odb $(TILE_BUILD)/spares_6_place.passed $(TILE_REPAIR_SDC) FORCE
-	$(call stage_stamp,$< flow/tile/cts.tcl flow/common/repair_figures.tcl $(TILE_LAYOUT_SDCS) $(TILE_REPAIR_SDC),$(CTS_SETTINGS))
+	$(call stage_stamp,$< flow/tile/cts.tcl flow/common/repair_figures.tcl flow/common/thresholds.tcl $(TILE_LAYOUT_SDCS) $(TILE_REPAIR_SDC),$(CTS_SETTINGS))
 
 $(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.stamp
 	@echo "clock tree of $(TILE_TOP)"
@@ -230,7 +230,7 @@ $(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.stamp
 
 # Tile routing
 $(TILE_BUILD)/global_route.stamp: $(TILE_BUILD)/7_cts.odb $(TILE_BUILD)/spares_7_cts.passed $(TILE_REPAIR_SDC) FORCE
-	$(call stage_stamp,$< flow/tile/global_route.tcl flow/common/repair_figures.tcl $(TILE_LAYOUT_SDCS) $(TILE_REPAIR_SDC),$(ROUTE_SETTINGS))
+	$(call stage_stamp,$< flow/tile/global_route.tcl flow/common/repair_figures.tcl flow/common/thresholds.tcl $(TILE_LAYOUT_SDCS) $(TILE_REPAIR_SDC),$(ROUTE_SETTINGS))
 
 $(TILE_BUILD)/8_global_route.odb: $(TILE_BUILD)/global_route.stamp
 	@echo "global route of $(TILE_TOP)"

@@ -138,7 +138,7 @@ check-hold-floors-tile-selftest: scripts/hold_floors.py $(TILE_CLASSES_LIST)
 # which read up to 0.5 ps apart on the load data inputs. The margins go to
 # the committed TILE_HOLD_MARGINS.
 TILE_HOLD_MARGIN_BUILD := $(BUILD)/hold_classes_tile
-TILE_HOLD_MARGIN_NAMES ?= A B C D E F
+TILE_HOLD_MARGIN_NAMES ?= A B C D E F G
 TILE_HOLD_MARGIN_LAYOUTS ?= $(foreach name,$(TILE_HOLD_MARGIN_NAMES),$(name)=$(TILE_HOLD_MARGIN_BUILD)/$(name)/classes.tsv=$(TILE_HOLD_MARGIN_BUILD)/$(name)/signoff)
 TILE_HOLD_MARGINS := flow/tile/hold_margins.tsv
 .PHONY: hold-margins-tile
@@ -148,3 +148,15 @@ hold-margins-tile: scripts/hold_margins.py $(TILE_CLASSES_LIST)
 	$(PYTHON) scripts/hold_margins.py --classes $(TILE_CLASSES_LIST) $(foreach layout,$(TILE_HOLD_MARGIN_LAYOUTS),--layout $(layout)) \
 	  --tile '' --signoff-judges --level tile --target hold-margins-tile --out $(TILE_HOLD_MARGINS) \
 	  --detail $(TILE_HOLD_MARGIN_BUILD)/margins.tsv
+
+# Show that the threshold check takes back a swap that hold does not cover
+# On the global route checkpoint, the RVT flop with the least hold through
+# its outputs, its scan hop, and the one with the most are swapped to SLVT.
+# The check must take back the first and keep the second.
+.PHONY: thresholds-selftest
+thresholds-selftest: $(TILE_REPAIR_SDC) flow/common/thresholds.tcl scripts/thresholds_selftest.tcl
+	@[ -s $(TILE_BUILD)/8_global_route.odb ] || { echo "$(TILE_BUILD)/8_global_route.odb is missing: run make global-route-tile first"; exit 1; }
+	@SELFTEST_ODB=$(TILE_BUILD)/8_global_route.odb SELFTEST_SDCS="$(TILE_REPAIR_SDC) $(TILE_SLEWS_SDC) $(TILE_CONTEXT_SDC)" \
+	  SELFTEST_HOLD_MARGIN=$(GRT_HOLD_MARGIN) TILE_SLEW_ALLOWANCE=$(TILE_SLEW_ALLOWANCE) SDC_SCAN_FREE=1 SDC_PORT_DRIVERS=1 \
+	  $(call run_layout,scripts/thresholds_selftest.tcl,$(TILE_BUILD)/thresholds_selftest.log)
+	@grep "^thresholds self-test" $(TILE_BUILD)/thresholds_selftest.log

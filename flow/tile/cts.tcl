@@ -1,6 +1,7 @@
 # Tile clock tree
 
 source $::env(FLOW_DIR)/common/repair_figures.tcl
+source $::env(FLOW_DIR)/common/thresholds.tcl
 set out $::env(TILE_BUILD)
 read_db $out/6_place.odb
 
@@ -45,11 +46,20 @@ estimate_parasitics -placement
 
 # Repair slew, setup and hold
 # The constraints are the repair copy, whose port budgets carry the hold
-# margin of each port class above the repair's own.
+# margin of each port class above the repair's own. A cell that setup
+# repair makes faster keeps its new threshold only where hold covers the
+# delay that the swap removed, and setup is repaired again without
+# threshold swaps once any goes back.
 repair_design
 repair_figures cts "before repair"
+set thresholds [note_thresholds]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_figures cts "setup repair"
+if {[hold_safe_thresholds cts $thresholds $::env(CTS_HOLD_MARGIN)] > 0} {
+  repair_figures cts "thresholds taken back"
+  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_vt_swap
+  repair_figures cts "setup mended"
+}
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(TILE_HOLD_REPAIR_OPTIONS)
 repair_figures cts "hold repair"
 

@@ -1,6 +1,7 @@
 # Tile global route
 
 source $::env(FLOW_DIR)/common/repair_figures.tcl
+source $::env(FLOW_DIR)/common/thresholds.tcl
 set out $::env(TILE_BUILD)
 read_db $out/7_cts.odb
 
@@ -26,12 +27,19 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
 # Repair on the global routes
-# The constraints are the repair copy, as after the tree.
+# The constraints are the repair copy, and faster thresholds are checked
+# against hold, as after the tree.
 estimate_parasitics -global_routing
 repair_design
 repair_figures global_route "before repair"
+set thresholds [note_thresholds]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_figures global_route "setup repair"
+if {[hold_safe_thresholds global_route $thresholds $::env(GRT_HOLD_MARGIN)] > 0} {
+  repair_figures global_route "thresholds taken back"
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_vt_swap
+  repair_figures global_route "setup mended"
+}
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}$::env(TILE_HOLD_REPAIR_OPTIONS)
 repair_figures global_route "hold repair"
 
