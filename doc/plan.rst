@@ -1074,3 +1074,81 @@ the global route figures less 5 ps, ``make check-tile-pin-slews-grt`` and
 check-tile-pin-arrivals`` holds the routed top's delays to the tile's
 budgets. Release 3.0 held its top to release 2.1's slews, which are looser
 than the allowance (195.5 ps on ``load_a_*`` against 165 ps).
+
+The tile's hold repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's hold repair is planned by path class, as the top's is since
+release 3.0. ``flow/tile/hold_classes.tsv`` lists 13 classes by the kind of
+their start and end: each group of input ports into registers, ``scan_in``
+into SI, ``scan_en`` into SE, registers to each group of outputs, registers
+to registers, scan hops into SI and registers to the clock gates' enables.
+``make hold-classes-tile`` takes the worst hold slack at FF of each class in
+three views of one layout:
+
+=====  ============================  =====================  ===========================================
+View   Layout                        Wires                  Constraints
+=====  ============================  =====================  ===========================================
+stage  ``8_global_route.odb``        estimated from the     the layout's, ``scan_en`` free, with the
+                                     routes it keeps        tile's own port budgets
+own    ``final.odb``                 FF extraction of       sign-off's, both modes
+                                     ``make
+                                     signoff-slack-tile``
+flat   the unit's and the tile's     ``final.spef`` of      the unit's, both modes, worst of the eight
+       routed netlists               both levels            tile instances
+=====  ============================  =====================  ===========================================
+
+In the flat view a port class takes the paths through that pin of each tile
+instance. Every class keeps +5 ps in its own view and in the flat view, and
+``make check-hold-floors-tile`` holds the final layout to that in both and
+in the sign-off run's own slacks, which read up to 0.5 ps under the own view
+on the load data inputs. ``scan_en`` to SE is timed in the stage view alone,
+since sign-off and flat timing hold ``scan_en`` low.
+
+A class's margin is its floor plus the change of its worst slack from the
+stage to the view that judges it, the larger over the layouts that ``make
+hold-margins-tile`` reads (``flow/tile/hold_margins.tsv``, seven layouts of
+``runs/tile-hold-1.rst``). The margins that bind are these:
+
+========================  =========  ==========  ==========  =============
+Class                     Own        Flat        Margin      Repair
+                          change     change
+========================  =========  ==========  ==========  =============
+Load data inputs          +5.6       -3.5        10.6        6.8 + 4.4
+Segment inputs            +3.0       -42.0       8.0         6.8 + 1.8
+``scan_in`` to SI         +5.3       -20.3       10.3        6.8 + 4.1
+Scan hops                 +1.8       +1.8        6.8         6.8
+Registers to registers    -0.9       +1.1        6.1         6.8
+========================  =========  ==========  ==========  =============
+
+Changes and margins are in ps. The repair takes the largest margin of the
+internal classes that it pads, the scan hops' 6.8 ps, after the tree and at
+global route, and pads only the ends under it (``tools/README.rst``). A port
+class above it carries the rest in a repair copy of the constraints
+(``TILE_PORT_HOLD_EXTRAS``), with 0.6 ps more, by which the checkpoint read
+back times the load data inputs under the repair's target. The other
+classes stand 6 to 100 ps over their margins at global route.
+
+The load data inputs' change ran from 2.1 to 5.6 ps over the seven layouts,
+because their worst end moves from layout to layout. A new layout can
+therefore raise their margin, and you should run ``make
+check-hold-floors-tile`` on every final layout and add a layout that misses
+to the margins.
+
+Setup repair swaps cells to other thresholds in both directions, and a
+faster threshold shortens every hold path through the cell. The layout
+keeps such a swap only where the cell's worst hold slack at FF before the
+repair, less the delay that the swap removed, keeps the hold margin. The
+paths through a flop's outputs include its scan hop. A swap that hold does
+not cover goes back to the cell's former threshold at its new size, and
+setup is then repaired again without threshold swaps
+(``flow/common/thresholds.tcl``). ``make thresholds-selftest`` shows the
+check taking back a flop that hold does not cover. Repairing setup without
+threshold swaps and making the swaps in a stage of their own cost 1.1% of
+the core and 62 more hold buffers, because that repair sizes cells instead
+and gives up the swaps to slower thresholds.
+
+With these settings the tile takes 341 hold buffers by global route,
+against 489 at the head of ``grade-1000-tile-1``, and 62.51% of its core
+against 62.95%. It keeps +6.6 ps of hold and +32.6 ps of setup in sign-off's
+view.

@@ -773,3 +773,12 @@ run timed. Each run has a record beside this file.
      - 0
      - --
      - 2,141 at global route (62.95%)
+   * - ``tile-hold-1``
+     - tile
+     - the tile's hold in 13 path classes on eight layouts at 1.0 ns, its repair margins set from the classes and each faster threshold of setup repair checked against hold: 341 hold buffers at global route against 489, every class floor kept, the spare check passed at every stage
+     - +32.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 2,126 at global route (62.51%)

@@ -126,8 +126,8 @@ CTS_SETTINGS := SLOW_LIBS FAST_LIBS SIGNAL_LAYERS CLOCK_LAYERS LAYOUT_DONT_USE C
 # The repairs after the tree and at global route read a copy of the
 # functional constraints in which the hold budgets of the port classes whose
 # margin is above the repair's own are lowered by the difference, and by
-# the 0.6 ps that the checkpoint read back lost on the load data inputs
-# against the stage's own timing (tile-hold-1, layout E).
+# the 0.6 ps by which the checkpoint read back times the load data inputs
+# under the repair's target (tile-hold-1, layout E).
 TILE_REPAIR_SDC := $(TILE_BUILD)/repair/$(TILE_TOP).func.repair.sdc
 TILE_PORT_HOLD_EXTRAS := in:*load_*=4.4 in:*seg_*=1.8 in:*scan_in*=4.1 out:*load_*=9.1 out:*store_*=4.2 \
   out:*lane_*=34.1 out:*scan_out*=2.7
