@@ -904,11 +904,13 @@ signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest \
   check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest \
   check-tile-pin-slews-grt check-tile-pin-slews-grt-selftest check-tile-pin-slews-routed check-tile-pin-arrivals check-tile-pin-arrivals-selftest \
-  repair-inputs-selftest
+  repair-inputs-selftest tile-repair-sdc-selftest thresholds-selftest
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 SDC_SLEW_CHARGES=1 signoff run $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 	SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run $(UNIT_SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) hold-classes-unit hold-classes-unit-selftest
 	$(MAKE) check-hold-floors check-hold-floors-selftest
+	$(MAKE) hold-classes-tile hold-classes-tile-selftest TILE_CLASSES_SIGNOFF_RUN=$(TILE_SIGNOFF_RUN)
+	$(MAKE) check-hold-floors-tile check-hold-floors-tile-selftest TILE_CLASSES_SIGNOFF_RUN=$(TILE_SIGNOFF_RUN)
 	$(MAKE) check-tile-slews tile-pin-slews-selftest slews-extraction-selftest
 	$(MAKE) tile-slew-charges-check tile-slew-charges-selftest
 	$(MAKE) ir-maps
