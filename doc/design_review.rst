@@ -738,3 +738,92 @@ inverted register of release 2.2 with the new one
 mW of what the hold buffers saved, so the first new top drew 26.635 mW.
 Repairing setup to 45 ps at global route alone and building the leaf clock
 clusters of 30 registers brought it to 26.585 mW (``unit-repair-1``).
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan's section on the 1 GHz grade, release 4.0, was reviewed against
+the requirements, the grade's limits and the records of release 3.0's
+sign-off, placement, tile spares and top repair. Power, static drop, skew,
+clock slew, the crossing bounds, reset lengths, scan chains and the top's
+cell and buffer counts held when scaled to 1.0 ns. The faults were in the
+tile's area, its hold, the split across its pins and the loops that take
+no stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - The floorplan check holds the sized scan netlist within 63% of the
+       tile's core, about 16 um2 over release 2.1's, and placed
+       utilization leaves about 24 um2. A synthesis aimed at 80% of a
+       shorter period, replicated registers, faster forms and sizing can
+       trip either check before the tile is closed.
+     - high
+     - One area ledger of the tile at 1.0 ns counts synthesis, each RTL
+       form, setup sizing and hold buffers on placed and routed trials
+       that report both checks. The forms that were not needed at 1.0 ns
+       were left out for their area.
+     - ``doc/plan.rst`` (the tile's repair and area ledger), the floorplan
+       check and the spare check at every stage in ``make signoff``,
+       ``grade-1000-measure-1``, ``grade-1000-tile-1``, ``tile-hold-1``
+   * - 37
+     - The tile's hold is a few ps over its +5 ps floors and each ps costs
+       about 5 um2 of buffers. Faster thresholds on the frontier and
+       staging cones shorten their hold paths, scan hops included, and
+       hold buffers after every swap eat the area left.
+     - high
+     - The tile's hold is repaired by path class, with margins derived
+       from the grade's own layouts before the swaps are judged. A
+       threshold that setup repair makes faster stays only where the
+       cell's hold slack at FF covers the delay it removes, and each
+       pass's hold buffers are counted.
+     - ``make hold-classes-tile``, ``make hold-margins-tile``
+       (``flow/tile/hold_margins.tsv``), ``make check-hold-floors-tile``
+       and ``make thresholds-selftest`` in ``make signoff``,
+       ``tile-hold-1``
+   * - 38
+     - The tile is closed near its 25 ps floor on budgets and a slew
+       allowance taken from a top that is then rebuilt, and the new top is
+       held only to release 2.1's slews, which are looser than the
+       allowance. A top as slow as release 2.1's passes them and takes the
+       tile's sign-off under 25 ps.
+     - high
+     - The tile's budgets and allowance are derived again from release
+       3.0's routed top at 1.0 ns, and the new top's repair limits, its
+       slew checks at global route and routed, and a check of its delays
+       into and out of the tile pins read those budgets and that allowance.
+     - ``make check-tile-pin-slews-grt``, ``make
+       check-tile-pin-slews-routed`` (``constraints/tile_input_slews_1000*.tsv``),
+       ``make check-tile-pin-arrivals`` and its self-test,
+       ``tile-budgets-1000-1``
+   * - 39
+     - Both tile classes measured short sit in loops that take no stage: a
+       registered ``load_*_valid`` cuts the credit limit to about 12
+       entries in effect (6.7 positions a cycle in a lane), and a register
+       after compaction puts two beats in flight into the two-entry store
+       buffer.
+     - medium
+     - The credit loop takes a form that keeps every register's cycle
+       behaviour (both outcomes of the beat computed ahead, ``load_valid``
+       selecting last), proved equal to release 3.0's RTL; the store side
+       was not short at 1.0 ns and is release 3.0's RTL. No stage was
+       added.
+     - ``make rtl-equivalence`` and its self-test (a credit limit one
+       higher fails), the locked bench at 1.0 ns (64 positions a cycle,
+       latency 3)
+
+The review left open how far forms that keep cycle behaviour shorten the
+staging pointer's select tree within the area left, and whether the top's
+count collector closes with a faster adder form or needs its sum split
+over two cycles. Laid out anew at 1.0 ns, release 3.0's RTL kept the step
+loop at +36.7 ps flat and the count collector over +40 ps in the top's own
+and flat views (``grade-1000-measure-1``), so neither changed: a copy of
+the read pointer for the rotation gained nothing, and the collector's
+faster sums were left out for their 25.5 um2.

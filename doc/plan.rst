@@ -1075,6 +1075,127 @@ check-tile-pin-arrivals`` holds the routed top's delays to the tile's
 budgets. Release 3.0 held its top to release 2.1's slews, which are looser
 than the allowance (195.5 ps on ``load_a_*`` against 165 ps).
 
+RTL for timing
+~~~~~~~~~~~~~~
+
+A module changes only for a class that a report at 1.0 ns shows short, in a
+form that keeps every register's cycle behaviour, and each changed module
+is proved equal to release 3.0's by the equivalence tool (``make
+rtl-equivalence``, ``formal/rtl_equivalence.tsv``). One module changed:
+
+* ``vix_tile_staging``: the staging buffer's next ``ready_q`` is formed for
+  both outcomes of the beat from registers alone (``ready_stay``, with the
+  write group as it stands, and ``ready_advance``, with the next group), and
+  ``load_valid`` with ``ready_q`` selects between them last. The credit
+  limit, the count and every register are release 3.0's; the proof pairs
+  563 registers one to one. On release 3.0's tile the class was -65.3 ps;
+  on the routed 1.0 ns tile with the inputs charged it went from +32.4 to
+  +90.8 ps (``load_a_valid``) and from +35.2 to +99.4 ps (``load_b_valid``),
+  for 5.6 um2 of synthesis area.
+
+Laid out anew at 1.0 ns, the other classes of the table above were no
+longer short, and the forms tried for them were not taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class and form
+     - Result
+     - Taken
+   * - Step loop: a copy of ``read_q[3:0]`` for the rotation, 8 flops
+     - the loop moved to the copy at +40.3 ps, from +46.1 ps without it
+     - no
+   * - Staging clock-gate enables with ``load_valid`` entering last
+     - +42.0 ps against +43.8 ps; synthesis builds the same gates, and the
+       tile filled 63.31%
+     - no
+   * - Step results into the store buffer, both sums computed ahead and the
+       hits selecting late
+     - +118.6 to +144.3 ps on a class already over +100 ps, for 15.7 um2;
+       the sized netlist check failed at 63.2%
+     - no
+   * - Count collector, Brent-Kung sums with kept stage nets
+     - +57.9 to +144.1 ps after the top's tree for 25.5 um2 of the top; the
+       top laid out at 1.0 ns kept over +40 ps on the unchanged sum
+     - no
+
+The frontier step stays one cycle, ``MERGE_WIDTH`` stays 8 and no stage was
+added anywhere, so the match latency stays 3 cycles. The broken copies that
+the equivalence must fail on are a credit limit one higher and sign-off's
+surviving tile mutant 24 (``tests/equivalence/``).
+
+The tile's repair and area ledger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's repair loads its outputs with sign-off's 30 fF
+(``TILE_CONTEXT_SDC``), since with the tile's own 5 fF the scan outputs kept
++19.7 ps in sign-off's view, and repairs setup to 20 ps at global route,
+since 5 ps left the load data inputs at +10.6 ps (``grade-1000-tile-1``).
+Bounding the sizing to a cell's own area turned upsizing into threshold
+swaps and saved no area, and dropping the margin after the tree only moved
+the repair later.
+
+The ledger counts every um2 of the tile at global route against release 3.0
+at 900 MHz, by the cells' names; the floorplan check's sized netlist and
+the spare check's utilization are the two bounds (63% of the 3,401.2 um2
+core, 2,142.8 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0, 900 MHz
+     - 1.0 ns, release 3.0's RTL
+     - 1.0 ns, head before the class margins
+     - 1.0 ns, head
+   * - Synthesis
+     - 1,736.6 um2
+     - 1,737.6 um2
+     - 1,739.1 um2 (the staging form +1.5)
+     - 1,739.1 um2
+   * - Sized scan netlist, 1.12 times (bound 2,142.8)
+     - 2,133.3 um2
+     - 2,134.5 um2
+     - 2,136.2 um2
+     - 2,136.2 um2
+   * - Logic after repair (sizing and rebuilt cones)
+     - 1,926.9 um2
+     - --
+     - 1,939.7 um2
+     - 1,923.4 um2
+   * - Setup buffers
+     - 42.6 um2
+     - --
+     - 46.0 um2
+     - 60.0 um2
+   * - Hold buffers
+     - 32.0 um2 (395)
+     - 318 after the tree
+     - 38.9 um2 (489)
+     - 26.6 um2 (341)
+   * - Clock tree
+     - 24.9 um2
+     - --
+     - 25.0 um2
+     - 25.0 um2
+   * - Taps, port buffers, spares
+     - 91.4 um2
+     - 91.4 um2
+     - 91.4 um2
+     - 91.4 um2
+   * - Area at global route, utilization
+     - 2,118 um2, 62.27%
+     - 2,144 um2, 63.03% (fails)
+     - 2,141 um2, 62.95%
+     - 2,126 um2, 62.51%
+
+Before the hold repair by class, setup sizing and rebuilt cones took 12.8
+um2 more than at 900 MHz and the hold buffers 6.9 um2 more. The repair by
+class below took 12.3 um2 of hold buffers back; with the threshold check
+its setup repair buffers more (14 um2) and sizes less (16 um2), and the
+head ends 15 um2 under the tile before it, 16.8 um2 under the bound. The
+sized netlist check keeps 6.6 um2.
+
 The tile's hold repair
 ~~~~~~~~~~~~~~~~~~~~~~
 
