@@ -19,10 +19,14 @@ set grade_core_bound $grade_clk_period
 # doc/plan.rst gives the measurement). The load valid and data inputs take
 # budgets of their own, since the top's hold buffers sit on data inputs
 # alone. make check-tile-pin-arrivals holds a routed top to these, and the
-# flat paths across the tiles' pins are the check of the split.
+# flat paths across the tiles' pins are the check of the split. The first
+# top laid out at 1.0 ns took 60.7 ps on load_*_ready, 5.2 ps more than
+# release 3.0's, which needs 580.2 ps, and the tile has over 150 ps to spare
+# on those outputs, so they get 585 (grade-signoff-1000-2); with 590 the
+# synthesis took its effort 2 build, 22.6 um2 larger, and the tile overfilled.
 set grade_tile_load_valid_input 585
 set grade_tile_load_data_input 680
-set grade_tile_load_output 580
+set grade_tile_load_output 585
 set grade_tile_store_input 595
 set grade_tile_store_output 585
 

@@ -1046,7 +1046,7 @@ Port group                  Unit budget  Top's delay  Tile budget   900 MHz
 ``load_*_valid`` in         500 ps       61.7 ps      585 ps        630 ps
 ``load_*_data*`` in         500 ps       155.9 ps     680 ps        630 ps
 ``store_ready`` in          500 ps       71.8 ps      595 ps        585 ps
-``load_*_ready`` out        500 ps       55.5 ps      580 ps        580 ps
+``load_*_ready`` out        500 ps       60.7 ps      585 ps        580 ps
 ``store_*`` out             450 ps       112.3 ps     585 ps        570 ps
 ``seg_*`` in                --           220 ps       300 ps        300 ps
 ``lane_*`` out              --           --           600 ps        840 ps
@@ -1055,7 +1055,11 @@ Port group                  Unit budget  Top's delay  Tile budget   900 MHz
 ==========================  ===========  ===========  ============  ============
 
 The data inputs carry the top's hold buffers and the valid inputs do not,
-so the two take budgets of their own, and the credit loop gains 45 ps. On
+so the two take budgets of their own, and the credit loop gains 45 ps. The
+ready outputs took 55.5 ps on release 3.0's top and 60.7 ps on the first top
+laid out at 1.0 ns, which failed the arrival check by 0.2 ps at 580 ps;
+the tile keeps over 150 ps of setup on them, so they get 585 ps (with 590
+ps synthesis took a build 22.6 um2 larger, which overfilled the tile). On
 release 3.0's top at 1.0 ns the lane status reached the lane ports with 729
 ps to spare, so the tile now has 400 ps for it; the scan hops keep 280 ps a
 side, as at 900 MHz, and 440 ps between. The tile bounds ``rst_n`` to 600

@@ -41,7 +41,7 @@ input_ns = [0.0, 0.68]
 [[timing.port]]
 name = "load_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.58]
+output_ns = [0.0, 0.585]
 
 [[timing.port]]
 name = "store_ready"
