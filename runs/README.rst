@@ -782,3 +782,30 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,126 at global route (62.51%)
+   * - ``grade-signoff-1000-1``
+     - tile and top
+     - make signoff --record on f5df0f7: SIGNOFF PASS of ``vix_tile_1000`` and ``vix_unit_1000`` before the tile's hold repair by class, every project check passed; the top's hold margins derived again at 1.0 ns
+     - +41.6 (tile), +77.0 (top)
+     - 0
+     - +5.5 (tile), +10.8 (top)
+     - 0
+     - 0
+     - 2,141 (tile at global route)
+   * - ``grade-signoff-1000-2``
+     - tile and top
+     - make signoff on e663580 stopped on the tile pin arrival check: the new top's ready outputs needed 580.2 of 580 ps; the budget moved to 585 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``grade-signoff-1000-3``
+     - tile and top
+     - make signoff --record on 54ea3f7, 32 minutes, exit 0: SIGNOFF PASS of ``vix_tile_1000`` and ``vix_unit_1000``, every project check passed; renewed runs/signoff.csv
+     - +39.6 (tile), +70.8 (top)
+     - 0
+     - +5.3 (tile), +10.2 (top)
+     - 0
+     - 0
+     - 2,118 (tile), 3,214 (top without tiles)

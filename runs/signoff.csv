@@ -26,6 +26,35 @@ vix_tile,setup_slack_ns,0.038159
 vix_tile,synth_cells,11443
 vix_tile,timed_endpoints,9893
 vix_tile,wire_length_um,76202.6
+vix_tile_1000,bench_cycles,2425
+vix_tile_1000,bench_first_ready_lane7_cycles,48
+vix_tile_1000,bench_job_cycles,2298
+vix_tile_1000,bench_job_positions_per_cycle,42.78
+vix_tile_1000,bench_load_toggle_bits_per_beat,56
+vix_tile_1000,bench_match_latency_cycles,3
+vix_tile_1000,bench_merge_width,8
+vix_tile_1000,bench_positions_per_cycle,64
+vix_tile_1000,bench_sustained_end_ns,2223.5
+vix_tile_1000,bench_sustained_start_ns,1199.5
+vix_tile_1000,bench_virus_end_ns,2219.5
+vix_tile_1000,bench_virus_load_busy_percent,100
+vix_tile_1000,bench_virus_pattern,2
+vix_tile_1000,bench_virus_start_ns,943.5
+vix_tile_1000,bench_virus_store_busy_percent,100
+vix_tile_1000,bench_virus_window_cycles,1276
+vix_tile_1000,cell_area_um2,2118.12
+vix_tile_1000,core_area_um2,3401.22
+vix_tile_1000,die_area_um2,3668.33
+vix_tile_1000,excepted_endpoints,486
+vix_tile_1000,exceptions,7
+vix_tile_1000,hold_slack_ns,0.005324
+vix_tile_1000,max_delays_ns,10.2
+vix_tile_1000,period_ns,1
+vix_tile_1000,power_mw,4.69978
+vix_tile_1000,setup_slack_ns,0.039621
+vix_tile_1000,synth_cells,11283
+vix_tile_1000,timed_endpoints,9927
+vix_tile_1000,wire_length_um,77091.7
 vix_tile_900,bench_cycles,2334
 vix_tile_900,bench_first_ready_lane7_cycles,48
 vix_tile_900,bench_job_cycles,2249
@@ -83,6 +112,36 @@ vix_unit,setup_slack_ns,0.067626
 vix_unit,synth_cells,13697
 vix_unit,timed_endpoints,21884
 vix_unit,wire_length_um,457749
+vix_unit_1000,bench_cycles,2425
+vix_unit_1000,bench_first_ready_lane7_cycles,48
+vix_unit_1000,bench_job_cycles,2298
+vix_unit_1000,bench_job_positions_per_cycle,42.78
+vix_unit_1000,bench_load_toggle_bits_per_beat,56
+vix_unit_1000,bench_match_latency_cycles,3
+vix_unit_1000,bench_merge_width,8
+vix_unit_1000,bench_positions_per_cycle,64
+vix_unit_1000,bench_sustained_end_ns,2223.5
+vix_unit_1000,bench_sustained_start_ns,1199.5
+vix_unit_1000,bench_virus_end_ns,2219.5
+vix_unit_1000,bench_virus_load_busy_percent,100
+vix_unit_1000,bench_virus_pattern,2
+vix_unit_1000,bench_virus_start_ns,943.5
+vix_unit_1000,bench_virus_store_busy_percent,100
+vix_unit_1000,bench_virus_window_cycles,1276
+vix_unit_1000,cell_area_um2,3214.03
+vix_unit_1000,core_area_um2,45787.6
+vix_unit_1000,die_area_um2,45787.6
+vix_unit_1000,excepted_endpoints,954
+vix_unit_1000,exceptions,16
+vix_unit_1000,hold_slack_ns,0.010243
+vix_unit_1000,max_delays_ns,16
+vix_unit_1000,period_ns,1
+vix_unit_1000,positions_per_cycle_per_width,8
+vix_unit_1000,power_mw,43.982
+vix_unit_1000,setup_slack_ns,0.070838
+vix_unit_1000,synth_cells,15399
+vix_unit_1000,timed_endpoints,22248
+vix_unit_1000,wire_length_um,477274
 vix_unit_900,bench_cycles,2334
 vix_unit_900,bench_first_ready_lane7_cycles,48
 vix_unit_900,bench_job_cycles,2249
