@@ -16,8 +16,9 @@ routed top of release 1.0" come from the final layouts that
 bumps, so the figures of its pins and grid still hold; its own layouts,
 which ``make tile`` and ``make unit`` write to ``build/vix_tile/`` and
 ``build/vix_unit/``, give the cell counts, power and drop. Those of release
-2.1 are from ``grade-signoff-3``, and those of release 3.0 from
-``release3-signoff-1``.
+2.1 are from ``grade-signoff-3``, those of release 3.0 from
+``release3-signoff-1``, and those of release 4.0 from
+``grade-signoff-1000-3``.
 
 The block
 ---------
@@ -35,7 +36,7 @@ Rows                        492 rows of 0.054 x 0.270 um sites, the first at    
 Origin grid                 x on a multiple of 1.728 um, y on a multiple of      Derived below
                             2.160 um
 Orientations                R0 and MX                                            Derived below
-Placed cells                22,146 in the top and 8 x 13,227 in the tiles,       ``release3-signoff-1``
+Placed cells                22,946 in the top and 8 x 13,305 in the tiles,       ``grade-signoff-1000-3``
                             without fill
 ==========================  ===================================================  =====================
 
@@ -131,6 +132,33 @@ in every pin shape and in the outline and origin (``make check-pins``,
   and the top's own two ``clk`` chains hold 1,500 and 1,501 flops (release
   1.1: 1,516 and 1,485), but the flops on every chain and their order are
   new. Regenerate your test patterns.
+
+Release 4.0
+~~~~~~~~~~~
+
+Release 4.0 runs ``clk`` at 1 GHz (1.000 ns) with release 3.0's function.
+The register map and every port's behaviour are release 3.0's, and your
+driver needs no change. The unit's pins, pin order, outline, rows, bumps and
+grid, and the tile's, are release 1.0's: both abstracts equal release 1.0's
+(``make check-pins``). What changes for you:
+
+- The clock. Deliver ``clk`` at 1.000 ns. The bounds on the crossings between
+  ``clk`` and ``reg_clk`` and on ``rst_n`` are 1,000 ps in the SDC; the port
+  budgets of the unit are unchanged.
+- Every mask of both levels, since both were synthesized and laid out anew,
+  and every view: GDS, netlists, SPEF, Liberty at SS, TT and FF, and SDC,
+  which ``make views`` builds into ``build/views/``. Use them in place of
+  release 3.0's; time the unit at 1 GHz with these Liberty views or with
+  the netlists, SPEF and the grade's SDC (``constraints/vix_unit.func.sdc``
+  read with ``VIX_GRADE=1000``).
+- Power and the static drop (below): 43.98 mW under the virus and 29.63 mW
+  under the sustained workload, against 38.87 and 26.59 mW at 900 MHz, and
+  0.956% of the supply left to you on VSS at 1.25 times virus power.
+- The scan chains keep their ports and lengths (580 to 582 flops through
+  each pair of tiles, the top's own 1,546, 1,547 and 139), but the flops'
+  order is new. Regenerate your test patterns.
+- Both levels' spare tables and base digests are renewed
+  (``doc/handoff/``); every spare is free.
 
 Release 3.0
 ~~~~~~~~~~~
@@ -521,28 +549,29 @@ grid by ``scripts/power_sources.py``.
 =====================================  ===========================  ====================================
 Figure                                 Value                        Run
 =====================================  ===========================  ====================================
-Supply at the power corner (TT)        0.70 V                       ``release3-signoff-1``
-Power at virus activity                38.87 mW, of which           ``release3-signoff-1``
-                                       8 x 4.150 mW in the tiles
-Current at virus activity              55.5 mA on each rail         Derived from the two rows above
-Current at 1.25 times virus power      69.4 mA on each rail         Derived
-Power of the sustained workload        26.59 mW, of which           ``release3-signoff-1``
-                                       8 x 2.820 mW in the tiles
-Current of the sustained workload      38.0 mA on each rail         Derived
+Supply at the power corner (TT)        0.70 V                       ``grade-signoff-1000-3``
+Power at virus activity                43.98 mW, of which           ``grade-signoff-1000-3``
+                                       8 x 4.700 mW in the tiles
+Current at virus activity              62.8 mA on each rail         Derived from the two rows above
+Current at 1.25 times virus power      78.5 mA on each rail         Derived
+Power of the sustained workload        29.63 mW, of which           ``grade-signoff-1000-3``
+                                       8 x 3.145 mW in the tiles
+Current of the sustained workload      42.3 mA on each rail         Derived
 =====================================  ===========================  ====================================
 
-These figures are release 3.0's, at 1.111 ns. Release 2.1 drew 38.93 and
+These figures are release 4.0's, at 1.000 ns. Release 3.0 drew 38.87 and
+26.59 mW at 1.111 ns (``release3-signoff-1``), release 2.1 38.93 and
 26.70 mW (``grade-signoff-3``), release 2.0 38.48 and 26.05 mW
 (``release-4``), and release 1.0 drew 33.73 mW
 under the virus and 22.16 mW under the sustained workload at 1.25 ns
 (``signoff-closure-1``, ``workload-power-3``). ``make workload-power``
 measures both workloads at the grade's ``clk`` period. It writes each run's
 configuration from the level's grade configuration
-(``signoff/vix_tile_900.toml`` or ``signoff/vix_unit_900.toml``), with
+(``signoff/vix_tile_1000.toml`` or ``signoff/vix_unit_1000.toml``), with
 measurement limits written from the grade's locked limits, and stops if those
-give another period than ``constraints/grade_900.tcl``. Every log in
+give another period than ``constraints/grade_1000.tcl``. Every log in
 ``build/power/`` begins with the period, and the bench runs ``clk`` at
-exactly 1,111 ps (``runs/bench-4.rst``).
+exactly 1,000 ps.
 
 The IR limit is 3% of the supply on each rail, at every instance of the tile,
 at 1.25 times virus power. Sign-off measures the static drop at virus power,
@@ -552,17 +581,18 @@ top. Scaled to 1.25 times virus power, the unit takes the following share.
 =====  ===============================  ================================  ===================  ======================================
 Rail   Worst tile instance              Worst of top plus worst of tile   Left to you          Run
 =====  ===============================  ================================  ===================  ======================================
-VDD    0.944% (6.61 mV, ``u_tile_4``)   1.344% (9.41 mV)                  1.656% (11.59 mV)    ``make ir-maps`` on ``release3-signoff-1``
-VSS    1.419% (9.93 mV, ``u_tile_4``)   1.580% (11.06 mV)                 1.420% (9.94 mV)     The same
+VDD    1.040% (7.28 mV, ``u_tile_4``)   1.493% (10.45 mV)                 1.507% (10.55 mV)    ``make ir-maps`` on ``grade-signoff-1000-3``
+VSS    1.822% (12.75 mV, ``u_tile_4``)  2.044% (14.31 mV)                 0.956% (6.69 mV)     The same
 =====  ===============================  ================================  ===================  ======================================
 
 The worst tile instance adds the top's drop at that instance to the tile's own
 worst drop. The next column adds the two levels' worst drops as if they fell
 at one place, and what is left to you is 3% minus that. It must cover every
 drop outside the unit: the bumps, the package and the supply. At virus power
-itself the tile's worst drops are 0.176% (VDD) and 0.344% (VSS) against its
-0.8%, and the top's are 0.899% and 0.920% against its 1.6%
-(``release3-signoff-1``). Release 2.1 left you 1.656% and 1.468%, release
+itself the tile's worst drops are 0.179% (VDD) and 0.562% (VSS) against its
+0.8%, and the top's are 1.016% and 1.073% against its 1.6%
+(``grade-signoff-1000-3``). Release 3.0 left you 1.656% and 1.420%, release
+2.1 1.656% and 1.468%, release
 2.0 1.637% and 1.387%, and release 1.0 1.828% and 1.442%.
 
 Routing over the unit

@@ -1,6 +1,87 @@
 fumarole-vix release notes
 ==========================
 
+Release 4.0
+-----------
+
+Release 4.0 is the 1 GHz grade of the unit: ``clk`` at 1.000 ns with release
+3.0's function, on release 1.0's die, pins, pin order and grid. Both levels
+are synthesized and laid out anew, so every mask of the tile and the top
+changes; both abstracts equal release 1.0's.
+
+==========================  ==================================================
+Item                        Change
+==========================  ==================================================
+Grade                       ``constraints/grade_1000.tcl``: the period, the
+                            bounds of one core period (1,000 ps) and the
+                            tile's budgets; ``signoff/vix_tile_1000.toml`` and
+                            ``signoff/vix_unit_1000.toml`` with the locked
+                            limits of the grade
+RTL                         ``vix_tile_staging``: the next ``ready_q`` formed
+                            for both outcomes of the beat from registers
+                            alone, ``load_valid`` selecting last, because the
+                            credit loop measured -65.3 ps at 1.0 ns on
+                            release 3.0's tile; proved equal to release 3.0's
+                            RTL (``make rtl-equivalence``). No other module
+                            changed
+Tile budgets                Derived again from release 3.0's routed top: load
+                            valid 585 ps, load data 680, ``store_ready`` 595,
+                            ready outputs 585, store outputs 585, lane status
+                            600, scan ports 720 in ``func``, ``rst_n`` 600;
+                            the slew allowance again from release 3.0's
+                            measured charges
+Top's checks of the split   The repair limits the nets into tile pins to the
+                            grade's slew tables, checked at global route and
+                            routed, and ``make check-tile-pin-arrivals``
+                            holds the routed top's delays to the tile's
+                            budgets
+Tile repair                 Outputs loaded as sign-off loads them, setup
+                            repaired to 20 ps at global route, hold repaired
+                            by path class (``flow/tile/hold_margins.tsv``)
+                            with a check that takes back a faster threshold
+                            where hold does not cover it
+Top repair                  Release 3.0's settings; the scan order stage
+                            follows chains through the inverters and buffers
+                            that repair adds
+Hand-off                    Both levels' views, spare tables and base digests
+                            are renewed
+==========================  ==================================================
+
+Release 4.0 was signed off whole at commit 54ea3f7
+(``runs/grade-signoff-1000-3.rst``). ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout builds both levels from the RTL, runs every project
+check and signs off both configurations with the release bars. Release 3.0,
+the 900 MHz part, builds the same way from commit 1bb8170, release 2.2 from
+9731733 and release 2.1 from 47b0acf.
+
+Known limitations of release 4.0
+--------------------------------
+
+* The tile's hold is thin: +5.3 ps in its own sign-off and +6.2 ps in every
+  tile instance flat, against +5 ps floors. The load data inputs' change
+  from global route to sign-off ran from 2.1 to 5.6 ps over seven layouts
+  (``runs/tile-hold-1.rst``), so a new layout can miss; ``make signoff``
+  checks every class floor on the final layouts.
+* The top's delays meet the tile's budgets with 1.4 ps to spare on the load
+  valid inputs and 4.3 ps on the ready outputs. A change of the tile's
+  budgets can move synthesis to another build: at 590 ps on the ready
+  outputs it took one 22.6 um2 larger, which overfilled the tile.
+* The tile's area leaves 4.3 um2 under the sized netlist check and 8 um2
+  under the spare check at global route.
+* The unit's control mutants 96 and 109 survive; both change only the order
+  in which the probe arbiter serves its searchers, which the interface
+  leaves free, and neither has a test or proof. Mutants 102, 105 and 108
+  (release 3.0's 103, 107 and 109) are proved by ``make mutant-proofs``. The
+  tile's mutant 24, in the new staging form, survives the locked bench and
+  fails the RTL equivalence.
+* The top's hold margins were derived again on one 1.0 ns layout and kept;
+  the load and ``store_ready`` inputs read 1.9 and 1.3 ps over their margins
+  there and kept their floors without buffers
+  (``runs/grade-signoff-1000-1.rst``).
+* Release 3.0's limitations on the register block's equivalence report, the
+  bench's flag self-test and ``CYCLES`` still hold.
+
+
 Release 3.0
 -----------
 

@@ -51,8 +51,8 @@ Project checks
   and routed, and the top's delays within the tile's budgets (load valid
   583.6 of 585 ps, load data 671.8 of 680, ``store_ready`` 567.4 of 595,
   ready outputs 580.7 of 585, store outputs 575.0 of 585).
-* Static drop at 1.25 times virus power: at most 1.815% in a tile instance
-  (``u_tile_6``, VSS, tile and top together), 2.044% summed over the worst
+* Static drop at 1.25 times virus power: at most 1.822% in a tile instance
+  (``u_tile_4``, VSS, tile and top together), 2.044% summed over the worst
   of each level; limit 3%.
 * RTL equivalence of the staging buffer with release 3.0 and its self-tests
   on the credit limit one higher and on mutant 24; the register block's

@@ -5,12 +5,11 @@ processor. It intersects two sorted lists of 32-bit column indices: the top
 level, `vix_unit`, splits the merged order into eight equal segments by co-rank
 binary search over a probe port, and eight identical lane tiles, `vix_tile`,
 each retire eight merged positions a cycle and write a 64-bit record for every
-equal pair. It is built in ASAP7 with no macros. The head builds release 3.0: the
-900 MHz grade (`clk` at 1.111 ns) on release 2.1's tile, with the `STATUS`
-flag `IGNORED` of release 2.2 written into the register block and the top
-laid out again with its hold repair planned by path class. Releases 2.2,
-2.1 and 2.0 are the same grade, and releases 1.0 and 1.1 are the 800 MHz
-grade.
+equal pair. It is built in ASAP7 with no macros. The head builds release 4.0: the
+1 GHz grade (`clk` at 1.000 ns) with release 3.0's function, both levels
+synthesized and laid out anew on release 1.0's die, pins and grid. Releases
+3.0, 2.2, 2.1 and 2.0 are the 900 MHz grade, and releases 1.0 and 1.1 the
+800 MHz grade.
 
 ![Routed unit: eight tiles in two rows along the spine](doc/images/vix_unit_route.png)
 
@@ -24,7 +23,73 @@ candidate, which ended SIGNOFF OPEN on the bench's clock start. Release 2.1,
 which adds spare cells to both levels, is commit 47b0acf (run `release-5`).
 Release 2.2, which adds the `STATUS` flag `IGNORED` as ECO 2 in metal alone,
 is commit 9731733 (run `release-6`). Release 3.0, a new top with `IGNORED` in its RTL on release 2.1's tile, is
-commit 1bb8170 (run `release-7`).
+commit 1bb8170 (run `release-7`). Release 4.0, the 1 GHz grade, is signed
+off at commit 54ea3f7 (`grade-signoff-1000-3`); its release run from a
+clean checkout is named below once it has run.
+
+## Release 4.0, the 1 GHz grade
+
+Release 4.0 closes release 3.0's function at 1.000 ns on the same die, pins
+and grid, with both levels synthesized and laid out anew and every mask of
+both changed. The grade's file is `constraints/grade_1000.tcl`, its
+sign-off configurations `signoff/vix_tile_1000.toml` and
+`signoff/vix_unit_1000.toml`, and the plan's section "Release 4.0"
+(`doc/plan.rst`) gives the measurements behind every setting.
+
+* Measured first: release 3.0's layouts timed at 1.0 ns missed by up to
+  68 ps in the tile and 8 ps in the top, and release 3.0's RTL laid out anew
+  at 1.0 ns came within reach of timing but overfilled the tile (63.03%
+  against 63.0%; `grade-1000-measure-1`).
+* One RTL change: the staging buffer forms its next `ready_q` for both
+  outcomes of the beat and lets `load_valid` select last, +58 ps on the
+  credit loop for 5.6 um2, proved equal to release 3.0's RTL (`make
+  rtl-equivalence`). No stage was added; the forms tried elsewhere were
+  not needed at 1.0 ns and were left out for their area.
+* The tile's port budgets and slew allowance are derived again from the
+  measured top (`tile-budgets-1000-1`), and the new top is held to them by
+  its repair limits, the slew checks at global route and routed, and `make
+  check-tile-pin-arrivals`.
+* The tile's repair loads its outputs as sign-off does and repairs setup to
+  20 ps (`grade-1000-tile-1`), and its hold is repaired by path class with
+  a threshold check that takes back a faster cell where hold does not cover
+  it (`tile-hold-1`). The tile's area ledger is in the plan.
+
+| Target | Specification | Measured, release 4.0 (1.000 ns) | Run | State |
+|---|---|---|---|---|
+| Function | release 3.0's | locked bench 12 of 12 runs in both simulators at 1.0 ns, reset spread and four-state runs pass; staging buffer proved equal to release 3.0's | `grade-signoff-1000-3` | met |
+| Mutants, coverage | the unit's bars | tile 29 of 30 (survivor 24, caught by the RTL equivalence) and 20 of 20, 100% of lines and branches; unit 30 of 30 and 15 of 20 (survivors 96, 102, 105, 108, 109), 99.6% and 99.6% | `grade-signoff-1000-3` | met |
+| Tile's own setup, inputs charged, both modes | at least +25 ps | +39.6 ps | `grade-signoff-1000-3` | SIGNOFF PASS |
+| Top's own and flat setup, both modes | at least +25 ps | +70.8 ps own, +65.4 ps on the top's paths flat | `grade-signoff-1000-3` | SIGNOFF PASS |
+| Flat setup in every tile instance | closed | +62.2 ps | `grade-signoff-1000-3` | met |
+| Tile's own hold, both modes | at least +5 ps | +5.3 ps | `grade-signoff-1000-3` | SIGNOFF PASS |
+| Flat FF hold: tile instances, top's scan hops; top's functional paths | at least +5 ps; at least +10 ps | +6.2 ps, +10.4 ps; +11.7 ps | `grade-signoff-1000-3` | met |
+| Top's own hold, both modes | at least +5 ps | +10.2 ps | `grade-signoff-1000-3` | SIGNOFF PASS |
+| Tile area | both checks pass; ledger | 62.76% with spares (62.51 to 62.77% at global route over the runs); sized netlist 62.9% | `grade-signoff-1000-3`, `tile-hold-1` | met |
+| Top placed cells; hold buffers at global route | at most 25,000; at most 1,400, by class | 21,879 placed (22,946 routed); 172: 100 probe, 45 scan hops, 12 `scan_in`, 10 register port, 3 registers, 2 store outputs | `grade-signoff-1000-3` | met |
+| SLVT share | at most 25% at each level | tile 7.2%, top 10.5% | `grade-signoff-1000-3` | met |
+| Skew, clock slew | 80 ps in a tile, 100 ps across; 60 ps | 10.4 ps, 45.8 ps (flat); 32.2 ps | `grade-signoff-1000-3` | met |
+| Unit power, sustained; virus | at most 30.7 mW; at most 44.9 mW | 29.629 mW; 43.982 mW | `grade-signoff-1000-3` | met |
+| Static drop at virus power; at 1.25 times | tile 0.8%, top 1.6%; 3% in every tile instance and rail | 0.562%, 1.073%; 1.822% (`u_tile_4`, VSS) | `grade-signoff-1000-3` | SIGNOFF PASS, met |
+| Throughput, latency | 64 positions a cycle at width 8; within 8 cycles | 64 (42.78 over the sustained job); 3 | `grade-signoff-1000-3` | met |
+| Outline and pins | both abstracts equal release 1.0's | equal | `grade-signoff-1000-3` | met |
+| Scan, four-state | chains within 2,500 flops, flushed; no control output unknown after reset | 35 chains, 580 to 1,547 flops, flushed; 3 of 3 | `grade-signoff-1000-3` | met |
+| Spares | 17 and 58 clusters at the plans' points, free, checked at every stage; spare reach; a trial change in metal on both levels | 153 and 928 spare cells free at every stage; reach and trial: see `metal-trial-4`, `spare-reach-2` | `grade-signoff-1000-3` | see those runs |
+| Sign-off | SIGNOFF PASS of `vix_tile_1000` and `vix_unit_1000` | PASS at both | `grade-signoff-1000-3` | met |
+
+Nothing is open in `signoff/pending`.
+
+Weak or not run: the tile's hold is thin, +5.3 ps in its own sign-off over
+a +5 ps floor, and its load data inputs' margin moved from 2.1 to 5.6 ps
+over seven layouts, so a new layout can miss (`tile-hold-1`). The tile pin
+budgets are met with 1.4 ps (load valid) and 4.3 ps (ready outputs) to
+spare, and a change of the tile's budgets moves synthesis between builds
+of up to 22.6 um2 more area. The unit's control survivors 96 and 109
+change only the order in which the probe arbiter serves its searchers and
+have no test or proof that catches them. The top's hold margins were
+derived again at 1.0 ns on one layout and not changed, since every class
+kept its floor; the load and `store_ready` inputs read 1.9 and 1.3 ps over
+their margins there. Release 3.0's weaknesses on the register block's
+equivalence report, the bench's flag self-test and `CYCLES` still hold.
 
 ## Release 3.0, a new top with the flag in its RTL
 
@@ -339,7 +404,7 @@ the layouts of commit cb8e660, which later commits left unchanged.
 ## Building releases
 
 Each release builds from its own commit, checked out into a clean worktree
-with an empty `build/`. The head builds release 3.0, so every earlier
+with an empty `build/`. The head builds release 4.0, so every earlier
 release is built only from its own commit.
 
 | Release | Commit | Command | What it builds and signs off |
@@ -350,6 +415,7 @@ release is built only from its own commit.
 | 2.1 | 47b0acf | `make signoff SIGNOFF_FLAGS=--release` | release 2.0's grade with the spare cells of both levels from the RTL, every check, the comparison with the committed base digests, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-5`) |
 | 2.2 | 9731733 | `make signoff SIGNOFF_FLAGS=--release` | release 2.1 as above, then ECO 2 in metal on the rebuilt routed top, its checks, hand-off and the whole sign-off of `vix_unit_900_eco2` (`release-6`) |
 | 3.0 | 1bb8170 | `make signoff SIGNOFF_FLAGS=--release` | release 2.1's tile from the RTL against its digest, the new top with `IGNORED` in its RTL, every check, the hold classes and their floors, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-7`) |
+| 4.0 | the head | `make signoff SIGNOFF_FLAGS=--release` | both levels of the 1 GHz grade from the RTL, every check, the RTL equivalence with release 3.0, both levels' hold classes and floors, the tile pin checks, the whole sign-off of `vix_tile_1000` and `vix_unit_1000` (`grade-signoff-1000-3`) |
 
 `doc/release_notes.rst` gives the commands that build each release's layouts
 and views alone.
@@ -363,14 +429,15 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter, of the surviving mutants and of the `IGNORED` flag with their self-tests, the bench's `CYCLES` self-test, the register block's equivalence with release 2.2's and its self-test, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the pin comparison's self-test on an older abstract, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the self-tests of the top's spare stage and repair inputs |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter, of the surviving mutants and of the `IGNORED` flag with their self-tests, the bench's `CYCLES` self-test, the register block's equivalence with release 2.2's and its self-test, the changed modules' equivalence with release 3.0's and its self-tests, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the pin comparison's self-test on an older abstract, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the self-tests of the top's spare stage and repair inputs |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
 | `make cycles-proof`, `make cycles-proof-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
 | `make ignored-flag-proof`, `make ignored-flag-proof-selftest` | The k-induction proof of the register block's `IGNORED` flag (set, clears, hold through reads and the `STATUS` read), and a copy without the clear on an accepted start that must fail |
 | `make register-equivalence`, `make register-equivalence-selftest` | Sequential equivalence of the register block with release 2.2's patched one, written from commit 9731733, the flag's register paired inverted, and a block without the flag's set term that must fail (`runs/register-equivalence-1.rst`) |
-| `make mutant-proofs`, `make mutant-proofs-selftest` | Proofs that surviving mutants 103, 107 and 109 change no port value that the interface fixes, each with a cover of the state in which the mutant differs, and patched copies on which each proof must fail |
+| `make rtl-equivalence`, `make rtl-equivalence-selftest` | Sequential equivalence of every module in `formal/rtl_equivalence.tsv` with release 3.0's RTL (commit 1bb8170), registers paired one to one; the self-test must fail on a staging buffer with a credit limit one higher and on one with sign-off's surviving tile mutant 24 |
+| `make mutant-proofs`, `make mutant-proofs-selftest` | Proofs that the surviving mutants of the collector's reset, the searcher's repeat flag and the store port's gate (release 3.0's 103, 107 and 109; 102, 105 and 108 in the 1 GHz grade's draw) change no port value that the interface fixes, each with a cover of the state in which the mutant differs, and patched copies on which each proof must fail |
 | `make bench-cycles-selftest` | Shows the bench's `CYCLES` check failing on counts one low and one high, and the reference model agreeing with a traced run and rejecting a wrong count |
 | `make bench-clock-selftest` | Shows the bench's check that every `clk` edge lies on the bench's own edge arithmetic failing on a copy with the clock start of release 1.1 |
 | `make bench bench-period` | The bench, then a check that every run took the grade's `clk` period: the clock's whole-picosecond phases, each simulator log's first line, and the virus and sustained window figures of both simulators to 0.1 ps; `make bench-period-selftest` shows it failing on runs at 1.25 ns, on a missing log, period line or figure, and on a period of half a picosecond |
@@ -388,9 +455,12 @@ ASAP7 platform.
 | `make scan-order-selftest` | Shows the top's scan order stage refusing a chain list with two flops swapped and spare pairs that cannot stand 60 flops from the chain ends, and the routed chain check passing the ordered layout with `scan_chains_ordered.tsv` and failing it with the stitched `scan_chains.tsv` |
 | `make hold-classes-unit`, `make hold-classes-unit-selftest` | The worst hold slack at FF of each path class in `flow/unit/hold_classes.tsv`, in the stage view (a global route checkpoint against the repair's constraints), the top's own view (the routed top on its sign-off run's `FF.spef`) and flat timing, both modes, into `build/vix_unit/hold_classes/classes.tsv`; `CLASSES_UNIT_BUILD`, `CLASSES_SIGNOFF_RUN`, `CLASSES_STAGE_SDC` and `CLASSES_OUT` choose the layout and the folder, and the self-test shows it failing on a class without ends or paths (`runs/hold-classes-1.rst`) |
 | `make hold-margins-unit` | Each path class's hold margin, its floor plus the largest change from the stage view to the view that judges it, from the class tables that `HOLD_MARGIN_LAYOUTS` names, into the committed `flow/unit/hold_margins.tsv` |
-| `make check-tile-pin-slews-grt`, `make check-tile-pin-slews-grt-selftest` | The worst input slew of each group at the tile pins of the top's global route checkpoint (`SLEWS_GRT_ODB`), at SS on global route's wires, held to release 2.1's on the same estimate (`constraints/tile_pin_slews_release_2.1_grt.tsv`); the self-test bounds `store_ready` at 1 ps and must fail (`runs/tile-pin-slews-grt-1.rst`) |
-| `make check-tile-pin-slews-routed` | The same groups on the routed top's own extraction, held to release 2.1's extracted slews (`constraints/tile_pin_slews_release_2.1.tsv`) |
+| `make check-tile-pin-slews-grt`, `make check-tile-pin-slews-grt-selftest` | The worst input slew of each group at the tile pins of the top's global route checkpoint (`SLEWS_GRT_ODB`), at SS on global route's wires, held to the grade's on the same estimate (`constraints/tile_input_slews_1000_grt.tsv`; release 2.1's at 900 MHz); the self-test bounds `store_ready` at 1 ps and must fail (`runs/tile-pin-slews-grt-1.rst`) |
+| `make check-tile-pin-slews-routed` | The same groups on the routed top's own extraction, held to the grade's extracted slews (`constraints/tile_input_slews_1000.tsv`; release 2.1's at 900 MHz) |
+| `make check-tile-pin-arrivals`, `make check-tile-pin-arrivals-selftest` | The routed top's buffer and wire delay between the unit's pins and the tile pins, by group at SS, with the unit's budget and the derate on the top's tree, held to the tile's budgets in the grade's file; the self-test lowers the load valid budget to 500 ps |
 | `make check-hold-floors`, `make check-hold-floors-selftest` | Every path class of `flow/unit/hold_classes.tsv` against its floor in each view that judges it, from the class table that `make hold-classes-unit` wrote; the self-test raises one floor to 100 ps and must fail |
+| `make hold-classes-tile`, `make hold-margins-tile`, `make check-hold-floors-tile` | The tile's hold by path class (`flow/tile/hold_classes.tsv`) in its global route checkpoint, its sign-off extraction and every tile instance flat; its margins (`flow/tile/hold_margins.tsv`); and its class floors, each with a self-test |
+| `make thresholds-selftest` | Shows the tile's threshold check taking back a faster flop that hold does not cover |
 | `make unit-mean-sdc` | The repair copy of the top's functional constraints that both repair stages read: input hold and output setup count from the earlier, input setup and output hold from the later of two registers, the one nearest the mean `clk` arrival over the whole unit and the one nearest the top's own mean, and the port classes above the repair's margin carry `UNIT_PORT_HOLD_EXTRAS`; `make repair-inputs-selftest` shows it failing on constraints without the reference line and on an extra that matches no budget, and the repair's tile view on a group without pins |
 | `make check-pins` | The outline, origin, pins and pin order of both levels' abstracts compared with release 1.0's, logged in `build/pins/`; `PINS_HEAD_BUILD` reads the head's views from another build folder instead of building them here; `make check-pins-selftest` shows it failing on `clk` moved by one M5 track, and `make check-pins-stamp-selftest` shows that a tile abstract older than its layout fails when the views' stamp holds another sum of the layout and passes on the layout's own sum |
 | `make tile-pin-slews`, `make tile-pin-slews-selftest` | The worst input slew at SS, rise and fall, at the pins of the eight tile instances of the routed unit for each port group, into `build/slews/tile_slews_900.tcl`, on the top's own extraction in `build/slews/vix_unit_SS.spef`, which is made from `build/vix_unit/final.def` as sign-off makes its own; it is made again whenever the routed unit changes, `SLEWS_UNIT_BUILD` and `SLEWS_TILE_LIB` choose the layouts, and the self-test shows it failing on a group that matches no input pin |
