@@ -809,3 +809,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,118 (tile), 3,214 (top without tiles)
+   * - ``metal-trial-4``
+     - tile and top
+     - the neutral trial change in metal on both levels of release 4.0, against the committed base digests: frozen, equivalence, placement, routing, DRC and LVS pass, no other net moved, flat timing unchanged
+     - +25.5 (tile), +65.4 (top), layout's view
+     - 0
+     - +6.2 (tile), +10.4 (top)
+     - --
+     - 0
+     - --

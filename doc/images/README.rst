@@ -13,8 +13,8 @@ row. ``make spare-image`` draws it, the top's placement
 ``vix_unit_spares_route.png`` (``flow/common/spare_image.tcl``), and copies
 them here. A cluster near a side of the die is named from its edge on that
 side. ``IMAGE_USED`` can name a file of used spares, one a line, which the
-top's pictures then draw in red. The tile's picture is release 2.1's tile,
-and the top's are release 3.0's, with every spare free.
+top's pictures then draw in red. Every picture here is of release 4.0's
+layouts at 1.0 ns (``grade-signoff-1000-3``), with every spare free.
 
 The IR pictures are static drop maps at 1.25 times power-virus power. Each
 title names the level or tile instance, the rail and the load, gives the worst
