@@ -818,3 +818,12 @@ run timed. Each run has a record beside this file.
      - --
      - 0
      - --
+   * - ``spare-reach-2``
+     - tile and top
+     - the reach of a spare gate on release 4.0's layouts: every class served at 20 um but the tile's staging (77 of 1,108 endpoints) and frontier step (7 of 19)
+     - +39.6 (tile), +70.8 (top)
+     - --
+     - --
+     - --
+     - --
+     - --
