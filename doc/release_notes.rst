@@ -68,6 +68,11 @@ Known limitations of release 4.0
   outputs it took one 22.6 um2 larger, which overfilled the tile.
 * The tile's area leaves 4.3 um2 under the sized netlist check and 8 um2
   under the spare check at global route.
+* A spare gate 20 um from the tile's staging logic serves 77 of its 1,108
+  endpoints at 1.0 ns (756 at 10 um), so a change in metal there needs a
+  spare close by (``runs/spare-reach-2.rst``). The trial change in metal
+  covers functional mode in equivalence, and its scan chains were not
+  flushed (``runs/metal-trial-4.rst``).
 * The unit's control mutants 96 and 109 survive; both change only the order
   in which the probe arbiter serves its searchers, which the interface
   leaves free, and neither has a test or proof. Mutants 102, 105 and 108

@@ -73,7 +73,7 @@ sign-off configurations `signoff/vix_tile_1000.toml` and
 | Throughput, latency | 64 positions a cycle at width 8; within 8 cycles | 64 (42.78 over the sustained job); 3 | `grade-signoff-1000-3` | met |
 | Outline and pins | both abstracts equal release 1.0's | equal | `grade-signoff-1000-3` | met |
 | Scan, four-state | chains within 2,500 flops, flushed; no control output unknown after reset | 35 chains, 580 to 1,547 flops, flushed; 3 of 3 | `grade-signoff-1000-3` | met |
-| Spares | 17 and 58 clusters at the plans' points, free, checked at every stage; spare reach; a trial change in metal on both levels | 153 and 928 spare cells free at every stage; reach and trial: see `metal-trial-4`, `spare-reach-2` | `grade-signoff-1000-3` | see those runs |
+| Spares | 17 and 58 clusters at the plans' points, free, checked at every stage; spare reach; a trial change in metal on both levels | 153 and 928 spare cells free at every stage; a gate within 20 um serves every class but the tile's staging (77 of 1,108 endpoints; 756 at 10 um); the trial passes frozen, equivalence, placement, routing, DRC, LVS and flat timing on both levels | `grade-signoff-1000-3`, `spare-reach-2`, `metal-trial-4` | met; staging reach weak |
 | Sign-off | SIGNOFF PASS of `vix_tile_1000` and `vix_unit_1000` | PASS at both | `grade-signoff-1000-3` | met |
 
 Nothing is open in `signoff/pending`.
@@ -85,7 +85,9 @@ budgets are met with 1.4 ps (load valid) and 4.3 ps (ready outputs) to
 spare, and a change of the tile's budgets moves synthesis between builds
 of up to 22.6 um2 more area. The unit's control survivors 96 and 109
 change only the order in which the probe arbiter serves its searchers and
-have no test or proof that catches them. The top's hold margins were
+have no test or proof that catches them. A spare gate 20 um from the
+tile's staging logic serves only 77 of its 1,108 endpoints at 1.0 ns
+(`spare-reach-2`). The top's hold margins were
 derived again at 1.0 ns on one layout and not changed, since every class
 kept its floor; the load and `store_ready` inputs read 1.9 and 1.3 ps over
 their margins there. Release 3.0's weaknesses on the register block's
