@@ -7,8 +7,9 @@ indices. The top level, ``vix_unit``, splits the merged order of the two lists
 into eight equal segments by co-rank binary search, and eight identical lane
 tiles, ``vix_tile`` instances ``u_tile_0`` to ``u_tile_7``, each advance
 through one segment ``MERGE_WIDTH`` merged positions per cycle and write a
-64-bit record for every equal pair. The unit is built in ASAP7 at 900 MHz with
-no macros (releases 1.0 and 1.1 ran at 800 MHz), and is signed off for static IR drop under a power-virus load.
+64-bit record for every equal pair. The unit is built in ASAP7 at 1 GHz with
+no macros (release 4.0; releases 2.0 to 3.0 ran at 900 MHz and releases 1.0
+and 1.1 at 800 MHz), and is signed off for static IR drop under a power-virus load.
 
 This page is the specification of the implementation: its structure,
 pipelines, floorplan, clocking, power and test. What you see at the ports and
@@ -1277,3 +1278,24 @@ With these settings the tile takes 341 hold buffers by global route,
 against 489 at the head of ``grade-1000-tile-1``, and 62.51% of its core
 against 62.95%. It keeps +6.6 ps of hold and +32.6 ps of setup in sign-off's
 view.
+
+The top at 1.0 ns
+~~~~~~~~~~~~~~~~~
+
+The top keeps release 3.0's floorplan, repair copy, margins and settings.
+Laid out with the 1.0 ns tile it kept +70.8 ps of setup and +10.2 ps of
+hold in its own sign-off and every one of its 33 class floors, with 172
+hold buffers at global route (``grade-signoff-1000-3``). Its class margins
+were derived again on the grade's first whole sign-off
+(``grade-signoff-1000-1``). Every internal class needs at most 12.4 ps,
+under the repair's 12.5 ps. The stage view reads the repair copy, whose port
+budgets carry the extras, so a port class's derived margin is short by its
+extra: with it added, the load and ``store_ready`` inputs need 1.9 and 1.3 ps
+more than their committed margins. Both kept their flat floors (+15.3 and
++28.4 ps against 10 ps) without a buffer, so no margin changed.
+
+At 1.0 ns the top's repair drove some scan hops through pairs of
+inverters, a clock inverter among them, and replaced one scan output
+buffer by two inverters and a load-slew buffer. The scan order stage and
+the floorplan check follow a chain through buffers and even counts of
+inverters of either kind.

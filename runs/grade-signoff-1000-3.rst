@@ -74,3 +74,26 @@ interface fixes. 96 and 109 change only the order in which the probe
 arbiter serves its searchers (``first_issue`` held, ``second_issue``
 inverted as the condition of ``last_q``), which the interface leaves free;
 neither has a test or proof that catches it.
+
+Timing reports
+--------------
+
+``make timing-excerpt`` on the same layouts, each level at SS and FF with the
+layout tool's own extraction and the SDC without the tile's slew charges
+(so the tile reads higher than in its sign-off):
+
+.. code-block:: text
+
+   level  mode   corner  setup_wns_ps  setup_tns_ps  setup_endpoints  hold_wns_ps  hold_tns_ps  hold_endpoints  max_slew  max_capacitance  max_fanout
+   tile   func   SS      62.2          0.0           0                22.7         0.0          0               0         0                0
+   tile   func   FF      153.2         0.0           0                6.2          0.0          0               0         0                0
+   tile   shift  SS      6790.5        0.0           0                22.7         0.0          0               0         0                0
+   tile   shift  FF      6873.2        0.0           0                6.2          0.0          0               0         0                0
+   unit   func   SS      65.4          0.0           0                26.2         0.0          0               0         0                0
+   unit   func   FF      253.3         0.0           0                10.4         0.0          0               0         0                0
+   unit   shift  SS      6059.8        0.0           0                26.2         0.0          0               0         0                0
+   unit   shift  FF      6676.9        0.0           0                10.4         0.0          0               0         0                0
+   flat   func   SS      62.2          0.0           0                23.7         0.0          0               0         0                0
+   flat   func   FF      263.9         0.0           0                6.2          0.0          0               0         0                0
+   flat   shift  SS      6059.8        0.0           0                23.7         0.0          0               0         0                0
+   flat   shift  FF      6687.5        0.0           0                6.2          0.0          0               0         0                0
