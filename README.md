@@ -465,10 +465,10 @@ ASAP7 platform.
 | `make thresholds-selftest` | Shows the tile's threshold check taking back a faster flop that hold does not cover |
 | `make unit-mean-sdc` | The repair copy of the top's functional constraints that both repair stages read: input hold and output setup count from the earlier, input setup and output hold from the later of two registers, the one nearest the mean `clk` arrival over the whole unit and the one nearest the top's own mean, and the port classes above the repair's margin carry `UNIT_PORT_HOLD_EXTRAS`; `make repair-inputs-selftest` shows it failing on constraints without the reference line and on an extra that matches no budget, and the repair's tile view on a group without pins |
 | `make check-pins` | The outline, origin, pins and pin order of both levels' abstracts compared with release 1.0's, logged in `build/pins/`; `PINS_HEAD_BUILD` reads the head's views from another build folder instead of building them here; `make check-pins-selftest` shows it failing on `clk` moved by one M5 track, and `make check-pins-stamp-selftest` shows that a tile abstract older than its layout fails when the views' stamp holds another sum of the layout and passes on the layout's own sum |
-| `make tile-pin-slews`, `make tile-pin-slews-selftest` | The worst input slew at SS, rise and fall, at the pins of the eight tile instances of the routed unit for each port group, into `build/slews/tile_slews_900.tcl`, on the top's own extraction in `build/slews/vix_unit_SS.spef`, which is made from `build/vix_unit/final.def` as sign-off makes its own; it is made again whenever the routed unit changes, `SLEWS_UNIT_BUILD` and `SLEWS_TILE_LIB` choose the layouts, and the self-test shows it failing on a group that matches no input pin |
+| `make tile-pin-slews`, `make tile-pin-slews-selftest` | The worst input slew at SS, rise and fall, at the pins of the eight tile instances of the routed unit for each port group, into `build/slews/tile_slews_1000.tcl`, on the top's own extraction in `build/slews/vix_unit_SS.spef`, which is made from `build/vix_unit/final.def` as sign-off makes its own; it is made again whenever the routed unit changes, `SLEWS_UNIT_BUILD` and `SLEWS_TILE_LIB` choose the layouts, and the self-test shows it failing on a group that matches no input pin |
 | `make slews-extraction-selftest` | Shows the extraction for the slews and charges failing on the placed tile, which has no wires, and on a metal layer given a cut's resistance |
-| `make check-tile-slews` | Measures the slews again with the top's sign-off extraction into `build/slews/signoff/tile_slews_900.tcl` and fails where `build/slews/tile_slews_900.tcl` does not give them; `SLEWS_UNIT_RUN` chooses the sign-off run, and `make signoff` runs it with the charges' check and the self-tests after the whole runs |
-| `make tile-slew-charges`, `make tile-slew-charges-check`, `make tile-slew-charges-selftest` | The setup slack that the measured input slews cost each group of the tile's input ports, at SS on the routed tile with its own extraction, into `build/slews/tile_slew_charges_900.tcl`, made again whenever the routed tile or the slews change; sign-off alone reads it through `constraints/vix_tile.func.slews.sdc` and `constraints/vix_tile.shift.slews.sdc`, and `make signoff` builds it before the tile's run. `make early-tile` sets `SDC_SLEW_CHARGES=0`, so that the early run of the placed tile keeps the budgets without the charges. The check times every input at SS and FF on the tile's sign-off extraction, with the charges and with the slews of the top's sign-off extraction assigned, and fails where a charge times a port more easily; `CHARGES_TILE_RUN` and `SLEWS_UNIT_RUN` choose the sign-off runs. The self-test shows the charges failing on a group without ports and on a port without paths, and the check failing without the charges |
+| `make check-tile-slews` | Measures the slews again with the top's sign-off extraction into `build/slews/signoff/tile_slews_1000.tcl` and fails where `build/slews/tile_slews_1000.tcl` does not give them; `SLEWS_UNIT_RUN` chooses the sign-off run, and `make signoff` runs it with the charges' check and the self-tests after the whole runs |
+| `make tile-slew-charges`, `make tile-slew-charges-check`, `make tile-slew-charges-selftest` | The setup slack that the measured input slews cost each group of the tile's input ports, at SS on the routed tile with its own extraction, into `build/slews/tile_slew_charges_1000.tcl`, made again whenever the routed tile or the slews change; sign-off alone reads it through `constraints/vix_tile.func.slews.sdc` and `constraints/vix_tile.shift.slews.sdc`, and `make signoff` builds it before the tile's run. `make early-tile` sets `SDC_SLEW_CHARGES=0`, so that the early run of the placed tile keeps the budgets without the charges. The check times every input at SS and FF on the tile's sign-off extraction, with the charges and with the slews of the top's sign-off extraction assigned, and fails where a charge times a port more easily; `CHARGES_TILE_RUN` and `SLEWS_UNIT_RUN` choose the sign-off runs. The self-test shows the charges failing on a group without ports and on a port without paths, and the check failing without the charges |
 | `make spare-reach`, `make spare-reach-selftest` | The setup slack of the tile's and the top's path classes at SS on their sign-off extractions, one spare gate added or moved at 2 to 20 um on scratch sessions of both routed levels, the fits of its cost and each class's reach, in `build/reach/`; `REACH_TILE_RUN` and `REACH_UNIT_RUN` choose the sign-off runs, and the self-test shows it failing on ends without registers, a missing trial and an unreadable slack |
 | `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
 | `make path-compare` | One path of the tile reported alone and in one tile instance of the flat unit, and compared pin by pin into `build/reports/trace/compare.tsv`; set `TRACE_FROM`, `TRACE_TO` (a `$` in a pin name is written `$$`), `TRACE_INSTANCE`, `TRACE_MODE` and `TRACE_CORNER`, by default the worst flat path at SS; `make path-compare-selftest` shows it failing on a missing report, on views that part and on a path that does not exist |
@@ -481,7 +481,7 @@ ASAP7 platform.
 | `make metal-tile`, `make metal-unit` | A change in metal alone on a copy of the routed level in `build/metal/`, as `eco/README.rst` describes: the start compared with the committed base digest, the edit of `METAL_CHANGE` (the trial by default), the route of the changed nets with every other net held, the merge, the moved-net check, the slack of the changed pins, flat timing and sign-off's frozen, equivalence and layout checks; `make metal-places-selftest metal-nets-selftest` show the edit failing on a moved spare and the wiring comparison on a changed net that kept its wires and on a moved supply shape |
 | `make metal-endpoints-unit`, `make metal-endpoints-selftest` | Every endpoint's setup and hold before and after a change in metal, in both modes, with those that a changed net reaches apart; the self-test shows the comparison failing on one endpoint moved by 2 ps |
 | `make signoff` | Both layouts from the RTL, every check above, the whole sign-off of the tile and then the top, the hold classes and their floors, the hand-off views, reports, workload power and the hold buffer count; `SIGNOFF_FLAGS=--record` or `--release` is passed to every whole run |
-| `signoff run signoff/vix_tile_900.toml` | Sign-off of the tile, then `signoff/vix_unit_900.toml` for the top |
+| `signoff run signoff/vix_tile_1000.toml` | Sign-off of the tile, then `signoff/vix_unit_1000.toml` for the top, at the 1 GHz grade |
 
 Build results go to `build/`. The test command is `make ci`.
 
