@@ -61,6 +61,16 @@ Project checks
   scan flush of 35 chains; views, pins against release 1.0 (both LEF
   abstracts equal); spare checks and tables; base digests.
 
+Placed timing and reset spread
+------------------------------
+
+Before routing, the layout's own view at SS with the scan flops, clock
+gates, derates and uncertainty in read +14.3 ps of setup on the placed
+tile (ideal clock) and +38.3 ps on the placed top, both within 5% of the
+period. ``make reset-spread`` at 1.0 ns on the same RTL, outside ``make
+signoff``, passed 72 of 72 runs with each reset synchronizer a cycle late
+in turn.
+
 Survivors
 ---------
 
