@@ -56,7 +56,7 @@ sign-off configurations `signoff/vix_tile_1000.toml` and
 
 | Target | Specification | Measured, release 4.0 (1.000 ns) | Run | State |
 |---|---|---|---|---|
-| Function | release 3.0's | locked bench 12 of 12 runs in both simulators at 1.0 ns, reset spread and four-state runs pass; staging buffer proved equal to release 3.0's | `grade-signoff-1000-3` | met |
+| Function | release 3.0's | locked bench 12 of 12 runs in both simulators at 1.0 ns, reset spread 72 of 72, four-state 3 of 3 on the routed netlists; staging buffer proved equal to release 3.0's | `grade-signoff-1000-3` | met |
 | Mutants, coverage | the unit's bars | tile 29 of 30 (survivor 24, caught by the RTL equivalence) and 20 of 20, 100% of lines and branches; unit 30 of 30 and 15 of 20 (survivors 96, 102, 105, 108, 109), 99.6% and 99.6% | `grade-signoff-1000-3` | met |
 | Tile's own setup, inputs charged, both modes | at least +25 ps | +39.6 ps | `grade-signoff-1000-3` | SIGNOFF PASS |
 | Top's own and flat setup, both modes | at least +25 ps | +70.8 ps own, +65.4 ps on the top's paths flat | `grade-signoff-1000-3` | SIGNOFF PASS |
