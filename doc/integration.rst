@@ -136,7 +136,8 @@ in every pin shape and in the outline and origin (``make check-pins``,
 Release 4.0
 ~~~~~~~~~~~
 
-Release 4.0 runs ``clk`` at 1 GHz (1.000 ns) with release 3.0's function.
+Release 4.0, commit ead2584 (``release-8``), runs ``clk`` at 1 GHz
+(1.000 ns) with release 3.0's function.
 The register map and every port's behaviour are release 3.0's, and your
 driver needs no change. The unit's pins, pin order, outline, rows, bumps and
 grid, and the tile's, are release 1.0's: both abstracts equal release 1.0's

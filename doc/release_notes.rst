@@ -47,10 +47,10 @@ Hand-off                    Both levels' views, spare tables and base digests
                             are renewed
 ==========================  ==================================================
 
-Release 4.0 was signed off whole at commit 54ea3f7
-(``runs/grade-signoff-1000-3.rst``). ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout builds both levels from the RTL, runs every project
-check and signs off both configurations with the release bars. Release 3.0,
+Release 4.0 is commit ead2584. From a clean checkout of it, ``make signoff
+SIGNOFF_FLAGS=--release`` builds both levels from the RTL, runs every project
+check and signs off both configurations with the release bars
+(``runs/release-8.rst``). Release 3.0,
 the 900 MHz part, builds the same way from commit 1bb8170, release 2.2 from
 9731733 and release 2.1 from 47b0acf.
 

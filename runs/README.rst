@@ -827,3 +827,21 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``release-8``
+     - tile and top
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout of ead2584, 43 minutes, exit 0: SIGNOFF PASS of ``vix_tile_1000`` and ``vix_unit_1000`` with the release bars, every project check passed, layouts equal to ``grade-signoff-1000-3``'s
+     - +39.6 (tile), +70.8 (top)
+     - 0
+     - +5.3 (tile), +10.2 (top)
+     - 0
+     - 0
+     - 2,118 (tile), 3,214 (top without tiles)
+   * - ``ci-9``
+     - tile and top
+     - the landing checks on a clean clone of dde4cb3: 14 of 14 in 1,011 s beside ``release-8``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

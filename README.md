@@ -23,9 +23,8 @@ candidate, which ended SIGNOFF OPEN on the bench's clock start. Release 2.1,
 which adds spare cells to both levels, is commit 47b0acf (run `release-5`).
 Release 2.2, which adds the `STATUS` flag `IGNORED` as ECO 2 in metal alone,
 is commit 9731733 (run `release-6`). Release 3.0, a new top with `IGNORED` in its RTL on release 2.1's tile, is
-commit 1bb8170 (run `release-7`). Release 4.0, the 1 GHz grade, is signed
-off at commit 54ea3f7 (`grade-signoff-1000-3`); its release run from a
-clean checkout is named below once it has run.
+commit 1bb8170 (run `release-7`). Release 4.0, the 1 GHz grade, is commit
+ead2584 (run `release-8`).
 
 ## Release 4.0, the 1 GHz grade
 
@@ -35,6 +34,11 @@ both changed. The grade's file is `constraints/grade_1000.tcl`, its
 sign-off configurations `signoff/vix_tile_1000.toml` and
 `signoff/vix_unit_1000.toml`, and the plan's section "Release 4.0"
 (`doc/plan.rst`) gives the measurements behind every setting.
+`grade-signoff-1000-3` signed both levels off whole with `--record`, and
+`release-8` is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of ead2584, which gave SIGNOFF PASS at both levels in 43 minutes with the
+same layouts and figures. CI passed 14 of 14 checks on its records
+(`ci-9`).
 
 * Measured first: release 3.0's layouts timed at 1.0 ns missed by up to
   68 ps in the tile and 8 ps in the top, and release 3.0's RTL laid out anew
@@ -74,7 +78,7 @@ sign-off configurations `signoff/vix_tile_1000.toml` and
 | Outline and pins | both abstracts equal release 1.0's | equal | `grade-signoff-1000-3` | met |
 | Scan, four-state | chains within 2,500 flops, flushed; no control output unknown after reset | 35 chains, 580 to 1,547 flops, flushed; 3 of 3 | `grade-signoff-1000-3` | met |
 | Spares | 17 and 58 clusters at the plans' points, free, checked at every stage; spare reach; a trial change in metal on both levels | 153 and 928 spare cells free at every stage; a gate within 20 um serves every class but the tile's staging (77 of 1,108 endpoints; 756 at 10 um); the trial passes frozen, equivalence, placement, routing, DRC, LVS and flat timing on both levels | `grade-signoff-1000-3`, `spare-reach-2`, `metal-trial-4` | met; staging reach weak |
-| Sign-off | SIGNOFF PASS of `vix_tile_1000` and `vix_unit_1000` | PASS at both | `grade-signoff-1000-3` | met |
+| Sign-off | SIGNOFF PASS of `vix_tile_1000` and `vix_unit_1000` | PASS at both, with the release bars from a clean checkout | `grade-signoff-1000-3`, `release-8` | met |
 
 Nothing is open in `signoff/pending`.
 
@@ -417,7 +421,7 @@ release is built only from its own commit.
 | 2.1 | 47b0acf | `make signoff SIGNOFF_FLAGS=--release` | release 2.0's grade with the spare cells of both levels from the RTL, every check, the comparison with the committed base digests, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-5`) |
 | 2.2 | 9731733 | `make signoff SIGNOFF_FLAGS=--release` | release 2.1 as above, then ECO 2 in metal on the rebuilt routed top, its checks, hand-off and the whole sign-off of `vix_unit_900_eco2` (`release-6`) |
 | 3.0 | 1bb8170 | `make signoff SIGNOFF_FLAGS=--release` | release 2.1's tile from the RTL against its digest, the new top with `IGNORED` in its RTL, every check, the hold classes and their floors, the whole sign-off of `vix_tile_900` and `vix_unit_900` (`release-7`) |
-| 4.0 | the head | `make signoff SIGNOFF_FLAGS=--release` | both levels of the 1 GHz grade from the RTL, every check, the RTL equivalence with release 3.0, both levels' hold classes and floors, the tile pin checks, the whole sign-off of `vix_tile_1000` and `vix_unit_1000` (`grade-signoff-1000-3`) |
+| 4.0 | ead2584 | `make signoff SIGNOFF_FLAGS=--release` | both levels of the 1 GHz grade from the RTL, every check, the RTL equivalence with release 3.0, both levels' hold classes and floors, the tile pin checks, the whole sign-off of `vix_tile_1000` and `vix_unit_1000` (`release-8`) |
 
 `doc/release_notes.rst` gives the commands that build each release's layouts
 and views alone.
