@@ -1064,8 +1064,11 @@ ps synthesis took a build 22.6 um2 larger, which overfilled the tile). On
 release 3.0's top at 1.0 ns the lane status reached the lane ports with 729
 ps to spare, so the tile now has 400 ps for it; the scan hops keep 280 ps a
 side, as at 900 MHz, and 440 ps between. The tile bounds ``rst_n`` to 600
-ps in ``func`` (398 ps of the top's wires before it) and 9,600 ps in
-``shift``. The crossings between ``clk`` and ``reg_clk`` are bounded to
+ps in ``func`` (398 ps of the top's wires before it, measured on release
+1.0's top) and 9,600 ps in ``shift``. On the 1.0 ns top the wires take 448
+ps, which gives 550 and 9,550 ps; a trial with those failed the store
+outputs' arrival check, so the split stays open
+(``runs/tile-reset-bound-1.rst``). The crossings between ``clk`` and ``reg_clk`` are bounded to
 1,000 ps.
 
 The slew allowance (``constraints/tile_slew_allowance_1000.tcl``) is the

@@ -845,3 +845,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``tile-reset-bound-1``
+     - tile and top
+     - the tile's rst_n bounds measured on the 1.0 ns top (448.0 ps of the top's, bounds 550 and 9,550 ps); a trial with them failed the store outputs' arrival check by 0.1 ps, so release 4.0 keeps 600 and 9,600 ps and the split stays open
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,142 (tile at global route, trial)
