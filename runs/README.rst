@@ -847,7 +847,7 @@ run timed. Each run has a record beside this file.
      - --
    * - ``tile-reset-bound-1``
      - tile and top
-     - the tile's rst_n bounds measured on the 1.0 ns top (448.0 ps of the top's, bounds 550 and 9,550 ps); a trial with them failed the store outputs' arrival check by 0.1 ps, so release 4.0 keeps 600 and 9,600 ps and the split stays open
+     - the tile's rst_n bounds measured on the 1.0 ns top (448.0 ps of the top's, bounds 550 and 9,550 ps); two trials with them failed the store outputs' arrival check by 0.1 ps or the load data inputs' setup (+10.9 ps), so release 4.0 keeps 600 and 9,600 ps and the split stays open
      - --
      - --
      - --

@@ -21,8 +21,17 @@ tile's 585 ps budget, failing ``make check-tile-pin-arrivals`` by 0.1 ps:
    PASS tile pin arrivals: load_out   top 61.0 ps, needs 581.3 of the tile's 585 ps (u_tile_4/load_a_ready to load_a_ready[4])
    FAIL tile pin arrivals: store_out  top 114.8 ps, needs 585.1 of the tile's 585 ps (u_tile_6/store_data[174] to store_data[1710])
 
+A second trial took 550 and 9,550 ps with 590 ps for the store outputs.
+It passed the arrival check (``store_ready`` with 0.7 ps to spare) at 62.86%
+of the tile's core, but its synthesis (1,737.4 um2) led to a layout whose
+repair at global route stopped at +1.0 ps of setup against its 20 ps target
+and put in 325 hold buffers there, and the tile's load data inputs kept only
++10.9 ps in sign-off's view with the grade's allowance, under the tile's
+25 ps.
+
 Release 4.0 keeps 600 and 9,600 ps. The unit's own bound on its ``rst_n``
 pin is part of the top's sign-off and of flat timing, which pass at both
-modes, so what is stale is the split between the levels. It stays open: the next change of the tile's
-constraints should take 550 and 9,550 ps with a budget for the store
-outputs of 590 ps.
+modes, so what is stale is the split between the levels. It stays open. Each change of the tile's constraints
+moves its synthesis and with it the whole layout, so the bounds need a
+change that keeps the tile's synthesis stable, or margin in the tile's
+area and load data inputs to absorb the move.
