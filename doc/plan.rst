@@ -1066,8 +1066,9 @@ ps to spare, so the tile now has 400 ps for it; the scan hops keep 280 ps a
 side, as at 900 MHz, and 440 ps between. The tile bounds ``rst_n`` to 600
 ps in ``func`` (398 ps of the top's wires before it, measured on release
 1.0's top) and 9,600 ps in ``shift``. On the 1.0 ns top the wires take 448
-ps, which gives 550 and 9,550 ps; a trial with those failed the store
-outputs' arrival check, so the split stays open
+ps, which gives 550 and 9,550 ps; two trials with those moved the tile's
+synthesis and failed the store outputs' arrival check or its load data
+inputs' setup, so the split stays open
 (``runs/tile-reset-bound-1.rst``). The crossings between ``clk`` and ``reg_clk`` are bounded to
 1,000 ps.
 

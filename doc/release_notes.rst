@@ -81,8 +81,9 @@ Known limitations of release 4.0
   fails the RTL equivalence.
 * The tile bounds ``rst_n`` to 600 ps in ``func`` and 9,600 ps in ``shift``,
   the 900 MHz derivation. The 1.0 ns top takes 448 ps to the farthest tile
-  pin, which gives 550 and 9,550 ps; a trial with those failed the store
-  outputs' arrival check by 0.1 ps, so the split stays open
+  pin, which gives 550 and 9,550 ps; two trials with those failed the store
+  outputs' arrival check by 0.1 ps or left the load data inputs at +10.9
+  ps, so the split stays open
   (``runs/tile-reset-bound-1.rst``). The unit's own ``rst_n`` bound passes in
   the top's sign-off and flat timing.
 * The top's hold margins were derived again on one 1.0 ns layout and kept;

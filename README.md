@@ -93,9 +93,10 @@ have no test or proof that catches them. A spare gate 20 um from the
 tile's staging logic serves only 77 of its 1,108 endpoints at 1.0 ns
 (`spare-reach-2`). The tile's `rst_n` bounds (600 and 9,600 ps) are the
 900 MHz derivation's: the 1.0 ns top takes 448 ps to the farthest tile pin,
-which gives 550 and 9,550 ps, and a trial with those moved the tile's
-synthesis and failed the store outputs' arrival check by 0.1 ps, so that
-split stays open (`tile-reset-bound-1`). The top's hold margins were
+which gives 550 and 9,550 ps, and two trials with those moved the tile's
+synthesis and failed the store outputs' arrival check by 0.1 ps or left
+the load data inputs at +10.9 ps, so that split stays open
+(`tile-reset-bound-1`). The top's hold margins were
 derived again at 1.0 ns on one layout and not changed, since every class
 kept its floor; the load and `store_ready` inputs read 1.9 and 1.3 ps over
 their margins there. Release 3.0's weaknesses on the register block's
