@@ -123,3 +123,8 @@ max = 260.0
 [[goal]]
 figure = "die_area_um2"
 max = 45788.0
+
+# virus power of the unit, the tiles at their own runs' power
+[[goal]]
+figure = "power_mw"
+max = 44.9
