@@ -238,7 +238,7 @@ $(TILE_BUILD)/7_cts.odb: $(TILE_BUILD)/cts.stamp
 
 # Tile routing
 $(TILE_BUILD)/global_route.stamp: $(TILE_BUILD)/7_cts.odb $(TILE_BUILD)/spares_7_cts.passed $(TILE_REPAIR_SDC) FORCE
-	$(call stage_stamp,$< flow/tile/global_route.tcl flow/common/repair_figures.tcl flow/common/thresholds.tcl $(TILE_LAYOUT_SDCS) $(TILE_REPAIR_SDC),$(ROUTE_SETTINGS))
+	$(call stage_stamp,$< flow/tile/global_route.tcl flow/common/repair_figures.tcl flow/common/thresholds.tcl flow/common/power_recovery.tcl $(TILE_LAYOUT_SDCS) $(TILE_REPAIR_SDC),$(ROUTE_SETTINGS))
 
 $(TILE_BUILD)/8_global_route.odb: $(TILE_BUILD)/global_route.stamp
 	@echo "global route of $(TILE_TOP)"
@@ -248,7 +248,7 @@ $(TILE_BUILD)/8_global_route.odb: $(TILE_BUILD)/global_route.stamp
 	@grep -E "^(global_route: |Design area|worst slack|tns)|GRT-9011" $(TILE_BUILD)/global_route.log
 
 $(TILE_BUILD)/detail_route.stamp: $(TILE_BUILD)/8_global_route.odb $(TILE_BUILD)/spares_8_global_route.passed FORCE
-	$(call stage_stamp,$< flow/tile/detail_route.tcl $(TILE_LAYOUT_SDCS),$(ROUTE_SETTINGS))
+	$(call stage_stamp,$< flow/tile/detail_route.tcl flow/common/power_recovery.tcl flow/common/thresholds.tcl $(TILE_LAYOUT_SDCS),$(ROUTE_SETTINGS))
 
 $(TILE_BUILD)/9_detail_route.odb: $(TILE_BUILD)/detail_route.stamp
 	@echo "detailed route of $(TILE_TOP)"

@@ -35,6 +35,27 @@ if {$violations > 0} {
   error "detailed route: $violations violations in $out/route_check.rpt"
 }
 
+# Recover power by thresholds
+# With TILE_ROUTED_RECOVERY above 0, cells whose every path keeps that much
+# setup slack on the routed wires (TILE_RECOVERY_DENSE_KEEP in the spares'
+# dense region) take a slower threshold of the same size, which keeps their
+# outline and pins, so no wire changes. The held classes stay as in the
+# recovery on the global routes. Off in both parts (doc/plan.rst).
+if {$::env(TILE_ROUTED_RECOVERY) > 0} {
+  source $::env(FLOW_DIR)/common/power_recovery.tcl
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/recovery.spef
+  read_spef $out/recovery.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  set held [recovery_cone $::env(TILE_RECOVERY_HELD_ENDS)]
+  recover_power_by_sizing detailed_route $::env(TILE_ROUTED_RECOVERY) $::env(TILE_RECOVERY_SLEW) \
+    $::env(GRT_HOLD_MARGIN) $::env(TILE_RECOVERY_HELD_CELLS) $::env(TILE_RECOVERY_HELD_FUNCTIONS) $held 1 \
+    [split $::env(TILE_SPARE_DENSE) ,] $::env(TILE_RECOVERY_DENSE_KEEP)
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Fill every row
 # Each threshold has its own fillers, whose implant matches the cells beside
 # them. Taps and endcaps stay where the floorplan put them.

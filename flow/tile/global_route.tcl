@@ -43,6 +43,26 @@ if {[hold_safe_thresholds global_route $thresholds $::env(GRT_HOLD_MARGIN)] > 0}
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}$::env(TILE_HOLD_REPAIR_OPTIONS)
 repair_figures global_route "hold repair"
 
+# Recover power by sizing
+# With TILE_RECOVERY_KEEP above 0, cells whose every path keeps that much
+# setup slack (TILE_RECOVERY_DENSE_KEEP in the spares' dense region) take a
+# smaller size or a slower threshold. The clock tree, port buffers, spares
+# and the logic that the held classes' end registers count on stay. Off in
+# both parts: the trial of release 5.1 did not save enough (doc/plan.rst).
+if {$::env(TILE_RECOVERY_KEEP) > 0} {
+  source $::env(FLOW_DIR)/common/power_recovery.tcl
+  set held [recovery_cone $::env(TILE_RECOVERY_HELD_ENDS)]
+  puts "global_route: power recovery holds [dict size $held] cells of the held classes"
+  recover_power_by_sizing global_route $::env(TILE_RECOVERY_KEEP) $::env(TILE_RECOVERY_SLEW) \
+    $::env(GRT_HOLD_MARGIN) $::env(TILE_RECOVERY_HELD_CELLS) $::env(TILE_RECOVERY_HELD_FUNCTIONS) $held 0 \
+    [split $::env(TILE_SPARE_DENSE) ,] $::env(TILE_RECOVERY_DENSE_KEEP)
+  repair_figures global_route "power recovery"
+  # Smaller input pins speed up the paths beside them, so hold is repaired
+  # again to the stage's margin.
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}$::env(TILE_HOLD_REPAIR_OPTIONS)
+  repair_figures global_route "hold after recovery"
+}
+
 # Legalize the repairs and route them
 global_route -start_incremental
 detailed_placement

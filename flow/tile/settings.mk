@@ -110,7 +110,8 @@ PLACE_SETTINGS := SDC_SCAN_FREE SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY LAYOUT_
 # that the tile may spend, since routing and the corners add to it. Hold is
 # repaired to global route's margin: at 4.8 and 7.8 ps the tile took 304
 # and 354 hold buffers by global route, against 263 at 6.8 ps (tile-hold-1).
-CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TILE_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_BUFFERS := $(TILE_CTS_BUFFERS)
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW := 30
 CTS_CLUSTER_SIZE := 20
@@ -142,8 +143,28 @@ GRT_SETUP_MARGIN := 20
 GRT_HOLD_MARGIN := 6.8
 ROUTE_ITERATIONS := 64
 FILL_CELLS := FILLER*_ASAP7_75t_*
+# Power recovery
+# Off in both parts. The trial of release 5.1 (runs/tile-power-trial-1.rst)
+# set TILE_RECOVERY_KEEP above 0 to make cells smaller or slower after the
+# repairs on the global routes, TILE_ROUTED_RECOVERY above 0 to make them
+# slower on the routed wires, each with TILE_RECOVERY_DENSE_KEEP in the
+# spares' dense region, and built the tree of other buffers
+# (TILE_CTS_BUFFERS). The held cells, functions and end registers are those
+# that no recovery may slow: the tree, port buffers, spares, XOR and XNOR
+# gates (whose x1 size has the larger input pins in this kit), and the
+# staging logic, which is already under its spare cost (spare-reach-3).
+TILE_RECOVERY_KEEP ?= 0
+TILE_ROUTED_RECOVERY ?= 0
+TILE_RECOVERY_DENSE_KEEP ?= 0
+TILE_RECOVERY_SLEW ?= 100
+TILE_RECOVERY_HELD_CELLS ?= ^(clkbuf|clkload|output|input|load_slew|spare_|scan_out_buffer|test_mode_buffer)
+TILE_RECOVERY_HELD_FUNCTIONS ?= ^(XNOR2|XOR2|TIEHI|TIELO|ICG)$$
+TILE_RECOVERY_HELD_ENDS ?= u_staging_?.ready_q* u_staging_?.remaining_q* u_staging_?.written_q* \
+  u_staging_?.write_group_q* u_staging_?.complete_q* u_staging_?.g_group*
+RECOVERY_SETTINGS := TILE_RECOVERY_KEEP TILE_ROUTED_RECOVERY TILE_RECOVERY_DENSE_KEEP TILE_SPARE_DENSE \
+  TILE_RECOVERY_SLEW TILE_RECOVERY_HELD_CELLS TILE_RECOVERY_HELD_FUNCTIONS TILE_RECOVERY_HELD_ENDS
 ROUTE_SETTINGS := SLOW_LIBS FAST_LIBS SIGNAL_LAYERS CLOCK_LAYERS LAYOUT_DONT_USE GRT_SETUP_MARGIN \
-  GRT_HOLD_MARGIN ROUTE_ITERATIONS FILL_CELLS TILE_HOLD_REPAIR_OPTIONS
+  $(RECOVERY_SETTINGS) GRT_HOLD_MARGIN ROUTE_ITERATIONS FILL_CELLS TILE_HOLD_REPAIR_OPTIONS
 
 # Final layout
 # FINAL_SOURCE names the last checkpoint of the layout.
@@ -177,5 +198,7 @@ export SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS SCAN_MAX_LENGTH S
 export SDC_SCAN_FREE SDC_PORT_DRIVERS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY LAYOUT_DONT_USE
 export PORT_INPUT_BUFFER PORT_OUTPUT_BUFFER PORT_DELAY_BUFFER PORT_DELAY_INPUTS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+export TILE_RECOVERY_KEEP TILE_ROUTED_RECOVERY TILE_RECOVERY_DENSE_KEEP TILE_SPARE_DENSE TILE_RECOVERY_SLEW
+export TILE_RECOVERY_HELD_CELLS TILE_RECOVERY_HELD_FUNCTIONS TILE_RECOVERY_HELD_ENDS
 export GRT_SETUP_MARGIN GRT_HOLD_MARGIN ROUTE_ITERATIONS FILL_CELLS FINAL_SOURCE
 export VIEW_ABSTRACT_CORNER IMAGE_RESOLUTION
