@@ -939,4 +939,5 @@ include flow/spares.mk
 include flow/images.mk
 include flow/spare_reach.mk
 include flow/tile_hold.mk
+include flow/power_account.mk
 include eco/metal.mk
