@@ -926,3 +926,21 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``virus-power-account-1``
+     - tile and top
+     - the virus power of release 5.0's layouts split by ``make power-account``: the top's 7.988 mW by crossing group (load data 4.40 mW, 3.03 mW of it wire) and kind of cell, the tile's 4.7007 mW by kind, module and size; store data outputs up to 35.2 fF at SS against the context's 30 fF
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``tile-power-trial-1``
+     - tile
+     - the trial of the tile for release 5.1: a clock tree of BUFx4 and BUFx6f and sizing recovery at the spare costs, routed and extracted, saved at most 0.0750 mW a tile within its limits (0.0776 mW with hold under its floor) against 0.08 mW, so no release was made
+     - +40.4 (best)
+     - 0
+     - +6.3 (best)
+     - 0
+     - --
+     - 2,110
