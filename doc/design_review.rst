@@ -933,3 +933,71 @@ split.
      - ``narrow-trial-1`` (four of release 4.0's five budgets failed on the
        trial), ``make check-tile-pin-arrivals``, ``make
        check-tile-pin-slews-grt`` and ``-routed`` on the narrow top
+
+Review of the virus power plan
+------------------------------
+
+The plan's section on the narrow part's virus power, release 5.1, was
+reviewed against the requirements, the narrow limits with the goal of 44.9
+mW on ``power_mw`` and the records of release 5.0's trial top, power
+attempts and sign-off. The faults were in what the top's levers can be
+worth, in a lever that the fixed pin plans rule out, and in the margins.
+The trial of the tile that the review asked for came first and stopped the
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - The plan put the top's levers first and the tile last. Without the
+       repair's buffers on the crossings the unit drew 0.37 mW less, but
+       the slew tables then failed, and the buffer size that meets them
+       costs about 0.2 mW, so the top's lever is worth about 0.17 mW; 0.6
+       mW of the rise is the crossings' length, which no lever in the top
+       touches. The tiles had to give at least 0.065 mW each, with no
+       figure or trial for it.
+     - high
+     - Each lever's worth is stated, and a routed trial of the tile with
+       sizing recovery and a clock tree built for power, inside the tile's
+       floors, spare costs and area checks, comes first: the release goes
+       on only at 0.08 mW a tile or more.
+     - ``virus-power-account-1`` (the account); ``tile-power-trial-1``:
+       at most 0.0750 mW a tile within the tile's limits (0.0776 mW with
+       its hold at +4.9 ps, under the floor), so release 5.1 was not made
+       and the goal stays open in ``signoff/pending``
+   * - 46
+     - The lever that gave the most active crossings a free track beside
+       them cannot work: the lane pins sit straight across from the tile
+       pins on M7, the top's only signal layer over a tile, so each
+       crossing's track is fixed by its pins, and a free neighbour needs M6
+       jogs where global route reads 136%.
+     - medium
+     - The lever is dropped; the M7 straps and both pin plans stay as
+       release 5.0's.
+     - No layout was changed for it. ``virus-power-account-1`` puts the
+       load data crossings' wires at 3.03 mW of the top's 7.988 mW, 14.0
+       fF each on average
+   * - 47
+     - A port buffer sized on the released layout to pass the global route
+       estimate table has no room for the estimate's spread between
+       layouts (up to 15 ps), and no repair buffer may mend a miss.
+     - medium
+     - Each group's buffer is sized against the table less 15 ps, sized
+       again after the tile changes, and its internal power is charged to
+       the lever.
+     - Not reached: the trial of the tile stopped the release before the
+       top was laid out again. No run
+   * - 48
+     - The aim of 44.7 mW took as a spread between layouts what was one
+       lever's own effect; the flow rebuilds its layouts byte for byte.
+     - low
+     - The spread figure is dropped, and the aim is 44.8 mW, stated as room
+       for a later change in metal.
+     - Not reached: no layout was made for release 5.1. The goal of 44.9
+       mW stands in the limits and the pending row gives 45.593 mW

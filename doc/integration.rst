@@ -114,7 +114,12 @@ left    M4     register port             --    75    95.580     110.508  ``csr_a
 .. pin table narrow end
 
 Under the virus the narrow unit draws 45.593 mW at TT, over the 44.9 mW
-target (open), and 29.891 mW under the sustained workload. The static drop
+target (open; the unit's sign-off limits carry it as a goal, and no release
+has met it yet), and 29.891 mW under the sustained workload. Of the virus
+power the top's own cells draw 7.988 mW, 4.40 mW of it in the load data
+crossings from the unit's pins to the tile pins, and each tile 4.70 mW
+(``runs/virus-power-account-1.rst``); plan the supply for the figure as
+measured. The static drop
 at virus power is 1.10% in the top and 0.41% in the tile, and at 1.25 times
 virus power the worst tile instance and rail reads 1.24% (``u_tile_6``,
 VSS). The views are those of the wide part, built by ``make views`` at the

@@ -1512,3 +1512,77 @@ Top, rest of the spine     16             20           17.52
 
 All 153 and 928 spare cells stay free at every stage from the spares stage
 on, and the spares take 0.57% of the tile's core.
+
+Release 5.1: the virus power (not made)
+---------------------------------------
+
+The limits of the narrow unit now carry the virus power as a goal on
+``power_mw``, at most 44.9 mW. Release 5.0, signed off before that goal,
+draws 45.593 mW, so sign-off of its layouts reports the goal open
+(``signoff/pending``). Release 5.1 was to bring the unit within 44.9 mW,
+aimed at 44.8 mW for a later change in metal, with every other target of
+release 5.0 kept, and was to go on only if a trial of the tile first took at
+least 0.08 mW from each tile. It did not, and no release was made.
+
+The account
+~~~~~~~~~~~
+
+``make power-account`` splits each level's virus power from its sign-off
+run (``runs/virus-power-account-1.rst``). The top's own 7.988 mW are 4.40
+mW in the load data crossings (3.03 mW of it their wires, 14.0 fF a
+crossing on average, 0.92 mW the port buffers' internal power, 0.23 mW the
+repair's 218 buffers), 1.18 mW in the clock tree, 1.12 mW in registers,
+0.40 mW in the lane status outputs' cells, 0.24 mW in the store outputs'
+port buffers and 0.12 mW in the spares' flops. The tile's 4.7007 mW are
+1.59 mW in registers (about 1.15 mW their clock pins), 1.67 mW in logic
+(1.10 mW the frontier step's), 0.53 mW in the clock tree, 0.48 mW in repair
+buffers, 0.15 mW in hold buffers and 0.24 mW in port buffers.
+
+The tile's figure counts every output at the context's 30 fF, so the store
+crossings reach ``power_mw`` only through the tiles, at 0.94 mW for what
+the extracted nets switch at 0.49 mW; the top counts nothing on a net that
+a tile pin drives. On the narrow top the store data outputs carry up to
+35.2 fF at SS, over the context's 30 fF; flat timing in every tile instance
+and the tile pin arrival check time them at their real load.
+
+The levers and their worth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ==============  =============================
+Lever                                          Worth           Source
+=============================================  ==============  =============================
+Crossings one net each, port buffers sized     about 0.17 mW   release 5.0's attempt without
+for the tables less 15 ps, no repair buffers                   the repair's buffers, less a
+                                                               size step (``narrow-power-1``)
+A free track beside the active crossings       none            the lane pins fix each
+                                                               crossing's M7 track (finding
+                                                               46)
+Tile: a tree built for power and sizing        0.0713 to       ``tile-power-trial-1``
+recovery, within the tile's limits             0.0750 mW a
+                                               tile
+Needed from each tile for 44.8 mW with the     0.078 mW        (45.593 - 44.8 - 0.17) / 8
+top's lever
+=============================================  ==============  =============================
+
+The tile trial built the clock tree of BUFx4 and BUFx6f below its root,
+which needed 284 hold buffers against 402, and made cells smaller or slower
+where every path through them kept the spare cost of its region, after the
+repairs on the global routes and, by threshold alone, on the routed wires.
+The staging logic, already under its spare cost, was held. The best within
+the tile's limits saved 0.0750 mW a tile; the plan's own spare costs by
+region saved 0.0776 mW but left the tile's hold at +4.9 ps, under its +5 ps
+floor. A tree of BUFx4 alone overfilled the core. The repairs after a
+slower tree give back about 0.1 mW in the logic that they rebuild, and a
+third of the tile's power is its registers' clock pins and tree.
+
+What meeting the goal needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The load data crossings' wires are the largest single term of the top, and
+their length follows from the outline and both levels' pin plans, which
+this release kept. Shorter crossings (pin plans that bring the lane pins
+nearer the tile pins) or less register clock power in the tile (clock
+gating in the RTL) would each move budgets or function that release 5.0
+fixed first, and are left for a later plan. The sizing recovery stays in
+the flow, off in both parts (``flow/tile/settings.mk``), so that the
+trial's layouts rebuild.

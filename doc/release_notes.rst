@@ -1,6 +1,19 @@
 fumarole-vix release notes
 ==========================
 
+Release 5.1, not made
+---------------------
+
+Release 5.1 was to bring the narrow unit's virus power within the goal of
+44.9 mW that its locked limits now carry, with every other target of
+release 5.0 kept. It was to go on only if a trial of the tile took at least
+0.08 mW from each tile; the trial took at most 0.0750 mW within the tile's
+limits (``runs/tile-power-trial-1.rst``, with the account in
+``runs/virus-power-account-1.rst``), so no release was made. Release 5.0
+stays the narrow part's release. The head adds ``make power-account`` and
+the sizing recovery of the trial, off in both parts, and builds release
+5.0's layouts unchanged.
+
 Release 5.0
 -----------
 
@@ -60,7 +73,14 @@ Known limitations of release 5.0
   (``signoff/pending``, ``runs/narrow-power-1.rst``). The crossings from the
   port buffers to the tile pins are 63 um long through M7 pin fields about
   80% full, and the repair's buffers on them add 0.5 mW. The sustained
-  workload draws 29.891 mW, within 30.7 mW.
+  workload draws 29.891 mW, within 30.7 mW. The narrow unit's locked
+  limits have since gained that target as a goal on ``power_mw``, so
+  sign-off of release 5.0's layouts now lists it as open
+  (``vix_unit_narrow_1000:goals:power_mw``), and the release that was to
+  meet it was not made (below).
+* The store data outputs carry up to 35.2 fF on the narrow top at SS, over
+  the 30 fF of the tile's context; flat timing and the tile pin arrival
+  check time them at their real load (``runs/virus-power-account-1.rst``).
 * The tile's hold is thin: +5.5 ps on its scan hops in its own sign-off and
   in every tile instance flat, against +5 ps floors.
 * The narrow hold margins rest on one layout of each level.
