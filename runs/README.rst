@@ -944,3 +944,12 @@ run timed. Each run has a record beside this file.
      - 0
      - --
      - 2,110
+   * - ``goal-open-1``
+     - top
+     - release 5.0's unit signed off again whole after the limits gained the goal of 44.9 mW on ``power_mw``: SIGNOFF OPEN, 29 checks passed, the goal open at 45.593 mW under its pending row
+     - +86.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,242

@@ -11,6 +11,10 @@ outline for the processor's 260 um slot, a die of 258.282 by 177.12 um with
 tiles of 58.32 by 63.18 um. `make OUTLINE=wide` builds release 4.0's wide
 part of 344.682 by 132.84 um from the same scripts. Releases 3.0, 2.2, 2.1
 and 2.0 are the 900 MHz grade, and releases 1.0 and 1.1 the 800 MHz grade.
+The narrow unit's limits now carry its virus power as a goal of at most
+44.9 mW, which release 5.0 misses at 45.593 mW; release 5.1, which was to
+meet it, was not made, because the trial of the tile that was to decide it
+fell short (below).
 
 ![Routed narrow unit: eight tiles in two rows along the spine](doc/images/vix_unit_route_narrow.png)
 
@@ -27,6 +31,49 @@ is commit 9731733 (run `release-6`). Release 3.0, a new top with `IGNORED` in it
 commit 1bb8170 (run `release-7`). Release 4.0, the 1 GHz grade, is commit
 ead2584 (run `release-8`). Release 5.0, the narrow outline, is commit
 9c08815 (run `release-9`).
+
+## Release 5.1, the virus power goal (not made)
+
+The narrow unit's locked limits gained a goal on `power_mw`: at most
+44.9 mW under the virus, the tiles at their own runs' power. Release 5.0
+was signed off before that goal, and sign-off of its layouts now fails the
+goal at 45.593 mW, so `signoff/pending` lists it as
+`vix_unit_narrow_1000:goals:power_mw` with its figure and cause. The whole
+sign-off of release 5.0's unit at the head ends SIGNOFF OPEN, with 29
+checks passed and the goal the one item open (`goal-open-1`), so `make
+signoff` ends OPEN for `vix_unit_narrow_1000` and `SIGNOFF_FLAGS=--release`
+fails on it. Release 5.0 stays the signed-off release, built from 9c08815.
+
+Release 5.1 was to bring the unit within 44.9 mW, aimed at 44.8 mW, and
+was to go on only if a trial of the tile first took at least 0.08 mW from
+each tile, since the top's own levers are worth about 0.17 mW and the
+crossings' length is fixed by the outline and both pin plans. It did not,
+and no release was made.
+
+* The account (`virus-power-account-1`, `make power-account`): the top's
+  own 7.988 mW are 4.40 mW in the load data crossings, 3.03 mW of it their
+  wires (14.0 fF a crossing); the tile's 4.7007 mW are 1.59 mW in
+  registers (about 1.15 mW their clock pins), 1.67 mW in logic (1.10 mW
+  the frontier step's), 0.53 mW in the clock tree, 0.48 mW in repair
+  buffers and 0.15 mW in hold buffers. The store crossings reach `power_mw`
+  only through the tiles' 30 fF context loads (0.94 mW where the extracted
+  nets switch 0.49 mW). Coupling capacitance counts as plain load.
+* The trial (`tile-power-trial-1`): a clock tree of BUFx4 and BUFx6f and
+  sizing recovery after the repairs on the global routes and, by
+  threshold, on the routed wires, each keeping the spare cost of its
+  region, with the staging logic held. Best within the tile's limits:
+  0.0750 mW a tile (setup +40.4 ps, hold +6.3 ps). The plan's spare costs
+  by region saved 0.0776 mW but left the tile's hold at +4.9 ps, under its
+  floor; a tree of BUFx4 alone overfilled the core. The sizing recovery
+  stays in the flow, off in both parts.
+* Findings 45 to 48 of the design review have their rows; 47 and 48 were
+  not reached.
+
+| Target | Specification | Best figure | Run | State |
+|---|---|---|---|---|
+| Unit virus power (sign-off's `power_mw`) | at most 44.9 mW | 45.593 mW (release 5.0) | `narrow-signoff-1`, `goal-open-1` | open, pending |
+| Power a tile gives in the trial | at least 0.08 mW for the release to go on | 0.0750 mW within the tile's limits; 0.0776 mW with hold at +4.9 ps | `tile-power-trial-1` | missed, no release |
+| Largest load on a tile output at SS | the context's 30 fF | `store_data` 35.2 fF on the narrow top; flat timing and the tile pin arrival check cover it | `virus-power-account-1` | listed |
 
 ## Release 5.0, the narrow outline
 
@@ -77,7 +124,7 @@ OUTLINE=wide` still builds release 4.0's layouts byte for byte
 | Top placed cells; hold buffers at global route | at most 25,000; at most 1,400, by class | 21,720 placed (22,607 routed); 184: 137 probe, 20 scan hops, 14 `scan_in`, 13 register port | `narrow-signoff-1` | met |
 | SLVT share | at most 25% at each level | tile 5.7% routed (8.3% placed), top 6.8% | `narrow-signoff-1` | met |
 | Skew, clock slew | 80 ps in a tile, 100 ps across; 60 ps | 24.5 ps, 34.4 ps (flat, SS); 43.7 ps | `narrow-signoff-1` | met |
-| Unit power, sustained; virus | at most 30.7 mW; at most 44.9 mW | 29.891 mW; 45.593 mW | `narrow-signoff-1`, `narrow-power-1` | met; virus open |
+| Unit power, sustained; virus | at most 30.7 mW; at most 44.9 mW (a goal of the limits since) | 29.891 mW; 45.593 mW | `narrow-signoff-1`, `narrow-power-1`, `virus-power-account-1` | met; virus open, pending |
 | Static drop at virus power; at 1.25 times | tile 0.8%, top 1.6%; 3% in every tile instance and rail | 0.41%, 1.10%; 1.24% (`u_tile_6`, VSS) | `narrow-signoff-1` | SIGNOFF PASS, met |
 | Throughput, latency | 64 positions a cycle at width 8; within 8 cycles | 64 (42.78 over the sustained job); 3 | `narrow-signoff-1` | met |
 | Scan, four-state | chains within 2,500 flops, flushed; no control output unknown after reset | 35 chains, flushed; 3 of 3 | `narrow-signoff-1` | met |
@@ -85,7 +132,7 @@ OUTLINE=wide` still builds release 4.0's layouts byte for byte
 | Sign-off | SIGNOFF PASS of `vix_tile_narrow_1000` and `vix_unit_narrow_1000` | PASS at both | `narrow-signoff-1`, `release-9` | met |
 
 Open: the unit's virus power is 45.593 mW against 44.9 mW
-(`signoff/pending`, `narrow-power-1`). The input port buffers drive
+(`signoff/pending`, `narrow-power-1`; release 5.1 above). The input port buffers drive
 crossings 63 um long through M7 pin fields about 80% full, whose switching
 power rose by 0.9 mW where the plan assumed 0.6 mW, and the repair's
 buffers on those crossings add 0.5 mW. Keeping the repair off them drew
@@ -104,6 +151,11 @@ mutant-proofs`) still have no test or proof. Release 4.0's open `rst_n`
 split does not carry over: the narrow tile's bounds, 485 and 9,485 ps, come
 from the trial's 510.0 ps and the tile meets them. The narrow part's
 abstracts are new, so no earlier release's abstract is compared with them.
+The store data outputs carry up to 35.2 fF on the narrow top at SS, over
+the 30 fF with which the tile's own sign-off and repair load them; flat
+timing in every tile instance and `make check-tile-pin-arrivals` time them
+at their real load, and the tile's power counts them at 30 fF
+(`virus-power-account-1`).
 
 ## Release 4.0, the 1 GHz grade
 
@@ -562,6 +614,7 @@ ASAP7 platform.
 | `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
 | `make path-compare` | One path of the tile reported alone and in one tile instance of the flat unit, and compared pin by pin into `build/reports/trace/compare.tsv`; set `TRACE_FROM`, `TRACE_TO` (a `$` in a pin name is written `$$`), `TRACE_INSTANCE`, `TRACE_MODE` and `TRACE_CORNER`, by default the worst flat path at SS; `make path-compare-selftest` shows it failing on a missing report, on views that part and on a path that does not exist |
 | `make workload-power` | Power of the virus and sustained workloads at both levels by the sign-off power check at the grade's `clk` period, with each run's activity, into `build/power/workload_power.tsv`; `make workload-power-selftest` shows it failing on a bad report and on limits at another period |
+| `make power-account` | The virus power of both levels split from their sign-off runs (`ACCOUNT_TILE_RUN`, `ACCOUNT_UNIT_RUN`): the tile's by kind of cell, module and size, the top's by crossing group (wire, tile pins, port buffers, repair buffers, the tile-driven nets at their extracted load and at the context's 30 fF) and by kind of cell, and the largest load on each tile output group at SS, into `build/power_account/` |
 | `make check-spares` | The spare check of each level after every stage from the spares stage on: spares by kind, threshold and clock domain, whole clusters, spare area, utilization with and without them, the farthest row site from a whole cluster in each region, and every spare held to the spares stage's record in `build/LEVEL/spares.tsv`; each checkpoint leaves `build/LEVEL/spares_STAGE.passed` and its log; `make check-spares-selftest` shows it failing on a case with one cluster removed, with one spare flop moved and with a spare flop's scan enable behind an inverter |
 | `make check-spares-trial` | Writes the spare plans' clusters into copies of both levels' placements and checks them, in `build/spares/trial/`; `SPARES_TRIAL_TILE_PLAN` and `SPARES_TRIAL_UNIT_PLAN` choose other plans |
 | `make spare-tables`, `make check-spare-tables` | The table of every spare cell of both levels, from their final layouts, into `doc/handoff/` (the narrow part's with `_narrow` in the name), and a check that both levels' committed tables are current |
