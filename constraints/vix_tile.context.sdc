@@ -1,10 +1,15 @@
 # Tile constraints, the unit's context at the ports
 
 # Load the outputs as the unit does
-# In flat timing at SS the unit loads the tile's outputs with up to 29.6 fF,
-# against 5 fF in the tile's own constraints. Sign-off times the tile with
-# 30 fF on every output, and so does the layout's repair, which reads this
-# file after the tile's own; the timing views keep the tile's own load.
+# In flat timing at SS the wide unit of the 900 MHz grade loads the tile's
+# outputs with up to 29.6 fF, against 5 fF in the tile's own constraints.
+# The narrow unit of release 5.0 loads the store data outputs with up to
+# 35.2 fF and the other groups with at most 29.0 fF
+# (runs/virus-power-account-1.rst); flat timing in every tile instance and
+# the tile pin arrival check time those at their real load. Sign-off times
+# the tile with 30 fF on every output, and so does the layout's repair,
+# which reads this file after the tile's own; the timing views keep the
+# tile's own load, and the tile's power counts its outputs at 30 fF.
 set_load 30 [all_outputs]
 
 # Inputs
