@@ -953,3 +953,12 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 3,242
+   * - ``ci-12``
+     - tile and top
+     - the landing checks on a clean clone of 9f9b18b, after the trial: 14 of 14 in 946 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
