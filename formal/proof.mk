@@ -37,6 +37,20 @@ ignored-flag-proof:
 ignored-flag-proof-selftest:
 	formal/run_ignored_flag.sh selftest rtl $(FORMAL_BUILD)/ignored_flag/selftest
 
+# Prove the probe arbiter's service rule: a searcher whose request stays high
+# waits behind at most SEARCHERS - 1 pairs to others. This proof is the test
+# for sign-off's surviving mutants 96 and 109, which change only the order of
+# service, so it stands apart from the mutant proofs above, whose survivors
+# reach no port that the interface fixes.
+.PHONY: arbiter-proof arbiter-proof-selftest
+arbiter-proof:
+	formal/run_arbiter_proof.sh prove rtl $(FORMAL_BUILD)/arbiter/prove
+
+# Check that it fails on both mutants and on a pick that takes the searcher
+# last served, and that its cover and tightness checks fail on bad bounds
+arbiter-proof-selftest:
+	formal/run_arbiter_proof.sh selftest rtl $(FORMAL_BUILD)/arbiter/selftest
+
 # Prove the register block equal to release 2.2's patched one
 # The release's block is written from its commit, so the clone needs that
 # commit in its history.
