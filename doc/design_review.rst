@@ -1001,3 +1001,91 @@ release.
        for a later change in metal.
      - Not reached: no layout was made for release 5.1. The goal of 44.9
        mW stands in the limits and the pending row gives 45.593 mW
+
+Review of the probe arbiter proof plan
+--------------------------------------
+
+The plan to prove the probe arbiter's service rule was reviewed against the
+requirements, the arbiter and searcher RTL, the interface's probe port, the
+mutant records of earlier draws and the existing proofs. Both survivors of the
+current draw act on the arbiter's pointer, the bound of six pairs to others
+holds from reset and is tight, and each mutant breaks it within 15 steps. The
+faults were at reset, in a self-test fault, in the proof's closure and in
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 49
+     - With ``rst_n`` free, searcher 0, served last, requests again while 1
+       to 6 request; pairs go to 1 to 5, a core reset sets the pointer to 0
+       while the request stays high, and pairs go to 1 to 6 again, so the
+       correct RTL gives 11 pairs to others. ``grant`` is also driven in the
+       first reset cycle, since the second read's issue has no reset term.
+     - high
+     - The wait is counted from the later of the request's rise and the end
+       of reset. A cycle with ``rst_n`` low ends it, and its grants are not
+       counted.
+     - ``arbiter-proof-1``: the proof counts only cycles with ``rst_n``
+       high after a first reset and restarts the count at every reset; it
+       passes with ``rst_n`` free
+   * - 50
+     - The offered fault, a pointer set from the first read's pick, is
+       equivalent to the design from reset: the pointer is read only through
+       the pick while no pair is in progress, and the owner holds that pick
+       until the second grant. It fails only from the unreachable pointer
+       value 7.
+     - medium
+     - The fault is dropped. The hand-written fault is ``>=`` for ``>`` in
+       the pick, and every self-test failure comes with a trace from reset.
+     - ``arbiter-proof-1``: the proof fails on the ``>=`` copy, and the rule
+       alone fails on it at step 14 of a trace that starts in reset
+   * - 51
+     - Probe stalls have no bound, so plain k-induction finds an unreachable
+       state (six counted, a pair in progress for the next searcher) that
+       stalls and then grants, and the proof stays undecided. A tightness
+       check run as a proof below depth 13 fails only in induction, which
+       reads as unknown rather than as a failure.
+     - medium
+     - The induction carries the invariant that ties the count to the
+       searchers between the pointer, or the owner of a pair in progress,
+       and the waiting searcher, with the pointer and owner within 0 to 6.
+       The cover runs at depth 13 or more, the tightness check is a bounded
+       run of depth 13 or more that must fail with a trace, and the
+       self-tests run at depth 15 or more.
+     - ``arbiter-proof-1``: induction closes at its second step; cover of
+       the bound for every searcher at step 12 (depth 16); the bound of 5
+       fails at step 12 (bounded run, depth 16); self-tests at depth 20
+   * - 52
+     - "109" names a tile's store port clock gate in the earlier draws, in
+       the store port proof and in row 5, and 96 was described two ways.
+       Adding the arbiter proof to the survivor proofs would contradict
+       their stated purpose, that survivors reach no port that the
+       interface fixes.
+     - low
+     - The draw is named by configuration and seed, with each mutant's
+       place and change as sign-off lists it, each patch is named by its
+       change, and the arbiter proof has a target of its own.
+     - ``arbiter-proof-1`` (draw of ``signoff/vix_unit_narrow_1000.toml``
+       at the default seed; patches
+       ``arbiter_pointer_first_issue_stuck.patch`` and
+       ``arbiter_pointer_second_issue_inverted.patch``); ``make
+       arbiter-proof`` apart from ``make mutant-proofs``
+   * - Mutants 96, 109
+     - The unit's control mutants 96 and 109 of the current draw survive
+       the locked bench with no test or proof. Both change only the order
+       in which the arbiter serves its searchers, which the interface
+       leaves free.
+     - medium
+     - The arbiter's service rule is stated in the plan and proved on the
+       RTL, and the proof must fail on both mutants. Sign-off's mutant check
+       still counts both as survivors of the bench, which is locked.
+     - ``arbiter-proof-1``: the proof and the rule alone fail on both
+       mutants, the rule at step 14 of a 15-step trace from reset; ``make
+       arbiter-proof-selftest`` in CI and ``make signoff``

@@ -185,6 +185,51 @@ can only show the new job. The bounds and counts are held stable in the core
 while the register side's flag for them is up, so the read multiplexer is a
 qualified crossing.
 
+The probe arbiter serves its seven searchers in read pairs: the list A read
+and then the list B read of one searcher, granted with the second. A pair goes
+to the first requesting searcher after the one last served, in index order
+with wrap-around, and the arbiter's pointer (``last_q``) moves to that searcher
+when its second read is issued. A searcher whose request stays high is
+therefore served before any other searcher is served twice, that is within
+``SEARCHERS - 1`` pairs granted to others (6 at ``SEARCHERS`` 7). A core reset
+sets the pointer back to searcher 0 while a request may stay high, so the wait
+is counted from the later of the request's rise and the end of reset. The
+interface leaves the order of service free, so the locked bench cannot hold a
+search to it. ``make arbiter-proof`` proves the rule on the arbiter alone, with
+its requests, ``rst_n``, ``probe_req_ready`` and the responses left free:
+
+=====================  ==========================================================
+Run                    What it shows
+=====================  ==========================================================
+Proof                  While a searcher waits (its request high since it rose
+                       or since reset ended, with ``rst_n`` high and without its
+                       grant), at most 6 pairs go to others. A cycle with
+                       ``rst_n`` low ends the wait, and a grant in it is not
+                       counted. Probe stalls have no bound, so the induction
+                       carries an invariant: the pairs counted plus the pairs
+                       still ahead are at most 6, where the pairs ahead are the
+                       searchers strictly between the pointer and the waiting
+                       searcher, plus one for the owner of a pair in progress
+                       counted from the owner, and the pointer and owner name
+                       searchers 0 to 6.
+Cover                  From reset, each searcher waits behind 6 pairs to others
+                       (depth 16).
+Tightness              The bound of 5 fails from reset with a trace (a bounded
+                       run of depth 16), so 6 is the least bound.
+Self-test              The proof fails, and the rule alone fails from reset at
+                       a depth of 20 with a trace, on copies of the arbiter with
+                       the pointer's update held by the first read's issue
+                       (sign-off's mutant 96), with the update's condition
+                       inverted (mutant 109) and with the pick taking the
+                       searcher last served (``>=`` for ``>``). The cover fails
+                       for 7 pairs, and the tightness run passes on 6.
+=====================  ==========================================================
+
+A pointer set from the first read's pick is not a fault: the pointer is read
+only through the pick while no pair is in progress, and the owner holds that
+pick until the second grant, so that copy is equivalent to the design from
+reset.
+
 Timing budgets
 --------------
 

@@ -1,6 +1,19 @@
 fumarole-vix release notes
 ==========================
 
+Head after release 5.0
+----------------------
+
+The head adds a proof of the probe arbiter's service rule (``make
+arbiter-proof``, ``runs/arbiter-proof-1.rst``): a searcher whose request
+stays high is served before 6 pairs go to other searchers, counted from the
+later of the request's rise and the end of a core reset. The proof fails on
+sign-off's surviving mutants 96 and 109, which sign-off's mutant check
+still counts as survivors of the locked bench, and on a pick that takes the
+searcher last served. It is not a new release: no RTL, bench, layout or
+sign-off figure changes, and release 5.0 stays the signed-off narrow
+release, built from 9c08815.
+
 Release 5.1, not made
 ---------------------
 
@@ -93,7 +106,8 @@ Known limitations of release 5.0
   between layouts of the same flow, and the estimate table of
   ``store_ready`` follows the extracted one (``runs/narrow-trial-1.rst``).
 * The unit's control mutants 96 and 109 survive without a test or proof, as
-  in release 4.0.
+  in release 4.0. The head after release 5.0 adds the arbiter proof, which
+  catches both (``runs/arbiter-proof-1.rst``).
 * The narrow abstracts are new, so ``make check-pins`` has no release to
   compare them with and only its self-tests run.
 
@@ -171,7 +185,8 @@ Known limitations of release 4.0
   flushed (``runs/metal-trial-4.rst``).
 * The unit's control mutants 96 and 109 survive; both change only the order
   in which the probe arbiter serves its searchers, which the interface
-  leaves free, and neither has a test or proof. Mutants 102, 105 and 108
+  leaves free, and neither has a test or proof at this release (the head
+  after release 5.0 adds one). Mutants 102, 105 and 108
   (release 3.0's 103, 107 and 109) are proved by ``make mutant-proofs``. The
   tile's mutant 24, in the new staging form, survives the locked bench and
   fails the RTL equivalence.
