@@ -962,3 +962,21 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``arbiter-proof-1``
+     - probe arbiter, RTL
+     - proof of the service rule by k-induction (at most 6 pairs to others while a searcher waits), PASS; cover of the bound at step 12 for every searcher; the bound of 5 fails at step 12; the proof and the rule fail on mutants 96 and 109 and on ``>=`` in the pick, the rule at step 14 from reset
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``ci-13``
+     - tile and top
+     - the landing checks on a clean clone of 95803ed, with the probe arbiter proof: 14 of 14 in 1,045 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

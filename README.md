@@ -14,7 +14,9 @@ and 2.0 are the 900 MHz grade, and releases 1.0 and 1.1 the 800 MHz grade.
 The narrow unit's limits now carry its virus power as a goal of at most
 44.9 mW, which release 5.0 misses at 45.593 mW; release 5.1, which was to
 meet it, was not made, because the trial of the tile that was to decide it
-fell short (below).
+fell short (below). The head after release 5.0 adds a proof of the probe
+arbiter's service rule, the better test for the unit's surviving mutants 96
+and 109 (below).
 
 ![Routed narrow unit: eight tiles in two rows along the spine](doc/images/vix_unit_route_narrow.png)
 
@@ -31,6 +33,29 @@ is commit 9731733 (run `release-6`). Release 3.0, a new top with `IGNORED` in it
 commit 1bb8170 (run `release-7`). Release 4.0, the 1 GHz grade, is commit
 ead2584 (run `release-8`). Release 5.0, the narrow outline, is commit
 9c08815 (run `release-9`).
+
+## The probe arbiter's service rule
+
+The probe arbiter gives each read pair to the first requesting searcher
+after the one last served, so a searcher whose request stays high waits
+behind at most 6 pairs to others, counted from the later of the request's
+rise and the end of a core reset (`doc/plan.rst`, "Top"). The interface
+leaves the order of service free, so the locked bench does not hold the
+searchers to it, and sign-off's mutant check counts the unit's control
+mutants 96 and 109, which both act on the arbiter's pointer, as survivors
+of the bench. `make arbiter-proof` proves the rule on the arbiter's RTL by
+k-induction, with every input and the start state free, and `make
+arbiter-proof-selftest` shows the proof and the rule failing on both
+mutants and on a pick that takes the searcher last served. Both run in CI
+and in `make signoff`, and CI passed 14 of 14 checks with them on a clean
+clone of 95803ed (`ci-13`, 1,045 s). No RTL, bench, layout or sign-off figure changes,
+so release 5.0 stays the signed-off release.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Surviving control mutants 96 and 109 | a better test for each | the proof fails on both; the rule alone fails at step 14 of a 15-step trace from reset on each; sign-off still counts both as survivors of the bench | `arbiter-proof-1` at 95803ed | caught by the proof |
+| Service rule | at most `SEARCHERS - 1` pairs to others while a searcher waits | proved, induction closed at its second step (45 s on z3) | `arbiter-proof-1` at 95803ed | met |
+| Bound reached and tight | a cover of depth 13 or more; the bound one lower fails | every searcher waits behind 6 pairs at step 12; the bound of 5 fails at step 12 | `arbiter-proof-1` at 95803ed | met |
 
 ## Release 5.1, the virus power goal (not made)
 
@@ -113,7 +138,7 @@ OUTLINE=wide` still builds release 4.0's layouts byte for byte
 | Unit die | at most 260 um wide, at most 45,788 um2 | 258.282 by 177.12 um, 45,746.9 um2 | `narrow-signoff-1` | SIGNOFF PASS |
 | Tile die, utilization | at most 3,700 um2; both area checks at 62% | 3,684.7 um2; 62.51% with spares (61.94% without), sized netlist 62.5% | `narrow-signoff-1` | SIGNOFF PASS, met |
 | Function | release 4.0's | RTL locked as ead2584; locked bench passes in both simulators at 1.0 ns, four-state 3 of 3 on the routed netlists | `narrow-signoff-1` | met |
-| Mutants, coverage | the unit's bars | tile 29 of 30 (survivor 24) and 20 of 20, 100% of lines and branches; unit 30 of 30 and 15 of 20, 99.6% of lines and branches | `narrow-signoff-1` | met |
+| Mutants, coverage | the unit's bars | tile 29 of 30 (survivor 24) and 20 of 20, 100% of lines and branches; unit 30 of 30 and 15 of 20, 99.6% of lines and branches; sign-off still counts the unit's 96 and 109 as survivors of the bench, and the arbiter proof catches both (`arbiter-proof-1`, 95803ed); 102, 105 and 108 are proved by `make mutant-proofs` | `narrow-signoff-1` | met |
 | Tile's own setup, inputs charged, both modes | at least +25 ps | +33.1 ps | `narrow-signoff-1` | SIGNOFF PASS |
 | Top's own and flat setup on the top's paths, both modes | at least +25 ps | +86.0 ps own; flat +85.9 ps top to top, +49.7 ps into the tiles | `narrow-signoff-1` | SIGNOFF PASS |
 | Flat setup in every tile instance | closed | +54.2 ps | `narrow-signoff-1` | met |
@@ -145,9 +170,7 @@ Weak or not run: the tile's hold is thin, +5.5 ps on its scan hops over a
 its 1,108 endpoints (`spare-reach-3`). The narrow hold margins rest on one layout of each level. The
 load valid budget keeps 18.6 ps over the routed top and `store_ready`
 23.6 ps, but the top's global route estimate of the crossings' slews
-spreads by up to 15 ps between layouts (`narrow-trial-1`). The unit's control survivors
-96 and 109 (of 96, 102, 105, 108 and 109; the others are proved by `make
-mutant-proofs`) still have no test or proof. Release 4.0's open `rst_n`
+spreads by up to 15 ps between layouts (`narrow-trial-1`). Release 4.0's open `rst_n`
 split does not carry over: the narrow tile's bounds, 485 and 9,485 ps, come
 from the trial's 510.0 ps and the tile meets them. The narrow part's
 abstracts are new, so no earlier release's abstract is compared with them.
@@ -192,7 +215,7 @@ same layouts and figures. CI passed 14 of 14 checks on its records
 | Target | Specification | Measured, release 4.0 (1.000 ns) | Run | State |
 |---|---|---|---|---|
 | Function | release 3.0's | locked bench 12 of 12 runs in both simulators at 1.0 ns, reset spread 72 of 72, four-state 3 of 3 on the routed netlists; staging buffer proved equal to release 3.0's | `grade-signoff-1000-3` | met |
-| Mutants, coverage | the unit's bars | tile 29 of 30 (survivor 24, caught by the RTL equivalence) and 20 of 20, 100% of lines and branches; unit 30 of 30 and 15 of 20 (survivors 96, 102, 105, 108, 109), 99.6% and 99.6% | `grade-signoff-1000-3` | met |
+| Mutants, coverage | the unit's bars | tile 29 of 30 (survivor 24, caught by the RTL equivalence) and 20 of 20, 100% of lines and branches; unit 30 of 30 and 15 of 20 (survivors 96, 102, 105, 108, 109; the same 96 and 109 as release 5.0's draw, which sign-off still counts and the arbiter proof catches, `arbiter-proof-1`), 99.6% and 99.6% | `grade-signoff-1000-3` | met |
 | Tile's own setup, inputs charged, both modes | at least +25 ps | +39.6 ps | `grade-signoff-1000-3` | SIGNOFF PASS |
 | Top's own and flat setup, both modes | at least +25 ps | +70.8 ps own, +65.4 ps on the top's paths flat | `grade-signoff-1000-3` | SIGNOFF PASS |
 | Flat setup in every tile instance | closed | +62.2 ps | `grade-signoff-1000-3` | met |
@@ -220,7 +243,8 @@ budgets are met with 1.4 ps (load valid) and 4.3 ps (ready outputs) to
 spare, and a change of the tile's budgets moves synthesis between builds
 of up to 22.6 um2 more area. The unit's control survivors 96 and 109
 change only the order in which the probe arbiter serves its searchers and
-have no test or proof that catches them. A spare gate 20 um from the
+had no test or proof at this release; the arbiter proof of the head after
+release 5.0 catches both (`arbiter-proof-1`). A spare gate 20 um from the
 tile's staging logic serves only 77 of its 1,108 endpoints at 1.0 ns
 (`spare-reach-2`). The tile's `rst_n` bounds (600 and 9,600 ps) are the
 900 MHz derivation's: the 1.0 ns top takes 448 ps to the farthest tile pin,
@@ -572,7 +596,7 @@ ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter, of the surviving mutants and of the `IGNORED` flag with their self-tests, the bench's `CYCLES` self-test, the register block's equivalence with release 2.2's and its self-test, the changed modules' equivalence with release 3.0's and its self-tests, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the pin comparison's self-test on an older abstract, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the self-tests of the top's spare stage and repair inputs |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter, of the surviving mutants, of the `IGNORED` flag and of the probe arbiter's service rule with their self-tests, the bench's `CYCLES` self-test, the register block's equivalence with release 2.2's and its self-test, the changed modules' equivalence with release 3.0's and its self-tests, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the pin comparison's self-test on an older abstract, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the self-tests of the top's spare stage and repair inputs |
 | `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks, of the narrow part; `make OUTLINE=wide` builds the wide part of release 4.0 from the same scripts |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
@@ -581,6 +605,7 @@ ASAP7 platform.
 | `make register-equivalence`, `make register-equivalence-selftest` | Sequential equivalence of the register block with release 2.2's patched one, written from commit 9731733, the flag's register paired inverted, and a block without the flag's set term that must fail (`runs/register-equivalence-1.rst`) |
 | `make rtl-equivalence`, `make rtl-equivalence-selftest` | Sequential equivalence of every module in `formal/rtl_equivalence.tsv` with release 3.0's RTL (commit 1bb8170), registers paired one to one; the self-test must fail on a staging buffer with a credit limit one higher and on one with sign-off's surviving tile mutant 24 |
 | `make mutant-proofs`, `make mutant-proofs-selftest` | Proofs that the surviving mutants of the collector's reset, the searcher's repeat flag and the store port's gate (release 3.0's 103, 107 and 109; 102, 105 and 108 in the 1 GHz grade's draw) change no port value that the interface fixes, each with a cover of the state in which the mutant differs, and patched copies on which each proof must fail |
+| `make arbiter-proof`, `make arbiter-proof-selftest` | The k-induction proof of the probe arbiter's service rule (at most `SEARCHERS - 1` pairs to others while a searcher waits), a cover of that bound for every searcher and a bounded run on the bound one lower that must fail; the self-test must fail on copies with sign-off's mutants 96 and 109 and with `>=` for `>` in the pick (`runs/arbiter-proof-1.rst`) |
 | `make bench-cycles-selftest` | Shows the bench's `CYCLES` check failing on counts one low and one high, and the reference model agreeing with a traced run and rejecting a wrong count |
 | `make bench-clock-selftest` | Shows the bench's check that every `clk` edge lies on the bench's own edge arithmetic failing on a copy with the clock start of release 1.1 |
 | `make bench bench-period` | The bench, then a check that every run took the grade's `clk` period: the clock's whole-picosecond phases, each simulator log's first line, and the virus and sustained window figures of both simulators to 0.1 ps; `make bench-period-selftest` shows it failing on runs at 1.25 ns, on a missing log, period line or figure, and on a period of half a picosecond |
