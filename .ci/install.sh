@@ -4,7 +4,7 @@
 set -euo pipefail
 
 # Debian packages
-packages=(make bc python3 git)
+packages=(make bc python3 git z3)
 missing=()
 for package in "${packages[@]}"; do
   dpkg -s "$package" >/dev/null 2>&1 || missing+=("$package")

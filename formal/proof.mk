@@ -62,3 +62,18 @@ register-equivalence:
 # Check that it fails on a block without the flag's set term
 register-equivalence-selftest:
 	REGISTER_RELEASE=$(REGISTER_RELEASE) tools/register_equivalence.sh selftest $(FORMAL_BUILD)/register_equivalence/selftest
+
+# Every proof above under formal/ once on Yices and once on z3, in both of
+# its scripts' modes, each task's verdict paired across the solvers into
+# $(FORMAL_BUILD)/solvers/crosscheck.tsv (runs/solver-crosscheck-1.rst). It
+# takes about three minutes with six runs side by side, so it stays out of
+# the landing checks, which keep one solver per task.
+CROSSCHECK_JOBS ?= 6
+.PHONY: solver-crosscheck solver-crosscheck-selftest
+solver-crosscheck:
+	formal/run_solver_crosscheck.sh check rtl $(FORMAL_BUILD)/solvers $(CROSSCHECK_JOBS)
+
+# Check that the summary fails on a time-out, on a disagreement and on a run
+# filed under another solver
+solver-crosscheck-selftest:
+	formal/run_solver_crosscheck.sh selftest rtl $(FORMAL_BUILD)/solvers-selftest

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Probe arbiter service rule proof
+# PROOF_SOLVER and PROOF_TIMEOUT put every task on one solver or time-out
+# (formal/set_solver.sh); unset, the configuration runs as committed.
 
 set -uo pipefail
 
@@ -32,6 +34,7 @@ stage() {
     fi
   done
   cp "$formal/$job.sby" "$formal/vix_probe_arbiter_props.sv" "$folder/"
+  "$formal/set_solver.sh" "$folder/$job.sby" || return 1
   if [ -n "$patch_file" ]; then
     if ! patch -d "$folder" -p1 --quiet --no-backup-if-mismatch < "$formal/$patch_file"; then
       echo "formal: could not run, $patch_file does not apply"

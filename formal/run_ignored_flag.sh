@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # IGNORED flag proof
+# PROOF_SOLVER and PROOF_TIMEOUT put every task on one solver or time-out
+# (formal/set_solver.sh); unset, the configuration runs as committed.
 
 set -uo pipefail
 
@@ -31,6 +33,7 @@ if ! grep -q "ignored_q" "$work/src/vix_register_block.sv"; then
   exit 1
 fi
 cp "$formal/$job.sby" "$formal/vix_ignored_flag_props.sv" "$formal/kit_cells.sv" "$work/src/"
+"$formal/set_solver.sh" "$work/src/$job.sby" || exit 1
 
 # Drop the clear on an accepted start in the selftest
 if [ "$mode" = selftest ]; then

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Proofs of the surviving control mutants
+# PROOF_SOLVER and PROOF_TIMEOUT put every task on one solver or time-out
+# (formal/set_solver.sh); unset, the configuration runs as committed.
 
 set -uo pipefail
 
@@ -62,6 +64,7 @@ fi
 for file in $files; do
   cp "$formal/$file" "$work/src/"
 done
+"$formal/set_solver.sh" "$work/src/$job.sby" || exit 1
 
 # Break the property that the claim rests on in the selftest
 if [ "$mode" = selftest ]; then

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Job cycle counter proof
+# PROOF_SOLVER and PROOF_TIMEOUT put every task on one solver or time-out
+# (formal/set_solver.sh); unset, the configuration runs as committed.
 
 set -uo pipefail
 
@@ -24,6 +26,7 @@ for file in common/vix_pkg.sv common/vix_sync.sv common/vix_clock_gate.sv unit/v
   fi
 done
 cp "$formal/job_cycles.sby" "$formal/vix_job_control_props.sv" "$formal/kit_cells.sv" "$work/src/"
+"$formal/set_solver.sh" "$work/src/job_cycles.sby" || exit 1
 
 # Let the counter wrap to 0 in the selftest
 if [ "$mode" = selftest ]; then
