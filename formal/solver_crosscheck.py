@@ -64,8 +64,15 @@ def read_task(folder, solver):
     record["verdict"] = verdict
     record["step"] = "-"
     record["detail"] = ""
-    failed = re.findall(r"summary: +failed assertion (\S+) at \S+ step (\d+)", log)
-    reached = re.findall(r"summary: +reached cover statement (\S+) at \S+ step (\d+)", log)
+    # The log's summary names only the first few traces; sby writes the whole
+    # summary into a file named after the verdict
+    summary_path = os.path.join(folder, verdict)
+    summary = log
+    if verdict in ("PASS", "FAIL") and os.path.exists(summary_path):
+        with open(summary_path) as handle:
+            summary = handle.read()
+    failed = sorted(set(re.findall(r"failed assertion (\S+) at \S+ step (\d+)", summary)))
+    reached = sorted(set(re.findall(r"reached cover statement (\S+) at \S+ step (\d+)", summary)))
     unreached = sorted(set(re.findall(r"Unreached cover statement at \S+ (\S+)$", log, re.MULTILINE)))
     names = lambda found: sorted({re.sub(r"^.*\\", "", name) for name, *_ in found})
     if verdict == "PASS" and mode == "prove":
