@@ -1089,3 +1089,40 @@ names.
      - ``arbiter-proof-1``: the proof and the rule alone fail on both
        mutants, the rule at step 14 of a 15-step trace from reset; ``make
        arbiter-proof-selftest`` in CI and ``make signoff``
+
+Review of what landed after the arbiter proof
+---------------------------------------------
+
+The arbiter proof's checker, configuration, script, patches and record, the
+README's arbiter section and mutant rows, rows 49 to 52 above and the other
+proofs' configurations were reviewed. The proof is as planned. The one fault
+was in a record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 53
+     - The arbiter proof's configuration and record said that the installed
+       Yices "can pass a false property on sums", with no run that shows
+       it, while the three proofs of ``make mutant-proofs`` prove on Yices.
+       If the claim held, three landed proofs rested on that solver alone;
+       if not, a record stated a tool fault that no run supports.
+     - medium
+     - The claim is reproduced or withdrawn, and every proof task under
+       ``formal/`` runs once on each solver, a replayed trace deciding any
+       disagreement. No reproduction was found, so the sentence left the
+       configuration and the record, with a correction at the record's end.
+       ``make solver-crosscheck`` runs every proof script in both modes on
+       both solvers and fails on a disagreement, an error, a time-out or an
+       unknown; its self-test shows it failing on each of those.
+     - ``solver-crosscheck-1`` at e50e37b: all 25 tasks give the same
+       verdict at the same step on Yices 2.7.0 and z3 4.13.3, the eight
+       broken copies fail on both, and the arbiter's checker with 32-bit
+       and 5-bit sums gives the same verdicts again; the landing checks keep
+       one solver per task

@@ -14,6 +14,17 @@ searcher last served. It is not a new release: no RTL, bench, layout or
 sign-off figure changes, and release 5.0 stays the signed-off narrow
 release, built from 9c08815.
 
+The head also runs every proof under ``formal/`` once on Yices and once on
+z3 (``make solver-crosscheck``, ``runs/solver-crosscheck-1.rst``): all 25
+tasks give the same verdict at the same step on both solvers. The arbiter
+proof's configuration and record no longer say that the installed Yices can
+pass a false property on sums, since no run showed one; the record carries a
+correction at its end and its figures stand. The proof scripts take
+``PROOF_SOLVER`` and ``PROOF_TIMEOUT``, CI installs z3 where it is missing
+and prints both solvers' versions, and each landing check keeps the solver
+it had. No RTL, bench, layout, limit, pending row or sign-off figure
+changes.
+
 Release 5.1, not made
 ---------------------
 

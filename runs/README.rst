@@ -980,3 +980,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``solver-crosscheck-1``
+     - proofs, RTL
+     - every proof script in both modes on Yices and on z3 from a clean clone of e50e37b: all 25 tasks give the same verdict at the same step (30 s on Yices, 530 s on z3 in all); with the arbiter checker's sums 32 and 5 bits wide, the same again; the claim that Yices can pass a false property is withdrawn
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -60,10 +60,9 @@ Tightness, bound of 5      bmc, Yices      16      FAIL at step 12, searcher 4, 
    formal: failed g_searcher[4].bound at step 12, rst_n low at step(s) 0 trace build/formal/arbiter/prove/tight/engine_0/trace.vcd
    formal: PASS, proved the bound, reached it for every searcher and failed it one lower
 
-The proof runs on z3, since the installed Yices can pass a false property on
-sums. The bounded runs take Yices. Their failures come with traces, and an
-earlier run of every task on z3, with the checker's sums still 32 bits wide,
-gave the same verdicts in 3 min 41 s.
+The proof runs on z3 and the bounded runs on Yices. The bounded runs'
+failures come with traces, and an earlier run of every task on z3, with the
+checker's sums still 32 bits wide, gave the same verdicts in 3 min 41 s.
 
 Self-test
 ---------
@@ -119,3 +118,20 @@ Sign-off's mutant check still counts 96 and 109 as survivors of the locked
 bench. The proof stands beside it and does not change that count. The proof
 covers the arbiter alone, and says nothing of how often the searchers raise
 their requests. No RTL, bench, layout or sign-off figure changed.
+
+Correction
+----------
+
+This record first said that the proof runs on z3 because the installed
+Yices can pass a false property on sums. No run showed such a case.
+``solver-crosscheck-1`` ran every task of this proof and of its self-test,
+and every other proof under ``formal/``, on Yices 2.7.0 and on z3 4.13.3
+from a clean clone of e50e37b. Both solvers gave the same verdict at the
+same step on all 25 tasks: among them this proof (PASS, induction closed at
+its second step, 2 s on Yices and 48 s on z3), the proof on each of the
+three broken copies (FAIL on ``ahead_in_bound`` at steps 3, 3 and 4) and the
+rule alone on each (FAIL on ``bound`` at step 14). The same cross-check with
+the checker's sums 32 bits and 5 bits wide gave the same verdicts on both
+solvers. The sentence is withdrawn from this record and from
+``formal/probe_arbiter.sby``. The proof stays on z3, the solver of this
+record, and the figures above stand.

@@ -16,7 +16,7 @@ The narrow unit's limits now carry its virus power as a goal of at most
 meet it, was not made, because the trial of the tile that was to decide it
 fell short (below). The head after release 5.0 adds a proof of the probe
 arbiter's service rule, the better test for the unit's surviving mutants 96
-and 109 (below).
+and 109, and a cross-check of every proof on two solvers (below).
 
 ![Routed narrow unit: eight tiles in two rows along the spine](doc/images/vix_unit_route_narrow.png)
 
@@ -51,11 +51,21 @@ and in `make signoff`, and CI passed 14 of 14 checks with them on a clean
 clone of 95803ed (`ci-13`, 1,045 s). No RTL, bench, layout or sign-off figure changes,
 so release 5.0 stays the signed-off release.
 
+The proof runs on z3 and its bounded runs and cover on Yices. `make
+solver-crosscheck` ran every proof under `formal/` (this one, the job cycle
+counter, the `IGNORED` flag and the three survivor proofs), each script in
+both its modes, once on Yices 2.7.0 and once on z3 4.13.3 from a clean clone
+of e50e37b, and all 25 tasks gave the same verdict at the same step
+(`solver-crosscheck-1`). An earlier note that the installed Yices can pass a
+false property on sums had no run behind it and is withdrawn; the arbiter
+record keeps its figures and carries the correction.
+
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Surviving control mutants 96 and 109 | a better test for each | the proof fails on both; the rule alone fails at step 14 of a 15-step trace from reset on each; sign-off still counts both as survivors of the bench | `arbiter-proof-1` at 95803ed | caught by the proof |
 | Service rule | at most `SEARCHERS - 1` pairs to others while a searcher waits | proved, induction closed at its second step (45 s on z3) | `arbiter-proof-1` at 95803ed | met |
 | Bound reached and tight | a cover of depth 13 or more; the bound one lower fails | every searcher waits behind 6 pairs at step 12; the bound of 5 fails at step 12 | `arbiter-proof-1` at 95803ed | met |
+| Solvers agree | every prove task under `formal/` on Yices and on z3, a replayed trace deciding a disagreement | 25 of 25 tasks (prove, cover, bounded runs and the eight broken copies) give the same verdict at the same step; none to replay | `solver-crosscheck-1` at e50e37b | met |
 
 ## Release 5.1, the virus power goal (not made)
 
@@ -592,7 +602,9 @@ and views alone.
 You need the installed `signoff` command, which is the project's sign-off,
 and the synthesis, layout, simulation and equivalence tools named with their
 versions in `tools/README.rst`, as well as OpenROAD, Verilator, KLayout and the
-ASAP7 platform.
+ASAP7 platform. The proofs run in SymbiYosys 0.68 on Yosys 0.69 with the
+solvers Yices 2.7.0 and z3 4.13.3, as `tools/README.rst` gives them with the
+solver of each proof (`runs/solver-crosscheck-1.rst`).
 
 | Command | What it does |
 |---|---|
@@ -606,6 +618,7 @@ ASAP7 platform.
 | `make rtl-equivalence`, `make rtl-equivalence-selftest` | Sequential equivalence of every module in `formal/rtl_equivalence.tsv` with release 3.0's RTL (commit 1bb8170), registers paired one to one; the self-test must fail on a staging buffer with a credit limit one higher and on one with sign-off's surviving tile mutant 24 |
 | `make mutant-proofs`, `make mutant-proofs-selftest` | Proofs that the surviving mutants of the collector's reset, the searcher's repeat flag and the store port's gate (release 3.0's 103, 107 and 109; 102, 105 and 108 in the 1 GHz grade's draw) change no port value that the interface fixes, each with a cover of the state in which the mutant differs, and patched copies on which each proof must fail |
 | `make arbiter-proof`, `make arbiter-proof-selftest` | The k-induction proof of the probe arbiter's service rule (at most `SEARCHERS - 1` pairs to others while a searcher waits), a cover of that bound for every searcher and a bounded run on the bound one lower that must fail; the self-test must fail on copies with sign-off's mutants 96 and 109 and with `>=` for `>` in the pick (`runs/arbiter-proof-1.rst`) |
+| `make solver-crosscheck`, `make solver-crosscheck-selftest` | Every proof script under `formal/` in both its modes once on Yices and once on z3, each task's verdict and step paired into `build/formal/solvers/crosscheck.tsv`; it fails on a disagreement, a task missing on one solver, an error, a time-out or an unknown, and the self-test shows it failing on a time-out, a disagreement and a run filed under another solver. Not a landing check, about three minutes (`runs/solver-crosscheck-1.rst`) |
 | `make bench-cycles-selftest` | Shows the bench's `CYCLES` check failing on counts one low and one high, and the reference model agreeing with a traced run and rejecting a wrong count |
 | `make bench-clock-selftest` | Shows the bench's check that every `clk` edge lies on the bench's own edge arithmetic failing on a copy with the clock start of release 1.1 |
 | `make bench bench-period` | The bench, then a check that every run took the grade's `clk` period: the clock's whole-picosecond phases, each simulator log's first line, and the virus and sustained window figures of both simulators to 0.1 ps; `make bench-period-selftest` shows it failing on runs at 1.25 ns, on a missing log, period line or figure, and on a period of half a picosecond |
