@@ -989,3 +989,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``ci-14``
+     - tile and top
+     - the landing checks on a clean clone of 80039fc, with the solvers named: 14 of 14 in 1,359 s (every check slower than in ``ci-13``, with no change to it)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --

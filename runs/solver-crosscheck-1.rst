@@ -183,5 +183,6 @@ Not covered
 - ``make register-equivalence`` and ``make rtl-equivalence`` run in the
   equivalence tool, not on these solvers, and are not part of the
   cross-check.
-- ``make solver-crosscheck`` is not a landing check: it takes about three
-  minutes, and CI keeps one solver per task within about 20 minutes.
+- ``make solver-crosscheck`` and its self-test are not landing checks: the
+  cross-check takes about three minutes, and CI keeps one solver per task
+  (``ci-14`` took 1,359 s without them).

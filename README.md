@@ -58,7 +58,10 @@ both its modes, once on Yices 2.7.0 and once on z3 4.13.3 from a clean clone
 of e50e37b, and all 25 tasks gave the same verdict at the same step
 (`solver-crosscheck-1`). An earlier note that the installed Yices can pass a
 false property on sums had no run behind it and is withdrawn; the arbiter
-record keeps its figures and carries the correction.
+record keeps its figures and carries the correction. Each landing check
+keeps its solver, and CI passed 14 of 14 on a clean clone of 80039fc
+(`ci-14`, 1,359 s, every check slower than in `ci-13` with none changed, so
+over the budget of about 20 minutes on that run).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
