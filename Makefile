@@ -910,7 +910,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: tile unit tile-pin-slews tile-slew-charges check-clock-tile check-clock-unit check-clock-unit-selftest check-flat-selftest scan-sim-tile scan-sim-unit scan-sim-selftest xcheck \
   cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest ignored-flag-proof ignored-flag-proof-selftest \
-  arbiter-proof arbiter-proof-selftest register-equivalence register-equivalence-selftest rtl-equivalence rtl-equivalence-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
+  arbiter-proof arbiter-proof-selftest frontier-proof frontier-proof-selftest register-equivalence register-equivalence-selftest rtl-equivalence rtl-equivalence-selftest bench-cycles-selftest xcheck-netlist xcheck-netlist-selftest eco-start-selftest \
   eco-moved-nets-selftest bench bench-period bench-period-selftest bench-clock-selftest \
   check-spares check-spares-selftest check-spare-tables check-base-digests base-digest-selftest \
   check-tile-pin-slews-grt check-tile-pin-slews-grt-selftest check-tile-pin-slews-routed check-tile-pin-arrivals check-tile-pin-arrivals-selftest \

@@ -63,6 +63,17 @@ register-equivalence:
 register-equivalence-selftest:
 	REGISTER_RELEASE=$(REGISTER_RELEASE) tools/register_equivalence.sh selftest $(FORMAL_BUILD)/register_equivalence/selftest
 
+# Prove that the frontier step retires a prefix of each list within the
+# entries present, and progresses, on windows in any order
+.PHONY: frontier-proof frontier-proof-selftest
+frontier-proof:
+	formal/run_frontier_proof.sh prove rtl $(FORMAL_BUILD)/frontier
+
+# Check that the proof fails on the step without the chained compares, and
+# on retire vectors cut to prefixes one list at a time
+frontier-proof-selftest:
+	formal/run_frontier_proof.sh selftest rtl $(FORMAL_BUILD)/frontier-selftest
+
 # Every proof above under formal/ once on Yices and once on z3, in both of
 # its scripts' modes, each task's verdict paired across the solvers into
 # $(FORMAL_BUILD)/solvers/crosscheck.tsv (runs/solver-crosscheck-1.rst). It
@@ -77,3 +88,4 @@ solver-crosscheck:
 # filed under another solver
 solver-crosscheck-selftest:
 	formal/run_solver_crosscheck.sh selftest rtl $(FORMAL_BUILD)/solvers-selftest
+

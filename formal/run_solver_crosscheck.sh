@@ -38,6 +38,8 @@ runs=(
   "store_port-selftest run_mutant_proof.sh selftest store_port"
   "arbiter-prove run_arbiter_proof.sh prove"
   "arbiter-selftest run_arbiter_proof.sh selftest"
+  "frontier-prove run_frontier_proof.sh prove"
+  "frontier-selftest run_frontier_proof.sh selftest"
 )
 
 rm -rf "$work"

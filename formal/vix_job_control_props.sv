@@ -11,6 +11,7 @@ module vix_job_control_props (
 
   logic        reset_seen = 1'b0;
   logic        previous_valid = 1'b0;
+  logic        previous_reset;
   logic        previous_cleared;
   logic        previous_idle;
   logic        previous_done;
@@ -25,18 +26,22 @@ module vix_job_control_props (
       reset_seen <= 1'b1;
     end
     previous_valid <= 1'b1;
-    previous_cleared <= !rst_n || job_start;
+    previous_reset <= !rst_n;
+    previous_cleared <= rst_n && job_start;
     previous_idle <= idle;
     previous_done <= done && reset_seen;
     previous_cycles <= cycles;
   end
 
-  assign counting = previous_valid && !previous_cleared;
+  assign counting = previous_valid && !previous_reset && !previous_cleared;
 
   // Check each edge against the one before
   always_comb begin
     if (previous_valid && previous_cleared) begin
       clear: assert (cycles == '0);
+    end
+    if (previous_valid && previous_reset) begin
+      hold_reset: assert (cycles == previous_cycles);
     end
     if (counting && previous_cycles == '1) begin
       saturate: assert (cycles == '1);

@@ -50,8 +50,8 @@ check bench make bench bench-period bench-period-selftest bench-clock-selftest
 signoff_check function-unit signoff/vix_unit_narrow_1000.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-unit-function
 signoff_check function-tile signoff/vix_tile_narrow_1000.toml --only lock,design,bench -j 4 --out build/signoff/ci-tile-function
 
-# Proofs of the job cycle counter, the surviving mutants, the IGNORED flag and the probe arbiter's service rule, and the bench's CYCLES check on counts off by one
-check proofs make cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest ignored-flag-proof ignored-flag-proof-selftest arbiter-proof arbiter-proof-selftest
+# Proofs of the job cycle counter, the surviving mutants, the IGNORED flag, the probe arbiter's service rule and the frontier step, and the bench's CYCLES check on counts off by one
+check proofs make cycles-proof cycles-proof-selftest mutant-proofs mutant-proofs-selftest ignored-flag-proof ignored-flag-proof-selftest arbiter-proof arbiter-proof-selftest frontier-proof frontier-proof-selftest
 check bench-cycles make bench-cycles-selftest
 
 # Register block against release 2.2's patched one, and the same check on a block without the flag's set term

@@ -41,13 +41,19 @@ module vix_tile_frontier
 
   // Compare along the cross diagonal
   // Ties put A first, so A slot k is among the next MERGE_WIDTH positions
-  // exactly when it is at most B slot MERGE_WIDTH-1-k.
+  // exactly when it is at most B slot MERGE_WIDTH-1-k. In sorted windows the
+  // comparisons form a thermometer. Each slot also takes the comparisons of
+  // the slots before it, so in any window the step retires a prefix of each
+  // list, never more than the entries present, and at least one position
+  // whenever both lists have one present.
+  logic [MERGE_WIDTH-1:0] a_below;
   logic [MERGE_WIDTH-1:0] a_first;
   logic [MERGE_WIDTH-1:0] retire_a;
   logic [MERGE_WIDTH-1:0] retire_b;
 
   for (genvar k = 0; k < MERGE_WIDTH; k++) begin : g_diagonal
-    assign a_first[k] = key_a[k] <= key_b[MERGE_WIDTH-1-k];
+    assign a_below[k] = key_a[k] <= key_b[MERGE_WIDTH-1-k];
+    assign a_first[k] = &a_below[k:0];
   end
 
   for (genvar k = 0; k < MERGE_WIDTH; k++) begin : g_retire

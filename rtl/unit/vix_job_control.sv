@@ -163,14 +163,16 @@ module vix_job_control
   // Count the job's cycles
   // The count clears at the edge that takes the start and rises at every
   // later edge up to the one that sets DONE, which leaves the job state.
-  // It then holds still while DONE is up, until the next job is taken.
+  // It then holds still until the next job is taken. The register has no
+  // reset and holds through a core reset, since the register side may still
+  // be reading it until its DONE flag has dropped.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cycles_q <= '0;
-    end else if (job_start) begin
-      cycles_q <= '0;
-    end else if ((state_q != IDLE) && (cycles_q != '1)) begin
-      cycles_q <= cycles_q + 32'd1;
+    if (rst_n) begin
+      if (job_start) begin
+        cycles_q <= '0;
+      end else if ((state_q != IDLE) && (cycles_q != '1)) begin
+        cycles_q <= cycles_q + 32'd1;
+      end
     end
   end
 
