@@ -496,7 +496,7 @@ Clocks
 ===========  ============  ===========  ======================================
 Clock        ``func``      ``shift``    Relation
 ===========  ============  ===========  ======================================
-``clk``      900 MHz       100 MHz      Core clock, the memory controller's
+``clk``      1 GHz         100 MHz      Core clock, the memory controller's
 ``reg_clk``  200 MHz       100 MHz      Asynchronous to ``clk`` in both modes
 ===========  ============  ===========  ======================================
 
@@ -547,7 +547,7 @@ Resets
 =============  ===========  ======  ==============================================
 Reset          Clock        Active  Minimum length
 =============  ===========  ======  ==============================================
-``rst_n``      ``clk``      Low     128 ``clk`` cycles (142 ns at 900 MHz)
+``rst_n``      ``clk``      Low     128 ``clk`` cycles (128 ns at 1 GHz)
 ``reg_rst_n``  ``reg_clk``  Low     8 ``reg_clk`` cycles (40 ns at 200 MHz)
 =============  ===========  ======  ==============================================
 

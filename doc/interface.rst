@@ -16,7 +16,7 @@ Clocks and resets
 =============  ==========  =============================================================
 Signal         Frequency   Use
 =============  ==========  =============================================================
-``clk``        800 MHz     Core clock, the memory controller's clock. Load, store and
+``clk``        1 GHz       Core clock, the memory controller's clock. Load, store and
                            probe ports are synchronous to it.
 ``reg_clk``    200 MHz     Register port clock, asynchronous to ``clk``.
 ``rst_n``      --          Core reset, active low, asynchronous at the pin.
@@ -132,8 +132,10 @@ and may hold it low for any number of cycles. Each accepted request gets
 exactly one response on ``probe_rsp_valid`` and ``probe_rsp_data``, 1 to 64
 cycles after the cycle in which the request was accepted, in request order.
 The response channel has no ready: the unit takes a response in every cycle,
-and never has more than 8 requests outstanding. Requests can be accepted
-back to back, and two responses can arrive in consecutive cycles.
+and never has more than 8 requests outstanding. A request is outstanding from
+the edge that accepts it up to and including the edge that takes its
+response. Requests can be accepted back to back, and two responses can
+arrive in consecutive cycles.
 
 The unit only reads indices inside the lists (``probe_req_index`` below
 ``na`` for list A and below ``nb`` for list B). Only the bounds and edge flags
@@ -172,8 +174,9 @@ Job                    Event                                             ``N`` f
 =====================  ================================================  =============
 With probe reads       The edge of ``clk`` that takes the job's last     ``15 + 5k``
                        probe response
-Without probe reads    The edge of ``reg_clk`` at which ``csr_ack``      ``20 + 5k``
-                       acknowledges the start
+Without probe reads    The rising edge of ``reg_clk`` that ends the      ``20 + 5k``
+                       cycle in which ``csr_ack`` acknowledges the
+                       start
 =====================  ================================================  =============
 
 A job sends no probe reads when every edge's search range is a single
@@ -219,7 +222,7 @@ Job cycle count
 ``CYCLES`` gives the length of the last job in ``clk`` cycles. It counts the
 rising edges of ``clk`` after the edge at which the core takes the start, up to
 and including the edge at which the core sets DONE. The count stops at
-0xFFFFFFFF, which a job reaches after about 5.4 s.
+0xFFFFFFFF, which a job reaches after about 4.3 s.
 
 Both edges follow from events at the ports, and all the edges below are rising
 edges of ``clk``.
@@ -330,7 +333,9 @@ BUSY               A job has been started and has not ended.
 PARTITIONED        The current job's bounds and edge flags can be read. It stays 1
                    to the end of the job and after it.
 DONE               Every lane has written its last record, and the counts can be
-                   read. It stays 1 until the next start.
+                   read. It stays 1 until the next start. STATUS shows DONE to a
+                   read whose request is first sampled 4 ``reg_clk`` cycles or more
+                   after the edge at which the core sets DONE.
 IGNORED            A start write was acknowledged while BUSY read 1 and was ignored,
                    after the last accepted start and the last reset. Since release
                    2.2.
@@ -384,8 +389,9 @@ Start while busy
 
 Status right after a start
    BUSY, PARTITIONED, DONE and, from release 2.2, IGNORED change in the cycle
-   that acknowledges an accepted start. No read after that acknowledge shows the previous job's
-   PARTITIONED, DONE, bounds, counts or ``CYCLES``.
+   that acknowledges an accepted start. No read after that acknowledge shows
+   the previous job's PARTITIONED, DONE, bounds, counts or ``CYCLES``, unless
+   a reset cancels the start (see Job cycle count).
 
 Register writes during a job
    ``LEN_A`` and ``LEN_B`` are read-only while BUSY is 1, so a job keeps the
@@ -418,9 +424,9 @@ well as on release. A reset takes effect at the second rising edge of its
 clock at which the pin is sampled low, or at the third, because a
 synchronizer can need one more cycle to resolve a pin that changes close to a
 clock edge. It ends in the same way at the second or third rising edge at
-which the pin is sampled high. While a part of the unit is in reset none of
-its ports accepts or offers a transfer. Every output of a domain changes only
-at its clock edges.
+which the pin is sampled high, and the logic acts again from the next rising
+edge. While a part of the unit is in reset none of its ports accepts or
+offers a transfer. Every output of a domain changes only at its clock edges.
 
 The core reset is synchronized nine times, once in the top for the probe port
 and the job control, and once in each lane for its load and store ports. Each
@@ -445,8 +451,9 @@ Reset          Minimum length            Why
 
 Core reset alone
    ``load_*_ready``, ``store_valid`` and ``probe_req_valid`` fall at the edge
-   at which the reset takes effect. The job is cancelled, and beats that were
-   offered but not taken, and records not yet taken by the sink, are dropped.
+   at which the reset takes effect. The job is cancelled, beats that were
+   offered but not taken are never taken, so your source must withdraw them,
+   and records not yet taken by the sink are dropped.
    Probe responses that arrive during the reset are dropped. Within 4
    ``reg_clk`` cycles of the reset taking effect, STATUS reads 0, with
    ``IGNORED`` cleared, and a start not yet taken by the core is cancelled.
@@ -460,7 +467,8 @@ Register reset alone
    before the core takes it, and is then lost. A job that the core has already
    taken runs on. From the second access after the reset ends, STATUS shows it
    as in the core (BUSY until it ends, then DONE), with its bounds and counts.
-   The first access may still read STATUS as 0.
+   The first access may still read STATUS, the bounds, ``EDGES``, the counts
+   and ``CYCLES`` as 0.
 
 First access after a reset
    The register side sees a core reset up to 4 ``reg_clk`` cycles after it
@@ -476,6 +484,8 @@ First access after a reset
    acknowledged within 8 ``reg_clk`` cycles after either reset ends. Every
    other register access is acknowledged as usual in the first cycle after
    ``reg_rst_n`` ends, and ``LEN_A`` and ``LEN_B`` show their reset values.
+   A write to ``LEN_A`` or ``LEN_B`` as the first access after ``reg_rst_n``
+   ends can take effect while a job runs, which keeps its own lengths.
    The load, store and probe ports can transfer from the first cycle after the
    core reset ends, which in practice means after the next start.
 

@@ -8,8 +8,9 @@ into eight equal segments by co-rank binary search, and eight identical lane
 tiles, ``vix_tile`` instances ``u_tile_0`` to ``u_tile_7``, each advance
 through one segment ``MERGE_WIDTH`` merged positions per cycle and write a
 64-bit record for every equal pair. The unit is built in ASAP7 at 1 GHz with
-no macros (release 4.0; releases 2.0 to 3.0 ran at 900 MHz and releases 1.0
-and 1.1 at 800 MHz), and is signed off for static IR drop under a power-virus load.
+no macros (releases 4.0 and 5.0; releases 2.0 to 3.0 ran at 900 MHz and
+releases 1.0 and 1.1 at 800 MHz), and is signed off for static IR drop under
+a power-virus load.
 
 This page is the specification of the implementation: its structure,
 pipelines, floorplan, clocking, power and test. What you see at the ports and
@@ -53,7 +54,7 @@ Clocks, modes and resets
 =============  ===============  ============  ====================================
 Clock          ``func``         ``shift``     Domain
 =============  ===============  ============  ====================================
-``clk``        1.111 ns         10 ns         Tiles, partitioner, job controller
+``clk``        1.000 ns         10 ns         Tiles, partitioner, job controller
 ``reg_clk``    5 ns, async      10 ns         Register block
 =============  ===============  ============  ====================================
 
@@ -233,9 +234,11 @@ reset.
 Timing budgets
 --------------
 
-The unit is built in speed grades. The 900 MHz grade runs ``clk`` at 1.111 ns,
-and ``constraints/grade_900.tcl`` holds its period, every bound that stands
-for one core period, and the tile's port budgets. Release 1.0 and 1.1 were the
+The unit is built in speed grades. The head builds the 1 GHz grade at
+1.000 ns, and the sections on releases 4.0 and 5.0 derive its budgets. This
+section gives the 900 MHz grade's. That grade runs ``clk`` at 1.111 ns, and
+``constraints/grade_900.tcl`` holds its period, every bound that stands for
+one core period, and the tile's port budgets. Release 1.0 and 1.1 were the
 800 MHz grade, at 1.25 ns.
 
 At the SS corner a 1.111 ns stage loses about 60 ps to the launching flop, 30
@@ -674,14 +677,15 @@ Clock period of the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every bench run takes the ``clk`` period from ``+period_ns``. Make reads the
-grade's period from ``constraints/grade_900.tcl`` and hands it to
-``tb/run_bench.sh`` as ``BENCH_PERIOD_NS``, so ``make bench`` runs at
-1.111 ns. The bench's own default of 1.25 ns applies only to a run that is
-given no period, and sign-off's runs take the first clock of ``design.json``.
+grade's period from the part's grade file (``constraints/grade_narrow_1000.tcl``
+at the head) and hands it to ``tb/run_bench.sh`` as ``BENCH_PERIOD_NS``, so
+``make bench`` runs at 1.000 ns. The bench's own default of 1.25 ns applies
+only to a run that is given no period, and sign-off's runs take the first
+clock of ``design.json``.
 The simulator's logs begin with the period that the run was given, or say
 that the default applies. The Verilator logs have no such line, because the
 bench script calls the Verilator binary directly. There only the bench's own
-run line names the period (``clk 1.111 ns``), to 1 ps.
+run line names the period (``clk 1.000 ns``), to 1 ps.
 
 Both clocks wait until the bench has read ``+period_ns`` and the seed's
 ``reg_clk`` phase, so their first edges follow the run's settings. The bench
