@@ -46,9 +46,13 @@ PINS_CHECKS := check-pins-selftest check-pins-stamp-selftest
 # hold-margins-unit). Each repair keeps the wide part's extras where they
 # are larger, and a class whose narrow margin is above its repair's target
 # gets the difference: the tile's scan outputs 13.3 ps against 6.8 + 2.7,
-# and the top's probe outputs 12.7 ps against 12.5.
-TILE_HOLD_MARGIN_NAMES := narrow_1
-TILE_PORT_HOLD_EXTRAS := in:*load_*=4.4 in:*seg_*=1.8 in:*scan_in*=4.1 out:*load_*=9.1 out:*store_*=4.2 \
+# and the top's probe outputs 12.7 ps against 12.5. The tile's margins are
+# taken over release 5.0's layout and the head's first. On the latter the
+# load data inputs lost 6.3 ps from global route to sign-off, so their
+# margin is 11.3 ps, and their extra also carries the 1.6 ps by which that
+# checkpoint read back under the repair's target (mend-hold-1).
+TILE_HOLD_MARGIN_NAMES := release_5.0 head_1
+TILE_PORT_HOLD_EXTRAS := in:*load_*=6.1 in:*seg_*=1.8 in:*scan_in*=4.1 out:*load_*=9.1 out:*store_*=4.2 \
   out:*lane_*=34.1 out:*scan_out*=6.5
 HOLD_MARGIN_LAYOUTS := narrow_1=$(BUILD)/hold_classes/narrow_1/classes.tsv=$(BUILD)/hold_classes/narrow_1/signoff
 HOLD_MARGIN_SKIPS :=
