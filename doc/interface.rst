@@ -261,8 +261,9 @@ that holds at most eight positions after its last load beat retires them at
 the next edge, so it finishes two edges after that beat unless a store
 transfer comes later. The testbench checks ``CYCLES`` against these rules for
 every job that it runs to DONE, and all its jobs take fewer than 2\ :sup:`15`
-cycles. The saturation, the hold while DONE is 1 and the step of one at each
-edge are proved on the job controller (``make cycles-proof``).
+cycles. The saturation, the hold while DONE is 1 and through a core reset, and
+the step of one at each edge are proved on the job controller (``make
+cycles-proof``).
 
 ``CYCLES`` reads as follows when requests or resets meet a job.
 
@@ -273,6 +274,10 @@ Start while busy                         The running job's count once it sets DO
                                          ignored start changes nothing.
 Core reset in mid-job or after DONE      0 from 4 ``reg_clk`` cycles after the reset
                                          takes effect, until a later job sets DONE.
+                                         Before then, a read after DONE gives the
+                                         job's count or 0, and the count up to the
+                                         second ``reg_clk`` edge after the reset
+                                         takes effect (see Core reset alone).
 Register reset in mid-job                0 until the job sets DONE, then the job's whole
                                          count, which the core keeps counting through
                                          the reset.
@@ -457,7 +462,10 @@ Core reset alone
    Probe responses that arrive during the reset are dropped. Within 4
    ``reg_clk`` cycles of the reset taking effect, STATUS reads 0, with
    ``IGNORED`` cleared, and a start not yet taken by the core is cancelled.
-   The register values ``LEN_A`` and ``LEN_B`` are kept.
+   A read whose request is first sampled at the first or second rising edge
+   of ``reg_clk`` after the reset takes effect still shows the job as before
+   the reset, with its STATUS, bounds, counts and ``CYCLES``. The register
+   values ``LEN_A`` and ``LEN_B`` are kept.
 
 Register reset alone
    ``csr_ack`` stays low, and ``LEN_A``, ``LEN_B``, ``STATUS.IGNORED`` and a

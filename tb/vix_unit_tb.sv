@@ -18,6 +18,7 @@ module vix_unit_tb;
   localparam int FIRST_READY_AFTER_ACK = 20;
   localparam int FIRST_READY_LANE_STEP = 5;
   localparam int STATUS_CLEAR_REG_CYCLES = 4;
+  localparam int CORE_RESET_SEEN_REG_EDGES = 2;
   localparam int START_WAIT_REG_CYCLES = 8;
   localparam int FAULT_LIMIT = 25;
   localparam int CASE_WORDS = 1 << 16;
@@ -310,6 +311,7 @@ module vix_unit_tb;
   int csr_completed = 0;
   logic [31:0] csr_result_data [CSR_SLOTS];
   bit csr_result_acked [CSR_SLOTS];
+  realtime csr_result_present_ns [CSR_SLOTS];
   realtime last_start_ack_ns = -1.0e9;
   realtime last_start_present_ns = -1.0e9;
 
@@ -341,12 +343,33 @@ module vix_unit_tb;
   realtime job_ack_ns = -1.0;
   logic [31:0] job_cycles = '0;
   int cycles_checks = 0;
+  int pair_checks = 0;
+  int pair_count_reads = 0;
+  int pair_zero_reads = 0;
+  int pair_window_reads = 0;
+  int early_reads = 0;
+  int early_count_reads = 0;
   bit cycles_trace = 1'b0;
   string job_name = "";
 
   // Directed cases
   logic [31:0] case_words [CASE_WORDS];
   string case_file = "tests/cases/directed.hex";
+
+  // Unsorted lists
+  // A[24] = 115 comes before A[25] = 93, and B is in order.
+  bit job_unsorted = 1'b0;
+  localparam int SWAPPED_A_LENGTH = 61;
+  localparam int SWAPPED_B_LENGTH = 75;
+  int unsigned swapped_a [SWAPPED_A_LENGTH] = '{
+    9, 10, 15, 16, 17, 27, 41, 42, 43, 45, 49, 56, 57, 59, 63, 65, 67, 71, 81, 83, 90, 91, 95, 99, 115, 93, 124,
+    130, 132, 140, 143, 144, 147, 149, 151, 156, 160, 163, 166, 167, 170, 172, 185, 197, 199, 201, 207, 212, 225,
+    227, 228, 229, 230, 231, 238, 242, 245, 246, 247, 253, 256};
+  int unsigned swapped_b [SWAPPED_B_LENGTH] = '{
+    9, 11, 14, 15, 16, 21, 33, 34, 42, 48, 55, 58, 61, 66, 67, 72, 74, 80, 83, 86, 87, 105, 107, 108, 109, 111, 115,
+    117, 121, 125, 126, 127, 129, 136, 137, 138, 139, 142, 145, 153, 154, 157, 159, 161, 165, 171, 173, 174, 177, 179,
+    184, 186, 187, 188, 190, 197, 202, 212, 214, 217, 224, 226, 238, 239, 243, 244, 247, 250, 252, 254, 255, 258, 267,
+    269, 270};
 
   // ------------------------------------------------------------------
   // Faults and the end of a run
@@ -667,6 +690,13 @@ module vix_unit_tb;
     end
   endfunction
 
+  // Give the most store beats a lane can write on unsorted lists
+  // A beat comes from a step that retires an element of A with a partner, or
+  // from the edge step, and every element is retired once.
+  function automatic int unsorted_beat_limit(input int lane);
+    return int'(job.a_end[lane] - job.a_begin[lane]) + 1;
+  endfunction
+
   // Append the marked halfwords to the lane's region and check each record it completes
   function automatic void take_store_beat(input int lane, input logic [255:0] data, input logic [15:0] mask,
                                           input longint first_edge);
@@ -677,6 +707,11 @@ module vix_unit_tb;
       fault($sformatf("lane %0d store mask %04h is not a packed record mask", lane, mask));
     end
     store_beat_edge[lane].push_back(clk_edge);
+    if (job_unsorted && job_active && store_beat_edge[lane].size() == unsorted_beat_limit(lane) + 1) begin
+      fault($sformatf("lane %0d wrote store beat %0d, above the %0d that its %0d elements of A and its edge record allow",
+                      lane, store_beat_edge[lane].size(), unsorted_beat_limit(lane),
+                      job.a_end[lane] - job.a_begin[lane]));
+    end
     for (int h = 0; h < 16; h++) begin
       if (mask[h]) begin
         region[lane].push_back(data[16*h +: 16]);
@@ -688,6 +723,10 @@ module vix_unit_tb;
       region_checked[lane] += 4;
       if (!job_active) begin
         fault($sformatf("lane %0d wrote record (%0d, %0d) with no job running", lane, record[31:0], record[63:32]));
+        continue;
+      end
+      if (job_unsorted) begin
+        sink_taken[lane]++;
         continue;
       end
       if (job.records[lane].size() == 0) begin
@@ -1062,6 +1101,7 @@ module vix_unit_tb;
         slot = csr_completed % CSR_SLOTS;
         csr_result_data[slot] = csr_rdata;
         csr_result_acked[slot] = 1'b1;
+        csr_result_present_ns[slot] = csr_present_ns;
         follow_ignored_flag(csr_current, csr_rdata, effective_edge);
         if (is_start(csr_current)) begin
           last_start_ack_ns = $realtime;
@@ -1461,8 +1501,15 @@ module vix_unit_tb;
     job = next_job;
     job.compute();
     job_first_probe = probe_requests;
-    if (job.problem != "") begin
+    if (job.problem != "" && !job_unsorted) begin
       fault(job.problem);
+    end
+
+    // Allow any lane the beats of a whole list until the unit's bounds are read
+    if (job_unsorted) begin
+      for (int p = 0; p < PORTS; p++) begin
+        job.beats[p] = int'((longint'(job.length(p / LANES)) + 3) / 4);
+      end
     end
     clear_sources();
     latency_enforced = job_store_pattern == STORE_HIGH || job_store_pattern == STORE_ONE_STALL;
@@ -1480,6 +1527,9 @@ module vix_unit_tb;
     if (job.by_formula) begin
       $display("[%s] %s: na %0d, nb %0d, partitioned only, edges %b", now_text(), job_label, job.na, job.nb,
                job.edges);
+    end else if (job_unsorted) begin
+      $display("[%s] %s: na %0d, nb %0d, lists out of order, records and bounds not checked", now_text(), job_label,
+               job.na, job.nb);
     end else begin
       $display("[%s] %s: na %0d, nb %0d, expected total %0d, edges %b", now_text(), job_label, job.na, job.nb,
                job.total, job.edges);
@@ -1565,7 +1615,7 @@ module vix_unit_tb;
     logic [31:0] expected;
     int unsigned value [4];
     csr_read_register(ADDR_EDGES, data);
-    if (data !== {25'b0, job.edges}) begin
+    if (data !== {25'b0, job.edges} && !job_unsorted) begin
       fault($sformatf("EDGES reads %h, expected %h", data, job.edges));
     end
     for (int k = 0; k < LANES; k++) begin
@@ -1577,7 +1627,7 @@ module vix_unit_tb;
           2: expected = job.b_begin[k];
           default: expected = job.b_end[k];
         endcase
-        if (data !== expected) begin
+        if (data !== expected && !job_unsorted) begin
           fault($sformatf("lane %0d %s reads %0d, expected %0d", k,
                           field == 0 ? "A_BEGIN" : field == 1 ? "A_END" : field == 2 ? "B_BEGIN" : "B_END",
                           data, expected));
@@ -1596,6 +1646,16 @@ module vix_unit_tb;
       source_end[LANES + k] = value[3];
       source_beats[k] = int'((value[1] - value[0] + 3) / 4);
       source_beats[LANES + k] = int'((value[3] - value[2] + 3) / 4);
+
+      // Take the unit's bounds as the segments of unsorted lists
+      if (job_unsorted) begin
+        job.a_begin[k] = value[0];
+        job.a_end[k] = value[1];
+        job.b_begin[k] = value[2];
+        job.b_end[k] = value[3];
+        job.beats[k] = source_beats[k];
+        job.beats[LANES + k] = source_beats[LANES + k];
+      end
     end
   endtask
 
@@ -1889,6 +1949,94 @@ module vix_unit_tb;
     return 2000 + int'(total / 8);
   endfunction
 
+  // Give the clk cycles allowed from opening the sources to reading DONE on unsorted lists
+  // Lane 7 is ready 50 cycles after the last probe response. A lane that
+  // retires at least one position at each edge finishes two edges after its
+  // segment, which both lists together bound, and DONE follows five edges
+  // later. The DONE view and a STATUS poll take at most eight reg_clk cycles.
+  // The limit is four times that sum.
+  function automatic longint unsorted_done_limit();
+    longint cycles;
+    cycles = FIRST_READY_AFTER_RESPONSE + FIRST_READY_LANE_STEP * (LANES - 1) + longint'(job.na) + longint'(job.nb)
+             + 2 + DONE_AFTER_LANE_EDGES + longint'(8.0 * reg_period_ns / clk_period_ns) + 1;
+    return 4 * cycles;
+  endfunction
+
+  // Wait for DONE on unsorted lists, then check what such a job still defines
+  // The records, counts and bounds are left unchecked. CYCLES must lie between
+  // the last transfer at the ports and the read that showed DONE.
+  task automatic finish_unsorted_checks();
+    logic [31:0] status;
+    logic [31:0] data;
+    longint limit;
+    longint opened;
+    longint waited;
+    longint take_edge;
+    longint last_transfer;
+    longint low;
+    longint high;
+    bit on_edge;
+    int records;
+    string beats;
+
+    limit = unsorted_done_limit();
+    opened = source_enable_edge[0];
+    status = '0;
+    while (status[STATUS_DONE] !== 1'b1) begin
+      if (clk_edge - opened > limit) begin
+        beats = "";
+        for (int k = 0; k < LANES; k++) beats = {beats, $sformatf(" %0d", store_beat_edge[k].size())};
+        fault($sformatf("DONE not set %0d clk cycles after the sources opened, above %0d (store beats by lane:%s)",
+                        clk_edge - opened, limit, beats));
+
+        // Cancel the job so that the run goes on
+        core_reset_pulse(CORE_RESET_CYCLES);
+        wait_core_reset_over();
+        return;
+      end
+      csr_read_register(ADDR_STATUS, status);
+      check_status_word(status, "while polling");
+    end
+    waited = clk_edge - opened;
+    high = clk_edge;
+    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_PARTITIONED] !== 1'b1) begin
+      fault($sformatf("STATUS %h at the end of a job, expected PARTITIONED and DONE", status));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (source_taken[p] != source_beats[p]) begin
+        fault($sformatf("DONE with lane %0d load %s at %0d of %0d beats", port_lane(p), p < LANES ? "A" : "B",
+                        source_taken[p], source_beats[p]));
+      end
+    end
+
+    // Bound CYCLES by the port transfers and the DONE read
+    take_edge = clk_edges_by(job_ack_ns, on_edge) + START_TAKE_EDGES;
+    last_transfer = take_edge;
+    for (int p = 0; p < PORTS; p++) begin
+      if (beat_edge[p].size() > 0 && beat_edge[p][$] > last_transfer) last_transfer = beat_edge[p][$];
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (store_beat_edge[k].size() > 0 && store_beat_edge[k][$] > last_transfer) last_transfer = store_beat_edge[k][$];
+    end
+    low = last_transfer + 1 + DONE_AFTER_LANE_EDGES - take_edge - (on_edge ? 1 : 0);
+    high = high - take_edge;
+    csr_read_register(ADDR_CYCLES, data);
+    if ($isunknown(data) || longint'(data) < low || longint'(data) > high) begin
+      fault($sformatf("CYCLES reads %0d, outside %0d to %0d from the port transfers and the DONE read", data, low,
+                      high));
+    end
+    records = 0;
+    beats = "";
+    for (int k = 0; k < LANES; k++) begin
+      records += sink_taken[k];
+      beats = {beats, $sformatf(" %0d/%0d", store_beat_edge[k].size(), unsorted_beat_limit(k))};
+    end
+    $display("[%s] %s: DONE read %0d clk cycles after the sources opened, limit %0d, CYCLES %0d within %0d to %0d",
+             now_text(), job_label, waited, limit, data, low, high);
+    $display("[%s] %s: store beats by lane against their limits:%s, %0d records", now_text(), job_label, beats,
+             records);
+  endtask
+
   // Run the job steps from this one process. Verilator inlines a task at every call site, and calling
   // the steps from here alone keeps the compiled bench small.
   initial begin : job_runner
@@ -1905,7 +2053,11 @@ module vix_unit_tb;
           enable_sources();
         end
         if ((job_step_bits & STEP_FINISH) != 0) begin
-          finish_job_checks(job_reg_cycle_limit());
+          if (job_unsorted) begin
+            finish_unsorted_checks();
+          end else begin
+            finish_job_checks(job_reg_cycle_limit());
+          end
           end_job();
         end
         job_step_served = job_step_request;
@@ -1922,12 +2074,19 @@ module vix_unit_tb;
   endtask
 
   task automatic end_job();
+    int records;
     // Let any late traffic show before the job is closed
     wait_clk(16);
+    records = job.total;
+    if (job_unsorted) begin
+      records = 0;
+      for (int k = 0; k < LANES; k++) records += sink_taken[k];
+    end
     $display("[%s] %s: done, %0d probe reads, %0d records", now_text(), job_label,
-             probe_requests - job_first_probe, job.total);
+             probe_requests - job_first_probe, records);
     job_active = 1'b0;
     job_extra_beats = 1'b0;
+    job_unsorted = 1'b0;
     for (int k = 0; k < LANES; k++) begin
       source_enable[k] = 1'b0;
     end
@@ -2018,6 +2177,117 @@ module vix_unit_tb;
       if (file_edges != job.edges || file_total != job.total) begin
         fault("case file and bench reference differ on edges or total");
       end
+      job_steps(STEP_RUN);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Unsorted lists
+
+  // Tell whether both lists are strictly increasing
+  function automatic bit lists_in_order(input vix_job target);
+    for (int i = 1; i < target.list_a.size(); i++) begin
+      if (target.list_a[i] <= target.list_a[i - 1]) return 1'b0;
+    end
+    for (int j = 1; j < target.list_b.size(); j++) begin
+      if (target.list_b[j] <= target.list_b[j - 1]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Replace elements of both lists by values drawn from the span of the two lists
+  function automatic void scramble_lists(input vix_job target, input int percent);
+    int unsigned low;
+    int unsigned high;
+    low = target.list_a[0] < target.list_b[0] ? target.list_a[0] : target.list_b[0];
+    high = target.list_a[target.list_a.size() - 1];
+    if (target.list_b[target.list_b.size() - 1] > high) high = target.list_b[target.list_b.size() - 1];
+    foreach (target.list_a[i]) begin
+      if (list_rng.percent(percent)) target.list_a[i] = low + list_rng.below(high - low + 1);
+    end
+    foreach (target.list_b[j]) begin
+      if (list_rng.percent(percent)) target.list_b[j] = low + list_rng.below(high - low + 1);
+    end
+  endfunction
+
+  // Sort list A in place
+  function automatic void sort_list_a(input vix_job target);
+    int unsigned value;
+    int i;
+    for (int n = 1; n < target.list_a.size(); n++) begin
+      value = target.list_a[n];
+      i = n;
+      while (i > 0 && target.list_a[i - 1] > value) begin
+        target.list_a[i] = target.list_a[i - 1];
+        i--;
+      end
+      target.list_a[i] = value;
+    end
+  endfunction
+
+  // Run each set of unsorted lists to DONE, then the same lists in order with every check
+  // The unsorted job runs with every load source offering a beat in every
+  // cycle and store_ready high, which the limit on its DONE assumes. Sets 1
+  // to 6 are drawn from the run's seed. Sets 0 and 2 to 6 hang a lane whose
+  // frontier step can retire more than a prefix of each list.
+  task automatic test_unsorted();
+    vix_job in_order;
+    string label;
+    int length_a;
+    int length_b;
+    int shape;
+
+    // Stop the trace, since the reference model knows only the case file's jobs
+    cycles_trace = 1'b0;
+
+    for (int n = 0; n < 7; n++) begin
+      if (n == 0) begin
+        // Take the lists with A[24] above A[25], and sort A for the checked job
+        label = "set 0, A[24] above A[25]";
+        next_job = new();
+        next_job.list_a = new[SWAPPED_A_LENGTH];
+        next_job.list_b = new[SWAPPED_B_LENGTH];
+        foreach (swapped_a[i]) next_job.list_a[i] = swapped_a[i];
+        foreach (swapped_b[j]) next_job.list_b[j] = swapped_b[j];
+        in_order = new();
+        in_order.list_a = next_job.list_a;
+        in_order.list_b = next_job.list_b;
+        sort_list_a(in_order);
+      end else begin
+        // Make sorted lists, then replace one element in ten, or raise one element of B above the eight after it
+        case (n)
+          1: begin length_a = 300; length_b = 340; shape = SHAPE_MIXED; end
+          2: begin length_a = 450; length_b = 420; shape = SHAPE_INTERLEAVED; end
+          3: begin length_a = 600; length_b = 600; shape = SHAPE_EQUAL; end
+          4: begin length_a = 200; length_b = 700; shape = SHAPE_CLUSTERED; end
+          5: begin length_a = 800; length_b = 760; shape = SHAPE_MIXED; end
+          default: begin length_a = 150; length_b = 130; shape = SHAPE_MIXED; end
+        endcase
+        make_lists(length_a, length_b, shape, n < 6 ? 60 : 50);
+        in_order = new();
+        in_order.list_a = next_job.list_a;
+        in_order.list_b = next_job.list_b;
+        if (n < 6) begin
+          label = $sformatf("set %0d, one in ten replaced", n);
+          scramble_lists(next_job, 10);
+        end else begin
+          label = "set 6, B[30] above B[38]";
+          next_job.list_b[30] = next_job.list_b[38] + 1;
+        end
+      end
+      if (lists_in_order(next_job) || !lists_in_order(in_order)) begin
+        fault($sformatf("bench: the lists of %s are not one unsorted and one sorted pair", label));
+      end
+
+      set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_FAST, 100);
+      job_unsorted = 1'b1;
+      prepare_job($sformatf("%s, unsorted", label));
+      job_steps(STEP_RUN);
+
+      next_job = in_order;
+      set_traffic(SCHEDULE_CONTINUOUS, n % 2 == 0 ? 0 : 20, STORE_HIGH, 100, n % 2 == 0 ? PROBE_MIXED : PROBE_UNIFORM,
+                  100);
+      prepare_job($sformatf("%s, in order", label));
       job_steps(STEP_RUN);
     end
   endtask
@@ -2473,6 +2743,15 @@ module vix_unit_tb;
     expect_register(ADDR_LEN_A, 32'd40, "LEN_A kept over the core reset");
     wait_core_reset_over();
     expect_register(ADDR_CYCLES, 32'h0, "CYCLES in the first access after a core reset following DONE");
+
+    // Read CYCLES back to back while a core reset after DONE takes effect
+    make_lists(300, 260, SHAPE_MIXED, 50);
+    prepare_job("CYCLES read over a core reset");
+    job_steps(STEP_RUN);
+    read_cycles_over_core_reset();
+
+    read_pairs_over_core_reset();
+
     make_lists(500, 450, SHAPE_MIXED, 50);
     prepare_job("after the last core reset");
     job_steps(STEP_RUN);
@@ -2482,6 +2761,175 @@ module vix_unit_tb;
     make_lists(520, 480, SHAPE_MIXED, 50);
     prepare_job("after the core resets in test mode");
     job_steps(STEP_RUN);
+  endtask
+
+  // Judge a CYCLES read of a finished job over a core reset
+  // A read gives the job's count or 0, never the count after a 0, and 0 if
+  // presented four reg_clk cycles after the reset takes effect. The register
+  // side takes the core reset through two reg_clk flops and shows DONE until
+  // then, so a read taken by the second reg_clk edge after the effect must
+  // still give the count. The interface only bounds the fall of DONE from
+  // above, and this rule follows the crossing as built.
+  function automatic void check_cycles_over_reset(input logic [31:0] data, input realtime present_ns, input bit cleared,
+                                                  input string read_name);
+    realtime taken_ns;
+    bit early;
+    taken_ns = present_ns + reg_period_ns;
+    early = taken_ns - core_reset_effect_ns < CORE_RESET_SEEN_REG_EDGES * reg_period_ns + 0.0005;
+    if (early && taken_ns > core_reset_effect_ns) begin
+      early_reads++;
+      if (data === job_cycles) early_count_reads++;
+    end
+    if (data !== job_cycles && data !== '0) begin
+      fault($sformatf("CYCLES reads %0d in %s, neither the job's %0d nor 0", data, read_name, job_cycles));
+    end else if (data !== job_cycles && early) begin
+      fault($sformatf("CYCLES reads %0d in %s, taken %0.3f ns from the core reset's effect, while DONE must still show",
+                      data, read_name, taken_ns - core_reset_effect_ns));
+    end else if (data !== '0 && present_ns >= core_reset_effect_ns + STATUS_CLEAR_REG_CYCLES * reg_period_ns) begin
+      fault($sformatf("CYCLES reads %0d in %s, presented %0.3f ns after the core reset took effect", data, read_name,
+                      present_ns - core_reset_effect_ns));
+    end else if (data !== '0 && cleared) begin
+      fault($sformatf("CYCLES reads %0d in %s, after an earlier read gave 0", data, read_name));
+    end
+  endfunction
+
+  // Read CYCLES in every second reg_clk cycle from before a core reset until after the register side has seen it
+  task automatic read_cycles_over_core_reset();
+    localparam int READS = 12;
+    int first_id;
+    int window_reads;
+    logic [31:0] data [READS];
+    realtime present_ns [READS];
+    realtime clear_ns;
+    bit acked;
+    bit cleared;
+
+    expect_register(ADDR_CYCLES, job_cycles, "CYCLES after DONE, before the core reset");
+    first_id = csr_posted;
+    for (int r = 0; r < READS; r++) begin
+      void'(csr_post(1'b0, ADDR_CYCLES, '0));
+    end
+    csr_wait(first_id + 1, data[1], acked);
+    start_core_reset(CORE_RESET_CYCLES);
+    job_label = "CYCLES read over a core reset after DONE";
+    for (int r = 0; r < READS; r++) begin
+      csr_wait(first_id + r, data[r], acked);
+      present_ns[r] = csr_result_present_ns[(first_id + r) % CSR_SLOTS];
+    end
+    if (!core_in_reset) begin
+      fault("bench: the core reset had not taken effect by the last CYCLES read");
+    end
+
+    // Judge each read against the reset's effect
+    clear_ns = core_reset_effect_ns + STATUS_CLEAR_REG_CYCLES * reg_period_ns;
+    cleared = 1'b0;
+    window_reads = 0;
+    for (int r = 0; r < READS; r++) begin
+      $display("[%s] %s: read %0d presented %0.3f ns from the reset's effect gives %0d", now_text(), job_label, r,
+               present_ns[r] - core_reset_effect_ns, data[r]);
+      check_cycles_over_reset(data[r], present_ns[r], cleared, $sformatf("read %0d", r));
+      if (data[r] === '0) cleared = 1'b1;
+      if (present_ns[r] + reg_period_ns >= core_reset_effect_ns && present_ns[r] < clear_ns) window_reads++;
+    end
+    if (window_reads == 0) begin
+      fault("bench: no CYCLES read fell between the core reset taking effect and its clear");
+    end
+
+    expect_idle_after_core_reset("after a core reset following DONE, with CYCLES read through it");
+    wait_reset_pulses();
+    wait_core_reset_over();
+    expect_register(ADDR_CYCLES, 32'h0, "CYCLES in the first access after the core reset");
+  endtask
+
+  // Read CYCLES and STATUS in turn over a core reset after an empty job, one trial for each clk cycle of reset phase
+  // The register side's DONE only falls until a later start, so a CYCLES
+  // read of 0 followed by a STATUS read that still shows DONE is a fault.
+  task automatic read_pairs_over_core_reset();
+    localparam int PAIRS = 6;
+    int trials;
+    int first_id;
+    logic [31:0] done_status;
+    logic [31:0] cycles [PAIRS];
+    logic [31:0] status [PAIRS];
+    realtime cycles_ns [PAIRS];
+    realtime status_ns [PAIRS];
+    realtime first_ns;
+    realtime fall_ns;
+    realtime clear_ns;
+    bit acked;
+    bit cleared;
+    bit done_dropped;
+    string line;
+
+    // Step the reset over one whole pair, four reg_clk cycles
+    trials = int'($ceil(4.0 * reg_period_ns / clk_period_ns)) + 1;
+    for (int trial = 0; trial < trials; trial++) begin
+      make_lists(0, 0, SHAPE_MIXED, 0);
+      set_traffic(SCHEDULE_CONTINUOUS, 0, STORE_HIGH, 100, PROBE_FAST, 100);
+      prepare_job($sformatf("empty, CYCLES and STATUS read over a core reset, trial %0d", trial));
+      job_steps(STEP_RUN);
+      csr_read_register(ADDR_STATUS, done_status);
+      if (done_status[STATUS_DONE] !== 1'b1) begin
+        fault($sformatf("STATUS reads %h after the empty job, DONE not set", done_status));
+      end
+
+      // Queue the pairs, then pull rst_n one clk cycle later in each trial
+      first_id = csr_posted;
+      for (int p = 0; p < PAIRS; p++) begin
+        void'(csr_post(1'b0, ADDR_CYCLES, '0));
+        void'(csr_post(1'b0, ADDR_STATUS, '0));
+      end
+      csr_wait(first_id, cycles[0], acked);
+      first_ns = csr_result_present_ns[first_id % CSR_SLOTS];
+      #(first_ns + 4.0 * reg_period_ns + trial * clk_period_ns - $realtime);
+      start_core_reset(CORE_RESET_CYCLES);
+      wait (!rst_n);
+      fall_ns = $realtime;
+      job_label = $sformatf("reset phase trial %0d", trial);
+      for (int p = 0; p < PAIRS; p++) begin
+        csr_wait(first_id + 2 * p, cycles[p], acked);
+        csr_wait(first_id + 2 * p + 1, status[p], acked);
+        cycles_ns[p] = csr_result_present_ns[(first_id + 2 * p) % CSR_SLOTS];
+        status_ns[p] = csr_result_present_ns[(first_id + 2 * p + 1) % CSR_SLOTS];
+      end
+      if (!core_in_reset) begin
+        fault("bench: the core reset had not taken effect by the last pair");
+      end
+
+      // Judge each pair against the reset's effect
+      clear_ns = core_reset_effect_ns + STATUS_CLEAR_REG_CYCLES * reg_period_ns;
+      cleared = 1'b0;
+      done_dropped = 1'b0;
+      line = "";
+      for (int p = 0; p < PAIRS; p++) begin
+        check_cycles_over_reset(cycles[p], cycles_ns[p], cleared, $sformatf("pair %0d", p));
+        if (status[p] !== done_status && status[p] !== '0) begin
+          fault($sformatf("STATUS reads %h in pair %0d, neither %h nor 0", status[p], p, done_status));
+        end else if (status[p] !== '0 && (done_dropped || status_ns[p] >= clear_ns)) begin
+          fault($sformatf("STATUS reads %h in pair %0d, presented %0.3f ns after the core reset took effect%s",
+                          status[p], p, status_ns[p] - core_reset_effect_ns,
+                          done_dropped ? ", after an earlier read gave 0" : ""));
+        end
+        if (cycles[p] === '0 && status[p][STATUS_DONE] === 1'b1) begin
+          fault($sformatf("CYCLES reads 0 in pair %0d, taken %0.3f ns from the core reset's effect, with DONE read behind it",
+                          p, cycles_ns[p] + reg_period_ns - core_reset_effect_ns));
+        end
+        pair_checks++;
+        if (cycles[p] === job_cycles) pair_count_reads++;
+        if (cycles[p] === '0) pair_zero_reads++;
+        if (cycles_ns[p] + reg_period_ns > core_reset_effect_ns && status[p][STATUS_DONE] === 1'b1) begin
+          pair_window_reads++;
+        end
+        if (cycles[p] === '0) cleared = 1'b1;
+        if (status[p] === '0) done_dropped = 1'b1;
+        line = {line, $sformatf(" %0.3f:%0d/%h", cycles_ns[p] + reg_period_ns - core_reset_effect_ns, cycles[p],
+                                status[p][3:0])};
+      end
+      $display("[%s] %s: rst_n fell %0.3f ns after the first request, pairs taken from the reset's effect:%s",
+               now_text(), job_label, fall_ns - first_ns, line);
+      wait_reset_pulses();
+      wait_core_reset_over();
+    end
   endtask
 
   // Reset the core in test mode while the probe port or the load ports are busy
@@ -3152,7 +3600,10 @@ module vix_unit_tb;
     case (test_name)
       "sustained": test_sustained();
       "virus": test_virus();
-      "directed": test_directed();
+      "directed": begin
+        test_directed();
+        test_unsorted();
+      end
       "random": test_random();
       "backpressure": test_backpressure();
       "probe": test_probe();
@@ -3168,6 +3619,16 @@ module vix_unit_tb;
     end
     report_first_ready();
     $display("run %s: %0d job cycle counts checked", test_name, cycles_checks);
+    if (pair_checks > 0) begin
+      $display("run %s: %0d CYCLES/STATUS pairs checked, CYCLES giving the count in %0d and 0 in %0d", test_name,
+               pair_checks, pair_count_reads, pair_zero_reads);
+      $display("run %s: %0d pairs with CYCLES taken after a core reset took effect and DONE still read behind it",
+               test_name, pair_window_reads);
+    end
+    if (early_reads > 0) begin
+      $display("run %s: %0d CYCLES reads taken by the second reg_clk edge after a core reset took effect, %0d giving the count",
+               test_name, early_reads, early_count_reads);
+    end
     $display("run %s: IGNORED checked in %0d STATUS reads, %0d starts acknowledged: %0d accepted, %0d ignored, %0d open",
              test_name, ignored_reads, ignored_accepted + ignored_ignored + ignored_open, ignored_accepted,
              ignored_ignored, ignored_open);
