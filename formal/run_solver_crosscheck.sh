@@ -110,15 +110,15 @@ work_case=$work/timeout
 )
 expect_failure timeout "prove: ended PASS on yices and (TIMEOUT|UNKNOWN|ERROR|NONE) on z3" "$work_case" arbiter-prove
 
-# A disagreement: the counter's proof on Yices filed beside its selftest's
-# wrapping copy on z3
+# A disagreement: the IGNORED flag's proof on Yices filed beside its
+# selftest's broken copy on z3, whose task has the same name
 work_case=$work/disagree
 (
   work=$work_case
-  run_one yices cycles run_proof.sh prove
-  run_one z3 cycles run_proof.sh selftest
+  run_one yices ignored_flag run_ignored_flag.sh prove
+  run_one z3 ignored_flag run_ignored_flag.sh selftest
 )
-expect_failure disagree "job: PASS on yices against FAIL on z3" "$work_case" cycles
+expect_failure disagree "ignored_flag_prove: PASS on yices against FAIL on z3" "$work_case" ignored_flag
 
 # A run on Yices filed under z3
 work_case=$work/engine

@@ -71,8 +71,24 @@ def read_task(folder, solver):
     if verdict in ("PASS", "FAIL") and os.path.exists(summary_path):
         with open(summary_path) as handle:
             summary = handle.read()
-    failed = sorted(set(re.findall(r"failed assertion (\S+) at \S+ step (\d+)", summary)))
-    reached = sorted(set(re.findall(r"reached cover statement (\S+) at \S+ step (\d+)", summary)))
+    # Read the events of the base case and cover traces alone, since an
+    # induction trace counts its steps from its own start. sby leaves the
+    # step out of an event at step 0, and lists several steps of one
+    # property as "steps 2, 5".
+    kept = []
+    keep = True
+    for line in summary.splitlines():
+        if re.match(r"(counterexample|cover) trace", line):
+            keep = "[induction]" not in line
+        elif keep:
+            kept.append(line)
+    events = "\n".join(kept)
+    event = r"{} (\S+) at \S+(?: steps? ([\d, ]+))?$"
+    first_step = lambda steps: str(min(int(step) for step in steps.split(","))) if steps else "0"
+    failed = sorted({(name, first_step(steps)) for name, steps in
+                     re.findall(event.format("failed assertion"), events, re.MULTILINE)})
+    reached = sorted({(name, first_step(steps)) for name, steps in
+                      re.findall(event.format("reached cover statement"), events, re.MULTILINE)})
     unreached = sorted(set(re.findall(r"Unreached cover statement at \S+ (\S+)$", log, re.MULTILINE)))
     names = lambda found: sorted({re.sub(r"^.*\\", "", name) for name, *_ in found})
     if verdict == "PASS" and mode == "prove":
