@@ -1126,3 +1126,21 @@ was in a record.
        broken copies fail on both, and the arbiter's checker with 32-bit
        and 5-bit sums gives the same verdicts again; the landing checks keep
        one solver per task
+
+Review of what landed after the solvers' cross-check
+----------------------------------------------------
+
+The cross-check's scripts, the proof scripts' solver settings, the arbiter
+configuration's comment, the records ``solver-crosscheck-1`` and ``ci-14``,
+the correction at the end of ``arbiter-proof-1``, the README's arbiter
+section and row 53 above were read. Finding 53 is answered, and no new fault
+of medium or high severity was found, so no row is added. Three low points
+stand as weaknesses:
+
+* The cross-check's self-test shows it failing on a time-out, a
+  disagreement and a run filed under another solver. Its paths for a task
+  missing on one solver and for an unreadable line are not seen to fail.
+* The arbiter proof stays on z3 (48 s), where Yices gives the same verdict
+  in 2 s, as its first record chose.
+* ``ci-14`` took 1,359 s, over the budget of about 20 minutes, and was put
+  down to the machine's speed without a second measurement.

@@ -118,6 +118,14 @@ none, so an A element retires once a present B element is at least as large,
 and a B element once a present A element is larger. The same cross-diagonal
 comparisons then give the split, and a list with a gap never blocks the other.
 
+Each cross-diagonal comparison is ANDed with those of the slots before it.
+In sorted windows this changes nothing, because the comparisons already form
+a thermometer. In a window out of order it keeps each list's retired slots a
+prefix of its present entries, so the read pointers never pass the write
+pointers, and a step still retires a position whenever both lists hold one
+or one list is drained. ``make frontier-proof`` proves both on windows in
+any order, and the bench runs jobs on lists out of order to DONE.
+
 Latency count
 ~~~~~~~~~~~~~
 
@@ -182,9 +190,10 @@ the other domain's reset brought over through a ``vix_sync``. The core always
 acknowledges a request and starts a job only when idle. The register side
 forces BUSY and clears PARTITIONED and DONE from the acknowledge of the start
 write until the core's acknowledge has come back and the status synchronizers
-can only show the new job. The bounds and counts are held stable in the core
-while the register side's flag for them is up, so the read multiplexer is a
-qualified crossing.
+can only show the new job. The bounds, counts and job cycle count have no
+reset, and are held stable in the core while the register side's flag for
+them is up, so the read multiplexer is a qualified crossing. A core reset
+leaves them as they are until that flag has dropped.
 
 The probe arbiter serves its seven searchers in read pairs: the list A read
 and then the list B read of one searcher, granted with the second. A pair goes
@@ -1477,9 +1486,14 @@ The tile takes 62.51% of its core with its spares at global route and in
 its final layout (61.94% without), and its sized netlist 62.5%, within the
 area checks' 62% and one point. Its repair, hold by path class, threshold
 check and area ledger are release 4.0's. The hold margins derived again on
-the first narrow layout (``flow/tile/hold_margins_narrow.tsv``) raise one
-port class over the repair's target: the scan outputs need 13.3 ps, so
-their extra in the repair copy is 6.5 ps instead of 2.7 ps.
+the first narrow layout raised one port class over the repair's target: the
+scan outputs need 13.3 ps, so their extra in the repair copy is 6.5 ps
+instead of 2.7 ps. The head's margins (``flow/tile/hold_margins_narrow.tsv``)
+are taken over release 5.0's layout and the head's first, on which the load
+data inputs lost 6.3 ps from global route to sign-off: their margin is
+11.3 ps, and the load inputs' extra is 6.1 ps, which also carries the 1.6 ps
+by which that checkpoint read back under the repair's target
+(``runs/mend-hold-1.rst``).
 
 The narrow top
 ~~~~~~~~~~~~~~

@@ -998,3 +998,48 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``mend-hold-1``
+     - tile and top
+     - the mended RTL laid out with release 5.0's flow (layout A): the tile's load data inputs at +3.3 ps of hold against their 5 ps floor, lost from global route's wire estimate; margins over release 5.0's layout and A, the load inputs' extra 4.4 to 6.1 ps; layout B keeps all 36 tile and 33 top class floors
+     - +35.1 (A), +33.4 (B) (tile)
+     - 0
+     - +3.3 (A), +5.8 (B) (tile)
+     - 0
+     - 0
+     - 2,126 (tile, B)
+   * - ``frontier-proof-1``
+     - tile RTL
+     - the mended frontier step proved on windows in any order (prefix within the entries present, width, stall, progress, sorted windows unchanged), 3 covers reached; fails on the old step and on per-list prefixes; 1 to 2 s on Yices and on z3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``mend-bench-1``
+     - unit bench
+     - seven jobs on lists out of order in ``directed`` and ``CYCLES`` over a core reset with its phase swept in ``core_reset``: release 5.0's RTL fails both (6 of 7 jobs hang; 11 faults), the mended RTL passes 26 of 26 in both simulators
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``metal-trial-6``
+     - tile and top
+     - the trial change in metal on layout B of both levels: frozen, equivalence, placement, routing, DRC, LVS and flat timing pass; 0 untouched nets moved
+     - +20.8 (tile), +82.4 (top), unchanged
+     - 0
+     - +6.6, +10.8, unchanged
+     - 0
+     - 0
+     - --
+   * - ``mend-signoff-1``
+     - tile and top
+     - make signoff --record on the mended layouts, exit 0: SIGNOFF PASS of ``vix_tile_narrow_1000``, SIGNOFF OPEN of ``vix_unit_narrow_1000`` on the virus power goal alone (46.458 mW against 44.9); sustained 30.363 mW; every project check passed
+     - +33.4 (tile), +70.9 (top)
+     - 0
+     - +5.8 (tile), +10.5 (top)
+     - 0
+     - 0
+     - 2,126 (tile), 3,335 (top without tiles)
