@@ -1043,3 +1043,21 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,126 (tile), 3,335 (top without tiles)
+   * - ``solver-crosscheck-2``
+     - proofs, RTL
+     - every proof script in both modes on Yices and on z3 with the frontier proof: 30 of 30 tasks agree once the summary reads events at step 0 and skips induction traces; a second run under load timed out on z3's repeat proof (300 s)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``ci-15``
+     - tile and top
+     - the landing checks on a clean clone of 5d937f5 with the frontier proof: 14 of 14 in 2,693 s, beside ``release-10`` on the same machine
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
