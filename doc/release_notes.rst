@@ -4,26 +4,58 @@ fumarole-vix release notes
 Head after release 5.0
 ----------------------
 
-The head adds a proof of the probe arbiter's service rule (``make
+The head mends two faults of release 5.0's RTL and lays both narrow levels
+out again at the same outline, pins and grid, so every mask of both levels
+and both abstracts change:
+
+==========================  ==================================================
+Item                        Change
+==========================  ==================================================
+Frontier step               Each cross-diagonal compare is ANDed with those of
+                            the slots before it, so a window out of order
+                            retires a prefix of each list within its entries
+                            present and the job ends; sorted windows step as
+                            before (``make frontier-proof``)
+Job cycle count             ``cycles_q`` has no reset, so a core reset after
+                            DONE leaves ``CYCLES`` as it was while the register
+                            side still shows DONE
+Interface                   A read taken by the second ``reg_clk`` edge after
+                            a core reset takes effect still shows the job as
+                            before the reset
+Bench                       Seven jobs on lists out of order in
+                            ``test=directed``, and ``CYCLES`` over a core
+                            reset with its phase swept in ``test=core_reset``
+Tile hold                   Margins over release 5.0's layout and the head's
+                            first; the load inputs' repair extra is 6.1 ps
+==========================  ==================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` signed the head's tile off and
+ended the unit OPEN on the virus power goal alone (``runs/mend-signoff-1.rst``):
+46.458 mW against 44.9 mW, 0.865 mW more than release 5.0, 30.363 mW
+sustained. From a clean clone of 5d937f5, ``make signoff
+SIGNOFF_FLAGS=--release`` built the same layouts and failed the unit on that
+goal (``runs/release-10.rst``), so the head is not a release and release 5.0
+stays the last signed-off one. Every other target is met, and the trial
+change in metal passes on both new levels (``runs/metal-trial-6.rst``).
+
+The head also adds a proof of the probe arbiter's service rule (``make
 arbiter-proof``, ``runs/arbiter-proof-1.rst``): a searcher whose request
 stays high is served before 6 pairs go to other searchers, counted from the
 later of the request's rise and the end of a core reset. The proof fails on
 sign-off's surviving mutants 96 and 109, which sign-off's mutant check
 still counts as survivors of the locked bench, and on a pick that takes the
-searcher last served. It is not a new release: no RTL, bench, layout or
-sign-off figure changes, and release 5.0 stays the signed-off narrow
-release, built from 9c08815.
+searcher last served.
 
 The head also runs every proof under ``formal/`` once on Yices and once on
-z3 (``make solver-crosscheck``, ``runs/solver-crosscheck-1.rst``): all 25
-tasks give the same verdict at the same step on both solvers. The arbiter
+z3 (``make solver-crosscheck``, ``runs/solver-crosscheck-1.rst`` and
+``runs/solver-crosscheck-2.rst``): all 30 tasks, the frontier proof's among
+them, give the same verdict at the same step on both solvers. The arbiter
 proof's configuration and record no longer say that the installed Yices can
 pass a false property on sums, since no run showed one; the record carries a
 correction at its end and its figures stand. The proof scripts take
 ``PROOF_SOLVER`` and ``PROOF_TIMEOUT``, CI installs z3 where it is missing
 and prints both solvers' versions, and each landing check keeps the solver
-it had. No RTL, bench, layout, limit, pending row or sign-off figure
-changes.
+it had.
 
 Release 5.1, not made
 ---------------------
@@ -121,6 +153,14 @@ Known limitations of release 5.0
   catches both (``runs/arbiter-proof-1.rst``).
 * The narrow abstracts are new, so ``make check-pins`` has no release to
   compare them with and only its self-tests run.
+* A lane whose window holds its list out of order can run past its segment
+  and never finish, so a job on lists that break the interface's order may
+  not end; only a core reset stops it. Every earlier release has the same
+  step. The head mends this (``runs/mend-bench-1.rst``).
+* A core reset after DONE clears ``CYCLES`` one ``clk`` edge after it takes
+  effect, while the register side still reads it behind its DONE view, so a
+  read in the next two ``reg_clk`` cycles can return 0 or a torn count. The
+  counter has cleared so since release 1.1. The head mends this.
 
 Release 4.0
 -----------

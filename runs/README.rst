@@ -1061,3 +1061,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``release-10``
+     - tile and top
+     - make signoff --release from a clean clone of 5d937f5, exit 2: the same layouts byte for byte, SIGNOFF PASS of ``vix_tile_narrow_1000``, SIGNOFF FAIL of ``vix_unit_narrow_1000`` on the virus power goal alone (46.458 mW against 44.9), the record check passed
+     - +33.4 (tile), +70.9 (top)
+     - 0
+     - +5.8 (tile), +10.5 (top)
+     - 0
+     - 0
+     - 2,126 (tile), 3,335 (top without tiles)

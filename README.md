@@ -5,18 +5,21 @@ processor. It intersects two sorted lists of 32-bit column indices: the top
 level, `vix_unit`, splits the merged order into eight equal segments by co-rank
 binary search over a probe port, and eight identical lane tiles, `vix_tile`,
 each retire eight merged positions a cycle and write a 64-bit record for every
-equal pair. It is built in ASAP7 with no macros. The head builds release 5.0:
-release 4.0's RTL and function at 1 GHz (`clk` at 1.000 ns) in a narrow
-outline for the processor's 260 um slot, a die of 258.282 by 177.12 um with
-tiles of 58.32 by 63.18 um. `make OUTLINE=wide` builds release 4.0's wide
-part of 344.682 by 132.84 um from the same scripts. Releases 3.0, 2.2, 2.1
-and 2.0 are the 900 MHz grade, and releases 1.0 and 1.1 the 800 MHz grade.
-The narrow unit's limits now carry its virus power as a goal of at most
-44.9 mW, which release 5.0 misses at 45.593 mW; release 5.1, which was to
-meet it, was not made, because the trial of the tile that was to decide it
-fell short (below). The head after release 5.0 adds a proof of the probe
-arbiter's service rule, the better test for the unit's surviving mutants 96
-and 109, and a cross-check of every proof on two solvers (below).
+equal pair. It is built in ASAP7 with no macros, at 1 GHz (`clk` at
+1.000 ns), in a narrow outline for the processor's 260 um slot: a die of
+258.282 by 177.12 um with tiles of 58.32 by 63.18 um. The head builds
+release 5.0's part with two faults of its RTL mended, a lane that never
+finished on a list out of order and a job cycle count that changed under the
+register side's DONE, laid out anew and signed off again (below). Its tile
+gives SIGNOFF PASS; its unit ends SIGNOFF OPEN on the virus power goal
+alone, 46.458 mW against 44.9 mW, so release 5.0 (45.593 mW, signed off
+before that goal) stays the last signed-off release. `make OUTLINE=wide`
+builds the wide part, 344.682 by 132.84 um, from the same scripts; its
+release 4.0 builds from ead2584. Releases 3.0, 2.2, 2.1 and 2.0 are the
+900 MHz grade, and releases 1.0 and 1.1 the 800 MHz grade. Release 5.1,
+which was to meet the power goal, was not made. The head also adds a proof of the probe arbiter's
+service rule, the better test for the unit's surviving mutants 96 and 109,
+and a cross-check of every proof on two solvers (below).
 
 ![Routed narrow unit: eight tiles in two rows along the spine](doc/images/vix_unit_route_narrow.png)
 
@@ -34,6 +37,85 @@ commit 1bb8170 (run `release-7`). Release 4.0, the 1 GHz grade, is commit
 ead2584 (run `release-8`). Release 5.0, the narrow outline, is commit
 9c08815 (run `release-9`).
 
+## The head: two faults of release 5.0 mended
+
+Release 5.0 has two faults of its RTL, both against the interface
+specification. A lane whose window held its list out of order never
+finished: its cross-diagonal compares were no longer a thermometer, the
+staging read pointers passed the write pointers, and the lane retired stale
+entries at every edge without DONE ever rising. And a core reset after DONE
+cleared the job cycle count one `clk` edge after it took effect, while the
+register side's DONE view, behind its synchronizer, still selected the count
+across the qualified read crossing. The head mends both and lays both
+levels out again at release 5.0's outline, pins and grid:
+
+* The frontier step ANDs each compare with those of the slots before it
+  (`rtl/tile/vix_tile_frontier.sv`). Sorted windows step as before, and any
+  window retires a prefix of each list within its entries present, and a
+  position whenever both lists hold one or one is drained. `make
+  frontier-proof` proves this on windows in any order and fails on the old
+  step and on retire vectors cut to prefixes one list at a time
+  (`frontier-proof-1`).
+* `cycles_q` has no reset and changes only outside reset
+  (`rtl/unit/vix_job_control.sv`), like the counts and bounds behind the
+  same crossing. `make cycles-proof` adds its hold through a core reset, and
+  its self-test fails on the old reset clear.
+* The bench runs seven jobs on lists out of order to DONE within a bound in
+  `test=directed`, and holds `CYCLES` to the finished job's count for reads
+  taken by the second `reg_clk` edge after a core reset in
+  `test=core_reset`, as the interface now states. Both fail on the old RTL
+  (`mend-bench-1`).
+* The tile's first layout missed the load data inputs' hold floor (+3.3 ps
+  against 5 ps), so the tile's hold margins were derived again over release
+  5.0's layout and that one, and the load inputs' repair extra rose from
+  4.4 to 6.1 ps (`mend-hold-1`). The trial change in metal passes on both
+  new levels (`metal-trial-6`).
+
+`make signoff SIGNOFF_FLAGS=--record` at 5d937f5 (`mend-signoff-1`)
+built both levels from the RTL, ran every project check and self-test and
+signed the tile off (SIGNOFF PASS, 27 checks). The unit ended SIGNOFF OPEN
+with 28 checks passed and the virus power goal the one item open: the head
+draws 46.458 mW against 44.9 mW, 0.865 mW more than release 5.0. Of that,
+the tiles add 0.30 mW (4.738 mW each against 4.701 mW) and the top 0.56 mW,
+0.37 mW of it in the load data crossings: the head's tile leaves 72 load
+data pins with more than 2 fF of input load in its timing view (3 in
+release 5.0), and the top's repair put 617 buffers on these crossings
+(218). `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 5d937f5
+(`release-10`, 65 minutes) built the same layouts byte for byte and gave
+SIGNOFF PASS of the tile and SIGNOFF FAIL of the unit on that goal alone,
+which the release bars do not allow to stay open. So the head is not a
+release; release 5.0 stays the last signed-off release,
+with both faults listed among its limitations (`doc/release_notes.rst`).
+
+| Target | Specification | Measured, head | Run | State |
+|---|---|---|---|---|
+| A job on lists out of order | ends | 7 of 7 unsorted jobs end, in 35 to 81 cycles against limits of 936 to 6,632; release 5.0's RTL hangs 6 of 7 | `mend-bench-1` | met |
+| Frontier step on any window | a prefix of each list within its entries present, at most `MERGE_WIDTH`, progress | proved, with covers; fails on the old step | `frontier-proof-1` | met |
+| `CYCLES` behind the DONE view | still while the register side can select it | the counter proved to hold through a core reset; the bench's reads over a core reset pass, and fail on the old RTL | `mend-bench-1`, `mend-signoff-1` | met |
+| Function | release 5.0's, with the mends | bench 26 of 26 in both simulators at 1.0 ns, four-state 3 of 3 on the routed netlists, reset spread 72 of 72 | `mend-signoff-1` | met |
+| Mutants, coverage | the unit's bars | tile 29 of 30 (survivor 24) and 20 of 20, 100% of lines and branches; unit 30 of 30 and 15 of 20 (survivors 96, 102, 105, 108, 109), 99.6% of lines and branches; 96 and 109 are caught by the arbiter proof, 102, 105 and 108 proved by `make mutant-proofs` | `mend-signoff-1` | met |
+| Tile's own setup, inputs charged, both modes | at least +25 ps | +33.4 ps | `mend-signoff-1` | SIGNOFF PASS |
+| Tile's own hold, both modes; class floors | at least +5 ps; every floor | +5.8 ps (scan hops); 36 of 36, load data inputs +6.1 ps | `mend-signoff-1`, `mend-hold-1` | SIGNOFF PASS, met |
+| Top's own setup and hold, both modes | at least +25 ps; at least +5 ps | +70.9 ps; +10.5 ps; 33 of 33 class floors | `mend-signoff-1` | met (SIGNOFF OPEN on the goal alone) |
+| Flat setup | closed in every tile; at least +25 ps on the top's paths | +34.8 ps in every tile; +86.3 ps top to top, +67.9 ps into the tiles | `mend-signoff-1` | met |
+| Flat FF hold | at least +5 ps in the tiles and on the top's scan hops; at least +10 ps on the top's functional paths | +6.6 ps, +10.8 ps; +13.2 ps | `mend-signoff-1` | met |
+| Tile pin budgets | every group within its budget on the routed top | load valid 581.0 of 620 ps, load data 658.5 of 670, `store_ready` 593.4 of 615, ready outputs 590.4 of 605, store outputs 581.6 of 600 | `mend-signoff-1` | met |
+| Tile utilization | both area checks at 62% and one point | 62.6% with spares, sized netlist 62.7% | `mend-signoff-1` | met |
+| Top cells; hold buffers at global route | at most 25,000; at most 1,400 | 21,444 placed (23,046 routed); 212: 119 probe, 58 scan hops, 16 register port, 10 `scan_in`, 9 other | `mend-signoff-1` | met |
+| SLVT share | at most 25% at each level | tile 5.8%, top 12.8% | `mend-signoff-1` | met |
+| Skew, clock slew | 80 ps in a tile, 100 ps across; 60 ps | 9.7 ps, 23.2 ps (flat, SS); 43.8 ps | `mend-signoff-1` | met |
+| Unit power, sustained; virus | at most 30.7 mW; at most 44.9 mW (goal) | 30.363 mW; 46.458 mW | `mend-signoff-1` | met; virus open, pending |
+| Static drop at virus power; at 1.25 times | tile 0.8%, top 1.6%; 3% in every tile instance and rail | 0.39%, 1.05%; 1.23% (`u_tile_2`, VSS) | `mend-signoff-1` | SIGNOFF PASS, met |
+| Throughput, latency | 64 positions a cycle at width 8; within 8 cycles | 64 (42.78 over the sustained job); 3 | `mend-signoff-1` | met |
+| Scan | chains within 2,500 flops, flushed | 8 tile chains, 35 unit chains, flushed | `mend-signoff-1` | met |
+| Spares; a trial change in metal | free at every stage; passes on both levels | 153 and 928 free at every stage; the trial passes frozen, equivalence, placement, routing, DRC, LVS and flat timing on both levels | `mend-signoff-1`, `metal-trial-6` | met |
+| Sign-off | SIGNOFF PASS of both configurations with the release bars | tile PASS; unit OPEN with `--record`, FAIL with the release bars, on the virus power goal alone | `mend-signoff-1`, `release-10` | open, pending |
+
+Not run again on the head's layouts: the spare reach (`spare-reach-3`) and
+the narrow trial's slew spread (`narrow-trial-1`), whose figures are release
+5.0's. The wide outline has not been laid out with the mended RTL. The
+power account ran on the head's sign-off runs (`mend-signoff-1`).
+
 ## The probe arbiter's service rule
 
 The probe arbiter gives each read pair to the first requesting searcher
@@ -48,15 +130,16 @@ k-induction, with every input and the start state free, and `make
 arbiter-proof-selftest` shows the proof and the rule failing on both
 mutants and on a pick that takes the searcher last served. Both run in CI
 and in `make signoff`, and CI passed 14 of 14 checks with them on a clean
-clone of 95803ed (`ci-13`, 1,045 s). No RTL, bench, layout or sign-off figure changes,
-so release 5.0 stays the signed-off release.
+clone of 95803ed (`ci-13`, 1,045 s). 
 
 The proof runs on z3 and its bounded runs and cover on Yices. `make
 solver-crosscheck` ran every proof under `formal/` (this one, the job cycle
 counter, the `IGNORED` flag and the three survivor proofs), each script in
 both its modes, once on Yices 2.7.0 and once on z3 4.13.3 from a clean clone
 of e50e37b, and all 25 tasks gave the same verdict at the same step
-(`solver-crosscheck-1`). An earlier note that the installed Yices can pass a
+(`solver-crosscheck-1`). With the frontier proof and the counter's second
+broken copy, all 30 tasks agree (`solver-crosscheck-2`, whose summary now
+reads an event at step 0 and skips induction traces). An earlier note that the installed Yices can pass a
 false property on sums had no run behind it and is withdrawn; the arbiter
 record keeps its figures and carries the correction. Each landing check
 keeps its solver, and CI passed 14 of 14 on a clean clone of 80039fc
@@ -68,7 +151,7 @@ over the budget of about 20 minutes on that run).
 | Surviving control mutants 96 and 109 | a better test for each | the proof fails on both; the rule alone fails at step 14 of a 15-step trace from reset on each; sign-off still counts both as survivors of the bench | `arbiter-proof-1` at 95803ed | caught by the proof |
 | Service rule | at most `SEARCHERS - 1` pairs to others while a searcher waits | proved, induction closed at its second step (45 s on z3) | `arbiter-proof-1` at 95803ed | met |
 | Bound reached and tight | a cover of depth 13 or more; the bound one lower fails | every searcher waits behind 6 pairs at step 12; the bound of 5 fails at step 12 | `arbiter-proof-1` at 95803ed | met |
-| Solvers agree | every prove task under `formal/` on Yices and on z3, a replayed trace deciding a disagreement | 25 of 25 tasks (prove, cover, bounded runs and the eight broken copies) give the same verdict at the same step; none to replay | `solver-crosscheck-1` at e50e37b | met |
+| Solvers agree | every prove task under `formal/` on Yices and on z3, a replayed trace deciding a disagreement | 30 of 30 tasks with the frontier proof and the counter's second broken copy give the same verdict at the same step; none to replay; a later run under load timed out on z3's repeat proof | `solver-crosscheck-1` at e50e37b, `solver-crosscheck-2` | met, weak under load |
 
 ## Release 5.1, the virus power goal (not made)
 
@@ -77,10 +160,9 @@ The narrow unit's locked limits gained a goal on `power_mw`: at most
 was signed off before that goal, and sign-off of its layouts now fails the
 goal at 45.593 mW, so `signoff/pending` lists it as
 `vix_unit_narrow_1000:goals:power_mw` with its figure and cause. The whole
-sign-off of release 5.0's unit at the head ends SIGNOFF OPEN, with 29
-checks passed and the goal the one item open (`goal-open-1`), so `make
-signoff` ends OPEN for `vix_unit_narrow_1000` and `SIGNOFF_FLAGS=--release`
-fails on it. Release 5.0 stays the signed-off release, built from 9c08815.
+sign-off of release 5.0's unit ended SIGNOFF OPEN, with 29 checks passed
+and the goal the one item open (`goal-open-1`), so `SIGNOFF_FLAGS=--release`
+fails on it. The head's mended layouts draw more (above).
 
 Release 5.1 was to bring the unit within 44.9 mW, aimed at 44.8 mW, and
 was to go on only if a trial of the tile first took at least 0.08 mW from
@@ -127,9 +209,10 @@ measurements behind every setting. `narrow-signoff-1` signed both levels off
 whole with `--record`, and `release-9` is `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of 9c08815, which gave
 SIGNOFF PASS at both levels in 41 minutes with the same layouts and
-figures. CI passed 14 of 14 checks on it (`ci-11`, 953 s). `make
-OUTLINE=wide` still builds release 4.0's layouts byte for byte
-(`wide-outline-1`).
+figures. CI passed 14 of 14 checks on it (`ci-11`, 953 s). At 61a7092,
+`make OUTLINE=wide` built release 4.0's layouts byte for byte
+(`wide-outline-1`); the head's mended RTL has not been laid out in the wide
+outline.
 
 * Outline first: a tile of 58.32 by 63.18 um, the widest on its grid for
   four in 260 um, and a spine of 164 rows, the most within release 4.0's
@@ -583,8 +666,8 @@ the layouts of commit cb8e660, which later commits left unchanged.
 ## Building releases
 
 Each release builds from its own commit, checked out into a clean worktree
-with an empty `build/`. The head builds release 5.0, so every earlier
-release is built only from its own commit.
+with an empty `build/`. The head builds the mended narrow part, which is not
+a release, so every release is built only from its own commit.
 
 | Release | Commit | Command | What it builds and signs off |
 |---|---|---|---|
@@ -611,11 +694,12 @@ solver of each proof (`runs/solver-crosscheck-1.rst`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter, of the surviving mutants, of the `IGNORED` flag and of the probe arbiter's service rule with their self-tests, the bench's `CYCLES` self-test, the register block's equivalence with release 2.2's and its self-test, the changed modules' equivalence with release 3.0's and its self-tests, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the pin comparison's self-test on an older abstract, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the self-tests of the top's spare stage and repair inputs |
-| `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks, of the narrow part; `make OUTLINE=wide` builds the wide part of release 4.0 from the same scripts |
+| `make ci` | The landing checks, which CI runs: the reference model's cases, the bench in both simulators, sign-off's function checks at both levels (coverage and mutants included), the bench's clock period and clock edge self-tests, the proofs of the job cycle counter, of the surviving mutants, of the `IGNORED` flag, of the probe arbiter's service rule and of the frontier step with their self-tests, the bench's `CYCLES` self-test, the register block's equivalence with release 2.2's and its self-test, the changed modules' equivalence with release 3.0's and its self-tests, the tile flow through placement with equivalence, the floorplan check and early sign-off, the power source tables, the spare check's and base digest's self-tests, the pin comparison's self-test on an older abstract, the scan flush of the routed tile, and the top flow through placement with early sign-off, the floorplan check and the self-tests of the top's spare stage and repair inputs |
+| `make tile`, `make unit` | The layouts, to GDS, with the tile's views, flat timing and the floorplan checks, of the narrow part; `make OUTLINE=wide` builds the wide part from the same scripts (not run on the head's RTL; release 4.0 builds from ead2584) |
 | `make bench`, `make xcheck` | Every bench run in both simulators, and four-state runs from X after each reset |
 | `make xcheck-netlist` | The four-state reset runs on the routed top and tile netlists at the grade's `clk` period; `make xcheck-netlist-selftest` shows them failing on a copy with the register port's acknowledge flop held at X |
-| `make cycles-proof`, `make cycles-proof-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step and hold, and a copy with the saturation removed that must fail |
+| `make cycles-proof`, `make cycles-proof-selftest` | The k-induction proof of the job cycle counter's clear, saturation, step, hold while DONE is up and hold through a core reset, and copies with the saturation removed and with a reset clear that must each fail on its own property |
+| `make frontier-proof`, `make frontier-proof-selftest` | The proof that the frontier step, on windows in any order, retires a prefix of each list within its entries present and at most `MERGE_WIDTH` positions, nothing in a stall, a position whenever both lists hold one or one is drained, and the same as before on sorted windows, with covers of unsorted windows that retire; the self-test must fail on the step without chained compares and on retire vectors cut to prefixes one list at a time (`runs/frontier-proof-1.rst`) |
 | `make ignored-flag-proof`, `make ignored-flag-proof-selftest` | The k-induction proof of the register block's `IGNORED` flag (set, clears, hold through reads and the `STATUS` read), and a copy without the clear on an accepted start that must fail |
 | `make register-equivalence`, `make register-equivalence-selftest` | Sequential equivalence of the register block with release 2.2's patched one, written from commit 9731733, the flag's register paired inverted, and a block without the flag's set term that must fail (`runs/register-equivalence-1.rst`) |
 | `make rtl-equivalence`, `make rtl-equivalence-selftest` | Sequential equivalence of every module in `formal/rtl_equivalence.tsv` with release 3.0's RTL (commit 1bb8170), registers paired one to one; the self-test must fail on a staging buffer with a credit limit one higher and on one with sign-off's surviving tile mutant 24 |
