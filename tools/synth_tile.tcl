@@ -46,11 +46,32 @@ set effort medium
 if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
   set effort $::env(SYNTH_EFFORT)
 }
-synthesize -effort $effort -stages $out_dir/$top.stages
+# Weigh power by a workload
+# SYNTH_ACTIVITY names a VCD of a simulation, with the top's ports in the
+# scope SYNTH_ACTIVITY_SCOPE, and SYNTH_POWER the worth of 1% of power in %
+# of area. The activity is read only with a weight. A weight of power also
+# turns on clock gating, which is turned off, so that the clock gates are the
+# RTL's alone.
+set power_options {}
+if {[info exists ::env(SYNTH_ACTIVITY)] && $::env(SYNTH_ACTIVITY) ne ""} {
+  if {![file exists $::env(SYNTH_ACTIVITY)]} {
+    error "no activity file $::env(SYNTH_ACTIVITY)"
+  }
+  if {![info exists ::env(SYNTH_POWER)] || ![string is double -strict $::env(SYNTH_POWER)] || $::env(SYNTH_POWER) <= 0} {
+    error "SYNTH_ACTIVITY is given without a power weight SYNTH_POWER above 0"
+  }
+  read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) $::env(SYNTH_ACTIVITY)
+  set_clock_gating -off
+  set power_options [list -power $::env(SYNTH_POWER)]
+}
+synthesize -effort $effort {*}$power_options -stages $out_dir/$top.stages
 
 # Write results
 write_netlist $out_dir/$top.v
 report_results > $out_dir/$top.results.rpt
+if {[llength $power_options]} {
+  report_power > $out_dir/$top.power.rpt
+}
 report_cell_usage > $out_dir/$top.cells.rpt
 report_checks -path_count 20 > $out_dir/$top.timing.rpt
 report_estimate -path_count 4 > $out_dir/$top.estimate.rpt
