@@ -65,6 +65,7 @@ BENCH_PERIOD_NS := $(CLK_PERIOD_NS)
 export VIX_GRADE BENCH_PERIOD_NS
 
 include tools/tools.mk
+include tools/activity.mk
 include flow/tile/settings.mk
 
 # The grade's sign-off configurations and their run folders
@@ -121,8 +122,8 @@ check-clock-tile: $(foreach mode,$(CLOCK_CHECK_MODES),$(foreach corner,$(VIEW_CO
 ci-tile: place-tile equivalence-tile check-tile check-floorplan-selftest early-tile
 
 # Tile synthesis
-$(SYNTH_BUILD)/synth.stamp: FORCE
-	$(call stage_stamp,$(TILE_RTL) tools/synth_tile.tcl $(TILE_SDC),$(SYNTH_SETTINGS))
+$(SYNTH_BUILD)/synth.stamp: $(TILE_ACTIVITY) FORCE
+	$(call stage_stamp,$(TILE_RTL) tools/synth_tile.tcl $(TILE_SDC) $(TILE_ACTIVITY),$(SYNTH_SETTINGS))
 
 $(SYNTH_BUILD)/$(TILE_TOP).v: $(SYNTH_BUILD)/synth.stamp
 	@echo "synthesis of $(TILE_TOP)"
@@ -130,7 +131,8 @@ $(SYNTH_BUILD)/$(TILE_TOP).v: $(SYNTH_BUILD)/synth.stamp
 	@$(call stage_start,synth)
 	SYNTH_TOP=$(TILE_TOP) SYNTH_OUT=$(SYNTH_BUILD) SYNTH_LIBS="$(SLOW_LIBS)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INCLUDE=rtl/common SYNTH_RTL="$(TILE_RTL)" \
-	  SYNTH_SDC=$(TILE_SDC) SDC_SCAN_FREE=0 $(call run_synthesis,tools/synth_tile.tcl,$(SYNTH_BUILD)/synth.log)
+	  SYNTH_SDC=$(TILE_SDC) SDC_SCAN_FREE=0 SYNTH_ACTIVITY=$(TILE_ACTIVITY) SYNTH_ACTIVITY_SCOPE=$(TILE_ACTIVITY_SCOPE) \
+	  SYNTH_POWER=$(TILE_SYNTH_POWER) $(call run_synthesis,tools/synth_tile.tcl,$(SYNTH_BUILD)/synth.log)
 	@$(call stage_time,synth)
 	@cat $(SYNTH_BUILD)/$(TILE_TOP).counts
 

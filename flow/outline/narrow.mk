@@ -20,6 +20,15 @@ TILE_DIE_HEIGHT := 63.18
 TILE_SPARE_PLAN := flow/tile/spare_plan_narrow.tsv
 TILE_SPARE_DENSE := 20.52,22.14,46.44,57.24
 
+# Tile synthesis
+# Synthesis weighs the tile's power under the virus (flow/tile/settings.mk).
+# The weight is the largest tried that keeps the scan netlist within the
+# floorplan's sized utilization, 62 +/- 1% of the core at the 1.12 growth
+# allowance: at 0.1, 0.18, 0.2 and 0.3 the netlist took 1755.0, 1756.9,
+# 1761.1 and 1765.2 um2 against 1751.2 um2 without it, and 0.2 and 0.3 are
+# over the 1759.1 um2 that the check allows.
+TILE_SYNTH_POWER := 0.18
+
 # Unit outline
 # 164 rows, the most that keeps the die within 45,788 um2 (doc/plan.rst).
 UNIT_SPINE_HEIGHT := 44.28

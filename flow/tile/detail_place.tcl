@@ -63,14 +63,50 @@ foreach inst $port_buffers {
 }
 puts "detailed placement: [llength $port_buffers] port buffers"
 
+# Stand each input's buffer at its pin and keep the pin's net as it is
+# A buffer that placement put on an input's net serves as its port buffer
+# and can stand far inside the tile. All wire between the pin and the first
+# cell counts in the pin's load in the tile's timing view, and the parent
+# buffers its crossing for that load, so each input buffer moves to the core
+# point nearest its pin (legalization below gives it a site). The pin's net
+# is then kept from every later repair: a hold or repair buffer put between
+# the pin and its buffer stands where the repair chose and brings that wire
+# back.
+set core [$block getCoreArea]
+set moved 0
+foreach inst $port_buffers name $port_names {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max([$pin xCenter] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yCenter] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [$inst getLocation] x0 y0
+  if {abs($x - $x0) + abs($y - $y0) > 2 * [$master getHeight]} {
+    incr moved
+  }
+  $inst setLocation $x $y
+  [$bterm getNet] setDoNotTouch 1
+}
+puts "detailed placement: $moved input buffers moved to their pins"
+
 # Mend slew and load
 # The stitch added the chain wires and the scan output buffers.
 estimate_parasitics -placement
 repair_design
 
 # Legalize
+# The input buffers then stay where they stand, since the legalization
+# after each later repair would push them from their pins to make room.
 detailed_placement
 check_placement -verbose
+foreach inst $port_buffers name $port_names {
+  if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
+    $inst setPlacementStatus FIRM
+  }
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

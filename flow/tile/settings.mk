@@ -28,7 +28,13 @@ SLVT_LIMIT_PCT := 25
 # of a build at the full period (grade-place-1 in runs/).
 SYNTH_FIGURES := aim 0.8
 SYNTH_EFFORT := high
-SYNTH_SETTINGS := TILE_TOP SYNTH_DONT_USE SLVT_LIMIT_PCT SLOW_LIBS SYNTH_FIGURES SYNTH_EFFORT
+# With TILE_SYNTH_POWER, synthesis weighs 1% of power as that many % of
+# area, by what moves at u_tile_0's ports in the bench's virus run
+# (tools/activity.mk). The part's file sets it; empty leaves power out.
+TILE_SYNTH_POWER ?=
+TILE_ACTIVITY = $(if $(TILE_SYNTH_POWER),$(ACTIVITY_BUILD)/virus.vcd)
+TILE_ACTIVITY_SCOPE := vix_unit_tb.dut.u_tile_0
+SYNTH_SETTINGS := TILE_TOP SYNTH_DONT_USE SLVT_LIMIT_PCT SLOW_LIBS SYNTH_FIGURES SYNTH_EFFORT TILE_SYNTH_POWER
 
 # Floorplan
 # The outline (TILE_DIE_WIDTH and TILE_DIE_HEIGHT) is the part's, from
@@ -97,10 +103,12 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx*
 # Port buffers
 # Inputs take the driver that the port budgets assume. Outputs drive the
 # parent's M7 nets across the tile, about 43 fF, in under 100 ps at SS. The
-# data inputs take a delay cell instead, which repairs may not use.
+# data inputs take a delay cell instead, which repairs may not use. Its delay
+# covers their hold margin at the pin, since the pin's net takes no hold
+# buffer: about 18 ps at FF and 36 ps at SS at a light load.
 PORT_INPUT_BUFFER := BUFx2_ASAP7_75t_L
 PORT_OUTPUT_BUFFER := BUFx6f_ASAP7_75t_L
-PORT_DELAY_BUFFER := HB1xp67_ASAP7_75t_R
+PORT_DELAY_BUFFER := HB2xp67_ASAP7_75t_R
 PORT_DELAY_INPUTS := load_a_data* load_b_data* seg_data* seg_field*
 PLACE_SETTINGS := SDC_SCAN_FREE SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY LAYOUT_DONT_USE SLOW_LIBS \
   PORT_INPUT_BUFFER PORT_OUTPUT_BUFFER PORT_DELAY_BUFFER PORT_DELAY_INPUTS
