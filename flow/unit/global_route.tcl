@@ -44,7 +44,7 @@ if {$::env(UNIT_HOLD_CROSSINGS)} {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+plan::repair_design_test_free
 repair_timing -setup -setup_margin $::env(UNIT_GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(UNIT_GRT_HOLD_MARGIN) {*}$::env(UNIT_HOLD_REPAIR_OPTIONS)
 

@@ -281,3 +281,18 @@ proc plan::hold_crossings {block master_name lane_ports} {
   }
   return $held
 }
+
+# Repair slew, load and fanout with test_mode free
+# The constraints hold test_mode at 0, and the timer gives a held net a
+# nominal slew instead of its own, so repair would leave the net into the
+# tiles' test_mode pins as placement made it: on one layout it reached
+# 176.8 ps at u_tile_0 on global route's wires, against the 105 ps that the
+# tile pin slew check at global route allows. The repair on the global
+# routes reads test_mode free, as that check does, and holds it again for
+# all that follows.
+proc plan::repair_design_test_free {} {
+  set port [get_ports test_mode]
+  unset_case_analysis $port
+  repair_design
+  set_case_analysis 0 $port
+}
