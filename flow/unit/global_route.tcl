@@ -46,6 +46,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 plan::repair_design_test_free
 repair_timing -setup -setup_margin $::env(UNIT_GRT_SETUP_MARGIN)
+puts "global_route: [plan::size_crossings $block $::env(UNIT_TILE_MASTER) $::env(UNIT_GRADE_FILE) $::env(UNIT_CROSSING_MARGIN)] crossing buffers sized for the tile budgets"
 repair_timing -hold -hold_margin $::env(UNIT_GRT_HOLD_MARGIN) {*}$::env(UNIT_HOLD_REPAIR_OPTIONS)
 
 # Legalize the repairs and route them

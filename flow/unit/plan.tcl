@@ -296,3 +296,148 @@ proc plan::repair_design_test_free {} {
   repair_design
   set_case_analysis 0 $port
 }
+
+# Cells of a crossing between a unit port and the tile pins
+# Returns the cells (odb instances) on the nets from the port's pin to the
+# tiles, as in hold_crossings, less the port buffer on the port's own net,
+# and the tile pins reached.
+proc plan::crossing {block master_name bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set net [$bterm getNet]
+  set cells {}
+  set tile_pins {}
+  set seen 0
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $master_name} {
+        if {$input == [$iterm isInputSignal]} {
+          lappend tile_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        continue
+      }
+      if {$input != [$iterm isInputSignal]} {
+        continue
+      }
+      if {$seen > 0} {
+        lappend cells $inst
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ne $net
+            && [expr {$input ? [$other isOutputSignal] : [$other isInputSignal]}]} {
+          set next [$other getNet]
+        }
+      }
+    }
+    set net $next
+    if {[incr seen] > 16} {
+      error "plan: the lane net of [$bterm getName] runs through more than 16 cells"
+    }
+  }
+  return [list $cells $tile_pins]
+}
+
+# Worst arrival of a pin or port, rise or fall
+proc plan::latest {object} {
+  set worst ""
+  foreach edge {rise fall} {
+    set value [get_property $object arrival_max_$edge]
+    if {![string is double -strict $value]} {
+      error "plan: no $edge arrival at [get_full_name $object]"
+    }
+    if {$worst eq "" || $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# Size the crossings for the tile budgets
+# The top times a path into or out of a tile through the tile's view, so a
+# crossing may take more than the tile's budget for its group leaves it
+# where the tile's own path is short: on one layout the BUFx3 that the
+# repair after the tree put on a store_ready crossing stayed so, and the
+# crossing needed 621.0 of the tile's 615 ps. Each group may take the
+# tile's budget less the unit's budget and the derate on the top's tree
+# ahead of the tiles, as the tile pin arrival check counts them
+# (scripts/tile_pin_arrivals.tcl). Where a crossing comes within margin of
+# that on the wires at hand, each buffer on it between the port buffer and
+# the tile tries the SLVT cell of its size and of each larger size, and
+# keeps the one that gives the crossing the least delay. A held buffer is
+# sized too, since it only makes the crossing faster, and stays held.
+# Returns the number of cells changed.
+proc plan::crossing_delay {port input tile_pins} {
+  set delay 0.0
+  foreach pin $tile_pins {
+    set arrival [plan::latest [get_pins $pin]]
+    set here [expr {$input ? $arrival - [plan::latest $port] : [plan::latest $port] - $arrival}]
+    set delay [expr {max($delay, $here)}]
+  }
+  return $delay
+}
+
+proc plan::size_crossings {block master_name grade_file margin} {
+  source $grade_file
+  set groups [list \
+    [list {load_a_valid[*] load_b_valid[*]} [expr {$grade_tile_load_valid_input - 500}]] \
+    [list {load_a_data[*] load_b_data[*]} [expr {$grade_tile_load_data_input - 500}]] \
+    [list {store_ready[*]} [expr {$grade_tile_store_input - 500}]] \
+    [list {load_a_ready[*] load_b_ready[*]} [expr {$grade_tile_load_output - 500}]] \
+    [list {store_valid[*] store_data[*] store_mask[*]} [expr {$grade_tile_store_output - 450}]]]
+  set latest_clock 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set latest_clock [expr {max($latest_clock, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
+    }
+  }
+  set derate [expr {0.1 * $latest_clock}]
+  set ladder {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f}
+  set changed 0
+  foreach group $groups {
+    lassign $group patterns allowed
+    set limit [expr {$allowed - $derate - $margin}]
+    foreach port [get_ports $patterns] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      lassign [plan::crossing $block $master_name $bterm] cells tile_pins
+      set input [expr {[$bterm getIoType] eq "INPUT"}]
+      set delay [plan::crossing_delay $port $input $tile_pins]
+      if {$delay <= $limit} {
+        continue
+      }
+      foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUF(x[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> size threshold]} {
+          continue
+        }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set best $master
+        set best_delay $delay
+        foreach larger [lrange $ladder [lsearch -exact $ladder $size] end] {
+          set lib_cell [get_lib_cells -quiet */BUF${larger}_ASAP7_75t_SL]
+          if {![llength $lib_cell] || [get_property [lindex $lib_cell 0] dont_use]} {
+            continue
+          }
+          replace_cell [$inst getName] [lindex $lib_cell 0]
+          set here [plan::crossing_delay $port $input $tile_pins]
+          if {$here < $best_delay} {
+            set best [get_name [lindex $lib_cell 0]]
+            set best_delay $here
+          }
+        }
+        replace_cell [$inst getName] [lindex [get_lib_cells */$best] 0]
+        $inst setDoNotTouch $held
+        if {$best ne $master} {
+          incr changed
+          puts "plan: [get_full_name $port] crossing [format %.1f $delay] ps, limit [format %.1f $limit]: [$inst getName] $master to $best, [format %.1f $best_delay] ps"
+          set delay $best_delay
+        }
+      }
+      if {$delay > $limit} {
+        puts "plan: [get_full_name $port] crossing [format %.1f $delay] ps over [format %.1f $limit] with every buffer at its best"
+      }
+    }
+  }
+  return $changed
+}
