@@ -65,8 +65,16 @@ TILE_PORT_HOLD_EXTRAS := in:*load_*=6.1 in:*seg_*=1.8 in:*scan_in*=4.1 out:*load
   out:*lane_*=34.1 out:*scan_out*=6.5
 HOLD_MARGIN_LAYOUTS := narrow_1=$(BUILD)/hold_classes/narrow_1/classes.tsv=$(BUILD)/hold_classes/narrow_1/signoff
 HOLD_MARGIN_SKIPS :=
-UNIT_PORT_HOLD_EXTRAS := in:*probe_*=8.5 in:*load_*=9 in:*store_ready*=10.2 in:*scan_in*=16 out:*csr_*=2.4 \
-  out:*probe_*=0.2
+# The head's second top (flow/unit/hold_margins_narrow_mend.tsv, written by
+# scripts/hold_margins.py from that layout's class table) lost 5.7 ps on the
+# register port inputs from global route to the flat view, and kept 9.5 ps
+# against their 10 ps floor: their margin there is 15.7 ps, so they carry
+# 3.2 ps over the repair's 12.5 ps, and the probe outputs' 13.3 ps raise
+# their extra to 0.8 ps. The registers to tiles needed 13.6 ps there, over
+# the repair's own margin, but kept 58.1 ps flat against their 10 ps, so the
+# repair's margin stays.
+UNIT_PORT_HOLD_EXTRAS := in:*probe_*=8.5 in:*load_*=9 in:*store_ready*=10.2 in:*scan_in*=16 in:*csr_*=3.2 \
+  out:*csr_*=2.4 out:*probe_*=0.8
 
 # Clock input
 # The wire from the clock pin down the middle channel to the root is 67 um
