@@ -153,6 +153,18 @@ if {$phase eq "measure"} {
   file rename -force $::env(CHARGES_TABLE).new $::env(CHARGES_TABLE)
 
   # Charge each group its worst cost
+  # CHARGES_EARLIER names the charges of the same mode at another corner,
+  # and a group keeps the larger of the two, so that the table covers every
+  # corner that sign-off times.
+  set earlier {}
+  if {[info exists ::env(CHARGES_EARLIER)] && $::env(CHARGES_EARLIER) ne ""} {
+    source $::env(CHARGES_EARLIER)
+    if {![info exists tile_slew_charges($mode)]} {
+      error "$tag: $::env(CHARGES_EARLIER) holds no charges of $mode"
+    }
+    set earlier $tile_slew_charges($mode)
+    unset tile_slew_charges
+  }
   set rows {}
   puts "$tag: [group_line group {ports timed cost before assigned charge}]"
   foreach group $groups {
@@ -172,6 +184,9 @@ if {$phase eq "measure"} {
       }
     }
     set charge [expr {int(ceil($cost / $step - 1e-9)) * $step}]
+    if {[dict exists $earlier $group] && [dict get $earlier $group] > $charge} {
+      set charge [dict get $earlier $group]
+    }
     if {$timed} {
       set cells [list [llength [dict get $names_of $group]] $timed [format %.1f $cost] \
         [format %.1f $worst_before] [format %.1f $worst_assigned] $charge]
@@ -189,6 +204,10 @@ if {$phase eq "measure"} {
     puts $file "# slews and with the slews of [file tail $::env(CHARGES_SLEWS)] assigned behind the"
     puts $file "# ports, and the worst loss on one port rounded up to $step ps. A group with no"
     puts $file "# timed port is held off by case analysis and charged 0."
+    if {[dict size $earlier]} {
+      puts $file "# Each charge is the larger of this and the charge at the corner before:"
+      puts $file "# [join [lmap {group charge} $earlier {format {%s %s} $group $charge}] {, }]."
+    }
     puts $file "# [group_line group {ports timed cost before assigned charge}]"
     foreach row $rows {
       lassign $row group cells
