@@ -34,7 +34,7 @@ replace holds for both parts. Its figures are those of
 The head builds the same part with two faults of the RTL mended (a lane
 that never finished on a list out of order, and a job cycle count that a
 core reset cleared while the register side still read it), laid out anew on
-the same outline, pins, bumps and grid (``runs/mend-signoff-1.rst``). Its
+the same outline, pins, bumps and grid (``runs/mend-signoff-2.rst``). Its
 masks and abstracts are new, its tile is signed off, and its unit is not,
 because its virus power stays over the goal (below). Where its figures
 differ from release 5.0's, this section gives both.
@@ -121,15 +121,15 @@ left    M4     register port             --    75    95.580     110.508  ``csr_a
 
 .. pin table narrow end
 
-Under the virus the head's narrow unit draws 46.458 mW at TT, over the
+Under the virus the head's narrow unit draws 45.821 mW at TT, over the
 44.9 mW target (open; the unit's sign-off limits carry it as a goal, and no
-release has met it yet), and 30.363 mW under the sustained workload. Of the
-virus power the top's own cells draw 8.551 mW, 4.77 mW of it in the load
-data crossings from the unit's pins to the tile pins, and each tile
-4.738 mW (``runs/mend-signoff-1.rst``); plan the supply for the figure as
-measured. Release 5.0 draws 45.593 and 29.891 mW. The static drop at virus
-power is 1.05% in the top and 0.39% in the tile, and at 1.25 times virus
-power the worst tile instance and rail reads 1.23% (``u_tile_2``, VSS).
+release has met it yet). Of the virus power the top's own cells draw
+8.007 mW and each tile 4.727 mW (``runs/mend-signoff-2.rst``); plan the
+supply for the figure as measured. Release 5.0 draws 45.593 and 29.891 mW
+under the virus and the sustained workload. The static drop at virus power
+is 1.11% in the top and 0.52% in the tile, and at 1.25 times virus power the
+worst tile instance and rail reads 1.38% (``u_tile_2``, VSS).
+
 The views are those of the wide part, built by ``make views`` at the head,
 and the narrow abstracts are the hand-off's own: no earlier release
 has them.

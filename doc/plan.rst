@@ -1033,7 +1033,11 @@ check-tile-pin-slews-grt`` holds every group to those figures at global
 route, and ``make check-tile-pin-slews-routed`` holds the routed top to
 release 2.1's extracted figures (``constraints/tile_pin_slews_release_2.1.tsv``).
 The estimate reads up to 39 ps off the extraction by group, so each check
-compares like with like (``runs/tile-pin-slews-grt-1.rst``).
+compares like with like (``runs/tile-pin-slews-grt-1.rst``). Each group's
+charge is the larger of what its slews cost at SS and at FF on the tile's
+own extraction, since sign-off's check of the charges times both corners: on
+the head's layouts ``rst_n`` cost 4.8 ps at SS and 5.1 ps at FF
+(``runs/mend-signoff-2.rst``).
 
 Release 4.0: the 1 GHz grade
 ----------------------------
@@ -1495,6 +1499,25 @@ data inputs lost 6.3 ps from global route to sign-off: their margin is
 by which that checkpoint read back under the repair's target
 (``runs/mend-hold-1.rst``).
 
+Each input's port buffer stands at the core point nearest its pin and stays
+there once legalized, and the pin's own net is held from every repair after
+detailed placement. All wire between a pin and its first cell counts in the
+pin's load in the tile's timing view, and the top buffers its crossing for
+that load. The port buffers are held from repairs, so the hold repair of the
+load inputs, at their 6.1 ps extra, had put 87 buffers on the pins' own nets
+up to 26 um away, and 72 pins carried more than 2 fF
+(``runs/mend-power-1.rst``). The data inputs' delay cell at the pin is
+therefore HB2xp67, about 18 ps at FF, which covers the load inputs' margin
+without a hold buffer on the pin's net.
+
+The tile's synthesis weighs power under the virus: by what moves at
+``u_tile_0``'s ports in the bench's virus run on the RTL, 1% of power is
+worth 0.18% of area (``TILE_SYNTH_POWER``). That is the largest weight tried
+whose scan netlist keeps the sized utilization within 62% and one point:
+1756.9 um2 from synthesis, 62.9% sized, against 1751.2 um2 without the
+weight. At 0.3 the routed tile drew 0.057 mW less than at 0.18, but its
+scan netlist came to 63.2% sized.
+
 The narrow top
 ~~~~~~~~~~~~~~
 
@@ -1534,7 +1557,29 @@ The bump array is centred on the die, 5 by 4 pads at 50 um from (29.1,
 
 Every cell between a lane pin and a tile pin is dont-touch before each of
 the top's repairs, so that no pass slows the crossings that the tile
-budgets count on (finding 41). The hold margins derived again on the first
+budgets count on (finding 41). The repair of slew and load on the global
+routes reads ``test_mode`` free, as the tile pin slew checks do: held at 0
+by the constraints, its net got only a nominal slew, and one layout left it
+at 176.8 ps at ``u_tile_0``'s pin on global route's wires, against the 105
+ps that the check allows (``flow/unit/plan.tcl``). Read free at placement
+and after the tree as well, it moved the placement, and a load B crossing
+then reached 136.2 ps against its 130 ps, so only the repair on the global
+routes reads it free.
+
+The top times a crossing through the tile's view, not against the tile's
+budget, so a crossing into a tile whose own path is short can take more
+than the budget leaves it: the mended tile's first top kept a BUFx3 that
+the repair after the tree had put on a ``store_ready`` crossing, and the
+crossing needed 621.0 of the tile's 615 ps. After setup repair on the
+global routes, each crossing within 25 ps of its group's budget (the tile's
+budget less the unit's and the derate, as the tile pin arrival check counts
+them) has each buffer between its port buffer and the tile changed to the
+SLVT buffer that gives the crossing the least delay
+(``plan::size_crossings`` in ``flow/unit/plan.tcl``). Larger buffers of the
+same threshold gave no gain, since the port buffer's wire over the tile
+sets most of the delay; two ``store_ready`` buffers took BUFx6f, and the
+crossing needs 608.6 ps. The 25 ps cover the step from global route's wires
+to the extraction, 18 ps on that crossing. The hold margins derived again on the first
 narrow layout (``flow/unit/hold_margins_narrow.tsv``) raise the probe
 outputs to 12.7 ps, 0.2 ps over the repair's 12.5 ps, which their extra now
 carries; every other class needs less than release 4.0's margins.

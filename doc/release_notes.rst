@@ -27,16 +27,30 @@ Bench                       Seven jobs on lists out of order in
                             reset with its phase swept in ``test=core_reset``
 Tile hold                   Margins over release 5.0's layout and the head's
                             first; the load inputs' repair extra is 6.1 ps
+Tile inputs                 Each input buffer stands at its pin, and the pin's
+                            net is held from later repairs; the data inputs'
+                            delay cell is HB2xp67 (was HB1xp67)
+Tile synthesis              Weighs power under the virus at 0.18, by the
+                            bench's virus run on the RTL
+Top repair                  ``test_mode`` read free when slew and load are
+                            repaired on the global routes; crossings within
+                            25 ps of their tile budget get the SLVT buffer of
+                            least delay; register port inputs carry a 3.2 ps
+                            hold extra, probe outputs 0.8 ps
 ==========================  ==================================================
 
-``make signoff SIGNOFF_FLAGS=--record`` signed the head's tile off and
-ended the unit OPEN on the virus power goal alone (``runs/mend-signoff-1.rst``):
-46.458 mW against 44.9 mW, 0.865 mW more than release 5.0, 30.363 mW
-sustained. From a clean clone of 5d937f5, ``make signoff
-SIGNOFF_FLAGS=--release`` built the same layouts and failed the unit on that
-goal (``runs/release-10.rst``), so the head is not a release and release 5.0
-stays the last signed-off one. Every other target is met, and the trial
-change in metal passes on both new levels (``runs/metal-trial-6.rst``).
+The first mended layouts drew 46.458 mW under the virus
+(``runs/mend-signoff-1.rst``): the tile's hold repair had put buffers on the
+load data pins' own nets, far from the pins, and the top repaired those
+crossings with 617 buffers (``runs/mend-power-1.rst``). With the tile's
+inputs, synthesis and the top's repair above, ``make signoff
+SIGNOFF_FLAGS=--record`` signed the head's tile off and ended the unit OPEN
+on the virus power goal alone (``runs/mend-signoff-2.rst``): 45.821 mW
+against 44.9 mW, 0.228 mW over release 5.0, 30.567 mW sustained. The unit's
+sign-off at the release bars fails on that goal, so the head is not a release
+and release 5.0 stays the last signed-off one. Every other target is met.
+The trial change in metal, the spare reach and a sign-off from a clean clone
+were not run on these layouts.
 
 The head also adds a proof of the probe arbiter's service rule (``make
 arbiter-proof``, ``runs/arbiter-proof-1.rst``): a searcher whose request

@@ -1070,3 +1070,30 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,126 (tile), 3,335 (top without tiles)
+   * - ``mend-power-1``
+     - tile and top
+     - the first mended layouts' virus power traced to hold buffers on the load data pins' own nets; input buffers at their pins with their nets held and HB2xp67 (B, 45.929 mW by the power checks), the trial's tree and sizing on it (C, tile 4.7696 mW), synthesis weighing power at 0.3 (E, tile 4.6697 mW, over the sized utilization) and 0.18 (F, 45.876 mW); F's top then mended for ``test_mode`` slew and a ``store_ready`` budget
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,134 (tile, F)
+   * - ``ci-16``
+     - tile and top
+     - the landing checks on a clean clone of bf75e5e: 14 of 14 in 2,494 s, beside ``make signoff`` on the same machine
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``mend-signoff-2``
+     - tile and top
+     - make signoff --record on the head's layouts: SIGNOFF PASS of ``vix_tile_narrow_1000``, SIGNOFF OPEN of ``vix_unit_narrow_1000`` on the virus power goal alone (45.821 mW against 44.9); at the release bars the unit fails on that goal; sustained 30.567 mW; every other project check passed, the tile's slew charges after they took both corners
+     - +43.7 (tile), +73.5 (top)
+     - 0
+     - +5.3 (tile), +11.3 (top)
+     - 0
+     - 0
+     - 2,134 (tile), 3,263 (top without tiles)

@@ -100,19 +100,19 @@ vix_tile_narrow_1000,bench_virus_pattern,2
 vix_tile_narrow_1000,bench_virus_start_ns,943.5
 vix_tile_narrow_1000,bench_virus_store_busy_percent,100
 vix_tile_narrow_1000,bench_virus_window_cycles,1276
-vix_tile_narrow_1000,cell_area_um2,2126.43
+vix_tile_narrow_1000,cell_area_um2,2133.99
 vix_tile_narrow_1000,core_area_um2,3426.88
 vix_tile_narrow_1000,die_area_um2,3684.66
 vix_tile_narrow_1000,excepted_endpoints,486
 vix_tile_narrow_1000,exceptions,7
-vix_tile_narrow_1000,hold_slack_ns,0.005776
+vix_tile_narrow_1000,hold_slack_ns,0.005251
 vix_tile_narrow_1000,max_delays_ns,9.97
 vix_tile_narrow_1000,period_ns,1
-vix_tile_narrow_1000,power_mw,4.73835
-vix_tile_narrow_1000,setup_slack_ns,0.033366
-vix_tile_narrow_1000,synth_cells,11375
+vix_tile_narrow_1000,power_mw,4.72676
+vix_tile_narrow_1000,setup_slack_ns,0.043669
+vix_tile_narrow_1000,synth_cells,11304
 vix_tile_narrow_1000,timed_endpoints,9927
-vix_tile_narrow_1000,wire_length_um,77805.5
+vix_tile_narrow_1000,wire_length_um,77038.2
 vix_unit,bench_cycles,2259
 vix_unit,bench_first_ready_lane7_cycles,48
 vix_unit,bench_load_toggle_bits_per_beat,56
@@ -277,17 +277,17 @@ vix_unit_narrow_1000,bench_virus_pattern,2
 vix_unit_narrow_1000,bench_virus_start_ns,943.5
 vix_unit_narrow_1000,bench_virus_store_busy_percent,100
 vix_unit_narrow_1000,bench_virus_window_cycles,1276
-vix_unit_narrow_1000,cell_area_um2,3334.97
+vix_unit_narrow_1000,cell_area_um2,3263.11
 vix_unit_narrow_1000,core_area_um2,45746.9
 vix_unit_narrow_1000,die_area_um2,45746.9
 vix_unit_narrow_1000,excepted_endpoints,954
 vix_unit_narrow_1000,exceptions,16
-vix_unit_narrow_1000,hold_slack_ns,0.010547
+vix_unit_narrow_1000,hold_slack_ns,0.011258
 vix_unit_narrow_1000,max_delays_ns,16
 vix_unit_narrow_1000,period_ns,1
 vix_unit_narrow_1000,positions_per_cycle_per_width,8
-vix_unit_narrow_1000,power_mw,46.458
-vix_unit_narrow_1000,setup_slack_ns,0.070853
-vix_unit_narrow_1000,synth_cells,15405
+vix_unit_narrow_1000,power_mw,45.8213
+vix_unit_narrow_1000,setup_slack_ns,0.073542
+vix_unit_narrow_1000,synth_cells,15388
 vix_unit_narrow_1000,timed_endpoints,22248
-vix_unit_narrow_1000,wire_length_um,550735
+vix_unit_narrow_1000,wire_length_um,551380

@@ -12,8 +12,9 @@ release 5.0's part with two faults of its RTL mended, a lane that never
 finished on a list out of order and a job cycle count that changed under the
 register side's DONE, laid out anew and signed off again (below). Its tile
 gives SIGNOFF PASS; its unit ends SIGNOFF OPEN on the virus power goal
-alone, 46.458 mW against 44.9 mW, so release 5.0 (45.593 mW, signed off
-before that goal) stays the last signed-off release. `make OUTLINE=wide`
+alone, 45.821 mW against 44.9 mW and over release 5.0's 45.593 mW, so
+release 5.0 (signed off before that goal) stays the last signed-off
+release. `make OUTLINE=wide`
 builds the wide part, 344.682 by 132.84 um, from the same scripts; its
 release 4.0 builds from ead2584. Releases 3.0, 2.2, 2.1 and 2.0 are the
 900 MHz grade, and releases 1.0 and 1.1 the 800 MHz grade. Release 5.1,
@@ -71,50 +72,77 @@ levels out again at release 5.0's outline, pins and grid:
   4.4 to 6.1 ps (`mend-hold-1`). The trial change in metal passes on both
   new levels (`metal-trial-6`).
 
-`make signoff SIGNOFF_FLAGS=--record` at 5d937f5 (`mend-signoff-1`)
-built both levels from the RTL, ran every project check and self-test and
-signed the tile off (SIGNOFF PASS, 27 checks). The unit ended SIGNOFF OPEN
-with 28 checks passed and the virus power goal the one item open: the head
-draws 46.458 mW against 44.9 mW, 0.865 mW more than release 5.0. Of that,
-the tiles add 0.30 mW (4.738 mW each against 4.701 mW) and the top 0.56 mW,
-0.37 mW of it in the load data crossings: the head's tile leaves 72 load
-data pins with more than 2 fF of input load in its timing view (3 in
-release 5.0), and the top's repair put 617 buffers on these crossings
-(218). `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 5d937f5
-(`release-10`, 65 minutes) built the same layouts byte for byte and gave
-SIGNOFF PASS of the tile and SIGNOFF FAIL of the unit on that goal alone,
-which the release bars do not allow to stay open. So the head is not a
-release; release 5.0 stays the last signed-off release,
-with both faults listed among its limitations (`doc/release_notes.rst`).
+The first mended layouts (`mend-signoff-1`, at 5d937f5) drew 46.458 mW
+under the virus, 0.865 mW more than release 5.0, though the mends change a
+few gates. The cause (`mend-power-1`): the tile's port buffers are held from
+repairs, so the hold repair of the load inputs, at their raised extra, put
+87 buffers on the load data pins' own nets up to 26 um from the pins, and
+seven of placement's buffers served as port buffers up to 65 um away. 72
+pins carried more than 2 fF in the tile's timing view (3 in release 5.0),
+and the top's repair put 617 buffers on those crossings (218). The head
+mends the cause and lays both levels out again:
+
+* Each input buffer of the tile stands at its pin and stays there, the
+  pin's net is held from later repairs, and the data inputs' delay cell is
+  HB2xp67, which covers their hold margin at the pin (`flow/tile/`).
+* The tile's synthesis weighs power under the virus: 1% of power is worth
+  0.18% of area, by what moves at a tile's ports in the bench's virus run
+  on the RTL (`TILE_SYNTH_POWER`). That is the largest weight tried that
+  keeps the floorplan's sized utilization; at 0.3 the tile drew 0.057 mW
+  less, but its netlist came to 63.2% of the core against 63%.
+* The top's repair on the global routes reads `test_mode` free when it
+  repairs slew and load, and gives a crossing within 25 ps of its tile
+  budget the SLVT buffer of least delay; its register port inputs carry a
+  3.2 ps hold extra and its probe outputs 0.8 ps. Each came from a layout
+  of the new tile that missed the check that now holds: `test_mode` at
+  176.8 ps on global route's wires, a `store_ready` crossing at 621.0 of
+  615 ps, the register port inputs at 9.5 ps of flat hold against 10
+  (`mend-power-1`).
+
+`make signoff SIGNOFF_FLAGS=--record` at 474fa1a (`mend-signoff-2`) built
+both levels from the RTL and signed the tile off (SIGNOFF PASS). Its last
+check failed: the tile's slew charges, derived at SS, fell short of
+`rst_n`'s cost at FF (5.1 ps against 5 ps). At 849d956 the charges take
+both corners, and the tile's sign-off with `--record` and the checks after
+it pass. The unit
+ends SIGNOFF OPEN with the virus power goal the one item open: 45.821 mW
+against 44.9 mW, 0.637 mW under the first mended layouts and 0.228 mW over
+release 5.0's 45.593 mW. The tiles draw 4.727 mW each (release 5.0 4.701 mW,
+the first mended 4.738 mW), and the top's own cells 8.007 mW (7.988, 8.551);
+the tile's logic, 0.046 mW a tile over release 5.0, is the mended frontier
+step's synthesis. At the release bars the unit's sign-off ends SIGNOFF FAIL
+on that goal alone, with 29 checks passed, and the tile's SIGNOFF PASS. So
+the head is not a release; release
+5.0 stays the last signed-off release, with both faults listed among its
+limitations (`doc/release_notes.rst`).
 
 | Target | Specification | Measured, head | Run | State |
 |---|---|---|---|---|
 | A job on lists out of order | ends | 7 of 7 unsorted jobs end, in 35 to 81 cycles against limits of 936 to 6,632; release 5.0's RTL hangs 6 of 7 | `mend-bench-1` | met |
 | Frontier step on any window | a prefix of each list within its entries present, at most `MERGE_WIDTH`, progress | proved, with covers; fails on the old step | `frontier-proof-1` | met |
-| `CYCLES` behind the DONE view | still while the register side can select it | the counter proved to hold through a core reset; the bench's reads over a core reset pass, and fail on the old RTL | `mend-bench-1`, `mend-signoff-1` | met |
-| Function | release 5.0's, with the mends | bench 26 of 26 in both simulators at 1.0 ns, four-state 3 of 3 on the routed netlists, reset spread 72 of 72 | `mend-signoff-1` | met |
-| Mutants, coverage | the unit's bars | tile 29 of 30 (survivor 24) and 20 of 20, 100% of lines and branches; unit 30 of 30 and 15 of 20 (survivors 96, 102, 105, 108, 109), 99.6% of lines and branches; 96 and 109 are caught by the arbiter proof, 102, 105 and 108 proved by `make mutant-proofs` | `mend-signoff-1` | met |
-| Tile's own setup, inputs charged, both modes | at least +25 ps | +33.4 ps | `mend-signoff-1` | SIGNOFF PASS |
-| Tile's own hold, both modes; class floors | at least +5 ps; every floor | +5.8 ps (scan hops); 36 of 36, load data inputs +6.1 ps | `mend-signoff-1`, `mend-hold-1` | SIGNOFF PASS, met |
-| Top's own setup and hold, both modes | at least +25 ps; at least +5 ps | +70.9 ps; +10.5 ps; 33 of 33 class floors | `mend-signoff-1` | met (SIGNOFF OPEN on the goal alone) |
-| Flat setup | closed in every tile; at least +25 ps on the top's paths | +34.8 ps in every tile; +86.3 ps top to top, +67.9 ps into the tiles | `mend-signoff-1` | met |
-| Flat FF hold | at least +5 ps in the tiles and on the top's scan hops; at least +10 ps on the top's functional paths | +6.6 ps, +10.8 ps; +13.2 ps | `mend-signoff-1` | met |
-| Tile pin budgets | every group within its budget on the routed top | load valid 581.0 of 620 ps, load data 658.5 of 670, `store_ready` 593.4 of 615, ready outputs 590.4 of 605, store outputs 581.6 of 600 | `mend-signoff-1` | met |
-| Tile utilization | both area checks at 62% and one point | 62.6% with spares, sized netlist 62.7% | `mend-signoff-1` | met |
-| Top cells; hold buffers at global route | at most 25,000; at most 1,400 | 21,444 placed (23,046 routed); 212: 119 probe, 58 scan hops, 16 register port, 10 `scan_in`, 9 other | `mend-signoff-1` | met |
-| SLVT share | at most 25% at each level | tile 5.8%, top 12.8% | `mend-signoff-1` | met |
-| Skew, clock slew | 80 ps in a tile, 100 ps across; 60 ps | 9.7 ps, 23.2 ps (flat, SS); 43.8 ps | `mend-signoff-1` | met |
-| Unit power, sustained; virus | at most 30.7 mW; at most 44.9 mW (goal) | 30.363 mW; 46.458 mW | `mend-signoff-1` | met; virus open, pending |
-| Static drop at virus power; at 1.25 times | tile 0.8%, top 1.6%; 3% in every tile instance and rail | 0.39%, 1.05%; 1.23% (`u_tile_2`, VSS) | `mend-signoff-1` | SIGNOFF PASS, met |
-| Throughput, latency | 64 positions a cycle at width 8; within 8 cycles | 64 (42.78 over the sustained job); 3 | `mend-signoff-1` | met |
-| Scan | chains within 2,500 flops, flushed | 8 tile chains, 35 unit chains, flushed | `mend-signoff-1` | met |
-| Spares; a trial change in metal | free at every stage; passes on both levels | 153 and 928 free at every stage; the trial passes frozen, equivalence, placement, routing, DRC, LVS and flat timing on both levels | `mend-signoff-1`, `metal-trial-6` | met |
-| Sign-off | SIGNOFF PASS of both configurations with the release bars | tile PASS; unit OPEN with `--record`, FAIL with the release bars, on the virus power goal alone | `mend-signoff-1`, `release-10` | open, pending |
+| `CYCLES` behind the DONE view | still while the register side can select it | the counter proved to hold through a core reset; the bench's reads over a core reset pass, and fail on the old RTL | `mend-bench-1`, `mend-signoff-2` | met |
+| Function | release 5.0's, with the mends | bench 26 of 26 in both simulators at 1.0 ns; four-state runs on the routed netlists 3 of 3 | `mend-signoff-2` | met |
+| Mutants, coverage | the unit's bars | tile 29 of 30 and 20 of 20; unit 30 of 30 and 15 of 20 (96, 109 caught by the arbiter proof, 102, 105, 108 by `make mutant-proofs`); coverage passed at both levels | `mend-signoff-2` | met |
+| Tile's own setup, inputs charged, both modes | at least +25 ps | +43.7 ps | `mend-signoff-2` | SIGNOFF PASS |
+| Tile's own hold, both modes; class floors | at least +5 ps; every floor | +5.3 ps; 36 of 36 | `mend-signoff-2` | SIGNOFF PASS, met |
+| Top's own setup and hold, both modes | at least +25 ps; at least +5 ps | +73.5 ps; +11.3 ps; 33 of 33 class floors (register port inputs +12.7 ps flat against 10) | `mend-signoff-2` | met (SIGNOFF OPEN on the goal alone) |
+| Tile pin budgets | every group within its budget on the routed top | load valid 582.0 of 620 ps, load data 634.6 of 670, `store_ready` 596.0 of 615, ready outputs 588.0 of 605, store outputs 578.1 of 600 | `mend-signoff-2` | met |
+| Tile pin slews | within both tables | every group, on global route's wires and extracted | `mend-signoff-2` | met |
+| Tile slew charges | no port timed more easily than the measured slews, at SS and FF | every group at SS and FF once the charges take both corners (`rst_n` 6 ps) | `mend-signoff-2` | met |
+| Tile utilization | both area checks at 62% and one point | 62.85% at sign-off, sized netlist 62.9% | `mend-signoff-2` | met |
+| Top cells | at most 25,000 | 22,671 placed | `mend-signoff-2` | met |
+| SLVT share | at most 25% at each level | tile 4.6% in synthesis, top 10.8% at global route | `mend-signoff-2` | met |
+| Skew, clock slew | 80 ps in a tile, 100 ps across; 60 ps | tile 11.9 ps, top 27.5 ps; 29.4 and 30.9 ps | `mend-signoff-2` | met |
+| Unit power, virus | at most 44.9 mW (goal); at most release 5.0's 45.593 mW for the mended design | 45.821 mW | `mend-signoff-2` | open, pending; over release 5.0 by 0.228 mW |
+| Unit power, sustained | at most 30.7 mW | 30.567 mW | `mend-signoff-2` | met |
+| Static drop at virus power; at 1.25 times | tile 0.8%, top 1.6%; 3% in every tile instance and rail | 0.52%, 1.11%; 1.38% (`u_tile_2`, VSS) | `mend-signoff-2` | SIGNOFF PASS, met |
+| Sign-off | SIGNOFF PASS of both configurations with the release bars | tile PASS; unit OPEN with `--record`, FAIL with the release bars, on the virus power goal alone | `mend-signoff-2` | open, pending |
 
-Not run again on the head's layouts: the spare reach (`spare-reach-3`) and
-the narrow trial's slew spread (`narrow-trial-1`), whose figures are release
-5.0's. The wide outline has not been laid out with the mended RTL. The
-power account ran on the head's sign-off runs (`mend-signoff-1`).
+Not run again on these layouts: the spare reach
+(`spare-reach-3`), the narrow trial's slew spread (`narrow-trial-1`), the
+trial change in metal (`metal-trial-6` ran on the first mended layouts), the
+wide outline, and a sign-off from a clean clone. The power account ran on
+the power checks of the layouts in `mend-power-1`.
 
 ## The probe arbiter's service rule
 
@@ -734,7 +762,7 @@ solver of each proof (`runs/solver-crosscheck-1.rst`).
 | `make tile-pin-slews`, `make tile-pin-slews-selftest` | The worst input slew at SS, rise and fall, at the pins of the eight tile instances of the routed unit for each port group, into `build/slews/tile_slews_narrow_1000.tcl`, on the top's own extraction in `build/slews/vix_unit_SS.spef`, which is made from `build/vix_unit/final.def` as sign-off makes its own; it is made again whenever the routed unit changes, `SLEWS_UNIT_BUILD` and `SLEWS_TILE_LIB` choose the layouts, and the self-test shows it failing on a group that matches no input pin |
 | `make slews-extraction-selftest` | Shows the extraction for the slews and charges failing on the placed tile, which has no wires, and on a metal layer given a cut's resistance |
 | `make check-tile-slews` | Measures the slews again with the top's sign-off extraction into `build/slews/signoff/tile_slews_narrow_1000.tcl` and fails where `build/slews/tile_slews_narrow_1000.tcl` does not give them; `SLEWS_UNIT_RUN` chooses the sign-off run, and `make signoff` runs it with the charges' check and the self-tests after the whole runs |
-| `make tile-slew-charges`, `make tile-slew-charges-check`, `make tile-slew-charges-selftest` | The setup slack that the measured input slews cost each group of the tile's input ports, at SS on the routed tile with its own extraction, into `build/slews/tile_slew_charges_narrow_1000.tcl`, made again whenever the routed tile or the slews change; sign-off alone reads it through `constraints/vix_tile.func.slews.sdc` and `constraints/vix_tile.shift.slews.sdc`, and `make signoff` builds it before the tile's run. `make early-tile` sets `SDC_SLEW_CHARGES=0`, so that the early run of the placed tile keeps the budgets without the charges. The check times every input at SS and FF on the tile's sign-off extraction, with the charges and with the slews of the top's sign-off extraction assigned, and fails where a charge times a port more easily; `CHARGES_TILE_RUN` and `SLEWS_UNIT_RUN` choose the sign-off runs. The self-test shows the charges failing on a group without ports and on a port without paths, and the check failing without the charges |
+| `make tile-slew-charges`, `make tile-slew-charges-check`, `make tile-slew-charges-selftest` | The setup slack that the measured input slews cost each group of the tile's input ports, the larger of SS and FF on the routed tile with its own extraction, into `build/slews/tile_slew_charges_narrow_1000.tcl`, made again whenever the routed tile or the slews change; sign-off alone reads it through `constraints/vix_tile.func.slews.sdc` and `constraints/vix_tile.shift.slews.sdc`, and `make signoff` builds it before the tile's run. `make early-tile` sets `SDC_SLEW_CHARGES=0`, so that the early run of the placed tile keeps the budgets without the charges. The check times every input at SS and FF on the tile's sign-off extraction, with the charges and with the slews of the top's sign-off extraction assigned, and fails where a charge times a port more easily; `CHARGES_TILE_RUN` and `SLEWS_UNIT_RUN` choose the sign-off runs. The self-test shows the charges failing on a group without ports and on a port without paths, and the check failing without the charges |
 | `make spare-reach`, `make spare-reach-selftest` | The setup slack of the tile's and the top's path classes at SS on their sign-off extractions, one spare gate added or moved at 2 to 20 um on scratch sessions of both routed levels, the fits of its cost and each class's reach, in `build/reach/`; `REACH_TILE_RUN` and `REACH_UNIT_RUN` choose the sign-off runs, and the self-test shows it failing on ends without registers, a missing trial and an unreadable slack |
 | `make timing-reports` | Setup, hold and limit reports of the final layouts at both levels and flat, in `build/reports/` |
 | `make path-compare` | One path of the tile reported alone and in one tile instance of the flat unit, and compared pin by pin into `build/reports/trace/compare.tsv`; set `TRACE_FROM`, `TRACE_TO` (a `$` in a pin name is written `$$`), `TRACE_INSTANCE`, `TRACE_MODE` and `TRACE_CORNER`, by default the worst flat path at SS; `make path-compare-selftest` shows it failing on a missing report, on views that part and on a path that does not exist |
