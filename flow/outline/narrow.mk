@@ -45,6 +45,18 @@ UNIT_SPARE_SPINE := 0 66.42 258.282 110.70
 # port buffers until the store outputs needed 607.3 ps of the tile's 600.
 UNIT_HOLD_CROSSINGS := 1
 
+# Load data crossing drivers
+# Each load data crossing is one net from its port buffer to the tile pin,
+# held from repair, and the port buffer is sized crossing by crossing to
+# the smallest LVT buffer that keeps the tile pin within the global route
+# slew table (TILE_INPUT_SLEWS_GRT) less 15 ps, the spread that estimate
+# showed between layouts; at placement from the ladder's foot, on the global
+# routes upwards only (flow/unit/drivers.tcl). Before, the repair put a
+# BUFx12f beside the port buffer on about one crossing in eight.
+UNIT_LOAD_DRIVERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+UNIT_LOAD_DRIVER_MARGIN := 15
+
 # Pin checks
 # The narrow part's abstracts are new, so no release's abstract is theirs
 # to compare with. The comparison's self-tests still run.

@@ -223,10 +223,24 @@ dict for {edge box} $strip_boxes {
   plan::fence $block ${edge}_strip EXCLUSIVE $box $buffers
 }
 
+# Size and hold the load data crossings' drivers
+# Each crossing stays one net from its port buffer to the tile pin, and
+# the port buffer takes the smallest size that keeps the tile pin's slew
+# within the table on the wires that placement estimates
+# (flow/unit/drivers.tcl). Global route sizes them again on its own wires.
+estimate_parasitics -placement
+if {[llength $::env(UNIT_LOAD_DRIVERS)] > 0} {
+  source $::env(FLOW_DIR)/unit/drivers.tcl
+  set load_crossings [drivers::crossings $block $::env(UNIT_TILE_MASTER) $::env(UNIT_LOAD_DRIVER_PORTS)]
+  puts "global placement: [drivers::hold $load_crossings] load data crossings held from repair"
+  lassign [drivers::size $load_crossings [drivers::read_slews $::env(UNIT_LOAD_DRIVER_SLEWS)] \
+    $::env(UNIT_LOAD_DRIVER_MARGIN) $::env(UNIT_LOAD_DRIVERS) 1 "global placement"] changed over
+  puts "global placement: $changed load data port buffers resized, $over crossings over their bound"
+}
+
 # Repair slew, load and fanout
 # This also gives scan_en, which the scan swap joined to every flop, its
 # buffer tree.
-estimate_parasitics -placement
 repair_design
 
 # Refuse tiles moved, turned or spread apart

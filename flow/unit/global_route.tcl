@@ -40,8 +40,23 @@ if {$::env(UNIT_HOLD_CROSSINGS)} {
   puts "global_route: [plan::hold_crossings $block $::env(UNIT_TILE_MASTER) $::env(UNIT_LANE_PORTS)] cells between lane pins and tile pins newly held"
 }
 
-# Repair on the global routes
+# Size the load data crossings' drivers on the global routes
+# A driver only grows here, since the crossings' hold was repaired at its
+# placement's size. A crossing that stays over its bound is left to the
+# tile pin slew check on this checkpoint.
 estimate_parasitics -global_routing
+if {[llength $::env(UNIT_LOAD_DRIVERS)] > 0} {
+  source $::env(FLOW_DIR)/unit/drivers.tcl
+  set load_crossings [drivers::crossings $block $::env(UNIT_TILE_MASTER) $::env(UNIT_LOAD_DRIVER_PORTS)]
+  if {[drivers::hold $load_crossings] > 0} {
+    error "global_route: load data crossings were not held from repair"
+  }
+  lassign [drivers::size $load_crossings [drivers::read_slews $::env(UNIT_LOAD_DRIVER_SLEWS)] \
+    $::env(UNIT_LOAD_DRIVER_MARGIN) $::env(UNIT_LOAD_DRIVERS) 0 "global route"] changed over
+  puts "global_route: $changed load data port buffers resized, $over crossings over their bound"
+}
+
+# Repair on the global routes
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 plan::repair_design_test_free
