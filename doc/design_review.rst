@@ -991,8 +991,14 @@ release.
      - Each group's buffer is sized against the table less 15 ps, sized
        again after the tile changes, and its internal power is charged to
        the lever.
-     - Not reached: the trial of the tile stopped the release before the
-       top was laid out again. No run
+     - ``crossing-drivers-1``: each load data port buffer is sized crossing
+       by crossing, not by group, against the global route table less
+       15 ps at placement and again on the global routes, with no repair
+       buffer on the crossing (``flow/unit/drivers.tcl``); 26 of 2,048
+       grew, two stay over the margin at BUFx16f and within the table, and
+       both slew tables hold on the routed top. The larger buffers' power
+       is in the top's figure, 0.300 mW lower than the head's
+       (``drivers-signoff-1``)
    * - 48
      - The aim of 44.7 mW took as a spread between layouts what was one
        lever's own effect; the flow rebuilds its layouts byte for byte.

@@ -121,14 +121,22 @@ left    M4     register port             --    75    95.580     110.508  ``csr_a
 
 .. pin table narrow end
 
-Under the virus the head's narrow unit draws 45.821 mW at TT, over the
+Under the virus the head's narrow unit draws 45.521 mW at TT, over the
 44.9 mW target (open; the unit's sign-off limits carry it as a goal, and no
 release has met it yet). Of the virus power the top's own cells draw
-8.007 mW and each tile 4.727 mW (``runs/mend-signoff-2.rst``); plan the
+7.707 mW and each tile 4.727 mW (``runs/drivers-signoff-1.rst``); plan the
 supply for the figure as measured. Release 5.0 draws 45.593 and 29.891 mW
 under the virus and the sustained workload. The static drop at virus power
-is 1.11% in the top and 0.52% in the tile, and at 1.25 times virus power the
-worst tile instance and rail reads 1.38% (``u_tile_2``, VSS).
+is 1.13% in the top and 0.52% in the tile, and at 1.25 times virus power the
+worst tile instance and rail reads 1.38% (``u_tile_2`` and ``u_tile_6``,
+VSS).
+
+The head's load data pins each drive one port buffer, sized for the
+crossing behind it: BUFx4f on 2,022 of the 2,048 pins, as before, and a
+larger LVT buffer on 26 (BUFx6f to BUFx16f). In the unit's SS timing view,
+which ``make views`` writes, those 26 pins present 1.45 to 2.88 fF and the
+others 1.19 to 2.22 fF (1.46 fF on average), wire to the buffer included; the view gives each
+pin's figure.
 
 The views are those of the wide part, built by ``make views`` at the head,
 and the narrow abstracts are the hand-off's own: no earlier release

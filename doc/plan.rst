@@ -1584,6 +1584,28 @@ narrow layout (``flow/unit/hold_margins_narrow.tsv``) raise the probe
 outputs to 12.7 ps, 0.2 ps over the repair's 12.5 ps, which their extra now
 carries; every other class needs less than release 4.0's margins.
 
+Each load data crossing is one net from its port buffer to the tile pin,
+held from every repair from global placement on, and its port buffer is
+sized crossing by crossing (``flow/unit/drivers.tcl``,
+``UNIT_LOAD_DRIVERS``). The repair had put a BUFx12f beside the port buffer
+in the strip on 251 of the 2,048 crossings, to meet the tile pin slew
+tables; under the virus each drew about twice the internal power of a port
+buffer (1.04 against 0.45 uW on average) and loaded it with another 2.4 fF. Now every port buffer takes the smallest
+cell of an LVT ladder from BUFx4f to BUFx16f whose tile pin slews, rise
+and fall, stay within the global route table
+(``constraints/tile_input_slews_narrow_1000_grt.tsv``) less 15 ps, the
+spread of that estimate between layouts (finding 47): at global placement
+on placement's estimate, from the ladder's foot, and on the global routes
+again, upwards only, since hold was repaired at the placed sizes. The
+sizes follow the crossing, not its group, since one crossing in eighty
+needs more than BUFx4f. On the head's top, 26 port buffers grew on the
+global routes (18 to BUFx6f, 1 to BUFx8, 2 to BUFx10, 2 to BUFx12f, 3 to
+BUFx16f), and two ``load_b_data`` crossings stay over the 15 ps margin at
+BUFx16f (by 7.9 and 1.4 ps) though within the table itself; their slew is
+the wire's own. The load data reach the tile pins 75.4 ps after the unit's
+pins instead of 114.5 ps, and the top's own virus power fell by 0.300 mW
+(``runs/crossing-drivers-1.rst``).
+
 Virus power
 ~~~~~~~~~~~
 
@@ -1671,6 +1693,12 @@ recovery, within the tile's limits             0.0750 mW a
 Needed from each tile for 44.8 mW with the     0.078 mW        (45.593 - 44.8 - 0.17) / 8
 top's lever
 =============================================  ==============  =============================
+
+The first lever was later laid out on the head's mended design, with each
+port buffer sized for its own crossing rather than its group: 26 of 2,048
+grew, and the top's own virus power fell by 0.300 mW, not the 0.17 mW
+estimated here (``runs/crossing-drivers-1.rst``). The unit then drew
+45.521 mW, still over the goal.
 
 The tile trial built the clock tree of BUFx4 and BUFx6f below its root,
 which needed 284 hold buffers against 402, and made cells smaller or slower

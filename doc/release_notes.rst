@@ -37,6 +37,10 @@ Top repair                  ``test_mode`` read free when slew and load are
                             25 ps of their tile budget get the SLVT buffer of
                             least delay; register port inputs carry a 3.2 ps
                             hold extra, probe outputs 0.8 ps
+Load data crossings         Each is one net from its port buffer to the tile
+                            pin, held from repair, with the port buffer sized
+                            for its own crossing (BUFx4f, or larger on 26 of
+                            2,048); no repair buffer stands on them
 ==========================  ==================================================
 
 The first mended layouts drew 46.458 mW under the virus
@@ -46,11 +50,16 @@ crossings with 617 buffers (``runs/mend-power-1.rst``). With the tile's
 inputs, synthesis and the top's repair above, ``make signoff
 SIGNOFF_FLAGS=--record`` signed the head's tile off and ended the unit OPEN
 on the virus power goal alone (``runs/mend-signoff-2.rst``): 45.821 mW
-against 44.9 mW, 0.228 mW over release 5.0, 30.567 mW sustained. The unit's
-sign-off at the release bars fails on that goal, so the head is not a release
-and release 5.0 stays the last signed-off one. Every other target is met.
-The trial change in metal, the spare reach and a sign-off from a clean clone
-were not run on these layouts.
+against 44.9 mW, 0.228 mW over release 5.0, 30.567 mW sustained. The
+repair's BUFx12f beside the port buffer on 251 load data crossings drew
+0.260 mW of that top's power (``runs/crossing-drivers-1.rst``). With the
+crossings driven by their port buffers alone, ``make signoff
+SIGNOFF_FLAGS=--record`` signed the tile off again and ended the unit OPEN on
+the virus power goal alone (``runs/drivers-signoff-1.rst``): 45.521 mW
+against 44.9 mW, 0.072 mW under release 5.0's 45.593 mW, 30.487 mW
+sustained. The goal stays open, so the head is not a release and release 5.0
+stays the last signed-off one. Every other target is met. A sign-off from a
+clean clone was not run on these layouts.
 
 The head also adds a proof of the probe arbiter's service rule (``make
 arbiter-proof``, ``runs/arbiter-proof-1.rst``): a searcher whose request

@@ -1097,3 +1097,39 @@ run timed. Each run has a record beside this file.
      - 0
      - 0
      - 2,134 (tile), 3,263 (top without tiles)
+   * - ``crossing-drivers-1``
+     - top
+     - the head's top laid out again with each load data crossing one net, its port buffer sized for it and no repair buffer (251 BUFx12f gone, 26 port buffers larger); the top's own virus power 7.707 mW against 8.007, the unit 45.521 mW by the power check; tile pin slews and arrivals within their tables and budgets
+     - +80.5 (top, final stage)
+     - 0
+     - +12.2 (top, final stage)
+     - 0
+     - 0
+     - 3,207 (top without tiles)
+   * - ``drivers-signoff-1``
+     - tile and top
+     - make signoff --record with the load data crossing drivers: SIGNOFF PASS of ``vix_tile_narrow_1000``, SIGNOFF OPEN of ``vix_unit_narrow_1000`` on the virus power goal alone (45.521 mW against 44.9, under release 5.0's 45.593); every project check after it passed
+     - +43.7 (tile), +75.8 (top)
+     - 0
+     - +5.3 (tile), +11.3 (top)
+     - 0
+     - 0
+     - 2,134 (tile), 3,207 (top without tiles)
+   * - ``metal-trial-7``
+     - tile and top
+     - the trial change in metal on the head's layouts of both levels: frozen, equivalence, placement, routing, DRC, LVS and flat timing pass; 0 untouched nets moved
+     - +37.4 (tile), +80.5 (top), unchanged
+     - 0
+     - +5.9, +12.2, unchanged
+     - 0
+     - 0
+     - --
+   * - ``spare-reach-4``
+     - tile and top
+     - the reach of a spare gate on the head's layouts: every top class served; the tile's staging 992 / 239 of 1,108 endpoints at 10 / 20 um, its control 213 / 204 of 234, compaction 820 of 821
+     - +43.6 (tile), +75.7 (top)
+     - --
+     - --
+     - --
+     - --
+     - --

@@ -277,17 +277,17 @@ vix_unit_narrow_1000,bench_virus_pattern,2
 vix_unit_narrow_1000,bench_virus_start_ns,943.5
 vix_unit_narrow_1000,bench_virus_store_busy_percent,100
 vix_unit_narrow_1000,bench_virus_window_cycles,1276
-vix_unit_narrow_1000,cell_area_um2,3263.11
+vix_unit_narrow_1000,cell_area_um2,3206.75
 vix_unit_narrow_1000,core_area_um2,45746.9
 vix_unit_narrow_1000,die_area_um2,45746.9
 vix_unit_narrow_1000,excepted_endpoints,954
 vix_unit_narrow_1000,exceptions,16
-vix_unit_narrow_1000,hold_slack_ns,0.011258
+vix_unit_narrow_1000,hold_slack_ns,0.011309
 vix_unit_narrow_1000,max_delays_ns,16
 vix_unit_narrow_1000,period_ns,1
 vix_unit_narrow_1000,positions_per_cycle_per_width,8
-vix_unit_narrow_1000,power_mw,45.8213
-vix_unit_narrow_1000,setup_slack_ns,0.073542
+vix_unit_narrow_1000,power_mw,45.5214
+vix_unit_narrow_1000,setup_slack_ns,0.075765
 vix_unit_narrow_1000,synth_cells,15388
 vix_unit_narrow_1000,timed_endpoints,22248
-vix_unit_narrow_1000,wire_length_um,551380
+vix_unit_narrow_1000,wire_length_um,553175

@@ -10,8 +10,9 @@ generators. The narrow part has its own tables, with ``_narrow`` in their
 names (``vix_tile_narrow_spares.tsv``, ``vix_unit_narrow_spares.tsv``,
 ``vix_tile_narrow_base.tsv``, ``vix_unit_narrow_base.tsv``), written by the
 same targets from its layouts. At the head they are those of the mended
-layouts (``mend-signoff-2``): the base digests are new, and the spare tables
-are release 5.0's unchanged, since every spare stands where it stood.
+layouts (the tile of ``mend-signoff-2``, the top of ``drivers-signoff-1``):
+the base digests are new, and the spare tables are release 5.0's unchanged,
+since every spare stands where it stood.
 Release 5.0's digests are at its commit, 9c08815. The tables without
 ``_narrow`` are the wide part's, from release 4.0.
 

@@ -12,8 +12,9 @@ release 5.0's part with two faults of its RTL mended, a lane that never
 finished on a list out of order and a job cycle count that changed under the
 register side's DONE, laid out anew and signed off again (below). Its tile
 gives SIGNOFF PASS; its unit ends SIGNOFF OPEN on the virus power goal
-alone, 45.821 mW against 44.9 mW and over release 5.0's 45.593 mW, so
-release 5.0 (signed off before that goal) stays the last signed-off
+alone, 45.521 mW against 44.9 mW, 0.072 mW under release 5.0's 45.593 mW
+since the top's load data crossings are driven by their port buffers alone,
+so release 5.0 (signed off before that goal) stays the last signed-off
 release. `make OUTLINE=wide`
 builds the wide part, 344.682 by 132.84 um, from the same scripts; its
 release 4.0 builds from ead2584. Releases 3.0, 2.2, 2.1 and 2.0 are the
@@ -111,38 +112,61 @@ release 5.0's 45.593 mW. The tiles draw 4.727 mW each (release 5.0 4.701 mW,
 the first mended 4.738 mW), and the top's own cells 8.007 mW (7.988, 8.551);
 the tile's logic, 0.046 mW a tile over release 5.0, is the mended frontier
 step's synthesis. At the release bars the unit's sign-off ends SIGNOFF FAIL
-on that goal alone, with 29 checks passed, and the tile's SIGNOFF PASS. So
-the head is not a release; release
-5.0 stays the last signed-off release, with both faults listed among its
-limitations (`doc/release_notes.rst`).
+on that goal alone, with 29 checks passed, and the tile's SIGNOFF PASS.
+
+That left the mended design 0.228 mW over the figure listed for the goal
+before the mends. On that top the repair had put a BUFx12f beside the port
+buffer on 251 of the 2,048 load data crossings, to meet the tile pin slew
+tables, and those buffers drew 0.260 mW of internal power, about twice a
+port buffer's each (`crossing-drivers-1`). Each load data crossing is now
+one net from its port buffer to the tile pin, held from every repair, and
+its port buffer is sized for its own crossing: the smallest LVT buffer from
+BUFx4f up that keeps the tile pin within the global route slew table less
+15 ps, at placement and again on the global routes (`flow/unit/drivers.tcl`,
+finding 47). 26 port buffers grew, the load data reach the tile pins 39.1
+ps sooner, and the top's own cells draw 7.707 mW instead of 8.007 mW.
+`make signoff SIGNOFF_FLAGS=--record` at 5a9346a (`drivers-signoff-1`)
+signed the tile off again (SIGNOFF PASS, its layout unchanged) and ended
+the unit SIGNOFF OPEN on the virus power goal alone: 45.521 mW against
+44.9 mW, 0.072 mW under release 5.0's 45.593 mW, with 28 checks passed and
+every project check after it passing. The goal stays open, so the head is
+not a release; release 5.0 stays the last signed-off release, with both
+faults listed among its limitations (`doc/release_notes.rst`).
 
 | Target | Specification | Measured, head | Run | State |
 |---|---|---|---|---|
 | A job on lists out of order | ends | 7 of 7 unsorted jobs end, in 35 to 81 cycles against limits of 936 to 6,632; release 5.0's RTL hangs 6 of 7 | `mend-bench-1` | met |
 | Frontier step on any window | a prefix of each list within its entries present, at most `MERGE_WIDTH`, progress | proved, with covers; fails on the old step | `frontier-proof-1` | met |
 | `CYCLES` behind the DONE view | still while the register side can select it | the counter proved to hold through a core reset; the bench's reads over a core reset pass, and fail on the old RTL | `mend-bench-1`, `mend-signoff-2` | met |
-| Function | release 5.0's, with the mends | bench 26 of 26 in both simulators at 1.0 ns; four-state runs on the routed netlists 3 of 3 | `mend-signoff-2` | met |
-| Mutants, coverage | the unit's bars | tile 29 of 30 and 20 of 20; unit 30 of 30 and 15 of 20 (96, 109 caught by the arbiter proof, 102, 105, 108 by `make mutant-proofs`); coverage passed at both levels | `mend-signoff-2` | met |
-| Tile's own setup, inputs charged, both modes | at least +25 ps | +43.7 ps | `mend-signoff-2` | SIGNOFF PASS |
-| Tile's own hold, both modes; class floors | at least +5 ps; every floor | +5.3 ps; 36 of 36 | `mend-signoff-2` | SIGNOFF PASS, met |
-| Top's own setup and hold, both modes | at least +25 ps; at least +5 ps | +73.5 ps; +11.3 ps; 33 of 33 class floors (register port inputs +12.7 ps flat against 10) | `mend-signoff-2` | met (SIGNOFF OPEN on the goal alone) |
-| Tile pin budgets | every group within its budget on the routed top | load valid 582.0 of 620 ps, load data 634.6 of 670, `store_ready` 596.0 of 615, ready outputs 588.0 of 605, store outputs 578.1 of 600 | `mend-signoff-2` | met |
-| Tile pin slews | within both tables | every group, on global route's wires and extracted | `mend-signoff-2` | met |
+| Function | release 5.0's, with the mends | bench 26 of 26 in both simulators at 1.0 ns; four-state runs on the routed netlists 3 of 3 | `mend-signoff-2`, `drivers-signoff-1` | met |
+| Mutants, coverage | the unit's bars | tile 29 of 30 and 20 of 20; unit 30 of 30 and 15 of 20 (96, 109 caught by the arbiter proof, 102, 105, 108 by `make mutant-proofs`); coverage passed at both levels | `drivers-signoff-1` | met |
+| Tile's own setup, inputs charged, both modes | at least +25 ps | +43.7 ps | `drivers-signoff-1` | SIGNOFF PASS |
+| Tile's own hold, both modes; class floors | at least +5 ps; every floor | +5.3 ps; 36 of 36 | `drivers-signoff-1` | SIGNOFF PASS, met |
+| Top's own setup and hold, both modes | at least +25 ps; at least +5 ps | +75.8 ps; +11.3 ps; 33 of 33 class floors (register port inputs +12.3 ps flat against 10, load inputs +19.9 ps) | `drivers-signoff-1` | met (SIGNOFF OPEN on the goal alone) |
+| Tile pin budgets | every group within its budget on the routed top | load valid 582.7 of 620 ps, load data 595.1 of 670, `store_ready` 596.5 of 615, ready outputs 585.9 of 605, store outputs 584.3 of 600 | `drivers-signoff-1` | met |
+| Tile pin slews | within both tables | every group, on global route's wires and extracted; load B data extracted 130.1 ps rise of 140 and 118.1 ps fall of 120 | `drivers-signoff-1` | met, load B fall thin |
 | Tile slew charges | no port timed more easily than the measured slews, at SS and FF | every group at SS and FF once the charges take both corners (`rst_n` 6 ps) | `mend-signoff-2` | met |
 | Tile utilization | both area checks at 62% and one point | 62.85% at sign-off, sized netlist 62.9% | `mend-signoff-2` | met |
-| Top cells | at most 25,000 | 22,671 placed | `mend-signoff-2` | met |
-| SLVT share | at most 25% at each level | tile 4.6% in synthesis, top 10.8% at global route | `mend-signoff-2` | met |
-| Skew, clock slew | 80 ps in a tile, 100 ps across; 60 ps | tile 11.9 ps, top 27.5 ps; 29.4 and 30.9 ps | `mend-signoff-2` | met |
-| Unit power, virus | at most 44.9 mW (goal); at most release 5.0's 45.593 mW for the mended design | 45.821 mW | `mend-signoff-2` | open, pending; over release 5.0 by 0.228 mW |
-| Unit power, sustained | at most 30.7 mW | 30.567 mW | `mend-signoff-2` | met |
-| Static drop at virus power; at 1.25 times | tile 0.8%, top 1.6%; 3% in every tile instance and rail | 0.52%, 1.11%; 1.38% (`u_tile_2`, VSS) | `mend-signoff-2` | SIGNOFF PASS, met |
-| Sign-off | SIGNOFF PASS of both configurations with the release bars | tile PASS; unit OPEN with `--record`, FAIL with the release bars, on the virus power goal alone | `mend-signoff-2` | open, pending |
+| Top cells | at most 25,000 | 22,364 placed | `drivers-signoff-1` | met |
+| SLVT share | at most 25% at each level | tile 4.6% in synthesis, top 11.0% at global route | `mend-signoff-2`, `drivers-signoff-1` | met |
+| Skew, clock slew | 80 ps in a tile, 100 ps across; 60 ps | tile 11.9 ps, top 23.7 ps; 29.4 and 31.0 ps | `drivers-signoff-1` | met |
+| Unit power, virus | at most 44.9 mW (goal); at most release 5.0's 45.593 mW for the mended design | 45.521 mW (tiles 4.727 mW each, top's own 7.707 mW) | `drivers-signoff-1` | goal open, pending; under release 5.0 by 0.072 mW |
+| Unit power, sustained | at most 30.7 mW | 30.487 mW | `drivers-signoff-1` | met |
+| Static drop at virus power; at 1.25 times | tile 0.8%, top 1.6%; 3% in every tile instance and rail | 0.52%, 1.13%; 1.38% (`u_tile_2` and `u_tile_6`, VSS) | `drivers-signoff-1` | SIGNOFF PASS, met |
+| Sign-off | SIGNOFF PASS of both configurations with the release bars | tile PASS; unit OPEN with `--record` on the virus power goal alone (the release bars not run on this top; on the head's earlier top they failed on that goal alone) | `drivers-signoff-1`, `mend-signoff-2` | open, pending |
 
-Not run again on these layouts: the spare reach
-(`spare-reach-3`), the narrow trial's slew spread (`narrow-trial-1`), the
-trial change in metal (`metal-trial-6` ran on the first mended layouts), the
-wide outline, and a sign-off from a clean clone. The power account ran on
-the power checks of the layouts in `mend-power-1`.
+The trial change in metal passes on both levels of these layouts
+(`metal-trial-7`: frozen, equivalence, placement, routing, DRC, LVS and flat
+timing; no untouched net moved). The spare reach, measured again
+(`spare-reach-4`), serves every top class and more of the tile's staging
+logic than release 5.0 (239 of 1,108 endpoints within 20 um), but leaves 30
+of the tile's 234 control endpoints and one compaction endpoint without a
+gate at 20 um, since the mended tile's worst path (+43.6 ps) is now in its
+control logic. Not run again on these layouts: the
+narrow trial's slew spread (`narrow-trial-1`), the wide outline (which
+leaves the crossing drivers off), the release bars on the unit, and a
+sign-off from a clean clone. The power account of the top ran on the power
+check of `crossing-drivers-1`; the tile's is that of `mend-power-1`.
 
 ## The probe arbiter's service rule
 
@@ -214,12 +238,14 @@ and no release was made.
   by region saved 0.0776 mW but left the tile's hold at +4.9 ps, under its
   floor; a tree of BUFx4 alone overfilled the core. The sizing recovery
   stays in the flow, off in both parts.
-* Findings 45 to 48 of the design review have their rows; 47 and 48 were
-  not reached.
+* Findings 45 to 48 of the design review have their rows; 48 was not
+  reached. The top's lever of finding 47 was laid out later on the head's
+  mended design, with each port buffer sized for its own crossing
+  (`crossing-drivers-1`): 0.300 mW from the top, the unit at 45.521 mW.
 
 | Target | Specification | Best figure | Run | State |
 |---|---|---|---|---|
-| Unit virus power (sign-off's `power_mw`) | at most 44.9 mW | 45.593 mW (release 5.0) | `narrow-signoff-1`, `goal-open-1` | open, pending |
+| Unit virus power (sign-off's `power_mw`) | at most 44.9 mW | 45.521 mW (the head, with the load data crossing drivers); release 5.0 45.593 mW | `drivers-signoff-1`; `narrow-signoff-1`, `goal-open-1` | open, pending |
 | Power a tile gives in the trial | at least 0.08 mW for the release to go on | 0.0750 mW within the tile's limits; 0.0776 mW with hold at +4.9 ps | `tile-power-trial-1` | missed, no release |
 | Largest load on a tile output at SS | the context's 30 fF | `store_data` 35.2 fF on the narrow top; flat timing and the tile pin arrival check cover it | `virus-power-account-1` | listed |
 
