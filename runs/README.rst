@@ -1108,7 +1108,7 @@ run timed. Each run has a record beside this file.
      - 3,207 (top without tiles)
    * - ``drivers-signoff-1``
      - tile and top
-     - make signoff --record with the load data crossing drivers: SIGNOFF PASS of ``vix_tile_narrow_1000``, SIGNOFF OPEN of ``vix_unit_narrow_1000`` on the virus power goal alone (45.521 mW against 44.9, under release 5.0's 45.593); every project check after it passed
+     - make signoff --record with the load data crossing drivers: SIGNOFF PASS of ``vix_tile_narrow_1000``, SIGNOFF OPEN of ``vix_unit_narrow_1000`` on the virus power goal alone (45.521 mW against 44.9, under release 5.0's 45.593), and at the release bars FAIL on that goal alone; sustained 30.487 mW; every project check after it passed
      - +43.7 (tile), +75.8 (top)
      - 0
      - +5.3 (tile), +11.3 (top)
@@ -1128,6 +1128,15 @@ run timed. Each run has a record beside this file.
      - tile and top
      - the reach of a spare gate on the head's layouts: every top class served; the tile's staging 992 / 239 of 1,108 endpoints at 10 / 20 um, its control 213 / 204 of 234, compaction 820 of 821
      - +43.6 (tile), +75.7 (top)
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``ci-17``
+     - tile and top
+     - the landing checks on a clean clone of b0374d1, with the load data crossing drivers: 14 of 14 in 2,543 s, beside the spare reach and a sign-off on the same machine
+     - --
      - --
      - --
      - --

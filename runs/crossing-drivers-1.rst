@@ -74,7 +74,7 @@ Their repair buffers' internal power   0.260 mW     --
 Port buffers' internal power           0.919 mW     0.933 mW
 Crossing cells, all groups             5.078 mW     4.778 mW
 Top's own cells                        8.007 mW     7.707 mW
-Unit (top's own plus 8 tiles of        45.821 mW    45.522 mW
+Unit (top's own plus 8 tiles of        45.821 mW    45.521 mW
 4.7268 mW)
 =====================================  ===========  ===========
 

@@ -82,7 +82,23 @@ Each tile                  4.701        4.727               4.727
 Top's own cells            7.988        8.007               7.707
 =========================  ===========  ==================  ==========
 
-The unit is 0.072 mW under release 5.0 and 0.621 mW over the goal. The
-release bars were not run on this top; on ``mend-signoff-2``'s top they
-failed on the same goal alone. No sign-off from a clean clone ran on these
-layouts.
+The unit is 0.072 mW under release 5.0 and 0.621 mW over the goal.
+
+At the release bars
+-------------------
+
+The unit's sign-off ran again with ``--release``, in a folder of its own,
+after the runs above (the tile's layout and sign-off are those that passed
+the release bars in ``mend-signoff-2``):
+
+.. code-block:: text
+
+   SDC_SCAN_FREE=0 SDC_PORT_DRIVERS=1 signoff run signoff/vix_unit_narrow_1000.toml --release --out build/so-release-unit-2
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail power_mw: 45.521 (at most 44.9)
+   SIGNOFF FAIL vix_unit_narrow_1000 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+No sign-off from a clean clone ran on these layouts.

@@ -129,7 +129,9 @@ ps sooner, and the top's own cells draw 7.707 mW instead of 8.007 mW.
 signed the tile off again (SIGNOFF PASS, its layout unchanged) and ended
 the unit SIGNOFF OPEN on the virus power goal alone: 45.521 mW against
 44.9 mW, 0.072 mW under release 5.0's 45.593 mW, with 28 checks passed and
-every project check after it passing. The goal stays open, so the head is
+every project check after it passing; at the release bars it ends SIGNOFF
+FAIL on that goal alone, with 29 passed. CI passed 14 of 14 checks on a
+clean clone of b0374d1 (`ci-17`, 2,543 s). The goal stays open, so the head is
 not a release; release 5.0 stays the last signed-off release, with both
 faults listed among its limitations (`doc/release_notes.rst`).
 
@@ -153,7 +155,7 @@ faults listed among its limitations (`doc/release_notes.rst`).
 | Unit power, virus | at most 44.9 mW (goal); at most release 5.0's 45.593 mW for the mended design | 45.521 mW (tiles 4.727 mW each, top's own 7.707 mW) | `drivers-signoff-1` | goal open, pending; under release 5.0 by 0.072 mW |
 | Unit power, sustained | at most 30.7 mW | 30.487 mW | `drivers-signoff-1` | met |
 | Static drop at virus power; at 1.25 times | tile 0.8%, top 1.6%; 3% in every tile instance and rail | 0.52%, 1.13%; 1.38% (`u_tile_2` and `u_tile_6`, VSS) | `drivers-signoff-1` | SIGNOFF PASS, met |
-| Sign-off | SIGNOFF PASS of both configurations with the release bars | tile PASS; unit OPEN with `--record` on the virus power goal alone (the release bars not run on this top; on the head's earlier top they failed on that goal alone) | `drivers-signoff-1`, `mend-signoff-2` | open, pending |
+| Sign-off | SIGNOFF PASS of both configurations with the release bars | tile PASS; unit OPEN with `--record`, FAIL with the release bars (29 passed), on the virus power goal alone | `drivers-signoff-1`, `mend-signoff-2` | open, pending |
 
 The trial change in metal passes on both levels of these layouts
 (`metal-trial-7`: frozen, equivalence, placement, routing, DRC, LVS and flat
@@ -164,8 +166,7 @@ of the tile's 234 control endpoints and one compaction endpoint without a
 gate at 20 um, since the mended tile's worst path (+43.6 ps) is now in its
 control logic. Not run again on these layouts: the
 narrow trial's slew spread (`narrow-trial-1`), the wide outline (which
-leaves the crossing drivers off), the release bars on the unit, and a
-sign-off from a clean clone. The power account of the top ran on the power
+leaves the crossing drivers off), and a sign-off from a clean clone. The power account of the top ran on the power
 check of `crossing-drivers-1`; the tile's is that of `mend-power-1`.
 
 ## The probe arbiter's service rule
