@@ -58,8 +58,8 @@ SIGNOFF_FLAGS=--record`` signed the tile off again and ended the unit OPEN on
 the virus power goal alone (``runs/drivers-signoff-1.rst``): 45.521 mW
 against 44.9 mW, 0.072 mW under release 5.0's 45.593 mW, 30.487 mW
 sustained. The goal stays open, so the head is not a release and release 5.0
-stays the last signed-off one. Every other target is met. A sign-off from a
-clean clone was not run on these layouts.
+stays the last signed-off one. Every other target is met. ``make signoff`` from a clean clone rebuilt both levels' layouts byte for
+byte, with the same verdicts and figures (``runs/release-11.rst``).
 
 The head also adds a proof of the probe arbiter's service rule (``make
 arbiter-proof``, ``runs/arbiter-proof-1.rst``): a searcher whose request

@@ -1142,3 +1142,12 @@ run timed. Each run has a record beside this file.
      - --
      - --
      - --
+   * - ``release-11``
+     - tile and top
+     - make signoff from a clean clone of 0b3818a, exit 0 in 4,665 s: the head's layouts rebuilt byte for byte (the unit's GDS but for its time stamps), tile SIGNOFF PASS, unit SIGNOFF OPEN on the virus power goal alone at 45.521 mW, every figure as ``drivers-signoff-1``
+     - +43.7 (tile), +75.8 (top)
+     - 0
+     - +5.3 (tile), +11.3 (top)
+     - 0
+     - 0
+     - 2,134 (tile), 3,207 (top without tiles)

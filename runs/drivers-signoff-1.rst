@@ -101,4 +101,5 @@ the release bars in ``mend-signoff-2``):
            fail power_mw: 45.521 (at most 44.9)
    SIGNOFF FAIL vix_unit_narrow_1000 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
 
-No sign-off from a clean clone ran on these layouts.
+``release-11`` rebuilt these layouts from a clean clone, byte for byte,
+and signed them off with the same verdicts and figures.

@@ -131,7 +131,9 @@ the unit SIGNOFF OPEN on the virus power goal alone: 45.521 mW against
 44.9 mW, 0.072 mW under release 5.0's 45.593 mW, with 28 checks passed and
 every project check after it passing; at the release bars it ends SIGNOFF
 FAIL on that goal alone, with 29 passed. CI passed 14 of 14 checks on a
-clean clone of b0374d1 (`ci-17`, 2,543 s). The goal stays open, so the head is
+clean clone of b0374d1 (`ci-17`, 2,543 s), and `make signoff` from a clean
+clone of 0b3818a rebuilt both levels' layouts byte for byte and gave the
+same verdicts and figures (`release-11`, 4,665 s). The goal stays open, so the head is
 not a release; release 5.0 stays the last signed-off release, with both
 faults listed among its limitations (`doc/release_notes.rst`).
 
@@ -166,7 +168,7 @@ of the tile's 234 control endpoints and one compaction endpoint without a
 gate at 20 um, since the mended tile's worst path (+43.6 ps) is now in its
 control logic. Not run again on these layouts: the
 narrow trial's slew spread (`narrow-trial-1`), the wide outline (which
-leaves the crossing drivers off), and a sign-off from a clean clone. The power account of the top ran on the power
+leaves the crossing drivers off). The power account of the top ran on the power
 check of `crossing-drivers-1`; the tile's is that of `mend-power-1`.
 
 ## The probe arbiter's service rule
